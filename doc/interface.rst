@@ -1,0 +1,221 @@
+.. ==========================================================================
+.. interface.rst : ports, ring registers and request ordering
+.. ==========================================================================
+
+=========================================
+Diversity Equalizer: Interface
+=========================================
+
+1. Top-level ports
+==================
+
+The ports of ``diveq_top`` are listed in the following table. Every input is
+sampled on the rising edge of its clock. The sample and symbol streams have
+no back-pressure.
+
+================== ===== ====== ========== ==================================================
+Port               Width Dir    Clock      Function
+================== ===== ====== ========== ==================================================
+core_clk           1     in     -          core clock, 7.5 ns
+core_rst_n         1     in     async      core reset, active low
+ring_clk           1     in     -          ring clock, 40 ns
+ring_rst_n         1     in     async      ring reset, active low
+smp<b>_data        20    in     core_clk   branch b sample, I [19:10], Q [9:0]
+smp<b>_valid       1     in     core_clk   branch b sample valid, at most one in three cycles
+sym<c>_data        32    out    core_clk   carrier c soft symbol, I [31:16], Q [15:0]
+sym<c>_valid       1     out    core_clk   carrier c soft symbol valid
+ring_in_data       8     in     ring_clk   ring word in
+ring_in_valid      1     in     ring_clk   ring word valid
+ring_out_data      8     out    ring_clk   ring word out
+ring_out_valid     1     out    ring_clk   ring word valid
+scan_en            1     in     -          scan shift enable
+test_mode          1     in     -          test mode, bypasses the reset synchronizers
+scan_in            5     in     per chain  chains 0 to 3 on core_clk, chain 4 on ring_clk
+scan_out           5     out    per chain  chain outputs
+================== ===== ====== ========== ==================================================
+
+``b`` is 0 to 3 and ``c`` is 0 or 1. Branch ``2c`` is the main and branch
+``2c + 1`` the diversity branch of carrier c.
+
+2. Slice ports
+==============
+
+The slice's own ports are listed in the following table.
+
+================== ===== ====== ========== ==================================================
+Port               Width Dir    Clock      Function
+================== ===== ====== ========== ==================================================
+core_clk           1     in     -          core clock
+ring_clk           1     in     -          ring clock
+core_rst_n         1     in     async      core reset, released synchronously by the top
+ring_rst_n         1     in     async      ring reset, released synchronously by the top
+scan_en            1     in     -          scan shift enable
+test_mode          1     in     -          test mode
+scan_in            5     in     per chain  chains 0 to 3 on core_clk, chain 4 on ring_clk
+scan_out           5     out    per chain  chain outputs
+smp_valid          1     in     core_clk   symbol valid
+smp_data           40    in     core_clk   earlier sample [39:20], later sample [19:0]
+eq_valid           1     out    core_clk   filter output valid
+eq_data            32    out    core_clk   filter output, I [31:16], Q [15:0]
+dec_valid          1     in     core_clk   decision valid
+dec_hold           1     in     core_clk   no gradient from this decision
+dec_data           32    in     core_clk   decision, I [31:16], Q [15:0]
+ring_in_valid      1     in     ring_clk   ring word valid
+ring_in_data       8     in     ring_clk   ring word in
+ring_out_valid     1     out    ring_clk   ring word valid
+ring_out_data      8     out    ring_clk   ring word out
+================== ===== ====== ========== ==================================================
+
+The feedthroughs carry the north slice's buses across the south slice. Each
+``ft_<name>_in`` drives ``ft_<name>_out`` through buffers only. In the south
+slices they serve the slice above; in the north slices the inputs are tied at
+the top and the outputs are left open.
+
+================== ===== ======================= ==================================
+Feedthrough        Width Direction               Carries
+================== ===== ======================= ==================================
+ft_smp             41    south edge to north     smp_valid, smp_data
+ft_dec             34    south edge to north     dec_valid, dec_hold, dec_data
+ft_eq              33    north edge to south     eq_valid, eq_data
+ft_ring_up         9     south edge to north     ring word into the north slice
+ft_ring_dn         9     north edge to south     ring word out of the north slice
+ft_ctl             4     south edge to north     core_rst_n, ring_rst_n, scan_en, test_mode
+ft_scan_up         5     south edge to north     scan_in of the north slice
+ft_scan_dn         5     north edge to south     scan_out of the north slice
+================== ===== ======================= ==================================
+
+Each group has an ``_in`` port and an ``_out`` port of the same width, with
+the bit order of the carried bus given in the last column (valid first, then
+hold where present, then data, as one packed vector ``{valid, hold, data}``).
+
+3. Timing at the ports
+======================
+
+The following relations hold in cycles of ``core_clk``. A cycle is counted
+as the rising edge on which a register takes its value.
+
+==================================================== ===================================
+Relation                                             Cycles
+==================================================== ===================================
+``eq_valid`` after the ``smp_valid`` of its symbol   2 to 7 + 9 (aligned to the round)
+``dec_valid`` at the slice after its ``eq_valid``    LOOP_LATENCY - 2 = 4
+``sym<c>_valid`` after the combiner's inputs         3
+slice output to combiner input register              1
+==================================================== ===================================
+
+The two slices of a carrier always receive a symbol in the same cycle and
+return its outputs in the same cycle.
+
+4. Ring registers
+=================
+
+All registers are 16 bits. Bits not listed read 0 and are ignored on write.
+Writes to read-only registers are ignored. A read of an address that is not
+listed returns 0. ``R`` is read-only, ``RW`` read and write, ``C`` a command
+that acts once per write and reads 0.
+
+4.1 Top node (position 0)
+-------------------------
+
+====== ============ ==== =========== ===========================================================
+Addr   Name         Type Reset       Fields
+====== ============ ==== =========== ===========================================================
+0x00   ID           R    0xD1E0      design identifier
+0x01   CTRL         RW   0x0000      [0] active branch of carrier 0 at core reset (0 main,
+                                     1 diversity), [1] the same for carrier 1
+0x02   QAM          RW   0x0055      [2:0] q of carrier 0, [6:4] q of carrier 1; points 4^q;
+                                     0 is written as 1 and 6 or 7 as 5
+0x04   DESKEW0      RW   0x0000      [7:0] D of branch 0, 0 to 254; 255 is written as 254
+0x05   DESKEW1      RW   0x0000      [7:0] D of branch 1
+0x06   DESKEW2      RW   0x0000      [7:0] D of branch 2
+0x07   DESKEW3      RW   0x0000      [7:0] D of branch 3
+0x08   FADE_THR     RW   0x0200      [15:0] fade threshold on the active figure
+0x09   CONV_THR     RW   0x0080      [15:0] convergence threshold on the standby figure
+0x0A   HYST         RW   0x0040      [15:0] hysteresis margin
+0x0B   HOLDOFF      RW   0x0010      [7:0] hold-off in units of 16 symbols, 0 to 254;
+                                     255 is written as 254
+0x0C   LEAK         RW   0x0006      [3:0] leak shift L, 0 to 11; larger values are written
+                                     as 11
+0x0D   FORCE        C    -           [0] forced switch of carrier 0, [1] of carrier 1
+0x0E   SLIP         C    -           [0] slip carrier 0 by one sample, [1] carrier 1
+0x0F   CLEAR        C    -           [0] clear the sticky flags of STATUS
+0x10   MSE0         R    0x0000      [15:0] figure M of branch 0
+0x11   MSE1         R    0x0000      figure M of branch 1
+0x12   MSE2         R    0x0000      figure M of branch 2
+0x13   MSE3         R    0x0000      figure M of branch 3
+0x14   STATUS       R    0x0000      [0] active branch of carrier 0, [1] of carrier 1,
+                                     [2] crossfade running on carrier 0, [3] on carrier 1,
+                                     [4] fade state of carrier 0, [5] of carrier 1,
+                                     [6] forced request pending on carrier 0, [7] on carrier 1,
+                                     [8] force_dropped carrier 0 (sticky), [9] carrier 1,
+                                     [13:10] overrun of branches 0 to 3 (sticky),
+                                     [15] core running
+0x15   SWITCHES     R    0x0000      [7:0] completed role swaps of carrier 0, [15:8] carrier 1
+====== ============ ==== =========== ===========================================================
+
+4.2 Slice node (position b + 1)
+-------------------------------
+
+====== ============ ==== =========== ===========================================================
+Addr   Name         Type Reset       Fields
+====== ============ ==== =========== ===========================================================
+0x00   ID           R    0xE051      slice identifier
+0x01   STEP         RW   0x000C      [4:0] step size shift mu, 0 to 23; larger values are
+                                     written as 23
+0x02   EPOCH        RW   0x0100      [11:0] epoch length E in symbols; values below 9 are
+                                     written as 9
+0x03   SNAP         RW   0x0000      [3:0] slot armed for the next update, 0 none, 1 to 8;
+                                     9 to 15 are written as 0; reads 0 once the copy is done
+0x04   TAP_SEL      C+R  0x0000      [3:0] slot (0 working set, 1 to 8), [12:8] tap 0 to 17;
+                                     a write requests the tap, a read returns the last request
+0x05   TAP_I        R    0x0000      [11:0] I of the requested tap, sign-extended to 16 bits
+0x06   TAP_Q        R    0x0000      Q of the requested tap, sign-extended
+0x07   TAP_STATUS   R    0x0000      [0] ready, [15] core running
+0x08   SNAP_INFO    R    0x0000      [7:0] bank of slots 1 to 8, [15:8] valid of slots 1 to 8
+0x09   EPOCHS       R    0x0000      [15:0] epochs completed since core reset
+====== ============ ==== =========== ===========================================================
+
+Configuration values (``CTRL``, ``QAM``, ``DESKEW``, thresholds,
+``HOLDOFF``, ``LEAK``, ``STEP``, ``EPOCH``) live in the ring domain, keep
+their values through a core reset and return to their reset values on a ring
+reset. ``STEP`` and ``EPOCH`` take effect at the next epoch start, ``QAM``,
+thresholds, ``HOLDOFF`` and ``LEAK`` at the next symbol, and ``CTRL`` at the
+next core reset. Core-domain values (``MSE``, ``STATUS``, ``SWITCHES``, tap
+results, ``SNAP_INFO``, ``EPOCHS``) read 0 while the core is in reset and at
+most 2 us old otherwise.
+
+5. Requests on one resource
+===========================
+
+The following table gives the outcome wherever two requests meet on one
+address or resource.
+
+========================================= ===================================================
+Requests                                  Outcome
+========================================= ===================================================
+filter read and update write on one SRAM  Cannot meet: the filter reads only the active
+                                          bank, updates write only the idle bank.
+update or copy and snapshot readback      The update and the copy go first; the readback
+                                          waits until the bank is idle and not written.
+bank swap and working-set readback        The value is the set in use in the round in
+                                          which the request is served.
+bank swap and snapshot readback           A snapshot read waits while its bank is active.
+two TAP_SEL writes before a result        The later request replaces the earlier one.
+SNAP write while a copy runs              The running copy finishes to its slot; the new
+                                          slot is armed for the next update.
+FORCE during a crossfade                  The request is dropped and force_dropped is set.
+FORCE while one is pending                The pending request stays; its timer is not
+                                          restarted.
+fade switch and forced switch together    One crossfade starts; the forced request is
+                                          taken by it.
+DESKEW write for the standby in a         The new delay waits for the end of the crossfade
+crossfade                                 and then applies to the branch that is standby.
+DESKEW write for the active branch        Waits until that branch is standby, or for the
+                                          next core reset.
+SLIP and a delay change together          Both apply before the same symbol; the order
+                                          does not matter because both add to R.
+FIFO write and read on one address        Cannot meet unless the FIFO overruns, which sets
+                                          the overrun flag.
+ring frame and ring reset                 Words presented during the reset are dropped.
+sample and core reset                     Samples presented during the reset are dropped.
+========================================= ===================================================

@@ -1,0 +1,469 @@
+.. ==========================================================================
+.. specification.rst : diversity equalizer and hitless switch specification
+.. ==========================================================================
+
+==========================================================
+Diversity Equalizer and Hitless Switch: Specification
+==========================================================
+
+1. Design
+=========
+
+The design equalizes the four receive branches of a dual-carrier microwave
+backhaul link and switches each carrier between its main and its
+space-diversity branch without losing a symbol. It is built in IHP SG13G2 as
+one top level, ``diveq_top``, around four instances of one hardened
+equalizer slice, ``eq_slice``. The core clock runs at 133.33 MHz (7.5 ns) and
+the register ring at 25 MHz.
+
+Branch ``b = 2c + a`` serves carrier ``c`` (0 or 1) on antenna ``a`` (0 main,
+1 diversity). Slice instance ``u_slice<b>`` serves branch ``b``.
+
+The levels are listed in the following table. Cell counts are planned
+estimates.
+
+======== ============ ========= ============== =========================================
+Level    Module       Instances Cells (est.)   Macros
+======== ============ ========= ============== =========================================
+slice    eq_slice     4         18,000         4 x RM_IHPSG13_1P_64x64_c2_bm_bist
+top      diveq_top    1         13,000         4 x RM_IHPSG13_2P_256x32_c2_bm_bist
+======== ============ ========= ============== =========================================
+
+The data path of one carrier is as follows. Samples of both branches enter on
+the west edge and are written into one deskew FIFO per branch. A feeder reads
+both FIFOs of the carrier in step and sends each symbol's two samples to both
+slices of the carrier in the same cycle. Each slice filters them and returns
+one filter output per symbol. The combiner blends the active and the standby
+output, the slicer decides the nearest constellation point, and the combined
+sample leaves on the east edge as the soft symbol. The decision returns to
+both slices, which adapt their taps from it, and to the MSE monitors, which
+feed the switch controller.
+
+2. Parameters
+=============
+
+The following parameters are shared by the RTL and the reference model.
+
+================ ======= ====================================================
+Parameter        Value   Meaning
+================ ======= ====================================================
+MACS             3       complex MAC lanes per slice (2 or 3)
+STEPS            6       filter steps per symbol, 18 / MACS
+LOOP_LATENCY     6       cycles from the filter output register to the error
+                         register (limit 13)
+GRAD_DELAY       4       symbols from a symbol's round to its gradient round
+SWAP_SYMBOLS     9       symbols from an epoch's last symbol to the first
+                         symbol filtered with the new set
+FEED_START       64      cycles after core reset before a feeder may start
+FORCE_TIMEOUT    49,500  cycles a forced request may wait before it is
+                         dropped (50,000 - 66 x STEPS - 104)
+================ ======= ====================================================
+
+MACS is fixed at trial synthesis and is never overridden at the top. The
+derivations of GRAD_DELAY, SWAP_SYMBOLS and FORCE_TIMEOUT are given in
+sections 5.4, 5.5 and 7.4.
+
+3. Number formats
+=================
+
+All values are two's complement unless stated otherwise. A complex value on a
+bus carries I in the upper half and Q in the lower half.
+
+============ ====== ========================= =================================
+Quantity     Bits   Bus layout                Scale
+============ ====== ========================= =================================
+sample       10+10  I [19:10], Q [9:0]        integer, -512 to 511
+tap          12+12  I [23:12], Q [11:0]       1.0 = 1024
+filter out   16+16  I [31:16], Q [15:0]       sample x 16
+decision     16+16  I [31:16], Q [15:0]       same scale as filter out
+soft symbol  16+16  I [31:16], Q [15:0]       same scale as filter out
+============ ====== ========================= =================================
+
+``sat_n(v)`` clamps ``v`` to the range of an n-bit signed number. ``>>>`` is
+an arithmetic right shift, which rounds towards minus infinity.
+
+4. Clocks, modes and resets
+===========================
+
+4.1 Clocks and modes
+--------------------
+
+``core_clk`` (7.5 ns) and ``ring_clk`` (40 ns) are asynchronous. In the
+``func`` mode ``scan_en`` and ``test_mode`` are 0. In the ``shift`` mode both
+are 1, ``core_clk`` runs at 40 ns and every flip-flop shifts on its own
+clock. Each slice has five scan chains, ``scan_in[3:0]`` on ``core_clk`` and
+``scan_in[4]`` on ``ring_clk``. Top chain i (0 to 3) threads the top's share
+of ``core_clk`` flip-flops and chain i of ``u_slice0`` to ``u_slice3``; top
+chain 4 threads the five ring nodes. No chain mixes the two clocks.
+
+4.2 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released through one two-stage synchronizer in the top, in
+its own clock domain. The synchronized reset passes two more register stages,
+which are cleared asynchronously with it, and then drives the top's own logic
+and the reset pins of all four slices (the north slices through
+feedthroughs), so every level leaves reset in the same cycle. In ``test_mode`` the synchronizers and the reset registers are bypassed
+and the reset ports drive the flip-flops directly.
+
+A reset of one domain clears that domain only. The other domain keeps running
+and keeps its state.
+
+=================== ============================================================
+Reset               Effect
+=================== ============================================================
+core reset alone    Data path, FIFO counters, feeders, filters, LMS, MSE
+                    monitors and switch controller return to their reset
+                    state. Samples presented during the reset are dropped.
+                    Ring registers keep their values, and the core takes them
+                    up again after release. Reads of core-domain values
+                    return 0 while the core is in reset.
+ring reset alone    Ring registers return to their reset values and ring
+                    words presented during the reset are dropped. The core
+                    keeps running; it sees the reset values of the
+                    configuration once the ring is out of reset.
+=================== ============================================================
+
+After core reset the slices write the default working set into both banks,
+the MSE averages start at full scale, the hold-off counts from release, and
+the active branch of each carrier is the one that ``CTRL.active_init``
+selects.
+
+5. Equalizer slice
+==================
+
+5.1 Filter
+----------
+
+The slice holds an 18-tap, T/2-spaced complex filter. It receives one symbol
+as two samples on ``smp_data`` (the earlier sample in bits [39:20], the later
+in [19:0]) with ``smp_valid``. With ``x[n]`` the slice's sample stream, symbol
+j brings ``x[2j]`` and ``x[2j+1]``, and samples before the first are 0. The
+output of symbol j is::
+
+    acc_j  = sum over i = 0 .. 17 of  h_i * x[2j + 1 - i]     (complex)
+    y_j    = sat_16((acc_j + 32) >>> 6)                         (I and Q)
+
+The complex product is ``(hI xI - hQ xQ) + j (hI xQ + hQ xI)``. The sum is
+exact; no intermediate rounding is applied.
+
+A free-running step counter counts 0 to STEPS-1 from core reset release. A
+symbol received on ``smp_valid`` is filtered in the next round, which starts
+at the next step 0 that is at least two cycles after ``smp_valid``. In step s
+lane l multiplies tap ``i = MACS * s + l``. The result is rounded, saturated
+and held in the filter output register, which drives ``eq_data`` with
+``eq_valid`` high for one cycle. The output of every symbol leaves at the same
+number of cycles after the start of its round, so symbols 6 cycles apart in
+``smp_valid`` leave 6 cycles apart on ``eq_valid``. The top never sends two
+symbols less than STEPS cycles apart.
+
+5.2 Tap banks
+-------------
+
+The taps are held in two banks of two single-port 64x64 SRAMs
+(``u_bank0_a``, ``u_bank0_b``, ``u_bank1_a``, ``u_bank1_b``). A tap set takes
+six words in each SRAM of its bank, one word for each filter step s. SRAM a
+holds the taps of lanes 0 and 1 (lane 0 in bits [23:0], lane 1 in [47:24])
+and SRAM b the tap of lane 2 (bits [23:0]). Unused bits are written 0. The
+working set is at words 0 to 5 and snapshot k (1 to 8) at words 6k to 6k+5.
+
+With MACS = 2 the taps of both lanes share one 48-bit word, the nine filter
+steps alternate between SRAM a (even steps) and SRAM b (odd steps), a set
+takes five words in each SRAM, and the working set and eight snapshots fit in
+45 words.
+
+The filter reads word s of the working set of the active bank in step s of
+every round of the counter, whether or not a symbol is being filtered. Every
+SRAM output is registered next to its macro with no logic in front of the
+register.
+
+After core reset each slice writes the default set into the working set of
+both banks: tap 8 is 1.0 (I = 1024, Q = 0) and all other taps are 0. Bank 0
+is then active. Snapshots are invalid after core reset.
+
+5.3 Error and gradient
+----------------------
+
+The decision for symbol j arrives on ``dec_data`` with ``dec_valid`` so that
+it is in the slice's decision input register ``LOOP_LATENCY - 1`` cycles after
+the filter output register took ``y_j``. The error register then holds::
+
+    e_j = d_j - y_j        (I and Q, 17 bits each)
+
+The slice takes the sign of each part, ``sI = +1`` if ``eI >= 0`` and ``-1``
+otherwise, and likewise ``sQ``. If ``dec_hold`` was 1 with the decision, the
+symbol adds no gradient. Otherwise, for every tap i::
+
+    g_i = (sI + j sQ) * conj(x[2j + 1 - i])
+        = (sI xI + sQ xQ) + j (sQ xI - sI xQ)
+    a_i = a_i + g_i
+
+The accumulators ``a_i`` are 24 bits wide for I and for Q, which holds 4095
+symbols of the largest gradient without overflow.
+
+The gradient of symbol j is added in the round of symbol j + GRAD_DELAY, when
+the filter streams tap group s in step s. The error of symbol j is in the
+error register at most ``9 + 13 = 22`` cycles after the round of j starts
+(filter pipeline 9 cycles, loop at its 13-cycle limit), and the round of
+j + 4 starts at least 24 cycles after that of j, so GRAD_DELAY is 4. The
+sample history therefore holds 18 + 2 x GRAD_DELAY = 26 samples.
+
+5.4 Epochs, update and bank swap
+--------------------------------
+
+An epoch is E symbols, with E taken from ``EPOCH`` at the start of each
+epoch; values below SWAP_SYMBOLS count as SWAP_SYMBOLS. Epoch 0 starts at the
+slice's first symbol after core reset. With J the last symbol of an epoch
+and ``mu`` the step size (``STEP``) at that time::
+
+    delta_i = (a_i + 2^(mu - 1)) >>> mu     for mu >= 1 (a_i for mu = 0)
+    h_new_i = sat_12(h_old_i + delta_i)      (I and Q)
+
+``h_old`` is the active working set, taken from the filter's tap stream. The
+update is written into the working set of the idle bank in the round of
+symbol J + GRAD_DELAY + 1, in which the accumulators also restart with the
+gradient of symbol J + 1, the first of the next epoch. If a snapshot is armed
+(``SNAP``), the idle bank's new working set is then copied to snapshot slot k
+of the same bank: each of the six words per SRAM is read and written back
+(read, read, write, write), which takes 12 cycles, or two rounds at full rate.
+
+The banks swap so that symbol J + SWAP_SYMBOLS is the first filtered with
+the new set. The update round is J + 5, the copy ends in round J + 7, and
+the tap prefetch for round J + 8 overlaps the copy's last writes, so the
+first round that reads the new bank is J + 9, which gives SWAP_SYMBOLS = 9.
+The shortest epoch is therefore 9 symbols.
+
+The reference model's form of this is::
+
+    h(0)   = default set, in effect from symbol 0
+    h(e+1) = sat_12(h(e) + round(a(e) >> mu)), in effect from symbol
+             (e + 1) E - 1 + SWAP_SYMBOLS
+
+where ``a(e)`` sums the gradients of the symbols of epoch e.
+
+5.5 Snapshots and tap readback
+------------------------------
+
+A write to ``SNAP`` with slot k (1 to 8) arms one snapshot. The next update
+is also copied to slot k, and the slice records the bank that holds it and
+marks the slot valid. A write of 0 disarms. A later snapshot to the same slot
+replaces the earlier one.
+
+A write to ``TAP_SEL`` requests one tap. Slot 0 is the working set in use: it
+is taken from the active bank's read register as the filter streams the
+word, within one round. Slot k is read from the bank recorded for k, but only
+while that bank is idle and not being written, so the read can wait until the
+next swap. ``TAP_STATUS.ready`` is 0 from the write until the value stands in
+``TAP_I`` and ``TAP_Q``. A read of an invalid slot returns 0 with ready set.
+
+6. Top
+======
+
+6.1 West inputs and deskew FIFOs
+--------------------------------
+
+Each branch's sample and valid are registered at the west edge, carried to its
+FIFO through the same number of stations for all four branches, and written
+into its two-port 256x32 SRAM at the branch's write count ``W_b`` (bits
+[19:0] of the word). ``W_b`` counts the samples written since core reset. At
+most one sample in three cycles is presented on a branch.
+
+Each branch has a delay ``D_b`` of 0 to 254 samples (``DESKEW<b>``; 255 is
+written as 254). It is the number of samples by which the branch is held back
+against a branch with delay 0.
+
+6.2 Feeders
+-----------
+
+A feeder for each carrier holds a read pointer ``R_b`` for each of its two
+branches. Sample R_b of branch b is available when ``W_b > R_b``.
+
+After core reset the feeder takes both delays from the ring registers,
+computes ``C = max(D_0, D_1)`` over the carrier's two branches and sets
+``R_b = C - D_b``. It starts once FEED_START cycles have passed and both
+branches have samples ``R_b`` and ``R_b + 1`` available. From then on it sends
+a symbol whenever both branches have samples ``R_b`` and ``R_b + 1``
+available and at least STEPS cycles have passed since its last symbol. It
+reads both FIFOs in the same cycle and sends the pair of samples
+``{R_b, R_b + 1}`` of each branch to that branch's slice in the same cycle,
+then advances both pointers by 2. Every sample is read once, whatever the
+spacing of the valids.
+
+A ``SLIP`` command advances both pointers of the carrier by 1 before the next
+symbol, which moves both slices by T/2.
+
+A delay written for the standby branch is applied between two symbols when
+no crossfade is running: ``R_s = R_s + D_old - D_new``. In the same cycle the
+branch's MSE average is set to full scale, so no switch starts before it has
+converged again. A delay written for the active branch waits until that
+branch is the standby, or until the next core reset.
+
+A write that would overwrite a word not yet read (``W_b - R_b`` reaching
+256) sets the branch's overrun flag. The delay and the arrival skew between
+the two branches of a carrier must stay below 255 samples.
+
+6.3 Combiner and slicer
+-----------------------
+
+Each carrier has a combiner that takes the active output A and the standby
+output S of the same symbol, which arrive in the same cycle::
+
+    c = sat_16(A + ((k * (S - A) + 32) >>> 6))       (I and Q)
+
+with k from 0 to 64. The combined value goes east as the soft symbol
+(``sym<c>_data``) with ``sym<c>_valid``.
+
+The slicer decides the nearest point of a square constellation of
+``4^q`` points, ``q`` = 1 to 5 (4- to 1024-QAM) from ``QAM``. With
+``A_q = 2^(12 - q)``::
+
+    index = clamp(c >>> (13 - q), -2^(q - 1), 2^(q - 1) - 1)
+    d     = (2 index + 1) * A_q                          (I and Q)
+
+The outer points lie at ``(2^q - 1) A_q``, just under 4096, or 256 in
+sample units, which leaves half of the sample range for multipath and noise.
+The decision is registered and sent to both slices of the carrier on
+``dec_data``.
+
+6.4 MSE monitors
+----------------
+
+Each branch has a monitor that takes, for every symbol, the branch's filter
+output ``y`` and a reference point ``r``::
+
+    eI = sat_14((rI - yI) << (q - 1)),  eQ likewise
+    p  = eI^2 + eQ^2                                (27 bits, unsigned)
+    m  = m + ((p - m) >>> L)
+
+The shift by ``q - 1`` scales the error to the point spacing, so that half
+the spacing is 2048 for every constellation and the thresholds need not
+change with ``QAM``. ``r`` is the carrier's decision ``d``, except for the
+standby branch while its carrier is in the fade state (7.2), when it is the
+slicer's point nearest the standby's own output. ``m`` is 27 bits, resets to
+full scale (``2^27 - 1``) and is set to full scale again when a new delay is
+applied to its branch. ``L`` is ``LEAK`` (0 to 11). The monitor's figure is
+``M = m[26:11]``, which thresholds are compared with and the ring reads. An
+error of half the spacing in both parts gives 4096 in M, and a branch that
+carries no signal gives about 1365.
+
+7. Switch controller
+====================
+
+7.1 States
+----------
+
+Each carrier has an active and a standby branch and a crossfade counter k.
+The controller evaluates each carrier once per symbol, after the MSE update
+of that symbol. All that an evaluation after symbol n decides (start of a
+crossfade, fade state, adaptation hold) applies from symbol n + 2 on.
+
+7.2 Conditions
+--------------
+
+With ``Ma`` and ``Ms`` the figures of the active and the standby branch:
+
+=============== =================================================================
+Condition       Definition
+=============== =================================================================
+fade            ``Ma > FADE_THR``
+converged       ``Ms < CONV_THR``
+margin          ``Ms + HYST < Ma``
+hold-off over   at least ``16 x HOLDOFF`` symbols since core reset release or
+                since the last role swap
+=============== =================================================================
+
+While the fade condition holds, the carrier is in the fade state: the standby
+slice gets ``dec_hold = 1`` and its monitor measures it against its own
+nearest point.
+
+7.3 Switches
+------------
+
+A fade-triggered crossfade starts when fade, converged, margin and hold-off
+hold together. A forced crossfade starts when a forced request is pending and
+converged holds; it skips the hold-off. A crossfade applies k = 1 to the
+first symbol after the start, k = 2 to the next, and so on to k = 64, which
+outputs the standby exactly. From the next symbol the roles are swapped and
+k is 0. During a crossfade no other switch starts and both slices train on
+the decisions unless the fade state holds the standby.
+
+7.4 Forced requests
+-------------------
+
+A ``FORCE`` command makes a request pending. A request that has not started
+within FORCE_TIMEOUT cycles is dropped and sets ``STATUS.force_dropped``. A
+request that arrives during a crossfade is dropped at once and sets the same
+flag. FORCE_TIMEOUT leaves room for the start delay (two symbols), the 64
+symbols of the crossfade and the pipeline to the east port, so that a forced
+switch that starts ends within 50,000 cycles of its request:
+``50,000 - 66 x 6 - 104 = 49,500``.
+
+7.5 Switch time
+---------------
+
+A switch is counted from its trigger to the east-port symbol with k = 64: for
+a forced switch the request, for a fade the first faded sample at the west
+port. The ring limits ``HOLDOFF`` to 254 (4,064 symbols) and ``LEAK`` to 11.
+At 9 cycles per symbol (two MACs) the worst case adds the whole hold-off, the
+settling of the active average past the fade threshold, the start delay with
+the crossfade, and the pipeline to the east port. The settling term holds
+when the fade threshold lies below half way between the converged and the
+faded average, so that the crossing comes within one half-life
+(``0.69 x 2^L`` symbols). The table below
+gives each term.
+
+============================= ============
+Term                          Cycles
+============================= ============
+hold-off, 4,064 symbols x 9   36,576
+settling, 0.69 x 2048 x 9     12,776
+start and crossfade, 66 x 9   594
+pipeline to the east port     50
+Total                         49,996
+============================= ============
+
+8. Register ring
+================
+
+8.1 Frames
+----------
+
+The ring carries 8-bit words with a valid bit, one register stage per node,
+in the order top, ``u_slice0``, ``u_slice1``, ``u_slice2``, ``u_slice3``.
+A frame is four consecutive valid words:
+
+==== =========================================================================
+Word Content
+==== =========================================================================
+0    header: bit 7 done, bit 6 write (1) or read (0), bits 5:3 zero, bits
+     2:0 hop
+1    register address
+2    data [15:8]
+3    data [7:0]
+==== =========================================================================
+
+A node counts the words of a frame from the first valid word after an idle
+cycle. A frame whose header has done = 0 and hop = 0 belongs to the node: it
+forwards the header with done = 1 and, for a read, replaces words 2 and 3 by
+the register's value; for a write it takes the data. A frame with done = 0
+and hop > 0 is forwarded with hop decreased by 1. A frame with done = 1 passes
+unchanged. The top's node has position 0 and ``u_slice<b>`` position b + 1,
+so a word reaches ring_out five ring cycles after it enters, with done = 1 if a
+node took it.
+
+8.2 Crossings
+-------------
+
+Configuration crosses to the core as held data. The ring node raises a busy
+flag one ring cycle before it changes a configuration register and drops it
+two ring cycles after, and the core takes the configuration in every cycle in
+which its synchronized copy of the flag is low. Commands (``FORCE``,
+``SLIP``, ``SNAP``, ``TAP_SEL``, ``CLEAR``) cross as a toggle through a
+two-stage synchronizer. Core-domain values cross to the ring as held data
+under a core-side busy flag, refreshed at least every 64 core cycles. A
+command written while the core is in reset, or in the first four cycles after
+release, is discarded.
+
+Register maps, reset values and the outcome of colliding requests are given
+in the interface description.
