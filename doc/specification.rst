@@ -107,6 +107,11 @@ and the reset pins of all four slices (the north slices through
 feedthroughs), so every level leaves reset in the same cycle. In ``test_mode`` the synchronizers and the reset registers are bypassed
 and the reset ports drive the flip-flops directly.
 
+The logic of a domain leaves reset at the fourth rising edge of its clock
+after the reset port is released. A sample or ring word presented before the
+fifth rising edge after the release is dropped, and the first one taken is
+the one sampled at that fifth edge.
+
 A reset of one domain clears that domain only. The other domain keeps running
 and keeps its state.
 
@@ -446,7 +451,8 @@ Word Content
 A node counts the words of a frame from the first valid word after an idle
 cycle. A frame whose header has done = 0 and hop = 0 belongs to the node: it
 forwards the header with done = 1 and, for a read, replaces words 2 and 3 by
-the register's value; for a write it takes the data. A frame with done = 0
+the register's value; for a write it takes the data and forwards words 2 and
+3 unchanged. A frame with done = 0
 and hop > 0 is forwarded with hop decreased by 1. A frame with done = 1 passes
 unchanged. The top's node has position 0 and ``u_slice<b>`` position b + 1,
 so a word reaches ring_out five ring cycles after it enters, with done = 1 if a

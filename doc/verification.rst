@@ -74,8 +74,10 @@ core reset starts a new segment: the symbols of the old segment that were
 still in flight when the reset was asserted may be missing (at most 16), but
 every symbol that appears must match, and the first symbol after the release
 must be the first of the new segment. Samples are never stamped between a
-reset's assertion and one cycle after its release, except in the run that
-checks that they are dropped.
+reset's assertion and the fifth rising edge after its release (the first
+edge at which the logic takes a transfer), except in the runs that check
+that they are dropped. A ring frame of the node's own ring reset follows the
+same rule on ``ring_clk``.
 
 4. Figures
 ==========

@@ -1,0 +1,76 @@
+.. ==========================================================================
+.. design_review.rst : review findings and the tests that cover them
+.. ==========================================================================
+
+====================================
+Diversity Equalizer: Design Review
+====================================
+
+1. Findings on the plan
+=======================
+
+The plan was reviewed against the requirements before design work, by
+reading only. The following table keeps each finding, its severity, the fix
+that the specification now carries and the test or run that covers it. A
+cover marked "open" has not been run yet.
+
+===== ================================================= ======== ================================================= ==========================================
+ID    Failing case                                      Severity Fix                                               Covered by
+===== ================================================= ======== ================================================= ==========================================
+DR-01 One top scan pair must join ring_clk and          high     Five scan pairs at the top; chains 0 to 3 thread  Scan shift simulation of every chain at
+      core_clk flip-flops in one chain                           the core_clk share and the slices' chains i,      both levels (open)
+                                                                 chain 4 the five ring nodes
+DR-02 FIFO array supply (VDDARRAY!) on Metal4 is        high     Signal-only blockages; a Metal5 macro grid on     Top grid and LVS checks; CI floorplan
+      unreachable under Metal5 and TopMetal1 blockages           every FIFO joined up to TopMetal2                 check of supply connection
+DR-03 Separate synchronizers release the levels one     high     One synchronizer per reset in the top; slice      Bench runs core_reset and ring_reset
+      cycle apart; a ring word is lost at the first              reset pins from top registers, equal stages       (first-cycle sample and ring frame)
+      slice
+DR-04 Deskew FIFO popped on "both can deliver" pairs    high     Read pointers set from D once; read only R below  Bench run deskew (D = 0 and 254), gate-
+      sample n with n; reading at W - D reads the word           W; feeder starts after D + 1 writes               level simulation from random start
+      being written or unwritten words
+DR-05 MSE reset to zero looks converged, so a forced    high     Averages reset to full scale; hold-off counts     Bench run force_reset
+      switch after reset fades onto an untrained slice           from release
+DR-06 Unbounded hold-off and slow leak push a switch    medium   Forced switch skips the hold-off; HOLDOFF and     Bench runs limits and workload;
+      past 50,000 cycles                                         LEAK limited; stale forced requests dropped       goal bench_switch_cycles_max
+DR-07 Snapshot writes land on the bank that has just    medium   Swap a fixed SWAP_SYMBOLS = 9 after the epoch's   Bench run snapshots (shortest epoch),
+      become active; the swap moves with the loop                last symbol, derived for the 13-cycle loop and    symbol by symbol against the model
+      latency                                                    twelve writes
+DR-08 Ring tap reads return another epoch's taps        medium   Bank of each snapshot recorded; snapshot read     Bench run snapshots (working set and every
+                                                                 waits for an idle bank; working set from the      slot read through the ring)
+                                                                 active bank's read register
+DR-09 With two MACs a bank holds six snapshots          medium   Two taps per word, steps alternating between the  Not built: MACS = 3 was chosen (runs/)
+                                                                 SRAMs, five words a set
+DR-10 SRAM output registers far from a 784 um pin edge  medium   Read and write registers in a 40 um channel       Placed timing of the SRAM read paths; CI
+      and logic at 77% local density                             under each SRAM, channels as placement regions    floorplan check of regional utilization
+DR-11 East outputs miss 3.4 ns against 5.1 ns of        medium   Port budgets from the mean clock arrival; port    Top timing and port-skew checks; flat
+      insertion; west inputs miss hold                           registers next to their pins                      timing script (open)
+DR-12 North slices' unused feedthrough inputs face the  medium   A band of top rows at least 10 um high above the  Top structure check and LVS (open)
+      die margin and cannot be tied                              north slices
+DR-13 D range 0 to 253 covers only 5.693 us             low      D from 0 to 254                                   Bench run deskew (D = 254)
+===== ================================================= ======== ================================================= ==========================================
+
+2. Cases from the second review
+===============================
+
+A second reading of the plan worked the cases below through it. Each held
+for the plan and was settled in the specification and the reference model.
+
+===== ================================================= ======== ================================================= ==========================================
+ID    Failing case                                      Severity Fix                                               Covered by
+===== ================================================= ======== ================================================= ==========================================
+R2-1  Sudden loss of the active branch: the standby is  high     Fade state (active figure over FADE_THR) holds    Bench run dead_branch
+      measured against wrong decisions, looks                    the standby's adaptation and measures it against
+      unconverged, and no switch is ever allowed                 its own nearest point; CTRL chooses the active
+                                                                 branch at core reset
+R2-2  Reading at the write count loses or repeats       high     Pointers set from D once, advanced by one per     Bench run deskew (irregular valid spacing)
+      samples when valid spacing varies                          sample, symbol sent only when both branches hold
+                                                                 both samples
+R2-3  Core reset in mid-traffic can leave a carrier on  medium   SLIP command per carrier drops one sample pair    Bench run slip
+      the wrong half-symbol phase                                (T/2)
+R2-4  The active branch can never be given a delay      medium   Both delays loaded from the ring registers before Bench run deskew_change
+                                                                 the feeder starts after every core reset
+R2-5  A new standby delay corrupts a crossfade or       medium   New delay held during a crossfade; the branch's   Bench run deskew_change
+      passes the convergence test on old MSE                     MSE set to full scale when the delay applies
+R2-6  A forced switch that starts just before 50,000    medium   Forced requests dropped at FORCE_TIMEOUT =        Bench run force_reset (timeout case)
+      cycles ends after it                                       50,000 - 66 x 6 - 104 cycles
+===== ================================================= ======== ================================================= ==========================================
