@@ -1,0 +1,345 @@
+# ============================================================================
+# design.py : whole design replayed from cycle-stamped stimulus
+# ============================================================================
+
+from dataclasses import dataclass, field
+
+from . import registers as reg
+from .core import Core
+from .decision import AmbiguityError
+from .params import SLOTS, TAPS, Parameters
+from .registers import RingRegisters
+
+# ops of the control file
+OP_WRITE = 0
+OP_READ = 1
+OP_CORE_ASSERT = 2
+OP_CORE_RELEASE = 3
+OP_RING_ASSERT = 4
+OP_RING_RELEASE = 5
+OP_MARK = 6
+OP_WINDOW_START = 7
+OP_WINDOW_END = 8
+OP_END = 9
+
+# Cycle margins of the stimulus rules. The RTL's own latencies are not
+# modelled, so every stamp that matters keeps these distances.
+FRAME_SPACING = 34
+CROSSING_EARLY = 20
+CROSSING_LATE = 60
+DRAIN = 40
+PAUSE_AFTER_WRITE = 240
+READ_SETTLE = 360
+FRESH_AFTER_RELEASE = 400
+RESET_EDGE = 3
+IN_FLIGHT_MAX = 12
+
+
+class StimulusError(Exception):
+    """The stimulus breaks a rule that keeps the expected values exact."""
+
+
+@dataclass
+class Control:
+    cycle: int
+    op: int
+    hop: int = 0
+    address: int = 0
+    data: int = 0
+    mask: int = 0
+
+
+@dataclass
+class Expected:
+    symbols: tuple = field(default_factory=lambda: ([], []))
+    marks: list = field(default_factory=list)
+    window: list = field(default_factory=list)
+    reads: list = field(default_factory=list)
+
+
+class Design:
+    def __init__(self, params=None):
+        self.params = params or Parameters()
+        self.registers = RingRegisters()
+        self.core = Core(self.registers, self.params, 0)
+        self.cores = [self.core]
+        self.segment = 0
+        self.core_assert = None
+        self.ring_assert = None
+        self.ring_release = -1000
+        self.view_before = None
+        self.hold_until = 0
+        self.state_change = {}
+        self.last_frame = -1000
+        self.last_command = -1000
+        self.discarded_command = None
+        self.dropped_sample = None
+        self.expected = Expected()
+
+    # ------------------------------------------------------------------------
+    # Replay
+    # ------------------------------------------------------------------------
+
+    def replay(self, samples, controls):
+        events = [(s[0], 1, i) for i, s in enumerate(samples)]
+        events += [(c.cycle, 0, i) for i, c in enumerate(controls)]
+        events.sort()
+        for cycle, kind, index in events:
+            self.advance(cycle)
+            if kind == 1:
+                _, branch, word = samples[index]
+                self.sample(cycle, branch, word)
+            else:
+                self.control(controls[index])
+        self.advance(1 << 40)
+        return self.expected
+
+    def advance(self, until):
+        if self.core is None:
+            return
+        for carrier in self.core.carriers:
+            while True:
+                ready = carrier.ready_cycle()
+                if ready is None or ready >= until:
+                    break
+                if ready < self.hold_until:
+                    raise StimulusError(
+                        f"carrier {carrier.index} symbol {carrier.symbol} near cycle {ready} "
+                        f"inside a pause that ends at {self.hold_until}")
+                carrier.step(ready)
+                flags, value, _ = carrier.outputs[-1]
+                self.expected.symbols[carrier.index].append((self.segment, flags, value, ready))
+
+    def last_send(self):
+        sends = [c.feeder.last_send for c in self.core.carriers if c.feeder.last_send is not None]
+        return max(sends) if sends else None
+
+    # ------------------------------------------------------------------------
+    # Samples
+    # ------------------------------------------------------------------------
+
+    def sample(self, cycle, branch, word):
+        if self.core is None:
+            if cycle - self.core_assert < RESET_EDGE:
+                raise StimulusError(f"sample at cycle {cycle} on a core reset edge")
+            self.dropped_sample = cycle
+            return
+        if cycle - self.core.release_cycle < 1:
+            raise StimulusError(f"sample at cycle {cycle} on a core reset edge")
+        self.core.write_sample(branch, word, cycle)
+
+    # ------------------------------------------------------------------------
+    # Control lines
+    # ------------------------------------------------------------------------
+
+    def control(self, line):
+        handler = {
+            OP_WRITE: self.ring_write,
+            OP_READ: self.ring_read,
+            OP_CORE_ASSERT: self.core_reset_assert,
+            OP_CORE_RELEASE: self.core_reset_release,
+            OP_RING_ASSERT: self.ring_reset_assert,
+            OP_RING_RELEASE: self.ring_reset_release,
+        }.get(line.op)
+        if line.op in (OP_WRITE, OP_READ):
+            if line.cycle - self.last_frame < FRAME_SPACING:
+                raise StimulusError(f"ring frame at cycle {line.cycle} follows too closely")
+            if self.ring_assert is not None or line.cycle - self.ring_release < 1:
+                raise StimulusError(f"ring frame at cycle {line.cycle} during a ring reset")
+            self.last_frame = line.cycle
+        if handler:
+            handler(line)
+        elif line.op == OP_MARK:
+            self.expected.marks.append((line.cycle, line.data & 1))
+        elif line.op in (OP_WINDOW_START, OP_WINDOW_END):
+            self.expected.window.append(line.cycle)
+
+    def require_pause(self, cycle, what):
+        if self.core is None:
+            return
+        last = self.last_send()
+        if last is not None and last + DRAIN > cycle:
+            raise StimulusError(
+                f"{what} at cycle {cycle} with the symbol of cycle {last} in flight")
+        self.hold_until = max(self.hold_until, cycle + PAUSE_AFTER_WRITE)
+
+    def command_taken(self, cycle):
+        """Whether a command stamped at cycle reaches a running core."""
+        self.last_command = cycle
+        if self.core is None:
+            if cycle - self.core_assert < RESET_EDGE:
+                raise StimulusError(f"command at cycle {cycle} on a core reset edge")
+            self.discarded_command = cycle
+            return False
+        if cycle + CROSSING_EARLY < self.core.release_cycle + 4 + RESET_EDGE:
+            raise StimulusError(f"command at cycle {cycle} within the discard window")
+        return True
+
+    def ring_write(self, line):
+        hop, address, cycle = line.hop, line.address, line.cycle
+        value = self.registers.write(hop, address, line.data)
+        if value is None:
+            return
+
+        if hop == 0:
+            if address in reg.TOP_DATA_PATH:
+                self.require_pause(cycle, "data-path write")
+            if address in reg.TOP_COMMANDS:
+                if self.command_taken(cycle):
+                    self.top_command(address, value, cycle)
+            elif reg.DESKEW0 <= address < reg.DESKEW0 + 4 and self.core is not None:
+                branch = address - reg.DESKEW0
+                self.core.carriers[branch >> 1].set_delay(branch & 1, value)
+                self.state_change[0] = cycle
+            return
+
+        branch = hop - 1
+        if address in reg.SLICE_DATA_PATH:
+            self.require_pause(cycle, "data-path write")
+        if self.core is None or address not in (reg.SNAP, reg.TAP_SEL):
+            return
+        if not self.command_taken(cycle):
+            return
+        equalizer = self.core.slices[branch]
+        if address == reg.SNAP:
+            equalizer.arm(value)
+        else:
+            slot, tap = value & 0xF, value >> 8
+            if slot > SLOTS or tap >= TAPS:
+                raise StimulusError("TAP_SEL outside the defined slots and taps")
+            equalizer.request_tap(slot, tap)
+            if slot == 0 and equalizer.swap_pending():
+                raise AmbiguityError("working-set read while a bank swap is due")
+        self.state_change[hop] = cycle
+
+    def top_command(self, address, value, cycle):
+        if address == reg.CLEAR and value & 1:
+            self.core.clear_flags()
+        for c in (0, 1):
+            if value >> c & 1 and address == reg.FORCE:
+                self.core.carriers[c].controller.force(cycle + CROSSING_LATE)
+            elif value >> c & 1 and address == reg.SLIP:
+                self.core.carriers[c].feeder.slip()
+        self.state_change[0] = cycle
+
+    # ------------------------------------------------------------------------
+    # Reads
+    # ------------------------------------------------------------------------
+
+    def ring_read(self, line):
+        hop, address, cycle = line.hop, line.address, line.cycle
+        core_value = (address in reg.TOP_CORE_VALUES if hop == 0
+                      else address in reg.SLICE_CORE_VALUES)
+        if not core_value:
+            value, mask = self.registers.config_read(hop, address), 0xFFFF
+        elif self.core is None:
+            if cycle - self.core_assert < 100:
+                raise StimulusError(f"core read at cycle {cycle} right after a core reset")
+            value, mask = 0, 0xFFFF
+        else:
+            value, mask = self.core_read(hop, address, cycle)
+        mask &= line.mask
+        line.data = value & mask
+        line.mask = mask
+        self.expected.reads.append(line)
+
+    def core_read(self, hop, address, cycle):
+        if cycle - self.core.release_cycle < FRESH_AFTER_RELEASE:
+            raise StimulusError(f"core read at cycle {cycle} too soon after release")
+        last = self.last_send()
+        if last is not None and last + READ_SETTLE > cycle:
+            raise StimulusError(f"core read at cycle {cycle} with symbol of cycle {last} recent")
+        if cycle - self.state_change.get(hop, -1000) < READ_SETTLE:
+            raise StimulusError(f"core read at cycle {cycle} too soon after a command")
+        self.hold_until = max(self.hold_until, cycle + CROSSING_LATE)
+        for carrier in self.core.carriers:
+            carrier.controller.check_read(cycle)
+
+        if hop == 0:
+            if reg.MSE0 <= address < reg.MSE0 + 4:
+                return self.core.monitor(address - reg.MSE0).figure, 0xFFFF
+            if address == reg.STATUS:
+                return self.status()
+            switches = [c.controller.switches & 0xFF for c in self.core.carriers]
+            return switches[0] | switches[1] << 8, 0xFFFF
+
+        equalizer = self.core.slices[hop - 1]
+        if address == reg.SNAP:
+            return equalizer.armed_slot, 0xFFFF
+        if address == reg.SNAP_INFO:
+            return equalizer.snap_info(), 0xFFFF
+        if address == reg.EPOCHS:
+            if equalizer.swaps:
+                return 0, 0
+            return equalizer.epochs_completed & 0xFFFF, 0xFFFF
+        if address == reg.TAP_STATUS:
+            mask = 0xFFFF if equalizer.tap_known else 0x8000
+            return 0x8000 | int(equalizer.tap_ready), mask
+        if not (equalizer.tap_known and equalizer.tap_ready):
+            return 0, 0
+        part = equalizer.tap_value[0] if address == reg.TAP_I else equalizer.tap_value[1]
+        return part & 0xFFFF, 0xFFFF
+
+    def status(self):
+        value = 0x8000 | self.core.overrun_bits() << 10
+        mask = 0xFFFF
+        for c, carrier in enumerate(self.core.carriers):
+            controller = carrier.controller
+            states = controller.states[-3:]
+            bits = controller.status_bits()[:4]
+            for position, bit in enumerate(bits):
+                value |= int(bit) << (2 * position + c)
+                recent = {s[position] for s in states}
+                if len(recent) > 1 or (position == 2 and not states):
+                    mask &= ~(1 << (2 * position + c))
+            value |= int(controller.dropped) << (8 + c)
+        return value, mask
+
+    # ------------------------------------------------------------------------
+    # Resets
+    # ------------------------------------------------------------------------
+
+    def core_reset_assert(self, line):
+        if self.core is None:
+            raise StimulusError("core reset asserted twice")
+        cycle = line.cycle
+        for c in (0, 1):
+            late = [s for s in self.expected.symbols[c] if s[0] == self.segment
+                    and s[3] + DRAIN > cycle]
+            if len(late) > IN_FLIGHT_MAX:
+                raise StimulusError(f"{len(late)} symbols in flight at the core reset")
+        if any(unit.armed_slot for unit in self.core.slices):
+            raise AmbiguityError("snapshot armed across a core reset")
+        if cycle - self.last_command < CROSSING_LATE:
+            raise StimulusError(f"command at cycle {self.last_command} meets the core reset")
+        self.core = None
+        self.core_assert = cycle
+        self.segment += 1
+        self.hold_until = 0
+
+    def core_reset_release(self, line):
+        if self.core is not None:
+            raise StimulusError("core reset released without assertion")
+        if self.dropped_sample is not None and line.cycle - self.dropped_sample < RESET_EDGE:
+            raise StimulusError(f"sample at cycle {self.dropped_sample} on a core reset edge")
+        if (self.discarded_command is not None
+                and line.cycle - self.discarded_command < CROSSING_LATE):
+            raise StimulusError(f"command at cycle {self.discarded_command} meets the release")
+        self.core = Core(self.registers, self.params, line.cycle)
+        self.cores.append(self.core)
+        self.core_assert = None
+        self.discarded_command = None
+        self.dropped_sample = None
+
+    def ring_reset_assert(self, line):
+        self.ring_assert = line.cycle
+        self.view_before = self.registers.core_view()
+        if self.core is not None and any(unit.armed_slot for unit in self.core.slices):
+            raise AmbiguityError("snapshot armed across a ring reset")
+        self.registers.reset()
+
+    def ring_reset_release(self, line):
+        if self.registers.core_view() != self.view_before:
+            raise StimulusError("ring reset changes configuration that the core uses")
+        self.ring_assert = None
+        self.ring_release = line.cycle
