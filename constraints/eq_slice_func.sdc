@@ -1,0 +1,6 @@
+# ============================================================================
+# eq_slice_func.sdc : equalizer slice, functional mode
+# ============================================================================
+
+set ::sdc_mode func
+source constraints/eq_slice.sdc

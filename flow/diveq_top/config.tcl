@@ -1,0 +1,65 @@
+# ============================================================================
+# config.tcl : layout settings of the top level
+# ============================================================================
+
+set design       diveq_top
+set threads      4
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir     $::env(SRAM_DIR)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set slice_macro  eq_slice
+set fifo_macro   RM_IHPSG13_2P_256x32_c2_bm_bist
+
+set lef_files [list \
+    $platform_dir/lef/sg13g2_tech.lef \
+    $platform_dir/lef/sg13g2_stdcell.lef \
+    $sram_dir/lef/$fifo_macro.lef \
+    $::env(SLICE_LEF)]
+
+# The kit has no FIFO view at -40 C, so the fast corner takes the -55 C one.
+set corners {slow fast}
+set lib_files(slow) [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/${fifo_macro}_slow_1p08V_125C.lib \
+    $::env(SLICE_SLOW_LIB)]
+set lib_files(fast) [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${fifo_macro}_fast_1p32V_m55C.lib \
+    $::env(SLICE_FAST_LIB)]
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tie_cells      {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site_name     CoreSite
+set core_margin   17.5
+set strip_height  283.5
+set slice_channel 30.0
+set band_height   10.0
+set slice_halo    2.0
+set fifo_halo     10.0
+set fifo_edge_gap 40.0
+
+# Global routes start at Metal2, as Metal1 holds the rails and the pin access.
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set route_layers  Metal2-TopMetal1
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.60

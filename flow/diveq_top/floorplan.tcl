@@ -1,0 +1,197 @@
+# ============================================================================
+# floorplan.tcl : die, slices, FIFOs and rows of the top
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/config.tcl
+set_thread_count $threads
+
+foreach lef $lef_files {
+    read_lef $lef
+}
+source $flow_dir/libraries.tcl
+source $flow_dir/lookup.tcl
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+
+foreach lib [$db getLibs] {
+    if {[set site [$lib findSite $site_name]] ne "NULL"} break
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+set slice_width  [[$db findMaster $slice_macro] getWidth]
+set slice_height [[$db findMaster $slice_macro] getHeight]
+set fifo_width   [[$db findMaster $fifo_macro] getWidth]
+
+set channel     [ord::microns_to_dbu $slice_channel]
+set halo(slice) [ord::microns_to_dbu $slice_halo]
+set halo(fifo)  [ord::microns_to_dbu $fifo_halo]
+
+# Standard-cell area as synthesized
+set cell_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        incr cell_area [expr {[$master getWidth] * [$master getHeight]}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Die and core
+# ----------------------------------------------------------------------------
+
+# The strip is a whole number of rows, so that the south slices and the FIFOs sit on the row grid.
+set strip [expr {round([ord::microns_to_dbu $strip_height] / double($row_height)) * $row_height}]
+
+# The band gets whole rows above the north slices' halo. Row cutting drops a strip of two rows
+# between a macro and the core edge, so the band must keep three.
+set north_top   [expr {$strip + 2 * $slice_height + $channel + $halo(slice)}]
+set band_rows   [expr {max(3, int(ceil([ord::microns_to_dbu $band_height] / double($row_height))))}]
+set core_rows   [expr {int(ceil($north_top / double($row_height))) + $band_rows}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width  [expr {int(ceil((2 * $slice_width + $channel) / double($site_width))) * $site_width}]
+
+# The core's corner snaps to the site grid counted from the die's, so the margin is rounded up to it.
+set margin_x    [expr {int(ceil([ord::microns_to_dbu $core_margin] / double($site_width))) * $site_width}]
+set margin_y    [expr {int(ceil([ord::microns_to_dbu $core_margin] / double($row_height))) * $row_height}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+set core_east   [expr {$margin_x + $core_width}]
+set core_north  [expr {$margin_y + $core_height}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [lmap v [list 0 0 $die_width $die_height] {ord::dbu_to_microns $v}] \
+    -core_area [lmap v [list $margin_x $margin_y $core_east $core_north] {ord::dbu_to_microns $v}]
+source $flow_dir/../common/make_tracks.tcl
+set_routing_layers -signal $route_layers
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+
+# u_slice0 and u_slice2 sit on the strip, u_slice1 and u_slice3 above them. The east column is
+# mirrored so that every slice has its bus pins at the vertical channel.
+set south_y [expr {$margin_y + $strip}]
+set north_y [expr {$south_y + $slice_height + $channel}]
+set west_x  $margin_x
+set east_x  [expr {$margin_x + $slice_width + $channel}]
+
+dict for {branch inst} [macros_by_branch $slice_macro {^u_slice(\d+)$}] {
+    set x      [expr {$branch < 2 ? $west_x : $east_x}]
+    set y      [expr {$branch % 2 ? $north_y : $south_y}]
+    set orient [expr {$branch < 2 ? "R0" : "MY"}]
+    place_macro -macro_name [$inst getName] -orientation $orient -exact \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# FIFOs
+# ----------------------------------------------------------------------------
+
+# FIFO b lies under the column of branch b, against the south core edge. MX turns its pin edge
+# north, towards the logic rows.
+set fifo_pitch [expr {$fifo_width + 2 * $halo(fifo)}]
+set fifo_gap   [ord::microns_to_dbu $fifo_edge_gap]
+
+dict for {branch inst} [macros_by_branch $fifo_macro {u_fifo(\d+)}] {
+    if {$branch < 2} {
+        set x [expr {$margin_x + $fifo_gap + $branch * $fifo_pitch}]
+    } else {
+        set x [expr {$core_east - $fifo_gap - $fifo_width - (3 - $branch) * $fifo_pitch}]
+    }
+    set x [expr {$margin_x + ($x - $margin_x) / $site_width * $site_width}]
+    place_macro -macro_name [$inst getName] -orientation MX -exact \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $margin_y]]
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Halos and rows
+# ----------------------------------------------------------------------------
+
+set kept_area(slice) 0
+set kept_area(fifo)  0
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] \
+        $slice_macro { set kind slice } \
+        $fifo_macro  { set kind fifo } \
+        default      { continue }
+    set box [$inst getBBox]
+    set x1 [expr {max([$box xMin] - $halo($kind), $margin_x)}]
+    set y1 [expr {max([$box yMin] - $halo($kind), $margin_y)}]
+    set x2 [expr {min([$box xMax] + $halo($kind), $core_east)}]
+    set y2 [expr {min([$box yMax] + $halo($kind), $core_north)}]
+    odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+    incr kept_area($kind) [expr {($x2 - $x1) * ($y2 - $y1)}]
+}
+
+# The kit has no tap or end-cap cells, so cutting the rows is all that this step does. The
+# blockages above keep cells out of the wider FIFO halo.
+cut_rows -halo_width_x $slice_halo -halo_width_y $slice_halo
+
+# Soft blockages keep the global placer out of the channels and the band, which take only ties
+# and buffers.
+set channel_x1 [expr {$west_x + $slice_width + $halo(slice)}]
+set channel_x2 [expr {$east_x - $halo(slice)}]
+set channel_y1 [expr {$south_y + $slice_height + $halo(slice)}]
+set channel_y2 [expr {$north_y - $halo(slice)}]
+set strip_top  [expr {$south_y - $halo(slice)}]
+set band_y     [expr {$north_y + $slice_height + $halo(slice)}]
+foreach {x1 y1 x2 y2} [list \
+        $channel_x1 $strip_top  $channel_x2 $channel_y1 \
+        $margin_x   $channel_y1 $core_east  $channel_y2 \
+        $channel_x1 $channel_y2 $channel_x2 $band_y \
+        $margin_x   $band_y     $core_east  $core_north] {
+    [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+}
+
+# ----------------------------------------------------------------------------
+# Pins, ties, grid and routing blockages
+# ----------------------------------------------------------------------------
+
+source $flow_dir/pins.tcl
+source $flow_dir/ties.tcl
+source $flow_dir/pdn.tcl
+source $flow_dir/blockages.tcl
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+set core_area  [expr {double($core_width) * $core_height}]
+set free_area  [expr {$core_area - $kept_area(slice) - $kept_area(fifo)}]
+set strip_area [expr {double($core_width) * ($strip - $halo(slice)) - $kept_area(fifo)}]
+
+set report [open $::env(RESULTS_DIR)/floorplan.txt w]
+foreach {name value} [list \
+        die_um         "[ord::dbu_to_microns $die_width] x [ord::dbu_to_microns $die_height]" \
+        core_um        "[ord::dbu_to_microns $core_width] x [ord::dbu_to_microns $core_height]" \
+        margin_um      "[ord::dbu_to_microns $margin_x] x [ord::dbu_to_microns $margin_y]" \
+        slice_um       "[ord::dbu_to_microns $slice_width] x [ord::dbu_to_microns $slice_height]" \
+        strip_um       [ord::dbu_to_microns $strip] \
+        band_um        [ord::dbu_to_microns [expr {$core_north - $north_y - $slice_height}]] \
+        core_mm2       [format %.4f [expr {$core_area / 1e12}]] \
+        free_mm2       [format %.4f [expr {$free_area / 1e12}]] \
+        strip_free_mm2 [format %.4f [expr {$strip_area / 1e12}]] \
+        cell_mm2       [format %.4f [expr {$cell_area / 1e12}]] \
+        utilization    [format %.1f [expr {100.0 * $cell_area / $free_area}]] \
+        strip_use      [format %.1f [expr {100.0 * $cell_area / $strip_area}]]] {
+    puts $report [format "%-15s %s" $name $value]
+}
+close $report
+
+write_db  $::env(RESULTS_DIR)/floorplan.odb
+write_def $::env(RESULTS_DIR)/floorplan.def

@@ -1,0 +1,45 @@
+# ============================================================================
+# place.tcl : global and detailed placement of the top
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/config.tcl
+set_thread_count $threads
+
+source $flow_dir/libraries.tcl
+read_db $::env(RESULTS_DIR)/floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# Setup repair ahead of the clock tree
+repair_timing -setup
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set report $::env(RESULTS_DIR)/place_timing.txt
+report_worst_slack -max -digits 3 > $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+write_db  $::env(RESULTS_DIR)/placed.odb
+write_def $::env(RESULTS_DIR)/placed.def
+write_verilog $::env(RESULTS_DIR)/placed.v

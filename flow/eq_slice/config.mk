@@ -1,0 +1,77 @@
+# ============================================================================
+# config.mk : layout settings of the equalizer slice
+# ============================================================================
+
+export DESIGN_NAME     = eq_slice
+export DESIGN_NICKNAME = eq_slice
+export PLATFORM        = ihp-sg13g2
+
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ----------------------------------------------------------------------------
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/eq_slice.sdc
+
+# The SRAM views come from the kit. The flow's own copy of the Liberty gives
+# A_DOUT a load limit of 6.4e-14 pF, which no net can meet.
+export SRAM_CELL       = RM_IHPSG13_1P_64x64_c2_bm_bist
+export SRAM_VIEWS      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_CELL).lef
+
+# The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline and core on the site grid (0.48 um) and the row grid (3.78 um)
+export DIE_AREA  = 0 0 1632.00 623.70
+export CORE_AREA = 4.80 7.56 1627.20 616.14
+
+export TARGET_UTILIZATION    = 52
+export UTILIZATION_TOLERANCE = 5
+export MACRO_HALO            = 10
+export SRAM_CHANNEL          = 40
+export SRAM_ORIENTATION      = R0
+export PIN_LAYER             = Metal4
+export PIN_PITCH             = 1.92
+
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/common/make_tracks.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/common/scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/eq_slice/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/eq_slice/macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/common/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/eq_slice/pdn.tcl
+
+# Metal1 holds the cell pins and the rails, and signals route on Metal2 to
+# Metal5. Nothing of the slice but its supply straps lies above Metal5.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# A density just over the utilization target spreads the cells evenly.
+export PLACE_DENSITY = 0.56
+
+# Timing-driven global placement strung long nets with chains of the
+# smallest buffer (twelve in a row on one SRAM data select, 7.8 ns late).
+# Repair after global placement buffers them as trees instead.
+export GPL_TIMING_DRIVEN = 0
+
+# The Liberty slew limit of 2.5 ns lets repair leave edges that take a third
+# of the period. Repair works to 40% of each limit instead.
+export SLEW_MARGIN = 60
+export CAP_MARGIN  = 20
+
+export PRE_RESIZE_TCL        = $(FLOW_SCRIPTS)/eq_slice/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/common/place_repair.tcl
