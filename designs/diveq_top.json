@@ -81,7 +81,8 @@
   "model": "model/diveq/design.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "eq_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -217,10 +217,10 @@ sample history therefore holds 18 + 2 x GRAD_DELAY = 26 samples.
 5.4 Epochs, update and bank swap
 --------------------------------
 
-An epoch is E symbols, with E taken from ``EPOCH`` at the start of each
-epoch; values below SWAP_SYMBOLS count as SWAP_SYMBOLS. Epoch 0 starts at the
-slice's first symbol after core reset. With J the last symbol of an epoch
-and ``mu`` the step size (``STEP``) at that time::
+An epoch is E symbols, with E and the step size ``mu`` taken from ``EPOCH``
+and ``STEP`` at the start of each epoch; values of E below SWAP_SYMBOLS count
+as SWAP_SYMBOLS. Epoch 0 starts at the slice's first symbol after core
+reset. With J the last symbol of an epoch::
 
     delta_i = (a_i + 2^(mu - 1)) >>> mu     for mu >= 1 (a_i for mu = 0)
     h_new_i = sat_12(h_old_i + delta_i)      (I and Q)
@@ -286,23 +286,25 @@ branches. Sample R_b of branch b is available when ``W_b > R_b``.
 
 After core reset the feeder takes both delays from the ring registers,
 computes ``C = max(D_0, D_1)`` over the carrier's two branches and sets
-``R_b = C - D_b``. It starts once FEED_START cycles have passed and both
-branches have samples ``R_b`` and ``R_b + 1`` available. From then on it sends
-a symbol whenever both branches have samples ``R_b`` and ``R_b + 1``
-available and at least STEPS cycles have passed since its last symbol. It
-reads both FIFOs in the same cycle and sends the pair of samples
-``{R_b, R_b + 1}`` of each branch to that branch's slice in the same cycle,
-then advances both pointers by 2. Every sample is read once, whatever the
-spacing of the valids.
+``R_b = C - D_b``. It starts once FEED_START cycles have passed and both branches
+have samples ``R_b`` and ``R_b + 1`` available. Until it starts, the feeder
+recomputes the pointers whenever a delay changes, so delays written after
+core reset and before the first symbol are the initial delays of both
+branches. From then on it sends a symbol whenever both branches have samples
+``R_b`` and ``R_b + 1`` available and at least STEPS cycles have passed since
+its last symbol. It reads both FIFOs in the same cycle and sends the pair of
+samples ``{R_b, R_b + 1}`` of each branch to that branch's slice in the same
+cycle, then advances both pointers by 2. Every sample is read once, whatever
+the spacing of the valids.
 
 A ``SLIP`` command advances both pointers of the carrier by 1 before the next
 symbol, which moves both slices by T/2.
 
-A delay written for the standby branch is applied between two symbols when
-no crossfade is running: ``R_s = R_s + D_old - D_new``. In the same cycle the
-branch's MSE average is set to full scale, so no switch starts before it has
-converged again. A delay written for the active branch waits until that
-branch is the standby, or until the next core reset.
+After the start, a delay written for the standby branch is applied between
+two symbols when no crossfade is running: ``R_s = R_s + D_old - D_new``. In
+the same cycle the branch's MSE average is set to full scale, so no switch
+starts before it has converged again. A delay written for the active branch
+waits until that branch is the standby, or until the next core reset.
 
 A write that would overwrite a word not yet read (``W_b - R_b`` reaching
 256) sets the branch's overrun flag. The delay and the arrival skew between
@@ -338,7 +340,7 @@ Each branch has a monitor that takes, for every symbol, the branch's filter
 output ``y`` and a reference point ``r``::
 
     eI = sat_14((rI - yI) << (q - 1)),  eQ likewise
-    p  = eI^2 + eQ^2                                (27 bits, unsigned)
+    p  = min(eI^2 + eQ^2, 2^27 - 1)                 (27 bits, unsigned)
     m  = m + ((p - m) >>> L)
 
 The shift by ``q - 1`` scales the error to the point spacing, so that half
@@ -363,6 +365,10 @@ The controller evaluates each carrier once per symbol, after the MSE update
 of that symbol. All that an evaluation after symbol n decides (start of a
 crossfade, fade state, adaptation hold) applies from symbol n + 2 on.
 
+The evaluation after symbol n takes the roles and k of symbol n. After the
+last symbol of a crossfade (k = 64) the old active branch is therefore still
+the active one in the conditions, and no switch starts at that evaluation.
+
 7.2 Conditions
 --------------
 
@@ -378,9 +384,14 @@ hold-off over   at least ``16 x HOLDOFF`` symbols since core reset release or
                 since the last role swap
 =============== =================================================================
 
+The hold-off counts the symbols from the first symbol after core reset, or
+from the first symbol with the swapped roles, up to and including the symbol
+just evaluated.
+
 While the fade condition holds, the carrier is in the fade state: the standby
 slice gets ``dec_hold = 1`` and its monitor measures it against its own
-nearest point.
+nearest point. The fade state found after symbol n applies to the branch that
+is the standby at symbol n + 2, after any role swap in between.
 
 7.3 Switches
 ------------

@@ -10,7 +10,7 @@ import sys
 
 from diveq import readings
 from diveq import registers as ring
-from diveq.design import OP_READ, Design
+from diveq.design import OP_READ, OP_WRITE, RELEASE_EDGES, Design
 from scenario import Profile, Scenario
 from stimulus import polar
 
@@ -61,7 +61,6 @@ def profile(q, channel, noise, **options):
 
 
 def configure(scenario, qam, step=10, epoch=32, steps=None, epochs=None):
-    scenario.cursor = 10
     scenario.write(0, ring.QAM, qam)
     for branch in range(4):
         scenario.write(branch + 1, ring.STEP, steps[branch] if steps else step)
@@ -177,8 +176,11 @@ def check_core_reset(result):
     release = result.cores[1].release_cycle
     during = [line for line in result.reads(0, ring.STATUS) if line.cycle < release][-1]
     require(during.data == 0 and during.mask == 0xFFFF, "STATUS during the reset is not 0")
+    dropped = result.cores[1].dropped_samples
+    require(len(dropped) == 4 and {s[0] for s in dropped} == {release},
+            "no sample at the first edge after release")
     first = [s for s in result.scenario.samples if s[0] > release][0]
-    require(first[0] == release + 1, "no sample in the first cycle after release")
+    require(first[0] == release + RELEASE_EDGES, "no sample at the first edge that is taken")
 
 
 # ============================================================================
@@ -188,7 +190,6 @@ def check_core_reset(result):
 def build_ring_reset(scenario):
     # Configuration stays at its reset values, so the reset changes nothing
     # that the core uses; CTRL acts only at a core reset.
-    scenario.cursor = 10
     scenario.write(0, ring.CTRL, 0x0003)
     scenario.read(0, ring.CTRL)
     scenario.carrier(0, profile(5, FAINT, 0.15))
@@ -198,16 +199,29 @@ def build_ring_reset(scenario):
     scenario.force(0b01, mark=False)
 
     first, _ = scenario.stream(2400)
-    _, release = scenario.ring_reset(first + 9000)
-    scenario.frame_at(release + 1, OP_READ, 1, ring.STEP)
+
+    # write at the first ring edge after release, dropped
+    _, release = scenario.ring_reset(first + 5000)
+    scenario.frame_at(scenario.release_frame_cycle(release, 0), OP_WRITE, 0, ring.CTRL, 0x0002,
+                      mask=0)
     scenario.frame_at(release + 60, OP_READ, 0, ring.CTRL)
-    scenario.frame_at(release + 100, OP_READ, 0, ring.QAM)
-    scenario.frame_at(release + 140, OP_READ, 4, ring.ID)
+
+    # write at the fifth ring edge after release, taken
+    _, release = scenario.ring_reset(first + 10000)
+    scenario.frame_at(scenario.release_frame_cycle(release, RELEASE_EDGES), OP_WRITE, 0,
+                      ring.CTRL, 0x0001, mask=0)
+    scenario.frame_at(release + 60, OP_READ, 1, ring.STEP)
+    scenario.frame_at(release + 100, OP_READ, 0, ring.CTRL)
+    scenario.frame_at(release + 140, OP_READ, 0, ring.QAM)
+    scenario.frame_at(release + 180, OP_READ, 4, ring.ID)
     scenario.status_reads()
     scenario.read(0, ring.CTRL)
 
 
 def check_ring_reset(result):
+    require(len(result.design.dropped_frames) == 1, "the frame at the first ring edge was taken")
+    control = [line.data for line in result.reads(0, ring.CTRL)]
+    require(control == [0x0003, 0x0000, 0x0001, 0x0001], "CTRL does not show the reset window")
     require(len(result.events(0, 0, "swap")) == 1, "carrier 0 needs exactly one swap")
     require(not result.starts(0, 1), "carrier 1 switched")
     for c in (0, 1):
@@ -359,7 +373,6 @@ LIMITS_FADE = 2000
 
 
 def build_limits(scenario):
-    scenario.cursor = 10
     for hop, address, data, final in (
             (0, ring.QAM, 0x0077, 0x0022), (0, ring.CTRL, 0xFFFF, 0x0000),
             (0, ring.DESKEW0, 0xFFFF, 0x0000), (0, ring.HOLDOFF, 0xFFFF, None),
@@ -394,8 +407,7 @@ def build_limits(scenario):
     scenario.read(0, ring.LEAK)
 
     # The fade switch waits for the hold-off of 4,064 symbols. A shorter
-    # HOLDOFF written at a pause then frees it at a known symbol, because the
-    # exact count at which the hold-off ends is left open.
+    # HOLDOFF written at a pause then frees it at a known symbol.
     scenario.impair(0, 0, LIMITS_FADE - 900, gain=0.05, noise=25.0)
     scenario.stream(2900)
     scenario.status_reads()
@@ -552,11 +564,6 @@ RUNS = {
 # ============================================================================
 
 def check_common(result):
-    for segment in range(len(result.cores)):
-        for c in (0, 1):
-            for event in result.starts(segment, c):
-                require(not event[3], f"carrier {c} switch at symbol {event[1]} waits only "
-                        "for the hold-off count")
     for line in result.expected.reads:
         require(line.mask != 0, f"read of {line.address:#x} at hop {line.hop} "
                 f"(cycle {line.cycle}) has no defined bits")

@@ -8,7 +8,7 @@ from dataclasses import dataclass
 from diveq import registers as ring
 from diveq.design import (OP_CORE_ASSERT, OP_CORE_RELEASE, OP_END, OP_MARK, OP_READ,
                           OP_RING_ASSERT, OP_RING_RELEASE, OP_WINDOW_END, OP_WINDOW_START,
-                          OP_WRITE, Control)
+                          OP_WRITE, RELEASE_EDGES, Control, frame_start_edge, release_edge)
 from stimulus import Branch, Impairment, SymbolSource
 
 # cycle gaps kept by the stimulus
@@ -20,6 +20,10 @@ COMMAND_GAP = 420
 READ_HOLD = 100
 RELEASE_GAP = 440
 END_GAP = 400
+
+# Frames start eight ring periods (43 core cycles) after a ring release, well
+# clear of the four ring edges at which the node still drops words.
+RING_SETTLE = 43
 
 
 @dataclass
@@ -55,13 +59,14 @@ class Scenario:
         self.rng = random.Random(seed)
         self.samples = []
         self.controls = []
-        self.cursor = 0
+        self.cursor = RING_SETTLE
         self.last_frame = -1000
         self.last_sample = -1000
         self.last_data_write = -1000
         self.last_command = {}
         self.resume = 0
         self.release = 0
+        self.ring_release = 0
         self.delays = [0, 0, 0, 0]
         self.profiles = [None, None]
         self.streams = [None, None]
@@ -94,7 +99,8 @@ class Scenario:
     # ------------------------------------------------------------------------
 
     def stream(self, symbols, carriers=(0, 1), spacing=3, irregular=False):
-        start = max(self.cursor, self.last_data_write + RESUME_GAP, self.resume, self.release + 1)
+        start = max(self.cursor, self.last_data_write + RESUME_GAP, self.resume,
+                    self.release + RELEASE_EDGES)
         plans = []
         for c in carriers:
             stream = self.streams[c]
@@ -149,7 +155,8 @@ class Scenario:
     # ------------------------------------------------------------------------
 
     def frame(self, op, hop, address, data=0, mask=0, earliest=0):
-        stamp = max(self.cursor, self.last_frame + FRAME_GAP, earliest)
+        stamp = max(self.cursor, self.last_frame + FRAME_GAP, self.ring_release + RING_SETTLE,
+                    earliest)
         self.controls.append(Control(stamp, op, hop, address, data, mask))
         self.last_frame = stamp
         self.cursor = stamp
@@ -246,7 +253,10 @@ class Scenario:
         self.cursor = max(self.cursor, cycle)
 
     def core_reset(self, hold=300, dropped_samples=False, read_during=None):
-        assert_cycle = max([self.cursor] + [c + 100 for c in self.last_command.values()])
+        """With dropped_samples, samples also come during the reset and at the first
+        edge after its release."""
+        assert_cycle = max([self.cursor, self.resume]
+                           + [c + 100 for c in self.last_command.values()])
         self.controls.append(Control(assert_cycle, OP_CORE_ASSERT))
         release = assert_cycle + hold
         if dropped_samples:
@@ -266,16 +276,36 @@ class Scenario:
         self.release = release
         self.cursor = release + 1
         for c in (0, 1):
-            if self.profiles[c] is not None:
-                self.carrier(c, self.profiles[c])
-                self.streams[c].last_cycle = [release - 2, release - 2]
+            if self.profiles[c] is None:
+                continue
+            self.carrier(c, self.profiles[c])
+            stream = self.streams[c]
+            if dropped_samples:
+                for a in (0, 1):
+                    self.samples.append((release, 2 * c + a, stream.branches[a].sample(0)))
+            stream.last_cycle = [release + RELEASE_EDGES - 3] * 2
         return assert_cycle, release
 
     def ring_reset(self, cycle, hold=120):
-        """Ring reset placed inside running traffic, which needs no pause."""
+        """Ring reset placed inside running traffic, which needs no pause. The
+        release moves on until a frame stamped with it starts at the first ring
+        edge after it."""
+        release = cycle + hold
+        while frame_start_edge(release) != release_edge(release):
+            release += 1
         self.controls.append(Control(cycle, OP_RING_ASSERT))
-        self.controls.append(Control(cycle + hold, OP_RING_RELEASE))
-        return cycle, cycle + hold
+        self.controls.append(Control(release, OP_RING_RELEASE))
+        self.ring_release = release
+        return cycle, release
+
+    def release_frame_cycle(self, release, edges_after):
+        """First stamp of a frame that starts the given number of ring edges after
+        the first edge that follows a ring release."""
+        edge = release_edge(release) + edges_after
+        stamp = release
+        while frame_start_edge(stamp) < edge:
+            stamp += 1
+        return stamp
 
     def frame_at(self, cycle, op, hop, address, data=0, mask=0xFFFF):
         self.controls.append(Control(cycle, op, hop, address, data, mask))

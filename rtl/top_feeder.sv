@@ -61,14 +61,15 @@ module top_feeder #(
     assign gap_done = (gap == GAP_BITS'(STEPS));
     assign issue    = started && !adjust && gap_done && (ready == 2'b11);
 
-    // Pointers
+    // Pointers follow the delays until the first symbol, so delays written
+    // after reset but before traffic are taken as the initial ones.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             started       <= 1'b0;
             pointer       <= '0;
             delay_applied <= '0;
         end else if (!started) begin
-            started <= feed_enable;
+            started <= feed_enable && (ready == 2'b11) && (delay == delay_applied);
             for (int b = 0; b < 2; b++) begin
                 pointer[b]       <= {4'd0, common - delay[b]};
                 delay_applied[b] <= delay[b];

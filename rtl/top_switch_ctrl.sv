@@ -69,6 +69,7 @@ module top_switch_ctrl #(
         logic [11:0] holdoff_next;
         logic        holdoff_over;
         logic        running;
+        logic        busy;
         logic        swap;
         logic        start;
         logic        accept;
@@ -76,9 +77,10 @@ module top_switch_ctrl #(
         logic        drop_timeout;
         logic        take_prev;
 
-        // Conditions on the figures after this symbol
-        assign figure_active  = role ? figure[2*c+1] : figure[2*c];
-        assign figure_standby = role ? figure[2*c]   : figure[2*c+1];
+        // The conditions take the roles of the symbol just measured, which
+        // differ from role on the last symbol of a crossfade.
+        assign figure_active  = prev_role ? figure[2*c+1] : figure[2*c];
+        assign figure_standby = prev_role ? figure[2*c]   : figure[2*c+1];
         assign standby_margin = {1'b0, figure_standby} + {1'b0, hyst};
 
         assign decide      = evaluate[c];
@@ -90,8 +92,9 @@ module top_switch_ctrl #(
         assign holdoff_next = (holdoff_count == HOLDOFF_MAX) ? HOLDOFF_MAX : holdoff_count + 12'd1;
         assign holdoff_over = holdoff_next >= holdoff_symbols;
         assign running      = (k != 7'd0);
+        assign busy         = running || (prev_k != 7'd0);
         assign swap         = (k == K_FULL);
-        assign start        = !running && cond_conv && (pending || (cond_fade && cond_margin && holdoff_over));
+        assign start        = !busy && cond_conv && (pending || (cond_fade && cond_margin && holdoff_over));
 
         // Roles, k and fade state for the symbol after next
         always_ff @(posedge clk or negedge rst_n) begin
@@ -115,11 +118,17 @@ module top_switch_ctrl #(
                 eval_parity   <= !eval_parity;
                 faded         <= cond_fade;
                 holdoff_count <= holdoff_next;
-                if (swap) begin
-                    role          <= !role;
-                    k             <= '0;
-                    swaps         <= swaps + 8'd1;
+
+                // The hold-off counts from the first symbol with the new
+                // roles, so it restarts after the symbol with k = 64.
+                if (prev_k == K_FULL) begin
                     holdoff_count <= '0;
+                end
+
+                if (swap) begin
+                    role  <= !role;
+                    k     <= '0;
+                    swaps <= swaps + 8'd1;
                 end else if (running) begin
                     k <= k + 7'd1;
                 end else if (start) begin

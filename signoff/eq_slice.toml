@@ -28,6 +28,10 @@ sdc  = ["constraints/eq_slice_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The bench runs the slice where it stands, inside the top, beside the FIFOs.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # ----------------------------------------------------------------------------
 # Port budgets of the slice, from the bus plan
 # ----------------------------------------------------------------------------

@@ -78,10 +78,8 @@ class SwitchController:
             self.blocked.append(t)
 
         if not busy and (forced or faded):
-            holdoff_bound = faded and not forced and t - self.last_swap < 16 * config.holdoff
             self.start_symbol = t + 2
-            self.events.append(("start", t + 2, "forced" if forced else "fade",
-                                holdoff_bound, cycle))
+            self.events.append(("start", t + 2, "forced" if forced else "fade", cycle))
             self.request = None
 
         self.fade_by_symbol[t + 2] = (fade, self.active ^ 1)

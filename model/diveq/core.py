@@ -105,6 +105,7 @@ class Carrier:
 class Core:
     def __init__(self, registers, params, release_cycle):
         self.release_cycle = release_cycle
+        self.dropped_samples = []
         self.slices = [EqualizerSlice(params) for _ in range(4)]
         self.carriers = [
             Carrier(c, self.slices[2 * c:2 * c + 2], registers, params, release_cycle)

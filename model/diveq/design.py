@@ -33,6 +33,32 @@ READ_SETTLE = 360
 FRESH_AFTER_RELEASE = 400
 RESET_EDGE = 3
 IN_FLIGHT_MAX = 12
+CORE_READ_TIME = 100
+
+# Transfers sampled at the first four rising edges after a reset release are
+# dropped, so the first one taken is sampled at the fifth.
+RELEASE_EDGES = 4
+
+# Clock placement of the bench in ps from the core edge of cycle 0. A reset
+# line stamped r releases half a core period before the edge of cycle r.
+CORE_PERIOD_PS = 7500
+RING_PERIOD_PS = 40000
+RING_PHASE_PS = -450
+
+
+def ring_edge_after(time_ps):
+    """Index of the first ring rising edge after the given time."""
+    return (time_ps - RING_PHASE_PS) // RING_PERIOD_PS + 1
+
+
+def frame_start_edge(cycle):
+    """Ring edge that samples the first word of a frame stamped at cycle."""
+    return ring_edge_after(cycle * CORE_PERIOD_PS)
+
+
+def release_edge(cycle):
+    """First ring edge after a ring reset release stamped at cycle."""
+    return ring_edge_after(cycle * CORE_PERIOD_PS - CORE_PERIOD_PS // 2)
 
 
 class StimulusError(Exception):
@@ -66,14 +92,16 @@ class Design:
         self.segment = 0
         self.core_assert = None
         self.ring_assert = None
-        self.ring_release = -1000
+        self.ring_release = 0
         self.view_before = None
         self.hold_until = 0
         self.state_change = {}
         self.last_frame = -1000
         self.last_command = -1000
+        self.last_core_read = -1000
         self.discarded_command = None
         self.dropped_sample = None
+        self.dropped_frames = []
         self.expected = Expected()
 
     # ------------------------------------------------------------------------
@@ -124,8 +152,9 @@ class Design:
                 raise StimulusError(f"sample at cycle {cycle} on a core reset edge")
             self.dropped_sample = cycle
             return
-        if cycle - self.core.release_cycle < 1:
-            raise StimulusError(f"sample at cycle {cycle} on a core reset edge")
+        if cycle - self.core.release_cycle < RELEASE_EDGES:
+            self.core.dropped_samples.append((cycle, branch))
+            return
         self.core.write_sample(branch, word, cycle)
 
     # ------------------------------------------------------------------------
@@ -144,15 +173,29 @@ class Design:
         if line.op in (OP_WRITE, OP_READ):
             if line.cycle - self.last_frame < FRAME_SPACING:
                 raise StimulusError(f"ring frame at cycle {line.cycle} follows too closely")
-            if self.ring_assert is not None or line.cycle - self.ring_release < 1:
-                raise StimulusError(f"ring frame at cycle {line.cycle} during a ring reset")
             self.last_frame = line.cycle
+            if self.frame_dropped(line):
+                return
         if handler:
             handler(line)
         elif line.op == OP_MARK:
             self.expected.marks.append((line.cycle, line.data & 1))
         elif line.op in (OP_WINDOW_START, OP_WINDOW_END):
             self.expected.window.append(line.cycle)
+
+    def frame_dropped(self, line):
+        """Whether the ring reset drops every word of the frame."""
+        first = release_edge(self.ring_release)
+        start = frame_start_edge(line.cycle)
+        if self.ring_assert is None and start >= first + RELEASE_EDGES:
+            return False
+        if self.ring_assert is None and start > first:
+            raise StimulusError(f"ring frame at cycle {line.cycle} straddles the end of the "
+                                "ring reset window")
+        if line.op == OP_READ:
+            raise StimulusError(f"ring read at cycle {line.cycle} is dropped by a ring reset")
+        self.dropped_frames.append(line.cycle)
+        return True
 
     def require_pause(self, cycle, what):
         if self.core is None:
@@ -233,7 +276,7 @@ class Design:
         if not core_value:
             value, mask = self.registers.config_read(hop, address), 0xFFFF
         elif self.core is None:
-            if cycle - self.core_assert < 100:
+            if cycle - self.core_assert < CORE_READ_TIME:
                 raise StimulusError(f"core read at cycle {cycle} right after a core reset")
             value, mask = 0, 0xFFFF
         else:
@@ -252,6 +295,7 @@ class Design:
         if cycle - self.state_change.get(hop, -1000) < READ_SETTLE:
             raise StimulusError(f"core read at cycle {cycle} too soon after a command")
         self.hold_until = max(self.hold_until, cycle + CROSSING_LATE)
+        self.last_core_read = cycle
         for carrier in self.core.carriers:
             carrier.controller.check_read(cycle)
 
@@ -312,6 +356,8 @@ class Design:
             raise AmbiguityError("snapshot armed across a core reset")
         if cycle - self.last_command < CROSSING_LATE:
             raise StimulusError(f"command at cycle {self.last_command} meets the core reset")
+        if cycle - self.last_core_read < CORE_READ_TIME:
+            raise StimulusError(f"core read at cycle {self.last_core_read} meets the core reset")
         self.core = None
         self.core_assert = cycle
         self.segment += 1
@@ -332,6 +378,8 @@ class Design:
         self.dropped_sample = None
 
     def ring_reset_assert(self, line):
+        if line.cycle - self.last_frame < FRAME_SPACING:
+            raise StimulusError(f"ring frame at cycle {self.last_frame} meets the ring reset")
         self.ring_assert = line.cycle
         self.view_before = self.registers.core_view()
         if self.core is not None and any(unit.armed_slot for unit in self.core.slices):
