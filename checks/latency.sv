@@ -107,8 +107,8 @@ module latency_bench;
   assign slice_later[1]    = dut.u_slice1.smp_data[19:0];
   assign slice_later[2]    = dut.u_slice2.smp_data[19:0];
   assign slice_later[3]    = dut.u_slice3.smp_data[19:0];
-  assign combiner_input    = {dut.\g_carrier[1].u_combiner.input_valid ,
-                              dut.\g_carrier[0].u_combiner.input_valid };
+  assign combiner_input    = {&{dut.\g_carrier[1].u_combiner.input_valid[1] , dut.\g_carrier[1].u_combiner.input_valid[0] },
+                              &{dut.\g_carrier[0].u_combiner.input_valid[1] , dut.\g_carrier[0].u_combiner.input_valid[0] }};
 
   // --------------------------------------------------------------------------
   // Measurements

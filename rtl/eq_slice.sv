@@ -63,7 +63,7 @@ module eq_slice #(
     logic                 symbol_start;
     logic                 round_active;
     logic                 output_load;
-    logic [MACS*20-1:0]   grad_samples;
+    logic [MACS*20-1:0]   grad_next;
     logic [MACS*24-1:0]   tap_stream;
     logic [MACS*24-1:0]   update_taps;
     logic                 update_start;
@@ -102,7 +102,7 @@ module eq_slice #(
         .step         (step),
         .symbol_start (symbol_start),
         .round_active (round_active),
-        .grad_samples (grad_samples),
+        .grad_next    (grad_next),
         .output_load  (output_load),
         .eq_valid     (eq_valid),
         .eq_data      (eq_data)
@@ -153,7 +153,7 @@ module eq_slice #(
         .dec_valid    (dec_valid),
         .dec_hold     (dec_hold),
         .dec_data     (dec_data),
-        .grad_samples (grad_samples),
+        .grad_next    (grad_next),
         .tap_stream   (tap_stream),
         .config_step  (config_copy.step_size),
         .config_epoch (config_copy.epoch_length),

@@ -19,7 +19,7 @@ module slice_filter #(
     output logic [STEP_BITS-1:0] step,
     output logic                 symbol_start,
     output logic                 round_active,
-    output logic [MACS*20-1:0]   grad_samples,
+    output logic [MACS*20-1:0]   grad_next,
     output logic                 output_load,
     output logic                 eq_valid,
     output logic [31:0]          eq_data
@@ -50,7 +50,6 @@ module slice_filter #(
     logic                 filter_done;
     logic [STEP_BITS-1:0] operand_step;
     logic [19:0]          sample_next [MACS];
-    logic [19:0]          grad_next   [MACS];
     logic [19:0]          sample_operand [MACS];
     logic signed [21:0]   product_ii [MACS];
     logic signed [21:0]   product_qq [MACS];
@@ -128,17 +127,18 @@ module slice_filter #(
         end
     end
 
-    // Operand selection
+    // Operand selection. The gradient samples of the next step leave
+    // unregistered, and the adaptation registers their sum and difference.
     assign operand_step = (step == LAST_STEP) ? '0 : step + 1'b1;
 
     always_comb begin
         for (int l = 0; l < MACS; l++) begin
-            sample_next[l] = '0;
-            grad_next[l]   = '0;
+            sample_next[l]        = '0;
+            grad_next[20*l +: 20] = '0;
             for (int s = 0; s < STEPS; s++) begin
                 if (operand_step == STEP_BITS'(s)) begin
-                    sample_next[l] = history[MACS*s + l];
-                    grad_next[l]   = history[GRAD_OFFSET + MACS*s + l];
+                    sample_next[l]        = history[MACS*s + l];
+                    grad_next[20*l +: 20] = history[GRAD_OFFSET + MACS*s + l];
                 end
             end
         end
@@ -148,12 +148,10 @@ module slice_filter #(
         if (!rst_n) begin
             for (int l = 0; l < MACS; l++) begin
                 sample_operand[l] <= '0;
-                grad_samples[20*l +: 20] <= '0;
             end
         end else begin
             for (int l = 0; l < MACS; l++) begin
                 sample_operand[l] <= sample_next[l];
-                grad_samples[20*l +: 20] <= grad_next[l];
             end
         end
     end

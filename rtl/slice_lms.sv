@@ -23,7 +23,7 @@ module slice_lms #(
     input  logic                 dec_hold,
     input  logic [31:0]          dec_data,
 
-    input  logic [MACS*20-1:0]   grad_samples,
+    input  logic [MACS*20-1:0]   grad_next,
     input  logic [MACS*24-1:0]   tap_stream,
 
     input  logic [4:0]           config_step,
@@ -59,9 +59,8 @@ module slice_lms #(
     logic [2:0]              sign_count;
     logic                    sign_pop;
     logic [2:0]              symbols_seen;
-    logic                    grad_valid;
-    logic                    grad_neg_i;
-    logic                    grad_neg_q;
+    logic                    sign_take;
+    logic                    sign_same;
 
     logic                    epoch_open;
     logic [11:0]             epoch_left;
@@ -75,11 +74,19 @@ module slice_lms #(
     logic [4:0]              mu_epoch;
     logic [4:0]              mu_update;
 
+    logic                    acc_restart [MACS];
+    logic                    signs_agree [MACS];
+    logic                    signs_differ [MACS];
+    logic                    grad_neg_i [MACS];
+    logic                    grad_neg_q [MACS];
+    logic [10:0]             grad_sum [MACS];
+    logic [10:0]             grad_diff [MACS];
+    logic [10:0]             term_i [MACS];
+    logic [10:0]             term_q [MACS];
+
     logic                    acc_clk;
     logic signed [23:0]      acc_i [MACS][STEPS];
     logic signed [23:0]      acc_q [MACS][STEPS];
-    logic [9:0]              grad_x_i [MACS];
-    logic [9:0]              grad_x_q [MACS];
     logic [23:0]             acc_next_i [MACS];
     logic [23:0]             acc_next_q [MACS];
 
@@ -239,39 +246,66 @@ module slice_lms #(
         end
     end
 
-    // Round registers
+    // Round registers. Each lane has its own copy of the signs and of the
+    // restart flag, so that none of them fans out across the lanes.
+    assign sign_take = sign_pop && !sign_entry[0][0];
+    assign sign_same = (sign_entry[0][2] == sign_entry[0][1]);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             update_active <= 1'b0;
-            grad_valid    <= 1'b0;
-            grad_neg_i    <= 1'b0;
-            grad_neg_q    <= 1'b0;
+            for (int l = 0; l < MACS; l++) begin
+                acc_restart[l]  <= 1'b0;
+                signs_agree[l]  <= 1'b0;
+                signs_differ[l] <= 1'b0;
+                grad_neg_i[l]   <= 1'b0;
+                grad_neg_q[l]   <= 1'b0;
+            end
         end else if (step == LAST_STEP) begin
             update_active <= symbol_start && update_round;
-            grad_valid    <= sign_pop && !sign_entry[0][0];
-            grad_neg_i    <= sign_pop && !sign_entry[0][0] && sign_entry[0][2];
-            grad_neg_q    <= sign_pop && !sign_entry[0][0] && sign_entry[0][1];
+            for (int l = 0; l < MACS; l++) begin
+                acc_restart[l]  <= symbol_start && update_round;
+                signs_agree[l]  <= sign_take && sign_same;
+                signs_differ[l] <= sign_take && !sign_same;
+                grad_neg_i[l]   <= sign_take && sign_entry[0][2];
+                grad_neg_q[l]   <= sign_take && sign_entry[0][1];
+            end
         end
     end
 
     assign update_start = update_active && (step == '0);
 
-    // Each negation is written as an inverted word plus a carry, so the
-    // gradient and the accumulator form one adder tree.
-    function automatic logic [23:0] flipped(input logic [9:0] value, input logic invert);
-        return {{14{value[9] ^ invert}}, value ^ {10{invert}}};
-    endfunction
+    // Gradient terms. The I part sI xI + sQ xQ and the Q part sQ xI - sI xQ
+    // are each the sum or the difference of the samples, negated when the
+    // sign of the error part is negative.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int l = 0; l < MACS; l++) begin
+                grad_sum[l]  <= '0;
+                grad_diff[l] <= '0;
+            end
+        end else begin
+            for (int l = 0; l < MACS; l++) begin
+                grad_sum[l]  <= {grad_next[20*l + 19], grad_next[20*l + 10 +: 10]}
+                              + {grad_next[20*l + 9], grad_next[20*l +: 10]};
+                grad_diff[l] <= {grad_next[20*l + 19], grad_next[20*l + 10 +: 10]}
+                              - {grad_next[20*l + 9], grad_next[20*l +: 10]};
+            end
+        end
+    end
 
+    // Each negation is an inverted word plus a carry into the accumulator's
+    // adder.
     always_comb begin
         for (int l = 0; l < MACS; l++) begin
-            grad_x_i[l]   = grad_samples[20*l + 10 +: 10] & {10{grad_valid}};
-            grad_x_q[l]   = grad_samples[20*l +: 10] & {10{grad_valid}};
-            acc_next_i[l] = (acc_i[l][0] & {24{!update_active}})
-                          + flipped(grad_x_i[l], grad_neg_i) + 24'(grad_neg_i)
-                          + flipped(grad_x_q[l], grad_neg_q) + 24'(grad_neg_q);
-            acc_next_q[l] = (acc_q[l][0] & {24{!update_active}})
-                          + flipped(grad_x_i[l], grad_neg_q) + 24'(grad_neg_q)
-                          + flipped(grad_x_q[l], !grad_neg_i) + 24'(!grad_neg_i);
+            term_i[l]     = (grad_sum[l] & {11{signs_agree[l]}}) | (grad_diff[l] & {11{signs_differ[l]}});
+            term_q[l]     = (grad_diff[l] & {11{signs_agree[l]}}) | (grad_sum[l] & {11{signs_differ[l]}});
+            acc_next_i[l] = (acc_i[l][0] & {24{!acc_restart[l]}})
+                          + ({{13{term_i[l][10]}}, term_i[l]} ^ {24{grad_neg_i[l]}})
+                          + 24'(grad_neg_i[l]);
+            acc_next_q[l] = (acc_q[l][0] & {24{!acc_restart[l]}})
+                          + ({{13{term_q[l][10]}}, term_q[l]} ^ {24{grad_neg_q[l]}})
+                          + 24'(grad_neg_q[l]);
         end
     end
 

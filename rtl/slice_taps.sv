@@ -62,8 +62,8 @@ module slice_taps #(
 
     logic                 ctrl_enable [2][2];
     logic                 ctrl_write  [2][2];
+    logic                 ctrl_read   [2][2];
     logic [5:0]           ctrl_addr   [2][2];
-    logic                 ctrl_copy   [2][2];
     logic                 next_enable [2][2];
     logic                 next_write  [2][2];
     logic [5:0]           next_addr   [2][2];
@@ -72,10 +72,9 @@ module slice_taps #(
     logic [63:0]          sram_wdata  [2][2];
     logic [47:0]          read_a [2];
     logic [B_BITS-1:0]    read_b [2];
-    logic [47:0]          wdata_a;
-    logic [B_BITS-1:0]    wdata_b;
-    logic                 wdata_enable;
-    logic                 wdata_clk;
+    logic                 init_unity;
+    logic [47:0]          write_word_a;
+    logic [B_BITS-1:0]    write_word_b;
 
     logic [2:0]           stream_valid_pipe;
     logic [2:0]           stream_bank_pipe;
@@ -95,17 +94,19 @@ module slice_taps #(
     logic                 copy_armed;
     logic                 copy_end;
 
+    logic [STEP_BITS-1:0] tap_step;
+    logic [1:0]           tap_lane;
     logic                 req_pending;
     logic [3:0]           req_slot;
-    logic [4:0]           req_index;
     logic [3:0]           req_seq;
     logic [STEP_BITS-1:0] req_step;
     logic [1:0]           req_lane;
+    logic                 req_part;
+    logic [5:0]           req_addr;
+    logic                 req_out_of_range;
     logic                 req_invalid;
     logic                 req_snap_bank;
     logic                 readback_issue;
-    logic                 readback_part;
-    logic [5:0]           readback_addr;
     logic [2:0]           readback_pipe;
     logic                 readback_bank;
     logic                 readback_sram;
@@ -243,29 +244,38 @@ module slice_taps #(
         end
     end
 
-    // Readback request
+    // Readback request. The step, lane, SRAM and address of the tap are
+    // worked out when the request is taken, which keeps the divide and the
+    // slot multiply off the path to the SRAM address registers.
+    assign tap_step = STEP_BITS'(tap_index / 5'(MACS));
+    assign tap_lane = 2'(tap_index % 5'(MACS));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            req_pending <= 1'b0;
-            req_slot    <= '0;
-            req_index   <= '0;
-            req_seq     <= '0;
+            req_pending      <= 1'b0;
+            req_slot         <= '0;
+            req_seq          <= '0;
+            req_step         <= '0;
+            req_lane         <= '0;
+            req_part         <= 1'b0;
+            req_addr         <= '0;
+            req_out_of_range <= 1'b0;
         end else if (tap_command) begin
-            req_pending <= 1'b1;
-            req_slot    <= tap_slot;
-            req_index   <= tap_index;
-            req_seq     <= tap_seq;
+            req_pending      <= 1'b1;
+            req_slot         <= tap_slot;
+            req_seq          <= tap_seq;
+            req_step         <= tap_step;
+            req_lane         <= tap_lane;
+            req_part         <= (MACS == 3) ? (tap_lane == 2'd2) : tap_step[0];
+            req_addr         <= 6'(tap_slot) * 6'(SET_WORDS) + step_word(4'(tap_step));
+            req_out_of_range <= (tap_index > 5'd17) || (tap_slot > 4'd8);
         end else if (stream_serve || invalid_serve || readback_issue) begin
             req_pending <= 1'b0;
         end
     end
 
-    assign req_step      = STEP_BITS'(req_index / 5'(MACS));
-    assign req_lane      = 2'(req_index % 5'(MACS));
     assign req_snap_bank = snap_bank[3'(req_slot - 4'd1)];
-    assign req_invalid   = (req_index > 5'd17)
-                        || (req_slot > 4'd8)
-                        || ((req_slot != 4'd0) && !snap_valid[3'(req_slot - 4'd1)]);
+    assign req_invalid   = req_out_of_range || ((req_slot != 4'd0) && !snap_valid[3'(req_slot - 4'd1)]);
 
     assign stream_serve  = req_pending && !req_invalid && (req_slot == 4'd0)
                         && stream_valid && (step == req_step) && !readback_pipe[2];
@@ -275,8 +285,6 @@ module slice_taps #(
     assign readback_issue = req_pending && !req_invalid && (req_slot != 4'd0)
                          && (writer_state == WRITER_IDLE) && (req_snap_bank != active_bank)
                          && (readback_pipe == 3'b000);
-    assign readback_part  = (MACS == 3) ? (req_lane == 2'd2) : req_step[0];
-    assign readback_addr  = 6'(req_slot) * 6'(SET_WORDS) + step_word(4'(req_step));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -289,7 +297,7 @@ module slice_taps #(
             readback_pipe <= {readback_pipe[1:0], readback_issue};
             if (readback_issue) begin
                 readback_bank <= req_snap_bank;
-                readback_sram <= readback_part;
+                readback_sram <= req_part;
                 readback_lane <= req_lane;
                 readback_seq  <= req_seq;
             end
@@ -355,22 +363,23 @@ module slice_taps #(
                     next_write[b][p]  = copy_phase[1];
                     next_copy[b][p]   = copy_phase[1];
                     next_addr[b][p]   = copy_phase[1] ? copy_base + copy_word : copy_word;
-                end else if (readback_issue && (readback_part == 1'(p))) begin
+                end else if (readback_issue && (req_part == 1'(p))) begin
                     next_enable[b][p] = 1'b1;
-                    next_addr[b][p]   = readback_addr;
+                    next_addr[b][p]   = req_addr;
                 end
             end
         end
     end
 
+    // Every SRAM input pin is driven straight from a register.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int b = 0; b < 2; b++) begin
                 for (int p = 0; p < 2; p++) begin
                     ctrl_enable[b][p] <= 1'b0;
                     ctrl_write[b][p]  <= 1'b0;
+                    ctrl_read[b][p]   <= 1'b1;
                     ctrl_addr[b][p]   <= '0;
-                    ctrl_copy[b][p]   <= 1'b0;
                 end
             end
         end else begin
@@ -378,47 +387,76 @@ module slice_taps #(
                 for (int p = 0; p < 2; p++) begin
                     ctrl_enable[b][p] <= next_enable[b][p];
                     ctrl_write[b][p]  <= next_write[b][p];
+                    ctrl_read[b][p]   <= !next_write[b][p];
                     ctrl_addr[b][p]   <= next_addr[b][p];
-                    ctrl_copy[b][p]   <= next_copy[b][p];
                 end
             end
         end
     end
 
-    // Write data
-    assign wdata_enable = (writer_state == WRITER_INIT) || (writer_state == WRITER_UPDATE);
+    // Words of the initial and the update writes. The update registers are
+    // cleared by reset and load only in update rounds, so update_taps is 0
+    // while the default set is written and only the unity tap is added.
+    assign init_unity = (writer_state == WRITER_INIT) && (writer_count == 4'(DEFAULT_WORD));
 
-    clock_gate u_wdata_gate (
-        .clk       (clk),
-        .enable    (wdata_enable),
-        .scan_en   (scan_en),
-        .gated_clk (wdata_clk)
-    );
-
-    always_ff @(posedge wdata_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            wdata_a <= '0;
-            wdata_b <= '0;
-        end else if (writer_state == WRITER_INIT) begin
-            wdata_a <= '0;
-            wdata_b <= '0;
-            if (writer_count == 4'(DEFAULT_WORD)) begin
-                if (DEFAULT_IN_B) begin
-                    wdata_b <= B_BITS'(UNITY_TAP) << DEFAULT_SHIFT;
-                end else begin
-                    wdata_a <= 48'(UNITY_TAP) << DEFAULT_SHIFT;
-                end
+    always_comb begin
+        write_word_a = update_taps[47:0];
+        write_word_b = update_taps[MACS*24-1 -: B_BITS];
+        if (init_unity) begin
+            if (DEFAULT_IN_B) begin
+                write_word_b = write_word_b | (B_BITS'(UNITY_TAP) << DEFAULT_SHIFT);
+            end else begin
+                write_word_a = write_word_a | (48'(UNITY_TAP) << DEFAULT_SHIFT);
             end
-        end else begin
-            wdata_a <= update_taps[47:0];
-            wdata_b <= update_taps[MACS*24-1 -: B_BITS];
         end
     end
 
-    // During a copy each SRAM writes back its own read register.
-    for (genvar b = 0; b < 2; b++) begin : g_wdata
-        assign sram_wdata[b][0] = {16'd0, ctrl_copy[b][0] ? read_a[b] : wdata_a};
-        assign sram_wdata[b][1] = {(64 - B_BITS)'(0), ctrl_copy[b][1] ? read_b[b] : wdata_b};
+    // Write data registers, loaded with every write of their SRAM. A copy
+    // writes a word in the cycle after the read register takes it, so the
+    // write data register takes the word from the SRAM output at the same
+    // edge as the read register.
+    for (genvar b = 0; b < 2; b++) begin : g_write
+        logic              clk_a;
+        logic              clk_b;
+        logic [47:0]       data_a;
+        logic [B_BITS-1:0] data_b;
+
+        clock_gate u_gate_a (
+            .clk       (clk),
+            .enable    (next_write[b][0]),
+            .scan_en   (scan_en),
+            .gated_clk (clk_a)
+        );
+
+        clock_gate u_gate_b (
+            .clk       (clk),
+            .enable    (next_write[b][1]),
+            .scan_en   (scan_en),
+            .gated_clk (clk_b)
+        );
+
+        always_ff @(posedge clk_a or negedge rst_n) begin
+            if (!rst_n) begin
+                data_a <= '0;
+            end else if (next_copy[b][0]) begin
+                data_a <= sram_rdata[b][0][47:0];
+            end else begin
+                data_a <= write_word_a;
+            end
+        end
+
+        always_ff @(posedge clk_b or negedge rst_n) begin
+            if (!rst_n) begin
+                data_b <= '0;
+            end else if (next_copy[b][1]) begin
+                data_b <= sram_rdata[b][1][B_BITS-1:0];
+            end else begin
+                data_b <= write_word_b;
+            end
+        end
+
+        assign sram_wdata[b][0] = {16'd0, data_a};
+        assign sram_wdata[b][1] = {(64 - B_BITS)'(0), data_b};
     end
 
     // Tap banks
@@ -426,6 +464,7 @@ module slice_taps #(
         .clk    (clk),
         .enable (ctrl_enable[0][0]),
         .write  (ctrl_write[0][0]),
+        .read   (ctrl_read[0][0]),
         .addr   (ctrl_addr[0][0]),
         .wdata  (sram_wdata[0][0]),
         .rdata  (sram_rdata[0][0])
@@ -435,6 +474,7 @@ module slice_taps #(
         .clk    (clk),
         .enable (ctrl_enable[0][1]),
         .write  (ctrl_write[0][1]),
+        .read   (ctrl_read[0][1]),
         .addr   (ctrl_addr[0][1]),
         .wdata  (sram_wdata[0][1]),
         .rdata  (sram_rdata[0][1])
@@ -444,6 +484,7 @@ module slice_taps #(
         .clk    (clk),
         .enable (ctrl_enable[1][0]),
         .write  (ctrl_write[1][0]),
+        .read   (ctrl_read[1][0]),
         .addr   (ctrl_addr[1][0]),
         .wdata  (sram_wdata[1][0]),
         .rdata  (sram_rdata[1][0])
@@ -453,6 +494,7 @@ module slice_taps #(
         .clk    (clk),
         .enable (ctrl_enable[1][1]),
         .write  (ctrl_write[1][1]),
+        .read   (ctrl_read[1][1]),
         .addr   (ctrl_addr[1][1]),
         .wdata  (sram_wdata[1][1]),
         .rdata  (sram_rdata[1][1])

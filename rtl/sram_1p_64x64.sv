@@ -6,6 +6,7 @@ module sram_1p_64x64 (
     input  logic        clk,
     input  logic        enable,
     input  logic        write,
+    input  logic        read,
     input  logic [5:0]  addr,
     input  logic [63:0] wdata,
     output logic [63:0] rdata
@@ -16,7 +17,7 @@ module sram_1p_64x64 (
         .A_CLK       (clk),
         .A_MEN       (enable),
         .A_WEN       (write),
-        .A_REN       (!write),
+        .A_REN       (read),
         .A_ADDR      (addr),
         .A_DIN       (wdata),
         .A_DLY       (1'b1),

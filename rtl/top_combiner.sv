@@ -23,10 +23,13 @@ module top_combiner (
     output logic [31:0]      sum_data
 );
 
-    logic        input_valid;
+    logic [1:0]  input_valid;
     logic [6:0]  next_weight_main;
     logic [6:0]  weight_main;
     logic [6:0]  weight_diversity;
+    logic        sampled_active;
+    logic        sampled_fade;
+    logic [2:0]  sampled_qam;
 
     logic        product_valid;
     logic [22:0] product_main_i;
@@ -47,29 +50,52 @@ module top_combiner (
         end
     endfunction
 
-    // Combiner input register
-    assign arrive           = (eq_valid == 2'b11);
+    // The north slices' outputs arrive late in the cycle, so the input
+    // register takes eq_valid and eq_data in every cycle with nothing in
+    // front of it. A slice holds eq_data from one output to the next.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid <= '0;
+            filter_out  <= '0;
+        end else begin
+            input_valid <= eq_valid;
+            filter_out  <= eq_data;
+        end
+    end
+
+    assign arrive = (input_valid == 2'b11);
+
+    // The switch controller moves on to the next symbol with arrive, a
+    // cycle after the outputs. Its state for this symbol is taken in the
+    // output cycle, so the weights stand beside the input register.
     assign next_weight_main = next_active ? next_k : 7'd64 - next_k;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            input_valid      <= 1'b0;
-            filter_out       <= '0;
-            symbol_active    <= 1'b0;
             weight_main      <= '0;
             weight_diversity <= '0;
-            symbol_fade      <= 1'b0;
-            symbol_qam       <= '0;
+            sampled_active   <= 1'b0;
+            sampled_fade     <= 1'b0;
+            sampled_qam      <= '0;
         end else begin
-            input_valid <= arrive;
-            if (arrive) begin
-                filter_out       <= eq_data;
-                symbol_active    <= next_active;
-                weight_main      <= next_weight_main;
-                weight_diversity <= 7'd64 - next_weight_main;
-                symbol_fade      <= next_fade;
-                symbol_qam       <= next_qam;
-            end
+            weight_main      <= next_weight_main;
+            weight_diversity <= 7'd64 - next_weight_main;
+            sampled_active   <= next_active;
+            sampled_fade     <= next_fade;
+            sampled_qam      <= next_qam;
+        end
+    end
+
+    // Symbol state for the slicer and the monitors
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            symbol_active <= 1'b0;
+            symbol_fade   <= 1'b0;
+            symbol_qam    <= '0;
+        end else if (arrive) begin
+            symbol_active <= sampled_active;
+            symbol_fade   <= sampled_fade;
+            symbol_qam    <= sampled_qam;
         end
     end
 
@@ -84,7 +110,7 @@ module top_combiner (
             product_diversity_i <= '0;
             product_diversity_q <= '0;
         end else begin
-            product_valid       <= input_valid;
+            product_valid       <= arrive;
             product_main_i      <= 23'($signed(filter_out[0][31:16]) * $signed({1'b0, weight_main}));
             product_main_q      <= 23'($signed(filter_out[0][15:0])  * $signed({1'b0, weight_main}));
             product_diversity_i <= 23'($signed(filter_out[1][31:16]) * $signed({1'b0, weight_diversity}));
@@ -92,7 +118,9 @@ module top_combiner (
         end
     end
 
-    // Rounded sum
+    // Rounded sum. The weights follow the switch controller in every cycle,
+    // so the products between symbols are not held and the sum loads only
+    // with a symbol.
     assign blend_i = 17'(($signed(product_main_i) + $signed(product_diversity_i) + 23'sd32) >>> 6);
     assign blend_q = 17'(($signed(product_main_q) + $signed(product_diversity_q) + 23'sd32) >>> 6);
 
@@ -102,7 +130,9 @@ module top_combiner (
             sum_data  <= '0;
         end else begin
             sum_valid <= product_valid;
-            sum_data  <= {sat16(blend_i), sat16(blend_q)};
+            if (product_valid) begin
+                sum_data <= {sat16(blend_i), sat16(blend_q)};
+            end
         end
     end
 

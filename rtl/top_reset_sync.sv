@@ -35,8 +35,10 @@ module top_reset_sync (
         end
     end
 
-    // Test mode bypass
-    assign early_rst_n = test_mode ? port_rst_n : synced;
-    assign rst_n       = test_mode ? port_rst_n : stage4;
+    // Test mode bypass. An OR takes the place of a multiplexer, which built
+    // of gates could pulse the clears when test_mode changes. The port
+    // clears both stages, so in test_mode the OR follows the port.
+    assign early_rst_n = synced || (test_mode && port_rst_n);
+    assign rst_n       = stage4 || (test_mode && port_rst_n);
 
 endmodule
