@@ -166,13 +166,14 @@ next SRAM, so the column pitch is at least 124.4 um and the column takes
 about 500 um of the 608.6 um core height. The rest forms one open area in
 the south-west corner, which reaches the east side along its whole height.
 
-The cells on the SRAM pins (read registers, write registers, the gates in
-front of the SRAM inputs and the ties of unused pins) form a region at the
-top of each channel. The region is as deep as its cells need at the
-utilization target, and those cells are placed under the pins that they
-serve. The floor of each channel under its region carries a soft placement
-blockage. With other logic there, about 400 nets had to leave one channel
-over some 220 horizontal tracks, and global routing could not finish.
+The cells on the SRAM pins (read registers, control and write data
+registers, the inverter that drives each read enable and the ties of unused
+pins) form a region at the top of each channel. The region is as deep as its
+cells need at the utilization target, and those cells are placed under the
+pins that they serve. The floor of each channel under its region carries a
+soft placement blockage. With other logic there, about 400 nets had to leave
+one channel over some 220 horizontal tracks, and global routing could not
+finish.
 
 4.3 Pins
 --------

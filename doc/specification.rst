@@ -230,8 +230,10 @@ update is written into the working set of the idle bank in the round of
 symbol J + GRAD_DELAY + 1, in which the accumulators also restart with the
 gradient of symbol J + 1, the first of the next epoch. If a snapshot is armed
 (``SNAP``), the idle bank's new working set is then copied to snapshot slot k
-of the same bank: each of the six words per SRAM is read and written back
-(read, read, write, write), which takes 12 cycles, or two rounds at full rate.
+of the same bank. The six words of each SRAM are copied in two groups of
+three. Each group is read and then written back in the same order (read,
+read, read, write, write, write), and the written word is taken from the read
+register. The copy takes 12 cycles, or two rounds at full rate.
 
 The banks swap so that symbol J + SWAP_SYMBOLS is the first filtered with
 the new set. The update round is J + 5, the copy ends in round J + 7, and

@@ -36,6 +36,7 @@ module slice_taps #(
     localparam int B_BITS      = (MACS == 3) ? 24 : 48;
     localparam int FETCH_AHEAD = 4;
     localparam int COPY_CYCLES = 12;
+    localparam int COPY_BURST  = 3;
 
     // Unity tap of the default set
     localparam int          DEFAULT_STEP  = 8 / MACS;
@@ -86,8 +87,9 @@ module slice_taps #(
     logic [3:0]           armed_seq;
     logic [3:0]           copy_slot;
     logic [3:0]           copy_seq;
-    logic [1:0]           copy_group;
-    logic [1:0]           copy_phase;
+    logic                 copy_group;
+    logic [3:0]           copy_offset;
+    logic                 copy_write;
     logic [5:0]           copy_word;
     logic [5:0]           copy_base;
     logic                 copy_start;
@@ -232,13 +234,19 @@ module slice_taps #(
         end
     end
 
-    // Copy addressing
-    assign copy_group = writer_count[3:2];
-    assign copy_phase = writer_count[1:0];
-    assign copy_base  = 6'(copy_slot) * 6'(SET_WORDS);
+    // Copy addressing. A copy reads three words and then writes them back
+    // in the same order, each three cycles after its read, once the word has
+    // passed the read register and the write data register.
+    assign copy_group  = (writer_count >= 4'(2 * COPY_BURST));
+    assign copy_offset = copy_group ? writer_count - 4'(2 * COPY_BURST) : writer_count;
+    assign copy_write  = (copy_offset >= 4'(COPY_BURST));
+    assign copy_base   = 6'(copy_slot) * 6'(SET_WORDS);
 
     always_comb begin
-        copy_word = {3'b000, copy_group, copy_phase[0]};
+        copy_word = {2'b00, copy_write ? copy_offset - 4'(COPY_BURST) : copy_offset};
+        if (copy_group) begin
+            copy_word = copy_word + 6'(COPY_BURST);
+        end
         if (copy_word > 6'(SET_WORDS - 1)) begin
             copy_word = 6'(SET_WORDS - 1);
         end
@@ -360,9 +368,9 @@ module slice_taps #(
                     next_addr[b][p]   = step_word(writer_count);
                 end else if (writer_state == WRITER_COPY) begin
                     next_enable[b][p] = 1'b1;
-                    next_write[b][p]  = copy_phase[1];
-                    next_copy[b][p]   = copy_phase[1];
-                    next_addr[b][p]   = copy_phase[1] ? copy_base + copy_word : copy_word;
+                    next_write[b][p]  = copy_write;
+                    next_copy[b][p]   = copy_write;
+                    next_addr[b][p]   = copy_write ? copy_base + copy_word : copy_word;
                 end else if (readback_issue && (req_part == 1'(p))) begin
                     next_enable[b][p] = 1'b1;
                     next_addr[b][p]   = req_addr;
@@ -412,9 +420,8 @@ module slice_taps #(
     end
 
     // Write data registers, loaded with every write of their SRAM. A copy
-    // writes a word in the cycle after the read register takes it, so the
-    // write data register takes the word from the SRAM output at the same
-    // edge as the read register.
+    // takes its word from the read register, so the SRAM output drives
+    // nothing but that register.
     for (genvar b = 0; b < 2; b++) begin : g_write
         logic              clk_a;
         logic              clk_b;
@@ -439,7 +446,7 @@ module slice_taps #(
             if (!rst_n) begin
                 data_a <= '0;
             end else if (next_copy[b][0]) begin
-                data_a <= sram_rdata[b][0][47:0];
+                data_a <= read_a[b];
             end else begin
                 data_a <= write_word_a;
             end
@@ -449,7 +456,7 @@ module slice_taps #(
             if (!rst_n) begin
                 data_b <= '0;
             end else if (next_copy[b][1]) begin
-                data_b <= sram_rdata[b][1][B_BITS-1:0];
+                data_b <= read_b[b];
             end else begin
                 data_b <= write_word_b;
             end
