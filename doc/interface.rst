@@ -201,8 +201,15 @@ bank swap and working-set readback        The value is the set in use in the rou
                                           which the request is served.
 bank swap and snapshot readback           A snapshot read waits while its bank is active.
 two TAP_SEL writes before a result        The later request replaces the earlier one.
+TAP_SEL request and a ring reset          The result is undefined after the reset; a
+                                          new request must be written.
+STEP or EPOCH write and an epoch start    An epoch that starts while the core's copy
+                                          still waits for the busy flag takes the old
+                                          value.
 SNAP write while a copy runs              The running copy finishes to its slot; the new
                                           slot is armed for the next update.
+SNAP armed and a core or ring reset       The reset disarms it; SNAP reads 0 and no copy is
+                                          made at the next update.
 FORCE during a crossfade                  The request is dropped and force_dropped is set.
 FORCE while one is pending                The pending request stays; its timer is not
                                           restarted.
@@ -212,10 +219,17 @@ DESKEW write for the standby in a         The new delay waits for the end of the
 crossfade                                 and then applies to the branch that is standby.
 DESKEW write for the active branch        Waits until that branch is standby, or for the
                                           next core reset.
+DESKEW applied at the end of a crossfade  The average of the branch restarts with the
+                                          delay. The update from the symbol with
+                                          k = 64 may land before or after the restart.
 SLIP and a delay change together          Both apply before the same symbol; the order
                                           does not matter because both add to R.
 FIFO write and read on one address        Cannot meet unless the FIFO overruns, which sets
                                           the overrun flag.
 ring frame and ring reset                 Words presented during the reset are dropped.
+                                          A write that loses its first words to the
+                                          reset does not take effect.
 sample and core reset                     Samples presented during the reset are dropped.
+core reset pulse in test mode             A pulse shorter than a clock cycle resets the
+                                          core domain as any core reset does.
 ========================================= ===================================================

@@ -20,7 +20,14 @@ where they stand, in all four instances.
 Requests whose arrival in the core domain cannot be placed on a symbol from
 outside (ring writes that change the data path) are issued while the sample
 streams are paused, so that the expected stream does not depend on crossing
-delays.
+delays. One kind of write is placed against the crossing on purpose: a
+``STEP`` or ``EPOCH`` write whose register changes just before the first
+symbol of an epoch reaches the slice. The busy flag then still stands, so
+that epoch must take the old value. The stream after such a write starts 12
+cycles before the register change, which brings the symbol to the slice about
+a cycle before the change. Its round then starts at most seven cycles after
+the change, well inside the two ring cycles (about eleven core cycles) for
+which the flag still stands.
 
 2. Cycle convention
 ===================
@@ -67,7 +74,16 @@ Op   Meaning
 7    start the rate window
 8    end the rate window
 9    end of test: all expected symbols must have been seen
+10   drive ``test_mode`` with ``data[0]``
+11   core reset pulse of 1 ns, fired ``data[15:8]`` cycles after the next
+     soft symbol of carrier ``data[0]``, in the low phase of ``core_clk``
 ==== ====================================================================
+
+Operation 11 is only used in test mode, where the reset port reaches the
+flip-flops directly, so the pulse resets the core without a clock edge while
+it lasts. It starts a new segment like operation 2. The offset counts from
+the edge at which the bench sees the symbol, so offset 2 falls on the cycle
+in which the slice's error register holds that symbol's error.
 
 Flag bit 0 of a symbol marks the symbol with k = 64, which ends a switch. A
 core reset starts a new segment: the symbols of the old segment that were
@@ -78,6 +94,11 @@ reset's assertion and the fifth rising edge after its release (the first
 edge at which the logic takes a transfer), except in the runs that check
 that they are dropped. A ring frame of the node's own ring reset follows the
 same rule on ``ring_clk``.
+
+Both resets are asserted asynchronously, so the bench also checks that no
+soft symbol is valid at a falling edge of ``core_clk`` while ``core_rst_n``
+is low, and that ``ring_out_valid`` is low at every falling edge of
+``ring_clk`` while ``ring_rst_n`` is low.
 
 4. Figures
 ==========
@@ -105,21 +126,37 @@ Run              Content
 workload         all branches at full rate through multipath and noise; a
                  forced switch on carrier 0 and a fade on carrier 1; figures
 core_reset       core reset alone in mid-traffic, with a sample and a ring
-                 frame in the first cycle after release; samples during reset
+                 frame in the first cycle after release; samples during reset;
+                 FIFO overrun on branches whose partner stays silent, and
+                 CLEAR; reset pulses in test mode one to three cycles after a
+                 soft symbol
 ring_reset       ring reset alone in mid-traffic, with a ring frame in the
-                 first cycle after release; the core stream goes on unchanged
+                 first cycle after release; the core stream goes on unchanged;
+                 a ring reset while a frame leaves on ring_out, and a write cut
+                 short by the end of the reset window
 deskew           D = 254 and D = 0 on the two branches of each carrier, the
                  other way round on the second carrier, with irregular valid
                  spacing on both branches
 snapshots        shortest epoch with a snapshot in each epoch; working set and
-                 all snapshots read through the ring
+                 all snapshots read through the ring; snapshot reads that wait
+                 on every slice; results that stand through later updates;
+                 SNAP disarmed by a core reset, a ring reset and both in turn;
+                 an EPOCH write that meets the first symbol of an epoch
 force_reset      a forced switch written right after core reset, which must
                  wait for convergence; a forced request on a dead standby
-                 that is dropped after the timeout
-limits           the largest legal hold-off and leak, with a fade switch
+                 that is dropped after the timeout; a forced request that
+                 waits 30,000 cycles for convergence and then starts
+limits           the largest legal hold-off and leak, with a fade switch;
+                 writes to other slice addresses that leave TAP_SEL alone;
+                 centre taps that settle just inside -2048, in the I and the
+                 Q part of each MAC lane
 qam              4-QAM on carrier 0 and 1024-QAM on carrier 1
 dead_branch      sudden loss of the active branch; the carrier moves to the
                  good branch; active branch chosen at core reset
 slip             a SLIP command that moves a carrier by T/2
-deskew_change    a delay change on the standby and on the active branch
+deskew_change    a delay change on the standby and on the active branch of
+                 each carrier; the active delay of carrier 1 applied at its
+                 forced swap, and that branch active again
+ring_hold        configuration held by the core through a long ring reset in
+                 traffic, and the reset values taken after the release
 ================ ================================================================

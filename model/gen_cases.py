@@ -10,12 +10,19 @@ import sys
 
 from diveq import readings
 from diveq import registers as ring
+from diveq.arith import to_signed
 from diveq.design import OP_READ, OP_WRITE, RELEASE_EDGES, Design
 from scenario import Profile, Scenario
 from stimulus import polar
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CONVERGED = 128
+
+# cycles from the last frame to a ring reset placed in a pause
+RING_RESET_GAP = 400
+
+# pause before a timed write, long enough for the feeder to catch up
+TIMED_GAP = 300
 
 
 class RunError(Exception):
@@ -148,6 +155,15 @@ def check_workload(result):
 # core_reset
 # ============================================================================
 
+# samples on a branch alone, past the 256 words of its FIFO
+OVERRUN_SAMPLES = 300
+
+# cycles from a soft symbol to the reset pulses in test mode, around the
+# error register of that symbol
+PULSE_OFFSETS = (1, 2, 3)
+PULSE_GAP = 200
+
+
 def build_core_reset(scenario):
     configure(scenario, 0x43)
     scenario.carrier(0, profile(3, STRONG, 0.3))
@@ -163,6 +179,30 @@ def build_core_reset(scenario):
     scenario.stream(1600)
     scenario.status_reads()
     scenario.read(0, ring.QAM)
+
+    # Branches whose partner stays silent fill their FIFOs until they overrun.
+    scenario.core_reset()
+    scenario.lone_samples((0, 3), OVERRUN_SAMPLES)
+    scenario.status_reads()
+    scenario.write(0, ring.CLEAR, 1)
+    scenario.read(0, ring.STATUS)
+    scenario.core_reset()
+    scenario.lone_samples((1, 2), OVERRUN_SAMPLES)
+    scenario.status_reads()
+
+    # In test mode the reset port reaches the flip-flops directly, so a pulse
+    # shorter than a cycle resets the core without a clock edge.
+    scenario.core_reset()
+    scenario.test_mode(True)
+    for offset in PULSE_OFFSETS:
+        # The feeder catches up in a gap, so the pulse follows the last symbol.
+        scenario.stream(140)
+        scenario.wait(PULSE_GAP)
+        scenario.stream(10)
+        scenario.core_pulse(0, offset)
+    scenario.stream(300)
+    scenario.status_reads()
+    scenario.test_mode(False)
 
 
 def check_core_reset(result):
@@ -181,6 +221,14 @@ def check_core_reset(result):
             "no sample at the first edge after release")
     first = [s for s in result.scenario.samples if s[0] > release][0]
     require(first[0] == release + RELEASE_EDGES, "no sample at the first edge that is taken")
+
+    status = [line.data for line in result.reads(0, ring.STATUS)]
+    require(status[-4] >> 10 & 0xF == 0b1001 and status[-3] >> 10 & 0xF == 0
+            and status[-2] >> 10 & 0xF == 0b0110, "overrun flags of the lone branches")
+    pulses = result.cores[-len(PULSE_OFFSETS) - 1:]
+    for core in pulses:
+        require(all(len(c.outputs) >= 150 for c in core.carriers),
+                "a segment in test mode is short of symbols")
 
 
 # ============================================================================
@@ -217,15 +265,67 @@ def build_ring_reset(scenario):
     scenario.status_reads()
     scenario.read(0, ring.CTRL)
 
+    # A ring reset while word 1 of a frame is on ring_out, then a write cut
+    # short by the end of the reset window.
+    scenario.stream(300)
+    scenario.status_reads()
+    _, release = scenario.ring_reset_on_frame()
+    stamp = scenario.release_frame_cycle(release, 2)
+    scenario.frame_at(stamp, OP_WRITE, 0, ring.HYST, 0x0123, mask=0)
+    scenario.last_frame = stamp
+    scenario.wait_until(stamp)
+    scenario.read(0, ring.HYST)
+
 
 def check_ring_reset(result):
-    require(len(result.design.dropped_frames) == 1, "the frame at the first ring edge was taken")
+    require(len(result.design.dropped_frames) == 2, "a frame in a reset window was taken")
+    require(result.reads(0, ring.HYST)[0].data == 0x0040, "the cut write was taken")
     control = [line.data for line in result.reads(0, ring.CTRL)]
     require(control == [0x0003, 0x0000, 0x0001, 0x0001], "CTRL does not show the reset window")
     require(len(result.events(0, 0, "swap")) == 1, "carrier 0 needs exactly one swap")
     require(not result.starts(0, 1), "carrier 1 switched")
     for c in (0, 1):
         require(result.active_figure(0, c) < 512, f"carrier {c} is not settled")
+
+
+# ============================================================================
+# ring_hold
+# ============================================================================
+
+# ring reset held through most of a 900-symbol stream, and its release after
+# the last sample
+HELD_START = 600
+HELD_TAIL = 60
+
+
+def build_ring_hold(scenario):
+    configure(scenario, 0x34, epoch=24)
+    scenario.write(0, ring.LEAK, 5)
+    scenario.carrier(0, profile(4, MODERATE, 0.3))
+    scenario.carrier(1, profile(3, STRONG, 0.3, sample_phases=(2, 1)))
+    scenario.stream(1500)
+    scenario.status_reads()
+
+    # The core keeps its configuration through a long ring reset and takes
+    # the reset values once the ring is out of it.
+    first, last = scenario.stream(900)
+    start = first + HELD_START
+    _, release = scenario.ring_reset(start, hold=last + HELD_TAIL - start, pause=True)
+    scenario.wait_until(release)
+    scenario.read(1, ring.STEP)
+    scenario.read(0, ring.LEAK)
+    configure(scenario, 0x34, epoch=24)
+    scenario.stream(600)
+    scenario.status_reads()
+
+
+def check_ring_hold(result):
+    assert_cycle, release = result.design.ring_resets[0]
+    held = [s for s in result.expected.symbols[0] if assert_cycle < s[3] < release]
+    require(len(held) > 4 * 24, "too few symbols while the ring is in reset")
+    require(result.reads(1, ring.STEP)[0].data == 0x000C, "STEP did not return to its reset value")
+    for c in (0, 1):
+        require(result.active_figure(0, c) < CONVERGED, f"carrier {c} did not converge")
 
 
 # ============================================================================
@@ -297,16 +397,76 @@ def build_snapshots(scenario):
     scenario.tap_reads([(b, slot, tap) for slot in (3, 5, 7) for tap in (7, 8, 9)
                         for b in range(4)])
 
-    # waiting read, then replaced
-    scenario.write(1, ring.TAP_SEL, 2 | 8 << 8)
-    scenario.read(1, ring.TAP_STATUS)
+    # Waiting reads on every slice: slice 0's is replaced, the others are
+    # served from the idle bank after the next swap.
+    for branch in range(4):
+        scenario.write(branch + 1, ring.TAP_SEL, 2 | 8 << 8)
+    for branch in range(4):
+        scenario.read(branch + 1, ring.TAP_STATUS)
     scenario.read(1, ring.TAP_SEL)
     scenario.tap_reads([(0, 0, 8)])
+    scenario.stream(64)
+    for branch in (1, 2, 3):
+        scenario.read(branch + 1, ring.TAP_STATUS)
+        scenario.read(branch + 1, ring.TAP_I)
+        scenario.read(branch + 1, ring.TAP_Q)
+
+    # A result stands through later updates until the next request.
+    scenario.tap_reads([(b, 0, 8) for b in range(4)])
+    scenario.stream(64)
+    for branch in range(4):
+        scenario.read(branch + 1, ring.TAP_I)
+        scenario.read(branch + 1, ring.TAP_Q)
 
     scenario.core_reset()
     scenario.wait(100)
     scenario.tap_reads([(b, 3, 8) for b in range(4)])
     scenario.read(1, ring.SNAP_INFO)
+
+    # Resets disarm SNAP: a core reset, a ring reset, then both in turn.
+    scenario.stream(100)
+    scenario.write_slices(ring.SNAP, 5)
+    scenario.core_reset()
+    scenario.stream(150)
+    snapshot_state_reads(scenario)
+
+    scenario.write_slices(ring.SNAP, 7)
+    ring_reset_in_pause(scenario)
+    scenario.stream(150)
+    snapshot_state_reads(scenario)
+
+    # Two arms leave the command toggle where the ring reset puts it, so only
+    # the reset itself can disarm the slice.
+    scenario.write_slices(ring.SNAP, 2)
+    scenario.write_slices(ring.SNAP, 6)
+    ring_reset_in_pause(scenario)
+    scenario.core_reset()
+    scenario.stream(150)
+    snapshot_state_reads(scenario)
+
+    # EPOCH of slice 0 changes while the first symbol of an epoch reaches it,
+    # so that epoch still takes the old length.
+    scenario.write_slices(ring.EPOCH, 9)
+    scenario.core_reset()
+    scenario.stream(9 * 20)
+    scenario.wait(TIMED_GAP)
+    scenario.timed_write(1, ring.EPOCH, 33)
+    scenario.stream(200)
+    snapshot_state_reads(scenario)
+
+
+def snapshot_state_reads(scenario):
+    for branch in range(4):
+        scenario.read(branch + 1, ring.SNAP)
+        scenario.read(branch + 1, ring.SNAP_INFO)
+
+
+def ring_reset_in_pause(scenario):
+    """Ring reset between two streams, then the configuration written again."""
+    cycle = max(scenario.cursor, scenario.last_frame) + RING_RESET_GAP
+    _, release = scenario.ring_reset(cycle, pause=True)
+    scenario.wait_until(release)
+    configure(scenario, 0x23, step=9, epoch=64)
 
 
 def check_snapshots(result):
@@ -319,14 +479,30 @@ def check_snapshots(result):
         require(len(set(data)) > 8, f"slice {hop - 1} taps read back too uniform")
     info = result.reads(1, ring.SNAP_INFO)
     require(info[0].data >> 8 == 0xFF, "not every slot holds a snapshot")
-    require(info[-1].data == 0, "snapshots still valid after the core reset")
-    waiting = [line for line in result.reads(1, ring.TAP_STATUS) if line.data == 0x8000]
-    require(len(waiting) == 1, "the read from the active bank did not wait")
+    require(info[1].data == 0, "snapshots still valid after the core reset")
+    for hop in range(1, 5):
+        waiting = [line for line in result.reads(hop, ring.TAP_STATUS) if line.data == 0x8000]
+        require(len(waiting) == 1, f"the read from the active bank of hop {hop} did not wait")
+        late = [line.data for line in result.reads(hop, ring.SNAP_INFO)[-3:]]
+        require(late == [0, 0, 0], f"a reset left SNAP armed on hop {hop}")
+
+    # results read again after an update
+    for hop in range(1, 5):
+        parts = [line.data for line in result.expected.reads if line.hop == hop
+                 and line.address in (ring.TAP_I, ring.TAP_Q) and line.cycle < release][-4:]
+        require(parts[:2] == parts[2:], f"hop {hop} tap result changed without a request")
+        unit = result.cores[0].slices[hop - 1]
+        now = [part & 0xFFFF for part in unit.working[unit.active_bank][8]]
+        require(now != parts[:2], f"tap 8 of hop {hop} did not move after its read")
 
 
 # ============================================================================
 # force_reset
 # ============================================================================
+
+# cycles a forced request waits, well past 2^14 and short of FORCE_TIMEOUT
+LONG_WAIT = 30_000
+
 
 def build_force_reset(scenario):
     configure(scenario, 0x43)
@@ -354,6 +530,20 @@ def build_force_reset(scenario):
     scenario.stream(300)
     scenario.status_reads()
 
+    # A request that waits more than 2^14 cycles for convergence still starts.
+    scenario.core_reset()
+    scenario.stream(1200)
+    scenario.status_reads()
+    scenario.write(0, ring.CONV_THR, 0)
+    request = scenario.force(0b10, mark=False)
+    scenario.wait_until(request + LONG_WAIT // 2)
+    scenario.read(0, ring.STATUS)
+    scenario.wait_until(request + LONG_WAIT)
+    scenario.read(0, ring.STATUS)
+    scenario.write(0, ring.CONV_THR, 0x0080)
+    scenario.stream(200)
+    scenario.status_reads()
+
 
 def check_force_reset(result):
     require(result.kinds(1, 0) == ["forced"], "carrier 0 needs the forced switch")
@@ -362,7 +552,14 @@ def check_force_reset(result):
     dropped = result.events(1, 1, "dropped")
     require([event[2] for event in dropped] == ["timeout"], "carrier 1 request not timed out")
     status = [line.data for line in result.reads(0, ring.STATUS)]
-    require(status[-3] & 0x0200 and not status[-2] & 0x0200, "CLEAR did not clear the flag")
+    require(status[-7] & 0x0200 and not status[-6] & 0x0200, "CLEAR did not clear the flag")
+
+    request = [event[1] for event in result.events(2, 1, "request")][0]
+    start = result.starts(2, 1)
+    require(start and start[0][2] == "forced" and start[0][3] - request > LONG_WAIT,
+            "carrier 1 request did not start after its long wait")
+    require(all(line & 0x0080 and not line & 0x0200 for line in status[-3:-1]),
+            "carrier 1 request not pending through its wait")
 
 
 # ============================================================================
@@ -370,6 +567,16 @@ def check_force_reset(result):
 # ============================================================================
 
 LIMITS_FADE = 2000
+
+# Main path of the returning branch as (delay, angle, gain): the delay puts
+# the centre on tap 9, 8 or 7 (lanes 0, 2, 1), an angle of 180 degrees on its
+# I part and 90 degrees on its Q part. Then the step sizes of slice 0 while
+# the centre walks down and once it has settled.
+NEGATIVE_CENTRES = ((2, 180, 0.28), (3, 90, 0.28), (1, 180, 0.285),
+                    (2, 90, 0.28), (3, 180, 0.28), (1, 90, 0.28))
+NEGATIVE_STEPS = (4, 9)
+NEGATIVE_SYMBOLS = (2400, 1500)
+NEGATIVE_EPOCH = 32
 
 
 def build_limits(scenario):
@@ -388,6 +595,14 @@ def build_limits(scenario):
     scenario.read(1, ring.SNAP)
     for hop, address in ((0, 0x03), (0, 0x1F), (1, 0x0A), (4, 0x3F)):
         scenario.read(hop, address)
+
+    # TAP_SEL keeps its request through writes to the other addresses.
+    for hop in range(1, 5):
+        scenario.write(hop, ring.TAP_SEL, 0x0305)
+        for address, data in ((ring.SLICE_ID, 0x1234), (ring.TAP_I, 0x0A0B),
+                              (ring.EPOCHS, 0x0102), (0x0A, 0x1F0F)):
+            scenario.write(hop, address, data)
+        scenario.read(hop, ring.TAP_SEL)
 
     # With LEAK at 11 the standby's average follows the wrong decisions of
     # the faded active for long, so the fade threshold is low and the
@@ -415,6 +630,26 @@ def build_limits(scenario):
     scenario.stream(300)
     scenario.status_reads()
 
+    # The main branch of carrier 0 returns weak and turned as the standby, so
+    # one part of one centre tap of slice 0 settles just inside -2048 and the
+    # taps beside it carry the rest of the gain. The path delay moves the
+    # centre to each MAC lane in turn.
+    scenario.write(0, ring.CTRL, 0x0001)
+    scenario.write(0, ring.LEAK, 4)
+    scenario.write(1, ring.EPOCH, NEGATIVE_EPOCH)
+    for delay, degrees, gain in NEGATIVE_CENTRES:
+        scenario.write(1, ring.STEP, NEGATIVE_STEPS[0])
+        scenario.core_reset()
+        path = (delay, polar(gain, degrees))
+        scenario.carrier(0, profile(2, ((path,), MODERATE[1]), 0.3))
+        scenario.stream(NEGATIVE_SYMBOLS[0])
+        scenario.status_reads()
+        scenario.write(1, ring.STEP, NEGATIVE_STEPS[1])
+        scenario.stream(NEGATIVE_SYMBOLS[1])
+        centre = 10 - delay
+        scenario.tap_reads([(0, 0, tap) for tap in (centre - 1, centre, centre + 1)])
+        scenario.status_reads()
+
 
 def check_limits(result):
     require(result.kinds(0, 0) == ["fade"], "carrier 0 needs one fade switch")
@@ -422,6 +657,17 @@ def check_limits(result):
     blocked = [t for t in result.cores[0].carriers[0].controller.blocked if t > LIMITS_FADE]
     require(len(blocked) > 200, "the hold-off did not hold back the switch")
     require(not result.starts(0, 1), "carrier 1 switched")
+
+    for segment, (delay, degrees, _) in enumerate(NEGATIVE_CENTRES, 1):
+        require(result.cores[segment].carriers[0].controller.active == 1
+                and not result.starts(segment, 0), "carrier 0 left its diversity branch")
+        part = ring.TAP_I if degrees == 180 else ring.TAP_Q
+        centre = to_signed(result.reads(1, part)[3 * segment - 2].data, 16)
+        require(-2047 <= centre <= -2017,
+                f"centre of segment {segment} at {centre}, not just inside -2048")
+    for hop in range(1, 5):
+        require(result.reads(hop, ring.TAP_SEL)[0].data == 0x0305,
+                f"TAP_SEL of hop {hop} does not hold its request")
 
 
 # ============================================================================
@@ -501,40 +747,90 @@ def check_slip(result):
 # deskew_change
 # ============================================================================
 
+# start two symbols after the request, then k = 1 to 64
+SWAP_AFTER_FORCE = 66
+
+
 def build_deskew_change(scenario):
     configure(scenario, 0x43)
     scenario.write(0, ring.DESKEW0, 20)
     scenario.write(0, ring.DESKEW0 + 1, 60)
-    scenario.delays = [20, 60, 0, 0]
+    scenario.write(0, ring.DESKEW0 + 3, 16)
+    scenario.delays = [20, 60, 0, 16]
     scenario.carrier(0, profile(3, STRONG, 0.3))
     scenario.carrier(1, profile(4, MODERATE, 0.3, sample_phases=(2, 1)))
     scenario.stream(1200)
     scenario.status_reads()
 
-    # standby path change
+    # standby path changes
     scenario.shift(0, 1, 100, 6)
+    scenario.shift(1, 1, 100, 12)
     scenario.stream(200)
     scenario.read(0, ring.MSE0 + 1)
+    scenario.read(0, ring.MSE0 + 3)
     scenario.set_delay(1, 54, applies=True)
+    scenario.set_delay(3, 4, applies=True)
     scenario.read(0, ring.MSE0 + 1)
+    scenario.read(0, ring.MSE0 + 3)
     scenario.read(0, ring.DESKEW0 + 1)
+    scenario.read(0, ring.DESKEW0 + 3)
     scenario.stream(800)
     scenario.status_reads()
 
-    # active delay held to reset
+    # Active delays: carrier 0 waits for the reset, carrier 1 for its swap.
+    # With both thresholds at full scale no average steers a switch, so the
+    # roles of carrier 1 move by FORCE alone and carrier 0 keeps its own.
+    scenario.write(0, ring.FADE_THR, 0xFFFF)
+    scenario.write(0, ring.CONV_THR, 0xFFFF)
     scenario.set_delay(0, 30, applies=False)
+    scenario.set_delay(2, 2, applies=False)
     scenario.read(0, ring.MSE0)
     scenario.read(0, ring.DESKEW0)
-    scenario.stream(400)
-    scenario.status_reads()
+    scenario.read(0, ring.DESKEW0 + 2)
+    scenario.force(0b10, mark=False)
+
+    # The stream pauses after the symbol with k = 64, so the swap and the
+    # delay that waits for it fall between the same two symbols however far
+    # the feeder runs ahead of the controller. Whether the monitor of branch 2
+    # restarts before or after the update of that last symbol is left open,
+    # so its figure is not read before the core reset.
+    scenario.stream(SWAP_AFTER_FORCE)
+    scenario.read(0, ring.STATUS)
+    follow_pending_delay(scenario, 2, 0, 2)
+    scenario.stream(300)
+    old_standby_reads(scenario)
+
+    # Branch 2 carries the symbols again through its new delay.
+    scenario.force(0b10, mark=False)
+    scenario.stream(300)
+    old_standby_reads(scenario)
+    scenario.write(0, ring.FADE_THR, 0x0200)
+    scenario.write(0, ring.CONV_THR, 0x0080)
     scenario.core_reset()
     scenario.stream(1200)
     scenario.status_reads()
 
 
+def follow_pending_delay(scenario, branch, old, new):
+    """A pending delay applied between two streams moves the read pointer, and the
+    path of the branch changes with it, so the branch stays aligned after one
+    symbol."""
+    c, antenna = branch >> 1, branch & 1
+    scenario.shift(c, antenna, 0, old - new)
+    scenario.streams[c].pointers[antenna] += old - new
+
+
+def old_standby_reads(scenario):
+    for address in (ring.MSE0, ring.MSE0 + 1, ring.MSE0 + 3, ring.STATUS, ring.SWITCHES):
+        scenario.read(0, address)
+
+
 def check_deskew_change(result):
     standby = [line.data for line in result.reads(0, ring.MSE0 + 1)]
     require(standby[1] > 256 and standby[2] == 0xFFFF, "standby delay did not restart its MSE")
+    standby = [line.data for line in result.reads(0, ring.MSE0 + 3)]
+    require(standby[1] > 256 and standby[2] == 0xFFFF,
+            "carrier 1 standby delay did not restart its MSE")
     log = [event[:3] for event in result.cores[0].carriers[0].delay_log]
     require(("applied", 1, 54) in log, "standby delay not applied")
     require(("applied", 0, 30) not in log, "active delay applied before the reset")
@@ -542,6 +838,17 @@ def check_deskew_change(result):
             "active delay not pending")
     require(result.cores[1].carriers[0].feeder.delays == [30, 54], "delays not taken at reset")
     require(max(result.figures(1, 0)) < CONVERGED, "carrier 0 did not converge after the reset")
+
+    log = result.cores[0].carriers[1].delay_log
+    require(("applied", 1, 4) in [event[:3] for event in log], "carrier 1 standby delay not applied")
+    require(result.kinds(0, 1) == ["forced", "forced"], "carrier 1 needs two forced switches")
+    swap = result.events(0, 1, "swap")[0][1]
+    applied = [event[3] for event in log if event[:3] == ("applied", 0, 2)]
+    require(applied and applied[0] == swap, "carrier 1 active delay not applied at its swap")
+    before_pause = result.cores[0].carriers[1].trace[swap - 1]
+    require(before_pause[2] == 64 and swap == 2200 + SWAP_AFTER_FORCE,
+            "carrier 1 swap is not at the pause")
+    require(result.cores[1].carriers[1].feeder.delays == [2, 4], "carrier 1 delays at reset")
 
 
 RUNS = {
@@ -556,6 +863,7 @@ RUNS = {
     "dead_branch": 109,
     "slip": 110,
     "deskew_change": 111,
+    "ring_hold": 112,
 }
 
 

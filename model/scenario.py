@@ -6,9 +6,11 @@ import random
 from dataclasses import dataclass
 
 from diveq import registers as ring
-from diveq.design import (OP_CORE_ASSERT, OP_CORE_RELEASE, OP_END, OP_MARK, OP_READ,
-                          OP_RING_ASSERT, OP_RING_RELEASE, OP_WINDOW_END, OP_WINDOW_START,
-                          OP_WRITE, RELEASE_EDGES, Control, frame_start_edge, release_edge)
+from diveq.design import (CORE_PERIOD_PS, OP_CORE_ASSERT, OP_CORE_PULSE, OP_CORE_RELEASE,
+                          OP_END, OP_MARK, OP_READ, OP_RING_ASSERT, OP_RING_RELEASE,
+                          OP_TEST_MODE, OP_WINDOW_END, OP_WINDOW_START, OP_WRITE, PULSE_CLEAR,
+                          PULSE_LATE, RELEASE_EDGES, RING_PERIOD_PS, RING_PHASE_PS, Control,
+                          frame_start_edge, release_edge)
 from stimulus import Branch, Impairment, SymbolSource
 
 # cycle gaps kept by the stimulus
@@ -24,6 +26,18 @@ END_GAP = 400
 # Frames start eight ring periods (43 core cycles) after a ring release, well
 # clear of the four ring edges at which the node still drops words.
 RING_SETTLE = 43
+
+# A reset pulse is stamped after the last symbol has left the feeder and
+# before it reaches the east port.
+PULSE_STAMP = 12
+
+# ring edges from a frame's first word to its word 1 on ring_out
+RING_OUT_WORD1 = 5
+
+# A stream that starts this many cycles before a slice register changes
+# brings its first symbol to the slice about a cycle before the change, so
+# its round starts a few cycles after it.
+TIMED_LEAD = 12
 
 
 @dataclass
@@ -97,6 +111,25 @@ class Scenario:
     # ------------------------------------------------------------------------
     # Sample streams
     # ------------------------------------------------------------------------
+
+    def lone_samples(self, branches, count):
+        """Samples on some branches alone, at full rate, so that no feeder starts."""
+        start = max(self.cursor, self.resume, self.release + RELEASE_EDGES)
+        latest = start
+        for branch in branches:
+            stream = self.streams[branch >> 1]
+            antenna = branch & 1
+            cycle = max(start, stream.last_cycle[antenna] + 3)
+            first = stream.next_index[antenna]
+            for index in range(first, first + count):
+                self.samples.append((cycle, branch, stream.branches[antenna].sample(index)))
+                cycle += 3
+            stream.last_cycle[antenna] = cycle - 3
+            stream.next_index[antenna] = first + count
+            latest = max(latest, cycle - 3)
+        self.last_sample = max(self.last_sample, latest)
+        self.cursor = latest + 1
+        return start, latest
 
     def stream(self, symbols, carriers=(0, 1), spacing=3, irregular=False):
         start = max(self.cursor, self.last_data_write + RESUME_GAP, self.resume,
@@ -173,6 +206,16 @@ class Scenario:
             hop > 0 and address in (ring.SNAP, ring.TAP_SEL))
         if command or (hop == 0 and ring.DESKEW0 <= address < ring.DESKEW0 + 4):
             self.last_command[hop] = stamp
+        return stamp
+
+    def timed_write(self, hop, address, data):
+        """STEP or EPOCH written in a pause, with the next stream placed so that its
+        first symbol reaches the slice just after the register has changed."""
+        stamp = self.frame(OP_WRITE, hop, address, data)
+        self.controls[-1].timed = True
+        edge = frame_start_edge(stamp) + hop + 3
+        change = -(-(RING_PHASE_PS + edge * RING_PERIOD_PS) // CORE_PERIOD_PS)
+        self.cursor = change - TIMED_LEAD
         return stamp
 
     def write_slices(self, address, data, branches=range(4)):
@@ -252,6 +295,26 @@ class Scenario:
     def wait_until(self, cycle):
         self.cursor = max(self.cursor, cycle)
 
+    def restart_carriers(self, first_sample):
+        for c in (0, 1):
+            if self.profiles[c] is None:
+                continue
+            self.carrier(c, self.profiles[c])
+            self.streams[c].last_cycle = [first_sample - 3] * 2
+
+    def test_mode(self, on):
+        self.controls.append(Control(self.cursor, OP_TEST_MODE, data=int(on)))
+
+    def core_pulse(self, carrier, offset):
+        """Test-mode core reset shorter than a cycle, fired by the bench the given
+        number of cycles after the next soft symbol of the carrier."""
+        stamp = max(self.cursor, self.last_sample + PULSE_STAMP)
+        self.controls.append(Control(stamp, OP_CORE_PULSE, data=carrier | offset << 8))
+        self.release = stamp + PULSE_LATE
+        self.cursor = stamp + 1
+        self.restart_carriers(stamp + PULSE_CLEAR)
+        return stamp
+
     def core_reset(self, hold=300, dropped_samples=False, read_during=None):
         """With dropped_samples, samples also come during the reset and at the first
         edge after its release."""
@@ -275,28 +338,39 @@ class Scenario:
         self.controls.append(Control(release, OP_CORE_RELEASE))
         self.release = release
         self.cursor = release + 1
-        for c in (0, 1):
-            if self.profiles[c] is None:
-                continue
-            self.carrier(c, self.profiles[c])
-            stream = self.streams[c]
-            if dropped_samples:
-                for a in (0, 1):
-                    self.samples.append((release, 2 * c + a, stream.branches[a].sample(0)))
-            stream.last_cycle = [release + RELEASE_EDGES - 3] * 2
+        self.restart_carriers(release + RELEASE_EDGES)
+        if dropped_samples:
+            for c in (0, 1):
+                if self.profiles[c] is not None:
+                    for a in (0, 1):
+                        sample = self.streams[c].branches[a].sample(0)
+                        self.samples.append((release, 2 * c + a, sample))
         return assert_cycle, release
 
-    def ring_reset(self, cycle, hold=120):
-        """Ring reset placed inside running traffic, which needs no pause. The
-        release moves on until a frame stamped with it starts at the first ring
-        edge after it."""
+    def ring_reset(self, cycle, hold=120, pause=False):
+        """Ring reset placed inside running traffic, which needs no pause unless the
+        core takes new configuration at the release (pause). The release moves on
+        until a frame stamped with it starts at the first ring edge after it."""
         release = cycle + hold
         while frame_start_edge(release) != release_edge(release):
             release += 1
         self.controls.append(Control(cycle, OP_RING_ASSERT))
         self.controls.append(Control(release, OP_RING_RELEASE))
         self.ring_release = release
+        if pause:
+            self.resume = max(self.resume, release + RESUME_GAP)
         return cycle, release
+
+    def ring_reset_on_frame(self, hold=120):
+        """Ring reset asserted in the first half of the ring cycle in which word 1
+        of a write to the read-only ID is on ring_out."""
+        stamp = self.frame(OP_WRITE, 0, ring.ID, 0x5A5A)
+        edge = frame_start_edge(stamp) + RING_OUT_WORD1
+        edge_ps = RING_PHASE_PS + edge * RING_PERIOD_PS
+        # The bench changes a reset half a core period before the stamped edge.
+        cycle = (edge_ps + 1000 + CORE_PERIOD_PS // 2) // CORE_PERIOD_PS + 1
+        assert cycle * CORE_PERIOD_PS - CORE_PERIOD_PS // 2 < edge_ps + RING_PERIOD_PS // 2 - 1000
+        return self.ring_reset(cycle, hold)
 
     def release_frame_cycle(self, release, edges_after):
         """First stamp of a frame that starts the given number of ring edges after

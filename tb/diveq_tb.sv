@@ -28,6 +28,7 @@ module diveq_tb;
 
   localparam real RING_HALF_NS   = 20.0;
   localparam real RING_OFFSET_NS = 3.3;
+  localparam real PULSE_NS       = 1.0;
 
   localparam logic [3:0] OP_WRITE        = 4'd0;
   localparam logic [3:0] OP_READ         = 4'd1;
@@ -39,6 +40,8 @@ module diveq_tb;
   localparam logic [3:0] OP_WINDOW_START = 4'd7;
   localparam logic [3:0] OP_WINDOW_END   = 4'd8;
   localparam logic [3:0] OP_END          = 4'd9;
+  localparam logic [3:0] OP_TEST_MODE    = 4'd10;
+  localparam logic [3:0] OP_CORE_PULSE   = 4'd11;
 
   // ==========================================================================
   // Clocks
@@ -74,6 +77,7 @@ module diveq_tb;
 
   logic        core_rst_n = 1'b0;
   logic        ring_rst_n = 1'b0;
+  logic        test_mode  = 1'b0;
   logic [19:0] sample_data [4];
   logic [3:0]  sample_valid = '0;
   logic [7:0]  ring_word = '0;
@@ -108,7 +112,7 @@ module diveq_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (5'b00000),
     .scan_out       (scan_out)
   );
@@ -206,6 +210,12 @@ module diveq_tb;
   int window_start   = 0;
   int window_end     = 0;
   int window_symbols [2];
+
+  bit         pulse_armed   = 1'b0;
+  bit         pulse_waiting = 1'b0;
+  int         pulse_carrier = 0;
+  int         pulse_offset  = 0;
+  int         pulse_cycle   = 0;
 
   int mark_count        = 0;
   int mark_carrier [MARK_LINES];
@@ -364,6 +374,16 @@ module diveq_tb;
         end_reached = 1'b1;
       end
 
+      OP_TEST_MODE: begin
+        test_mode = line[16];
+      end
+
+      OP_CORE_PULSE: begin
+        pulse_armed   = 1'b1;
+        pulse_carrier = int'(line[16]);
+        pulse_offset  = int'(line[31:24]);
+      end
+
       default: begin
         fail($sformatf("control.hex line %0d has unknown operation %0d", index, line[47:44]));
       end
@@ -498,6 +518,13 @@ module diveq_tb;
     end
     symbol_index[carrier]++;
 
+    // reset pulse
+    if (pulse_armed && carrier == pulse_carrier) begin
+      pulse_armed   = 1'b0;
+      pulse_waiting = 1'b1;
+      pulse_cycle   = cycle + pulse_offset;
+    end
+
     // figures
     if (window_open) begin
       window_symbols[carrier]++;
@@ -528,6 +555,10 @@ module diveq_tb;
   task automatic finish_run();
     int kbaud [2];
 
+    if (pulse_armed || pulse_waiting) begin
+      fail("a core reset pulse never fired");
+      return;
+    end
     if (window_open || (window_closed && window_end <= window_start)) begin
       fail("the rate window is not closed or is empty");
       return;
@@ -597,6 +628,9 @@ module diveq_tb;
     // cycles
     forever begin
       @(negedge core_clk);
+      if (!core_rst_n && (sym0_valid !== 1'b0 || sym1_valid !== 1'b0)) begin
+        fail("a soft symbol is valid while core_rst_n is low");
+      end
       check_carrier(0, sym0_valid, sym0_data);
       check_carrier(1, sym1_valid, sym1_data);
       if (end_reached && carrier_complete(0) && carrier_complete(1) && ring_idle()) begin
@@ -604,6 +638,16 @@ module diveq_tb;
       end
       if (cycle >= watchdog_cycle) begin
         watchdog();
+      end
+
+      // A pulse shorter than the low phase reaches the flip-flops in test mode
+      // without a clock edge while it lasts.
+      if (pulse_waiting && cycle == pulse_cycle) begin
+        pulse_waiting = 1'b0;
+        core_rst_n    = 1'b0;
+        segment       = segment + 4'd1;
+        #(PULSE_NS * 1ns);
+        core_rst_n = 1'b1;
       end
       present_cycle(cycle + 1);
     end
@@ -754,6 +798,10 @@ module diveq_tb;
 
     if ($isunknown(ring_out_valid)) begin
       fail("ring_out_valid is unknown");
+      return;
+    end
+    if (!ring_rst_n && ring_out_valid) begin
+      fail("ring_out_valid is high while ring_rst_n is low");
       return;
     end
     if (ring_out_valid && $isunknown(ring_out_data)) begin

@@ -4,7 +4,7 @@
 
 from .arith import pack_complex, to_signed
 from .controller import CROSSFADE_END, SwitchController
-from .decision import MseMonitor, combine, nearest_point
+from .decision import MseMonitor, StimulusError, combine, nearest_point
 from .eqslice import EqualizerSlice
 from .feeder import Feeder
 
@@ -30,6 +30,7 @@ class Carrier:
         self.outputs = []
         self.trace = []
         self.delay_log = []
+        self.timed_limit = [None, None]
 
     # ------------------------------------------------------------------------
     # Delay changes
@@ -76,6 +77,13 @@ class Carrier:
             early, late = pairs[antenna]
             outputs.append(self.slices[antenna].filter(
                 early, late, self.registers.epoch_length(branch), self.registers.step(branch)))
+            limit = self.timed_limit[antenna]
+            if limit is not None:
+                if not self.slices[antenna].epoch_started or cycle > limit:
+                    raise StimulusError(f"symbol {t} at cycle {cycle} misses the busy window "
+                                        f"of a timed write to slice {branch}")
+                self.registers.take_deferred(branch)
+                self.timed_limit[antenna] = None
 
         combined = combine(outputs[active], outputs[standby], k)
         decision = nearest_point(combined, q)

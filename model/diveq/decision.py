@@ -12,6 +12,10 @@ class AmbiguityError(Exception):
     """Raised where the documents leave the expected value open."""
 
 
+class StimulusError(Exception):
+    """The stimulus breaks a rule that keeps the expected values exact."""
+
+
 def combine(active, standby, k):
     return tuple(
         saturate(a + ((k * (s - a) + 32) >> 6), 16) for a, s in zip(active, standby))

@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 
 from . import registers as reg
 from .core import Core
-from .decision import AmbiguityError
+from .decision import AmbiguityError, StimulusError
 from .params import SLOTS, TAPS, Parameters
 from .registers import RingRegisters
 
@@ -21,6 +21,8 @@ OP_MARK = 6
 OP_WINDOW_START = 7
 OP_WINDOW_END = 8
 OP_END = 9
+OP_TEST_MODE = 10
+OP_CORE_PULSE = 11
 
 # Cycle margins of the stimulus rules. The RTL's own latencies are not
 # modelled, so every stamp that matters keeps these distances.
@@ -35,9 +37,21 @@ RESET_EDGE = 3
 IN_FLIGHT_MAX = 12
 CORE_READ_TIME = 100
 
+# The bench fires a reset pulse a few symbols after its stamp, so the model
+# places the release this much later and keeps samples clear of it.
+PULSE_LATE = 60
+PULSE_CLEAR = 100
+PULSE_AFTER_SEND = 16
+
 # Transfers sampled at the first four rising edges after a reset release are
 # dropped, so the first one taken is sampled at the fifth.
 RELEASE_EDGES = 4
+
+# A node takes word 3 of its frame three ring edges after word 0 and drops
+# the busy flag two edges later. A symbol sent this many cycles before that
+# fall has reached the slice and started its round.
+BUSY_FALL_WORDS = 5
+TAKE_MARGIN = 10
 
 # Clock placement of the bench in ps from the core edge of cycle 0. A reset
 # line stamped r releases half a core period before the edge of cycle r.
@@ -61,10 +75,6 @@ def release_edge(cycle):
     return ring_edge_after(cycle * CORE_PERIOD_PS - CORE_PERIOD_PS // 2)
 
 
-class StimulusError(Exception):
-    """The stimulus breaks a rule that keeps the expected values exact."""
-
-
 @dataclass
 class Control:
     cycle: int
@@ -73,6 +83,7 @@ class Control:
     address: int = 0
     data: int = 0
     mask: int = 0
+    timed: bool = False
 
 
 @dataclass
@@ -97,11 +108,16 @@ class Design:
         self.hold_until = 0
         self.state_change = {}
         self.last_frame = -1000
+        self.last_frame_inert = False
         self.last_command = -1000
         self.last_core_read = -1000
         self.discarded_command = None
         self.dropped_sample = None
         self.dropped_frames = []
+        self.ring_resets = []
+        self.disarm_at_release = False
+        self.test_mode = False
+        self.pulse_clear = None
         self.expected = Expected()
 
     # ------------------------------------------------------------------------
@@ -147,12 +163,16 @@ class Design:
     # ------------------------------------------------------------------------
 
     def sample(self, cycle, branch, word):
+        if self.pulse_clear is not None and cycle < self.pulse_clear:
+            raise StimulusError(f"sample at cycle {cycle} near a core reset pulse")
         if self.core is None:
             if cycle - self.core_assert < RESET_EDGE:
                 raise StimulusError(f"sample at cycle {cycle} on a core reset edge")
             self.dropped_sample = cycle
             return
         if cycle - self.core.release_cycle < RELEASE_EDGES:
+            if self.test_mode:
+                raise StimulusError(f"sample at cycle {cycle} right after a test-mode release")
             self.core.dropped_samples.append((cycle, branch))
             return
         self.core.write_sample(branch, word, cycle)
@@ -169,11 +189,14 @@ class Design:
             OP_CORE_RELEASE: self.core_reset_release,
             OP_RING_ASSERT: self.ring_reset_assert,
             OP_RING_RELEASE: self.ring_reset_release,
+            OP_TEST_MODE: self.set_test_mode,
+            OP_CORE_PULSE: self.core_reset_pulse,
         }.get(line.op)
         if line.op in (OP_WRITE, OP_READ):
             if line.cycle - self.last_frame < FRAME_SPACING:
                 raise StimulusError(f"ring frame at cycle {line.cycle} follows too closely")
             self.last_frame = line.cycle
+            self.last_frame_inert = False
             if self.frame_dropped(line):
                 return
         if handler:
@@ -184,14 +207,12 @@ class Design:
             self.expected.window.append(line.cycle)
 
     def frame_dropped(self, line):
-        """Whether the ring reset drops every word of the frame."""
+        """Whether the ring reset drops the frame. A write that straddles the end of
+        the window loses its first words, so it never completes and is dropped too."""
         first = release_edge(self.ring_release)
         start = frame_start_edge(line.cycle)
         if self.ring_assert is None and start >= first + RELEASE_EDGES:
             return False
-        if self.ring_assert is None and start > first:
-            raise StimulusError(f"ring frame at cycle {line.cycle} straddles the end of the "
-                                "ring reset window")
         if line.op == OP_READ:
             raise StimulusError(f"ring read at cycle {line.cycle} is dropped by a ring reset")
         self.dropped_frames.append(line.cycle)
@@ -219,9 +240,13 @@ class Design:
         return True
 
     def ring_write(self, line):
+        if line.timed:
+            self.timed_write(line)
+            return
         hop, address, cycle = line.hop, line.address, line.cycle
         value = self.registers.write(hop, address, line.data)
         if value is None:
+            self.last_frame_inert = True
             return
 
         if hop == 0:
@@ -254,6 +279,27 @@ class Design:
             if slot == 0 and equalizer.swap_pending():
                 raise AmbiguityError("working-set read while a bank swap is due")
         self.state_change[hop] = cycle
+
+    def timed_write(self, line):
+        """STEP or EPOCH written in a pause so that the slice's register changes just
+        before the first symbol of an epoch reaches it. The core's copy waits for the
+        busy flag, which falls two ring cycles after the change, so that epoch still
+        takes the old value."""
+        if line.hop == 0 or line.address not in (reg.STEP, reg.EPOCH) or self.core is None:
+            raise StimulusError("only STEP and EPOCH of a running slice are written timed")
+        last = self.last_send()
+        if last is not None and last + DRAIN > line.cycle:
+            raise StimulusError(f"timed write at cycle {line.cycle} with a symbol in flight")
+        branch = line.hop - 1
+        old = self.registers.slices[branch][line.address]
+        self.registers.write(line.hop, line.address, line.data)
+        self.registers.defer(branch, line.address, old)
+
+        # ring edge after which the core's copy may change
+        busy_fall = frame_start_edge(line.cycle) + line.hop + BUSY_FALL_WORDS
+        self.core.carriers[branch >> 1].timed_limit[branch & 1] = (
+            (RING_PHASE_PS + busy_fall * RING_PERIOD_PS) // CORE_PERIOD_PS - TAKE_MARGIN)
+        self.state_change[line.hop] = line.cycle
 
     def top_command(self, address, value, cycle):
         if address == reg.CLEAR and value & 1:
@@ -352,8 +398,6 @@ class Design:
                     and s[3] + DRAIN > cycle]
             if len(late) > IN_FLIGHT_MAX:
                 raise StimulusError(f"{len(late)} symbols in flight at the core reset")
-        if any(unit.armed_slot for unit in self.core.slices):
-            raise AmbiguityError("snapshot armed across a core reset")
         if cycle - self.last_command < CROSSING_LATE:
             raise StimulusError(f"command at cycle {self.last_command} meets the core reset")
         if cycle - self.last_core_read < CORE_READ_TIME:
@@ -378,16 +422,71 @@ class Design:
         self.dropped_sample = None
 
     def ring_reset_assert(self, line):
-        if line.cycle - self.last_frame < FRAME_SPACING:
+        if line.cycle - self.last_frame < FRAME_SPACING and not self.last_frame_inert:
             raise StimulusError(f"ring frame at cycle {self.last_frame} meets the ring reset")
         self.ring_assert = line.cycle
         self.view_before = self.registers.core_view()
+
+        # An armed snapshot is disarmed through the core's copy of SNAP, which
+        # changes only after the release, so no update may fall in between.
+        self.disarm_at_release = False
         if self.core is not None and any(unit.armed_slot for unit in self.core.slices):
-            raise AmbiguityError("snapshot armed across a ring reset")
+            self.require_pause(line.cycle, "ring reset with a snapshot armed")
+            self.hold_until = 1 << 40
+            self.disarm_at_release = True
+        self.registers.hold()
         self.registers.reset()
+        if self.registers.deferred:
+            raise StimulusError("ring reset with a timed write pending")
+
+        # The result of the last request is not defined after a ring reset.
+        if self.core is not None:
+            for unit in self.core.slices:
+                unit.tap_known = False
 
     def ring_reset_release(self, line):
-        if self.registers.core_view() != self.view_before:
-            raise StimulusError("ring reset changes configuration that the core uses")
+        self.ring_resets.append((self.ring_assert, line.cycle))
         self.ring_assert = None
         self.ring_release = line.cycle
+        if self.disarm_at_release:
+            self.hold_until = line.cycle + PAUSE_AFTER_WRITE
+            for unit in self.core.slices:
+                unit.arm(0)
+        self.disarm_at_release = False
+
+        # The core takes the reset values a few ring cycles after the release.
+        view = self.registers.core_view()
+        if view != self.view_before:
+            delays = [reg.DESKEW0 + b for b in range(4)]
+            before, after = dict(self.view_before[0]), dict(view[0])
+            if any(before[address] != after[address] for address in delays):
+                raise StimulusError("ring reset changes a delay")
+            self.require_pause(line.cycle, "configuration change at a ring release")
+        self.registers.release()
+
+    # ------------------------------------------------------------------------
+    # Test mode and reset pulses
+    # ------------------------------------------------------------------------
+
+    def set_test_mode(self, line):
+        if self.core is None or self.ring_assert is not None:
+            raise StimulusError("test mode changed during a reset")
+        self.test_mode = bool(line.data & 1)
+
+    def core_reset_pulse(self, line):
+        """Core reset shorter than a cycle, which only test mode passes to the
+        flip-flops. It acts after every symbol sent so far."""
+        if not self.test_mode:
+            raise StimulusError("core reset pulse outside test mode")
+        for carrier in self.core.carriers:
+            if carrier.ready_cycle() is not None:
+                raise StimulusError(f"carrier {carrier.index} has a symbol queued at the "
+                                    f"reset pulse of cycle {line.cycle}")
+        last = self.last_send()
+        if last is None or not line.cycle - PULSE_AFTER_SEND <= last < line.cycle:
+            raise StimulusError(f"reset pulse at cycle {line.cycle} is not just after the "
+                                "last symbol")
+        self.core_reset_assert(line)
+        release = Control(line.cycle + PULSE_LATE, OP_CORE_RELEASE)
+        self.core_reset_release(release)
+        self.pulse_clear = line.cycle + PULSE_CLEAR

@@ -28,6 +28,7 @@ class EqualizerSlice:
         self.output = None
 
         self.epoch_end = -1
+        self.epoch_started = False
         self.epoch_step = 0
         self.accumulator_i = [0] * TAPS
         self.accumulator_q = [0] * TAPS
@@ -50,7 +51,8 @@ class EqualizerSlice:
         j = self.symbol
         self._round_work(j)
 
-        if j > self.epoch_end:
+        self.epoch_started = j > self.epoch_end
+        if self.epoch_started:
             length = max(epoch_length, self.params.swap_symbols)
             self.epoch_end = j + length - 1
             self.epoch_step = step

@@ -93,11 +93,28 @@ class RingRegisters:
     """Configuration held in the ring domain, top node and four slice nodes."""
 
     def __init__(self):
+        self.held = None
+        self.deferred = {}
         self.reset()
 
     def reset(self):
         self.top = dict(TOP_RESET)
         self.slices = [dict(SLICE_RESET) for _ in range(4)]
+
+    def hold(self):
+        """The core keeps its copy of the configuration while the ring is in reset."""
+        self.held = (dict(self.top), [dict(values) for values in self.slices])
+
+    def release(self):
+        self.held = None
+
+    def defer(self, branch, address, value):
+        """The slice keeps an old value until its next epoch start."""
+        self.deferred[(branch, address)] = value
+
+    def take_deferred(self, branch):
+        for address in (STEP, EPOCH):
+            self.deferred.pop((branch, address), None)
 
     def write(self, hop, address, data):
         """Stores a write and returns the value taken, or None if it is ignored."""
@@ -124,40 +141,48 @@ class RingRegisters:
     # Views used by the core
     # ------------------------------------------------------------------------
 
+    @property
+    def core_top(self):
+        return self.held[0] if self.held else self.top
+
+    @property
+    def core_slices(self):
+        return self.held[1] if self.held else self.slices
+
     def qam(self, carrier):
-        return (self.top[QAM] >> (4 * carrier)) & 7
+        return (self.core_top[QAM] >> (4 * carrier)) & 7
 
     def delay(self, branch):
-        return self.top[DESKEW0 + branch]
+        return self.core_top[DESKEW0 + branch]
 
     def active_init(self, carrier):
-        return (self.top[CTRL] >> carrier) & 1
+        return (self.core_top[CTRL] >> carrier) & 1
 
     @property
     def fade_threshold(self):
-        return self.top[FADE_THR]
+        return self.core_top[FADE_THR]
 
     @property
     def converged_threshold(self):
-        return self.top[CONV_THR]
+        return self.core_top[CONV_THR]
 
     @property
     def hysteresis(self):
-        return self.top[HYST]
+        return self.core_top[HYST]
 
     @property
     def holdoff(self):
-        return self.top[HOLDOFF]
+        return self.core_top[HOLDOFF]
 
     @property
     def leak(self):
-        return self.top[LEAK]
+        return self.core_top[LEAK]
 
     def step(self, branch):
-        return self.slices[branch][STEP]
+        return self.deferred.get((branch, STEP), self.core_slices[branch][STEP])
 
     def epoch_length(self, branch):
-        return self.slices[branch][EPOCH]
+        return self.deferred.get((branch, EPOCH), self.core_slices[branch][EPOCH])
 
     def core_view(self):
         """Configuration as the core sees it, for checks across a ring reset."""
