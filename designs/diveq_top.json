@@ -74,7 +74,8 @@
       "+test=qam",
       "+test=dead_branch",
       "+test=slip",
-      "+test=deskew_change"
+      "+test=deskew_change",
+      "+test=ring_hold"
     ]
   },
   "spec": "doc/specification.rst",

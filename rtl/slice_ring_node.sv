@@ -52,6 +52,7 @@ module slice_ring_node
     logic         config_address;
     logic         write_strobe;
     logic [1:0]   busy_hold;
+    logic         config_clear;
     logic         tap_requested;
     logic         snap_waiting;
     logic         tap_ready;
@@ -159,13 +160,17 @@ module slice_ring_node
         return (seq == 4'd15) ? 4'd1 : seq + 4'd1;
     endfunction
 
+    // A ring reset clears the configuration through a registered copy of the
+    // reset, a whole ring cycle after the busy flag rises. Cleared at once,
+    // the values could change before the core's synchronizer shows the flag.
+    always_ff @(posedge clk) begin
+        config_clear <= !rst_n;
+    end
+
     // Ring registers
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ring_config   <= '{step_size: 5'd12, epoch_length: 12'd256, default: '0};
-            snap_toggle   <= 1'b0;
-            tap_toggle    <= 1'b0;
-            tap_requested <= 1'b0;
+    always_ff @(posedge clk) begin
+        if (config_clear) begin
+            ring_config <= '{step_size: 5'd12, epoch_length: 12'd256, default: '0};
         end else if (write_strobe) begin
             case (address)
                 ADDR_STEP: begin
@@ -177,18 +182,32 @@ module slice_ring_node
                 ADDR_SNAP: begin
                     ring_config.snap_slot <= (write_value[3:0] > 4'd8) ? 4'd0 : write_value[3:0];
                     ring_config.snap_seq  <= next_seq(ring_config.snap_seq);
-                    snap_toggle           <= !snap_toggle;
                 end
                 ADDR_TAP_SEL: begin
                     ring_config.tap_slot  <= write_value[3:0];
                     ring_config.tap_index <= write_value[12:8];
                     ring_config.tap_seq   <= next_seq(ring_config.tap_seq);
-                    tap_toggle            <= !tap_toggle;
-                    tap_requested         <= 1'b1;
                 end
                 default: begin
                 end
             endcase
+        end
+    end
+
+    // Command toggles
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            snap_toggle   <= 1'b0;
+            tap_toggle    <= 1'b0;
+            tap_requested <= 1'b0;
+        end else if (write_strobe) begin
+            if (address == ADDR_SNAP) begin
+                snap_toggle <= !snap_toggle;
+            end
+            if (address == ADDR_TAP_SEL) begin
+                tap_toggle    <= !tap_toggle;
+                tap_requested <= 1'b1;
+            end
         end
     end
 

@@ -44,6 +44,7 @@ module top_ring_node (
     logic [7:0]        data_high;
     logic [7:0]        read_low;
     logic [1:0]        busy_count;
+    logic              config_clear;
     logic              write_now;
     logic [15:0]       write_value;
     logic [15:0]       read_value;
@@ -168,20 +169,25 @@ module top_ring_node (
     assign write_now   = accept && (word == 2'd3) && mine && write;
     assign write_value = {data_high, in_data};
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
-            ctrl         <= 2'd0;
-            qam0         <= 3'd5;
-            qam1         <= 3'd5;
-            deskew       <= '0;
-            fade_thr     <= 16'h0200;
-            conv_thr     <= 16'h0080;
-            hyst         <= 16'h0040;
-            holdoff      <= 8'h10;
-            leak         <= 4'd6;
-            force_toggle <= '0;
-            slip_toggle  <= '0;
-            clear_toggle <= 1'b0;
+    // A ring reset clears the configuration through a registered copy of the
+    // reset, a whole ring cycle after the busy flag rises. Cleared at once,
+    // the values could change before the core's synchronizer shows the flag.
+    always_ff @(posedge ring_clk) begin
+        config_clear <= !ring_rst_n;
+    end
+
+    // Configuration registers
+    always_ff @(posedge ring_clk) begin
+        if (config_clear) begin
+            ctrl     <= 2'd0;
+            qam0     <= 3'd5;
+            qam1     <= 3'd5;
+            deskew   <= '0;
+            fade_thr <= 16'h0200;
+            conv_thr <= 16'h0080;
+            hyst     <= 16'h0040;
+            holdoff  <= 8'h10;
+            leak     <= 4'd6;
         end else if (write_now) begin
             case (address)
                 8'h01: ctrl <= write_value[1:0];
@@ -198,6 +204,20 @@ module top_ring_node (
                 8'h0a: hyst <= write_value;
                 8'h0b: holdoff <= limit_254(write_value[7:0]);
                 8'h0c: leak <= (write_value[3:0] > 4'd11) ? 4'd11 : write_value[3:0];
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    // Command toggles
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            force_toggle <= '0;
+            slip_toggle  <= '0;
+            clear_toggle <= 1'b0;
+        end else if (write_now) begin
+            case (address)
                 8'h0d: force_toggle <= force_toggle ^ write_value[1:0];
                 8'h0e: slip_toggle <= slip_toggle ^ write_value[1:0];
                 8'h0f: clear_toggle <= clear_toggle ^ write_value[0];
