@@ -6,6 +6,9 @@
 SYNTH_THREADS  = 4
 LAYOUT_THREADS = 6
 
+# Commands that a run needs on the path
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -31,6 +34,10 @@ LAYOUT_EXE = $(shell command -v laypnr)
 # $(layout) SCRIPT runs one layout script at the pinned thread count.
 layout = $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit
 
+# Hooks of the router's own for OpenROAD-flow-scripts, given on its command
+# line: the skew bound of the clock tree (CTS_MAX_SKEW).
+LAYOUT_FLOW_HOOKS = PRE_CTS_TCL=$(PROJECT_ROOT)/tools/cts_skew.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
@@ -42,8 +49,61 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# $(call reference,TOP,RTL FILES,OUTPUT,LIBERTY) writes the RTL reference,
-# and $(call prove,JOB FILE) proves a netlist against it. The prover refuses
-# inputs in its working folder, so the job runs one folder above them.
-reference = gatesyn ref --top $(1) $(addprefix --lib ,$(4)) -o $(3) $(2)
-prove     = eqcheck --config $(1)
+PROOF_THREADS = 4
+
+# $(call reference,TOP,RTL FILES,OUTPUT,LIBERTY,REMOVED OUTPUTS) writes the
+# RTL reference, without the outputs that the netlist lacks, and lists what
+# the proof should know of it in OUTPUT.findings.
+reference = gatesyn ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix --remove-port ,$(5)) \
+            --findings $(3).findings -o $(3) $(2)
+
+# $(call proof_job,TOP,REFERENCE,NETLIST,LIBERTY,CLOCKS,HELD INPUTS,HINTS,SECONDS)
+# prints the job of a proof of NETLIST against REFERENCE, and is run in the
+# folder that the proof runs in. The prover refuses inputs that lie in that
+# folder itself or behind a symbolic link, so they go one folder below a real
+# one. HELD INPUTS are NAME=VALUE words, such as scan_en=0.
+proof_comma := ,
+proof_space := $(subst ,, )
+proof_list   = [$(subst $(proof_space),$(proof_comma)$(proof_space),$(patsubst %,'%',$(strip $(1))))]
+
+# With several clocks the rule against pulses on clocks and clears is off,
+# so glitches and clock crossings are left to the timing and crossing checks.
+# An x of the reference may take any value only where its findings name an
+# x, an undriven net or a full or parallel case, since the netlist then holds
+# one value where the RTL simulates x.
+proof_job = printf '%s\n' \
+    'input_paths:' \
+    "  - ['$(2)', '$(2).boxes']" \
+    "  - ['$(3)', '$(2).boxes']" \
+    "verilog_design1_top: '$(1)'" \
+    "verilog_design2_top: '$(1)'" \
+    "liberty_files: $(call proof_list,$(4))" \
+    'mode: replace' \
+    "golden_x: $$(grep -Eqs '^(x|undriven|full_case|parallel_case) ' $(2).findings && echo dont_care || echo free)" \
+    'coarse_cells: true' \
+    "clock: $(call proof_list,$(5))" \
+    'control_rule: $(if $(word 2,$(5)),off,on)' \
+    $(if $(strip $(6)),"constants: {$(subst =,: ,$(subst $(proof_space),$(proof_comma)$(proof_space),$(strip $(6))))}") \
+    "hints: $(call proof_list,$(7))" \
+    'budget_wall_s: $(8)' \
+    'threads: $(PROOF_THREADS)' \
+    'report_json: report.json' \
+    'log_file: proof.log'
+
+# $(call prove,JOB FILE) runs the proof in the current folder. Only exit 0
+# passes, since a fault can also end with no answer (exit 2).
+prove = eqcheck --config $(1)
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+CHECK_THREADS = 4
+
+# $(call check_simulate,FILE LISTS,TOP) runs a check's bench in four states
+# from an unknown start, with the cells' timing paths and checks off.
+check_simulate = poppy sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) \
+                 --build-threads $(CHECK_THREADS) --seed 1 $(addprefix -f ,$(1)) --top $(2)
+
+# $(check_layout) SCRIPT runs a layout or timing script of a check.
+check_layout = $(LAYOUT_EXE) -threads $(CHECK_THREADS) -no_splash -exit
