@@ -40,11 +40,19 @@ if {$::sdc_mode eq "func"} {
     # follow their enables and the resets pass their synchronizers.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
+
+    # The north slices take scan_en through the feedthroughs of the slice
+    # below, whose timing view carries no constant across, so their pins
+    # get the port's value here.
+    set_case_analysis 0 [get_pins {u_slice1/scan_en u_slice3/scan_en}]
 } elseif {$::sdc_mode eq "shift"} {
     # Shift mode: scan flip-flops take their scan inputs, clock gates are
     # held open and the reset ports drive the flip-flops directly.
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+
+    # The north slices' scan_en, as in the functional mode.
+    set_case_analysis 1 [get_pins {u_slice1/scan_en u_slice3/scan_en}]
 }
 
 # ----------------------------------------------------------------------------

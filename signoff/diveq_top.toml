@@ -8,7 +8,8 @@ patience = 3
 
 [files]
 synth = "build/diveq_top/synth/diveq_top.v"
-def   = "build/diveq_top/placed.def"
+def   = "build/diveq_top/routed.def"
+gds   = "build/diveq_top/diveq_top.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -35,14 +36,48 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "eq_slice"
 lef  = "build/eq_slice/abstract/eq_slice.lef"
+gds  = "build/eq_slice/eq_slice.gds"
+report = "build/signoff/eq_slice_full/report.json"
 lib  = { slow = "build/eq_slice/abstract/eq_slice_slow.lib", typical = "build/eq_slice/abstract/eq_slice_typ.lib", fast = "build/eq_slice/abstract/eq_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
+# The stitched chains also rewire the slices' scan inputs, which the RTL drives from scan_in. A
+# slice shifts only with scan_en at 1, so those inputs are held alike in both designs.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice*/scan_in*" = 0, "u_slice*/ft_scan_up_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched through the slices after placement"
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asserted at once, released through the two-stage synchronizer and two more stages of its own domain in top_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.config_busy", "u_ring_node.clear_toggle", "u_ring_node.force_toggle",
+          "u_ring_node.slip_toggle", "u_ring_reset.stage4", "u_core_bridge.core_busy"]
+reason = "busy flags, command toggles and the ring's running state, each through a two-stage sync_cell in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.ctrl", "u_ring_node.qam0", "u_ring_node.qam1", "u_ring_node.deskew",
+          "u_ring_node.fade_thr", "u_ring_node.conv_thr", "u_ring_node.hyst", "u_ring_node.holdoff",
+          "u_ring_node.leak"]
+to     = ["u_core_bridge.config_core"]
+reason = "configuration held in the ring domain, copied by the core only while its synchronized copy of config_busy is low"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_bridge.snapshot_mse", "u_core_bridge.snapshot_status", "u_core_bridge.snapshot_switches"]
+to     = ["u_ring_node.mse_copy", "u_ring_node.status_copy", "u_ring_node.switches_copy"]
+reason = "core values held under core_busy, copied by the ring node only while its synchronized copy of core_busy is low"

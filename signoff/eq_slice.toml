@@ -5,9 +5,11 @@
 include = "signoff/eq_slice.limits.toml"
 design  = "designs/eq_slice.json"
 
+# A frozen copy of the final layout, which make signoff-files-eq_slice writes
 [files]
-synth = "build/eq_slice/synth/eq_slice.v"
-def   = "build/eq_slice/place.def"
+synth = "build/eq_slice/signoff/eq_slice.v"
+def   = "build/eq_slice/signoff/final.def"
+gds   = "build/eq_slice/signoff/eq_slice.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -89,3 +91,34 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.config_busy", "u_ring_node.snap_toggle", "u_ring_node.tap_toggle",
+          "u_crossing.core_busy", "u_crossing.core_running"]
+reason = "single-bit flags and command toggles, each through a two-stage sync_cell in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.ring_config"]
+to     = ["u_crossing.config_copy"]
+reason = "configuration held in the ring domain, copied by the core only while its synchronized copy of config_busy is low"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_crossing.core_held"]
+to     = ["u_ring_node.core_copy"]
+reason = "core values held under core_busy, copied by the ring only while its synchronized copy of core_busy is low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode bypasses the reset synchronizers of the top; the slice has none, and keeps the port for one pin plan at both levels"

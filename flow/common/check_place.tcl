@@ -20,14 +20,34 @@ read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 # ----------------------------------------------------------------------------
 
 # Every object query of the SDC is recorded when it finds nothing, since the
-# timer only warns about it.
+# timer only warns about it. A query of several names finds something when
+# one of them matches, so each name is also looked up alone.
 set ::unmatched {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $command ::unchecked_$command
     proc $command {args} [string map [list COMMAND $command] {
+        set options {}
+        set patterns {}
+        for {set i 0} {$i < [llength $args]} {incr i} {
+            set word [lindex $args $i]
+            if {$word in {-filter -of_objects -hsc}} {
+                lappend options $word [lindex $args [incr i]]
+            } elseif {[string match -* $word]} {
+                lappend options $word
+            } else {
+                lappend patterns {*}$word
+            }
+        }
+
         set found [::unchecked_COMMAND {*}$args]
         if {![llength $found]} {
             lappend ::unmatched "COMMAND $args"
+        } elseif {[llength $patterns] > 1} {
+            foreach pattern $patterns {
+                if {![llength [::unchecked_COMMAND {*}$options -quiet [list $pattern]]]} {
+                    lappend ::unmatched "COMMAND $pattern"
+                }
+            }
         }
         return $found
     }]

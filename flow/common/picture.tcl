@@ -7,4 +7,9 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-save_image -width 2400 $::env(PICTURE)
+# The supply straps and fill cells would hide the cells and macros.
+save_image -width 2400 \
+    -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
+    $::env(PICTURE)

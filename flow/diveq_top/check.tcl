@@ -58,8 +58,8 @@ set vertical   [um [expr {[[slice_box 2] xMin] - [[slice_box 0] xMax]}]]
 set horizontal [um [expr {[[slice_box 1] yMin] - [[slice_box 0] yMax]}]]
 set band       [um [expr {[$core yMax] - [[slice_box 1] yMax]}]]
 set aligned    [expr {[[slice_box 3] yMin] == [[slice_box 1] yMin] && [[slice_box 2] yMin] == [[slice_box 0] yMin]}]
-verdict vertical_channel   [expr {$vertical == $slice_channel}] "$vertical um"
-verdict horizontal_channel [expr {$horizontal == $slice_channel && $aligned}] "$horizontal um"
+verdict vertical_channel   [expr {$vertical == $channel_vertical}] "$vertical um"
+verdict horizontal_channel [expr {$horizontal == $channel_horizontal && $aligned}] "$horizontal um"
 verdict band               [expr {$band >= $band_height + $slice_halo}] "$band um"
 
 # ----------------------------------------------------------------------------
@@ -179,9 +179,11 @@ foreach net {VDD VSS} {
     verdict grid_$net [expr {!$broken}] [expr {$broken ? $message : "connected"}]
 }
 
+# Bracketed lines are the timer's own notes on the views; check_setup's findings are plain lines.
 with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
-set setup_lines [llength [lsearch -all -regexp [split $setup_report \n] {\S}]]
-verdict constraints [expr {$setup_lines == 0}] "check_setup printed $setup_lines lines"
+set findings [lsearch -all -inline -regexp [split $setup_report \n] {^[^\[\s]}]
+verdict constraints [expr {![llength $findings]}] \
+    "check_setup found [llength $findings] problems[string range [join $findings {, }] 0 200]"
 
 # ----------------------------------------------------------------------------
 # Utilization

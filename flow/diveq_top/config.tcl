@@ -3,7 +3,7 @@
 # ============================================================================
 
 set design       diveq_top
-set threads      4
+set threads      6
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir     $::env(SRAM_DIR)
 
@@ -38,14 +38,18 @@ set tie_cells      {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set site_name     CoreSite
-set core_margin   17.5
-set strip_height  283.5
-set slice_channel 30.0
-set band_height   10.0
-set slice_halo    2.0
-set fifo_halo     10.0
-set fifo_edge_gap 40.0
+set site_name          CoreSite
+set core_margin        17.5
+set strip_utilization  0.52
+set channel_horizontal 30.0
+set band_height        10.0
+set slice_halo         2.0
+set fifo_halo          10.0
+set fifo_edge_gap      40.0
+
+# The east column is mirrored, so its Metal4 pins fall on the track grid only when the vertical
+# channel is a whole number of 0.48 um tracks. 30.00 um would put them half a track off.
+set channel_vertical   30.24
 
 # Global routes start at Metal2, as Metal1 holds the rails and the pin access.
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
@@ -63,3 +67,38 @@ set pin_layer_vertical   Metal2
 # ----------------------------------------------------------------------------
 
 set place_density 0.60
+
+# Chains 0 to 3 run on core_clk and chain 4 on ring_clk.
+set scan_chains      5
+set scan_ring_chain  4
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The liberty fanout limit of 8 binds the tree as well.
+set clock_root_cell   sg13g2_buf_16
+set clock_trunk_cell  sg13g2_buf_8
+set clock_tree_cells  {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_trim_cell   sg13g2_buf_2
+set clock_cluster     8
+set clock_trunk_step  400.0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin     0.05
+set hold_margin      0.05
+set fifo_hold_margin 0.10
+set port_hold_margin 0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set antenna_cell sg13g2_antennanp
+set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Metal2 holds most of the pin access, so it keeps the most room.
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

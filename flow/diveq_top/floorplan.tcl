@@ -35,7 +35,8 @@ set slice_width  [[$db findMaster $slice_macro] getWidth]
 set slice_height [[$db findMaster $slice_macro] getHeight]
 set fifo_width   [[$db findMaster $fifo_macro] getWidth]
 
-set channel     [ord::microns_to_dbu $slice_channel]
+set channel(x)  [ord::microns_to_dbu $channel_vertical]
+set channel(y)  [ord::microns_to_dbu $channel_horizontal]
 set halo(slice) [ord::microns_to_dbu $slice_halo]
 set halo(fifo)  [ord::microns_to_dbu $fifo_halo]
 
@@ -52,16 +53,20 @@ foreach inst [$block getInsts] {
 # Die and core
 # ----------------------------------------------------------------------------
 
-# The strip is a whole number of rows, so that the south slices and the FIFOs sit on the row grid.
-set strip [expr {round([ord::microns_to_dbu $strip_height] / double($row_height)) * $row_height}]
+set core_width [expr {int(ceil((2 * $slice_width + $channel(x)) / double($site_width))) * $site_width}]
+
+# The strip holds the synthesized cells at the target utilization beside the FIFOs and their
+# halos, in whole rows, so that the south slices and the FIFOs sit on the row grid.
+set fifo_footprint [expr {4 * ($fifo_width + 2 * $halo(fifo)) * ([[$db findMaster $fifo_macro] getHeight] + $halo(fifo))}]
+set strip_needed   [expr {($cell_area / $strip_utilization + $fifo_footprint) / $core_width + $halo(slice)}]
+set strip          [expr {int(ceil($strip_needed / $row_height)) * $row_height}]
 
 # The band gets whole rows above the north slices' halo. Row cutting drops a strip of two rows
 # between a macro and the core edge, so the band must keep three.
-set north_top   [expr {$strip + 2 * $slice_height + $channel + $halo(slice)}]
+set north_top   [expr {$strip + 2 * $slice_height + $channel(y) + $halo(slice)}]
 set band_rows   [expr {max(3, int(ceil([ord::microns_to_dbu $band_height] / double($row_height))))}]
 set core_rows   [expr {int(ceil($north_top / double($row_height))) + $band_rows}]
 set core_height [expr {$core_rows * $row_height}]
-set core_width  [expr {int(ceil((2 * $slice_width + $channel) / double($site_width))) * $site_width}]
 
 # The core's corner snaps to the site grid counted from the die's, so the margin is rounded up to it.
 set margin_x    [expr {int(ceil([ord::microns_to_dbu $core_margin] / double($site_width))) * $site_width}]
@@ -84,9 +89,9 @@ set_routing_layers -signal $route_layers
 # u_slice0 and u_slice2 sit on the strip, u_slice1 and u_slice3 above them. The east column is
 # mirrored so that every slice has its bus pins at the vertical channel.
 set south_y [expr {$margin_y + $strip}]
-set north_y [expr {$south_y + $slice_height + $channel}]
+set north_y [expr {$south_y + $slice_height + $channel(y)}]
 set west_x  $margin_x
-set east_x  [expr {$margin_x + $slice_width + $channel}]
+set east_x  [expr {$margin_x + $slice_width + $channel(x)}]
 
 dict for {branch inst} [macros_by_branch $slice_macro {^u_slice(\d+)$}] {
     set x      [expr {$branch < 2 ? $west_x : $east_x}]
@@ -157,6 +162,13 @@ foreach {x1 y1 x2 y2} [list \
         $margin_x   $band_y     $core_east  $core_north] {
     [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
 }
+
+# ----------------------------------------------------------------------------
+# Scan flip-flops
+# ----------------------------------------------------------------------------
+
+# The swap must come before the power grid is built.
+source $flow_dir/../common/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
 # Pins, ties, grid and routing blockages

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : image of the placed top from its DEF
+# picture.tcl : image of the top from one stage's DEF
 # ============================================================================
 
 source [file dirname [file normalize [info script]]]/config.tcl
@@ -7,10 +7,12 @@ source [file dirname [file normalize [info script]]]/config.tcl
 foreach lef $lef_files {
     read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/placed.def
+read_def $::env(LAYOUT_DEF)
 
-# The TopMetal2 straps cover the whole die, so the supply nets are left out of the picture.
-save_image -resolution 2 \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $::env(RESULTS_DIR)/placed.png
+# The TopMetal2 straps cover the whole die, so the supply nets are left out of the picture. A
+# picture of the clock trees leaves out the signal nets too.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {$::env(PICTURE_NETS) eq "clock"} {
+    lappend options -display_option {Nets/Signal false}
+}
+save_image -resolution 2 {*}$options $::env(PICTURE)

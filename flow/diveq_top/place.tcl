@@ -15,6 +15,10 @@ set_dont_use $dont_use_cells
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Scan chains by location, then placement again for the new nets
+source $flow_dir/scan_stitch.tcl
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports

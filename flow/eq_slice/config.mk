@@ -26,7 +26,10 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_VIEWS)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_VIEWS)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
 export LIB_FILES      = $(SLOW_LIB_FILES)
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_CELL).gds
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -43,6 +46,11 @@ export SRAM_CHANNEL          = 40
 export SRAM_ORIENTATION      = R0
 export PIN_LAYER             = Metal4
 export PIN_PITCH             = 1.92
+
+# The column runs from the north edge down. The banks that feed one
+# multiplexer of the tap stream stand next to each other.
+export SRAM_ORDER = u_taps.u_bank0_a.u_macro u_taps.u_bank1_a.u_macro \
+                    u_taps.u_bank0_b.u_macro u_taps.u_bank1_b.u_macro
 
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)/common/make_tracks.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/common/scan_swap.tcl
@@ -75,3 +83,47 @@ export CAP_MARGIN  = 20
 
 export PRE_RESIZE_TCL        = $(FLOW_SCRIPTS)/eq_slice/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/common/place_repair.tcl
+
+# Scan chains are stitched in placement order once the cells have places.
+# Chain i runs on the i-th clock listed.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS     = core_clk core_clk core_clk core_clk ring_clk
+export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.tsv
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 holds on clock nets too, so no leaf cluster
+# may have more sinks than that.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# The top balances its tree against the slice's insertion delay and holds
+# flat skew to 0.8 ns, so the slice's own tree keeps its skew to 0.3 ns.
+export CTS_MAX_SKEW = 0.3
+
+# Port delays count from the mean clock arrival, which exists only once the
+# tree is built. The constraints are read again before timing repair, from
+# REPAIR_SDC, because the flow clears SDC_FILE after the floorplan.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/common/cts_repair.tcl
+export REPAIR_SDC             = $(SDC_FILE)
+
+# The SRAM inputs need about 0.1 ns of hold in hand to pass once the layout
+# is extracted.
+export HOLD_SLACK_MARGIN = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Layer capacities are cut for global routing alone, after placement, so
+# that the placer does not spread cells for them.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/eq_slice/global_route.tcl
+
+# Decap cells break Metal1 spacing (M1.b) in the kit's rules, so the gaps
+# are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+export SKIP_REPORT_METRICS = 1

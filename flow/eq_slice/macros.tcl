@@ -21,17 +21,17 @@ proc row_below {y bottom height} {
 # SRAMs and the cells that serve them
 # ----------------------------------------------------------------------------
 
-# The SRAMs are found by their cell and taken in name order, u_bank0_a first.
+# The SRAMs are found by their cell and stacked in the order of SRAM_ORDER.
 set sram_names {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(SRAM_CELL)} {
         lappend sram_names [$inst getName]
     }
 }
-set sram_names [lsort $sram_names]
-if {[llength $sram_names] != 4} {
-    error "macros: expected 4 instances of $::env(SRAM_CELL), found [llength $sram_names]"
+if {[lsort $sram_names] ne [lsort $::env(SRAM_ORDER)]} {
+    error "macros: SRAM_ORDER names [lsort $::env(SRAM_ORDER)], the netlist has [lsort $sram_names]"
 }
+set sram_names $::env(SRAM_ORDER)
 
 set master      [[$block findInst [lindex $sram_names 0]] getMaster]
 set sram_width  [expr {[$master getWidth] / double($dbu)}]
@@ -160,6 +160,77 @@ foreach name $sram_names {
     set sram_top [expr {$channel_bottom - $halo}]
 }
 puts [format "Open area under the SRAM column: %.1f um" [expr {$sram_top + $halo - $core_bottom}]]
+
+# ----------------------------------------------------------------------------
+# Cells that join two channels
+# ----------------------------------------------------------------------------
+
+# A cell wired to the cells of two SRAMs (the bank multiplexers of the tap
+# stream) was placed between their channels, and its nets then crossed the
+# column through the 4.8 um margin at its west end, which overflowed. Such
+# cells are held just east of the column, where both channels open, in a
+# region spanning the channels that they join.
+set group_of {}
+dict for {name cells} $members {
+    foreach inst $cells {
+        dict set group_of [$inst getName] $name
+    }
+}
+set joiners {}
+foreach inst [$block getInsts] {
+    if {[dict exists $group_of [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set joined {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[dict exists $group_of [[$other getInst] getName]]} {
+                dict set joined [dict get $group_of [[$other getInst] getName]] 1
+            }
+        }
+    }
+    if {[dict size $joined] > 1} {
+        dict lappend joiners [lsort [dict keys $joined]] $inst
+    }
+}
+
+# The regions stand side by side and keep other cells out, so that repair
+# buffers of the nets around them do not crowd them. Repair grows these
+# cells by about a quarter, so each region is sized at the utilization
+# target less twice its tolerance.
+set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
+set region_left [expr {int(ceil(($core_left + $sram_width + $halo) * $dbu / $site_width)) * $site_width}]
+set joined_fill [expr {($::env(TARGET_UTILIZATION) - 2 * $::env(UTILIZATION_TOLERANCE)) / 100.0}]
+set joined_index 0
+dict for {srams cells} $joiners {
+    set bottom [tcl::mathfunc::min {*}[lmap name $srams { lindex [dict get $region_bounds $name] 0 }]]
+    set top    [tcl::mathfunc::max {*}[lmap name $srams { lindex [dict get $region_bounds $name] 1 }]]
+    set cell_area 0.0
+    set widest 0
+    foreach inst $cells {
+        set cell_master [$inst getMaster]
+        set cell_area [expr {$cell_area + [$cell_master getWidth] * double([$cell_master getHeight])}]
+        set widest [expr {max($widest, [$cell_master getWidth])}]
+    }
+    set width [expr {int(ceil($cell_area / $joined_fill / ($top - $bottom) / $site_width)) * $site_width}]
+    set width [expr {max($width, 2 * $widest + 2 * $site_width)}]
+
+    set region [odb::dbRegion_create $block joined_$joined_index]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $region_left $bottom [expr {$region_left + $width}] $top
+    set group [odb::dbGroup_create $region joined_$joined_index]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts [format "Joining %s: %d cells east of the column, %.1f um wide" [join $srams " and "] \
+              [llength $cells] [expr {$width / double($dbu)}]]
+    set region_left [expr {$region_left + $width}]
+    incr joined_index
+}
 
 # ----------------------------------------------------------------------------
 # Cells under their pins

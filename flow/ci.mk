@@ -1,0 +1,128 @@
+# ============================================================================
+# ci.mk : checks of continuous integration
+# ============================================================================
+
+CI_BUILD = build/ci
+
+# Coverage joins at RTL freeze.
+CI_SIGNOFF_CHECKS = lock,design,bench,mutants
+
+# A step that runs longer than this fails.
+CI_STEP_SECONDS = 1800
+
+CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-eq_slice ci-equivalence-eq_slice \
+           ci-early-eq_slice ci-early-diveq_top ci-diveq_top
+
+.PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top
+
+# ----------------------------------------------------------------------------
+# Steps in order
+# ----------------------------------------------------------------------------
+
+# Each step logs to its own file. The steps after a failure are skipped.
+ci:
+	@mkdir -p $(CI_BUILD)/logs
+	@: > $(CI_BUILD)/summary.txt; \
+	passed=0; failed=0; skipped=0; \
+	for step in $(CI_STEPS); do \
+	    if [ $$failed -ne 0 ]; then \
+	        skipped=$$((skipped + 1)); \
+	        printf '%-26s %s\n' $$step skipped >> $(CI_BUILD)/summary.txt; \
+	        continue; \
+	    fi; \
+	    echo "== $$step"; \
+	    start=$$(date +%s); \
+	    if timeout --kill-after=60 $(CI_STEP_SECONDS) $(MAKE) --no-print-directory $$step \
+	        > $(CI_BUILD)/logs/$$step.log 2>&1; then \
+	        result=passed; passed=$$((passed + 1)); \
+	        tail -n 4 $(CI_BUILD)/logs/$$step.log; \
+	    else \
+	        result=failed; failed=$$((failed + 1)); \
+	        tail -n 40 $(CI_BUILD)/logs/$$step.log; \
+	    fi; \
+	    printf '%-26s %-8s %5d s\n' $$step $$result $$(($$(date +%s) - start)) | tee -a $(CI_BUILD)/summary.txt; \
+	done; \
+	echo; \
+	cat $(CI_BUILD)/summary.txt; \
+	echo "$$passed passed, $$failed failed, $$skipped skipped" | tee -a $(CI_BUILD)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Commands and kits
+# ----------------------------------------------------------------------------
+
+CI_COMMANDS = $(TOOL_COMMANDS) signoff openroad yosys verilator python3 timeout realpath sha256sum cmp
+CI_FOLDERS  = $(FLOW_HOME) $(PLATFORM_DIR) $(SRAM_VIEWS)
+
+ci-tools:
+	@missing=; \
+	for command in $(CI_COMMANDS); do \
+	    command -v $$command > /dev/null || missing="$$missing $$command"; \
+	done; \
+	for folder in $(CI_FOLDERS); do \
+	    [ -d $$folder ] || missing="$$missing $$folder"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "missing:$$missing"; exit 1; fi; \
+	echo "found: $(CI_COMMANDS) and the kit"
+
+# ----------------------------------------------------------------------------
+# Sign-off of the sources
+# ----------------------------------------------------------------------------
+
+CI_SIGNOFF_CORES = 4
+
+# $(call ci_signoff,ARGUMENTS,LOG) passes on exit 0 with a verdict line that
+# the sign-off printed. Its output folder is emptied at the start of a run,
+# so the log stays beside it.
+ci_signoff = signoff run $(1) -j $(CI_SIGNOFF_CORES) > $(2) 2>&1; status=$$?; cat $(2); \
+             [ $$status -eq 0 ] && tail -n 1 $(2) | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) '
+
+ci-signoff-eq_slice:
+	@mkdir -p $(CI_BUILD)
+	@$(call ci_signoff,signoff/eq_slice.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff_eq_slice,$(CI_BUILD)/signoff_eq_slice.log)
+
+ci-signoff-diveq_top:
+	@mkdir -p $(CI_BUILD)
+	@$(call ci_signoff,signoff/diveq_top.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff_diveq_top,$(CI_BUILD)/signoff_diveq_top.log)
+
+# ----------------------------------------------------------------------------
+# Placed slice against the RTL
+# ----------------------------------------------------------------------------
+
+# The scan outputs are compared on neither side, and scan_en is held low, so
+# the scan flip-flops are proved in functional mode.
+CI_PROOF          = $(CI_BUILD)/equivalence_eq_slice
+CI_PROOF_SECONDS  = 900
+CI_SLICE_CLOCKS   = core_clk ring_clk
+CI_SLICE_HELD     = scan_en=0
+CI_SLICE_SCAN_OUT = scan_out
+
+ci-equivalence-eq_slice: place-eq_slice
+	rm -rf $(CI_PROOF) && mkdir -p $(CI_PROOF)/inputs
+
+	$(SLICE_FLOW) run RUN_SCRIPT=flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=3_netlist STAGE=3_place \
+	    STAGE_NETLIST=$(PROJECT_ROOT)/$(CI_PROOF)/eq_slice_place.v \
+	    TRIMMED_NETLIST=$(PROJECT_ROOT)/$(CI_PROOF)/inputs/netlist.v TRIMMED_PORTS='$(CI_SLICE_SCAN_OUT)' \
+	    > $(CI_PROOF)/netlist.log 2>&1 || { tail -20 $(CI_PROOF)/netlist.log; false; }
+
+	$(call reference,eq_slice,$(SLICE_RTL),$(CI_PROOF)/inputs/reference.v,$(SLICE_LIBS),$(CI_SLICE_SCAN_OUT)) \
+	    > $(CI_PROOF)/reference.log 2>&1 || { tail -20 $(CI_PROOF)/reference.log; false; }
+	cp -r $(SLICE_BUILD)/synth/stages $(CI_PROOF)/inputs/stages
+
+	cd $(CI_PROOF) && \
+	    $(call proof_job,eq_slice,inputs/reference.v,inputs/netlist.v,$(SLICE_LIBS),$(CI_SLICE_CLOCKS),$(CI_SLICE_HELD),inputs/stages,$(CI_PROOF_SECONDS)) \
+	    > job.yaml
+	cd "$$(realpath $(CI_PROOF))" && { $(call prove,job.yaml) > prove.out 2>&1; status=$$?; tail -n 2 prove.out; exit $$status; }
+
+# ----------------------------------------------------------------------------
+# Early sign-off of both levels
+# ----------------------------------------------------------------------------
+
+ci-early-eq_slice: place-eq_slice
+	@$(call ci_signoff,signoff/eq_slice.toml --early $(SLICE_BUILD)/place.def --out $(CI_BUILD)/early_eq_slice,$(CI_BUILD)/early_eq_slice.log)
+
+# The top reads the slice through the views of the placed slice.
+ci-early-diveq_top: place-eq_slice
+	$(MAKE) --no-print-directory placed-views-eq_slice
+	$(MAKE) --no-print-directory place-diveq_top
+	@$(call ci_signoff,signoff/diveq_top.toml --early $(TOP_BUILD)/placed.def --out $(CI_BUILD)/early_diveq_top,$(CI_BUILD)/early_diveq_top.log)

@@ -1,0 +1,26 @@
+# ============================================================================
+# cts_repair.tcl : constraints read again, then repair after the tree
+# ============================================================================
+
+# The port delays count from the mean clock arrival at the registers, which
+# the constraints can only find once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "Before repair after the tree:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "After repair after the tree:"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_clock_skew

@@ -1,0 +1,257 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains stitched in placement order
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# Chain i runs on the i-th clock of SCAN_CHAIN_CLOCKS.
+set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+
+# ----------------------------------------------------------------------------
+# Scan flip-flops by clock
+# ----------------------------------------------------------------------------
+
+set domain {}
+foreach clock [lsort -unique $chain_clocks] {
+    foreach register [all_registers -clock [get_clocks $clock] -edge_triggered] {
+        set inst [sta::sta_to_db_inst $register]
+        if {[$inst findITerm SCD] eq "NULL"} {
+            continue
+        }
+        if {[dict exists $domain [$inst getName]]} {
+            error "scan: [$inst getName] is clocked by both [dict get $domain [$inst getName]] and $clock"
+        }
+        dict set domain [$inst getName] $clock
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $domain [$inst getName]]} {
+        error "scan: [$inst getName] has no clock of a chain"
+    }
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------------
+
+# A first stage takes its data from a flip-flop of the other clock. Its
+# second stage follows it in the chain, so that no chain ends on a first
+# stage and the first stage feeds no other flip-flop in any mode.
+set second_stage {}
+dict for {name clock} $domain {
+    set inst [$block findInst $name]
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL"} {
+        continue
+    }
+    set source [net_driver $data]
+    if {$source eq "" || ![dict exists $domain [$source getName]] || [dict get $domain [$source getName]] eq $clock} {
+        continue
+    }
+    set follower ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [dict exists $domain [$load getName]] &&
+            [dict get $domain [$load getName]] eq $clock} {
+            set follower [$load getName]
+        }
+    }
+    if {$follower eq ""} {
+        error "scan: synchronizer stage $name has no second stage"
+    }
+    dict set second_stage $name $follower
+    puts "Synchronizer: $name then $follower"
+}
+set followers [dict values $second_stage]
+
+# ----------------------------------------------------------------------------
+# Order
+# ----------------------------------------------------------------------------
+
+# The flip-flops of one clock are taken in bands across the whole core,
+# alternately east to west and west to east, from the south edge up. A band
+# spans the core's width, so that a step between bands never crosses an
+# SRAM, whose metal leaves no vertical track. The band height sqrt(3 A / n)
+# gives the shortest serpentine for n flip-flops evenly spread over A.
+proc serpentine {names} {
+    set block [ord::get_db_block]
+    set positions {}
+    foreach name $names {
+        set box [[$block findInst $name] getBBox]
+        lappend positions [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set core [$block getCoreArea]
+    set height [expr {sqrt(3.0 * [$core dx] * [$core dy] / max(1, [llength $names]))}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set height [expr {max(1, round($height / $row_height)) * $row_height}]
+
+    set keyed {}
+    foreach entry $positions {
+        lassign $entry name x y
+        set band [expr {($y - [$core yMin]) / $height}]
+        lappend keyed [list $band [expr {$band % 2 ? $x : -$x}] $name]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+# Each clock's flip-flops are cut into its chains of equal length. A cut
+# never falls right after a first synchronizer stage.
+set chains {}
+foreach clock [lsort -unique $chain_clocks] {
+    set members {}
+    dict for {name flop_clock} $domain {
+        if {$flop_clock eq $clock && $name ni $followers} {
+            lappend members $name
+        }
+    }
+    set order {}
+    foreach name [serpentine $members] {
+        lappend order $name
+        if {[dict exists $second_stage $name]} {
+            lappend order [dict get $second_stage $name]
+        }
+    }
+
+    set indexes [lsearch -all -exact $chain_clocks $clock]
+    set count [llength $indexes]
+    set start 0
+    foreach index $indexes {
+        set remaining [expr {$count - [lsearch -exact $indexes $index]}]
+        set end [expr {$start + int(ceil(([llength $order] - $start) / double($remaining))) - 1}]
+        while {$end < [llength $order] - 1 && [dict exists $second_stage [lindex $order $end]]} {
+            incr end
+        }
+        dict set chains $index [lrange $order $start $end]
+        set start [expr {$end + 1}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc is_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# Every scan port gets a buffer of its own, placed at its pin.
+proc buffer_at_pin {name pin input output} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    set box [lindex [[lindex [[$block findBTerm $pin] getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}] \
+                        [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+    $buffer setPlacementStatus PLACED
+}
+
+set record [open $::env(SCAN_CHAIN_FILE) w]
+puts $record "chain\tclock\tposition\tinstance"
+dict for {index members} $chains {
+    set clock [lindex $chain_clocks $index]
+
+    set input_port "scan_in\[$index\]"
+    set input_net [port_net $input_port]
+    if {[llength [$input_net getITerms]]} {
+        error "scan: $input_port already drives cells"
+    }
+    set previous [odb::dbNet_create $block scan_in_buffered_$index]
+    buffer_at_pin scan_in_buffer_$index $input_port $input_net $previous
+
+    set position 0
+    foreach name $members {
+        set inst [$block findInst $name]
+        set scan_data [$inst findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $previous
+        set previous [output_net $inst]
+        puts $record "$index\t$clock\t$position\t$name"
+        incr position
+    }
+
+    # The chain end takes the place of the tie cell that held the port low.
+    set output_port "scan_out\[$index\]"
+    set output_net [port_net $output_port]
+    set driver [net_driver $output_net]
+    while {$driver ne "" && [is_buffer $driver]} {
+        set upstream [[$driver findITerm A] getNet]
+        set source [net_driver $upstream]
+        if {$source eq "" || ![is_buffer $source]} {
+            break
+        }
+        set driver $source
+    }
+    if {$driver ne "" && [is_buffer $driver]} {
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $previous
+    } else {
+        if {$driver ne ""} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm getNet] eq $output_net} {
+                    $iterm disconnect
+                }
+            }
+        }
+        buffer_at_pin scan_out_buffer_$index $output_port $previous $output_net
+    }
+    puts [format "Scan chain %d on %s: %d flip-flops" $index $clock [llength $members]]
+}
+close $record
+
+# Tie cells left without loads are removed.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set tie_net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tie_net [$iterm getNet]
+        }
+    }
+    if {$tie_net eq "NULL" || [llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
+        puts "Removed tie cell [$inst getName], which drives nothing"
+        odb::dbInst_destroy $inst
+        if {$tie_net ne "NULL"} {
+            odb::dbNet_destroy $tie_net
+        }
+    }
+}
+
+# The new port buffers take their supplies from the grid's connection rules.
+global_connect

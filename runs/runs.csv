@@ -1,0 +1,13 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+s01,4478426,eq_slice,grt,0.486,0.000,0.101,1973,,344584,,"SRAMs in name order; tightest area 135% at the west end of the column; slack from the repair on global routes; flow changes uncommitted"
+s02-before,6bd607b,eq_slice,grt,0.678,0.000,0.101,2621,,354644,19985,"same netlist as s02-after with the SRAMs in name order; RTL and flow changes uncommitted"
+s02-after,6bd607b,eq_slice,grt,0.584,0.000,0.099,150,,354630,20124,"bank partners side by side and joining cells east of the column; RTL and flow changes uncommitted"
+s03-before,6bd607b,eq_slice,final,0.678,0.000,0.090,67,0,350219,19642,"no skew bound: core_clk skew 890 ps; RTL and flow changes uncommitted"
+s03-after,6bd607b,eq_slice,final,0.471,0.000,0.078,69,0,354630,20124,"CTS_MAX_SKEW 0.3: core_clk skew 288 ps; RTL and flow changes uncommitted"
+s04,6bd607b,eq_slice,signoff timing,0.402,0.000,0.080,,,354630,20124,"layout of s03-after; all eight timing checks pass; RTL and flow changes uncommitted"
+s05,6bd607b,eq_slice,signoff,0.402,0.000,0.080,69,0,354630,20124,"SIGNOFF PASS on the layout of s03-after; its inputs were rebuilt from new RTL during the run, repeated as s06"
+t01,ca8fd2a,diveq_top,place,0.702,0.000,-0.541,,,285073,17946,"views of the routed slice; vertical channel 30.24 um; strip 71 rows; scan stitched; ideal clocks; flow changes uncommitted"
+t02-before,ca8fd2a,diveq_top,cts,0.946,0.000,0.054,,,,,"trunk to a centre root; builder alone at the macro pins: flat skew 0.749 ns at slow; flow changes uncommitted"
+t02-after,ca8fd2a,diveq_top,cts,0.908,0.000,0.080,,,297522,18629,"slice and FIFO clock pins trimmed: flat skew 0.375 ns at slow; flow changes uncommitted"
+t03,ca8fd2a,diveq_top,final,0.897,0.000,0.064,109,0,309473,20426,"extracted; flat setup +0.836 hold +0.060, insertion 3.52 to 3.92 ns, skew 0.405 ns; sign-off timing groups pass; flow changes uncommitted"
+s06,d5dc4f5,eq_slice,signoff,0.885,0.000,0.070,27,0,356426,20301,"SIGNOFF PASS; flow WNS +0.433 and hold +0.088; exclusive joining regions; slice_taps.sv edit and flow changes uncommitted; inputs rebuilt during the run after the checks had read them"
