@@ -432,10 +432,22 @@ def inverters(design, repeaters):
     return sum(1 for inst in repeaters if REPEATER.fullmatch(design.master(inst))[1] == "inv")
 
 
+# A bus that ends in logic may end in an inverter of that logic. On a path
+# with an odd count of inverters the last one is taken as the end.
+def logic_end(design, load, repeaters, nets):
+    if inverters(design, repeaters) % 2 == 0:
+        return load, repeaters, nets
+    last = max(index for index, inst in enumerate(repeaters)
+               if REPEATER.fullmatch(design.master(inst))[1] == "inv")
+    return (repeaters[last], "A"), repeaters[:last], nets[:last + 1]
+
+
 def trace(design, segment, any_load=False):
     end_set = set(segment.ends)
     for start in segment.starts:
         for load, repeaters, feedthroughs, nets in design.fan_out(start):
+            if any_load and load[1] not in SCAN_PINS:
+                load, repeaters, nets = logic_end(design, load, repeaters, nets)
             if load in end_set or (any_load and load[1] not in SCAN_PINS):
                 segment.reached.add(load)
                 segment.inverting += inverters(design, repeaters) % 2
