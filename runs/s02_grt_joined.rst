@@ -69,5 +69,6 @@ routing ended with no violation.
 
 The floorplan section of the budgets document still describes the SRAMs in
 name order and says nothing of the regions east of the column. The
-floorplan check (``check_floorplan.py``) passes with the new regions
-(section 5 of run s06), but does not check them by name.
+floorplan check (``check_floorplan.py``) holds the new regions to the
+utilization target like the channels, which at first they broke (runs s05
+and s06), but it does not check their place.
