@@ -4,8 +4,8 @@
 
 CI_BUILD = build/ci
 
-# Coverage joins at RTL freeze.
-CI_SIGNOFF_CHECKS = lock,design,bench,mutants
+# Coverage joined at the RTL freeze (tag rtl-freeze).
+CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
 
 # A step that runs longer than this fails.
 CI_STEP_SECONDS = 1800
