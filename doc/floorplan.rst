@@ -120,22 +120,22 @@ as the cells' footprint in the rows (LEF size). All of the top's own logic
 is placed in the strip. The channels and the band take tie cells, buffers,
 the clock tree and antenna diodes only, so the strip is sized for 52%.
 
-The strip height follows from the netlist of 14,962 cells, as the following
+The strip height follows from the netlist of 15,164 cells, as the following
 table shows. The flow repeats this derivation on every netlist.
 
 ======================================== ===================
 Quantity                                 Value
 ======================================== ===================
-cell area as synthesized                 0.2310 mm2
-placeable area at 52%                    0.4442 mm2
+cell area as synthesized                 0.2326 mm2
+placeable area at 52%                    0.4473 mm2
 FIFOs with halos, within the core        0.4249 mm2
-strip area needed                        0.8691 mm2
-strip height needed (3,294.24 um wide)   263.8 + 2.0 um halo
+strip area needed                        0.8722 mm2
+strip height needed (3,294.24 um wide)   264.8 + 2.0 um halo
 strip height chosen                      268.38 um (71 rows)
 ======================================== ===================
 
-The strip then has 0.4526 mm2 free and is used to 51.0%. Over the whole core
-less macros and halos (0.6152 mm2) the utilization is 37.5%. The 52% target
+The strip then has 0.4526 mm2 free and is used to 51.4%. Over the whole core
+less macros and halos (0.6152 mm2) the utilization is 37.8%. The 52% target
 cannot be met over that area, because the die is fixed by the slices and
 the channels and band add 0.163 mm2 that hold no logic.
 
@@ -145,13 +145,13 @@ stage is listed in the following table.
 ======================================== ============ ============ =========
 Stage                                    Cells        Area (mm2)   Strip (%)
 ======================================== ============ ============ =========
-synthesis                                14,962       0.2310       51.0
-placed, scan flip-flops and repair       17,946       0.2851       63.0
-clock trees and hold repair              18,629       0.2975       65.7
-routed, with 1,210 antenna diodes        20,426       0.3095       68.4
+synthesis                                15,164       0.2326       51.4
+placed, scan flip-flops and repair       18,183       0.2876       63.5
+clock trees and hold repair              18,879       0.3005       66.4
+routed, with 1,225 antenna diodes        20,756       0.3129       69.1
 ======================================== ============ ============ =========
 
-The scan flip-flops account for most of the growth, since each of the 2,265
+The scan flip-flops account for most of the growth, since each of the 2,266
 flip-flops grows by about 30% when it is swapped for its scan twin. The strip
 column counts all cells against the strip's free area, although the clock
 buffers in the channels and the diodes beside the slices lie outside it.
@@ -234,7 +234,7 @@ antenna areas that the slice's abstract states, and the merged layout can
 still break the rule there. An ``sg13g2_antennanp`` diode therefore stands
 beside every slice input that the top drives, in the first row outside the
 halo, and beside every gate that a slice output drives. The four slices take
-1,210 diodes.
+1,214 diodes, and the antenna repair after global routing adds a few more.
 
 Global routing uses reduced capacity on the lower layers, listed in the
 following table, so that detailed routing finds room at the pins.
@@ -303,12 +303,12 @@ south slices' pins lie at the inner corners, next to the root, and the north
 slices' pins are reached up the vertical channel.
 
 The tree builder balances a slice's pin against the longest insertion delay
-of its timing view. Two ``sg13g2_buf_2`` in front of each slice pin move it
-so that the middle of the view's range (1.89 to 2.27 ns at the slow corner)
+of its timing view. An ``sg13g2_buf_2`` in front of each slice pin moves it
+so that the middle of the view's range (1.42 to 1.82 ns at the slow corner)
 meets the mean arrival at the top's registers. The builder also clocks the
-FIFOs up to 0.7 ns ahead of the registers around them, and up to eight
+FIFOs up to 0.7 ns ahead of the registers around them, and up to seven
 ``sg13g2_buf_2`` in front of each FIFO clock pin bring it level. Without
-these buffers the flat skew of the same placement was 0.75 ns at the slow
+these buffers the flat skew of an earlier netlist was 0.75 ns at the slow
 corner, against 0.38 ns with them.
 
 Insertion delay from the pin to any flip-flop or SRAM, measured flat, must
@@ -319,8 +319,8 @@ routed netlists and parasitics.
 ========== ======================== ============ =============================
 Corner     Insertion delay (ns)     Skew (ns)    Top registers, mean (ns)
 ========== ======================== ============ =============================
-slow       3.52 to 3.92             0.41         3.63
-fast       1.45 to 1.64             0.19         1.54
+slow       2.99 to 3.42             0.43         3.13
+fast       1.25 to 1.44             0.19         1.33
 ========== ======================== ============ =============================
 
 8.2 Ring clock
@@ -329,7 +329,7 @@ fast       1.45 to 1.64             0.19         1.54
 ``ring_clk`` enters at the vertical channel on the north edge and has a small
 tree of its own, down the vertical channel to the ring node at the centre of
 the strip and to the slices' ``ring_clk`` pins. Its top registers sit at
-1.21 ns at the slow corner, and the slices' ring flip-flops within 0.08 ns
+1.18 ns at the slow corner, and the slices' ring flip-flops within 0.07 ns
 of them.
 
 9. Scan chains
@@ -349,9 +349,9 @@ shift simulation. The chain lengths are listed in the following table.
 ====== ========== ============= ===================
 Chain  Clock      Top flops     Length with slices
 ====== ========== ============= ===================
-0      core_clk   503           3,371
-1      core_clk   504           3,372
-2      core_clk   510           3,378
+0      core_clk   504           3,372
+1      core_clk   506           3,374
+2      core_clk   507           3,375
 3      core_clk   500           3,364
-4      ring_clk   248           836
+4      ring_clk   249           841
 ====== ========== ============= ===================

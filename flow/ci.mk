@@ -4,7 +4,7 @@
 
 CI_BUILD = build/ci
 
-# Coverage joined at the RTL freeze (tag rtl-freeze).
+# Coverage joined at the RTL freeze.
 CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
 
 # A step that runs longer than this fails.

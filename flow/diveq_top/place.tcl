@@ -7,10 +7,31 @@ source $flow_dir/config.tcl
 set_thread_count $threads
 
 source $flow_dir/libraries.tcl
+source $flow_dir/lookup.tcl
 read_db $::env(RESULTS_DIR)/floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+
+# Port registers
+# The placer pulls some port registers towards their loads at the far end of the strip, so the
+# west and east ones are held in a region along their own edge of the strip.
+set block     [ord::get_db_block]
+set core      [$block getCoreArea]
+set strip_top [expr {[[slice_box 0] yMin] - [ord::microns_to_dbu $slice_halo]}]
+set width     [ord::microns_to_dbu $port_region_width]
+foreach {side prefix x1 x2} [list \
+        west u_west [$core xMin] [expr {[$core xMin] + $width}] \
+        east u_east [expr {[$core xMax] - $width}] [$core xMax]] {
+    set region [odb::dbRegion_create $block ${side}_ports]
+    odb::dbBox_create $region $x1 [$core yMin] $x2 $strip_top
+    set group [odb::dbGroup_create $region ${side}_ports]
+    foreach inst [$block getInsts] {
+        if {[string match $prefix* [$inst getName]]} {
+            $group addInst $inst
+        }
+    }
+}
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
