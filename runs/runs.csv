@@ -12,3 +12,4 @@ t02-after,ca8fd2a,diveq_top,cts,0.908,0.000,0.080,,,297522,18629,"slice and FIFO
 t03,ca8fd2a,diveq_top,final,0.897,0.000,0.064,109,0,309473,20426,"extracted; flat setup +0.836 hold +0.060, insertion 3.52 to 3.92 ns, skew 0.405 ns; sign-off timing groups pass; flow changes uncommitted"
 s06,d5dc4f5,eq_slice,signoff,0.885,0.000,0.070,27,0,356426,20301,"SIGNOFF PASS; flow WNS +0.433 and hold +0.088; exclusive joining regions; slice_taps.sv edit and flow changes uncommitted; inputs rebuilt during the run after the checks had read them"
 s07,06e3bc9,eq_slice,signoff,0.249,0.000,0.078,21,0,354496,20078,"SIGNOFF PASS on frozen copies; flow WNS +0.309 and hold +0.084; layout stages and the frozen-copy target uncommitted at the start"
+c01,fd67fb0,eq_slice,final,0.591,0.000,0.068,0,0,350970,19554,"compact outline 1543.20 x 529.20 um derived from the synthesized area: starting utilization 52.0%, area outside the channels 82.8% full, floorplan check fails; sign-off slack and electrical pass with setup +0.500 and hold +0.090; 6 threads; flow files uncommitted"
