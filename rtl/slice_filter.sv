@@ -106,9 +106,11 @@ module slice_filter #(
     end
 
     // Sample history
+    // The gate opens while reset is asserted, so the history clears on a clock
+    // edge too. A reset that is low from power-up has no falling edge to act on.
     clock_gate u_history_gate (
         .clk       (clk),
-        .enable    (shift_enable),
+        .enable    (shift_enable || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (history_clk)
     );

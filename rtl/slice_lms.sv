@@ -312,7 +312,7 @@ module slice_lms #(
     // Gradient accumulators
     clock_gate u_acc_gate (
         .clk       (clk),
-        .enable    (round_active),
+        .enable    (round_active || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (acc_clk)
     );
@@ -371,7 +371,7 @@ module slice_lms #(
 
     clock_gate u_update_gate (
         .clk       (clk),
-        .enable    (update_active),
+        .enable    (update_active || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (update_clk)
     );

@@ -430,14 +430,14 @@ module slice_taps #(
 
         clock_gate u_gate_a (
             .clk       (clk),
-            .enable    (next_write[b][0]),
+            .enable    (next_write[b][0] || !rst_n),
             .scan_en   (scan_en),
             .gated_clk (clk_a)
         );
 
         clock_gate u_gate_b (
             .clk       (clk),
-            .enable    (next_write[b][1]),
+            .enable    (next_write[b][1] || !rst_n),
             .scan_en   (scan_en),
             .gated_clk (clk_b)
         );
