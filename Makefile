@@ -31,6 +31,7 @@ endef
 include flow/diveq_top/top.mk
 include flow/ci.mk
 include checks/checks.mk
+include flow/signoff.mk
 
 # ============================================================================
 # Equalizer slice

@@ -15,4 +15,8 @@ set options [list -display_option {Nets/Power false} -display_option {Nets/Groun
 if {$::env(PICTURE_NETS) eq "clock"} {
     lappend options -display_option {Nets/Signal false}
 }
-save_image -resolution 2 {*}$options $::env(PICTURE)
+set resolution 2
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE)

@@ -75,7 +75,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 place-diveq_top: $(TOP_BUILD)/placed.odb
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.odb FORCE
-	$(call write_stamp,$(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TOP_FLOW)/config.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl,$(TOP_LAYOUT))
+	$(call write_stamp,$(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl lookup.tcl place.tcl scan_stitch.tcl),$(TOP_LAYOUT))
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp
 	$(TOP_LAYOUT) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1 \
@@ -147,3 +147,8 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def $(TOP_FLOW)/picture.tcl
 
 $(TOP_BUILD)/clock_tree.png: $(TOP_BUILD)/routed.def $(TOP_FLOW)/picture.tcl
 	LAYOUT_DEF=$< PICTURE=$@ PICTURE_NETS=clock $(TOP_PICTURE)
+
+# Small picture of the routed top for the README, committed with this rule
+# as its generator
+doc/layout.png: $(TOP_BUILD)/routed.def $(TOP_FLOW)/picture.tcl
+	LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_NETS=all PICTURE_RESOLUTION=4 $(TOP_PICTURE)

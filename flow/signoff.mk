@@ -1,0 +1,22 @@
+# ============================================================================
+# signoff.mk : both levels to GDS, then sign-off and own checks
+# ============================================================================
+
+SIGNOFF_OUT = build/signoff
+
+.PHONY: signoff signoff-eq_slice signoff-diveq_top
+
+# The slice runs whole first, since the top's levels check reads its report.
+# make -k signoff goes on past a failing level, so every result is seen.
+signoff: signoff-eq_slice signoff-diveq_top checks
+
+signoff-eq_slice: signoff-files-eq_slice views-eq_slice
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/eq_slice.toml --out $(SIGNOFF_OUT)/eq_slice_full > $(SIGNOFF_OUT)/eq_slice_full.log 2>&1 \
+	    || { tail -30 $(SIGNOFF_OUT)/eq_slice_full.log; false; }
+	tail -1 $(SIGNOFF_OUT)/eq_slice_full.log
+
+signoff-diveq_top: signoff-eq_slice gds-diveq_top
+	signoff run signoff/diveq_top.toml --out $(SIGNOFF_OUT)/diveq_top > $(SIGNOFF_OUT)/diveq_top.log 2>&1 \
+	    || { tail -30 $(SIGNOFF_OUT)/diveq_top.log; false; }
+	tail -1 $(SIGNOFF_OUT)/diveq_top.log
