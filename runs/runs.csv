@@ -13,3 +13,5 @@ t03,ca8fd2a,diveq_top,final,0.897,0.000,0.064,109,0,309473,20426,"extracted; fla
 s06,d5dc4f5,eq_slice,signoff,0.885,0.000,0.070,27,0,356426,20301,"SIGNOFF PASS; flow WNS +0.433 and hold +0.088; exclusive joining regions; slice_taps.sv edit and flow changes uncommitted; inputs rebuilt during the run after the checks had read them"
 s07,06e3bc9,eq_slice,signoff,0.249,0.000,0.078,21,0,354496,20078,"SIGNOFF PASS on frozen copies; flow WNS +0.309 and hold +0.084; layout stages and the frozen-copy target uncommitted at the start"
 c01,fd67fb0,eq_slice,final,0.591,0.000,0.068,0,0,350970,19554,"compact outline 1543.20 x 529.20 um derived from the synthesized area: starting utilization 52.0%, area outside the channels 82.8% full, floorplan check fails; sign-off slack and electrical pass with setup +0.500 and hold +0.090; 6 threads; flow files uncommitted"
+t04,af19f29,diveq_top,signoff,0.901,0.000,0.112,215,0,308789,20658,"SIGNOFF FAIL: 29 passed, gatesim (slice RTL start state, pending) and record (no row yet) failed; port registers held at their edges; flow changes uncommitted"
+s08,e69097a,eq_slice,signoff,0.258,0.000,0.070,,0,355258,20422,"SIGNOFF PASS on the final RTL (clock gates open in reset); flow WNS +0.431 and hold +0.086; layout rebuilt in about a minute and a half from the changed netlist"
