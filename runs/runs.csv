@@ -15,3 +15,4 @@ s07,06e3bc9,eq_slice,signoff,0.249,0.000,0.078,21,0,354496,20078,"SIGNOFF PASS o
 c01,fd67fb0,eq_slice,final,0.591,0.000,0.068,0,0,350970,19554,"compact outline 1543.20 x 529.20 um derived from the synthesized area: starting utilization 52.0%, area outside the channels 82.8% full, floorplan check fails; sign-off slack and electrical pass with setup +0.500 and hold +0.090; 6 threads; flow files uncommitted"
 t04,af19f29,diveq_top,signoff,0.901,0.000,0.112,215,0,308789,20658,"SIGNOFF FAIL: 29 passed, gatesim (slice RTL start state, pending) and record (no row yet) failed; port registers held at their edges; flow changes uncommitted"
 s08,e69097a,eq_slice,signoff,0.258,0.000,0.070,,0,355258,20422,"SIGNOFF PASS on the final RTL (clock gates open in reset); flow WNS +0.431 and hold +0.086; layout rebuilt in about a minute and a half from the changed netlist"
+c02,8fdc8b3,eq_slice,grt,0.432,0.000,0.099,1200,,352630,19920,"compact outline with the LMS scaled gradients and old taps of lanes 0 and 2 in the SRAM channels: starting utilization 52.0%, floorplan check fails (channels 41.0 to 47.2%, open area 76.2%, placed cells 65% of the placeable core on average); global route overflow 1200, not routed; first layout with the accumulators over whole channels failed global routing with 40046; flow files uncommitted"
