@@ -21,26 +21,26 @@ are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock setup, slow corner | 7.5 ns, 0.25 ns uncertainty, 5% OCV | slice +0.249 ns, top +0.901 ns slack | s07 06e3bc9, t04 af19f29 | met |
-| Core clock hold, slow and fast | 50 ps uncertainty | slice +0.078 ns, top +0.112 ns slack | s07, t04 | met |
-| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift | s07, t04 | met |
+| Core clock setup, slow corner | 7.5 ns, 0.25 ns uncertainty, 5% OCV | slice +0.258 ns, top +0.901 ns slack | s08 e69097a, t04 af19f29 | met |
+| Core clock hold, slow and fast | 50 ps uncertainty | slice +0.070 ns, top +0.112 ns slack | s08, t04 | met |
+| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift | s08, t04 | met |
 | West input delay, east output delay, ring ports | 3.0 ns, 3.4 ns, 20 ns | sign-off sdc and slack checks pass | t04 af19f29 | met |
 | Core clock insertion delay, flat | at most 5.1 ns | 3.52 to 3.92 ns | t03 ca8fd2a (flat timing check) | met |
 | Core clock skew, flat | at most 0.8 ns | 0.405 ns | t03 ca8fd2a (flat timing check) | met |
-| Starting utilization, slice | 52% | 37.6% (mainline), 52.0% (compact outline) | s07, c01 fd67fb0 | open |
-| Starting utilization, top | 52% | 38.0% | t03 ca8fd2a (utilization check) | open |
-| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.12%, top 0.12% | s07 06e3bc9, t04 af19f29 | met |
+| Starting utilization, slice | 52% | 37.6% (mainline); 52.0% on a compact outline that breaks the regional rule | s08 e69097a, c01 fd67fb0, c02 af19f29 | open after three attempts |
+| Starting utilization, top | 52% | 37.6% (strip 51.1%) | CI floorplan check, 5450e2b | open |
+| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.09%, top 0.12% | s08 e69097a, t04 af19f29 | met |
 | Decision loop | at most 13 cycles, all four slices | 6 cycles on every instance | latency check on the routed netlists, e7fdce6 | met |
 | Equal branch latencies | equal for all four slices | west port to slice 7 cycles, slice to combiner 1 cycle, all four | latency check, e7fdce6 | met |
 | Sustained rate, slower carrier | at least 22.2 Mbaud | 22,222 kbaud | bench workload, 06e3bc9 | met |
 | Forced and fade-triggered switch | within 50,000 cycles, no lost or wrong symbol | longest 2,459 cycles, every symbol matches the model | bench workload, 06e3bc9 | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | s07 06e3bc9 | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | s08 e69097a | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim and record | t04 af19f29 | open |
 
 ## What is closed and what is open
 
 The slice `eq_slice` is signed off: its whole sign-off run gives
-`SIGNOFF PASS` (run s07). The top `diveq_top` is not signed off yet. Its
+`SIGNOFF PASS` (run s08, on the final RTL). The top `diveq_top` is not signed off yet. Its
 first whole run (t04) passed 29 checks and failed two: `gatesim`, where the
 slice RTL that the top simulates in place of the slice kept random start
 values in clock-gated registers, and `record`, which needs a recorded run.
@@ -48,16 +48,18 @@ The slice RTL has been changed for the first (its clock gates open during
 reset), and both levels are being rebuilt and signed off again. The open
 items, each with its figure and cause, stand in `signoff/pending`.
 
-Starting utilization is open at both levels. The plan counts the SRAM
-channels of the slice, and the channels and band of the top, as placeable
-area. The mainline slice (1,632.00 x 623.70 um) holds 52% in every region
-but 37.6% by that definition, because synthesis gave 0.270 mm2 of cells
-against the plan's 0.36 mm2 and the SRAM column fixes the outline. A compact
-outline derived from the synthesized area (run c01) reaches 52.0% and routes
-cleanly, but puts the logic east of the SRAM column at about 83% local
-density, against the plan's rule that each region is held to the target.
-The top's die is set by the slices, and its channels and band hold only tie
-cells and repeaters, so the top reads 38.0% with its strip at about 51%.
+Starting utilization is open at both levels after three attempts. The plan
+counts the SRAM channels of the slice, and the channels and band of the top,
+as placeable area. The mainline slice (1,632.00 x 623.70 um) holds 52% in
+every region but 37.6% by that definition, because synthesis gave
+0.270 mm2 of cells against the plan's 0.36 mm2 and the SRAM column fixes the
+outline. A compact outline derived from the synthesized area (run c01)
+reaches 52.0% and routes cleanly, but puts the logic east of the SRAM column
+at about 83% local density, against the plan's rule that each region is held
+to the target. Moving SRAM-side logic into the channels on that outline
+(run c02) fails global routing. The top's die is set by the slices, and its
+channels and band hold only tie cells and repeaters, so the top reads 37.6%
+with its strip at 51.1%.
 
 The RTL was frozen at commit ca8fd2a. Two changes followed, each for a
 failing test: 06e3bc9 (configuration held through a ring reset, bench run
