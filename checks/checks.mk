@@ -134,6 +134,10 @@ FLAT_TOP_NETLIST   ?= $(CHECK_TOP_VIEWS)/layout.v
 FLAT_SLICE_SPEF    ?= $(CHECK_SLICE_VIEWS)/estimated.spef
 FLAT_TOP_SPEF      ?= $(CHECK_TOP_VIEWS)/estimated.spef
 
+# The sign-off command's extraction names its files by the kit's corner.
+FLAT_CORNER_NAME_slow = slow_1p08V_125C
+FLAT_CORNER_NAME_fast = fast_1p32V_m40C
+
 FLAT_PARASITICS = $(if $(filter %/estimated.spef,$(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF)),estimated,extracted)
 
 # The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
@@ -146,7 +150,7 @@ FLAT_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 FLAT_INPUTS = $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) \
               $(foreach corner,$(FLAT_CORNERS),$(FLAT_LIBS_$(corner)) \
-                  $(subst CORNER,$(corner),$(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF))) \
+                  $(subst CORNER,$(FLAT_CORNER_NAME_$(corner)),$(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF))) \
               $(foreach mode,$(FLAT_MODES),constraints/diveq_top_$(mode).sdc)
 
 # $(call flat_session,MODE,CORNER) times one mode at one corner and shows
@@ -154,8 +158,8 @@ FLAT_INPUTS = $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) \
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_SLICES='$(FLAT_SLICES)' \
                FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_SDC=constraints/diveq_top_$(1).sdc \
                FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-               FLAT_SLICE_SPEF=$(subst CORNER,$(2),$(FLAT_SLICE_SPEF)) \
-               FLAT_TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) \
+               FLAT_SLICE_SPEF=$(subst CORNER,$(FLAT_CORNER_NAME_$(2)),$(FLAT_SLICE_SPEF)) \
+               FLAT_TOP_SPEF=$(subst CORNER,$(FLAT_CORNER_NAME_$(2)),$(FLAT_TOP_SPEF)) \
                FLAT_REPORT=$(PROJECT_ROOT)/$(FLAT_BUILD)/$(1)_$(2).rpt \
                $(check_layout) checks/flat_timing.tcl > $(FLAT_BUILD)/$(1)_$(2).log 2>&1; \
                if grep -q '^Flat timing' $(FLAT_BUILD)/$(1)_$(2).log; then \

@@ -120,22 +120,22 @@ as the cells' footprint in the rows (LEF size). All of the top's own logic
 is placed in the strip. The channels and the band take tie cells, buffers,
 the clock tree and antenna diodes only, so the strip is sized for 52%.
 
-The strip height follows from the netlist of 15,164 cells, as the following
+The strip height follows from the netlist of 15,074 cells, as the following
 table shows. The flow repeats this derivation on every netlist.
 
 ======================================== ===================
 Quantity                                 Value
 ======================================== ===================
-cell area as synthesized                 0.2326 mm2
-placeable area at 52%                    0.4473 mm2
+cell area as synthesized                 0.2315 mm2
+placeable area at 52%                    0.4452 mm2
 FIFOs with halos, within the core        0.4249 mm2
-strip area needed                        0.8722 mm2
-strip height needed (3,294.24 um wide)   264.8 + 2.0 um halo
+strip area needed                        0.8701 mm2
+strip height needed (3,294.24 um wide)   264.1 + 2.0 um halo
 strip height chosen                      268.38 um (71 rows)
 ======================================== ===================
 
-The strip then has 0.4526 mm2 free and is used to 51.4%. Over the whole core
-less macros and halos (0.6152 mm2) the utilization is 37.8%. The 52% target
+The strip then has 0.4526 mm2 free and is used to 51.2%. Over the whole core
+less macros and halos (0.6152 mm2) the utilization is 37.6%. The 52% target
 cannot be met over that area, because the die is fixed by the slices and
 the channels and band add 0.163 mm2 that hold no logic.
 
@@ -145,10 +145,10 @@ stage is listed in the following table.
 ======================================== ============ ============ =========
 Stage                                    Cells        Area (mm2)   Strip (%)
 ======================================== ============ ============ =========
-synthesis                                15,164       0.2326       51.4
-placed, scan flip-flops and repair       18,183       0.2876       63.5
-clock trees and hold repair              18,879       0.3005       66.4
-routed, with 1,225 antenna diodes        20,756       0.3129       69.1
+synthesis                                15,074       0.2315       51.2
+placed, scan flip-flops and repair       18,087       0.2855       63.1
+clock trees and hold repair              18,687       0.2982       65.9
+routed, with 1,202 antenna diodes        20,517       0.3098       68.5
 ======================================== ============ ============ =========
 
 The scan flip-flops account for most of the growth, since each of the 2,266
@@ -210,6 +210,11 @@ Each sample bus and each symbol bus is kept together in bit order. The scan
 and test pins sit in the gap between the FIFO pairs, because no signal
 routes across a FIFO.
 
+The port registers (``u_west0`` to ``u_west3`` and ``u_east0``,
+``u_east1``) are held in a placement region 100 um wide along their own
+edge of the strip. Without it the placer pulled some of them towards their
+loads, up to 2.8 mm from their pins.
+
 6. Routing
 ==========
 
@@ -234,7 +239,7 @@ antenna areas that the slice's abstract states, and the merged layout can
 still break the rule there. An ``sg13g2_antennanp`` diode therefore stands
 beside every slice input that the top drives, in the first row outside the
 halo, and beside every gate that a slice output drives. The four slices take
-1,214 diodes, and the antenna repair after global routing adds a few more.
+1,201 diodes, and the antenna repair after global routing adds a few more.
 
 Global routing uses reduced capacity on the lower layers, listed in the
 following table, so that detailed routing finds room at the pins.
@@ -303,13 +308,14 @@ south slices' pins lie at the inner corners, next to the root, and the north
 slices' pins are reached up the vertical channel.
 
 The tree builder balances a slice's pin against the longest insertion delay
-of its timing view. An ``sg13g2_buf_2`` in front of each slice pin moves it
-so that the middle of the view's range (1.42 to 1.82 ns at the slow corner)
-meets the mean arrival at the top's registers. The builder also clocks the
-FIFOs up to 0.7 ns ahead of the registers around them, and up to seven
-``sg13g2_buf_2`` in front of each FIFO clock pin bring it level. Without
-these buffers the flat skew of an earlier netlist was 0.75 ns at the slow
-corner, against 0.38 ns with them.
+of its timing view. Where that leaves a slice pin early, ``sg13g2_buf_2``
+buffers in front of it move the middle of the view's range (1.63 to 1.96 ns
+at the slow corner) to the mean arrival at the top's registers. On the
+current views the builder's own result is within 0.025 ns of that, and the
+pins need none. The builder also clocks the FIFOs up to 0.7 ns ahead of the
+registers around them, and up to seven ``sg13g2_buf_2`` in front of each
+FIFO clock pin bring it level. Without these buffers the flat skew of an
+earlier netlist was 0.75 ns at the slow corner, against 0.38 ns with them.
 
 Insertion delay from the pin to any flip-flop or SRAM, measured flat, must
 not exceed 5.1 ns, and flat skew must not exceed 0.8 ns. The routed layout
@@ -319,8 +325,8 @@ routed netlists and parasitics.
 ========== ======================== ============ =============================
 Corner     Insertion delay (ns)     Skew (ns)    Top registers, mean (ns)
 ========== ======================== ============ =============================
-slow       2.99 to 3.42             0.43         3.13
-fast       1.25 to 1.44             0.19         1.33
+slow       2.99 to 3.39             0.40         3.13
+fast       1.21 to 1.42             0.20         1.33
 ========== ======================== ============ =============================
 
 8.2 Ring clock
@@ -328,9 +334,9 @@ fast       1.25 to 1.44             0.19         1.33
 
 ``ring_clk`` enters at the vertical channel on the north edge and has a small
 tree of its own, down the vertical channel to the ring node at the centre of
-the strip and to the slices' ``ring_clk`` pins. Its top registers sit at
-1.18 ns at the slow corner, and the slices' ring flip-flops within 0.07 ns
-of them.
+the strip and to the slices' ``ring_clk`` pins, each behind one
+``sg13g2_buf_2``. Its top registers sit at 1.25 ns at the slow corner, and
+the slices' ring flip-flops within 0.13 ns of them.
 
 9. Scan chains
 ==============

@@ -20,3 +20,10 @@ signoff-diveq_top: signoff-eq_slice gds-diveq_top
 	signoff run signoff/diveq_top.toml --out $(SIGNOFF_OUT)/diveq_top > $(SIGNOFF_OUT)/diveq_top.log 2>&1 \
 	    || { tail -30 $(SIGNOFF_OUT)/diveq_top.log; false; }
 	tail -1 $(SIGNOFF_OUT)/diveq_top.log
+
+# Flat timing after sign-off reads each level's final netlist and the
+# parasitics that the sign-off command extracted from it.
+signoff: FLAT_SLICE_NETLIST = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
+signoff: FLAT_TOP_NETLIST   = $(SIGNOFF_OUT)/diveq_top/layout/final.v
+signoff: FLAT_SLICE_SPEF    = $(SIGNOFF_OUT)/eq_slice_full/parasitics/CORNER.spef
+signoff: FLAT_TOP_SPEF      = $(SIGNOFF_OUT)/diveq_top/parasitics/CORNER.spef

@@ -109,5 +109,5 @@ boxes to DRC and LVS, the slices on the strength of their own passing run.
 The stricter copy of the antenna deck was not run on the merged GDS. The
 four-state reset check of the routed netlist shows ``scan_out[4]``
 unknown for the first ring cycle after reset, since chain 4 ends on a
-ring-domain flip-flop of ``u_slice3`` that has no reset; scan outputs are
-not compared in the functional mode.
+ring-domain flip-flop of ``u_slice3`` that is not cleared by then; scan
+outputs are not compared in the functional mode.

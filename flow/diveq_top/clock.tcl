@@ -101,7 +101,7 @@ source $flow_dir/clock_report.tcl
 # The tree builder balances a slice's pin to the longest insertion delay of its view, and leaves
 # the FIFOs up to 0.7 ns ahead of the registers around them. Buffers in front of these pins bring
 # the middle of each macro's own range level with the top's registers.
-set trim_step 0.05
+set trim_step 0.025
 foreach clock {core_clk ring_clk} {
     lassign [view_insertion $::env(SLICE_SLOW_LIB) $clock] insertion_min insertion_max
     set registers [register_arrivals slow $clock]

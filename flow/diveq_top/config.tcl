@@ -77,7 +77,7 @@ set scan_ring_chain  4
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The liberty fanout limit of 8 binds the tree as well.
+# The Liberty fanout limit of 8 binds the tree as well.
 set clock_root_cell   sg13g2_buf_16
 set clock_trunk_cell  sg13g2_buf_8
 set clock_tree_cells  {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
