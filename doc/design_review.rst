@@ -18,7 +18,7 @@ cover marked "open" has not been run yet.
 ID    Failing case                                      Severity Fix                                               Covered by
 ===== ================================================= ======== ================================================= ==========================================
 DR-01 One top scan pair must join ring_clk and          high     Five scan pairs at the top; chains 0 to 3 thread  Scan shift simulation of every chain at
-      core_clk flip-flops in one chain                           the core_clk share and the slices' chains i,      both levels (open)
+      core_clk flip-flops in one chain                           the core_clk share and the slices' chains i,      both levels (passes, five chains each)
                                                                  chain 4 the five ring nodes
 DR-02 FIFO array supply (VDDARRAY!) on Metal4 is        high     Signal-only blockages; a Metal5 macro grid on     Top grid and LVS checks; CI floorplan
       unreachable under Metal5 and TopMetal1 blockages           every FIFO joined up to TopMetal2                 check of supply connection
@@ -38,13 +38,13 @@ DR-07 Snapshot writes land on the bank that has just    medium   Swap a fixed SW
 DR-08 Ring tap reads return another epoch's taps        medium   Bank of each snapshot recorded; snapshot read     Bench run snapshots (working set and every
                                                                  waits for an idle bank; working set from the      slot read through the ring)
                                                                  active bank's read register
-DR-09 With two MACs a bank holds six snapshots          medium   Two taps per word, steps alternating between the  Not built: MACS = 3 was chosen (runs/)
-                                                                 SRAMs, five words a set
+DR-09 With two MACs a bank holds six snapshots          medium   Two taps per word, steps alternating between the  MACS = 3 was chosen (16,054 cells); the RTL
+                                                                 SRAMs, five words a set                           takes MACS = 2 but no bench run covers it
 DR-10 SRAM output registers far from a 784 um pin edge  medium   Read and write registers in a 40 um channel       Placed timing of the SRAM read paths; CI
       and logic at 77% local density                             under each SRAM, channels as placement regions    floorplan check of regional utilization
 DR-11 East outputs miss 3.4 ns against 5.1 ns of        medium   Port budgets from the mean clock arrival; port    Top timing and port-skew checks; flat
-      insertion; west inputs miss hold                           registers next to their pins                      timing script (open)
-DR-12 North slices' unused feedthrough inputs face the  medium   A band of top rows at least 10 um high above the  Top structure check and LVS (open)
+      insertion; west inputs miss hold                           registers next to their pins                      timing script (both pass, run t05)
+DR-12 North slices' unused feedthrough inputs face the  medium   A band of top rows at least 10 um high above the  Top structure check and LVS (pass, run t05)
       die margin and cannot be tied                              north slices
 DR-13 D range 0 to 253 covers only 5.693 us             low      D from 0 to 254                                   Bench run deskew (D = 254)
 ===== ================================================= ======== ================================================= ==========================================
@@ -73,4 +73,26 @@ R2-5  A new standby delay corrupts a crossfade or       medium   New delay held 
       passes the convergence test on old MSE                     MSE set to full scale when the delay applies
 R2-6  A forced switch that starts just before 50,000    medium   Forced requests dropped at FORCE_TIMEOUT =        Bench run force_reset (timeout case)
       cycles ends after it                                       50,000 - 66 x 6 - 104 cycles
+===== ================================================= ======== ================================================= ==========================================
+
+3. Findings of the project's own work
+=====================================
+
+Later work found the following faults in the plan or the design. Each was
+fixed at its cause, or is listed as open.
+
+===== ================================================= ======== ================================================= ==========================================
+ID    Failing case                                      Severity Fix                                               Covered by
+===== ================================================= ======== ================================================= ==========================================
+P-1   A ring reset cleared the configuration in the     medium   Configuration cleared synchronously one ring      Bench run ring_hold
+      instant it raised the busy flag, so the core               edge after the busy flag rises
+      copied reset values before it saw the flag
+P-2   Registers behind a clock gate kept random start   medium   Each gate also opens while reset is asserted      Top gate-level simulation from random
+      values when reset was low from power-up, since                                                               starts (run t05)
+      no reset edge reached them in simulation
+P-3   The placer pulled port registers up to 2.8 mm     medium   Port registers held in 100 um regions along       checks/bus_report.py; port skew check
+      from their pins                                            their edges                                       (run t05)
+P-4   With 0.270 mm2 of cells against the planned       medium   None found: three outlines tried (s08, c01,       Utilization check; listed as open
+      0.36 mm2, 52% by the plan's definition and 52%             c02)
+      in every region cannot both hold in the slice
 ===== ================================================= ======== ================================================= ==========================================
