@@ -2,9 +2,9 @@
 .. s02_grt_joined.rst : slice global route with bank partners side by side
 .. ==========================================================================
 
-==========================================================
+===========================================================
 s02: Slice Global Route with the Bank Partners Side by Side
-==========================================================
+===========================================================
 
 1. Run
 ======
