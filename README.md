@@ -63,6 +63,14 @@ to the target. Moving SRAM-side logic into the channels on that outline
 channels and band hold only tie cells and repeaters, so the top reads 37.6%
 with its strip at 51.1%.
 
+Known weaknesses, not yet covered: on the routed netlists the scan outputs
+read unknown for a few cycles after reset, because the chains end on flops
+that are cleared late (the four-state check passes on the RTL and the
+synthesized netlists, and every functional output is known); `MACS = 2` is
+in the RTL but no bench run covers it; the top's DRC and LVS treat the
+slices and SRAMs as black boxes, the slice having its own passing run; and
+the kit's stricter antenna deck was not run on the merged GDS.
+
 The RTL was frozen at commit ca8fd2a. Two changes followed, each for a
 failing test: 06e3bc9 (configuration held through a ring reset, bench run
 `ring_hold`) and the clock gates opened during reset (top gate-level
