@@ -17,3 +17,4 @@ t04,af19f29,diveq_top,signoff,0.901,0.000,0.112,215,0,308789,20658,"SIGNOFF FAIL
 s08,e69097a,eq_slice,signoff,0.258,0.000,0.070,,0,355258,20422,"SIGNOFF PASS on the final RTL (clock gates open in reset); flow WNS +0.431 and hold +0.086; layout rebuilt in about a minute and a half from the changed netlist"
 c02,8fdc8b3,eq_slice,grt,0.432,0.000,0.099,1200,,352630,19920,"compact outline with the LMS scaled gradients and old taps of lanes 0 and 2 in the SRAM channels: starting utilization 52.0%, floorplan check fails (channels 41.0 to 47.2%, open area 76.2%, placed cells 65% of the placeable core on average); global route overflow 1200, not routed; first layout with the accumulators over whole channels failed global routing with 40046; flow files uncommitted"
 t05,b1bcdf8,diveq_top,signoff,0.234,0.000,0.048,277,0,309838,20517,"SIGNOFF PASS, 30 checks, recorded; slice of e69097a with its clock gates open in reset; flat skew 0.396 ns, insertion 2.99 to 3.39 ns; flow changes uncommitted"
+m01,bfbef41,both,make signoff,0.057,0.000,0.087,,0,,,"one make -k signoff run: eq_slice SIGNOFF PASS (29 passed), diveq_top SIGNOFF PASS (31 passed); flat setup and hold from extracted parasitics; own checks pass but utilization"

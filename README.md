@@ -21,12 +21,12 @@ are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock setup, slow corner | 7.5 ns, 0.25 ns uncertainty, 5% OCV | slice +0.258 ns, top +0.234 ns slack; flat across both levels +0.057 ns | s08 e69097a, t05 b1bcdf8, flat timing check bfbef41 | met |
+| Core clock setup, slow corner | 7.5 ns, 0.25 ns uncertainty, 5% OCV | slice +0.258 ns, top +0.234 ns slack; flat across both levels +0.057 ns | s08 e69097a, t05 b1bcdf8, flat timing in m01 | met |
 | Core clock hold, slow and fast | 50 ps uncertainty | slice +0.070 ns, top +0.048 ns slack; flat +0.087 ns | s08, t05, flat timing check | met |
 | Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift | s08, t05 | met |
 | West input delay, east output delay, ring ports | 3.0 ns, 3.4 ns, 20 ns | sign-off sdc and slack checks pass, port skew 0.053 ns | t05 b1bcdf8 | met |
-| Core clock insertion delay, flat | at most 5.1 ns | 3.08 to 3.49 ns (slow), extracted | flat timing check on t05, bfbef41 | met |
-| Core clock skew, flat | at most 0.8 ns | 0.41 ns (slow), 0.17 ns (fast) | flat timing check on t05, bfbef41 | met |
+| Core clock insertion delay, flat | at most 5.1 ns | 3.08 to 3.49 ns (slow), extracted | flat timing in m01, bfbef41 | met |
+| Core clock skew, flat | at most 0.8 ns | 0.41 ns (slow), 0.17 ns (fast) | flat timing in m01, bfbef41 | met |
 | Starting utilization, slice | 52% | 37.6% (mainline); 52.0% on a compact outline that breaks the regional rule | s08 e69097a, c01 fd67fb0, c02 af19f29 | open after three attempts |
 | Starting utilization, top | 52% | 37.6% (strip 51.1%) | CI floorplan check, 5450e2b | open |
 | Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.09%, top 0.12% | s08 e69097a, t05 b1bcdf8 | met |
@@ -34,21 +34,18 @@ are in `runs/signoff.csv`.
 | Equal branch latencies | equal for all four slices | west port to slice 7 cycles, slice to combiner 1 cycle, all four | latency check, e7fdce6 | met |
 | Sustained rate, slower carrier | at least 22.2 Mbaud | 22,222 kbaud | bench workload, 06e3bc9 | met |
 | Forced and fade-triggered switch | within 50,000 cycles, no lost or wrong symbol | longest 2,459 cycles, every symbol matches the model | bench workload, 06e3bc9 | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | s08 e69097a | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | t05 b1bcdf8 | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | s08 e69097a, m01 bfbef41 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | t05 b1bcdf8, m01 bfbef41 | met |
 
 ## What is closed and what is open
 
-Both levels give `SIGNOFF PASS` in their whole sign-off runs on the final
-RTL (commit e69097a): the slice in run s08 and the top in run t05, each with
-every check that has something to judge passing, the top's levels check
-finding the slice's passing run on the same GDS and RTL. The project's own
-checks pass on those layouts (four-state reset check on RTL and synthesized
-netlists, latency, flat timing with extracted parasitics, scan shift through
-every chain), except utilization. The two passing runs were made one after
-the other, not in one `make -k signoff` run; such a run was started at
-bfbef41 and its result is recorded in `runs/` when it ends. The open items
-stand in `signoff/pending`.
+Both levels are signed off. One `make -k signoff` run from commit bfbef41
+(run m01) gave `SIGNOFF PASS` for `eq_slice` (29 checks) and for
+`diveq_top` (31 checks, its levels check reading the slice's report of the
+same run), on the final RTL of commit e69097a. The project's own checks pass
+in that run (four-state reset check, latency, flat timing with extracted
+parasitics, scan shift through every chain), except utilization, which
+stands in `signoff/pending`.
 
 Starting utilization is open at both levels after three attempts. The plan
 counts the SRAM channels of the slice, and the channels and band of the top,
