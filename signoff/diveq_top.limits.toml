@@ -97,3 +97,9 @@ min    = 22200
 [[goal]]
 figure = "bench_switch_cycles_max"
 max    = 50000
+
+# Outline around slices at their die-area goal, with the strip at 51%, the
+# channels, band and margins: 52% less one utilization point at both levels
+[[goal]]
+figure = "die_area_um2"
+max    = 4540000

@@ -35,3 +35,12 @@ name           = ["ring_clk"]
 modes          = ["func", "shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+# Outline at 51% starting utilization: 52% less one utilization point
+[[goal]]
+figure = "die_area_um2"
+max    = 827000
