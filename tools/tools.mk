@@ -38,6 +38,10 @@ layout = $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit
 # line: the skew bound of the clock tree (CTS_MAX_SKEW).
 LAYOUT_FLOW_HOOKS = PRE_CTS_TCL=$(PROJECT_ROOT)/tools/cts_skew.tcl
 
+# $(handoff_layout) SCRIPT runs a session that writes hand-off views.
+HANDOFF_THREADS = 4
+handoff_layout  = $(LAYOUT_EXE) -threads $(HANDOFF_THREADS) -no_splash -exit
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
