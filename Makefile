@@ -32,6 +32,7 @@ include flow/diveq_top/top.mk
 include flow/ci.mk
 include checks/checks.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Equalizer slice

@@ -26,49 +26,138 @@ The figures in these notes are those of the routed top of commit e7fdce6
 2. Hand-off views
 =================
 
-The views and the make targets that write them are listed in the following
-table. A target rebuilds what its view depends on.
+2.1 Views
+---------
 
-============================ ====== ==================================================== ========================
-View                         Level  File                                                 Target
-============================ ====== ==================================================== ========================
-GDS, merged with the slice,  top    ``build/diveq_top/diveq_top.gds``                    ``make gds-diveq_top``
-FIFO and cell layouts
-DEF                          top    ``build/diveq_top/routed.def``                       ``make route-diveq_top``
-netlist                      top    ``build/diveq_top/routed.v``                         ``make route-diveq_top``
-SPEF                         top    ``build/diveq_top/routed.spef``                      ``make route-diveq_top``
-scan order                   top    ``build/diveq_top/scan_chains.txt``                  ``make place-diveq_top``
-SDC, functional mode         top    ``constraints/diveq_top_func.sdc``                   in the repository
-SDC, shift mode              top    ``constraints/diveq_top_shift.sdc``                  in the repository
-GDS                          slice  ``build/eq_slice/eq_slice.gds``                      ``make final-eq_slice``
-LEF                          slice  ``build/eq_slice/abstract/eq_slice.lef``             ``make views-eq_slice``
-Liberty, slow, typ and fast  slice  ``build/eq_slice/abstract/eq_slice_<corner>.lib``    ``make views-eq_slice``
-netlist                      slice  ``build/eq_slice/abstract/eq_slice.v``               ``make views-eq_slice``
-SPEF, slow, typ and fast     slice  ``build/eq_slice/abstract/eq_slice_<corner>.spef``   ``make views-eq_slice``
-scan order                   slice  ``build/eq_slice/scan_chains.tsv``                   ``make place-eq_slice``
-============================ ====== ==================================================== ========================
+The block is handed to chip integration as the files that ``make handoff``
+writes into ``build/handoff``. They are taken or written from the layouts,
+the exported netlists and the extracted parasitics of a ``make signoff``
+run in which both levels passed. The target runs no layout step and no
+sign-off. It stops if an input is missing, if either sign-off did not pass
+whole, or if a file that a sign-off read has changed since. It also stops
+unless the slice GDS and views that the top's sign-off read come from the
+signed-off slice layout. None of these files is committed.
 
-The corners are listed in the following table. The top's own layout flow
-times the slow and fast corners, and the slice views and the sign-off cover
-all three.
+The views are listed in the following table. A corner or mode of "all"
+means that one file serves every corner or mode.
 
-====== ========== ============ ===================================
-Corner Supply (V) Temperature  Note
-====== ========== ============ ===================================
-slow   1.08       125 C
-typ    1.20       25 C
-fast   1.32       -40 C        the FIFO's fast view is at -55 C
-====== ========== ============ ===================================
+=========================== ===== =============================== =============== =========== ==========================================
+File                        Level View                            Corner          Mode        Written by
+=========================== ===== =============================== =============== =========== ==========================================
+``eq_slice.gds``            slice GDS                             all             all         the layout flow, as the sign-off judged it
+``eq_slice.lef``            slice LEF abstract                    all             all         the router, from the sign-off's DEF
+``eq_slice_<corner>.lib``   slice Liberty timing model            slow, typ, fast all         the router, one session a corner
+``eq_slice.v``              slice routed netlist                  all             all         the sign-off command
+``eq_slice_<corner>.spef``  slice parasitics                      slow, typ, fast all         the sign-off command
+``eq_slice_<mode>.sdc``     slice constraints                     all             func, shift the router, from the mode's constraints
+``diveq_top.gds``           top   GDS, merged with the slice,     all             all         the layout flow, as the sign-off judged it
+                                  FIFO and cell layouts
+``diveq_top.lef``           top   LEF abstract of the whole top   all             all         the router, from the sign-off's DEF
+``diveq_top.v``             top   routed netlist, slices as cells all             all         the sign-off command
+``diveq_top_flat.v``        top   flat netlist, ``diveq_top.v``   all             all         ``make handoff``
+                                  with the slice module
+``diveq_top_<corner>.spef`` top   parasitics of the top's nets    slow, typ, fast all         the sign-off command
+``diveq_top_<mode>.sdc``    top   constraints                     all             func, shift the router, from the mode's constraints
+``manifest.txt``            both  sizes, checksums and commit     all             all         ``make handoff``
+=========================== ===== =============================== =============== =========== ==========================================
 
-The slice views must come from the same slice layout as the slice GDS.
-``build/eq_slice/views.stamp`` holds the hash of the slice's final DEF that
-the views were written from. The top must be laid out again whenever the
-slice views change.
+The slice's Liberty models are written from its views' constraints
+(``constraints/eq_slice_views.sdc``), which set the functional clocks, leave
+``scan_en`` free and set no uncertainty, derate, driving cell or load. No
+arc therefore counts the delay of a clock driver, and the session stops if a
+clock port has a driving cell. Each model takes the clock insertion delay
+into its arcs. The model leaves out the exceptions that have a ``-to``
+(the feedthrough bound and the clock-crossing bounds), which act inside the
+slice and are judged by its sign-off.
 
-The constraints take the mean clock arrival from a helper of the sign-off
-command (``at_mean_arrival``). Outside the project that helper must be
-present, or a clock latency equal to the mean arrival of section 4 must take
-its place.
+The scan order of each level (``build/eq_slice/scan_chains.tsv`` and
+``build/diveq_top/scan_chains.txt``) and the routed DEF of each level stay
+in the build and are not part of the hand-off. The chains are described in
+section 7.
+
+2.2 Corners and parasitics
+--------------------------
+
+The corners are listed in the following table. The parasitics of both
+levels are those that the sign-off command extracted with OpenROAD's
+``extract_parasitics`` and the kit's rule file ``IHP_rcx_patterns.rules``,
+from its own export of each final layout. The three files of a level are
+one extraction, whose slow and fast copies scale the capacitance unit in
+the header. The slice's Liberty models are timed with these files.
+
+====== ========== ============ =================== ============= ===============================
+Corner Supply (V) Temperature  Sign-off name       Capacitance   Note
+====== ========== ============ =================== ============= ===============================
+slow   1.08       125 C        ``slow_1p08V_125C`` x 1.12
+typ    1.20       25 C         ``typ_1p20V_25C``   x 1.00
+fast   1.32       -40 C        ``fast_1p32V_m40C`` x 0.88        the SRAMs' fast view is at -55 C
+====== ========== ============ =================== ============= ===============================
+
+The top's own layout read other slice views (``build/eq_slice/abstract``),
+whose parasitics the router extracted with the flow's rule file, scaled by
+1.11 and 0.89 in resistance and capacitance. They are not handed off, and
+the top must be laid out again whenever they change.
+Entry by entry, the hand-off models differ from them by -98 to +51 ps. At
+the fast corner, for example, the model's latest ``core_clk`` insertion
+delay for a rising edge at zero slew is 0.796 ns, against 0.759 ns in the
+view that the top read.
+
+2.3 Constraints
+---------------
+
+Each SDC file is written by the router from the project's constraints of
+its mode, read on the signed-off layout with all three corners and their
+parasitics loaded, and with the clocks propagated. It needs none of the
+sign-off command's helpers. Each port delay names as its
+``-reference_pin`` the register whose clock arrival lies nearest the mean
+arrival at all three corners, where the project's constraints compute the
+mean when they are read. Timed at the slow and the fast corner, one corner
+a session, the written files gave worst slacks equal to those of the
+project's constraints or up to 4.3 ps larger (slice hold at the fast corner,
++0.0736 against +0.0693 ns).
+
+2.4 Flat netlist
+----------------
+
+``diveq_top_flat.v`` holds the top's routed netlist and the slice's routed
+module, which all four instances use. The slice's parasitics are read once
+for each instance, with the instance as the path, as the project's flat
+timing check does (``checks/flat_timing.tcl``). At the slow corner the
+order is as follows.
+
+.. code-block:: tcl
+
+    read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+    read_verilog diveq_top_flat.v
+    link_design diveq_top
+    read_spef diveq_top_slow.spef
+    foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
+        read_spef -path $instance eq_slice_slow.spef
+    }
+    read_sdc diveq_top_func.sdc
+
+``make handoff`` reads the flat netlist in this way in both modes at the
+slow corner. It stops if an instance has no cells or if a pin that the SDC
+names is missing from the flat design. The worst slacks of the hand-off
+from run m01 are listed in the following table.
+
+====== ================ ===============
+Mode   Setup slack (ns) Hold slack (ns)
+====== ================ ===============
+func   +0.057           +0.197
+shift  +4.240           +0.197
+====== ================ ===============
+
+2.5 Manifest
+------------
+
+``manifest.txt`` gives the commit that ``make handoff`` ran at, whether the
+work tree was clean (with the changed paths if not), the verdict and
+checksum of each sign-off record, and the size in bytes and the sha256
+checksum of every other file in the folder. The target stops if the folder
+holds a file that it did not write.
 
 3. Supplies
 ===========

@@ -1,0 +1,172 @@
+# ============================================================================
+# handoff.mk : views of both levels for chip integration
+# ============================================================================
+
+HANDOFF      = build/handoff
+HANDOFF_WORK = build/handoff_work
+
+.PHONY: handoff
+
+# ----------------------------------------------------------------------------
+# Signed-off inputs
+# ----------------------------------------------------------------------------
+
+# Netlists, DEF and parasitics are those that the sign-off command exported
+# and extracted. The GDS are the ones that it judged.
+HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/eq_slice_full
+HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/diveq_top
+HANDOFF_REPORTS       = $(HANDOFF_SLICE_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
+
+HANDOFF_CORNERS   = slow typ fast
+HANDOFF_MODES     = func shift
+HANDOFF_INSTANCES = u_slice0 u_slice1 u_slice2 u_slice3
+
+# Corners of the cells and the sign-off's parasitics. The kit has no SRAM
+# view at -40 C, so the fast corner takes the -55 C one.
+HANDOFF_KIT_slow  = slow_1p08V_125C
+HANDOFF_KIT_typ   = typ_1p20V_25C
+HANDOFF_KIT_fast  = fast_1p32V_m40C
+HANDOFF_SRAM_slow = slow_1p08V_125C
+HANDOFF_SRAM_typ  = typ_1p20V_25C
+HANDOFF_SRAM_fast = fast_1p32V_m55C
+
+handoff_cells = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(HANDOFF_KIT_$(1)).lib
+handoff_sram  = $(SRAM_VIEWS)/lib/$(1)_$(HANDOFF_SRAM_$(2)).lib
+handoff_spef  = $(1)/parasitics/$(HANDOFF_KIT_$(2)).spef
+
+# The top's sessions read the slice views that its sign-off read.
+HANDOFF_SLICE_LEFS = $(TECH_LEF) $(SLICE_LEFS)
+HANDOFF_TOP_LEFS   = $(TECH_LEF) $(TOP_LEFS)
+handoff_slice_libs = $(call handoff_cells,$(1)) $(call handoff_sram,$(SLICE_SRAM),$(1))
+handoff_top_libs   = $(call handoff_cells,$(1)) $(call handoff_sram,$(TOP_FIFO),$(1)) $(SLICE_VIEWS)/eq_slice_$(1).lib
+handoff_flat_libs  = $(call handoff_slice_libs,$(1)) $(call handoff_sram,$(TOP_FIFO),$(1))
+
+# Sources of the files that are handed off as they are
+HANDOFF_SOURCE_eq_slice.gds  = $(SLICE_BUILD)/signoff/eq_slice.gds
+HANDOFF_SOURCE_eq_slice.v    = $(HANDOFF_SLICE_SIGNOFF)/layout/final.v
+HANDOFF_SOURCE_diveq_top.gds = $(TOP_GDS)
+HANDOFF_SOURCE_diveq_top.v   = $(HANDOFF_TOP_SIGNOFF)/layout/final.v
+
+HANDOFF_INPUTS = $(HANDOFF_REPORTS) \
+                 $(foreach name,$(HANDOFF_COPIES),$(HANDOFF_SOURCE_$(name))) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(HANDOFF_SLICE_SIGNOFF),$(corner)) \
+                     $(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),$(corner))) \
+                 $(HANDOFF_SLICE_SIGNOFF)/layout/final.def $(HANDOFF_TOP_SIGNOFF)/layout/final.def \
+                 $(SLICE_VIEWS)/routed.stamp $(SLICE_VIEWS)/eq_slice.lef \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/eq_slice_$(corner).lib)
+
+# ----------------------------------------------------------------------------
+# Hand-off files
+# ----------------------------------------------------------------------------
+
+HANDOFF_COPIES = eq_slice.gds eq_slice.v diveq_top.gds diveq_top.v
+HANDOFF_FILES  = $(HANDOFF_COPIES) eq_slice.lef diveq_top.lef diveq_top_flat.v \
+                 $(foreach corner,$(HANDOFF_CORNERS),eq_slice_$(corner).lib eq_slice_$(corner).spef \
+                     diveq_top_$(corner).spef) \
+                 $(foreach mode,$(HANDOFF_MODES),eq_slice_$(mode).sdc diveq_top_$(mode).sdc)
+
+HANDOFF_STAMP = $(HANDOFF_WORK)/signoff.stamp
+
+handoff: $(HANDOFF)/manifest.txt
+	@ls -l $(HANDOFF) | tail -n +2
+
+# The inputs are checked against the sign-off records on every call, and
+# their hashes rewrite the stamp only when they change. No input is a
+# prerequisite here, so a missing one stops the hand-off and never starts a
+# layout rule.
+$(HANDOFF_STAMP): FORCE
+	@for file in $(HANDOFF_INPUTS); do \
+	    test -f $$file || { echo "handoff: $$file is missing; make signoff writes it"; exit 1; }; \
+	done
+	@python3 flow/handoff/signed_off.py $(addprefix --report ,$(HANDOFF_REPORTS)) \
+	    --same $(HANDOFF_SOURCE_eq_slice.gds) $(SLICE_BUILD)/eq_slice.gds \
+	    --stamp $(SLICE_VIEWS)/routed.stamp $(SLICE_BUILD)/final.def $(SLICE_BUILD)/signoff/final.def
+	$(call write_stamp,$(HANDOFF_INPUTS),$(HANDOFF_CORNERS) $(HANDOFF_MODES))
+	@mkdir -p $(HANDOFF)
+
+# Files as the sign-off left them
+$(addprefix $(HANDOFF)/,$(HANDOFF_COPIES)): $(HANDOFF_STAMP)
+	cp $(HANDOFF_SOURCE_$(@F)) $@
+
+$(HANDOFF)/eq_slice_%.spef: $(HANDOFF_STAMP)
+	cp $(call handoff_spef,$(HANDOFF_SLICE_SIGNOFF),$*) $@
+
+$(HANDOFF)/diveq_top_%.spef: $(HANDOFF_STAMP)
+	cp $(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),$*) $@
+
+# ----------------------------------------------------------------------------
+# Views written from the signed-off layouts
+# ----------------------------------------------------------------------------
+
+# $(call handoff_session,SCRIPT,LOG) runs a session. If it fails, the end of
+# its log is shown and its part-written target removed.
+handoff_session = $(handoff_layout) $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 \
+                  || { rm -f $@; tail -20 $(HANDOFF_WORK)/$(2).log; false; }
+
+$(HANDOFF)/eq_slice.lef: $(HANDOFF_STAMP) flow/handoff/abstract.tcl
+	HANDOFF_LEFS='$(HANDOFF_SLICE_LEFS)' HANDOFF_DEF=$(HANDOFF_SLICE_SIGNOFF)/layout/final.def HANDOFF_OUT=$@ \
+	    $(call handoff_session,flow/handoff/abstract.tcl,eq_slice_abstract)
+
+$(HANDOFF)/diveq_top.lef: $(HANDOFF_STAMP) flow/handoff/abstract.tcl
+	HANDOFF_LEFS='$(HANDOFF_TOP_LEFS)' HANDOFF_DEF=$(HANDOFF_TOP_SIGNOFF)/layout/final.def HANDOFF_OUT=$@ \
+	    $(call handoff_session,flow/handoff/abstract.tcl,diveq_top_abstract)
+
+# Slice timing views, one session a corner, from the constraints of the views
+$(HANDOFF)/eq_slice_%.lib: $(HANDOFF_STAMP) flow/handoff/timing_model.tcl constraints/eq_slice_views.sdc \
+                           constraints/eq_slice.sdc
+	HANDOFF_CORNER=$* HANDOFF_LIBRARY=eq_slice_$* HANDOFF_LEFS='$(HANDOFF_SLICE_LEFS)' \
+	    HANDOFF_LIBS='$(call handoff_slice_libs,$*)' HANDOFF_DEF=$(HANDOFF_SLICE_SIGNOFF)/layout/final.def \
+	    HANDOFF_SPEF=$(call handoff_spef,$(HANDOFF_SLICE_SIGNOFF),$*) HANDOFF_SDC=constraints/eq_slice_views.sdc \
+	    HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUT=$@ \
+	    $(call handoff_session,flow/handoff/timing_model.tcl,eq_slice_$*)
+
+# Constraints of each mode, with every corner loaded
+handoff_corners = HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+                  $(foreach corner,$(HANDOFF_CORNERS), \
+                      HANDOFF_LIBS_$(corner)='$(call handoff_$(1)_libs,$(corner))' \
+                      HANDOFF_SPEF_$(corner)=$(call handoff_spef,$(2),$(corner)))
+
+$(HANDOFF)/eq_slice_%.sdc: $(HANDOFF_STAMP) flow/handoff/constraints.tcl constraints/eq_slice_%.sdc \
+                           constraints/eq_slice.sdc
+	$(call handoff_corners,slice,$(HANDOFF_SLICE_SIGNOFF)) HANDOFF_LEFS='$(HANDOFF_SLICE_LEFS)' \
+	    HANDOFF_DEF=$(HANDOFF_SLICE_SIGNOFF)/layout/final.def HANDOFF_SDC=constraints/eq_slice_$*.sdc HANDOFF_OUT=$@ \
+	    $(call handoff_session,flow/handoff/constraints.tcl,eq_slice_$*)
+
+$(HANDOFF)/diveq_top_%.sdc: $(HANDOFF_STAMP) flow/handoff/constraints.tcl constraints/diveq_top_%.sdc \
+                            constraints/diveq_top.sdc
+	$(call handoff_corners,top,$(HANDOFF_TOP_SIGNOFF)) HANDOFF_LEFS='$(HANDOFF_TOP_LEFS)' \
+	    HANDOFF_DEF=$(HANDOFF_TOP_SIGNOFF)/layout/final.def HANDOFF_SDC=constraints/diveq_top_$*.sdc HANDOFF_OUT=$@ \
+	    $(call handoff_session,flow/handoff/constraints.tcl,diveq_top_$*)
+
+# ----------------------------------------------------------------------------
+# Flat netlist
+# ----------------------------------------------------------------------------
+
+# The top's netlist with the slice module that its four instances use
+$(HANDOFF)/diveq_top_flat.v: $(HANDOFF)/eq_slice.v $(HANDOFF)/diveq_top.v
+	@if grep -q '^module eq_slice\b' $(HANDOFF)/diveq_top.v; then \
+	    echo "handoff: the top's netlist holds a module eq_slice of its own"; exit 1; \
+	fi
+	cat $^ > $@.new && mv $@.new $@
+
+# Each mode's constraints on the flat netlist with the parasitics of every
+# instance, read as the integration notes describe it
+$(HANDOFF_WORK)/flat_%.txt: $(HANDOFF)/diveq_top_flat.v $(HANDOFF)/diveq_top_%.sdc $(HANDOFF)/eq_slice_slow.spef \
+                            $(HANDOFF)/diveq_top_slow.spef flow/handoff/flat_netlist.tcl
+	HANDOFF_LIBS='$(call handoff_flat_libs,slow)' HANDOFF_NETLIST=$< HANDOFF_INSTANCES='$(HANDOFF_INSTANCES)' \
+	    HANDOFF_TOP_SPEF=$(HANDOFF)/diveq_top_slow.spef HANDOFF_SLICE_SPEF=$(HANDOFF)/eq_slice_slow.spef \
+	    HANDOFF_SDC=$(HANDOFF)/diveq_top_$*.sdc \
+	    $(call handoff_session,flow/handoff/flat_netlist.tcl,flat_$*)
+	grep '^flat ' $(HANDOFF_WORK)/flat_$*.log > $@.new && mv $@.new $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+
+# Rewritten on every call, since the commit and the work tree can change
+# while the files stay.
+$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) \
+                         $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/flat_$(mode).txt) FORCE
+	python3 flow/handoff/manifest.py --folder $(HANDOFF) --out $@ $(addprefix --report ,$(HANDOFF_REPORTS)) \
+	    $(HANDOFF_FILES)
