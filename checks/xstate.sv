@@ -1,5 +1,5 @@
 // ============================================================================
-// xstate.sv : unknown outputs of the top after reset
+// xstate.sv : unknown outputs of the top and its slices after reset
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -83,16 +83,36 @@ module xstate_bench;
   // Unknown values
   // --------------------------------------------------------------------------
 
+  // The chains of every slice end on its own scan_out, and those of u_slice3
+  // on the top's as well.
+  logic [4:0] slice_scan_out [4];
+
+  assign slice_scan_out[0] = dut.u_slice0.scan_out;
+  assign slice_scan_out[1] = dut.u_slice1.scan_out;
+  assign slice_scan_out[2] = dut.u_slice2.scan_out;
+  assign slice_scan_out[3] = dut.u_slice3.scan_out;
+
   int unknowns    = 0;
   int symbols [2] = '{0, 0};
   int ring_words  = 0;
   bit watching    = 1'b0;
+
+  // Samples, first and last time of each output that read unknown
+  int      unknown_count [string];
+  realtime unknown_first [string];
+  realtime unknown_last  [string];
 
   function automatic void unknown(string what, string value);
     unknowns++;
     if (unknowns <= REPORT_LIMIT) begin
       $display("X at %t: %s = %s", $realtime, what, value);
     end
+    if (!unknown_count.exists(what)) begin
+      unknown_count[what] = 0;
+      unknown_first[what] = $realtime;
+    end
+    unknown_count[what]++;
+    unknown_last[what] = $realtime;
   endfunction
 
   // Outputs are sampled half a cycle after the edge that launches them.
@@ -100,7 +120,16 @@ module xstate_bench;
     if (watching) begin
       if ($isunknown(sym0_valid)) unknown("sym0_valid", $sformatf("%b", sym0_valid));
       if ($isunknown(sym1_valid)) unknown("sym1_valid", $sformatf("%b", sym1_valid));
-      if ($isunknown(scan_out))   unknown("scan_out", $sformatf("%b", scan_out));
+      for (int chain = 0; chain < 5; chain++) begin
+        if ($isunknown(scan_out[chain])) begin
+          unknown($sformatf("scan_out[%0d]", chain), $sformatf("%b", scan_out[chain]));
+        end
+        for (int s = 0; s < 4; s++) begin
+          if ($isunknown(slice_scan_out[s][chain])) begin
+            unknown($sformatf("u_slice%0d.scan_out[%0d]", s, chain), $sformatf("%b", slice_scan_out[s][chain]));
+          end
+        end
+      end
       if (sym0_valid === 1'b1) begin
         symbols[0]++;
         if ($isunknown(sym0_data)) unknown("sym0_data", $sformatf("%h", sym0_data));
@@ -213,6 +242,10 @@ module xstate_bench;
     join
     repeat (120) @(posedge core_clk);
 
+    foreach (unknown_count[what]) begin
+      $display("%s unknown in %0d samples from %t to %t",
+               what, unknown_count[what], unknown_first[what], unknown_last[what]);
+    end
     $display("symbols %0d and %0d, ring words %0d, unknown values %0d",
              symbols[0], symbols[1], ring_words, unknowns);
     if (unknowns != 0) begin

@@ -10,11 +10,15 @@ import sys
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 
 
 def read_def(path):
-    """Masters of the components, and for every net its pins as (instance, pin)."""
+    """Masters of the components, for every net its pins as (instance, pin),
+    and the input ports."""
     text = open(path).read()
+    section = text[text.index("\nPINS"):text.index("END PINS")]
+    inputs = set(re.findall(r"^\s*-\s+(\S+)\s.*\+\s*DIRECTION\s+INPUT\b", section, re.M))
     components = {}
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section, re.M):
@@ -27,7 +31,7 @@ def read_def(path):
             continue
         head = statement.split("+", 1)[0]
         nets[words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-    return components, nets
+    return components, nets, inputs
 
 
 def main():
@@ -36,11 +40,48 @@ def main():
     parser.add_argument("--chains", required=True, help="chain description written at stitching")
     args = parser.parse_args()
 
-    components, nets = read_def(args.def_file)
+    components, nets, inputs = read_def(args.def_file)
     net_of = {}
     for net, pins in nets.items():
         for pin in pins:
             net_of[pin] = net
+
+    # What drives a pin through buffers, inverters and, if asked, clock
+    # gates: an input port as ("PIN", port), a flip-flop as (instance, "Q"),
+    # or None for logic and tie cells.
+    def driver(instance, pin, through_gates=False):
+        net = net_of.get((instance, pin))
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            step = None
+            for other, other_pin in nets.get(net, []):
+                master = components.get(other, "")
+                if other == "PIN" and other_pin in inputs:
+                    return other, other_pin
+                if SCAN_FLOP.match(master) and other_pin == "Q":
+                    return other, other_pin
+                if (BUFFER.match(master) and other_pin == "X") or (INVERTER.match(master) and other_pin == "Y"):
+                    step = (other, "A")
+                elif through_gates and CLOCK_GATE.match(master) and other_pin == "GCLK":
+                    step = (other, "CLK")
+            net = net_of.get(step)
+        return None
+
+    # The flip-flop that drives scan_out must be cleared at once by a reset
+    # input, and must not be the first stage of a synchronizer, whose data
+    # comes from a flip-flop of another clock.
+    def end_faults(flop):
+        faults = []
+        clear = driver(flop, "RESET_B" if (flop, "RESET_B") in net_of else "SET_B")
+        if clear is None or clear[0] != "PIN":
+            faults.append("which no reset input clears")
+        source = driver(flop, "D")
+        if source and source[0] != "PIN":
+            if driver(source[0], "CLK", through_gates=True) != driver(flop, "CLK", through_gates=True):
+                name = source[0].replace("\\", "")
+                faults.append(f"the first synchronizer stage after {name}")
+        return faults
 
     expected = {}
     with open(args.chains) as description:
@@ -86,7 +127,11 @@ def main():
                     failures.append(f"chain {chain}: ends on {element}")
                 elif inverted:
                     failures.append(f"chain {chain}: reaches {element} inverted")
+                if order:
+                    for fault in end_faults(last):
+                        failures.append(f"chain {chain}: ends on {order[-1]}, {fault}")
                 break
+            last = element
             order.append(element.replace("\\", ""))
             net = net_of.get((element, "Q"))
             if net is None or len(order) > len(components):

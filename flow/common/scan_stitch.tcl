@@ -74,6 +74,125 @@ dict for {name clock} $domain {
 set followers [dict values $second_stage]
 
 # ----------------------------------------------------------------------------
+# Flip-flops known from reset on
+# ----------------------------------------------------------------------------
+
+# A chain's last flip-flop drives scan_out in every mode, so it must hold a
+# known value from the moment reset is asserted. That holds for a flip-flop
+# cleared straight from a reset input, whose data and clock come only from
+# such flip-flops, tie cells and the block's inputs. The SRAM outputs, the
+# flip-flops without a clear or with a synchronous one, and all that they
+# feed stay unknown for some cycles after reset.
+proc pass_through {inst} {
+    regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$} [[$inst getMaster] getName]
+}
+
+proc input_net {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc cleared_from_input {inst} {
+    set clear [$inst findITerm RESET_B]
+    if {$clear eq "NULL"} {
+        set clear [$inst findITerm SET_B]
+    }
+    if {$clear eq "NULL"} {
+        return 0
+    }
+    set net [$clear getNet]
+    while {$net ne "NULL"} {
+        if {[input_net $net]} {
+            return 1
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![pass_through $driver]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Clock gates pass their inputs on, since they follow their enable while the
+# reset holds the flip-flops behind them.
+proc holds_state {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [$master findMTerm GCLK] eq "NULL" &&
+          ([$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL")}
+}
+
+proc mark_outputs {inst} {
+    upvar unknown unknown pending pending
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![dict exists $unknown $net]} {
+            dict set unknown $net 1
+            lappend pending $net
+        }
+    }
+}
+
+set cleared {}
+foreach name [dict keys $domain] {
+    if {[cleared_from_input [$block findInst $name]]} {
+        dict set cleared $name 1
+    }
+}
+
+# Unknown sources
+set unknown {}
+set pending {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [input_net $net]} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        dict set unknown $net 1
+        lappend pending $net
+    } elseif {[dict exists $domain [$driver getName]]} {
+        if {![dict exists $cleared [$driver getName]]} {
+            mark_outputs $driver
+        }
+    } elseif {[holds_state $driver]} {
+        mark_outputs $driver
+    }
+}
+
+# Spread through logic, clock gates and flip-flops
+set unsettled {}
+for {set next 0} {$next < [llength $pending]} {incr next} {
+    foreach iterm [[lindex $pending $next] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $domain $name]} {
+            if {[[$iterm getMTerm] getName] in {D CLK} && ![dict exists $unsettled $name]} {
+                dict set unsettled $name 1
+                mark_outputs $inst
+            }
+        } elseif {![holds_state $inst]} {
+            mark_outputs $inst
+        }
+    }
+}
+
+set settled {}
+foreach name [dict keys $cleared] {
+    if {![dict exists $unsettled $name]} {
+        dict set settled $name 1
+    }
+}
+puts "Settled from reset on: [dict size $settled] of [dict size $domain] flip-flops"
+
+# ----------------------------------------------------------------------------
 # Order
 # ----------------------------------------------------------------------------
 
@@ -133,6 +252,76 @@ foreach clock [lsort -unique $chain_clocks] {
         dict set chains $index [lrange $order $start $end]
         set start [expr {$end + 1}]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+
+proc centre {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pin_centre {name} {
+    set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# A chain that would end on an unsettled flip-flop ends instead on the
+# settled one that adds the least wire: that flip-flop leaves its place,
+# where its neighbours join, and follows the last one. It is taken from the
+# same chain, so that the lengths stay as cut, and from the other chains of
+# the clock only where the chain holds none. Synchronizer stages and the
+# ends of other chains keep their places.
+set stages [concat [dict keys $second_stage] $followers]
+set dbu [$block getDbUnitsPerMicron]
+foreach index [dict keys $chains] {
+    set last [lindex [dict get $chains $index] end]
+    if {[dict exists $settled $last]} {
+        continue
+    }
+    set clock [lindex $chain_clocks $index]
+    set last_point [centre $last]
+    set exit_point [pin_centre "scan_out\[$index\]"]
+    set best ""
+    set best_cost Inf
+    foreach sources [list $index [lsearch -all -exact $chain_clocks $clock]] {
+        foreach source $sources {
+            set order [dict get $chains $source]
+            set previous [pin_centre "scan_in\[$source\]"]
+            for {set position 0} {$position < [llength $order] - 1} {incr position} {
+                set name [lindex $order $position]
+                set point [centre $name]
+                if {[dict exists $settled $name] && $name ni $stages} {
+                    set following [centre [lindex $order $position+1]]
+                    set cost [expr {[distance $previous $following] - [distance $previous $point]
+                                    - [distance $point $following] + [distance $last_point $point]
+                                    + [distance $point $exit_point] - [distance $last_point $exit_point]}]
+                    if {$cost < $best_cost} {
+                        set best [list $source $position $name]
+                        set best_cost $cost
+                    }
+                }
+                set previous $point
+            }
+        }
+        if {$best ne ""} {
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "scan: chain $index on $clock has no flip-flop settled from reset on to end with"
+    }
+    lassign $best source position name
+    dict set chains $source [lreplace [dict get $chains $source] $position $position]
+    dict lappend chains $index $name
+    puts [format "Scan chain %d ends on %s from chain %d, not on %s, wire %+.1f um" \
+              $index $name $source $last [expr {double($best_cost) / $dbu}]]
 }
 
 # ----------------------------------------------------------------------------
