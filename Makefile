@@ -57,7 +57,7 @@ SLICE_CONFIG  = flow/eq_slice/config.mk
 
 # Each stage hashes the scripts that it runs, so that an edit reruns the
 # stages from the first one that reads it.
-SLICE_FLOORPLAN_SCRIPTS = $(SLICE_CONFIG) $(addprefix flow/eq_slice/,macros.tcl pdn.tcl pins.tcl) \
+SLICE_FLOORPLAN_SCRIPTS = $(SLICE_CONFIG) $(addprefix flow/eq_slice/,outline.py macros.tcl pdn.tcl pins.tcl) \
                           $(addprefix flow/common/,make_tracks.tcl scan_swap.tcl tapcell.tcl write_def.tcl)
 SLICE_STAGE_SCRIPTS     = $(SLICE_CONFIG) flow/common/write_def.tcl flow/common/report_stage.tcl
 SLICE_PLACE_SCRIPTS     = $(SLICE_STAGE_SCRIPTS) flow/eq_slice/pre_resize.tcl \
@@ -212,7 +212,8 @@ ci-eq_slice: $(SLICE_BUILD)/place.def
 	        STAGE=3_place MODE_SDC=$$sdc CHECK_DIR=$(PROJECT_ROOT)/$(SLICE_BUILD)/checks || exit 1; \
 	done
 	python3 flow/check_floorplan.py --def $(SLICE_BUILD)/place.def --config $(SLICE_CONFIG) \
-	    --lef $(CELL_LEF) --lef $(SRAM_VIEWS)/lef/$(SLICE_SRAM).lef
+	    --floorplan $(SLICE_BUILD)/floorplan.def --synth-report $(SLICE_BUILD)/synth.log \
+	    $(addprefix --lef ,$(TECH_LEF) $(SLICE_LEFS))
 	python3 flow/common/check_scan.py --def $(SLICE_BUILD)/place.def --chains $(SLICE_BUILD)/scan_chains.tsv
 
 # Pictures of the placed and the final slice

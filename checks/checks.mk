@@ -105,9 +105,11 @@ check-latency:
 # Utilization at the start
 # ----------------------------------------------------------------------------
 
-# Halos as the floorplan of each level sets them
+# Halos as the floorplan of each level sets them, the FIFOs' by side (west,
+# south, east, north). The top counts its strip, since the channels and the
+# band belong to the slice array.
 UTILIZATION_SLICE_HALOS = $(SLICE_SRAM)=10
-UTILIZATION_TOP_HALOS   = $(TOP_FIFO)=10 eq_slice=2
+UTILIZATION_TOP_HALOS   = $(TOP_FIFO)=2,2,2,10 eq_slice=2
 
 check-utilization:
 	@python3 checks/utilization.py --top eq_slice --report $(SLICE_BUILD)/synth.log \
@@ -115,7 +117,7 @@ check-utilization:
 	    $(addprefix --halo ,$(UTILIZATION_SLICE_HALOS)); slice=$$?; \
 	python3 checks/utilization.py --top diveq_top --report $(TOP_BUILD)/synth.log \
 	    --floorplan $(TOP_BUILD)/floorplan.def $(addprefix --lef ,$(TECH_LEF) $(TOP_LEFS)) \
-	    $(addprefix --halo ,$(UTILIZATION_TOP_HALOS)); top=$$?; \
+	    $(addprefix --halo ,$(UTILIZATION_TOP_HALOS)) --strip-below eq_slice; top=$$?; \
 	test $$slice -eq 0 -a $$top -eq 0
 
 # ----------------------------------------------------------------------------

@@ -8,8 +8,7 @@ import re
 import sys
 
 TARGET = 52.0
-LOWEST = 45.0
-HIGHEST = 60.0
+TOLERANCE = 1.0
 
 TURNED_ORIENTATIONS = {"E", "W", "FE", "FW"}
 
@@ -181,10 +180,20 @@ def measure(arguments):
     counts = read_cell_counts(arguments.report, arguments.top)
     die, rows, components = read_def(arguments.floorplan)
 
+    # A halo is one width for every side, or four for the west, south, east
+    # and north sides as placed.
     halos = {}
     for entry in arguments.halo:
         name, _, value = entry.partition("=")
-        halos[name] = float(value)
+        try:
+            sides = [float(part) for part in value.split(",")]
+        except ValueError:
+            raise CheckError(f"halo {entry} not understood")
+        if len(sides) == 1:
+            sides *= 4
+        if len(sides) != 4:
+            raise CheckError(f"halo {entry} needs one width or four")
+        halos[name] = sides
 
     problems = []
 
@@ -227,8 +236,8 @@ def measure(arguments):
         width, height = master["size"]
         if orient in TURNED_ORIENTATIONS:
             width, height = height, width
-        halo = halos[component["master"]]
-        box = clip((x - halo, y - halo, x + width + halo, y + height + halo), core)
+        west, south, east, north = halos[component["master"]]
+        box = clip((x - west, y - south, x + width + east, y + height + north), core)
         if box:
             blocked.append(box)
         macro_count += 1
@@ -236,9 +245,33 @@ def measure(arguments):
     available = core_area - blocked_area
     if available <= 0:
         raise CheckError("macros and halos cover the whole core")
+    whole_core = 100.0 * cell_area / available
+
+    # At a level built around an array of hardened blocks, the level's own
+    # logic area is the strip under the array's lowest halo.
+    strip = None
+    if arguments.strip_below:
+        array = [c for c in components if c["master"] == arguments.strip_below]
+        if not array:
+            raise CheckError(f"no instance of {arguments.strip_below} to bound the strip")
+        if any(c["place"] is None for c in array):
+            raise CheckError(f"an instance of {arguments.strip_below} is not placed")
+        strip_top = min(c["place"][1] for c in array) - halos[arguments.strip_below][1]
+        strip = (core[0], core[1], core[2], strip_top)
+        if strip_top <= core[1]:
+            raise CheckError(f"the array of {arguments.strip_below} leaves no strip")
+        strip_blocked = [box for box in (clip(b, strip) for b in blocked) if box]
+        strip_area = (strip[2] - strip[0]) * (strip[3] - strip[1])
+        strip_blocked_area = union_area(strip_blocked) if strip_blocked else 0.0
+        available = strip_area - strip_blocked_area
+        if available <= 0:
+            raise CheckError("macros and halos cover the whole strip")
+        blocked_area = strip_blocked_area
 
     utilization = 100.0 * cell_area / available
     return {
+        "strip": strip,
+        "whole_core": whole_core,
         "cell_count": cell_count,
         "cell_area": cell_area,
         "core": core,
@@ -257,7 +290,9 @@ def main():
     parser.add_argument("--report", required=True, help="synthesis log with the cell table")
     parser.add_argument("--floorplan", required=True, help="floorplan DEF")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--halo", action="append", default=[], metavar="MACRO=UM")
+    parser.add_argument("--halo", action="append", default=[], metavar="MACRO=UM[,UM,UM,UM]")
+    parser.add_argument("--strip-below", metavar="MACRO",
+                        help="count the strip under the lowest instance of MACRO and its halo")
     arguments = parser.parse_args()
 
     print(f"Utilization of {arguments.top} at the start")
@@ -272,19 +307,27 @@ def main():
     rows = [
         ("standard cells after synthesis", f"{result['cell_count']} cells", result["cell_area"]),
         (f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um", "", result["core_area"]),
-        ("macros with their halos", f"{result['macro_count']} macros", result["blocked_area"]),
-        ("core less macros and halos", "", result["available"]),
     ]
+    strip = result["strip"]
+    if strip:
+        rows.append((f"strip {strip[2] - strip[0]:.2f} x {strip[3] - strip[1]:.2f} um", "",
+                     (strip[2] - strip[0]) * (strip[3] - strip[1])))
+        rows.append(("macros with their halos in the strip", "", result["blocked_area"]))
+        rows.append(("strip less macros and halos", "", result["available"]))
+    else:
+        rows.append(("macros with their halos", f"{result['macro_count']} macros", result["blocked_area"]))
+        rows.append(("core less macros and halos", "", result["available"]))
     for label, count, area in rows:
         print(f"  {label:<36s} {count:>12s} {area / 1e6:9.4f} mm2")
+    if strip:
+        print(f"  {'utilization of the whole core':<36s} {'':>12s} {result['whole_core']:9.1f} %   (reported only)")
     print(f"  {'utilization':<36s} {'':>12s} {result['utilization']:9.1f} %"
-          f"   (target {TARGET:.0f} %, accepted {LOWEST:.0f} to {HIGHEST:.0f} %)")
+          f"   (target {TARGET:.0f} %, accepted {TARGET - TOLERANCE:.0f} to {TARGET + TOLERANCE:.0f} %)")
 
     problems = list(result["problems"])
-    if result["utilization"] < LOWEST:
-        problems.append(f"utilization {result['utilization']:.1f} % is below {LOWEST:.0f} %")
-    elif result["utilization"] > HIGHEST:
-        problems.append(f"utilization {result['utilization']:.1f} % is above {HIGHEST:.0f} %")
+    if abs(result["utilization"] - TARGET) > TOLERANCE:
+        problems.append(f"utilization {result['utilization']:.1f} % is more than {TOLERANCE:.0f} point "
+                        f"from the target {TARGET:.0f} %")
     for problem in problems:
         print(f"  {problem}")
     print("UTILIZATION FAIL" if problems else "UTILIZATION PASS")

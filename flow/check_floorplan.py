@@ -4,8 +4,12 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+import utilization  # noqa: E402
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_FLOPS = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
@@ -153,6 +157,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--floorplan", required=True, help="floorplan DEF, for the starting utilization")
+    parser.add_argument("--synth-report", required=True, help="synthesis log with the cell table")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -163,8 +169,15 @@ def main():
 
     target = float(config["TARGET_UTILIZATION"])
     tolerance = float(config["UTILIZATION_TOLERANCE"])
+    ceiling_channel = float(config["DENSITY_CEILING_CHANNEL"])
+    ceiling_open = float(config["DENSITY_CEILING_OPEN"])
     halo = float(config["MACRO_HALO"])
-    core = [float(v) for v in config["CORE_AREA"].split()]
+    try:
+        _, rows, _ = utilization.read_def(args.def_file)
+        core = list(utilization.row_box(rows, utilization.read_lef(args.lef)))
+    except (utilization.CheckError, OSError) as error:
+        failures.append(f"the core cannot be read from the rows: {error}")
+        report(failures, figures)
     sram_cell = config["SRAM_CELL"]
     orientation = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}[config["SRAM_ORIENTATION"]]
 
@@ -234,20 +247,32 @@ def main():
         if not members:
             failures.append(f"group {group} is empty")
 
-    # Utilization, overall and by region. The channel floors under placement
-    # blockages are left to wires and count with the halos.
+    # Starting utilization, measured as the sign-off's own check measures it
+    start = argparse.Namespace(top=config["DESIGN_NAME"], report=args.synth_report, floorplan=args.floorplan,
+                               lef=args.lef, halo=[f"{sram_cell}={halo}"], strip_below=None)
+    try:
+        measured = utilization.measure(start)
+    except (utilization.CheckError, OSError) as error:
+        failures.append(f"starting utilization cannot be measured: {error}")
+        measured = None
+    if measured:
+        figures.append(("starting utilization %", f"{measured['utilization']:.1f}"))
+        failures += measured["problems"]
+        if abs(measured["utilization"] - target) > tolerance:
+            failures.append(f"starting utilization {measured['utilization']:.1f}% is more than "
+                            f"{tolerance:g} point from the target {target:g}%")
+
+    # Placed density by region, against the ceilings of a routed run of this
+    # outline. The channel floors under placement blockages are left to wires.
     core_area = area(core)
     blocked = sum(overlap(grow(box_of(m), halo), core) for m in macros)
     kept_out = sum(area(box) for box in blockages)
     cell_area = sum(area(box_of(c)) for c in cells)
-    overall = 100.0 * cell_area / (core_area - blocked - kept_out)
     figures.append(("cells", f"{len(cells)}"))
     figures.append(("cell area um2", f"{cell_area:.0f}"))
     figures.append(("macros and halos um2", f"{blocked:.0f}"))
     figures.append(("placement blockages um2", f"{kept_out:.0f}"))
-    figures.append(("utilization %", f"{overall:.1f}"))
-    if abs(overall - target) > tolerance:
-        failures.append(f"utilization {overall:.1f}% is more than {tolerance:g} points from the target {target:g}%")
+    figures.append(("placed density of the free core %", f"{100.0 * cell_area / (core_area - blocked - kept_out):.1f}"))
 
     def cells_in(box):
         return sum(overlap(box_of(c), box) for c in cells)
@@ -255,14 +280,14 @@ def main():
     for name, box in sorted(regions.items()):
         local = 100.0 * cells_in(box) / area(box)
         figures.append((f"{name} %", f"{local:.1f}"))
-        if local > target + tolerance:
-            failures.append(f"region {name} is {local:.1f}% full, over the target {target:g}%")
+        if local > ceiling_channel:
+            failures.append(f"region {name} is {local:.1f}% full, over its ceiling of {ceiling_channel:g}%")
     open_area = core_area - blocked - kept_out - sum(area(box) for box in regions.values())
     open_cells = cell_area - sum(cells_in(box) for box in list(regions.values()) + blockages)
     local = 100.0 * open_cells / open_area
     figures.append(("open area %", f"{local:.1f}"))
-    if local > target + tolerance:
-        failures.append(f"the area outside the channels is {local:.1f}% full, over the target {target:g}%")
+    if local > ceiling_open:
+        failures.append(f"the area outside the channels is {local:.1f}% full, over its ceiling of {ceiling_open:g}%")
 
     # Pins: buses south at the inner end, feedthroughs straight above
     pitch = float(config["PIN_PITCH"])

@@ -35,14 +35,10 @@ export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_CELL).gds
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline and core on the site grid (0.48 um) and the row grid (3.78 um)
-export DIE_AREA  = 0 0 1632.00 623.70
-export CORE_AREA = 4.80 7.56 1627.20 616.14
-
 export TARGET_UTILIZATION    = 52
-export UTILIZATION_TOLERANCE = 5
+export UTILIZATION_TOLERANCE = 1
 export MACRO_HALO            = 10
-export SRAM_CHANNEL          = 40
+export SRAM_CHANNEL          = 43
 export SRAM_ORIENTATION      = R0
 export PIN_LAYER             = Metal4
 export PIN_PITCH             = 1.92
@@ -51,6 +47,36 @@ export PIN_PITCH             = 1.92
 # multiplexer of the tap stream stand next to each other.
 export SRAM_ORDER = u_taps.u_bank0_a.u_macro u_taps.u_bank1_a.u_macro \
                     u_taps.u_bank0_b.u_macro u_taps.u_bank1_b.u_macro
+
+# The outline holds the synthesized cells at TARGET_UTILIZATION over the
+# core less the SRAMs and their halos, the channels counted as placeable.
+# The core is as high as the SRAM column. Rows left under the column would
+# draw logic round its west end, so the spare height goes to the channels.
+SLICE_OPEN_ROWS = 0
+
+SLICE_OUTLINE_BOXES := $(shell python3 $(FLOW_SCRIPTS)/eq_slice/outline.py \
+    --netlist $(SYNTH_NETLIST_FILES) \
+    --lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
+    --lef $(SRAM_VIEWS)/lef/$(SRAM_CELL).lef \
+    --sram $(SRAM_CELL) --site CoreSite --target $(TARGET_UTILIZATION) \
+    --halo $(MACRO_HALO) --channel $(SRAM_CHANNEL) --open-rows $(SLICE_OPEN_ROWS) \
+    --margin-x 4.80 --margin-y 7.56)
+
+ifneq ($(words $(SLICE_OUTLINE_BOXES)),8)
+$(error the slice outline could not be derived from $(SYNTH_NETLIST_FILES))
+endif
+
+export DIE_AREA  = $(wordlist 1,4,$(SLICE_OUTLINE_BOXES))
+export CORE_AREA = $(wordlist 5,8,$(SLICE_OUTLINE_BOXES))
+
+# Placed density ceilings by region: the routed run s09 of this outline
+# placed its regions at up to 41.6% and the open area at 82.1%.
+export DENSITY_CEILING_CHANNEL = 45
+export DENSITY_CEILING_OPEN    = 85
+
+# Cells that join two channels are packed to this share of their regions,
+# since repair grows them by about a quarter.
+export JOINED_REGION_FILL = 42
 
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)/common/make_tracks.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/common/scan_swap.tcl
@@ -68,8 +94,11 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 # ----------------------------------------------------------------------------
 
-# A density just over the utilization target spreads the cells evenly.
-export PLACE_DENSITY = 0.56
+# The channel floors count towards the starting utilization but are kept
+# free for wires, so the logic east of the column is packed far above the
+# target. The density follows from the placed netlist, with a tenth of the
+# remaining room for spreading.
+export PLACE_DENSITY_LB_ADDON = 0.10
 
 # Timing-driven global placement strung long nets with chains of the
 # smallest buffer (twelve in a row on one SRAM data select, 7.8 ns late).

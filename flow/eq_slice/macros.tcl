@@ -199,12 +199,10 @@ foreach inst [$block getInsts] {
 }
 
 # The regions stand side by side and keep other cells out, so that repair
-# buffers of the nets around them do not crowd them. Repair grows these
-# cells by about a quarter, so each region is sized at the utilization
-# target less twice its tolerance.
+# buffers of the nets around them do not crowd them.
 set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
 set region_left [expr {int(ceil(($core_left + $sram_width + $halo) * $dbu / $site_width)) * $site_width}]
-set joined_fill [expr {($::env(TARGET_UTILIZATION) - 2 * $::env(UTILIZATION_TOLERANCE)) / 100.0}]
+set joined_fill [expr {$::env(JOINED_REGION_FILL) / 100.0}]
 set joined_index 0
 dict for {srams cells} $joiners {
     set bottom [tcl::mathfunc::min {*}[lmap name $srams { lindex [dict get $region_bounds $name] 0 }]]
