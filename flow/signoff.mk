@@ -4,6 +4,9 @@
 
 SIGNOFF_OUT = build/signoff
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS =
+
 .PHONY: signoff signoff-eq_slice signoff-diveq_top
 
 # The slice runs whole first, since the top's levels check reads its report.
@@ -12,12 +15,12 @@ signoff: signoff-eq_slice signoff-diveq_top checks
 
 signoff-eq_slice: signoff-files-eq_slice views-eq_slice
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/eq_slice.toml --out $(SIGNOFF_OUT)/eq_slice_full > $(SIGNOFF_OUT)/eq_slice_full.log 2>&1 \
+	signoff run signoff/eq_slice.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eq_slice_full > $(SIGNOFF_OUT)/eq_slice_full.log 2>&1 \
 	    || { tail -30 $(SIGNOFF_OUT)/eq_slice_full.log; false; }
 	tail -1 $(SIGNOFF_OUT)/eq_slice_full.log
 
 signoff-diveq_top: signoff-eq_slice gds-diveq_top
-	signoff run signoff/diveq_top.toml --out $(SIGNOFF_OUT)/diveq_top > $(SIGNOFF_OUT)/diveq_top.log 2>&1 \
+	signoff run signoff/diveq_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/diveq_top > $(SIGNOFF_OUT)/diveq_top.log 2>&1 \
 	    || { tail -30 $(SIGNOFF_OUT)/diveq_top.log; false; }
 	tail -1 $(SIGNOFF_OUT)/diveq_top.log
 

@@ -60,7 +60,9 @@ set band       [um [expr {[$core yMax] - [[slice_box 1] yMax]}]]
 set aligned    [expr {[[slice_box 3] yMin] == [[slice_box 1] yMin] && [[slice_box 2] yMin] == [[slice_box 0] yMin]}]
 verdict vertical_channel   [expr {$vertical == $channel_vertical}] "$vertical um"
 verdict horizontal_channel [expr {$horizontal == $channel_horizontal && $aligned}] "$horizontal um"
-verdict band               [expr {$band >= $band_height + $slice_halo}] "$band um"
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+verdict band               [expr {$band >= $slice_halo + $band_rows * $row_height - 1e-6}] "$band um"
+verdict die_ratio          [expr {[$die dx] <= 2.25 * [$die dy]}] [format "%.3f" [expr {double([$die dx]) / [$die dy]}]]
 
 # ----------------------------------------------------------------------------
 # Pins by interface
@@ -184,17 +186,6 @@ with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpo
 set findings [lsearch -all -inline -regexp [split $setup_report \n] {^[^\[\s]}]
 verdict constraints [expr {![llength $findings]}] \
     "check_setup found [llength $findings] problems[string range [join $findings {, }] 0 200]"
-
-# ----------------------------------------------------------------------------
-# Utilization
-# ----------------------------------------------------------------------------
-
-set figures_file [open $::env(RESULTS_DIR)/floorplan.txt]
-set figures [read $figures_file]
-close $figures_file
-regexp -line {^utilization\s+(\S+)} $figures -> utilization
-regexp -line {^strip_use\s+(\S+)} $figures -> strip_use
-verdict utilization [expr {$strip_use <= 52.0}] "$strip_use% of the strip, $utilization% of the core less macros and halos"
 
 close $report
 puts [exec cat $::env(RESULTS_DIR)/check.txt]

@@ -34,7 +34,7 @@ proc place_buffer {name master x y} {
 set port      [$block findBTerm core_clk]
 set pin_box   [$port getBBox]
 set core      [$block getCoreArea]
-set fifo_top  [expr {[[fifo_box 0] yMax] + [ord::microns_to_dbu $fifo_halo]}]
+set fifo_top  [expr {[[fifo_box 0] yMax] + [ord::microns_to_dbu $fifo_halo_pins]}]
 set strip_top [expr {[[slice_box 0] yMin] - [ord::microns_to_dbu $slice_halo]}]
 set trunk_y   [expr {($fifo_top + $strip_top) / 2}]
 set trunk_x   [expr {[$core xMin] + [ord::microns_to_dbu 4.0]}]

@@ -42,14 +42,20 @@ set site_name          CoreSite
 set core_margin        17.5
 set strip_utilization  0.52
 set channel_horizontal 30.0
-set band_height        10.0
+set band_rows          3
 set slice_halo         2.0
-set fifo_halo          10.0
-set fifo_edge_gap      40.0
+
+# FIFO halos: the pin edge faces north and keeps room for the pin wires. The
+# pinless sides take only what spacing needs, and the FIFOs stand on the
+# south core edge. The gap between the pairs is what remains of the row.
+set fifo_halo_pins     10.0
+set fifo_halo_side     2.0
+set fifo_edge_gap      10.0
+set fifo_pair_gap_min  40.0
 
 # The east column is mirrored, so its Metal4 pins fall on the track grid only when the vertical
-# channel is a whole number of 0.48 um tracks. 30.00 um would put them half a track off.
-set channel_vertical   30.24
+# channel is a whole number of 0.48 um tracks: 62 tracks.
+set channel_vertical   29.76
 
 # Global routes start at Metal2, as Metal1 holds the rails and the pin access.
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}

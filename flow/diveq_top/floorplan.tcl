@@ -38,7 +38,9 @@ set fifo_width   [[$db findMaster $fifo_macro] getWidth]
 set channel(x)  [ord::microns_to_dbu $channel_vertical]
 set channel(y)  [ord::microns_to_dbu $channel_horizontal]
 set halo(slice) [ord::microns_to_dbu $slice_halo]
-set halo(fifo)  [ord::microns_to_dbu $fifo_halo]
+set halo(pins)  [ord::microns_to_dbu $fifo_halo_pins]
+set halo(side)  [ord::microns_to_dbu $fifo_halo_side]
+set fifo_height [[$db findMaster $fifo_macro] getHeight]
 
 # Standard-cell area as synthesized
 set cell_area 0
@@ -56,15 +58,15 @@ foreach inst [$block getInsts] {
 set core_width [expr {int(ceil((2 * $slice_width + $channel(x)) / double($site_width))) * $site_width}]
 
 # The strip holds the synthesized cells at the target utilization beside the FIFOs and their
-# halos, in whole rows, so that the south slices and the FIFOs sit on the row grid.
-set fifo_footprint [expr {4 * ($fifo_width + 2 * $halo(fifo)) * ([[$db findMaster $fifo_macro] getHeight] + $halo(fifo))}]
+# halos, rounded to the nearest whole row, so that the south slices and the FIFOs sit on the row
+# grid and the strip stays within one utilization point of the target.
+set fifo_footprint [expr {4 * ($fifo_width + 2 * $halo(side)) * ($fifo_height + $halo(pins))}]
 set strip_needed   [expr {($cell_area / $strip_utilization + $fifo_footprint) / $core_width + $halo(slice)}]
-set strip          [expr {int(ceil($strip_needed / $row_height)) * $row_height}]
+set strip          [expr {int(round($strip_needed / $row_height)) * $row_height}]
 
-# The band gets whole rows above the north slices' halo. Row cutting drops a strip of two rows
-# between a macro and the core edge, so the band must keep three.
+# The band above the north slices is their halo and three whole rows. Row cutting drops a strip
+# of two rows between a macro and the core edge, which would leave the feedthrough ties no row.
 set north_top   [expr {$strip + 2 * $slice_height + $channel(y) + $halo(slice)}]
-set band_rows   [expr {max(3, int(ceil([ord::microns_to_dbu $band_height] / double($row_height))))}]
 set core_rows   [expr {int(ceil($north_top / double($row_height))) + $band_rows}]
 set core_height [expr {$core_rows * $row_height}]
 
@@ -107,20 +109,27 @@ dict for {branch inst} [macros_by_branch $slice_macro {^u_slice(\d+)$}] {
 # ----------------------------------------------------------------------------
 
 # FIFO b lies under the column of branch b, against the south core edge. MX turns its pin edge
-# north, towards the logic rows.
-set fifo_pitch [expr {$fifo_width + 2 * $halo(fifo)}]
-set fifo_gap   [ord::microns_to_dbu $fifo_edge_gap]
+# north, towards the logic rows. Each pair keeps the edge gap from its side of the core, and the
+# two FIFOs of a pair stand their side halos apart.
+set fifo_pitch [expr {$fifo_width + 2 * $halo(side)}]
+set edge_gap   [ord::microns_to_dbu $fifo_edge_gap]
 
 dict for {branch inst} [macros_by_branch $fifo_macro {u_fifo(\d+)}] {
     if {$branch < 2} {
-        set x [expr {$margin_x + $fifo_gap + $branch * $fifo_pitch}]
+        set x [expr {$margin_x + $edge_gap + $halo(side) + $branch * $fifo_pitch}]
+        set x [expr {$margin_x + int(ceil(($x - $margin_x) / double($site_width))) * $site_width}]
     } else {
-        set x [expr {$core_east - $fifo_gap - $fifo_width - (3 - $branch) * $fifo_pitch}]
+        set x [expr {$core_east - $edge_gap - $halo(side) - $fifo_width - (3 - $branch) * $fifo_pitch}]
+        set x [expr {$margin_x + ($x - $margin_x) / $site_width * $site_width}]
     }
-    set x [expr {$margin_x + ($x - $margin_x) / $site_width * $site_width}]
     place_macro -macro_name [$inst getName] -orientation MX -exact \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $margin_y]]
     $inst setPlacementStatus FIRM
+}
+
+set pair_gap [expr {[[fifo_box 2] xMin] - [[fifo_box 1] xMax] - 2 * $halo(side)}]
+if {$pair_gap < [ord::microns_to_dbu $fifo_pair_gap_min]} {
+    error "floorplan: the gap between the FIFO pairs is [ord::dbu_to_microns $pair_gap] um, under $fifo_pair_gap_min um"
 }
 
 # ----------------------------------------------------------------------------
@@ -130,21 +139,28 @@ dict for {branch inst} [macros_by_branch $fifo_macro {u_fifo(\d+)}] {
 set kept_area(slice) 0
 set kept_area(fifo)  0
 foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] \
-        $slice_macro { set kind slice } \
-        $fifo_macro  { set kind fifo } \
-        default      { continue }
     set box [$inst getBBox]
-    set x1 [expr {max([$box xMin] - $halo($kind), $margin_x)}]
-    set y1 [expr {max([$box yMin] - $halo($kind), $margin_y)}]
-    set x2 [expr {min([$box xMax] + $halo($kind), $core_east)}]
-    set y2 [expr {min([$box yMax] + $halo($kind), $core_north)}]
+    switch [[$inst getMaster] getName] \
+        $slice_macro {
+            set kind slice
+            set grow [list $halo(slice) $halo(slice) $halo(slice) $halo(slice)]
+        } \
+        $fifo_macro {
+            set kind fifo
+            set grow [list $halo(side) $halo(side) $halo(side) $halo(pins)]
+        } \
+        default { continue }
+    lassign $grow west south east north
+    set x1 [expr {max([$box xMin] - $west, $margin_x)}]
+    set y1 [expr {max([$box yMin] - $south, $margin_y)}]
+    set x2 [expr {min([$box xMax] + $east, $core_east)}]
+    set y2 [expr {min([$box yMax] + $north, $core_north)}]
     odb::dbBlockage_create $block $x1 $y1 $x2 $y2
     incr kept_area($kind) [expr {($x2 - $x1) * ($y2 - $y1)}]
 }
 
 # The kit has no tap or end-cap cells, so cutting the rows is all that this step does. The
-# blockages above keep cells out of the wider FIFO halo.
+# blockages above keep cells out of the FIFOs' pin-side halo.
 cut_rows -halo_width_x $slice_halo -halo_width_y $slice_halo
 
 # Soft blockages keep the global placer out of the channels and the band, which take only ties
@@ -195,6 +211,8 @@ foreach {name value} [list \
         slice_um       "[ord::dbu_to_microns $slice_width] x [ord::dbu_to_microns $slice_height]" \
         strip_um       [ord::dbu_to_microns $strip] \
         band_um        [ord::dbu_to_microns [expr {$core_north - $north_y - $slice_height}]] \
+        pair_gap_um    [ord::dbu_to_microns $pair_gap] \
+        ratio          [format %.3f [expr {double($die_width) / $die_height}]] \
         core_mm2       [format %.4f [expr {$core_area / 1e12}]] \
         free_mm2       [format %.4f [expr {$free_area / 1e12}]] \
         strip_free_mm2 [format %.4f [expr {$strip_area / 1e12}]] \

@@ -23,6 +23,7 @@ set channel_west [[slice_box 1] xMax]
 set channel_east [[slice_box 3] xMin]
 set gap_west     [[fifo_box 1] xMax]
 set gap_east     [[fifo_box 2] xMin]
+set fifo_top     [expr {[[fifo_box 0] yMax] + [ord::microns_to_dbu $fifo_halo_pins]}]
 
 # West edge
 set clock_top [expr {$strip_bottom + [ord::microns_to_dbu 10]}]
@@ -34,7 +35,8 @@ foreach branch {0 1 2 3} {
     set_io_pin_constraint -group -order -pin_names $bus
     set west [concat $west $bus]
 }
-set_io_pin_constraint -pin_names $west -region left:[microns $clock_top]-[microns $strip_top]
+# The data pins stand above the FIFO row, whose edge gap is left to the clock.
+set_io_pin_constraint -pin_names $west -region left:[microns $fifo_top]-[microns $strip_top]
 
 # East edge
 set east {}
@@ -43,7 +45,7 @@ foreach carrier {0 1} {
     set_io_pin_constraint -group -order -pin_names $bus
     set east [concat $east $bus]
 }
-set_io_pin_constraint -pin_names $east -region right:[microns $strip_bottom]-[microns $strip_top]
+set_io_pin_constraint -pin_names $east -region right:[microns $fifo_top]-[microns $strip_top]
 
 # North edge at the channel
 set north [concat ring_clk ring_rst_n [port_names ring_in_*] [port_names ring_out_*]]

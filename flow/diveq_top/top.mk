@@ -130,10 +130,15 @@ $(TOP_GDS): $(TOP_BUILD)/routed.def $(TOP_STREAM) $(TOP_FLOW)/gds.py
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
+# The floorplan rules, then the starting utilization as the sign-off's own
+# check measures it
 ci-diveq_top: $(TOP_BUILD)/placed.odb
 	$(TOP_LAYOUT) $(TOP_FLOW)/check.tcl > $(TOP_BUILD)/check.log 2>&1 \
 	    || { tail -40 $(TOP_BUILD)/check.log; false; }
 	cat $(TOP_BUILD)/check.txt
+	python3 checks/utilization.py --top diveq_top --report $(TOP_BUILD)/synth.log \
+	    --floorplan $(TOP_BUILD)/floorplan.def $(addprefix --lef ,$(TECH_LEF) $(TOP_LEFS)) \
+	    $(addprefix --halo ,$(UTILIZATION_TOP_HALOS)) --strip-below eq_slice
 
 picture-diveq_top: $(TOP_BUILD)/placed.png $(TOP_BUILD)/routed.png $(TOP_BUILD)/clock_tree.png
 
