@@ -18,3 +18,8 @@ s08,e69097a,eq_slice,signoff,0.258,0.000,0.070,,0,355258,20422,"SIGNOFF PASS on 
 c02,8fdc8b3,eq_slice,grt,0.432,0.000,0.099,1200,,352630,19920,"compact outline with the LMS scaled gradients and old taps of lanes 0 and 2 in the SRAM channels: starting utilization 52.0%, floorplan check fails (channels 41.0 to 47.2%, open area 76.2%, placed cells 65% of the placeable core on average); global route overflow 1200, not routed; first layout with the accumulators over whole channels failed global routing with 40046; flow files uncommitted"
 t05,b1bcdf8,diveq_top,signoff,0.234,0.000,0.048,277,0,309838,20517,"SIGNOFF PASS, 30 checks, recorded; slice of e69097a with its clock gates open in reset; flat skew 0.396 ns, insertion 2.99 to 3.39 ns; flow changes uncommitted"
 m01,bfbef41,both,make signoff,0.057,0.000,0.087,,0,,,"one make -k signoff run: eq_slice SIGNOFF PASS (29 passed), diveq_top SIGNOFF PASS (31 passed); flat setup and hold from extracted parasitics; own checks pass but utilization"
+s09-exp_a,2d84f14,eq_slice,grt,0.335,0.000,0.100,33,,352063,19847,"six rows under the SRAM column, die 1478.88 x 551.88; nets round the column's west end overflow; outline changes uncommitted"
+s09-exp_b,2d84f14,eq_slice,grt,0.512,0.000,0.098,5,,351863,19909,"channels 43 um, die 1500.00 x 544.32; Metal2 held back 65%; outline changes uncommitted"
+s09-exp_c,2d84f14,eq_slice,grt,0.615,0.000,0.102,8,,350448,,"channels 40 um (outline of c01) on the final netlist; outline changes uncommitted"
+s09-exp_d,2d84f14,eq_slice,grt,0.434,0.000,0.102,6,,350727,,"channels 47 um, die 1458.72 x 559.44 (top ratio 2.00); outline changes uncommitted"
+s09,2f2f38e,eq_slice,final,0.482,0.000,0.077,2,0,350849,19831,"chosen outline 1500.00 x 544.32 um, starting utilization 52.0%; one gcell edge 2 tracks over the derated Metal2 capacity at global route; open area placed at 82.1%"
