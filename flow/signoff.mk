@@ -35,3 +35,10 @@ signoff: FLAT_TOP_SPEF      = $(SIGNOFF_OUT)/diveq_top/parasitics/CORNER.spef
 # scan chains are stitched.
 signoff: XSTATE_SLICE_NETLIST = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
 signoff: XSTATE_TOP_NETLIST   = $(SIGNOFF_OUT)/diveq_top/layout/final.v
+
+# So do the latency check of the loop bound and the branch latencies, and
+# the scan shift simulation.
+signoff: LATENCY_SLICE_NETLIST = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
+signoff: LATENCY_TOP_NETLIST   = $(SIGNOFF_OUT)/diveq_top/layout/final.v
+signoff: SCAN_SLICE_NETLIST    = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
+signoff: SCAN_TOP_NETLIST      = $(SIGNOFF_OUT)/diveq_top/layout/final.v
