@@ -74,6 +74,7 @@ set pin_layer_vertical   Metal2
 
 set place_density     0.60
 set port_region_width 100.0
+set reset_region_width 60.0
 
 # Chains 0 to 3 run on core_clk and chain 4 on ring_clk.
 set scan_chains      5

@@ -33,6 +33,22 @@ foreach {side prefix x1 x2} [list \
     }
 }
 
+# Core reset root
+# The core reset synchronizer drives the four slices' reset pins at the centre and every
+# core_clk flip-flop of the strip, and these paths are timed. Near its west port it left the
+# north slices' reset 3.7 ns of repeaters from the synchronizer, so it is held at the centre of
+# the strip, under the vertical channel, as the ring reset synchronizer already is.
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set half   [ord::microns_to_dbu [expr {$reset_region_width / 2.0}]]
+set region [odb::dbRegion_create $block core_reset_root]
+odb::dbBox_create $region [expr {$centre - $half}] [$core yMin] [expr {$centre + $half}] $strip_top
+set group [odb::dbGroup_create $region core_reset_root]
+foreach inst [$block getInsts] {
+    if {[string match u_core_reset.* [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
