@@ -38,14 +38,16 @@ DR-07 Snapshot writes land on the bank that has just    medium   Swap a fixed SW
 DR-08 Ring tap reads return another epoch's taps        medium   Bank of each snapshot recorded; snapshot read     Bench run snapshots (working set and every
                                                                  waits for an idle bank; working set from the      slot read through the ring)
                                                                  active bank's read register
-DR-09 With two MACs a bank holds six snapshots          medium   Two taps per word, steps alternating between the  MACS = 3 was chosen (16,054 cells); the RTL
-                                                                 SRAMs, five words a set                           takes MACS = 2 but no bench run covers it
+DR-09 With two MACs a bank holds six snapshots          medium   Two taps per word, steps alternating between the  MACS = 3 was chosen; ``make bench-macs2``
+                                                                 SRAMs, five words a set                           runs snapshots, workload and both resets at
+                                                                                                                   MACS = 2 on the RTL (pass)
 DR-10 SRAM output registers far from a 784 um pin edge  medium   Read and write registers in a 40 um channel       Placed timing of the SRAM read paths; CI
-      and logic at 77% local density                             under each SRAM, channels as placement regions    floorplan check of regional utilization
+      and logic at 77% local density                             under each SRAM, channels as placement regions    floorplan check of the regions' density
+                                                                                                                   ceilings (R3-1)
 DR-11 East outputs miss 3.4 ns against 5.1 ns of        medium   Port budgets from the mean clock arrival; port    Top timing and port-skew checks; flat
       insertion; west inputs miss hold                           registers next to their pins                      timing script (both pass, run t05)
-DR-12 North slices' unused feedthrough inputs face the  medium   A band of top rows at least 10 um high above the  Top structure check and LVS (pass, run t05)
-      die margin and cannot be tied                              north slices
+DR-12 North slices' unused feedthrough inputs face the  medium   A band of top rows above the north slices, the    Top structure check and LVS (pass, run t05)
+      die margin and cannot be tied                              halo and three rows (R3-5)
 DR-13 D range 0 to 253 covers only 5.693 us             low      D from 0 to 254                                   Bench run deskew (D = 254)
 ===== ================================================= ======== ================================================= ==========================================
 
@@ -92,7 +94,37 @@ P-2   Registers behind a clock gate kept random start   medium   Each gate also 
       no reset edge reached them in simulation
 P-3   The placer pulled port registers up to 2.8 mm     medium   Port registers held in 100 um regions along       checks/bus_report.py; port skew check
       from their pins                                            their edges                                       (run t05)
-P-4   With 0.270 mm2 of cells against the planned       medium   None found: three outlines tried (s08, c01,       Utilization check; listed as open
-      0.36 mm2, 52% by the plan's definition and 52%             c02)
-      in every region cannot both hold in the slice
+P-4   With 0.270 mm2 of cells against the planned       medium   The regional rule withdrawn in the revised        Utilization check at both levels; run s09
+      0.36 mm2, 52% by the plan's definition and 52%             floorplan (R3-1, R3-3); the outline derived at
+      in every region cannot both hold in the slice              52% from the synthesized area
+===== ================================================= ======== ================================================= ==========================================
+
+4. Review of the revised floorplan
+==================================
+
+After trial synthesis the floorplan was derived again from the synthesized
+areas at 52%, and die-area goals were locked at both levels. That revision
+was reviewed by reading, against the requirements and the layouts built
+before it. The following table keeps the cases.
+
+===== ================================================= ======== ================================================= ==========================================
+ID    Failing case                                      Severity Fix                                               Covered by
+===== ================================================= ======== ================================================= ==========================================
+R3-1  A core of 537 um narrows the area east of the     high     The outline is routed before it is adopted and    Run s09: six rows under the column (537 um)
+      SRAM column to about 87% density, and logic                the density ceilings are taken from that run;     overflowed round the column's west end; the
+      under the column would cross its end, where c01            the rows under the column may widen the channels  adopted 529 um core with 43 um channels
+      already sat at 101%                                        instead                                           routes clean, with one gcell edge two tracks
+                                                                                                                   over at global route (open); ceilings 45%
+                                                                                                                   and 85% in the CI floorplan check
+R3-2  A slice at its goal, built into the top by the    medium   Top goal derived from the slice goal,             die_area_um2 goals of both levels
+      floorplan rules, exceeds a top goal of                     4,540,000 um2, one utilization point at both      (slice 816,480 um2, top 4,472,508 um2)
+      4,510,000 um2                                              levels
+R3-3  The slice's channel floors counted as placeable   medium   One rule at both levels, the level's own logic    checks/utilization.py in make signoff, CI
+      while the top's channels did not, and the                  area less macros and halos; the floorplan checks  and the floorplan checks of both levels
+      floorplan check and the utilization script                 call the same script
+      disagreed by ten points
+R3-4  A strip rounded up to whole rows can read 50.8%   low      Strip rounded to the nearest row                  Utilization check: strip 51.6%
+R3-5  A band of 10 um leaves two rows, which the row    low      Band of the halo and three rows (15.36 um)        Top floorplan check (band, ties) and LVS
+      cutter drops, so the north slices' ties have no
+      row
 ===== ================================================= ======== ================================================= ==========================================

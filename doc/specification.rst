@@ -486,3 +486,49 @@ release, is discarded.
 
 Register maps, reset values and the outcome of colliding requests are given
 in the interface description.
+
+9. Outline and utilization
+==========================
+
+Starting utilization is the standard-cell area after synthesis, counted as
+the cells' LEF footprints, over the level's own logic area less the macros
+and their halos. In the slice that area is the whole core, the SRAM
+channels included, because the SRAM-side cells are placed in the channels
+and the detailed placer uses their floors. At the top it is the strip under
+the slices' halo. The channels and the band there belong to the slice
+array and hold only repeaters, ties, clock buffers and antenna diodes, so
+the top's figure over the whole core is reported beside it. Both levels
+start at 52% within one utilization point. ``checks/utilization.py``
+measures both, and the floorplan checks call it.
+
+The outline of each level follows from its netlist. The slice core holds
+the synthesized cells at 52% beside the SRAM column, and is as high as the
+column with its halos and 43 um channels. The top places the slices with
+their channels and derives the strip from its own cells at 52%. The
+resulting outlines are listed in the following table.
+
+=========== ======================= ===================== =============== ==========
+Level       Die (um)                Die area (um2)        Goal (um2)      Start
+=========== ======================= ===================== =============== ==========
+eq_slice    1,500.00 x 544.32       816,480               827,000         52.0%
+diveq_top   3,065.28 x 1,459.08     4,472,508             4,540,000       51.6%
+=========== ======================= ===================== =============== ==========
+
+The top's die ratio is 2.10, and its channels are 29.76 um (vertical) and
+30.00 um (horizontal).
+
+The scan swap, the tie cells, the clock tree and repair add about 24% to
+the slice's cells after the floorplan, and the channels take only the
+SRAM-side cells, so the logic east of the column is placed far above 52%.
+Routability governs instead: global routing without overflow, a detailed
+route without violations, and the placed density of each region held under
+a ceiling taken from a routed run of the outline. Run s09 placed the channel
+and multiplexer regions at up to 41.6% and the open area at 82.1%, and
+routed without a violation. Its ceilings are given in the following table.
+
+=================================== ===========
+Region                              Ceiling
+=================================== ===========
+channel and multiplexer regions     45%
+open area east of the column        85%
+=================================== ===========
