@@ -33,6 +33,7 @@ include flow/ci.mk
 include checks/checks.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/bench_macs2.mk
 
 # ============================================================================
 # Equalizer slice

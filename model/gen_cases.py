@@ -12,6 +12,7 @@ from diveq import readings
 from diveq import registers as ring
 from diveq.arith import to_signed
 from diveq.design import OP_READ, OP_WRITE, RELEASE_EDGES, Design
+from diveq.params import Parameters
 from scenario import Profile, Scenario
 from stimulus import polar
 
@@ -145,7 +146,7 @@ def check_workload(result):
         require(len(inside) >= 3000, f"carrier {c} has {len(inside)} symbols in the window")
     for branch in range(4):
         stamps = [s[0] for s in result.scenario.samples if s[1] == branch and start <= s[0] < end]
-        require(all(b - a == 3 for a, b in zip(stamps, stamps[1:])),
+        require(all(b - a == result.scenario.params.steps for a, b in zip(stamps, stamps[2:])),
                 f"branch {branch} is not at full rate inside the window")
     for c in (0, 1):
         require(result.active_figure(0, c) < CONVERGED, f"carrier {c} did not converge")
@@ -885,7 +886,7 @@ def replay(scenario, reading=None):
     try:
         if reading is not None:
             setattr(readings, *reading)
-        design = Design()
+        design = Design(scenario.params)
         expected = design.replay(scenario.samples, controls)
     finally:
         for name, value in saved.items():
@@ -979,11 +980,13 @@ def main():
     parser.add_argument("--out", default=CASES, help="folder of the run folders")
     parser.add_argument("--check", action="store_true", help="build and check, write nothing")
     parser.add_argument("--reads", action="store_true", help="list the expected ring reads")
+    parser.add_argument("--macs", type=int, choices=(2, 3), default=3,
+                        help="MAC lanes per slice; 2 writes each run as macs2_<run>")
     args = parser.parse_args()
 
     failed = 0
     for name in args.runs:
-        scenario = Scenario(name, RUNS[name])
+        scenario = Scenario(name, RUNS[name], Parameters(macs=args.macs))
         try:
             globals()["build_" + name](scenario)
             scenario.finish()
@@ -1002,7 +1005,8 @@ def main():
                 print(f"    read at cycle {line.cycle} hop {line.hop} address "
                       f"{line.address:#04x}: {line.data:04x} under {line.mask:04x}")
         if not args.check:
-            write_files(os.path.join(args.out, name), scenario, result.expected)
+            folder = name if args.macs == 3 else f"macs{args.macs}_{name}"
+            write_files(os.path.join(args.out, folder), scenario, result.expected)
     print(f"{len(args.runs) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

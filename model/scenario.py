@@ -2,6 +2,7 @@
 # scenario.py : builder of cycle-stamped stimulus for one bench run
 # ============================================================================
 
+import math
 import random
 from dataclasses import dataclass
 
@@ -11,6 +12,7 @@ from diveq.design import (CORE_PERIOD_PS, OP_CORE_ASSERT, OP_CORE_PULSE, OP_CORE
                           OP_TEST_MODE, OP_WINDOW_END, OP_WINDOW_START, OP_WRITE, PULSE_CLEAR,
                           PULSE_LATE, RELEASE_EDGES, RING_PERIOD_PS, RING_PHASE_PS, Control,
                           frame_start_edge, release_edge)
+from diveq.params import Parameters
 from stimulus import Branch, Impairment, SymbolSource
 
 # cycle gaps kept by the stimulus
@@ -68,8 +70,9 @@ class CarrierStream:
 
 
 class Scenario:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, params=None):
         self.name = name
+        self.params = params or Parameters()
         self.rng = random.Random(seed)
         self.samples = []
         self.controls = []
@@ -131,9 +134,13 @@ class Scenario:
         self.cursor = latest + 1
         return start, latest
 
-    def stream(self, symbols, carriers=(0, 1), spacing=3, irregular=False):
+    def stream(self, symbols, carriers=(0, 1), spacing=None, irregular=False):
         start = max(self.cursor, self.last_data_write + RESUME_GAP, self.resume,
                     self.release + RELEASE_EDGES)
+        # Full rate is one symbol in STEPS cycles, so with two MACs the
+        # samples come 4 and 5 cycles apart in turn.
+        if spacing is None:
+            spacing = self.params.steps / 2
         plans = []
         for c in carriers:
             stream = self.streams[c]
@@ -147,7 +154,8 @@ class Scenario:
             stream = self.streams[c]
             slot = first - stream.pointers[a] - stream.profile.leads[a]
             earliest = max(start, stream.last_cycle[a] + 3)
-            origin = max(origin, earliest - spacing * slot - stream.profile.sample_phases[a])
+            origin = max(origin, earliest - math.floor(spacing * slot)
+                         - stream.profile.sample_phases[a])
 
         latest = self.cursor
         for c, a, first, stop in plans:
@@ -156,7 +164,7 @@ class Scenario:
             previous = stream.last_cycle[a]
             for index in range(first, stop):
                 slot = index - stream.pointers[a] - stream.profile.leads[a]
-                nominal = origin + spacing * slot + stream.profile.sample_phases[a]
+                nominal = origin + math.floor(spacing * slot) + stream.profile.sample_phases[a]
                 if irregular:
                     # random gap held near nominal
                     gap = self.rng.choice((3, 4, 5))

@@ -123,6 +123,7 @@ module diveq_tb;
 
   string       test_name;
   string       case_root = "tests/cases";
+  int          steps     = STEPS;
   string       case_path;
   logic [31:0] counts [4];
   logic [63:0] sample_lines [SAMPLE_LINES];
@@ -249,6 +250,7 @@ module diveq_tb;
       return;
     end
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("steps=%d", steps));
     case_path = {case_root, "/", test_name, "/"};
 
     for (int i = 0; i < 4; i++) begin
@@ -480,9 +482,9 @@ module diveq_tb;
     end
 
     // spacing
-    if (symbol_seen[carrier] && cycle - last_symbol_cycle[carrier] < STEPS) begin
+    if (symbol_seen[carrier] && cycle - last_symbol_cycle[carrier] < steps) begin
       fail($sformatf("carrier %0d symbols %0d cycles apart, at least %0d expected", carrier,
-                     cycle - last_symbol_cycle[carrier], STEPS));
+                     cycle - last_symbol_cycle[carrier], steps));
       return;
     end
     symbol_seen[carrier]       = 1'b1;
