@@ -160,3 +160,288 @@ deskew_change    a delay change on the standby and on the active branch of
 ring_hold        configuration held by the core through a long ring reset in
                  traffic, and the reset values taken after the release
 ================ ================================================================
+
+6. Two MACs
+===========
+
+The released top fixes MACS = 3. With MACS = 2 every slice takes nine
+cycles a symbol (STEPS = 9), the feeders send at most one symbol in nine
+cycles and FORCE_TIMEOUT is 50,000 - 66 x 9 - 104 = 49,302 cycles. The
+sustained rate is then 133.33 MHz / 9 = 14,815 kbaud on each carrier.
+
+``make bench-macs2`` runs the bench on that build in the simulator, outside
+CI. It copies ``rtl/diveq_top.sv`` into ``build/macs2``, sets MACS to 2 in
+the copy and passes it to the four slice instances, so ``rtl/`` stays as
+released. A probe bound into ``eq_slice`` prints the MACS of each instance,
+and a run passes only when all four show 2. The bench is given
+``+steps=9``, so symbols of one carrier less than nine cycles apart fail.
+The workload must also reach 14,800 kbaud, about 0.1% below the ideal rate
+as 22,200 kbaud is at three MACs, and end each marked switch within the
+specification's 50,000 cycles.
+
+The vector files are written by the model at two MACs into
+``tests/cases/macs2_<run>``::
+
+    python3 model/gen_cases.py --macs 2 workload snapshots core_reset ring_reset
+
+The stimulus is that of the run of the same name (section 5), with the
+streams at one symbol in nine cycles, so the samples of a branch come 4 and
+5 cycles apart in turn. The snapshots run reads back every tap of the
+working set and taps 7 to 9 of every slot, which exercises the two lanes in
+one word, the alternation of the SRAMs and the sets of five words. The
+deskew run has no two-MAC form. Its irregular valids average 4 cycles a
+sample, faster than the feeder drains at nine cycles a symbol, and the model
+refuses the read of a core value that then falls among running symbols.
+
+The runs gave the following results on the RTL. The two-MAC build was
+neither synthesized nor simulated at gate level.
+
+================ ====== ========================================================
+Run              Result Figures
+================ ====== ========================================================
+macs2_workload   pass   kbaud_min 14,814, switch_cycles_max 3,681, 84,072 cycles
+macs2_snapshots  pass   58,003 cycles
+macs2_core_reset pass   49,693 cycles
+macs2_ring_reset pass   28,179 cycles
+================ ====== ========================================================
+
+The bench truncates ``kbaud_min``: 7,533 symbols in 67,797 cycles of 7.5 ns
+are 14,814.8 kbaud.
+
+7. Gate-level coverage
+======================
+
+The sign-off's gatesim check runs every bench run on the synthesized and on
+the routed (final) netlist of each level, from three random starts and from
+all ones. At the slice level the four slice instances are the slice's
+netlist inside the RTL of the top. At the top level the top's netlist holds
+the slices as RTL. In run m01, the last sign-off run over both levels, every
+bench run passed from all four starts on both netlists of both levels, and
+the bench check passed every run on the RTL. Run m01 used the present RTL
+and vector files, and a testbench that lacked only the ``+steps`` plusarg of
+section 6.
+
+The requirements on resets and on the switch are covered as listed in the
+following table. A netlist column reads pass when the run passed at both
+levels from all four starts.
+
+===================================== ========== ====== =========== ======
+Requirement                           Bench run  RTL    Synthesized Routed
+===================================== ========== ====== =========== ======
+core reset alone in traffic           core_reset pass   pass        pass
+sample at first edge after core reset core_reset pass   pass        pass
+ring reset alone in traffic           ring_reset pass   pass        pass
+long ring reset in traffic            ring_hold  pass   pass        pass
+word at first edge after ring reset   ring_reset pass   pass        pass
+forced switch within 50,000 cycles    workload   pass   pass        pass
+fade switch within 50,000 cycles      workload   pass   pass        pass
+===================================== ========== ====== =========== ======
+
+The events that the vector files place around the resets and switches, and
+the figures that the routed netlists print in m01, are given in the
+following table. The synthesized netlists from every start, and the RTL,
+print the same figures.
+
+============== ================================================================
+Bench run      Events, and figures of the routed netlists in run m01
+============== ================================================================
+core_reset     The core reset lasts from cycle 14,746 to 15,046, with all four
+               branches at full rate up to it. Samples on all four branches
+               at the first core edge after the release are dropped, the
+               first sample is taken at the fifth edge, and a ring read
+               follows in the next cycle. The run takes 36,067 cycles.
+ring_reset     Ring resets last from cycle 6,674 to 6,794 and from 11,674 to
+               11,794, with the samples running through both. A write at the
+               first ring edge after the first release is reported lost to
+               the reset, and a write at the fifth edge after the second is
+               taken. The run takes 19,485 cycles.
+ring_hold      A ring reset of 4,859 cycles starts at cycle 10,966 in traffic.
+               The run takes 20,771 cycles.
+workload       The forced switch on carrier 0 and the fade switch on carrier 1
+               both end, with ``switch_cycles_max`` at 2,459. All 9,030
+               symbols of each carrier are compared in order, none lost or
+               repeated, and ``kbaud_min`` is 22,222.
+============== ================================================================
+
+The gate-level logs print only ``switch_cycles_max``, the longer of the two
+switches, and not the forced and the fade switch apart. Both are bounded by
+it, because the bench fails on a marked switch that never ends. The model
+estimates about 1,303 cycles for the forced switch and 2,463 for the fade.
+The smallest change that prints each is one line in the bench's
+``close_marks`` task, after the mark is closed::
+
+    $display("switch on carrier %0d marked at cycle %0d: %0d cycles", carrier,
+             mark_cycle[m], cycle - mark_cycle[m]);
+
+In the workload carrier 0 carries the forced switch and carrier 1 the fade.
+The bench prints no count of compared symbols at the end either. ``BENCH
+PASS`` stands for it, because the workload has no core reset, so the bench
+passes only when every expected symbol of both carriers has appeared.
+
+8. Mutant survivors
+===================
+
+The sign-off's mutant check draws mutants from the RTL of each level and
+runs every bench run on each of them. The slice is tested where it stands,
+so a mutant of the slice is caught only through the ports of ``diveq_top``.
+The check gave the following results at both levels.
+
+===== ====================== ======================
+Level All mutants caught     Control mutants caught
+===== ====================== ======================
+slice 29 of 30 (96.7%)       18 of 20 (90.0%)
+top   30 of 30 (100%)        17 of 20 (85.0%)
+===== ====================== ======================
+
+The survivors are listed in the following table, with their numbers in the
+check's list and their places in the RTL as checked. None of them changes
+a value that the interface defines at the ports of the top, with MACS = 3
+and the specification's clocks, so each is answered by an argument from the
+RTL instead of a test. Edges in the arguments are rising edges of
+``core_clk`` counted from the release of the slices' ``core_rst_n``, which
+also clears the top's core logic, and edge 1 is the first of them.
+
+===== ==== =========================================== ========== =======
+Level No.  Mutant                                      Verdict    Section
+===== ==== =========================================== ========== =======
+slice 7    ``A_MEN`` of ``u_bank0_a`` stuck at 1,      equivalent 8.1
+           ``sram_1p_64x64.sv:16``
+slice 100  ``stream_valid`` stuck at 1,                equivalent 8.2
+           ``slice_taps.sv:554``
+slice 106  ``y_count != 2'd0`` stuck at 1 in           equivalent 8.3
+           ``error_take``, ``slice_lms.sv:131``
+top   97   ``tap_command`` of ``u_slice1`` not reset,  equivalent 8.4
+           ``slice_crossing.sv:98``
+top   102  ``readback_lane`` of ``u_slice2`` loaded in undefined  8.5
+           every cycle, ``slice_taps.sv:306``          values
+top   106  ``req_part == p`` stuck at 1 in the enables equivalent 8.1
+           of ``u_slice2``, ``slice_taps.sv:374``
+===== ==== =========================================== ========== =======
+
+8.1 Reads that no output uses
+-----------------------------
+
+Mutant 7 of the slice reads SRAM a of bank 0 whenever the original leaves
+it disabled, and mutant 106 of the top also reads the SRAM of the idle bank
+that a snapshot readback does not address. Neither adds a write, because
+with MACS = 3 every write of the taps also enables its SRAM. A read changes
+only ``A_DOUT``, which drives only the read register of its SRAM
+(``read_a`` or ``read_b`` of the bank). That register is used in three
+places, and each uses a value that the register took from a read that
+the original makes too:
+
+* the tap stream, from the bank that was active three edges before, whose
+  SRAMs the fetch enables in every cycle once the writer has left
+  ``WRITER_INIT``;
+* the readback result, at ``readback_pipe[2]``, from the SRAM that
+  ``readback_issue`` enabled three cycles before;
+* the write data of a copy, taken three cycles after the read of the same
+  word.
+
+The exception is the tap stream up to edge 10 after a core reset, while the
+default set is written and the stream still carries words read before the
+reset (with mutant 7, word 0 of bank 0, read during the reset). Nothing
+uses them. A readback of the working set waits for ``stream_valid``, which
+rises at edge 10. The filter's output takes the stream only from the round
+of a symbol, and the feeders send no symbol before edge 64
+(``FEED_START``). The update registers take it only in update rounds. The
+argument holds for MACS = 3 only, since with two MACs the fetch and the
+update enable one SRAM of a bank at a time.
+
+8.2 Tap stream valid
+--------------------
+
+``stream_valid`` is 0 only up to edge 10 after a core reset. The writer is in
+``WRITER_INIT`` up to edge 6, and the valid then passes three pipeline
+registers and ``stream_valid`` itself. It is used only in ``stream_serve``
+together with ``req_pending``, so the mutant acts only if a request is
+pending before edge 10. The chain of a request gives edge 11 at the
+earliest:
+
+* ``req_pending`` is set at the edge after ``tap_command``, and
+  ``tap_command`` at the edge after a cycle with ``tap_wait`` set and the
+  synchronized busy flag low.
+* ``tap_wait`` is set at the edge after ``tap_edge``, which needs
+  ``commands_open`` (from edge 4) and a change of the synchronized
+  ``tap_toggle``. Let k be the edge of that change, so k is at least 4.
+* The ring node changes ``tap_toggle`` in two ways, and ``config_busy``
+  stays high for more than 40 ns after each. A ``TAP_SEL`` write toggles it
+  with word 3, a ring cycle after word 2 raised the flag, and the flag falls
+  two ring edges later. A ring reset clears the toggle and sets the flag at
+  the same instant, and the flag falls at the second ring edge after the
+  release.
+* Toggle and flag cross in equal two-stage synchronizers, so the
+  synchronized flag is high at edge k and falls no earlier than edge k + 5
+  (40 ns are 5.3 core cycles). ``tap_command`` rises at edge k + 6 or later,
+  and ``req_pending`` at edge k + 7, which is at least 11.
+
+A simulation of the snapshots run with one ``TAP_SEL`` of the working set
+(taps 8 to 11) added on each of 160 consecutive cycles around its first core
+reset release gave the same result on the design and on this mutant in all
+640 runs.
+
+8.3 Error take
+--------------
+
+``error_take`` is ``dec_valid_q && (y_count != 0)``, so the mutant differs
+only if a decision reaches the slice while ``y_count`` is 0. At the top that
+cannot happen. The combiner of carrier c forms ``arrive`` only when both of
+its slices show ``eq_valid`` in the same cycle. A fixed chain of registers
+that are reset with the slices (``eq_valid``, ``input_valid``,
+``product_valid``, ``sum_valid``, ``dec_valid``, ``dec_valid_q``) turns an
+``output_load`` of a slice in cycle x into ``dec_valid_q`` in cycle x + 6,
+and a decision has no other source. ``output_load`` needs step 2, so two of
+them are at least six cycles apart.
+
+Take a cycle t with a decision, which comes from an ``output_load`` in cycle
+x = t - 6, and assume that ``y_count`` was at least 1 at every earlier
+decision. At the edge after x, ``y_count`` becomes 1, unless a decision in
+cycle x holds it, and then it is already at least 1. No ``output_load``
+falls in cycles x + 1 to x + 5, and no decision either, since that would
+need an ``output_load`` in x - 5 to x - 1. ``y_count`` is therefore at least
+1 in cycle t, and by induction at every decision.
+
+8.4 Command not reset
+---------------------
+
+The input of ``tap_command`` is ``tap_wait && !busy_synced``, and
+``tap_wait`` is reset, so any core reset that spans a clock edge clears
+``tap_command`` as the original does. Outside test mode the top's reset
+synchronizer holds the reset for at least four edges. Only a test-mode pulse
+shorter than a cycle, in the one cycle in which a command passes, leaves it
+at 1. The slice then takes a request at edge 1 with the reset value of
+``config_copy``, slot 0, tap 0 and sequence 0. It is served from the
+working set at the first step 0 after ``stream_valid`` rises, and gives tap
+0 of the default set, which is 0, with sequence 0. These are the reset
+values of ``tap_value`` and ``tap_value_seq``, so nothing changes at the
+ring. A request written from the ring replaces it or follows it, and is
+served as in the original. A simulation of the core_reset run with one
+``TAP_SEL`` added on each of 160 consecutive cycles around its first
+test-mode pulse held ``tap_command`` at 1 through the pulse in five runs,
+and the design and this mutant gave the same result in all 160.
+
+8.5 Readback lane
+-----------------
+
+``readback_lane`` chooses the half of ``read_a`` that a snapshot readback
+returns. The original loads it in the cycle of ``readback_issue``, and the
+mutant loads ``req_lane`` in every cycle. ``req_lane`` changes only with
+``tap_command``, so the result differs only when a newer request's
+``tap_command`` falls in the issue cycle or the next. That request's write
+has already moved the ring's sequence number, so the older result stands
+with ``TAP_STATUS.ready`` at 0, and ``TAP_I`` and ``TAP_Q`` are not defined
+until ready rises (Specification, section 5.5). A newer request of a
+snapshot slot then waits for the pipe and replaces the value with its own
+result.
+
+A newer request of the working set or of an invalid slot can be served in
+the same window, one or two cycles before the older readback writes its
+result. The older result then stands, and the newer request never becomes
+ready, in the original as in the mutant. This breaks the rule that the later
+of two requests replaces the earlier (Interface, section 5). It was
+reproduced in simulation with the snapshots run and one ``TAP_SEL`` of the
+working set added for slice 1 while its waiting snapshot read was served, at
+each of 30 consecutive stamps and for each tap 0 to 17. For taps 9 to 14 the
+six stamps 35,312 to 35,317, one ring cycle, left ``TAP_STATUS`` at 0x8000
+for the rest of the run, and every other stamp and tap gave ready. A run of
+that window would fail on the present design, so none is in the bench.
