@@ -106,8 +106,11 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 0
 
 # The Liberty slew limit of 2.5 ns lets repair leave edges that take a third
-# of the period. Repair works to 40% of each limit instead.
-export SLEW_MARGIN = 60
+# of the period. Repair works to 30% of each limit instead. At 40% two long
+# nets from the update adders to the channel registers left repair at about
+# 1 ns and reached 1.36 ns in the sign-off's slow extraction, which cost the
+# worst path 2.8 ns (run s10).
+export SLEW_MARGIN = 70
 export CAP_MARGIN  = 20
 
 export PRE_RESIZE_TCL        = $(FLOW_SCRIPTS)/eq_slice/pre_resize.tcl
