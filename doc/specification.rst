@@ -511,7 +511,7 @@ resulting outlines are listed in the following table.
 Level       Die (um)                Die area (um2)        Goal (um2)      Start
 =========== ======================= ===================== =============== ==========
 eq_slice    1,500.00 x 544.32       816,480               827,000         52.0%
-diveq_top   3,065.28 x 1,459.08     4,472,508             4,540,000       51.6%
+diveq_top   3,065.28 x 1,459.08     4,472,489             4,540,000       51.6%
 =========== ======================= ===================== =============== ==========
 
 The top's die ratio is 2.10, and its channels are 29.76 um (vertical) and
