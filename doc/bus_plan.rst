@@ -53,7 +53,7 @@ the strip (Top-Level Floorplan, section 5). They are registered by
 ``u_west<b>``, pass the station ``u_station<b>`` and reach the FIFO write
 register (``g_fifo[b].u_write``), which writes the FIFO at the branch's
 write count. Every branch has the same stations, whatever the distance to
-its FIFO. The write port of FIFO 3 lies 2.8 mm east of the pins.
+its FIFO. The write port of FIFO 3 lies about 2.6 mm east of the pins.
 
 2.2 Samples to the slices
 -------------------------
@@ -139,8 +139,9 @@ a carrier therefore take each symbol in the same cycle and return their
 results in the same cycle, and both carriers have the same counts.
 
 The rule is shown to hold in the following table. The cycle counts were
-measured by the project's latency check on the synthesized netlists of
-commit e7fdce6, at the full sample rate over 200 symbols on each slice.
+measured by the project's latency check in run m02, on the synthesized
+netlists of that run (commit c0cf8fb), at the full sample rate over 200
+symbols on each slice.
 
 ========== =================== ================== ================= ==================
 Slice      West to smp_valid   Slice to combiner  Decision loop     Symbols measured
@@ -224,7 +225,9 @@ chain i of each slice, in the following order:
 The two stages of a synchronizer always follow each other in a share. The
 top's shares and the chain lengths are listed in the Top-Level Floorplan,
 section 9. Each slice adds its own chain i, which holds 717 flip-flops on
-chains 0 to 2, 716 on chain 3 and 148 on chain 4 in the slice views.
+chains 0 to 2, 716 on chain 3 and 148 on chain 4 in the slice views, and
+which ends on a flip-flop that is known from the moment reset is asserted.
+``scan_out[i]`` therefore takes the end of chain i of ``u_slice3``.
 
 ``scan_en`` and ``test_mode`` reach the north slices through ``ft_ctl``.
 
@@ -235,14 +238,14 @@ chains 0 to 2, 716 on chain 3 and 148 on chain 4 in the slice views.
 --------------
 
 ``core_clk`` enters on the west edge in the southwest corner. A trunk of
-five ``sg13g2_buf_8`` runs north along the west end of the FIFO row and east
-above the FIFOs, one buffer every 400 um, to the root (``sg13g2_buf_16``) at
-x = 1,664.88 um under the vertical channel. From the root a tree drives the
-top's 2,017 registers, the eight FIFO clock pins and the ``core_clk`` pins of
-the four slices. The south slices' pins lie at their inner corners, next to
-the root. The north slices' pins are reached up the vertical channel. Trim
-buffers in front of the slice and FIFO clock pins bring the macros level with
-the top's registers (Top-Level Floorplan, section 8.1).
+five ``sg13g2_buf_8`` leads past the west end of the FIFO row and east above
+the FIFOs, one buffer every 400 um, to the root (``sg13g2_buf_16``) at x =
+1,532.64 um, the centre of the vertical channel. From the root a tree drives
+the top's 2,017 registers, the eight FIFO clock pins and the ``core_clk``
+pins of the four slices. The south slices' pins lie at their inner corners,
+next to the root. The north slices' pins are reached up the vertical
+channel. Trim buffers in front of the slice and FIFO clock pins bring the
+macros level with the top's registers (Top-Level Floorplan, section 8.1).
 
 7.2 Ring clock
 --------------
@@ -250,7 +253,8 @@ the top's registers (Top-Level Floorplan, section 8.1).
 ``ring_clk`` enters on the north edge over the vertical channel. Its own
 tree runs down the channel to the ring node and the ring synchronizer in the
 strip, and to the ``ring_clk`` pins of the four slices. It drives 249 top
-registers.
+registers. The north slices' pins each take one trim buffer to come level
+with the south slices' pins.
 
 7.3 Resets
 ----------
@@ -279,75 +283,80 @@ Reset           Port           Synchronizer         To the north slices
 =================
 
 The bus figures of the routed top are listed in the following table. They
-were made by ``python3 checks/bus_report.py`` on the routed top of commit
-e7fdce6 (routed DEF sha256 4e81640d6a6d4bc4), which was built on the slice
-views in ``build/eq_slice/abstract``. The script reads the routed DEF and
-the routed netlist, and it fails when either is missing or when the two
-disagree on any net that it follows. It follows each bus from the registers
-or pins that drive it, through buffers, inverters, delay cells and the south
-slices' feedthroughs, to the pins and registers that take it. It counts the
-cells and the wire on those paths only. It fails when an endpoint is not
-reached this way or when a wire lies over a slice or a FIFO. The inverters
-stand in pairs, except one behind the ring reset's release gate, which
-completes that gate. The delay cells are hold repair. The layer column gives
-each layer's share of the wire length in percent.
+were made by ``python3 checks/bus_report.py`` on the routed top of run m02,
+which rebuilt the layout of commit 978eaa3 unchanged (routed DEF sha256
+ee617b2411d7d616, routed netlist sha256 d435c2ce454ccd64) on the slice
+views in ``build/eq_slice/abstract``. The script reads
+the routed DEF and the routed netlist, and it fails when either is missing or
+when the two disagree on any net that it follows. It follows each bus from
+the registers or pins that drive it, through buffers, inverters, delay cells
+and the south slices' feedthroughs, to the pins and registers that take it.
+It counts the cells and the wire on those paths only. It fails when an
+endpoint is not reached this way or when a wire lies over a slice or a FIFO.
+Along every path the inverters stand in pairs, except one behind the ring
+reset's release gate, which completes that gate. The delay cells are hold
+repair. The layer column gives each layer's share of the wire length in
+percent.
 
 ================= ==== ===== ==== ===== ============================ ======= ========================================
 Bus               Bits Buf   Inv  Delay Feedthroughs                 Wire    Layers (%)
                                                                      (mm)
 ================= ==== ===== ==== ===== ============================ ======= ========================================
-``smp0``          21   57    10   78    none                         11.55   Metal3 41, Metal2 22, Metal5 20,
-                                                                             Metal4 17
-``smp1``          21   62    16   70    none                         30.65   Metal5 62, Metal3 23, Metal4 8, Metal2 7
-``smp2``          21   82    17   43    none                         50.45   Metal5 66, Metal3 24, Metal4 6, Metal2 4
-``smp3``          21   37    2    54    none                         66.42   Metal5 63, Metal3 30, Metal4 5, Metal2 2,
+``smp0``          21   21    5    78    none                         14.11   Metal3 37, Metal5 36, Metal4 14,
+                                                                             Metal2 12, TopMetal1 1
+``smp1``          21   49    14   56    none                         32.72   Metal5 56, Metal3 30, Metal4 9, Metal2 5,
                                                                              TopMetal1 1
-sample u_slice0   41   20    0    0     none                         30.63   Metal5 60, Metal3 26, Metal4 9, Metal2 4
-sample u_slice1   41   16    0    0     ``u_slice0`` ``ft_smp``      16.75   Metal5 49, Metal4 24, Metal3 21,
-                                                                             Metal2 6
-sample u_slice2   41   1     0    0     none                         9.98    Metal3 33, Metal5 32, Metal4 24,
+``smp2``          21   65    5    44    none                         45.76   Metal5 59, Metal3 32, Metal4 6, Metal2 3,
+                                                                             TopMetal1 1
+``smp3``          21   40    34   78    none                         62.47   Metal5 55, Metal3 39, Metal4 4, Metal2 3,
+                                                                             TopMetal1 1
+sample u_slice0   41   23    0    0     none                         28.75   Metal5 54, Metal3 30, Metal4 12,
+                                                                             Metal2 4
+sample u_slice1   41   9     0    0     ``u_slice0`` ``ft_smp``      15.85   Metal5 42, Metal4 27, Metal3 25,
+                                                                             Metal2 6, TopMetal1 1
+sample u_slice2   41   0     0    0     none                         9.45    Metal5 34, Metal4 30, Metal3 25,
                                                                              Metal2 11
-sample u_slice3   41   23    0    0     ``u_slice2`` ``ft_smp``      25.83   Metal5 62, Metal3 19, Metal4 16,
-                                                                             Metal2 4
-eq u_slice0       33   6     0    32    none                         6.11    Metal5 43, Metal3 30, Metal4 22,
+sample u_slice3   41   21    0    0     ``u_slice2`` ``ft_smp``      24.33   Metal5 59, Metal3 19, Metal4 17,
                                                                              Metal2 5
-eq u_slice1       33   13    0    14    ``u_slice0`` ``ft_eq``       7.29    Metal5 46, Metal3 25, Metal4 24,
+eq u_slice0       33   20    0    9     none                         5.26    Metal5 55, Metal3 24, Metal4 17,
                                                                              Metal2 4
-eq u_slice2       33   11    0    3     none                         28.06   Metal5 61, Metal3 31, Metal4 8, Metal2 1
-eq u_slice3       33   16    0    1     ``u_slice2`` ``ft_eq``       27.31   Metal5 73, Metal3 16, Metal4 10,
+eq u_slice1       33   0     0    0     ``u_slice0`` ``ft_eq``       6.98    Metal5 47, Metal4 26, Metal3 26,
                                                                              Metal2 1
-dec u_slice0      34   30    0    0     none                         13.08   Metal5 50, Metal3 32, Metal4 11,
-                                                                             Metal2 8
-dec u_slice1      34   31    0    0     ``u_slice0`` ``ft_dec``      14.22   Metal5 44, Metal3 31, Metal4 18,
-                                                                             Metal2 7
-dec u_slice2      34   26    16   0     none                         26.80   Metal5 73, Metal3 18, Metal4 7, Metal2 2
-dec u_slice3      34   26    16   0     ``u_slice2`` ``ft_dec``      27.86   Metal5 70, Metal3 18, Metal4 10,
-                                                                             Metal2 2
-``sym0``          33   56    22   1     none                         82.78   Metal5 71, Metal3 24, Metal4 3, Metal2 1
-``sym1``          33   26    0    33    none                         7.49    Metal3 41, Metal4 34, Metal2 25,
-                                                                             Metal5 1
-ring, all hops    9    42    8    0     ``ft_ring_*`` of both        47.76   Metal4 54, Metal5 31, Metal3 10,
-                                                                             Metal2 5
-scan chain 0      1    5     4    0     ``ft_scan_*`` of both        110.04  Metal5 61, Metal3 25, Metal4 7, Metal2 7,
-                                                                             TopMetal1 1
-scan chain 1      1    14    8    1     ``ft_scan_*`` of both        85.93   Metal5 45, Metal3 35, Metal2 11,
-                                                                             Metal4 9
-scan chain 2      1    8     8    0     ``ft_scan_*`` of both        59.63   Metal3 39, Metal5 31, Metal2 16,
-                                                                             Metal4 14
-scan chain 3      1    3     8    1     ``ft_scan_*`` of both        83.01   Metal5 50, Metal3 32, Metal4 9, Metal2 9
-scan chain 4      1    4     0    0     ``ft_scan_*`` of both        41.19   Metal5 43, Metal3 35, Metal2 11,
-                                                                             Metal4 10
-``scan_en``       1    4     4    0     ``ft_ctl`` of both           1.38    Metal3 44, Metal4 29, Metal2 21,
-                                                                             Metal5 6
-``test_mode``     1    0     0    0     ``ft_ctl`` of both           0.78    Metal4 48, Metal5 42, Metal3 9, Metal2 1
-``core_rst_n``    1    24    0    0     ``ft_ctl`` of both           2.70    Metal5 61, Metal4 21, Metal3 10,
+eq u_slice2       33   1     0    0     none                         21.91   Metal5 47, Metal3 41, Metal4 11,
+                                                                             Metal2 1
+eq u_slice3       33   2     0    0     ``u_slice2`` ``ft_eq``       23.25   Metal5 54, Metal3 32, Metal4 14,
+                                                                             Metal2 1
+dec u_slice0      34   32    0    0     none                         10.31   Metal5 41, Metal3 38, Metal4 11,
+                                                                             Metal2 10
+dec u_slice1      34   32    0    0     ``u_slice0`` ``ft_dec``      11.35   Metal5 37, Metal3 35, Metal4 19,
                                                                              Metal2 9
-``ring_rst_n``    1    10    2    0     ``ft_ctl`` of both           1.79    Metal4 61, Metal2 26, Metal3 11,
-                                                                             Metal5 2
-``core_clk``      1    442   0    0     none                         44.37   Metal5 37, Metal2 23, Metal3 21,
-                                                                             Metal4 14, TopMetal1 6
-``ring_clk``      1    78    0    0     none                         10.04   Metal5 41, Metal4 20, Metal2 14,
-                                                                             TopMetal1 13, Metal3 13
+dec u_slice2      34   19    16   0     none                         22.62   Metal5 65, Metal3 19, Metal4 12,
+                                                                             Metal2 3
+dec u_slice3      34   26    16   0     ``u_slice2`` ``ft_dec``      23.76   Metal5 63, Metal3 18, Metal4 16,
+                                                                             Metal2 3
+``sym0``          33   85    24   0     none                         80.74   Metal5 67, Metal3 29, Metal4 3, Metal2 2
+``sym1``          33   65    0    0     none                         14.14   Metal3 41, Metal5 36, Metal4 13,
+                                                                             Metal2 10
+ring, all hops    9    36    6    0     ``ft_ring_*`` of both        45.26   Metal4 49, Metal5 28, Metal3 16,
+                                                                             Metal2 7
+scan chain 0      1    5     4    1     ``ft_scan_*`` of both        117.80  Metal5 54, Metal3 32, Metal4 7, Metal2 6
+scan chain 1      1    9     0    1     ``ft_scan_*`` of both        86.68   Metal5 45, Metal3 35, Metal4 11,
+                                                                             Metal2 9
+scan chain 2      1    6     2    1     ``ft_scan_*`` of both        55.40   Metal5 39, Metal3 34, Metal2 16,
+                                                                             Metal4 12
+scan chain 3      1    9     0    0     ``ft_scan_*`` of both        76.74   Metal5 48, Metal3 33, Metal4 11,
+                                                                             Metal2 9
+scan chain 4      1    4     0    0     ``ft_scan_*`` of both        39.32   Metal5 39, Metal3 37, Metal4 13,
+                                                                             Metal2 11
+``scan_en``       1    5     5    0     ``ft_ctl`` of both           1.36    Metal2 30, Metal3 28, Metal4 22,
+                                                                             Metal5 21
+``test_mode``     1    0     0    0     ``ft_ctl`` of both           2.11    Metal5 50, Metal4 26, Metal3 18, Metal2 6
+``core_rst_n``    1    14    0    0     ``ft_ctl`` of both           2.38    Metal5 65, Metal4 16, Metal3 11, Metal2 8
+``ring_rst_n``    1    22    1    0     ``ft_ctl`` of both           2.35    Metal4 49, Metal2 28, Metal3 15, Metal5 7
+``core_clk``      1    663   0    0     none                         44.63   Metal5 36, Metal3 22, Metal2 22,
+                                                                             Metal4 18, TopMetal1 2
+``ring_clk``      1    87    0    0     none                         9.27    Metal5 41, Metal4 21, Metal2 14,
+                                                                             Metal3 13, TopMetal1 11
 ================= ==== ===== ==== ===== ============================ ======= ========================================
 
 A data bus row covers the whole bus, from the west pins to the FIFO write
@@ -359,9 +368,24 @@ trunk and trim buffers. A scan row covers the chain's wires in the top, from
 each segment of a bus on its own, with the mean position of its start and
 end points.
 
-The clock trees reach every slice pin through the same number of buffers,
-10 for ``core_clk`` and 3 for ``ring_clk``. The ``core_clk`` tree has 2,029
-sinks and the ``ring_clk`` tree 253.
+The ``core_clk`` tree reaches every slice pin through 10 buffers. The
+``ring_clk`` tree reaches the south slices' pins through 5 buffers and the
+north slices' pins through 6, the sixth being the trim buffer of section
+7.2. The ``core_clk`` tree has 2,029 sinks and the ``ring_clk`` tree 253.
+
+The long runs of the strip lie on the segments listed in the following
+table, each between two registers of the top, so each has a whole
+``core_clk`` cycle.
+
+================= ================================= ================= ======= ===== ====
+Bus               Segment                           x, from and to    Wire    Buf   Inv
+                                                    (um)              (mm)
+================= ================================= ================= ======= ===== ====
+``smp1``          write register to FIFO 1          265 to 997        24.45   34    10
+``smp2``          write register to FIFO 2          775 to 1,886      35.59   52    2
+``smp3``          ``u_west3`` to ``u_station3``     52 to 2,305       49.53   3     34
+``sym0``          sum register to ``u_east0``       875 to 2,979      73.22   22    24
+================= ================================= ================= ======= ===== ====
 
 The layout compares with the plan as follows.
 
@@ -371,15 +395,15 @@ The layout compares with the plan as follows.
 2. The equal cycles hold. No feedthrough carries a register, and each
    slice's pins are reached from the same top registers as those of the
    other slice of its carrier.
-3. The port registers are not held next to their pins, against the plan
-   (Design Review, finding DR-11). ``u_west3`` is placed at about
-   x = 2,456 um, near FIFO 3, so the run from the ``smp3`` pins to it crosses
-   2.5 mm of the strip inside the input budget. ``u_east0`` is placed at
-   about x = 1,200 um, 2.1 mm from the ``sym0`` pins, and its outputs take 55
-   buffers and 22 inverters over 73 mm of wire inside the output budget. The
-   other west and east port registers stand, on average, within 40 um of
-   their edge.
-4. The stations do not divide the long west runs. For branches 0 to 2 both
-   stations stand within 90 um of the west edge, and the run to the FIFO lies
-   on the station's output to the write logic and on the write register's
-   output to the FIFO, up to 1.3 mm for FIFO 2.
+3. The port registers stand next to their pins, held in their regions
+   (Design Review, finding P-3). The ``u_west`` flip-flops lie at
+   x = 17.8 to 100.8 um and the ``u_east`` flip-flops at x = 2,947.7 to
+   3,029.8 um. The runs from the west pins to ``u_west<b>`` take 4.6 to
+   5.0 mm of wire for 21 bits, and the runs from ``u_east<c>`` to the east
+   pins 7.5 and 9.1 mm for 33 bits.
+4. The stations divide only the run of branch 3. For branches 0 to 2 both
+   ``u_west<b>`` and ``u_station<b>`` stand within 180 um of the west edge,
+   and the run to the FIFO lies on the write register's output, up to
+   1.1 mm for FIFO 2. ``u_station3`` is placed near FIFO 3 (mean
+   x = 2,305 um), so branch 3 crosses the strip between ``u_west3`` and the
+   station, and its write register stands next to the FIFO.

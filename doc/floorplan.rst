@@ -11,27 +11,37 @@ Diversity Equalizer: Top-Level Floorplan
 
 ``diveq_top`` is laid out as a 2 x 2 block of the four hardened slices over a
 strip of top logic along the south edge. The outline is set by the slices,
-so every size below follows from the slice outline (1,632.00 x 623.70 um),
+so every size below follows from the slice outline (1,500.00 x 544.32 um),
 the channels, the height of the strip and the cell area. The flow reads the
 slice and FIFO sizes from their LEF views and the cell area from the
 netlist, and computes the outline, so a new slice outline or netlist moves
 the whole floorplan with it.
 
-The die is 3,329.76 x 1,598.94 um, a ratio of 2.08. The height is the sum of
-the parts stacked from south to north, as the following table shows.
+The figures in this document are those of run m02, a ``make signoff`` from
+a clean build at commit c0cf8fb, which rebuilt the layout of commit 978eaa3
+unchanged (routed DEF sha256 ee617b2411d7d616). They are read from the
+layout's floorplan report, DEF files, clock arrival reports and scan order,
+and from the run's sign-off reports and own checks, unless a section names
+another run.
 
-==================================== ============ =============================
+The die is 3,065.28 x 1,459.08 um (4,472,489 um2), a ratio of 2.10. The
+floorplan check accepts a ratio of up to 2.25, and the specification's
+die-area goal is 4,540,000 um2. The height is the sum of the parts stacked
+from south to north, as the following table shows.
+
+==================================== ============ ==================================
 Part                                 Height (um)  Rule
-==================================== ============ =============================
+==================================== ============ ==================================
 margin, die to core                  18.90        17.5 um up to the row grid
-strip                                268.38       71 rows of 3.78 um (section 3)
-south slices (u_slice0, u_slice2)    623.70       slice outline
+strip                                287.28       76 rows of 3.78 um (section 3)
+south slices (u_slice0, u_slice2)    544.32       slice outline
 horizontal channel                   30.00        exact
-north slices (u_slice1, u_slice3)    623.70       slice outline
+north slices (u_slice1, u_slice3)    544.32       slice outline
 band                                 15.36        halo, then 3 rows on the grid
+                                                  (section 4)
 margin, core to die                  18.90        as at the south
-**die**                              **1,598.94**
-==================================== ============ =============================
+**die**                              **1,459.08**
+==================================== ============ ==================================
 
 The width is built the same way across one row of slices.
 
@@ -39,31 +49,26 @@ The width is built the same way across one row of slices.
 Part                                 Width (um)   Rule
 ==================================== ============ =============================
 margin, die to core                  17.76        17.5 um up to the site grid
-west column (u_slice0, u_slice1)     1,632.00     slice outline
-vertical channel                     30.24        63 tracks of 0.48 um
-east column (u_slice2, u_slice3)     1,632.00     slice outline
+west column (u_slice0, u_slice1)     1,500.00     slice outline
+vertical channel                     29.76        62 tracks of 0.48 um
+east column (u_slice2, u_slice3)     1,500.00     slice outline
 margin, core to die                  17.76        as at the west
-**die**                              **3,329.76**
+**die**                              **3,065.28**
 ==================================== ============ =============================
 
-The core is 3,294.24 x 1,561.14 um. The core's corner snaps to the site grid
+The core is 3,029.76 x 1,421.28 um. The core's corner snaps to the site grid
 counted from the die's origin, which is why the 17.5 um margin becomes
 17.76 um across and 18.90 um along.
 
-The vertical channel is 0.24 um wider than the planned 30 um. The east
+The vertical channel is 0.24 um narrower than the planned 30 um. The east
 column is mirrored, so a slice pin at x from the slice's west edge lands at
-1,632.00 - x in the east column. Both columns have their Metal4 pins on the
+1,500.00 - x in the east column. Both columns have their Metal4 pins on the
 0.48 um track grid only if the distance between them is a whole number of
-tracks. At 30.00 um the east column's pins would stand half a track off the
-grid, and every bus pin there would block two tracks and need an off-grid
-access. The horizontal channel stays at 30.00 um, because the pins on the
-slices' south and north edges run on vertical tracks, which a shift in y
-does not move.
-
-Against the stand-in slice of 1,550.40 um the die is 163.20 um wider, which
-is the extra width of the two columns and the wider vertical channel less
-the 0.24 um of rounding that the old core needed. It is 15.12 um lower,
-because the wider strip holds the same cells in four rows fewer.
+tracks. At 30.00 um (62.5 tracks) the east column's pins would stand half a
+track off the grid, and every bus pin there would block two tracks and need
+an off-grid access. The horizontal channel stays at 30.00 um, because the
+pins on the slices' south and north edges run on vertical tracks, which a
+shift in y does not move.
 
 2. Macros
 =========
@@ -79,10 +84,10 @@ are listed in the following table (lower left corner of the placed outline).
 ========= ======= ============ ================== ==========================
 Instance  Branch  Orientation  Position (um)      Place
 ========= ======= ============ ================== ==========================
-u_slice0  0       R0           17.76, 287.28      west, on the strip
-u_slice1  1       R0           17.76, 940.98      west, above u_slice0
-u_slice2  2       MY           1,680.00, 287.28   east, on the strip
-u_slice3  3       MY           1,680.00, 940.98   east, above u_slice2
+u_slice0  0       R0           17.76, 306.18      west, on the strip
+u_slice1  1       R0           17.76, 880.50      west, above u_slice0
+u_slice2  2       MY           1,547.52, 306.18   east, on the strip
+u_slice3  3       MY           1,547.52, 880.50   east, above u_slice2
 ========= ======= ============ ================== ==========================
 
 The feedthrough pins on the north edge of a south slice lie straight under
@@ -94,50 +99,92 @@ horizontal channel as straight vertical wires. Each slice has a halo of
 ---------
 
 The four FIFO macros (``u_fifo<b>/u_macro``, 702.83 x 136.97 um) stand in a
-row against the south core edge, mirrored about the horizontal axis (MX) so
-that their pin edge faces the logic rows. FIFO b lies under the column of
-branch b. Each FIFO has a halo of 10 um, the outer two stand 40 um from the
-west and east core edges, and each pair is packed at 20 um, halo to halo.
-This leaves a gap of 362.77 um between the pairs, under the vertical
-channel, which holds the feeders, combiners, slicers, MSE monitors, switch
-controller and ring node. Their positions are listed in the following table.
+row on the south core edge, mirrored about the horizontal axis (MX) so that
+their pin edge faces the logic rows. FIFO b lies under the column of
+branch b. Each FIFO has a halo of 10 um on its pin edge (north), which keeps
+room for the pin wires, and of 2 um on its pinless sides (west, south and
+east), where only spacing is needed. The south halo lies outside the core.
+
+The outer FIFOs keep an edge gap of 10 um between their halo and the west
+or east core edge, and the two FIFOs of a pair stand their side halos apart.
+The gap between the pairs, halo to halo, is what remains of the core width,
+as the following table shows.
+
+========================================= ==================
+Quantity                                  Width (um)
+========================================= ==================
+core width                                3,029.76
+two edge gaps                             - 20.00
+four FIFOs with side halos (4 x 706.83)   - 2,827.32
+gap between the pairs, before snapping    182.44
+gap between the pairs, as placed          182.13
+========================================= ==================
+
+The FIFOs are snapped to the 0.48 um site grid, each pair away from its core
+edge, which moves FIFO 1 east by 0.21 um and FIFO 2 west by 0.10 um. The
+flow stops if the gap falls under 40 um. The gap lies under the vertical
+channel and carries the scan pins, since no signal routes across a FIFO.
+The FIFO positions are listed in the following table.
 
 ========= ============= ====================== ==========
 Instance  Orientation   x range (um)           Column
 ========= ============= ====================== ==========
-u_fifo0   MX            57.60 to 760.43        west
-u_fifo1   MX            780.48 to 1,483.31     west
-u_fifo2   MX            1,846.08 to 2,548.91   east
-u_fifo3   MX            2,568.96 to 3,271.79   east
+u_fifo0   MX            29.76 to 732.59        west
+u_fifo1   MX            736.80 to 1,439.63     west
+u_fifo2   MX            1,625.76 to 2,328.59   east
+u_fifo3   MX            2,332.32 to 3,035.15   east
 ========= ============= ====================== ==========
+
+The FIFOs of the west pair stand 4.21 um apart and those of the east pair
+3.73 um apart. The east edge gap is 10.37 um, because FIFO 3 snaps towards
+the west. Above the FIFOs and their pin halo, the strip keeps 138.31 um of
+rows across the whole core width, under the south slices' halo, and the
+feeders, combiners, slicers, MSE monitors, switch controller and ring node
+are placed there and in the gap between the pairs.
 
 3. Strip and utilization
 ========================
 
 Utilization is the standard-cell area of the synthesized netlist over the
-core area less the slices, the FIFOs and their halos. Cell area is counted
-as the cells' footprint in the rows (LEF size). All of the top's own logic
-is placed in the strip. The channels and the band take tie cells, buffers,
-the clock tree and antenna diodes only, so the strip is sized for 52%.
+strip less the FIFOs and their halos (Specification, section 9). Cell area
+is counted as the cells' footprint in the rows (LEF size). All of the top's
+own logic is placed in the strip. The channels and the band take tie cells,
+buffers, the clock tree and antenna diodes only, so the strip alone is sized
+for 52%, and the figure over the whole core less macros and halos is given
+beside it. The project's utilization check (``checks/utilization.py``)
+measures both from the synthesis report and the floorplan DEF.
 
-The strip height follows from the netlist of 15,074 cells, as the following
-table shows. The flow repeats this derivation on every netlist.
+The strip height follows from the netlist of 15,041 cells, as the following
+table shows. The flow repeats this derivation on every netlist, and it rounds
+to the nearest whole row, so that the strip stays within one point of the
+target.
 
-======================================== ===================
-Quantity                                 Value
-======================================== ===================
-cell area as synthesized                 0.2315 mm2
-placeable area at 52%                    0.4452 mm2
-FIFOs with halos, within the core        0.4249 mm2
-strip area needed                        0.8701 mm2
-strip height needed (3,294.24 um wide)   264.1 + 2.0 um halo
-strip height chosen                      268.38 um (71 rows)
-======================================== ===================
+============================================ ===================
+Quantity                                     Value
+============================================ ===================
+cell area as synthesized                     0.2316 mm2
+placeable area at 52%                        0.4455 mm2
+FIFOs with halos (4 x 706.83 x 146.97 um)    0.4155 mm2
+strip area needed                            0.8610 mm2
+strip height needed (3,029.76 um wide)       284.18 + 2.00 um halo
+strip height chosen                          287.28 um (76 rows)
+============================================ ===================
 
-The strip then has 0.4526 mm2 free and is used to 51.2%. Over the whole core
-less macros and halos (0.6152 mm2) the utilization is 37.6%. The 52% target
-cannot be met over that area, because the die is fixed by the slices and
-the channels and band add 0.163 mm2 that hold no logic.
+The strip is then 3,029.76 x 285.28 um under the slices' halo (0.8643 mm2),
+of which 0.4488 mm2 is free of the FIFOs and their halos. The utilization
+check of run m02 gives the figures in the following table.
+
+============================================ ============ ==========
+Area                                         Free (mm2)   Use (%)
+============================================ ============ ==========
+strip less FIFOs and halos                   0.4488       51.6
+whole core less slices, FIFOs and halos      0.5963       38.8
+============================================ ============ ==========
+
+The strip's 51.6% is the starting utilization, within one point of the
+specification's 52%. The 52% target cannot be met over the whole core,
+because the die is fixed by the slices, and the channels and band add
+0.1475 mm2 that hold no logic.
 
 The layout adds cells to the strip after this point. The cell area at each
 stage is listed in the following table.
@@ -145,14 +192,15 @@ stage is listed in the following table.
 ======================================== ============ ============ =========
 Stage                                    Cells        Area (mm2)   Strip (%)
 ======================================== ============ ============ =========
-synthesis                                15,074       0.2315       51.2
-placed, scan flip-flops and repair       18,087       0.2855       63.1
-clock trees and hold repair              18,687       0.2982       65.9
-routed, with 1,202 antenna diodes        20,517       0.3098       68.5
+synthesis                                15,041       0.2316       51.6
+placed, scan flip-flops and repair       17,969       0.2847       63.4
+clock trees and hold repair              18,925       0.2976       66.3
+routed, with 1,215 antenna diodes        20,747       0.3090       68.8
 ======================================== ============ ============ =========
 
 The scan flip-flops account for most of the growth, since each of the 2,266
-flip-flops grows by about 30% when it is swapped for its scan twin. The strip
+flip-flops grows by about 30% when it is swapped for its scan twin. The
+placed stage also holds the tie cells, one for each tied pin. The strip
 column counts all cells against the strip's free area, although the clock
 buffers in the channels and the diodes beside the slices lie outside it.
 
@@ -163,6 +211,11 @@ The horizontal channel, the vertical channel and the band have rows for tie
 cells, buffers, the clock tree and antenna diodes. Soft placement blockages
 keep the global placer out of them, and the detailed placer may still use
 them for repair buffers.
+
+The row cutter drops a group of two rows between a macro and the core edge,
+so the band above the north slices is their 2 um halo and three whole rows.
+The halo ends 2.02 um under the next row edge, which makes the band
+2.00 + 2.02 + 3 x 3.78 = 15.36 um high.
 
 Every unused feedthrough input of a north slice is tied at the top by a tie
 cell of its own, placed as close as its row allows to the pin it feeds. The
@@ -181,9 +234,8 @@ ft_ring_dn_in       9       north                 band, lowest row
 ft_scan_dn_in       5       north                 band, lowest row
 =================== ======= ===================== ============================
 
-The 280 tie cells are fixed before global placement. Note that the row
-cutter drops a group of two rows between a macro and the core edge, so the
-band is sized to keep three.
+The 280 tie cells are fixed before global placement, 186 in the channel row
+at y = 873.18 um and 94 in the band row at y = 1,428.84 um.
 
 5. Pins
 =======
@@ -195,25 +247,30 @@ Horizontal pins are on Metal3 and vertical pins on Metal2.
 Edge            Range                                 Ports
 =============== ===================================== ===========================================
 west            18.90 to 28.90 um                     ``core_clk``
-west            28.90 to 287.28 um (the strip)        ``core_rst_n``, ``smp0_data`` to
-                                                      ``smp3_data``, ``smp0_valid`` to
+west            165.87 to 306.18 um (strip, above     ``core_rst_n``, ``smp0_data`` to
+                the FIFO pin halo)                    ``smp3_data``, ``smp0_valid`` to
                                                       ``smp3_valid``
-east            18.90 to 287.28 um (the strip)        ``sym0_data``, ``sym1_data``,
-                                                      ``sym0_valid``, ``sym1_valid``
-north           1,649.76 to 1,680.00 um (channel)     ``ring_clk``, ``ring_rst_n``,
+east            165.87 to 306.18 um (strip, above     ``sym0_data``, ``sym1_data``,
+                the FIFO pin halo)                    ``sym0_valid``, ``sym1_valid``
+north           1,517.76 to 1,547.52 um (channel)     ``ring_clk``, ``ring_rst_n``,
                                                       ``ring_in_*``, ``ring_out_*``
-south           1,483.31 to 1,846.08 um (FIFO gap)    ``scan_en``, ``test_mode``, ``scan_in``,
+south           1,439.63 to 1,625.76 um (FIFO gap)    ``scan_en``, ``test_mode``, ``scan_in``,
                                                       ``scan_out``
 =============== ===================================== ===========================================
 
-Each sample bus and each symbol bus is kept together in bit order. The scan
-and test pins sit in the gap between the FIFO pairs, because no signal
-routes across a FIFO.
+Each sample bus and each symbol bus is kept together in bit order. The data
+pins stand above the FIFO row, whose edge gap is left to the clock pin. The
+scan and test pins sit in the gap between the FIFO pairs, because no signal
+routes across a FIFO. In the routed layout the west pins occupy 165.90 to
+273.42 um, the east pins 209.58 to 264.18 um, the north pins 1,518.24 to
+1,547.04 um and the south pins 1,440.48 to 1,604.64 um.
 
 The port registers (``u_west0`` to ``u_west3`` and ``u_east0``,
 ``u_east1``) are held in a placement region 100 um wide along their own
 edge of the strip. Without it the placer pulled some of them towards their
-loads, up to 2.8 mm from their pins.
+loads, up to 2.8 mm from their pins. In this layout the ``u_west``
+flip-flops lie at x = 17.8 to 100.8 um and the ``u_east`` flip-flops at
+x = 2,947.7 to 3,029.8 um.
 
 6. Routing
 ==========
@@ -239,7 +296,7 @@ antenna areas that the slice's abstract states, and the merged layout can
 still break the rule there. An ``sg13g2_antennanp`` diode therefore stands
 beside every slice input that the top drives, in the first row outside the
 halo, and beside every gate that a slice output drives. The four slices take
-1,201 diodes, and the antenna repair after global routing adds a few more.
+1,214 diodes, and the antenna repair after detailed routing adds one more.
 
 Global routing uses reduced capacity on the lower layers, listed in the
 following table, so that detailed routing finds room at the pins.
@@ -268,28 +325,35 @@ Layer        Width (um)     Spacing (um) Pitch (um)   Place
 Metal1       0.44           rails        3.78         strip, channels and band
 TopMetal1    2.2            5.0          75.6         strip, channels and band, with
                                                       one pair on the vertical channel
-TopMetal2    6.0            3.0          58.85        across the die, fed at the west
+TopMetal2    6.0            3.0          63.11        across the die, fed at the west
                                                       and east edges
 Metal5       2.0            2.0          12.0         over each FIFO
 ============ ============== ============ ============ ===============================
 
-One pair of TopMetal2 straps is centred on the horizontal channel and one on
-the band's rows, and the pitch is the distance between the two (647.38 um)
-over eleven. The TopMetal2 straps land on the slices' TopMetal1 supply
-straps, and the Metal5 straps of each FIFO cross its Metal4 pins (``VDD!``,
-``VDDARRAY!`` and ``VSS!``) and join the TopMetal1 straps above. ``VDD!``
-and ``VDDARRAY!`` both connect to ``VDD``.
+One pair of TopMetal2 straps is centred on the horizontal channel
+(y = 865.50 um) and one on the band's rows above the halo (y = 1,433.50 um).
+The pitch is the distance between the two (568.00 um) over the whole number
+of steps nearest to 60 um, which is nine. Each rail therefore has 23 straps,
+with ``VDD`` centred at y = 40.57 to 1,428.99 um and ``VSS`` 9 um above it.
+The TopMetal2 straps land on the slices' TopMetal1 supply straps, and the
+Metal5 straps of each FIFO cross its Metal4 pins (``VDD!``, ``VDDARRAY!``
+and ``VSS!``) and join the TopMetal1 straps above. ``VDD!`` and
+``VDDARRAY!`` both connect to ``VDD``.
 
 7.2 Static drop
 ---------------
 
 The top may drop 1.0% of the supply on each rail, which is 12 mV at 1.2 V.
 The TopMetal2 straps carry the current from the die edges to the slices and
-the strip. Each rail has 27 straps of 6 um across the 3,329.76 um die, and
-TopMetal2 has 0.0145 ohm per square, so one strap is 8.05 ohm and the 27 in
-parallel are 0.298 ohm. A rail fed at both ends and loaded evenly drops
+the strip. Each rail has 23 straps of 6 um across the 3,065.28 um die, and
+TopMetal2 has 0.0145 ohm per square, so one strap is 7.41 ohm and the 23 in
+parallel are 0.322 ohm. A rail fed at both ends and loaded evenly drops
 I x R / 8 at its centre, so the straps hold the drop to 1.0% for up to
-322 mA on each rail. The slices' own 2.0% comes on top of this.
+298 mA on each rail. The slices' own 2.0% comes on top of this.
+
+The sign-off of run m02 found a static drop of 0.14% (1.68 mV) on ``VSS``
+and 0.139% on ``VDD``, with ideal supplies on the 69 pin shapes of each
+rail. Both are worst at ``u_west3`` near the west edge, at x = 26 um.
 
 8. Clocking
 ===========
@@ -297,46 +361,63 @@ I x R / 8 at its centre, so the straps hold the drop to 1.0% for up to
 8.1 Core clock
 --------------
 
-``core_clk`` enters at the southwest corner. A trunk of five
-``sg13g2_buf_8`` runs north along the west end of the FIFO row and then
-east above the FIFOs, with a buffer every 400 um, to a root
-(``sg13g2_buf_16``) at x = 1,664.88 um under the vertical channel. The trunk
-is placed by the flow, because the tree builder puts its root at the centre
-of all sinks, which lies among the slices. From the root the tree drives the
-top's registers, the four FIFOs and the clock pins of the four slices. The
-south slices' pins lie at the inner corners, next to the root, and the north
-slices' pins are reached up the vertical channel.
+``core_clk`` enters on the west edge in the southwest corner. A trunk
+of five ``sg13g2_buf_8`` leads from the pin past the west end of the FIFO
+row and then east above the FIFOs, with a buffer every 400 um, to a root
+(``sg13g2_buf_16``) at x = 1,532.64 um, the centre of the vertical channel.
+The trunk is placed by the flow, because the tree builder puts its root at
+the centre of all sinks, which lies among the slices. From the root the tree
+drives the top's registers, the four FIFOs and the clock pins of the four
+slices. The south slices' pins lie at the inner corners, next to the root
+(x = 1,505.28 and 1,560.00 um), and the north slices' pins are reached up
+the vertical channel.
 
 The tree builder balances a slice's pin against the longest insertion delay
-of its timing view. Where that leaves a slice pin early, ``sg13g2_buf_2``
-buffers in front of it move the middle of the view's range (1.63 to 1.96 ns
-at the slow corner) to the mean arrival at the top's registers. On the
-current views the builder's own result is within 0.025 ns of that, and the
-pins need none. The builder also clocks the FIFOs up to 0.7 ns ahead of the
-registers around them, and up to seven ``sg13g2_buf_2`` in front of each
-FIFO clock pin bring it level. Without these buffers the flat skew of an
-earlier netlist was 0.75 ns at the slow corner, against 0.38 ns with them.
+of its timing view. ``sg13g2_buf_2`` buffers in front of a slice pin move
+the middle of the view's range (1.46 to 1.80 ns at the slow corner) to the
+mean arrival at the top's registers (2.948 ns), that is, the pin to
+1.315 ns. Each slice pin takes one such buffer, which puts it at 1.342 to
+1.379 ns. The builder also leaves the FIFO clock pins ahead of the registers
+around them, and 2 to 8 ``sg13g2_buf_2`` in front of each FIFO clock pin
+bring it level (2.976 to 3.014 ns). Without these buffers the flat skew of
+an earlier netlist was 0.75 ns at the slow corner, against 0.38 ns with them
+(run t02).
 
 Insertion delay from the pin to any flip-flop or SRAM, measured flat, must
-not exceed 5.1 ns, and flat skew must not exceed 0.8 ns. The routed layout
-gives the figures in the following table, timed flat with the slices'
-routed netlists and parasitics.
+not exceed 5.1 ns, and flat skew must not exceed 0.8 ns. The figures are
+listed in the following table. The layout's own reports add the range of the
+slices' timing views behind each slice pin, after the clock trees and after
+routing with the top's extracted parasitics. The flat timing check of run
+m02 times the routed netlists of both levels with the parasitics that the
+sign-off extracted. The mean arrival is that of the top's registers in the
+layout's rows, and the sign-off's own mean, from which the port budgets
+count, in the rows of run m02.
 
-========== ======================== ============ =============================
-Corner     Insertion delay (ns)     Skew (ns)    Top registers, mean (ns)
-========== ======================== ============ =============================
-slow       2.99 to 3.39             0.40         3.13
-fast       1.21 to 1.42             0.20         1.33
-========== ======================== ============ =============================
+========== ========================= ======================== ============ =============================
+Corner     Stage                     Insertion delay (ns)     Skew (ns)    Mean arrival (ns)
+========== ========================= ======================== ============ =============================
+slow       clock trees               2.811 to 3.170           0.359        2.948
+slow       routed                    2.766 to 3.110           0.344        2.963
+slow       flat, sign-off of m02     3.003 to 3.373           0.371        3.093
+fast       clock trees               1.178 to 1.344           0.166        1.287
+fast       routed                    1.139 to 1.287           0.149        1.253
+fast       flat, sign-off of m02     1.230 to 1.401           0.171        1.261
+========== ========================= ======================== ============ =============================
+
+The flat check of run m02 found a worst setup slack of +0.160 ns and a
+worst hold slack of +0.239 ns at the slow corner, and +2.496 ns and
++0.083 ns at the fast corner, in the functional mode.
 
 8.2 Ring clock
 --------------
 
 ``ring_clk`` enters at the vertical channel on the north edge and has a small
 tree of its own, down the vertical channel to the ring node at the centre of
-the strip and to the slices' ``ring_clk`` pins, each behind one
-``sg13g2_buf_2``. Its top registers sit at 1.25 ns at the slow corner, and
-the slices' ring flip-flops within 0.13 ns of them.
+the strip and to the slices' ``ring_clk`` pins. The pins of the north slices
+each take one ``sg13g2_buf_2`` to come level, and those of the south slices
+none. In the routed layout the top's 249 ring registers sit at 1.101 ns at
+the slow corner on average, and the slices' ring flip-flops at 1.086 to
+1.185 ns.
 
 9. Scan chains
 ==============
@@ -350,7 +431,9 @@ the top's ``ring_clk`` flip-flops and chain 4 of the four slices. Within a
 share the order follows the nearest neighbour, ending next to ``u_slice0``'s
 scan input, and the two stages of a synchronizer always follow each other.
 The order is written to ``build/diveq_top/scan_chains.txt`` for the scan
-shift simulation. The chain lengths are listed in the following table.
+shift simulation, which in run m02 shifted every chain through in as many
+cycles as it has flip-flops. The chain lengths are listed in the following
+table.
 
 ====== ========== ============= ===================
 Chain  Clock      Top flops     Length with slices
@@ -361,3 +444,23 @@ Chain  Clock      Top flops     Length with slices
 3      core_clk   500           3,364
 4      ring_clk   249           841
 ====== ========== ============= ===================
+
+Each block chain ends in ``u_slice3``, whose chain end reaches ``scan_out``
+through the feedthroughs of ``u_slice2``. A slice chain must end on a
+flip-flop that holds a known value from the moment reset is asserted, that
+is, one cleared straight from a reset input whose data and clock come only
+from such flip-flops, tie cells and the slice's inputs. In the slice layout
+796 of the 3,015 flip-flops qualify. Where the chain as cut would end on
+another flip-flop, the qualifying flip-flop of the same chain that adds the
+least wire is moved to its end. The chain ends of the slice are listed in
+the following table.
+
+====== ========== ========= ================================================= ================
+Chain  Clock      Length    Last flip-flop                                    Wire change (um)
+====== ========== ========= ================================================= ================
+0      core_clk   717       ``u_filter.history[24][18]``, as cut              none
+1      core_clk   717       ``u_filter.sample_operand[2][12]``                +536.9
+2      core_clk   717       ``u_lms.grad_diff[1][7]``                         -46.0
+3      core_clk   716       ``u_filter.sample_operand[0][17]``                -39.7
+4      ring_clk   148       ``u_ring_node.data_high[1]``                      -149.0
+====== ========== ========= ================================================= ================

@@ -9,7 +9,7 @@ Diversity Equalizer: Integration Notes
 1. Design
 =========
 
-``diveq_top`` is delivered as one hard block of 3,329.76 x 1,598.94 um in
+``diveq_top`` is delivered as one hard block of 3,065.28 x 1,459.08 um in
 IHP SG13G2. It holds four instances of the hardened slice ``eq_slice`` and
 four FIFO SRAMs. The block routes its signals on Metal1 to TopMetal1 and
 uses TopMetal2 for its supply straps only. The signal pins lie on the die
@@ -20,8 +20,9 @@ exact pin shapes are those of the routed DEF.
 The block has two asynchronous clocks, ``core_clk`` at 7.5 ns and
 ``ring_clk`` at 40 ns. The ports are described in the Interface, section 1.
 
-The figures in these notes are those of the routed top of commit e7fdce6
-(routed DEF sha256 4e81640d6a6d4bc4) unless a section names another run.
+The figures in these notes are those of run m02, which rebuilt the layout of
+commit 978eaa3 unchanged (routed DEF sha256 ee617b2411d7d616) and signed off
+both levels, unless a section names another run.
 
 2. Hand-off views
 =================
@@ -164,19 +165,19 @@ holds a file that it did not write.
 
 The block has one supply pair, ``VDD`` at 1.2 V and ``VSS``. The FIFOs'
 ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the block. Each rail
-is carried across the die by 27 horizontal TopMetal2 straps, which land on
+is carried across the die by 23 horizontal TopMetal2 straps, which land on
 the slices' TopMetal1 straps and on the top's own grid. The straps are listed
 in the following table.
 
 ====== ========== ============= ============================= =========================
 Rail   Width (um) Pitch (um)    Centres, y (um)               Pins
 ====== ========== ============= ============================= =========================
-VDD    6.0        58.85         38.73 to 1,568.83             both ends of every strap
-VSS    6.0        58.85         47.73 to 1,577.83             both ends of every strap
+VDD    6.0        63.11         40.57 to 1,428.99             both ends of every strap
+VSS    6.0        63.11         49.57 to 1,437.99             both ends of every strap
 ====== ========== ============= ============================= =========================
 
 The pin shapes cover each strap over the whole die width, from x = 0 to
-3,329.76 um. The chip must feed every strap at both ends. The top's share of
+3,065.28 um. The chip must feed every strap at both ends. The top's share of
 the static drop is derived for straps fed at both ends (Top-Level Floorplan,
 section 7.2), and a strap fed at one end only drops four times as much at
 its far end.
@@ -192,15 +193,19 @@ be driven by an ``sg13g2_buf_8``. In the shift mode ``core_clk`` runs at
 The port budgets of section 5 count from the mean clock arrival at the
 top's registers, as the sign-off defines it. The chip's clock must therefore
 reach the registers that face the block's ports about that much later than
-it reaches the block's clock pin. The mean arrivals of the partial sign-off
-of this layout are listed in the following table.
+it reaches the block's clock pin. The mean arrivals of the sign-off of run
+m02 are listed in the following table.
 
 ========== ============= ============= =============
 Clock      Slow (ns)     Typ (ns)      Fast (ns)
 ========== ============= ============= =============
-core_clk   3.245         2.011         1.321
-ring_clk   1.239         0.781         0.524
+core_clk   3.093         1.913         1.261
+ring_clk   1.140         0.711         0.474
 ========== ============= ============= =============
+
+The registers that face the ports lie within 0.042 ns of the mean for
+``core_clk`` and within 0.016 ns for ``ring_clk`` (port skew at the slow
+corner).
 
 The insertion delay and skew over all sinks, the slices' included, and
 their limits are given in the Top-Level Floorplan, section 8.1.
@@ -228,9 +233,9 @@ every port                           own clock  shift    20.0          20.0
 
 Every input is assumed to be driven by an ``sg13g2_buf_4``, and every
 output drives 10 fF. At the slow corner, for example, a sample must be at
-the west pins within 6.25 ns of the ``core_clk`` edge at the clock pin and
-must hold until 3.25 ns after it. A soft symbol is at the east pins within
-7.35 ns of the edge that launched it and holds until 3.25 ns after the next
+the west pins within 6.09 ns of the ``core_clk`` edge at the clock pin and
+must hold until 3.09 ns after it. A soft symbol is at the east pins within
+7.19 ns of the edge that launched it and holds until 3.09 ns after the next
 edge.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous. They have no hold
@@ -301,9 +306,15 @@ shift  1           1             40 ns      40 ns      ``constraints/diveq_top_s
 
 Both reset ports must be held high while the chains shift, because in
 ``test_mode`` they clear the flip-flops directly. Only these two modes are
-constrained, so a capture cycle at the functional clock is not timed. The
-scan shift simulation of this layout shifted all five chains through from
-end to end.
+constrained, so a capture cycle at the functional clock is not timed.
+
+Each chain leaves the block from the end of chain i of ``u_slice3``. Every
+slice chain ends on a flip-flop that a reset input clears directly and whose
+data and clock are known from reset on (Top-Level Floorplan, section 9), so
+``scan_out`` holds a known value from the moment reset is asserted. In run
+m02 the scan shift simulation shifted all five chains through from end to
+end, in 3,372, 3,374, 3,375, 3,364 and 841 cycles, and the four-state check
+found no unknown value after reset on the routed netlists of both levels.
 
 8. Ring access
 ==============
@@ -325,21 +336,35 @@ after at least one idle cycle.
 9. Open items
 =============
 
-Nothing at the top level is signed off. The project keeps no pending list
-yet, so no failing check is recorded as open. The state of this layout is
-as follows.
+Run m02 signed off this layout. It ran ``make signoff`` from a clean build
+at commit c0cf8fb, whose layout scripts are those of commit 978eaa3, with
+the results in the following table.
 
-1. A partial sign-off of this layout passed its structure, crossings,
-   placement, macro, grid, antenna, parasitics, timing, electrical and
-   constraint checks. The setup slack was +0.569 ns and the hold slack
-   +0.087 ns, with a register skew of 0.168 ns and a port skew of 0.086 ns.
-2. DRC, LVS, power, static drop and the gate-level simulation have not been
-   run on the top.
-3. The slice's last recorded sign-off (run s06) passed on an earlier build
-   of the slice. The slice in the merged GDS has no recorded sign-off.
-4. The flow writes no LEF abstract and no Liberty view of the top.
-5. The top's SPEF is extracted at one RC corner, the flow's nominal rules.
-6. The port registers of ``smp3`` and ``sym0`` are placed 2.5 mm and 2.1 mm
-   from their pins, and their port paths carry the long run (Bus Plan,
-   section 8). Their budgets are met in the partial sign-off.
-7. The run table does not list this layout yet.
+=================================== ====================================================
+Check                               Result
+=================================== ====================================================
+sign-off of ``eq_slice``            SIGNOFF PASS, 29 checks
+sign-off of ``diveq_top``           SIGNOFF PASS, 30 checks, the slice's report read
+four-state check                    pass on the RTL and the routed netlists
+latency check                       pass, 7, 1 and 6 cycles on every slice
+utilization check                   pass, slice 52.0%, top strip 51.6%
+flat timing                         pass in both modes and corners, worst setup
+                                    +0.160 ns and hold +0.083 ns
+scan shift                          pass, every chain of both levels
+=================================== ====================================================
+
+The following points stay open.
+
+1. The top's DRC and LVS treat the slices and the FIFOs as black boxes.
+   The slice's own sign-off in the same run checks its inside, and the
+   FIFOs are the kit's.
+2. The top's DRC did not check metal density.
+3. The kit's stricter antenna deck was not run on the merged GDS.
+4. ``make handoff`` writes a LEF abstract of the top, but there is still
+   no Liberty view of the top.
+5. The parasitics of each level are one extraction with nominal rules,
+   whose slow and fast copies scale the capacitance (section 2.2).
+6. The longest runs of the strip lie between registers of the top, from
+   ``u_west3`` to ``u_station3`` and from the combiner of carrier 0 to
+   ``u_east0`` (Bus Plan, section 8). They are timed as ``core_clk`` paths
+   of the top, not as port paths.
