@@ -20,14 +20,28 @@ where they stand, in all four instances.
 Requests whose arrival in the core domain cannot be placed on a symbol from
 outside (ring writes that change the data path) are issued while the sample
 streams are paused, so that the expected stream does not depend on crossing
-delays. One kind of write is placed against the crossing on purpose: a
-``STEP`` or ``EPOCH`` write whose register changes just before the first
-symbol of an epoch reaches the slice. The busy flag then still stands, so
-that epoch must take the old value. The stream after such a write starts 12
-cycles before the register change, which brings the symbol to the slice about
-a cycle before the change. Its round then starts at most seven cycles after
-the change, well inside the two ring cycles (about eleven core cycles) for
-which the flag still stands.
+delays. Two kinds of write are placed against the crossing on purpose. The
+first is a ``STEP`` or ``EPOCH`` write whose register changes just before the
+first symbol of an epoch reaches the slice. The busy flag then still stands,
+so that epoch must take the old value. The stream after such a write starts
+12 cycles before the register change, which brings the symbol to the slice
+about a cycle before the change. Its round then starts at most seven cycles
+after the change, well inside the two ring cycles (about eleven core cycles)
+for which the flag still stands.
+
+The second is a ``TAP_SEL`` write that reaches its slice one or two cycles
+after a snapshot read waiting there has started, as the bank swap serves it.
+The later request must replace the earlier one (Interface, section 5). The
+generator replays the stimulus written so far, takes the model's estimate of
+the cycle at which the symbol of that swap leaves the feeder, and starts the
+frame at the ring edge whose busy flag falls nearest to it, in the middle of
+that ring cycle's stamps. With three MACs, simulation of 28 consecutive
+stamps at six phases of one swap met the read from 1.7 cycles before that
+estimate to 2.3 cycles after it, and missed it at 2.7 before and 2.6 after.
+The generator refuses a swap with no ring edge within 2.5 cycles. A
+working-set request at a swap can be served from either set, so only the
+bits of ``TAP_I`` and ``TAP_Q`` that both sets share are compared, and
+``TAP_STATUS`` in full.
 
 2. Cycle convention
 ===================
@@ -105,13 +119,20 @@ is low, and that ``ring_out_valid`` is low at every falling edge of
 
 The workload run prints::
 
+    switch on carrier C, KIND: trigger at cycle T, end at cycle E
+    FIGURE switch_cycles_carrier<C>_<KIND> N
     FIGURE kbaud_min N
     FIGURE switch_cycles_max N
 
-``kbaud_min`` is the lower of the two carriers' symbol rates on the east
-port inside the rate window, in kbaud, from the measured clock period.
-``switch_cycles_max`` is the largest number of cycles from a marked trigger
-to the east-port symbol that ends the same carrier's next switch.
+The first two lines come once for each marked switch, as it ends. KIND is
+``forced`` for a mark stamped in the same cycle as a ``FORCE`` write for its
+carrier and ``fade`` for any other mark. N is E - T, the cycles from the
+marked trigger to the east-port symbol that ends the same carrier's next
+switch. ``kbaud_min`` is the lower of the two carriers' symbol rates on the
+east port inside the rate window, in kbaud, from the measured clock period.
+``switch_cycles_max`` is the largest of the switch figures. The sign-off
+reads every ``FIGURE`` line as a bench figure named ``bench_`` and the name,
+so each such line holds one name and one number.
 
 5. Runs
 =======
@@ -139,9 +160,12 @@ deskew           D = 254 and D = 0 on the two branches of each carrier, the
                  spacing on both branches
 snapshots        shortest epoch with a snapshot in each epoch; working set and
                  all snapshots read through the ring; snapshot reads that wait
-                 on every slice; results that stand through later updates;
-                 SNAP disarmed by a core reset, a ring reset and both in turn;
-                 an EPOCH write that meets the first symbol of an epoch
+                 on every slice; a working-set request (slice 1) and a request
+                 of an empty slot (slice 2, after a core reset) that reach the
+                 slice as its waiting read is served; results that stand
+                 through later updates; SNAP disarmed by a core reset, a ring
+                 reset and both in turn; an EPOCH write that meets the first
+                 symbol of an epoch
 force_reset      a forced switch written right after core reset, which must
                  wait for convergence; a forced request on a dead standby
                  that is dropped after the timeout; a forced request that
@@ -199,11 +223,18 @@ neither synthesized nor simulated at gate level.
 ================ ====== ========================================================
 Run              Result Figures
 ================ ====== ========================================================
-macs2_workload   pass   kbaud_min 14,814, switch_cycles_max 3,681, 84,072 cycles
-macs2_snapshots  pass   58,003 cycles
+macs2_workload   pass   kbaud_min 14,814, switch_cycles_max 3,681 (forced switch
+                        1,500, fade 3,681), 84,072 cycles
+macs2_snapshots  pass   59,048 cycles
 macs2_core_reset pass   49,693 cycles
 macs2_ring_reset pass   28,179 cycles
 ================ ====== ========================================================
+
+The two ``TAP_SEL`` requests of section 1 are placed in macs2_snapshots by
+the same rule, which was measured with three MACs only, and there both fall
+outside the window of the race. For slice 2, simulation met the waiting read
+with the request three to seven stamps later, so the race of section 8.5 is
+present with two MACs too, and macs2_snapshots does not show it.
 
 The bench truncates ``kbaud_min``: 7,533 symbols in 67,797 cycles of 7.5 ns
 are 14,814.8 kbaud.
@@ -263,20 +294,24 @@ workload       The forced switch on carrier 0 and the fade switch on carrier 1
                repeated, and ``kbaud_min`` is 22,222.
 ============== ================================================================
 
-The gate-level logs print only ``switch_cycles_max``, the longer of the two
-switches, and not the forced and the fade switch apart. Both are bounded by
-it, because the bench fails on a marked switch that never ends. The model
-estimates about 1,303 cycles for the forced switch and 2,463 for the fade.
-The smallest change that prints each is one line in the bench's
-``close_marks`` task, after the mark is closed::
+The gate-level logs of run m01 print only ``switch_cycles_max``, the longer
+of the two switches, and not the forced and the fade switch apart. Both are
+bounded by it, because the bench fails on a marked switch that never ends.
+The bench now prints each switch (section 4). On the RTL it gives the
+following figures, and these lines have not yet been seen in a gate-level
+run.
 
-    $display("switch on carrier %0d marked at cycle %0d: %0d cycles", carrier,
-             mark_cycle[m], cycle - mark_cycle[m]);
+======= ======= ============= ========= ======
+Carrier Kind    Trigger cycle End cycle Cycles
+======= ======= ============= ========= ======
+0       forced  9,666         10,966    1,300
+1       fade    28,727        31,186    2,459
+======= ======= ============= ========= ======
 
-In the workload carrier 0 carries the forced switch and carrier 1 the fade.
-The bench prints no count of compared symbols at the end either. ``BENCH
-PASS`` stands for it, because the workload has no core reset, so the bench
-passes only when every expected symbol of both carriers has appeared.
+The model estimates about 1,303 cycles for the forced switch and 2,463 for
+the fade. The bench prints no count of compared symbols at the end either.
+``BENCH PASS`` stands for it, because the workload has no core reset, so the
+bench passes only when every expected symbol of both carriers has appeared.
 
 8. Mutant survivors
 ===================
@@ -443,5 +478,17 @@ reproduced in simulation with the snapshots run and one ``TAP_SEL`` of the
 working set added for slice 1 while its waiting snapshot read was served, at
 each of 30 consecutive stamps and for each tap 0 to 17. For taps 9 to 14 the
 six stamps 35,312 to 35,317, one ring cycle, left ``TAP_STATUS`` at 0x8000
-for the rest of the run, and every other stamp and tap gave ready. A run of
-that window would fail on the present design, so none is in the bench.
+for the rest of the run, and every other stamp and tap gave ready.
+
+The snapshots run now holds the case (section 1). Tap 12 of the working set
+of slice 1 is requested at cycle 35,315, and slot 6 of slice 2, which holds
+no snapshot, at cycle 40,680 after the first core reset. Each expects ready
+and the later request's value. The run fails on the present design at the
+first of them::
+
+    ERROR at cycle 35959: ring read of address 07 at hop 2 (control line 593,
+    cycle 35915) returned 8000, expected 8001 under mask ffff
+
+With the first request moved out of its window the run fails at the second,
+where ``TAP_STATUS`` of hop 3 reads 0x8000 at cycle 41,176. With both moved
+out it passes.

@@ -100,6 +100,44 @@ def check_slice_updates():
 
 
 # ============================================================================
+# Tap requests
+# ============================================================================
+
+def check_tap_requests():
+    # a read of a slot in the active bank waits, and a later request replaces it
+    unit = EqualizerSlice(Parameters())
+    unit.snapshots[0][3] = [(5, -5)] * 18
+    unit.slot_bank[3] = 0
+    unit.slot_valid[3] = True
+    unit.request_tap(3, 4)
+    waited = not unit.tap_ready
+    unit.request_tap(0, 8, served_by=100)
+    unit.active_bank = 1
+    unit.serve_tap()
+    check("a snapshot read waits while its bank is active", waited)
+    check("a later request replaces a waiting read",
+          unit.tap_ready and unit.tap_value == (1024, 0) and len(unit.replaced_waiting) == 1)
+
+    # a working-set request open across a swap keeps the bits both sets share
+    unit = EqualizerSlice(Parameters())
+    unit.working[1][8] = (1030, -3)
+    unit.request_tap(0, 8, served_by=100)
+    unit.active_bank = 1
+    unit.round_sent(99)
+    check("a swap before the last serving cycle opens the value",
+          (unit.tap_mask(0), unit.tap_mask(1)) == (0xFFF9, 0x0002))
+
+    unit = EqualizerSlice(Parameters())
+    unit.working[1][8] = (1030, -3)
+    unit.request_tap(0, 8, served_by=100)
+    unit.round_sent(100)
+    unit.active_bank = 1
+    unit.round_sent(106)
+    check("a swap after the last serving cycle leaves the value",
+          (unit.tap_mask(0), unit.tap_mask(1)) == (0xFFFF, 0xFFFF))
+
+
+# ============================================================================
 # Slicer against the nearest point by distance
 # ============================================================================
 
@@ -199,6 +237,7 @@ def check_registers():
 def main():
     check_default_filter()
     check_slice_updates()
+    check_tap_requests()
     check_slicer()
     check_combiner()
     check_monitor()

@@ -11,9 +11,10 @@ import sys
 from diveq import readings
 from diveq import registers as ring
 from diveq.arith import to_signed
-from diveq.design import OP_READ, OP_WRITE, RELEASE_EDGES, Design
+from diveq.design import (BUSY_FALL_WORDS, CORE_PERIOD_PS, OP_READ, OP_WRITE, RELEASE_EDGES,
+                          RING_PERIOD_PS, RING_PHASE_PS, Design, frame_start_edge)
 from diveq.params import Parameters
-from scenario import Profile, Scenario
+from scenario import FRAME_GAP, Profile, Scenario
 from stimulus import polar
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -24,6 +25,14 @@ RING_RESET_GAP = 400
 
 # pause before a timed write, long enough for the feeder to catch up
 TIMED_GAP = 300
+
+# A TAP_SEL whose busy flag falls within this many cycles of the cycle at
+# which the model sends the symbol that swaps a slice's banks reaches the
+# slice one or two cycles after the snapshot read waiting there has started.
+# With three MACs, simulation of 28 consecutive stamps at six phases of one
+# swap met the read from 1.7 cycles before that send to 2.3 cycles after it,
+# and missed it at 2.7 before and 2.6 after.
+RACE_REACH = 2.5
 
 
 class RunError(Exception):
@@ -400,13 +409,17 @@ def build_snapshots(scenario):
 
     # Waiting reads on every slice: slice 0's is replaced, the others are
     # served from the idle bank after the next swap.
-    for branch in range(4):
-        scenario.write(branch + 1, ring.TAP_SEL, 2 | 8 << 8)
+    waiting = [scenario.write(branch + 1, ring.TAP_SEL, 2 | 8 << 8) for branch in range(4)]
     for branch in range(4):
         scenario.read(branch + 1, ring.TAP_STATUS)
     scenario.read(1, ring.TAP_SEL)
     scenario.tap_reads([(0, 0, 8)])
+
+    # A working-set request on slice 1 reaches the slice as its waiting read is
+    # served, and must replace it. Tap 12 comes up in the two cycles before the
+    # read's result, as taps 9 to 14 do with three MACs.
     scenario.stream(64)
+    race_request(scenario, 1, 0 | 12 << 8, waiting[1])
     for branch in (1, 2, 3):
         scenario.read(branch + 1, ring.TAP_STATUS)
         scenario.read(branch + 1, ring.TAP_I)
@@ -424,8 +437,19 @@ def build_snapshots(scenario):
     scenario.tap_reads([(b, 3, 8) for b in range(4)])
     scenario.read(1, ring.SNAP_INFO)
 
-    # Resets disarm SNAP: a core reset, a ring reset, then both in turn.
+    # Slice 2 copies its first update to slot 4, whose bank is active from the
+    # next swap. A read of slot 4 then waits, and a read of slot 6, which
+    # holds no snapshot, meets it as it is served and must replace it.
+    scenario.write(3, ring.SNAP, 4)
     scenario.stream(100)
+    waiting = scenario.write(3, ring.TAP_SEL, 4 | 8 << 8)
+    scenario.stream(40)
+    race_request(scenario, 2, 6 | 8 << 8, waiting)
+    scenario.read(3, ring.TAP_STATUS)
+    scenario.read(3, ring.TAP_I)
+    scenario.read(3, ring.TAP_Q)
+
+    # Resets disarm SNAP: a core reset, a ring reset, then both in turn.
     scenario.write_slices(ring.SNAP, 5)
     scenario.core_reset()
     scenario.stream(150)
@@ -454,6 +478,43 @@ def build_snapshots(scenario):
     scenario.timed_write(1, ring.EPOCH, 33)
     scenario.stream(200)
     snapshot_state_reads(scenario)
+
+
+def next_swap(scenario, branch, after):
+    """Cycle at which the model sends the first symbol after the given cycle whose
+    round swaps the banks of the slice, from the stimulus written so far."""
+    design = Design(scenario.params)
+    design.replay(scenario.samples, [copy.copy(line) for line in scenario.controls])
+    sent = [s[3] for s in design.expected.symbols[branch >> 1] if s[0] == design.segment]
+    swaps = [sent[j] for j in design.core.slices[branch].swap_rounds if sent[j] > after]
+    require(swaps, f"no bank swap of slice {branch} after cycle {after}")
+    return swaps[0]
+
+
+def race_request(scenario, branch, data, waiting):
+    """TAP_SEL placed against the snapshot read that waits on the slice from the
+    given stamp, as the next bank swap serves it. Of the ring edges that can
+    start the frame, the one whose busy flag falls nearest to that swap is
+    taken, and the stamp in the middle of its ring cycle."""
+    hop = branch + 1
+    swap = next_swap(scenario, branch, waiting)
+
+    def offset(stamp):
+        edge = frame_start_edge(stamp) + hop + BUSY_FALL_WORDS
+        return (RING_PHASE_PS + edge * RING_PERIOD_PS) / CORE_PERIOD_PS - swap
+
+    stamps = range(swap - 80, swap)
+    best = min(abs(offset(stamp)) for stamp in stamps)
+    require(best < RACE_REACH, f"no ring edge lets a request meet the swap sent at cycle {swap}")
+    chosen = [stamp for stamp in stamps if abs(offset(stamp)) == best]
+    stamp = chosen[len(chosen) // 2]
+    require(stamp - scenario.last_frame >= FRAME_GAP,
+            f"race request at cycle {stamp} follows another frame too closely")
+    scenario.frame_at(stamp, OP_WRITE, hop, ring.TAP_SEL, data, mask=0)
+    scenario.last_frame = stamp
+    scenario.last_command[hop] = stamp
+    scenario.races.append((hop, stamp, data))
+    return stamp
 
 
 def snapshot_state_reads(scenario):
@@ -486,6 +547,22 @@ def check_snapshots(result):
         require(len(waiting) == 1, f"the read from the active bank of hop {hop} did not wait")
         late = [line.data for line in result.reads(hop, ring.SNAP_INFO)[-3:]]
         require(late == [0, 0, 0], f"a reset left SNAP armed on hop {hop}")
+
+    # Each later request must meet a read that still waits in the model, and the
+    # result must be ready. The working-set value may come from either side of
+    # the swap, and only the bits that both sets share are compared.
+    for hop, stamp, data in result.scenario.races:
+        segment = sum(1 for core in result.cores[1:] if core.release_cycle < stamp)
+        unit = result.cores[segment].slices[hop - 1]
+        require((data & 0xF, data >> 8) in [new for _, new in unit.replaced_waiting],
+                f"the request of cycle {stamp} at hop {hop} met no waiting read")
+        after = [line for line in result.expected.reads if line.hop == hop and line.cycle > stamp]
+        status = [line for line in after if line.address == ring.TAP_STATUS][0]
+        require(status.data == 0x8001 and status.mask == 0xFFFF,
+                f"the request of cycle {stamp} at hop {hop} is not expected ready")
+        parts = {line.address for line in after if line.cycle < status.cycle + 2 * FRAME_GAP + 2}
+        require({ring.TAP_I, ring.TAP_Q} <= parts,
+                f"the value of the request of cycle {stamp} at hop {hop} is not read")
 
     # results read again after an update
     for hop in range(1, 5):

@@ -88,6 +88,9 @@ class Scenario:
         self.profiles = [None, None]
         self.streams = [None, None]
 
+        # (hop, stamp, data) of requests placed against a waiting snapshot read
+        self.races = []
+
     # ------------------------------------------------------------------------
     # Carriers and segments
     # ------------------------------------------------------------------------

@@ -43,6 +43,8 @@ module diveq_tb;
   localparam logic [3:0] OP_TEST_MODE    = 4'd10;
   localparam logic [3:0] OP_CORE_PULSE   = 4'd11;
 
+  localparam logic [7:0] FORCE_ADDRESS   = 8'h0D;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -153,6 +155,31 @@ module diveq_tb;
     return control_lines[index][47:44];
   endfunction
 
+  // A mark stamped with a FORCE write for its carrier is the trigger of a
+  // forced switch, any other mark that of a fade.
+  function automatic bit forced_mark(int index);
+    logic [79:0] line;
+    int          first;
+    int          last;
+
+    first = index;
+    while (first > 0 && control_cycle(first - 1) == control_cycle(index)) begin
+      first--;
+    end
+    last = index;
+    while (last + 1 < control_count && control_cycle(last + 1) == control_cycle(index)) begin
+      last++;
+    end
+    for (int i = first; i <= last; i++) begin
+      line = control_lines[i];
+      if (line[47:44] == OP_WRITE && line[43:40] == 4'd0 && line[39:32] == FORCE_ADDRESS &&
+          line[16 + int'(control_lines[index][16])]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // ==========================================================================
   // Verdict
   // ==========================================================================
@@ -221,6 +248,7 @@ module diveq_tb;
   int mark_count        = 0;
   int mark_carrier [MARK_LINES];
   int mark_cycle [MARK_LINES];
+  bit mark_forced [MARK_LINES];
   bit mark_closed [MARK_LINES];
   int switch_cycles_max = 0;
 
@@ -355,6 +383,7 @@ module diveq_tb;
         end
         mark_carrier[mark_count] = int'(line[16]);
         mark_cycle[mark_count]   = int'(line[79:48]);
+        mark_forced[mark_count]  = forced_mark(index);
         mark_closed[mark_count]  = 1'b0;
         mark_count++;
       end
@@ -454,12 +483,18 @@ module diveq_tb;
   endfunction
 
   task automatic close_marks(int carrier);
+    string kind;
+
     for (int m = 0; m < mark_count; m++) begin
       if (!mark_closed[m] && mark_carrier[m] == carrier) begin
         mark_closed[m] = 1'b1;
         if (cycle - mark_cycle[m] > switch_cycles_max) begin
           switch_cycles_max = cycle - mark_cycle[m];
         end
+        kind = mark_forced[m] ? "forced" : "fade";
+        $display("switch on carrier %0d, %s: trigger at cycle %0d, end at cycle %0d", carrier,
+                 kind, mark_cycle[m], cycle);
+        $display("FIGURE switch_cycles_carrier%0d_%s %0d", carrier, kind, cycle - mark_cycle[m]);
       end
     end
   endtask

@@ -151,6 +151,8 @@ class Design:
                         f"carrier {carrier.index} symbol {carrier.symbol} near cycle {ready} "
                         f"inside a pause that ends at {self.hold_until}")
                 carrier.step(ready)
+                for unit in carrier.slices:
+                    unit.round_sent(ready)
                 flags, value, _ = carrier.outputs[-1]
                 self.expected.symbols[carrier.index].append((self.segment, flags, value, ready))
 
@@ -275,7 +277,8 @@ class Design:
             slot, tap = value & 0xF, value >> 8
             if slot > SLOTS or tap >= TAPS:
                 raise StimulusError("TAP_SEL outside the defined slots and taps")
-            equalizer.request_tap(slot, tap)
+            # A working-set request is served within one round of its arrival.
+            equalizer.request_tap(slot, tap, cycle + CROSSING_LATE + self.params.steps)
             if slot == 0 and equalizer.swap_pending():
                 raise AmbiguityError("working-set read while a bank swap is due")
         self.state_change[hop] = cycle
@@ -367,8 +370,8 @@ class Design:
             return 0x8000 | int(equalizer.tap_ready), mask
         if not (equalizer.tap_known and equalizer.tap_ready):
             return 0, 0
-        part = equalizer.tap_value[0] if address == reg.TAP_I else equalizer.tap_value[1]
-        return part & 0xFFFF, 0xFFFF
+        part = 0 if address == reg.TAP_I else 1
+        return equalizer.tap_value[part] & 0xFFFF, equalizer.tap_mask(part)
 
     def status(self):
         value = 0x8000 | self.core.overrun_bits() << 10

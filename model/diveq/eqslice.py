@@ -42,6 +42,10 @@ class EqualizerSlice:
         self.tap_value = (0, 0)
         self.tap_ready = False
         self.tap_known = False
+        self.tap_choices = []
+        self.tap_open = None
+        self.swap_rounds = []
+        self.replaced_waiting = []
 
     # ------------------------------------------------------------------------
     # Filter
@@ -115,6 +119,7 @@ class EqualizerSlice:
         if j in self.swaps:
             del self.swaps[j]
             self.active_bank ^= 1
+            self.swap_rounds.append(j)
 
         work = self.updates.pop(j, None)
         if work is None:
@@ -147,10 +152,16 @@ class EqualizerSlice:
     def arm(self, slot):
         self.armed_slot = slot
 
-    def request_tap(self, slot, tap):
+    def request_tap(self, slot, tap, served_by=None):
+        """A request replaces any earlier one, served or still waiting. A working-set
+        request may be served up to cycle served_by, so a bank swap before then
+        leaves its value open between the sets in use."""
+        if self.tap_request is not None:
+            self.replaced_waiting.append((self.tap_request, (slot, tap)))
         self.tap_request = (slot, tap)
         self.tap_ready = False
         self.tap_known = True
+        self.tap_open = (tap, served_by) if slot == 0 and served_by is not None else None
         self.serve_tap()
 
     def serve_tap(self):
@@ -166,8 +177,29 @@ class EqualizerSlice:
         else:
             return
         self.tap_value = value
+        self.tap_choices = [value]
         self.tap_ready = True
         self.tap_request = None
+
+    def round_sent(self, cycle):
+        """Adds the set in use after a symbol sent at cycle while a working-set request
+        may still be waiting for its round."""
+        if self.tap_open is None:
+            return
+        tap, served_by = self.tap_open
+        if cycle >= served_by:
+            self.tap_open = None
+            return
+        value = self.working[self.active_bank][tap]
+        if value not in self.tap_choices:
+            self.tap_choices.append(value)
+
+    def tap_mask(self, part):
+        """Bits of TAP_I (part 0) or TAP_Q (part 1) that every possible set agrees on."""
+        mask = 0xFFFF
+        for value in self.tap_choices:
+            mask &= ~(value[part] ^ self.tap_value[part]) & 0xFFFF
+        return mask
 
     def snap_info(self):
         banks = 0
