@@ -285,9 +285,11 @@ module slice_taps #(
     assign req_snap_bank = snap_bank[3'(req_slot - 4'd1)];
     assign req_invalid   = req_out_of_range || ((req_slot != 4'd0) && !snap_valid[3'(req_slot - 4'd1)]);
 
+    // A request waits while a snapshot read is in flight, so that the
+    // older result lands first and the later request replaces it.
     assign stream_serve  = req_pending && !req_invalid && (req_slot == 4'd0)
-                        && stream_valid && (step == req_step) && !readback_pipe[2];
-    assign invalid_serve = req_pending && req_invalid && !readback_pipe[2];
+                        && stream_valid && (step == req_step) && (readback_pipe == 3'b000);
+    assign invalid_serve = req_pending && req_invalid && (readback_pipe == 3'b000);
 
     // A snapshot is read only from an idle bank that no update or copy owns.
     assign readback_issue = req_pending && !req_invalid && (req_slot != 4'd0)
