@@ -1,33 +1,37 @@
 name,figure,value
 diveq_top,bench_cycles,56989
 diveq_top,bench_kbaud_min,22222
+diveq_top,bench_switch_cycles_carrier0_forced,1300
+diveq_top,bench_switch_cycles_carrier1_fade,2459
 diveq_top,bench_switch_cycles_max,2459
-diveq_top,cell_area_um2,308998
-diveq_top,core_area_um2,4.30614e+06
-diveq_top,die_area_um2,4.47249e+06
+diveq_top,cell_area_um2,308673
+diveq_top,core_area_um2,4.29795e+06
+diveq_top,die_area_um2,4.46408e+06
 diveq_top,excepted_endpoints,5210
 diveq_top,exceptions,13
-diveq_top,hold_slack_ns,0.089293
+diveq_top,hold_slack_ns,0.052109
 diveq_top,max_delays_ns,47.5
 diveq_top,period_ns,7.5
-diveq_top,power_mw,191.506
-diveq_top,setup_slack_ns,0.599768
-diveq_top,synth_cells,15041
+diveq_top,power_mw,192
+diveq_top,setup_slack_ns,0.703583
+diveq_top,synth_cells,15137
 diveq_top,timed_endpoints,14596
-diveq_top,wire_length_um,1.17765e+06
+diveq_top,wire_length_um,1.23943e+06
 eq_slice,bench_cycles,56989
 eq_slice,bench_kbaud_min,22222
+eq_slice,bench_switch_cycles_carrier0_forced,1300
+eq_slice,bench_switch_cycles_carrier1_fade,2459
 eq_slice,bench_switch_cycles_max,2459
-eq_slice,cell_area_um2,350849
-eq_slice,core_area_um2,788720
-eq_slice,die_area_um2,816480
+eq_slice,cell_area_um2,349931
+eq_slice,core_area_um2,787196
+eq_slice,die_area_um2,814912
 eq_slice,excepted_endpoints,988
 eq_slice,exceptions,8
-eq_slice,hold_slack_ns,0.070849
+eq_slice,hold_slack_ns,0.083239
 eq_slice,max_delays_ns,9.5
 eq_slice,period_ns,7.5
-eq_slice,power_mw,41.8869
-eq_slice,setup_slack_ns,0.16317
-eq_slice,synth_cells,15907
+eq_slice,power_mw,41.8448
+eq_slice,setup_slack_ns,0.423531
+eq_slice,synth_cells,15830
 eq_slice,timed_endpoints,18756
-eq_slice,wire_length_um,1.06241e+06
+eq_slice,wire_length_um,1.06801e+06
