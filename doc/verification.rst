@@ -342,15 +342,15 @@ Level No.  Mutant                                      Verdict    Section
 slice 7    ``A_MEN`` of ``u_bank0_a`` stuck at 1,      equivalent 8.1
            ``sram_1p_64x64.sv:16``
 slice 100  ``stream_valid`` stuck at 1,                equivalent 8.2
-           ``slice_taps.sv:554``
+           ``slice_taps.sv:556``
 slice 106  ``y_count != 2'd0`` stuck at 1 in           equivalent 8.3
            ``error_take``, ``slice_lms.sv:131``
 top   97   ``tap_command`` of ``u_slice1`` not reset,  equivalent 8.4
            ``slice_crossing.sv:98``
 top   102  ``readback_lane`` of ``u_slice2`` loaded in undefined  8.5
-           every cycle, ``slice_taps.sv:306``          values
+           every cycle, ``slice_taps.sv:308``          values
 top   106  ``req_part == p`` stuck at 1 in the enables equivalent 8.1
-           of ``u_slice2``, ``slice_taps.sv:374``
+           of ``u_slice2``, ``slice_taps.sv:376``
 ===== ==== =========================================== ========== =======
 
 8.1 Reads that no output uses
@@ -483,12 +483,19 @@ for the rest of the run, and every other stamp and tap gave ready.
 The snapshots run now holds the case (section 1). Tap 12 of the working set
 of slice 1 is requested at cycle 35,315, and slot 6 of slice 2, which holds
 no snapshot, at cycle 40,680 after the first core reset. Each expects ready
-and the later request's value. The run fails on the present design at the
-first of them::
+and the later request's value. The run failed on the design before the fix at
+the first of them::
 
     ERROR at cycle 35959: ring read of address 07 at hop 2 (control line 593,
     cycle 35915) returned 8000, expected 8001 under mask ffff
 
-With the first request moved out of its window the run fails at the second,
-where ``TAP_STATUS`` of hop 3 reads 0x8000 at cycle 41,176. With both moved
-out it passes.
+With the first request moved out of its window the run failed at the
+second, where ``TAP_STATUS`` of hop 3 read 0x8000 at cycle 41,176. With both
+moved out it passed.
+
+Commit 8a2c636 makes a working-set or invalid-slot request wait while a
+snapshot read is in flight, so the older result lands first and the later
+request replaces it. The snapshots run then passes at both levels, and so
+do all twelve runs on the RTL and on the synthesized and routed netlists of
+run m03. Mutant 102 keeps its verdict with the fix, since the newer request
+now waits for the pipe and replaces the value in every case.

@@ -17,61 +17,70 @@ ring.
 The table gives every target of the requirements against the figure
 measured last, with the run that measured it and the commit the run was
 made from. Run records are in `runs/`; the sign-off command's own figures
-are in `runs/signoff.csv`.
+are in `runs/signoff.csv`. Run m03 is a clean `make -k signoff` of commit
+8a2c636, with its figures recorded.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock setup, slow corner | 7.5 ns, 0.25 ns uncertainty, 5% OCV | slice +0.258 ns, top +0.234 ns slack; flat across both levels +0.057 ns | s08 e69097a, t05 b1bcdf8, flat timing in m01 | met |
-| Core clock hold, slow and fast | 50 ps uncertainty | slice +0.070 ns, top +0.048 ns slack; flat +0.087 ns | s08, t05, flat timing check | met |
-| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift | s08, t05 | met |
-| West input delay, east output delay, ring ports | 3.0 ns, 3.4 ns, 20 ns | sign-off sdc and slack checks pass, port skew 0.053 ns | t05 b1bcdf8 | met |
-| Core clock insertion delay, flat | at most 5.1 ns | 3.08 to 3.49 ns (slow), extracted | flat timing in m01, bfbef41 | met |
-| Core clock skew, flat | at most 0.8 ns | 0.41 ns (slow), 0.17 ns (fast) | flat timing in m01, bfbef41 | met |
-| Starting utilization, slice | 52% | 37.6% (mainline); 52.0% on a compact outline that breaks the regional rule | s08 e69097a, c01 fd67fb0, c02 af19f29 | open after three attempts |
-| Starting utilization, top | 52% | 37.6% (strip 51.1%) | CI floorplan check, 5450e2b | open |
-| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.09%, top 0.12% | s08 e69097a, t05 b1bcdf8 | met |
-| Decision loop | at most 13 cycles, all four slices | 6 cycles on every instance | latency check on the routed netlists, e7fdce6 | met |
-| Equal branch latencies | equal for all four slices | west port to slice 7 cycles, slice to combiner 1 cycle, all four | latency check, e7fdce6 | met |
-| Sustained rate, slower carrier | at least 22.2 Mbaud | 22,222 kbaud | bench workload, 06e3bc9 | met |
-| Forced and fade-triggered switch | within 50,000 cycles, no lost or wrong symbol | longest 2,459 cycles, every symbol matches the model | bench workload, 06e3bc9 | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | s08 e69097a, m01 bfbef41 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | t05 b1bcdf8, m01 bfbef41 | met |
+| Core clock setup, slow corner | 7.5 ns, 0.25 ns uncertainty, 5% OCV | slice +0.424 ns, top +0.704 ns; flat across both levels +0.429 ns | m03, 8a2c636 | met |
+| Core clock hold, slow and fast | 50 ps uncertainty | slice +0.083 ns, top +0.052 ns; flat +0.074 ns (fast) | m03, 8a2c636 | met |
+| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | m03, 8a2c636 | met |
+| West input, east output, ring ports | 3.0 ns, 3.4 ns, 20 ns | sign-off port budgets pass; port skew slice 0.090 ns, top 0.124 ns | m03, 8a2c636 | met |
+| Core clock insertion delay, flat | at most 5.1 ns | 3.02 to 3.40 ns (slow), extracted | m03, 8a2c636 | met |
+| Core clock skew, flat | at most 0.8 ns | 0.378 ns (slow), 0.162 ns (fast) | m03, 8a2c636 | met |
+| Starting utilization, slice | 52%, within one point | 52.0% (core 1,487.52 x 529.20 um) | m03, 8a2c636 | met |
+| Starting utilization, top | 52%, within one point | 52.0% of the strip (39.1% of the whole core, reported only) | m03, 8a2c636 | met |
+| Die area, slice | at most 827,000 um2 | 814,912 um2 (1,497.12 x 544.32 um) | m03, 8a2c636 | met |
+| Die area, top | at most 4,540,000 um2 | 4,464,084 um2 (3,059.52 x 1,459.08 um) | m03, 8a2c636 | met |
+| Outline | about 2:1, at most 2.25 | 2.10 | m03, 8a2c636 | met |
+| Channels between slices | at most 30 um | 29.76 um vertical, 30.00 um horizontal | m03, 8a2c636 | met |
+| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.14%, top 0.15% | m03, 8a2c636 | met |
+| Decision loop | at most 13 cycles, all four slices | 6 cycles on every instance, routed netlists | m03, 8a2c636 | met |
+| Equal branch latencies | equal for all four slices | west port to slice 7 cycles, slice to combiner 1 cycle, all four, routed netlists | m03, 8a2c636 | met |
+| Sustained rate, slower carrier | at least 22.2 Mbaud (14.8 with two MACs) | 22,222 kbaud on RTL and every netlist; 14,814 kbaud at MACS = 2 on RTL | m03, 8a2c636; `make bench-macs2` at 8a2c636 | met |
+| Forced switch | within 50,000 cycles, no lost, repeated or wrong symbol | 1,300 cycles on RTL, synthesized and routed netlists of both levels | m03, 8a2c636 | met |
+| Fade-triggered switch | within 50,000 cycles, no lost, repeated or wrong symbol | 2,459 cycles on RTL, synthesized and routed netlists of both levels | m03, 8a2c636 | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | m03, 8a2c636 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | m03, 8a2c636 | met |
 
 ## What is closed and what is open
 
-Both levels are signed off. One `make -k signoff` run from commit bfbef41
-(run m01) gave `SIGNOFF PASS` for `eq_slice` (29 checks) and for
-`diveq_top` (31 checks, its levels check reading the slice's report of the
-same run), on the final RTL of commit e69097a. The project's own checks pass
-in that run (four-state reset check, latency, flat timing with extracted
-parasitics, scan shift through every chain), except utilization, which
-stands in `signoff/pending`.
+Both levels are signed off on the specified outline. One clean
+`make -k signoff SIGNOFF_ARGS=--record` run of commit 8a2c636 (run m03)
+gave `SIGNOFF PASS` for `eq_slice` and for `diveq_top`, and the project's
+own checks passed in it: utilization at both levels, the four-state reset
+check, the latency check and the scan shift simulation on the routed
+netlists, and flat timing across both levels from the sign-off's extracted
+parasitics. `signoff/pending` is empty.
 
-Starting utilization is open at both levels after three attempts. The plan
-counts the SRAM channels of the slice, and the channels and band of the top,
-as placeable area. The mainline slice (1,632.00 x 623.70 um) holds 52% in
-every region but 37.6% by that definition, because synthesis gave
-0.270 mm2 of cells against the plan's 0.36 mm2 and the SRAM column fixes the
-outline. A compact outline derived from the synthesized area (run c01)
-reaches 52.0% and routes cleanly, but puts the logic east of the SRAM column
-at about 83% local density, against the plan's rule that each region is held
-to the target. Moving SRAM-side logic into the channels on that outline
-(run c02) fails global routing. The top's die is set by the slices, and its
-channels and band hold only tie cells and repeaters, so the top reads 37.6%
-with its strip at 51.1%.
+The slice outline is derived from its synthesized netlist at 52%, with
+43 um SRAM channels (run s09), and the top is built round it with a strip
+at 52%. The rule that held every region of the slice to 52% gave way to
+routability, as the revised floorplan states, and the floorplan check holds
+each region to a density ceiling taken from a routed run.
 
-Known weaknesses, not yet covered: on the routed netlists the scan outputs
-read unknown for a few cycles after reset, because the chains end on flops
-that are cleared late (the four-state check passes on the RTL and the
-synthesized netlists, and every functional output is known); `MACS = 2` is
-in the RTL but no bench run covers it; the top's DRC and LVS treat the
-slices and SRAMs as black boxes, the slice having its own passing run; and
-the kit's stricter antenna deck was not run on the merged GDS.
+Open, and listed in the records:
 
-The RTL was frozen at commit ca8fd2a. Two changes followed, each for a
+* The routability rule asks for no global-route overflow. The slice's
+  global route ends with two gcell edges one track each over the derated
+  Metal2 capacity at the end of one SRAM channel, after the attempts of
+  run s09; every such edge has free tracks, and detailed routing is clean.
+* The kit's stricter antenna deck was not run on the merged GDS. The DRC
+  and LVS of the top treat the slices and SRAMs as black boxes; the slice
+  has its own passing runs.
+* The MACS = 2 build runs on the RTL only (`make bench-macs2`, four runs),
+  not in Verilator or at gate level.
+* Six mutants survive (three at each level). `doc/verification.rst`,
+  section 8, argues each from the RTL; none was proved formally.
+* The slice's timing views for the top are extracted by the flow, which
+  differs from the sign-off's extraction by up to 0.1 ns an arc. Flat timing
+  on the sign-off's parasitics is the figure that counts.
+
+The RTL was frozen at commit ca8fd2a. Three changes followed, each for a
 failing test: 06e3bc9 (configuration held through a ring reset, bench run
-`ring_hold`) and the clock gates opened during reset (top gate-level
-simulation).
+`ring_hold`), e69097a (clock gates open during reset, top gate-level
+simulation), and 8a2c636 (a tap request that met a snapshot read in flight
+was lost, bench run `snapshots`).
 
 ## Tests
 
@@ -81,8 +90,8 @@ The self-checking testbench (`tb/diveq_tb.sv`) runs twelve cases from
 cover what the sign-off command does not: the scan shift through every
 chain, a four-state simulation in which no control output is unknown after
 reset, the decision loop and branch latencies of all four slices on the
-netlists, utilization as the plan defines it, and flat timing of both levels
-with the clock's insertion delay and skew.
+netlists, starting utilization of both levels, and flat timing of both
+levels with the clock's insertion delay and skew.
 
 ## Repository
 
@@ -96,7 +105,7 @@ with the clock's insertion delay and skew.
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock tree and routing scripts of both levels |
 | `checks/` | the project's own checks (scan shift, four-state simulation, latency, utilization, flat timing) |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits (no item is pending) |
 | `runs/` | table of layout runs and the records of the runs that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -113,4 +122,6 @@ off.
 | `make ci` | the test command: sign-off lock, design, bench and mutants of both levels, the slice through placement with its checks, equivalence of the placed netlist, early sign-off of both levels |
 | `make place-eq_slice`, `make place-diveq_top` | a level through placement |
 | `make -k signoff` | both levels from a clean checkout to GDS, then the sign-off command on each level and the project's own checks |
+| `make handoff` | the hand-off views of both levels from a passing sign-off (GDS, LEF, Liberty, netlists, SPEF, SDC, flat netlist, manifest) |
+| `make bench-macs2` | the bench at MACS = 2 on the RTL, outside CI |
 | `python3 model/gen_cases.py` | regenerates the bench vectors |
