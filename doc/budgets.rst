@@ -45,7 +45,7 @@ Ports                                 Clock      func (ns)  Inside the slice (ns
 
 Every input is driven by ``sg13g2_buf_4``, and the clocks by
 ``sg13g2_buf_8``. Every output drives 10 fF. These are the values that the
-top's own limits give for its ports. The slice's sign-off in run m02 passed
+top's own limits give for its ports. The slice's sign-off in run m03 passed
 with these budgets, and so did the top's, which times the slices by their
 views.
 
@@ -61,44 +61,46 @@ feedthrough of the south slice at its bound. The segments of the sample
 path with the least slack to each north slice in the routed top are listed
 in the following table. They are timed at the slow corner (1.08 V, 125 C)
 with the top's extracted parasitics and the slice's timing view, on the
-routed top of run m02 (the layout of commit 978eaa3).
+routed top of run m03 (commit 8a2c636). The wire in front of a cell is
+counted with that cell.
 
 ============================================= ============== ==============
 Segment                                       u_slice1 (ns)  u_slice3 (ns)
 ============================================= ============== ==============
-clock to output of the top's launch register  0.75           0.82
-strip wire with one repeater                  0.77           1.03
-feedthrough of the south slice                0.47           0.55
+clock to output of the top's launch register  0.65           0.91
+repeaters in the strip                        none           0.97
+feedthrough of the south slice                0.38           0.53
 30 um channel                                 0.00           0.00
-arrival after the launch register's clock     1.98           2.40
+arrival after the launch register's clock     1.03           2.41
 input budget                                  3.5            3.5
 ============================================= ============== ==============
 
-The launch registers (the FIFO read registers) stand 0.2 to 0.5 mm from the
-south slice's feedthrough inputs. The routed top leaves 1.1 ns of the budget
-for the clock skew between the launch register and the slice, because the
-feedthrough takes 0.55 ns in the slice's view. Counted at its bound of 2.0
-ns, the feedthrough would take the slower path to 3.85 ns. The launch
-register and its one ``sg13g2_buf_1`` drive that wire at slews of 0.69 and
-1.04 ns, and the path has 4.0 ns of setup slack in the top. The decision
-buses arrive 1.78 ns (``u_slice1``) and 2.33 ns (``u_slice3``) after the
-launch register's clock.
+The launch register of the ``u_slice1`` path is the feeder's ``smp_valid``
+register of carrier 0, which stands 0.08 mm from the south slice's
+feedthrough input and drives it with no repeater. That of the ``u_slice3``
+path is a read register of FIFO 3, 1.2 mm from the feedthrough input. The
+read register and its one ``sg13g2_buf_1`` drive that wire at slews of 0.80
+and 0.92 ns, and the path has 3.87 ns of setup slack in the top. Counted at its bound of
+2.0 ns, the feedthrough would take that path to 3.88 ns. The decision buses
+arrive 1.93 ns (``u_slice1``) and 2.46 ns (``u_slice3``) after the launch
+register's clock, so the routed top leaves at least 1.04 ns of the budget
+for the clock skew between the launch register and the slice.
 
 A south slice receives the same buses without the feedthrough. Its sample
-and decision paths with the least slack arrive at most 1.92 ns
-(``u_slice0``) and 1.96 ns (``u_slice2``) after the launch register's clock.
+and decision paths with the least slack arrive at most 1.44 ns
+(``u_slice0``) and 2.06 ns (``u_slice2``) after the launch register's clock.
 The core reset leaves the top's last reset register and reaches the north
 slices through ``ft_ctl``, so it has the same budget. Its release reaches
-the pin of ``u_slice1`` 3.35 ns and that of ``u_slice3`` 2.87 ns after the
-clock of the last reset stage. The path to ``u_slice1`` passes the release
-gate, 11 buffers and the feedthrough, and has 0.86 ns of recovery slack in
-the top.
+the pins of ``u_slice1`` and ``u_slice3`` 2.87 ns after the clock of the
+last reset stage, from the synchronizer at the centre of the strip. The
+path to ``u_slice1`` passes the release gate, 8 buffers and the
+feedthrough, and has 1.11 ns of recovery slack in the top.
 
 3.2 Filter output
 -----------------
 
 The filter output register of a slice is captured by the combiner input
-register of its carrier, which stands 0.15 to 0.6 mm from the slice's pins
+register of its carrier, which stands 0.13 to 0.66 mm from the slice's pins
 in the strip. The segments of the output path with the least slack of each
 north slice in the routed top are listed in the following table, timed as in
 section 3.1.
@@ -106,15 +108,15 @@ section 3.1.
 ============================================= ============== ==============
 Segment                                       u_slice1 (ns)  u_slice3 (ns)
 ============================================= ============== ==============
-feedthrough of the south slice                0.77           0.46
-strip wire and repeaters                      0.01           0.93
-setup of the combiner input register          0.52           0.55
-time outside the slice                        1.30           1.94
+feedthrough of the south slice                0.76           0.69
+strip wire and repeaters                      0.01           0.87
+setup of the combiner input register          0.52           0.53
+time outside the slice                        1.29           2.09
 output budget                                 3.5            3.5
 ============================================= ============== ==============
 
 Counted at its bound of 2.0 ns, the feedthrough takes the slower path to
-3.48 ns, within the budget.
+3.40 ns, within the budget.
 
 3.3 Feedthroughs
 ----------------
@@ -123,7 +125,7 @@ A feedthrough carries a bus of the north slice straight across the
 544.32 um height of the south slice, through buffers only. Its input and
 output pins stand one above the other, so the path is one buffered wire of
 about 0.55 mm. On the paths of sections 3.1 and 3.2 the slice's view gives
-it 0.35 to 0.77 ns at the slow corner. The bound of 2.0 ns leaves room for
+it 0.33 to 0.76 ns at the slow corner. The bound of 2.0 ns leaves room for
 the buffers that the router adds and for detours round the slice's own
 cells. The feedthrough ports are tied to ``core_clk`` at zero delay only to
 place them in a clock group, so the setup uncertainty of 0.25 ns is taken
@@ -155,7 +157,7 @@ flag arrives.
 4.1 Outline
 -----------
 
-The slice outline is 1,500.00 x 544.32 um (816,480 um2), with the core
+The slice outline is 1,497.12 x 544.32 um (814,912 um2), with the core
 inset by 4.80 um (ten sites) at the sides and by two rows (7.56 um) at the
 top and bottom. The core is as high as the SRAM column (section 4.2),
 529.20 um or 140 rows. Its width follows from the synthesized cell area at
@@ -166,15 +168,15 @@ cells on the SRAM pins are placed in them (Specification, section 9).
 ========================================================= ====================
 Quantity                                                  Value
 ========================================================= ====================
-standard cells after synthesis (15,907 cells)             0.2707 mm2
-placeable area at 52 %                                    0.5205 mm2
+standard cells after synthesis (15,830 cells)             0.2699 mm2
+placeable area at 52 %                                    0.5191 mm2
 SRAM                                                      784.48 x 64.36 um
 SRAM with its 10 um halo, clipped to the core             794.48 x 84.36 um
 four SRAMs with halos                                     0.2681 mm2
-core area needed                                          0.7886 mm2
-core width needed (529.20 um high)                        1,490.17 um
-core width chosen (3,105 sites)                           1,490.40 um
-core                                                      0.7887 mm2
+core area needed                                          0.7871 mm2
+core width needed (529.20 um high)                        1,487.42 um
+core width chosen (3,099 sites)                           1,487.52 um
+core                                                      0.7872 mm2
 utilization                                               52.0 %
 ========================================================= ====================
 
@@ -182,13 +184,13 @@ The utilization is the cell area after synthesis over the core area less
 the SRAMs and their halos. It must lie within one point of 52 %, and the
 project's utilization check measures it on the floorplan of every layout.
 Every further 0.01 mm2 of cells needs 0.0192 mm2 of core, or 36.3 um of
-width. The figures are those of the slice layout of commit 2f2f38e
-(run s09), which run m02 rebuilt unchanged from a clean build.
+width. The figures are those of run m03 (commit 8a2c636), in which the flow
+derived this outline from the netlist.
 
 The scan flip-flops, the tie cells, the clock tree and repair raise the cell
-area to 0.3355 mm2 after placement and 0.3508 mm2 in the final layout, and
+area to 0.3352 mm2 after placement and 0.3499 mm2 in the final layout, and
 the channels take only the SRAM-side cells. The open area east of the
-column is therefore placed at 82.1 %, and the channel and joining regions
+column is therefore placed at 82.0 %, and the channel and joining regions
 at up to 41.6 %. The floorplan check holds each region under the density
 ceiling of the specification, 45 % for the channel and joining regions and
 85 % for the open area.
@@ -205,7 +207,7 @@ SRAM, each snapped to the row grid. The column pitch is therefore 132.30 um
 (35 rows), and the four SRAMs take the whole core height, which they set.
 Between the halos the channels are 47.94 um deep, and the last one, under
 the lowest SRAM, is 46.70 um deep down to the core edge. The rest of the
-core forms one open area east of the column, 695.92 um wide over the whole
+core forms one open area east of the column, 693.04 um wide over the whole
 height.
 
 The cells on the SRAM pins (read registers, control and write data
@@ -225,4 +227,4 @@ The bus pins stand on the south edge at the east end, on Metal4 at a pitch
 of 1.92 um, with ``core_clk`` nearest the south-east corner. Each bus bit
 has its feedthrough partner beside it on the south edge, and the far end of
 that feedthrough on the north edge straight above it. The pins take 607 um
-of the south edge (x = 880.80 to 1,487.52 um) and 588 um of the north edge.
+of the south edge (x = 877.92 to 1,484.64 um) and 588 um of the north edge.

@@ -139,8 +139,8 @@ a carrier therefore take each symbol in the same cycle and return their
 results in the same cycle, and both carriers have the same counts.
 
 The rule is shown to hold in the following table. The cycle counts were
-measured by the project's latency check in run m02, on the synthesized
-netlists of that run (commit c0cf8fb), at the full sample rate over 200
+measured by the project's latency check in run m03, on the routed netlists
+that its sign-off wrote (commit 8a2c636), at the full sample rate over 200
 symbols on each slice.
 
 ========== =================== ================== ================= ==================
@@ -225,7 +225,7 @@ chain i of each slice, in the following order:
 The two stages of a synchronizer always follow each other in a share. The
 top's shares and the chain lengths are listed in the Top-Level Floorplan,
 section 9. Each slice adds its own chain i, which holds 717 flip-flops on
-chains 0 to 2, 716 on chain 3 and 148 on chain 4 in the slice views, and
+chains 0, 1 and 3, 716 on chain 2 and 148 on chain 4 in the slice views, and
 which ends on a flip-flop that is known from the moment reset is asserted.
 ``scan_out[i]`` therefore takes the end of chain i of ``u_slice3``.
 
@@ -240,12 +240,13 @@ which ends on a flip-flop that is known from the moment reset is asserted.
 ``core_clk`` enters on the west edge in the southwest corner. A trunk of
 five ``sg13g2_buf_8`` leads past the west end of the FIFO row and east above
 the FIFOs, one buffer every 400 um, to the root (``sg13g2_buf_16``) at x =
-1,532.64 um, the centre of the vertical channel. From the root a tree drives
+1,529.76 um, the centre of the vertical channel. From the root a tree drives
 the top's 2,017 registers, the eight FIFO clock pins and the ``core_clk``
 pins of the four slices. The south slices' pins lie at their inner corners,
 next to the root. The north slices' pins are reached up the vertical
-channel. Trim buffers in front of the slice and FIFO clock pins bring the
-macros level with the top's registers (Top-Level Floorplan, section 8.1).
+channel. Trim buffers in front of the FIFO clock pins bring the FIFOs level
+with the top's registers. The slice pins need none, because the tree
+reaches them after their target (Top-Level Floorplan, section 8.1).
 
 7.2 Ring clock
 --------------
@@ -253,8 +254,8 @@ macros level with the top's registers (Top-Level Floorplan, section 8.1).
 ``ring_clk`` enters on the north edge over the vertical channel. Its own
 tree runs down the channel to the ring node and the ring synchronizer in the
 strip, and to the ``ring_clk`` pins of the four slices. It drives 249 top
-registers. The north slices' pins each take one trim buffer to come level
-with the south slices' pins.
+registers. Each slice pin takes one trim buffer to come level with the
+top's ring registers.
 
 7.3 Resets
 ----------
@@ -283,14 +284,14 @@ Reset           Port           Synchronizer         To the north slices
 =================
 
 The bus figures of the routed top are listed in the following table. They
-were made by ``python3 checks/bus_report.py`` on the routed top of run m02,
-which rebuilt the layout of commit 978eaa3 unchanged (routed DEF sha256
-ee617b2411d7d616, routed netlist sha256 d435c2ce454ccd64) on the slice
-views in ``build/eq_slice/abstract``. The script reads
-the routed DEF and the routed netlist, and it fails when either is missing or
-when the two disagree on any net that it follows. It follows each bus from
-the registers or pins that drive it, through buffers, inverters, delay cells
-and the south slices' feedthroughs, to the pins and registers that take it.
+were made by ``python3 checks/bus_report.py`` on the routed top of run m03,
+the layout of commit 8a2c636 (routed DEF sha256 2af113bca8a5cd39, routed
+netlist sha256 b8f6bd7465fca2f4), with the slice views of the same run. The
+script reads the routed DEF and the routed netlist, and it fails when either
+is missing or when the two disagree on any net that it follows. It follows
+each bus from the registers or pins that drive it, through buffers,
+inverters, delay cells and the south slices' feedthroughs, to the pins and
+registers that take it.
 It counts the cells and the wire on those paths only. It fails when an
 endpoint is not reached this way or when a wire lies over a slice or a FIFO.
 Along every path the inverters stand in pairs, except one behind the ring
@@ -302,61 +303,60 @@ percent.
 Bus               Bits Buf   Inv  Delay Feedthroughs                 Wire    Layers (%)
                                                                      (mm)
 ================= ==== ===== ==== ===== ============================ ======= ========================================
-``smp0``          21   21    5    78    none                         14.11   Metal3 37, Metal5 36, Metal4 14,
-                                                                             Metal2 12, TopMetal1 1
-``smp1``          21   49    14   56    none                         32.72   Metal5 56, Metal3 30, Metal4 9, Metal2 5,
+``smp0``          21   38    4    78    none                         13.63   Metal3 43, Metal5 30, Metal2 16,
+                                                                             Metal4 11, TopMetal1 1
+``smp1``          21   23    11   54    none                         30.08   Metal5 53, Metal3 32, Metal4 9, Metal2 6,
                                                                              TopMetal1 1
-``smp2``          21   65    5    44    none                         45.76   Metal5 59, Metal3 32, Metal4 6, Metal2 3,
+``smp2``          21   46    4    44    none                         45.81   Metal5 54, Metal3 37, Metal4 5, Metal2 3,
                                                                              TopMetal1 1
-``smp3``          21   40    34   78    none                         62.47   Metal5 55, Metal3 39, Metal4 4, Metal2 3,
+``smp3``          21   39    36   79    none                         63.21   Metal5 53, Metal3 39, Metal4 5, Metal2 3,
                                                                              TopMetal1 1
-sample u_slice0   41   23    0    0     none                         28.75   Metal5 54, Metal3 30, Metal4 12,
-                                                                             Metal2 4
-sample u_slice1   41   9     0    0     ``u_slice0`` ``ft_smp``      15.85   Metal5 42, Metal4 27, Metal3 25,
-                                                                             Metal2 6, TopMetal1 1
-sample u_slice2   41   0     0    0     none                         9.45    Metal5 34, Metal4 30, Metal3 25,
-                                                                             Metal2 11
-sample u_slice3   41   21    0    0     ``u_slice2`` ``ft_smp``      24.33   Metal5 59, Metal3 19, Metal4 17,
-                                                                             Metal2 5
-eq u_slice0       33   20    0    9     none                         5.26    Metal5 55, Metal3 24, Metal4 17,
-                                                                             Metal2 4
-eq u_slice1       33   0     0    0     ``u_slice0`` ``ft_eq``       6.98    Metal5 47, Metal4 26, Metal3 26,
-                                                                             Metal2 1
-eq u_slice2       33   1     0    0     none                         21.91   Metal5 47, Metal3 41, Metal4 11,
-                                                                             Metal2 1
-eq u_slice3       33   2     0    0     ``u_slice2`` ``ft_eq``       23.25   Metal5 54, Metal3 32, Metal4 14,
-                                                                             Metal2 1
-dec u_slice0      34   32    0    0     none                         10.31   Metal5 41, Metal3 38, Metal4 11,
-                                                                             Metal2 10
-dec u_slice1      34   32    0    0     ``u_slice0`` ``ft_dec``      11.35   Metal5 37, Metal3 35, Metal4 19,
-                                                                             Metal2 9
-dec u_slice2      34   19    16   0     none                         22.62   Metal5 65, Metal3 19, Metal4 12,
+sample u_slice0   41   19    0    0     none                         29.45   Metal5 54, Metal3 30, Metal4 12,
                                                                              Metal2 3
-dec u_slice3      34   26    16   0     ``u_slice2`` ``ft_dec``      23.76   Metal5 63, Metal3 18, Metal4 16,
-                                                                             Metal2 3
-``sym0``          33   85    24   0     none                         80.74   Metal5 67, Metal3 29, Metal4 3, Metal2 2
-``sym1``          33   65    0    0     none                         14.14   Metal3 41, Metal5 36, Metal4 13,
-                                                                             Metal2 10
-ring, all hops    9    36    6    0     ``ft_ring_*`` of both        45.26   Metal4 49, Metal5 28, Metal3 16,
+sample u_slice1   41   10    0    0     ``u_slice0`` ``ft_smp``      15.66   Metal5 41, Metal4 27, Metal3 25,
                                                                              Metal2 7
-scan chain 0      1    5     4    1     ``ft_scan_*`` of both        117.80  Metal5 54, Metal3 32, Metal4 7, Metal2 6
-scan chain 1      1    9     0    1     ``ft_scan_*`` of both        86.68   Metal5 45, Metal3 35, Metal4 11,
+sample u_slice2   41   0     0    0     none                         8.58    Metal4 35, Metal3 33, Metal5 23,
+                                                                             Metal2 10
+sample u_slice3   41   15    0    0     ``u_slice2`` ``ft_smp``      24.03   Metal5 57, Metal3 21, Metal4 18,
+                                                                             Metal2 4
+eq u_slice0       33   14    0    24    none                         4.85    Metal5 41, Metal3 34, Metal4 17,
+                                                                             Metal2 8
+eq u_slice1       33   0     0    0     ``u_slice0`` ``ft_eq``       7.54    Metal5 51, Metal4 25, Metal3 23,
+                                                                             Metal2 1
+eq u_slice2       33   13    0    6     none                         23.04   Metal5 46, Metal3 44, Metal4 10,
+                                                                             Metal2 1
+eq u_slice3       33   17    0    0     ``u_slice2`` ``ft_eq``       24.30   Metal5 56, Metal3 29, Metal4 13,
+                                                                             Metal2 1
+dec u_slice0      34   33    0    0     none                         10.91   Metal3 50, Metal5 30, Metal4 12,
                                                                              Metal2 9
-scan chain 2      1    6     2    1     ``ft_scan_*`` of both        55.40   Metal5 39, Metal3 34, Metal2 16,
-                                                                             Metal4 12
-scan chain 3      1    9     0    0     ``ft_scan_*`` of both        76.74   Metal5 48, Metal3 33, Metal4 11,
-                                                                             Metal2 9
-scan chain 4      1    4     0    0     ``ft_scan_*`` of both        39.32   Metal5 39, Metal3 37, Metal4 13,
-                                                                             Metal2 11
-``scan_en``       1    5     5    0     ``ft_ctl`` of both           1.36    Metal2 30, Metal3 28, Metal4 22,
-                                                                             Metal5 21
-``test_mode``     1    0     0    0     ``ft_ctl`` of both           2.11    Metal5 50, Metal4 26, Metal3 18, Metal2 6
-``core_rst_n``    1    14    0    0     ``ft_ctl`` of both           2.38    Metal5 65, Metal4 16, Metal3 11, Metal2 8
-``ring_rst_n``    1    22    1    0     ``ft_ctl`` of both           2.35    Metal4 49, Metal2 28, Metal3 15, Metal5 7
-``core_clk``      1    663   0    0     none                         44.63   Metal5 36, Metal3 22, Metal2 22,
-                                                                             Metal4 18, TopMetal1 2
-``ring_clk``      1    87    0    0     none                         9.27    Metal5 41, Metal4 21, Metal2 14,
-                                                                             Metal3 13, TopMetal1 11
+dec u_slice1      34   33    0    0     ``u_slice0`` ``ft_dec``      11.91   Metal3 46, Metal5 28, Metal4 19,
+                                                                             Metal2 8
+dec u_slice2      34   26    12   0     none                         22.78   Metal5 66, Metal3 21, Metal4 10,
+                                                                             Metal2 3
+dec u_slice3      34   28    12   0     ``u_slice2`` ``ft_dec``      23.79   Metal5 64, Metal3 20, Metal4 13,
+                                                                             Metal2 3
+``sym0``          33   70    34   0     none                         80.35   Metal5 66, Metal3 29, Metal4 3, Metal2 2
+``sym1``          33   50    2    0     none                         13.33   Metal3 40, Metal5 40, Metal4 11,
+                                                                             Metal2 10
+ring, all hops    9    36    6    0     ``ft_ring_*`` of both        44.10   Metal4 52, Metal5 28, Metal3 16,
+                                                                             Metal2 4
+scan chain 0      1    4     2    0     ``ft_scan_*`` of both        129.42  Metal5 54, Metal3 33, Metal4 7, Metal2 5
+scan chain 1      1    8     2    0     ``ft_scan_*`` of both        99.45   Metal5 47, Metal3 35, Metal4 10,
+                                                                             Metal2 8
+scan chain 2      1    9     10   1     ``ft_scan_*`` of both        57.00   Metal3 38, Metal5 31, Metal4 15,
+                                                                             Metal2 15
+scan chain 3      1    7     8    0     ``ft_scan_*`` of both        78.47   Metal5 46, Metal3 35, Metal4 9, Metal2 9
+scan chain 4      1    4     2    0     ``ft_scan_*`` of both        59.30   Metal5 41, Metal3 36, Metal4 16,
+                                                                             Metal2 7
+``scan_en``       1    7     5    0     ``ft_ctl`` of both           1.63    Metal3 37, Metal4 29, Metal5 19,
+                                                                             Metal2 15
+``test_mode``     1    0     0    0     ``ft_ctl`` of both           0.58    Metal4 66, Metal5 26, Metal3 7, Metal2 1
+``core_rst_n``    1    14    0    0     ``ft_ctl`` of both           2.58    Metal5 77, Metal4 9, Metal2 7, Metal3 7
+``ring_rst_n``    1    7     1    0     ``ft_ctl`` of both           1.63    Metal4 75, Metal3 11, Metal2 7, Metal5 6
+``core_clk``      1    373   0    0     none                         41.66   Metal5 36, Metal2 22, Metal3 22,
+                                                                             Metal4 15, TopMetal1 5
+``ring_clk``      1    66    0    0     none                         9.63    Metal5 44, Metal4 19, Metal2 12,
+                                                                             Metal3 12, TopMetal1 12
 ================= ==== ===== ==== ===== ============================ ======= ========================================
 
 A data bus row covers the whole bus, from the west pins to the FIFO write
@@ -368,10 +368,10 @@ trunk and trim buffers. A scan row covers the chain's wires in the top, from
 each segment of a bus on its own, with the mean position of its start and
 end points.
 
-The ``core_clk`` tree reaches every slice pin through 10 buffers. The
-``ring_clk`` tree reaches the south slices' pins through 5 buffers and the
-north slices' pins through 6, the sixth being the trim buffer of section
-7.2. The ``core_clk`` tree has 2,029 sinks and the ``ring_clk`` tree 253.
+The ``core_clk`` tree reaches every slice pin through 9 buffers. The
+``ring_clk`` tree reaches every slice pin through 5 buffers, the last being
+the trim buffer of section 7.2. The ``core_clk`` tree has 2,029 sinks and
+the ``ring_clk`` tree 253.
 
 The long runs of the strip lie on the segments listed in the following
 table, each between two registers of the top, so each has a whole
@@ -381,10 +381,10 @@ table, each between two registers of the top, so each has a whole
 Bus               Segment                           x, from and to    Wire    Buf   Inv
                                                     (um)              (mm)
 ================= ================================= ================= ======= ===== ====
-``smp1``          write register to FIFO 1          265 to 997        24.45   34    10
-``smp2``          write register to FIFO 2          775 to 1,886      35.59   52    2
-``smp3``          ``u_west3`` to ``u_station3``     52 to 2,305       49.53   3     34
-``sym0``          sum register to ``u_east0``       875 to 2,979      73.22   22    24
+``smp1``          write register to FIFO 1          317 to 997        22.12   23    4
+``smp2``          write register to FIFO 2          866 to 1,881      32.39   43    0
+``smp3``          ``u_west3`` to ``u_station3``     52 to 2,329       50.45   2     36
+``sym0``          sum register to ``u_east0``       908 to 2,979      72.23   18    34
 ================= ================================= ================= ======= ===== ====
 
 The layout compares with the plan as follows.
@@ -397,13 +397,13 @@ The layout compares with the plan as follows.
    other slice of its carrier.
 3. The port registers stand next to their pins, held in their regions
    (Design Review, finding P-3). The ``u_west`` flip-flops lie at
-   x = 17.8 to 100.8 um and the ``u_east`` flip-flops at x = 2,947.7 to
-   3,029.8 um. The runs from the west pins to ``u_west<b>`` take 4.6 to
+   x = 17.8 to 100.8 um and the ``u_east`` flip-flops at x = 2,941.9 to
+   3,024.5 um. The runs from the west pins to ``u_west<b>`` take 4.1 to
    5.0 mm of wire for 21 bits, and the runs from ``u_east<c>`` to the east
-   pins 7.5 and 9.1 mm for 33 bits.
+   pins 8.1 and 8.4 mm for 33 bits.
 4. The stations divide only the run of branch 3. For branches 0 to 2 both
-   ``u_west<b>`` and ``u_station<b>`` stand within 180 um of the west edge,
-   and the run to the FIFO lies on the write register's output, up to
-   1.1 mm for FIFO 2. ``u_station3`` is placed near FIFO 3 (mean
-   x = 2,305 um), so branch 3 crosses the strip between ``u_west3`` and the
+   ``u_west<b>`` and ``u_station<b>`` stand within 210 um of the west edge
+   (mean x), and the run to the FIFO lies on the write register's output, up
+   to 1.0 mm for FIFO 2. ``u_station3`` is placed near FIFO 3 (mean
+   x = 2,329 um), so branch 3 crosses the strip between ``u_west3`` and the
    station, and its write register stands next to the FIFO.

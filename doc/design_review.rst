@@ -117,13 +117,13 @@ R3-1  A core of 537 um narrows the area east of the     high     The outline is 
                                                                                                                    over at global route (open); ceilings 45%
                                                                                                                    and 85% in the CI floorplan check
 R3-2  A slice at its goal, built into the top by the    medium   Top goal derived from the slice goal,             die_area_um2 goals of both levels
-      floorplan rules, exceeds a top goal of                     4,540,000 um2, one utilization point at both      (slice 816,480 um2, top 4,472,489 um2)
+      floorplan rules, exceeds a top goal of                     4,540,000 um2, one utilization point at both      (slice 814,912 um2, top 4,464,084 um2)
       4,510,000 um2                                              levels
 R3-3  The slice's channel floors counted as placeable   medium   One rule at both levels, the level's own logic    checks/utilization.py in make signoff, CI
       while the top's channels did not, and the                  area less macros and halos; the floorplan checks  and the floorplan checks of both levels
       floorplan check and the utilization script                 call the same script
       disagreed by ten points
-R3-4  A strip rounded up to whole rows can read 50.8%   low      Strip rounded to the nearest row                  Utilization check: strip 51.6%
+R3-4  A strip rounded up to whole rows can read 50.8%   low      Strip rounded to the nearest row                  Utilization check: strip 52.0%
 R3-5  A band of 10 um leaves two rows, which the row    low      Band of the halo and three rows (15.36 um)        Top floorplan check (band, ties) and LVS
       cutter drops, so the north slices' ties have no
       row

@@ -11,20 +11,19 @@ Diversity Equalizer: Top-Level Floorplan
 
 ``diveq_top`` is laid out as a 2 x 2 block of the four hardened slices over a
 strip of top logic along the south edge. The outline is set by the slices,
-so every size below follows from the slice outline (1,500.00 x 544.32 um),
+so every size below follows from the slice outline (1,497.12 x 544.32 um),
 the channels, the height of the strip and the cell area. The flow reads the
 slice and FIFO sizes from their LEF views and the cell area from the
 netlist, and computes the outline, so a new slice outline or netlist moves
 the whole floorplan with it.
 
-The figures in this document are those of run m02, a ``make signoff`` from
-a clean build at commit c0cf8fb, which rebuilt the layout of commit 978eaa3
-unchanged (routed DEF sha256 ee617b2411d7d616). They are read from the
-layout's floorplan report, DEF files, clock arrival reports and scan order,
-and from the run's sign-off reports and own checks, unless a section names
-another run.
+The figures in this document are those of run m03, a ``make -k signoff``
+from a clean build at commit 8a2c636 (routed DEF sha256 2af113bca8a5cd39).
+They are read from the layout's floorplan report, DEF files, clock arrival
+reports and scan order, and from the run's sign-off reports and own checks,
+unless a section names another run.
 
-The die is 3,065.28 x 1,459.08 um (4,472,489 um2), a ratio of 2.10. The
+The die is 3,059.52 x 1,459.08 um (4,464,084 um2), a ratio of 2.097. The
 floorplan check accepts a ratio of up to 2.25, and the specification's
 die-area goal is 4,540,000 um2. The height is the sum of the parts stacked
 from south to north, as the following table shows.
@@ -49,20 +48,20 @@ The width is built the same way across one row of slices.
 Part                                 Width (um)   Rule
 ==================================== ============ =============================
 margin, die to core                  17.76        17.5 um up to the site grid
-west column (u_slice0, u_slice1)     1,500.00     slice outline
+west column (u_slice0, u_slice1)     1,497.12     slice outline
 vertical channel                     29.76        62 tracks of 0.48 um
-east column (u_slice2, u_slice3)     1,500.00     slice outline
+east column (u_slice2, u_slice3)     1,497.12     slice outline
 margin, core to die                  17.76        as at the west
-**die**                              **3,065.28**
+**die**                              **3,059.52**
 ==================================== ============ =============================
 
-The core is 3,029.76 x 1,421.28 um. The core's corner snaps to the site grid
+The core is 3,024.00 x 1,421.28 um. The core's corner snaps to the site grid
 counted from the die's origin, which is why the 17.5 um margin becomes
 17.76 um across and 18.90 um along.
 
 The vertical channel is 0.24 um narrower than the planned 30 um. The east
 column is mirrored, so a slice pin at x from the slice's west edge lands at
-1,500.00 - x in the east column. Both columns have their Metal4 pins on the
+1,497.12 - x in the east column. Both columns have their Metal4 pins on the
 0.48 um track grid only if the distance between them is a whole number of
 tracks. At 30.00 um (62.5 tracks) the east column's pins would stand half a
 track off the grid, and every bus pin there would block two tracks and need
@@ -86,8 +85,8 @@ Instance  Branch  Orientation  Position (um)      Place
 ========= ======= ============ ================== ==========================
 u_slice0  0       R0           17.76, 306.18      west, on the strip
 u_slice1  1       R0           17.76, 880.50      west, above u_slice0
-u_slice2  2       MY           1,547.52, 306.18   east, on the strip
-u_slice3  3       MY           1,547.52, 880.50   east, above u_slice2
+u_slice2  2       MY           1,544.64, 306.18   east, on the strip
+u_slice3  3       MY           1,544.64, 880.50   east, above u_slice2
 ========= ======= ============ ================== ==========================
 
 The feedthrough pins on the north edge of a south slice lie straight under
@@ -113,11 +112,11 @@ as the following table shows.
 ========================================= ==================
 Quantity                                  Width (um)
 ========================================= ==================
-core width                                3,029.76
+core width                                3,024.00
 two edge gaps                             - 20.00
 four FIFOs with side halos (4 x 706.83)   - 2,827.32
-gap between the pairs, before snapping    182.44
-gap between the pairs, as placed          182.13
+gap between the pairs, before snapping    176.68
+gap between the pairs, as placed          176.37
 ========================================= ==================
 
 The FIFOs are snapped to the 0.48 um site grid, each pair away from its core
@@ -131,8 +130,8 @@ Instance  Orientation   x range (um)           Column
 ========= ============= ====================== ==========
 u_fifo0   MX            29.76 to 732.59        west
 u_fifo1   MX            736.80 to 1,439.63     west
-u_fifo2   MX            1,625.76 to 2,328.59   east
-u_fifo3   MX            2,332.32 to 3,035.15   east
+u_fifo2   MX            1,620.00 to 2,322.83   east
+u_fifo3   MX            2,326.56 to 3,029.39   east
 ========= ============= ====================== ==========
 
 The FIFOs of the west pair stand 4.21 um apart and those of the east pair
@@ -154,7 +153,7 @@ for 52%, and the figure over the whole core less macros and halos is given
 beside it. The project's utilization check (``checks/utilization.py``)
 measures both from the synthesis report and the floorplan DEF.
 
-The strip height follows from the netlist of 15,041 cells, as the following
+The strip height follows from the netlist of 15,137 cells, as the following
 table shows. The flow repeats this derivation on every netlist, and it rounds
 to the nearest whole row, so that the strip stays within one point of the
 target.
@@ -162,29 +161,29 @@ target.
 ============================================ ===================
 Quantity                                     Value
 ============================================ ===================
-cell area as synthesized                     0.2316 mm2
-placeable area at 52%                        0.4455 mm2
+cell area as synthesized                     0.2324 mm2
+placeable area at 52%                        0.4469 mm2
 FIFOs with halos (4 x 706.83 x 146.97 um)    0.4155 mm2
-strip area needed                            0.8610 mm2
-strip height needed (3,029.76 um wide)       284.18 + 2.00 um halo
+strip area needed                            0.8625 mm2
+strip height needed (3,024.00 um wide)       285.21 + 2.00 um halo
 strip height chosen                          287.28 um (76 rows)
 ============================================ ===================
 
-The strip is then 3,029.76 x 285.28 um under the slices' halo (0.8643 mm2),
-of which 0.4488 mm2 is free of the FIFOs and their halos. The utilization
-check of run m02 gives the figures in the following table.
+The strip is then 3,024.00 x 285.28 um under the slices' halo (0.8627 mm2),
+of which 0.4472 mm2 is free of the FIFOs and their halos. The utilization
+check of run m03 gives the figures in the following table.
 
 ============================================ ============ ==========
 Area                                         Free (mm2)   Use (%)
 ============================================ ============ ==========
-strip less FIFOs and halos                   0.4488       51.6
-whole core less slices, FIFOs and halos      0.5963       38.8
+strip less FIFOs and halos                   0.4472       52.0
+whole core less slices, FIFOs and halos      0.5944       39.1
 ============================================ ============ ==========
 
-The strip's 51.6% is the starting utilization, within one point of the
+The strip's 52.0% is the starting utilization, within one point of the
 specification's 52%. The 52% target cannot be met over the whole core,
 because the die is fixed by the slices, and the channels and band add
-0.1475 mm2 that hold no logic.
+0.1472 mm2 that hold no logic.
 
 The layout adds cells to the strip after this point. The cell area at each
 stage is listed in the following table.
@@ -192,10 +191,10 @@ stage is listed in the following table.
 ======================================== ============ ============ =========
 Stage                                    Cells        Area (mm2)   Strip (%)
 ======================================== ============ ============ =========
-synthesis                                15,041       0.2316       51.6
-placed, scan flip-flops and repair       17,969       0.2847       63.4
-clock trees and hold repair              18,925       0.2976       66.3
-routed, with 1,215 antenna diodes        20,747       0.3090       68.8
+synthesis                                15,137       0.2324       52.0
+placed, scan flip-flops and repair       18,150       0.2859       63.9
+clock trees and hold repair              18,707       0.2974       66.5
+routed, with 1,217 antenna diodes        20,509       0.3087       69.0
 ======================================== ============ ============ =========
 
 The scan flip-flops account for most of the growth, since each of the 2,266
@@ -252,9 +251,9 @@ west            165.87 to 306.18 um (strip, above     ``core_rst_n``, ``smp0_dat
                                                       ``smp3_valid``
 east            165.87 to 306.18 um (strip, above     ``sym0_data``, ``sym1_data``,
                 the FIFO pin halo)                    ``sym0_valid``, ``sym1_valid``
-north           1,517.76 to 1,547.52 um (channel)     ``ring_clk``, ``ring_rst_n``,
+north           1,514.88 to 1,544.64 um (channel)     ``ring_clk``, ``ring_rst_n``,
                                                       ``ring_in_*``, ``ring_out_*``
-south           1,439.63 to 1,625.76 um (FIFO gap)    ``scan_en``, ``test_mode``, ``scan_in``,
+south           1,439.63 to 1,620.00 um (FIFO gap)    ``scan_en``, ``test_mode``, ``scan_in``,
                                                       ``scan_out``
 =============== ===================================== ===========================================
 
@@ -262,15 +261,15 @@ Each sample bus and each symbol bus is kept together in bit order. The data
 pins stand above the FIFO row, whose edge gap is left to the clock pin. The
 scan and test pins sit in the gap between the FIFO pairs, because no signal
 routes across a FIFO. In the routed layout the west pins occupy 165.90 to
-273.42 um, the east pins 209.58 to 264.18 um, the north pins 1,518.24 to
-1,547.04 um and the south pins 1,440.48 to 1,604.64 um.
+267.54 um, the east pins 187.74 to 242.34 um, the north pins 1,515.36 to
+1,544.16 um and the south pins 1,440.48 to 1,590.24 um.
 
 The port registers (``u_west0`` to ``u_west3`` and ``u_east0``,
 ``u_east1``) are held in a placement region 100 um wide along their own
 edge of the strip. Without it the placer pulled some of them towards their
 loads, up to 2.8 mm from their pins. In this layout the ``u_west``
 flip-flops lie at x = 17.8 to 100.8 um and the ``u_east`` flip-flops at
-x = 2,947.7 to 3,029.8 um.
+x = 2,941.9 to 3,024.5 um.
 
 6. Routing
 ==========
@@ -296,7 +295,7 @@ antenna areas that the slice's abstract states, and the merged layout can
 still break the rule there. An ``sg13g2_antennanp`` diode therefore stands
 beside every slice input that the top drives, in the first row outside the
 halo, and beside every gate that a slice output drives. The four slices take
-1,214 diodes, and the antenna repair after detailed routing adds one more.
+1,214 diodes, and the antenna repair after detailed routing adds three more.
 
 Global routing uses reduced capacity on the lower layers, listed in the
 following table, so that detailed routing finds room at the pins.
@@ -345,15 +344,16 @@ and ``VSS!``) and join the TopMetal1 straps above. ``VDD!`` and
 
 The top may drop 1.0% of the supply on each rail, which is 12 mV at 1.2 V.
 The TopMetal2 straps carry the current from the die edges to the slices and
-the strip. Each rail has 23 straps of 6 um across the 3,065.28 um die, and
-TopMetal2 has 0.0145 ohm per square, so one strap is 7.41 ohm and the 23 in
-parallel are 0.322 ohm. A rail fed at both ends and loaded evenly drops
+the strip. Each rail has 23 straps of 6 um across the 3,059.52 um die, and
+TopMetal2 has 0.0145 ohm per square, so one strap is 7.39 ohm and the 23 in
+parallel are 0.321 ohm. A rail fed at both ends and loaded evenly drops
 I x R / 8 at its centre, so the straps hold the drop to 1.0% for up to
-298 mA on each rail. The slices' own 2.0% comes on top of this.
+299 mA on each rail. The slices' own 2.0% comes on top of this.
 
-The sign-off of run m02 found a static drop of 0.14% (1.68 mV) on ``VSS``
-and 0.139% on ``VDD``, with ideal supplies on the 69 pin shapes of each
-rail. Both are worst at ``u_west3`` near the west edge, at x = 26 um.
+The sign-off of run m03 found a static drop of 0.148% (1.78 mV) on ``VSS``
+and 0.136% (1.63 mV) on ``VDD``, with ideal supplies on the 69 pin shapes of
+each rail. ``VSS`` is worst at ``u_west3`` near the west edge, at x = 26 um,
+and ``VDD`` at a hold delay cell in front of ``u_west2``, at x = 154 um.
 
 8. Clocking
 ===========
@@ -364,60 +364,59 @@ rail. Both are worst at ``u_west3`` near the west edge, at x = 26 um.
 ``core_clk`` enters on the west edge in the southwest corner. A trunk
 of five ``sg13g2_buf_8`` leads from the pin past the west end of the FIFO
 row and then east above the FIFOs, with a buffer every 400 um, to a root
-(``sg13g2_buf_16``) at x = 1,532.64 um, the centre of the vertical channel.
+(``sg13g2_buf_16``) at x = 1,529.76 um, the centre of the vertical channel.
 The trunk is placed by the flow, because the tree builder puts its root at
 the centre of all sinks, which lies among the slices. From the root the tree
 drives the top's registers, the four FIFOs and the clock pins of the four
 slices. The south slices' pins lie at the inner corners, next to the root
-(x = 1,505.28 and 1,560.00 um), and the north slices' pins are reached up
+(x = 1,502.40 and 1,557.12 um), and the north slices' pins are reached up
 the vertical channel.
 
 The tree builder balances a slice's pin against the longest insertion delay
 of its timing view. ``sg13g2_buf_2`` buffers in front of a slice pin move
-the middle of the view's range (1.46 to 1.80 ns at the slow corner) to the
-mean arrival at the top's registers (2.948 ns), that is, the pin to
-1.315 ns. Each slice pin takes one such buffer, which puts it at 1.342 to
-1.379 ns. The builder also leaves the FIFO clock pins ahead of the registers
-around them, and 2 to 8 ``sg13g2_buf_2`` in front of each FIFO clock pin
-bring it level (2.976 to 3.014 ns). Without these buffers the flat skew of
-an earlier netlist was 0.75 ns at the slow corner, against 0.38 ns with them
-(run t02).
+the middle of the view's range (1.605 to 1.897 ns at the slow corner) to the
+mean arrival at the top's registers (2.934 ns), that is, the pin to
+1.183 ns. The tree already reaches the slice pins later, at 1.218 to
+1.234 ns, so no slice pin takes such a buffer. The builder also leaves the
+FIFO clock pins ahead of the registers around them, and 2 to 8
+``sg13g2_buf_2`` in front of each FIFO clock pin bring it level (2.977 to
+3.000 ns). Without trim buffers the flat skew of an earlier netlist was
+0.75 ns at the slow corner, against 0.38 ns with them (run t02).
 
 Insertion delay from the pin to any flip-flop or SRAM, measured flat, must
 not exceed 5.1 ns, and flat skew must not exceed 0.8 ns. The figures are
 listed in the following table. The layout's own reports add the range of the
 slices' timing views behind each slice pin, after the clock trees and after
 routing with the top's extracted parasitics. The flat timing check of run
-m02 times the routed netlists of both levels with the parasitics that the
+m03 times the routed netlists of both levels with the parasitics that the
 sign-off extracted. The mean arrival is that of the top's registers in the
 layout's rows, and the sign-off's own mean, from which the port budgets
-count, in the rows of run m02.
+count, in the rows of run m03.
 
 ========== ========================= ======================== ============ =============================
 Corner     Stage                     Insertion delay (ns)     Skew (ns)    Mean arrival (ns)
 ========== ========================= ======================== ============ =============================
-slow       clock trees               2.811 to 3.170           0.359        2.948
-slow       routed                    2.766 to 3.110           0.344        2.963
-slow       flat, sign-off of m02     3.003 to 3.373           0.371        3.093
-fast       clock trees               1.178 to 1.344           0.166        1.287
-fast       routed                    1.139 to 1.287           0.149        1.253
-fast       flat, sign-off of m02     1.230 to 1.401           0.171        1.261
+slow       clock trees               2.823 to 3.131           0.308        2.934
+slow       routed                    2.783 to 3.119           0.336        3.020
+slow       flat, sign-off of m03     3.022 to 3.400           0.378        3.114
+fast       clock trees               1.176 to 1.346           0.171        1.296
+fast       routed                    1.137 to 1.335           0.198        1.285
+fast       flat, sign-off of m03     1.239 to 1.401           0.162        1.276
 ========== ========================= ======================== ============ =============================
 
-The flat check of run m02 found a worst setup slack of +0.160 ns and a
-worst hold slack of +0.239 ns at the slow corner, and +2.496 ns and
-+0.083 ns at the fast corner, in the functional mode.
+The flat check of run m03 found a worst setup slack of +0.429 ns and a
+worst hold slack of +0.201 ns at the slow corner, and +2.510 ns and
++0.074 ns at the fast corner, in the functional mode.
 
 8.2 Ring clock
 --------------
 
 ``ring_clk`` enters at the vertical channel on the north edge and has a small
 tree of its own, down the vertical channel to the ring node at the centre of
-the strip and to the slices' ``ring_clk`` pins. The pins of the north slices
-each take one ``sg13g2_buf_2`` to come level, and those of the south slices
-none. In the routed layout the top's 249 ring registers sit at 1.101 ns at
-the slow corner on average, and the slices' ring flip-flops at 1.086 to
-1.185 ns.
+the strip and to the slices' ``ring_clk`` pins. Each of the four slice pins
+takes one ``sg13g2_buf_2`` to come level. In the routed layout the top's
+249 ring registers sit at 1.044 ns at the slow corner on average, and the
+slices' ring flip-flops at 1.084 to 1.126 ns.
 
 9. Scan chains
 ==============
@@ -431,17 +430,17 @@ the top's ``ring_clk`` flip-flops and chain 4 of the four slices. Within a
 share the order follows the nearest neighbour, ending next to ``u_slice0``'s
 scan input, and the two stages of a synchronizer always follow each other.
 The order is written to ``build/diveq_top/scan_chains.txt`` for the scan
-shift simulation, which in run m02 shifted every chain through in as many
+shift simulation, which in run m03 shifted every chain through in as many
 cycles as it has flip-flops. The chain lengths are listed in the following
 table.
 
 ====== ========== ============= ===================
 Chain  Clock      Top flops     Length with slices
 ====== ========== ============= ===================
-0      core_clk   504           3,372
-1      core_clk   506           3,374
-2      core_clk   507           3,375
-3      core_clk   500           3,364
+0      core_clk   503           3,371
+1      core_clk   507           3,375
+2      core_clk   507           3,371
+3      core_clk   500           3,368
 4      ring_clk   249           841
 ====== ========== ============= ===================
 
@@ -452,15 +451,17 @@ is, one cleared straight from a reset input whose data and clock come only
 from such flip-flops, tie cells and the slice's inputs. In the slice layout
 796 of the 3,015 flip-flops qualify. Where the chain as cut would end on
 another flip-flop, the qualifying flip-flop of the same chain that adds the
-least wire is moved to its end. The chain ends of the slice are listed in
-the following table.
+least wire is moved to its end, or one of another chain of the same clock
+where the chain holds none. In this layout no chain ends as cut, and chain 3
+takes its end from chain 2, which is therefore one flip-flop shorter. The
+chain ends of the slice are listed in the following table.
 
 ====== ========== ========= ================================================= ================
 Chain  Clock      Length    Last flip-flop                                    Wire change (um)
 ====== ========== ========= ================================================= ================
-0      core_clk   717       ``u_filter.history[24][18]``, as cut              none
-1      core_clk   717       ``u_filter.sample_operand[2][12]``                +536.9
-2      core_clk   717       ``u_lms.grad_diff[1][7]``                         -46.0
-3      core_clk   716       ``u_filter.sample_operand[0][17]``                -39.7
-4      ring_clk   148       ``u_ring_node.data_high[1]``                      -149.0
+0      core_clk   717       ``u_lms.dec_data_q[19]``                          -39.4
+1      core_clk   717       ``u_filter.sample_operand[0][10]``                -17.1
+2      core_clk   716       ``u_filter.sample_operand[0][17]``                +0.0
+3      core_clk   717       ``u_lms.grad_sum[2][2]``, from chain 2            -53.9
+4      ring_clk   148       ``u_ring_node.tap_toggle``                        -117.4
 ====== ========== ========= ================================================= ================

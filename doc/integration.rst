@@ -9,7 +9,7 @@ Diversity Equalizer: Integration Notes
 1. Design
 =========
 
-``diveq_top`` is delivered as one hard block of 3,065.28 x 1,459.08 um in
+``diveq_top`` is delivered as one hard block of 3,059.52 x 1,459.08 um in
 IHP SG13G2. It holds four instances of the hardened slice ``eq_slice`` and
 four FIFO SRAMs. The block routes its signals on Metal1 to TopMetal1 and
 uses TopMetal2 for its supply straps only. The signal pins lie on the die
@@ -20,9 +20,9 @@ exact pin shapes are those of the routed DEF.
 The block has two asynchronous clocks, ``core_clk`` at 7.5 ns and
 ``ring_clk`` at 40 ns. The ports are described in the Interface, section 1.
 
-The figures in these notes are those of run m02, which rebuilt the layout of
-commit 978eaa3 unchanged (routed DEF sha256 ee617b2411d7d616) and signed off
-both levels, unless a section names another run.
+The figures in these notes are those of run m03, which built both levels
+from a clean checkout of commit 8a2c636 (routed DEF sha256
+2af113bca8a5cd39) and signed them off, unless a section names another run.
 
 2. Hand-off views
 =================
@@ -177,7 +177,7 @@ VSS    6.0        63.11         49.57 to 1,437.99             both ends of every
 ====== ========== ============= ============================= =========================
 
 The pin shapes cover each strap over the whole die width, from x = 0 to
-3,065.28 um. The chip must feed every strap at both ends. The top's share of
+3,059.52 um. The chip must feed every strap at both ends. The top's share of
 the static drop is derived for straps fed at both ends (Top-Level Floorplan,
 section 7.2), and a strap fed at one end only drops four times as much at
 its far end.
@@ -194,17 +194,17 @@ The port budgets of section 5 count from the mean clock arrival at the
 top's registers, as the sign-off defines it. The chip's clock must therefore
 reach the registers that face the block's ports about that much later than
 it reaches the block's clock pin. The mean arrivals of the sign-off of run
-m02 are listed in the following table.
+m03 are listed in the following table.
 
 ========== ============= ============= =============
 Clock      Slow (ns)     Typ (ns)      Fast (ns)
 ========== ============= ============= =============
-core_clk   3.093         1.913         1.261
-ring_clk   1.140         0.711         0.474
+core_clk   3.114         1.931         1.276
+ring_clk   1.088         0.681         0.449
 ========== ============= ============= =============
 
-The registers that face the ports lie within 0.042 ns of the mean for
-``core_clk`` and within 0.016 ns for ``ring_clk`` (port skew at the slow
+The registers that face the ports lie within 0.124 ns of the mean for
+``core_clk`` and within 0.022 ns for ``ring_clk`` (port skew at the slow
 corner).
 
 The insertion delay and skew over all sinks, the slices' included, and
@@ -233,9 +233,9 @@ every port                           own clock  shift    20.0          20.0
 
 Every input is assumed to be driven by an ``sg13g2_buf_4``, and every
 output drives 10 fF. At the slow corner, for example, a sample must be at
-the west pins within 6.09 ns of the ``core_clk`` edge at the clock pin and
-must hold until 3.09 ns after it. A soft symbol is at the east pins within
-7.19 ns of the edge that launched it and holds until 3.09 ns after the next
+the west pins within 6.11 ns of the ``core_clk`` edge at the clock pin and
+must hold until 3.11 ns after it. A soft symbol is at the east pins within
+7.21 ns of the edge that launched it and holds until 3.11 ns after the next
 edge.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous. They have no hold
@@ -312,8 +312,8 @@ Each chain leaves the block from the end of chain i of ``u_slice3``. Every
 slice chain ends on a flip-flop that a reset input clears directly and whose
 data and clock are known from reset on (Top-Level Floorplan, section 9), so
 ``scan_out`` holds a known value from the moment reset is asserted. In run
-m02 the scan shift simulation shifted all five chains through from end to
-end, in 3,372, 3,374, 3,375, 3,364 and 841 cycles, and the four-state check
+m03 the scan shift simulation shifted all five chains through from end to
+end, in 3,371, 3,375, 3,371, 3,368 and 841 cycles, and the four-state check
 found no unknown value after reset on the routed netlists of both levels.
 
 8. Ring access
@@ -336,9 +336,9 @@ after at least one idle cycle.
 9. Open items
 =============
 
-Run m02 signed off this layout. It ran ``make signoff`` from a clean build
-at commit c0cf8fb, whose layout scripts are those of commit 978eaa3, with
-the results in the following table.
+Run m03 signed off this layout. It ran
+``make -k signoff SIGNOFF_ARGS=--record`` from a clean build at commit
+8a2c636, with the results in the following table.
 
 =================================== ====================================================
 Check                               Result
@@ -347,9 +347,9 @@ sign-off of ``eq_slice``            SIGNOFF PASS, 29 checks
 sign-off of ``diveq_top``           SIGNOFF PASS, 30 checks, the slice's report read
 four-state check                    pass on the RTL and the routed netlists
 latency check                       pass, 7, 1 and 6 cycles on every slice
-utilization check                   pass, slice 52.0%, top strip 51.6%
+utilization check                   pass, slice 52.0%, top strip 52.0%
 flat timing                         pass in both modes and corners, worst setup
-                                    +0.160 ns and hold +0.083 ns
+                                    +0.429 ns and hold +0.074 ns
 scan shift                          pass, every chain of both levels
 =================================== ====================================================
 

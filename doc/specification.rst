@@ -510,11 +510,11 @@ resulting outlines are listed in the following table.
 =========== ======================= ===================== =============== ==========
 Level       Die (um)                Die area (um2)        Goal (um2)      Start
 =========== ======================= ===================== =============== ==========
-eq_slice    1,500.00 x 544.32       816,480               827,000         52.0%
-diveq_top   3,065.28 x 1,459.08     4,472,489             4,540,000       51.6%
+eq_slice    1,497.12 x 544.32       814,912               827,000         52.0%
+diveq_top   3,059.52 x 1,459.08     4,464,084             4,540,000       52.0%
 =========== ======================= ===================== =============== ==========
 
-The top's die ratio is 2.10, and its channels are 29.76 um (vertical) and
+The top's die ratio is 2.097, and its channels are 29.76 um (vertical) and
 30.00 um (horizontal).
 
 The scan swap, the tie cells, the clock tree and repair add about 24% to
