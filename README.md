@@ -17,37 +17,39 @@ ring.
 The table gives every target of the requirements against the figure
 measured last, with the run that measured it and the commit the run was
 made from. Run records are in `runs/`; the sign-off command's own figures
-are in `runs/signoff.csv`. Run m03 is a clean `make -k signoff` of commit
-8a2c636, with its figures recorded.
+are in `runs/signoff.csv`. Run m04 is the closing run of release 1.0: a
+clean `make -k signoff` of commit 8ad039c, whose sources are those of
+8a2c636. It reproduced the layouts and the figures that run m03 recorded,
+and its record check compared them.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock setup, slow corner | 7.5 ns, 0.25 ns uncertainty, 5% OCV | slice +0.424 ns, top +0.704 ns; flat across both levels +0.429 ns | m03, 8a2c636 | met |
-| Core clock hold, slow and fast | 50 ps uncertainty | slice +0.083 ns, top +0.052 ns; flat +0.074 ns (fast) | m03, 8a2c636 | met |
-| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | m03, 8a2c636 | met |
-| West input, east output, ring ports | 3.0 ns, 3.4 ns, 20 ns | sign-off port budgets pass; port skew slice 0.090 ns, top 0.124 ns | m03, 8a2c636 | met |
-| Core clock insertion delay, flat | at most 5.1 ns | 3.02 to 3.40 ns (slow), extracted | m03, 8a2c636 | met |
-| Core clock skew, flat | at most 0.8 ns | 0.378 ns (slow), 0.162 ns (fast) | m03, 8a2c636 | met |
-| Starting utilization, slice | 52%, within one point | 52.0% (core 1,487.52 x 529.20 um) | m03, 8a2c636 | met |
-| Starting utilization, top | 52%, within one point | 52.0% of the strip (39.1% of the whole core, reported only) | m03, 8a2c636 | met |
-| Die area, slice | at most 827,000 um2 | 814,912 um2 (1,497.12 x 544.32 um) | m03, 8a2c636 | met |
-| Die area, top | at most 4,540,000 um2 | 4,464,084 um2 (3,059.52 x 1,459.08 um) | m03, 8a2c636 | met |
-| Outline | about 2:1, at most 2.25 | 2.10 | m03, 8a2c636 | met |
-| Channels between slices | at most 30 um | 29.76 um vertical, 30.00 um horizontal | m03, 8a2c636 | met |
-| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.14%, top 0.15% | m03, 8a2c636 | met |
-| Decision loop | at most 13 cycles, all four slices | 6 cycles on every instance, routed netlists | m03, 8a2c636 | met |
-| Equal branch latencies | equal for all four slices | west port to slice 7 cycles, slice to combiner 1 cycle, all four, routed netlists | m03, 8a2c636 | met |
-| Sustained rate, slower carrier | at least 22.2 Mbaud (14.8 with two MACs) | 22,222 kbaud on RTL and every netlist; 14,814 kbaud at MACS = 2 on RTL | m03, 8a2c636; `make bench-macs2` at 8a2c636 | met |
-| Forced switch | within 50,000 cycles, no lost, repeated or wrong symbol | 1,300 cycles on RTL, synthesized and routed netlists of both levels | m03, 8a2c636 | met |
-| Fade-triggered switch | within 50,000 cycles, no lost, repeated or wrong symbol | 2,459 cycles on RTL, synthesized and routed netlists of both levels | m03, 8a2c636 | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | m03, 8a2c636 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | m03, 8a2c636 | met |
+| Core clock setup, slow corner | 7.5 ns, 0.25 ns uncertainty, 5% OCV | slice +0.424 ns, top +0.704 ns; flat across both levels +0.429 ns | m04, 8ad039c | met |
+| Core clock hold, slow and fast | 50 ps uncertainty | slice +0.083 ns, top +0.052 ns; flat +0.074 ns (fast) | m04, 8ad039c | met |
+| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | m04, 8ad039c | met |
+| West input, east output, ring ports | 3.0 ns, 3.4 ns, 20 ns | sign-off port budgets pass; port skew slice 0.090 ns, top 0.124 ns | m04, 8ad039c | met |
+| Core clock insertion delay, flat | at most 5.1 ns | 3.02 to 3.40 ns (slow), extracted | m04, 8ad039c | met |
+| Core clock skew, flat | at most 0.8 ns | 0.378 ns (slow), 0.162 ns (fast) | m04, 8ad039c | met |
+| Starting utilization, slice | 52%, within one point | 52.0% (core 1,487.52 x 529.20 um) | m04, 8ad039c | met |
+| Starting utilization, top | 52%, within one point | 52.0% of the strip (39.1% of the whole core, reported only) | m04, 8ad039c | met |
+| Die area, slice | at most 827,000 um2 | 814,912 um2 (1,497.12 x 544.32 um) | m04, 8ad039c | met |
+| Die area, top | at most 4,540,000 um2 | 4,464,084 um2 (3,059.52 x 1,459.08 um) | m04, 8ad039c | met |
+| Outline | about 2:1, at most 2.25 | 2.10 | m04, 8ad039c | met |
+| Channels between slices | at most 30 um | 29.76 um vertical, 30.00 um horizontal | m04, 8ad039c | met |
+| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.14%, top 0.15% | m04, 8ad039c | met |
+| Decision loop | at most 13 cycles, all four slices | 6 cycles on every instance, routed netlists | m04, 8ad039c | met |
+| Equal branch latencies | equal for all four slices | west port to slice 7 cycles, slice to combiner 1 cycle, all four, routed netlists | m04, 8ad039c | met |
+| Sustained rate, slower carrier | at least 22.2 Mbaud (14.8 with two MACs) | 22,222 kbaud on RTL and every netlist; 14,814 kbaud at MACS = 2 on RTL | m04, 8ad039c; `make bench-macs2` at 8a2c636 | met |
+| Forced switch | within 50,000 cycles, no lost, repeated or wrong symbol | 1,300 cycles on RTL, synthesized and routed netlists of both levels | m04, 8ad039c | met |
+| Fade-triggered switch | within 50,000 cycles, no lost, repeated or wrong symbol | 2,459 cycles on RTL, synthesized and routed netlists of both levels | m04, 8ad039c | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | m04, 8ad039c | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | m04, 8ad039c | met |
 
 ## What is closed and what is open
 
 Both levels are signed off on the specified outline. One clean
-`make -k signoff SIGNOFF_ARGS=--record` run of commit 8a2c636 (run m03)
-gave `SIGNOFF PASS` for `eq_slice` and for `diveq_top`, and the project's
+`make -k signoff` of commit 8ad039c (run m04) gave `SIGNOFF PASS` for
+`eq_slice` (30 checks) and for `diveq_top` (31 checks), and the project's
 own checks passed in it: utilization at both levels, the four-state reset
 check, the latency check and the scan shift simulation on the routed
 netlists, and flat timing across both levels from the sign-off's extracted
