@@ -359,7 +359,10 @@ The following points stay open.
    The slice's own sign-off in the same run checks its inside, and the
    FIFOs are the kit's.
 2. The top's DRC did not check metal density.
-3. The kit's stricter antenna deck was not run on the merged GDS.
+3. The kit's antenna deck, made stricter so that only a diode on the net
+   itself protects a gate (``make check-antenna-strict``), found no
+   violation on the merged top GDS of the closing layout. It runs outside
+   ``make signoff``.
 4. ``make handoff`` writes a LEF abstract of the top, but there is still
    no Liberty view of the top.
 5. The parasitics of each level are one extraction with nominal rules,

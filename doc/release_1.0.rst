@@ -38,6 +38,12 @@ static drop (%)                       0.14                  0.15
 power (mW)                            41.8                  192.0
 ===================================== ===================== =====================
 
+``signoff run --release`` on the databases of m04 gave ``SIGNOFF PASS``
+at both levels with the release bars applied (30 checks for the slice, 31
+for the top). The kit's antenna deck, made stricter so that only a diode on
+the net itself protects a gate, found no violation on the merged top GDS
+(``make check-antenna-strict``).
+
 Flat timing across both levels, from the sign-off's extracted parasitics,
 gives a setup slack of +0.429 ns at the slow corner and a hold slack of
 +0.074 ns at the fast corner. The core clock's flat insertion delay is
@@ -64,8 +70,8 @@ each file. The integration notes (section 2) describe each view.
 * The slice's global route ends with two gcell edges one track each over
   the derated Metal2 capacity at the end of one SRAM channel. Detailed
   routing is clean.
-* The kit's stricter antenna deck was not run on the merged GDS, and the
-  top's DRC and LVS treat the slices and SRAMs as black boxes.
+* The top's DRC and LVS treat the slices and SRAMs as black boxes. The
+  slice has its own passing runs.
 * The MACS = 2 build runs on the RTL only.
 * Six mutants survive. Each has an argument from the RTL in the
   verification plan (section 8), and none was proved formally.

@@ -52,6 +52,16 @@ work tree.
 3. Not checked
 ==============
 
-The open items of m03 stand: two gcell edges one track over the derated
-Metal2 capacity at the slice's global route, and the stricter antenna deck
-not run on the merged GDS.
+The open item of m03 stands: two gcell edges one track over the derated
+Metal2 capacity at the slice's global route. The kit's antenna deck, made
+stricter, was run afterwards on this run's merged top GDS
+(``make check-antenna-strict``, 8 minutes) and found no violation:
+
+.. code-block:: text
+
+    Stricter antenna rules on diveq_top: 31 rules
+      all rules                     0 violations
+    ANTENNA PASS
+
+``signoff run --release`` on this run's databases gave ``SIGNOFF PASS`` at
+both levels with the release bars applied.

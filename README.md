@@ -42,18 +42,21 @@ and its record check compared them.
 | Sustained rate, slower carrier | at least 22.2 Mbaud (14.8 with two MACs) | 22,222 kbaud on RTL and every netlist; 14,814 kbaud at MACS = 2 on RTL | m04, 8ad039c; `make bench-macs2` at 8a2c636 | met |
 | Forced switch | within 50,000 cycles, no lost, repeated or wrong symbol | 1,300 cycles on RTL, synthesized and routed netlists of both levels | m04, 8ad039c | met |
 | Fade-triggered switch | within 50,000 cycles, no lost, repeated or wrong symbol | 2,459 cycles on RTL, synthesized and routed netlists of both levels | m04, 8ad039c | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | m04, 8ad039c | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | m04, 8ad039c | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | m04, 8ad039c | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | m04, 8ad039c | met |
 
 ## What is closed and what is open
 
-Both levels are signed off on the specified outline. One clean
+Both levels are signed off on the specified outline, and release 1.0 is
+made (`doc/release_1.0.rst`, tag `v1.0`). One clean
 `make -k signoff` of commit 8ad039c (run m04) gave `SIGNOFF PASS` for
 `eq_slice` (30 checks) and for `diveq_top` (31 checks), and the project's
 own checks passed in it: utilization at both levels, the four-state reset
 check, the latency check and the scan shift simulation on the routed
 netlists, and flat timing across both levels from the sign-off's extracted
-parasitics. `signoff/pending` is empty.
+parasitics. `signoff/pending` is empty. `signoff run --release` on the
+databases of m04 gave `SIGNOFF PASS` at both levels with the release bars
+applied, and `make handoff` wrote the hand-off views from them.
 
 The slice outline is derived from its synthesized netlist at 52%, with
 43 um SRAM channels (run s09), and the top is built round it with a strip
@@ -67,9 +70,10 @@ Open, and listed in the records:
   global route ends with two gcell edges one track each over the derated
   Metal2 capacity at the end of one SRAM channel, after the attempts of
   run s09; every such edge has free tracks, and detailed routing is clean.
-* The kit's stricter antenna deck was not run on the merged GDS. The DRC
-  and LVS of the top treat the slices and SRAMs as black boxes; the slice
-  has its own passing runs.
+* The DRC and LVS of the top treat the slices and SRAMs as black boxes;
+  the slice has its own passing runs. The kit's antenna deck made stricter
+  (`make check-antenna-strict`, outside `make signoff`) found no violation
+  on the merged top GDS of run m04.
 * The MACS = 2 build runs on the RTL only (`make bench-macs2`, four runs),
   not in Verilator or at gate level.
 * Six mutants survive (three at each level). `doc/verification.rst`,
@@ -126,4 +130,5 @@ off.
 | `make -k signoff` | both levels from a clean checkout to GDS, then the sign-off command on each level and the project's own checks |
 | `make handoff` | the hand-off views of both levels from a passing sign-off (GDS, LEF, Liberty, netlists, SPEF, SDC, flat netlist, manifest) |
 | `make bench-macs2` | the bench at MACS = 2 on the RTL, outside CI |
+| `make check-antenna-strict` | the kit's antenna deck, made stricter, on the merged top GDS (about ten minutes) |
 | `python3 model/gen_cases.py` | regenerates the bench vectors |
