@@ -11,9 +11,9 @@ Diversity Equalizer: Release 1.0
 
 Release 1.0 hands ``diveq_top`` and its hardened slice ``eq_slice`` to chip
 integration. The release commit carries the tag ``v1.0``. Its RTL,
-constraints and flow are those of commit 8a2c636, and only documents and
-run records changed after commit 8ad039c, from which the closing run was
-made. A clean ``make -k signoff`` of that source gives ``SIGNOFF PASS`` at
+constraints and flow are those of commit 8a2c636. After commit 8ad039c,
+from which the closing run was made, only documents, run records and the
+stricter antenna check, which ``make signoff`` does not run, changed. A clean ``make -k signoff`` of that source gives ``SIGNOFF PASS`` at
 both levels, and the project's own checks pass in the same run.
 ``make handoff`` then writes the views that section 3 lists.
 
