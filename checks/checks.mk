@@ -209,19 +209,3 @@ check-scan-shift:
 	    > $(SCAN_BUILD)/top.log 2>&1; \
 	    $(call bench_passed,$(SCAN_BUILD)/top.log,SCAN SHIFT); top=$$?; \
 	    test $$slice -eq 0 -a $$top -eq 0
-
-# ----------------------------------------------------------------------------
-# Stricter antenna rules on the merged top
-# ----------------------------------------------------------------------------
-
-# The deck takes about ten minutes on the merged top, so it runs on its own
-# and not in make signoff.
-ANTENNA_BUILD = $(CHECK_BUILD)/antenna
-ANTENNA_DECK  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_GDS  ?= $(TOP_GDS)
-
-.PHONY: check-antenna-strict
-
-check-antenna-strict:
-	@python3 checks/antenna_strict.py --deck $(ANTENNA_DECK) --gds $(ANTENNA_GDS) --top diveq_top \
-	    --folder $(ANTENNA_BUILD)

@@ -359,15 +359,11 @@ The following points stay open.
    The slice's own sign-off in the same run checks its inside, and the
    FIFOs are the kit's.
 2. The top's DRC did not check metal density.
-3. The kit's antenna deck, made stricter so that only a diode on the net
-   itself protects a gate (``make check-antenna-strict``), found no
-   violation on the merged top GDS of the closing layout. It runs outside
-   ``make signoff``.
-4. ``make handoff`` writes a LEF abstract of the top, but there is still
+3. ``make handoff`` writes a LEF abstract of the top, but there is still
    no Liberty view of the top.
-5. The parasitics of each level are one extraction with nominal rules,
+4. The parasitics of each level are one extraction with nominal rules,
    whose slow and fast copies scale the capacitance (section 2.2).
-6. The longest runs of the strip lie between registers of the top, from
+5. The longest runs of the strip lie between registers of the top, from
    ``u_west3`` to ``u_station3`` and from the combiner of carrier 0 to
    ``u_east0`` (Bus Plan, section 8). They are timed as ``core_clk`` paths
    of the top, not as port paths.

@@ -10,10 +10,11 @@ Diversity Equalizer: Release 1.0
 ==========
 
 Release 1.0 hands ``diveq_top`` and its hardened slice ``eq_slice`` to chip
-integration. The release commit carries the tag ``v1.0``. Its RTL,
-constraints and flow are those of commit 8a2c636. After commit 8ad039c,
-from which the closing run was made, only documents, run records and the
-stricter antenna check, which ``make signoff`` does not run, changed. A clean ``make -k signoff`` of that source gives ``SIGNOFF PASS`` at
+integration. Release 1.0 is commit 14479db. Its RTL is that of commit
+8a2c636, and its constraints and flow are those of commit 8ad039c, from
+which the closing run was made. After 8ad039c only documents, run records
+and a script outside ``make signoff`` changed. A clean
+``make -k signoff`` of that source gives ``SIGNOFF PASS`` at
 both levels, and the project's own checks pass in the same run.
 ``make handoff`` then writes the views that section 3 lists.
 
@@ -40,9 +41,7 @@ power (mW)                            41.8                  192.0
 
 ``signoff run --release`` on the databases of m04 gave ``SIGNOFF PASS``
 at both levels with the release bars applied (30 checks for the slice, 31
-for the top). The kit's antenna deck, made stricter so that only a diode on
-the net itself protects a gate, found no violation on the merged top GDS
-(``make check-antenna-strict``).
+for the top).
 
 Flat timing across both levels, from the sign-off's extracted parasitics,
 gives a setup slack of +0.429 ns at the slow corner and a hold slack of

@@ -19,15 +19,23 @@ the register ring at 25 MHz.
 Branch ``b = 2c + a`` serves carrier ``c`` (0 or 1) on antenna ``a`` (0 main,
 1 diversity). Slice instance ``u_slice<b>`` serves branch ``b``.
 
-The levels are listed in the following table. Cell counts are planned
-estimates.
+The levels are listed in the following table. The planned estimates stand
+beside the sizes that synthesis gave and the cells placed after scan, the
+clock tree and repair (run m04, the closing run of release 1.0; buffers and
+tie cells are counted). The whole design holds 78,457 synthesized cells
+(75,781 without buffers and ties) and 99,625 placed cells, with 20 SRAMs.
 
-======== ============ ========= ============== =========================================
-Level    Module       Instances Cells (est.)   Macros
-======== ============ ========= ============== =========================================
-slice    eq_slice     4         18,000         4 x RM_IHPSG13_1P_64x64_c2_bm_bist
-top      diveq_top    1         13,000         4 x RM_IHPSG13_2P_256x32_c2_bm_bist
-======== ============ ========= ============== =========================================
+======== ============ ========= ============ ============ ======== =========================================
+Level    Module       Instances Cells (est.) Synthesized  Placed   Macros
+======== ============ ========= ============ ============ ======== =========================================
+slice    eq_slice     4         18,000       15,830       19,779   4 x RM_IHPSG13_1P_64x64_c2_bm_bist
+top      diveq_top    1         13,000       15,137       20,509   4 x RM_IHPSG13_2P_256x32_c2_bm_bist
+======== ============ ========= ============ ============ ======== =========================================
+
+The slice stays below its estimate because the estimate allowed for the
+largest build of its range, and MACS = 3 is already the top of that range.
+The top's own logic came out larger than its estimate. Neither size was
+padded or cut to meet an estimate.
 
 The data path of one carrier is as follows. Samples of both branches enter on
 the west edge and are written into one deskew FIFO per branch. A feeder reads

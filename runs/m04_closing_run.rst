@@ -53,15 +53,11 @@ work tree.
 ==============
 
 The open item of m03 stands: two gcell edges one track over the derated
-Metal2 capacity at the slice's global route. The kit's antenna deck, made
-stricter, was run afterwards on this run's merged top GDS
-(``make check-antenna-strict``, 8 minutes) and found no violation:
-
-.. code-block:: text
-
-    Stricter antenna rules on diveq_top: 31 rules
-      all rules                     0 violations
-    ANTENNA PASS
+Metal2 capacity at the slice's global route. A stricter copy of the kit's
+antenna deck was run afterwards on this run's merged top GDS and reported
+no violation. That script has since been removed from the project, because
+antennas are checked by the sign-off command and the requirements rule out
+the project's own copies of its checks, so its result is no assurance.
 
 ``signoff run --release`` on this run's databases gave ``SIGNOFF PASS`` at
 both levels with the release bars applied.

@@ -44,11 +44,20 @@ and its record check compared them.
 | Fade-triggered switch | within 50,000 cycles, no lost, repeated or wrong symbol | 2,459 cycles on RTL, synthesized and routed netlists of both levels | m04, 8ad039c | met |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | m04, 8ad039c | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | m04, 8ad039c | met |
+| Size | about 85,000 standard cells and 20 SRAMs, as placed | synthesized: slice 15,830, top 15,137, whole 78,457 (75,781 without buffers and ties); placed: slice 19,779, top 20,509, whole 99,625; 20 SRAMs (16 in the slices, 4 in the top) | m04, 8ad039c | 17% above, not padded or cut |
+
+## Releases
+
+Releases are named by commit.
+
+| Version | Commit | Closing run | Notes |
+|---|---|---|---|
+| 1.0 | 14479db | m04, a clean `make -k signoff` of 8ad039c (RTL of 8a2c636) | `doc/release_1.0.rst` |
 
 ## What is closed and what is open
 
 Both levels are signed off on the specified outline, and release 1.0 is
-made (`doc/release_1.0.rst`, tag `v1.0`). One clean
+made (`doc/release_1.0.rst`). One clean
 `make -k signoff` of commit 8ad039c (run m04) gave `SIGNOFF PASS` for
 `eq_slice` (30 checks) and for `diveq_top` (31 checks), and the project's
 own checks passed in it: utilization at both levels, the four-state reset
@@ -71,9 +80,7 @@ Open, and listed in the records:
   Metal2 capacity at the end of one SRAM channel, after the attempts of
   run s09; every such edge has free tracks, and detailed routing is clean.
 * The DRC and LVS of the top treat the slices and SRAMs as black boxes;
-  the slice has its own passing runs. The kit's antenna deck made stricter
-  (`make check-antenna-strict`, outside `make signoff`) found no violation
-  on the merged top GDS of run m04.
+  the slice has its own passing runs.
 * The MACS = 2 build runs on the RTL only (`make bench-macs2`, four runs),
   not in Verilator or at gate level.
 * Six mutants survive (three at each level). `doc/verification.rst`,
@@ -130,5 +137,4 @@ off.
 | `make -k signoff` | both levels from a clean checkout to GDS, then the sign-off command on each level and the project's own checks |
 | `make handoff` | the hand-off views of both levels from a passing sign-off (GDS, LEF, Liberty, netlists, SPEF, SDC, flat netlist, manifest) |
 | `make bench-macs2` | the bench at MACS = 2 on the RTL, outside CI |
-| `make check-antenna-strict` | the kit's antenna deck, made stricter, on the merged top GDS (about ten minutes) |
 | `python3 model/gen_cases.py` | regenerates the bench vectors |
