@@ -128,3 +128,49 @@ R3-5  A band of 10 um leaves two rows, which the row    low      Band of the hal
       cutter drops, so the north slices' ties have no
       row
 ===== ================================================= ======== ================================================= ==========================================
+
+5. Review of the change for release 1.1
+=======================================
+
+The change of release 1.1 (saturating switch counts and ``CLEAR`` bit 1) was
+reviewed before its RTL was written, by reading only the requirements, the
+specification and the change request. The following table keeps the cases.
+Where the design of release 1.0 already gives the outcome, the fix is the
+statement that the interface now makes of it.
+
+===== ================================================= ======== ================================================= ==========================================
+ID    Failing case                                      Severity Fix                                               Covered by
+===== ================================================= ======== ================================================= ==========================================
+C-1   A ring reset drops the ring's toggle of a         high     Already so in 1.0: the core takes a command only  Bench run switch_counts (ring reset with
+      command, which the core could take as a new                while its copy of the ring's running state is     counts held, and a clear just before a
+      clear; a clear in flight could act twice                   high, and that copy falls one stage ahead of the  ring reset)
+                                                                 toggles. The interface states that a ring reset
+                                                                 issues no command and that a clear acts once or
+                                                                 not at all
+C-2   A clear and a role swap in one core cycle can     medium   A swap in the cycle of the clear leaves the count Bench run switch_counts (clears placed
+      lose the clear or the swap                                 at 1; the window in which the order is free is    round swaps), against the model
+                                                                 given in core clock edges after word 3
+C-3   Swaps between the value that a read returns and   medium   Stated in the interface: such swaps are counted   Not testable as a fault; the reading
+      the following clear are counted in neither                 in neither reading. An exact read-and-clear       rules are checked by switch_counts
+      reading                                                    would change the command that the change request
+                                                                 defines
+C-4   After a ring reset the ring's copy of SWITCHES    medium   Stated in the interface: the copies read 0 until  Bench run switch_counts (reads after a
+      reads 0 until it is refreshed, which looks like a          their first refresh, within 16 ring cycles after  ring reset)
+      quiet link                                                 the reset; the counts themselves are unchanged
+C-5   A short busy pulse could let the ring take a      low      Already so in 1.0: the core's busy flag stands    Clock-domain crossing check (qualified
+      copy while the counts change                               26 cycles and the snapshot changes at cycle 24,   scheme) and every bench read against the
+                                                                 well inside it                                    model
+C-6   A 16-bit read could take its bytes from two       low      Already so in 1.0: both bytes are taken in the    Bench reads of SWITCHES after clears
+      values                                                     ring cycle of word 2; the interface says so
+C-7   255 has no stated meaning, and 1.0 and 1.1 read   low      The interface states that 255 means 255 or more   Bench run switch_counts (past 255 swaps)
+      the same ID                                                and that both releases read ID 0xD1E0; the
+                                                                 integration notes say how to tell them apart
+C-8   New flip-flops lengthen the scan chains or break  low      Every new flip-flop is a scan flip-flop in a      Scan shift simulation through every chain
+      full scan                                                  chain of its clock; the integration notes give    of the ECO top
+                                                                 the new lengths
+C-9   A core reset in an interval restarts the counts   low      Stated: a core reset clears both counts, and the  Bench run switch_counts (core reset)
+      unseen                                                     counts cover the time since the later of the last
+                                                                 clear and the last core reset
+C-10  CLEAR bit 0 and a sticky flag set in one cycle    low      Already so in 1.0: the flag stays set; the        Not checked by a bench run; read from the
+      has no stated outcome                                      interface now has the row                         RTL of the flags' registers
+===== ================================================= ======== ================================================= ==========================================

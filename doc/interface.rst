@@ -138,7 +138,8 @@ Addr   Name         Type Reset       Fields
                                      as 11
 0x0D   FORCE        C    -           [0] forced switch of carrier 0, [1] of carrier 1
 0x0E   SLIP         C    -           [0] slip carrier 0 by one sample, [1] carrier 1
-0x0F   CLEAR        C    -           [0] clear the sticky flags of STATUS
+0x0F   CLEAR        C    -           [0] clear the sticky flags of STATUS,
+                                     [1] clear both counts of SWITCHES (release 1.1)
 0x10   MSE0         R    0x0000      [15:0] figure M of branch 0
 0x11   MSE1         R    0x0000      figure M of branch 1
 0x12   MSE2         R    0x0000      figure M of branch 2
@@ -150,7 +151,8 @@ Addr   Name         Type Reset       Fields
                                      [8] force_dropped carrier 0 (sticky), [9] carrier 1,
                                      [13:10] overrun of branches 0 to 3 (sticky),
                                      [15] core running
-0x15   SWITCHES     R    0x0000      [7:0] completed role swaps of carrier 0, [15:8] carrier 1
+0x15   SWITCHES     R    0x0000      [7:0] completed role swaps of carrier 0, [15:8] carrier 1;
+                                     each count stops at 255 (release 1.1, section 4.3)
 ====== ============ ==== =========== ===========================================================
 
 4.2 Slice node (position b + 1)
@@ -183,6 +185,36 @@ thresholds, ``HOLDOFF`` and ``LEAK`` at the next symbol, and ``CTRL`` at the
 next core reset. Core-domain values (``MSE``, ``STATUS``, ``SWITCHES``, tap
 results, ``SNAP_INFO``, ``EPOCHS``) read 0 while the core is in reset and at
 most 2 us old otherwise.
+
+4.3 Switch counts
+-----------------
+
+The behaviour in this section holds from release 1.1. Release 1.0 counts
+modulo 256 and ignores ``CLEAR`` bit 1. Both releases read ``ID`` as
+0xD1E0.
+
+A carrier's count rises by one in the core cycle in which its roles swap,
+which is the cycle in which its active bit of ``STATUS`` changes. It stops
+at 255, so 255 means 255 or more swaps since the later of the last clear and
+the last core reset. A core reset clears both counts, and a ring reset leaves
+them unchanged.
+
+``CLEAR`` bit 1 clears both counts in one core cycle. It crosses to the core
+as a command of its own, beside bit 0, so a write of 0x3 acts on the counts
+and on the sticky flags in the same core cycle or in adjacent ones. Counted
+from the ring clock edge at which the top node takes word 3 of the write,
+the counts are cleared at the fifth or the sixth core clock edge. A swap at
+one of the first four core edges is therefore cleared, a swap at the fifth
+edge reads 0 or 1 afterwards (the order is free), and a swap at the sixth
+edge or later is counted after the clear. A swap in the cycle of the clear
+leaves its count at 1.
+
+A read returns the core's value at most 2 us old, so swaps that complete
+between the value that a read returns and the following clear are counted
+in neither reading. Both bytes of a read are taken in one ring cycle. After a
+ring reset, the ring's copy of ``SWITCHES`` (like those of ``MSE`` and
+``STATUS``) reads 0 until its first refresh, which comes within 16 ring
+cycles after ``ring_rst_n`` rises.
 
 5. Requests on one resource
 ===========================
@@ -232,4 +264,31 @@ ring frame and ring reset                 Words presented during the reset are d
 sample and core reset                     Samples presented during the reset are dropped.
 core reset pulse in test mode             A pulse shorter than a clock cycle resets the
                                           core domain as any core reset does.
+CLEAR bit 1 and a role swap of the same   A swap in the cycle of the clear leaves the count
+carrier (release 1.1)                     at 1. Seen from the ring, a swap at the fifth core
+                                          edge after word 3 reads 0 or 1 (order is free),
+                                          one before it is cleared and one after it counted.
+CLEAR bit 1 and swaps of both carriers    Each count follows the row above on its own; one
+(release 1.1)                             clear acts on both counts in the same cycle.
+CLEAR bit 1 and a core reset (release     The counts are 0 after the reset either way. A
+1.1)                                      clear that reaches the core during the reset or
+                                          in its first four cycles after it is discarded.
+CLEAR bit 1 and a ring reset (release     The ring reset issues no command and leaves the
+1.1)                                      counts unchanged. A write that loses words to the
+                                          reset does not act; one taken before the reset
+                                          acts once, or not at all if the reset follows
+                                          within six core cycles (order is free). It never
+                                          acts twice.
+role swap at a count of 255 (release 1.1) The count stays 255; the swap itself is not
+                                          affected.
+role swap at 255 and CLEAR bit 1 in the   The count becomes 1.
+same cycle (release 1.1)
+CLEAR written with 0x3 (release 1.1)      Both commands act, in the same core cycle or in
+                                          adjacent ones (order is free).
+CLEAR bit 0 and a sticky flag set in the  The flag stays set.
+same cycle
+SWITCHES read and CLEAR bit 1 (release    A read whose word 2 is taken more than 2 us after
+1.1)                                      the clear's word 3 returns the counts since the
+                                          clear; an earlier read may return the value
+                                          before it. Both bytes come from one value.
 ========================================= ===================================================
