@@ -34,6 +34,7 @@ include checks/checks.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/bench_macs2.mk
+include eco/eco.mk
 
 # ============================================================================
 # Equalizer slice
