@@ -9,7 +9,7 @@ ECO_NAME    = switch_counts
 ECO_DIR     = eco/$(ECO_NAME)
 ECO_BUILD   = build/eco/$(ECO_NAME)
 ECO_SOURCE  = $(ECO_BUILD)/source
-ECO_PATCHES = $(ECO_DIR)/rtl.patch
+ECO_PATCHES = $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch
 
 # The copy does not exist yet when make reads this, so its files are named
 # after those of the released top.
@@ -111,3 +111,54 @@ $(ECO_GDS): $(ECO_BUILD)/routed.def $(TOP_STREAM) $(TOP_FLOW)/gds.py
 	    -rd lefs='$(TECH_LEF) $(TOP_LEFS)' -rd gds='$(TOP_STREAM)' -rd out=$@ \
 	    -r $(TOP_FLOW)/gds.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; false; }
 	tail -2 $(ECO_BUILD)/gds.log
+
+# ----------------------------------------------------------------------------
+# Bench runs on the patched RTL and the ECO netlists
+# ----------------------------------------------------------------------------
+
+# The sign-off bench takes twelve runs. Its configuration of the ECO runs
+# switch_counts with eleven runs of release 1.0, and qam as an extra bench for
+# coverage and mutants only. This check runs both on the patched RTL and on
+# the synthesized and routed netlists of the patched top, with the slice's
+# netlists of release 1.0. On the RTL a probe bound into the switch
+# controller also checks each count edge, such as a swap in the cycle of a
+# clear, which the ports cannot tell apart from the clear acting a cycle
+# later.
+ECO_BENCH      = $(ECO_BUILD)/bench
+ECO_BENCH_RUNS = switch_counts qam
+ECO_BENCH_TB   = $(ECO_SOURCE)/tb/diveq_tb.sv
+
+ECO_BENCH_SYNTH = $(ECO_NETLIST) $(SLICE_NETLIST)
+ECO_BENCH_FINAL = $(SIGNOFF_OUT)/diveq_top_$(ECO_NAME)/layout/final.v $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
+
+.PHONY: eco-bench
+
+eco-bench: CHECK_DESIGN = designs/diveq_top_$(ECO_NAME).json
+eco-bench: eco-source
+	@mkdir -p $(ECO_BENCH)
+	@$(call require,$(CHECK_MODELS) $(ECO_BENCH_SYNTH) $(ECO_BENCH_FINAL))
+	@$(call design_files,$(ECO_BENCH)/design.f)
+	@{ printf '%s\n' $(CHECK_MODELS); cat $(ECO_BENCH)/design.f; printf '%s\n' $(ECO_BENCH_TB); } > $(ECO_BENCH)/rtl.f
+	@{ cat $(ECO_BENCH)/rtl.f; echo checks/count_probe.sv; } > $(ECO_BENCH)/probe.f
+	@printf '%s\n' $(CHECK_MODELS) $(ECO_BENCH_SYNTH) $(ECO_BENCH_TB) > $(ECO_BENCH)/synth.f
+	@printf '%s\n' $(CHECK_MODELS) $(ECO_BENCH_FINAL) $(ECO_BENCH_TB) > $(ECO_BENCH)/final.f
+	@passed=0; failed=0; \
+	for view in probe rtl synth final; do \
+	    for run in $(ECO_BENCH_RUNS); do \
+	        if [ $$view = probe ] && [ $$run != switch_counts ]; then continue; fi; \
+	        log=$(ECO_BENCH)/$${view}_$$run.log; \
+	        $(call check_simulate,$(ECO_BENCH)/$$view.f,diveq_tb) +test=$$run > $$log 2>&1; \
+	        $(call bench_passed,$$log,BENCH) > /dev/null; status=$$?; \
+	        if [ $$view = probe ]; then \
+	            grep '^COUNT PROBE' $$log; \
+	            grep -qx 'COUNT PROBE PASS' $$log || status=1; \
+	        fi; \
+	        if [ $$status -eq 0 ]; then \
+	            passed=$$((passed + 1)); echo "$$run on $$view passed"; \
+	        else \
+	            failed=$$((failed + 1)); echo "$$run on $$view FAILED"; tail -5 $$log; \
+	        fi; \
+	    done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
