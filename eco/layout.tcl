@@ -397,8 +397,10 @@ foreach inst [$block getInsts] {
 }
 
 # A new sink delays its leaf a little, which takes hold slack from the other
-# sinks of that leaf. Of the six nearest leaves with room, a new flip-flop
-# joins the one whose sinks have the most hold slack.
+# sinks of that leaf. Of the leaves with room that already reach near the
+# new flip-flop, it joins the one whose sinks have the most hold slack.
+set leaf_reach 30.0
+
 proc leaf_hold_slack {net} {
     set slack 1e9
     foreach iterm [$net getITerms] {
@@ -417,21 +419,40 @@ proc leaf_hold_slack {net} {
 }
 
 proc leaf_with_margin {iterm names} {
-    global block max_fanout
+    global block max_fanout leaf_reach
     lassign [pin_xy $iterm] x y
     set near {}
     foreach name $names {
         set net [$block findNet $name]
         if {[fanout $net] >= $max_fanout} continue
-        lassign [driver_xy $net] net_x net_y
-        lappend near [list [expr {abs($net_x - $x) + abs($net_y - $y)}] $net]
+        set distance {}
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            lassign [pin_xy $sink] sink_x sink_y
+            lappend distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        }
+        if {[llength $distance]} {
+            lappend near [list [tcl::mathfunc::min {*}$distance] $net]
+        }
+    }
+    set near [lsort -integer -index 0 $near]
+
+    # Only leaves that already reach within leaf_reach of the new sink, so
+    # that its clock wire stays short. Without one, the sink waits for a leaf
+    # of its own.
+    set reach [ord::microns_to_dbu $leaf_reach]
+    set candidates [lmap entry $near {expr {[lindex $entry 0] <= $reach ? $entry : [continue]}}]
+    if {![llength $candidates]} {
+        return "NULL"
     }
     set best "NULL"
     set best_slack 0
     read_hold_constraints
-    foreach entry [lrange [lsort -integer -index 0 $near] 0 5] {
+    foreach entry $candidates {
         set net [lindex $entry 1]
         set slack [leaf_hold_slack $net]
+        puts [format "Clock leaf for %s: %s at %.1f um, hold slack of its sinks %.3f ns" \
+            [[$iterm getInst] getName] [$net getName] [ord::dbu_to_microns [lindex $entry 0]] $slack]
         if {$best eq "NULL" || $slack > $best_slack} {
             set best $net
             set best_slack $slack
@@ -442,10 +463,10 @@ proc leaf_with_margin {iterm names} {
     return $best
 }
 
-# Each new flip-flop joins a leaf of its clock that has room. The
-# leaves are full where the tree was built to the fanout limit, so the new
-# flip-flops of a clock then share a new leaf buffer beside the nearest
-# leaf whose parent net has room.
+# Each new flip-flop joins a leaf of its clock that has room. Where the
+# nearby leaves are full, as the tree builds them to the fanout limit, the
+# waiting flip-flops of a clock share a new leaf buffer, a copy of the
+# nearest leaf buffer whose parent net has room, driven from that net.
 set clock_buffers 0
 foreach port [lsort -unique [lmap entry $clock_pins {lindex $entry 1}]] {
     set names [dict keys [dict filter $leaves value $port]]
@@ -680,66 +701,61 @@ report_stage "global route of the patch"
 # Repair where a class of limits is broken
 # ----------------------------------------------------------------------------
 
+global_route -start_incremental
+foreach inst [$block getInsts] {
+    dict set held [$inst getName] [$inst getPlacementStatus]
+}
 lassign [timing_figures $results/patch_hold_paths.txt] setup_slack hold_slack electrical
 puts [format "Before repair: setup %.3f ns, hold %.3f ns (flow constraints), %d slew, load or fanout violations" \
     $setup_slack $hold_slack $electrical]
 
+# Then each class of limits that the patch made worse than the start and
+# than its margin is repaired as the flow repairs it.
 set need_design [expr {$electrical > $start_electrical}]
 set need_setup  [expr {$setup_slack < min($start_setup, $setup_margin)}]
 set need_hold   [expr {$hold_slack < min($start_hold, $hold_margin)}]
 set repaired {}
-if {$need_design || $need_setup || $need_hold} {
-    global_route -start_incremental
-    foreach inst [$block getInsts] {
-        dict set held [$inst getName] [$inst getPlacementStatus]
-    }
-    if {$need_design} {
-        repair_design
-        lappend repaired design
-    }
-    if {$need_setup} {
-        repair_timing -setup -setup_margin $setup_margin
-        lappend repaired setup
-    }
-    if {$need_hold} {
-        read_hold_constraints
-        repair_timing -hold -hold_margin $hold_margin
-        read_sdc $::env(SDC_FILE)
-        set_propagated_clock [all_clocks]
-        lappend repaired hold
-    }
-
-    # Cells of the start keep their places, unless repair resized them.
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $start_cells $name] &&
-            [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $held $name]} {
-            $inst setPlacementStatus [dict get $held $name]
-        }
-        if {![dict exists $start_cells $name] && ![dict exists $placed $name]} {
-            foreach iterm [$inst getITerms] {
-                touch [$iterm getNet]
-            }
-        }
-        if {[dict exists $start_cells $name] &&
-            [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
-            foreach iterm [$inst getITerms] {
-                touch [$iterm getNet]
-            }
-        }
-    }
-    puts "Wires removed on [drop_wires] more nets"
-    global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
-    estimate_parasitics -global_routing
-    report_stage "global route, repaired ([join $repaired {, }])"
+if {$need_design} {
+    repair_design
+    lappend repaired design
 }
+if {$need_setup} {
+    repair_timing -setup -setup_margin $setup_margin
+    lappend repaired setup
+}
+if {$need_hold} {
+    read_hold_constraints
+    repair_timing -hold -hold_margin $hold_margin
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    lappend repaired hold
+}
+
+# Cells of the start keep their places, unless repair resized them.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] &&
+        [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $held $name]} {
+        $inst setPlacementStatus [dict get $held $name]
+    }
+    set start_master [expr {[dict exists $start_cells $name] ? [lindex [dict get $start_cells $name] 0] : ""}]
+    if {$start_master ne [[$inst getMaster] getName]} {
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+    }
+}
+puts "Wires removed on [drop_wires] more nets"
+global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
+estimate_parasitics -global_routing
+report_stage "global route[expr {[llength $repaired] ? ", repaired ([join $repaired {, }])" : ""}]"
 puts "Repair: [expr {[llength $repaired] ? [join $repaired {, }] : {none needed}}]"
 
 # ----------------------------------------------------------------------------
@@ -747,6 +763,60 @@ puts "Repair: [expr {[llength $repaired] ? [join $repaired {, }] : {none needed}
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $results/eco_route_drc.rpt -verbose 1
+
+# The new cells were sized by synthesis without wires, and they stand where
+# the locked layout left room, so some drive long nets. On the extracted
+# wires, a new cell whose output slew at the slow corner passes 30% of the
+# Liberty limit, the target of the slice's own repair, takes the next drive
+# strength of its function, and the nets round it are routed again.
+set patch_slew_target [expr {0.30 * 2.5074}]
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set stronger_cells {}
+foreach inst $new_cells {
+    set master [$inst getMaster]
+    if {[$master isSequential] || ![regexp {^(.*)_(\d+)$} [$master getName] -> base drive]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew eq "" || $slew <= $patch_slew_target} continue
+        foreach stronger {2 4 8} {
+            set bigger [$db findMaster ${base}_$stronger]
+            if {$stronger > $drive && $bigger ne "NULL"} {
+                puts [format "Stronger drive: %s %s to %s, slew %.3f ns" [$inst getName] [$master getName] \
+                    [$bigger getName] $slew]
+                lappend stronger_cells $inst
+                break
+            }
+        }
+        if {[lindex $stronger_cells end] eq $inst} {
+            $inst swapMaster $bigger
+        }
+    }
+}
+puts "New cells given a stronger drive: [llength $stronger_cells]"
+if {[llength $stronger_cells]} {
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+        if {$inst ni $stronger_cells} {
+            dict set held [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $stronger_cells {
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {$inst ni $stronger_cells} {
+            $inst setPlacementStatus [dict get $held [$inst getName]]
+        }
+    }
+    puts "Wires removed on [drop_wires] nets round the stronger cells"
+    global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
+    detailed_route -output_drc $results/eco_route_drc.rpt -verbose 1
+}
 
 # Fill cells go back where they stood, unless a new cell stands there now, and
 # new fill cells close the remaining gaps.
