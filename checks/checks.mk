@@ -11,6 +11,9 @@ CHECK_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(SLICE_SRAM).v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                    $(TOP_FIFO).v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
+# Design description whose RTL the checks simulate
+CHECK_DESIGN ?= designs/diveq_top.json
+
 # Synthesized netlists of both levels
 CHECK_SLICE_SYNTH ?= $(SLICE_NETLIST)
 CHECK_TOP_SYNTH   ?= $(TOP_NETLIST)
@@ -39,7 +42,7 @@ bench_passed = grep -v 'warning' $(1); grep -qx '$(2) PASS' $(1) && ! grep -q '$
 # $(call design_files,FILE LIST) writes the RTL files that the design
 # description lists.
 design_files = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-               designs/diveq_top.json > $(1)
+               $(CHECK_DESIGN) > $(1)
 
 # Netlist and estimated parasitics of each level, written from its layout
 CHECK_SLICE_VIEWS = $(CHECK_BUILD)/eq_slice
@@ -70,7 +73,7 @@ XSTATE_TOP_NETLIST   ?= $(CHECK_TOP_SYNTH)
 
 check-xstate:
 	@mkdir -p $(XSTATE_BUILD)
-	@$(call require,designs/diveq_top.json $(CHECK_MODELS) $(XSTATE_SLICE_NETLIST) $(XSTATE_TOP_NETLIST))
+	@$(call require,$(CHECK_DESIGN) $(CHECK_MODELS) $(XSTATE_SLICE_NETLIST) $(XSTATE_TOP_NETLIST))
 	@$(call design_files,$(XSTATE_BUILD)/rtl.f)
 	@printf '%s\n' $(CHECK_MODELS) checks/xstate.sv >> $(XSTATE_BUILD)/rtl.f
 	@printf '%s\n' $(CHECK_MODELS) $(XSTATE_SLICE_NETLIST) $(XSTATE_TOP_NETLIST) checks/xstate.sv \

@@ -10,10 +10,10 @@ CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
 # A step that runs longer than this fails.
 CI_STEP_SECONDS = 1800
 
-CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-eq_slice ci-equivalence-eq_slice \
+CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-eq_slice ci-equivalence-eq_slice \
            ci-early-eq_slice ci-early-diveq_top ci-diveq_top
 
-.PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top
+.PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top
 
 # ----------------------------------------------------------------------------
 # Steps in order
@@ -84,6 +84,13 @@ ci-signoff-eq_slice:
 ci-signoff-diveq_top:
 	@mkdir -p $(CI_BUILD)
 	@$(call ci_signoff,signoff/diveq_top.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff_diveq_top,$(CI_BUILD)/signoff_diveq_top.log)
+
+# The ECO of release 1.1 runs on the patched copy of the sources.
+CI_ECO_CHECKS = lock,design,bench,mutants
+
+ci-signoff-eco: eco-source
+	@mkdir -p $(CI_BUILD)
+	@$(call ci_signoff,signoff/$(ECO_SIGNOFF).toml --only $(CI_ECO_CHECKS) --out $(CI_BUILD)/signoff_eco,$(CI_BUILD)/signoff_eco.log)
 
 # ----------------------------------------------------------------------------
 # Placed slice against the RTL

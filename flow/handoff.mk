@@ -12,9 +12,19 @@ HANDOFF_WORK = build/handoff_work
 # ----------------------------------------------------------------------------
 
 # Netlists, DEF and parasitics are those that the sign-off command exported
-# and extracted. The GDS are the ones that it judged.
+# and extracted. The GDS are the ones that it judged. Release 1.1 hands off
+# the top after its ECO; HANDOFF_RELEASE=1.0 hands off the top as released
+# before it. The slice is the same in both.
+HANDOFF_RELEASE ?= 1.1
+
 HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/eq_slice_full
+ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/diveq_top
+HANDOFF_TOP_GDS       = $(TOP_GDS)
+else
+HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/diveq_top_$(ECO_NAME)
+HANDOFF_TOP_GDS       = $(ECO_GDS)
+endif
 HANDOFF_REPORTS       = $(HANDOFF_SLICE_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
 
 HANDOFF_CORNERS   = slow typ fast
@@ -44,7 +54,7 @@ handoff_flat_libs  = $(call handoff_slice_libs,$(1)) $(call handoff_sram,$(TOP_F
 # Sources of the files that are handed off as they are
 HANDOFF_SOURCE_eq_slice.gds  = $(SLICE_BUILD)/signoff/eq_slice.gds
 HANDOFF_SOURCE_eq_slice.v    = $(HANDOFF_SLICE_SIGNOFF)/layout/final.v
-HANDOFF_SOURCE_diveq_top.gds = $(TOP_GDS)
+HANDOFF_SOURCE_diveq_top.gds = $(HANDOFF_TOP_GDS)
 HANDOFF_SOURCE_diveq_top.v   = $(HANDOFF_TOP_SIGNOFF)/layout/final.v
 
 HANDOFF_INPUTS = $(HANDOFF_REPORTS) \
@@ -81,7 +91,7 @@ $(HANDOFF_STAMP): FORCE
 	@python3 flow/handoff/signed_off.py $(addprefix --report ,$(HANDOFF_REPORTS)) \
 	    --same $(HANDOFF_SOURCE_eq_slice.gds) $(SLICE_BUILD)/eq_slice.gds \
 	    --stamp $(SLICE_VIEWS)/routed.stamp $(SLICE_BUILD)/final.def $(SLICE_BUILD)/signoff/final.def
-	$(call write_stamp,$(HANDOFF_INPUTS),$(HANDOFF_CORNERS) $(HANDOFF_MODES))
+	$(call write_stamp,$(HANDOFF_INPUTS),$(HANDOFF_RELEASE) $(HANDOFF_CORNERS) $(HANDOFF_MODES))
 	@mkdir -p $(HANDOFF)
 
 # Files as the sign-off left them
@@ -168,5 +178,6 @@ $(HANDOFF_WORK)/flat_%.txt: $(HANDOFF)/diveq_top_flat.v $(HANDOFF)/diveq_top_%.s
 # while the files stay.
 $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) \
                          $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/flat_$(mode).txt) FORCE
-	python3 flow/handoff/manifest.py --folder $(HANDOFF) --out $@ $(addprefix --report ,$(HANDOFF_REPORTS)) \
+	python3 flow/handoff/manifest.py --folder $(HANDOFF) --out $@ --release $(HANDOFF_RELEASE) \
+	    $(addprefix --report ,$(HANDOFF_REPORTS)) \
 	    $(HANDOFF_FILES)

@@ -7,11 +7,12 @@ SIGNOFF_OUT = build/signoff
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS =
 
-.PHONY: signoff signoff-eq_slice signoff-diveq_top
+.PHONY: signoff signoff-eq_slice signoff-diveq_top signoff-eco checks-eco
 
 # The slice runs whole first, since the top's levels check reads its report.
-# make -k signoff goes on past a failing level, so every result is seen.
-signoff: signoff-eq_slice signoff-diveq_top checks
+# The ECO of release 1.1 follows the released top, one run at a time. make -k
+# signoff goes on past a failing level, so every result is seen.
+signoff: signoff-eq_slice signoff-diveq_top signoff-eco checks checks-eco
 
 signoff-eq_slice: signoff-files-eq_slice views-eq_slice
 	@mkdir -p $(SIGNOFF_OUT)
@@ -42,3 +43,30 @@ signoff: LATENCY_SLICE_NETLIST = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
 signoff: LATENCY_TOP_NETLIST   = $(SIGNOFF_OUT)/diveq_top/layout/final.v
 signoff: SCAN_SLICE_NETLIST    = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
 signoff: SCAN_TOP_NETLIST      = $(SIGNOFF_OUT)/diveq_top/layout/final.v
+
+# ----------------------------------------------------------------------------
+# ECO of release 1.1
+# ----------------------------------------------------------------------------
+
+ECO_SIGNOFF = diveq_top_$(ECO_NAME)
+
+signoff-eco: signoff-eq_slice eco-gds
+	signoff run signoff/$(ECO_SIGNOFF).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(ECO_SIGNOFF) \
+	    > $(SIGNOFF_OUT)/$(ECO_SIGNOFF).log 2>&1 || { tail -30 $(SIGNOFF_OUT)/$(ECO_SIGNOFF).log; false; }
+	tail -1 $(SIGNOFF_OUT)/$(ECO_SIGNOFF).log
+
+# The same own checks on the patched top: four-state on its RTL and routed
+# netlist, latency, flat timing on the sign-off's parasitics, and scan shift
+# through the chains as the ECO left them. The slice is that of release 1.0.
+ECO_FINAL = $(SIGNOFF_OUT)/$(ECO_SIGNOFF)/layout/final.v
+
+checks-eco: eco-source
+	$(MAKE) --no-print-directory check-xstate check-latency check-flat-timing check-scan-shift \
+	    CHECK_BUILD=build/checks_eco CHECK_DESIGN=designs/$(ECO_SIGNOFF).json \
+	    XSTATE_SLICE_NETLIST=$(SIGNOFF_OUT)/eq_slice_full/layout/final.v XSTATE_TOP_NETLIST=$(ECO_FINAL) \
+	    LATENCY_SLICE_NETLIST=$(SIGNOFF_OUT)/eq_slice_full/layout/final.v LATENCY_TOP_NETLIST=$(ECO_FINAL) \
+	    FLAT_SLICE_NETLIST=$(SIGNOFF_OUT)/eq_slice_full/layout/final.v FLAT_TOP_NETLIST=$(ECO_FINAL) \
+	    FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/eq_slice_full/parasitics/CORNER.spef \
+	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/$(ECO_SIGNOFF)/parasitics/CORNER.spef \
+	    SCAN_SLICE_NETLIST=$(SIGNOFF_OUT)/eq_slice_full/layout/final.v SCAN_TOP_NETLIST=$(ECO_FINAL) \
+	    SCAN_TOP_CHAINS=$(ECO_BUILD)/scan_chains.txt

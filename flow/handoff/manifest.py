@@ -27,6 +27,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the manifest of the hand-off folder.")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--out", required=True, help="manifest, inside the folder")
+    parser.add_argument("--release", required=True, help="release that the views belong to")
     parser.add_argument("--report", action="append", default=[], help="record of a sign-off run")
     parser.add_argument("files", nargs="+", help="names of the hand-off files")
     arguments = parser.parse_args()
@@ -46,7 +47,7 @@ def main():
     commit = git("rev-parse", "HEAD").strip()
     changes = [line[3:] for line in git("status", "--porcelain").splitlines()]
 
-    lines = [f"commit     {commit}"]
+    lines = [f"release    {arguments.release}", f"commit     {commit}"]
     if changes:
         lines.append(f"work tree  not clean, {len(changes)} paths changed or untracked:")
         lines += [f"           {path}" for path in changes]
