@@ -148,7 +148,7 @@ eco-bench: eco-source
 	        if [ $$view = probe ] && [ $$run != switch_counts ]; then continue; fi; \
 	        log=$(ECO_BENCH)/$${view}_$$run.log; \
 	        $(call check_simulate,$(ECO_BENCH)/$$view.f,diveq_tb) +test=$$run > $$log 2>&1; \
-	        $(call bench_passed,$$log,BENCH) > /dev/null; status=$$?; \
+	        { $(call bench_passed,$$log,BENCH); } > /dev/null; status=$$?; \
 	        if [ $$view = probe ]; then \
 	            grep '^COUNT PROBE' $$log; \
 	            grep -qx 'COUNT PROBE PASS' $$log || status=1; \

@@ -12,7 +12,7 @@ SIGNOFF_ARGS =
 # The slice runs whole first, since the top's levels check reads its report.
 # The ECO of release 1.1 follows the released top, one run at a time. make -k
 # signoff goes on past a failing level, so every result is seen.
-signoff: signoff-eq_slice signoff-diveq_top signoff-eco checks checks-eco
+signoff: signoff-eq_slice signoff-diveq_top signoff-eco checks checks-eco eco-bench
 
 signoff-eq_slice: signoff-files-eq_slice views-eq_slice
 	@mkdir -p $(SIGNOFF_OUT)
