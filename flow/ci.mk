@@ -51,7 +51,7 @@ ci:
 # Commands and kits
 # ----------------------------------------------------------------------------
 
-CI_COMMANDS = $(TOOL_COMMANDS) signoff openroad yosys verilator python3 timeout realpath sha256sum cmp
+CI_COMMANDS = $(TOOL_COMMANDS) signoff openroad yosys verilator python3 timeout realpath sha256sum cmp patch
 CI_FOLDERS  = $(FLOW_HOME) $(PLATFORM_DIR) $(SRAM_VIEWS)
 
 ci-tools:
