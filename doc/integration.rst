@@ -333,8 +333,42 @@ after the release, and a frame that started earlier is dropped up to the
 next idle cycle. A frame must therefore start at the fifth edge or later,
 after at least one idle cycle.
 
-9. Open items
-=============
+9. Release 1.1
+==============
+
+Release 1.1 changes the behaviour of two ring registers and nothing else
+that the integrator sees. Each count of ``SWITCHES`` stops at 255, and
+``CLEAR`` bit 1 clears both counts (Interface, section 4.3). Both releases
+read ``ID`` as 0xD1E0. Software can tell them apart by writing ``CLEAR``
+with 0x2 and reading ``SWITCHES`` more than 2 us later: release 1.0 ignores
+the bit and keeps its counts.
+
+The change is an ECO on the routed top of release 1.0. The slices, their
+views and their GDS are those of release 1.0. The top keeps its outline,
+ports, pin shapes, pin order, the place of every cell and its clock tree,
+which the sign-off of the ECO checks against the routed top of release 1.0.
+Its LEF abstract, constraints and port budgets are therefore unchanged, and
+its port timing passes the same budgets. The ECO adds 77 cells and removes
+30 (run e01). The following table gives the scan chains of the top, which
+grow by the six new flip-flops, with the shift length of each chain
+through the top and the four slices.
+
+===== ========== ========================== ==========================
+Chain Clock      Shift cycles, release 1.0  Shift cycles, release 1.1
+===== ========== ========================== ==========================
+0     core_clk   3,371                      3,371
+1     core_clk   3,375                      3,376
+2     core_clk   3,371                      3,375
+3     core_clk   3,368                      3,368
+4     ring_clk   841                        842
+===== ========== ========================== ==========================
+
+``make handoff`` writes the views of release 1.1. With
+``HANDOFF_RELEASE=1.0`` it writes those of release 1.0 from the same run,
+whose sign-off of the unpatched top passes as well.
+
+10. Open items
+==============
 
 Run m03 signed off this layout. It ran
 ``make -k signoff SIGNOFF_ARGS=--record`` from a clean build at commit

@@ -414,6 +414,15 @@ outputs the standby exactly. From the next symbol the roles are swapped and
 k is 0. During a crossfade no other switch starts and both slices train on
 the decisions unless the fade state holds the standby.
 
+Each swap of roles adds one to the carrier's count in ``SWITCHES``, in the
+cycle in which the roles change. From release 1.1 a count stops at 255
+instead of wrapping, and ``CLEAR`` bit 1 clears both counts (Interface,
+section 4.3). A swap in the cycle of a clear leaves its count at 1, and a
+core reset clears both counts. The command crosses from the ring as the
+other commands do, through a toggle, a two-stage synchronizer and an edge
+detector, so the counts are cleared at the fifth or sixth core clock edge
+after the top node takes word 3 of the write.
+
 7.4 Forced requests
 -------------------
 

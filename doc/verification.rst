@@ -91,6 +91,10 @@ Op   Meaning
 10   drive ``test_mode`` with ``data[0]``
 11   core reset pulse of 1 ns, fired ``data[15:8]`` cycles after the next
      soft symbol of carrier ``data[0]``, in the low phase of ``core_clk``
+12   ring read of address at hop that must return ``data`` or ``[15:0]``
+     exactly (release 1.1)
+13   the ``CLEAR`` write stamped in this cycle races the switches of the
+     carriers in ``data[1:0]`` (release 1.1)
 ==== ====================================================================
 
 Operation 11 is only used in test mode, where the reset port reaches the
@@ -183,7 +187,18 @@ deskew_change    a delay change on the standby and on the active branch of
                  forced swap, and that branch active again
 ring_hold        configuration held by the core through a long ring reset in
                  traffic, and the reset values taken after the release
+switch_counts    release 1.1: carrier 0 forced past 255 swaps; ``CLEAR``
+                 0x1, 0x2 and 0x3 in traffic; clears raced against swaps at
+                 255, of one carrier and of both at every offset round the
+                 clear's edge; ring resets that find the count toggle at 1,
+                 cut a ``CLEAR`` short or follow its word 3; a core reset that
+                 meets a ``CLEAR``
 ================ ================================================================
+
+For each race of operation 13 the bench measures the distance from the
+ring edge that takes word 3 to the east-port symbol with k = 64 of each
+raced carrier, and requires every cleared swap to lie before every counted
+one, with the boundary within one cycle.
 
 6. Two MACs
 ===========
@@ -499,3 +514,46 @@ request replaces it. The snapshots run then passes at both levels, and so
 do all twelve runs on the RTL and on the synthesized and routed netlists of
 run m03. Mutant 102 keeps its verdict with the fix, since the newer request
 now waits for the pipe and replaces the value in every case.
+
+9. Release 1.1
+==============
+
+Release 1.0's bench, model and vector files stay as released, and the
+sign-off of release 1.0 runs them on its RTL and netlists. The bench and
+model of release 1.1 are a patch that ``make eco-source`` applies to a copy,
+together with the RTL patch. The patched generator writes every run of
+release 1.0 exactly as before, and the new run ``switch_counts``.
+
+The sign-off bench takes twelve runs, so the configuration of the ECO runs
+the runs of release 1.0 but ``qam``, and ``switch_counts``. ``qam`` tests
+only the slicers, which the ECO leaves as they are, and it counts there for
+coverage and mutants as an extra bench. Where each run of release 1.1 runs
+is listed in the following table.
+
+================================== =================================================
+Where                              Runs
+================================== =================================================
+sign-off of the ECO, bench         the twelve runs on the patched RTL
+sign-off of the ECO, gatesim       the twelve runs on the resynthesized netlist and
+                                   on the routed ECO netlist, from random starts
+sign-off of the ECO, mutants and   the twelve runs and ``qam``
+coverage
+``make eco-bench``                 ``switch_counts`` and ``qam`` on the patched RTL,
+                                   the resynthesized netlist and the routed ECO
+                                   netlist with the slice's routed netlist; and
+                                   ``switch_counts`` on the RTL with the count probe
+CI                                 lock, design, bench and mutants of the ECO
+================================== =================================================
+
+The interface lets a clear act at the fifth or the sixth core edge after
+word 3, so at the ports a clear that wins over a swap in its own cycle looks
+like a clear that acts one edge later. A probe bound into the switch
+controller (``checks/count_probe.sv``) therefore checks every count edge on
+the RTL against the rules of the Interface, section 4.3, and requires at
+least one swap in the cycle of a clear and one at 255. In run e01 it saw 36
+clears, 5 swaps in the cycle of a clear and 6 swaps at 255 in
+``switch_counts``, and it failed on the RTL with the clear winning (5
+errors). Not run: the sixth
+edge case, which a simulation without delays never shows, and a clear in
+the first four cycles after a core reset, whose effect cannot be seen.
+

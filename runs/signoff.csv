@@ -17,6 +17,24 @@ diveq_top,setup_slack_ns,0.703583
 diveq_top,synth_cells,15137
 diveq_top,timed_endpoints,14596
 diveq_top,wire_length_um,1.23943e+06
+diveq_top_switch_counts,bench_cycles,56989
+diveq_top_switch_counts,bench_kbaud_min,22222
+diveq_top_switch_counts,bench_switch_cycles_carrier0_forced,1300
+diveq_top_switch_counts,bench_switch_cycles_carrier1_fade,2459
+diveq_top_switch_counts,bench_switch_cycles_max,2459
+diveq_top_switch_counts,cell_area_um2,309391
+diveq_top_switch_counts,core_area_um2,4.29795e+06
+diveq_top_switch_counts,die_area_um2,4.46408e+06
+diveq_top_switch_counts,excepted_endpoints,5226
+diveq_top_switch_counts,exceptions,13
+diveq_top_switch_counts,hold_slack_ns,0.052349
+diveq_top_switch_counts,max_delays_ns,47.5
+diveq_top_switch_counts,period_ns,7.5
+diveq_top_switch_counts,power_mw,192.054
+diveq_top_switch_counts,setup_slack_ns,0.703583
+diveq_top_switch_counts,synth_cells,15128
+diveq_top_switch_counts,timed_endpoints,14632
+diveq_top_switch_counts,wire_length_um,1.24578e+06
 eq_slice,bench_cycles,56989
 eq_slice,bench_kbaud_min,22222
 eq_slice,bench_switch_cycles_carrier0_forced,1300
