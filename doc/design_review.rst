@@ -148,8 +148,9 @@ C-1   A ring reset drops the ring's toggle of a         high     Already so in 1
                                                                  issues no command and that a clear acts once or
                                                                  not at all
 C-2   A clear and a role swap in one core cycle can     medium   A swap in the cycle of the clear leaves the count Bench run switch_counts (clears placed
-      lose the clear or the swap                                 at 1; the window in which the order is free is    round swaps), against the model
-                                                                 given in core clock edges after word 3
+      lose the clear or the swap                                 at 1; the window in which the order is free is    round swaps), against the model; the
+                                                                 given in core clock edges after word 3            count probe on the RTL (make eco-bench)
+                                                                                                                   for the same cycle
 C-3   Swaps between the value that a read returns and   medium   Stated in the interface: such swaps are counted   Not testable as a fault; the reading
       the following clear are counted in neither                 in neither reading. An exact read-and-clear       rules are checked by switch_counts
       reading                                                    would change the command that the change request
