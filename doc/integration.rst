@@ -347,8 +347,12 @@ The change is an ECO on the routed top of release 1.0. The slices, their
 views and their GDS are those of release 1.0. The top keeps its outline,
 ports, pin shapes, pin order, the place of every cell and its clock tree,
 which the sign-off of the ECO checks against the routed top of release 1.0.
-Its LEF abstract, constraints and port budgets are therefore unchanged, and
-its port timing passes the same budgets. The ECO adds 77 cells and removes
+Its LEF abstract is the same file as that of release 1.0, and its port
+timing passes the same budgets from the same constraint files. The SDC
+that ``make handoff`` writes differs only in the register that stands for
+the mean clock arrival, which the port delays take as their reference
+(section 2.3): the six new sinks moved the mean, so the core and ring
+references are other registers of the same clock (run m05). The ECO adds 77 cells and removes
 30 (run e01). The following table gives the scan chains of the top, which
 grow by the six new flip-flops, with the shift length of each chain
 through the top and the four slices.

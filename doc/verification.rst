@@ -553,7 +553,14 @@ the RTL against the rules of the Interface, section 4.3, and requires at
 least one swap in the cycle of a clear and one at 255. In run e01 it saw 36
 clears, 5 swaps in the cycle of a clear and 6 swaps at 255 in
 ``switch_counts``, and it failed on the RTL with the clear winning (5
-errors). Not run: the sixth
+errors).
+
+The mutant check of the ECO's configuration passed its bars in runs e01
+and m05. Its survivors all lie in the slice's RTL, which the ECO does not
+change: mutants 97, 102 and 106 are the top's survivors of section 8, and
+mutant 23 (``signs_agree`` of ``u_slice2`` never reset, ``slice_lms.sv``)
+is the mutant that the check of the top of release 1.0 proved equivalent
+in the same runs, on the same slice RTL. Not run: the sixth
 edge case, which a simulation without delays never shows, and a clear in
 the first four cycles after a core reset, whose effect cannot be seen.
 

@@ -2,15 +2,6 @@
 # ============================================================================
 # cone_patch.py : functional patch of changed register cones
 # ============================================================================
-"""Compares a resynthesized netlist with the netlist of a routed database and
-writes the cells that the database needs so that every register, macro input
-and output port computes what the new netlist computes.
-
-Both netlists are simulated on the same random values of their registers,
-ports and macro outputs, which are paired by name. A pin whose signature
-differs is changed; its new fan-in cone is copied, and stops at any net whose
-signature the database already holds.
-"""
 
 import argparse
 import fnmatch

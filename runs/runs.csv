@@ -29,3 +29,4 @@ m03,8a2c636,both,make signoff,0.429,0.000,0.074,2,0,,,"clean checkout, --record:
 t06,978eaa3,diveq_top,final,0.635,0.000,0.067,,0,,,"top round the s09 slice: die 3065.28 x 1459.08, ratio 2.10, strip 51.6%; estimated flat setup -0.068 on the north slices reset recovery, fixed by holding the core reset synchronizer at the centre (11f6d98)"
 m04,8ad039c,both,make signoff,0.429,0.000,0.074,2,0,,,"closing run of release 1.0: clean make -k signoff without --record; eq_slice SIGNOFF PASS (30, record compared), diveq_top SIGNOFF PASS (31); own checks pass; layouts identical to m03"
 e01,724b524,diveq_top,eco,0.704,0.000,0.052,,0,,,"release 1.1 ECO on the routed top of m04: 77 cells added, 30 removed, 0 resized or moved, 190 nets rerouted; SIGNOFF PASS (31) with --record; own checks on the ECO top pass; flat setup +0.429 hold +0.073"
+m05,b0f0ce7,all,make signoff,0.429,0.000,0.073,2,0,,,"closing run of release 1.1: clean make -k signoff; eq_slice SIGNOFF PASS (30), diveq_top 1.0 SIGNOFF PASS (31), ECO top SIGNOFF PASS (32), every record check compared; DEFs identical to m04 and e01; own checks and make eco-bench pass; 45 minutes"
