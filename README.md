@@ -59,6 +59,7 @@ Releases are named by commit.
 | Version | Commit | Closing run | Notes |
 |---|---|---|---|
 | 1.0 | 14479db | m04, a clean `make -k signoff` of 8ad039c (RTL of 8a2c636) | `doc/release_1.0.rst` |
+| 1.1 | 233c1e5 | m05, a clean `make -k signoff` of b0f0ce7 (RTL of 8a2c636 with the ECO's patch) | `doc/release_1.1.rst` |
 
 ## What is closed and what is open
 
