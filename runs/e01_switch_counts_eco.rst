@@ -64,7 +64,11 @@ layout was patched, as follows.
 =========
 
 The patch found 16 changed register pins, the D pins of both counts, and
-six new registers. It copied 70 gates of the new cones, and reused 33 nets
+six new registers. Signatures from random simulation only propose which
+cones changed and which nets of the layout can stand in for new ones; the
+sign-off's ``equiv`` check then proves the patched layout's netlist equal
+to the resynthesized one, register by register, so a cone that the
+signatures missed, or a net that they matched wrongly, would fail it. It copied 70 gates of the new cones, and reused 33 nets
 of the routed top where the new cones meet logic that the top already
 carries. The layout step removed 30 dead gates, hung the five new
 ``core_clk`` flip-flops on a new leaf buffer and the ``ring_clk`` one on a
