@@ -58,6 +58,11 @@ which the record of run e01 derives from the size of the change. The new
 bench run ``switch_counts`` passes on the patched RTL, on the resynthesized
 netlist and on the routed ECO netlist.
 
+``signoff run --release`` on the databases of m05 gave ``SIGNOFF PASS``
+with the release bars applied, for ``eq_slice`` (30 checks) and for the ECO
+top (32 checks). CI passed in a clean clone of commit 5dc4d29, nine steps
+in 15.8 minutes, the ECO's lock, design, bench and mutants among them.
+
 ``make handoff`` then wrote the 21 files of the hand-off of release 1.1
 from this run's databases; its manifest names release 1.1 and commit
 b0f0ce7, with a clean work tree.

@@ -71,6 +71,11 @@ port delays take as the reference of the mean clock arrival:
 for ``ring_clk``, and ``product_diversity_q[15]`` becomes
 ``product_main_i[9]`` of carrier 1's combiner for ``core_clk``.
 
+``signoff run --release`` on this run's databases gave ``SIGNOFF PASS``
+for ``eq_slice`` (30 checks) and for the ECO top (32 checks). At the
+release the sign-off leaves out the kit's extra DRC rules for a design of
+more than 10,000 cells, as its note says; the run above had them.
+
 3. Not checked
 ==============
 

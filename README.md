@@ -71,7 +71,9 @@ keeps the floorplan), and on the top of each release the four-state check,
 the latency check and the scan shift simulation on the routed netlists,
 and flat timing across both levels from the sign-off's extracted
 parasitics. `make eco-bench` passed in the same run, which took 45
-minutes.
+minutes. `signoff run --release` on its databases gave `SIGNOFF PASS` for
+the slice and the ECO top, and CI passed in a clean clone (nine steps,
+15.8 minutes).
 `signoff/pending` is empty.
 
 Release 1.1 adds saturating switch counts and `CLEAR` bit 1 as a
