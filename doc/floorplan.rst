@@ -444,6 +444,13 @@ Chain  Clock      Top flops     Length with slices
 4      ring_clk   249           841
 ====== ========== ============= ===================
 
+In release 1.1 the ECO adds its six new flip-flops to these chains, each
+just ahead of a flip-flop of its own clock near it, and leaves the order
+otherwise as it was. Chain 1 then holds 508 top flip-flops (3,376 with the
+slices), chain 2 holds 511 (3,375) and chain 4 holds 250 (842), as the
+scan shift simulation of run m05 shifted them (Integration Notes,
+section 9).
+
 Each block chain ends in ``u_slice3``, whose chain end reaches ``scan_out``
 through the feedthroughs of ``u_slice2``. A slice chain must end on a
 flip-flop that holds a known value from the moment reset is asserted, that
