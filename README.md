@@ -23,7 +23,8 @@ release 1.0, patched the routed top with the ECO of release 1.1 and signed
 off all three. Its record check compared every level with the figures
 recorded before (m03 for release 1.0, e01 for the ECO). The top figures are
 those of the ECO top, which is what release 1.1 hands off; the top of
-release 1.0 gave the same slack, drop and insertion figures in the same run.
+release 1.0 gave the same figures in the same run, within 1 ps of slack and
+insertion delay and 0.1 mW of power.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
