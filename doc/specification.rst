@@ -35,7 +35,9 @@ top      diveq_top    1         13,000       15,137       20,509   4 x RM_IHPSG1
 The slice stays below its estimate because the estimate allowed for the
 largest build of its range, and MACS = 3 is already the top of that range.
 The top's own logic came out larger than its estimate. Neither size was
-padded or cut to meet an estimate.
+padded or cut to meet an estimate. Release 1.1 changes only the top, by an ECO that
+adds 77 cells and removes 30 (run m05): 15,128 synthesized and 20,556
+placed cells.
 
 The data path of one carrier is as follows. Samples of both branches enter on
 the west edge and are written into one deskew FIFO per branch. A feeder reads
