@@ -35,8 +35,11 @@ LAYOUT_EXE = $(shell command -v laypnr)
 layout = $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # Hooks of the router's own for OpenROAD-flow-scripts, given on its command
-# line: the skew bound of the clock tree (CTS_MAX_SKEW).
-LAYOUT_FLOW_HOOKS = PRE_CTS_TCL=$(PROJECT_ROOT)/tools/cts_skew.tcl
+# line: the skew bound of the clock tree (CTS_MAX_SKEW). The slice of
+# release 1.2 also sets the slew that the leaves aim at (CTS_CLOCK_SLEW).
+CTS_HOOK          = tools/cts_skew.tcl
+CTS_HOOK_1_2      = tools/cts_slew.tcl
+LAYOUT_FLOW_HOOKS = PRE_CTS_TCL=$(PROJECT_ROOT)/$(CTS_HOOK)
 
 # $(handoff_layout) SCRIPT runs a session that writes hand-off views.
 HANDOFF_THREADS = 4
