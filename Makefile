@@ -35,6 +35,8 @@ include flow/signoff.mk
 include flow/handoff.mk
 include flow/bench_macs2.mk
 include eco/eco.mk
+include recovery/recovery.mk
+include checks/lockstep.mk
 
 # ============================================================================
 # Equalizer slice
@@ -64,7 +66,7 @@ SLICE_FLOORPLAN_SCRIPTS = $(SLICE_CONFIG) $(addprefix flow/eq_slice/,outline.py 
 SLICE_STAGE_SCRIPTS     = $(SLICE_CONFIG) flow/common/write_def.tcl flow/common/report_stage.tcl
 SLICE_PLACE_SCRIPTS     = $(SLICE_STAGE_SCRIPTS) flow/eq_slice/pre_resize.tcl \
                           flow/common/scan_stitch.tcl flow/common/place_repair.tcl
-SLICE_CTS_SCRIPTS       = $(SLICE_STAGE_SCRIPTS) flow/common/cts_repair.tcl tools/cts_skew.tcl
+SLICE_CTS_SCRIPTS       = $(SLICE_STAGE_SCRIPTS) flow/common/cts_repair.tcl $(CTS_HOOK)
 SLICE_GRT_SCRIPTS       = $(SLICE_STAGE_SCRIPTS) flow/eq_slice/global_route.tcl
 SLICE_ROUTE_SCRIPTS     = $(SLICE_STAGE_SCRIPTS)
 SLICE_VIEW_SCRIPTS      = $(SLICE_CONFIG) flow/common/write_views.tcl constraints/eq_slice_views.sdc
