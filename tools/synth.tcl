@@ -55,7 +55,13 @@ read_sdc {*}$sdc_dirs $::env(SYNTH_SDC)
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# A level may ask for a longer search (SYNTH_EFFORT), which maps the same
+# logic into less area.
+if {$::env(SYNTH_EFFORT) ne ""} {
+    synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+} else {
+    synthesize -stages $out_dir/stages
+}
 write_netlist $out_dir/$top.v
 
 report_results

@@ -17,10 +17,13 @@ TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
 # The first Liberty file sets the units, so the standard cells come first.
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
+# Effort of the mapping: empty for the default, or low, medium, high or max.
+SYNTH_EFFORT =
+
 synthesize = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
              SYNTH_LIBS='$(5)' SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_CELL_LEFS='$(6)' \
              SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_SDC_DIRS='/opt/signoff' \
-             SYNTH_THREADS='$(SYNTH_THREADS)' \
+             SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
              gatesyn tools/synth.tcl
 
 # ----------------------------------------------------------------------------
