@@ -17,9 +17,12 @@ REC_SLICE_BUILD = build/eq_slice_1_2
 REC_TOP_BUILD   = build/diveq_top_1_2
 
 # Each level runs the targets of its flow with its own folder, sources and
-# settings. The top reads the views and the stream of this slice.
+# settings. The top reads the views and the stream of this slice. The slice
+# is mapped with a longer search: the gated accumulator banks add about
+# 6,000 um2 of selection logic, which left the default mapping at 53.0%
+# starting utilization in the outline of release 1.1, and this one at 52.7%.
 REC_SLICE = $(MAKE) --no-print-directory SLICE_BUILD=$(REC_SLICE_BUILD) CTS_HOOK=$(CTS_HOOK_1_2) \
-            SLICE_CONFIG=flow/eq_slice/config_1_2.mk SLICE_RTL='$(REC_SLICE_RTL)'
+            SYNTH_EFFORT=high SLICE_CONFIG=flow/eq_slice/config_1_2.mk SLICE_RTL='$(REC_SLICE_RTL)'
 REC_TOP   = $(MAKE) --no-print-directory TOP_BUILD=$(REC_TOP_BUILD) TOP_RTL='$(REC_TOP_RTL)' \
             SLICE_ABSTRACT=$(REC_SLICE_BUILD)/abstract TOP_SLICE_GDS=$(REC_SLICE_BUILD)/eq_slice.gds
 
@@ -56,3 +59,50 @@ top-1_2: slice-1_2
 
 signoff-files-slice-1_2: slice-1_2
 	$(REC_SLICE) signoff-files-eq_slice
+
+# ----------------------------------------------------------------------------
+# Bench runs on the netlists of release 1.2
+# ----------------------------------------------------------------------------
+
+# The sign-off runs the twelve runs of the bench on the RTL and on the
+# synthesized and final netlists of each level. qam is an extra bench there,
+# for coverage and mutants only, so this check runs it on the RTL and on the
+# synthesized and final netlists of both levels together.
+REC_BENCH      = $(REC_BUILD)/bench
+REC_BENCH_RUNS = qam
+REC_BENCH_TB   = $(REC_SOURCE)/tb/diveq_tb.sv
+
+REC_BENCH_SYNTH = $(REC_TOP_BUILD)/synth/diveq_top.v $(REC_SLICE_BUILD)/synth/eq_slice.v
+REC_BENCH_FINAL = $(SIGNOFF_OUT)/$(REC_TOP_SIGNOFF)/layout/final.v $(SIGNOFF_OUT)/$(REC_SLICE_SIGNOFF)/layout/final.v
+
+.PHONY: bench-1_2
+
+bench-1_2: CHECK_DESIGN = designs/$(REC_TOP_SIGNOFF).json
+bench-1_2: recovery-source
+	@mkdir -p $(REC_BENCH)
+	@$(call require,$(CHECK_MODELS) $(REC_BENCH_SYNTH) $(REC_BENCH_FINAL))
+	@$(call design_files,$(REC_BENCH)/design.f)
+	@{ printf '%s\n' $(CHECK_MODELS); cat $(REC_BENCH)/design.f; printf '%s\n' $(REC_BENCH_TB); } > $(REC_BENCH)/rtl.f
+	@printf '%s\n' $(CHECK_MODELS) $(REC_BENCH_SYNTH) $(REC_BENCH_TB) > $(REC_BENCH)/synth.f
+	@printf '%s\n' $(CHECK_MODELS) $(REC_BENCH_FINAL) $(REC_BENCH_TB) > $(REC_BENCH)/final.f
+	@passed=0; failed=0; \
+	for view in rtl synth final; do \
+	    for run in $(REC_BENCH_RUNS); do \
+	        log=$(REC_BENCH)/$${view}_$$run.log; \
+	        $(call check_simulate,$(REC_BENCH)/$$view.f,diveq_tb) +test=$$run > $$log 2>&1; \
+	        if { $(call bench_passed,$$log,BENCH); } > /dev/null; then \
+	            passed=$$((passed + 1)); echo "$$run on $$view passed"; \
+	        else \
+	            failed=$$((failed + 1)); echo "$$run on $$view FAILED"; tail -5 $$log; \
+	        fi; \
+	    done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The runs with two MACs on the RTL of release 1.2
+.PHONY: bench-macs2-1_2
+
+bench-macs2-1_2: recovery-source
+	$(MAKE) --no-print-directory bench-macs2 MACS2_BUILD=$(REC_BUILD)/macs2 CHECK_DESIGN=designs/$(REC_TOP_SIGNOFF).json \
+	    MACS2_SOURCE=$(REC_SOURCE)/rtl/diveq_top.sv MACS2_BENCH=$(REC_BENCH_TB)
