@@ -37,6 +37,7 @@ include flow/bench_macs2.mk
 include eco/eco.mk
 include recovery/recovery.mk
 include checks/lockstep.mk
+include flow/power.mk
 
 # ============================================================================
 # Equalizer slice
@@ -94,7 +95,7 @@ slice_report = $(SLICE_FLOW) run RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG
 synth-eq_slice: $(SLICE_NETLIST)
 
 $(SLICE_BUILD)/synth.stamp: FORCE
-	$(call write_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(SLICE_LIBS),$(SLICE_RTL) $(SYNTH_DONT_USE))
+	$(call write_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(SLICE_LIBS),$(SLICE_RTL) $(SYNTH_DONT_USE)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT)))
 
 $(SLICE_NETLIST): $(SLICE_BUILD)/synth.stamp
 	rm -rf $(@D) && mkdir -p $(@D)

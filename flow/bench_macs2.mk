@@ -2,8 +2,12 @@
 # bench_macs2.mk : testbench runs of the design with two MACs
 # ============================================================================
 
-MACS2_BUILD = build/macs2
-MACS2_TOP   = $(MACS2_BUILD)/diveq_top.sv
+MACS2_BUILD  = build/macs2
+MACS2_TOP    = $(MACS2_BUILD)/diveq_top.sv
+
+# Sources of the runs: those of release 1.0 unless a release's copy is named
+MACS2_SOURCE = rtl/diveq_top.sv
+MACS2_BENCH  = tb/diveq_tb.sv
 MACS2_RUNS  = workload snapshots core_reset ring_reset
 MACS2_CASES = tests/cases
 
@@ -25,17 +29,17 @@ bench-macs2:
 	rm -rf $(MACS2_BUILD) && mkdir -p $(MACS2_BUILD)
 
 	sed -e 's/^\(    localparam int MACS *= \)3;/\12;/' \
-	    -e 's/^\(    eq_slice\) \(u_slice[0-3] (\)$$/\1 #(.MACS(MACS)) \2/' rtl/diveq_top.sv > $(MACS2_TOP)
+	    -e 's/^\(    eq_slice\) \(u_slice[0-3] (\)$$/\1 #(.MACS(MACS)) \2/' $(MACS2_SOURCE) > $(MACS2_TOP)
 	@test "$$(grep -c '^    localparam int MACS *= 2;' $(MACS2_TOP))" = 1 && \
 	    test "$$(grep -c '^    eq_slice #(.MACS(MACS)) u_slice[0-3] ($$' $(MACS2_TOP))" = 4 || \
-	    { echo "the MACS patch no longer applies to rtl/diveq_top.sv"; exit 1; }
+	    { echo "the MACS patch no longer applies to $(MACS2_SOURCE)"; exit 1; }
 
 	printf '%s\n' 'module macs_probe #(parameter int MACS = 0) ();' \
 	    '  initial $$display("slice %m: MACS %0d", MACS);' 'endmodule' \
 	    'bind eq_slice macs_probe #(.MACS(MACS)) macs_probe ();' > $(MACS2_BUILD)/macs_probe.sv
 	$(call design_files,$(MACS2_BUILD)/rtl.f)
-	{ printf '%s\n' $(CHECK_MODELS); sed 's#^rtl/diveq_top.sv$$#$(MACS2_TOP)#' $(MACS2_BUILD)/rtl.f; \
-	    printf '%s\n' tb/diveq_tb.sv $(MACS2_BUILD)/macs_probe.sv; } > $(MACS2_BUILD)/files.f
+	{ printf '%s\n' $(CHECK_MODELS); sed 's#^$(MACS2_SOURCE)$$#$(MACS2_TOP)#' $(MACS2_BUILD)/rtl.f; \
+	    printf '%s\n' $(MACS2_BENCH) $(MACS2_BUILD)/macs_probe.sv; } > $(MACS2_BUILD)/files.f
 
 	@passed=0; failed=0; \
 	for run in $(MACS2_RUNS); do \

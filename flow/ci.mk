@@ -10,10 +10,11 @@ CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
 # A step that runs longer than this fails.
 CI_STEP_SECONDS = 1800
 
-CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-eq_slice ci-equivalence-eq_slice \
-           ci-early-eq_slice ci-early-diveq_top ci-diveq_top
+CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
+           ci-eq_slice ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top ci-diveq_top
 
-.PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top
+.PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
+        ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top
 
 # ----------------------------------------------------------------------------
 # Steps in order
@@ -91,6 +92,17 @@ CI_ECO_CHECKS = lock,design,bench,mutants
 ci-signoff-eco: eco-source
 	@mkdir -p $(CI_BUILD)
 	@$(call ci_signoff,signoff/$(ECO_SIGNOFF).toml --only $(CI_ECO_CHECKS) --out $(CI_BUILD)/signoff_eco,$(CI_BUILD)/signoff_eco.log)
+
+# Both levels of release 1.2 run on their patched copy of the sources.
+CI_1_2_CHECKS = lock,design,bench,mutants
+
+ci-signoff-slice-1_2: recovery-source
+	@mkdir -p $(CI_BUILD)
+	@$(call ci_signoff,signoff/$(REC_SLICE_SIGNOFF).toml --only $(CI_1_2_CHECKS) --out $(CI_BUILD)/signoff_slice_1_2,$(CI_BUILD)/signoff_slice_1_2.log)
+
+ci-signoff-top-1_2: recovery-source
+	@mkdir -p $(CI_BUILD)
+	@$(call ci_signoff,signoff/$(REC_TOP_SIGNOFF).toml --only $(CI_1_2_CHECKS) --out $(CI_BUILD)/signoff_top_1_2,$(CI_BUILD)/signoff_top_1_2.log)
 
 # ----------------------------------------------------------------------------
 # Placed slice against the RTL

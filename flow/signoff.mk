@@ -7,12 +7,15 @@ SIGNOFF_OUT = build/signoff
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS =
 
-.PHONY: signoff signoff-eq_slice signoff-diveq_top signoff-eco checks-eco
+.PHONY: signoff signoff-eq_slice signoff-diveq_top signoff-eco checks-eco \
+        signoff-slice-1_2 signoff-top-1_2 checks-1_2
 
 # The slice runs whole first, since the top's levels check reads its report.
-# The ECO of release 1.1 follows the released top, one run at a time. make -k
-# signoff goes on past a failing level, so every result is seen.
-signoff: signoff-eq_slice signoff-diveq_top signoff-eco checks checks-eco eco-bench
+# The ECO of release 1.1 follows the released top, and release 1.2 follows
+# with its own slice and top, one run at a time. make -k signoff goes on past
+# a failing level, so every result is seen.
+signoff: signoff-eq_slice signoff-diveq_top signoff-eco signoff-slice-1_2 signoff-top-1_2 \
+         checks checks-eco checks-1_2 eco-bench bench-1_2 check-lockstep
 
 signoff-eq_slice: signoff-files-eq_slice views-eq_slice
 	@mkdir -p $(SIGNOFF_OUT)
@@ -70,3 +73,39 @@ checks-eco: eco-source
 	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/$(ECO_SIGNOFF)/parasitics/CORNER.spef \
 	    SCAN_SLICE_NETLIST=$(SIGNOFF_OUT)/eq_slice_full/layout/final.v SCAN_TOP_NETLIST=$(ECO_FINAL) \
 	    SCAN_TOP_CHAINS=$(ECO_BUILD)/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Release 1.2
+# ----------------------------------------------------------------------------
+
+REC_SLICE_SIGNOFF = eq_slice_1_2
+REC_TOP_SIGNOFF   = diveq_top_1_2
+
+signoff-slice-1_2: signoff-files-slice-1_2
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(REC_SLICE_SIGNOFF).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(REC_SLICE_SIGNOFF) \
+	    > $(SIGNOFF_OUT)/$(REC_SLICE_SIGNOFF).log 2>&1 || { tail -30 $(SIGNOFF_OUT)/$(REC_SLICE_SIGNOFF).log; false; }
+	tail -1 $(SIGNOFF_OUT)/$(REC_SLICE_SIGNOFF).log
+
+signoff-top-1_2: signoff-slice-1_2 top-1_2
+	signoff run signoff/$(REC_TOP_SIGNOFF).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(REC_TOP_SIGNOFF) \
+	    > $(SIGNOFF_OUT)/$(REC_TOP_SIGNOFF).log 2>&1 || { tail -30 $(SIGNOFF_OUT)/$(REC_TOP_SIGNOFF).log; false; }
+	tail -1 $(SIGNOFF_OUT)/$(REC_TOP_SIGNOFF).log
+
+# The own checks on the top of release 1.2 and its slice: four-state on the
+# RTL and the routed netlists, latency, utilization at the start, flat timing
+# on the sign-off's parasitics, and scan shift through every chain.
+REC_SLICE_FINAL = $(SIGNOFF_OUT)/$(REC_SLICE_SIGNOFF)/layout/final.v
+REC_TOP_FINAL   = $(SIGNOFF_OUT)/$(REC_TOP_SIGNOFF)/layout/final.v
+
+checks-1_2: recovery-source
+	$(MAKE) --no-print-directory check-xstate check-latency check-utilization check-flat-timing check-scan-shift \
+	    CHECK_BUILD=build/checks_1_2 CHECK_DESIGN=designs/$(REC_TOP_SIGNOFF).json \
+	    SLICE_BUILD=$(REC_SLICE_BUILD) TOP_BUILD=$(REC_TOP_BUILD) SLICE_ABSTRACT=$(REC_SLICE_BUILD)/abstract \
+	    XSTATE_SLICE_NETLIST=$(REC_SLICE_FINAL) XSTATE_TOP_NETLIST=$(REC_TOP_FINAL) \
+	    LATENCY_SLICE_NETLIST=$(REC_SLICE_FINAL) LATENCY_TOP_NETLIST=$(REC_TOP_FINAL) \
+	    FLAT_SLICE_NETLIST=$(REC_SLICE_FINAL) FLAT_TOP_NETLIST=$(REC_TOP_FINAL) \
+	    FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/$(REC_SLICE_SIGNOFF)/parasitics/CORNER.spef \
+	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/$(REC_TOP_SIGNOFF)/parasitics/CORNER.spef \
+	    SCAN_SLICE_NETLIST=$(REC_SLICE_FINAL) SCAN_TOP_NETLIST=$(REC_TOP_FINAL)
+
