@@ -12,12 +12,19 @@ HANDOFF_WORK = build/handoff_work
 # ----------------------------------------------------------------------------
 
 # Netlists, DEF and parasitics are those that the sign-off command exported
-# and extracted. The GDS are the ones that it judged. Release 1.1 hands off
-# the top after its ECO; HANDOFF_RELEASE=1.0 hands off the top as released
-# before it. The slice is the same in both.
-HANDOFF_RELEASE ?= 1.1
+# and extracted. The GDS are the ones that it judged. Release 1.2 hands off
+# its own slice and top. HANDOFF_RELEASE=1.1 hands off the top after the ECO
+# of 1.1, and 1.0 the top as released before it; both take the slice of 1.0.
+HANDOFF_RELEASE ?= 1.2
 
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(REC_SLICE_SIGNOFF)
+HANDOFF_SLICE_BUILD   = $(REC_SLICE_BUILD)
+HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(REC_TOP_SIGNOFF)
+HANDOFF_TOP_GDS       = $(REC_TOP_BUILD)/diveq_top.gds
+else
 HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/eq_slice_full
+HANDOFF_SLICE_BUILD   = $(SLICE_BUILD)
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/diveq_top
 HANDOFF_TOP_GDS       = $(TOP_GDS)
@@ -25,6 +32,8 @@ else
 HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/diveq_top_$(ECO_NAME)
 HANDOFF_TOP_GDS       = $(ECO_GDS)
 endif
+endif
+HANDOFF_SLICE_VIEWS   = $(HANDOFF_SLICE_BUILD)/abstract
 HANDOFF_REPORTS       = $(HANDOFF_SLICE_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
 
 HANDOFF_CORNERS   = slow typ fast
@@ -46,13 +55,13 @@ handoff_spef  = $(1)/parasitics/$(HANDOFF_KIT_$(2)).spef
 
 # The top's sessions read the slice views that its sign-off read.
 HANDOFF_SLICE_LEFS = $(TECH_LEF) $(SLICE_LEFS)
-HANDOFF_TOP_LEFS   = $(TECH_LEF) $(TOP_LEFS)
+HANDOFF_TOP_LEFS   = $(TECH_LEF) $(CELL_LEF) $(TOP_SRAM_DIR)/lef/$(TOP_FIFO).lef $(HANDOFF_SLICE_VIEWS)/eq_slice.lef
 handoff_slice_libs = $(call handoff_cells,$(1)) $(call handoff_sram,$(SLICE_SRAM),$(1))
-handoff_top_libs   = $(call handoff_cells,$(1)) $(call handoff_sram,$(TOP_FIFO),$(1)) $(SLICE_VIEWS)/eq_slice_$(1).lib
+handoff_top_libs   = $(call handoff_cells,$(1)) $(call handoff_sram,$(TOP_FIFO),$(1)) $(HANDOFF_SLICE_VIEWS)/eq_slice_$(1).lib
 handoff_flat_libs  = $(call handoff_slice_libs,$(1)) $(call handoff_sram,$(TOP_FIFO),$(1))
 
 # Sources of the files that are handed off as they are
-HANDOFF_SOURCE_eq_slice.gds  = $(SLICE_BUILD)/signoff/eq_slice.gds
+HANDOFF_SOURCE_eq_slice.gds  = $(HANDOFF_SLICE_BUILD)/signoff/eq_slice.gds
 HANDOFF_SOURCE_eq_slice.v    = $(HANDOFF_SLICE_SIGNOFF)/layout/final.v
 HANDOFF_SOURCE_diveq_top.gds = $(HANDOFF_TOP_GDS)
 HANDOFF_SOURCE_diveq_top.v   = $(HANDOFF_TOP_SIGNOFF)/layout/final.v
@@ -62,8 +71,8 @@ HANDOFF_INPUTS = $(HANDOFF_REPORTS) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(HANDOFF_SLICE_SIGNOFF),$(corner)) \
                      $(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),$(corner))) \
                  $(HANDOFF_SLICE_SIGNOFF)/layout/final.def $(HANDOFF_TOP_SIGNOFF)/layout/final.def \
-                 $(SLICE_VIEWS)/routed.stamp $(SLICE_VIEWS)/eq_slice.lef \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/eq_slice_$(corner).lib)
+                 $(HANDOFF_SLICE_VIEWS)/routed.stamp $(HANDOFF_SLICE_VIEWS)/eq_slice.lef \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/eq_slice_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Hand-off files
@@ -89,8 +98,8 @@ $(HANDOFF_STAMP): FORCE
 	    test -f $$file || { echo "handoff: $$file is missing; make signoff writes it"; exit 1; }; \
 	done
 	@python3 flow/handoff/signed_off.py $(addprefix --report ,$(HANDOFF_REPORTS)) \
-	    --same $(HANDOFF_SOURCE_eq_slice.gds) $(SLICE_BUILD)/eq_slice.gds \
-	    --stamp $(SLICE_VIEWS)/routed.stamp $(SLICE_BUILD)/final.def $(SLICE_BUILD)/signoff/final.def
+	    --same $(HANDOFF_SOURCE_eq_slice.gds) $(HANDOFF_SLICE_BUILD)/eq_slice.gds \
+	    --stamp $(HANDOFF_SLICE_VIEWS)/routed.stamp $(HANDOFF_SLICE_BUILD)/final.def $(HANDOFF_SLICE_BUILD)/signoff/final.def
 	$(call write_stamp,$(HANDOFF_INPUTS),$(HANDOFF_RELEASE) $(HANDOFF_CORNERS) $(HANDOFF_MODES))
 	@mkdir -p $(HANDOFF)
 
