@@ -24,7 +24,8 @@ REC_TOP_BUILD   = build/diveq_top_1_2
 REC_SLICE = $(MAKE) --no-print-directory SLICE_BUILD=$(REC_SLICE_BUILD) CTS_HOOK=$(CTS_HOOK_1_2) \
             SYNTH_EFFORT=high SLICE_CONFIG=flow/eq_slice/config_1_2.mk SLICE_RTL='$(REC_SLICE_RTL)'
 REC_TOP   = $(MAKE) --no-print-directory TOP_BUILD=$(REC_TOP_BUILD) TOP_RTL='$(REC_TOP_RTL)' \
-            SLICE_ABSTRACT=$(REC_SLICE_BUILD)/abstract TOP_SLICE_GDS=$(REC_SLICE_BUILD)/eq_slice.gds
+            SLICE_ABSTRACT=$(REC_SLICE_BUILD)/abstract TOP_SLICE_GDS=$(REC_SLICE_BUILD)/eq_slice.gds \
+            TOP_KEEP_PINS=$(ECO_BUILD)/routed.def
 
 .PHONY: recovery-source slice-1_2 top-1_2 signoff-files-slice-1_2
 
@@ -54,7 +55,9 @@ $(REC_SOURCE)/applied: $(REC_BUILD)/source.stamp
 slice-1_2: recovery-source
 	$(REC_SLICE) final-eq_slice views-eq_slice
 
-top-1_2: slice-1_2
+# The top keeps the pins of the top of release 1.1, whose routed DEF the
+# ECO writes.
+top-1_2: slice-1_2 eco-layout
 	$(REC_TOP) gds-diveq_top
 
 signoff-files-slice-1_2: slice-1_2

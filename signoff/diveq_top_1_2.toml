@@ -103,10 +103,23 @@ reason = "core values held under core_busy, copied by the ring node only while i
 # What release 1.2 keeps from release 1.1
 # ----------------------------------------------------------------------------
 
+# The top's own netlist is smaller in 1.2, so in the outline of 1.1 its
+# strip would start at 50.7%, outside the 51 to 53% of the specification. The
+# outline is therefore derived again at 52%, as for release 1.0: the strip,
+# and with it the die, is one row (3.78 um) lower, and the outline is not
+# kept. The pins keep the layer, shape and place of release 1.1, except that
+# the twenty pins of the north edge stand 3.78 um lower with that edge.
 [frozen]
 start  = "build/eco/switch_counts/routed.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 replaces the top of release 1.1 in place, so its outline, pins and pin order stay; logic, placement and clock tree are new"
+keep   = ["ports", "pins", "pin_order"]
+reason = "release 1.2 replaces the top of release 1.1; ports, pins and pin order stay, and the outline is derived again at 52% since the smaller netlist would start at 50.7% in the old one; logic, placement and clock tree are new"
+except = [
+    "ring_clk", "ring_rst_n", "ring_in_valid", "ring_out_valid",
+    "ring_in_data[0]", "ring_in_data[1]", "ring_in_data[2]", "ring_in_data[3]",
+    "ring_in_data[4]", "ring_in_data[5]", "ring_in_data[6]", "ring_in_data[7]",
+    "ring_out_data[0]", "ring_out_data[1]", "ring_out_data[2]", "ring_out_data[3]",
+    "ring_out_data[4]", "ring_out_data[5]", "ring_out_data[6]", "ring_out_data[7]",
+]
 
 # ----------------------------------------------------------------------------
 # Power target of release 1.2, 10% below the 192.1 mW of release 1.1 (run m05)

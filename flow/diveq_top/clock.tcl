@@ -76,6 +76,18 @@ puts "Clock trunk: $index buffers from the core_clk pin to the root at [ord::dbu
 # Trees
 # ----------------------------------------------------------------------------
 
+# A net behind a clock gate gets a tree only if it is listed. These trees are built first, so
+# that the main tree sees their delay behind each gate and brings the gate forward by it.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+if {[llength $gated_nets] > 0} {
+    clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_tree_cells -sink_clustering_size $clock_cluster
+}
+
 # The slices' clock pins are balanced by the insertion delay of their timing views.
 clock_tree_synthesis -clk_nets [list clock_root [[[$block findBTerm ring_clk] getNet] getName]] \
     -root_buf $clock_root_cell -buf_list $clock_tree_cells -sink_clustering_size $clock_cluster

@@ -190,7 +190,12 @@ source $flow_dir/../common/scan_swap.tcl
 # Pins, ties, grid and routing blockages
 # ----------------------------------------------------------------------------
 
-source $flow_dir/pins.tcl
+# A later release keeps the pins of a released top (KEEP_PINS_DEF).
+if {[info exists ::env(KEEP_PINS_DEF)]} {
+    source $flow_dir/pins_kept.tcl
+} else {
+    source $flow_dir/pins.tcl
+}
 source $flow_dir/ties.tcl
 source $flow_dir/pdn.tcl
 source $flow_dir/blockages.tcl

@@ -28,13 +28,13 @@ TOP_LEFS    = $(CELL_LEF) $(TOP_SRAM_DIR)/lef/$(TOP_FIFO).lef $(TOP_SLICE_LEF)
 TOP_NETLIST = $(TOP_BUILD)/synth/diveq_top.v
 TOP_GDS     = $(TOP_BUILD)/diveq_top.gds
 TOP_SCRIPTS = $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl lookup.tcl floorplan.tcl pins.tcl ties.tcl pdn.tcl blockages.tcl) \
-              flow/common/make_tracks.tcl
+              flow/common/make_tracks.tcl $(if $(TOP_KEEP_PINS),$(TOP_FLOW)/pins_kept.tcl $(TOP_KEEP_PINS))
 
 # The layout scripts take their settings from config.tcl and only these paths from make.
 TOP_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) \
              SLICE_LEF=$(TOP_SLICE_LEF) SLICE_SLOW_LIB=$(TOP_SLICE_SLOW) SLICE_FAST_LIB=$(TOP_SLICE_FAST) \
              NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) HOLD_SDC_FILE=$(TOP_HOLD_SDC) RESULTS_DIR=$(TOP_BUILD) \
-             $(layout)
+             $(if $(TOP_KEEP_PINS),KEEP_PINS_DEF=$(TOP_KEEP_PINS) )$(layout)
 
 .PHONY: synth-diveq_top floorplan-diveq_top place-diveq_top clock-diveq_top route-diveq_top gds-diveq_top \
         ci-diveq_top picture-diveq_top
