@@ -71,16 +71,27 @@ proc order_by_location {units start} {
 
 set clock_net(core) [[$block findBTerm core_clk] getNet]
 set clock_net(ring) [[$block findBTerm ring_clk] getNet]
+
+# A flip-flop behind a clock gate belongs to the clock that the gate takes.
+set domain_of [dict create [$clock_net(core) getName] core [$clock_net(ring) getName] ring]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set source [[$inst findITerm CLK] getNet]
+    if {![dict exists $domain_of [$source getName]]} {
+        error "scan: clock gate [$inst getName] takes neither core_clk nor ring_clk"
+    }
+    dict set domain_of [[[$inst findITerm GCLK] getNet] getName] [dict get $domain_of [$source getName]]
+}
+
 set flops(core) {}
 set flops(ring) {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm CLK] getNet]
-    foreach domain {core ring} {
-        if {$net eq $clock_net($domain)} {
-            lappend flops($domain) $inst
-        }
+    if {$net eq "NULL" || ![dict exists $domain_of [$net getName]]} {
+        error "scan: [$inst getName] has no clock of a chain"
     }
+    lappend flops([dict get $domain_of [$net getName]]) $inst
 }
 
 # A synchronizer's first stage is followed at once by its second, so that no chain runs from the
