@@ -11,7 +11,9 @@ Diversity Equalizer: Interface
 
 The ports of ``diveq_top`` are listed in the following table. Every input is
 sampled on the rising edge of its clock. The sample and symbol streams have
-no back-pressure.
+no back-pressure. Release 1.2 changes nothing that this document describes:
+every output of both levels carries the value of release 1.1 in every cycle,
+in functional mode, and ``ID`` reads 0xD1E0 in all three releases.
 
 ================== ===== ====== ========== ==================================================
 Port               Width Dir    Clock      Function

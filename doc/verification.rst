@@ -564,3 +564,21 @@ in the same runs, on the same slice RTL. Not run: the sixth
 edge case, which a simulation without delays never shows, and a clear in
 the first four cycles after a core reset, whose effect cannot be seen.
 
+The two verdicts on mutant 23 come from the sign-off's proof, not from the
+bench, which passes with the mutant in both configurations. After the runs
+the sign-off tries to prove each survivor equivalent within 31 s of CPU.
+On the top of release 1.0 the proof closed ("Property proved. Time = 16.48
+sec" in run m05, 20.31 s when run again, and its strict form in 0.82 s). On
+the ECO's model, whose switch controller is larger, both tries reached the
+limit without a verdict, and the sign-off counts a survivor that is still
+undecided as survived. The mutant's draw and text are the same in both
+configurations; the longer path that the ECO's report prints is that of the
+patched copy. The mutant cannot change an output: ``signs_agree`` feeds
+only the accumulators, whose gate opens only with ``round_active``, which the
+same reset clears and which rises only at a step-5 edge, where
+``signs_agree`` loads again. The proofs of the ECO's own mutant model, run
+without the time limit outside the sign-off, closed in its strict form in
+0.82 s and in the sign-off's form, with register correspondence added, in
+116 s. So no bench can detect it, and no bench file was added. Both
+configurations pass their bars either way (100% and 96.7% against 85%).
+
