@@ -37,7 +37,10 @@ largest build of its range, and MACS = 3 is already the top of that range.
 The top's own logic came out larger than its estimate. Neither size was
 padded or cut to meet an estimate. Release 1.1 changes only the top, by an ECO that
 adds 77 cells and removes 30 (run m05): 15,128 synthesized and 20,556
-placed cells.
+placed cells. Release 1.2 builds both levels again from the sources of 1.1
+with the changes of section 10: the slice has 16,187 synthesized and 20,103
+placed cells, the top 14,428 and 20,305, and the whole design 79,176 and
+100,717 (run m06).
 
 The data path of one carrier is as follows. Samples of both branches enter on
 the west edge and are written into one deskew FIFO per branch. A feeder reads
@@ -191,7 +194,10 @@ takes five words in each SRAM, and the working set and eight snapshots fit in
 The filter reads word s of the working set of the active bank in step s of
 every round of the counter, whether or not a symbol is being filtered. Every
 SRAM output is registered next to its macro with no logic in front of the
-register.
+register. From release 1.2 each such register loads only in the cycle after
+an access of its macro and in the first cycle after reset, since the
+macro's output changes only in an access; it holds the same value as before
+in every cycle.
 
 After core reset each slice writes the default set into the working set of
 both banks: tap 8 is 1.0 (I = 1024, Q = 0) and all other taps are 0. Bank 0
@@ -215,7 +221,14 @@ symbol adds no gradient. Otherwise, for every tap i::
     a_i = a_i + g_i
 
 The accumulators ``a_i`` are 24 bits wide for I and for Q, which holds 4095
-symbols of the largest gradient without overflow.
+symbols of the largest gradient without overflow. Each lane keeps the
+accumulators of its taps in the order of the steps. In release 1.0 they
+shift through six registers in every cycle of a round. From release 1.2
+the accumulators of every third step share a bank, a register of two
+entries for MACS = 3 (``STEPS / 3`` in general) that turns only in its
+steps, behind a clock gate of its own. Rounds are whole, so the front entry
+of the bank of step s is the accumulator of step s, and a one-hot select
+that turns with the step reads it.
 
 The gradient of symbol j is added in the round of symbol j + GRAD_DELAY, when
 the filter streams tap group s in step s. The error of symbol j is in the
@@ -533,6 +546,12 @@ eq_slice    1,497.12 x 544.32       814,912               827,000         52.0%
 diveq_top   3,059.52 x 1,459.08     4,464,084             4,540,000       52.0%
 =========== ======================= ===================== =============== ==========
 
+Release 1.2 keeps the slice's outline, whose netlist starts there at 52.7%.
+Its top's own netlist is smaller, and would start at 50.7% in the outline of
+1.1, so the top's strip is derived again at 52%: it is 75 rows (283.50 um)
+in place of 76, the die is 3,059.52 x 1,455.30 um (4,452,519 um2, ratio
+2.102), and the strip starts at 52.1% (run m06).
+
 The top's die ratio is 2.097, and its channels are 29.76 um (vertical) and
 30.00 um (horizontal).
 
@@ -551,3 +570,46 @@ Region                              Ceiling
 channel and multiplexer regions     45%
 open area east of the column        85%
 =================================== ===========
+
+10. Power
+=========
+
+Power is the sign-off's figure on the workload: the bench run ``workload``
+at 7.5 ns, the typical corner (1.20 V, 25 C), with the activity of a
+simulation of the routed netlist without cell delays, so glitch power is
+left out. Each slice of the top counts with the power of its own run.
+
+Release 1.2 draws less at the same function, timing and footprint. Its
+changes are in the RTL and in the clock tree, and leave every output of
+both levels as in release 1.1 in every cycle:
+
+- The slice's gradient accumulators are kept in three gated banks
+  (section 5.3) in place of a register that shifts in every cycle.
+- Registers that load on a condition (sample, decision and output
+  registers, readback request and result, epoch and step size of the
+  slice; the slicer's decision, the MSE pipeline and averages, the FIFO
+  registers, the snapshot, the force timers and the feeder's pointers of
+  the top) load behind clock gates on that condition, and the read
+  registers of the SRAMs only after an access of their macro.
+- The slice's clock tree aims its leaves at a slew of 0.18 ns, in place of
+  the libraries' 84 ps.
+
+Every gate is an integrated clock gate with the scan enable, so scan shift
+clocks every flip-flop. The power by class of both releases is given in the
+following table (runs m05 and m06).
+
+=============================== ============ ============ ============ ============
+Class (mW)                      Slice 1.1    Slice 1.2    Top 1.1      Top 1.2
+=============================== ============ ============ ============ ============
+Flip-flops                      18.34        12.98        12.92        8.88
+Clock network and gates         5.09         3.23         5.54         4.91
+Combinational                   7.63         8.47         2.76         2.19
+SRAM macros                     10.78        10.78        3.45         3.45
+Slices (4 x)                    n/a          n/a          167.38       141.87
+Total                           41.84        35.47        192.05       161.30
+=============================== ============ ============ ============ ============
+
+The SRAM power is that of the filter's reads, two a step of the active
+bank, at 39 pJ each. The goals of release 1.2 are 37.6 mW for the slice and
+172.8 mW for the top, 10% below release 1.1.
+

@@ -17,6 +17,24 @@ diveq_top,setup_slack_ns,0.703583
 diveq_top,synth_cells,15137
 diveq_top,timed_endpoints,14596
 diveq_top,wire_length_um,1.23943e+06
+diveq_top_1_2,bench_cycles,56989
+diveq_top_1_2,bench_kbaud_min,22222
+diveq_top_1_2,bench_switch_cycles_carrier0_forced,1300
+diveq_top_1_2,bench_switch_cycles_carrier1_fade,2459
+diveq_top_1_2,bench_switch_cycles_max,2459
+diveq_top_1_2,cell_area_um2,312512
+diveq_top_1_2,core_area_um2,4.28652e+06
+diveq_top_1_2,die_area_um2,4.45252e+06
+diveq_top_1_2,excepted_endpoints,5296
+diveq_top_1_2,exceptions,13
+diveq_top_1_2,hold_slack_ns,0.08514
+diveq_top_1_2,max_delays_ns,47.5
+diveq_top_1_2,period_ns,7.5
+diveq_top_1_2,power_mw,161.303
+diveq_top_1_2,setup_slack_ns,0.431301
+diveq_top_1_2,synth_cells,14420
+diveq_top_1_2,timed_endpoints,14660
+diveq_top_1_2,wire_length_um,1.22138e+06
 diveq_top_switch_counts,bench_cycles,56989
 diveq_top_switch_counts,bench_kbaud_min,22222
 diveq_top_switch_counts,bench_switch_cycles_carrier0_forced,1300
@@ -53,3 +71,21 @@ eq_slice,setup_slack_ns,0.423531
 eq_slice,synth_cells,15830
 eq_slice,timed_endpoints,18756
 eq_slice,wire_length_um,1.06801e+06
+eq_slice_1_2,bench_cycles,56989
+eq_slice_1_2,bench_kbaud_min,22222
+eq_slice_1_2,bench_switch_cycles_carrier0_forced,1300
+eq_slice_1_2,bench_switch_cycles_carrier1_fade,2459
+eq_slice_1_2,bench_switch_cycles_max,2459
+eq_slice_1_2,cell_area_um2,353545
+eq_slice_1_2,core_area_um2,787196
+eq_slice_1_2,die_area_um2,814912
+eq_slice_1_2,excepted_endpoints,988
+eq_slice_1_2,exceptions,8
+eq_slice_1_2,hold_slack_ns,0.096024
+eq_slice_1_2,max_delays_ns,9.5
+eq_slice_1_2,period_ns,7.5
+eq_slice_1_2,power_mw,35.4664
+eq_slice_1_2,setup_slack_ns,0.23778
+eq_slice_1_2,synth_cells,16183
+eq_slice_1_2,timed_endpoints,18822
+eq_slice_1_2,wire_length_um,1.13614e+06
