@@ -109,3 +109,14 @@ bench-1_2: recovery-source
 bench-macs2-1_2: recovery-source
 	$(MAKE) --no-print-directory bench-macs2 MACS2_BUILD=$(REC_BUILD)/macs2 CHECK_DESIGN=designs/$(REC_TOP_SIGNOFF).json \
 	    MACS2_SOURCE=$(REC_SOURCE)/rtl/diveq_top.sv MACS2_BENCH=$(REC_BENCH_TB)
+
+# ----------------------------------------------------------------------------
+# Picture of the routed top of release 1.2 for the README, committed with
+# this rule as its generator
+# ----------------------------------------------------------------------------
+
+doc/layout_1_2.png: $(REC_TOP_BUILD)/routed.def $(TOP_FLOW)/picture.tcl
+	LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_NETS=all PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF=$(REC_SLICE_BUILD)/abstract/eq_slice.lef \
+	    SLICE_SLOW_LIB= SLICE_FAST_LIB= openroad -no_splash -exit $(TOP_FLOW)/picture.tcl \
+	    > $(REC_TOP_BUILD)/picture.log 2>&1 || { tail -20 $(REC_TOP_BUILD)/picture.log; false; }

@@ -30,3 +30,13 @@ t06,978eaa3,diveq_top,final,0.635,0.000,0.067,,0,,,"top round the s09 slice: die
 m04,8ad039c,both,make signoff,0.429,0.000,0.074,2,0,,,"closing run of release 1.0: clean make -k signoff without --record; eq_slice SIGNOFF PASS (30, record compared), diveq_top SIGNOFF PASS (31); own checks pass; layouts identical to m03"
 e01,724b524,diveq_top,eco,0.704,0.000,0.052,,0,,,"release 1.1 ECO on the routed top of m04: 77 cells added, 30 removed, 0 resized or moved, 190 nets rerouted; SIGNOFF PASS (31) with --record; own checks on the ECO top pass; flat setup +0.429 hold +0.073"
 m05,b0f0ce7,all,make signoff,0.429,0.000,0.073,2,0,,,"closing run of release 1.1: clean make -k signoff; eq_slice SIGNOFF PASS (30), diveq_top 1.0 SIGNOFF PASS (31), ECO top SIGNOFF PASS (32), every record check compared; DEFs identical to m04 and e01; own checks and make eco-bench pass; 45 minutes"
+p02-r00,3c1f428,eq_slice,final,0.505,0.000,0.091,2,0,349931,19779,"release 1.1 RTL through the release 1.2 flow (folders and settings before 3c1f428, uncommitted): DEF equal to release 1.0's; workload power 41.84 mW"
+p02-r01,3c1f428,eq_slice,final,0.414,0.000,0.097,,0,362376,20881,"RTL patch with the accumulator register file, tree as in 1.1 (uncommitted, committed in 3c1f428 with the slew setting): 35.77 mW; starting utilization 53.7%"
+p04-e1,3c1f428,eq_slice,final,0.559,0.000,0.100,4,0,362399,20831,"r01 with repair slew to 50% of the limit: 36.03 mW, dropped"
+p04-e2,3c1f428,eq_slice,final,0.413,0.000,0.053,1,0,367920,21615,"r01 with repair slew to 20% of the limit: 36.26 mW, dropped"
+p04-e3,3c1f428,eq_slice,final,0.465,0.000,0.085,9,0,361245,20929,"r01 with leaves aimed at 0.25 ns: 34.97 mW, tree skew 336 ps over the 0.3 ns bound, dropped"
+p04-e4,3c1f428,eq_slice,final,0.390,0.000,0.090,9,0,359598,20916,"r01 with leaves aimed at 0.18 ns: 35.08 mW, skew 261 ps, taken"
+p04-e5,3c1f428,eq_slice,final,0.170,0.000,0.094,10,0,358642,20932,"e4 then power recovery by sizing: 35.04 mW for 0.22 ns of setup slack, dropped"
+p03,2247eec,eq_slice,final,0.352,0.000,0.095,9,0,353545,20103,"three accumulator banks and the longer synthesis search: starting utilization 52.7%, 35.47 mW"
+p05,35c4b08,diveq_top,final,0.408,0.000,0.065,,0,,,"1.2 top with the pins of 1.1, the strip derived again (die 1455.30 high) and the gated trees built first; flat skew 0.355 ns (0.885 with the gated nets listed with the main tree); scan stitching of gated flip-flops fixed in the next commit"
+p06,2f960d1,both 1.2,signoff --record,0.431,0.000,0.085,9,0,,,"recording sign-off of the 1.2 slice (SIGNOFF PASS, 30 checks, 35.47 mW, setup +0.238 ns) and the 1.2 top (SIGNOFF PASS, 31 checks, 161.30 mW, setup +0.431 ns, hold +0.085 ns) on the development build; figures written to runs/signoff.csv"
