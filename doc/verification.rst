@@ -582,3 +582,77 @@ without the time limit outside the sign-off, closed in its strict form in
 116 s. So no bench can detect it, and no bench file was added. Both
 configurations pass their bars either way (100% and 96.7% against 85%).
 
+
+10. Release 1.2
+===============
+
+Release 1.2 changes the RTL of both levels for power and leaves every output
+as in release 1.1 in every cycle. Its RTL is a patch, ``recovery/rtl.patch``,
+that ``make recovery-source`` applies to a copy of the sources of release
+1.1; the bench, model and vector files are those of release 1.1, unchanged.
+Where each run of release 1.2 runs is listed in the following table.
+
+================================== =================================================
+Where                              Runs
+================================== =================================================
+sign-off of the 1.2 slice and top, the twelve runs of release 1.1 on the 1.2 RTL
+bench
+sign-off of both, gatesim          the twelve runs on the synthesized and the
+                                   routed netlist of the level, from random starts
+sign-off of both, mutants and      the twelve runs and ``qam``
+coverage
+``make bench-1_2``                 ``qam`` on the 1.2 RTL and on the synthesized
+                                   and routed netlists of both levels together;
+                                   ``core_reset`` on the RTL with the reset probe
+``make check-lockstep``            the twelve runs and ``qam`` on the 1.2 RTL with
+                                   the 1.1 RTL bound beside the top and each slice,
+                                   every output compared on every clock edge
+``make bench-macs2-1_2``           the four two-MAC runs on the 1.2 RTL
+``make checks-1_2``                four-state, latency and scan shift on the routed
+                                   1.2 netlists, flat timing, utilization
+CI                                 lock, design, bench and mutants of both 1.2
+                                   configurations
+================================== =================================================
+
+The bench checks what its runs read against the model, mostly data with
+its valid. The claim of release 1.2 is stronger, so the lockstep check
+compares every output of the top and of each slice with a copy of the 1.1
+RTL, whose modules take the prefix ``r11_``, driven by the same inputs. It
+samples both just before each rising edge, so it cannot race the bench,
+which drives on falling edges, and it counts the compared edges, of which
+each run must show some on both clocks for all five checkers. Over the 13
+runs it compared 830,441 core_clk and 155,711 ring_clk edges at the top and
+as many in each slice, with no difference. It was seen to fail on a copy
+of the 1.2 RTL whose ring output register loaded in cycles where it should
+clear: 67,021 differences on ``ring_out_data``, which the bench does not
+see, since it reads that port only with its valid (``make
+check-lockstep-mutant``). It leaves scan mode out, and shows equality on the
+inputs of these runs only; it is no proof.
+
+The sign-off's mutant check of the 1.2 slice caught 29 of 30 (96.7%, bar
+85%) and 18 of 20 control mutants (90%, bar 70%); its survivor 7 holds an
+SRAM's enable at 1, which adds reads at the address of the last access and
+changes only power. The check of the 1.2 top caught 27 of 30 (90%) and 16
+of 20 control mutants (80%). Its survivors each take the reset from one
+register of one slice: ``req_slot`` (0), which is read only while a request
+is pending and is loaded with the request; ``signs_agree`` (24), the case of
+mutant 23 in section 9; and the entries of one accumulator bank of
+``u_slice1`` (30). The last is read in the first epoch after a reset, so a
+value left from before a core reset reaches the update, which the bench
+does not see in a standby slice. ``make bench-1_2`` therefore binds a probe
+(``checks/reset_probe.sv``) into each slice's LMS in the run
+``core_reset``: every accumulator must read 0 at each edge while the core
+is in reset, as the specification's reset table requires. It passes on the
+1.2 RTL (1,232 edges in reset in each slice), and ``make
+bench-1_2-probe-mutant`` shows it failing on a copy whose accumulator banks
+keep their Q entries through a reset, with the slices run in two states
+from zero as the sign-off's mutant runs are (304 of 324 edges in error in
+each slice, the first at the reset in traffic at 110.7 us). The sign-off's
+figure counts its own bench only, so the survivor stays in that figure. The
+control survivors are 96 (``tap_command`` of the
+crossing never reset), 102 (``readback_issue`` held at 1 as the condition of
+the readback registers), 106 (``req_part == p`` held at 1 in the SRAM
+enables) and 111 (``cond_margin`` held at 1 in a fade condition of the
+switch controller). None of them was proved or argued for release 1.2.
+Coverage of the 1.2 slice configuration is 99.4% of lines and 98.5% of
+branches, and of the top 99.7% and 98.6%.

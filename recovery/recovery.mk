@@ -80,20 +80,35 @@ REC_BENCH_FINAL = $(SIGNOFF_OUT)/$(REC_TOP_SIGNOFF)/layout/final.v $(SIGNOFF_OUT
 
 .PHONY: bench-1_2
 
+# On the RTL, a probe bound into each slice's LMS also requires every gradient
+# accumulator to read 0 while the core is in reset, in the run core_reset,
+# which resets the core in traffic. The bench does not see an accumulator
+# bank that keeps its value through a reset in a standby slice (a survivor
+# of the sign-off's mutant check).
+REC_PROBE_RUN = core_reset
+
 bench-1_2: CHECK_DESIGN = designs/$(REC_TOP_SIGNOFF).json
 bench-1_2: recovery-source
 	@mkdir -p $(REC_BENCH)
 	@$(call require,$(CHECK_MODELS) $(REC_BENCH_SYNTH) $(REC_BENCH_FINAL))
 	@$(call design_files,$(REC_BENCH)/design.f)
 	@{ printf '%s\n' $(CHECK_MODELS); cat $(REC_BENCH)/design.f; printf '%s\n' $(REC_BENCH_TB); } > $(REC_BENCH)/rtl.f
+	@{ cat $(REC_BENCH)/rtl.f; echo checks/reset_probe.sv; } > $(REC_BENCH)/probe.f
 	@printf '%s\n' $(CHECK_MODELS) $(REC_BENCH_SYNTH) $(REC_BENCH_TB) > $(REC_BENCH)/synth.f
 	@printf '%s\n' $(CHECK_MODELS) $(REC_BENCH_FINAL) $(REC_BENCH_TB) > $(REC_BENCH)/final.f
 	@passed=0; failed=0; \
-	for view in rtl synth final; do \
-	    for run in $(REC_BENCH_RUNS); do \
+	for view in probe rtl synth final; do \
+	    runs="$(REC_BENCH_RUNS)"; \
+	    if [ $$view = probe ]; then runs="$(REC_PROBE_RUN)"; fi; \
+	    for run in $$runs; do \
 	        log=$(REC_BENCH)/$${view}_$$run.log; \
 	        $(call check_simulate,$(REC_BENCH)/$$view.f,diveq_tb) +test=$$run > $$log 2>&1; \
-	        if { $(call bench_passed,$$log,BENCH); } > /dev/null; then \
+	        { $(call bench_passed,$$log,BENCH); } > /dev/null; status=$$?; \
+	        if [ $$view = probe ]; then \
+	            grep '^RESET PROBE .* edges in reset' $$log; \
+	            [ "$$(grep -cx 'RESET PROBE PASS' $$log)" = 4 ] && ! grep -q 'RESET PROBE FAIL' $$log || status=1; \
+	        fi; \
+	        if [ $$status -eq 0 ]; then \
 	            passed=$$((passed + 1)); echo "$$run on $$view passed"; \
 	        else \
 	            failed=$$((failed + 1)); echo "$$run on $$view FAILED"; tail -5 $$log; \
@@ -102,6 +117,33 @@ bench-1_2: recovery-source
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The probe on a copy of the 1.2 RTL whose accumulator banks keep their Q
+# entries through a reset must fail, and the slices run in two states from
+# zero, as the sign-off's mutant runs do, so that only a reset in traffic
+# shows the fault.
+REC_PROBE_MUTANT = $(REC_BUILD)/probe_mutant
+
+.PHONY: bench-1_2-probe-mutant
+
+bench-1_2-probe-mutant: CHECK_DESIGN = designs/$(REC_TOP_SIGNOFF).json
+bench-1_2-probe-mutant: recovery-source
+	rm -rf $(REC_PROBE_MUTANT) && mkdir -p $(REC_PROBE_MUTANT)/rtl
+	cp $(REC_SOURCE)/rtl/*.sv $(REC_PROBE_MUTANT)/rtl/
+	sed -i "/^ *entry_q\[l\]\[e\] <= '0;$$/d" $(REC_PROBE_MUTANT)/rtl/slice_lms.sv
+	@! cmp -s $(REC_SOURCE)/rtl/slice_lms.sv $(REC_PROBE_MUTANT)/rtl/slice_lms.sv || \
+	    { echo "the mutant edit no longer applies to slice_lms.sv"; exit 1; }
+	@$(call design_files,$(REC_PROBE_MUTANT)/design.f)
+	@{ printf '%s\n' $(CHECK_MODELS); sed 's#^$(REC_SOURCE)/rtl/#$(REC_PROBE_MUTANT)/rtl/#' $(REC_PROBE_MUTANT)/design.f; \
+	    printf '%s\n' $(REC_BENCH_TB) checks/reset_probe.sv; } > $(REC_PROBE_MUTANT)/probe.f
+	@$(call check_simulate,$(REC_PROBE_MUTANT)/probe.f,diveq_tb) --two-state=0 --two-state-module eq_slice \
+	    +test=$(REC_PROBE_RUN) > $(REC_PROBE_MUTANT)/probe.log 2>&1; \
+	grep '^RESET PROBE .* edges in reset' $(REC_PROBE_MUTANT)/probe.log; \
+	if grep -q 'RESET PROBE FAIL' $(REC_PROBE_MUTANT)/probe.log; then \
+	    echo "the probe fails on the mutant, as it must"; \
+	else \
+	    echo "the probe passed on the mutant"; exit 1; \
+	fi
 
 # The runs with two MACs on the RTL of release 1.2
 .PHONY: bench-macs2-1_2
