@@ -472,3 +472,59 @@ Chain  Clock      Length    Last flip-flop                                    Wi
 3      core_clk   717       ``u_lms.grad_sum[2][2]``, from chain 2            -53.9
 4      ring_clk   148       ``u_ring_node.tap_toggle``                        -117.4
 ====== ========== ========= ================================================= ================
+
+10. Release 1.2
+===============
+
+10.1 Slice
+----------
+
+The slice of release 1.2 keeps the outline, the SRAM column, the pins and
+the density regions of release 1.0; its sign-off checks the outline, pins
+and pin order against the routed slice of 1.0. Its netlist starts at 52.7%
+in that outline. The clock tree aims its leaves at a slew of 0.18 ns, which
+fills most leaf clusters to the eight sinks that the fanout limit allows:
+599 buffers in 17 to 20 levels, 395 of them leaves, where the libraries'
+pace gave 729 in 19 to 22 levels. The nineteen clock gates (seven in 1.0)
+are sinks of the tree, and the trees behind them are balanced with the rest
+by the builder. After the tree, core_clk reaches the slice's flip-flops at
+1.58 to 1.83 ns at the slow corner, with 0.25 ns of skew (run m06).
+
+The scan chains hold 719, 719, 718 and 718 core_clk flip-flops and 148
+ring_clk flip-flops, the 3,022 flip-flops of the slice.
+
+10.2 Top
+--------
+
+The top's own netlist of release 1.2 starts at 50.7% in the strip of 1.1,
+so the strip is derived again at 52% (Specification, section 9): 75 rows
+(283.50 um), and the die 3,059.52 x 1,455.30 um. Slices, FIFOs, channels,
+the band and the trunk stand where they stood relative to the south edge;
+the north slices and the band are one row lower with the north edge. The
+pins keep the layers, shapes and places of release 1.1, and the 20 pins of
+the north edge move down 3.78 um with it; the sign-off checks them against
+the routed top of 1.1.
+
+The top has 31 clock gates. The tree builder builds a tree only on the nets
+that it is given, so the nets behind the gates are built first, and the main
+tree then sees their delay and brings each gate forward by it; built
+together, the gated registers came 0.885 ns after the others (run p05). One
+``sg13g2_buf_2`` in front of each slice's core_clk pin brings the middle of
+the slice view's range level with the top's registers. The figures of the
+routed top and of the flat check of run m06 are listed in the following
+table.
+
+========== ========================= ======================== ============
+Corner     Stage                     Insertion delay (ns)     Skew (ns)
+========== ========================= ======================== ============
+slow       routed, top's registers   3.060 to 3.227           0.167
+slow       routed, with the slices   2.903 to 3.246           0.348
+slow       flat, sign-off parasitics 3.187 to 3.556           0.370
+fast       routed, with the slices   up to 1.382              0.165
+fast       flat, sign-off parasitics 1.337 to 1.520           0.182
+========== ========================= ======================== ============
+
+The chains of the top hold 505, 510, 509, 502 and 250 of its own flip-flops,
+all 2,276 of them, and with the slices 3,381, 3,386, 3,381, 3,374 and 842.
+The flip-flops behind a gate belong to the chains of the clock that the gate
+takes.

@@ -371,7 +371,49 @@ Chain Clock      Shift cycles, release 1.0  Shift cycles, release 1.1
 ``HANDOFF_RELEASE=1.0`` it writes those of release 1.0 from the same run,
 whose sign-off of the unpatched top passes as well.
 
-10. Open items
+10. Release 1.2
+===============
+
+Release 1.2 draws less power at the function, port timing and pin plan of
+release 1.1. Every output of both levels carries the value of release 1.1 in
+every cycle, in functional mode, and ``ID`` still reads 0xD1E0; software
+cannot tell the releases apart. The workload power of the top falls from
+192.1 to 161.3 mW and that of a slice from 41.8 to 35.5 mW (Specification,
+section 10).
+
+Both levels are built again from their sources, so every view is new: GDS,
+netlists, parasitics, Liberty views of the slice and the constraints
+written for each mode. What differs for the integrator is listed in the
+following table.
+
+=============================== ==========================================================
+Item                            Release 1.2 against release 1.1
+=============================== ==========================================================
+slice outline, pins, pin order  unchanged; the LEF abstract differs only in the antenna
+                                values of its pins
+top outline                     one row (3.78 um) lower: 3,059.52 x 1,455.30 um, since the
+                                smaller netlist is held at 52% starting utilization
+top pins                        164 unchanged; the 20 pins of the north edge (``ring_*``)
+                                keep layer, shape, x and order and stand 3.78 um lower
+ports and port budgets          unchanged, from the same constraint files
+core clock, flat (slow)         insertion 3.19 to 3.56 ns, skew 0.370 ns (3.02 to 3.40 ns
+                                and 0.378 ns in 1.1)
+slack at sign-off               slice setup +0.238 ns, hold +0.096 ns; top setup
+                                +0.431 ns, hold +0.085 ns; flat setup +0.237 ns,
+                                hold +0.085 ns
+static drop                     slice 0.10%, top 0.12%
+scan chains                     3,381, 3,386, 3,381, 3,374 and 842 shift cycles through
+                                the top and the slices (3,371, 3,376, 3,375, 3,368 and 842
+                                in 1.1)
+clock gates                     19 in each slice (7 in 1.1), 31 in the top (none in
+                                1.1), each open in scan shift
+=============================== ==========================================================
+
+The figures are those of run m06. ``make handoff`` writes the views of
+release 1.2; ``HANDOFF_RELEASE=1.1`` and ``1.0`` write those of the earlier
+releases from the same run.
+
+11. Open items
 ==============
 
 Run m03 signed off this layout. It ran

@@ -40,3 +40,4 @@ p04-e5,3c1f428,eq_slice,final,0.170,0.000,0.094,10,0,358642,20932,"e4 then power
 p03,2247eec,eq_slice,final,0.352,0.000,0.095,9,0,353545,20103,"three accumulator banks and the longer synthesis search: starting utilization 52.7%, 35.47 mW"
 p05,35c4b08,diveq_top,final,0.408,0.000,0.065,,0,,,"1.2 top with the pins of 1.1, the strip derived again (die 1455.30 high) and the gated trees built first; flat skew 0.355 ns (0.885 with the gated nets listed with the main tree); scan stitching of gated flip-flops fixed in the next commit"
 p06,2f960d1,both 1.2,signoff --record,0.431,0.000,0.085,9,0,,,"recording sign-off of the 1.2 slice (SIGNOFF PASS, 30 checks, 35.47 mW, setup +0.238 ns) and the 1.2 top (SIGNOFF PASS, 31 checks, 161.30 mW, setup +0.431 ns, hold +0.085 ns) on the development build; figures written to runs/signoff.csv"
+m06,821c23c,all,make signoff,0.237,0.000,0.085,9,0,,,"closing run of release 1.2: clean make -k signoff; SIGNOFF PASS for eq_slice (30), diveq_top 1.0 (31), ECO top (32), eq_slice_1_2 (31) and diveq_top_1_2 (32), every record check compared; DEFs equal to m05, e01 and p06; own checks, eco-bench, bench-1_2 with the reset probe and the lockstep check pass; power 35.47 and 161.30 mW; 72 minutes"
