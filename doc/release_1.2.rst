@@ -52,6 +52,11 @@ clone of commit 821c23c, 11 steps in 23.4 minutes, run while the closing
 run was going; it adds the lock, design, bench and mutants of both 1.2
 configurations.
 
+``signoff run --release`` on the databases of m06 gave ``SIGNOFF PASS``
+for both levels of release 1.2 (31 and 32 checks). ``make handoff`` wrote
+the 21 files of the hand-off of release 1.2 from them; its manifest names
+release 1.2, commit 821c23c and a clean work tree.
+
 The power of both releases by class is listed in the following table (runs
 m05 and m06).
 

@@ -92,6 +92,12 @@ and a clean work tree, and its flat check of the functional mode reads
 setup +0.237 ns and hold +0.248 ns at the slow corner. With
 ``HANDOFF_RELEASE=1.1`` it wrote that of release 1.1 into another folder.
 
+``signoff run --release`` on this run's databases gave ``SIGNOFF PASS``
+with the release bars for ``eq_slice_1_2`` (31 checks) and
+``diveq_top_1_2`` (32 checks), in 12 minutes for both. At the release the
+sign-off leaves out the kit's extra DRC rules for a design of more than
+10,000 cells, as its note says; the run above had them.
+
 CI passed in a clean clone of the same commit: 11 steps in 23.4 minutes,
 of which the lock, design, bench and mutants of the 1.2 top took 7.3.
 

@@ -75,8 +75,9 @@ as did `make eco-bench`, `make bench-1_2` and the lockstep check. CI
 passed in a clean clone of 821c23c (11 steps, 23.4 minutes, run beside the
 closing run). Release 1.2 meets its power goals: the slice draws 35.47 mW
 and the top 161.30 mW on the sign-off's workload, against 37.6 and
-172.8 mW. No item is listed
-as pending, for the sign-off or for the bench.
+172.8 mW. `signoff run --release` on the databases of m06 gave `SIGNOFF
+PASS` for both levels of release 1.2, and `make handoff` wrote its views
+from them. No item is listed as pending, for the sign-off or for the bench.
 
 Release 1.2 (`doc/release_1.2.rst`, records `runs/p01` to `runs/p05`) keeps
 the slice's accumulators in three gated banks instead of a register that
