@@ -73,7 +73,8 @@ Release 1.2 is signed off. One clean `make -k signoff` of commit 821c23c
 record check compared, and the project's own checks passed on every top,
 as did `make eco-bench`, `make bench-1_2` and the lockstep check. CI
 passed in a clean clone of 821c23c (11 steps, 23.4 minutes, run beside the
-closing run). Release 1.2 meets its power goals: the slice draws 35.47 mW
+closing run) and of 7754313, the commit that names the release (23.8
+minutes). Release 1.2 meets its power goals: the slice draws 35.47 mW
 and the top 161.30 mW on the sign-off's workload, against 37.6 and
 172.8 mW. `signoff run --release` on the databases of m06 gave `SIGNOFF
 PASS` for both levels of release 1.2, and `make handoff` wrote its views
