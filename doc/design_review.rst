@@ -184,41 +184,43 @@ value is used, gated accumulators) were reviewed by reading only the
 requirements, the specification and the list of changes. The following
 table keeps the cases. The rule held for release 1.2 is that every output
 of both levels carries the value of release 1.1 in every cycle, in
-functional mode, from every reset.
+functional mode, from every reset. Each section of this review numbers its
+findings under a prefix of its own, so these cases are R4-1 to R4-10 and
+R3-1 to R3-5 remain those of the revised floorplan in section 4.
 
 ===== ================================================= ======== ================================================= ==========================================
 ID    Failing case                                      Severity Fix                                               Covered by
 ===== ================================================= ======== ================================================= ==========================================
-R3-1  Gating the combiner's products and sum would hold medium   The combiner stays as in 1.1: its input, product  Lockstep check, every output on every
-      ``sym<c>_data`` while a crossfade steps the                and sum registers load in every cycle              edge of the 13 bench runs (make
+R4-1  Gating the combiner's products and sum would hold medium   The combiner stays as in 1.1: its input, product  Lockstep check, every output on every
+      ``sym<c>_data`` while a crossfade steps the                and sum registers load in every cycle             edge of the 13 bench runs (make
       weight between symbols, where 1.1 changes it                                                                 check-lockstep)
       with its valid low
-R3-2  A read register whose flag is held in reset, or   medium   The flag records every access of its macro, read  Lockstep check (runs core_reset,
+R4-2  A read register whose flag is held in reset, or   medium   The flag records every access of its macro, read  Lockstep check (runs core_reset,
       that loads only after reads, misses the load at            or write, from the register that drives the       ring_reset, snapshots); the kit's SRAM
       the end of reset or during the default-set                 macro's enable, and resets to 1; the macros hold  models read for the held output
       write, and a slot-0 readback could return a                their output between accesses
       tap from before the reset
-R3-3  The 1.1 bench checks valid data only, and a       medium   A lockstep check of the 1.2 RTL against 1.1 at    Lockstep check; four-state check of the
+R4-3  The 1.1 bench checks valid data only, and a       medium   A lockstep check of the 1.2 RTL against 1.1 at    Lockstep check; four-state check of the
       proof of 1.2 against 1.1 would not close over              both levels on every bench run, and the           1.2 top (checks-1_2). No per-register
       the accumulators and black-box SRAMs                       four-state check on the 1.2 netlists              proof of the gate enables was written
-R3-4  The feeder's pointer gate could miss a slip       medium   The gate's enable is the union of the branches    Bench run slip; lockstep check
+R4-4  The feeder's pointer gate could miss a slip       medium   The gate's enable is the union of the branches    Bench run slip; lockstep check
       applied outside the listed load terms                      of the register's load, ``!started || adjust ||
                                                                  issue``; a slip acts only in an adjust cycle
-R3-5  Gating the readback request on its command would  medium   ``req_pending`` stays on the free clock; only the Bench run snapshots (readbacks); lockstep
+R4-5  Gating the readback request on its command would  medium   ``req_pending`` stays on the free clock; only the Bench run snapshots (readbacks); lockstep
       lose the clear of its pending flag                         request's fields, which load only on the          check
                                                                  command, are gated
-R3-6  Gates on port registers move their clock          medium   The slice's sample, decision and output           Sign-off slack and port budgets of both
+R4-6  Gates on port registers move their clock          medium   The slice's sample, decision and output           Sign-off slack and port budgets of both
       latency, and enables from ports shorten the                registers are gated and timed by the sign-off     1.2 levels; flat timing, insertion delay
       input budgets                                              against the port budgets; the combiner's input    and skew (checks-1_2)
                                                                  register, whose inputs arrive late, is not
-R3-7  A held MSE step could differ from 1.1 where the   low      None needed: ``step`` and ``step_apply`` load at  Lockstep check
+R4-7  A held MSE step could differ from 1.1 where the   low      None needed: ``step`` and ``step_apply`` load at  Lockstep check
       leak changes between its load and its use                  the same edge, as in 1.1
-R3-8  A register file of six entries and a read flag    low      The accumulators are three banks of ``STEPS / 3`` Two-MAC runs on the 1.2 RTL
+R4-8  A register file of six entries and a read flag    low      The accumulators are three banks of ``STEPS / 3`` Two-MAC runs on the 1.2 RTL
       on reads alone fail with MACS = 2                          entries, and the read flag follows any access     (make bench-macs2-1_2)
-R3-9  Mutants that force a gate's enable to 1 change    low      None: such a mutant changes power only. The       Sign-off mutant check of both 1.2
+R4-9  Mutants that force a gate's enable to 1 change    low      None: such a mutant changes power only. The       Sign-off mutant check of both 1.2
       no output and survive                                      sign-off's mutant figures of 1.2 say how many     configurations
                                                                  survive
-R3-10 New flag flip-flops and a new placement change    low      Release 1.2 is built from its sources, as         Scan shift simulation through every chain
+R4-10 New flag flip-flops and a new placement change    low      Release 1.2 is built from its sources, as         Scan shift simulation through every chain
       the scan chains                                            required; the integration notes give the chain    of the 1.2 top (checks-1_2)
                                                                  lengths
 ===== ================================================= ======== ================================================= ==========================================

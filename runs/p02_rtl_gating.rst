@@ -28,7 +28,7 @@ decision, the four MSE pipeline stages and both averages, the FIFO write and
 read registers, the snapshot registers, the force timers and the feeder's
 pointers load behind gates on their conditions; the FIFO read register
 follows its macro's reads as in the slice. The combiner's input and product
-registers and its sum stay as they were (finding R3-1 of the design review,
+registers and its sum stay as they were (finding R4-1 of the design review,
 and its input register takes the late outputs of the north slices).
 
 Every gate is the project's ``clock_gate`` cell with the scan enable, and
