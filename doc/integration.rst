@@ -416,34 +416,115 @@ releases from the same run.
 11. Open items
 ==============
 
-Run m03 signed off this layout. It ran
-``make -k signoff SIGNOFF_ARGS=--record`` from a clean build at commit
-8a2c636, with the results in the following table.
+This section is kept to the current release, 1.2, which is commit 2630747.
+The results of earlier releases are given in their own release notes
+(Release 1.0 and Release 1.1, section 2 of each).
 
-=================================== ====================================================
-Check                               Result
-=================================== ====================================================
-sign-off of ``eq_slice``            SIGNOFF PASS, 29 checks
-sign-off of ``diveq_top``           SIGNOFF PASS, 30 checks, the slice's report read
-four-state check                    pass on the RTL and the routed netlists
-latency check                       pass, 7, 1 and 6 cycles on every slice
-utilization check                   pass, slice 52.0%, top strip 52.0%
-flat timing                         pass in both modes and corners, worst setup
-                                    +0.429 ns and hold +0.074 ns
-scan shift                          pass, every chain of both levels
-=================================== ====================================================
+Run m06 is the closing run of release 1.2. It ran ``make -k signoff`` from
+a clean checkout of commit 821c23c with an empty build folder. It rebuilt
+the slice and top of release 1.0, patched the routed top with the ECO of
+release 1.1, built both levels of release 1.2 from their sources and signed
+off all five configurations, as listed in the following table. The record
+check of each compared the run's figures with those recorded before.
 
-The following points stay open.
+============================= =========== ============== ====== ==================
+Configuration                 Release     Verdict        Checks Record of run
+============================= =========== ============== ====== ==================
+``eq_slice``                  1.0, 1.1    SIGNOFF PASS   30     m03
+``diveq_top``                 1.0         SIGNOFF PASS   31     m03
+``diveq_top_switch_counts``   1.1         SIGNOFF PASS   32     e01
+``eq_slice_1_2``              1.2         SIGNOFF PASS   31     p06
+``diveq_top_1_2``             1.2         SIGNOFF PASS   32     p06
+============================= =========== ============== ====== ==================
 
-1. The top's DRC and LVS treat the slices and the FIFOs as black boxes.
-   The slice's own sign-off in the same run checks its inside, and the
-   FIFOs are the kit's.
-2. The top's DRC did not check metal density.
-3. ``make handoff`` writes a LEF abstract of the top, but there is still
-   no Liberty view of the top.
-4. The parasitics of each level are one extraction with nominal rules,
-   whose slow and fast copies scale the capacitance (section 2.2).
-5. The longest runs of the strip lie between registers of the top, from
-   ``u_west3`` to ``u_station3`` and from the combiner of carrier 0 to
-   ``u_east0`` (Bus Plan, section 8). They are timed as ``core_clk`` paths
-   of the top, not as port paths.
+``signoff run --release`` on the databases of run m06 gave ``SIGNOFF PASS``
+with the release bars for both configurations of release 1.2. Their
+sign-off figures are listed in the following table.
+
+=================================== ================= ================= =======
+Figure                              ``eq_slice_1_2``  ``diveq_top_1_2`` Run
+=================================== ================= ================= =======
+checks passed                       31                32                m06
+release bars, checks passed         31                32                m06
+setup slack, slow (ns)              +0.238            +0.431            m06
+hold slack (ns)                     +0.096            +0.085            m06
+clock skew, sign-off (ns)           0.188             0.177             m06
+workload power (mW)                 35.47             161.30            m06
+power goal (mW)                     37.6              172.8             m06
+static drop (%)                     0.10              0.12              m06
+starting utilization (%)            52.7              52.1 (strip)      m06
+mutants, all / control (%)          96.7 / 90         90 / 80           m06
+lines / branches covered (%)        99.4 / 98.5       99.7 / 98.6       m06
+=================================== ================= ================= =======
+
+The project's own checks on the top of release 1.2 and the benches that
+``make -k signoff`` also runs are listed in the following table.
+
+=================================== ============================================================ =======
+Check                               Result                                                       Run
+=================================== ============================================================ =======
+four-state check                    pass on the routed netlists                                  m06
+latency check                       pass on the routed netlists                                  m06
+utilization check                   pass, slice 52.7%, top strip 52.1%                           m06
+scan shift                          pass, 3,381, 3,386, 3,381, 3,374 and 842 cycles              m06
+flat timing                         pass in both modes, worst setup +0.237 ns (func, slow) and   m06
+                                    hold +0.085 ns (func, fast), insertion 3.187 to 3.556 ns
+                                    and skew 0.370 ns (func, slow)
+lockstep check against 1.1          pass, 13 runs                                                m06
+``make bench-1_2``                  pass, 4 runs, reset probe 1,232 edges in reset and 0 errors  m06
+``make eco-bench``                  pass, 7 runs                                                 m06
+=================================== ============================================================ =======
+
+``make handoff`` wrote the 21 files of the hand-off of release 1.2 from the
+databases of run m06. Its flat check of the functional mode read a setup
+slack of +0.237 ns and a hold slack of +0.248 ns at the slow corner.
+
+No item is pending for the sign-off. The following items are known and
+stay open in release 1.2.
+
+1. Global routing ends with gcell edges over the adjusted capacity at both
+   levels, 9 edges in the slice and 245 in the top, each with free tracks
+   (run m06). Detailed routing is clean, but neither level meets the
+   specification's rule of global routing without overflow.
+2. The top's outline is one row (3.78 um) lower than in release 1.1, at
+   3,059.52 x 1,455.30 um, because the smaller netlist would start at 50.7%
+   in the old outline (run p05). The 20 pins of the north edge
+   (``ring_*``) keep their layer, shape, x and order and stand 3.78 um
+   lower with that edge. The other 164 pins are unchanged (section 10).
+3. The lockstep check of release 1.2 against release 1.1 shows equality on
+   the inputs of the 13 bench runs only, and it leaves scan mode out. It is
+   no proof (Verification Plan, section 10).
+4. Survivor 30 of the mutant check of the 1.2 top, an accumulator bank of
+   ``u_slice1`` without reset, escapes the bench. Only the reset probe of
+   ``make bench-1_2`` catches it, and the sign-off's figure of 90% counts
+   it as survived. The other survivors are argued from the RTL and none is
+   proved formally. The control survivors 96, 102, 106 and 111 of the 1.2
+   top are neither proved nor argued (Verification Plan, sections 8 to 10).
+5. The top's DRC and LVS treat the slices and the FIFO SRAMs as black
+   boxes. The slice's own sign-off in the same run checks its inside, and
+   the SRAMs are the kit's.
+6. Runs t04 and t05 record that the top's DRC deck did not check metal
+   density, and no later run record states that it does.
+7. The hand-off holds a LEF abstract of the top but no Liberty view of the
+   top (section 2.1).
+8. The parasitics of each level are one extraction with the kit's rule
+   file, whose slow and fast copies scale the capacitance (section 2.2).
+   The slice views that the top's layout reads were extracted by the router
+   with the flow's rule file and differ from the hand-off models, so flat
+   timing on the sign-off's parasitics is the figure that counts.
+9. The MACS = 2 build runs on the RTL only (``make bench-macs2-1_2``, four
+   runs), and ``switch_counts`` has no MACS = 2 version.
+10. The sign-off bench takes twelve runs, so both configurations of
+    release 1.2 run ``qam`` only as an extra bench for coverage and
+    mutants. ``make bench-1_2`` runs it on the 1.2 RTL and netlists.
+11. At the ports a count clear that wins over a swap in its own cycle looks
+    like a clear one edge later. Only the count probe, which ``make
+    eco-bench`` binds into the RTL of release 1.1, checks that rule
+    (Verification Plan, section 9).
+12. The bus figures of the Bus Plan, section 8, were measured on the top of
+    release 1.0 (run m03), and no run record gives them for the top of
+    release 1.2, which was placed again from its sources. In that layout the
+    longest runs of the strip lie between registers of the top, from
+    ``u_west3`` to ``u_station3`` and from the sum register of carrier 0 to
+    ``u_east0``, so they are timed as ``core_clk`` paths of the top and not
+    as port paths.
