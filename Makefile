@@ -36,6 +36,7 @@ include flow/handoff.mk
 include flow/bench_macs2.mk
 include eco/eco.mk
 include recovery/recovery.mk
+include spares/spares.mk
 include checks/lockstep.mk
 include flow/power.mk
 
@@ -65,7 +66,7 @@ SLICE_CONFIG  = flow/eq_slice/config.mk
 SLICE_FLOORPLAN_SCRIPTS = $(SLICE_CONFIG) $(addprefix flow/eq_slice/,outline.py macros.tcl pdn.tcl pins.tcl) \
                           $(addprefix flow/common/,make_tracks.tcl scan_swap.tcl tapcell.tcl write_def.tcl)
 SLICE_STAGE_SCRIPTS     = $(SLICE_CONFIG) flow/common/write_def.tcl flow/common/report_stage.tcl
-SLICE_PLACE_SCRIPTS     = $(SLICE_STAGE_SCRIPTS) flow/eq_slice/pre_resize.tcl \
+SLICE_PLACE_SCRIPTS     = $(SLICE_STAGE_SCRIPTS) flow/eq_slice/pre_resize.tcl $(SLICE_SPARE_SCRIPTS) \
                           flow/common/scan_stitch.tcl flow/common/place_repair.tcl
 SLICE_CTS_SCRIPTS       = $(SLICE_STAGE_SCRIPTS) flow/common/cts_repair.tcl $(CTS_HOOK)
 SLICE_GRT_SCRIPTS       = $(SLICE_STAGE_SCRIPTS) flow/eq_slice/global_route.tcl

@@ -110,3 +110,17 @@ set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Metal2 holds most of the pin access, so it keeps the most room.
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set strap_pitch 75.6
+
+# ----------------------------------------------------------------------------
+# Settings of a later release
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(TOP_SETTINGS)]} {
+    source $::env(TOP_SETTINGS)
+}

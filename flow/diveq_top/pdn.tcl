@@ -20,7 +20,7 @@ set band_y    [ord::dbu_to_microns [expr {([[slice_box 1] yMax] + [ord::microns_
 # TopMetal1 pairs repeat every 75.6 um, and one pair is centred on the vertical channel.
 set tm1_width   2.2
 set tm1_spacing 5.0
-set tm1_pitch   75.6
+set tm1_pitch   $strap_pitch
 set tm1_offset  [format %.2f [expr {fmod($channel_x - ($tm1_width + $tm1_spacing) / 2, $tm1_pitch)}]]
 
 # TopMetal2 pairs are centred on the horizontal channel and on the band, at the pitch nearest 60 um.

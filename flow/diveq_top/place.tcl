@@ -52,6 +52,12 @@ foreach inst [$block getInsts] {
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Spare islands, from release 1.3 on, ahead of the chains that take their
+# flip-flops
+if {[info exists ::env(SPARE_PLAN)]} {
+    source $flow_dir/../common/spares.tcl
+}
+
 # Scan chains by location, then placement again for the new nets
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density

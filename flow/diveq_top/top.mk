@@ -27,14 +27,14 @@ TOP_LIBS    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TOP_LEFS    = $(CELL_LEF) $(TOP_SRAM_DIR)/lef/$(TOP_FIFO).lef $(TOP_SLICE_LEF)
 TOP_NETLIST = $(TOP_BUILD)/synth/diveq_top.v
 TOP_GDS     = $(TOP_BUILD)/diveq_top.gds
-TOP_SCRIPTS = $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl lookup.tcl floorplan.tcl pins.tcl ties.tcl pdn.tcl blockages.tcl) \
+TOP_SCRIPTS = $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl lookup.tcl floorplan.tcl pins.tcl ties.tcl pdn.tcl blockages.tcl) $(TOP_SETTINGS) \
               flow/common/make_tracks.tcl $(if $(TOP_KEEP_PINS),$(TOP_FLOW)/pins_kept.tcl $(TOP_KEEP_PINS))
 
 # The layout scripts take their settings from config.tcl and only these paths from make.
 TOP_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) \
              SLICE_LEF=$(TOP_SLICE_LEF) SLICE_SLOW_LIB=$(TOP_SLICE_SLOW) SLICE_FAST_LIB=$(TOP_SLICE_FAST) \
              NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) HOLD_SDC_FILE=$(TOP_HOLD_SDC) RESULTS_DIR=$(TOP_BUILD) \
-             $(if $(TOP_KEEP_PINS),KEEP_PINS_DEF=$(TOP_KEEP_PINS) )$(layout)
+             $(if $(TOP_KEEP_PINS),KEEP_PINS_DEF=$(TOP_KEEP_PINS) )$(if $(TOP_SETTINGS),TOP_SETTINGS=$(TOP_SETTINGS) )$(if $(TOP_SPARE_PLAN),SPARE_PLAN=$(TOP_SPARE_PLAN) )$(layout)
 
 .PHONY: synth-diveq_top floorplan-diveq_top place-diveq_top clock-diveq_top route-diveq_top gds-diveq_top \
         ci-diveq_top picture-diveq_top
@@ -75,7 +75,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 place-diveq_top: $(TOP_BUILD)/placed.odb
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan.odb FORCE
-	$(call write_stamp,$(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl lookup.tcl place.tcl scan_stitch.tcl),$(TOP_LAYOUT))
+	$(call write_stamp,$(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl lookup.tcl place.tcl scan_stitch.tcl) $(TOP_SETTINGS) $(TOP_SPARE_SCRIPTS),$(TOP_LAYOUT))
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp
 	$(TOP_LAYOUT) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1 \
@@ -89,7 +89,7 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp
 clock-diveq_top: $(TOP_BUILD)/clocked.odb
 
 $(TOP_BUILD)/clock.stamp: $(TOP_BUILD)/placed.odb FORCE
-	$(call write_stamp,$(TOP_BUILD)/placed.odb $(TOP_SDC) $(TOP_HOLD_SDC) $(addprefix $(TOP_FLOW)/,config.tcl clock.tcl clock_report.tcl hold.tcl),$(TOP_LAYOUT))
+	$(call write_stamp,$(TOP_BUILD)/placed.odb $(TOP_SDC) $(TOP_HOLD_SDC) $(addprefix $(TOP_FLOW)/,config.tcl clock.tcl clock_report.tcl hold.tcl) $(TOP_SETTINGS),$(TOP_LAYOUT))
 
 $(TOP_BUILD)/clocked.odb: $(TOP_BUILD)/clock.stamp
 	$(TOP_LAYOUT) $(TOP_FLOW)/clock.tcl > $(TOP_BUILD)/clock.log 2>&1 \
@@ -104,7 +104,7 @@ $(TOP_BUILD)/clocked.odb: $(TOP_BUILD)/clock.stamp
 route-diveq_top: $(TOP_BUILD)/routed.def
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/clocked.odb FORCE
-	$(call write_stamp,$(TOP_BUILD)/clocked.odb $(TOP_SDC) $(TOP_HOLD_SDC) $(addprefix $(TOP_FLOW)/,config.tcl route.tcl clock_report.tcl hold.tcl),$(TOP_LAYOUT))
+	$(call write_stamp,$(TOP_BUILD)/clocked.odb $(TOP_SDC) $(TOP_HOLD_SDC) $(addprefix $(TOP_FLOW)/,config.tcl route.tcl clock_report.tcl hold.tcl) $(TOP_SETTINGS),$(TOP_LAYOUT))
 
 $(TOP_BUILD)/routed.def: $(TOP_BUILD)/route.stamp
 	$(TOP_LAYOUT) $(TOP_FLOW)/route.tcl > $(TOP_BUILD)/route.log 2>&1 \

@@ -176,11 +176,7 @@ dict for {name cells} $members {
         dict set group_of [$inst getName] $name
     }
 }
-set joiners {}
-foreach inst [$block getInsts] {
-    if {[dict exists $group_of [$inst getName]] || [[$inst getMaster] isBlock]} {
-        continue
-    }
+proc joined_groups {inst attached} {
     set joined {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -188,13 +184,61 @@ foreach inst [$block getInsts] {
             continue
         }
         foreach other [$net getITerms] {
-            if {[dict exists $group_of [[$other getInst] getName]]} {
-                dict set joined [dict get $group_of [[$other getInst] getName]] 1
+            set name [[$other getInst] getName]
+            if {[dict exists $attached $name]} {
+                foreach group [dict get $attached $name] {
+                    dict set joined $group 1
+                }
             }
         }
     }
-    if {[dict size $joined] > 1} {
-        dict lappend joiners [lsort [dict keys $joined]] $inst
+    return [lsort [dict keys $joined]]
+}
+
+set attached {}
+dict for {name group} $group_of {
+    dict set attached $name [list $group]
+}
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![dict exists $group_of [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend candidates $inst
+    }
+}
+set joiners {}
+foreach inst $candidates {
+    set joined [joined_groups $inst $attached]
+    if {[llength $joined] > 1} {
+        dict lappend joiners $joined $inst
+    }
+}
+
+# From release 1.3 on, a cell whose two SRAMs meet one gate further on, as
+# the read registers' load gates of release 1.2 do, joins them as well.
+# Otherwise the gate that merges them lands between the channels and the
+# read data of the lower SRAM go round the column's west end.
+if {[info exists ::env(JOINED_DEPTH)] && $::env(JOINED_DEPTH) == 2} {
+    set first {}
+    foreach inst $candidates {
+        set joined [joined_groups $inst $attached]
+        if {[llength $joined] == 1} {
+            dict set first [$inst getName] $joined
+        }
+    }
+    set taken {}
+    dict for {groups cells} $joiners {
+        foreach inst $cells {
+            dict set taken [$inst getName] 1
+        }
+    }
+    foreach inst $candidates {
+        if {[dict exists $taken [$inst getName]] || [dict exists $first [$inst getName]]} {
+            continue
+        }
+        set joined [joined_groups $inst $first]
+        if {[llength $joined] > 1} {
+            dict lappend joiners $joined $inst
+        }
     }
 }
 

@@ -1,0 +1,15 @@
+# ============================================================================
+# settings_1_3.tcl : layout settings of the top of release 1.3
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Each TopMetal1 strap meets every rail of its net with a via stack from
+# Metal1, and each stack takes about three Metal3 and three Metal5 tracks
+# where it stands. In the busiest stretch of the strip the east-west buses
+# leave fewer spare tracks than that, so the strap columns overflowed in
+# global routing (run f01). The rails need far less: a rail fed every
+# 226.8 um drops under 0.1 mV, so every third strap pair is kept.
+set strap_pitch 226.8
