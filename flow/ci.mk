@@ -11,9 +11,11 @@ CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
 CI_STEP_SECONDS = 1800
 
 CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
+           ci-signoff-slice-1_3 ci-signoff-top-1_3 \
            ci-eq_slice ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top ci-diveq_top
 
 .PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
+        ci-signoff-slice-1_3 ci-signoff-top-1_3 \
         ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top
 
 # ----------------------------------------------------------------------------
@@ -103,6 +105,19 @@ ci-signoff-slice-1_2: recovery-source
 ci-signoff-top-1_2: recovery-source
 	@mkdir -p $(CI_BUILD)
 	@$(call ci_signoff,signoff/$(REC_TOP_SIGNOFF).toml --only $(CI_1_2_CHECKS) --out $(CI_BUILD)/signoff_top_1_2,$(CI_BUILD)/signoff_top_1_2.log)
+
+# Release 1.3 has the RTL, bench and model of release 1.2, which the steps
+# above already run with mutants. Its configurations take the lock and the
+# design check only.
+CI_1_3_CHECKS = lock,design
+
+ci-signoff-slice-1_3: recovery-source
+	@mkdir -p $(CI_BUILD)
+	@$(call ci_signoff,signoff/$(SPARE_SLICE_SIGNOFF).toml --only $(CI_1_3_CHECKS) --out $(CI_BUILD)/signoff_slice_1_3,$(CI_BUILD)/signoff_slice_1_3.log)
+
+ci-signoff-top-1_3: recovery-source
+	@mkdir -p $(CI_BUILD)
+	@$(call ci_signoff,signoff/$(SPARE_TOP_SIGNOFF).toml --only $(CI_1_3_CHECKS) --out $(CI_BUILD)/signoff_top_1_3,$(CI_BUILD)/signoff_top_1_3.log)
 
 # ----------------------------------------------------------------------------
 # Placed slice against the RTL

@@ -12,12 +12,18 @@ HANDOFF_WORK = build/handoff_work
 # ----------------------------------------------------------------------------
 
 # Netlists, DEF and parasitics are those that the sign-off command exported
-# and extracted. The GDS are the ones that it judged. Release 1.2 hands off
-# its own slice and top. HANDOFF_RELEASE=1.1 hands off the top after the ECO
-# of 1.1, and 1.0 the top as released before it; both take the slice of 1.0.
-HANDOFF_RELEASE ?= 1.2
+# and extracted. The GDS are the ones that it judged. Releases 1.3 and 1.2
+# hand off their own slice and top. HANDOFF_RELEASE=1.1 hands off the top
+# after the ECO of 1.1, and 1.0 the top as released before it; both take the
+# slice of 1.0.
+HANDOFF_RELEASE ?= 1.3
 
-ifeq ($(HANDOFF_RELEASE),1.2)
+ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SPARE_SLICE_SIGNOFF)
+HANDOFF_SLICE_BUILD   = $(SPARE_SLICE_BUILD)
+HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(SPARE_TOP_SIGNOFF)
+HANDOFF_TOP_GDS       = $(SPARE_TOP_BUILD)/diveq_top.gds
+else ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(REC_SLICE_SIGNOFF)
 HANDOFF_SLICE_BUILD   = $(REC_SLICE_BUILD)
 HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(REC_TOP_SIGNOFF)

@@ -12,10 +12,12 @@ SIGNOFF_ARGS =
 
 # The slice runs whole first, since the top's levels check reads its report.
 # The ECO of release 1.1 follows the released top, and release 1.2 follows
-# with its own slice and top, one run at a time. make -k signoff goes on past
+# with its own slice and top, and release 1.3 with its own, one run at a
+# time. make -k signoff goes on past
 # a failing level, so every result is seen.
 signoff: signoff-eq_slice signoff-diveq_top signoff-eco signoff-slice-1_2 signoff-top-1_2 \
-         checks checks-eco checks-1_2 eco-bench bench-1_2 check-lockstep
+         signoff-slice-1_3 signoff-top-1_3 \
+         checks checks-eco checks-1_2 checks-1_3 spare-report spare-report-faults eco-bench bench-1_2 check-lockstep
 
 signoff-eq_slice: signoff-files-eq_slice views-eq_slice
 	@mkdir -p $(SIGNOFF_OUT)
