@@ -1,0 +1,927 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_report.py : spare cells of a routed level
+# ============================================================================
+
+import argparse
+import json
+import math
+import re
+import sys
+
+TILE = 150.0
+CHAINS = 5
+RING_CHAIN = 4
+LISTED = 10
+
+SPARE_NAME = re.compile(r"spare_i(\d\d)_([a-z0-9]+)_(\d+)")
+DATA_BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)")
+INVERTER = re.compile(r"sg13g2_inv_\d+")
+CLOCK_STAGE = re.compile(r"sg13g2_(buf|inv)_\d+")
+ENABLE_STAGE = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+")
+REGISTER = re.compile(r"sg13g2_(sdf|df)\w*")
+SCAN_OUT = re.compile(r"scan_out\[\d+\]")
+BLOCK_SCAN_INPUT = re.compile(r"(\w*scan\w*_)in(\[\d+\])")
+
+NET_KEYWORDS = {"USE", "ROUTED", "FIXED", "COVER", "NOSHIELD", "SOURCE", "WEIGHT", "NONDEFAULTRULE",
+                "PROPERTY", "SHIELDNET", "VPIN", "SUBNET", "XTALK", "PATTERN", "ESTCAP", "FREQUENCY",
+                "ORIGINAL"}
+TIE_PINS = {"L_LO": "LO", "L_HI": "HI"}
+SECTION_WORDS = ("COMPONENTS", "PINS", "NETS", "END", "UNITS", "DIEAREA")
+PLACEMENT = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(?:N|S|E|W|FN|FS|FE|FW)\b")
+
+
+class RunError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# LEF masters
+# ----------------------------------------------------------------------------
+
+# Power and ground pins are kept with the direction POWER, so that a DEF net
+# that names one is still understood but never taken as a driver or a load.
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        try:
+            handle = open(path)
+        except OSError as error:
+            raise RunError(f"cannot read LEF {path}: {error.strerror}")
+        name = macro = pin = None
+        with handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                key = words[0]
+                if macro is None:
+                    if key == "MACRO" and len(words) == 2:
+                        name = words[1]
+                        macro = {"class": "", "pins": {}}
+                        masters[name] = macro
+                elif pin is None:
+                    if key == "PIN" and len(words) == 2:
+                        pin, direction, use = words[1], None, "SIGNAL"
+                    elif key == "CLASS" and not macro["class"]:
+                        macro["class"] = " ".join(words[1:]).rstrip(";").strip()
+                    elif key == "END" and words[1:] == [name]:
+                        macro = None
+                elif key == "DIRECTION" and len(words) > 1:
+                    direction = words[1].rstrip(";")
+                elif key == "USE" and len(words) > 1:
+                    use = words[1].rstrip(";")
+                elif key == "END" and words[1:] == [pin]:
+                    if use in ("POWER", "GROUND"):
+                        macro["pins"][pin] = "POWER"
+                    elif direction is None:
+                        raise RunError(f"{path}: pin {pin} of {name} has no direction")
+                    else:
+                        macro["pins"][pin] = direction
+                    pin = None
+        if macro is not None:
+            raise RunError(f"{path}: macro {name} is not closed")
+    return masters
+
+
+# ----------------------------------------------------------------------------
+# DEF sections
+# ----------------------------------------------------------------------------
+
+def find_sections(lines, path):
+    header = {}
+    bounds = {}
+    for index, line in enumerate(lines):
+        if not line.lstrip().startswith(SECTION_WORDS):
+            continue
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ("COMPONENTS", "PINS", "NETS") and len(words) == 3 and words[2] == ";":
+            if not words[1].isdigit() or words[0] in bounds:
+                raise RunError(f"{path}:{index + 1}: section header not understood: {line.strip()}")
+            bounds[words[0]] = [index, None, int(words[1])]
+        elif words[0] == "END" and len(words) == 2 and words[1] in bounds:
+            bounds[words[1]][1] = index
+        elif words[0] == "END" and words[1:] == ["DESIGN"]:
+            header["end"] = index
+        elif words[0] in ("UNITS", "DIEAREA") and words[0] not in header:
+            header[words[0]] = line.strip()
+    for section in ("COMPONENTS", "PINS", "NETS"):
+        if section not in bounds or bounds[section][1] is None:
+            raise RunError(f"{path}: no {section} section")
+    if "end" not in header:
+        raise RunError(f"{path}: no END DESIGN, so the file is cut short")
+
+    units = re.fullmatch(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", header.get("UNITS", ""))
+    die = re.fullmatch(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;",
+                       header.get("DIEAREA", ""))
+    if not units:
+        raise RunError(f"{path}: no UNITS DISTANCE MICRONS line")
+    if not die:
+        raise RunError(f"{path}: no rectangular DIEAREA")
+    scale = float(units[1])
+    return scale, tuple(int(value) / scale for value in die.groups()), bounds
+
+
+# Joins the lines of a section into statements that begin with "-" and end
+# with ";", each with the number of its first line.
+def statements(lines, first, last, path, section):
+    text = []
+    start = None
+    for index in range(first, last):
+        line = lines[index].strip()
+        if not line:
+            continue
+        if start is None:
+            if not line.startswith("- "):
+                raise RunError(f"{path}:{index + 1}: {section} line not understood: {line[:80]}")
+            start = index
+        text.append(line)
+        if line.endswith(";"):
+            yield start, index, " ".join(text)
+            text = []
+            start = None
+    if start is not None:
+        raise RunError(f"{path}:{start + 1}: {section} statement not closed")
+
+
+def read_components(lines, bounds, scale, path):
+    components = {}
+    first, last, declared = bounds["COMPONENTS"]
+    for start, end, statement in statements(lines, first + 1, last, path, "COMPONENTS"):
+        words = statement.rstrip(";").split()
+        if len(words) < 3 or (len(words) > 3 and words[3] != "+"):
+            raise RunError(f"{path}:{start + 1}: component not understood: {statement[:80]}")
+        place = None
+        match = PLACEMENT.search(statement)
+        if match:
+            place = (int(match[1]) / scale, int(match[2]) / scale)
+        elif any(word in ("PLACED", "FIXED", "COVER") for word in words):
+            raise RunError(f"{path}:{start + 1}: placement not understood: {statement[:80]}")
+        if words[1] in components:
+            raise RunError(f"{path}:{start + 1}: component {words[1]} given twice")
+        components[words[1]] = (words[2], place, start, end)
+    if len(components) != declared:
+        raise RunError(f"{path}: {len(components)} components read, {declared} declared")
+    return components
+
+
+def read_ports(lines, bounds, path):
+    ports = {}
+    first, last, declared = bounds["PINS"]
+    for start, _, statement in statements(lines, first + 1, last, path, "PINS"):
+        words = statement.rstrip(";").split()
+        if len(words) < 2 or (len(words) > 2 and words[2] != "+"):
+            raise RunError(f"{path}:{start + 1}: pin not understood: {statement[:80]}")
+        direction = "INOUT"
+        if "DIRECTION" in words:
+            position = words.index("DIRECTION") + 1
+            if position >= len(words) or words[position] not in ("INPUT", "OUTPUT", "INOUT", "FEEDTHRU"):
+                raise RunError(f"{path}:{start + 1}: pin direction not understood: {statement[:80]}")
+            direction = words[position]
+        ports[words[1]] = direction
+    if len(ports) != declared:
+        raise RunError(f"{path}: {len(ports)} pins read, {declared} declared")
+    return ports
+
+
+# Only the connections before the first "+" matter; the routing that follows
+# is checked for its keywords so that a damaged line still stops the report.
+def read_nets(lines, bounds, path):
+    nets = {}
+    spans = {}
+    first, last, declared = bounds["NETS"]
+    name = None
+    for index in range(first + 1, last):
+        words = lines[index].split()
+        if not words:
+            continue
+        if name is None:
+            if words[0] != "-" or len(words) < 2:
+                raise RunError(f"{path}:{index + 1}: net line not understood: {lines[index].strip()[:80]}")
+            name = words[1]
+            if name in nets:
+                raise RunError(f"{path}:{index + 1}: net {name} given twice")
+            pins = nets[name] = []
+            spans[name] = [index, index]
+            connections = True
+            position = 2
+        else:
+            position = 0
+            if not connections:
+                if words[0] == "NEW" or (words[0] == "+" and len(words) > 1 and words[1] in NET_KEYWORDS):
+                    pass
+                else:
+                    raise RunError(f"{path}:{index + 1}: routing of {name} not understood: "
+                                   f"{lines[index].strip()[:80]}")
+        count = len(words)
+        while connections and position < count:
+            token = words[position]
+            if token == "(":
+                close = position + 3
+                if close < count and words[close] == "+" and words[close + 1:close + 2] == ["SYNTHESIZED"]:
+                    close += 2
+                if close >= count or words[close] != ")":
+                    raise RunError(f"{path}:{index + 1}: connection of {name} not understood: "
+                                   f"{lines[index].strip()[:80]}")
+                pins.append((words[position + 1], words[position + 2]))
+                position = close + 1
+            elif token == "+" and position + 1 < count and words[position + 1] in NET_KEYWORDS:
+                connections = False
+            elif token == ";" and position == count - 1:
+                position += 1
+            else:
+                raise RunError(f"{path}:{index + 1}: net {name} not understood at '{token}': "
+                               f"{lines[index].strip()[:80]}")
+        if words[-1] == ";" or words[-1].endswith(";"):
+            spans[name][1] = index
+            name = None
+    if name is not None:
+        raise RunError(f"{path}: net {name} not closed")
+    if len(nets) != declared:
+        raise RunError(f"{path}: {len(nets)} nets read, {declared} declared")
+    return nets, spans
+
+
+def read_def(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise RunError(f"cannot read DEF {path}: {error.strerror}")
+    scale, die, bounds = find_sections(lines, path)
+    return {
+        "lines": lines,
+        "bounds": bounds,
+        "die": die,
+        "components": read_components(lines, bounds, scale, path),
+        "ports": read_ports(lines, bounds, path),
+        "nets": read_nets(lines, bounds, path),
+    }
+
+
+# ----------------------------------------------------------------------------
+# Connectivity
+# ----------------------------------------------------------------------------
+
+class Level:
+    def __init__(self, layout, masters, path):
+        self.components = layout["components"]
+        self.ports = layout["ports"]
+        self.nets, self.spans = layout["nets"]
+        self.die = layout["die"]
+        self.masters = masters
+
+        missing = sorted({entry[0] for entry in self.components.values()} - set(masters))
+        if missing:
+            raise RunError(f"no LEF holds the masters {', '.join(missing[:8])}"
+                           f"{' and more' if len(missing) > 8 else ''}")
+
+        self.net_of = {}
+        for net, pins in self.nets.items():
+            for instance, pin in pins:
+                if instance == "PIN":
+                    if pin not in self.ports:
+                        raise RunError(f"{path}: net {net} names the port {pin}, which PINS lacks")
+                elif instance not in self.components:
+                    raise RunError(f"{path}: net {net} names the component {instance}, which COMPONENTS lacks")
+                elif pin not in masters[self.components[instance][0]]["pins"]:
+                    raise RunError(f"{path}: net {net} names pin {pin} of {instance}, "
+                                   f"which {self.components[instance][0]} lacks in the LEF")
+                if (instance, pin) in self.net_of:
+                    raise RunError(f"{path}: {instance} {pin} is on nets {self.net_of[(instance, pin)]} and {net}")
+                self.net_of[(instance, pin)] = net
+
+    def master(self, instance):
+        return self.components[instance][0]
+
+    def place(self, instance):
+        return self.components[instance][1]
+
+    def pins(self, instance):
+        return self.masters[self.master(instance)]["pins"]
+
+    def is_diode(self, instance):
+        return self.masters[self.master(instance)]["class"].startswith("CORE ANTENNACELL")
+
+    def is_scan_flop(self, instance):
+        pins = self.pins(instance)
+        return "SCD" in pins and "CLK" in pins and REGISTER.fullmatch(self.master(instance)) is not None
+
+    def direction(self, instance, pin):
+        if instance == "PIN":
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(self.ports[pin], "INOUT")
+        return self.pins(instance)[pin]
+
+    def drivers(self, net):
+        return [pin for pin in self.nets[net] if self.direction(*pin) in ("OUTPUT", "INOUT")]
+
+    # Every pin of a net but the given one, without antenna diodes and power
+    def others(self, net, own):
+        return [(instance, pin) for instance, pin in self.nets[net]
+                if (instance, pin) != own and (instance == "PIN" or not self.is_diode(instance))
+                and self.direction(instance, pin) != "POWER"]
+
+    # The loads reached from a net through buffers, delay cells and
+    # inverters, split into scan links (a scan input, a scan output port, or
+    # a scan input of a block that the chain passes through) and all other
+    # loads. Each entry ends with its inversion from the net.
+    def follow(self, net, inverted=False):
+        links, others = [], []
+        pending, seen = [(net, inverted)], {net}
+        while pending:
+            current, inverted = pending.pop()
+            for instance, pin in self.nets[current]:
+                if instance == "PIN":
+                    if self.ports[pin] == "OUTPUT":
+                        (links if SCAN_OUT.fullmatch(pin) else others).append(("port", pin, None, inverted))
+                    continue
+                if self.direction(instance, pin) != "INPUT" or self.is_diode(instance):
+                    continue
+                master = self.master(instance)
+                through = BLOCK_SCAN_INPUT.fullmatch(pin)
+                if pin == "A" and (DATA_BUFFER.fullmatch(master) or INVERTER.fullmatch(master)):
+                    output = self.net_of.get((instance, "X" if DATA_BUFFER.fullmatch(master) else "Y"))
+                    if output is not None and output not in seen:
+                        seen.add(output)
+                        pending.append((output, inverted ^ (INVERTER.fullmatch(master) is not None)))
+                elif pin == "SCD" and self.is_scan_flop(instance):
+                    links.append(("flop", instance, None, inverted))
+                elif (through and self.masters[master]["class"].startswith("BLOCK")
+                      and f"{through[1]}out{through[2]}" in self.pins(instance)):
+                    links.append(("block", instance, f"{through[1]}out{through[2]}", inverted))
+                else:
+                    others.append(("pin", instance, pin, inverted))
+        return links, others
+
+    # Climbs from a pin to the port that drives it through the given stages.
+    # Returns the port, the number of stages, the number of inverters among
+    # them, and a fault or None.
+    def climb(self, instance, pin, stage, gates=False):
+        net = self.net_of.get((instance, pin))
+        stages = inversions = 0
+        fault = None
+        seen = set()
+        while True:
+            if net is None:
+                return None, stages, inversions, fault or "open"
+            if net in seen:
+                return None, stages, inversions, fault or f"loop through {net}"
+            seen.add(net)
+            drivers = self.drivers(net)
+            if not drivers:
+                return None, stages, inversions, fault or f"net {clean(net)} has no driver"
+            if len(drivers) > 1:
+                return None, stages, inversions, fault or f"net {clean(net)} has {len(drivers)} drivers"
+            source, source_pin = drivers[0]
+            if source == "PIN":
+                return source_pin, stages, inversions, fault
+            master = self.master(source)
+            if gates and CLOCK_GATE.fullmatch(master):
+                fault = fault or f"gated by {clean(source)} ({master})"
+                net = self.net_of.get((source, "CLK"))
+            elif stage.fullmatch(master) and source_pin in ("X", "Y"):
+                stages += 1
+                inversions += source_pin == "Y"
+                net = self.net_of.get((source, "A"))
+            else:
+                return None, stages, inversions, fault or f"driven by {clean(source)} {source_pin} ({master})"
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+def describe(pins, limit=3):
+    names = [clean(f"{entry[1]} {entry[2]}" if entry[2] else entry[1]) for entry in pins[:limit]]
+    return ", ".join(names) + (f" and {len(pins) - limit} more" if len(pins) > limit else "")
+
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+
+def read_plan(path):
+    try:
+        with open(path) as handle:
+            plan = json.load(handle)
+    except OSError as error:
+        raise RunError(f"cannot read plan {path}: {error.strerror}")
+    except json.JSONDecodeError as error:
+        raise RunError(f"plan {path} is not JSON: {error}")
+    try:
+        mix = [(str(kind), str(master), int(count)) for kind, master, count in plan["mix"]]
+        flop = (str(plan["flop"]["master"]), int(plan["flop"]["per_island"]))
+        tie = (str(plan["tie"]["low"]), str(plan["tie"]["high"]), int(plan["tie"]["max_loads"]))
+        clocks = (str(plan["clocks"]["core"]), str(plan["clocks"]["ring"]), int(plan["clocks"]["ring_islands"]))
+        islands = int(plan["islands"])
+        reach = float(plan["reach_um"])
+    except (KeyError, TypeError, ValueError) as error:
+        raise RunError(f"plan {path} lacks or garbles an entry: {error}")
+    return {"level": plan.get("level", "?"), "mix": mix, "flop": flop, "tie": tie,
+            "clocks": clocks, "islands": islands, "reach": reach}
+
+
+# ----------------------------------------------------------------------------
+# Spare checks
+# ----------------------------------------------------------------------------
+
+RULES = [
+    ("names", "spare names and masters as planned"),
+    ("inputs", "spare inputs tied or on their networks"),
+    ("outputs", "spare outputs drive nothing"),
+    ("fanout", "tie cells drive at most {limit} pins"),
+    ("tree", "spare flip-flops on the ungated clock tree"),
+    ("chains", "scan chains complete, spare flip-flops in a chain of their clock"),
+    ("counts", "spares of every kind as planned"),
+    ("reach", "every register within {reach:.0f} um of an island"),
+]
+
+
+def same_kind(master, planned, kind):
+    """Spare flip-flops carry no do-not-touch, since the tree builder must
+    take them, so repair may give one another drive of the same cell."""
+    if kind == "ff":
+        return re.sub(r"_\d+$", "", master) == re.sub(r"_\d+$", "", planned)
+    return master == planned
+
+
+def find_spares(level, plan):
+    masters = {kind: master for kind, master, _ in plan["mix"]}
+    masters["ff"] = plan["flop"][0]
+    masters["tielo"], masters["tiehi"] = plan["tie"][0], plan["tie"][1]
+    spares = {}
+    faults = []
+    for name, (master, place, _, _) in level.components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if not match or match[2] not in masters:
+            faults.append(f"{name} ({master}): name not of the form spare_iNN_KIND_K")
+            continue
+        island, kind = int(match[1]), match[2]
+        if island >= plan["islands"]:
+            faults.append(f"{name}: island {island} beyond the {plan['islands']} planned")
+        if not same_kind(master, masters[kind], kind):
+            faults.append(f"{name}: master {master}, planned {masters[kind]}")
+        if place is None:
+            faults.append(f"{name}: not placed")
+        spares[name] = {"island": island, "kind": kind, "master": master, "place": place,
+                        "inputs": "", "output": "", "clock": "", "chain": "", "domain": None}
+    return spares, faults, masters
+
+
+def tie_state(level, instance, pin):
+    net = level.net_of.get((instance, pin))
+    if net is None:
+        return "open", None
+    drivers = level.drivers(net)
+    if not drivers:
+        return "undriven", None
+    if len(drivers) == 1 and drivers[0][0] != "PIN" and drivers[0][1] in TIE_PINS:
+        return TIE_PINS[drivers[0][1]], drivers[0][0]
+    return f"{clean(net)}", describe([("pin",) + driver for driver in drivers], 1)
+
+
+def check_inputs(level, spares, plan, rules):
+    low, high, _ = plan["tie"]
+    for name, spare in spares.items():
+        if spare["kind"] in ("tielo", "tiehi"):
+            spare["inputs"] = "-"
+            continue
+        states = []
+        for pin, direction in level.pins(name).items():
+            if direction != "INPUT":
+                continue
+            if spare["kind"] == "ff" and pin in ("CLK", "SCD"):
+                net = level.net_of.get((name, pin))
+                if net is None or not level.drivers(net):
+                    states.append(f"{pin}={'open' if net is None else 'undriven'}")
+                    rules["inputs"].append(f"{name} {pin} floating")
+                continue
+            if spare["kind"] == "ff" and pin == "SCE":
+                port, _, inversions, fault = level.climb(name, pin, ENABLE_STAGE)
+                if fault is None and port == "scan_en" and inversions % 2:
+                    fault = "scan_en inverted"
+                if fault is None and port == "scan_en":
+                    states.append("SCE=scan_en")
+                else:
+                    states.append(f"SCE={fault or port}")
+                    rules["inputs"].append(f"{name} SCE not on the scan enable network ({fault or port})")
+                continue
+            state, source = tie_state(level, name, pin)
+            states.append(f"{pin}={state}")
+            if state in ("open", "undriven"):
+                rules["inputs"].append(f"{name} {pin} floating ({state})")
+            elif state not in ("LO", "HI"):
+                rules["inputs"].append(f"{name} {pin} on {state} driven by {source}, not by a tie cell")
+            else:
+                owner = spares.get(source)
+                wanted = {"D": "LO", "RESET_B": "HI"}.get(pin) if spare["kind"] == "ff" else None
+                if owner is None:
+                    states[-1] += f"({clean(source)})"
+                    rules["inputs"].append(f"{name} {pin} tied by {clean(source)}, which is no spare")
+                elif owner["island"] != spare["island"]:
+                    states[-1] += f"(i{owner['island']:02d})"
+                    rules["inputs"].append(f"{name} {pin} tied by {source} of island {owner['island']:02d}")
+                elif level.master(source) != (low if state == "LO" else high):
+                    rules["inputs"].append(f"{name} {pin} tied by {source} ({level.master(source)})")
+                if wanted and state != wanted:
+                    rules["inputs"].append(f"{name} {pin} tied {state}, must be {wanted}")
+        spare["inputs"] = " ".join(states)
+
+
+def check_outputs(level, spares, plan, rules):
+    max_loads = plan["tie"][2]
+    for name, spare in spares.items():
+        outputs = [pin for pin, direction in level.pins(name).items() if direction in ("OUTPUT", "INOUT")]
+        states = []
+        for pin in outputs:
+            net = level.net_of.get((name, pin))
+            if spare["kind"] == "ff":
+                if net is None:
+                    states.append(f"{pin}=open")
+                    continue
+                links, others = level.follow(net)
+                states.append(f"{pin}={len(links)} link{'s' if len(links) != 1 else ''}"
+                              + (f" +{len(others)} loads" if others else ""))
+                if others:
+                    rules["outputs"].append(f"{name} {pin} drives {describe(others)} besides the chain")
+                if len(links) > 1:
+                    rules["outputs"].append(f"{name} {pin} reaches {len(links)} scan links ({describe(links)})")
+                continue
+            loads = [] if net is None else level.others(net, (name, pin))
+            if spare["kind"] in ("tielo", "tiehi"):
+                states.append(f"{pin}={len(loads)} loads")
+                if len(loads) > max_loads:
+                    rules["fanout"].append(f"{name} drives {len(loads)} pins, limit {max_loads}")
+                for instance, load_pin in loads:
+                    owner = spares.get(instance) if instance != "PIN" else None
+                    if (owner is None or owner["island"] != spare["island"] or owner["kind"] in ("tielo", "tiehi")
+                            or level.direction(instance, load_pin) != "INPUT"):
+                        rules["outputs"].append(f"{name} drives {clean(instance)} {load_pin}, "
+                                                f"not a spare input of island {spare['island']:02d}")
+                continue
+            if not loads:
+                states.append(f"{pin}=open")
+            else:
+                states.append(f"{pin}={len(loads)} pins")
+                rules["outputs"].append(f"{name} {pin} on net {clean(net)} with "
+                                        f"{describe([('pin',) + load for load in loads])}")
+        spare["output"] = " ".join(states) or "-"
+
+
+def check_tree(level, spares, plan, rules):
+    core, ring, _ = plan["clocks"]
+    islands = {}
+    for name, spare in spares.items():
+        if spare["kind"] != "ff":
+            continue
+        port, stages, inversions, fault = level.climb(name, "CLK", CLOCK_STAGE, gates=True)
+        if fault is None and port is not None and stages == 0:
+            fault = f"on the own net of port {port}"
+        if fault is None and port not in (core, ring):
+            fault = f"traces to port {port}"
+        if fault is None and inversions % 2:
+            fault = f"inverted from {port}"
+        spare["domain"] = port if port in (core, ring) else None
+        spare["clock"] = f"{port}/{stages}" if fault is None else f"{port or '-'}: {fault}"
+        if fault:
+            rules["tree"].append(f"{name} CLK off its tree: {fault}")
+        islands.setdefault(spare["island"], set()).add(spare["domain"])
+    for island, domains in sorted(islands.items()):
+        if len(domains) > 1:
+            rules["tree"].append(f"island {island:02d} holds flip-flops of "
+                                 f"{', '.join(sorted(str(domain) for domain in domains))}")
+
+
+def walk_chains(level):
+    chains = []
+    for chain in range(CHAINS):
+        record = {"chain": chain, "flops": [], "blocks": [], "end": None, "fault": None}
+        chains.append(record)
+        port = f"scan_in[{chain}]"
+        net = level.net_of.get(("PIN", port))
+        if port not in level.ports or level.ports[port] != "INPUT":
+            record["fault"] = f"no input port {port}"
+            continue
+        where = port
+        visited = set()
+        inverted = False
+        while True:
+            if net is None:
+                record["fault"] = f"{clean(where)} drives no net"
+                break
+            links, _ = level.follow(net, inverted)
+            if not links:
+                record["fault"] = f"ends after {clean(where)}, short of scan_out[{chain}]"
+                break
+            if len(links) > 1:
+                record["fault"] = f"{len(links)} scan links after {clean(where)} ({describe(links)})"
+                break
+            kind, instance, pin, inverted = links[0]
+            if kind == "port":
+                record["end"] = instance
+                if instance != f"scan_out[{chain}]":
+                    record["fault"] = f"ends on {instance}"
+                elif inverted:
+                    record["fault"] = f"reaches {instance} inverted"
+                break
+            if (instance, pin) in visited:
+                record["fault"] = f"loops back to {clean(instance)}"
+                break
+            visited.add((instance, pin))
+            if kind == "flop":
+                record["flops"].append(instance)
+                net = level.net_of.get((instance, "Q"))
+            else:
+                record["blocks"].append(f"{instance} {pin}")
+                net = level.net_of.get((instance, pin))
+            where = instance
+    return chains
+
+
+def check_chains(level, spares, plan, rules):
+    core, ring, _ = plan["clocks"]
+    chains = walk_chains(level)
+    found = {}
+    for record in chains:
+        for position, flop in enumerate(record["flops"]):
+            found[flop] = (record["chain"], position)
+        if record["fault"]:
+            rules["chains"].append(f"chain {record['chain']}: {record['fault']}")
+    for name, spare in spares.items():
+        if spare["kind"] != "ff":
+            continue
+        if name not in found:
+            spare["chain"] = "none"
+            rules["chains"].append(f"{name} in no chain from scan_in to scan_out")
+            continue
+        chain, position = found[name]
+        spare["chain"] = f"{chain}/{position}"
+        wanted = ring if chain == RING_CHAIN else core
+        if spare["domain"] is not None and spare["domain"] != wanted:
+            rules["chains"].append(f"{name} on {spare['domain']} in chain {chain} of {wanted}")
+    return chains
+
+
+# ----------------------------------------------------------------------------
+# Islands, regions and reach
+# ----------------------------------------------------------------------------
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def gather_islands(spares):
+    islands = {}
+    for spare in spares.values():
+        island = islands.setdefault(spare["island"], {"cells": [], "kinds": {}, "domains": set()})
+        island["kinds"][spare["kind"]] = island["kinds"].get(spare["kind"], 0) + 1
+        if spare["place"] is not None:
+            island["cells"].append(spare["place"])
+        if spare["kind"] == "ff":
+            island["domains"].add(spare["domain"] or "?")
+    for island in islands.values():
+        cells = island["cells"] or [(math.nan, math.nan)]
+        island["centre"] = (sum(cell[0] for cell in cells) / len(cells), sum(cell[1] for cell in cells) / len(cells))
+    return islands
+
+
+def registers_of(level, spares):
+    return {name: place for name, (master, place, _, _) in level.components.items()
+            if name not in spares and REGISTER.fullmatch(master) and "CLK" in level.masters[master]["pins"]}
+
+
+def nearest(islands, point, kind=None):
+    best = None
+    for index, island in islands.items():
+        if kind is not None and not island["kinds"].get(kind):
+            continue
+        reach = distance(point, island["centre"])
+        if not math.isnan(reach) and (best is None or reach < best[1]):
+            best = (index, reach)
+    return best
+
+
+def regions(level, islands, registers, kinds):
+    left, bottom, right, top = level.die
+    columns = max(1, math.ceil((right - left) / TILE - 1e-9))
+    rows = max(1, math.ceil((top - bottom) / TILE - 1e-9))
+    counts = {}
+    for place in registers.values():
+        if place is None:
+            continue
+        column = min(columns - 1, max(0, int((place[0] - left) // TILE)))
+        row = min(rows - 1, max(0, int((place[1] - bottom) // TILE)))
+        counts[(column, row)] = counts.get((column, row), 0) + 1
+    table = []
+    for (column, row), count in sorted(counts.items(), key=lambda item: (item[0][1], item[0][0])):
+        low_x, low_y = left + column * TILE, bottom + row * TILE
+        centre = ((low_x + min(low_x + TILE, right)) / 2, (low_y + min(low_y + TILE, top)) / 2)
+        cells = []
+        for kind in kinds:
+            best = nearest(islands, centre, kind)
+            cells.append("-" if best is None else f"i{best[0]:02d} {best[1]:.0f}")
+        table.append([f"{column},{row}", f"{centre[0]:.1f}", f"{centre[1]:.1f}", str(count)] + cells)
+    return table, columns, rows
+
+
+def check_reach(islands, registers, plan, rules):
+    distances = []
+    for name, place in registers.items():
+        if place is None:
+            rules["reach"].append(f"register {clean(name)} not placed")
+            continue
+        best = nearest(islands, place)
+        distances.append((best[1] if best else math.inf, name, best[0] if best else None))
+    distances.sort(reverse=True)
+    far = [entry for entry in distances if entry[0] > plan["reach"]]
+    for reach, name, island in far:
+        rules["reach"].append(f"{clean(name)} {reach:.1f} um from island {island:02d}"
+                              if island is not None else f"{clean(name)} has no island")
+    return distances
+
+
+# ----------------------------------------------------------------------------
+# Counts
+# ----------------------------------------------------------------------------
+
+def count_kinds(spares, plan, masters, islands, rules):
+    core, ring, ring_islands = plan["clocks"]
+    total = plan["islands"]
+    flop_master, per_island = plan["flop"]
+    found = {}
+    for spare in spares.values():
+        if not same_kind(spare["master"], masters[spare["kind"]], spare["kind"]):
+            continue
+        key = spare["kind"]
+        if key == "ff":
+            key = f"ff {spare['domain'] or 'untraced'}"
+        found[key] = found.get(key, 0) + 1
+
+    rows = [["islands", "-", "-", str(total), str(len(islands))]]
+    if len(islands) < total:
+        rules["counts"].append(f"{len(islands)} islands, {total} planned")
+    wanted = [(kind, master, count, total * count) for kind, master, count in plan["mix"]]
+    wanted.append((f"ff {core}", flop_master, per_island, (total - ring_islands) * per_island))
+    wanted.append((f"ff {ring}", flop_master, per_island, ring_islands * per_island))
+    for kind, master, count, required in wanted:
+        have = found.get(kind, 0)
+        note = "" if have == required else ("short" if have < required else "more than planned")
+        rows.append([kind, master, str(count), str(required), str(have), note])
+        if have < required:
+            rules["counts"].append(f"{kind}: {have} of {required}")
+    for kind in ("ff untraced", "tielo", "tiehi"):
+        if kind in found:
+            master = flop_master if kind.startswith("ff") else masters[kind]
+            rows.append([kind, master, "-", "-", str(found[kind]), ""])
+    return rows
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+def ruled(title):
+    rule = "=" * 76
+    return ["", rule, title, rule]
+
+
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows if column < len(row))
+              for column in range(len(header))]
+    lines = []
+    for row in [header] + rows:
+        cells = [str(cell).ljust(widths[column]) if column < len(row) - 1 else str(cell)
+                 for column, cell in enumerate(row)]
+        lines.append("  ".join(cells).rstrip())
+    return lines
+
+
+def write_report(arguments, plan, spares, islands, chains, count_rows, region_rows, tiles,
+                 distances, registers, rules, kinds):
+    lines = [f"Spare cells of {plan['level']}", f"  DEF   {arguments.def_file}", f"  plan  {arguments.plan}"]
+
+    lines += ruled("1. Spare cells")
+    rows = []
+    order = sorted(spares, key=lambda name: (spares[name]["island"], kinds.index(spares[name]["kind"])
+                                             if spares[name]["kind"] in kinds else 99, name))
+    for name in order:
+        spare = spares[name]
+        place = spare["place"] or (math.nan, math.nan)
+        rows.append([name, f"{spare['island']:02d}", spare["kind"], spare["master"], f"{place[0]:.2f}",
+                     f"{place[1]:.2f}", spare["inputs"], spare["output"], spare["clock"] or "-",
+                     spare["chain"] or "-"])
+    lines += table(["name", "island", "kind", "master", "x", "y", "inputs", "output", "clock/stages",
+                    "chain/position"], rows)
+
+    lines += ruled("2. Islands")
+    columns = kinds + ["tielo", "tiehi"]
+    rows = []
+    for index, island in sorted(islands.items()):
+        domains = sorted(domain for domain in island["domains"])
+        rows.append([f"{index:02d}", f"{island['centre'][0]:.1f}", f"{island['centre'][1]:.1f}"]
+                    + [str(island["kinds"].get(kind, 0)) for kind in columns] + [" ".join(domains) or "-"])
+    lines += table(["island", "x", "y"] + columns + ["clock"], rows)
+
+    lines += ruled(f"3. Regions ({TILE:.0f} um tiles, {tiles[0]} by {tiles[1]}, nearest island and distance in um)")
+    lines += table(["tile", "x", "y", "registers"] + kinds, region_rows)
+
+    lines += ruled("4. Reach")
+    lines.append(f"{len(registers)} registers, reach {plan['reach']:.0f} um")
+    if distances:
+        reach, name, island = distances[0]
+        island_text = f"island {island:02d}" if island is not None else "no island"
+        lines.append(f"largest distance {reach:.1f} um, {clean(name)} to {island_text}")
+
+    lines += ruled("5. Scan chains")
+    rows = []
+    for record in chains:
+        spare_flops = [flop for flop in record["flops"] if flop in spares]
+        rows.append([str(record["chain"]), str(len(record["flops"])), str(len(spare_flops)),
+                     str(len(record["blocks"])), record["end"] or "-", record["fault"] or "complete"])
+    lines += table(["chain", "flip-flops", "spares", "block passes", "end", "state"], rows)
+    for record in chains:
+        spare_flops = [flop for flop in record["flops"] if flop in spares]
+        if spare_flops:
+            lines.append(f"chain {record['chain']} spares: {' '.join(spare_flops)}")
+
+    lines += ruled("6. Summary")
+    lines += table(["kind", "master", "per island", "required", "found", ""], count_rows)
+    lines.append("")
+    summary = []
+    for key, title in RULES:
+        faults = rules[key]
+        title = title.format(limit=plan["tie"][2], reach=plan["reach"])
+        summary.append(f"{'FAIL' if faults else 'PASS'} {title}" + (f" ({len(faults)})" if faults else ""))
+        lines.append(summary[-1])
+        lines += [f"    {fault}" for fault in faults]
+
+    try:
+        with open(arguments.out, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    except OSError as error:
+        raise RunError(f"cannot write {arguments.out}: {error.strerror}")
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Reports the spare cells of a routed level against its plan.")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the level")
+    parser.add_argument("--plan", required=True, help="spare plan of the level (JSON)")
+    parser.add_argument("--lef", action="append", required=True, help="technology, cell or macro LEF")
+    parser.add_argument("--out", required=True, help="report to write")
+    arguments = parser.parse_args()
+
+    try:
+        plan = read_plan(arguments.plan)
+        masters = read_lef(arguments.lef)
+        level = Level(read_def(arguments.def_file), masters, arguments.def_file)
+        spares, name_faults, kind_masters = find_spares(level, plan)
+        if not spares:
+            raise RunError(f"{arguments.def_file}: no spare found ({len(level.components)} components, "
+                           f"{len(level.nets)} nets read)")
+
+        rules = {key: [] for key, _ in RULES}
+        rules["names"] = name_faults
+        check_inputs(level, spares, plan, rules)
+        check_outputs(level, spares, plan, rules)
+        check_tree(level, spares, plan, rules)
+        chains = check_chains(level, spares, plan, rules)
+
+        kinds = [kind for kind, _, _ in plan["mix"]] + ["ff"]
+        islands = gather_islands(spares)
+        registers = registers_of(level, spares)
+        region_rows, columns, rows = regions(level, islands, registers, kinds)
+        distances = check_reach(islands, registers, plan, rules)
+        count_rows = count_kinds(spares, plan, kind_masters, islands, rules)
+        summary = write_report(arguments, plan, spares, islands, chains, count_rows, region_rows,
+                               (columns, rows), distances, registers, rules, kinds)
+    except RunError as error:
+        print(f"spare report: {error}", file=sys.stderr)
+        return 2
+
+    print(f"spare report of {plan['level']}: {len(spares)} spares in {len(islands)} islands, "
+          f"{len(registers)} registers")
+    for record in chains:
+        spare_count = sum(1 for flop in record["flops"] if flop in spares)
+        print(f"  chain {record['chain']}: {len(record['flops'])} flip-flops, {spare_count} spares, "
+              f"{record['fault'] or 'complete'}")
+    if distances:
+        print(f"  largest register distance {distances[0][0]:.1f} um ({clean(distances[0][1])})")
+    for line, (key, _) in zip(summary, RULES):
+        print(line)
+        for fault in rules[key][:LISTED]:
+            print(f"    {fault}")
+        if len(rules[key]) > LISTED:
+            print(f"    and {len(rules[key]) - LISTED} more in {arguments.out}")
+    failed = any(rules[key] for key, _ in RULES)
+    print(f"SPARES {'FAIL' if failed else 'PASS'} ({arguments.out})")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
