@@ -13,6 +13,12 @@ puts "Before repair after the tree:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Spare flip-flops stay free until the tree has taken them, and then are
+# held, so that repair gives them no other drive.
+if {[info exists ::env(SPARE_PLAN)]} {
+    set_dont_touch [get_cells spare_i*_ff_*]
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

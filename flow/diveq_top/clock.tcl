@@ -144,6 +144,12 @@ foreach clock {core_clk ring_clk} {
     }
 }
 set_dont_touch [get_cells -quiet clock_trim_*]
+
+# Spare flip-flops stay free until the trees have taken them, and then are
+# held, so that repair gives them no other drive.
+if {[info exists ::env(SPARE_PLAN)]} {
+    set_dont_touch [get_cells spare_i*_ff_*]
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals $::env(RESULTS_DIR)/clock_arrivals.txt

@@ -11,5 +11,6 @@
 # where it stands. In the busiest stretch of the strip the east-west buses
 # leave fewer spare tracks than that, so the strap columns overflowed in
 # global routing (run f01). The rails need far less: a rail fed every
-# 226.8 um drops under 0.1 mV, so every third strap pair is kept.
+# 226.8 um drops about 0.12 mV of the top's 12 mV, so every third strap
+# pair is kept.
 set strap_pitch 226.8
