@@ -440,14 +440,6 @@ RULES = [
 ]
 
 
-def same_kind(master, planned, kind):
-    """Spare flip-flops carry no do-not-touch, since the tree builder must
-    take them, so repair may give one another drive of the same cell."""
-    if kind == "ff":
-        return re.sub(r"_\d+$", "", master) == re.sub(r"_\d+$", "", planned)
-    return master == planned
-
-
 def find_spares(level, plan):
     masters = {kind: master for kind, master, _ in plan["mix"]}
     masters["ff"] = plan["flop"][0]
@@ -464,7 +456,7 @@ def find_spares(level, plan):
         island, kind = int(match[1]), match[2]
         if island >= plan["islands"]:
             faults.append(f"{name}: island {island} beyond the {plan['islands']} planned")
-        if not same_kind(master, masters[kind], kind):
+        if master != masters[kind]:
             faults.append(f"{name}: master {master}, planned {masters[kind]}")
         if place is None:
             faults.append(f"{name}: not placed")
@@ -755,7 +747,7 @@ def count_kinds(spares, plan, masters, islands, rules):
     flop_master, per_island = plan["flop"]
     found = {}
     for spare in spares.values():
-        if not same_kind(spare["master"], masters[spare["kind"]], spare["kind"]):
+        if spare["master"] != masters[spare["kind"]]:
             continue
         key = spare["kind"]
         if key == "ff":
