@@ -71,6 +71,21 @@ dict for {name clock} $domain {
     dict set second_stage $name $follower
     puts "Synchronizer: $name then $follower"
 }
+
+# The spare flip-flops of one island follow each other as well, so that a
+# metal change can make a synchronizer of two of them.
+set spare_groups {}
+dict for {name clock} $domain {
+    if {[regexp {^spare_i(\d+)_ff_(\d+)$} $name -> island position]} {
+        dict set spare_groups $island $position $name
+    }
+}
+dict for {island group} $spare_groups {
+    set names [lmap position [lsort -integer [dict keys $group]] { dict get $group $position }]
+    for {set position 0} {$position < [llength $names] - 1} {incr position} {
+        dict set second_stage [lindex $names $position] [lindex $names $position+1]
+    }
+}
 set followers [dict values $second_stage]
 
 # ----------------------------------------------------------------------------
@@ -235,8 +250,9 @@ foreach clock [lsort -unique $chain_clocks] {
     set order {}
     foreach name [serpentine $members] {
         lappend order $name
-        if {[dict exists $second_stage $name]} {
-            lappend order [dict get $second_stage $name]
+        while {[dict exists $second_stage $name]} {
+            set name [dict get $second_stage $name]
+            lappend order $name
         }
     }
 
@@ -422,9 +438,9 @@ dict for {index members} $chains {
 }
 close $record
 
-# Tie cells left without loads are removed.
+# Tie cells left without loads are removed, but for the spares' own.
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
     }
     set tie_net NULL

@@ -4,7 +4,8 @@
 
 # The flow sources this file inside a procedure, so the names that the
 # procedures below share are declared global.
-global spare_plan block dbu core spare_keepouts spare_rows spare_used spare_reach spare_ties spare_island_cells
+global spare_plan block dbu core spare_keepouts spare_rows spare_used spare_reach spare_ties spare_island_cells \
+    scan_enable clock_nets
 
 # The plan is JSON, which the report reads too. The layout tool has no JSON
 # package, so Python turns it into a Tcl dictionary.
@@ -171,8 +172,9 @@ if {[llength $centres] != [dict get $spare_plan islands]} {
     error "spares: the grid gives [llength $centres] islands, the plan [dict get $spare_plan islands]"
 }
 
-# Ring islands
-# The islands nearest the ring domain's registers take its clock.
+# Ring island
+# The ring domain's spare flip-flops stand together at the centre of its
+# registers, beside the ring node.
 set ring_x 0
 set ring_y 0
 set ring_count 0
@@ -188,18 +190,7 @@ foreach inst [$block getInsts] {
 if {$ring_count == 0} {
     error "spares: no register matches [dict get $spare_plan clocks ring_pattern]"
 }
-set ring_x [expr {$ring_x / $ring_count}]
-set ring_y [expr {$ring_y / $ring_count}]
-set by_distance {}
-set index 0
-foreach centre $centres {
-    lassign $centre x y
-    lappend by_distance [list [expr {abs($x - $ring_x) + abs($y - $ring_y)}] $index]
-    incr index
-}
-set ring_islands [lmap entry [lrange [lsort -real -index 0 $by_distance] 0 [dict get $spare_plan clocks ring_islands]-1] {
-    lindex $entry 1
-}]
+set ring_centre [list [expr {$ring_x / $ring_count}] [expr {$ring_y / $ring_count}]]
 
 # ----------------------------------------------------------------------------
 # Nets the spares join
@@ -309,14 +300,59 @@ proc spare_tie {island kind pin} {
     dict set spare_ties $key loads [expr {[dict get $spare_ties $key loads] + 1}]
 }
 
+# Core flip-flops
+# Spare flip-flops are sinks of the ungated tree. An island holds them only
+# where that tree already reaches enough registers nearby: in the slice the
+# SRAM-side registers are all behind clock gates, and spare flip-flops there
+# drew the whole tree 0.5 ns later to balance a trunk to the column's west
+# end (run f02).
+proc ungated_sinks {cx cy reach net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {abs([$box xMin] - $cx) + abs([$box yMin] - $cy) <= $reach} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc spare_flop {island k domain} {
+    set flop [spare_inst [format spare_i%02d_ff_%d $island $k] [dict get $::spare_plan flop master]]
+    spare_tie $island lo [$flop findITerm D]
+    spare_tie $island hi [$flop findITerm RESET_B]
+    [$flop findITerm SCE] connect $::scan_enable
+    [$flop findITerm CLK] connect [dict get $::clock_nets $domain]
+    lappend ::spare_island_cells $flop
+}
+
+proc spare_close_island {island cx cy label} {
+    foreach inst $::spare_island_cells {
+        spare_place $inst $cx $cy
+    }
+    dict for {key tie} $::spare_ties {
+        if {[string match $island/* $key]} {
+            [dict get $tie net] setDoNotTouch 1
+        }
+    }
+    global_connect
+    puts [format "Spare island %02d at (%.2f, %.2f) um, %s, %d cells" $island \
+              [expr {$cx / double($::dbu)}] [expr {$cy / double($::dbu)}] $label [llength $::spare_island_cells]]
+    return [llength $::spare_island_cells]
+}
+
 set spare_ties {}
 set spare_total 0
-set flop_master [dict get $spare_plan flop master]
+set core_flops 0
+set sink_reach [expr {round([dict get $spare_plan flop sinks_um] * $dbu)}]
 set index 0
 foreach centre $centres {
     lassign $centre cx cy
     set spare_island_cells {}
-    set domain [expr {$index in $ring_islands ? "ring" : "core"}]
 
     foreach entry [dict get $spare_plan mix] {
         lassign $entry kind master count
@@ -334,27 +370,32 @@ foreach centre $centres {
 
     # Flip-flops stay free of do-not-touch, which would stop the tree
     # builder. The scan stitcher takes them into a chain of their clock.
-    for {set k 0} {$k < [dict get $spare_plan flop per_island]} {incr k} {
-        set flop [spare_inst [format spare_i%02d_ff_%d $index $k] $flop_master]
-        spare_tie $index lo [$flop findITerm D]
-        spare_tie $index hi [$flop findITerm RESET_B]
-        [$flop findITerm SCE] connect $scan_enable
-        [$flop findITerm CLK] connect [dict get $clock_nets $domain]
-        lappend spare_island_cells $flop
+    set label "gates only"
+    if {[ungated_sinks $cx $cy $sink_reach [dict get $clock_nets core]] >= [dict get $spare_plan flop sinks_min]} {
+        for {set k 0} {$k < [dict get $spare_plan flop per_island]} {incr k} {
+            spare_flop $index $k core
+            incr core_flops
+        }
+        set label "core_clk flip-flops"
     }
 
-    foreach inst $spare_island_cells {
-        spare_place $inst $cx $cy
+    # A tie-high stays in every island for an input that must be 1.
+    if {![dict exists $spare_ties $index/hi]} {
+        set tie [spare_inst [format spare_i%02d_tiehi_0 $index] [dict get $spare_plan tie high]]
+        $tie setDoNotTouch 1
+        lappend spare_island_cells $tie
     }
-    dict for {key tie} $spare_ties {
-        if {[string match $index/* $key]} {
-            [dict get $tie net] setDoNotTouch 1
-        }
-    }
-    global_connect
-    incr spare_total [llength $spare_island_cells]
-    puts [format "Spare island %02d at (%.2f, %.2f) um, %s clock, %d cells" $index \
-              [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $domain [llength $spare_island_cells]]
+
+    incr spare_total [spare_close_island $index $cx $cy $label]
     incr index
 }
-puts "Spares: $spare_total cells in [llength $centres] islands"
+if {$core_flops != [dict get $spare_plan flop core]} {
+    error "spares: $core_flops core_clk flip-flops placed, the plan has [dict get $spare_plan flop core]"
+}
+
+set spare_island_cells {}
+for {set k 0} {$k < [dict get $spare_plan clocks ring_flops]} {incr k} {
+    spare_flop $index $k ring
+}
+incr spare_total [spare_close_island $index {*}$ring_centre "ring_clk flip-flops"]
+puts "Spares: $spare_total cells in [expr {$index + 1}] islands"

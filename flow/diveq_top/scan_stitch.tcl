@@ -111,7 +111,20 @@ proc units_of {insts} {
         }
     }
     set seconds [dict values $second]
+
+    # The spare flip-flops of one island stay together in island order, so
+    # that a metal change can make a synchronizer of two of them.
+    set spare_groups {}
+    foreach inst $insts {
+        if {[regexp {^spare_i(\d+)_ff_(\d+)$} [$inst getName] -> island position]} {
+            dict set spare_groups $island $position $inst
+        }
+    }
     set units {}
+    dict for {island group} $spare_groups {
+        lappend units [lmap position [lsort -integer [dict keys $group]] { dict get $group $position }]
+        lappend seconds {*}[dict values $group]
+    }
     foreach inst $insts {
         if {$inst in $seconds} continue
         set name [$inst getName]
