@@ -116,6 +116,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1
 # ----------------------------------------------------------------------------
 
 set strap_pitch 75.6
+set strap_gaps  {}
 
 # ----------------------------------------------------------------------------
 # Settings of a later release

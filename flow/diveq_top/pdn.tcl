@@ -45,8 +45,29 @@ foreach branch {0 1 2 3} {
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
-    -pitch $tm1_pitch -offset $tm1_offset
+if {![llength $strap_gaps]} {
+    add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
+        -pitch $tm1_pitch -offset $tm1_offset
+} else {
+    # Each pair on the pitch that stays clear of the gaps is drawn alone, at
+    # a pitch wider than the core.
+    set strap_core_left  [ord::dbu_to_microns [$core xMin]]
+    set strap_core_width [ord::dbu_to_microns [$core dx]]
+    for {set strap_offset $tm1_offset} {$strap_offset + $tm1_width * 2 + $tm1_spacing < $strap_core_width} {set strap_offset [expr {$strap_offset + $tm1_pitch}]} {
+        set strap_left  [expr {$strap_core_left + $strap_offset}]
+        set strap_right [expr {$strap_left + 2 * $tm1_width + $tm1_spacing}]
+        set strap_clear 1
+        foreach {strap_gap_left strap_gap_right} $strap_gaps {
+            if {$strap_right > $strap_gap_left && $strap_left < $strap_gap_right} {
+                set strap_clear 0
+            }
+        }
+        if {$strap_clear} {
+            add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
+                -pitch [format %.2f [expr {2 * $strap_core_width}]] -offset [format %.2f $strap_offset]
+        }
+    }
+}
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -spacing $tm2_spacing \
     -pitch $tm2_pitch -offset $tm2_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
