@@ -413,9 +413,9 @@ def read_plan(path):
         raise RunError(f"plan {path} is not JSON: {error}")
     try:
         mix = [(str(kind), str(master), int(count)) for kind, master, count in plan["mix"]]
-        flop = (str(plan["flop"]["master"]), int(plan["flop"]["per_island"]))
+        flop = (str(plan["flop"]["master"]), int(plan["flop"]["per_island"]), int(plan["flop"]["core"]))
         tie = (str(plan["tie"]["low"]), str(plan["tie"]["high"]), int(plan["tie"]["max_loads"]))
-        clocks = (str(plan["clocks"]["core"]), str(plan["clocks"]["ring"]), int(plan["clocks"]["ring_islands"]))
+        clocks = (str(plan["clocks"]["core"]), str(plan["clocks"]["ring"]), int(plan["clocks"]["ring_flops"]))
         islands = int(plan["islands"])
         reach = float(plan["reach_um"])
     except (KeyError, TypeError, ValueError) as error:
@@ -454,8 +454,8 @@ def find_spares(level, plan):
             faults.append(f"{name} ({master}): name not of the form spare_iNN_KIND_K")
             continue
         island, kind = int(match[1]), match[2]
-        if island >= plan["islands"]:
-            faults.append(f"{name}: island {island} beyond the {plan['islands']} planned")
+        if island > plan["islands"]:
+            faults.append(f"{name}: island {island} beyond the {plan['islands']} of the grid and the ring island")
         if master != masters[kind]:
             faults.append(f"{name}: master {master}, planned {masters[kind]}")
         if place is None:
@@ -656,6 +656,19 @@ def check_chains(level, spares, plan, rules):
         wanted = ring if chain == RING_CHAIN else core
         if spare["domain"] is not None and spare["domain"] != wanted:
             rules["chains"].append(f"{name} on {spare['domain']} in chain {chain} of {wanted}")
+
+    # The flip-flops of one island follow each other in one chain, so that
+    # a metal change can make a synchronizer of two of them.
+    by_island = {}
+    for name, spare in spares.items():
+        if spare["kind"] == "ff" and name in found:
+            by_island.setdefault(spare["island"], []).append(found[name])
+    for island, places in sorted(by_island.items()):
+        places.sort()
+        if len({chain for chain, _ in places}) > 1 or \
+                places[-1][1] - places[0][1] != len(places) - 1:
+            rules["chains"].append(f"island {island:02d}: spare flip-flops apart in the chains, "
+                                   + ", ".join(f"{chain}/{position}" for chain, position in places))
     return chains
 
 
@@ -742,9 +755,9 @@ def check_reach(islands, registers, plan, rules):
 # ----------------------------------------------------------------------------
 
 def count_kinds(spares, plan, masters, islands, rules):
-    core, ring, ring_islands = plan["clocks"]
+    core, ring, ring_flops = plan["clocks"]
     total = plan["islands"]
-    flop_master, per_island = plan["flop"]
+    flop_master, per_island, core_flops = plan["flop"]
     found = {}
     for spare in spares.values():
         if spare["master"] != masters[spare["kind"]]:
@@ -754,12 +767,14 @@ def count_kinds(spares, plan, masters, islands, rules):
             key = f"ff {spare['domain'] or 'untraced'}"
         found[key] = found.get(key, 0) + 1
 
-    rows = [["islands", "-", "-", str(total), str(len(islands))]]
-    if len(islands) < total:
-        rules["counts"].append(f"{len(islands)} islands, {total} planned")
+    # The grid islands hold the gates, and the core flip-flops where the
+    # ungated tree reaches; one more island holds the ring flip-flops.
+    rows = [["islands", "-", "-", str(total + 1), str(len(islands))]]
+    if len(islands) < total + 1:
+        rules["counts"].append(f"{len(islands)} islands, {total + 1} planned")
     wanted = [(kind, master, count, total * count) for kind, master, count in plan["mix"]]
-    wanted.append((f"ff {core}", flop_master, per_island, (total - ring_islands) * per_island))
-    wanted.append((f"ff {ring}", flop_master, per_island, ring_islands * per_island))
+    wanted.append((f"ff {core}", flop_master, per_island, core_flops))
+    wanted.append((f"ff {ring}", flop_master, "-", ring_flops))
     for kind, master, count, required in wanted:
         have = found.get(kind, 0)
         note = "" if have == required else ("short" if have < required else "more than planned")
