@@ -37,6 +37,7 @@ include flow/bench_macs2.mk
 include eco/eco.mk
 include recovery/recovery.mk
 include spares/spares.mk
+include eco/metal/metal.mk
 include checks/lockstep.mk
 include flow/power.mk
 

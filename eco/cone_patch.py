@@ -12,6 +12,8 @@ import sys
 
 BLOCK = 256
 BLOCKS = 16
+SHARED_BLOCKS = 0
+SHARED_WORDS = 8
 WIDTH = BLOCK * BLOCKS
 MASK = (1 << WIDTH) - 1
 RICH = 32
@@ -209,6 +211,16 @@ def random_value(key):
         else:
             bits = words[0] | words[1] | words[2] | words[3]
         value |= bits << (block * BLOCK)
+
+    # In shared blocks every variable leans the same way, mostly 0 in even
+    # blocks and mostly 1 in odd ones, so that a condition on many bits at
+    # once, such as a counter at zero or at its limit, occurs too.
+    for block in range(BLOCKS, BLOCKS + SHARED_BLOCKS):
+        words = random_words(f"{key}/{block}", SHARED_WORDS)
+        bits = words[0]
+        for word in words[1:]:
+            bits = bits | word if block % 2 else bits & word
+        value |= bits << (block * BLOCK)
     return value
 
 
@@ -328,10 +340,19 @@ def main():
     parser.add_argument("--scan-map", action="append", default=[], help="PLAIN=SCAN flip-flop masters")
     parser.add_argument("--ignore-sink", action="append", default=[],
                         help="OWNER/PIN pattern left out of the comparison, such as scan ports that layout rewires")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="pattern of layout registers that the new netlist need not hold, such as spare flip-flops")
+    parser.add_argument("--shared-blocks", type=int, default=0,
+                        help="blocks of signature bits in which every variable leans the same way")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--out", required=True, help="patch as JSON")
     parser.add_argument("--tcl", required=True, help="patch as layout commands")
     arguments = parser.parse_args()
+
+    global SHARED_BLOCKS, WIDTH, MASK
+    SHARED_BLOCKS = arguments.shared_blocks
+    WIDTH = BLOCK * (BLOCKS + SHARED_BLOCKS)
+    MASK = (1 << WIDTH) - 1
 
     cells = {}
     for path in arguments.liberty:
@@ -376,7 +397,8 @@ def main():
             changed.append((name, key[1], net))
 
     removed = sorted({k[0] for k in layout_sinks} - {k[0] for k in new_sinks} - {"port"})
-    removed = [name for name in removed if layout_sinks.get((name, "D"))]
+    removed = [name for name in removed if layout_sinks.get((name, "D"))
+               and not any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.spare)]
     if removed:
         raise SystemExit(f"cone_patch: registers missing from the new netlist: {removed[:10]}")
 

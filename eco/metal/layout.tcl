@@ -1,0 +1,443 @@
+# ============================================================================
+# layout.tcl : metal-only patch of the routed top on its spares
+# ============================================================================
+
+set flow_dir [file normalize $::env(TOP_FLOW_DIR)]
+source $flow_dir/config.tcl
+source $flow_dir/libraries.tcl
+
+foreach lef $lef_files {
+    read_lef $lef
+}
+read_def $::env(START_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+set block   [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set summary $results/eco_summary.txt
+file delete $summary
+
+# The Liberty fanout limit, which every net that the patch loads must keep
+set max_fanout 8
+
+set tie_max_loads [exec python3 -c {
+import json, sys
+print(json.load(open(sys.argv[1]))["tie"]["max_loads"])
+} $::env(SPARE_PLAN)]
+
+proc note {text} {
+    global summary
+    puts $text
+    set file [open $summary a]
+    puts $file $text
+    close $file
+}
+
+# ----------------------------------------------------------------------------
+# Start
+# ----------------------------------------------------------------------------
+
+# Every instance of the start with its master, place, orientation and
+# status, so that the end can show that the base layers are unchanged
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+# Wire length of every net, to count the nets that the router changed
+proc wire_lengths {} {
+    global block
+    set lengths [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        dict set lengths [$net getName] [expr {$wire eq "NULL" ? -1 : [$wire getLength]}]
+    }
+    return $lengths
+}
+set start_lengths [wire_lengths]
+
+# Worst slack on extracted wires, with the functional constraints
+proc slack_figures {stage} {
+    global platform_dir
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    with_output_to_variable setup { report_worst_slack -max -digits 3 }
+    with_output_to_variable hold { report_worst_slack -min -digits 3 }
+    with_output_to_variable total { report_tns -max -digits 3 }
+    regexp -line {^worst slack.*$} $setup setup
+    regexp -line {^worst slack.*$} $hold hold
+    regexp -line {^tns.*$} $total total
+    note "$stage: $setup, $total, [sta::endpoint_violation_count max] setup endpoints failing, $hold (functional constraints, both corners)"
+}
+slack_figures "Start"
+
+set_routing_layers -signal $route_layers -clock $route_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Nets of the patch
+# ----------------------------------------------------------------------------
+
+set touched     [dict create]
+set chosen_pins {}
+set used_spares {}
+
+proc touch {net} {
+    global touched
+    if {$net ne "NULL"} {
+        dict set touched [$net getName] 1
+    }
+}
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+proc fanout {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc driver_xy {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [pin_xy $iterm]
+        }
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+        lassign [[lindex $bterms 0] getFirstPinLocation] found x y
+        return [list $x $y]
+    }
+    return {0 0}
+}
+
+# The nearest tie net of an island with room for one more load
+proc nearest_tie {iterm kind} {
+    global block tie_max_loads
+    lassign [pin_xy $iterm] x y
+    set best "NULL"
+    set best_distance 0
+    foreach net [$block getNets] {
+        if {![regexp "^spare_i\\d\\d_${kind}_\\d+\$" [$net getName]]} continue
+        if {[fanout $net] >= $tie_max_loads} continue
+        lassign [driver_xy $net] net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "patch: no $kind tie net of an island has room"
+    }
+    return $best
+}
+
+# A reference names a new net, nets of the layout that carry the same
+# function, the output of a spare flip-flop, or a tie net. The first net of
+# the layout is taken now, and the nearest one with room once every pin is
+# joined.
+proc resolve {iterm reference} {
+    global block chosen_pins
+    lassign $reference kind names
+    switch $kind {
+        new {
+            set net [$block findNet [lindex $names 0]]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block [lindex $names 0]]
+            }
+        }
+        db {
+            set net [$block findNet [lindex $names 0]]
+            if {$net eq "NULL"} {
+                error "patch: net [lindex $names 0] is not in the layout"
+            }
+            if {[llength $names] > 1} {
+                lappend chosen_pins [list $iterm $names]
+            }
+        }
+        q {
+            set flop [$block findInst [lindex $names 0]]
+            set net [[$flop findITerm Q] getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block [lindex $names 0]_q]
+                [$flop findITerm Q] connect $net
+            }
+        }
+        tie {
+            set net [nearest_tie $iterm [lindex $names 0]]
+        }
+        default {
+            error "patch: reference $reference cannot be joined"
+        }
+    }
+    return $net
+}
+
+proc rewire {iterm reference} {
+    set old [$iterm getNet]
+    set net [resolve $iterm $reference]
+    if {$old eq $net} return
+    touch $old
+    if {$old ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    touch $net
+}
+
+proc spare_cell {name} {
+    global block used_spares
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "patch: spare $name is not in the layout"
+    }
+    if {$inst in $used_spares} {
+        error "patch: spare $name is used twice"
+    }
+    $inst setDoNotTouch 0
+    lappend used_spares $inst
+    return $inst
+}
+
+# A spare gate leaves its tie nets for the cone's nets, and its output joins
+# a new net.
+proc spare_gate {name pins} {
+    set inst [spare_cell $name]
+    foreach entry $pins {
+        lassign $entry pin reference
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "patch: $name has no pin $pin"
+        }
+        if {[$iterm isInputSignal] && ![string match spare_i*_lo_* [[$iterm getNet] getName]]} {
+            error "patch: input $pin of $name is not on a tie net"
+        }
+        rewire $iterm $reference
+    }
+}
+
+# A spare flip-flop keeps its clock, scan enable and scan chain, and takes
+# its data and reset from the cone.
+proc spare_flop {name pins} {
+    set inst [spare_cell $name]
+    foreach entry $pins {
+        lassign $entry pin reference
+        if {$pin ni {D RESET_B}} {
+            error "patch: pin $pin of spare flip-flop $name is not rewired"
+        }
+        rewire [$inst findITerm $pin] $reference
+    }
+}
+
+proc patch_connect {inst_name pin reference} {
+    global block
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "patch: $inst_name is not in the layout"
+    }
+    rewire [$inst findITerm $pin] $reference
+}
+
+source $::env(SPARE_PATCH)
+
+# The nearest net of equal function with a free load
+set crowded 0
+foreach entry $chosen_pins {
+    lassign $entry iterm names
+    lassign [pin_xy $iterm] x y
+    set best "NULL"
+    set best_distance 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set room [expr {$net eq [$iterm getNet] ? $max_fanout + 1 : $max_fanout}]
+        if {[fanout $net] >= $room} continue
+        lassign [driver_xy $net] net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        incr crowded
+    } elseif {$best ne [$iterm getNet]} {
+        touch [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $best
+        touch $best
+    }
+}
+note "Spares used: [llength $used_spares]"
+note "Pins on a net past the fanout limit, for want of one with room: $crowded"
+
+# ----------------------------------------------------------------------------
+# Gates of the old cones
+# ----------------------------------------------------------------------------
+
+# A gate of the old cones that drives nothing now is cut from them and its
+# inputs are tied low at the nearest island, so it becomes a spare. Antenna
+# diodes do not count as loads, and a net that keeps one keeps its driver,
+# so that no diode floats.
+proc loads {net} {
+    global antenna_cell
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_cell} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set retired {}
+set queue [dict keys $touched]
+while {[llength $queue]} {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [loads $net] > 0 || [string match spare_i* [$net getName]]} continue
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || $driver in $retired} continue
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master getName] in {sg13g2_tielo sg13g2_tiehi}} continue
+    set outputs_free 1
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]] > 0} {
+            set outputs_free 0
+        }
+    }
+    if {!$outputs_free} continue
+    foreach iterm [$driver getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set input [$iterm getNet]
+        touch $input
+        $iterm disconnect
+        set tie [nearest_tie $iterm lo]
+        $iterm connect $tie
+        touch $tie
+        lappend queue [$input getName]
+    }
+    foreach iterm [$driver getITerms] {
+        set output [$iterm getNet]
+        if {![$iterm isOutputSignal] || $output eq "NULL"} continue
+        if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+            $iterm disconnect
+            dict unset touched [$output getName]
+            odb::dbNet_destroy $output
+        }
+    }
+    lappend retired $driver
+}
+note "Gates of the old cones cut free and tied low: [llength $retired]"
+foreach inst $retired {
+    puts "  [$inst getName] ([[$inst getMaster] getName])"
+}
+
+# ----------------------------------------------------------------------------
+# Route of the changed nets
+# ----------------------------------------------------------------------------
+
+# The wires of every net whose pins changed are removed, so that the router
+# connects them again. The others keep their wires.
+set dropped 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr dropped
+    }
+}
+note "Nets whose pins changed: [dict size $touched], wires removed on $dropped"
+
+global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
+detailed_route -output_drc $results/eco_route_drc.rpt -verbose 1
+check_antennas -report_file $results/eco_antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Base layers
+# ----------------------------------------------------------------------------
+
+# No instance may be added, removed, moved, turned, resized or given another
+# status: the change lies in the metal and via layers alone.
+set changes [open $results/eco_changes.txt w]
+puts $changes [join {change cell master} \t]
+set counts [dict create added 0 removed 0 moved 0 resized 0]
+set final_cells [dict create]
+foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    dict set final_cells $name 1
+    if {![dict exists $start_cells $name]} {
+        puts $changes [join [list added $name $master] \t]
+        dict incr counts added
+        continue
+    }
+    lassign [dict get $start_cells $name] start_master x y orient status
+    if {$start_master ne $master} {
+        puts $changes [join [list resized $name $master] \t]
+        dict incr counts resized
+    }
+    if {[list $x $y $orient $status] ne [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]} {
+        puts $changes [join [list moved $name $master] \t]
+        dict incr counts moved
+    }
+}
+dict for {name entry} $start_cells {
+    if {![dict exists $final_cells $name]} {
+        puts $changes [join [list removed $name [lindex $entry 0]] \t]
+        dict incr counts removed
+    }
+}
+close $changes
+note [format "Cells added %d, removed %d, moved %d, resized %d" \
+    [dict get $counts added] [dict get $counts removed] [dict get $counts moved] [dict get $counts resized]]
+
+set rerouted 0
+set final_lengths [wire_lengths]
+dict for {name length} $final_lengths {
+    if {![dict exists $start_lengths $name] || [dict get $start_lengths $name] != $length} {
+        incr rerouted
+    }
+}
+note "Nets whose wire length changed: $rerouted"
+
+write_def     $results/routed.def
+write_verilog $results/routed.v
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+slack_figures "Patched"
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > $results/eco_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/eco_timing.txt
+
+if {[dict get $counts added] + [dict get $counts removed] + [dict get $counts moved] + [dict get $counts resized]} {
+    error "patch: the base layers changed, see $results/eco_changes.txt"
+}
