@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_map.py : picture of the spare islands of a level
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+from congestion_map import read_def, read_lef_sizes, write_png
+
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
+SPARE = re.compile(r"spare_i(\d+)_(\w+?)_\d+$")
+FLOP = re.compile(r"sg13g2_s?df")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Paints registers, macros and spare islands of a routed DEF.")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="LEF of the macros")
+    parser.add_argument("--ring", type=int, nargs="*", default=[], help="islands on ring_clk")
+    parser.add_argument("--scale", type=float, default=0.5, help="pixels per micron")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    die, macros = read_def(args.def_path, read_lef_sizes(args.lef))
+    text = open(args.def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+
+    registers = []
+    spares = []
+    for name, master, x, y in COMPONENT.findall(components):
+        point = (int(x) / units, int(y) / units)
+        found = SPARE.fullmatch(name)
+        if found:
+            spares.append((int(found.group(1)), point))
+        elif FLOP.match(master):
+            registers.append(point)
+    if not spares:
+        sys.exit(f"spare_map: no spare cell in {args.def_path}")
+
+    width = int((die[2] - die[0]) * args.scale) + 1
+    height = int((die[3] - die[1]) * args.scale) + 1
+    pixels = bytearray([255] * width * height * 3)
+
+    def fill(box, colour):
+        x0, y0, x1, y1 = (int(v * args.scale) for v in box)
+        for y in range(max(0, y0), min(height, y1 + 1)):
+            row = height - 1 - y
+            for x in range(max(0, x0), min(width, x1 + 1)):
+                pixels[(row * width + x) * 3:(row * width + x) * 3 + 3] = bytes(colour)
+
+    # Macros grey, registers light blue, spare cells dark blue on core_clk
+    # and orange on ring_clk.
+    for macro in macros:
+        fill(macro, (170, 170, 170))
+    dot = 1.0 / args.scale
+    for x, y in registers:
+        fill((x, y, x + dot, y + dot), (150, 190, 230))
+    for island, (x, y) in spares:
+        colour = (230, 120, 0) if island in args.ring else (0, 40, 160)
+        fill((x - dot, y - dot, x + 2 * dot, y + 2 * dot), colour)
+
+    write_png(args.out, pixels, width, height)
+    print(f"{args.out}: {len(spares)} spare cells, {len(registers)} registers, {len(macros)} macros")
+
+
+if __name__ == "__main__":
+    main()
