@@ -109,3 +109,16 @@ spare-report-faults: slice-1_3
 	    if [ $$status -ne 1 ]; then echo "spare report: $$fault gave status $$status, not 1"; exit 1; fi; \
 	    echo "spare report fails as it must on $$(basename $$fault)"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Pictures of the islands
+# ----------------------------------------------------------------------------
+
+.PHONY: spare-pictures
+
+# The ring island is the last of each level, after the grid islands.
+spare-pictures: top-1_3
+	python3 flow/common/spare_map.py --def $(SPARE_SLICE_BUILD)/final.def --lef $(SRAM_VIEWS)/lef/$(SLICE_SRAM).lef \
+	    --ring 16 --scale 0.5 --out doc/spares_slice.png
+	python3 flow/common/spare_map.py --def $(SPARE_TOP_BUILD)/routed.def --lef $(TOP_SRAM_DIR)/lef/$(TOP_FIFO).lef \
+	    --lef $(SPARE_SLICE_BUILD)/abstract/eq_slice.lef --ring 15 --scale 0.25 --out doc/spares_top.png
