@@ -10,9 +10,10 @@ patience = 3
 slice_report = "build/signoff/eq_slice_1_3/report.json"
 
 # The top of release 1.3 is built from the sources of release 1.2 through
-# the whole flow, with the slice of release 1.3 as its macro.
+# the whole flow, with the slice of release 1.3 as its macro. Its function
+# is proved against the synthesized netlist of release 1.2.
 [files]
-synth = "build/diveq_top_1_3/synth/diveq_top.v"
+synth = "build/diveq_top_1_2/synth/diveq_top.v"
 def   = "build/diveq_top_1_3/routed.def"
 gds   = "build/diveq_top_1_3/diveq_top.gds"
 
@@ -104,12 +105,17 @@ reason = "core values held under core_busy, copied by the ring node only while i
 # ----------------------------------------------------------------------------
 
 # Release 1.3 is built from the sources and settings of release 1.2, with
-# spare cells set after global placement and the strip's supply straps set
-# wider apart (finding F3). The outline, ports, pins and pin order stay.
+# spare cells set after global placement and fewer supply straps over the
+# strip (finding F3). Its synthesis reads the views of the 1.3 slice, and
+# its placement and scan order are new: kept with the spare cells as the
+# only exception, logic shows 2,195 changes, registers' scan inputs and the
+# mapping of the combiners among them (run f02). Logic therefore is not
+# kept, and the function rests on the equivalence check against the
+# synthesized netlist of release 1.2.
 [frozen]
 start  = "build/diveq_top_1_2/routed.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 replaces the top of release 1.2 in place, so its outline, ports, pins and pin order stay; placement, scan order and clock tree are new, and the function rests on equivalence with the synthesized netlist"
+reason = "release 1.3 replaces the top of release 1.2 in place, so its outline, ports, pins and pin order stay; placement, scan order and clock tree are new, and the function rests on equivalence with the synthesized netlist of release 1.2"
 
 # ----------------------------------------------------------------------------
 # Power target of release 1.2, 10% below the 192.1 mW of release 1.1 (run m05)

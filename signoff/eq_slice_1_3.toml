@@ -5,9 +5,10 @@
 include = "signoff/eq_slice.limits.toml"
 design  = "designs/eq_slice_1_3.json"
 
-# A frozen copy of the final layout, which make signoff-files-slice-1_3 writes
+# A frozen copy of the final layout, which make signoff-files-slice-1_3 writes.
+# The function is proved against the synthesized netlist of release 1.2.
 [files]
-synth = "build/eq_slice_1_3/signoff/eq_slice.v"
+synth = "build/eq_slice_1_2/signoff/eq_slice.v"
 def   = "build/eq_slice_1_3/signoff/final.def"
 gds   = "build/eq_slice_1_3/signoff/eq_slice.gds"
 
@@ -149,11 +150,15 @@ reason = "test_mode bypasses the reset synchronizers of the top; the slice has n
 # Release 1.3 is built from the sources and settings of release 1.2, with
 # spare cells set after global placement. The macro placement joins the
 # tap read logic of release 1.2 east of the SRAM column (finding F3), so
-# the global placement, the scan order and the repair differ from 1.2.
+# the global placement, the scan order and the repair differ from 1.2:
+# kept with the spare cells as the only exception, logic shows 2,786
+# changes, the scan input of nearly every flip-flop among them (run f02).
+# Logic therefore is not kept, and the function rests on the equivalence
+# check against the synthesized netlist of release 1.2.
 [frozen]
 start  = "build/eq_slice_1_2/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 replaces the slice of release 1.2 in place, so its outline, pins and pin order stay; placement, scan order and clock tree are new, and the function rests on equivalence with the synthesized netlist"
+reason = "release 1.3 replaces the slice of release 1.2 in place, so its outline, pins and pin order stay; placement, scan order and clock tree are new, and the function rests on equivalence with the synthesized netlist of release 1.2"
 
 # ----------------------------------------------------------------------------
 # Power target of release 1.2

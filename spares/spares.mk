@@ -53,7 +53,9 @@ SPARE_TOP_FINAL     = $(SIGNOFF_OUT)/$(SPARE_TOP_SIGNOFF)/layout/final.v
 
 .PHONY: signoff-files-slice-1_3 signoff-slice-1_3 signoff-top-1_3 checks-1_3 spare-report spare-report-faults
 
-signoff-slice-1_3: signoff-files-slice-1_3
+# The function is proved against the synthesized netlist of release 1.2,
+# which the files of the 1.2 slice's sign-off hold.
+signoff-slice-1_3: signoff-files-slice-1_3 signoff-files-slice-1_2
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/$(SPARE_SLICE_SIGNOFF).toml $(SPARE_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(SPARE_SLICE_SIGNOFF) \
 	    > $(SIGNOFF_OUT)/$(SPARE_SLICE_SIGNOFF).log 2>&1 || { tail -30 $(SIGNOFF_OUT)/$(SPARE_SLICE_SIGNOFF).log; false; }
