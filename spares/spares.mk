@@ -124,3 +124,10 @@ spare-pictures: top-1_3
 	    --ring 16 --scale 0.5 --out doc/spares_slice.png
 	python3 flow/common/spare_map.py --def $(SPARE_TOP_BUILD)/routed.def --lef $(TOP_SRAM_DIR)/lef/$(TOP_FIFO).lef \
 	    --lef $(SPARE_SLICE_BUILD)/abstract/eq_slice.lef --ring 15 --scale 0.25 --out doc/spares_top.png
+
+# The README's picture of the routed top
+doc/layout_1_3.png: $(SPARE_TOP_BUILD)/routed.def $(TOP_FLOW)/picture.tcl
+	LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_NETS=all PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF=$(SPARE_SLICE_BUILD)/abstract/eq_slice.lef \
+	    SLICE_SLOW_LIB= SLICE_FAST_LIB= openroad -no_splash -exit $(TOP_FLOW)/picture.tcl \
+	    > $(SPARE_TOP_BUILD)/picture.log 2>&1 || { tail -20 $(SPARE_TOP_BUILD)/picture.log; false; }
