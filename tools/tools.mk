@@ -37,6 +37,10 @@ LAYOUT_EXE = $(shell command -v laypnr)
 # $(layout) SCRIPT runs one layout script at the pinned thread count.
 layout = $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit
 
+# Detailed route of a metal-only patch: antenna violations are cured with
+# metal bridges alone, since a diode would be a cell that the patch adds.
+ROUTE_METAL_ONLY = -bridge_antennas
+
 # Hooks of the router's own for OpenROAD-flow-scripts, given on its command
 # line: the skew bound of the clock tree (CTS_MAX_SKEW). The slice of
 # release 1.2 also sets the slew that the leaves aim at (CTS_CLOCK_SLEW).
