@@ -2,7 +2,8 @@
 # layout.tcl : metal-only patch of the routed top on its spares
 # ============================================================================
 
-set flow_dir [file normalize $::env(TOP_FLOW_DIR)]
+set script_dir [file dirname [file normalize [info script]]]
+set flow_dir   [file normalize $::env(TOP_FLOW_DIR)]
 source $flow_dir/config.tcl
 source $flow_dir/libraries.tcl
 
@@ -362,21 +363,143 @@ foreach inst $retired {
 
 # The wires of every net whose pins changed are removed, so that the router
 # connects them again. The others keep their wires.
-set dropped 0
-foreach name [dict keys $touched] {
+proc route_changed {names} {
+    global block results
+    set dropped 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr dropped
+        }
+    }
+    global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
+    detailed_route -output_drc $results/eco_route_drc.rpt -verbose 1 {*}$::env(ROUTE_OPTIONS)
+    return $dropped
+}
+
+set dropped [route_changed [dict keys $touched]]
+note "Nets whose pins changed: [dict size $touched], wires removed on $dropped"
+slack_figures "Routed, no buffers"
+
+# ----------------------------------------------------------------------------
+# Spare buffers on long nets
+# ----------------------------------------------------------------------------
+
+# Each changed net goes to the planner with its pins and the setup slack at
+# each, timed on the extracted wires of the first route. Antenna diodes stay
+# where they are, and tie nets and nets with a port are left out.
+set dbu [$block getDbUnitsPerMicron]
+set file [open $results/buffer_nets.tsv w]
+puts $file [join {net role instance pin master x y slack} \t]
+foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr dropped
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    if {[regexp {^spare_i\d\d_(lo|hi)_\d+$} $name]} continue
+    foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $antenna_cell} continue
+        if {[$iterm isOutputSignal]} {
+            set role driver
+        } elseif {[$iterm isInputSignal]} {
+            set role load
+        } else {
+            continue
+        }
+        set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+            set slack -
+        }
+        lassign [pin_xy $iterm] x y
+        puts $file [join [list $name $role [$inst getName] [[$iterm getMTerm] getName] $master \
+            [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] $slack] \t]
     }
 }
-note "Nets whose pins changed: [dict size $touched], wires removed on $dropped"
+close $file
 
-global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
-detailed_route -output_drc $results/eco_route_drc.rpt -verbose 1
+# Free spares of the kinds that serve as buffers, whose inputs are all still
+# on tie nets of their island. A multiplexer keeps its select and A1 tied
+# low, so that it passes A0 on.
+set buffer_inputs {buf A buf8 A mux2 A0}
+set file [open $results/buffer_spares.tsv w]
+puts $file [join {instance master input output x y} \t]
+foreach inst [$block getInsts] {
+    if {$inst in $used_spares || ![regexp {^spare_i\d\d_([a-z0-9]+)_\d+$} [$inst getName] -> kind]} continue
+    if {$kind ni $::env(BUFFER_KINDS)} continue
+    set tied 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![regexp {^spare_i\d\d_lo_\d+$} [[$iterm getNet] getName]])} {
+            set tied 0
+        }
+    }
+    if {!$tied} continue
+    set input [dict get $buffer_inputs $kind]
+    lassign [pin_xy [$inst findITerm $input]] x y
+    puts $file [join [list [$inst getName] [[$inst getMaster] getName] $input X \
+        [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]]] \t]
+}
+close $file
+
+exec python3 [file join $script_dir buffer_nets.py] --nets $results/buffer_nets.tsv \
+    --buffers $results/buffer_spares.tsv {*}[concat {*}[lmap lib $lib_files(slow) {list --liberty $lib}]] \
+    --rc $platform_dir/setRC.tcl --share $::env(BUFFER_SLEW_SHARE) \
+    --out $results/buffers.tsv --tcl $results/buffer_patch.tcl > $results/buffers.log
+
+# A buffer's input leaves its tie net for the driver's net, and the far
+# loads move to its output.
+proc spare_buffer {name input_pin output_pin net_name output_name loads} {
+    global block
+    set inst [spare_cell $name]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "patch: net $net_name of buffer $name is not in the layout"
+    }
+    set input [$inst findITerm $input_pin]
+    if {![string match spare_i*_lo_* [[$input getNet] getName]]} {
+        error "patch: input $input_pin of buffer $name is not on a tie net"
+    }
+    touch [$input getNet]
+    $input disconnect
+    $input connect $net
+    set output [odb::dbNet_create $block $output_name]
+    if {$output eq "NULL"} {
+        error "patch: net $output_name exists already"
+    }
+    [$inst findITerm $output_pin] connect $output
+    foreach load $loads {
+        lassign $load load_name pin
+        set iterm [[$block findInst $load_name] findITerm $pin]
+        if {[$iterm getNet] ne $net} {
+            error "patch: $load_name/$pin is not on net $net_name"
+        }
+        $iterm disconnect
+        $iterm connect $output
+    }
+    touch $net
+    touch $output
+}
+
+# The nets that the buffers change are routed again, and only those.
+set buffers_before [llength $used_spares]
+set routed  $touched
+set touched [dict create]
+global_route -start_incremental
+source $results/buffer_patch.tcl
+set dropped [route_changed [dict keys $touched]]
 check_antennas -report_file $results/eco_antenna.rpt
+set file [open $results/buffers.log]
+foreach line [split [read $file] \n] {
+    if {[regexp {^(Edge limit|Nets|Buffered|Left as they are)} $line]} {
+        note $line
+    }
+}
+close $file
+note "Spare buffers on long nets: [expr {[llength $used_spares] - $buffers_before}], spares used in all: [llength $used_spares]"
+note "Nets whose pins the buffers changed: [dict size $touched], wires removed on $dropped"
+note "Nets whose pins changed in all: [dict size [dict merge $routed $touched]]"
 
 # ----------------------------------------------------------------------------
 # Base layers

@@ -134,14 +134,29 @@ $(METAL_MAPPING): $(METAL_BUILD)/map.stamp
 
 metal-layout: $(METAL_DEF)
 
+# After a first route, a changed net takes a free spare buffer between its
+# driver and its far loads when the driver would pass this share of the
+# Liberty slew limit at the slow corner, the margin that repair works to in
+# the slice, or when one of its loads fails setup. Only the nets that the
+# buffers change are routed again.
+METAL_BUFFER_SHARE = 0.30
+
+# Spare kinds that serve as buffers. An island holds one buf and one buf8,
+# so a spare multiplexer with its select left tied low stands in as a weak
+# buffer from A0 where those run out.
+METAL_BUFFER_KINDS = buf buf8 mux2
+
 METAL_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF=$(METAL_SLICE_LEF) \
                SLICE_SLOW_LIB=$(METAL_SLICE)/abstract/eq_slice_slow.lib SLICE_FAST_LIB=$(METAL_SLICE)/abstract/eq_slice_fast.lib \
                TOP_FLOW_DIR=$(TOP_FLOW) START_DEF=$(METAL_BUILD)/start.def SPARE_PATCH=$(METAL_BUILD)/spare_patch.tcl \
-               SPARE_PLAN=$(METAL_PLAN) SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(METAL_BUILD) $(layout)
+               SPARE_PLAN=$(METAL_PLAN) SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(METAL_BUILD) \
+               BUFFER_SLEW_SHARE=$(METAL_BUFFER_SHARE) BUFFER_KINDS='$(METAL_BUFFER_KINDS)' \
+               ROUTE_OPTIONS='$(ROUTE_METAL_ONLY)' $(layout)
 
 $(METAL_BUILD)/layout.stamp: $(METAL_MAPPING) FORCE
-	$(call write_stamp,$(METAL_MAPPING) $(METAL_BUILD)/spare_patch.tcl $(METAL_START)/routed.def $(METAL_PLAN) eco/metal/layout.tcl \
-	    $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl) $(TOP_SDC) $(METAL_LEFS),$(METAL_LAYOUT))
+	$(call write_stamp,$(METAL_MAPPING) $(METAL_BUILD)/spare_patch.tcl $(METAL_START)/routed.def $(METAL_PLAN) \
+	    eco/metal/layout.tcl eco/metal/buffer_nets.py $(PLATFORM_DIR)/setRC.tcl \
+	    $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl) $(TOP_SDC) $(METAL_LIBS) $(METAL_LEFS),$(METAL_LAYOUT))
 
 # The layout reads a copy of the routed DEF, so the start stays as it is.
 $(METAL_DEF): LAYOUT_THREADS = 4
@@ -171,11 +186,12 @@ $(METAL_GDS): $(METAL_DEF) $(METAL_STREAM) $(TOP_FLOW)/gds.py
 
 # A trial of the flow, not a release: only these two checks run, in a folder
 # of their own, and nothing of it is signed off.
-METAL_SIGNOFF     = signoff/diveq_top_metal_$(METAL_NAME).toml
-METAL_SIGNOFF_OUT = build/signoff_trial/metal
+METAL_SIGNOFF       = signoff/diveq_top_metal_$(METAL_NAME).toml
+METAL_SIGNOFF_OUT   = build/signoff_trial/metal
+METAL_SIGNOFF_CORES = 4
 
 metal-signoff: $(METAL_GDS) $(METAL_NETLIST)
 	@mkdir -p $(dir $(METAL_SIGNOFF_OUT))
-	signoff run $(METAL_SIGNOFF) -D trial=$(METAL_BUILD) --only frozen,equiv --out $(METAL_SIGNOFF_OUT) \
+	signoff run $(METAL_SIGNOFF) -D trial=$(METAL_BUILD) --only frozen,equiv -j $(METAL_SIGNOFF_CORES) --out $(METAL_SIGNOFF_OUT) \
 	    > $(METAL_SIGNOFF_OUT).log 2>&1 || { tail -30 $(METAL_SIGNOFF_OUT).log; false; }
 	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(METAL_SIGNOFF_OUT).log
