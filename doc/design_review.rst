@@ -224,3 +224,65 @@ R4-10 New flag flip-flops and a new placement change    low      Release 1.2 is 
       the scan chains                                            required; the integration notes give the chain    of the 1.2 top (checks-1_2)
                                                                  lengths
 ===== ================================================= ======== ================================================= ==========================================
+
+7. Review of release 1.2 and of the spare plan of release 1.3
+=============================================================
+
+Release 1.2 was reviewed once it was signed off, and its findings F1 to F3
+are fixed in release 1.3. The spare plan of release 1.3 (Floorplan,
+section 11) was then reviewed by a reader who had only the requirements,
+the specification, the floorplan and run e01, and who worked five cases
+through it: a change in the ring domain, one at a slice's far corner, one
+in the top's strip beside a combiner, one that needs eight flip-flops and
+one on a path with little slack. The following table keeps both sets of
+findings. The reviewed plan had 16 islands a level of 23 gates and two
+flip-flops, and two islands near the ring registers on ``ring_clk``.
+
+===== ================================================= ======== ================================================= ==========================================
+ID    Failing case                                      Severity Fix                                               Covered by
+===== ================================================= ======== ================================================= ==========================================
+F1    Section 6 reused R3-1 to R3-10 beside section 4's low      Section 6 takes the prefix R4, and run p02 cites  This table
+      R3-1 to R3-5, so run p02's "finding R3-1" named            R4-1
+      two cases
+F2    The integration notes' open items gave run m03's  low      Section 11 of the integration notes follows the   Integration notes, section 11
+      results of release 1.0 (29 and 30 checks)                  current release, each figure with its run
+F3    Global routing overflows in both levels, 245      medium   Top: every third TopMetal1 strap pair in the      Run f01; runs m07 and the README give
+      edges in the 1.2 top (107 in 1.0), against the             strip, since each pair's via stacks close Metal3  the figures of the release. Still open
+      specification's routability rule                           and Metal5 tracks in the busiest columns. Slice:
+                                                                 gates that merge two SRAMs' read data one gate
+                                                                 after the read registers join the multiplexer
+                                                                 regions east of the column
+S-1   Four ring_clk spares a level, in the two islands  medium   One island of six ring_clk flip-flops at the      Spare report (ring count); run f02
+      nearest the ring node, are too few for a                   centre of the ring registers; the grid islands
+      six-bit ring field, and they took the core                 keep their core_clk flip-flops
+      spares from the islands beside the core bridge
+S-2   A register in the top's FIFO gap at               medium   The top's grid has 15 columns, one at the gap's   Spare report (reach, 300 um); run f02
+      (1,530, 19) um is 304 um from the nearest island           centre, whose island moves to the middle of the
+      of a 16-column grid at y = 232 um                          gap's rows
+S-3   A metal change cannot resize, and a drive-1       medium   Each island holds one ``sg13g2_buf_8`` for long   Metal-only trial, run f03 (setup of the
+      spare driving a wire to a far island fails                 branches. A change on a path with less than       changed paths)
+      slew and setup, as run e01's 0.9 ns slew showed            0.5 ns of slack is timed on its planned spares
+                                                                 before it is made
+S-4   A six-bit register with an enable needs a hold    medium   Two MUX2 an island. No spare clock gate: a new    Floorplan, section 11.1
+      multiplexer a bit, since spare flip-flops are on           gate would need a tree behind it, which a metal
+      the ungated tree; one MUX2 an island is short              change cannot build
+S-5   The two stages of a synchronizer built from       low      The stitchers keep each island's spare            Spare report (chain positions); run f02
+      spare flip-flops may not follow each other in              flip-flops together in island order
+      the chain, which section 9 requires
+S-6   Section 11.2 said no island stands on the SRAM    low      The wording names the channel floors, which are   Floorplan, section 11.2
+      channels, then put eight islands there                     placement blockages, apart from the SRAM-side
+                                                                 rows that take the islands
+S-7   A ring change at the top's north edge, between    low      None: the channels and band hold no register.     Floorplan, section 11.3 states the
+      ``u_slice3`` and ``ring_out``, is about 1,290 um           Such a change takes the ring island's spares      exception
+      from the nearest ring spares                               and 2.6 mm of wire, which the 40 ns ring clock
+                                                                 leaves room for
+S-8   The top's share of spares was 2.8% on a count     low      Shares are given against the placed cells of the  Floorplan, section 11.2
+      without antenna and tap cells, 2.6% on the                 README's size row
+      README's placed count
+===== ================================================= ======== ================================================= ==========================================
+
+The plan's build found one more fault of its own. Spare flip-flops in the
+slice's SRAM-side rows, where every register is behind a clock gate, drew
+the ungated tree to the column's west end and moved the whole tree 0.5 ns
+later (run f02). Spare flip-flops now stand only in islands that have
+enough ungated sinks nearby.

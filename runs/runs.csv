@@ -41,3 +41,12 @@ p03,2247eec,eq_slice,final,0.352,0.000,0.095,9,0,353545,20103,"three accumulator
 p05,35c4b08,diveq_top,final,0.408,0.000,0.065,,0,,,"1.2 top with the pins of 1.1, the strip derived again (die 1455.30 high) and the gated trees built first; flat skew 0.355 ns (0.885 with the gated nets listed with the main tree); scan stitching of gated flip-flops fixed in the next commit"
 p06,2f960d1,both 1.2,signoff --record,0.431,0.000,0.085,9,0,,,"recording sign-off of the 1.2 slice (SIGNOFF PASS, 30 checks, 35.47 mW, setup +0.238 ns) and the 1.2 top (SIGNOFF PASS, 31 checks, 161.30 mW, setup +0.431 ns, hold +0.085 ns) on the development build; figures written to runs/signoff.csv"
 m06,821c23c,all,make signoff,0.237,0.000,0.085,9,0,,,"closing run of release 1.2: clean make -k signoff; SIGNOFF PASS for eq_slice (30), diveq_top 1.0 (31), ECO top (32), eq_slice_1_2 (31) and diveq_top_1_2 (32), every record check compared; DEFs equal to m05, e01 and p06; own checks, eco-bench, bench-1_2 with the reset probe and the lockstep check pass; power 35.47 and 161.30 mW; 72 minutes"
+f01-e0,6b000f1,diveq_top,route,0.342,0.000,0.065,263,0,,,"1.3 top with the first spare plan and every TopMetal1 pair (75.6 um); first global route 485 edges; flow's extraction; settings in a scratch file; flow changes uncommitted"
+f01-e2,6b000f1,diveq_top,route,0.348,0.000,0.057,64,0,,,"every third strap pair (226.8 um), first spare plan; first pass 83 edges"
+f01-e5,84a76f8,diveq_top,route,0.649,0.000,0.065,52,0,,,"every second pair, each rail on every second pair, intermediate spare plan"
+f01-e10,15102d7,diveq_top,route,0.392,0.000,0.058,161,0,,,"every third pair, release 1.3 spare plan; first pass 157 edges"
+f01-e7,15102d7,diveq_top,route,0.466,0.000,0.095,136,0,,,"as e10 with Metal3 held back 45% in global routing: the derating is not what holds the overflow"
+f01-e8,15102d7,diveq_top,route,0.395,0.000,0.049,116,0,,,"every third pair and none at x = 680 to 1160 and 1940 to 2000 um (the release's grid, committed as a5bf364); first pass 38 edges; remaining edges in carrier 0's stretch"
+f01-slice,40c4d78,eq_slice,final,0.399,0.000,0.071,1,0,,,"1.3 slice with joining depth 2 and the release spare plan: 1 edge, from 9 in 1.2"
+f02,40c4d78,both 1.3,final,0.395,0.000,0.049,116,0,,,"spare plan of release 1.3 built: slice 598 spare cells in 17 islands, top 578 in 16; spare report passes on both and fails on its four faults; slice tree 1.58 to 1.89 ns with flip-flops only where the ungated tree reaches (2.54 to 2.83 ns with flip-flops in every island)"
+f03,8b7b683,diveq_top,metal-only trial,-1.594,-49.4,0.070,,0,,,"metal-only trial of a 116-gate change on the routed 1.3 top: fits the spares, frozen base layers and equivalence pass, setup misses by 1.59 ns at sign-off with 26 spare buffers (5.23 ns without); not a release"
