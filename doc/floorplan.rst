@@ -528,3 +528,170 @@ The chains of the top hold 505, 510, 509, 502 and 250 of its own flip-flops,
 all 2,276 of them, and with the slices 3,381, 3,386, 3,381, 3,374 and 842.
 The flip-flops behind a gate belong to the chains of the clock that the gate
 takes.
+
+11. Spare cells (release 1.3)
+=============================
+
+From release 1.3 on, both levels carry spare cells in their base layers, so
+that a late functional change can be made in metal alone. The spares stand
+in islands of one fixed mix on a regular grid over each level's logic, and
+one more island near the ring node holds the ring domain's spare
+flip-flops. The plan of each level is a file of the flow
+(``flow/eq_slice/spares.json`` and ``flow/diveq_top/spares.json``), which
+the insertion script, the spare report and the metal-only ECO steps read.
+
+11.1 Sizing
+-----------
+
+The plan is sized from two changes, each synthesized again with only the
+spare kinds allowed (run f02): the change of release 1.1 (run e01, 70 gates
+and 6 flip-flops in the full library), and the trial change of run f03 (92
+gates and 6 flip-flops). Their cones take the gates listed in the following
+table, beside the island's mix.
+
+=========== ==================== ========== ========== ============ ==============
+Kind        Cell                 Cone 1.1   Cone f03   Per island   Islands (1.1)
+=========== ==================== ========== ========== ============ ==============
+NAND2       ``sg13g2_nand2_1``   18         34         6            3
+NOR2        ``sg13g2_nor2_1``    26         15         5            6
+OAI21       ``sg13g2_o21ai_1``   8          22         4            2
+AOI21       ``sg13g2_a21oi_1``   11         13         3            4
+INV         ``sg13g2_inv_2``     15         10         3            5
+MUX2        ``sg13g2_mux2_1``    1          0          2            1
+XOR2        ``sg13g2_xor2_1``    4          2          1            4
+XNOR2       ``sg13g2_xnor2_1``   1          2          1            1
+BUF         ``sg13g2_buf_2``     1          0          1            1
+BUF, strong ``sg13g2_buf_8``     0          0          1            0
+flip-flop   ``sg13g2_sdfrbpq_1`` 6          6          2            3
+=========== ==================== ========== ========== ============ ==============
+
+A change of the size of release 1.1 therefore finds its cells in about six
+islands. The mix follows the two cones together. Two MUX2 an island hold
+the bits of a register with an enable, since a spare flip-flop is on the
+ungated tree, and the strong buffer drives a branch of a net that reaches a
+far island, since a metal change cannot resize a cell. The gates are at
+drive 1, as synthesis maps them, and the inverter and small buffer at drive
+2, the drive that repair uses most after the smallest. Each island also
+holds eight ``sg13g2_tielo``, which tie every input, and one
+``sg13g2_tiehi``, which ties the spare flip-flops' resets and keeps room
+for an input that must be 1.
+
+The gates of the 1.1 cones spread over the strip of the top: 90% of them
+lie within 250 um of the cones' centre and the farthest 720 um from it,
+since the counts sit with the switch controller and their inputs come from
+the MSE monitors and the core bridge.
+
+11.2 Amount and places
+----------------------
+
+The spares of each level are listed in the following table, with their
+share of the level's placed standard cells of release 1.2 (run m06).
+
+=========== ============== ======== ============ ============ =================
+Level       Islands        Cells    Flip-flops   Area (um2)   Share of placed
+=========== ============== ======== ============ ============ =================
+eq_slice    16 and 1 ring  598      14 and 6     6,539        3.0%
+diveq_top   15 and 1 ring  578      30 and 6     7,227        2.8%
+=========== ============== ======== ============ ============ =================
+
+The grid divides the core into equal cells, four by four in the slice and
+fifteen by one in the top, and takes the centre of each. A centre that
+falls on a macro, its halo or a placement blockage moves up or down its
+column to the middle of the nearest free stretch of rows. Each cell of the
+island then takes the free legal site nearest the centre, in the rows
+within 100 um of it, and is fixed. No island stands on a macro, a halo or a
+placement blockage, so none stands on the floors of the slice's SRAM
+channels, which are kept for wires, or on the bus channels and the band of
+the top.
+
+In the slice the two west columns fall on the SRAM column and move to the
+rows of the SRAM-side registers at the top of each channel, which hold
+every register west of x = 789 um. The two east columns stand in the open
+logic area. In the top every register lies in the strip, so the grid has
+one row, and its centres move down from the slices into the strip. The
+middle column stands at the die's centre line, over the gap between the
+FIFO pairs, and its island sits in the gap's rows. The channels, the column
+and the band hold buffers, ties and clock cells only, and no register, so
+they get no island. A change there takes spares from the strip under the
+column, about 1,290 um from the band for a ring path between ``u_slice3``
+and ``ring_out``.
+
+The islands of the routed layouts are shown in the following pictures,
+which ``make spare-pictures`` draws from the routed DEFs: registers in light
+blue, SRAMs and FIFOs grey, spare cells dark blue and the ring island's
+orange, the slice at 0.5 and the top at 0.25 pixels a micron.
+
+.. image:: spares_slice.png
+   :alt: Spare islands of the slice
+
+.. image:: spares_top.png
+   :alt: Spare islands of the top
+
+Spare flip-flops stand only in islands that have at least eight registers
+on the ungated ``core_clk`` tree within 150 um. In the slice every register
+of the SRAM-side rows and of the north-east corner is behind a clock gate,
+and spare flip-flops there drew the ungated tree to the column's west end,
+which put the whole tree 0.5 ns later (run f02). Seven slice islands and
+every top island hold two ``core_clk`` flip-flops. The ring island holds
+six ``ring_clk`` flip-flops at the centre of the ring domain's registers,
+beside the ring node.
+
+11.3 Reach
+----------
+
+The reach is measured from each register to the islands' centres, as the
+Manhattan distance. Every register must have an island within 300 um, and
+the islands that a change of the size of release 1.1 needs within the
+change reach of its level. The figures of the routed layouts of release 1.3
+(run f02) are listed in the following table.
+
+=========== ============= ================= ================= ============== ======================
+Level       Nearest, max  Nearest, median   Sixth, max        Change reach   Nearest core spare
+                                                                             flip-flop, max
+=========== ============= ================= ================= ============== ======================
+eq_slice    248 um        121 um            730 um            750 um         932 um
+diveq_top   223 um        89 um             1,173 um          1,200 um       201 um
+=========== ============= ================= ================= ============== ======================
+
+The largest distances belong to the ends of the levels: the west end of
+the SRAM channels in the slice, and the port registers at the west and
+east edges of the top. A register behind a clock gate takes a spare
+flip-flop with a hold multiplexer, and in the slice's SRAM channels the
+nearest spare flip-flops stand east of the column.
+
+The metal-only trial of run f03 shows what the reach costs. Its cone of 98
+spare gates took spares up to 1 mm from the nets that they join, and the
+drive-1 spares on those wires missed setup by 2.39 ns in the router's
+extraction. A change of that size must put the island's strong buffer on
+each branch that leaves for a far island, and a change on a path with less
+than 0.5 ns of slack is timed on its planned spares before it is made.
+
+11.4 Connections
+----------------
+
+Every input of a spare gate is tied low through a tie cell of its own
+island, at most eight inputs to a tie cell (the libraries' fanout limit),
+so that a metal change can cut an input free and join it to a new net.
+Outputs are left open. The gates and tie cells carry do-not-touch, so that
+no repair resizes, buffers or removes them.
+
+The spare flip-flops are scan flip-flops with the data input tied low and
+the reset tied high (inactive). Their clock pins are joined to the clock
+net of their domain before the tree is built, so the tree builder takes
+them as sinks and a change that uses one adds no clock cell. They carry no
+do-not-touch until the tree is built, since it would stop the tree builder,
+and do-not-touch after it, so that repair keeps their drive. Their scan
+enable is the level's ``scan_en``. The scan stitcher takes them into the
+chains of their clock, the flip-flops of one island one after the other,
+so that a metal change can make a synchronizer of two of them. Since their
+reset is inactive, no chain of the slice ends on one.
+
+11.5 Utilization
+----------------
+
+The starting utilization is measured on the synthesized netlist, before
+the spares exist, and stays that of release 1.2 (slice 52.7%, top strip
+52.1%). The spares are set after global placement, as the scan flip-flops
+and repair cells are. They add 6,539 um2 to the slice's placed cells and
+7,227 um2 to the top's, 1.7 points of placed density in the top's strip
+(0.4357 mm2 free) and 1.3 points over the slice's free core.

@@ -42,6 +42,20 @@ with the changes of section 10: the slice has 16,187 synthesized and 20,103
 placed cells, the top 14,428 and 20,305, and the whole design 79,176 and
 100,717 (run m06).
 
+Release 1.3 builds both levels again from the sources and settings of
+release 1.2 and adds spare cells for metal-only changes (section 11). The
+spares of each level are listed in the following table. They are not part
+of the synthesized netlist and are counted in the placed cells.
+
+======== ================ ============= ============ =============================================
+Level    Islands          Spare cells   Flip-flops   Grid island
+======== ================ ============= ============ =============================================
+slice    16 and 1 ring    598           14 and 6     27 gates, 8 ties low, 1 tie high, 0 or 2
+                                                     scan flip-flops
+top      15 and 1 ring    578           30 and 6     27 gates, 8 ties low, 1 tie high, 2 scan
+                                                     flip-flops
+======== ================ ============= ============ =============================================
+
 The data path of one carrier is as follows. Samples of both branches enter on
 the west edge and are written into one deskew FIFO per branch. A feeder reads
 both FIFOs of the carrier in step and sends each symbol's two samples to both
@@ -613,3 +627,25 @@ The SRAM power is that of the filter's reads, two a step of the active
 bank, at 39 pJ each. The goals of release 1.2 are 37.6 mW for the slice and
 172.8 mW for the top, 10% below release 1.1.
 
+
+11. Spare cells
+===============
+
+Release 1.3 holds spare cells in the base layers of both levels, so that a
+change after the base layers are fixed can be made in metal. Each level has
+a grid of islands of one mix: six NAND2, five NOR2, four OAI21, three
+AOI21, three inverters, two MUX2, one each of XOR2 and XNOR2, a buffer and
+a strong buffer, and two scan flip-flops with reset where the ungated
+clock tree already reaches. One more island near the ring node holds six
+``ring_clk`` flip-flops. The mix follows two changes mapped onto these
+kinds, and every register has an island within 300 um (Floorplan,
+section 11).
+
+Spare gate inputs are tied low through the island's tie cells and their
+outputs are open, so a spare drives nothing and never switches. A spare
+flip-flop has its data input tied low and its reset tied inactive, takes
+the clock of its island's domain from the clock tree, and sits in a scan
+chain of that clock. It loads 0 at every clock edge in functional mode and
+shifts as any other flip-flop in scan mode. The chain lengths of release 1.3
+include the spare flip-flops (Integration Notes). No port, register or
+function of release 1.2 changes.

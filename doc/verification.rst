@@ -656,3 +656,65 @@ enables) and 111 (``cond_margin`` held at 1 in a fade condition of the
 switch controller). None of them was proved or argued for release 1.2.
 Coverage of the 1.2 slice configuration is 99.4% of lines and 98.5% of
 branches, and of the top 99.7% and 98.6%.
+
+11. Release 1.3
+===============
+
+Release 1.3 adds spare cells to both levels and changes no RTL, bench or
+model: both levels are built from the sources of release 1.2, so their
+benches and mutants are those of section 10. The function of each routed
+level rests on the sign-off's equivalence check against the synthesized
+netlist of release 1.2 and on its check against the RTL. Spare gates drive
+nothing, and spare flip-flops feed only the scan input of the next
+flip-flop of their chain, so in functional mode no spare reaches an output
+or a register. Where each check of release 1.3 runs is listed in the
+following table.
+
+================================== =================================================
+Where                              Checks
+================================== =================================================
+sign-off of the 1.3 slice and top  the twelve runs on the RTL, the twelve runs on
+                                   the routed netlist of the level from random
+                                   starts, mutants and coverage, equivalence with
+                                   the synthesized netlist of release 1.2, the RTL
+                                   check, and every layout and timing check
+``make spare-report``              the spare report on the routed DEF of each
+                                   level
+``make spare-report-faults``       the report on four faulty copies of the routed
+                                   slice, each of which must fail it
+``make checks-1_3``                four-state, latency and scan shift on the routed
+                                   1.3 netlists, the spare flip-flops' chains
+                                   included, flat timing, utilization
+``make metal-signoff``             the metal-only trial of run f03, frozen and
+                                   equivalence only
+CI                                 lock and design of both 1.3 configurations
+================================== =================================================
+
+CI leaves the bench and mutants of the 1.3 configurations out, since their
+RTL, bench and model are those of release 1.2, which CI runs with mutants.
+
+The spare report (``checks/spare_report.py``) reads the routed DEF and the
+cell LEF of a level, with the level's spare plan. It lists every spare with
+its kind, place, the tie state of each input, its output, and for a
+flip-flop the clock that it traces to and its chain and position; every
+island with its centre and contents; for each 150 um tile of the core that
+holds a register, the nearest island of each kind; and for each register
+the distance to the nearest island. It fails on a spare input that floats
+or is not on a tie of its island, a spare output that drives a net, a tie
+cell past the fanout limit, a spare flip-flop off the ungated tree of its
+clock, out of the chains, in a chain of the other clock or apart from the
+other flip-flops of its island, a kind short of its count, and a register
+farther than the plan's reach from every island. It exits with 2 where it
+cannot run: a missing file or section, a line that it cannot read, a master
+without a LEF, or no spare at all, as on the layouts of release 1.2. It was
+seen to fail, with exit 1 and only the intended rule, on each of the four
+faults that ``checks/spare_faults.py`` writes (a spare input cut free, a
+spare output joined to a net with loads, a spare flip-flop's clock moved to
+the clock port's own net, a spare deleted), on a slice whose repair had
+resized a spare flip-flop, and, for the chain rule, on a top stitched
+before the stitchers kept each island's flip-flops together (run f02).
+
+Not run for release 1.3: a lockstep or bench run against release 1.2, which
+the equivalence checks against its synthesized netlists replace, and any
+bench of the trial change of run f03, whose function rests on its own
+equivalence check alone.
