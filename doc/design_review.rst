@@ -259,10 +259,11 @@ S-1   Four ring_clk spares a level, in the two islands  medium   One island of s
 S-2   A register in the top's FIFO gap at               medium   The top's grid has 15 columns, one at the gap's   Spare report (reach, 300 um); run f02
       (1,530, 19) um is 304 um from the nearest island           centre, whose island moves to the middle of the
       of a 16-column grid at y = 232 um                          gap's rows
-S-3   A metal change cannot resize, and a drive-1       medium   Each island holds one ``sg13g2_buf_8`` for long   Metal-only trial, run f03 (setup of the
-      spare driving a wire to a far island fails                 branches. A change on a path with less than       changed paths)
-      slew and setup, as run e01's 0.9 ns slew showed            0.5 ns of slack is timed on its planned spares
-                                                                 before it is made
+S-3   A metal change cannot resize, and a drive-1       medium   Each island holds one ``sg13g2_buf_8`` for long   Metal-only trial, run f03: with spare
+      spare driving a wire to a far island fails                 branches, and the ECO steps buffer long changed   buffers the miss falls from 5.23 to
+      slew and setup, as run e01's 0.9 ns slew showed            nets. A change on a path with less than 0.5 ns    1.59 ns; still open
+                                                                 of slack is timed on its planned spares before
+                                                                 it is made
 S-4   A six-bit register with an enable needs a hold    medium   Two MUX2 an island. No spare clock gate: a new    Floorplan, section 11.1
       multiplexer a bit, since spare flip-flops are on           gate would need a tree behind it, which a metal
       the ungated tree; one MUX2 an island is short              change cannot build

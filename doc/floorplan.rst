@@ -544,22 +544,22 @@ the insertion script, the spare report and the metal-only ECO steps read.
 -----------
 
 The plan is sized from two changes, each synthesized again with only the
-spare kinds allowed (run f02): the change of release 1.1 (run e01, 70 gates
-and 6 flip-flops in the full library), and the trial change of run f03 (92
-gates and 6 flip-flops). Their cones take the gates listed in the following
-table, beside the island's mix.
+spare kinds allowed: the change of release 1.1 (run e01, 70 gates and 6
+flip-flops in the full library, run f02), and the trial change of run f03
+(92 gates and 6 flip-flops), mapped onto the kinds of this plan. Their cones
+take the gates listed in the following table, beside the island's mix.
 
 =========== ==================== ========== ========== ============ ==============
 Kind        Cell                 Cone 1.1   Cone f03   Per island   Islands (1.1)
 =========== ==================== ========== ========== ============ ==============
-NAND2       ``sg13g2_nand2_1``   18         34         6            3
-NOR2        ``sg13g2_nor2_1``    26         15         5            6
-OAI21       ``sg13g2_o21ai_1``   8          22         4            2
-AOI21       ``sg13g2_a21oi_1``   11         13         3            4
+NAND2       ``sg13g2_nand2_1``   18         43         6            3
+NOR2        ``sg13g2_nor2_1``    26         22         5            6
+OAI21       ``sg13g2_o21ai_1``   8          21         4            2
+AOI21       ``sg13g2_a21oi_1``   11         14         3            4
 INV         ``sg13g2_inv_2``     15         10         3            5
 MUX2        ``sg13g2_mux2_1``    1          0          2            1
-XOR2        ``sg13g2_xor2_1``    4          2          1            4
-XNOR2       ``sg13g2_xnor2_1``   1          2          1            1
+XOR2        ``sg13g2_xor2_1``    4          3          1            4
+XNOR2       ``sg13g2_xnor2_1``   1          3          1            1
 BUF         ``sg13g2_buf_2``     1          0          1            1
 BUF, strong ``sg13g2_buf_8``     0          0          1            0
 flip-flop   ``sg13g2_sdfrbpq_1`` 6          6          2            3
@@ -659,12 +659,15 @@ east edges of the top. A register behind a clock gate takes a spare
 flip-flop with a hold multiplexer, and in the slice's SRAM channels the
 nearest spare flip-flops stand east of the column.
 
-The metal-only trial of run f03 shows what the reach costs. Its cone of 98
-spare gates took spares up to 1 mm from the nets that they join, and the
-drive-1 spares on those wires missed setup by 2.39 ns in the router's
-extraction. A change of that size must put the island's strong buffer on
-each branch that leaves for a far island, and a change on a path with less
-than 0.5 ns of slack is timed on its planned spares before it is made.
+The metal-only trial of run f03 shows what the reach costs. Its cone of 116
+spare gates took spares 59 to 750 um from the nets that they join, and the
+drive-1 spares on those wires missed setup by 5.23 ns at the sign-off's
+slow corner. With 26 spare buffers on the longest nets the miss fell to
+1.59 ns, on paths of the switch controller that had 1.3 ns of slack before
+the change. A change of that size must therefore take the island's buffers
+on each branch that leaves for a far island, and a change on a path with
+less than 0.5 ns of slack is timed on its planned spares before it is
+made.
 
 11.4 Connections
 ----------------
