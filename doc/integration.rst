@@ -413,118 +413,140 @@ The figures are those of run m06. ``make handoff`` writes the views of
 release 1.2; ``HANDOFF_RELEASE=1.1`` and ``1.0`` write those of the earlier
 releases from the same run.
 
-11. Open items
+11. Release 1.3
+===============
+
+Release 1.3 adds spare cells for metal-only changes to both levels and
+keeps the function, ports, port budgets, outlines, pins and pin order of
+release 1.2; its sign-off checks the ports, pins, pin order and outline of
+each level against the routed level of 1.2, and proves each routed level
+equal to the synthesized netlist of 1.2. Both levels are built again, so
+every view is new. What differs for the integrator is listed in the
+following table.
+
+=============================== ==========================================================
+Item                            Release 1.3 against release 1.2
+=============================== ==========================================================
+ports, pins, pin order,         unchanged
+outlines
+port budgets and constraints    unchanged, from the same constraint files
+spare cells                     598 in each slice, 578 in the top (Floorplan, section 11);
+                                they drive nothing and draw 0.55 mW in all
+core clock, flat (slow)         insertion 3.22 to 3.71 ns, skew 0.487 ns (3.19 to 3.56 ns
+                                and 0.370 ns in 1.2)
+slack at sign-off               slice setup +0.322 ns, hold +0.082 ns; top setup
+                                +0.401 ns, hold +0.069 ns; flat setup +0.322 ns, hold
+                                +0.069 ns
+static drop                     slice 0.12%, top 0.46% of its 1.0% share (0.12% in 1.2),
+                                since the strip keeps fewer TopMetal1 straps
+scan chains                     3,399, 3,403, 3,406, 3,400 and 872 shift cycles through
+                                the top and the slices (3,381, 3,386, 3,381, 3,374 and 842
+                                in 1.2); each slice chain holds 722, 722, 722, 722 and 154
+                                flip-flops, the spare flip-flops included
+timing views of the slice       new, written in one session a corner as before; the
+                                slice's clock reaches its registers at 1.58 to 1.89 ns
+                                (slow, the flow's tree report)
+=============================== ==========================================================
+
+A spare flip-flop holds 0 after the first clock edge in functional mode,
+and shifts as any other flip-flop in scan mode, so the patterns of the
+chains grow by the spare flip-flops and nothing else changes for test. The
+figures are those of run m07. ``make handoff`` writes the views of release
+1.3; ``HANDOFF_RELEASE=1.2``, ``1.1`` and ``1.0`` write those of the
+earlier releases from the same run.
+
+12. Open items
 ==============
 
-This section is kept to the current release, 1.2, which is commit 2630747.
-The results of earlier releases are given in their own release notes
-(Release 1.0 and Release 1.1, section 2 of each).
+This section is kept to the current release, 1.3. The results of earlier
+releases are given in their own release notes (Release 1.0, Release 1.1
+and Release 1.2, section 2 of each).
 
-Run m06 is the closing run of release 1.2. It ran ``make -k signoff`` from
-a clean checkout of commit 821c23c with an empty build folder. It rebuilt
+Run m07 is the closing run of release 1.3. It ran ``make -k signoff`` from
+a clean checkout of commit dddb5ec with an empty build folder. It rebuilt
 the slice and top of release 1.0, patched the routed top with the ECO of
-release 1.1, built both levels of release 1.2 from their sources and signed
-off all five configurations, as listed in the following table. The record
-check of each compared the run's figures with those recorded before.
+release 1.1, built both levels of releases 1.2 and 1.3 from their sources
+and signed off all seven configurations, as listed in the following
+table. The record check of each earlier configuration compared the run's
+figures with those recorded before; the 1.3 configurations recorded
+theirs.
 
 ============================= =========== ============== ====== ==================
-Configuration                 Release     Verdict        Checks Record of run
+Configuration                 Release     Verdict        Checks Record
 ============================= =========== ============== ====== ==================
-``eq_slice``                  1.0, 1.1    SIGNOFF PASS   30     m03
-``diveq_top``                 1.0         SIGNOFF PASS   31     m03
-``diveq_top_switch_counts``   1.1         SIGNOFF PASS   32     e01
-``eq_slice_1_2``              1.2         SIGNOFF PASS   31     p06
-``diveq_top_1_2``             1.2         SIGNOFF PASS   32     p06
+``eq_slice``                  1.0, 1.1    SIGNOFF PASS   30     compared
+``diveq_top``                 1.0         SIGNOFF PASS   31     compared
+``diveq_top_switch_counts``   1.1         SIGNOFF PASS   32     compared
+``eq_slice_1_2``              1.2         SIGNOFF PASS   31     compared
+``diveq_top_1_2``             1.2         SIGNOFF PASS   32     compared
+``eq_slice_1_3``              1.3         SIGNOFF PASS   30     written
+``diveq_top_1_3``             1.3         SIGNOFF PASS   31     written
 ============================= =========== ============== ====== ==================
 
-``signoff run --release`` on the databases of run m06 gave ``SIGNOFF PASS``
-with the release bars for both configurations of release 1.2. Their
-sign-off figures are listed in the following table.
+The sign-off figures of release 1.3 are listed in the following table.
 
 =================================== ================= ================= =======
-Figure                              ``eq_slice_1_2``  ``diveq_top_1_2`` Run
+Figure                              ``eq_slice_1_3``  ``diveq_top_1_3`` Run
 =================================== ================= ================= =======
-checks passed                       31                32                m06
-release bars, checks passed         31                32                m06
-setup slack, slow (ns)              +0.238            +0.431            m06
-hold slack (ns)                     +0.096            +0.085            m06
-clock skew, sign-off (ns)           0.188             0.177             m06
-workload power (mW)                 35.47             161.30            m06
-power goal (mW)                     37.6              172.8             m06
-static drop (%)                     0.10              0.12              m06
-starting utilization (%)            52.7              52.1 (strip)      m06
-mutants, all / control (%)          96.7 / 90         90 / 80           m06
-lines / branches covered (%)        99.4 / 98.5       99.7 / 98.6       m06
+checks passed                       30                31                m07
+setup slack, slow (ns)              +0.322            +0.401            m07
+hold slack (ns)                     +0.082            +0.069            m07
+clock skew, sign-off (ns)           0.196             0.225             m07
+workload power (mW)                 35.42             161.09            m07
+power goal (mW)                     37.6              172.8             m07
+static drop (%)                     0.12              0.46              m07
+starting utilization (%)            52.7              52.2 (strip)      m07
+mutants, all / control (%)          96.7 / 90         90 / 80           m07
 =================================== ================= ================= =======
 
-The project's own checks on the top of release 1.2 and the benches that
-``make -k signoff`` also runs are listed in the following table.
-
-=================================== ============================================================ =======
-Check                               Result                                                       Run
-=================================== ============================================================ =======
-four-state check                    pass on the routed netlists                                  m06
-latency check                       pass on the routed netlists                                  m06
-utilization check                   pass, slice 52.7%, top strip 52.1%                           m06
-scan shift                          pass, 3,381, 3,386, 3,381, 3,374 and 842 cycles              m06
-flat timing                         pass in both modes, worst setup +0.237 ns (func, slow) and   m06
-                                    hold +0.085 ns (func, fast), insertion 3.187 to 3.556 ns
-                                    and skew 0.370 ns (func, slow)
-lockstep check against 1.1          pass, 13 runs                                                m06
-``make bench-1_2``                  pass, 4 runs, reset probe 1,232 edges in reset and 0 errors  m06
-``make eco-bench``                  pass, 7 runs                                                 m06
-=================================== ============================================================ =======
-
-``make handoff`` wrote the 21 files of the hand-off of release 1.2 from the
-databases of run m06. Its flat check of the functional mode read a setup
-slack of +0.237 ns and a hold slack of +0.248 ns at the slow corner.
+The project's own checks passed on the top of release 1.3 and its slice
+in run m07: four-state, latency, utilization, flat timing (setup
++0.322 ns, hold +0.069 ns, insertion 3.220 to 3.706 ns, skew 0.487 ns) and
+the scan shift through every chain. The spare report passed on both levels
+and failed, as it must, on each of its four faults.
 
 No item is pending for the sign-off. The following items are known and
-stay open in release 1.2.
+stay open in release 1.3.
 
-1. Global routing ends with gcell edges over the adjusted capacity at both
-   levels, 9 edges in the slice and 245 in the top, each with free tracks
-   (run m06). Detailed routing is clean, but neither level meets the
-   specification's rule of global routing without overflow.
-2. The top's outline is one row (3.78 um) lower than in release 1.1, at
-   3,059.52 x 1,455.30 um, because the smaller netlist would start at 50.7%
-   in the old outline (run p05). The 20 pins of the north edge
-   (``ring_*``) keep their layer, shape, x and order and stand 3.78 um
-   lower with that edge. The other 164 pins are unchanged (section 10).
-3. The lockstep check of release 1.2 against release 1.1 shows equality on
-   the inputs of the 13 bench runs only, and it leaves scan mode out. It is
-   no proof (Verification Plan, section 10).
-4. Survivor 30 of the mutant check of the 1.2 top, an accumulator bank of
-   ``u_slice1`` without reset, escapes the bench. Only the reset probe of
-   ``make bench-1_2`` catches it, and the sign-off's figure of 90% counts
-   it as survived. The other survivors are argued from the RTL and none is
-   proved formally. The control survivors 96, 102, 106 and 111 of the 1.2
-   top are neither proved nor argued (Verification Plan, sections 8 to 10).
-5. The top's DRC and LVS treat the slices and the FIFO SRAMs as black
+1. Global routing ends with gcell edges over the adjusted capacity, each
+   with free tracks: 1 edge in the slice and 116 edges, 123 tracks over, in
+   the top (9 and 245 in release 1.2), in carrier 0's stretch of the strip
+   (runs f01 and m07). Detailed routing is clean, but neither level meets
+   the specification's rule of global routing without overflow.
+2. A metal-only change of the size of release 1.1's fits the spares but,
+   on paths with about 1 ns of slack, missed setup by 1.59 ns in the trial
+   of run f03, after the ECO steps' spare buffers.
+3. The top's outline is one row (3.78 um) lower than in release 1.1, at
+   3,059.52 x 1,455.30 um, with the 20 pins of the north edge (``ring_*``)
+   3.78 um lower (section 10).
+4. The top's DRC and LVS treat the slices and the FIFO SRAMs as black
    boxes. The slice's own sign-off in the same run checks its inside, and
    the SRAMs are the kit's.
-6. Runs t04 and t05 record that the top's DRC deck did not check metal
+5. Runs t04 and t05 record that the top's DRC deck did not check metal
    density, and no later run record states that it does.
-7. The hand-off holds a LEF abstract of the top but no Liberty view of the
+6. The hand-off holds a LEF abstract of the top but no Liberty view of the
    top (section 2.1).
-8. The parasitics of each level are one extraction with the kit's rule
+7. The parasitics of each level are one extraction with the kit's rule
    file, whose slow and fast copies scale the capacitance (section 2.2).
    The slice views that the top's layout reads were extracted by the router
    with the flow's rule file and differ from the hand-off models, so flat
    timing on the sign-off's parasitics is the figure that counts.
-9. The MACS = 2 build runs on the RTL only (``make bench-macs2-1_2``, four
-   runs), and ``switch_counts`` has no MACS = 2 version.
-10. The sign-off bench takes twelve runs, so both configurations of
-    release 1.2 run ``qam`` only as an extra bench for coverage and
-    mutants. ``make bench-1_2`` runs it on the 1.2 RTL and netlists.
-11. At the ports a count clear that wins over a swap in its own cycle looks
-    like a clear one edge later. Only the count probe, which ``make
-    eco-bench`` binds into the RTL of release 1.1, checks that rule
-    (Verification Plan, section 9).
-12. The bus figures of the Bus Plan, section 8, were measured on the top of
-    release 1.0 (run m03), and no run record gives them for the top of
-    release 1.2, which was placed again from its sources. In that layout the
-    longest runs of the strip lie between registers of the top, from
-    ``u_west3`` to ``u_station3`` and from the sum register of carrier 0 to
-    ``u_east0``, so they are timed as ``core_clk`` paths of the top and not
-    as port paths.
+8. The lockstep check of release 1.2 against release 1.1 shows equality on
+   the inputs of the 13 bench runs only, and leaves scan mode out. Release
+   1.3 rests on the equivalence checks against release 1.2 instead.
+9. Survivor 30 of the mutant check of the 1.2 and 1.3 tops, an accumulator
+   bank of ``u_slice1`` without reset, escapes the bench; only the reset
+   probe of ``make bench-1_2`` catches it. The other survivors are argued
+   from the RTL, and none is proved formally (Verification Plan, sections 8
+   to 10).
+10. The MACS = 2 build runs on the RTL only (``make bench-macs2-1_2``), and
+    ``switch_counts`` has no MACS = 2 version.
+11. The sign-off bench takes twelve runs, so the configurations of
+    releases 1.2 and 1.3 run ``qam`` only as an extra bench for coverage and
+    mutants; ``make bench-1_2`` runs it on the 1.2 RTL and netlists.
+12. At the ports a count clear that wins over a swap in its own cycle looks
+    like a clear one edge later; only the count probe of ``make eco-bench``
+    checks that rule (Verification Plan, section 9).
+13. The bus figures of the Bus Plan, section 8, were measured on the top of
+    release 1.0 (run m03); the tops of releases 1.2 and 1.3 were placed
+    again from their sources.

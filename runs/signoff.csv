@@ -35,6 +35,24 @@ diveq_top_1_2,setup_slack_ns,0.431301
 diveq_top_1_2,synth_cells,14420
 diveq_top_1_2,timed_endpoints,14660
 diveq_top_1_2,wire_length_um,1.22138e+06
+diveq_top_1_3,bench_cycles,56989
+diveq_top_1_3,bench_kbaud_min,22222
+diveq_top_1_3,bench_switch_cycles_carrier0_forced,1300
+diveq_top_1_3,bench_switch_cycles_carrier1_fade,2459
+diveq_top_1_3,bench_switch_cycles_max,2459
+diveq_top_1_3,cell_area_um2,319715
+diveq_top_1_3,core_area_um2,4.28652e+06
+diveq_top_1_3,die_area_um2,4.45252e+06
+diveq_top_1_3,excepted_endpoints,5296
+diveq_top_1_3,exceptions,13
+diveq_top_1_3,hold_slack_ns,0.069497
+diveq_top_1_3,max_delays_ns,47.5
+diveq_top_1_3,period_ns,7.5
+diveq_top_1_3,power_mw,161.086
+diveq_top_1_3,setup_slack_ns,0.40063
+diveq_top_1_3,synth_cells,14420
+diveq_top_1_3,timed_endpoints,14732
+diveq_top_1_3,wire_length_um,1.23651e+06
 diveq_top_switch_counts,bench_cycles,56989
 diveq_top_switch_counts,bench_kbaud_min,22222
 diveq_top_switch_counts,bench_switch_cycles_carrier0_forced,1300
@@ -89,3 +107,21 @@ eq_slice_1_2,setup_slack_ns,0.23778
 eq_slice_1_2,synth_cells,16183
 eq_slice_1_2,timed_endpoints,18822
 eq_slice_1_2,wire_length_um,1.13614e+06
+eq_slice_1_3,bench_cycles,56989
+eq_slice_1_3,bench_kbaud_min,22222
+eq_slice_1_3,bench_switch_cycles_carrier0_forced,1300
+eq_slice_1_3,bench_switch_cycles_carrier1_fade,2459
+eq_slice_1_3,bench_switch_cycles_max,2459
+eq_slice_1_3,cell_area_um2,361100
+eq_slice_1_3,core_area_um2,787196
+eq_slice_1_3,die_area_um2,814912
+eq_slice_1_3,excepted_endpoints,988
+eq_slice_1_3,exceptions,8
+eq_slice_1_3,hold_slack_ns,0.081592
+eq_slice_1_3,max_delays_ns,9.5
+eq_slice_1_3,period_ns,7.5
+eq_slice_1_3,power_mw,35.4238
+eq_slice_1_3,setup_slack_ns,0.322087
+eq_slice_1_3,synth_cells,16183
+eq_slice_1_3,timed_endpoints,18862
+eq_slice_1_3,wire_length_um,1.13397e+06
