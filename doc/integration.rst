@@ -367,9 +367,9 @@ Chain Clock      Shift cycles, release 1.0  Shift cycles, release 1.1
 4     ring_clk   841                        842
 ===== ========== ========================== ==========================
 
-``make handoff`` writes the views of release 1.1. With
-``HANDOFF_RELEASE=1.0`` it writes those of release 1.0 from the same run,
-whose sign-off of the unpatched top passes as well.
+``make handoff HANDOFF_RELEASE=1.1`` writes the views of release 1.1, and
+``HANDOFF_RELEASE=1.0`` those of release 1.0 from the same run, whose
+sign-off of the unpatched top passes as well.
 
 10. Release 1.2
 ===============
@@ -409,9 +409,9 @@ clock gates                     19 in each slice (7 in 1.1), 31 in the top (none
                                 1.1), each open in scan shift
 =============================== ==========================================================
 
-The figures are those of run m06. ``make handoff`` writes the views of
-release 1.2; ``HANDOFF_RELEASE=1.1`` and ``1.0`` write those of the earlier
-releases from the same run.
+The figures are those of run m06. ``make handoff HANDOFF_RELEASE=1.2``
+writes the views of release 1.2, and ``1.1`` and ``1.0`` those of the
+earlier releases from the same run.
 
 11. Release 1.3
 ===============
