@@ -83,7 +83,9 @@ release 1.0, the ECO top of release 1.1 and the slices and tops of
 releases 1.2 and 1.3, and the project's own checks passed on every top,
 as did the spare report on both 1.3 levels and on its four faults, `make
 eco-bench`, `make bench-1_2` and the lockstep check. CI passed in a clean
-clone of dddb5ec (13 steps, 28.0 minutes, run beside the closing run).
+clone of dddb5ec (13 steps, 28.0 minutes, run beside the closing run) and
+of f443a73, the commit that names the release (13 steps, 28.3 minutes);
+the later commits change only documents.
 The power goals of release 1.2 still hold: the slice draws 35.42 mW and
 the top 161.09 mW. No item is listed as pending, for the sign-off or for
 the bench.
