@@ -1,112 +1,0 @@
-# ============================================================================
-# diveq_top_metal_trial.toml : trial of a metal-only change on the 1.3 top
-# ============================================================================
-
-include = "signoff/diveq_top.limits.toml"
-design  = "designs/diveq_top_1_3.json"
-patience = 3
-
-[vars]
-slice_report = "build/signoff/eq_slice_1_3/report.json"
-trial        = "build/eco/metal_trial"
-
-# The trial change is synthesized from the sources of release 1.2 with its
-# own patch, in the spare kinds only, and wired onto the spares of the routed
-# top of release 1.3. The design's RTL stays that of release 1.2, so only
-# the checks against the resynthesized netlist apply to this layout.
-[files]
-synth = "$trial/synth/diveq_top.v"
-def   = "$trial/routed.def"
-gds   = "$trial/diveq_top.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/diveq_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/diveq_top_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Bench
-# ----------------------------------------------------------------------------
-
-# The bench of release 1.1 takes twelve runs: those of release 1.0 but qam,
-# and switch_counts. qam counts here for coverage and mutants.
-[[extra_bench]]
-top       = "diveq_tb"
-files     = ["build/recovery/source/tb/diveq_tb.sv"]
-plusargs  = ["+test=qam"]
-timescale = "1ns/1ps"
-
-# ----------------------------------------------------------------------------
-# Macros and the hardened slice
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "eq_slice"
-lef  = "build/eq_slice_1_3/abstract/eq_slice.lef"
-gds  = "build/eq_slice_1_3/eq_slice.gds"
-report = "$slice_report"
-lib  = { slow = "build/eq_slice_1_3/abstract/eq_slice_slow.lib", typical = "build/eq_slice_1_3/abstract/eq_slice_typ.lib", fast = "build/eq_slice_1_3/abstract/eq_slice_fast.lib" }
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-# The stitched chains also rewire the slices' scan inputs, which the RTL drives from scan_in. A
-# slice shifts only with scan_en at 1, so those inputs are held alike in both designs.
-[[inserted]]
-hold   = { scan_en = 0, "u_slice*/scan_in*" = 0, "u_slice*/ft_scan_up_in*" = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched through the slices after placement"
-
-# ----------------------------------------------------------------------------
-# Clock crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "asserted at once, released through the two-stage synchronizer and two more stages of its own domain in top_reset_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_node.config_busy", "u_ring_node.clear_toggle", "u_ring_node.count_clear_toggle",
-          "u_ring_node.force_toggle", "u_ring_node.slip_toggle", "u_ring_reset.stage4", "u_core_bridge.core_busy"]
-reason = "busy flags, command toggles and the ring's running state, each through a two-stage sync_cell in the receiving domain"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_node.ctrl", "u_ring_node.qam0", "u_ring_node.qam1", "u_ring_node.deskew",
-          "u_ring_node.fade_thr", "u_ring_node.conv_thr", "u_ring_node.hyst", "u_ring_node.holdoff",
-          "u_ring_node.leak"]
-to     = ["u_core_bridge.config_core"]
-reason = "configuration held in the ring domain, copied by the core only while its synchronized copy of config_busy is low"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_core_bridge.snapshot_mse", "u_core_bridge.snapshot_status", "u_core_bridge.snapshot_switches"]
-to     = ["u_ring_node.mse_copy", "u_ring_node.status_copy", "u_ring_node.switches_copy"]
-reason = "core values held under core_busy, copied by the ring node only while its synchronized copy of core_busy is low"
-
-# ----------------------------------------------------------------------------
-# What the change keeps of the routed 1.3 top
-# ----------------------------------------------------------------------------
-
-[frozen]
-start  = "build/diveq_top_1_3/routed.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
-reason = "a metal-only change: every cell of the routed 1.3 top, spares and fill included, keeps its master and place, and the change lies in wires and vias alone, so the outline, ports, pins and pin order stay as well"
