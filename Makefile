@@ -39,6 +39,8 @@ include recovery/recovery.mk
 include spares/spares.mk
 include eco/metal/metal.mk
 include checks/lockstep.mk
+include checks/lockstep_1_4.mk
+include checks/masks.mk
 include flow/power.mk
 
 # ============================================================================

@@ -418,10 +418,11 @@ def read_plan(path):
         clocks = (str(plan["clocks"]["core"]), str(plan["clocks"]["ring"]), int(plan["clocks"]["ring_flops"]))
         islands = int(plan["islands"])
         reach = float(plan["reach_um"])
+        change_reach = float(plan.get("change_reach_um", reach))
     except (KeyError, TypeError, ValueError) as error:
         raise RunError(f"plan {path} lacks or garbles an entry: {error}")
     return {"level": plan.get("level", "?"), "mix": mix, "flop": flop, "tie": tie,
-            "clocks": clocks, "islands": islands, "reach": reach}
+            "clocks": clocks, "islands": islands, "reach": reach, "change_reach": change_reach}
 
 
 # ----------------------------------------------------------------------------
@@ -437,6 +438,11 @@ RULES = [
     ("chains", "scan chains complete, spare flip-flops in a chain of their clock"),
     ("counts", "spares of every kind as planned"),
     ("reach", "every register within {reach:.0f} um of an island"),
+]
+
+CHANGE_RULES = [
+    ("used", "spares of the change wired in"),
+    ("freed", "freed gates tied low, outputs free"),
 ]
 
 
@@ -477,7 +483,8 @@ def tie_state(level, instance, pin):
     return f"{clean(net)}", describe([("pin",) + driver for driver in drivers], 1)
 
 
-def check_inputs(level, spares, plan, rules):
+# A spare that a change wired in may have any input on a net, but none open.
+def check_inputs(level, spares, plan, rules, used=()):
     low, high, _ = plan["tie"]
     for name, spare in spares.items():
         if spare["kind"] in ("tielo", "tiehi"):
@@ -507,6 +514,8 @@ def check_inputs(level, spares, plan, rules):
             states.append(f"{pin}={state}")
             if state in ("open", "undriven"):
                 rules["inputs"].append(f"{name} {pin} floating ({state})")
+            elif name in used:
+                continue
             elif state not in ("LO", "HI"):
                 rules["inputs"].append(f"{name} {pin} on {state} driven by {source}, not by a tie cell")
             else:
@@ -525,7 +534,9 @@ def check_inputs(level, spares, plan, rules):
         spare["inputs"] = " ".join(states)
 
 
-def check_outputs(level, spares, plan, rules):
+# A tie cell may also hold the inputs of spares that a change wired in and
+# of the gates that it freed, whatever their island.
+def check_outputs(level, spares, plan, rules, used=(), freed=()):
     max_loads = plan["tie"][2]
     for name, spare in spares.items():
         outputs = [pin for pin, direction in level.pins(name).items() if direction in ("OUTPUT", "INOUT")]
@@ -539,7 +550,7 @@ def check_outputs(level, spares, plan, rules):
                 links, others = level.follow(net)
                 states.append(f"{pin}={len(links)} link{'s' if len(links) != 1 else ''}"
                               + (f" +{len(others)} loads" if others else ""))
-                if others:
+                if others and name not in used:
                     rules["outputs"].append(f"{name} {pin} drives {describe(others)} besides the chain")
                 if len(links) > 1:
                     rules["outputs"].append(f"{name} {pin} reaches {len(links)} scan links ({describe(links)})")
@@ -551,6 +562,8 @@ def check_outputs(level, spares, plan, rules):
                     rules["fanout"].append(f"{name} drives {len(loads)} pins, limit {max_loads}")
                 for instance, load_pin in loads:
                     owner = spares.get(instance) if instance != "PIN" else None
+                    if (instance in used or instance in freed) and level.direction(instance, load_pin) == "INPUT":
+                        continue
                     if (owner is None or owner["island"] != spare["island"] or owner["kind"] in ("tielo", "tiehi")
                             or level.direction(instance, load_pin) != "INPUT"):
                         rules["outputs"].append(f"{name} drives {clean(instance)} {load_pin}, "
@@ -560,6 +573,8 @@ def check_outputs(level, spares, plan, rules):
                 states.append(f"{pin}=open")
             else:
                 states.append(f"{pin}={len(loads)} pins")
+                if name in used:
+                    continue
                 rules["outputs"].append(f"{name} {pin} on net {clean(net)} with "
                                         f"{describe([('pin',) + load for load in loads])}")
         spare["output"] = " ".join(states) or "-"
@@ -789,6 +804,261 @@ def count_kinds(spares, plan, masters, islands, rules):
 
 
 # ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+
+CHANGE_LOG_COUNT = re.compile(r"Gates of the old cones cut free and tied low: (\d+)\s*$")
+CHANGE_LOG_GATE = re.compile(r"  (\S+) \((\S+)\)\s*$")
+
+
+def read_table(path, lines):
+    header = lines[0].rstrip("\n").split("\t")
+    rows = []
+    for number, line in enumerate(lines[1:], start=2):
+        if not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != len(header):
+            raise RunError(f"{path}:{number}: {len(fields)} fields, the header has {len(header)}")
+        rows.append((number, dict(zip(header, fields))))
+    return header, rows
+
+
+def island_number(path, number, text):
+    if text in ("", "-"):
+        return None
+    if not text.isdigit():
+        raise RunError(f"{path}:{number}: island '{text}' not understood")
+    return int(text)
+
+
+# The layout's log lists the gates that it freed after the count line, one
+# "  name (master)" line each, and the list must be as long as the count.
+def read_freed_log(path, lines, change):
+    counts = [index for index, line in enumerate(lines) if CHANGE_LOG_COUNT.search(line)]
+    if len(counts) != 1:
+        raise RunError(f"{path}: {len(counts)} lines give the count of freed gates, one expected")
+    first = counts[0]
+    expected = int(CHANGE_LOG_COUNT.search(lines[first])[1])
+    for index in range(first + 1, first + 1 + expected):
+        match = CHANGE_LOG_GATE.fullmatch(lines[index].rstrip("\n")) if index < len(lines) else None
+        if not match:
+            raise RunError(f"{path}:{index + 1}: freed gate {index - first} of {expected} not understood")
+        add_freed(change, path, index + 1, match[1], match[2], None)
+
+
+def add_freed(change, path, number, instance, master, island):
+    if instance in change["freed"]:
+        change["faults"].append(f"{path}:{number}: {clean(instance)} freed twice")
+    change["freed"][instance] = {"master": master, "island": island, "tied": None}
+
+
+def add_used(change, path, number, spare, cell, master, island):
+    if spare in change["used"]:
+        change["faults"].append(f"{path}:{number}: {spare} taken for {clean(cell)} and for "
+                                f"{clean(change['used'][spare]['cell'])}")
+    change["used"][spare] = {"cell": cell, "master": master, "island": island, "role": "gate"}
+
+
+# Files of a change are told apart by their headers: the mapping of its
+# cells onto spares, the buffers that it placed on long nets, and the gates
+# that it freed, as a table or as the layout's log.
+def read_change(paths):
+    change = {"used": {}, "freed": {}, "anchors": [], "faults": [], "files": [], "freed_read": False,
+              "mapping_read": False}
+    for path in paths:
+        try:
+            with open(path) as handle:
+                lines = handle.readlines()
+        except OSError as error:
+            raise RunError(f"cannot read change file {path}: {error.strerror}")
+        if not lines:
+            raise RunError(f"change file {path} is empty")
+        header = lines[0].rstrip("\n").split("\t")
+        if header[:4] == ["cell", "master", "spare", "island"] and {"anchor_x", "anchor_y"} <= set(header):
+            _, rows = read_table(path, lines)
+            for number, row in rows:
+                if row["spare"] == "-":
+                    change["faults"].append(f"{path}:{number}: {clean(row['cell'])} has no spare")
+                    continue
+                add_used(change, path, number, row["spare"], row["cell"], row["master"],
+                         island_number(path, number, row["island"]))
+                try:
+                    change["anchors"].append((float(row["anchor_x"]), float(row["anchor_y"])))
+                except ValueError:
+                    raise RunError(f"{path}:{number}: anchor not understood")
+            change["files"].append(("mapping", path, len(rows)))
+            change["mapping_read"] = True
+        elif {"net", "buffer", "master"} <= set(header):
+            _, rows = read_table(path, lines)
+            taken = 0
+            for number, row in rows:
+                if row["buffer"] != "-":
+                    add_used(change, path, number, row["buffer"], row["net"], row["master"], None)
+                    change["used"][row["buffer"]]["role"] = "buffer"
+                    taken += 1
+            change["files"].append(("buffers", path, taken))
+        elif header[:3] == ["instance", "master", "island"]:
+            _, rows = read_table(path, lines)
+            for number, row in rows:
+                add_freed(change, path, number, row["instance"], row["master"],
+                          island_number(path, number, row["island"]))
+            change["files"].append(("freed", path, len(rows)))
+            change["freed_read"] = True
+        elif header[:4] == ["instance", "master", "input", "output"]:
+            raise RunError(f"{path} lists the spare buffers free before buffering, not those taken; "
+                           f"give the table of buffered nets")
+        elif any(CHANGE_LOG_COUNT.search(line) for line in lines):
+            before = len(change["freed"])
+            read_freed_log(path, lines, change)
+            change["files"].append(("freed", path, len(change["freed"]) - before))
+            change["freed_read"] = True
+        else:
+            raise RunError(f"change file {path} not understood: {lines[0].strip()[:80]}")
+    if not change["mapping_read"] or not change["freed_read"]:
+        raise RunError("a change needs its mapping onto spares and its list of freed gates")
+    for instance in set(change["used"]) & set(change["freed"]):
+        change["faults"].append(f"{clean(instance)} both taken and freed")
+    return change
+
+
+def input_pins(level, instance):
+    return [pin for pin, direction in level.pins(instance).items() if direction == "INPUT"]
+
+
+def output_loads(level, instance):
+    loads = []
+    for pin, direction in level.pins(instance).items():
+        net = level.net_of.get((instance, pin))
+        if direction not in ("OUTPUT", "INOUT") or net is None:
+            continue
+        if level.is_scan_flop(instance):
+            loads += level.follow(net)[1]
+        else:
+            loads += [("pin",) + load for load in level.others(net, (instance, pin))]
+    return loads
+
+
+# A spare that the change took must carry logic: an input off the tie nets
+# (the clock and scan pins of a flip-flop aside) and a load on its output
+# beyond the scan chain. A freed gate must hold every input on a low tie
+# net of an island and drive nothing.
+def check_change(level, spares, change, rules):
+    rules["used"] += change["faults"]
+    for name, entry in change["used"].items():
+        spare = spares.get(name)
+        if spare is None:
+            rules["used"].append(f"{name} ({clean(entry['cell'])}) is no spare of the DEF")
+            continue
+        if entry["master"] != spare["master"]:
+            rules["used"].append(f"{name}: master {spare['master']}, the change gives {entry['master']}")
+        if entry["island"] is not None and entry["island"] != spare["island"]:
+            rules["used"].append(f"{name}: island {spare['island']:02d}, the change gives {entry['island']:02d}")
+        logic = []
+        for pin in input_pins(level, name):
+            if spare["kind"] == "ff" and pin in ("CLK", "SCE", "SCD"):
+                continue
+            state, _ = tie_state(level, name, pin)
+            if state not in ("LO", "HI", "open", "undriven"):
+                logic.append(pin)
+        loads = output_loads(level, name)
+        if not logic:
+            rules["used"].append(f"{name} ({clean(entry['cell'])}) has every input tied or open")
+        if not loads:
+            rules["used"].append(f"{name} ({clean(entry['cell'])}) drives no load")
+
+    for instance, entry in change["freed"].items():
+        if instance not in level.components:
+            rules["freed"].append(f"{clean(instance)} is not in the DEF")
+            continue
+        master = level.master(instance)
+        if master != entry["master"]:
+            rules["freed"].append(f"{clean(instance)}: master {master}, the change gives {entry['master']}")
+        islands = set()
+        for pin in input_pins(level, instance):
+            state, source = tie_state(level, instance, pin)
+            owner = spares.get(source) if state == "LO" else None
+            if owner is None or owner["kind"] != "tielo":
+                rules["freed"].append(f"{clean(instance)} {pin} on {state}, not on a low tie net of an island")
+            else:
+                islands.add(owner["island"])
+        loads = output_loads(level, instance)
+        if loads:
+            rules["freed"].append(f"{clean(instance)} still drives {describe(loads)}")
+        entry["tied"] = sorted(islands)
+        if entry["island"] is not None and islands and entry["island"] not in islands:
+            rules["freed"].append(f"{clean(instance)} tied at island "
+                                  f"{' '.join(f'{island:02d}' for island in sorted(islands))}, "
+                                  f"the change gives {entry['island']:02d}")
+
+
+def kind_key(spare):
+    if spare["kind"] == "ff":
+        return f"ff {spare['domain'] or 'untraced'}"
+    return spare["kind"]
+
+
+def change_tables(spares, change, plan, kinds):
+    keys = [kind for kind in kinds if kind != "ff"] + [f"ff {plan['clocks'][0]}", f"ff {plan['clocks'][1]}"]
+    island_numbers = sorted({spare["island"] for spare in spares.values()})
+    used = {}
+    left = {}
+    for name, spare in spares.items():
+        if spare["kind"] in ("tielo", "tiehi"):
+            continue
+        key = kind_key(spare)
+        if key not in keys:
+            keys.append(key)
+        target = used if name in change["used"] else left
+        target.setdefault(key, {}).setdefault(spare["island"], []).append(name)
+
+    def matrix(counts, rows):
+        table_rows = []
+        for key in rows:
+            cells = [len(counts.get(key, {}).get(island, [])) for island in island_numbers]
+            table_rows.append([key] + [str(cell) if cell else "." for cell in cells] + [str(sum(cells))])
+        return table_rows
+
+    header = ["kind"] + [f"{island:02d}" for island in island_numbers] + ["total"]
+
+    freed = {}
+    for instance, entry in change["freed"].items():
+        where = entry["tied"][0] if entry["tied"] else None
+        freed.setdefault(entry["master"], {}).setdefault(where, []).append(instance)
+    freed_header = ["master"] + [f"{island:02d}" for island in island_numbers] + ["total"]
+    freed_rows = []
+    for master in sorted(freed):
+        cells = [len(freed[master].get(island, [])) for island in island_numbers]
+        freed_rows.append([master] + [str(cell) if cell else "." for cell in cells]
+                          + [str(sum(len(names) for names in freed[master].values()))])
+
+    # A second change of this size near the same logic takes its spares
+    # within the plan's change reach of each anchor. A spare counts as sure
+    # when it lies within reach of every anchor of this change.
+    reach = plan["change_reach"]
+    anchors = change["anchors"]
+    masters = {kind: master for kind, master, _ in plan["mix"]}
+    masters.update({f"ff {plan['clocks'][0]}": plan["flop"][0], f"ff {plan['clocks'][1]}": plan["flop"][0]})
+    second = []
+    for key in keys:
+        taken = sum(len(names) for names in used.get(key, {}).values())
+        free = [spares[name] for names in left.get(key, {}).values() for name in names]
+        every = some = 0
+        for spare in free:
+            gaps = [distance(anchor, spare["place"]) for anchor in anchors if spare["place"] is not None]
+            every += bool(gaps) and max(gaps) <= reach
+            some += bool(gaps) and min(gaps) <= reach
+        freed_same = sum(len(names) for names in freed.get(masters.get(key), {}).values())
+        note = "enough" if every >= taken else ("short" if some < taken else "enough near part of the area")
+        second.append([key, masters.get(key, "-"), str(taken), str(len(free)), str(every), str(some),
+                       str(freed_same), note if taken else "-"])
+    return {"header": header, "used": matrix(used, keys), "left": matrix(left, keys),
+            "freed_header": freed_header, "freed": freed_rows, "second": second, "reach": reach,
+            "used_total": sum(len(names) for counts in used.values() for names in counts.values()),
+            "left_total": sum(len(names) for counts in left.values() for names in counts.values())}
+
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
@@ -809,8 +1079,10 @@ def table(header, rows):
 
 
 def write_report(arguments, plan, spares, islands, chains, count_rows, region_rows, tiles,
-                 distances, registers, rules, kinds):
+                 distances, registers, rules, rule_list, kinds, change, tables):
     lines = [f"Spare cells of {plan['level']}", f"  DEF   {arguments.def_file}", f"  plan  {arguments.plan}"]
+    if change:
+        lines += [f"  change {path} ({role}, {count} cells)" for role, path, count in change["files"]]
 
     lines += ruled("1. Spare cells")
     rows = []
@@ -856,11 +1128,40 @@ def write_report(arguments, plan, spares, islands, chains, count_rows, region_ro
         if spare_flops:
             lines.append(f"chain {record['chain']} spares: {' '.join(spare_flops)}")
 
-    lines += ruled("6. Summary")
+    if change:
+        lines += ruled("6. Change")
+        lines.append(f"Spares taken: {tables['used_total']}, left: {tables['left_total']}, "
+                     f"gates freed and tied low: {len(change['freed'])}")
+        lines.append("")
+        lines.append("Spares taken, by kind and island")
+        lines += table(tables["header"], tables["used"])
+        lines.append("")
+        lines.append("Spares left, by kind and island")
+        lines += table(tables["header"], tables["left"])
+        lines.append("")
+        lines.append("Gates freed, by master and the island of their low tie net")
+        lines += table(tables["freed_header"], tables["freed"])
+        lines.append("")
+        lines.append(f"Spares left for a second change of this size, within the plan's change reach of "
+                     f"{tables['reach']:.0f} um of every anchor of this change or of some anchor "
+                     f"({len(change['anchors'])} anchors)")
+        lines += table(["kind", "master", "taken", "left", "every anchor", "some anchor", "freed, same master",
+                        ""], tables["second"])
+        lines.append("")
+        rows = [[name, spares[name]["kind"] if name in spares else "-",
+                 f"{spares[name]['island']:02d}" if name in spares else "-", entry["role"], clean(entry["cell"])]
+                for name, entry in sorted(change["used"].items())]
+        lines += table(["spare taken", "kind", "island", "as", "cell or net"], rows)
+        lines.append("")
+        rows = [[clean(instance), entry["master"], " ".join(f"{island:02d}" for island in entry["tied"] or []) or "-"]
+                for instance, entry in sorted(change["freed"].items())]
+        lines += table(["gate freed", "master", "tied at island"], rows)
+
+    lines += ruled(f"{7 if change else 6}. Summary")
     lines += table(["kind", "master", "per island", "required", "found", ""], count_rows)
     lines.append("")
     summary = []
-    for key, title in RULES:
+    for key, title in rule_list:
         faults = rules[key]
         title = title.format(limit=plan["tie"][2], reach=plan["reach"])
         summary.append(f"{'FAIL' if faults else 'PASS'} {title}" + (f" ({len(faults)})" if faults else ""))
@@ -881,10 +1182,17 @@ def main():
     parser.add_argument("--plan", required=True, help="spare plan of the level (JSON)")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell or macro LEF")
     parser.add_argument("--out", required=True, help="report to write")
+    parser.add_argument("--change", nargs="+", metavar="FILE",
+                        help="files of a metal-only change: its mapping onto spares, its buffered nets, "
+                             "and its freed gates as a table or the layout's log")
     arguments = parser.parse_args()
+    rule_list = RULES + (CHANGE_RULES if arguments.change else [])
 
     try:
         plan = read_plan(arguments.plan)
+        change = read_change(arguments.change) if arguments.change else None
+        used = change["used"] if change else {}
+        freed = change["freed"] if change else {}
         masters = read_lef(arguments.lef)
         level = Level(read_def(arguments.def_file), masters, arguments.def_file)
         spares, name_faults, kind_masters = find_spares(level, plan)
@@ -892,12 +1200,14 @@ def main():
             raise RunError(f"{arguments.def_file}: no spare found ({len(level.components)} components, "
                            f"{len(level.nets)} nets read)")
 
-        rules = {key: [] for key, _ in RULES}
+        rules = {key: [] for key, _ in rule_list}
         rules["names"] = name_faults
-        check_inputs(level, spares, plan, rules)
-        check_outputs(level, spares, plan, rules)
+        check_inputs(level, spares, plan, rules, used)
+        check_outputs(level, spares, plan, rules, used, freed)
         check_tree(level, spares, plan, rules)
         chains = check_chains(level, spares, plan, rules)
+        if change:
+            check_change(level, spares, change, rules)
 
         kinds = [kind for kind, _, _ in plan["mix"]] + ["ff"]
         islands = gather_islands(spares)
@@ -905,8 +1215,9 @@ def main():
         region_rows, columns, rows = regions(level, islands, registers, kinds)
         distances = check_reach(islands, registers, plan, rules)
         count_rows = count_kinds(spares, plan, kind_masters, islands, rules)
+        tables = change_tables(spares, change, plan, kinds) if change else None
         summary = write_report(arguments, plan, spares, islands, chains, count_rows, region_rows,
-                               (columns, rows), distances, registers, rules, kinds)
+                               (columns, rows), distances, registers, rules, rule_list, kinds, change, tables)
     except RunError as error:
         print(f"spare report: {error}", file=sys.stderr)
         return 2
@@ -919,13 +1230,19 @@ def main():
               f"{record['fault'] or 'complete'}")
     if distances:
         print(f"  largest register distance {distances[0][0]:.1f} um ({clean(distances[0][1])})")
-    for line, (key, _) in zip(summary, RULES):
+    if change:
+        print(f"  change: {tables['used_total']} spares taken, {tables['left_total']} left, "
+              f"{len(change['freed'])} gates freed")
+        short = [row[0] for row in tables["second"] if row[-1] == "short"]
+        print(f"  second change of this size within {tables['reach']:.0f} um: "
+              + (f"short of {', '.join(short)}" if short else "every kind found"))
+    for line, (key, _) in zip(summary, rule_list):
         print(line)
         for fault in rules[key][:LISTED]:
             print(f"    {fault}")
         if len(rules[key]) > LISTED:
             print(f"    and {len(rules[key]) - LISTED} more in {arguments.out}")
-    failed = any(rules[key] for key, _ in RULES)
+    failed = any(rules[key] for key, _ in rule_list)
     print(f"SPARES {'FAIL' if failed else 'PASS'} ({arguments.out})")
     return 1 if failed else 0
 

@@ -317,6 +317,59 @@ def sinks(netlist, cells):
     return result
 
 
+class ConeCopy:
+    """Cells of the new netlist's cones, copied from a net back to nets whose
+    function the layout already carries or to new registers' outputs."""
+
+    def __init__(self, new, new_simulation, cells, by_signature, added_bases, prefix, verify=None):
+        self.new = new
+        self.new_simulation = new_simulation
+        self.cells = cells
+        self.by_signature = by_signature
+        self.added_bases = added_bases
+        self.prefix = prefix
+        self.verify = verify
+        self.copied = {}
+        self.new_cells = []
+        self.new_nets = set()
+        self.reused = {}
+
+    def reference(self, net):
+        if net in self.copied:
+            return self.copied[net]
+        signature = self.new_simulation.value(net)
+        if net in self.new_simulation.variable:
+            key = self.new_simulation.variable[net]
+            owner = key.rsplit("/", 1)[0]
+            if owner in self.added_bases:
+                self.copied[net] = {"new": owner}
+                return self.copied[net]
+        if rich(signature) and signature in self.by_signature:
+            candidates = self.by_signature[signature]
+            ordered = sorted(candidates, key=lambda n: (n != net, n.startswith("net"), len(n), n))
+            # With a proof at hand, only nets proved equal serve as a cut;
+            # without one, the signature decides.
+            if self.verify is not None:
+                ordered = [candidate for candidate in ordered if self.verify(net, candidate)]
+            if ordered:
+                self.copied[net] = {"db": ordered[0], "alternatives": ordered[1:]}
+                self.reused[net] = ordered[0]
+                return self.copied[net]
+        if net not in self.new_simulation.driver:
+            raise SystemExit(f"cone_patch: net {net} has no driver and no match in the layout")
+        name, pin = self.new_simulation.driver[net]
+        cell, connections = self.new.instances[name]
+        net_name = f"{self.prefix}_net_{len(self.new_cells)}"
+        self.copied[net] = {"new": net_name}
+        self.new_nets.add(net_name)
+        entry = {"name": f"{self.prefix}_{len(self.new_cells)}", "master": cell, "pins": {pin: {"new": net_name}}}
+        self.new_cells.append(entry)
+        for input_pin in sorted(self.cells[cell]["inputs"]):
+            if input_pin in connections:
+                entry["pins"][input_pin] = self.reference(connections[input_pin][0])
+        return self.copied[net]
+
+
 def tcl_reference(reference):
     """A net reference as a Tcl list: new NAME, db {NAME ...} or clock PORT."""
     if "new" in reference:
@@ -404,40 +457,11 @@ def main():
 
     # Cones, cut at nets that the layout already carries
     added_bases = {register_base(name) for name in added_registers}
-    copied = {}
-    new_cells = []
-    new_nets = set()
-    reused = {}
-
-    def reference(net):
-        if net in copied:
-            return copied[net]
-        signature = new_simulation.value(net)
-        if net in new_simulation.variable:
-            key = new_simulation.variable[net]
-            owner = key.rsplit("/", 1)[0]
-            if owner in added_bases:
-                copied[net] = {"new": owner}
-                return copied[net]
-        if rich(signature) and signature in by_signature:
-            candidates = by_signature[signature]
-            ordered = sorted(candidates, key=lambda n: (n != net, n.startswith("net"), len(n), n))
-            copied[net] = {"db": ordered[0], "alternatives": ordered[1:]}
-            reused[net] = ordered[0]
-            return copied[net]
-        if net not in new_simulation.driver:
-            raise SystemExit(f"cone_patch: net {net} has no driver and no match in the layout")
-        name, pin = new_simulation.driver[net]
-        cell, connections = new.instances[name]
-        net_name = f"{arguments.prefix}_net_{len(new_cells)}"
-        copied[net] = {"new": net_name}
-        new_nets.add(net_name)
-        entry = {"name": f"{arguments.prefix}_{len(new_cells)}", "master": cell, "pins": {pin: {"new": net_name}}}
-        new_cells.append(entry)
-        for input_pin in sorted(cells[cell]["inputs"]):
-            if input_pin in connections:
-                entry["pins"][input_pin] = reference(connections[input_pin][0])
-        return copied[net]
+    copier = ConeCopy(new, new_simulation, cells, by_signature, added_bases, arguments.prefix)
+    reference = copier.reference
+    new_cells = copier.new_cells
+    new_nets = copier.new_nets
+    reused = copier.reused
 
     sys.setrecursionlimit(100000)
     connect = []

@@ -86,209 +86,7 @@ global_route -start_incremental
 # Nets of the patch
 # ----------------------------------------------------------------------------
 
-set touched     [dict create]
-set chosen_pins {}
-set used_spares {}
-
-proc touch {net} {
-    global touched
-    if {$net ne "NULL"} {
-        dict set touched [$net getName] 1
-    }
-}
-
-proc pin_xy {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-    }
-    return [list $x $y]
-}
-
-proc fanout {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr count
-        }
-    }
-    return $count
-}
-
-proc driver_xy {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [pin_xy $iterm]
-        }
-    }
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} {
-        lassign [[lindex $bterms 0] getFirstPinLocation] found x y
-        return [list $x $y]
-    }
-    return {0 0}
-}
-
-# The nearest tie net of an island with room for one more load
-proc nearest_tie {iterm kind} {
-    global block tie_max_loads
-    lassign [pin_xy $iterm] x y
-    set best "NULL"
-    set best_distance 0
-    foreach net [$block getNets] {
-        if {![regexp "^spare_i\\d\\d_${kind}_\\d+\$" [$net getName]]} continue
-        if {[fanout $net] >= $tie_max_loads} continue
-        lassign [driver_xy $net] net_x net_y
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq "NULL"} {
-        error "patch: no $kind tie net of an island has room"
-    }
-    return $best
-}
-
-# A reference names a new net, nets of the layout that carry the same
-# function, the output of a spare flip-flop, or a tie net. The first net of
-# the layout is taken now, and the nearest one with room once every pin is
-# joined.
-proc resolve {iterm reference} {
-    global block chosen_pins
-    lassign $reference kind names
-    switch $kind {
-        new {
-            set net [$block findNet [lindex $names 0]]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block [lindex $names 0]]
-            }
-        }
-        db {
-            set net [$block findNet [lindex $names 0]]
-            if {$net eq "NULL"} {
-                error "patch: net [lindex $names 0] is not in the layout"
-            }
-            if {[llength $names] > 1} {
-                lappend chosen_pins [list $iterm $names]
-            }
-        }
-        q {
-            set flop [$block findInst [lindex $names 0]]
-            set net [[$flop findITerm Q] getNet]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block [lindex $names 0]_q]
-                [$flop findITerm Q] connect $net
-            }
-        }
-        tie {
-            set net [nearest_tie $iterm [lindex $names 0]]
-        }
-        default {
-            error "patch: reference $reference cannot be joined"
-        }
-    }
-    return $net
-}
-
-proc rewire {iterm reference} {
-    set old [$iterm getNet]
-    set net [resolve $iterm $reference]
-    if {$old eq $net} return
-    touch $old
-    if {$old ne "NULL"} {
-        $iterm disconnect
-    }
-    $iterm connect $net
-    touch $net
-}
-
-proc spare_cell {name} {
-    global block used_spares
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "patch: spare $name is not in the layout"
-    }
-    if {$inst in $used_spares} {
-        error "patch: spare $name is used twice"
-    }
-    $inst setDoNotTouch 0
-    lappend used_spares $inst
-    return $inst
-}
-
-# A spare gate leaves its tie nets for the cone's nets, and its output joins
-# a new net.
-proc spare_gate {name pins} {
-    set inst [spare_cell $name]
-    foreach entry $pins {
-        lassign $entry pin reference
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} {
-            error "patch: $name has no pin $pin"
-        }
-        if {[$iterm isInputSignal] && ![string match spare_i*_lo_* [[$iterm getNet] getName]]} {
-            error "patch: input $pin of $name is not on a tie net"
-        }
-        rewire $iterm $reference
-    }
-}
-
-# A spare flip-flop keeps its clock, scan enable and scan chain, and takes
-# its data and reset from the cone.
-proc spare_flop {name pins} {
-    set inst [spare_cell $name]
-    foreach entry $pins {
-        lassign $entry pin reference
-        if {$pin ni {D RESET_B}} {
-            error "patch: pin $pin of spare flip-flop $name is not rewired"
-        }
-        rewire [$inst findITerm $pin] $reference
-    }
-}
-
-proc patch_connect {inst_name pin reference} {
-    global block
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "patch: $inst_name is not in the layout"
-    }
-    rewire [$inst findITerm $pin] $reference
-}
-
-source $::env(SPARE_PATCH)
-
-# The nearest net of equal function with a free load
-set crowded 0
-foreach entry $chosen_pins {
-    lassign $entry iterm names
-    lassign [pin_xy $iterm] x y
-    set best "NULL"
-    set best_distance 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set room [expr {$net eq [$iterm getNet] ? $max_fanout + 1 : $max_fanout}]
-        if {[fanout $net] >= $room} continue
-        lassign [driver_xy $net] net_x net_y
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq "NULL"} {
-        incr crowded
-    } elseif {$best ne [$iterm getNet]} {
-        touch [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $best
-        touch $best
-    }
-}
-note "Spares used: [llength $used_spares]"
-note "Pins on a net past the fanout limit, for want of one with room: $crowded"
+source [file join $script_dir patch_nets.tcl]
 
 # ----------------------------------------------------------------------------
 # Gates of the old cones
@@ -310,6 +108,7 @@ proc loads {net} {
 }
 
 set retired {}
+set freed {}
 set queue [dict keys $touched]
 while {[llength $queue]} {
     set net [$block findNet [lindex $queue 0]]
@@ -331,6 +130,7 @@ while {[llength $queue]} {
         }
     }
     if {!$outputs_free} continue
+    set island -
     foreach iterm [$driver getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         set input [$iterm getNet]
@@ -339,8 +139,10 @@ while {[llength $queue]} {
         set tie [nearest_tie $iterm lo]
         $iterm connect $tie
         touch $tie
+        regexp {^spare_i(\d\d)_} [$tie getName] -> island
         lappend queue [$input getName]
     }
+    lappend freed [list [$driver getName] [$master getName] $island]
     foreach iterm [$driver getITerms] {
         set output [$iterm getNet]
         if {![$iterm isOutputSignal] || $output eq "NULL"} continue
@@ -353,30 +155,46 @@ while {[llength $queue]} {
     lappend retired $driver
 }
 note "Gates of the old cones cut free and tied low: [llength $retired]"
-foreach inst $retired {
-    puts "  [$inst getName] ([[$inst getMaster] getName])"
+set file [open $results/freed.tsv w]
+puts $file [join {instance master island} \t]
+foreach entry $freed {
+    puts $file [join $entry \t]
 }
+close $file
 
 # ----------------------------------------------------------------------------
 # Route of the changed nets
 # ----------------------------------------------------------------------------
 
 # The wires of every net whose pins changed are removed, so that the router
-# connects them again. The others keep their wires.
+# connects them again. Every other net, clock nets too, is held under
+# do-not-touch while the router works, so that it keeps its wires and no
+# wire makes way for the changed nets.
 proc route_changed {names} {
     global block results
     set dropped 0
+    set changed [dict create]
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
+        dict set changed $name 1
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr dropped
         }
     }
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]] || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
     global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
     detailed_route -output_drc $results/eco_route_drc.rpt -verbose 1 {*}$::env(ROUTE_OPTIONS)
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
     return $dropped
 }
 

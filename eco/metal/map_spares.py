@@ -17,6 +17,9 @@ TIE_NET = re.compile(r"spare_i(\d\d)_(lo|hi)_\d+$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
 TIE_MASTERS = {"sg13g2_tielo": "lo", "sg13g2_tiehi": "hi"}
 ROUNDS = 40
+
+# Timing weight of each patch net, from the patch (1 where it gives none)
+WEIGHTS = {}
 REFINE_ROUNDS = 8
 
 
@@ -152,7 +155,16 @@ def distance(first, second):
 
 
 def centre(points):
-    return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+    """Weighted mean of (x, y, weight) points."""
+    total = sum(point[2] for point in points)
+    return (sum(point[0] * point[2] for point in points) / total, sum(point[1] * point[2] for point in points) / total)
+
+
+def net_weight(reference):
+    """Weight of a patch net for the choice of spares, from the patch's
+    timing budget; 1 where the patch gives none."""
+    name = reference.get("db", reference.get("new"))
+    return WEIGHTS.get(name, 1.0)
 
 
 def anchors(patch, layout):
@@ -175,7 +187,7 @@ def anchors(patch, layout):
             elif "db" in reference:
                 driver = layout.driver.get(reference["db"])
                 if driver and layout.place(driver[0]):
-                    fixed[name].append(layout.place(driver[0]))
+                    fixed[name].append(layout.place(driver[0]) + (net_weight(reference),))
     for register in patch["registers"]:
         for pin, reference in register["pins"].items():
             if pin in ("Q", "QN"):
@@ -185,19 +197,24 @@ def anchors(patch, layout):
         reference = item["net"]
         if place and "new" in reference:
             for name in by_new.get(reference["new"], ()):
-                fixed[name].append(place)
-    for names in by_new.values():
+                fixed[name].append(place + (net_weight(reference),))
+    shared = {}
+    for net, names in by_new.items():
         for name in names:
             neighbours[name] |= names - {name}
+            for other in names - {name}:
+                shared[(name, other)] = max(shared.get((name, other), 0.0), net_weight({"new": net}))
 
     # Sorted, so that sums run in one order and the mapping repeats exactly
-    neighbours = {name: sorted(others) for name, others in neighbours.items()}
+    neighbours = {name: [(other, shared[(name, other)]) for other in sorted(others)]
+                  for name, others in neighbours.items()}
 
     position = {name: centre(points) if points else None for name, points in fixed.items()}
     for _ in range(ROUNDS):
         moved = {}
         for name in elements:
-            points = list(fixed[name]) + [position[other] for other in neighbours[name] if position[other]]
+            points = list(fixed[name]) + [position[other] + (weight,) for other, weight in neighbours[name]
+                                          if position[other]]
             moved[name] = centre(points) if points else None
         position = moved
     lost = sorted(name for name, place in position.items() if place is None)
@@ -212,8 +229,8 @@ def span(chosen, spares, fixed, neighbours):
     total = 0.0
     for name, (spare, _) in chosen.items():
         place = spares[spare]["place"]
-        total += sum(distance(place, point) for point in fixed[name])
-        total += sum(distance(place, spares[chosen[other][0]]["place"]) for other in neighbours[name]
+        total += sum(distance(place, point) * point[2] for point in fixed[name])
+        total += sum(distance(place, spares[chosen[other][0]]["place"]) * weight for other, weight in neighbours[name]
                      if other in chosen) / 2
     return total
 
@@ -266,11 +283,12 @@ def hungarian(cost):
     return {match[column] - 1: column - 1 for column in range(1, columns + 1) if match[column]}
 
 
-def assign(wanted, spares, target, anchor, reach):
+def assign(wanted, spares, target, anchor, reach, weight):
     """Spares for the cells of each master and clock: as many cells as the
     reach from their anchors allows, then the least total distance to their
-    targets. A pair beyond the reach costs more than every pair within it
-    together."""
+    targets, each weighted by the cell's timing weight, so that cells on
+    late paths take the nearest spares. A pair beyond the reach costs more
+    than every pair within it together."""
     groups = {}
     for name, master, clock in wanted:
         groups.setdefault((master, clock), []).append(name)
@@ -279,13 +297,13 @@ def assign(wanted, spares, target, anchor, reach):
         candidates = [spare for spare in spares.values() if spare["master"] == master and spare.get("clock") == clock]
         if not candidates:
             continue
-        beyond = 4 * (reach + 1.0) * (len(names) + 1)
+        beyond = 4 * (reach + 1.0) * (len(names) + 1) * max(weight[name] for name in names)
         cost = []
         for name in names:
             row = []
             for spare in candidates:
                 within = distance(anchor[name], spare["place"]) <= reach
-                row.append(distance(target[name], spare["place"]) if within else beyond)
+                row.append(distance(target[name], spare["place"]) * weight[name] if within else beyond)
             cost.append(row)
         dummy = max(0, len(names) - len(candidates))
         for row in cost:
@@ -343,7 +361,12 @@ def main():
     ties = tie_nets(layout)
     if not spares or not ties:
         raise SystemExit("map_spares: the layout holds no free spare or no tie net")
+    WEIGHTS.update(patch.get("weights", {}))
     position, fixed, neighbours = anchors(patch, layout)
+    weight = {}
+    for element in patch["cells"] + patch["registers"]:
+        weight[element["name"]] = max([net_weight(reference) for reference in element["pins"].values()
+                                       if "clock" not in reference] + [1.0])
 
     # Tie cells of the patch become the tie nets of the nearest island.
     gates = [cell for cell in patch["cells"] if cell["master"] not in TIE_MASTERS]
@@ -364,19 +387,19 @@ def main():
     # Each round aims every cell at the mean of the existing cells it meets
     # and the spares that its neighbours took in the round before, which
     # keeps a chain of the cone from zigzagging between islands.
-    chosen = assign(wanted, spares, position, position, reach)
+    chosen = assign(wanted, spares, position, position, reach, weight)
     best = (len(wanted) - len(chosen), span(chosen, spares, fixed, neighbours), chosen)
     for _ in range(REFINE_ROUNDS):
         target = {}
         for name, _master, _clock in wanted:
-            points = list(fixed[name]) + [spares[chosen[other][0]]["place"] for other in neighbours[name]
-                                          if other in chosen]
+            points = list(fixed[name]) + [spares[chosen[other][0]]["place"] + (weight,)
+                                          for other, weight in neighbours[name] if other in chosen]
             target[name] = centre(points) if points else position[name]
-        chosen = assign(wanted, spares, target, position, reach)
+        chosen = assign(wanted, spares, target, position, reach, weight)
         score = (len(wanted) - len(chosen), span(chosen, spares, fixed, neighbours), chosen)
         if score[:2] < best[:2]:
             best = score
-    first_span = span(assign(wanted, spares, position, position, reach), spares, fixed, neighbours)
+    first_span = span(assign(wanted, spares, position, position, reach, weight), spares, fixed, neighbours)
     chosen = best[2]
 
     # Shortage by kind
@@ -436,7 +459,7 @@ def main():
         if "new" in reference:
             name = reference["new"]
             if name in owner_spare:
-                return "q", owner_spare[name]
+                return "q", f"{owner_spare[name]} {name}"
             if name in tied:
                 return "tie", tied[name]
             return "new", name

@@ -1,63 +1,76 @@
 # ============================================================================
-# metal.mk : metal-only ECO of the routed top on its spares
+# metal.mk : release 1.4, metal-only change of the routed 1.3 top
 # ============================================================================
 
-# A change is synthesized from the 1.2 sources with its own patch, in the
-# cells that the spare islands hold, and its cones are mapped onto spares of
-# the routed 1.3 top. The layout keeps every cell where it stands and
-# changes only wiring. The routed 1.3 top and its slice are read, never
-# written.
-METAL_NAME    = trial
+# The change is written as new functions at a few nets of the routed 1.3
+# top, found by their function, and mapped onto its spare cells. The layout
+# keeps every cell where it stands and changes only wiring. The routed 1.3
+# top and its slice are read, never written.
+METAL_NAME    = revertive
 METAL_DIR     = eco/metal/$(METAL_NAME)
 METAL_BUILD   = build/eco/metal_$(METAL_NAME)
-METAL_SOURCE  = $(METAL_BUILD)/source
-METAL_PATCHES = $(REC_PATCHES) $(METAL_DIR)/rtl.patch
+METAL_SOURCE  = build/release_1_4/source
+METAL_PATCHES = $(REC_PATCHES) $(METAL_DIR)/rtl.patch $(METAL_DIR)/bench.patch
+METAL_PREFIX  = eco_rv
 
-# The plan must be the one that the start was built with, which the
-# mapping checks island by island.
-METAL_START      = $(SPARE_TOP_BUILD)
-METAL_SLICE      = $(SPARE_SLICE_BUILD)
-METAL_PLAN       = flow/diveq_top/spares.json
-METAL_STDCELL    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-METAL_SLICE_LEF  = $(METAL_SLICE)/abstract/eq_slice.lef
-METAL_LIBS       = $(METAL_STDCELL) $(TOP_SRAM_DIR)/lib/$(TOP_FIFO)_slow_1p08V_125C.lib \
-                   $(METAL_SLICE)/abstract/eq_slice_slow.lib
-METAL_LEFS       = $(CELL_LEF) $(TOP_SRAM_DIR)/lef/$(TOP_FIFO).lef $(METAL_SLICE_LEF)
+# The start is the routed 1.3 top as the closing run of release 1.3 built
+# it, with the plan it was built with.
+METAL_START        = $(SPARE_TOP_BUILD)
+METAL_START_SHA256 = 4b99bc60972245e5a3541f75b0d83d3e34b0f95551427ab7365737d18e7f7ed8
+METAL_SLICE        = $(SPARE_SLICE_BUILD)
+METAL_PLAN         = flow/diveq_top/spares.json
+
+METAL_STDCELL   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+METAL_SLICE_LEF = $(METAL_SLICE)/abstract/eq_slice.lef
+METAL_LIBS      = $(METAL_STDCELL) $(TOP_SRAM_DIR)/lib/$(TOP_FIFO)_slow_1p08V_125C.lib \
+                  $(METAL_SLICE)/abstract/eq_slice_slow.lib
+METAL_LEFS      = $(CELL_LEF) $(TOP_SRAM_DIR)/lef/$(TOP_FIFO).lef $(METAL_SLICE_LEF)
 
 # The copy does not exist yet when make reads this, so its files are named
 # after those of the released top.
 METAL_TOP_RTL = $(patsubst rtl/%,$(METAL_SOURCE)/rtl/%,$(TOP_RTL))
 
-METAL_NETLIST = $(METAL_BUILD)/synth/diveq_top.v
-METAL_PATCH   = $(METAL_BUILD)/patch.json
-METAL_MAPPING = $(METAL_BUILD)/mapping.tsv
-METAL_DEF     = $(METAL_BUILD)/routed.def
-METAL_GDS     = $(METAL_BUILD)/diveq_top.gds
-METAL_PREFIX  = eco_mt
+# The top of release 1.4 as synthesis builds it from its RTL, for the proof
+METAL_TOP_BUILD = build/diveq_top_1_4
+METAL_REFERENCE = $(METAL_TOP_BUILD)/synth/diveq_top.v
 
-# Synthesis may use the gate masters of the spare plan, the plain twin of
-# the spare flip-flop and the tie cells. The scan flip-flop itself is barred,
-# so that no cone uses its scan multiplexer as logic.
+# Synthesis of the new functions may use the gate masters of the spare plan,
+# the plain twin of the spare flip-flop and the tie cells. The scan
+# flip-flop itself is barred, so that no function uses its multiplexer.
 METAL_FLOP     = sg13g2_dfrbpq_1
 METAL_DONT_USE = $(shell python3 eco/metal/cell_set.py --plan $(METAL_PLAN) --liberty $(METAL_STDCELL) --allow $(METAL_FLOP))
 
-# Scan ports and slice scan inputs are rewired by scan stitching, so the cone
-# comparison leaves them out. The spare flip-flops are not in the new netlist.
 METAL_IGNORED  = 'port/scan_out*' 'u_slice*/scan_in*' 'u_slice*/ft_scan_up_in*'
 METAL_SCAN_MAP = $(METAL_FLOP)=sg13g2_sdfrbpq_1
 METAL_SPARES   = 'spare_i*'
 
-# Signatures also take blocks in which every variable leans the same way, so
-# that a cone behind a counter at its limit or at zero is seen to change and
-# no net is matched on random bits that miss such a state.
-METAL_SHARED_BLOCKS = 16
+METAL_NETLIST  = $(METAL_BUILD)/synth/diveq_top.v
+METAL_PROBE    = $(METAL_BUILD)/probe/diveq_top.v
+METAL_RECTIFY  = $(METAL_BUILD)/rectify.json
+METAL_TIMING   = $(METAL_BUILD)/net_timing.tsv
+METAL_FUNCTION = $(METAL_BUILD)/function/$(METAL_PREFIX)_rectify.v
+METAL_PATCH    = $(METAL_BUILD)/patch.json
+METAL_MAPPING  = $(METAL_BUILD)/mapping.tsv
+METAL_DEF      = $(METAL_BUILD)/routed.def
+METAL_GDS      = $(METAL_BUILD)/diveq_top.gds
 
-# A cell with no free spare of its master within the plan's reach stops the
-# mapping, with the shortage by kind in map.log. METAL_REACH, in um, replaces
-# the plan's reach for a trial of the later steps only.
-METAL_REACH =
+METAL_CHECK = python3 eco/metal/rectify.py --liberty $(METAL_STDCELL) \
+              $(addprefix --lef ,$(TOP_SRAM_DIR)/lef/$(TOP_FIFO).lef $(METAL_SLICE_LEF)) \
+              $(addprefix --scan-map ,$(METAL_SCAN_MAP)) $(addprefix --ignore-sink ,$(METAL_IGNORED)) \
+              $(addprefix --spare ,$(METAL_SPARES))
 
-.PHONY: metal-source metal-synth metal-patch metal-map metal-layout metal-gds metal-signoff
+# Layout sessions read the routed 1.3 top with its slice's views.
+METAL_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF=$(METAL_SLICE_LEF) \
+                SLICE_SLOW_LIB=$(METAL_SLICE)/abstract/eq_slice_slow.lib \
+                SLICE_FAST_LIB=$(METAL_SLICE)/abstract/eq_slice_fast.lib \
+                TOP_FLOW_DIR=$(TOP_FLOW) SDC_FILE=$(TOP_SDC) SPARE_PLAN=$(METAL_PLAN)
+METAL_SESSION_INPUTS = $(METAL_PLAN) $(PLATFORM_DIR)/setRC.tcl $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl) \
+                       $(TOP_SDC) $(METAL_LIBS) $(METAL_LEFS)
+
+.PHONY: metal-source metal-start metal-synth synth-1_4 metal-probe metal-rectify metal-timing metal-function \
+        metal-patch metal-map metal-plan metal-layout metal-gds eco-1_4
+
+eco-1_4: metal-gds synth-1_4
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -79,8 +92,26 @@ $(METAL_SOURCE)/applied: $(METAL_BUILD)/source.stamp
 	touch $@
 
 # ----------------------------------------------------------------------------
-# Synthesis in the spare cells
+# Start
 # ----------------------------------------------------------------------------
+
+# The change starts only from the routed 1.3 top that release 1.3 signed off.
+metal-start: $(METAL_BUILD)/start.ok
+
+$(METAL_BUILD)/start.ok: top-1_3 FORCE
+	@mkdir -p $(@D)
+	@echo '$(METAL_START_SHA256)  $(METAL_START)/routed.def' | sha256sum --check --quiet \
+	    || { echo "the routed 1.3 top is not the one that release 1.3 signed off"; false; }
+	@echo '$(METAL_START_SHA256)' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Synthesis: the release for the proof, and the spare kinds for new registers
+# ----------------------------------------------------------------------------
+
+synth-1_4: metal-source
+	$(MAKE) --no-print-directory TOP_BUILD=$(METAL_TOP_BUILD) TOP_RTL='$(METAL_TOP_RTL)' \
+	    SLICE_ABSTRACT=$(METAL_SLICE)/abstract synth-diveq_top
 
 metal-synth: $(METAL_NETLIST)
 
@@ -96,37 +127,121 @@ $(METAL_NETLIST): $(METAL_BUILD)/synth.stamp
 	grep -A3 '^cells ' $(METAL_BUILD)/synth.log
 
 # ----------------------------------------------------------------------------
-# Cones that changed, against the routed netlist of the 1.3 top
+# Signals of the released RTL that the change rewires
+# ----------------------------------------------------------------------------
+
+# The 1.2 sources with a port that brings out each named signal, synthesized
+# as the released top was, so that each signal's function can be found among
+# the nets of the routed top.
+METAL_PROBE_SOURCE = $(METAL_BUILD)/probe_source
+METAL_PROBE_RTL    = $(patsubst rtl/%,$(METAL_PROBE_SOURCE)/rtl/%,$(TOP_RTL))
+
+metal-probe: $(METAL_PROBE)
+
+$(METAL_BUILD)/probe.stamp: $(REC_SOURCE)/applied FORCE
+	$(call write_stamp,$(REC_TOP_RTL) $(METAL_DIR)/probe.patch $(TOP_SDC) tools/synth.tcl $(METAL_LIBS) $(METAL_LEFS),$(REC_TOP_RTL))
+
+$(METAL_PROBE): $(METAL_BUILD)/probe.stamp
+	rm -rf $(METAL_PROBE_SOURCE) $(@D) && mkdir -p $(METAL_PROBE_SOURCE) $(@D)
+	cp -r $(REC_SOURCE)/rtl $(METAL_PROBE_SOURCE)/
+	patch -p1 --forward --batch --no-backup-if-mismatch -s -d $(METAL_PROBE_SOURCE) < $(METAL_DIR)/probe.patch
+	$(call synthesize,diveq_top,$(METAL_PROBE_RTL),$(TOP_SDC),$(@D),$(METAL_LIBS),$(METAL_LEFS)) \
+	    > $(METAL_BUILD)/probe.log 2>&1 || { tail -40 $(METAL_BUILD)/probe.log; false; }
+
+# ----------------------------------------------------------------------------
+# Nets of the routed top that take a new function
+# ----------------------------------------------------------------------------
+
+metal-rectify: $(METAL_RECTIFY)
+
+$(METAL_BUILD)/rectify.stamp: $(METAL_NETLIST) $(METAL_PROBE) $(METAL_BUILD)/start.ok FORCE
+	$(call write_stamp,$(METAL_NETLIST) $(METAL_PROBE) $(METAL_START)/routed.v $(METAL_DIR)/points.json \
+	    $(METAL_SLICE_LEF) eco/metal/rectify.py eco/metal/cone_proof.py eco/cone_patch.py,$(METAL_PREFIX) $(METAL_IGNORED) $(METAL_SCAN_MAP) $(METAL_SPARES))
+
+$(METAL_RECTIFY): $(METAL_BUILD)/rectify.stamp
+	$(METAL_CHECK) --new $(METAL_NETLIST) --layout $(METAL_START)/routed.v --probe $(METAL_PROBE) \
+	    --points $(METAL_DIR)/points.json --prefix $(METAL_PREFIX) --out $@ --verilog $(METAL_BUILD)/rectify.v \
+	    --proofs $(METAL_BUILD)/proofs \
+	    > $(METAL_BUILD)/rectify.log || { cat $(METAL_BUILD)/rectify.log; rm -f $@; false; }
+	grep -v '^  ' $(METAL_BUILD)/rectify.log
+
+# ----------------------------------------------------------------------------
+# Timing budget of the new functions, from the routed top
+# ----------------------------------------------------------------------------
+
+metal-timing: $(METAL_TIMING)
+
+$(METAL_BUILD)/timing.stamp: $(METAL_RECTIFY) FORCE
+	$(call write_stamp,$(METAL_RECTIFY) $(METAL_START)/routed.def eco/metal/net_timing.tcl $(METAL_SESSION_INPUTS),$(METAL_SESSION))
+
+$(METAL_TIMING): LAYOUT_THREADS = 4
+$(METAL_TIMING): $(METAL_BUILD)/timing.stamp
+	python3 -c 'import json, sys; rectify = json.load(open(sys.argv[1])); \
+	    names = {name for kind, name in rectify["ports"].values() if kind == "db"}; \
+	    names |= {item["net"] for item in rectify["rewired"]}; \
+	    print("\n".join(sorted(names)))' $(METAL_RECTIFY) > $(METAL_BUILD)/timing_nets.txt
+	$(METAL_SESSION) START_DEF=$(METAL_START)/routed.def NET_LIST=$(METAL_BUILD)/timing_nets.txt NET_TIMING=$@ \
+	    $(layout) eco/metal/net_timing.tcl > $(METAL_BUILD)/net_timing.log 2>&1 \
+	    || { tail -20 $(METAL_BUILD)/net_timing.log; rm -f $@; false; }
+
+# ----------------------------------------------------------------------------
+# New functions in the spare kinds, within their budget
+# ----------------------------------------------------------------------------
+
+metal-function: $(METAL_FUNCTION)
+
+$(METAL_BUILD)/function.stamp: $(METAL_RECTIFY) $(METAL_TIMING) FORCE
+	$(call write_stamp,$(METAL_RECTIFY) $(METAL_TIMING) $(METAL_BUILD)/rectify.v eco/metal/patch_budget.py \
+	    tools/synth.tcl eco/metal/cell_set.py $(METAL_PLAN) $(METAL_STDCELL),$(METAL_DONT_USE))
+
+$(METAL_FUNCTION): SYNTH_DONT_USE = $(METAL_DONT_USE)
+$(METAL_FUNCTION): $(METAL_BUILD)/function.stamp
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 eco/metal/patch_budget.py --rectify $(METAL_RECTIFY) --timing $(METAL_TIMING) --sdc $(@D)/budget.sdc
+	$(call synthesize,$(METAL_PREFIX)_rectify,$(METAL_BUILD)/rectify.v,$(@D)/budget.sdc,$(@D),$(METAL_STDCELL),$(CELL_LEF)) \
+	    > $(METAL_BUILD)/function.log 2>&1 || { tail -40 $(METAL_BUILD)/function.log; false; }
+	grep -E '^(cells|worst slack)' $(METAL_BUILD)/function.log
+
+# ----------------------------------------------------------------------------
+# Patch, and each of its cells on a spare
 # ----------------------------------------------------------------------------
 
 metal-patch: $(METAL_PATCH)
 
-$(METAL_BUILD)/patch.stamp: $(METAL_NETLIST) FORCE
-	$(call write_stamp,$(METAL_NETLIST) $(METAL_START)/routed.v $(METAL_SLICE_LEF) eco/cone_patch.py,$(METAL_PREFIX) $(METAL_IGNORED) $(METAL_SCAN_MAP) $(METAL_SPARES) $(METAL_SHARED_BLOCKS))
+$(METAL_BUILD)/patch.stamp: $(METAL_FUNCTION) FORCE
+	$(call write_stamp,$(METAL_FUNCTION) $(METAL_RECTIFY) $(METAL_TIMING) eco/metal/join_patch.py,$(METAL_PREFIX))
 
 $(METAL_PATCH): $(METAL_BUILD)/patch.stamp
-	python3 eco/cone_patch.py --new $(METAL_NETLIST) --layout $(METAL_START)/routed.v --liberty $(METAL_STDCELL) \
-	    $(addprefix --lef ,$(TOP_SRAM_DIR)/lef/$(TOP_FIFO).lef $(METAL_SLICE_LEF)) \
-	    $(addprefix --scan-map ,$(METAL_SCAN_MAP)) $(addprefix --ignore-sink ,$(METAL_IGNORED)) \
-	    $(addprefix --spare ,$(METAL_SPARES)) --shared-blocks $(METAL_SHARED_BLOCKS) --prefix $(METAL_PREFIX) \
-	    --out $@ --tcl $(METAL_BUILD)/patch.tcl > $(METAL_BUILD)/patch.log || { cat $(METAL_BUILD)/patch.log; rm -f $@; false; }
-	grep -v '^  ' $(METAL_BUILD)/patch.log
-
-# ----------------------------------------------------------------------------
-# Each cell of the patch on a spare of its master
-# ----------------------------------------------------------------------------
+	python3 eco/metal/join_patch.py --rectify $(METAL_RECTIFY) --netlist $(METAL_FUNCTION) --liberty $(METAL_STDCELL) \
+	    --timing $(METAL_TIMING) --prefix $(METAL_PREFIX) --out $@
 
 metal-map: $(METAL_MAPPING)
 
 $(METAL_BUILD)/map.stamp: $(METAL_PATCH) FORCE
-	$(call write_stamp,$(METAL_PATCH) $(METAL_START)/routed.v $(METAL_START)/routed.def $(METAL_PLAN) eco/metal/map_spares.py eco/cone_patch.py,$(METAL_REACH))
+	$(call write_stamp,$(METAL_PATCH) $(METAL_START)/routed.v $(METAL_START)/routed.def $(METAL_PLAN) eco/metal/map_spares.py eco/cone_patch.py,)
 
 $(METAL_MAPPING): $(METAL_BUILD)/map.stamp
 	python3 eco/metal/map_spares.py --patch $(METAL_PATCH) --layout $(METAL_START)/routed.v \
-	    --def $(METAL_START)/routed.def --plan $(METAL_PLAN) $(if $(METAL_REACH),--reach $(METAL_REACH)) \
-	    --out $@ --tcl $(METAL_BUILD)/spare_patch.tcl \
+	    --def $(METAL_START)/routed.def --plan $(METAL_PLAN) --out $@ --tcl $(METAL_BUILD)/spare_patch.tcl \
 	    > $(METAL_BUILD)/map.log || { cat $(METAL_BUILD)/map.log; rm -f $@ $(METAL_BUILD)/spare_patch.tcl; false; }
 	cat $(METAL_BUILD)/map.log
+
+# ----------------------------------------------------------------------------
+# Timing of the plan on its chosen spares, before any route
+# ----------------------------------------------------------------------------
+
+metal-plan: $(METAL_BUILD)/plan_summary.txt
+
+$(METAL_BUILD)/plan.stamp: $(METAL_MAPPING) FORCE
+	$(call write_stamp,$(METAL_MAPPING) $(METAL_BUILD)/spare_patch.tcl $(METAL_START)/routed.def \
+	    eco/metal/plan_timing.tcl eco/metal/patch_nets.tcl $(METAL_SESSION_INPUTS),$(METAL_SESSION))
+
+$(METAL_BUILD)/plan_summary.txt: LAYOUT_THREADS = 4
+$(METAL_BUILD)/plan_summary.txt: $(METAL_BUILD)/plan.stamp
+	$(METAL_SESSION) START_DEF=$(METAL_START)/routed.def SPARE_PATCH=$(METAL_BUILD)/spare_patch.tcl \
+	    RESULTS_DIR=$(METAL_BUILD) $(layout) eco/metal/plan_timing.tcl > $(METAL_BUILD)/plan.log 2>&1 \
+	    || { tail -30 $(METAL_BUILD)/plan.log; rm -f $@; false; }
+	cat $@
 
 # ----------------------------------------------------------------------------
 # Wiring of the spares, routing of the changed nets
@@ -146,17 +261,13 @@ METAL_BUFFER_SHARE = 0.30
 # buffer from A0 where those run out.
 METAL_BUFFER_KINDS = buf buf8 mux2
 
-METAL_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF=$(METAL_SLICE_LEF) \
-               SLICE_SLOW_LIB=$(METAL_SLICE)/abstract/eq_slice_slow.lib SLICE_FAST_LIB=$(METAL_SLICE)/abstract/eq_slice_fast.lib \
-               TOP_FLOW_DIR=$(TOP_FLOW) START_DEF=$(METAL_BUILD)/start.def SPARE_PATCH=$(METAL_BUILD)/spare_patch.tcl \
-               SPARE_PLAN=$(METAL_PLAN) SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(METAL_BUILD) \
-               BUFFER_SLEW_SHARE=$(METAL_BUFFER_SHARE) BUFFER_KINDS='$(METAL_BUFFER_KINDS)' \
+METAL_LAYOUT = $(METAL_SESSION) START_DEF=$(METAL_BUILD)/start.def SPARE_PATCH=$(METAL_BUILD)/spare_patch.tcl \
+               RESULTS_DIR=$(METAL_BUILD) BUFFER_SLEW_SHARE=$(METAL_BUFFER_SHARE) BUFFER_KINDS='$(METAL_BUFFER_KINDS)' \
                ROUTE_OPTIONS='$(ROUTE_METAL_ONLY)' $(layout)
 
-$(METAL_BUILD)/layout.stamp: $(METAL_MAPPING) FORCE
-	$(call write_stamp,$(METAL_MAPPING) $(METAL_BUILD)/spare_patch.tcl $(METAL_START)/routed.def $(METAL_PLAN) \
-	    eco/metal/layout.tcl eco/metal/buffer_nets.py $(PLATFORM_DIR)/setRC.tcl \
-	    $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl) $(TOP_SDC) $(METAL_LIBS) $(METAL_LEFS),$(METAL_LAYOUT))
+$(METAL_BUILD)/layout.stamp: $(METAL_MAPPING) $(METAL_BUILD)/plan_summary.txt FORCE
+	$(call write_stamp,$(METAL_MAPPING) $(METAL_BUILD)/spare_patch.tcl $(METAL_START)/routed.def \
+	    eco/metal/layout.tcl eco/metal/patch_nets.tcl eco/metal/buffer_nets.py $(METAL_SESSION_INPUTS),$(METAL_LAYOUT))
 
 # The layout reads a copy of the routed DEF, so the start stays as it is.
 $(METAL_DEF): LAYOUT_THREADS = 4
@@ -181,17 +292,51 @@ $(METAL_GDS): $(METAL_DEF) $(METAL_STREAM) $(TOP_FLOW)/gds.py
 	tail -2 $(METAL_BUILD)/gds.log
 
 # ----------------------------------------------------------------------------
-# Frozen base layers and equivalence with the resynthesized netlist
+# Spare report of the changed top
 # ----------------------------------------------------------------------------
 
-# A trial of the flow, not a release: only these two checks run, in a folder
-# of their own, and nothing of it is signed off.
-METAL_SIGNOFF       = signoff/diveq_top_metal_$(METAL_NAME).toml
-METAL_SIGNOFF_OUT   = build/signoff_trial/metal
-METAL_SIGNOFF_CORES = 4
+# Spares that the change took, gates it freed and tied again, those left,
+# and what a second change of this size would find within reach.
+.PHONY: spare-report-1_4
 
-metal-signoff: $(METAL_GDS) $(METAL_NETLIST)
-	@mkdir -p $(dir $(METAL_SIGNOFF_OUT))
-	signoff run $(METAL_SIGNOFF) -D trial=$(METAL_BUILD) --only frozen,equiv -j $(METAL_SIGNOFF_CORES) --out $(METAL_SIGNOFF_OUT) \
-	    > $(METAL_SIGNOFF_OUT).log 2>&1 || { tail -30 $(METAL_SIGNOFF_OUT).log; false; }
-	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' $(METAL_SIGNOFF_OUT).log
+spare-report-1_4: metal-layout
+	@mkdir -p $(SPARE_REPORT)
+	$(call spare_report,$(METAL_DEF),$(METAL_PLAN),$(SPARE_REPORT)/diveq_top_1_4.txt) \
+	    --change $(METAL_MAPPING) $(METAL_BUILD)/buffers.tsv $(METAL_BUILD)/freed.tsv
+
+# ----------------------------------------------------------------------------
+# Wires that the change must keep
+# ----------------------------------------------------------------------------
+
+# Every net whose pins the change left alone keeps its wires, clock nets
+# and the power grid too. The fault moves one point of such a net in a copy
+# of the changed layout, which the check must refuse.
+METAL_HELD = build/checks_1_4/held_wires
+
+define held_wires_fault
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.index("\nNETS ")
+match = re.compile(r"^\s*- (\S+) [^;]*?\+ USE SIGNAL[^;]*?\+ ROUTED \S+ \( (\d+) ", re.M | re.S).search(text, start)
+if not match:
+    sys.exit("held wires fault: no routed signal net")
+sys.stderr.write(f"moved a point of net {match.group(1)}\n")
+text = text[:match.start(2)] + str(int(match.group(2)) + 480) + text[match.end(2):]
+open(sys.argv[2], "w").write(text)
+endef
+export held_wires_fault
+
+.PHONY: check-held-wires check-held-wires-fault
+
+check-held-wires: metal-layout
+	@mkdir -p $(METAL_HELD)
+	python3 checks/held_wires.py --start $(METAL_START)/routed.def --final $(METAL_DEF) --out $(METAL_HELD)/held_wires.json
+
+check-held-wires-fault: metal-layout
+	@mkdir -p $(METAL_HELD)
+	python3 -c "$$held_wires_fault" $(METAL_DEF) $(METAL_HELD)/moved.def
+	status=0; python3 checks/held_wires.py --start $(METAL_START)/routed.def --final $(METAL_HELD)/moved.def \
+	    --out $(METAL_HELD)/moved.json || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "held wires: the moved copy gave status $$status, not 1"; exit 1; fi
+	rm -f $(METAL_HELD)/moved.def
+	@echo "held wires fails as it must on a moved wire"
