@@ -287,3 +287,115 @@ slice's SRAM-side rows, where every register is behind a clock gate, drew
 the ungated tree to the column's west end and moved the whole tree 0.5 ns
 later (run f02). Spare flip-flops now stand only in islands that have
 enough ungated sinks nearby.
+
+
+8. Review of release 1.3 and of the change of release 1.4
+==========================================================
+
+Release 1.3 was reviewed once it was signed off, and its findings F4 to F8
+are fixed in release 1.4. The change of release 1.4 (revertive switching,
+lockout and ``ID`` 0xD1E1, made in metal only) was then reviewed by a reader
+who had only the requirements, the specification and the interface, and
+who worked cases through them: a revertive start with a pending ``FORCE``,
+with a fade switch and with ``CLEAR``, lockout set and cleared during a
+crossfade, changes of ``CTRL``, core and ring resets, and a hold-off of 0.
+Its findings are V-1 to V-10. Where the RTL already gives the outcome, the
+fix is the statement that the specification or the interface now makes of
+it. The following table keeps both sets of findings.
+
+===== ================================================= ======== ================================================= ==========================================
+ID    Failing case                                      Severity Fix                                               Covered by
+===== ================================================= ======== ================================================= ==========================================
+F4    Trial timing: the metal-only trial missed setup   high     The change is made as new functions at seven      Run e02 (plan) and run e03 (attempts);
+      by 1.59 ns, where drive-1 spares 300 to 750 um             existing nets (the start of each carrier, five    slack of the sign-off of diveq_top_1_4,
+      from the logic took paths of the switch                    read-data bits), found by their function and      run m08
+      controller                                                 proved equal, in place of resynthesized cones: 26
+                                                                 spare gates and 9 copied for the new registers,
+                                                                 where the trial took 116 and freed 55. The new
+                                                                 functions are synthesized within a budget from
+                                                                 the routed top's arrival times, spares are chosen
+                                                                 by slack (late paths weighted up to ten times in
+                                                                 the mapping), and the planned mapping is timed
+                                                                 before layout (``make metal-plan``)
+F5    Untouched wires: the trial's router moved the     medium   Every other net, clock nets included, is held     check-held-wires; the frozen check of
+      wires of 45 nets whose pins did not change, one            under do-not-touch while the router works.        diveq_top_1_4
+      of them a clock net                                        checks/held_wires.py (``make check-held-wires``)
+                                                                 fails on any net whose pins did not change and
+                                                                 whose wires did, on any changed clock net and on
+                                                                 any changed special net, and is seen to fail on a
+                                                                 moved wire (``make check-held-wires-fault``). The
+                                                                 frozen goal nets_rerouted comes from the change's
+                                                                 own count
+F6    Crossings: the trial's ring toggle had no         medium   The configuration diveq_top_1_4 runs the          Crossings check of diveq_top_1_4
+      [[crossing]] entry, and the crossings check was            crossings check in full. CTRL bits 2 to 5 and
+      not run                                                    their core copies have a qualified entry of their
+                                                                 own, and the spare flip-flops' output nets carry
+                                                                 the registers' names
+F7    The hand-off manifest named a changed work tree   low      The figures of release 1.4 are recorded in a      Run m08; the hand-off manifest
+                                                                 development run and committed before the closing
+                                                                 run, which then compares them, so the hand-off
+                                                                 names a clean commit
+F8    Run times: CI took 28.3 minutes against 30, and   medium   ``make signoff`` signs off the current release    CI summary; README
+      ``make signoff`` 110 minutes for seven                     (the 1.3 slice, the 1.4 top and their own
+      configurations                                             checks), ``make signoff-all`` every
+                                                                 configuration. CI keeps lock and design checks of
+                                                                 every configuration, and the bench, mutants and
+                                                                 coverage of the current release
+V-1   The window in which a crossfade runs had no       medium   The window is defined once, from the edge of the  Specification, section 7.3; bench runs
+      edges, so a FORCE in the cycle of a revertive              evaluation that starts the crossfade to the       revert (a FORCE taken by the return) and
+      start, a delay applied at a start and the rise of          evaluation that swaps the roles. A FORCE that     force_reset (forced switch timing)
+      STATUS bit 2 could each be read two ways                   reaches the core in the cycle of the start is
+                                                                 taken by it without force_dropped. Section 7.6
+                                                                 and the interface's rows on FORCE, DESKEW and
+                                                                 STATUS follow it
+V-2   A CTRL write in flight at a core release seemed   medium   The core's synchronized busy flag resets to busy, Specification, section 4.2; bench runs
+      able to leave a carrier off its preferred branch,          and the roles are loaded from the core's first    core_reset and ident
+      and CTRL.active_init was not defined                       copy of CTRL bits 0 and 1 in the next cycle,
+                                                                 before the first evaluation, so each carrier
+                                                                 starts on its preferred branch. The interface's
+                                                                 core reset row follows
+V-3   The interface let a configuration value act at    medium   The window of the crossing is given once, from    Specification, sections 7.1 and 8.2;
+      the next symbol, where section 7.1 applies                 the ring edge that takes word 3 to the third or   Interface, sections 4.2 and 4.4
+      decisions from symbol n + 2, and no window said            fourth core edge after the busy flag falls. A
+      when the core takes a value                                value acts from the first evaluation after the
+                                                                 core takes it, so on symbols from n + 2 on, and
+                                                                 the interface's sections 4.2 and 4.4 and rows say
+                                                                 so
+V-4   The switch time bound added hold-off and settling medium   The worst case is max(rest of a running crossfade Specification, section 7.5
+      but left out a crossfade, revertive or other,              + hold-off, settling) + start and crossfade +
+      that runs when a fade begins                               pipeline, max((65 + 4,064) x 9, 12,776) + 594 +
+                                                                 50 = 37,805 cycles with HOLDOFF 254, LEAK 11 and
+                                                                 two MACs. The settling term reads 0.693 (ln 2) x
+                                                                 2048 x 9
+V-5   The 50,000-cycle bound said nothing of lockout    low      The bound applies with lockout clear. Under       Specification, section 7.5; bench run
+                                                                 lockout no fade switch starts, and after a clear  lockout
+                                                                 during a fade the switch counts from the edge at
+                                                                 which the core's copy takes the clear
+V-6   No row for lockout cleared with a FORCE pending,  low      Both rows added: the request stays pending and    Interface, section 5; bench run lockout
+      or for revertive switching turned off during a             starts or times out as without lockout, and the
+      revertive crossfade, and the row on CTRL bits 0            crossfade runs to its end since the bits act only
+      and 1 changed with revertive switching on left             on starts. The third row says "unless lockout is
+      out lockout                                                set"
+V-7   The HOLDOFF = 0 row and section 7.6 let the fade  low      Section 7.6 lists the conditions of the pair      Specification, section 7.6; Interface,
+      and revertive pair repeat on two conditions, and           (revertive switching on, lockout clear, the       section 5
+      did not say that a fade state found before a swap          preferred branch faded as active and converged as
+      reaches the new standby                                    standby, the other branch converged and within
+                                                                 the margin) and notes that the old fade state
+                                                                 applies to the new standby for two symbols after
+                                                                 a swap. The row follows
+V-8   Wait-to-restore read as counted from the recovery low      The hold-off counts from the last role swap, and  Specification, section 7.6; Interface,
+      of the preferred branch, with no maximum                   a preferred branch that recovers after it is over section 4.4; bench run revert (HOLDOFF 8)
+                                                                 is returned to once converged. The maximum is
+                                                                 4,064 symbols, about 183 us at 22.2 Mbaud
+V-9   Section 4.4 said that bits 0 and 1 set the active low      Bits 0 and 1 set the active branch directly only  Interface, section 4.4; bench runs revert
+      branch only at a core reset, beside a revertive            at a core reset. With revertive switching on, the and ident
+      return to a new preferred branch without one               carrier moves to the preferred branch by a
+                                                                 revertive crossfade
+V-10  Section 7.4 allows 104 cycles for the pipeline to low      Not changed: the timeout keeps the larger figure, Specification, sections 7.4 and 7.5
+      the east port, and section 7.5 allows 50 for the           so it errs towards waiting longer
+      same term
+===== ================================================= ======== ================================================= ==========================================
+
+The statement that release 1.4 with ``CTRL`` bits 2 to 5 at 0 behaves as
+release 1.3 is covered by the lockstep check of release 1.4 against release
+1.3 on the earlier bench runs.

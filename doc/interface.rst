@@ -13,7 +13,10 @@ The ports of ``diveq_top`` are listed in the following table. Every input is
 sampled on the rising edge of its clock. The sample and symbol streams have
 no back-pressure. Release 1.2 changes nothing that this document describes:
 every output of both levels carries the value of release 1.1 in every cycle,
-in functional mode, and ``ID`` reads 0xD1E0 in all three releases.
+in functional mode. ``ID`` reads 0xD1E0 in releases 1.0 to 1.3 and 0xD1E1
+from release 1.4, which adds the protection controls of section 4.4. With
+``CTRL`` bits 2 to 5 at 0, release 1.4 behaves as release 1.3 in every other
+respect.
 
 ================== ===== ====== ========== ==================================================
 Port               Width Dir    Clock      Function
@@ -122,9 +125,13 @@ that acts once per write and reads 0.
 ====== ============ ==== =========== ===========================================================
 Addr   Name         Type Reset       Fields
 ====== ============ ==== =========== ===========================================================
-0x00   ID           R    0xD1E0      design identifier
+0x00   ID           R    0xD1E1      design identifier; 0xD1E0 in releases 1.0 to 1.3
 0x01   CTRL         RW   0x0000      [0] active branch of carrier 0 at core reset (0 main,
-                                     1 diversity), [1] the same for carrier 1
+                                     1 diversity), also its preferred branch from release
+                                     1.4, [1] the same for carrier 1, [2] revertive
+                                     switching of carrier 0, [3] of carrier 1, [4] lockout
+                                     of carrier 0, [5] of carrier 1 (bits 2 to 5 from
+                                     release 1.4, section 4.4)
 0x02   QAM          RW   0x0055      [2:0] q of carrier 0, [6:4] q of carrier 1; points 4^q;
                                      0 is written as 1 and 6 or 7 as 5
 0x04   DESKEW0      RW   0x0000      [7:0] D of branch 0, 0 to 254; 255 is written as 254
@@ -182,11 +189,17 @@ Addr   Name         Type Reset       Fields
 Configuration values (``CTRL``, ``QAM``, ``DESKEW``, thresholds,
 ``HOLDOFF``, ``LEAK``, ``STEP``, ``EPOCH``) live in the ring domain, keep
 their values through a core reset and return to their reset values on a ring
-reset. ``STEP`` and ``EPOCH`` take effect at the next epoch start, ``QAM``,
-thresholds, ``HOLDOFF`` and ``LEAK`` at the next symbol, and ``CTRL`` at the
-next core reset. Core-domain values (``MSE``, ``STATUS``, ``SWITCHES``, tap
-results, ``SNAP_INFO``, ``EPOCHS``) read 0 while the core is in reset and at
-most 2 us old otherwise.
+reset. A written value reaches the core's copy within the window that the
+Specification gives in section 8.2. ``STEP`` and ``EPOCH`` take effect at
+the next epoch start after the core takes the value, and ``QAM`` and
+``LEAK`` as soon as it takes it. Thresholds, ``HOLDOFF`` and ``CTRL`` bits 2
+to 5 act from the first evaluation after the core takes the value
+(Specification, section 7.1). ``CTRL`` bits 0 and 1 set the active branches
+at the next core reset, and from release 1.4 they name the preferred
+branches from the first evaluation after the core takes the value.
+Core-domain values (``MSE``, ``STATUS``, ``SWITCHES``, tap results,
+``SNAP_INFO``, ``EPOCHS``) read 0 while the core is in reset and at most 2
+us old otherwise.
 
 4.3 Switch counts
 -----------------
@@ -218,6 +231,57 @@ ring reset, the ring's copy of ``SWITCHES`` (like those of ``MSE`` and
 ``STATUS``) reads 0 until its first refresh, which comes within 16 ring
 cycles after ``ring_rst_n`` rises.
 
+4.4 Protection controls (release 1.4)
+-------------------------------------
+
+The behaviour in this section holds from release 1.4. Earlier releases
+ignore ``CTRL`` bits 2 to 5 on write and read them as 0.
+
+Each carrier c has a preferred branch, the one that ``CTRL`` bit c names (0
+main, 1 diversity). It is the branch that is active after a core reset, as
+in earlier releases. ``CTRL`` bit 2 + c turns revertive switching on for the
+carrier, and bit 4 + c sets its lockout of automatic switching. Bits 2 to 5
+are read-write, reset to 0 on a ring reset and keep their values through a
+core reset.
+
+With revertive switching on, a revertive crossfade starts when the active
+branch is not the preferred one, no crossfade runs, the standby (the
+preferred branch) is converged and the hold-off is over. The hold-off counts
+from the last role swap or core reset, not from the recovery of the
+preferred branch, so ``HOLDOFF`` sets the wait-to-restore time, at most
+4,064 symbols (about 183 us at 22.2 Mbaud). A revertive crossfade is like
+every other crossfade. It takes 64 symbols, loses no symbol and adds one to
+the carrier's count in ``SWITCHES``. ``STATUS`` bit 2 + c rises at the clock
+edge of the evaluation that starts it and falls at the evaluation that swaps
+the roles, the window in which the crossfade runs (Specification, section
+7.3).
+
+While lockout is set, neither a fade nor revertive switching starts a
+crossfade on the carrier. A ``FORCE`` request still starts one when the
+standby is converged, and a crossfade that is running when lockout is set
+runs to its end. The fade state and the standby's adaptation hold follow
+``FADE_THR`` as before.
+
+The starts that each setting of a carrier's two bits allows are listed in
+the following table.
+
+========= ========= ================ ================ ================
+Revertive Lockout   Fade-triggered   Revertive        Forced
+========= ========= ================ ================ ================
+0         0         starts           never            starts
+1         0         starts           starts           starts
+0         1         never            never            starts
+1         1         never            never            starts
+========= ========= ================ ================ ================
+
+Bits 2 to 5 cross to the core with the rest of the configuration and act
+from the first evaluation after the core takes the value, as the thresholds
+do (section 4.2). The preferred branch is bit c as the core's copy holds it
+and changes at the same time. Bits 0 and 1 set the active branch directly
+only at a core reset. With revertive switching on, the carrier moves to the
+preferred branch by a revertive crossfade, so a new value of bit c moves it
+to the new preferred branch without a core reset, unless lockout is set.
+
 5. Requests on one resource
 ===========================
 
@@ -245,12 +309,18 @@ SNAP write while a copy runs              The running copy finishes to its slot;
 SNAP armed and a core or ring reset       The reset disarms it; SNAP reads 0 and no copy is
                                           made at the next update.
 FORCE during a crossfade                  The request is dropped and force_dropped is set.
+                                          The crossfade runs from the evaluation that starts
+                                          it to the one that swaps the roles (Specification,
+                                          section 7.3). A request that reaches the core in
+                                          the cycle of the starting evaluation is taken by
+                                          that crossfade, without force_dropped.
 FORCE while one is pending                The pending request stays; its timer is not
                                           restarted.
 fade switch and forced switch together    One crossfade starts; the forced request is
                                           taken by it.
-DESKEW write for the standby in a         The new delay waits for the end of the crossfade
-crossfade                                 and then applies to the branch that is standby.
+DESKEW write for the standby in a         The new delay waits for the end of the crossfade,
+crossfade                                 the evaluation that swaps the roles, and then
+                                          applies to the branch that is standby.
 DESKEW write for the active branch        Waits until that branch is standby, or for the
                                           next core reset.
 DESKEW applied at the end of a crossfade  The average of the branch restarts with the
@@ -293,4 +363,85 @@ SWITCHES read and CLEAR bit 1 (release    A read whose word 2 is taken more than
 1.1)                                      the clear's word 3 returns the counts since the
                                           clear; an earlier read may return the value
                                           before it. Both bytes come from one value.
+revertive start and a pending FORCE       One crossfade starts, to the preferred branch. It
+(release 1.4)                             takes the pending request, and also a request that
+                                          reaches the core in the cycle of the start.
+                                          force_dropped is not set.
+revertive start and a fade switch         One crossfade starts, to the preferred branch, and
+(release 1.4)                             it is counted once.
+FORCE with revertive switching on and the The forced crossfade leaves the preferred branch. A
+preferred branch active (release 1.4)     revertive crossfade returns to it once it is
+                                          converged and the hold-off is over, unless lockout
+                                          is set.
+CLEAR and a revertive swap (release 1.4)  Bit 1 treats the swap as any other, by the rows of
+                                          CLEAR bit 1 above. Bit 0 clears only the sticky
+                                          flags and does not affect revertive switching or
+                                          lockout.
+lockout set during a crossfade (release   The crossfade runs to its end. No fade-triggered or
+1.4)                                      revertive crossfade starts after it while lockout
+                                          stays set.
+lockout cleared during a crossfade        The crossfade runs to its end. After it, fade and
+(release 1.4)                             revertive starts follow their usual conditions.
+lockout cleared outside a crossfade       A fade-triggered or revertive start whose
+(release 1.4)                             conditions hold comes at the first evaluation after
+                                          the core takes the value.
+lockout set with a FORCE pending (release The forced request starts once the standby is
+1.4)                                      converged, or is dropped on its timeout, as without
+                                          lockout.
+lockout cleared with a FORCE pending      The request stays pending. It starts once the
+(release 1.4)                             standby is converged, or is dropped on its timeout.
+                                          Lockout makes no difference to it.
+lockout and a fade or revertive start at  The start happens if the evaluation comes at or
+the same evaluation (release 1.4)         before the edge at which the core takes the new
+                                          value (order is free). A crossfade that starts runs
+                                          to its end.
+revertive switching turned off during a   The crossfade runs to its end. Bits 2 and 3 act
+revertive crossfade (release 1.4)         only on starts.
+CTRL bits 0 and 1 changed with revertive  The preferred branch changes from the first
+switching on (release 1.4)                evaluation after the core takes the value, without
+                                          a core reset. Unless lockout is set, a carrier
+                                          whose active branch is no longer preferred
+                                          crossfades to the new preferred branch once it is
+                                          converged and the hold-off is over, after any
+                                          running crossfade. A revertive start at the edge at
+                                          which the core takes the value may still go to the
+                                          old preferred branch (order is free), and the
+                                          carrier then returns after the hold-off.
+CTRL bits 0 and 1 changed with revertive  The active branch changes only at the next core
+switching off (release 1.4)               reset, as in earlier releases.
+core reset and the protection controls    The core loads the roles from its first copy of
+(release 1.4)                             CTRL bits 0 and 1 after the release, before the
+                                          first evaluation. A write in flight at the release
+                                          is wholly in that copy or not in it at all, so each
+                                          carrier starts on its preferred branch and no
+                                          revertive switch is due. Bits 2 to 5 keep their
+                                          values and act from the first evaluation
+                                          (Specification, section 4.2).
+ring reset and the protection controls    CTRL returns to 0, and the core takes the value
+(release 1.4)                             once the ring is out of reset. From the first
+                                          evaluation after that, revertive switching and
+                                          lockout are off and main is the preferred branch of
+                                          both carriers. The roles do not change, and a
+                                          running crossfade runs to its end. A carrier on its
+                                          diversity branch stays there until a switch or the
+                                          next core reset.
+revertive switching with HOLDOFF = 0      A revertive start can come at the evaluation after
+(release 1.4)                             the first symbol with the swapped roles, which
+                                          applies k = 1 to the third symbol with them. A fade
+                                          switch away from the preferred branch can then be
+                                          followed by a revertive switch back 66 symbols
+                                          after its start. The pair repeats, with a swap
+                                          every 66 symbols, only while lockout is clear, the
+                                          preferred branch meets the fade condition as the
+                                          active branch and the convergence condition as the
+                                          standby, and the other branch is converged and
+                                          within the margin as the standby (Specification,
+                                          section 7.6).
+DESKEW applied to the preferred branch as A delay is applied only while no crossfade runs,
+standby (release 1.4)                     and the branch's average restarts at full scale
+                                          with it, so no revertive start follows before the
+                                          branch has converged again. A start decided in the
+                                          cycle in which the delay is applied used the figure
+                                          from before the restart, and its crossfade runs to
+                                          its end.
 ========================================= ===================================================

@@ -159,8 +159,19 @@ ring reset alone    Ring registers return to their reset values and ring
 
 After core reset the slices write the default working set into both banks,
 the MSE averages start at full scale, the hold-off counts from release, and
-the active branch of each carrier is the one that ``CTRL.active_init``
-selects.
+the active branch of each carrier is the one that ``CTRL`` bits 0 and 1
+select.
+
+The core's synchronized copy of the ring's busy flag (section 8.2) resets to
+busy. After the release the core copies the configuration at the first edge
+at which that copy is low, and at the next edge it loads the roles of both
+carriers from its copy of ``CTRL`` bits 0 and 1. The feeders start
+FEED_START cycles after the release at the earliest, so the roles are set
+before the first evaluation. A write in flight at the release is therefore
+either wholly in the first copy or not in it at all. In both cases each
+carrier starts on its preferred branch (section 7.6), and no revertive
+switch is due after a core reset. A write that the core takes after its
+first copy acts as any later change of ``CTRL``.
 
 5. Equalizer slice
 ==================
@@ -340,7 +351,8 @@ A ``SLIP`` command advances both pointers of the carrier by 1 before the next
 symbol, which moves both slices by T/2.
 
 After the start, a delay written for the standby branch is applied between
-two symbols when no crossfade is running: ``R_s = R_s + D_old - D_new``. In
+two symbols when no crossfade is running (section 7.3):
+``R_s = R_s + D_old - D_new``. In
 the same cycle the branch's MSE average is set to full scale, so no switch
 starts before it has converged again. A delay written for the active branch
 waits until that branch is the standby, or until the next core reset.
@@ -404,6 +416,12 @@ The controller evaluates each carrier once per symbol, after the MSE update
 of that symbol. All that an evaluation after symbol n decides (start of a
 crossfade, fade state, adaptation hold) applies from symbol n + 2 on.
 
+A new value of a threshold, of ``HOLDOFF`` or of the controls of section
+7.6 acts on the first evaluation after the core's copy takes it (section
+8.2). If that is the evaluation after symbol n, the value acts on symbols
+from n + 2 on. An evaluation at the edge at which the copy changes still
+uses the old value.
+
 The evaluation after symbol n takes the roles and k of symbol n. After the
 last symbol of a crossfade (k = 64) the old active branch is therefore still
 the active one in the conditions, and no switch starts at that evaluation.
@@ -437,11 +455,34 @@ is the standby at symbol n + 2, after any role swap in between.
 
 A fade-triggered crossfade starts when fade, converged, margin and hold-off
 hold together. A forced crossfade starts when a forced request is pending and
-converged holds; it skips the hold-off. A crossfade applies k = 1 to the
-first symbol after the start, k = 2 to the next, and so on to k = 64, which
-outputs the standby exactly. From the next symbol the roles are swapped and
-k is 0. During a crossfade no other switch starts and both slices train on
-the decisions unless the fade state holds the standby.
+converged holds; it skips the hold-off. A crossfade started by the
+evaluation after symbol n applies k = 1 to symbol n + 2, k = 2 to the next,
+and so on to k = 64 at symbol n + 65, which outputs the standby exactly. The
+evaluation after symbol n + 64 swaps the roles, so from symbol n + 66 the
+roles are swapped and k is 0.
+
+A crossfade is running from the clock edge of the evaluation that starts it
+to the clock edge of the evaluation that swaps the roles. Wherever this
+specification or the Interface speaks of a crossfade that runs, or of a
+request during a crossfade, it means this window. The window has the
+following effects:
+
+- ``STATUS`` bit 2 + c is high.
+- A ``FORCE`` that reaches the core is dropped (section 7.4). One that
+  reaches the core in the cycle of the starting evaluation is taken by the
+  crossfade instead, and ``force_dropped`` is not set.
+- No delay is applied to the standby (section 6.2).
+
+The evaluation after symbol n + 65 still takes k = 64 (section 7.1), so no
+switch starts there. The next start can come at the evaluation after symbol
+n + 66, the first symbol with the swapped roles, and two starts on one
+carrier are at least 66 symbols apart. During a crossfade no other switch
+starts and both slices train on the decisions unless the fade state holds
+the standby.
+
+From release 1.4 a carrier can also start a revertive crossfade back to its
+preferred branch, and its lockout keeps fade-triggered and revertive
+crossfades from starting (section 7.6).
 
 Each swap of roles adds one to the carrier's count in ``SWITCHES``, in the
 cycle in which the roles change. From release 1.1 a count stops at 255
@@ -466,26 +507,111 @@ switch that starts ends within 50,000 cycles of its request:
 7.5 Switch time
 ---------------
 
-A switch is counted from its trigger to the east-port symbol with k = 64: for
-a forced switch the request, for a fade the first faded sample at the west
-port. The ring limits ``HOLDOFF`` to 254 (4,064 symbols) and ``LEAK`` to 11.
-At 9 cycles per symbol (two MACs) the worst case adds the whole hold-off, the
-settling of the active average past the fade threshold, the start delay with
-the crossfade, and the pipeline to the east port. The settling term holds
-when the fade threshold lies below half way between the converged and the
-faded average, so that the crossing comes within one half-life
-(``0.69 x 2^L`` symbols). The table below
-gives each term.
+A switch is counted from its trigger to the east-port symbol with k = 64.
+For a forced switch the trigger is the request. For a fade it is the first
+faded sample at the west port of the active branch, or of the branch that a
+running crossfade makes active. A branch that fades as the standby before a
+crossfade to it starts is counted from that start. The ring limits
+``HOLDOFF`` to 254 (4,064 symbols) and ``LEAK`` to 11.
 
-============================= ============
-Term                          Cycles
-============================= ============
-hold-off, 4,064 symbols x 9   36,576
-settling, 0.69 x 2048 x 9     12,776
-start and crossfade, 66 x 9   594
-pipeline to the east port     50
-Total                         49,996
-============================= ============
+In the worst case a fade switch waits for the hold-off and for the active
+average, which run side by side. A crossfade that is running when the fade
+begins (a revertive one included) ends first, and the hold-off restarts at
+its swap, at most 65 symbols later. The active average must settle past the
+fade threshold. The settling term holds when the fade threshold lies below
+half way between the converged and the faded average, so that the crossing
+comes within one half-life (``ln 2 x 2^L`` symbols). The start delay with
+the crossfade and the pipeline to the east port then follow. The terms at 9
+cycles per symbol (two MACs) are listed in the following table.
+
+================================================ ============
+Term                                             Cycles
+================================================ ============
+rest of a running crossfade, 65 symbols x 9      585
+hold-off, 4,064 symbols x 9                      36,576
+settling, 0.693 (ln 2) x 2048 x 9                12,776
+start and crossfade, 66 x 9                      594
+pipeline to the east port                        50
+================================================ ============
+
+The worst case is therefore::
+
+    max(585 + 36,576, 12,776) + 594 + 50 = 37,805 cycles
+
+This stays within the specification's 50,000 cycles and covers revertive
+crossfades. Note that hold-off and settling overlap and are not added, since
+the hold-off counts from the last swap, which lies before the fade or at the
+end of the running crossfade.
+
+The bound applies while lockout is clear. While lockout is set no fade
+switch starts. When lockout is cleared during a fade, the switch is counted
+from the edge at which the core's copy takes the clear, and the same bound
+holds from there.
+
+7.6 Revertive switching and lockout
+-----------------------------------
+
+From release 1.4 each carrier c has a preferred branch and two more controls
+in ``CTRL`` (Interface, section 4.4). The preferred branch is the one that
+bit c names in the core's copy of the configuration, which is also the
+branch that is active after a core reset. Bit 2 + c turns revertive
+switching on and bit 4 + c sets the lockout of automatic switching.
+
+The kinds of start are listed in the following table. Each kind also
+requires that the standby is converged, that no crossfade runs and that the
+evaluation is not the one after the last symbol of a crossfade (section 7.3).
+
+=============== ================================================ ===============
+Start           Further conditions                               Under lockout
+=============== ================================================ ===============
+fade-triggered  fade, margin and hold-off over                   does not start
+forced          a forced request is pending                      starts
+revertive       revertive switching on, active branch not the    does not start
+                preferred one, hold-off over
+=============== ================================================ ===============
+
+When more than one kind holds at an evaluation, one crossfade starts, and a
+pending forced request is taken by it. So is a ``FORCE`` that reaches the
+core in the cycle of that evaluation (section 7.3). A revertive crossfade is
+the same 64-step crossfade as the others and adds one to the carrier's count
+in ``SWITCHES``. The rules of sections 7.1 and 7.3 hold for it, so a
+revertive start found after symbol n applies k = 1 to symbol n + 2.
+
+The hold-off counts from the last role swap of any kind, not from the
+recovery of the preferred branch, and serves as the wait-to-restore time (at
+most 4,064 symbols). A preferred branch that recovers after the hold-off is
+over is therefore returned to as soon as it is converged.
+
+Lockout and revertive switching act only on starts. A crossfade that runs
+when lockout is set, or when revertive switching is turned off, runs to its
+end. The fade state and the standby's adaptation hold follow the fade
+condition as before. With ``CTRL`` bits 2 to 5 at 0 the controller behaves as
+in release 1.3. Because the preferred branch is read from the core's copy, a
+new value of bit c with revertive switching on takes the carrier to the new
+preferred branch without a core reset, once that branch is converged, the
+hold-off is over and lockout is clear.
+
+Two starts on one carrier are at least 66 symbols apart (section 7.3). When
+the second one needs the hold-off, they are at least 65 + 16 x ``HOLDOFF``
+symbols apart for ``HOLDOFF`` of 1 or more. With ``HOLDOFF`` = 0 a fade
+switch away from the preferred branch can be followed by a revertive switch
+back, with a swap every 66 symbols. The pair repeats only while all of the
+following hold:
+
+- revertive switching is on and lockout is clear,
+- the preferred branch meets the fade condition as the active branch and
+  the convergence condition as the standby,
+- the other branch is converged and within the margin as the standby.
+
+For the first two symbols after a swap the fade state found with the old
+roles applies to the new standby (section 7.2). If the branch just left was
+in the fade state, it is measured against its own nearest point for those
+symbols.
+
+The revertive condition is formed from the same state and figures as the
+other conditions at each evaluation, so ``CTRL`` bits 0 to 5 act on the
+first evaluation after the core's copy takes them (section 7.1), as the
+thresholds do.
 
 8. Register ring
 ================
@@ -523,12 +649,24 @@ node took it.
 Configuration crosses to the core as held data. The ring node raises a busy
 flag one ring cycle before it changes a configuration register and drops it
 two ring cycles after, and the core takes the configuration in every cycle in
-which its synchronized copy of the flag is low. Commands (``FORCE``,
-``SLIP``, ``SNAP``, ``TAP_SEL``, ``CLEAR``) cross as a toggle through a
-two-stage synchronizer. Core-domain values cross to the ring as held data
-under a core-side busy flag, refreshed at least every 64 core cycles. A
-command written while the core is in reset, or in the first four cycles after
-release, is discarded.
+which its synchronized copy of the flag is low.
+
+The flag rises at the ring edge that takes word 2 of a write and falls at
+the second ring edge after the edge that takes word 3. The core's two-stage
+synchronizer then shows it low, and the core copies the configuration at
+the third or fourth core edge after the ring edge at which the flag fell.
+A written value therefore reaches the core's copy 95 to 110 ns after the
+ring edge that takes word 3, and acts as section 7.1 gives.
+
+From release 1.4 ``CTRL`` holds six bits. Bits 2 to 5 cross in the same held
+word as bits 0 and 1 and the rest of the configuration, so bits written
+together reach the core in the same cycle.
+
+Commands (``FORCE``, ``SLIP``, ``SNAP``, ``TAP_SEL``, ``CLEAR``) cross as a
+toggle through a two-stage synchronizer. Core-domain values cross to the
+ring as held data under a core-side busy flag, refreshed at least every 64
+core cycles. A command written while the core is in reset, or in the first
+four cycles after release, is discarded.
 
 Register maps, reset values and the outcome of colliding requests are given
 in the interface description.
