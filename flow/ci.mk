@@ -4,23 +4,29 @@
 
 CI_BUILD = build/ci
 
-# Coverage joined at the RTL freeze.
+# The current release runs every check on its sources. The frozen releases
+# take the lock and the design check only.
 CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
+CI_FROZEN_CHECKS  = lock,design
 
 # A step that runs longer than this fails.
 CI_STEP_SECONDS = 1800
 
 CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
-           ci-signoff-slice-1_3 ci-signoff-top-1_3 \
+           ci-signoff-slice-1_3 ci-signoff-top-1_3 ci-signoff-top-1_4 \
            ci-eq_slice ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top ci-diveq_top
 
 .PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
-        ci-signoff-slice-1_3 ci-signoff-top-1_3 \
+        ci-signoff-slice-1_3 ci-signoff-top-1_3 ci-signoff-top-1_4 \
         ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top
 
 # ----------------------------------------------------------------------------
 # Steps in order
 # ----------------------------------------------------------------------------
+
+# Written into the summary ahead of the counts
+CI_LEFT_OUT = Left to make signoff and signoff-all: layouts after placement, whole sign-off and own checks \
+              (30 to 120 minutes), and bench, mutants and coverage of the frozen earlier configurations
 
 # Each step logs to its own file. The steps after a failure are skipped.
 ci:
@@ -45,6 +51,7 @@ ci:
 	    fi; \
 	    printf '%-26s %-8s %5d s\n' $$step $$result $$(($$(date +%s) - start)) | tee -a $(CI_BUILD)/summary.txt; \
 	done; \
+	echo '$(CI_LEFT_OUT)' >> $(CI_BUILD)/summary.txt; \
 	echo; \
 	cat $(CI_BUILD)/summary.txt; \
 	echo "$$passed passed, $$failed failed, $$skipped skipped" | tee -a $(CI_BUILD)/summary.txt; \
@@ -82,42 +89,38 @@ ci_signoff = signoff run $(1) -j $(CI_SIGNOFF_CORES) > $(2) 2>&1; status=$$?; ca
 
 ci-signoff-eq_slice:
 	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/eq_slice.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff_eq_slice,$(CI_BUILD)/signoff_eq_slice.log)
+	@$(call ci_signoff,signoff/eq_slice.toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_eq_slice,$(CI_BUILD)/signoff_eq_slice.log)
 
 ci-signoff-diveq_top:
 	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/diveq_top.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff_diveq_top,$(CI_BUILD)/signoff_diveq_top.log)
+	@$(call ci_signoff,signoff/diveq_top.toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_diveq_top,$(CI_BUILD)/signoff_diveq_top.log)
 
-# The ECO of release 1.1 runs on the patched copy of the sources.
-CI_ECO_CHECKS = lock,design,bench,mutants
-
+# Releases 1.1 to 1.3 run on their patched copies of the sources.
 ci-signoff-eco: eco-source
 	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/$(ECO_SIGNOFF).toml --only $(CI_ECO_CHECKS) --out $(CI_BUILD)/signoff_eco,$(CI_BUILD)/signoff_eco.log)
-
-# Both levels of release 1.2 run on their patched copy of the sources.
-CI_1_2_CHECKS = lock,design,bench,mutants
+	@$(call ci_signoff,signoff/$(ECO_SIGNOFF).toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_eco,$(CI_BUILD)/signoff_eco.log)
 
 ci-signoff-slice-1_2: recovery-source
 	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/$(REC_SLICE_SIGNOFF).toml --only $(CI_1_2_CHECKS) --out $(CI_BUILD)/signoff_slice_1_2,$(CI_BUILD)/signoff_slice_1_2.log)
+	@$(call ci_signoff,signoff/$(REC_SLICE_SIGNOFF).toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_slice_1_2,$(CI_BUILD)/signoff_slice_1_2.log)
 
 ci-signoff-top-1_2: recovery-source
 	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/$(REC_TOP_SIGNOFF).toml --only $(CI_1_2_CHECKS) --out $(CI_BUILD)/signoff_top_1_2,$(CI_BUILD)/signoff_top_1_2.log)
+	@$(call ci_signoff,signoff/$(REC_TOP_SIGNOFF).toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_top_1_2,$(CI_BUILD)/signoff_top_1_2.log)
 
-# Release 1.3 has the RTL, bench and model of release 1.2, which the steps
-# above already run with mutants. Its configurations take the lock and the
-# design check only.
-CI_1_3_CHECKS = lock,design
-
+# The slice of release 1.4 is that of release 1.3, whose RTL, bench and
+# model are those of release 1.2, so it runs every check once here.
 ci-signoff-slice-1_3: recovery-source
 	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/$(SPARE_SLICE_SIGNOFF).toml --only $(CI_1_3_CHECKS) --out $(CI_BUILD)/signoff_slice_1_3,$(CI_BUILD)/signoff_slice_1_3.log)
+	@$(call ci_signoff,signoff/$(SPARE_SLICE_SIGNOFF).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff_slice_1_3,$(CI_BUILD)/signoff_slice_1_3.log)
 
 ci-signoff-top-1_3: recovery-source
 	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/$(SPARE_TOP_SIGNOFF).toml --only $(CI_1_3_CHECKS) --out $(CI_BUILD)/signoff_top_1_3,$(CI_BUILD)/signoff_top_1_3.log)
+	@$(call ci_signoff,signoff/$(SPARE_TOP_SIGNOFF).toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_top_1_3,$(CI_BUILD)/signoff_top_1_3.log)
+
+ci-signoff-top-1_4: metal-source
+	@mkdir -p $(CI_BUILD)
+	@$(call ci_signoff,signoff/$(METAL_TOP_SIGNOFF).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff_top_1_4,$(CI_BUILD)/signoff_top_1_4.log)
 
 # ----------------------------------------------------------------------------
 # Placed slice against the RTL

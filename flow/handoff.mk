@@ -12,13 +12,21 @@ HANDOFF_WORK = build/handoff_work
 # ----------------------------------------------------------------------------
 
 # Netlists, DEF and parasitics are those that the sign-off command exported
-# and extracted. The GDS are the ones that it judged. Releases 1.3 and 1.2
+# and extracted. The GDS are the ones that it judged. Release 1.4 hands off
+# the top of its metal-only change with the slice of release 1.3, and adds
+# the change list and the list of masks that change. Releases 1.3 and 1.2
 # hand off their own slice and top. HANDOFF_RELEASE=1.1 hands off the top
 # after the ECO of 1.1, and 1.0 the top as released before it; both take the
 # slice of 1.0.
-HANDOFF_RELEASE ?= 1.3
+HANDOFF_RELEASE ?= 1.4
 
-ifeq ($(HANDOFF_RELEASE),1.3)
+ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SPARE_SLICE_SIGNOFF)
+HANDOFF_SLICE_BUILD   = $(SPARE_SLICE_BUILD)
+HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/diveq_top_1_4
+HANDOFF_TOP_GDS       = $(METAL_GDS)
+HANDOFF_CHANGE        = diveq_top_change.txt diveq_top_masks.txt
+else ifeq ($(HANDOFF_RELEASE),1.3)
 HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SPARE_SLICE_SIGNOFF)
 HANDOFF_SLICE_BUILD   = $(SPARE_SLICE_BUILD)
 HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(SPARE_TOP_SIGNOFF)
@@ -71,6 +79,8 @@ HANDOFF_SOURCE_eq_slice.gds  = $(HANDOFF_SLICE_BUILD)/signoff/eq_slice.gds
 HANDOFF_SOURCE_eq_slice.v    = $(HANDOFF_SLICE_SIGNOFF)/layout/final.v
 HANDOFF_SOURCE_diveq_top.gds = $(HANDOFF_TOP_GDS)
 HANDOFF_SOURCE_diveq_top.v   = $(HANDOFF_TOP_SIGNOFF)/layout/final.v
+HANDOFF_SOURCE_diveq_top_change.txt = $(METAL_CHANGE_LIST)
+HANDOFF_SOURCE_diveq_top_masks.txt  = $(MASK_BUILD)/masks.txt
 
 HANDOFF_INPUTS = $(HANDOFF_REPORTS) \
                  $(foreach name,$(HANDOFF_COPIES),$(HANDOFF_SOURCE_$(name))) \
@@ -84,7 +94,7 @@ HANDOFF_INPUTS = $(HANDOFF_REPORTS) \
 # Hand-off files
 # ----------------------------------------------------------------------------
 
-HANDOFF_COPIES = eq_slice.gds eq_slice.v diveq_top.gds diveq_top.v
+HANDOFF_COPIES = eq_slice.gds eq_slice.v diveq_top.gds diveq_top.v $(HANDOFF_CHANGE)
 HANDOFF_FILES  = $(HANDOFF_COPIES) eq_slice.lef diveq_top.lef diveq_top_flat.v \
                  $(foreach corner,$(HANDOFF_CORNERS),eq_slice_$(corner).lib eq_slice_$(corner).spef \
                      diveq_top_$(corner).spef) \

@@ -7,17 +7,30 @@ SIGNOFF_OUT = build/signoff
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS =
 
-.PHONY: signoff signoff-eq_slice signoff-diveq_top signoff-eco checks-eco \
-        signoff-slice-1_2 signoff-top-1_2 checks-1_2
+.PHONY: signoff signoff-all signoff-eq_slice signoff-diveq_top signoff-eco checks-eco \
+        signoff-slice-1_2 signoff-top-1_2 checks-1_2 signoff-top-1_4 checks-1_4 bench-1_4
 
-# The slice runs whole first, since the top's levels check reads its report.
-# The ECO of release 1.1 follows the released top, and release 1.2 follows
-# with its own slice and top, and release 1.3 with its own, one run at a
-# time. make -k signoff goes on past
-# a failing level, so every result is seen.
-signoff: signoff-eq_slice signoff-diveq_top signoff-eco signoff-slice-1_2 signoff-top-1_2 \
-         signoff-slice-1_3 signoff-top-1_3 \
-         checks checks-eco checks-1_2 checks-1_3 spare-report spare-report-faults eco-bench bench-1_2 check-lockstep
+# ----------------------------------------------------------------------------
+# Current release and every release
+# ----------------------------------------------------------------------------
+
+# Release 1.4 takes the slice of release 1.3 unchanged. The slice runs whole
+# first, since the top's levels check reads its report, and the 1.3 top is
+# built as the start of the change but not signed off again. make -k goes on
+# past a failing level, so every result is seen.
+signoff: signoff-slice-1_3 signoff-top-1_4 \
+         checks-1_4 bench-1_4 spare-report spare-report-1_4 spare-report-faults mask-list mask-list-fault \
+         check-held-wires check-held-wires-fault check-lockstep-1_4 check-lockstep-1_4-mutant \
+         metal-change-list
+
+# Every configuration of every release, one run at a time and each slice
+# ahead of its top, then the own checks of every release.
+signoff-all: signoff-eq_slice signoff-diveq_top signoff-eco signoff-slice-1_2 signoff-top-1_2 \
+             signoff-slice-1_3 signoff-top-1_3 signoff-top-1_4 \
+             checks checks-eco checks-1_2 checks-1_3 checks-1_4 \
+             spare-report spare-report-1_4 spare-report-faults mask-list mask-list-fault \
+             check-held-wires check-held-wires-fault eco-bench bench-1_2 bench-1_4 check-lockstep check-lockstep-1_4 check-lockstep-1_4-mutant \
+             metal-change-list
 
 signoff-eq_slice: signoff-files-eq_slice views-eq_slice
 	@mkdir -p $(SIGNOFF_OUT)
@@ -30,24 +43,24 @@ signoff-diveq_top: signoff-eq_slice gds-diveq_top
 	    || { tail -30 $(SIGNOFF_OUT)/diveq_top.log; false; }
 	tail -1 $(SIGNOFF_OUT)/diveq_top.log
 
-# Flat timing after sign-off reads each level's final netlist and the
-# parasitics that the sign-off command extracted from it.
-signoff: FLAT_SLICE_NETLIST = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
-signoff: FLAT_TOP_NETLIST   = $(SIGNOFF_OUT)/diveq_top/layout/final.v
-signoff: FLAT_SLICE_SPEF    = $(SIGNOFF_OUT)/eq_slice_full/parasitics/CORNER.spef
-signoff: FLAT_TOP_SPEF      = $(SIGNOFF_OUT)/diveq_top/parasitics/CORNER.spef
+# Flat timing of release 1.0 after sign-off reads each level's final netlist
+# and the parasitics that the sign-off command extracted from it.
+signoff-all: FLAT_SLICE_NETLIST = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
+signoff-all: FLAT_TOP_NETLIST   = $(SIGNOFF_OUT)/diveq_top/layout/final.v
+signoff-all: FLAT_SLICE_SPEF    = $(SIGNOFF_OUT)/eq_slice_full/parasitics/CORNER.spef
+signoff-all: FLAT_TOP_SPEF      = $(SIGNOFF_OUT)/diveq_top/parasitics/CORNER.spef
 
 # The four-state check after sign-off reads the same final netlists, whose
 # scan chains are stitched.
-signoff: XSTATE_SLICE_NETLIST = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
-signoff: XSTATE_TOP_NETLIST   = $(SIGNOFF_OUT)/diveq_top/layout/final.v
+signoff-all: XSTATE_SLICE_NETLIST = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
+signoff-all: XSTATE_TOP_NETLIST   = $(SIGNOFF_OUT)/diveq_top/layout/final.v
 
 # So do the latency check of the loop bound and the branch latencies, and
 # the scan shift simulation.
-signoff: LATENCY_SLICE_NETLIST = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
-signoff: LATENCY_TOP_NETLIST   = $(SIGNOFF_OUT)/diveq_top/layout/final.v
-signoff: SCAN_SLICE_NETLIST    = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
-signoff: SCAN_TOP_NETLIST      = $(SIGNOFF_OUT)/diveq_top/layout/final.v
+signoff-all: LATENCY_SLICE_NETLIST = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
+signoff-all: LATENCY_TOP_NETLIST   = $(SIGNOFF_OUT)/diveq_top/layout/final.v
+signoff-all: SCAN_SLICE_NETLIST    = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
+signoff-all: SCAN_TOP_NETLIST      = $(SIGNOFF_OUT)/diveq_top/layout/final.v
 
 # ----------------------------------------------------------------------------
 # ECO of release 1.1
@@ -111,3 +124,46 @@ checks-1_2: recovery-source
 	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/$(REC_TOP_SIGNOFF)/parasitics/CORNER.spef \
 	    SCAN_SLICE_NETLIST=$(REC_SLICE_FINAL) SCAN_TOP_NETLIST=$(REC_TOP_FINAL)
 
+
+# ----------------------------------------------------------------------------
+# Release 1.4
+# ----------------------------------------------------------------------------
+
+METAL_TOP_SIGNOFF = diveq_top_1_4
+METAL_TOP_FINAL   = $(SIGNOFF_OUT)/$(METAL_TOP_SIGNOFF)/layout/final.v
+METAL_TOP_SPEF    = $(SIGNOFF_OUT)/$(METAL_TOP_SIGNOFF)/parasitics/CORNER.spef
+
+# METAL_SIGNOFF_ARGS=--record records the figures of the 1.4 top alone.
+METAL_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
+
+signoff-top-1_4: signoff-slice-1_3 eco-1_4
+	signoff run signoff/$(METAL_TOP_SIGNOFF).toml $(METAL_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(METAL_TOP_SIGNOFF) \
+	    > $(SIGNOFF_OUT)/$(METAL_TOP_SIGNOFF).log 2>&1 || { tail -30 $(SIGNOFF_OUT)/$(METAL_TOP_SIGNOFF).log; false; }
+	tail -1 $(SIGNOFF_OUT)/$(METAL_TOP_SIGNOFF).log
+
+# The own checks on the changed top and the 1.3 slice: four-state on the RTL
+# and the routed netlists, latency, flat timing on the sign-off's parasitics,
+# and scan shift through every chain. The change keeps the placement and the
+# scan chains of the 1.3 top, so utilization is not checked again and the
+# chains are read from the 1.3 builds.
+checks-1_4: metal-source
+	$(MAKE) --no-print-directory check-xstate check-latency check-flat-timing check-scan-shift \
+	    CHECK_BUILD=build/checks_1_4 CHECK_DESIGN=designs/$(METAL_TOP_SIGNOFF).json \
+	    SLICE_BUILD=$(SPARE_SLICE_BUILD) TOP_BUILD=$(SPARE_TOP_BUILD) SLICE_ABSTRACT=$(SPARE_SLICE_BUILD)/abstract \
+	    XSTATE_SLICE_NETLIST=$(SPARE_SLICE_FINAL) XSTATE_TOP_NETLIST=$(METAL_TOP_FINAL) \
+	    LATENCY_SLICE_NETLIST=$(SPARE_SLICE_FINAL) LATENCY_TOP_NETLIST=$(METAL_TOP_FINAL) \
+	    FLAT_SLICE_NETLIST=$(SPARE_SLICE_FINAL) FLAT_TOP_NETLIST=$(METAL_TOP_FINAL) \
+	    FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/$(SPARE_SLICE_SIGNOFF)/parasitics/CORNER.spef FLAT_TOP_SPEF=$(METAL_TOP_SPEF) \
+	    SCAN_SLICE_NETLIST=$(SPARE_SLICE_FINAL) SCAN_TOP_NETLIST=$(METAL_TOP_FINAL)
+
+# The sign-off's extra runs on the 1.4 RTL and on the synthesized and final
+# netlists of the changed top with the 1.3 slice, and the reset probe of
+# release 1.2 on the 1.4 RTL, whose slice is unchanged.
+METAL_BENCH_RUNS  = qam deskew ring_hold dead_branch
+METAL_BENCH_SYNTH = $(METAL_REFERENCE) $(SPARE_SLICE_BUILD)/synth/eq_slice.v
+METAL_BENCH_FINAL = $(METAL_TOP_FINAL) $(SPARE_SLICE_FINAL)
+
+bench-1_4: metal-source
+	$(MAKE) --no-print-directory bench-1_2 CHECK_DESIGN=designs/$(METAL_TOP_SIGNOFF).json \
+	    REC_BENCH=build/release_1_4/bench REC_BENCH_RUNS='$(METAL_BENCH_RUNS)' REC_BENCH_TB=$(METAL_SOURCE)/tb/diveq_tb.sv \
+	    REC_BENCH_SYNTH='$(METAL_BENCH_SYNTH)' REC_BENCH_FINAL='$(METAL_BENCH_FINAL)'

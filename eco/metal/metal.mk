@@ -340,3 +340,17 @@ check-held-wires-fault: metal-layout
 	if [ $$status -ne 1 ]; then echo "held wires: the moved copy gave status $$status, not 1"; exit 1; fi
 	rm -f $(METAL_HELD)/moved.def
 	@echo "held wires fails as it must on a moved wire"
+
+# ----------------------------------------------------------------------------
+# Change list for the hand-off
+# ----------------------------------------------------------------------------
+
+METAL_CHANGE_LIST = $(METAL_BUILD)/change_list.txt
+
+.PHONY: metal-change-list
+
+metal-change-list: $(METAL_CHANGE_LIST)
+
+$(METAL_CHANGE_LIST): check-held-wires
+	python3 eco/metal/change_list.py --rectify $(METAL_RECTIFY) --mapping $(METAL_MAPPING) \
+	    --buffers $(METAL_BUILD)/buffers.tsv --freed $(METAL_BUILD)/freed.tsv --held $(METAL_HELD)/held_wires.json --out $@
