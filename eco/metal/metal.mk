@@ -354,3 +354,23 @@ metal-change-list: $(METAL_CHANGE_LIST)
 $(METAL_CHANGE_LIST): check-held-wires
 	python3 eco/metal/change_list.py --rectify $(METAL_RECTIFY) --mapping $(METAL_MAPPING) \
 	    --buffers $(METAL_BUILD)/buffers.tsv --freed $(METAL_BUILD)/freed.tsv --held $(METAL_HELD)/held_wires.json --out $@
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: metal-pictures
+
+# The README's picture of the routed top, and the top's spare islands with
+# the spares that the change took in red
+metal-pictures: doc/layout_1_4.png doc/eco_1_4.png
+
+doc/layout_1_4.png: $(METAL_DEF) $(TOP_FLOW)/picture.tcl
+	LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_NETS=all PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF=$(METAL_SLICE_LEF) \
+	    SLICE_SLOW_LIB= SLICE_FAST_LIB= openroad -no_splash -exit $(TOP_FLOW)/picture.tcl \
+	    > $(METAL_BUILD)/picture.log 2>&1 || { tail -20 $(METAL_BUILD)/picture.log; false; }
+
+doc/eco_1_4.png: $(METAL_DEF) flow/common/spare_map.py
+	python3 flow/common/spare_map.py --def $(METAL_DEF) --lef $(TOP_SRAM_DIR)/lef/$(TOP_FIFO).lef \
+	    --lef $(METAL_SLICE_LEF) --ring 15 --scale 0.25 --used $(METAL_MAPPING) --used $(METAL_BUILD)/buffers.tsv --out $@

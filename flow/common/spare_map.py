@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import csv
 import re
 import sys
 
@@ -20,6 +21,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros")
     parser.add_argument("--ring", type=int, nargs="*", default=[], help="islands on ring_clk")
     parser.add_argument("--scale", type=float, default=0.5, help="pixels per micron")
+    parser.add_argument("--used", action="append", default=[],
+                        help="a change's mapping or buffer table (TSV), whose spares are painted red")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -34,7 +37,7 @@ def main():
         point = (int(x) / units, int(y) / units)
         found = SPARE.fullmatch(name)
         if found:
-            spares.append((int(found.group(1)), point))
+            spares.append((int(found.group(1)), point, name))
         elif FLOP.match(master):
             registers.append(point)
     if not spares:
@@ -58,12 +61,30 @@ def main():
     dot = 1.0 / args.scale
     for x, y in registers:
         fill((x, y, x + dot, y + dot), (150, 190, 230))
-    for island, (x, y) in spares:
+    used = set()
+    for path in args.used:
+        for row in csv.DictReader(open(path), delimiter="\t"):
+            name = row.get("spare") or row.get("buffer")
+            if name is None:
+                sys.exit(f"spare_map: {path} has no spare or buffer column")
+            if name != "-":
+                used.add(name)
+    if used:
+        missing = sorted(used - {name for _, _, name in spares})
+        if missing:
+            sys.exit(f"spare_map: {len(missing)} used spares are not in the DEF, such as {missing[0]}")
+    for island, (x, y), name in spares:
         colour = (230, 120, 0) if island in args.ring else (0, 40, 160)
         fill((x - dot, y - dot, x + 2 * dot, y + 2 * dot), colour)
 
+    # Spares that a change took, larger, on top
+    for island, (x, y), name in spares:
+        if name in used:
+            fill((x - 3 * dot, y - 3 * dot, x + 4 * dot, y + 4 * dot), (210, 0, 0))
+
     write_png(args.out, pixels, width, height)
-    print(f"{args.out}: {len(spares)} spare cells, {len(registers)} registers, {len(macros)} macros")
+    print(f"{args.out}: {len(spares)} spare cells ({len(used)} used by the change), {len(registers)} registers, "
+          f"{len(macros)} macros")
 
 
 if __name__ == "__main__":
