@@ -74,7 +74,7 @@ def main():
                       and start_special[name] != final_special[name]})
 
     report = {"nets_rewired": len(rewired), "nets_added": len(added), "nets_removed": len(removed),
-              "nets_changed": len(rewired) + len(added), "moved_without_change": moved,
+              "nets_changed": len(rewired) + len(added) + len(removed), "moved_without_change": moved,
               "clock_nets_changed": clocks, "special_nets_changed": special}
     with open(arguments.out, "w") as output:
         json.dump(report, output, indent=1)
@@ -89,7 +89,7 @@ def main():
         faults.append(f"{len(special)} special nets changed, such as {special[0]}")
     for fault in faults:
         print(f"FAULT {fault}")
-    print(f"HELD WIRES {'FAIL' if faults else 'PASS'}: {len(rewired) + len(added)} nets changed by the patch, "
+    print(f"HELD WIRES {'FAIL' if faults else 'PASS'}: {report['nets_changed']} nets changed by the patch, "
           f"{len(moved)} others rerouted")
     return 1 if faults else 0
 

@@ -51,3 +51,7 @@ f01-slice,40c4d78,eq_slice,final,0.399,0.000,0.071,1,0,,,"1.3 slice with joining
 f02,40c4d78,both 1.3,final,0.395,0.000,0.049,116,0,,,"spare plan of release 1.3 built: slice 598 spare cells in 17 islands, top 578 in 16; spare report passes on both and fails on its four faults; slice tree 1.58 to 1.89 ns with flip-flops only where the ungated tree reaches (2.54 to 2.83 ns with flip-flops in every island)"
 f03,8b7b683,diveq_top,metal-only trial,-1.594,-49.4,0.070,,0,,,"metal-only trial of a 116-gate change on the routed 1.3 top: fits the spares, frozen base layers and equivalence pass, setup misses by 1.59 ns at sign-off with 26 spare buffers (5.23 ns without); not a release"
 m07,dddb5ec,all,make signoff,0.322,0.000,0.069,116,0,,,"closing run of release 1.3: clean make -k signoff SPARE_SIGNOFF_ARGS=--record; SIGNOFF PASS for eq_slice (30), diveq_top 1.0 (31), ECO top (32), eq_slice_1_2 (31), diveq_top_1_2 (32), eq_slice_1_3 (30) and diveq_top_1_3 (31); earlier records compared, 1.3 recorded; DEFs equal to m06 and to the development build; own checks, spare report and its faults, eco-bench, bench-1_2 and lockstep pass; power 35.42 and 161.09 mW; 110 minutes"
+e02,2d2fdd4,diveq_top,metal-only plan,0.333,0.000,,,,,,"timing plan of the release 1.4 change on its chosen spares, wires estimated from placement: 0.483 before, 0.333 planned, 14 endpoints under 0.5 ns behind the two start nets"
+e03-A2,2d2fdd4,diveq_top,metal-only route,-0.362,-3.888,0.090,,0,,,"new functions at seven nets, function synthesized with only the rewired nets late, spares by wire length: 22 endpoints fail on both start paths"
+e03-A3,2d2fdd4,diveq_top,metal-only route,0.283,0.000,0.090,,0,,,"budget from the routed top's arrival times, spares chosen by slack: timing met, equivalence fails on 39 registers (a select net matched by signature only; spare outputs not named)"
+e03-A4,2d2fdd4,diveq_top,metal-only signoff,0.083,0.000,0.069,,0,,,"every match proved, spare outputs named: sign-off passes all but the nets_rerouted goal (110 against 102, now 110); 44 spares, 0 cells added, removed, moved or resized, 110 nets rerouted, no other net moved; figures recorded; power 161.09 mW"

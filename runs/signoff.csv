@@ -53,6 +53,26 @@ diveq_top_1_3,setup_slack_ns,0.40063
 diveq_top_1_3,synth_cells,14420
 diveq_top_1_3,timed_endpoints,14732
 diveq_top_1_3,wire_length_um,1.23651e+06
+diveq_top_1_4,bench_cycles,56989
+diveq_top_1_4,bench_kbaud_min,22222
+diveq_top_1_4,bench_switch_cycles_carrier0_fade,4316
+diveq_top_1_4,bench_switch_cycles_carrier0_forced,1300
+diveq_top_1_4,bench_switch_cycles_carrier1_fade,2459
+diveq_top_1_4,bench_switch_cycles_carrier1_forced,1057
+diveq_top_1_4,bench_switch_cycles_max,2459
+diveq_top_1_4,cell_area_um2,319715
+diveq_top_1_4,core_area_um2,4.28652e+06
+diveq_top_1_4,die_area_um2,4.45252e+06
+diveq_top_1_4,excepted_endpoints,5320
+diveq_top_1_4,exceptions,13
+diveq_top_1_4,hold_slack_ns,0.069489
+diveq_top_1_4,max_delays_ns,47.5
+diveq_top_1_4,period_ns,7.5
+diveq_top_1_4,power_mw,161.091
+diveq_top_1_4,setup_slack_ns,0.083331
+diveq_top_1_4,synth_cells,14385
+diveq_top_1_4,timed_endpoints,14756
+diveq_top_1_4,wire_length_um,1.24435e+06
 diveq_top_switch_counts,bench_cycles,56989
 diveq_top_switch_counts,bench_kbaud_min,22222
 diveq_top_switch_counts,bench_switch_cycles_carrier0_forced,1300

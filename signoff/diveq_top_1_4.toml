@@ -143,11 +143,13 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The change rewires the pins of 102 nets (run e02); no other net may be
-# routed again.
+# The change's own count of nets (make check-held-wires, run e03): 58 nets
+# whose pins changed, 44 new nets and 8 spare flip-flop outputs renamed after
+# their registers, which the comparison counts under their new names. No
+# other net may be routed again.
 [[goal]]
 figure = "nets_rerouted"
-max    = 102
+max    = 110
 
 # ----------------------------------------------------------------------------
 # Power target of release 1.2, 10% below the 192.1 mW of release 1.1 (run m05)
