@@ -698,3 +698,26 @@ the spares exist, and stays that of release 1.2 (slice 52.7%, top strip
 and repair cells are. They add 6,539 um2 to the slice's placed cells and
 7,227 um2 to the top's, 1.7 points of placed density in the top's strip
 (0.4357 mm2 free) and 1.3 points over the slice's free core.
+
+11.6 The change of release 1.4
+------------------------------
+
+Release 1.4 is the first change made on the spares. It takes 44 of the
+top's 578 spare cells, 42 for its new functions and registers and two as
+buffers, in islands 05 to 08 beside the switch controller and the ring
+node, in the ring island, and one buffer in island 01 on carrier 0's
+``pending``, whose flip-flop stands at the west end of the strip (run e03). The gates on the two start paths
+take the nearest spares of islands 06 and 08, 23 to 128 um from the nets
+that they rewire, since the mapping weights the late paths, and the ring
+domain's gates take the rest. The spares that the change took are drawn
+in red on the top's islands in the following picture (``make
+metal-pictures``).
+
+.. image:: eco_1_4.png
+   :width: 100%
+
+After the change, every register keeps an island within the reach of
+section 11.3, since no island was emptied. A second change of the same
+size within the change reach would find every gate kind but the
+``ring_clk`` flip-flops, of which two of six are left (spare report of the
+1.4 top).
