@@ -244,8 +244,8 @@ ID    Failing case                                      Severity Fix            
 F1    Section 6 reused R3-1 to R3-10 beside section 4's low      Section 6 takes the prefix R4, and run p02 cites  This table
       R3-1 to R3-5, so run p02's "finding R3-1" named            R4-1
       two cases
-F2    The integration notes' open items gave run m03's  low      Section 11 of the integration notes follows the   Integration notes, section 11
-      results of release 1.0 (29 and 30 checks)                  current release, each figure with its run
+F2    The integration notes' open items gave run m03's  low      The open items of the integration notes follow    Integration notes, open items
+      results of release 1.0 (29 and 30 checks)                  the current release, each figure with its run
 F3    Global routing overflows in both levels, 245      medium   Top: every third TopMetal1 strap pair in the      Run f01; runs m07 and the README give
       edges in the 1.2 top (107 in 1.0), against the             strip, since each pair's via stacks close Metal3  the figures of the release. Still open
       specification's routability rule                           and Metal5 tracks in the busiest columns. Slice:

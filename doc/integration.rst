@@ -451,102 +451,215 @@ timing views of the slice       new, written in one session a corner as before; 
 A spare flip-flop holds 0 after the first clock edge in functional mode,
 and shifts as any other flip-flop in scan mode, so the patterns of the
 chains grow by the spare flip-flops and nothing else changes for test. The
-figures are those of run m07. ``make handoff`` writes the views of release
-1.3; ``HANDOFF_RELEASE=1.2``, ``1.1`` and ``1.0`` write those of the
+figures are those of run m07. ``make handoff HANDOFF_RELEASE=1.3`` writes
+the views of release 1.3, and ``1.2``, ``1.1`` and ``1.0`` those of the
 earlier releases from the same run.
 
-12. Open items
+12. Release 1.4
+===============
+
+12.1 Register map
+-----------------
+
+Release 1.4 adds revertive switching and lockout of automatic switching for
+each carrier. Four bits of ``CTRL`` control them, and ``ID`` reads 0xD1E1
+(Interface, sections 4.1 and 4.4). The new bits are listed in the following
+table.
+
+======== ========== =====================================================
+Register Bits       Function
+======== ========== =====================================================
+CTRL     0, 1       active branch of carrier 0 and 1 at core reset, and
+                    from release 1.4 the preferred branch
+CTRL     2, 3       revertive switching of carrier 0 and 1
+CTRL     4, 5       lockout of carrier 0 and 1
+ID       15:0       0xD1E1 (0xD1E0 in releases 1.0 to 1.3)
+======== ========== =====================================================
+
+Bits 2 to 5 reset to 0 on a ring reset and keep their values through a core
+reset. With them at 0 the block behaves as release 1.3, so software written
+for release 1.3 runs unchanged. Earlier releases ignore bits 2 to 5 on
+write and read them as 0, and software can tell the releases apart by
+``ID``.
+
+12.2 Views
+----------
+
+Release 1.4 is a metal-only change of the routed top of release 1.3, made on
+its spare cells. Every cell of the 1.3 top keeps its master and place, the
+clock tree keeps its cells, sinks and wires, and TopVia2 and TopMetal2,
+which carry only the supply straps, keep every shape. The sign-off's frozen
+check compares all of these, and the outline, ports, pins and pin order,
+with the routed 1.3 top. The LEF abstract of the top and the port budgets
+are therefore those of release 1.3. The top's GDS, netlists, parasitics and
+constraints are new, as is its routed DEF. The slice and its views are
+those of release 1.3, unchanged.
+
+The change takes 44 spares of the top: 34 gates, 8 flip-flops and 2 buffers.
+It frees no gate, since the old driver of each rewired net feeds the new
+function. The eight spare flip-flops that now hold ``CTRL`` bits 2 to 5 and
+their core copies keep their places in chains 1, 2 and 4, so every chain
+has the length that it had in release 1.3 (3,399, 3,403, 3,406,
+3,400 and 872 shift cycles). They now capture the registers' data, so
+scan patterns must be generated again from the 1.4 netlist.
+
+12.3 Masks
+----------
+
+The change's routes touch every layer from Metal1 to TopMetal1, so eleven
+masks are made again.
+The layers that differ between the GDS of the 1.3 top and that of the 1.4
+top are listed in the following table (``make mask-list`` on the layout of
+the development run of run e03).
+
+========== ===== =============== ================ ==============
+Mask       Layer Polygons added  Polygons removed XOR area (um2)
+========== ===== =============== ================ ==============
+Metal1     8/0   69              34               5.29
+Via1       19/0  67              32               3.17
+Metal2     10/0  351             293              245.56
+Via2       29/0  249             172              15.19
+Metal3     30/0  254             137              1,243.81
+Via3       49/0  201             55               9.24
+Metal4     50/0  184             56               757.12
+Via4       66/0  145             38               6.61
+Metal5     67/0  76              20               1,380.95
+TopVia1    125/0 6               0                1.06
+TopMetal1  126/0 3               0                162.36
+========== ===== =============== ================ ==============
+
+TopVia2, TopMetal2 and every base layer are unchanged. The list fails on
+any difference outside the metal and via layers. The slice's GDS is that
+of release 1.3, so no mask of the slices changes.
+
+12.4 Hand-off
+-------------
+
+``make handoff`` writes release 1.4 by default. It takes the views of the
+1.3 slice and of the 1.4 top from a ``make signoff`` run, and adds two
+files to those of section 2.1, which are listed in the following table.
+
+=========================== ===== ================================================
+File                        Level Contents
+=========================== ===== ================================================
+``diveq_top_change.txt``    top   the change list: the nets rewired to a new
+                                  function, the spares used with their role, the
+                                  gates freed and the nets whose pins changed
+``diveq_top_masks.txt``     top   the mask list of section 12.3
+=========================== ===== ================================================
+
+``make handoff HANDOFF_RELEASE=1.3`` writes the views of release 1.3, and
+``1.2``, ``1.1`` and ``1.0`` those of the earlier releases. They need the
+sign-off of their own configurations, which ``make signoff-all`` runs.
+
+12.5 Figures
+------------
+
+What differs for the integrator is listed in the following table.
+
+=============================== ==========================================================
+Item                            Release 1.4 against release 1.3
+=============================== ==========================================================
+register map                    ``CTRL`` bits 2 to 5 and ``ID`` 0xD1E1 (section 12.1)
+ports, pins, pin order,         unchanged, and so is the top's LEF abstract
+outline
+port budgets and constraints    unchanged, from the same constraint files
+cells                           every cell in place; 44 spares take a function (34 gates,
+                                8 flip-flops, 2 buffers); 0 cells added, removed, moved
+                                or resized
+nets                            110 rerouted, the 102 whose pins changed and 8 removed;
+                                every other net keeps its wires, clock nets and supply
+                                grid included
+slack at sign-off               setup +0.083 ns (slow), on the start path of carrier 1,
+                                which passes two spares of island 08 on its way to the
+                                crossfade counter (+0.401 ns in 1.3); hold +0.069 ns
+                                (+0.069 ns)
+clock skew at sign-off          0.225 ns (0.225 ns); the clock tree is unchanged
+workload power                  161.09 mW (161.09 mW)
+static drop                     0.46% of its 1.0% share (0.46%)
+scan chains                     unchanged lengths; 8 spare flip-flops now capture data
+masks                           eleven made again (section 12.3)
+slice                           release 1.3's views and GDS, unchanged
+=============================== ==========================================================
+
+The figures of release 1.4 are those of the development run of run e03,
+and those of release 1.3 are from run m07. The development run passed
+every check but one goal. That goal allowed 102 nets rerouted and the run
+counted 110, the 102 nets whose pins changed and the 8 that the change
+removed. Flat timing of the 1.4 top with the 1.3 slice is not part of that
+run and is given by ``make checks-1_4``.
+
+13. Open items
 ==============
 
-This section is kept to the current release, 1.3. The results of earlier
-releases are given in their own release notes (Release 1.0, Release 1.1
-and Release 1.2, section 2 of each).
+This section is kept to the current release, 1.4. The results of earlier
+releases are given in their own release notes (Release 1.0 to Release 1.3,
+section 2 of each). The closing run of release 1.4 is run m08 (Release 1.4,
+section 2).
 
-Run m07 is the closing run of release 1.3. It ran ``make -k signoff`` from
-a clean checkout of commit dddb5ec with an empty build folder. It rebuilt
-the slice and top of release 1.0, patched the routed top with the ECO of
-release 1.1, built both levels of releases 1.2 and 1.3 from their sources
-and signed off all seven configurations, as listed in the following
-table. The record check of each earlier configuration compared the run's
-figures with those recorded before; the 1.3 configurations recorded
-theirs.
-
-============================= =========== ============== ====== ==================
-Configuration                 Release     Verdict        Checks Record
-============================= =========== ============== ====== ==================
-``eq_slice``                  1.0, 1.1    SIGNOFF PASS   30     compared
-``diveq_top``                 1.0         SIGNOFF PASS   31     compared
-``diveq_top_switch_counts``   1.1         SIGNOFF PASS   32     compared
-``eq_slice_1_2``              1.2         SIGNOFF PASS   31     compared
-``diveq_top_1_2``             1.2         SIGNOFF PASS   32     compared
-``eq_slice_1_3``              1.3         SIGNOFF PASS   30     written
-``diveq_top_1_3``             1.3         SIGNOFF PASS   31     written
-============================= =========== ============== ====== ==================
-
-The sign-off figures of release 1.3 are listed in the following table.
-
-=================================== ================= ================= =======
-Figure                              ``eq_slice_1_3``  ``diveq_top_1_3`` Run
-=================================== ================= ================= =======
-checks passed                       30                31                m07
-setup slack, slow (ns)              +0.322            +0.401            m07
-hold slack (ns)                     +0.082            +0.069            m07
-clock skew, sign-off (ns)           0.196             0.225             m07
-workload power (mW)                 35.42             161.09            m07
-power goal (mW)                     37.6              172.8             m07
-static drop (%)                     0.12              0.46              m07
-starting utilization (%)            52.7              52.2 (strip)      m07
-mutants, all / control (%)          96.7 / 90         90 / 80           m07
-=================================== ================= ================= =======
-
-The project's own checks passed on the top of release 1.3 and its slice
-in run m07: four-state, latency, utilization, flat timing (setup
-+0.322 ns, hold +0.069 ns, insertion 3.220 to 3.706 ns, skew 0.487 ns) and
-the scan shift through every chain. The spare report passed on both levels
-and failed, as it must, on each of its four faults.
-
-No item is pending for the sign-off. The following items are known and
-stay open in release 1.3.
+The following items are known and stay open in release 1.4.
 
 1. Global routing ends with gcell edges over the adjusted capacity, each
    with free tracks: 1 edge in the slice and 116 edges, 123 tracks over, in
-   the top (9 and 245 in release 1.2), in carrier 0's stretch of the strip
-   (runs f01 and m07). Detailed routing is clean, but neither level meets
-   the specification's rule of global routing without overflow.
-2. A metal-only change of the size of release 1.1's fits the spares but,
-   on paths with about 1 ns of slack, missed setup by 1.59 ns in the trial
-   of run f03, after the ECO steps' spare buffers.
-3. The top's outline is one row (3.78 um) lower than in release 1.1, at
+   the top, in carrier 0's stretch of the strip (runs f01 and m07). The
+   change of release 1.4 reroutes only its own nets and leaves the base
+   layers and the rest of the routing as they were, so these figures stand.
+   Detailed routing is clean, but neither level meets the specification's
+   rule of global routing without overflow.
+2. The change's own routes touch every layer from Metal1 to TopMetal1, so
+   eleven masks change. A route on Metal2 to Metal4 only, which would
+   change seven masks, moved two held nets and was not taken (run e03).
+   Seven changed nets have edges slower than 30% of the Liberty slew
+   limit, the margin that repair works to in the slice, and were left
+   without a spare buffer since none gained 50 ps (run e03, the layout
+   step's summary). They pass the sign-off's electrical check.
+3. The top's static drop stays at 0.46% of its 1.0% share (5.51 mV on
+   VDD), since the strip keeps every third TopMetal1 strap pair (run f01).
+   The change leaves the supply grid as it was.
+4. A second change of the size of release 1.4 would be short of ``ring_clk``
+   spare flip-flops. The change took 4 of the 6 in the ring island and 2
+   are left (``make spare-report-1_4``). Every gate kind and the
+   ``core_clk`` flip-flops are left in numbers enough for a second change.
+5. The bench of release 1.4 changes the stimulus of the earlier run
+   ``limits``: its ``CTRL`` write-rule test writes 0xFFC3 in place of
+   0xFFFF, and the write of 0xFFFF is tested in ``ident`` (Verification
+   Plan, section 12).
+6. The top's outline is one row (3.78 um) lower than in release 1.1, at
    3,059.52 x 1,455.30 um, with the 20 pins of the north edge (``ring_*``)
    3.78 um lower (section 10).
-4. The top's DRC and LVS treat the slices and the FIFO SRAMs as black
-   boxes. The slice's own sign-off in the same run checks its inside, and
-   the SRAMs are the kit's.
-5. Runs t04 and t05 record that the top's DRC deck did not check metal
+7. The top's DRC and LVS treat the slices and the FIFO SRAMs as black
+   boxes. The slice's own sign-off checks its inside, and the SRAMs are the
+   kit's.
+8. Runs t04 and t05 record that the top's DRC deck did not check metal
    density, and no later run record states that it does.
-6. The hand-off holds a LEF abstract of the top but no Liberty view of the
+9. The hand-off holds a LEF abstract of the top but no Liberty view of the
    top (section 2.1).
-7. The parasitics of each level are one extraction with the kit's rule
-   file, whose slow and fast copies scale the capacitance (section 2.2).
-   The slice views that the top's layout reads were extracted by the router
-   with the flow's rule file and differ from the hand-off models, so flat
-   timing on the sign-off's parasitics is the figure that counts.
-8. The lockstep check of release 1.2 against release 1.1 shows equality on
-   the inputs of the 13 bench runs only, and leaves scan mode out. Release
-   1.3 rests on the equivalence checks against release 1.2 instead.
-9. Survivor 30 of the mutant check of the 1.2 and 1.3 tops, an accumulator
-   bank of ``u_slice1`` without reset, escapes the bench; only the reset
-   probe of ``make bench-1_2`` catches it. The other survivors are argued
-   from the RTL, and none is proved formally (Verification Plan, sections 8
-   to 10).
-10. The MACS = 2 build runs on the RTL only (``make bench-macs2-1_2``), and
-    ``switch_counts`` has no MACS = 2 version.
-11. The sign-off bench takes twelve runs, so the configurations of
-    releases 1.2 and 1.3 run ``qam`` only as an extra bench for coverage and
-    mutants; ``make bench-1_2`` runs it on the 1.2 RTL and netlists.
-12. At the ports a count clear that wins over a swap in its own cycle looks
+10. The parasitics of each level are one extraction with the kit's rule
+    file, whose slow and fast copies scale the capacitance (section 2.2).
+    The slice views that the top's layout reads were extracted by the
+    router with the flow's rule file and differ from the hand-off models,
+    so flat timing on the sign-off's parasitics is the figure that counts.
+11. The lockstep check of release 1.4 against release 1.3 shows equality on
+    the inputs of the 13 earlier bench runs only, with ``CTRL`` bits 2 to 5
+    at 0, and leaves scan mode out. The same holds for the check of release
+    1.2 against release 1.1.
+12. Survivor 30 of the mutant check of the tops of releases 1.2 to 1.4,
+    an accumulator bank of ``u_slice1`` without reset, escapes the bench;
+    only the reset probe of ``make bench-1_2`` and ``make bench-1_4``
+    catches it. The other survivors are argued from the RTL, and none is
+    proved formally (Verification Plan, sections 8 to 12).
+13. The MACS = 2 build runs on the RTL of release 1.2 only (``make
+    bench-macs2-1_2``), and ``switch_counts``, ``revert``, ``lockout`` and
+    ``ident`` have no MACS = 2 version.
+14. The sign-off bench takes twelve runs, so the 1.4 top runs ``qam``,
+    ``deskew``, ``ring_hold`` and ``dead_branch`` only as an extra bench for
+    coverage and mutants; ``make bench-1_4`` runs them on the 1.4 RTL and
+    netlists.
+15. At the ports a count clear that wins over a swap in its own cycle looks
     like a clear one edge later; only the count probe of ``make eco-bench``
-    checks that rule (Verification Plan, section 9).
-13. The bus figures of the Bus Plan, section 8, were measured on the top of
-    release 1.0 (run m03); the tops of releases 1.2 and 1.3 were placed
-    again from their sources.
+    checks that rule, on the RTL of release 1.1 (Verification Plan, section
+    9).
+16. The bus figures of the Bus Plan, section 8, were measured on the top of
+    release 1.0 (run m03). The tops of releases 1.2 and 1.3 were placed
+    again from their sources, and the top of release 1.4 keeps the
+    placement of 1.3.

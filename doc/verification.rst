@@ -542,7 +542,7 @@ coverage
                                    the resynthesized netlist and the routed ECO
                                    netlist with the slice's routed netlist; and
                                    ``switch_counts`` on the RTL with the count probe
-CI                                 lock, design, bench and mutants of the ECO
+CI                                 lock and design of the ECO (section 12.6)
 ================================== =================================================
 
 The interface lets a clear act at the fifth or the sixth core edge after
@@ -610,8 +610,8 @@ coverage
 ``make bench-macs2-1_2``           the four two-MAC runs on the 1.2 RTL
 ``make checks-1_2``                four-state, latency and scan shift on the routed
                                    1.2 netlists, flat timing, utilization
-CI                                 lock, design, bench and mutants of both 1.2
-                                   configurations
+CI                                 lock and design of both 1.2 configurations
+                                   (section 12.6)
 ================================== =================================================
 
 The bench checks what its runs read against the model, mostly data with
@@ -685,13 +685,14 @@ sign-off of the 1.3 slice and top  the twelve runs on the RTL, the twelve runs o
 ``make checks-1_3``                four-state, latency and scan shift on the routed
                                    1.3 netlists, the spare flip-flops' chains
                                    included, flat timing, utilization
-``make metal-signoff``             the metal-only trial of run f03, frozen and
-                                   equivalence only
-CI                                 lock and design of both 1.3 configurations
+CI                                 lock, design, bench, mutants and coverage of the
+                                   1.3 slice; lock and design of the 1.3 top
 ================================== =================================================
 
-CI leaves the bench and mutants of the 1.3 configurations out, since their
-RTL, bench and model are those of release 1.2, which CI runs with mutants.
+The 1.3 slice is also the slice of release 1.4, so CI runs it in full as
+part of the current release (section 12.6). The frozen and equivalence
+checks of the trial change of run f03 were run for that run, and the make
+stage of release 1.4 has since replaced the trial's target.
 
 The spare report (``checks/spare_report.py``) reads the routed DEF and the
 cell LEF of a level, with the level's spare plan. It lists every spare with
@@ -718,3 +719,250 @@ Not run for release 1.3: a lockstep or bench run against release 1.2, which
 the equivalence checks against its synthesized netlists replace, and any
 bench of the trial change of run f03, whose function rests on its own
 equivalence check alone.
+
+12. Release 1.4
+===============
+
+Release 1.4 adds revertive switching and lockout per carrier, set by
+``CTRL`` bits 2 to 5, and reads ``ID`` as 0xD1E1 (Specification, section
+7.6; Interface, section 4.4). Only the top changes, as a metal-only change
+of the routed 1.3 top; the slice is that of release 1.3. The RTL of the top
+is a patch, ``eco/metal/revertive/rtl.patch``, that ``make metal-source``
+applies to a copy of the sources after the patches of release 1.2. The
+bench and model of release 1.4 are a patch in the same folder on those of
+release 1.1, applied after ``eco/switch_counts/bench.patch``. The model adds
+the revertive start, lockout, ``ID`` 0xD1E1 and ``CTRL`` bits 0 to 5, and
+its stimulus can end a fade after a set number of symbols.
+
+The vector files of every run of release 1.4 are in ``tests/cases_1_4``,
+which the bench of release 1.4 reads by default. They differ from
+``tests/cases`` in two places only. Where a run reads ``ID``, 0xD1E1 is
+expected. In ``limits``, the test of the ``CTRL`` write rule writes 0xFFC3
+in place of 0xFFFF, so that bits 2 to 5 stay 0 and the run keeps the
+behaviour of release 1.3. A write of 0xFFFF would turn on revertive
+switching and lockout of both carriers and read back 0x003F. ``limits`` is
+therefore the one earlier run whose stimulus changes, not only its expected
+``ID``. The write of 0xFFFF is tested in the new run ``ident``.
+
+12.1 New runs
+-------------
+
+The runs of release 1.4 are those of release 1.1 and three new ones, which
+are listed in the following table. Every ``CTRL`` write in them is placed
+while the sample streams are paused, as a threshold write is, so no run
+places a write at an evaluation where the order is free (Interface,
+section 5).
+
+======== ==== =================================================================
+Run      Seed Content
+======== ==== =================================================================
+revert   114  ``HOLDOFF`` 8. Carrier 1 is made to prefer branch 1 after the
+              core reset put it on branch 0, and returns as soon as branch 1
+              has converged, with no fade. Carrier 0 fades off its preferred
+              branch 0 for 400 symbols and returns once branch 0 has
+              converged again. Carrier 1 then fades off branch 1, and a
+              ``FORCE`` that waits over 500 symbols for branch 1 to converge
+              is taken by the revertive start. With revertive switching of
+              carrier 0 turned off, carrier 0 fades off branch 0 and stays
+              off. The run checks the kind and order of every start, that
+              each return starts at the first evaluation at which the
+              preferred branch is converged and the hold-off is over (one
+              return waits for the hold-off and one for convergence), the
+              pending request in ``STATUS`` and both counts of ``SWITCHES``.
+lockout  115  ``HOLDOFF`` 4. Lockout of carrier 0 holds back a fade switch off
+              branch 0 for about 800 symbols while ``STATUS`` shows the fade
+              state, and a ``FORCE`` then starts under lockout. With
+              revertive switching and lockout both set, the return to the
+              converged branch 0 and a fade switch off branch 1 are held
+              back, and clearing lockout lets them start as one crossfade.
+              Lockout of carrier 1 is set 30 symbols into a forced crossfade,
+              which runs to its end. ``SWITCHES`` counts every switch.
+ident    116  ``ID`` reads 0xD1E1 before and after a ring reset. Writes of
+              0xFFFF, 0x0014, 0x002B and 0x0000 to ``CTRL`` read back 0x003F,
+              0x0014, 0x002B and 0x0000. ``CTRL`` 0x0031 stands through a
+              core reset and puts carrier 0 on branch 1. Carrier 0 then fades
+              on branch 1 under lockout, and a ring reset in traffic clears
+              ``CTRL`` while the core keeps its copy, so the fade switch is
+              held back through the reset. After the release ``CTRL`` reads
+              0 and the fade switch to branch 0 starts.
+======== ==== =================================================================
+
+The three runs fail on the RTL of release 1.3. Twelve mutants of the
+revertive, lockout, ``CTRL`` and configuration-hold logic, written by hand
+into copies of the 1.4 RTL, were each caught by at least one of them. Among
+them were a revertive start without the hold-off or the convergence check,
+a lockout that also blocks a ``FORCE``, and ``CTRL`` bits 2 to 5 not
+cleared by a ring reset. No make target runs these mutants.
+
+12.2 Bench of the sign-off
+--------------------------
+
+The sign-off's bench takes twelve runs at most, so the three new runs take
+the places of three earlier ones. The split is listed in the following
+table.
+
+========================== ======================================================
+Part                       Runs
+========================== ======================================================
+bench (twelve runs)        ``workload``, ``core_reset``, ``ring_reset``,
+                           ``snapshots``, ``force_reset``, ``limits``, ``slip``,
+                           ``deskew_change``, ``switch_counts``, ``revert``,
+                           ``lockout``, ``ident``
+extra bench                ``qam``, ``deskew``, ``ring_hold``, ``dead_branch``
+========================== ======================================================
+
+The extra bench counts for coverage and mutants and runs on the RTL only in
+the sign-off. ``make bench-1_4`` runs the four extra runs on the 1.4 RTL,
+on the synthesized 1.4 top with the synthesized netlist of the 1.3 slice,
+and on the final netlists of both, and it runs the reset probe of section
+10 in ``core_reset`` on the 1.4 RTL. In Verilator's line and branch count
+the twelve runs cover 674 of 712 points of the 1.4 RTL, as many as the
+twelve runs of release 1.2. The points that only the extra runs reach are
+a delay of 254 (``deskew``) and an ``EPOCH`` of 24 (``ring_hold``). The
+twelve runs take 10.3 s together on the 1.4 RTL in Verilator, the longest
+being ``switch_counts`` (2.95 s) and ``limits`` (2.28 s).
+
+12.3 Lockstep with release 1.3
+------------------------------
+
+The rule that release 1.4 with ``CTRL`` bits 2 to 5 at 0 behaves as
+release 1.3 (Specification, section 7.6) is checked by ``make
+check-lockstep-1_4``. It binds a copy of the 1.3 RTL, which is that of
+release 1.2, beside the 1.4 top and each slice, with the prefix ``r13_``,
+and compares every output of the top and of the four slices on every edge
+of both clocks, as the check of section 10 does. It runs the 13 earlier runs (the twelve of release 1.2 and
+``qam``) from ``tests/cases_1_4``. The copy's design ID is set to 0xD1E1,
+so reads of ``ID`` are compared too. The check fails on a missing run, on a
+control line that it cannot parse and on any ``CTRL`` write with bits 2 to
+5 set. Beside the development run of run e03 it compared 830,441
+``core_clk`` and 155,711 ``ring_clk`` edges at the top and as many in each
+slice over the 13 runs, with no difference.
+
+``make check-lockstep-1_4-mutant`` runs ``workload`` on a copy of the 1.4
+RTL whose ring output register loads in cycles where it accepts no word.
+The check failed with 67,021 mismatches, the first at 446.25 ns on
+``ring_out_data``, while the bench passed. Like the check of section 10 it
+leaves scan mode out and shows equality on the inputs of these runs only.
+
+12.4 Mutants
+------------
+
+The sign-off's mutant check of the 1.4 top draws its mutants from the RTL
+of the top and its slices and runs the twelve runs and the extra bench on
+each. In the development run of run e03 it caught 28 of 30 (93.3%, bar
+85%) and 17 of 20 control mutants (85.0%, bar 70%), and the twelve runs
+alone give the same figures. It set aside mutants 0 and 13 and control
+mutants 94 and 100 by its rule on idle RAM pins, unused reads, word order
+and scan mode, and drew others in their place. Every other mutant drawn
+in the top's own modules was caught, two of them in the switch controller.
+
+Every survivor lies in the slice RTL, which release 1.4 keeps, and each is
+a survivor of the 1.2 top (section 10). They are 24 (``signs_agree`` of
+``u_slice2`` never reset, the case of mutant 23 in section 9), 30 (an
+accumulator bank of ``u_slice1`` never reset, which the reset probe of
+``make bench-1_4`` catches), and the control mutants 96 (section 8.4), 102
+(section 8.5) and 106 (section 8.1). No mutant of this run fell in the
+start conditions of revertive switching and lockout, which the hand-made
+mutants of section 12.1 cover. Coverage is 99.7% of lines and 98.6% of
+branches with the extra bench, and 99.6% and 98.4% with the twelve runs
+alone.
+
+12.5 Checks of the change
+-------------------------
+
+Besides the sign-off, release 1.4 has the following checks of its own.
+
+* ``make checks-1_4`` runs the four-state check, the latency check, flat
+  timing on the sign-off's parasitics and the scan shift through every
+  chain, on the 1.4 top with the 1.3 slice. Utilization is not checked
+  again, since the change keeps every cell of the 1.3 top in place.
+* ``make bench-1_4`` runs the extra bench on the RTL and the netlists, and
+  the reset probe (section 12.2).
+* ``make spare-report-1_4`` runs the spare report of section 11 on the
+  changed top with the change's mapping, buffers and freed gates. It also
+  lists the spares taken, the gates freed and tied again, the spares left,
+  and those that a second change of this size would find within reach, and
+  it fails on a spare of the change that is not wired in or a freed gate
+  that is not tied low.
+* ``make mask-list`` compares the GDS of the 1.3 top with that of the 1.4
+  top layer by layer, lists the masks that change and fails on any
+  difference outside the metal and via layers. ``make mask-list-fault``
+  adds a box on Activ and one on GatPoly to a copy, which must fail with
+  exit 1 and name both masks.
+* ``make check-held-wires`` compares the routed DEF of the 1.3 top with
+  that of the 1.4 top. It fails on any net whose pins did not change and
+  whose wires did, on any changed clock net and on any changed special net,
+  and exits with 2 on a file that it cannot read. ``make
+  check-held-wires-fault`` moves one point of a routed signal net in a
+  copy, which must fail with exit 1. The change rewired 58 nets, added 44
+  and removed 8, and no other net moved.
+* ``make check-lockstep-1_4`` and its mutant (section 12.3).
+
+Where each check of release 1.4 runs is listed in the following table.
+
+================================== =================================================
+Where                              Checks
+================================== =================================================
+sign-off of the 1.4 top            the twelve runs on the RTL, the twelve runs on
+                                   the synthesized and the routed netlist from
+                                   random starts, mutants and coverage with the
+                                   extra bench, equivalence with the synthesized
+                                   netlist of the 1.4 RTL, the RTL check, the
+                                   crossings in full, the frozen check against
+                                   the routed 1.3 top, and every layout and timing
+                                   check
+sign-off of the 1.3 slice          as in section 11
+``make checks-1_4``                four-state, latency, flat timing and scan shift
+                                   on the 1.4 top with the 1.3 slice
+``make bench-1_4``                 the extra bench on the 1.4 RTL, the synthesized
+                                   and the final netlists; ``core_reset`` on the
+                                   RTL with the reset probe
+``make spare-report-1_4``          the spare report of the changed top, with the
+                                   change
+``make mask-list``,                the masks that change, and the list's fault
+``make mask-list-fault``
+``make check-held-wires``,         the held wires, and the check's fault
+``make check-held-wires-fault``
+``make check-lockstep-1_4``,       the 13 earlier runs on the 1.4 RTL beside the
+``make check-lockstep-1_4-mutant`` 1.3 RTL, and the check's mutant
+CI                                 lock, design, bench, mutants and coverage of the
+                                   1.4 top and the 1.3 slice
+================================== =================================================
+
+12.6 CI and the sign-off targets
+--------------------------------
+
+CI runs the lock and design checks of every configuration, and the lock,
+design, bench, mutant and coverage checks of the current release, the 1.4
+top (``diveq_top_1_4``) and the 1.3 slice (``eq_slice_1_3``). It also runs
+the checks of the placed slice, the equivalence of the placed slice with
+its RTL, the early sign-off of both levels and the checks of the placed top.
+The bench, mutants and coverage of the earlier configurations, whose
+sources are frozen, are left to ``make signoff-all``, and so are the
+layouts after placement, the whole sign-off and the project's own checks.
+The CI summary names what it leaves out.
+
+``make signoff`` signs off the current release, the 1.3 slice and the 1.4
+top, and runs the checks of release 1.4 (section 12.5) with the spare
+report and its faults of release 1.3. ``make signoff-all`` signs off all
+eight configurations one at a time, each slice ahead of its top, and runs
+the own checks of every release, ``make eco-bench``, ``make bench-1_2``,
+``make bench-1_4`` and both lockstep checks.
+
+12.7 Not run
+------------
+
+The following were not run for release 1.4.
+
+* A two-MAC form of the new runs. ``make bench-macs2-1_2`` runs on the RTL
+  of release 1.2 only.
+* A lockstep check of the netlists, of scan mode or of any ``CTRL`` value
+  with bits 2 to 5 set. The new function rests on the bench and on the
+  sign-off's equivalence checks.
+* The count probe of section 9 on the 1.4 RTL. It runs in ``make
+  eco-bench`` on the RTL of release 1.1.
+* The reset probe's mutant on the 1.4 RTL. ``make bench-1_2-probe-mutant``
+  shows the probe failing on the 1.2 RTL, whose slice release 1.4 keeps,
+  and neither sign-off target runs it.
+* A ``CTRL`` write at the evaluation where the order of a lockout or
+  preferred-branch change and a start is free (Interface, section 5).

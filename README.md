@@ -151,7 +151,7 @@ Open, and listed in the records:
   like a clear one edge later; only the count probe on the RTL checks that
   rule.
 * Mutant survivors are argued from the RTL in `doc/verification.rst`,
-  sections 8 to 10, none proved formally. Survivor 30 of the 1.2 and 1.3
+  sections 8 to 10 and 12, none proved formally. Survivor 30 of the 1.2, 1.3 and 1.4
   tops (an accumulator bank of one slice without reset) escapes the bench;
   a reset probe in `make bench-1_2` catches it, but the sign-off's figure
   counts its own bench only.
