@@ -57,7 +57,7 @@ release 1.3, which is what `make handoff` hands off.
 | Slice sign-off, release 1.3 | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared | m08, ff87bc8 | met |
 | Top sign-off, release 1.4 | SIGNOFF PASS | SIGNOFF PASS, record compared | m08, ff87bc8 | met |
 | Levels of 1.0 to 1.3 | SIGNOFF PASS, figures reproduced | SIGNOFF PASS for all seven, each record compared | m08, ff87bc8 | met |
-| CI | under 25 minutes with the 1.4 configuration | CI_FIGURE | CI_RUN | CI_STATE |
+| CI | under 25 minutes with the 1.4 configuration | 14 steps in 12.5 minutes (748 s) in a clean clone, beside the closing run; bench, mutants and coverage of the 1.4 top (437 s) and the 1.3 slice (229 s), lock and design of the other six configurations | CI of ff87bc8 | met |
 | Spare cells, amount | about 2 to 3% of each level's placed cells | slice 598 (3.0% of 20,103), top 578 (2.8% of 20,305) | m07, dddb5ec | met |
 | Spare cells, reach | every register within a stated reach | nearest island at most 248 um (slice) and 223 um (top), limit 300 um | f02, 40c4d78 | met |
 | Starting utilization | 52%, within one point | slice 52.7%, top 52.2% of the strip (placement of 1.3, kept) | m07, dddb5ec | met |
@@ -95,7 +95,7 @@ every top, as did the spare reports and their faults, the mask list and
 its fault, the held-wire check and its fault, `eco-bench`, `bench-1_2`,
 `bench-1_4` and both lockstep checks. `signoff run --release` passed for
 the 1.4 top on m08's databases. CI passed in a clean clone of ff87bc8
-(CI_SENTENCE). No item is listed as pending, for the sign-off or for the
+(14 steps, 12.5 minutes, run beside the closing run; 28.3 minutes before the split of finding F8). No item is listed as pending, for the sign-off or for the
 bench.
 
 Release 1.4 (`doc/release_1.4.rst`, records `runs/e02`, `runs/e03`) adds
