@@ -51,13 +51,29 @@ The changes, each in a run record:
 
 The closing run is m08.
 
-CLOSING RUN PARAGRAPH
+Run m08 is a clean ``make -k signoff-all`` of commit f25398b, whose
+sources are those of ff87bc8, in a work tree with an empty build folder.
+It took 112 minutes and gave ``SIGNOFF PASS`` for all eight
+configurations, each comparing its figures with the rows recorded before:
+the 1.0 slice and top, the ECO top of 1.1, the slices and tops of 1.2 and
+1.3, and the 1.4 top (32 checks, 22 of 22 figures compared with the
+development run of run e03). Every routed DEF came out byte for byte as
+before, the 1.4 top's included. The own checks passed on every top, as did
+the spare reports, the mask list, the held-wire check (each also seen to
+fail on its fault), ``make eco-bench``, ``make bench-1_2``, ``make
+bench-1_4`` and both lockstep checks, whose mutant was caught. ``signoff
+run --release`` of ``diveq_top_1_4`` on m08's databases gave ``SIGNOFF
+PASS``, and ``make handoff`` wrote the views of release 1.4 with a
+manifest that names commit f25398b and a clean work tree. CI of f25398b
+passed in a clean clone, 14 steps in 11.7 minutes. The record is
+``runs/m08_closing_run_1_4.rst``.
 
-The main figures of the 1.4 top in the development run of run e03 are
-listed in the following table beside those of the 1.3 top in run m07.
+The main figures of the 1.4 top in run m08 are listed in the following
+table beside those of the 1.3 top in run m07; the development run of run
+e03 gave the same figures.
 
 ===================================== ================= =================
-Figure                                Top 1.3 (m07)     Top 1.4
+Figure                                Top 1.3 (m07)     Top 1.4 (m08)
 ===================================== ================= =================
 setup slack, slow (ns)                +0.401            +0.083
 hold slack (ns)                       +0.069            +0.069

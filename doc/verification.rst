@@ -834,7 +834,8 @@ of both clocks, as the check of section 10 does. It runs the 13 earlier runs (th
 ``qam``) from ``tests/cases_1_4``. The copy's design ID is set to 0xD1E1,
 so reads of ``ID`` are compared too. The check fails on a missing run, on a
 control line that it cannot parse and on any ``CTRL`` write with bits 2 to
-5 set. Beside the development run of run e03 it compared 830,441
+5 set. In the closing run m08, as beside the development run of run e03,
+it compared 830,441
 ``core_clk`` and 155,711 ``ring_clk`` edges at the top and as many in each
 slice over the 13 runs, with no difference.
 
@@ -849,7 +850,8 @@ leaves scan mode out and shows equality on the inputs of these runs only.
 
 The sign-off's mutant check of the 1.4 top draws its mutants from the RTL
 of the top and its slices and runs the twelve runs and the extra bench on
-each. In the development run of run e03 it caught 28 of 30 (93.3%, bar
+each. In the closing run m08, as in the development run of run e03, it
+caught 28 of 30 (93.3%, bar
 85%) and 17 of 20 control mutants (85.0%, bar 70%), and the twelve runs
 alone give the same figures. It set aside mutants 0 and 13 and control
 mutants 94 and 100 by its rule on idle RAM pins, unused reads, word order

@@ -55,3 +55,4 @@ e02,2d2fdd4,diveq_top,metal-only plan,0.333,0.000,,,,,,"timing plan of the relea
 e03-A2,2d2fdd4,diveq_top,metal-only route,-0.362,-3.888,0.090,,0,,,"new functions at seven nets, function synthesized with only the rewired nets late, spares by wire length: 22 endpoints fail on both start paths"
 e03-A3,2d2fdd4,diveq_top,metal-only route,0.283,0.000,0.090,,0,,,"budget from the routed top's arrival times, spares chosen by slack: timing met, equivalence fails on 39 registers (a select net matched by signature only; spare outputs not named)"
 e03-A4,2d2fdd4,diveq_top,metal-only signoff,0.083,0.000,0.069,,0,,,"every match proved, spare outputs named: sign-off passes all but the nets_rerouted goal (110 against 102, now 110); 44 spares, 0 cells added, removed, moved or resized, 110 nets rerouted, no other net moved; figures recorded; power 161.09 mW"
+m08,f25398b,all,make signoff-all,0.083,0.000,0.069,116,0,,,"closing run of release 1.4: clean make -k signoff-all; SIGNOFF PASS for eq_slice (30), diveq_top 1.0 (31), ECO top (32), eq_slice_1_2 (31), diveq_top_1_2 (32), eq_slice_1_3 (31), diveq_top_1_3 (32) and diveq_top_1_4 (32), every record compared; DEFs equal to m07 and, for 1.4, to the development run of e03; own checks, spare reports, mask list, held wires, each with its fault, eco-bench, bench-1_2, bench-1_4 and both lockstep checks pass; power 35.42 and 161.09 mW; 112 minutes"

@@ -23,7 +23,8 @@ releases 1.3 and 1.4 against the figure measured last, with the run that
 measured it and the commit the run was made from. Run records are in
 `runs/`; the sign-off command's own figures are in `runs/signoff.csv`. Run
 m08 is the closing run of release 1.4: a clean `make -k signoff-all` of
-commit ff87bc8, which rebuilt every level of releases 1.0 to 1.3, patched
+commit f25398b (the sources of ff87bc8; the later commits change documents
+only), which rebuilt every level of releases 1.0 to 1.3, patched
 the routed top with the ECO of release 1.1 and with the metal-only change
 of release 1.4, and signed off all eight configurations, each comparing its
 figures with those recorded before (the 1.4 top's in the development run of
@@ -32,38 +33,38 @@ release 1.3, which is what `make handoff` hands off.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Metal-only change of 1.4 | base layers and clock tree kept; TopVia2 and TopMetal2 kept; 0 cells added, removed, moved, resized | `frozen` passes with ports, pins, pin order, outline, base layers, placement, clock tree and both layers kept; 0, 0, 0, 0 | m08, ff87bc8 | met |
-| Nets rerouted | the change's own count, no other net | 110 (58 rewired, 44 new, 8 spare outputs renamed), goal 110; no net with unchanged pins and no clock net moved (`check-held-wires`) | m08, ff87bc8 | met |
-| Masks of the change | list the masks that change; none outside metal and via | 11: Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1; TopVia2, TopMetal2 and every base layer unchanged (`mask-list`, which fails on an Activ or GatPoly shape) | m08, ff87bc8 | met |
-| Spares of the change | within the plan | 44 of the top's 578 (42 mapped, 2 buffers), 0 gates freed; a second change of this size within reach would be short of `ring_clk` flip-flops (2 of 6 left) | m08, ff87bc8 | met |
+| Metal-only change of 1.4 | base layers and clock tree kept; TopVia2 and TopMetal2 kept; 0 cells added, removed, moved, resized | `frozen` passes with ports, pins, pin order, outline, base layers, placement, clock tree and both layers kept; 0, 0, 0, 0 | m08, f25398b | met |
+| Nets rerouted | the change's own count, no other net | 110 (58 rewired, 44 new, 8 spare outputs renamed), goal 110; no net with unchanged pins and no clock net moved (`check-held-wires`) | m08, f25398b | met |
+| Masks of the change | list the masks that change; none outside metal and via | 11: Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1; TopVia2, TopMetal2 and every base layer unchanged (`mask-list`, which fails on an Activ or GatPoly shape) | m08, f25398b | met |
+| Spares of the change | within the plan | 44 of the top's 578 (42 mapped, 2 buffers), 0 gates freed; a second change of this size within reach would be short of `ring_clk` flip-flops (2 of 6 left) | m08, f25398b | met |
 | Global routing of the change | the change's own routes add no overflow | the incremental global route of the changed nets ended without overflow and wrote no congestion report; the base layers' figures stay those of 1.3 (slice 1 edge, top 116 edges) | e03, ff87bc8 | met for the change; 1.3's open |
-| Workload power, slice | at most 37.6 mW | 35.42 mW (release 1.3 slice) | m08, ff87bc8 | met |
-| Workload power, top | at most 172.8 mW | 161.09 mW (1.3: 161.09 mW) | m08, ff87bc8 | met |
-| Core clock setup, slow corner | 7.5 ns, 0.25 ns uncertainty, 5% OCV | slice +0.322 ns, top +0.083 ns (1.3: +0.401 ns); flat across both levels +0.083 ns, on a start path of carrier 1 that the change lengthened | m08, ff87bc8 | met |
-| Core clock hold, slow and fast | 50 ps uncertainty | slice +0.082 ns, top +0.069 ns; flat +0.069 ns (fast) | m08, ff87bc8 | met |
-| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | m08, ff87bc8 | met |
-| West input, east output, ring ports | 3.0 ns, 3.4 ns, 20 ns | sign-off port budgets pass; port skew slice 0.108 ns, top 0.080 ns | m08, ff87bc8 | met |
-| Core clock insertion delay, flat | at most 5.1 ns | 3.223 to 3.715 ns (slow), extracted | m08, ff87bc8 | met |
-| Core clock skew, flat | at most 0.8 ns | 0.492 ns (slow), 0.210 ns (fast) | m08, ff87bc8 | met |
-| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.12%, top 0.46% | m08, ff87bc8 | met |
-| Decision loop | at most 13 cycles, all four slices | 6 cycles on every instance, routed netlists | m08, ff87bc8 | met |
-| Equal branch latencies | equal for all four slices | west port to slice 7 cycles, slice to combiner 1 cycle, all four, routed netlists | m08, ff87bc8 | met |
-| Sustained rate, slower carrier | at least 22.2 Mbaud (14.8 with two MACs) | 22,222 kbaud on RTL and every netlist | m08, ff87bc8 | met |
-| Forced switch | within 50,000 cycles, no lost, repeated or wrong symbol | 1,300 cycles (workload) on RTL and the routed netlists; at most 1,300 over all runs | m08, ff87bc8 | met |
-| Fade-triggered switch | within 50,000 cycles, no lost, repeated or wrong symbol | 2,459 cycles (workload); at most 6,617 over all runs; revertive switches in `revert` match every symbol | m08, ff87bc8 | met |
-| Full scan and clock gating | every flip-flop in a chain, the used spare flip-flops included | chains of 3,399, 3,403, 3,406, 3,400 and 872 shift through, the eight spare flip-flops that the change took included | m08, ff87bc8 | met |
-| Bench of release 1.4 | new runs revert, lockout, ident; every earlier run passes | 12 sign-off runs and 4 extra runs pass on RTL, synthesized and routed netlists; lockstep against 1.3 with bits 2 to 5 at 0: 13 runs, 0 differences | m08, ff87bc8 | met |
-| Coverage and mutants, top 1.4 | sign-off bars | lines 99.7%, branches 98.6%; mutants 93.3% all, 85.0% control | m08, ff87bc8 | met |
-| Slice sign-off, release 1.3 | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared | m08, ff87bc8 | met |
-| Top sign-off, release 1.4 | SIGNOFF PASS | SIGNOFF PASS, record compared | m08, ff87bc8 | met |
-| Levels of 1.0 to 1.3 | SIGNOFF PASS, figures reproduced | SIGNOFF PASS for all seven, each record compared | m08, ff87bc8 | met |
-| CI | under 25 minutes with the 1.4 configuration | 14 steps in 12.5 minutes (748 s) in a clean clone, beside the closing run; bench, mutants and coverage of the 1.4 top (437 s) and the 1.3 slice (229 s), lock and design of the other six configurations | CI of ff87bc8 | met |
+| Workload power, slice | at most 37.6 mW | 35.42 mW (release 1.3 slice) | m08, f25398b | met |
+| Workload power, top | at most 172.8 mW | 161.09 mW (1.3: 161.09 mW) | m08, f25398b | met |
+| Core clock setup, slow corner | 7.5 ns, 0.25 ns uncertainty, 5% OCV | slice +0.322 ns, top +0.083 ns (1.3: +0.401 ns); flat across both levels +0.083 ns, on a start path of carrier 1 that the change lengthened | m08, f25398b | met |
+| Core clock hold, slow and fast | 50 ps uncertainty | slice +0.082 ns, top +0.069 ns; flat +0.069 ns (fast) | m08, f25398b | met |
+| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | m08, f25398b | met |
+| West input, east output, ring ports | 3.0 ns, 3.4 ns, 20 ns | sign-off port budgets pass; port skew slice 0.108 ns, top 0.080 ns | m08, f25398b | met |
+| Core clock insertion delay, flat | at most 5.1 ns | 3.223 to 3.715 ns (slow), extracted | m08, f25398b | met |
+| Core clock skew, flat | at most 0.8 ns | 0.492 ns (slow), 0.210 ns (fast) | m08, f25398b | met |
+| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.12%, top 0.46% | m08, f25398b | met |
+| Decision loop | at most 13 cycles, all four slices | 6 cycles on every instance, routed netlists | m08, f25398b | met |
+| Equal branch latencies | equal for all four slices | west port to slice 7 cycles, slice to combiner 1 cycle, all four, routed netlists | m08, f25398b | met |
+| Sustained rate, slower carrier | at least 22.2 Mbaud (14.8 with two MACs) | 22,222 kbaud on RTL and every netlist | m08, f25398b | met |
+| Forced switch | within 50,000 cycles, no lost, repeated or wrong symbol | 1,300 cycles (workload) on RTL and the routed netlists; at most 1,300 over all runs | m08, f25398b | met |
+| Fade-triggered switch | within 50,000 cycles, no lost, repeated or wrong symbol | 2,459 cycles (workload); at most 6,617 over all runs; revertive switches in `revert` match every symbol | m08, f25398b | met |
+| Full scan and clock gating | every flip-flop in a chain, the used spare flip-flops included | chains of 3,399, 3,403, 3,406, 3,400 and 872 shift through, the eight spare flip-flops that the change took included | m08, f25398b | met |
+| Bench of release 1.4 | new runs revert, lockout, ident; every earlier run passes | 12 sign-off runs and 4 extra runs pass on RTL, synthesized and routed netlists; lockstep against 1.3 with bits 2 to 5 at 0: 13 runs, 0 differences | m08, f25398b | met |
+| Coverage and mutants, top 1.4 | sign-off bars | lines 99.7%, branches 98.6% (by the own bench alone 99.6% and 98.4%); mutants 93.3% all, 85.0% control | m08, f25398b | met |
+| Slice sign-off, release 1.3 | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared | m08, f25398b | met |
+| Top sign-off, release 1.4 | SIGNOFF PASS | SIGNOFF PASS, record compared | m08, f25398b | met |
+| Levels of 1.0 to 1.3 | SIGNOFF PASS, figures reproduced | SIGNOFF PASS for all seven, each record compared | m08, f25398b | met |
+| CI | under 25 minutes with the 1.4 configuration | 14 steps in 11.7 minutes (703 s) in a clean clone with an empty HOME, beside the closing run; bench, mutants and coverage of the 1.4 top (416 s) and the 1.3 slice (212 s), lock and design of the other six configurations | CI of f25398b | met |
 | Spare cells, amount | about 2 to 3% of each level's placed cells | slice 598 (3.0% of 20,103), top 578 (2.8% of 20,305) | m07, dddb5ec | met |
 | Spare cells, reach | every register within a stated reach | nearest island at most 248 um (slice) and 223 um (top), limit 300 um | f02, 40c4d78 | met |
 | Starting utilization | 52%, within one point | slice 52.7%, top 52.2% of the strip (placement of 1.3, kept) | m07, dddb5ec | met |
-| Die area | slice at most 827,000 um2, top at most 4,540,000 um2 | 814,912 and 4,452,519 um2 | m08, ff87bc8 | met |
+| Die area | slice at most 827,000 um2, top at most 4,540,000 um2 | 814,912 and 4,452,519 um2 | m08, f25398b | met |
 | Outline, channels | about 2:1, at most 2.25; channels at most 30 um | 2.10; 29.76 and 30.00 um | m07, dddb5ec | met |
-| Size | about 85,000 standard cells and 20 SRAMs, as placed | synthesized: slice 16,183, top 14,385 (1.4), whole 79,117; placed: slice 20,967, top 20,798, whole 104,666 with 2,970 spare cells; 20 SRAMs | m08, ff87bc8 | 23% above, not padded or cut |
+| Size | about 85,000 standard cells and 20 SRAMs, as placed | synthesized: slice 16,183, top 14,385 (1.4), whole 79,117; placed: slice 20,967, top 20,798, whole 104,666 with 2,970 spare cells; 20 SRAMs | m08, f25398b | 23% above, not padded or cut |
 
 ## Releases
 
@@ -75,27 +76,27 @@ Releases are named by commit.
 | 1.1 | 233c1e5 | m05, a clean `make -k signoff` of b0f0ce7 (RTL of 8a2c636 with the ECO's patch) | `doc/release_1.1.rst` |
 | 1.2 | 2630747 | m06, a clean `make -k signoff` of 821c23c (RTL of 8a2c636 with the patches of 1.1 and 1.2) | `doc/release_1.2.rst` |
 | 1.3 | c0ef144 | m07, a clean `make -k signoff` of dddb5ec (RTL of 1.2, spare cells in both levels) | `doc/release_1.3.rst` |
-| 1.4 | RELEASE_COMMIT | m08, a clean `make -k signoff-all` of ff87bc8 (RTL of 1.2 with the patch of 1.4; metal-only change of the 1.3 top) | `doc/release_1.4.rst` |
+| 1.4 | RELEASE_COMMIT | m08, a clean `make -k signoff-all` of f25398b (RTL of 1.2 with the patch of 1.4; metal-only change of the 1.3 top) | `doc/release_1.4.rst` |
 
 Releases 1.0 to 1.3 were closed by `make -k signoff`, which then signed
 off every configuration. From release 1.4 on, `make -k signoff` signs off
 the current release only (the 1.3 slice and the 1.4 top, with their own
 checks), and `make -k signoff-all` signs off all eight configurations of
 every release with every own check; release 1.4 was closed by one clean
-`make -k signoff-all` (run m08, M08_MINUTES minutes).
+`make -k signoff-all` (run m08, 112 minutes).
 
 ## What is closed and what is open
 
 Release 1.4 is signed off. One clean `make -k signoff-all` of commit
-ff87bc8 (run m08) gave `SIGNOFF PASS` for all eight configurations: the
+f25398b (run m08) gave `SIGNOFF PASS` for all eight configurations: the
 slice and top of release 1.0, the ECO top of release 1.1, the slices and
 tops of releases 1.2 and 1.3, and the top of release 1.4, each comparing
 its figures with those recorded before. The project's own checks passed on
 every top, as did the spare reports and their faults, the mask list and
 its fault, the held-wire check and its fault, `eco-bench`, `bench-1_2`,
 `bench-1_4` and both lockstep checks. `signoff run --release` passed for
-the 1.4 top on m08's databases. CI passed in a clean clone of ff87bc8
-(14 steps, 12.5 minutes, run beside the closing run; 28.3 minutes before the split of finding F8). No item is listed as pending, for the sign-off or for the
+the 1.4 top on m08's databases. CI passed in a clean clone of f25398b
+(14 steps, 11.7 minutes, run beside the closing run; 28.3 minutes before the split of finding F8). No item is listed as pending, for the sign-off or for the
 bench.
 
 Release 1.4 (`doc/release_1.4.rst`, records `runs/e02`, `runs/e03`) adds
