@@ -1,0 +1,142 @@
+# ============================================================================
+# controller.py : per-carrier switch controller
+# ============================================================================
+
+from . import readings
+from .decision import AmbiguityError
+
+CROSSFADE_END = 64
+TIMEOUT_GUARD = 1000
+
+
+class SwitchController:
+    def __init__(self, active, params, carrier=0):
+        self.params = params
+        self.carrier = carrier
+        self.active = active
+        self.k = 0
+        self.start_symbol = None
+        self.fade_by_symbol = {}
+        self.fade = False
+        self.held = None
+        self.last_swap = 0
+        self.request = None
+        self.dropped = False
+        self.switches = 0
+        self.swap_cycles = []
+        self.decided_fade = False
+        self.blocked = []
+        self.locked = []
+        self.events = []
+        self.states = []
+
+    # ------------------------------------------------------------------------
+    # State for the next symbol
+    # ------------------------------------------------------------------------
+
+    @property
+    def next_active(self):
+        return self.active ^ 1 if self.k == CROSSFADE_END else self.active
+
+    @property
+    def running(self):
+        """Crossfade in progress or decided, seen between two symbols."""
+        return 0 < self.k < CROSSFADE_END or self.start_symbol is not None
+
+    def begin(self, t):
+        if self.k == CROSSFADE_END:
+            self.active ^= 1
+            self.k = 0
+            self.switches += 1
+            self.last_swap = t
+            self.events.append(("swap", t))
+        elif self.k:
+            self.k += 1
+        elif self.start_symbol == t:
+            self.k = 1
+            self.start_symbol = None
+        self.fade, evaluated_standby = self.fade_by_symbol.pop(t, (False, None))
+        self.held = None
+        if self.fade:
+            self.held = self.active ^ 1
+            if readings.FADE_HOLD == "evaluation":
+                self.held = evaluated_standby
+        return self.active, self.k, self.fade
+
+    # ------------------------------------------------------------------------
+    # Evaluation after symbol t
+    # ------------------------------------------------------------------------
+
+    def evaluate(self, t, figure_active, figure_standby, config, cycle):
+        fade = figure_active > config.fade_threshold
+        converged = figure_standby < config.converged_threshold
+        margin = figure_standby + config.hysteresis < figure_active
+        holdoff = t - self.last_swap + 1 >= 16 * config.holdoff
+        busy = self.k != 0 or self.start_symbol is not None
+
+        self.expire(cycle, starting=converged and not busy)
+        forced = self.request is not None and converged
+        faded = fade and converged and margin and holdoff
+        if fade and converged and margin and not holdoff:
+            self.blocked.append(t)
+
+        # Lockout holds back the automatic starts, never a forced one. The
+        # revertive start needs the preferred branch, then standby, converged.
+        lockout = config.lockout(self.carrier)
+        if faded and lockout and not busy:
+            self.locked.append(t)
+        faded = faded and not lockout
+        reverting = (config.revertive(self.carrier) and not lockout and holdoff and converged
+                     and self.active != config.preferred(self.carrier))
+
+        if not busy and (forced or faded or reverting):
+            kind = "forced" if forced else "fade" if faded else "revert"
+            self.start_symbol = t + 2
+            self.events.append(("start", t + 2, kind, cycle))
+            self.request = None
+
+        # The roles swap, and the count rises, at the evaluation of the symbol
+        # with k = 64.
+        if self.k == CROSSFADE_END:
+            self.swap_cycles.append(cycle)
+
+        self.fade_by_symbol[t + 2] = (fade, self.active ^ 1)
+        self.decided_fade = fade
+        self.states.append(self.status_bits())
+
+    # ------------------------------------------------------------------------
+    # Forced requests
+    # ------------------------------------------------------------------------
+
+    def force(self, cycle):
+        self.expire(cycle, starting=False)
+        if self.start_symbol is not None or self.k == CROSSFADE_END:
+            raise AmbiguityError("FORCE between a start decision and the crossfade edge")
+        if self.k:
+            self.dropped = True
+            self.events.append(("dropped", cycle, "crossfade"))
+        elif self.request is None:
+            self.request = cycle
+            self.events.append(("request", cycle))
+
+    def expire(self, cycle, starting):
+        if self.request is None:
+            return
+        deadline = self.request + self.params.force_timeout
+        if starting and abs(cycle - deadline) < TIMEOUT_GUARD:
+            raise AmbiguityError("forced switch could start at FORCE_TIMEOUT")
+        if cycle >= deadline:
+            self.request = None
+            self.dropped = True
+            self.events.append(("dropped", deadline, "timeout"))
+
+    def check_read(self, cycle):
+        if self.request is not None:
+            deadline = self.request + self.params.force_timeout
+            if abs(cycle - deadline) < TIMEOUT_GUARD:
+                raise AmbiguityError("STATUS read too close to FORCE_TIMEOUT")
+        self.expire(cycle, starting=False)
+
+    def status_bits(self):
+        return (self.next_active, self.running, self.decided_fade, self.request is not None,
+                self.switches)

@@ -1,0 +1,86 @@
+# ============================================================================
+# feeder.py : deskew FIFOs and the feeder of one carrier
+# ============================================================================
+
+FIFO_DEPTH = 256
+WRITE_LATENCY = 4
+
+
+class Feeder:
+    """Pointers and data are exact; the cycle at which a symbol leaves is an estimate."""
+
+    def __init__(self, delays, params, release_cycle):
+        self.params = params
+        self.samples = ([], [])
+        self.write_cycles = ([], [])
+        self.delays = list(delays)
+        self.slips = 0
+        self.pointers = [0, 0]
+        self._load_pointers()
+        self.started = False
+        self.start_cycle = release_cycle + params.feed_start + WRITE_LATENCY
+        self.last_send = None
+        self.overrun = [False, False]
+        self.peak_occupancy = [0, 0]
+        self.pending_delays = [None, None]
+
+    def _load_pointers(self):
+        common = max(self.delays)
+        self.pointers = [common - delay + self.slips for delay in self.delays]
+
+    # ------------------------------------------------------------------------
+    # FIFO writes
+    # ------------------------------------------------------------------------
+
+    def write(self, antenna, sample, cycle):
+        occupancy = len(self.samples[antenna]) - self.pointers[antenna]
+        if occupancy >= FIFO_DEPTH:
+            self.overrun[antenna] = True
+        self.peak_occupancy[antenna] = max(self.peak_occupancy[antenna], occupancy + 1)
+        self.samples[antenna].append(sample)
+        self.write_cycles[antenna].append(cycle + WRITE_LATENCY)
+
+    # ------------------------------------------------------------------------
+    # Pointer changes
+    # ------------------------------------------------------------------------
+
+    def slip(self):
+        self.slips += 1
+        self.pointers = [pointer + 1 for pointer in self.pointers]
+
+    def load_delay(self, antenna, delay):
+        """Delay taken before the first symbol after core reset."""
+        self.delays[antenna] = delay
+        self._load_pointers()
+
+    def change_delay(self, antenna, delay):
+        pointer = self.pointers[antenna] + self.delays[antenna] - delay
+        if pointer < 0 or len(self.samples[antenna]) - pointer > FIFO_DEPTH:
+            raise ValueError("new delay points outside the samples held in the FIFO")
+        self.pointers[antenna] = pointer
+        self.delays[antenna] = delay
+
+    # ------------------------------------------------------------------------
+    # Symbols
+    # ------------------------------------------------------------------------
+
+    def ready_cycle(self):
+        latest = self.start_cycle
+        for antenna in (0, 1):
+            pointer = self.pointers[antenna]
+            if len(self.samples[antenna]) < pointer + 2:
+                return None
+            latest = max(latest, self.write_cycles[antenna][pointer + 1] + 1)
+        if self.last_send is not None:
+            latest = max(latest, self.last_send + self.params.steps)
+        return latest
+
+    def take(self, cycle):
+        pairs = []
+        for antenna in (0, 1):
+            pointer = self.pointers[antenna]
+            pairs.append((self.samples[antenna][pointer], self.samples[antenna][pointer + 1]))
+            self.pointers[antenna] += 2
+        self.started = True
+        self.last_send = cycle
+        return pairs
