@@ -445,3 +445,94 @@ standby (release 1.4)                     and the branch's average restarts at f
                                           from before the restart, and its crossfade runs to
                                           its end.
 ========================================= ===================================================
+
+6. Release 2.0
+==============
+
+Release 2.0 keeps every port, feedthrough and register of release 1.4. The
+core clock runs at 6.666 ns (Specification, section 12).
+
+6.1 Timing at the ports
+-----------------------
+
+The relations of section 3 become those of the following table in release
+2.0.
+
+==================================================== ===================================
+Relation                                             Cycles
+==================================================== ===================================
+``eq_valid`` after the ``smp_valid`` of its symbol   2 to 7 + 10 (aligned to the round)
+``dec_valid`` at the slice after its ``eq_valid``    LOOP_LATENCY - 2 = 5
+``sym<c>_valid`` after the combiner's inputs         4
+slice output to combiner input register              1
+==================================================== ===================================
+
+6.2 Registers
+-------------
+
+The registers that change are listed in the following table. All others are
+as in section 4.
+
+====== ============ ==== =========== ===========================================================
+Addr   Name         Type Reset       Fields
+====== ============ ==== =========== ===========================================================
+0x00   ID (top)     R    0xD200      design identifier of release 2.0
+0x04   DESKEW0      RW   0x0000      [8:0] D of branch 0, 0 to 509; 510 and 511 are written
+                                     as 509
+0x05   DESKEW1      RW   0x0000      [8:0] D of branch 1
+0x06   DESKEW2      RW   0x0000      [8:0] D of branch 2
+0x07   DESKEW3      RW   0x0000      [8:0] D of branch 3
+0x00   ID (slice)   R    0xE200      slice identifier of release 2.0
+0x02   EPOCH        RW   0x0100      [11:0] epoch length E in symbols; values below 10 are
+                                     written as 10
+====== ============ ==== =========== ===========================================================
+
+6.3 Requests on one resource
+----------------------------
+
+The following table adds the cases where the FIFO's two-cycle read, its
+depth or the latencies of release 2.0 meet another request. The cases of
+section 5 hold as before.
+
+========================================= ===================================================
+Requests                                  Outcome
+========================================= ===================================================
+SLIP and a pair read in flight            A slip never falls between the two reads of a
+                                          pair. It is applied before the next symbol, whose
+                                          reads start from the advanced pointers.
+delay change in the cycle in which a      The change goes first. The symbol's reads are
+symbol is due                             issued in the next free cycle, from the new
+                                          pointer, and the symbol costs that slot.
+delay change in the cycle of a pair's     The change is applied only after the pair's
+second read                               second read has been issued, before the next
+                                          symbol. The pair in flight is sent as read.
+write that reaches a word not yet read    The word is written and the branch's overrun flag
+or whose read is in flight                is set (sticky until ``CLEAR`` bit 0). Samples of
+                                          that branch may be wrong until the delay and the
+                                          arrival skew are brought back within the range.
+``D`` at 509 on one branch, 0 on the      The feeder starts once the later branch has 511
+other                                     samples, and sends aligned pairs from then on.
+                                          No overrun is flagged while the arrival skew is 0.
+                                          A change to 509 that costs a symbol slot keeps
+                                          every read two edges clear of the write to its
+                                          word (Specification, section 12.2).
+core reset with reads in flight           Reads in flight are lost with the feeder's state.
+                                          The read registers clear, the FIFO counters
+                                          restart at 0, and the feeder starts again after
+                                          ``FEED_START`` cycles and ``D + 2`` writes on both
+                                          branches, so no unwritten word is read.
+ring reset with reads in flight           The reads complete and the feeder keeps running.
+                                          ``DESKEW`` returns to 0 in the ring, and the core
+                                          applies the new delay to the standby branch as any
+                                          other change.
+``EPOCH`` of 10 with ``SNAP`` armed        Each epoch's update and copy end before the swap,
+                                          10 symbols after the epoch's last symbol, so every
+                                          epoch swaps the banks and takes a snapshot while
+                                          armed. No bank SRAM takes a read and a write in one
+                                          cycle (Specification, section 12.4).
+``EPOCH`` below 10                        Counts as 10, as in section 4.2.
+``FORCE`` and the n + 3 rule              A start decided after symbol n applies k = 1 to
+                                          symbol n + 3. A ``FORCE`` that reaches the core in
+                                          the cycle of a starting evaluation is taken by that
+                                          crossfade, as in section 5.
+========================================= ===================================================

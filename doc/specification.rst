@@ -787,3 +787,253 @@ chain of that clock. It loads 0 at every clock edge in functional mode and
 shifts as any other flip-flop in scan mode. The chain lengths of release 1.3
 include the spare flip-flops (Integration Notes). No port, register or
 function of release 1.2 changes.
+
+12. Release 2.0
+===============
+
+Release 2.0 is the 25 Mbaud speed grade, for wider channels. The core clock
+runs at 150 MHz (6.666 ns, rounded down to the picosecond) and each carrier
+carries 25.0 Mbaud at six cycles per symbol. The function is that of release
+1.4, with the switch counts of 1.1, the power recovery of 1.2 and the
+revertive switching and lockout of 1.4. The sources of release 2.0 are a tree
+of their own (``release_2_0/``), started from the sources of release 1.4 and
+pipelined for the shorter period. Sections 1 to 11 hold for release 2.0
+except where this section says otherwise.
+
+12.1 Changes
+------------
+
+The items that change are listed in the following table.
+
+============================ =============================== ======================================
+Item                         Release 1.4                     Release 2.0
+============================ =============================== ======================================
+``core_clk`` in ``func``     7.5 ns                          6.666 ns
+rate per carrier             22.2 Mbaud                      25.0 Mbaud
+samples per branch           44.4 Msample/s                  50.0 Msample/s
+MACS                         3 (2 allowed)                   3 only; two MACs would give 16.7 Mbaud
+deskew memory                RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+``D``                        0 to 254, ``DESKEW<b>`` [7:0]   0 to 509, ``DESKEW<b>`` [8:0]
+5.7 us of differential path  254 samples                     285 samples
+FIFO read                    one cycle                       two cycles (section 12.2)
+filter pipeline              9 cycles                        10 cycles (section 12.3)
+LOOP_LATENCY                 6                               7
+evaluation applies from      symbol n + 2                    symbol n + 3 (section 12.5)
+GRAD_DELAY                   4                               5
+sample history               26 samples                      28 samples
+SWAP_SYMBOLS, shortest epoch 9                               10
+FORCE_TIMEOUT                49,500 cycles                   49,488 cycles
+``ID`` of the top            0xD1E1                          0xD200
+``ID`` of the slice          0xE051                          0xE200
+============================ =============================== ======================================
+
+The number of SRAMs (20), the ports, the ring registers other than
+``DESKEW<b>`` and ``ID``, and the modes are unchanged.
+
+12.2 Deskew FIFO
+----------------
+
+Each branch writes into a two-port 512x32 SRAM at ``W_b mod 512`` and is read
+at ``R_b mod 512`` as in section 6. At the slow corner the macro's
+clock-to-output is 6.56 ns, or 6.89 ns with the 5% late derate, which is more
+than one period. A read is therefore a two-cycle path, under the following
+rules:
+
+- A read enable on port B is never followed by another in the next cycle.
+  Address and enable come straight from registers.
+- The read register loads the macro's read data at the second rising edge
+  after the edge at which the macro takes the read, and at no other edge.
+- Port A never writes a word at either of the two edges after port B has
+  started to read it.
+
+The feeder reads sample ``R_b`` at one edge and ``R_b + 1`` two edges later,
+and sends the pair to both slices of the carrier in the same cycle, as in
+section 6.2. The two reads of a symbol take four cycles, and a symbol takes
+six.
+
+The third rule bounds the delay. With ``W_b - R_b`` at most 511 when sample
+``R_b`` is read, the word of ``R_b`` is written again only by sample
+``R_b + 512``. A delay change that costs a symbol slot leaves the oldest
+word to be read one pair later, two edges after its slot, so one more sample
+must be held back. ``D`` is therefore at most 509, one less than the rule of
+section 6.1 would give at 512 words, and 5.7 us (285 samples at 50.0
+Msample/s) lies well inside the range. A value above 509 written to
+``DESKEW<b>`` is taken as 509.
+
+A write that would reach a word not yet read, or one whose read is in
+flight, sets the branch's overrun flag. This happens when ``W_b - R_b``
+reaches 510 at a write. The delay and the arrival skew between the two
+branches of a carrier must together stay below 510 samples.
+
+12.3 Latency
+------------
+
+The decision loop is given in the following table, with the edge of each
+register counted from the edge at which the slice's filter output register
+takes the output of symbol n (edge 0).
+
+==================================================== ======= ======
+Segment                                              Cycles  Edge
+==================================================== ======= ======
+filter output register to combiner input register    1       1
+combiner product register                            1       2
+combiner sum register                                1       3
+combiner round and saturate register (soft symbol)   1       4
+slicer decision register                             1       5
+decision register to slice decision input register   1       6
+slice decision input register to error register      1       7
+LOOP_LATENCY (limit 13)                              7
+==================================================== ======= ======
+
+The round and saturate stage of the combiner is new in release 2.0. The
+soft symbol leaves on the east edge from it, through the same east stations
+as before. The filter takes 10 cycles from the start of a round (step 0) to
+its output register, one more than in release 1.4, because each lane
+multiplies in two register stages: partial products first, then the
+product.
+
+The switch evaluation path runs from the slice's filter output register
+through the carrier's decision, the MSE monitor and the controller's
+condition register to its state register. Its edges are given in the
+following table.
+
+==================================================== ======
+Register                                             Edge
+==================================================== ======
+slicer decision register                             5
+MSE average of branch 0 (branch 1 one cycle later)   10
+controller condition register (new in release 2.0)   12
+controller state register                            13
+limit: the combiner samples the state for n + 3      19
+==================================================== ======
+
+The state decided after symbol n must be registered at or before edge 18.
+Every latency that the RTL and the model use, and every constant derived
+from one, is taken from these tables and is not written as a literal.
+
+The sample paths from the west ports to each slice and from each slice to
+its combiner keep the same number of register stages for all four slices, as
+in release 1.4.
+
+12.4 Error, gradient and bank swap
+----------------------------------
+
+The error of symbol j is in the error register at most ``10 + 13 = 23``
+cycles after the round of j starts (filter pipeline, loop at its limit). The
+LMS takes the sign of a symbol two cycles before the round that adds its
+gradient starts, so the round of ``j + GRAD_DELAY`` must start at least 25
+cycles after that of j::
+
+    GRAD_DELAY = ceil((10 + 13 + 2) / STEPS) = ceil(25 / 6) = 5
+
+The sample history holds ``18 + 2 x GRAD_DELAY = 28`` samples. GRAD_DELAY
+is derived from the loop limit, not from LOOP_LATENCY, so a station added to
+the decision bus up to the limit changes no other number.
+
+The update of an epoch whose last symbol is J is formed in the round of
+``J + GRAD_DELAY + 1 = J + 6``. In release 2.0 each new tap passes a write
+register before it is written into the idle bank, so the write of a word
+lands one cycle after its step and the last write falls in the first cycle
+of round ``J + 7``. A snapshot copy starts in the cycle after the last
+update write and never in its cycle, so no bank SRAM takes a read and a
+write in one cycle. The copy takes 12 cycles and ends in the first cycle of
+round ``J + 9``. The first round whose tap prefetch comes after the copy is
+``J + 10``::
+
+    SWAP_SYMBOLS = GRAD_DELAY + 5 = 10
+
+The shortest epoch that the ring accepts is therefore 10 symbols, and an
+``EPOCH`` value below 10 counts as 10.
+
+12.5 Switch timing
+------------------
+
+Every new stage of the combiner and the slicer lies on the switch
+evaluation path, because the monitors measure against the decision, and the
+controller's start conditions take a register stage of their own at 6.666
+ns. In release 1.4 the path already used edge 11 of the 12 that the rule of
+section 7.1 allows. In release 2.0 all that an evaluation after symbol n
+decides (start of a crossfade, fade state, adaptation hold) therefore
+applies from symbol ``n + 3`` on (APPLY_SYMBOLS = 3), and the controller
+selects among its last three evaluated states for the combiner, where
+release 1.4 selected among two. Every rule of section 7 that counts from an
+evaluation moves by one symbol with it:
+
+- A crossfade started by the evaluation after symbol n applies k = 1 to
+  symbol ``n + 3`` and k = 64 to symbol ``n + 66``. The evaluation after
+  symbol ``n + 65`` swaps the roles, so from symbol ``n + 67`` the roles are
+  swapped and k is 0.
+- The evaluation after symbol ``n + 66`` still takes k = 64, and the next
+  start can come at the evaluation after symbol ``n + 67``, so two starts on
+  one carrier are at least 67 symbols apart.
+- The fade state found after symbol n applies to the branch that is the
+  standby at symbol ``n + 3``.
+- A forced request waits at most FORCE_TIMEOUT cycles:
+  ``50,000 - 67 x 6 - 110 = 49,488``, where 110 cycles is the path from the
+  evaluation to the east port of release 2.0.
+
+The switch time of section 7.5 is derived again at six cycles per symbol,
+since release 2.0 has three MACs only. Its terms are listed in the following
+table.
+
+================================================ ============
+Term                                             Cycles
+================================================ ============
+rest of a running crossfade, 66 symbols x 6      396
+hold-off, 4,064 symbols x 6                      24,384
+settling, 0.693 (ln 2) x 2048 x 6                8,517
+start and crossfade, 67 x 6                      402
+pipeline to the east port                        50
+================================================ ============
+
+The worst case is::
+
+    max(396 + 24,384, 8,517) + 402 + 50 = 25,232 cycles
+
+which is within the specification's 50,000 cycles. The ring's limits on
+``HOLDOFF`` (254) and ``LEAK`` (11) are kept.
+
+12.6 Crossings at 6.666 ns
+--------------------------
+
+The ring-to-core crossings keep the scheme of section 8.2. A written value
+reaches the core's copy at the third or fourth core edge after the ring edge
+at which the busy flag falls, 93.3 to 106.7 ns after the ring edge that
+takes word 3. The bits of a held word must reach the core within one core
+period of each other, so the constraints bound every path between the two
+clocks by the ``core_clk`` period of the mode, 6.666 ns in ``func``.
+
+12.7 Verification hooks
+-----------------------
+
+The bench's assertions observe the following signals of the RTL. Each is an
+ordinary signal of the design and carries no logic of its own.
+
+=============================================== ====================================================
+Signal                                          Meaning
+=============================================== ====================================================
+``sram_2p_512x32`` ports ``read_enable``,       port B and port A requests of each deskew FIFO
+``read_addr``, ``write_enable``, ``write_addr``
+``top_fifo_read.read_load``                     high in the cycles whose closing edge loads the
+                                                read register
+``u_switch_ctrl.evaluate[c]``                   the closing edge registers carrier c's evaluation
+                                                of its next symbol
+``u_switch_ctrl.arrive[c]``                     the closing edge makes the combiner sample carrier
+                                                c's state for its next symbol
+``u_lms.sign_pop``, ``u_lms.sign_count``        a sign is taken, and the entries of the sign queue
+``u_taps.sram_read[m]``, ``u_taps.sram_write[m]`` read and write requests of bank SRAM m (0
+                                                ``u_bank0_a``, 1 ``u_bank0_b``, 2 ``u_bank1_a``, 3
+                                                ``u_bank1_b``)
+=============================================== ====================================================
+
+The top's parameter DECISION_PAD (default 0) adds register stages on the
+decision bus between the slicer and the slices and gives the slices
+``LOOP_LATENCY = 7 + DECISION_PAD``. At 0 it adds no cell. The bench uses 6
+to run the loop at its 13-cycle limit.
+
+12.8 Power
+----------
+
+The workload power goals of release 2.0 are those of release 1.2 scaled to
+150 MHz at the same energy per symbol: at most 42.3 mW for the slice and
+194.4 mW for the top.
