@@ -498,29 +498,32 @@ section 5 hold as before.
 Requests                                  Outcome
 ========================================= ===================================================
 SLIP and a pair read in flight            A slip never falls between the two reads of a
-                                          pair. It is applied before the next symbol, whose
-                                          reads start from the advanced pointers.
-delay change in the cycle in which a      The change goes first. The symbol's reads are
-symbol is due                             issued in the next free cycle, from the new
-                                          pointer, and the symbol costs that slot.
-delay change in the cycle of a pair's     The change is applied only after the pair's
-second read                               second read has been issued, before the next
-                                          symbol. The pair in flight is sent as read.
-write that reaches a word not yet read    The word is written and the branch's overrun flag
-or whose read is in flight                is set (sticky until ``CLEAR`` bit 0). Samples of
-                                          that branch may be wrong until the delay and the
+                                          pair. It is applied in a cycle without a read,
+                                          before the next symbol, whose reads start from
+                                          the advanced pointers.
+SLIP or a delay change in the cycle in    The symbol goes first and is read from the old
+which a symbol is due                     pointers. The slip or change is applied in the
+                                          next cycle without a read, so no symbol is
+                                          delayed by it (Specification, section 12.2).
+delay change in the cycle of a pair's     The change is applied in the next cycle without a
+second read                               read, before the next symbol. The pair in flight
+                                          is sent as read.
+write to a word not yet read, or to a     The word is written and the branch's overrun flag
+word read at one of the two previous      is set (sticky until ``CLEAR`` bit 0). Samples of
+edges                                     that branch may be wrong until the delay and the
                                           arrival skew are brought back within the range.
-``D`` at 509 on one branch, 0 on the      The feeder starts once the later branch has 511
-other                                     samples, and sends aligned pairs from then on.
-                                          No overrun is flagged while the arrival skew is 0.
-                                          A change to 509 that costs a symbol slot keeps
-                                          every read two edges clear of the write to its
-                                          word (Specification, section 12.2).
+``D`` at 509 on one branch, 0 on the      The feeder starts once the later branch has its
+other                                     pair written (511 samples on the branch at 0),
+                                          and sends aligned pairs from then on. Every write
+                                          comes at least three edges after the read of its
+                                          word, and no overrun is flagged while the arrival
+                                          skew is 0 (Specification, section 12.2).
 core reset with reads in flight           Reads in flight are lost with the feeder's state.
                                           The read registers clear, the FIFO counters
                                           restart at 0, and the feeder starts again after
-                                          ``FEED_START`` cycles and ``D + 2`` writes on both
-                                          branches, so no unwritten word is read.
+                                          ``FEED_START`` cycles and ``C - D_b + 2`` writes on
+                                          branch b, with C the larger delay of the carrier,
+                                          so no unwritten word is read.
 ring reset with reads in flight           The reads complete and the feeder keeps running.
                                           ``DESKEW`` returns to 0 in the ring, and the core
                                           applies the new delay to the standby branch as any

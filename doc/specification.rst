@@ -843,6 +843,8 @@ rules:
   Address and enable come straight from registers.
 - The read register loads the macro's read data at the second rising edge
   after the edge at which the macro takes the read, and at no other edge.
+  Unlike the read registers of section 5.2, it does not load in the first
+  cycle after reset. Core reset clears it.
 - Port A never writes a word at either of the two edges after port B has
   started to read it.
 
@@ -851,19 +853,34 @@ and sends the pair to both slices of the carrier in the same cycle, as in
 section 6.2. The two reads of a symbol take four cycles, and a symbol takes
 six.
 
-The third rule bounds the delay. With ``W_b - R_b`` at most 511 when sample
-``R_b`` is read, the word of ``R_b`` is written again only by sample
-``R_b + 512``. A delay change that costs a symbol slot leaves the oldest
-word to be read one pair later, two edges after its slot, so one more sample
-must be held back. ``D`` is therefore at most 509, one less than the rule of
-section 6.1 would give at 512 words, and 5.7 us (285 samples at 50.0
-Msample/s) lies well inside the range. A value above 509 written to
-``DESKEW<b>`` is taken as 509.
+The feeder issues the first read of a symbol at the second edge after the
+write that completes the pair on the later branch of the carrier, or later
+when the symbol spacing of section 6.2 holds it back. A delay change or a
+slip never delays a symbol's reads: it is applied in a cycle in which no
+read is issued, and a symbol that is due in the same cycle goes first.
 
-A write that would reach a word not yet read, or one whose read is in
-flight, sets the branch's overrun flag. This happens when ``W_b - R_b``
-reaches 510 at a write. The delay and the arrival skew between the two
-branches of a carrier must together stay below 510 samples.
+The third rule bounds the delay. Take one branch at ``D`` and the other at
+0, with samples arriving together every three cycles. Symbol k reads
+samples ``2k`` and ``2k + 1`` of the delayed branch once sample ``2k + D +
+1`` of the other branch is written, at edge ``3(2k + D + 1)``, so its first
+read is at edge ``t = 3(2k + D + 1) + 2``. The word of sample ``2k`` is
+written again by sample ``2k + 512`` at edge ``3(2k + 512)``. That edge must
+come at least three edges after t::
+
+    3(2k + 512) >= 3(2k + D + 1) + 2 + 3,   so   D <= 509
+
+``D`` is therefore at most 509, one less than the rule of section 6.1 would
+give at 512 words, and 5.7 us (285 samples at 50.0 Msample/s) lies well
+inside the range. A value above 509 written to ``DESKEW<b>`` is written as
+509.
+
+A write sets the branch's overrun flag when the word that it writes holds a
+sample not yet read, ``W_b - R_b >= 512`` for the sample being written, or
+when port B read that word at one of the two previous edges. At ``D`` = 509
+with the branches aligned, the write of sample ``2k + 510`` meets
+``R_b = 2k`` and rewrites the word of sample ``2k - 2``, read six edges
+before, so no overrun is flagged. The delay and the arrival skew between the
+two branches of a carrier must together stay at or below 509 samples.
 
 12.3 Latency
 ------------
@@ -959,15 +976,43 @@ selects among its last three evaluated states for the combiner, where
 release 1.4 selected among two. Every rule of section 7 that counts from an
 evaluation moves by one symbol with it:
 
+The evaluation after symbol m takes the roles and k of symbol m, which the
+evaluation after symbol ``m - 3`` decided. It takes its inputs (the
+figures, the core's copy of the configuration, a pending forced request)
+at the edge of the condition register, and the state register follows one
+edge later. That pair of edges is the evaluation's edge wherever section 7
+or the Interface speaks of one:
+
+- A ``FORCE`` that reaches the core at either edge of a starting evaluation
+  is taken by that crossfade, without ``force_dropped``.
+- A delay applied to the standby at either edge leaves the start decided
+  with the figure from before the restart, and its crossfade runs to its
+  end.
+- The crossfade's window (section 7.3) opens at the state register's edge
+  of the starting evaluation and closes at that of the evaluation that
+  swaps the roles. ``STATUS`` bits 0 to 3 and ``SWITCHES`` change at the
+  state register's edge.
+
+Every rule of section 7 that counts from an evaluation moves by one symbol:
+
 - A crossfade started by the evaluation after symbol n applies k = 1 to
   symbol ``n + 3`` and k = 64 to symbol ``n + 66``. The evaluation after
-  symbol ``n + 65`` swaps the roles, so from symbol ``n + 67`` the roles are
+  symbol ``n + 64`` swaps the roles, so from symbol ``n + 67`` the roles are
   swapped and k is 0.
-- The evaluation after symbol ``n + 66`` still takes k = 64, and the next
-  start can come at the evaluation after symbol ``n + 67``, so two starts on
-  one carrier are at least 67 symbols apart.
+- The evaluations after symbols ``n + 65`` and ``n + 66`` take k = 63 and
+  k = 64 and start nothing. The next start can come at the evaluation after
+  symbol ``n + 67``, the first symbol with the swapped roles, so two starts
+  on one carrier are at least 67 symbols apart. When the second start needs
+  the hold-off, they are at least ``66 + 16 x HOLDOFF`` symbols apart for
+  ``HOLDOFF`` of 1 or more.
 - The fade state found after symbol n applies to the branch that is the
-  standby at symbol ``n + 3``.
+  standby at symbol ``n + 3``. For the first three symbols after a swap the
+  fade state found with the old roles applies to the new standby.
+- With ``HOLDOFF`` = 0, a revertive start can come at the evaluation after
+  the first symbol with the swapped roles, which applies k = 1 to the
+  fourth symbol with them, and a fade switch away from the preferred branch
+  and a revertive switch back can alternate with a swap every 67 symbols,
+  under the conditions of section 7.6.
 - A forced request waits at most FORCE_TIMEOUT cycles:
   ``50,000 - 67 x 6 - 110 = 49,488``, where 110 cycles is the path from the
   evaluation to the east port of release 2.0.
