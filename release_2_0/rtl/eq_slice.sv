@@ -4,8 +4,8 @@
 
 module eq_slice #(
     parameter int MACS         = 3,
-    parameter int LOOP_LATENCY = 6,
-    parameter int SWAP_SYMBOLS = 9
+    parameter int LOOP_LATENCY = 7,
+    parameter int SWAP_SYMBOLS = 10
 ) (
     input  logic        core_clk,
     input  logic        ring_clk,
@@ -59,6 +59,15 @@ module eq_slice #(
     localparam int STEPS     = 18 / MACS;
     localparam int STEP_BITS = $clog2(STEPS);
 
+    // Edge of the filter output register, counted from the round start
+    localparam int FILTER_DEPTH = STEPS + MULTIPLY_STAGES + 2;
+
+    // The sign of symbol j is taken in the last cycle before round
+    // j + GRAD_DELAY and is queued one cycle after the error register loads,
+    // so the error must load two cycles before that round starts. The delay
+    // rests on the loop limit, not on LOOP_LATENCY, so a padded loop keeps it.
+    localparam int GRAD_DELAY = (FILTER_DEPTH + LOOP_LIMIT + 2 + STEPS - 1) / STEPS;
+
     logic [STEP_BITS-1:0] step;
     logic                 symbol_start;
     logic                 round_active;
@@ -90,8 +99,9 @@ module eq_slice #(
 
     // Filter
     slice_filter #(
-        .MACS  (MACS),
-        .STEPS (STEPS)
+        .MACS       (MACS),
+        .STEPS      (STEPS),
+        .GRAD_DELAY (GRAD_DELAY)
     ) u_filter (
         .clk          (core_clk),
         .rst_n        (core_rst_n),
@@ -140,6 +150,7 @@ module eq_slice #(
         .MACS         (MACS),
         .STEPS        (STEPS),
         .LOOP_LATENCY (LOOP_LATENCY),
+        .GRAD_DELAY   (GRAD_DELAY),
         .SWAP_SYMBOLS (SWAP_SYMBOLS)
     ) u_lms (
         .clk          (core_clk),
@@ -190,7 +201,9 @@ module eq_slice #(
     );
 
     // Ring node
-    slice_ring_node u_ring_node (
+    slice_ring_node #(
+        .MIN_EPOCH (SWAP_SYMBOLS)
+    ) u_ring_node (
         .clk          (ring_clk),
         .rst_n        (ring_rst_n),
         .in_valid     (ring_in_valid),

@@ -2,10 +2,13 @@
 // slice_filter.sv : sample history, filter rounds and output register
 // ============================================================================
 
-module slice_filter #(
-    parameter int MACS      = 3,
-    parameter int STEPS     = 18 / MACS,
-    parameter int STEP_BITS = $clog2(STEPS)
+module slice_filter
+    import slice_pkg::*;
+#(
+    parameter int MACS       = 3,
+    parameter int STEPS      = 18 / MACS,
+    parameter int STEP_BITS  = $clog2(STEPS),
+    parameter int GRAD_DELAY = 5
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
@@ -26,19 +29,19 @@ module slice_filter #(
 );
 
     localparam int TAPS        = 18;
-    localparam int GRAD_DELAY  = 4;
     localparam int GRAD_OFFSET = 2 * GRAD_DELAY;
     localparam int HISTORY     = TAPS + GRAD_OFFSET;
     localparam int SUM_BITS    = 24;
     localparam int ACC_BITS    = 27;
 
-    localparam logic signed [ACC_BITS-1:0] OUT_MAX = ACC_BITS'(32767);
-    localparam logic signed [ACC_BITS-1:0] OUT_MIN = -ACC_BITS'(32768);
+    localparam logic signed [ACC_BITS-1:0] OUT_MAX    = ACC_BITS'(32767);
+    localparam logic signed [ACC_BITS-1:0] OUT_MIN    = -ACC_BITS'(32768);
+    localparam logic signed [ACC_BITS-1:0] ROUND_BIAS = ACC_BITS'(32);
 
-    // The lane sum of step 0 reaches the accumulator two cycles after the
-    // step, so the accumulator restarts and the output loads when the step
-    // counter reads 2.
-    localparam logic [STEP_BITS-1:0] ACC_FIRST_STEP = STEP_BITS'(2);
+    // The lane sum of step 0 reaches the accumulator MULTIPLY_STAGES + 1
+    // cycles after the step, so the accumulator restarts and the output loads
+    // when the step counter reads that count.
+    localparam logic [STEP_BITS-1:0] ACC_FIRST_STEP = STEP_BITS'(MULTIPLY_STAGES + 1);
     localparam logic [STEP_BITS-1:0] LAST_STEP      = STEP_BITS'(STEPS - 1);
     localparam logic [STEP_BITS-1:0] SHIFT_STEP     = STEP_BITS'(STEPS - 2);
 
@@ -53,10 +56,8 @@ module slice_filter #(
     logic [STEP_BITS-1:0] operand_step;
     logic [19:0]          sample_next [MACS];
     logic [19:0]          sample_operand [MACS];
-    logic signed [21:0]   product_ii [MACS];
-    logic signed [21:0]   product_qq [MACS];
-    logic signed [21:0]   product_iq [MACS];
-    logic signed [21:0]   product_qi [MACS];
+    logic signed [21:0]   product_re [MACS];
+    logic signed [21:0]   product_im [MACS];
     logic signed [SUM_BITS-1:0] lane_sum_re;
     logic signed [SUM_BITS-1:0] lane_sum_im;
     logic signed [SUM_BITS-1:0] lane_sum_re_next;
@@ -180,10 +181,8 @@ module slice_filter #(
             .rst_n      (rst_n),
             .tap        (tap_stream[24*l +: 24]),
             .sample     (sample_operand[l]),
-            .product_ii (product_ii[l]),
-            .product_qq (product_qq[l]),
-            .product_iq (product_iq[l]),
-            .product_qi (product_qi[l])
+            .product_re (product_re[l]),
+            .product_im (product_im[l])
         );
     end
 
@@ -192,8 +191,8 @@ module slice_filter #(
         lane_sum_re_next = '0;
         lane_sum_im_next = '0;
         for (int l = 0; l < MACS; l++) begin
-            lane_sum_re_next = lane_sum_re_next + SUM_BITS'(product_ii[l]) - SUM_BITS'(product_qq[l]);
-            lane_sum_im_next = lane_sum_im_next + SUM_BITS'(product_iq[l]) + SUM_BITS'(product_qi[l]);
+            lane_sum_re_next = lane_sum_re_next + SUM_BITS'(product_re[l]);
+            lane_sum_im_next = lane_sum_im_next + SUM_BITS'(product_im[l]);
         end
     end
 
@@ -208,13 +207,15 @@ module slice_filter #(
     end
 
     // Round accumulator
+    // The rounding bias enters with the first lane sum, which keeps its add
+    // off the path to the output register.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_re <= '0;
             acc_im <= '0;
         end else if (step == ACC_FIRST_STEP) begin
-            acc_re <= ACC_BITS'(lane_sum_re);
-            acc_im <= ACC_BITS'(lane_sum_im);
+            acc_re <= ACC_BITS'(lane_sum_re) + ROUND_BIAS;
+            acc_im <= ACC_BITS'(lane_sum_im) + ROUND_BIAS;
         end else begin
             acc_re <= acc_re + ACC_BITS'(lane_sum_re);
             acc_im <= acc_im + ACC_BITS'(lane_sum_im);
@@ -224,7 +225,7 @@ module slice_filter #(
     // Filter output register
     function automatic logic [15:0] round_saturate(input logic signed [ACC_BITS-1:0] value);
         logic signed [ACC_BITS-1:0] rounded;
-        rounded = (value + ACC_BITS'(32)) >>> 6;
+        rounded = value >>> 6;
         if (rounded > OUT_MAX) begin
             return 16'h7fff;
         end

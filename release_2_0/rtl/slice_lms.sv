@@ -6,8 +6,9 @@ module slice_lms #(
     parameter int MACS         = 3,
     parameter int STEPS        = 18 / MACS,
     parameter int STEP_BITS    = $clog2(STEPS),
-    parameter int LOOP_LATENCY = 6,
-    parameter int SWAP_SYMBOLS = 9
+    parameter int LOOP_LATENCY = 7,
+    parameter int GRAD_DELAY   = 5,
+    parameter int SWAP_SYMBOLS = 10
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
@@ -35,15 +36,17 @@ module slice_lms #(
     output logic [15:0]          epochs
 );
 
-    localparam int GRAD_DELAY = 4;
     localparam int SIGN_DEPTH = GRAD_DELAY;
+    localparam int SIGN_BITS  = $clog2(SIGN_DEPTH + 1);
+    localparam int SLOT_BITS  = $clog2(SIGN_DEPTH);
     localparam int Y_DEPTH    = (LOOP_LATENCY + STEPS - 1) / STEPS;
     localparam int COUNT_BITS = $clog2(SWAP_SYMBOLS + 1);
 
     localparam int ACC_BANKS  = 3;
     localparam int BANK_DEPTH = STEPS / ACC_BANKS;
 
-    localparam logic [STEP_BITS-1:0] LAST_STEP = STEP_BITS'(STEPS - 1);
+    localparam logic [STEP_BITS-1:0] LAST_STEP        = STEP_BITS'(STEPS - 1);
+    localparam logic [STEP_BITS-1:0] FIRST_WRITE_STEP = STEP_BITS'(1);
 
     logic                    dec_valid_q;
     logic                    decision_clk;
@@ -60,9 +63,9 @@ module slice_lms #(
     logic                    err_neg_q;
 
     logic [2:0]              sign_entry [SIGN_DEPTH];
-    logic [2:0]              sign_count;
+    logic [SIGN_BITS-1:0]    sign_count;
     logic                    sign_pop;
-    logic [2:0]              symbols_seen;
+    logic [SIGN_BITS-1:0]    symbols_seen;
     logic                    sign_take;
     logic                    sign_same;
 
@@ -91,8 +94,12 @@ module slice_lms #(
     logic [10:0]             term_q [MACS];
 
     logic [ACC_BANKS-1:0]    acc_select;
+    logic [ACC_BANKS-1:0]    acc_select_next;
+    logic                    ahead_clk;
     logic signed [23:0]      acc_front_i [MACS][ACC_BANKS];
     logic signed [23:0]      acc_front_q [MACS][ACC_BANKS];
+    logic [23:0]             acc_ahead_i [MACS];
+    logic [23:0]             acc_ahead_q [MACS];
     logic [23:0]             acc_now_i [MACS];
     logic [23:0]             acc_now_q [MACS];
     logic [23:0]             acc_next_i [MACS];
@@ -102,6 +109,8 @@ module slice_lms #(
     logic signed [13:0]      scaled_i [MACS];
     logic signed [13:0]      scaled_q [MACS];
     logic [23:0]             tap_old [MACS];
+    logic                    update_write;
+    logic                    write_clk;
 
     // Decision input register. The decision is read only in the cycle after
     // its valid, so the word loads only with the valid.
@@ -191,7 +200,7 @@ module slice_lms #(
     end
 
     // Sign queue
-    assign sign_pop = symbol_start && (symbols_seen == 3'(GRAD_DELAY)) && (sign_count != 3'd0);
+    assign sign_pop = symbol_start && (symbols_seen == SIGN_BITS'(GRAD_DELAY)) && (sign_count != '0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -205,13 +214,13 @@ module slice_lms #(
                     sign_entry[k] <= sign_entry[k+1];
                 end
             end
-            if (err_valid && (sign_pop || sign_count != 3'(SIGN_DEPTH))) begin
-                sign_entry[2'(sign_count - 3'(sign_pop))] <= {err_neg_i, err_neg_q, err_hold};
+            if (err_valid && (sign_pop || sign_count != SIGN_BITS'(SIGN_DEPTH))) begin
+                sign_entry[SLOT_BITS'(sign_count - SIGN_BITS'(sign_pop))] <= {err_neg_i, err_neg_q, err_hold};
             end
-            if (err_valid && !sign_pop && sign_count != 3'(SIGN_DEPTH)) begin
-                sign_count <= sign_count + 3'd1;
+            if (err_valid && !sign_pop && sign_count != SIGN_BITS'(SIGN_DEPTH)) begin
+                sign_count <= sign_count + 1'b1;
             end else if (sign_pop && !err_valid) begin
-                sign_count <= sign_count - 3'd1;
+                sign_count <= sign_count - 1'b1;
             end
         end
     end
@@ -219,8 +228,8 @@ module slice_lms #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             symbols_seen <= '0;
-        end else if (symbol_start && symbols_seen != 3'(GRAD_DELAY)) begin
-            symbols_seen <= symbols_seen + 3'd1;
+        end else if (symbol_start && symbols_seen != SIGN_BITS'(GRAD_DELAY)) begin
+            symbols_seen <= symbols_seen + 1'b1;
         end
     end
 
@@ -309,7 +318,8 @@ module slice_lms #(
         end
     end
 
-    assign update_start = update_active && (step == '0);
+    // The writer starts as the first word leaves the write register.
+    assign update_start = update_write && (step == FIRST_WRITE_STEP);
 
     // Gradient terms. The I part sI xI + sQ xQ and the Q part sQ xI - sI xQ
     // are each the sum or the difference of the samples, negated when the
@@ -396,13 +406,40 @@ module slice_lms #(
         end
     end
 
+    // Accumulator of the next step. A bank's front entry stands from its last
+    // turn to the end of its own step, so it is selected and registered one
+    // cycle early, which keeps the select off the adder's path. The register
+    // runs in every round cycle and in the cycle before a round.
+    assign acc_select_next = {acc_select[ACC_BANKS-2:0], acc_select[ACC_BANKS-1]};
+
     always_comb begin
         for (int l = 0; l < MACS; l++) begin
-            acc_now_i[l] = '0;
-            acc_now_q[l] = '0;
+            acc_ahead_i[l] = '0;
+            acc_ahead_q[l] = '0;
             for (int k = 0; k < ACC_BANKS; k++) begin
-                acc_now_i[l] = acc_now_i[l] | (acc_front_i[l][k] & {24{acc_select[k]}});
-                acc_now_q[l] = acc_now_q[l] | (acc_front_q[l][k] & {24{acc_select[k]}});
+                acc_ahead_i[l] = acc_ahead_i[l] | (acc_front_i[l][k] & {24{acc_select_next[k]}});
+                acc_ahead_q[l] = acc_ahead_q[l] | (acc_front_q[l][k] & {24{acc_select_next[k]}});
+            end
+        end
+    end
+
+    clock_gate u_ahead_gate (
+        .clk       (clk),
+        .enable    (round_active || symbol_start || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (ahead_clk)
+    );
+
+    always_ff @(posedge ahead_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int l = 0; l < MACS; l++) begin
+                acc_now_i[l] <= '0;
+                acc_now_q[l] <= '0;
+            end
+        end else begin
+            for (int l = 0; l < MACS; l++) begin
+                acc_now_i[l] <= acc_ahead_i[l];
+                acc_now_q[l] <= acc_ahead_q[l];
             end
         end
     end
@@ -462,10 +499,30 @@ module slice_lms #(
         end
     end
 
-    always_comb begin
-        for (int l = 0; l < MACS; l++) begin
-            update_taps[24*l + 12 +: 12] = saturated_tap(tap_old[l][23:12], scaled_i[l]);
-            update_taps[24*l +: 12]      = saturated_tap(tap_old[l][11:0], scaled_q[l]);
+    // Write register, one cycle behind the scaled sums
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_write <= 1'b0;
+        end else begin
+            update_write <= update_active;
+        end
+    end
+
+    clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (update_write || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_taps <= '0;
+        end else begin
+            for (int l = 0; l < MACS; l++) begin
+                update_taps[24*l + 12 +: 12] <= saturated_tap(tap_old[l][23:12], scaled_i[l]);
+                update_taps[24*l +: 12]      <= saturated_tap(tap_old[l][11:0], scaled_q[l]);
+            end
         end
     end
 

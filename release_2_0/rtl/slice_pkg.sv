@@ -1,8 +1,12 @@
 // ============================================================================
-// slice_pkg.sv : words that cross between the ring and core domains
+// slice_pkg.sv : pipeline depths and words crossing clock domains
 // ============================================================================
 
 package slice_pkg;
+
+    // Filter and loop pipeline
+    localparam int MULTIPLY_STAGES = 2;
+    localparam int LOOP_LIMIT      = 13;
 
     // Ring registers held for the core
     typedef struct packed {

@@ -4,7 +4,9 @@
 
 module slice_ring_node
     import slice_pkg::*;
-(
+#(
+    parameter int MIN_EPOCH = 10
+) (
     input  logic         clk,
     input  logic         rst_n,
 
@@ -34,7 +36,8 @@ module slice_ring_node
     localparam logic [7:0] ADDR_SNAP_INFO  = 8'h08;
     localparam logic [7:0] ADDR_EPOCHS     = 8'h09;
 
-    localparam logic [15:0] SLICE_ID = 16'hE051;
+    localparam logic [15:0] SLICE_ID    = 16'hE200;
+    localparam logic [11:0] EPOCH_FLOOR = 12'(MIN_EPOCH);
 
     logic         core_busy_synced;
     logic         running_synced;
@@ -177,7 +180,7 @@ module slice_ring_node
                     ring_config.step_size <= (write_value[4:0] > 5'd23) ? 5'd23 : write_value[4:0];
                 end
                 ADDR_EPOCH: begin
-                    ring_config.epoch_length <= (write_value[11:0] < 12'd9) ? 12'd9 : write_value[11:0];
+                    ring_config.epoch_length <= (write_value[11:0] < EPOCH_FLOOR) ? EPOCH_FLOOR : write_value[11:0];
                 end
                 ADDR_SNAP: begin
                     ring_config.snap_slot <= (write_value[3:0] > 4'd8) ? 4'd0 : write_value[3:0];

@@ -58,6 +58,7 @@ module slice_taps #(
     writer_state_t        writer_state;
     logic [3:0]           writer_count;
     logic                 active_bank;
+    logic                 writer_bank;
     logic                 swap_pending;
     logic [STEP_BITS-1:0] fetch_step;
 
@@ -71,6 +72,8 @@ module slice_taps #(
     logic                 next_copy   [2][2];
     logic [63:0]          sram_rdata  [2][2];
     logic [63:0]          sram_wdata  [2][2];
+    logic [3:0]           sram_read;
+    logic [3:0]           sram_write;
     logic                 accessed [2][2];
     logic                 request_clk;
     logic                 value_clk;
@@ -155,6 +158,17 @@ module slice_taps #(
         end
     end
 
+    // The update and its copy go to the bank that was idle when the update
+    // started, so a swap that came too early shows as a conflict with the
+    // fetch rather than as a write to the wrong bank.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            writer_bank <= 1'b1;
+        end else if (update_start) begin
+            writer_bank <= !active_bank;
+        end
+    end
+
     // A ring reset leaves another sequence number in the copy of SNAP, which
     // disarms the core without a command.
     assign copy_armed = (armed_slot != 4'd0) && (armed_seq == snap_seq);
@@ -230,7 +244,7 @@ module slice_taps #(
             end
 
             if (copy_end) begin
-                snap_bank[3'(copy_slot - 4'd1)]  <= !active_bank;
+                snap_bank[3'(copy_slot - 4'd1)]  <= writer_bank;
                 snap_valid[3'(copy_slot - 4'd1)] <= 1'b1;
                 snap_done_seq                    <= copy_seq;
             end
@@ -387,11 +401,11 @@ module slice_taps #(
                 end else if (active_bank == 1'(b)) begin
                     next_enable[b][p] = step_uses(fetch_step[0], 1'(p));
                     next_addr[b][p]   = step_word(4'(fetch_step));
-                end else if (writer_state == WRITER_UPDATE) begin
+                end else if (writer_state == WRITER_UPDATE && writer_bank == 1'(b)) begin
                     next_enable[b][p] = step_uses(writer_count[0], 1'(p));
                     next_write[b][p]  = 1'b1;
                     next_addr[b][p]   = step_word(writer_count);
-                end else if (writer_state == WRITER_COPY) begin
+                end else if (writer_state == WRITER_COPY && writer_bank == 1'(b)) begin
                     next_enable[b][p] = 1'b1;
                     next_write[b][p]  = copy_write;
                     next_copy[b][p]   = copy_write;
@@ -403,6 +417,27 @@ module slice_taps #(
             end
         end
     end
+
+    // Access requests of each SRAM, taken before the priority above so that
+    // a read and a write asked of one SRAM in one cycle can be seen
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            for (int p = 0; p < 2; p++) begin
+                sram_read[2*b + p]  = ((writer_state != WRITER_INIT) && (active_bank == 1'(b))
+                                       && step_uses(fetch_step[0], 1'(p)))
+                                   || ((writer_state == WRITER_COPY) && (writer_bank == 1'(b)) && !copy_write)
+                                   || (readback_issue && (req_snap_bank == 1'(b)) && (req_part == 1'(p)));
+                sram_write[2*b + p] = (writer_state == WRITER_INIT)
+                                   || ((writer_state == WRITER_UPDATE) && (writer_bank == 1'(b))
+                                       && step_uses(writer_count[0], 1'(p)))
+                                   || ((writer_state == WRITER_COPY) && (writer_bank == 1'(b)) && copy_write);
+            end
+        end
+    end
+
+    // Requests are read by the bench alone
+    logic unused_requests;
+    assign unused_requests = ^{sram_read, sram_write};
 
     // Every SRAM input pin is driven straight from a register.
     always_ff @(posedge clk or negedge rst_n) begin
