@@ -50,7 +50,7 @@ def check_default_filter():
 # ============================================================================
 
 def closed_form_outputs(samples, length, step, holds, q):
-    """h(e+1) = sat12(h(e) + round(a(e) >> mu)), in effect from (e + 1) E - 1 + 9."""
+    """h(e+1) = sat12(h(e) + round(a(e) >> mu)), in effect from (e + 1) E - 1 + SWAP_SYMBOLS."""
     sets = [(0, default_set())]
     accumulator = [(0, 0)] * 18
     outputs = []
@@ -73,7 +73,7 @@ def closed_form_outputs(samples, length, step, holds, q):
             new = [(saturate(h[0] + round_shift(a[0], step), 12),
                     saturate(h[1] + round_shift(a[1], step), 12))
                    for h, a in zip(last, accumulator)]
-            sets.append((j + 9, new))
+            sets.append((j + Parameters().swap_symbols, new))
             accumulator = [(0, 0)] * 18
     return outputs, sets
 
@@ -85,7 +85,7 @@ def check_slice_updates():
     for _ in range(2 * 600):
         samples.append((rng.randrange(-300, 300), rng.randrange(-300, 300)))
     holds = [rng.random() < 0.1 for _ in range(600)]
-    for length, step in ((9, 6), (37, 0), (64, 11)):
+    for length, step in ((Parameters().swap_symbols, 6), (37, 0), (64, 11)):
         expected, sets = closed_form_outputs(samples, length, step, holds, q)
         unit = EqualizerSlice(Parameters())
         outputs = []
@@ -207,21 +207,24 @@ def check_monitor():
 def check_update_and_feeder():
     check("rounding shift", [round_shift(a, 1) for a in (-3, -2, -1, 1, 3)] == [-1, -1, 0, 1, 2])
     check("rounding shift at mu 0", round_shift(-7, 0) == -7)
-    feeder = Feeder([254, 0], Parameters(), 0)
-    check("pointers from D", feeder.pointers == [0, 254])
+    feeder = Feeder([509, 0], Parameters(), 0)
+    check("pointers from D", feeder.pointers == [0, 509])
     feeder.slip()
-    check("SLIP moves both pointers", feeder.pointers == [1, 255])
-    check("FORCE_TIMEOUT", Parameters().force_timeout == 49_500)
-    check("two MACs take nine steps", Parameters(macs=2).steps == 9)
+    check("SLIP moves both pointers", feeder.pointers == [1, 510])
+    check("FORCE_TIMEOUT", Parameters().force_timeout == 49_488)
+    check("GRAD_DELAY, history and loop", (Parameters().grad_delay, Parameters().history,
+                                           Parameters().loop_latency) == (5, 28, 7))
+    check("padded loop at its limit", Parameters(decision_pad=6).loop_latency == 13)
 
 
 def check_registers():
     cases = (
         (0, reg.QAM, 0x0070, 0x0051), (0, reg.QAM, 0xFF66, 0x0055),
-        (0, reg.DESKEW0, 0x00FF, 254), (0, reg.DESKEW0 + 3, 0x1234, 0x0034),
+        (0, reg.DESKEW0, 0x01FF, 509), (0, reg.DESKEW0 + 3, 0x1234, 0x0034),
+        (0, reg.DESKEW0 + 1, 0x01FD, 509), (0, reg.DESKEW0 + 2, 0x0123, 0x0123),
         (0, reg.HOLDOFF, 0xFFFF, 254), (0, reg.LEAK, 0x000C, 11), (0, reg.CTRL, 0xFFFF, 0x3F),
         (0, reg.HYST, 0xFFFF, 0xFFFF), (1, reg.STEP, 0x001F, 23), (1, reg.STEP, 0x0005, 5),
-        (2, reg.EPOCH, 0x0003, 9), (2, reg.EPOCH, 0xF123, 0x0123), (3, reg.TAP_SEL, 0xFFFF, 0x1F0F),
+        (2, reg.EPOCH, 0x0009, 10), (2, reg.EPOCH, 0xF123, 0x0123), (3, reg.TAP_SEL, 0xFFFF, 0x1F0F),
     )
     for hop, address, data, expected in cases:
         registers = reg.RingRegisters()
@@ -232,7 +235,8 @@ def check_registers():
     check("CLEAR takes bits 1 and 0", reg.top_write_value(reg.CLEAR, 0xFFFF) == 0x0003)
     registers = reg.RingRegisters()
     registers.write(0, reg.ID, 0)
-    check("ID is read-only", registers.config_read(0, reg.ID) == 0xD1E1)
+    check("ID is read-only", registers.config_read(0, reg.ID) == 0xD200)
+    check("slice ID", registers.config_read(1, reg.SLICE_ID) == 0xE200)
     check("unlisted address reads 0", registers.config_read(4, 0x3F) == 0)
     check("SNAP 9 to 15 is 0", reg.slice_write_value(reg.SNAP, 12) == 0)
 
@@ -293,24 +297,24 @@ def switch_starts(ctrl, figures, symbols=200, active=0, holdoff=0, request_at=No
 def check_revertive():
     check("no return without revertive switching", switch_starts(0x0000, (20, 20), active=1) == [])
     check("return to the preferred branch once hold-off is over",
-          switch_starts(0x0004, (20, 20), active=1, holdoff=2) == [(33, "revert")])
+          switch_starts(0x0004, (20, 20), active=1, holdoff=2) == [(34, "revert")])
     check("no return to an unconverged preferred branch",
           switch_starts(0x0004, (200, 20), active=1) == [])
     check("no revertive switch on the preferred branch", switch_starts(0x0005, (20, 20), active=1)
           == [])
     check("CTRL bit 0 names the preferred branch",
-          switch_starts(0x0005, (20, 20), active=0) == [(2, "revert")])
-    check("one return at HOLDOFF 0", switch_starts(0x0004, (20, 20), active=1) == [(2, "revert")])
+          switch_starts(0x0005, (20, 20), active=0) == [(3, "revert")])
+    check("one return at HOLDOFF 0", switch_starts(0x0004, (20, 20), active=1) == [(3, "revert")])
     check("lockout holds back a fade switch",
           switch_starts(0x0010, (0x300, 20)) == [])
     check("lockout holds back a revertive switch",
           switch_starts(0x0014, (20, 20), active=1) == [])
     check("a forced request starts under lockout",
-          switch_starts(0x0010, (0x300, 20), request_at=50) == [(52, "forced")])
+          switch_starts(0x0010, (0x300, 20), request_at=50) == [(53, "forced")])
     check("lockout of carrier 1 leaves carrier 0 alone",
-          switch_starts(0x0020, (0x300, 20)) == [(2, "fade")])
+          switch_starts(0x0020, (0x300, 20)) == [(3, "fade")])
     check("a forced request is taken by the revertive switch",
-          switch_starts(0x0004, (20, 20), active=1, holdoff=2, request_at=31) == [(33, "forced")])
+          switch_starts(0x0004, (20, 20), active=1, holdoff=2, request_at=31) == [(34, "forced")])
 
 
 def main():

@@ -5,6 +5,7 @@
 
 import argparse
 import copy
+import dataclasses
 import os
 import sys
 
@@ -16,12 +17,12 @@ from diveq.counts import CLEAR_EDGES, COUNT_MAX, SWAP_EARLY, SWAP_LATE
 from diveq.design import (BUSY_FALL_WORDS, CORE_PERIOD_PS, OP_RACE, OP_READ, OP_READ_EITHER,
                           OP_WRITE, RELEASE_EDGES, RING_PERIOD_PS, RING_PHASE_PS, Control, Design,
                           core_edge_after, frame_start_edge, ring_edge_ps)
-from diveq.feeder import WRITE_LATENCY
-from diveq.params import Parameters
+from diveq.feeder import FIFO_DEPTH, MAX_DELAY, OVERRUN_FILL, WRITE_LATENCY
+from diveq.params import CROSSFADE_STEPS, Parameters
 from scenario import DRAIN_GAP, FRAME_GAP, RESUME_GAP, RING_SETTLE, Profile, Scenario
 from stimulus import polar
 
-CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases_1_4")
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tests", "cases_2_0")
 CONVERGED = 128
 
 # cycles from the last frame to a ring reset placed in a pause
@@ -169,8 +170,8 @@ def check_workload(result):
 # core_reset
 # ============================================================================
 
-# samples on a branch alone, past the 256 words of its FIFO
-OVERRUN_SAMPLES = 300
+# samples on a branch alone, past the words of its FIFO
+OVERRUN_SAMPLES = FIFO_DEPTH + 44
 
 # cycles from a soft symbol to the reset pulses in test mode, around the
 # error register of that symbol
@@ -348,13 +349,13 @@ def check_ring_hold(result):
 
 def build_deskew(scenario):
     configure(scenario, 0x43)
-    scenario.write(0, ring.DESKEW0, 0x00FF)
-    scenario.write(0, ring.DESKEW0 + 3, 254)
-    scenario.delays = [254, 0, 0, 254]
+    scenario.write(0, ring.DESKEW0, 0x01FF)
+    scenario.write(0, ring.DESKEW0 + 3, MAX_DELAY)
+    scenario.delays = [MAX_DELAY, 0, 0, MAX_DELAY]
     for branch in range(4):
         scenario.read(0, ring.DESKEW0 + branch)
 
-    # The branch held back by 254 samples also arrives 150 samples early.
+    # The branch held back by the largest delay also arrives 150 samples early.
     scenario.carrier(0, profile(3, STRONG, 0.3, leads=(150, 0)))
     scenario.carrier(1, profile(4, MODERATE, 0.3, sample_phases=(2, 0), leads=(0, 150)))
     scenario.stream(2600, irregular=True, spacing=4)
@@ -364,10 +365,10 @@ def build_deskew(scenario):
 def check_deskew(result):
     for c in (0, 1):
         feeder = result.cores[0].carriers[c].feeder
-        require(max(feeder.peak_occupancy) < 224, f"carrier {c} FIFO fills up")
+        require(max(feeder.peak_occupancy) < FIFO_DEPTH - 32, f"carrier {c} FIFO fills up")
         require(max(result.figures(0, c)) < CONVERGED,
                 f"carrier {c} did not converge on both branches")
-    require(result.reads(0, ring.DESKEW0)[0].data == 254, "DESKEW0 does not clamp 255")
+    require(result.reads(0, ring.DESKEW0)[0].data == MAX_DELAY, "DESKEW0 does not clamp 511")
     for branch in range(4):
         stamps = [s[0] for s in result.scenario.samples if s[1] == branch]
         gaps = {b - a for a, b in zip(stamps, stamps[1:])}
@@ -375,26 +376,83 @@ def check_deskew(result):
 
 
 # ============================================================================
+# deskew_deep
+# ============================================================================
+
+# 5.7 us of deskew at 50 Msample/s
+DEEP_DELAY = 285
+
+# The branch held back by the largest delay arrives as early as the delay
+# and the arrival skew allow together, so that the feeder reads its oldest
+# words three edges before they are written again.
+DEEP_LEAD = MAX_DELAY - 1
+
+# Each stream after a delay change shifts the samples of the carrier's two
+# branches by these cycles, the deep branch never ahead of its partner.
+DEEP_PHASES = ((0, 0), (0, 1), (0, 2), (1, 1), (1, 2), (2, 2))
+DEEP_SYMBOLS = 600
+
+
+def build_deskew_deep(scenario):
+    configure(scenario, 0x43)
+    scenario.write(0, ring.DESKEW0 + 1, DEEP_DELAY)
+    scenario.write(0, ring.DESKEW0 + 3, 0x01FE)
+    scenario.delays = [0, DEEP_DELAY, 0, MAX_DELAY]
+    for branch in range(4):
+        scenario.read(0, ring.DESKEW0 + branch)
+    scenario.carrier(0, profile(3, STRONG, 0.3, leads=(0, DEEP_DELAY)))
+    scenario.carrier(1, profile(4, MODERATE, 0.3, leads=(0, DEEP_LEAD)))
+    scenario.stream(1200)
+    scenario.status_reads()
+
+    # The standby delays move by one sample and back, with the paths moved
+    # along, and every stream starts at another phase.
+    for n, phases in enumerate(DEEP_PHASES):
+        for c, branch, deep in ((0, 1, DEEP_DELAY), (1, 3, MAX_DELAY)):
+            new = deep - 1 if n % 2 == 0 else deep
+            follow_pending_delay(scenario, branch, scenario.delays[branch], new)
+            scenario.set_delay(branch, new, applies=False)
+            stream = scenario.streams[c]
+            stream.profile = dataclasses.replace(stream.profile, sample_phases=phases)
+        scenario.stream(DEEP_SYMBOLS)
+        scenario.status_reads()
+
+
+def check_deskew_deep(result):
+    for c in (0, 1):
+        feeder = result.cores[0].carriers[c].feeder
+        require(not any(feeder.overrun), f"carrier {c} overruns at its largest delay")
+        log = [event for event in result.cores[0].carriers[c].delay_log if event[0] == "applied"]
+        require(len(log) == len(DEEP_PHASES), f"carrier {c} applied {len(log)} delay changes")
+    deep = result.cores[0].carriers[1].feeder.peak_occupancy[1]
+    require(deep >= MAX_DELAY + 2, f"branch 3 fills only to {deep} words")
+    require(result.reads(0, ring.DESKEW0 + 3)[0].data == MAX_DELAY, "DESKEW3 does not clamp 510")
+    print(f"  deepest fill {deep} words, overrun at a write that finds {OVERRUN_FILL}")
+
+
+# ============================================================================
 # snapshots
 # ============================================================================
 
 def build_snapshots(scenario):
+    shortest = scenario.params.swap_symbols
+    arm_offset = scenario.params.grad_delay + 2
     configure(scenario, 0x23, step=9, epoch=5)
     scenario.read(1, ring.EPOCH)
     scenario.carrier(0, profile(3, MODERATE, 0.3))
     scenario.carrier(1, profile(2, STRONG, 0.3, sample_phases=(1, 0)))
 
-    # Arms are written six symbols into an epoch, after the previous update
-    # and copy and before the next epoch ends.
-    scenario.stream(9 * 80 + 6)
+    # Arms are written a symbol after the round of the previous update, and
+    # before the next epoch ends.
+    scenario.stream(shortest * 80 + arm_offset)
     for slot in range(1, 9):
         scenario.write_slices(ring.SNAP, slot)
         if slot == 1:
             scenario.read(1, ring.SNAP)
-        scenario.stream(9)
-    scenario.stream(9)
+        scenario.stream(shortest)
+    scenario.stream(shortest)
     scenario.write_slices(ring.SNAP, 1)
-    scenario.stream(9)
+    scenario.stream(shortest)
 
     # Longer epochs from epoch 91 on leave quiet points for the reads: the
     # working set and the slots of the idle bank, then the other bank.
@@ -431,7 +489,7 @@ def build_snapshots(scenario):
 
     # A result stands through later updates until the next request.
     scenario.tap_reads([(b, 0, 8) for b in range(4)])
-    scenario.stream(64)
+    scenario.stream(2 * 64)
     for branch in range(4):
         scenario.read(branch + 1, ring.TAP_I)
         scenario.read(branch + 1, ring.TAP_Q)
@@ -475,9 +533,9 @@ def build_snapshots(scenario):
 
     # EPOCH of slice 0 changes while the first symbol of an epoch reaches it,
     # so that epoch still takes the old length.
-    scenario.write_slices(ring.EPOCH, 9)
+    scenario.write_slices(ring.EPOCH, shortest)
     scenario.core_reset()
-    scenario.stream(9 * 20)
+    scenario.stream(shortest * 20)
     scenario.wait(TIMED_GAP)
     scenario.timed_write(1, ring.EPOCH, 33)
     scenario.stream(200)
@@ -737,7 +795,8 @@ def build_limits(scenario):
 
 def check_limits(result):
     require(result.kinds(0, 0) == ["fade"], "carrier 0 needs one fade switch")
-    require(result.starts(0, 0)[0][1] == 3802, "carrier 0 switch not freed by HOLDOFF")
+    require(result.starts(0, 0)[0][1] == 3800 + result.scenario.params.apply_symbols,
+            "carrier 0 switch not freed by HOLDOFF")
     blocked = [t for t in result.cores[0].carriers[0].controller.blocked if t > LIMITS_FADE]
     require(len(blocked) > 200, "the hold-off did not hold back the switch")
     require(not result.starts(0, 1), "carrier 1 switched")
@@ -832,7 +891,8 @@ def check_slip(result):
 # ============================================================================
 
 # start two symbols after the request, then k = 1 to 64
-SWAP_AFTER_FORCE = 66
+# symbols of a stream up to the one with k = 64 after a FORCE in the pause
+SWAP_AFTER_FORCE = Parameters().apply_symbols + CROSSFADE_STEPS
 
 
 def build_deskew_change(scenario):
@@ -939,11 +999,11 @@ def check_deskew_change(result):
 # switch_counts
 # ============================================================================
 
-# A FORCE written in a pause starts the crossfade two symbols into the next
-# stream, so the symbol with k = 64 is the 66th. The stream ends one symbol
-# later, so that the next FORCE finds the roles swapped and k at 0.
-FORCED_STREAM = 67
-K64_SYMBOL = 65
+# A FORCE written in a pause starts the crossfade APPLY_SYMBOLS symbols into
+# the next stream, so the symbol with k = 64 is the 67th. The stream ends one
+# symbol later, so that the next FORCE finds the roles swapped and k at 0.
+FORCED_STREAM = SWAP_AFTER_FORCE + 1
+K64_SYMBOL = SWAP_AFTER_FORCE - 1
 
 # Carrier 0 passes 255 swaps, and carrier 1 is forced along on every 50th.
 # The counts are read in the pause before the swap after the listed ones.
@@ -953,8 +1013,8 @@ SATURATE_READS = (0, 1, 127, 128, 253, 254, 255, 256, 257, 258)
 SATURATE_STATUS = (255, 256)
 
 # The model leaves a STATUS bit uncompared while it changed in the last
-# three evaluations.
-STATUS_SETTLE = 3
+# APPLY_SYMBOLS + 1 evaluations.
+STATUS_SETTLE = Parameters().apply_symbols + 1
 
 # On swap 100 both carriers swap in one cycle with the stream running on, and
 # a read is stamped so that its value may be taken on either side of it.
@@ -986,7 +1046,12 @@ RACE_LIMIT = 40
 # model's estimates at a fixed distance, and the ring edges fall at every
 # phase against them.
 RACE_PHASE = 0
-RACE_ROUNDS = 8
+
+# Each round moves the ring edges by the difference of a round and a ring
+# period against the swaps, so this many rounds take them through a whole
+# ring period. At 6.666 ns a round falls 4 ps short of a ring period, and a
+# sweep waits up to 10,000 rounds for the edge it needs.
+RACE_ROUNDS = -(-RING_PERIOD_PS // abs(RING_PERIOD_PS - Parameters().steps * CORE_PERIOD_PS))
 
 # With streams on RACE_PHASE, simulation of the sweep showed swaps cleared up
 # to offset 9 and counted from offset 10, where a swap falls in the cycle of
@@ -1133,15 +1198,17 @@ class CountStimulus:
             stamps.setdefault(estimate - clear_edge(stamp), stamp)
         return stamps
 
-    def rounds_for(self, carriers, offset, lead=0):
-        """Rounds of delay of the next forced stream that let a clear fall at the
-        given offset before the swap lead symbols ahead of the stream's own."""
+    def rounds_for(self, carriers, offsets, lead=0):
+        """Fewest rounds of delay of the next forced stream that let a clear fall
+        at one of the given offsets before the swap lead symbols ahead of the
+        stream's own. A round of delay moves the whole stream and its swaps."""
+        steps = self.scenario.params.steps
+        trial = copy.deepcopy(self)
+        estimate, _ = trial.force(carriers, rounds=0)
         for rounds in range(RACE_ROUNDS):
-            trial = copy.deepcopy(self)
-            estimate, _ = trial.force(carriers, rounds=rounds)
-            if offset in trial.race_stamps(estimate - lead * self.scenario.params.steps):
+            if set(offsets) & set(trial.race_stamps(estimate + (rounds - lead) * steps)):
                 return rounds
-        raise RunError(f"no ring edge gives a clear at offset {offset}")
+        raise RunError(f"no ring edge gives a clear at offsets {sorted(offsets)}")
 
     def race(self, estimate, offset, carriers=0b11, others=0):
         """CLEAR of the counts whose fifth core edge after word 3 falls offset
@@ -1241,7 +1308,7 @@ def build_switch_counts(scenario):
     counts.read_after({count_value(swaps)})
 
     # a clear against swaps of both carriers, carrier 0 at 255
-    estimate, _ = counts.force(0b11, rounds=counts.rounds_for(0b11, RACE_EDGE))
+    estimate, _ = counts.force(0b11, rounds=counts.rounds_for(0b11, {RACE_EDGE}))
     require(counts.race(estimate, RACE_EDGE) == RACE_EDGE, "race at 255 off its offset")
 
     # CLEAR of the counts alone in traffic, then the next swap counted from 0
@@ -1263,7 +1330,7 @@ def build_switch_counts(scenario):
     counts.clear(2, estimate - CARRIER1_LAG * scenario.params.steps + CLEAR_BETWEEN)
     counts.read_after({0x0100})
     counts.force(0b01, CARRIER1_LAG)
-    estimate, _ = counts.force(0b10, rounds=counts.rounds_for(0b10, RACE_EDGE, CARRIER1_LAG))
+    estimate, _ = counts.force(0b10, rounds=counts.rounds_for(0b10, {RACE_EDGE}, CARRIER1_LAG))
     achieved = counts.race(estimate - CARRIER1_LAG * scenario.params.steps, RACE_EDGE,
                            carriers=0b01, others=0x0100)
     require(achieved == RACE_EDGE, "race of carrier 0 off its offset")
@@ -1278,7 +1345,7 @@ def build_switch_counts(scenario):
     for i in range(RACE_LIMIT):
         if not missing:
             break
-        estimate, _ = counts.force(0b11, rounds=i % RACE_ROUNDS)
+        estimate, _ = counts.force(0b11, rounds=counts.rounds_for(0b11, missing))
         offsets = missing & set(counts.race_stamps(estimate))
         missing.discard(counts.race(estimate, min(offsets) if offsets else min(missing)))
     require(not missing, f"no race clear at offsets {sorted(missing)}")
@@ -1343,8 +1410,8 @@ def check_switch_counts(result):
     saturated = [cycle for cycle in core.carriers[0].controller.swap_cycles if cycle < first_clear]
     require(len(saturated) > COUNT_MAX, f"carrier 0 swaps {len(saturated)} times before a clear")
 
-    # Every FORCE but the dropped ones starts its crossfade two symbols into
-    # the stream after it.
+    # Every FORCE but the dropped ones starts its crossfade APPLY_SYMBOLS
+    # symbols into the stream after it.
     starts = set()
     for segment in range(len(result.cores)):
         for c in (0, 1):
@@ -1355,7 +1422,8 @@ def check_switch_counts(result):
         for c in (0, 1):
             sent = [s[3] for s in result.expected.symbols[c] if s[0] == segment]
             if carriers >> c & 1:
-                wanted.add((segment, c, sum(1 for cycle in sent if cycle < stamp) + 2))
+                wanted.add((segment, c, sum(1 for cycle in sent if cycle < stamp)
+                            + result.scenario.params.apply_symbols))
     require(starts == wanted, f"{len(starts - wanted)} crossfades start unforced or late, "
             f"{len(wanted - starts)} forced ones do not start")
     dropped = [e for s in range(len(result.cores)) for e in result.events(s, 1, "dropped")]
@@ -1418,17 +1486,19 @@ def build_revert(scenario):
     scenario.stream(1000)
     scenario.status_reads()
 
-    # With revertive switching off, carrier 0 stays off branch 0.
+    # With revertive switching off, carrier 0 stays off branch 0. The standby
+    # trains on the faded decisions for a symbol more than in release 1.4, so
+    # the fade lasts long enough for it to converge again.
     scenario.write(0, ring.CTRL, 0x000A, pause=True)
-    fade(scenario, 0, 0, 100, symbols=2 * REVERT_FADE)
-    scenario.stream(1400)
+    fade(scenario, 0, 0, 100, symbols=3 * REVERT_FADE)
+    scenario.stream(1800)
     scenario.status_reads()
 
 
 def return_checks(result, c, start):
     """A return starts at the first evaluation at which the preferred branch is
     converged and the hold-off is over."""
-    symbol = result.starts(0, c)[start][1] - 2
+    symbol = result.starts(0, c)[start][1] - result.scenario.params.apply_symbols
     trace = result.cores[0].carriers[c].trace
     figures, active, _, _ = trace[symbol]
     previous = trace[symbol - 1][0]
@@ -1574,7 +1644,7 @@ def build_ident(scenario):
 
 def check_ident(result):
     ids = [line.data for line in result.reads(0, ring.ID)]
-    require(ids == [0xD1E1, 0xD1E1], "ID does not read 0xD1E1")
+    require(ids == [ring.TOP_ID_VALUE] * 2, f"ID does not read {ring.TOP_ID_VALUE:#06x}")
     control = [line.data for line in result.reads(0, ring.CTRL)]
     require(control == [0x003F, 0x0014, 0x002B, 0x0000, 0x0031, 0x0000],
             "CTRL does not show its write rule and resets")
@@ -1605,6 +1675,7 @@ RUNS = {
     "revert": 114,
     "lockout": 115,
     "ident": 116,
+    "deskew_deep": 117,
 }
 
 
@@ -1728,13 +1799,11 @@ def main():
     parser.add_argument("--out", default=CASES, help="folder of the run folders")
     parser.add_argument("--check", action="store_true", help="build and check, write nothing")
     parser.add_argument("--reads", action="store_true", help="list the expected ring reads")
-    parser.add_argument("--macs", type=int, choices=(2, 3), default=3,
-                        help="MAC lanes per slice; 2 writes each run as macs2_<run>")
     args = parser.parse_args()
 
     failed = 0
     for name in args.runs:
-        scenario = Scenario(name, RUNS[name], Parameters(macs=args.macs))
+        scenario = Scenario(name, RUNS[name], Parameters())
         try:
             globals()["build_" + name](scenario)
             scenario.finish()
@@ -1755,8 +1824,7 @@ def main():
                 print(f"    read at cycle {line.cycle} hop {line.hop} address "
                       f"{line.address:#04x}: {value}")
         if not args.check:
-            folder = name if args.macs == 3 else f"macs{args.macs}_{name}"
-            write_files(os.path.join(args.out, folder), scenario, result.expected)
+            write_files(os.path.join(args.out, name), scenario, result.expected)
     print(f"{len(args.runs) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

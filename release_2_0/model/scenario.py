@@ -267,7 +267,7 @@ class Scenario:
     def set_delay(self, branch, value, applies):
         """DESKEW write; applies tells whether the feeder moves its pointer now."""
         self.write(0, ring.DESKEW0 + branch, value)
-        value = min(value & 0xFF, 254)
+        value = ring.top_write_value(ring.DESKEW0 + branch, value)
         stream = self.streams[branch >> 1]
         if applies and stream is not None:
             stream.pointers[branch & 1] += self.delays[branch] - value

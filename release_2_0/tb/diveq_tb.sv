@@ -58,7 +58,7 @@ module diveq_tb;
   // Clocks
   // ==========================================================================
 
-  real  period_ns = 7.5;
+  real  period_ns = 6.666;
   logic core_clk  = 1'b0;
   logic ring_clk  = 1'b0;
 
@@ -133,7 +133,7 @@ module diveq_tb;
   // ==========================================================================
 
   string       test_name;
-  string       case_root = "tests/cases_1_4";
+  string       case_root = "tests/cases_2_0";
   int          steps     = STEPS;
   string       case_path;
   logic [31:0] counts [4];

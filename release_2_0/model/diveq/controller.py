@@ -4,8 +4,9 @@
 
 from . import readings
 from .decision import AmbiguityError
+from .params import CROSSFADE_STEPS
 
-CROSSFADE_END = 64
+CROSSFADE_END = CROSSFADE_STEPS
 TIMEOUT_GUARD = 1000
 
 
@@ -91,8 +92,8 @@ class SwitchController:
 
         if not busy and (forced or faded or reverting):
             kind = "forced" if forced else "fade" if faded else "revert"
-            self.start_symbol = t + 2
-            self.events.append(("start", t + 2, kind, cycle))
+            self.start_symbol = t + self.params.apply_symbols
+            self.events.append(("start", self.start_symbol, kind, cycle))
             self.request = None
 
         # The roles swap, and the count rises, at the evaluation of the symbol
@@ -100,7 +101,7 @@ class SwitchController:
         if self.k == CROSSFADE_END:
             self.swap_cycles.append(cycle)
 
-        self.fade_by_symbol[t + 2] = (fade, self.active ^ 1)
+        self.fade_by_symbol[t + self.params.apply_symbols] = (fade, self.active ^ 1)
         self.decided_fade = fade
         self.states.append(self.status_bits())
 

@@ -9,7 +9,7 @@ from .eqslice import EqualizerSlice
 from .feeder import Feeder
 
 # feeder to controller, estimate
-EVALUATION_LATENCY = 30
+EVALUATION_LATENCY = 33
 
 
 def sample_value(word):

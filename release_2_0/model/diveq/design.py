@@ -58,9 +58,23 @@ TAKE_MARGIN = 10
 
 # Clock placement of the bench in ps from the core edge of cycle 0. A reset
 # line stamped r releases half a core period before the edge of cycle r.
-CORE_PERIOD_PS = 7500
+CORE_PERIOD_PS = 6666
 RING_PERIOD_PS = 40000
-RING_PHASE_PS = -450
+
+# The bench starts the ring clock high at 3.3 ns and holds both resets for 16
+# core cycles, so cycle 0 is the 17th core edge, half a period after time 0.
+BENCH_RING_START_PS = 3300
+BENCH_RESET_CYCLES = 16
+
+
+def ring_phase(core_period_ps):
+    """Last ring edge at or before the core edge of cycle 0."""
+    cycle0_ps = (2 * BENCH_RESET_CYCLES + 1) * core_period_ps // 2
+    offset = (BENCH_RING_START_PS - cycle0_ps) % RING_PERIOD_PS
+    return offset - RING_PERIOD_PS if offset else 0
+
+
+RING_PHASE_PS = ring_phase(CORE_PERIOD_PS)
 
 # A read returns a core value at most 2 us old. After a ring reset the ring's
 # copy of the core values reads 0 until its first refresh.
@@ -121,7 +135,7 @@ class Expected:
 class Design:
     def __init__(self, params=None):
         self.params = params or Parameters()
-        self.registers = RingRegisters()
+        self.registers = RingRegisters(self.params.swap_symbols)
         self.core = Core(self.registers, self.params, 0)
         self.cores = [self.core]
         self.segment = 0
@@ -495,7 +509,7 @@ class Design:
         mask = 0xFFFF
         for c, carrier in enumerate(self.core.carriers):
             controller = carrier.controller
-            states = controller.states[-3:]
+            states = controller.states[-(self.params.apply_symbols + 1):]
             bits = controller.status_bits()[:4]
             for position, bit in enumerate(bits):
                 value |= int(bit) << (2 * position + c)

@@ -2,8 +2,17 @@
 # feeder.py : deskew FIFOs and the feeder of one carrier
 # ============================================================================
 
-FIFO_DEPTH = 256
+FIFO_DEPTH = 512
 WRITE_LATENCY = 4
+
+# A port B read takes two edges, and the first read of a symbol comes two
+# edges after the write that completes it, so a word may be written again
+# only from the fifth edge after that write. At three cycles a sample this
+# holds for delays up to 509. Within that bound and the arrival skew that
+# goes with it, a write meets a word in flight only where it also meets an
+# unread one, so the model flags an overrun at the fill of the whole FIFO.
+MAX_DELAY = FIFO_DEPTH - 3
+OVERRUN_FILL = FIFO_DEPTH
 
 
 class Feeder:
@@ -34,7 +43,7 @@ class Feeder:
 
     def write(self, antenna, sample, cycle):
         occupancy = len(self.samples[antenna]) - self.pointers[antenna]
-        if occupancy >= FIFO_DEPTH:
+        if occupancy >= OVERRUN_FILL:
             self.overrun[antenna] = True
         self.peak_occupancy[antenna] = max(self.peak_occupancy[antenna], occupancy + 1)
         self.samples[antenna].append(sample)
@@ -55,7 +64,7 @@ class Feeder:
 
     def change_delay(self, antenna, delay):
         pointer = self.pointers[antenna] + self.delays[antenna] - delay
-        if pointer < 0 or len(self.samples[antenna]) - pointer > FIFO_DEPTH:
+        if pointer < 0 or len(self.samples[antenna]) - pointer > OVERRUN_FILL:
             raise ValueError("new delay points outside the samples held in the FIFO")
         self.pointers[antenna] = pointer
         self.delays[antenna] = delay

@@ -9,20 +9,48 @@ CENTRE_TAP = 8
 UNITY_TAP = 1024
 SLOTS = 8
 
+# ----------------------------------------------------------------------------
+# Latency table
+# ----------------------------------------------------------------------------
+
+# decision loop, cycles per register stage after the filter output register
+LOOP_STAGES = (
+    ("combiner input register", 1),
+    ("combiner product register", 1),
+    ("combiner sum register", 1),
+    ("combiner round and saturate register", 1),
+    ("slicer decision register", 1),
+    ("slice decision input register", 1),
+    ("error register", 1),
+)
+LOOP_LIMIT = 13
+
+# cycles from step 0 of a round to the filter output register
+FILTER_DEPTH = 10
+
+# A round takes the sign of its gradient symbol two cycles before it starts.
+SIGN_LEAD = 2
+
+CROSSFADE_STEPS = 64
+SWITCH_LIMIT = 50_000
+
 
 @dataclass(frozen=True)
 class Parameters:
     macs: int = 3
-    loop_latency: int = 6
-    grad_delay: int = 4
-    swap_symbols: int = 9
+    swap_symbols: int = 10
+    apply_symbols: int = 3
     feed_start: int = 64
+    decision_pad: int = 0
+
+    # cycles from the evaluation to the east port
+    pipe_east: int = 110
 
     def __post_init__(self):
-        if self.macs not in (2, 3):
-            raise ValueError("MACS must be 2 or 3")
-        if not 1 <= self.loop_latency <= 13:
-            raise ValueError("LOOP_LATENCY must lie between 1 and 13")
+        if self.macs != 3:
+            raise ValueError("release 2.0 is built with MACS = 3 only")
+        if not 1 <= self.loop_latency <= LOOP_LIMIT:
+            raise ValueError(f"LOOP_LATENCY must lie between 1 and {LOOP_LIMIT}")
         if self.swap_symbols < self.grad_delay + 2:
             raise ValueError("SWAP_SYMBOLS must leave room for the update round")
 
@@ -31,5 +59,18 @@ class Parameters:
         return TAPS // self.macs
 
     @property
+    def loop_latency(self):
+        return sum(cycles for _, cycles in LOOP_STAGES) + self.decision_pad
+
+    @property
+    def grad_delay(self):
+        return -(-(FILTER_DEPTH + LOOP_LIMIT + SIGN_LEAD) // self.steps)
+
+    @property
+    def history(self):
+        return TAPS + 2 * self.grad_delay
+
+    @property
     def force_timeout(self):
-        return 50_000 - 66 * self.steps - 104
+        return (SWITCH_LIMIT - (self.apply_symbols + CROSSFADE_STEPS) * self.steps
+                - self.pipe_east)

@@ -7,7 +7,7 @@
 POWER_OVERFLOW = "saturate"
 
 # The fade state decided after symbol n holds the branch that is standby at
-# symbol n + 2 ("symbol"). The alternative, "evaluation", holds the branch
+# symbol n + 3 ("symbol"). The alternative, "evaluation", holds the branch
 # that was standby when the fade was evaluated; the two differ only in the
-# two symbols after a role swap.
+# three symbols after a role swap.
 FADE_HOLD = "symbol"

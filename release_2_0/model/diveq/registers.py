@@ -2,6 +2,9 @@
 # registers.py : ring register maps, write rules and reset values
 # ============================================================================
 
+from .feeder import MAX_DELAY
+from .params import Parameters
+
 # top node, position 0
 ID = 0x00
 CTRL = 0x01
@@ -31,8 +34,9 @@ TAP_STATUS = 0x07
 SNAP_INFO = 0x08
 EPOCHS = 0x09
 
-TOP_ID_VALUE = 0xD1E1
-SLICE_ID_VALUE = 0xE051
+TOP_ID_VALUE = 0xD200
+SLICE_ID_VALUE = 0xE200
+SHORTEST_EPOCH = Parameters().swap_symbols
 
 TOP_RESET = {
     CTRL: 0x0000, QAM: 0x0055, DESKEW0: 0, DESKEW0 + 1: 0, DESKEW0 + 2: 0, DESKEW0 + 3: 0,
@@ -64,7 +68,7 @@ def top_write_value(address, data):
     if address == QAM:
         return qam_field(data & 7) | (qam_field((data >> 4) & 7) << 4)
     if DESKEW0 <= address < DESKEW0 + 4:
-        return min(data & 0xFF, 254)
+        return min(data & 0x1FF, MAX_DELAY)
     if address in (FADE_THR, CONV_THR, HYST):
         return data
     if address == HOLDOFF:
@@ -78,12 +82,12 @@ def top_write_value(address, data):
     return None
 
 
-def slice_write_value(address, data):
+def slice_write_value(address, data, shortest_epoch=SHORTEST_EPOCH):
     data &= 0xFFFF
     if address == STEP:
         return min(data & 0x1F, 23)
     if address == EPOCH:
-        return max(data & 0xFFF, 9)
+        return max(data & 0xFFF, shortest_epoch)
     if address == SNAP:
         slot = data & 0xF
         return slot if slot <= 8 else 0
@@ -95,7 +99,8 @@ def slice_write_value(address, data):
 class RingRegisters:
     """Configuration held in the ring domain, top node and four slice nodes."""
 
-    def __init__(self):
+    def __init__(self, shortest_epoch=SHORTEST_EPOCH):
+        self.shortest_epoch = shortest_epoch
         self.held = None
         self.deferred = {}
         self.reset()
@@ -126,7 +131,7 @@ class RingRegisters:
             if value is not None and address not in TOP_COMMANDS:
                 self.top[address] = value
             return value
-        value = slice_write_value(address, data)
+        value = slice_write_value(address, data, self.shortest_epoch)
         if value is not None and address != SNAP:
             self.slices[hop - 1][address] = value
         return value
