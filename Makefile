@@ -42,6 +42,7 @@ include checks/lockstep.mk
 include checks/lockstep_1_4.mk
 include checks/masks.mk
 include flow/power.mk
+include release_2_0/release_2_0.mk
 
 # ============================================================================
 # Equalizer slice
@@ -74,7 +75,8 @@ SLICE_PLACE_SCRIPTS     = $(SLICE_STAGE_SCRIPTS) flow/eq_slice/pre_resize.tcl $(
 SLICE_CTS_SCRIPTS       = $(SLICE_STAGE_SCRIPTS) flow/common/cts_repair.tcl $(CTS_HOOK)
 SLICE_GRT_SCRIPTS       = $(SLICE_STAGE_SCRIPTS) flow/eq_slice/global_route.tcl
 SLICE_ROUTE_SCRIPTS     = $(SLICE_STAGE_SCRIPTS)
-SLICE_VIEW_SCRIPTS      = $(SLICE_CONFIG) flow/common/write_views.tcl constraints/eq_slice_views.sdc
+SLICE_VIEW_SDC          = constraints/eq_slice_views.sdc
+SLICE_VIEW_SCRIPTS      = $(SLICE_CONFIG) flow/common/write_views.tcl $(SLICE_VIEW_SDC)
 
 # The layout is repeatable only at a fixed thread count.
 SLICE_THREADS = 8
@@ -189,7 +191,7 @@ SLICE_CORNERS = slow typ fast
 slice_views = rm -rf $(SLICE_VIEWS).new && mkdir -p $(SLICE_VIEWS).new && \
               for corner in $(SLICE_CORNERS); do \
                   $(SLICE_FLOW) run RUN_SCRIPT=flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-                      STAGE=$(1) VIEW_CORNER=$$corner VIEW_SDC=constraints/eq_slice_views.sdc \
+                      STAGE=$(1) VIEW_CORNER=$$corner VIEW_SDC=$(SLICE_VIEW_SDC) \
                       VIEW_DIR=$(PROJECT_ROOT)/$(SLICE_VIEWS).new || exit 1; \
               done $(2) && \
               rm -rf $(SLICE_VIEWS) && mv $(SLICE_VIEWS).new $(SLICE_VIEWS)

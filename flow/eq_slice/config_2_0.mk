@@ -1,0 +1,27 @@
+# ============================================================================
+# config_2_0.mk : layout settings of the slice of release 2.0
+# ============================================================================
+
+include $(PROJECT_ROOT)/flow/eq_slice/config_1_3.mk
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/eq_slice_2_0.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Release 1.2 froze the outline of release 1.1. This slice takes the outline
+# that config.mk derives from its own netlist again, with the SRAM column
+# and channels of release 1.x.
+export DIE_AREA  = $(wordlist 1,4,$(SLICE_OUTLINE_BOXES))
+export CORE_AREA = $(wordlist 5,8,$(SLICE_OUTLINE_BOXES))
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/eq_slice/global_route_2_0.tcl
