@@ -1048,18 +1048,16 @@ takes word 3. The bits of a held word must reach the core within one core
 period of each other, so the constraints bound every path between the two
 clocks by the functional ``core_clk`` period, 6.666 ns, in every mode.
 
-In release 1.4 a ring reset cleared the configuration registers at once,
-while the core could still copy them for the two or three core cycles that
-its synchronizer takes to show the busy flag, and a core edge inside the
-reset tree's skew could take a word with some bits reset and others not. In
-release 2.0 a ring reset sets the busy flag of every node at once, and the
-configuration registers take their reset values at the second ring edge
-after the reset is asserted and at every ring edge after that while it
-stays asserted. The core therefore stops copying before any configuration
-bit changes, keeps its copy through the reset, and takes the reset values
-two ring cycles after the release, when the flag falls as after a write. A
-ring reset must be held for at least two ring cycles. The ring words and
-frame counters still clear at once.
+A ring reset sets the busy flag of every node at once, while the
+configuration registers take their reset values only at the second ring
+edge after the reset is asserted, through a register that samples the
+reset, and at every ring edge after that while it stays asserted. The core
+therefore stops copying before any configuration bit changes, since its
+synchronizer shows the flag within three core cycles, keeps its copy
+through the reset, and takes the reset values two ring cycles after the
+release, when the flag falls as after a write. The ring words and frame
+counters clear at once. Releases 1.0 to 1.4 behave in the same way, which
+sections 4.2 and 8.2 leave unstated.
 
 12.7 Verification hooks
 -----------------------
