@@ -57,7 +57,7 @@ module slice_filter
     logic [19:0]          sample_next [MACS];
     logic [19:0]          sample_operand [MACS];
     logic signed [21:0]   product_re [MACS];
-    logic signed [21:0]   product_im [MACS];
+    logic signed [22:0]   product_im [MACS];
     logic signed [SUM_BITS-1:0] lane_sum_re;
     logic signed [SUM_BITS-1:0] lane_sum_im;
     logic signed [SUM_BITS-1:0] lane_sum_re_next;

@@ -94,12 +94,8 @@ module slice_lms #(
     logic [10:0]             term_q [MACS];
 
     logic [ACC_BANKS-1:0]    acc_select;
-    logic [ACC_BANKS-1:0]    acc_select_next;
-    logic                    ahead_clk;
     logic signed [23:0]      acc_front_i [MACS][ACC_BANKS];
     logic signed [23:0]      acc_front_q [MACS][ACC_BANKS];
-    logic [23:0]             acc_ahead_i [MACS];
-    logic [23:0]             acc_ahead_q [MACS];
     logic [23:0]             acc_now_i [MACS];
     logic [23:0]             acc_now_q [MACS];
     logic [23:0]             acc_next_i [MACS];
@@ -406,40 +402,14 @@ module slice_lms #(
         end
     end
 
-    // Accumulator of the next step. A bank's front entry stands from its last
-    // turn to the end of its own step, so it is selected and registered one
-    // cycle early, which keeps the select off the adder's path. The register
-    // runs in every round cycle and in the cycle before a round.
-    assign acc_select_next = {acc_select[ACC_BANKS-2:0], acc_select[ACC_BANKS-1]};
-
+    // Accumulator of the current step
     always_comb begin
         for (int l = 0; l < MACS; l++) begin
-            acc_ahead_i[l] = '0;
-            acc_ahead_q[l] = '0;
+            acc_now_i[l] = '0;
+            acc_now_q[l] = '0;
             for (int k = 0; k < ACC_BANKS; k++) begin
-                acc_ahead_i[l] = acc_ahead_i[l] | (acc_front_i[l][k] & {24{acc_select_next[k]}});
-                acc_ahead_q[l] = acc_ahead_q[l] | (acc_front_q[l][k] & {24{acc_select_next[k]}});
-            end
-        end
-    end
-
-    clock_gate u_ahead_gate (
-        .clk       (clk),
-        .enable    (round_active || symbol_start || !rst_n),
-        .scan_en   (scan_en),
-        .gated_clk (ahead_clk)
-    );
-
-    always_ff @(posedge ahead_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int l = 0; l < MACS; l++) begin
-                acc_now_i[l] <= '0;
-                acc_now_q[l] <= '0;
-            end
-        end else begin
-            for (int l = 0; l < MACS; l++) begin
-                acc_now_i[l] <= acc_ahead_i[l];
-                acc_now_q[l] <= acc_ahead_q[l];
+                acc_now_i[l] = acc_now_i[l] | (acc_front_i[l][k] & {24{acc_select[k]}});
+                acc_now_q[l] = acc_now_q[l] | (acc_front_q[l][k] & {24{acc_select[k]}});
             end
         end
     end
