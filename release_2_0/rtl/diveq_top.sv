@@ -2,7 +2,9 @@
 // diveq_top.sv : diversity equalizer and hitless switch, top level
 // ============================================================================
 
-module diveq_top (
+module diveq_top #(
+    parameter int DECISION_PAD = 0
+) (
     input  logic        core_clk,
     input  logic        core_rst_n,
     input  logic        ring_clk,
@@ -41,8 +43,33 @@ module diveq_top (
     localparam int MACS          = 3;
     localparam int STEPS         = 18 / MACS;
     localparam int FEED_START    = 64;
-    localparam int FORCE_TIMEOUT = 50000 - 66 * STEPS - 104;
-    localparam int CONFIG_BITS   = 104;
+    localparam int APPLY_SYMBOLS = 3;
+    localparam int CONFIG_BITS   = 108;
+
+    // Register stages after the slice's filter output register, by block.
+    // The combiner has its input, product, sum, and round and saturate
+    // registers. The MSE monitor counts from the decision to the average of
+    // branch 1, and the switch controller has a condition and a state
+    // register.
+    localparam int COMBINER_STAGES   = 4;
+    localparam int SLICER_STAGES     = 1;
+    localparam int MSE_STAGES        = 9;
+    localparam int CONTROLLER_STAGES = 2;
+    localparam int EAST_STAGES       = 1;
+
+    // The slices are hardened with LOOP_LATENCY = 7, the sum of the combiner,
+    // slicer and slice stages, as their default, since a hardened level takes
+    // no parameter from the top. A build with DECISION_PAD above 0 must give
+    // the slices LOOP_LATENCY = 7 + DECISION_PAD.
+    localparam int EVALUATION_EDGE = COMBINER_STAGES + SLICER_STAGES + MSE_STAGES + CONTROLLER_STAGES;
+    localparam int EAST_EDGE       = COMBINER_STAGES + EAST_STAGES;
+
+    // A request is taken one edge after it reaches the core. A start at the
+    // evaluation that ends its timer gives k = 64 to the symbol
+    // APPLY_SYMBOLS + 63 symbols on, which leaves the east port EAST_EDGE
+    // cycles after its filter output.
+    localparam int START_TO_EAST = (APPLY_SYMBOLS + 63) * STEPS + EAST_EDGE - EVALUATION_EDGE;
+    localparam int FORCE_TIMEOUT = 50000 - 1 - START_TO_EAST;
 
     // ------------------------------------------------------------------------
     // Signals
@@ -55,7 +82,7 @@ module diveq_top (
     logic [3:0][20:0]       west_bus;
     logic [3:0][20:0]       station_bus;
     logic [3:0]             fifo_write_enable;
-    logic [3:0][7:0]        fifo_write_addr;
+    logic [3:0][8:0]        fifo_write_addr;
     logic [3:0][31:0]       fifo_write_data;
     logic [3:0][31:0]       fifo_read_data;
     logic [3:0][11:0]       write_count;
@@ -63,7 +90,7 @@ module diveq_top (
     logic [3:0][39:0]       pair;
 
     logic [1:0]             read_enable;
-    logic [3:0][7:0]        read_addr;
+    logic [3:0][8:0]        read_addr;
     logic [3:0][11:0]       read_pointer;
     logic [1:0]             shift;
     logic [1:0]             feed_valid;
@@ -81,6 +108,9 @@ module diveq_top (
     logic [1:0]             dec_valid;
     logic [3:0]             dec_hold;
     logic [1:0][31:0]       dec_data;
+    logic [1:0]             slice_dec_valid;
+    logic [3:0]             slice_dec_hold;
+    logic [1:0][31:0]       slice_dec_data;
 
     logic [3:0][15:0]       mse_figure;
     logic [1:0]             evaluate;
@@ -97,7 +127,7 @@ module diveq_top (
     logic [5:0]             ring_ctrl;
     logic [2:0]             ring_qam0;
     logic [2:0]             ring_qam1;
-    logic [3:0][7:0]        ring_deskew;
+    logic [3:0][8:0]        ring_deskew;
     logic [15:0]            ring_fade_thr;
     logic [15:0]            ring_conv_thr;
     logic [15:0]            ring_hyst;
@@ -118,7 +148,7 @@ module diveq_top (
     logic                   config_init;
     logic [5:0]             cfg_ctrl;
     logic [1:0][2:0]        cfg_qam;
-    logic [3:0][7:0]        cfg_deskew;
+    logic [3:0][8:0]        cfg_deskew;
     logic [15:0]            cfg_fade_thr;
     logic [15:0]            cfg_conv_thr;
     logic [15:0]            cfg_hyst;
@@ -279,7 +309,7 @@ module diveq_top (
         );
     end
 
-    sram_2p_256x32 u_fifo0 (
+    sram_2p_512x32 u_fifo0 (
         .clk          (core_clk),
         .write_enable (fifo_write_enable[0]),
         .write_addr   (fifo_write_addr[0]),
@@ -289,7 +319,7 @@ module diveq_top (
         .read_data    (fifo_read_data[0])
     );
 
-    sram_2p_256x32 u_fifo1 (
+    sram_2p_512x32 u_fifo1 (
         .clk          (core_clk),
         .write_enable (fifo_write_enable[1]),
         .write_addr   (fifo_write_addr[1]),
@@ -299,7 +329,7 @@ module diveq_top (
         .read_data    (fifo_read_data[1])
     );
 
-    sram_2p_256x32 u_fifo2 (
+    sram_2p_512x32 u_fifo2 (
         .clk          (core_clk),
         .write_enable (fifo_write_enable[2]),
         .write_addr   (fifo_write_addr[2]),
@@ -309,7 +339,7 @@ module diveq_top (
         .read_data    (fifo_read_data[2])
     );
 
-    sram_2p_256x32 u_fifo3 (
+    sram_2p_512x32 u_fifo3 (
         .clk          (core_clk),
         .write_enable (fifo_write_enable[3]),
         .write_addr   (fifo_write_addr[3]),
@@ -333,6 +363,7 @@ module diveq_top (
             .feed_enable  (feed_enable),
             .delay        (cfg_deskew[2*c+1:2*c]),
             .write_count  (write_count[2*c+1:2*c]),
+            .write_valid  ({station_bus[2*c+1][20], station_bus[2*c][20]}),
             .slip         (slip_command[c]),
             .standby      (!active[c]),
             .crossfade    (crossfade[c]),
@@ -353,6 +384,7 @@ module diveq_top (
         top_combiner u_combiner (
             .clk           (core_clk),
             .rst_n         (core_reset_n),
+            .scan_en       (scan_en),
             .eq_valid      (eq_valid[2*c+1:2*c]),
             .eq_data       (eq_data[2*c+1:2*c]),
             .next_active   (next_active[c]),
@@ -382,6 +414,22 @@ module diveq_top (
             .dec_data      (dec_data[c])
         );
 
+        // Decision stations for a bench run at the loop limit
+        logic [DECISION_PAD:0][34:0] decision_stage;
+
+        assign decision_stage[0] = {dec_valid[c], dec_hold[2*c+1:2*c], dec_data[c]};
+
+        for (genvar i = 0; i < DECISION_PAD; i++) begin : g_pad
+            top_station #(.WIDTH(35)) u_pad (
+                .clk      (core_clk),
+                .rst_n    (core_reset_n),
+                .data_in  (decision_stage[i]),
+                .data_out (decision_stage[i+1])
+            );
+        end
+
+        assign {slice_dec_valid[c], slice_dec_hold[2*c+1:2*c], slice_dec_data[c]} = decision_stage[DECISION_PAD];
+
     end
 
     top_station #(.WIDTH(33)) u_east0 (
@@ -407,6 +455,7 @@ module diveq_top (
             .clk        (core_clk),
             .rst_n      (core_reset_n),
             .scan_en    (scan_en),
+            .prepare    (sum_valid[c]),
             .start      (dec_valid[c]),
             .filter_out (filter_out[2*c+1:2*c]),
             .decision   (dec_data[c]),
@@ -420,6 +469,7 @@ module diveq_top (
     end
 
     top_switch_ctrl #(
+        .APPLY_SYMBOLS (APPLY_SYMBOLS),
         .FORCE_TIMEOUT (FORCE_TIMEOUT)
     ) u_switch_ctrl (
         .clk           (core_clk),
@@ -535,16 +585,16 @@ module diveq_top (
         .smp_data       (pair[0]),
         .eq_valid       (eq_valid[0]),
         .eq_data        (eq_data[0]),
-        .dec_valid      (dec_valid[0]),
-        .dec_hold       (dec_hold[0]),
-        .dec_data       (dec_data[0]),
+        .dec_valid      (slice_dec_valid[0]),
+        .dec_hold       (slice_dec_hold[0]),
+        .dec_data       (slice_dec_data[0]),
         .ring_in_valid  (ring_node_valid),
         .ring_in_data   (ring_node_data),
         .ring_out_valid (ring_out0[8]),
         .ring_out_data  (ring_out0[7:0]),
         .ft_smp_in      ({feed_valid[0], pair[1]}),
         .ft_smp_out     (smp_up0),
-        .ft_dec_in      ({dec_valid[0], dec_hold[1], dec_data[0]}),
+        .ft_dec_in      ({slice_dec_valid[0], slice_dec_hold[1], slice_dec_data[0]}),
         .ft_dec_out     (dec_up0),
         .ft_eq_in       (eq_north1),
         .ft_eq_out      (eq_down0),
@@ -614,16 +664,16 @@ module diveq_top (
         .smp_data       (pair[2]),
         .eq_valid       (eq_valid[2]),
         .eq_data        (eq_data[2]),
-        .dec_valid      (dec_valid[1]),
-        .dec_hold       (dec_hold[2]),
-        .dec_data       (dec_data[1]),
+        .dec_valid      (slice_dec_valid[1]),
+        .dec_hold       (slice_dec_hold[2]),
+        .dec_data       (slice_dec_data[1]),
         .ring_in_valid  (ring_down0[8]),
         .ring_in_data   (ring_down0[7:0]),
         .ring_out_valid (ring_out2[8]),
         .ring_out_data  (ring_out2[7:0]),
         .ft_smp_in      ({feed_valid[1], pair[3]}),
         .ft_smp_out     (smp_up2),
-        .ft_dec_in      ({dec_valid[1], dec_hold[3], dec_data[1]}),
+        .ft_dec_in      ({slice_dec_valid[1], slice_dec_hold[3], slice_dec_data[1]}),
         .ft_dec_out     (dec_up2),
         .ft_eq_in       (eq_north3),
         .ft_eq_out      (eq_down2),

@@ -17,26 +17,31 @@ module top_fifo_read (
     output logic [39:0] smp_data
 );
 
-    logic        accessed;
+    logic [1:0]  read_delay;
+    logic        read_load;
     logic        later_clk;
     logic        earlier_clk;
     logic [19:0] later;
     logic [19:0] earlier;
 
-    // The macro's read data changes only in a read, so the read register
-    // loads only in the cycle after one, and in the first cycle after reset.
+    // The macro's output settles only in the second cycle after a read, and
+    // the port never reads in two consecutive cycles. The read register
+    // therefore loads at the second edge after each read edge and at no
+    // other edge, so the multicycle exception on this path holds.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            accessed <= 1'b1;
+            read_delay <= '0;
         end else begin
-            accessed <= read_enable;
+            read_delay <= {read_delay[0], read_enable};
         end
     end
+
+    assign read_load = read_delay[1];
 
     // Read register, straight off the macro
     clock_gate u_later_gate (
         .clk       (clk),
-        .enable    (accessed || !rst_n),
+        .enable    (read_load || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (later_clk)
     );

@@ -2,7 +2,9 @@
 // top_fifo_write.sv : deskew FIFO write side and overrun flag
 // ============================================================================
 
-module top_fifo_write (
+module top_fifo_write #(
+    parameter int DEPTH = 512
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -14,7 +16,7 @@ module top_fifo_write (
     input  logic        clear_flags,
 
     output logic        write_enable,
-    output logic [7:0]  write_addr,
+    output logic [8:0]  write_addr,
     output logic [31:0] write_data,
     output logic [11:0] write_count,
     output logic        overrun
@@ -47,7 +49,7 @@ module top_fifo_write (
             sample      <= '0;
             write_count <= '0;
         end else begin
-            write_addr  <= write_count[7:0];
+            write_addr  <= write_count[8:0];
             sample      <= smp_data;
             write_count <= write_count + 12'd1;
         end
@@ -55,9 +57,12 @@ module top_fifo_write (
 
     assign write_data = {12'd0, sample};
 
-    // Overrun
+    // Overrun. The word lands one edge after this check, and a word read
+    // at edge t must stay unwritten at t + 1 and t + 2. With the pair
+    // spacing of the feeder, a fill of DEPTH - 1 is the first at which the
+    // word replaced can still be unread or in flight.
     assign fill = write_count - read_pointer;
-    assign full = ($signed(fill) >= 12'sd256);
+    assign full = ($signed(fill) >= $signed(12'(DEPTH - 1)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

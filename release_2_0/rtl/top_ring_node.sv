@@ -15,7 +15,7 @@ module top_ring_node (
     output logic [5:0]        ctrl,
     output logic [2:0]        qam0,
     output logic [2:0]        qam1,
-    output logic [3:0][7:0]   deskew,
+    output logic [3:0][8:0]   deskew,
     output logic [15:0]       fade_thr,
     output logic [15:0]       conv_thr,
     output logic [15:0]       hyst,
@@ -34,7 +34,7 @@ module top_ring_node (
     input  logic              core_busy
 );
 
-    localparam logic [15:0] DESIGN_ID = 16'hd1e1;
+    localparam logic [15:0] DESIGN_ID = 16'hd200;
 
     logic              wait_idle;
     logic              accept;
@@ -68,6 +68,12 @@ module top_ring_node (
 
     function automatic logic [7:0] limit_254(input logic [7:0] value);
         return (value == 8'hff) ? 8'hfe : value;
+    endfunction
+
+    // A read of the deskew FIFO stays in flight for two edges, so the
+    // deepest delay is three words short of the memory.
+    function automatic logic [8:0] limit_509(input logic [8:0] value);
+        return (value > 9'd509) ? 9'd509 : value;
     endfunction
 
     // Words of a frame that started during reset are dropped up to the next
@@ -196,10 +202,10 @@ module top_ring_node (
                     qam0 <= limit_qam(write_value[2:0]);
                     qam1 <= limit_qam(write_value[6:4]);
                 end
-                8'h04: deskew[0] <= limit_254(write_value[7:0]);
-                8'h05: deskew[1] <= limit_254(write_value[7:0]);
-                8'h06: deskew[2] <= limit_254(write_value[7:0]);
-                8'h07: deskew[3] <= limit_254(write_value[7:0]);
+                8'h04: deskew[0] <= limit_509(write_value[8:0]);
+                8'h05: deskew[1] <= limit_509(write_value[8:0]);
+                8'h06: deskew[2] <= limit_509(write_value[8:0]);
+                8'h07: deskew[3] <= limit_509(write_value[8:0]);
                 8'h08: fade_thr <= write_value;
                 8'h09: conv_thr <= write_value;
                 8'h0a: hyst <= write_value;
@@ -260,10 +266,10 @@ module top_ring_node (
             8'h00:   read_value = DESIGN_ID;
             8'h01:   read_value = {10'd0, ctrl};
             8'h02:   read_value = {9'd0, qam1, 1'b0, qam0};
-            8'h04:   read_value = {8'd0, deskew[0]};
-            8'h05:   read_value = {8'd0, deskew[1]};
-            8'h06:   read_value = {8'd0, deskew[2]};
-            8'h07:   read_value = {8'd0, deskew[3]};
+            8'h04:   read_value = {7'd0, deskew[0]};
+            8'h05:   read_value = {7'd0, deskew[1]};
+            8'h06:   read_value = {7'd0, deskew[2]};
+            8'h07:   read_value = {7'd0, deskew[3]};
             8'h08:   read_value = fade_thr;
             8'h09:   read_value = conv_thr;
             8'h0a:   read_value = hyst;

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module top_switch_ctrl #(
-    parameter int FORCE_TIMEOUT = 49500
+    parameter int APPLY_SYMBOLS = 3,
+    parameter int FORCE_TIMEOUT = 49614
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -40,6 +41,8 @@ module top_switch_ctrl #(
     localparam logic [11:0] HOLDOFF_MAX  = 12'hfff;
     localparam logic [15:0] TIMEOUT_LAST = 16'(FORCE_TIMEOUT - 1);
     localparam logic [6:0]  K_FULL       = 7'd64;
+    localparam int          LAG_BITS     = $clog2(APPLY_SYMBOLS);
+    localparam int          MEASURED     = APPLY_SYMBOLS - 1;
 
     logic [11:0] holdoff_symbols;
 
@@ -55,25 +58,23 @@ module top_switch_ctrl #(
         logic        cond_fade;
         logic        cond_conv;
         logic        cond_margin;
+        logic        cond_holdoff;
+        logic        cond_revert;
+        logic        cond_lockout;
 
-        logic        role;
-        logic [6:0]  k;
-        logic        faded;
+        logic [APPLY_SYMBOLS-1:0]      role;
+        logic [APPLY_SYMBOLS-1:0][6:0] k;
+        logic [APPLY_SYMBOLS-1:0]      faded;
+        logic [LAG_BITS-1:0]           lag;
+        logic                          running;
         logic [7:0]  swaps;
         logic        pending;
         logic        dropped;
-        logic        prev_role;
-        logic [6:0]  prev_k;
-        logic        prev_faded;
-        logic        eval_parity;
-        logic        arrive_parity;
         logic [11:0] holdoff_count;
         logic [15:0] force_timer;
         logic        timer_clk;
 
         logic [11:0] holdoff_next;
-        logic        holdoff_over;
-        logic        running;
         logic        busy;
         logic        swap;
         logic        start;
@@ -82,65 +83,82 @@ module top_switch_ctrl #(
         logic        accept;
         logic        drop_busy;
         logic        drop_timeout;
-        logic        take_prev;
         logic        counted;
 
-        // The conditions take the roles of the symbol just measured, which
-        // differ from role on the last symbol of a crossfade.
-        assign figure_active  = prev_role ? figure[2*c+1] : figure[2*c];
-        assign figure_standby = prev_role ? figure[2*c]   : figure[2*c+1];
+        // Entry 0 of role, k and faded holds the latest evaluation and entry
+        // j the one j evaluations before. Entry MEASURED is the state of the
+        // symbol under evaluation, whose roles the conditions take. Those
+        // differ from the latest roles on the last symbols of a crossfade.
+        assign figure_active  = role[MEASURED] ? figure[2*c+1] : figure[2*c];
+        assign figure_standby = role[MEASURED] ? figure[2*c]   : figure[2*c+1];
         assign standby_margin = {1'b0, figure_standby} + {1'b0, hyst};
+        assign holdoff_next   = (holdoff_count == HOLDOFF_MAX) ? HOLDOFF_MAX : holdoff_count + 12'd1;
 
-        assign decide      = evaluate[c];
-        assign cond_fade   = figure_active > fade_thr;
-        assign cond_conv   = figure_standby < conv_thr;
-        assign cond_margin = standby_margin < {1'b0, figure_active};
-
-        // Crossfade decision
-        assign holdoff_next = (holdoff_count == HOLDOFF_MAX) ? HOLDOFF_MAX : holdoff_count + 12'd1;
-        assign holdoff_over = holdoff_next >= holdoff_symbols;
-        assign running      = (k != 7'd0);
-        assign busy         = running || (prev_k != 7'd0);
-        assign swap         = (k == K_FULL);
-        assign start_auto   = !busy && cond_conv && (pending || (cond_fade && cond_margin && holdoff_over));
-        assign start_revert = revert[c] && !lockout[c] && (role != active_init[c]) && !busy && cond_conv && holdoff_over;
-        assign start        = (start_auto && (pending || !lockout[c])) || start_revert;
-
-        // Roles, k and fade state for the symbol after next
+        // Condition register. It loads in the cycle before the evaluation,
+        // when both averages of the symbol have settled and the state has
+        // not moved since the last evaluation, so an evaluation takes the
+        // configuration that the core's copy held a cycle before its edge.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                role          <= 1'b0;
+                cond_fade    <= 1'b0;
+                cond_conv    <= 1'b0;
+                cond_margin  <= 1'b0;
+                cond_holdoff <= 1'b0;
+                cond_revert  <= 1'b0;
+                cond_lockout <= 1'b0;
+            end else begin
+                cond_fade    <= figure_active > fade_thr;
+                cond_conv    <= figure_standby < conv_thr;
+                cond_margin  <= standby_margin < {1'b0, figure_active};
+                cond_holdoff <= holdoff_next >= holdoff_symbols;
+                cond_revert  <= revert[c] && !lockout[c] && (role[0] != active_init[c]);
+                cond_lockout <= lockout[c];
+            end
+        end
+
+        // Crossfade decision
+        assign decide       = evaluate[c];
+        assign busy         = (k != '0);
+        assign swap         = (k[0] == K_FULL);
+        assign start_auto   = !busy && cond_conv && (pending || (cond_fade && cond_margin && cond_holdoff));
+        assign start_revert = cond_revert && !busy && cond_conv && cond_holdoff;
+        assign start        = (start_auto && (pending || !cond_lockout)) || start_revert;
+
+        // Roles, k and fade state, applied APPLY_SYMBOLS symbols later.
+        // running is k[0] != 0, kept in a register of its own because the
+        // feeders and the force logic take it.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                role          <= '0;
                 k             <= '0;
-                faded         <= 1'b0;
+                faded         <= '0;
+                running       <= 1'b0;
                 holdoff_count <= '0;
-                prev_role     <= 1'b0;
-                prev_k        <= '0;
-                prev_faded    <= 1'b0;
-                eval_parity   <= 1'b0;
             end else if (init) begin
-                role      <= active_init[c];
-                prev_role <= active_init[c];
+                role <= {APPLY_SYMBOLS{active_init[c]}};
             end else if (decide) begin
-                prev_role     <= role;
-                prev_k        <= k;
-                prev_faded    <= faded;
-                eval_parity   <= !eval_parity;
-                faded         <= cond_fade;
+                running <= !swap && (running || start);
+                for (int j = 1; j < APPLY_SYMBOLS; j++) begin
+                    role[j]  <= role[j-1];
+                    k[j]     <= k[j-1];
+                    faded[j] <= faded[j-1];
+                end
+                faded[0]      <= cond_fade;
                 holdoff_count <= holdoff_next;
 
                 // The hold-off counts from the first symbol with the new
                 // roles, so it restarts after the symbol with k = 64.
-                if (prev_k == K_FULL) begin
+                if (k[MEASURED] == K_FULL) begin
                     holdoff_count <= '0;
                 end
 
                 if (swap) begin
-                    role <= !role;
-                    k    <= '0;
+                    role[0] <= !role[0];
+                    k[0]    <= '0;
                 end else if (running) begin
-                    k <= k + 7'd1;
+                    k[0] <= k[0] + 7'd1;
                 end else if (start) begin
-                    k <= 7'd1;
+                    k[0] <= 7'd1;
                 end
             end
         end
@@ -159,19 +177,31 @@ module top_switch_ctrl #(
             end
         end
 
-        // Symbol m takes the state left by the evaluation of symbol m - 2
+        // Symbol m takes the state left by the evaluation of symbol
+        // m - APPLY_SYMBOLS. The lag counts the evaluations made since then,
+        // one more with each evaluation and one less with each symbol.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                arrive_parity <= 1'b0;
-            end else if (arrive[c]) begin
-                arrive_parity <= !arrive_parity;
+                lag <= LAG_BITS'(MEASURED);
+            end else if (decide && !arrive[c]) begin
+                lag <= lag + LAG_BITS'(1);
+            end else if (arrive[c] && !decide) begin
+                lag <= lag - LAG_BITS'(1);
             end
         end
 
-        assign take_prev      = (eval_parity == arrive_parity);
-        assign next_active[c] = take_prev ? prev_role  : role;
-        assign next_k[c]      = take_prev ? prev_k     : k;
-        assign next_fade[c]   = take_prev ? prev_faded : faded;
+        always_comb begin
+            next_active[c] = role[0];
+            next_k[c]      = k[0];
+            next_fade[c]   = faded[0];
+            for (int j = 1; j < APPLY_SYMBOLS; j++) begin
+                if (lag == LAG_BITS'(j)) begin
+                    next_active[c] = role[j];
+                    next_k[c]      = k[j];
+                    next_fade[c]   = faded[j];
+                end
+            end
+        end
 
         // Forced requests
         assign accept       = force_request[c] && !running && !pending;
@@ -221,8 +251,8 @@ module top_switch_ctrl #(
         end
 
         // Status
-        assign active[c]        = role;
-        assign fade[c]          = faded;
+        assign active[c]        = role[0];
+        assign fade[c]          = faded[0];
         assign crossfade[c]     = running;
         assign force_pending[c] = pending;
         assign force_dropped[c] = dropped;

@@ -1,19 +1,21 @@
 // ============================================================================
-// sram_2p_256x32.sv : two-port 256x32 deskew memory
+// sram_2p_512x32.sv : two-port 512x32 deskew memory
 // ============================================================================
 
-module sram_2p_256x32 (
+module sram_2p_512x32 (
     input  logic        clk,
     input  logic        write_enable,
-    input  logic [7:0]  write_addr,
+    input  logic [8:0]  write_addr,
     input  logic [31:0] write_data,
     input  logic        read_enable,
-    input  logic [7:0]  read_addr,
+    input  logic [8:0]  read_addr,
     output logic [31:0] read_data
 );
 
-    // Port A writes, port B reads; BIST ports unused, delay pins tied high
-    RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    // Port A writes, port B reads; BIST ports unused, delay pins tied high.
+    // B_DOUT settles later than one period after B_CLK, so the read data is
+    // taken at the second edge after the read (multicycle path).
+    RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (write_enable),
         .A_WEN       (write_enable),
@@ -28,7 +30,7 @@ module sram_2p_256x32 (
         .A_BIST_MEN  (1'b0),
         .A_BIST_WEN  (1'b0),
         .A_BIST_REN  (1'b0),
-        .A_BIST_ADDR (8'd0),
+        .A_BIST_ADDR (9'd0),
         .A_BIST_DIN  (32'd0),
         .A_BIST_BM   (32'd0),
         .B_CLK       (clk),
@@ -45,7 +47,7 @@ module sram_2p_256x32 (
         .B_BIST_MEN  (1'b0),
         .B_BIST_WEN  (1'b0),
         .B_BIST_REN  (1'b0),
-        .B_BIST_ADDR (8'd0),
+        .B_BIST_ADDR (9'd0),
         .B_BIST_DIN  (32'd0),
         .B_BIST_BM   (32'd0)
     );
