@@ -69,8 +69,8 @@ signoff-files-slice-2_0: slice-2_0
 # The top runs the generic top targets in a folder of its own, with the
 # constraints, settings and FIFO of release 2.0 and the views and stream of
 # the 2.0 slice. Its outline is new, so its pins are placed by interface.
-# The floorplan, with a feeder between the FIFOs of each carrier, and the
-# global route of the placed top have scripts of 2.0.
+# The floorplan, with a feeder between the FIFOs of each carrier, its pins
+# and the global route of the placed top have scripts of 2.0.
 TOP_2_0_BUILD    = build/diveq_top_2_0
 TOP_2_0_RTL      = $(RELEASE_2_0_RTL)/diveq_top.sv $(sort $(wildcard $(RELEASE_2_0_RTL)/top_*.sv)) \
                    $(addprefix $(RELEASE_2_0_RTL)/,sram_2p_512x32.sv sync_cell.sv clock_gate.sv)
@@ -102,7 +102,7 @@ TOP_2_0_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF
                  NETLIST=$(TOP_2_0_NETLIST) SDC_FILE=$(TOP_2_0_SDC) HOLD_SDC_FILE=$(TOP_2_0_HOLD_SDC) \
                  RESULTS_DIR=$(TOP_2_0_BUILD) TOP_SETTINGS=$(TOP_2_0_SETTINGS) SPARE_PLAN=$(TOP_2_0_SPARES) $(layout)
 TOP_2_0_LEFS   = $(CELL_LEF) $(TOP_SRAM_DIR)/lef/$(TOP_2_0_FIFO).lef $(TOP_2_0_VIEWS)/eq_slice.lef
-TOP_2_0_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl lookup.tcl floorplan_2_0.tcl pins.tcl \
+TOP_2_0_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl lookup.tcl floorplan_2_0.tcl pins_2_0.tcl \
                             ties.tcl pdn.tcl blockages.tcl) $(TOP_2_0_SETTINGS) \
                             $(addprefix flow/common/,make_tracks.tcl scan_swap.tcl)
 
@@ -141,7 +141,7 @@ $(TOP_2_0_BUILD)/place_congestion.png: $(TOP_2_0_BUILD)/place_congestion.stamp f
 	python3 flow/common/congestion_map.py --def $(TOP_2_0_BUILD)/placed.def \
 	    --lef $(TOP_SRAM_DIR)/lef/$(TOP_2_0_FIFO).lef --lef $(TOP_2_0_VIEWS)/eq_slice.lef \
 	    --report $(TOP_2_0_BUILD)/place_congestion.rpt --scale 0.25 --out $@
-	head -3 $(TOP_2_0_BUILD)/place_endpoints.txt
+	head -2 $(TOP_2_0_BUILD)/place_endpoints.txt
 
 # Floorplan rules and the starting utilization of the placed top
 ci-top-2_0: floorplan-top-2_0
