@@ -93,12 +93,14 @@ module top_feeder #(
         assign change[b]       = delay_differs[b] && (standby == 1'(b)) && !crossfade;
     end
 
-    // Slips and delay changes go between symbols, never with one, and a
-    // slip goes before a delay change
-    assign apply_delay = started && !slip_pending && !pointer_moved;
-    assign adjust      = started && (slip_pending || ((change != 2'b00) && !pointer_moved));
+    // A symbol that is due goes first. Slips and delay changes wait for a
+    // cycle without one, so they never delay a read: a later read would
+    // bring the oldest word of a branch at D = 509 within two edges of its
+    // next write. A slip goes before a delay change.
     assign gap_done    = (gap == GAP_BITS'(STEPS));
-    assign issue       = started && !slip_pending && (change == 2'b00) && gap_done && (ready == 2'b11);
+    assign issue       = started && gap_done && (ready == 2'b11);
+    assign apply_delay = started && !issue && !slip_pending && !pointer_moved;
+    assign adjust      = started && !issue && (slip_pending || ((change != 2'b00) && !pointer_moved));
 
     // Pointers follow the delays until the first symbol, so delays written
     // after reset but before traffic are taken as the initial ones.
@@ -120,6 +122,10 @@ module top_feeder #(
                 pointer[b]       <= {3'd0, common - delay[b]};
                 delay_applied[b] <= delay[b];
             end
+        end else if (issue) begin
+            for (int b = 0; b < 2; b++) begin
+                pointer[b] <= pointer[b] + 12'd2;
+            end
         end else if (slip_pending) begin
             for (int b = 0; b < 2; b++) begin
                 pointer[b] <= pointer[b] + 12'd1;
@@ -130,10 +136,6 @@ module top_feeder #(
                     pointer[b]       <= target[b];
                     delay_applied[b] <= delay_taken[b];
                 end
-            end
-        end else if (issue) begin
-            for (int b = 0; b < 2; b++) begin
-                pointer[b] <= pointer[b] + 12'd2;
             end
         end
     end
@@ -154,7 +156,7 @@ module top_feeder #(
             settled <= 1'b0;
         end else begin
             for (int b = 0; b < 2; b++) begin
-                if (!started) begin
+                if (!started || issue) begin
                     ready[b] <= ready_same[b];
                 end else if (slip_pending) begin
                     ready[b] <= ready_slip[b];
