@@ -822,7 +822,7 @@ evaluation applies from      symbol n + 2                    symbol n + 3 (secti
 GRAD_DELAY                   4                               5
 sample history               26 samples                      28 samples
 SWAP_SYMBOLS, shortest epoch 9                               10
-FORCE_TIMEOUT                49,500 cycles                   49,488 cycles
+FORCE_TIMEOUT                49,500 cycles                   49,614 cycles
 ``ID`` of the top            0xD1E1                          0xD200
 ``ID`` of the slice          0xE051                          0xE200
 ============================ =============================== ======================================
@@ -874,13 +874,16 @@ give at 512 words, and 5.7 us (285 samples at 50.0 Msample/s) lies well
 inside the range. A value above 509 written to ``DESKEW<b>`` is written as
 509.
 
-A write sets the branch's overrun flag when the word that it writes holds a
-sample not yet read, ``W_b - R_b >= 512`` for the sample being written, or
-when port B read that word at one of the two previous edges. At ``D`` = 509
-with the branches aligned, the write of sample ``2k + 510`` meets
-``R_b = 2k`` and rewrites the word of sample ``2k - 2``, read six edges
-before, so no overrun is flagged. The delay and the arrival skew between the
-two branches of a carrier must together stay at or below 509 samples.
+A sample sets the branch's overrun flag when ``W_b - R_b``, counted with
+that sample in the cycle in which it is counted, is 511 or more. Its word
+is written one edge later and then holds a sample not yet read (512 or
+more) or the second sample of the pair issued last, whose read may still be
+in flight (511). The word of the pair's first sample (510) can be written
+only after that read has ended. At ``D`` = 509 with the branches aligned,
+``W_b - R_b`` reaches 510 at the second sample of each pair, because one
+sample of the next pair is already counted, so no overrun is flagged. The
+delay and the arrival skew between the two branches of a carrier must
+together stay at or below 509 samples.
 
 12.3 Latency
 ------------
@@ -914,15 +917,23 @@ through the carrier's decision, the MSE monitor and the controller's
 condition register to its state register. Its edges are given in the
 following table.
 
-==================================================== ======
+==================================================== ============
 Register                                             Edge
-==================================================== ======
+==================================================== ============
 slicer decision register                             5
-MSE average of branch 0 (branch 1 one cycle later)   10
-controller condition register (new in release 2.0)   12
-controller state register                            13
+MSE sample and own nearest point, branch 0 and 1     5 and 6
+MSE differences to the decision and the own point    6 and 7
+MSE error                                            7 and 8
+MSE partial products of the square                   8 and 9
+MSE power, in carry-save form                        9 and 10
+MSE ``p - m``, low half                              10 and 11
+MSE leak step                                        11 and 12
+MSE average, low half                                12 and 13
+MSE average                                          13 and 14
+controller condition register (new in release 2.0)   15
+controller state register                            16
 limit: the combiner samples the state for n + 3      19
-==================================================== ======
+==================================================== ============
 
 The state decided after symbol n must be registered at or before edge 18.
 Every latency that the RTL and the model use, and every constant derived
@@ -1013,13 +1024,19 @@ Every rule of section 7 that counts from an evaluation moves by one symbol:
   fourth symbol with them, and a fade switch away from the preferred branch
   and a revertive switch back can alternate with a swap every 67 symbols,
   under the conditions of section 7.6.
-- A forced request waits at most FORCE_TIMEOUT cycles:
-  ``50,000 - 67 x 6 - 110 = 49,488``, where 110 cycles is the path from the
-  evaluation to the east port of release 2.0.
+- A forced request is taken one edge after it reaches the core. If it
+  starts at the evaluation that ends its wait, k = 64 reaches symbol
+  ``n + 66``, whose soft symbol leaves the east port
+  ``66 x 6 + 5 - 16 = 385`` cycles after the evaluation (east edge 5,
+  evaluation edge 16). FORCE_TIMEOUT is therefore
+  ``50,000 - 1 - 385 = 49,614`` cycles.
 
 The switch time of section 7.5 is derived again at six cycles per symbol,
-since release 2.0 has three MACs only. Its terms are listed in the following
-table.
+since release 2.0 has three MACs only. A fade is counted from the first
+faded sample at the west port, which reaches the evaluation after at most
+``3 x 509`` cycles in the deskew FIFO, 8 cycles from the west port register
+to the slice, 17 from the slice's sample input to its filter output and 16
+to the evaluation. The terms are listed in the following table.
 
 ================================================ ============
 Term                                             Cycles
@@ -1027,13 +1044,13 @@ Term                                             Cycles
 rest of a running crossfade, 66 symbols x 6      396
 hold-off, 4,064 symbols x 6                      24,384
 settling, 0.693 (ln 2) x 2048 x 6                8,517
-start and crossfade, 67 x 6                      402
-pipeline to the east port                        50
+west port to the evaluation, 1,527 + 8 + 17 + 16 1,568
+evaluation to the east port with k = 64          385
 ================================================ ============
 
 The worst case is::
 
-    max(396 + 24,384, 8,517) + 402 + 50 = 25,232 cycles
+    max(396 + 24,384, 8,517) + 1,568 + 385 = 26,733 cycles
 
 which is within the specification's 50,000 cycles. The ring's limits on
 ``HOLDOFF`` (254) and ``LEAK`` (11) are kept.
@@ -1073,9 +1090,10 @@ Signal                                          Meaning
 ``top_fifo_read.read_load``                     high in the cycles whose closing edge loads the
                                                 read register
 ``u_switch_ctrl.evaluate[c]``                   the closing edge registers carrier c's evaluation
-                                                of its next symbol
-``u_switch_ctrl.arrive[c]``                     the closing edge makes the combiner sample carrier
-                                                c's state for its next symbol
+                                                of its next symbol in the state register
+``u_switch_ctrl.arrive[c]``                     high in the cycle after the edge at which the
+                                                combiner samples carrier c's state for its next
+                                                symbol
 ``u_lms.sign_pop``, ``u_lms.sign_count``        a sign is taken, and the entries of the sign queue
 ``u_taps.sram_read[m]``, ``u_taps.sram_write[m]`` read and write requests of bank SRAM m (0
                                                 ``u_bank0_a``, 1 ``u_bank0_b``, 2 ``u_bank1_a``, 3
