@@ -399,3 +399,66 @@ V-10  Section 7.4 allows 104 cycles for the pipeline to low      Not changed: th
 The statement that release 1.4 with ``CTRL`` bits 2 to 5 at 0 behaves as
 release 1.3 is covered by the lockstep check of release 1.4 against release
 1.3 on the earlier bench runs.
+
+9. Review of release 2.0
+========================
+
+The plan of release 2.0 was reviewed by reading, against the 1.4
+specification, interface and RTL, and its findings are G-1 to G-3. The 2.0
+specification and interface were then reviewed by a reader who had only the
+requirements, the specification and the interface, and who worked cases
+through them cycle by cycle: the FIFO's two-cycle read against the writes at
+delays of 0, 285 and 509, delay changes and slips timed to a symbol's cycle,
+the loop and the evaluation path against their limits, the derived
+parameters, the rule n + 3, resets of each domain alone and the crossing at
+6.666 ns. Its findings are V2-1 to V2-8. The following table keeps both
+sets.
+
+===== ================================================= ======== ================================================= ==========================================
+ID    Failing case                                      Severity Fix                                               Covered by
+===== ================================================= ======== ================================================= ==========================================
+G-1   New stages in the combiner and the slicer move    high     The evaluation path is in the latency table with  Bench assertion on every run: symbol m - 3
+      the controller's state register past edge 12,              its limit. Every new stage lies on it, and the    is evaluated before the combiner samples
+      so the parity select returns the state of symbol           controller's conditions need a register of their  the state of symbol m; runs workload and
+      n - 2 and every crossfade step acts two symbols            own, so the rule moves to n + 3 in the            force_reset against the model
+      late                                                       specification and the model together, with a
+                                                                 select over the last three states. The state
+                                                                 register stands at edge 16 of 18
+G-2   A 10-cycle filter takes the error after round     high     GRAD_DELAY is derived from the filter depth and   Bench run workload with DECISION_PAD = 6
+      j + 4 has taken its sign, and a write register             the loop limit (5), the history from it (28),     (loop at 13) against the unpadded model,
+      on the tap update puts the last write into the             SWAP_SYMBOLS from the update and copy schedule    with the sign-queue assertion; run
+      first copy cycle on the same single-port SRAM              (10). The copy starts after the last update write snapshots at the shortest epoch with the
+                                                                                                                   bank read and write assertion
+G-3   At D = 510 a delay change that costs a symbol     medium   D is at most 509; the overrun rule follows from   Bench run deskew_deep (D = 285 and 509,
+      slot lets port A write the oldest word while its           the same rule; slips and changes never delay a    delay changes timed to a symbol) with the
+      two-cycle read runs, and the overrun flag stays            read                                              FIFO assertions on every run
+      clear
+V2-1  A delay change that delays a read leaves the      high     A symbol that is due goes first; slips and        Specification, section 12.2; feeder of
+      oldest word of a branch at D = 509 within two              changes wait for a cycle without a read. The      2.0; run deskew_deep with the FIFO
+      edges of its next write, and the cost of a change          first read comes two edges after the write that   assertions
+      was given three ways                                       completes the pair, and D <= 509 is derived from
+                                                                 it
+V2-2  An overrun threshold of 510 flags every symbol at medium   A sample flags when W - R, counted with it, is    Specification, section 12.2; runs
+      D = 509 with the branches aligned                          511 or more: its word then holds an unread        deskew_deep (no overrun) and deskew
+                                                                 sample or one whose read may be in flight
+V2-3  The role swap was given at the evaluation after   high     The evaluation after n + 64 swaps the roles for   Specification, section 12.5; runs
+      n + 65, which the rule n + 3 contradicts                   n + 67; those after n + 65 and n + 66 see k = 63  workload, force_reset, revert against the
+                                                                 and 64 and start nothing                          model
+V2-4  The evaluation uses two registers, and no edge    medium   The pair of edges is the evaluation's edge. The   Specification, section 12.5; runs revert
+      said when a FORCE, a configuration copy or a               inputs are taken at the condition register's      and lockout
+      delay counts                                               edge; a FORCE at either edge of a starting
+                                                                 evaluation is taken by it
+V2-5  Counts of section 7.6 and of the interface's      medium   Restated for release 2.0: 66 + 16 x HOLDOFF, a    Specification, section 12.5
+      HOLDOFF = 0 row still followed n + 2                       swap every 67 symbols, three symbols of the old
+                                                                 fade state
+V2-6  The pipeline terms of FORCE_TIMEOUT and of the    low      Both are derived from the latency table           Specification, sections 12.5; model
+      switch time were not derived from the tables,              (FORCE_TIMEOUT 49,614); the fade bound counts the parameters
+      and the fade bound left out the deskew delay               deskew delay (26,733 cycles at most)
+V2-7  A ring reset could change the held              medium   No change to the RTL: since release 1.0 the        Specification, section 12.6; run
+      configuration while the core still copies it               configuration clears at the second ring edge      ring_reset
+                                                                 after the reset, after the busy flag rose. The
+                                                                 specification now says so
+V2-8  Text: start condition after a core reset, the     low      Corrected: C - D_b + 2 writes; the FIFO read      Interface, section 6.3; Specification,
+      FIFO read register after reset, EPOCH "written             register does not load after reset; EPOCH values  section 12.2
+      as" against "counts as"                                    below 10 are written as 10, as in release 1.x
+===== ================================================= ======== ================================================= ==========================================
