@@ -533,7 +533,7 @@ ring reset with reads in flight           The reads complete and the feeder keep
                                           epoch swaps the banks and takes a snapshot while
                                           armed. No bank SRAM takes a read and a write in one
                                           cycle (Specification, section 12.4).
-``EPOCH`` below 10                        Counts as 10, as in section 4.2.
+``EPOCH`` below 10                        Is written as 10 (section 6.2).
 ``FORCE`` and the n + 3 rule              A start decided after symbol n applies k = 1 to
                                           symbol n + 3. A ``FORCE`` that reaches the core in
                                           the cycle of a starting evaluation is taken by that

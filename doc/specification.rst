@@ -971,7 +971,7 @@ round ``J + 9``. The first round whose tap prefetch comes after the copy is
     SWAP_SYMBOLS = GRAD_DELAY + 5 = 10
 
 The shortest epoch that the ring accepts is therefore 10 symbols, and an
-``EPOCH`` value below 10 counts as 10.
+``EPOCH`` value below 10 is written as 10.
 
 12.5 Switch timing
 ------------------
