@@ -42,7 +42,7 @@ SLICE_2_0_RTL   = $(RELEASE_2_0_RTL)/slice_pkg.sv $(RELEASE_2_0_RTL)/eq_slice.sv
 SLICE_2_0 = $(MAKE) --no-print-directory SLICE_BUILD=$(SLICE_2_0_BUILD) SLICE_RTL='$(SLICE_2_0_RTL)' \
             SLICE_SDC=constraints/eq_slice_2_0.sdc SLICE_VIEW_SDC=constraints/eq_slice_2_0_views.sdc \
             SLICE_CONFIG=flow/eq_slice/config_2_0.mk CTS_HOOK=$(CTS_HOOK_1_2) SYNTH_EFFORT=high \
-            SLICE_SPARE_SCRIPTS='$(SPARE_SCRIPTS) flow/eq_slice/spares.json' SLICE_THREADS=6 \
+            SLICE_SPARE_SCRIPTS='$(SPARE_SCRIPTS) flow/eq_slice/spares_2_0.json' SLICE_THREADS=6 \
             SLICE_GRT_SCRIPTS='$$(SLICE_STAGE_SCRIPTS) flow/eq_slice/global_route.tcl flow/eq_slice/global_route_2_0.tcl'
 
 .PHONY: synth-slice-2_0 place-slice-2_0 grt-slice-2_0 slice-2_0 signoff-files-slice-2_0

@@ -21,6 +21,15 @@ export DIE_AREA  = $(wordlist 1,4,$(SLICE_OUTLINE_BOXES))
 export CORE_AREA = $(wordlist 5,8,$(SLICE_OUTLINE_BOXES))
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The mix and rules of release 1.3. The ungated clock tree of the 2.0 slice
+# reaches all eight flip-flop islands, where that of 1.3 reached seven, so
+# the plan counts 16 core_clk spare flip-flops.
+export SPARE_PLAN = $(FLOW_SCRIPTS)/eq_slice/spares_2_0.json
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
