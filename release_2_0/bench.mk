@@ -24,7 +24,10 @@ BENCH_2_0_RUNS = workload core_reset ring_reset snapshots force_reset limits sli
                  switch_counts revert lockout ident qam deskew ring_hold dead_branch deskew_deep
 
 # The decision bus padded to the loop limit must give the unpadded outputs.
+# The slices take no parameter from the top, so the padded view also builds
+# them with the longer loop.
 BENCH_2_0_PAD        = 6
+BENCH_2_0_PAD_LOOP   = $(shell echo $$((7 + $(BENCH_2_0_PAD))))
 BENCH_2_0_PADDED     = workload snapshots
 BENCH_2_0_PERIOD     = 6.666
 BENCH_2_0_CHECK_KINDS = fifo read_load apply sign bank
@@ -64,9 +67,14 @@ bench-2_0:
 	    > $(BENCH_2_0)/padded/diveq_top.sv
 	@! cmp -s release_2_0/rtl/diveq_top.sv $(BENCH_2_0)/padded/diveq_top.sv || \
 	    { echo "DECISION_PAD could not be set in a copy of diveq_top.sv"; exit 1; }
+	@sed 's/\(parameter int LOOP_LATENCY *= *\)7\b/\1$(BENCH_2_0_PAD_LOOP)/' release_2_0/rtl/eq_slice.sv \
+	    > $(BENCH_2_0)/padded/eq_slice.sv
+	@! cmp -s release_2_0/rtl/eq_slice.sv $(BENCH_2_0)/padded/eq_slice.sv || \
+	    { echo "LOOP_LATENCY could not be set in a copy of eq_slice.sv"; exit 1; }
 	@printf '%s\n' $(BENCH_2_0_MODELS) $(BENCH_2_0_RTL) $(BENCH_2_0_TB) $(BENCH_2_0_CHECKS) \
 	    > $(BENCH_2_0)/rtl.f
-	@sed 's#^release_2_0/rtl/diveq_top.sv$$#$(BENCH_2_0)/padded/diveq_top.sv#' $(BENCH_2_0)/rtl.f \
+	@sed -e 's#^release_2_0/rtl/diveq_top.sv$$#$(BENCH_2_0)/padded/diveq_top.sv#' \
+	    -e 's#^release_2_0/rtl/eq_slice.sv$$#$(BENCH_2_0)/padded/eq_slice.sv#' $(BENCH_2_0)/rtl.f \
 	    > $(BENCH_2_0)/padded.f
 	@passed=0; failed=0; \
 	for view in rtl padded; do \

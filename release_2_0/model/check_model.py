@@ -211,7 +211,7 @@ def check_update_and_feeder():
     check("pointers from D", feeder.pointers == [0, 509])
     feeder.slip()
     check("SLIP moves both pointers", feeder.pointers == [1, 510])
-    check("FORCE_TIMEOUT", Parameters().force_timeout == 49_488)
+    check("FORCE_TIMEOUT", Parameters().force_timeout == 49_614)
     check("GRAD_DELAY, history and loop", (Parameters().grad_delay, Parameters().history,
                                            Parameters().loop_latency) == (5, 28, 7))
     check("padded loop at its limit", Parameters(decision_pad=6).loop_latency == 13)

@@ -15,8 +15,8 @@ from diveq.arith import to_signed
 from diveq.core import EVALUATION_LATENCY
 from diveq.counts import CLEAR_EDGES, COUNT_MAX, SWAP_EARLY, SWAP_LATE
 from diveq.design import (BUSY_FALL_WORDS, CORE_PERIOD_PS, OP_RACE, OP_READ, OP_READ_EITHER,
-                          OP_WRITE, RELEASE_EDGES, RING_PERIOD_PS, RING_PHASE_PS, Control, Design,
-                          core_edge_after, frame_start_edge, ring_edge_ps)
+                          OP_WRITE, READ_AGE_PS, RELEASE_EDGES, RING_PERIOD_PS, RING_PHASE_PS,
+                          Control, Design, core_edge_after, frame_start_edge, ring_edge_ps)
 from diveq.feeder import FIFO_DEPTH, MAX_DELAY, OVERRUN_FILL, WRITE_LATENCY
 from diveq.params import CROSSFADE_STEPS, Parameters
 from scenario import DRAIN_GAP, FRAME_GAP, RESUME_GAP, RING_SETTLE, Profile, Scenario
@@ -1005,6 +1005,10 @@ def check_deskew_change(result):
 FORCED_STREAM = SWAP_AFTER_FORCE + 1
 K64_SYMBOL = SWAP_AFTER_FORCE - 1
 
+# The evaluation after symbol n + 64 swaps the roles, where n is the first
+# symbol of the stream.
+SWAP_SYMBOL = CROSSFADE_STEPS
+
 # Carrier 0 passes 255 swaps, and carrier 1 is forced along on every 50th.
 # The counts are read in the pause before the swap after the listed ones.
 SATURATE_SWAPS = 260
@@ -1023,22 +1027,15 @@ TOGETHER_SYMBOLS = 60
 TOGETHER_READ = 105
 
 # A read in the pause after a swap, stamped so that its value is younger than
-# the latest edge at which the model lets the swap fall.
-COUNT_READ_GAP = 330
+# the latest edge at which the model lets the swap fall. The value may be 2 us
+# old, 300 cycles at 6.666 ns.
+COUNT_READ_GAP = -(-READ_AGE_PS // CORE_PERIOD_PS) + EVALUATION_LATENCY + SWAP_LATE + 10
 
 # cycles into a stream at which a clear of the counts meets no swap, and
 # after a swap of carrier 0 that leads carrier 1's by 20 symbols
 CLEAR_INTO_STREAM = 120
 CARRIER1_LAG = 20
 CLEAR_BETWEEN = 40
-
-# Offsets of the raced clears, from the clear's fifth core edge after word 3
-# to the model's estimate of the swap. The model holds each swap within 20
-# cycles of its estimate, so only offsets beyond that give one value.
-RACE_OFFSETS = tuple(range(-4, 17))
-RACE_CLEARED = -40
-RACE_COUNTED = 40
-RACE_LIMIT = 40
 
 # The core takes a symbol at the next round of its free-running step counter,
 # so the sweep starts every stream on one phase of it, counted from the core
@@ -1049,15 +1046,26 @@ RACE_PHASE = 0
 
 # Each round moves the ring edges by the difference of a round and a ring
 # period against the swaps, so this many rounds take them through a whole
-# ring period. At 6.666 ns a round falls 4 ps short of a ring period, and a
-# sweep waits up to 10,000 rounds for the edge it needs.
+# ring period. At 6.666 ns a round falls 4 ps short of a ring period, so the
+# offset of the nearest ring edge moves by one cycle in about 1,700 rounds,
+# and a race may wait up to 10,000 rounds (60,000 cycles) for its edge.
 RACE_ROUNDS = -(-RING_PERIOD_PS // abs(RING_PERIOD_PS - Parameters().steps * CORE_PERIOD_PS))
 
-# With streams on RACE_PHASE, simulation of the sweep showed swaps cleared up
-# to offset 9 and counted from offset 10, where a swap falls in the cycle of
-# the clear. The clears against a swap at 255, and against carrier 0 alone,
-# are placed there.
-RACE_EDGE = 10
+# Offsets of the raced clears, from the clear's fifth core edge after word 3
+# to the model's estimate of the swap. The bench places each swap from the
+# east port by the latency tables, and with streams on RACE_PHASE it found
+# the swap one cycle ahead of the estimate, so offset 1 puts the swap at the
+# clear's fifth edge. A clear that acts at that edge meets it in its own
+# cycle. The clears against a swap at 255, and against carrier 0 alone, are
+# placed there, and the sweep takes every offset around it.
+RACE_EDGE = 1
+
+# The model holds each swap within 20 cycles of its estimate, so only
+# offsets beyond that give one value.
+RACE_OFFSETS = tuple(range(RACE_EDGE - 10, RACE_EDGE + 11))
+RACE_CLEARED = -40
+RACE_COUNTED = 40
+RACE_LIMIT = 40
 
 # The ring reset that cuts a CLEAR starts one and a half ring cycles after
 # word 0; the one that races it follows word 3 by two core cycles.
@@ -1129,14 +1137,23 @@ class CountStimulus:
         estimated swap cycle and the first sample cycle of the stream."""
         scenario = self.scenario
         last = scenario.last_sample
+        steps = scenario.params.steps
+
+        # A race waits ahead of its FORCE, which would otherwise time out, and
+        # the read goes first so that the stream moves by whole rounds.
+        if rounds is not None:
+            if read is not None or self.outcome is not None:
+                self.read(last + COUNT_READ_GAP, read)
+                read = None
+            origin = max(scenario.cursor, scenario.last_frame + FRAME_GAP, last + DRAIN_GAP)
+            scenario.wait_until(origin + rounds * steps)
         stamp = scenario.write(0, ring.FORCE, carriers)
         if read is not None or self.outcome is not None:
             self.read(last + COUNT_READ_GAP, read)
-        steps = scenario.params.steps
         start = max(scenario.cursor, scenario.last_data_write + RESUME_GAP, scenario.resume,
                     scenario.release + RELEASE_EDGES)
         if rounds is not None:
-            start += (RACE_PHASE - (start - scenario.release)) % steps + rounds * steps
+            start += (RACE_PHASE - (start - scenario.release)) % steps
         scenario.wait_until(start)
         first = len(scenario.samples)
         begun, _ = scenario.stream(symbols)
@@ -1146,7 +1163,7 @@ class CountStimulus:
         self.forces.append((stamp, carriers))
         if symbols <= K64_SYMBOL:
             return None, start
-        return sends[0][K64_SYMBOL] + EVALUATION_LATENCY, start
+        return sends[0][SWAP_SYMBOL] + EVALUATION_LATENCY, start
 
     def sends(self, first, carrier):
         """Cycles at which the model's feeder sends the symbols of a stream that

@@ -24,8 +24,22 @@ module diveq_tb;
   localparam int RACE_LINES      = 64;
   localparam int END_LINES       = 1024;
 
-  // cycles from a raced CLEAR to the end of the switch it meets
+  // cycles from a raced CLEAR to the swap it meets
   localparam int RACE_REACH      = 100;
+
+  // The evaluation after symbol m is registered at edge 16 after the slice's
+  // filter output register takes m (Specification, section 12.3), and m
+  // leaves the east port four cycles after the combiner input register
+  // takes it at edge 1 (Interface, section 6.1). The evaluation that swaps
+  // the roles follows the symbol that leaves APPLY_SYMBOLS - 1 symbols ahead
+  // of the one with k = 64.
+  localparam int EVALUATION_EDGE = 16;
+  localparam int EAST_EDGE       = 5;
+  localparam int APPLY_SYMBOLS   = 3;
+
+  // core edges after the ring edge of word 3 at which CLEAR bit 1 may act
+  localparam int CLEAR_FIRST     = 5;
+  localparam int CLEAR_LAST      = 6;
 
   // Words that enter within four ring edges of a release still meet the
   // synchronizer and the two reset register stages, so they may be dropped.
@@ -266,7 +280,8 @@ module diveq_tb;
   int switch_cycles_max = 0;
 
   int end_count [2];
-  int end_cycle [2][END_LINES];
+  int swap_cycle [2][END_LINES];
+  int east_cycle [2][APPLY_SYMBOLS];
 
   int          race_count = 0;
   int          race_line [RACE_LINES];
@@ -608,6 +623,10 @@ module diveq_tb;
       return;
     end
     symbol_index[carrier]++;
+    for (int i = APPLY_SYMBOLS - 1; i > 0; i--) begin
+      east_cycle[carrier][i] = east_cycle[carrier][i - 1];
+    end
+    east_cycle[carrier][0] = cycle;
 
     // reset pulse
     if (pulse_armed && carrier == pulse_carrier) begin
@@ -623,7 +642,8 @@ module diveq_tb;
     if (line[32]) begin
       close_marks(carrier);
       if (end_count[carrier] < END_LINES) begin
-        end_cycle[carrier][end_count[carrier]] = cycle;
+        swap_cycle[carrier][end_count[carrier]] = east_cycle[carrier][APPLY_SYMBOLS - 1] +
+                                                  EVALUATION_EDGE - EAST_EDGE;
       end
       end_count[carrier]++;
     end
@@ -651,38 +671,45 @@ module diveq_tb;
   // ==========================================================================
 
   // The clear acts at the fifth or sixth core edge after the ring edge of
-  // word 3, and a swap follows the east-port symbol with k = 64 of its
-  // switch by a fixed number of cycles that the ports do not show. Over the
-  // races of a carrier, every switch cleared must therefore end before every
-  // switch counted, and the races must pin that boundary to one cycle.
+  // word 3. A swap at an earlier edge is cleared, one at a later edge is
+  // counted, and one in the cycle of the clear leaves its count at 1, so a
+  // swap at the fifth edge may read 0 or 1 (Interface, section 4.3). The
+  // races of a carrier must also take swaps at both edges, so that one of
+  // them meets the clear in its own cycle, and count no swap ahead of one
+  // that they clear.
   function automatic int magnitude(int value);
     return (value < 0) ? -value : value;
   endfunction
 
-  // Cycles from word 3 of a race to the nearest switch end of the carrier
+  // Core edges from the ring edge of word 3 of a race to the nearest swap
   function automatic int race_distance(int race, int carrier);
     int nearest;
 
     nearest = RACE_REACH + 1;
     for (int e = 0; e < end_count[carrier]; e++) begin
-      if (magnitude(end_cycle[carrier][e] - race_word3[race]) < magnitude(nearest)) begin
-        nearest = end_cycle[carrier][e] - race_word3[race];
+      if (magnitude(swap_cycle[carrier][e] - race_word3[race]) < magnitude(nearest)) begin
+        nearest = swap_cycle[carrier][e] - race_word3[race];
       end
     end
     return nearest;
   endfunction
 
   task automatic check_races();
-    int distance;
-    int count;
-    int cleared_max [2];
-    int counted_min [2];
-    bit raced [2];
+    int    distance;
+    int    count;
+    int    cleared_max [2];
+    int    counted_min [2];
+    bit    raced [2];
+    bit    met [2][CLEAR_FIRST:CLEAR_LAST];
+    string outcome;
 
     for (int c = 0; c < 2; c++) begin
       cleared_max[c] = -RACE_REACH - 1;
       counted_min[c] = RACE_REACH + 1;
       raced[c]       = 1'b0;
+      for (int e = CLEAR_FIRST; e <= CLEAR_LAST; e++) begin
+        met[c][e] = 1'b0;
+      end
       if (end_count[c] > END_LINES) begin
         fail($sformatf("more switch ends on carrier %0d than the bench holds", c));
         return;
@@ -700,19 +727,26 @@ module diveq_tb;
           distance = race_distance(r, c);
           count    = (c == 0) ? int'(race_value[r][7:0]) : int'(race_value[r][15:8]);
           $display("count race, control line %0d, carrier %0d: %s", race_line[r], c,
-                   $sformatf("switch end %0d cycles after word 3 at cycle %0d, count %0d",
+                   $sformatf("swap at edge %0d after word 3 at cycle %0d, count %0d",
                              distance, race_word3[r], count));
           if (magnitude(distance) > RACE_REACH) begin
             fail($sformatf("the CLEAR of control line %0d meets no switch of carrier %0d",
                            race_line[r], c));
             return;
           end
-          if (count > 1) begin
-            fail($sformatf("carrier %0d counts %0d after the CLEAR of control line %0d",
-                           c, count, race_line[r]));
+          if (count > 1 || (distance < CLEAR_FIRST && count != 0) ||
+              (distance > CLEAR_FIRST && count != 1)) begin
+            outcome = (distance < CLEAR_FIRST) ? "0" : (distance > CLEAR_FIRST) ? "1" : "0 or 1";
+            fail($sformatf("carrier %0d counts %0d after the CLEAR of control line %0d %s",
+                           c, count, race_line[r],
+                           $sformatf("with its swap at edge %0d after word 3, expected %s",
+                                     distance, outcome)));
             return;
           end
           raced[c] = 1'b1;
+          if (distance >= CLEAR_FIRST && distance <= CLEAR_LAST) begin
+            met[c][distance] = 1'b1;
+          end
           if (count == 0 && distance > cleared_max[c]) begin
             cleared_max[c] = distance;
           end
@@ -728,18 +762,18 @@ module diveq_tb;
         continue;
       end
       if (cleared_max[c] > counted_min[c]) begin
-        fail({$sformatf("carrier %0d: a switch ending %0d cycles after word 3 was cleared, ",
+        fail({$sformatf("carrier %0d: a swap at edge %0d after word 3 was cleared, ",
                         c, cleared_max[c]),
-              $sformatf("one ending %0d cycles after it counted", counted_min[c])});
+              $sformatf("one at edge %0d counted", counted_min[c])});
         return;
       end
-      if (counted_min[c] - cleared_max[c] > 1) begin
-        fail($sformatf("carrier %0d: no race has its switch end %0d to %0d cycles after word 3",
-                       c, cleared_max[c] + 1, counted_min[c] - 1));
+      if (!met[c][CLEAR_FIRST] || !met[c][CLEAR_LAST]) begin
+        fail($sformatf("carrier %0d: no race has its swap at edge %0d or at edge %0d after word 3",
+                       c, CLEAR_FIRST, CLEAR_LAST));
         return;
       end
       $display("count clears on carrier %0d: %s", c,
-               $sformatf("switches ending up to %0d cycles after word 3 cleared, from %0d counted",
+               $sformatf("swaps up to edge %0d after word 3 cleared, from edge %0d counted",
                          cleared_max[c], counted_min[c]));
     end
   endtask
@@ -811,6 +845,9 @@ module diveq_tb;
       symbol_seen[c]       = 1'b0;
       window_symbols[c]    = 0;
       end_count[c]         = 0;
+      for (int i = 0; i < APPLY_SYMBOLS; i++) begin
+        east_cycle[c][i] = 0;
+      end
     end
     load_vectors();
 

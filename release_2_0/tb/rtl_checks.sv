@@ -53,7 +53,9 @@ endmodule
 // ============================================================================
 
 // When the combiner samples the state for symbol m, the evaluation of symbol
-// m - APPLY_SYMBOLS must already be registered.
+// m - APPLY_SYMBOLS must already be registered. arrive is high in the cycle
+// after the sampling edge, so the evaluation must come an edge before the
+// edge that closes that cycle.
 module apply_check #(
     parameter int APPLY_SYMBOLS = 3
 ) (
@@ -64,6 +66,7 @@ module apply_check #(
 );
 
     int evaluations [2];
+    int settled [2];
     int arrivals [2];
     int errors;
     int checked;
@@ -72,16 +75,17 @@ module apply_check #(
         if (!rst_n) begin
             for (int c = 0; c < 2; c++) begin
                 evaluations[c] = 0;
+                settled[c]     = 0;
                 arrivals[c]    = 0;
             end
         end else begin
             for (int c = 0; c < 2; c++) begin
                 if (arrive[c] === 1'b1) begin
-                    if (evaluations[c] < arrivals[c] - APPLY_SYMBOLS + 1) begin
+                    if (settled[c] < arrivals[c] - APPLY_SYMBOLS + 1) begin
                         errors++;
                         if (errors <= 3) begin
                             $display("CHECK ERROR apply %m at %0.3f ns: carrier %0d samples symbol %0d after %0d evaluations",
-                                     $realtime / 1ns, c, arrivals[c], evaluations[c]);
+                                     $realtime / 1ns, c, arrivals[c], settled[c]);
                         end
                     end
                     checked++;
@@ -89,6 +93,7 @@ module apply_check #(
             end
             for (int c = 0; c < 2; c++) begin
                 arrivals[c]    += int'(arrive[c] === 1'b1);
+                settled[c]      = evaluations[c];
                 evaluations[c] += int'(evaluate[c] === 1'b1);
             end
         end

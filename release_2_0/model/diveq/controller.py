@@ -96,9 +96,10 @@ class SwitchController:
             self.events.append(("start", self.start_symbol, kind, cycle))
             self.request = None
 
-        # The roles swap, and the count rises, at the evaluation of the symbol
-        # with k = 64.
-        if self.k == CROSSFADE_END:
+        # The count rises at the evaluation that swaps the roles, the one after
+        # symbol n + 64 of a crossfade started after symbol n. Its k is that
+        # many symbols short of 64.
+        if self.k == CROSSFADE_END - (self.params.apply_symbols - 1):
             self.swap_cycles.append(cycle)
 
         self.fade_by_symbol[t + self.params.apply_symbols] = (fade, self.active ^ 1)

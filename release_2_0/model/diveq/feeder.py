@@ -8,9 +8,12 @@ WRITE_LATENCY = 4
 # A port B read takes two edges, and the first read of a symbol comes two
 # edges after the write that completes it, so a word may be written again
 # only from the fifth edge after that write. At three cycles a sample this
-# holds for delays up to 509. Within that bound and the arrival skew that
-# goes with it, a write meets a word in flight only where it also meets an
-# unread one, so the model flags an overrun at the fill of the whole FIFO.
+# holds for delays up to 509. The top flags an overrun when W - R, counted
+# with the sample in the cycle in which the top counts it, reaches 511. The
+# model counts a sample at its stamp against the pointers of the symbols
+# sent so far, whose cycles are estimates, so it cannot place that boundary.
+# Within the delay and skew bound neither count flags, and the runs that
+# overrun go far past it, so the model flags at the fill of the whole FIFO.
 MAX_DELAY = FIFO_DEPTH - 3
 OVERRUN_FILL = FIFO_DEPTH
 

@@ -31,6 +31,15 @@ FILTER_DEPTH = 10
 # A round takes the sign of its gradient symbol two cycles before it starts.
 SIGN_LEAD = 2
 
+# switch evaluation path, edges after the filter output register: the
+# symbol leaves the east port at EAST_EDGE and its evaluation is registered
+# at EVALUATION_EDGE
+EAST_EDGE = 5
+EVALUATION_EDGE = 16
+
+# A forced request is taken one edge after it reaches the core.
+FORCE_TAKE = 1
+
 CROSSFADE_STEPS = 64
 SWITCH_LIMIT = 50_000
 
@@ -42,9 +51,6 @@ class Parameters:
     apply_symbols: int = 3
     feed_start: int = 64
     decision_pad: int = 0
-
-    # cycles from the evaluation to the east port
-    pipe_east: int = 110
 
     def __post_init__(self):
         if self.macs != 3:
@@ -72,5 +78,8 @@ class Parameters:
 
     @property
     def force_timeout(self):
-        return (SWITCH_LIMIT - (self.apply_symbols + CROSSFADE_STEPS) * self.steps
-                - self.pipe_east)
+        """A request that starts at the evaluation that ends its wait puts k = 64
+        on symbol n + 66, which must leave the east port within the switch limit."""
+        east = ((self.apply_symbols + CROSSFADE_STEPS - 1) * self.steps + EAST_EDGE
+                - EVALUATION_EDGE)
+        return SWITCH_LIMIT - FORCE_TAKE - east
