@@ -1101,9 +1101,11 @@ Signal                                          Meaning
 =============================================== ====================================================
 
 The top's parameter DECISION_PAD (default 0) adds register stages on the
-decision bus between the slicer and the slices and gives the slices
-``LOOP_LATENCY = 7 + DECISION_PAD``. At 0 it adds no cell. The bench uses 6
-to run the loop at its 13-cycle limit.
+decision bus between the slicer and the slices. At 0 it adds no cell. A
+hardened slice takes no parameter from the top, so a build with
+DECISION_PAD above 0 also sets the slice's LOOP_LATENCY to
+``7 + DECISION_PAD``. The bench uses 6 to run the loop at its 13-cycle
+limit.
 
 12.8 Power
 ----------
