@@ -13,20 +13,22 @@ CI_FROZEN_CHECKS  = lock,design
 CI_STEP_SECONDS = 1800
 
 CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
-           ci-signoff-slice-1_3 ci-signoff-top-1_3 ci-signoff-top-1_4 \
-           ci-eq_slice ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top ci-diveq_top
+           ci-signoff-top-1_3 ci-signoff-current \
+           ci-eq_slice ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top ci-diveq_top \
+           ci-slice-2_0 ci-equivalence-slice-2_0 ci-early-slice-2_0 ci-early-top-2_0 ci-top-2_0
 
 .PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
-        ci-signoff-slice-1_3 ci-signoff-top-1_3 ci-signoff-top-1_4 \
-        ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top
+        ci-signoff-slice-1_3 ci-signoff-top-1_3 ci-signoff-top-1_4 ci-signoff-current \
+        ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top \
+        ci-slice-2_0 ci-equivalence-slice-2_0 ci-early-slice-2_0 ci-early-top-2_0
 
 # ----------------------------------------------------------------------------
 # Steps in order
 # ----------------------------------------------------------------------------
 
 # Written into the summary ahead of the counts
-CI_LEFT_OUT = Left to make signoff and signoff-all: layouts after placement, whole sign-off and own checks \
-              (30 to 120 minutes), and bench, mutants and coverage of the frozen earlier configurations
+CI_LEFT_OUT = Left to make signoff, signoff-2_0 and signoff-all: layouts after placement, whole sign-off and own \
+              checks (30 to 120 minutes), and bench, mutants and coverage of the frozen earlier configurations
 
 # Each step logs to its own file. The steps after a failure are skipped.
 ci:
@@ -122,6 +124,29 @@ ci-signoff-top-1_4: metal-source
 	@mkdir -p $(CI_BUILD)
 	@$(call ci_signoff,signoff/$(METAL_TOP_SIGNOFF).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff_top_1_4,$(CI_BUILD)/signoff_top_1_4.log)
 
+# The configurations that run every check, the released slice and top of
+# release 1.4 and both levels of release 2.0, run side by side, each on
+# three cores. A run that leaves no status fails.
+CI_CURRENT       = $(SPARE_SLICE_SIGNOFF) $(METAL_TOP_SIGNOFF) eq_slice_2_0 diveq_top_2_0
+CI_CURRENT_CORES = 3
+
+ci-signoff-current: recovery-source metal-source
+	@mkdir -p $(CI_BUILD)
+	@for name in $(CI_CURRENT); do \
+	    rm -f $(CI_BUILD)/signoff_$$name.status; \
+	    { signoff run signoff/$$name.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_CURRENT_CORES) \
+	          --out $(CI_BUILD)/signoff_$$name > $(CI_BUILD)/signoff_$$name.log 2>&1; \
+	      echo $$? > $(CI_BUILD)/signoff_$$name.status; } & \
+	done; \
+	wait; status=0; \
+	for name in $(CI_CURRENT); do \
+	    log=$(CI_BUILD)/signoff_$$name.log; \
+	    cat $$log; \
+	    [ "$$(cat $(CI_BUILD)/signoff_$$name.status 2>/dev/null)" = 0 ] && tail -n 1 $$log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) ' \
+	        || { echo "CI: the sign-off of $$name did not pass"; status=1; }; \
+	done; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Placed slice against the RTL
 # ----------------------------------------------------------------------------
@@ -163,3 +188,27 @@ ci-early-diveq_top: place-eq_slice
 	$(MAKE) --no-print-directory placed-views-eq_slice
 	$(MAKE) --no-print-directory place-diveq_top
 	@$(call ci_signoff,signoff/diveq_top.toml --early $(TOP_BUILD)/placed.def --out $(CI_BUILD)/early_diveq_top,$(CI_BUILD)/early_diveq_top.log)
+
+# ----------------------------------------------------------------------------
+# Release 2.0 through placement
+# ----------------------------------------------------------------------------
+
+# The placed 2.0 slice against the floorplan, scan and mode rules, and
+# against its RTL
+SLICE_2_0_MODE_SDCS = $(addprefix constraints/,eq_slice_2_0.sdc eq_slice_2_0_func.sdc eq_slice_2_0_shift.sdc)
+
+ci-slice-2_0: place-slice-2_0
+	$(SLICE_2_0) ci-eq_slice SLICE_MODE_SDCS='$(SLICE_2_0_MODE_SDCS)'
+
+ci-equivalence-slice-2_0: place-slice-2_0
+	$(SLICE_2_0) ci-equivalence-eq_slice CI_PROOF=$(CI_BUILD)/equivalence_slice_2_0
+
+ci-early-slice-2_0: place-slice-2_0
+	@mkdir -p $(CI_BUILD)
+	@$(call ci_signoff,signoff/eq_slice_2_0.toml --early $(SLICE_2_0_BUILD)/place.def --out $(CI_BUILD)/early_slice_2_0,$(CI_BUILD)/early_slice_2_0.log)
+
+# The 2.0 top reads the slice through the views of the placed 2.0 slice.
+ci-early-top-2_0: place-slice-2_0
+	$(SLICE_2_0) placed-views-eq_slice
+	$(MAKE) --no-print-directory place-top-2_0
+	@$(call ci_signoff,signoff/diveq_top_2_0.toml --early $(TOP_2_0_BUILD)/placed.def --out $(CI_BUILD)/early_top_2_0,$(CI_BUILD)/early_top_2_0.log)
