@@ -43,6 +43,7 @@ include checks/lockstep_1_4.mk
 include checks/masks.mk
 include flow/power.mk
 include release_2_0/release_2_0.mk
+include release_2_0/bench.mk
 
 # ============================================================================
 # Equalizer slice

@@ -94,3 +94,40 @@ bench-2_0:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Bench runs on the netlists
+# ----------------------------------------------------------------------------
+
+# The sign-off runs the twelve runs of its bench on the synthesized and final
+# netlists. The five extra runs run here on both, with the FIFO check, which
+# is bound to the macro's model and so stands in a netlist too. The other
+# checks watch RTL signals only.
+BENCH_2_0_NETLIST_RUNS  = qam deskew ring_hold dead_branch deskew_deep
+BENCH_2_0_SYNTH         = build/diveq_top_2_0/synth/diveq_top.v build/eq_slice_2_0/synth/eq_slice.v
+BENCH_2_0_FINAL         = $(SIGNOFF_OUT)/diveq_top_2_0/layout/final.v $(SIGNOFF_OUT)/eq_slice_2_0/layout/final.v
+
+.PHONY: bench-2_0-netlists
+
+bench-2_0-netlists:
+	@mkdir -p $(BENCH_2_0)
+	@$(call require,$(BENCH_2_0_MODELS) $(BENCH_2_0_SYNTH) $(BENCH_2_0_FINAL) $(BENCH_2_0_TB) $(BENCH_2_0_CHECKS))
+	@printf '%s\n' $(BENCH_2_0_MODELS) $(BENCH_2_0_SYNTH) $(BENCH_2_0_TB) release_2_0/tb/fifo_check.sv > $(BENCH_2_0)/synth.f
+	@printf '%s\n' $(BENCH_2_0_MODELS) $(BENCH_2_0_FINAL) $(BENCH_2_0_TB) release_2_0/tb/fifo_check.sv > $(BENCH_2_0)/final.f
+	@passed=0; failed=0; \
+	for view in synth final; do \
+	    for run in $(BENCH_2_0_NETLIST_RUNS); do \
+	        log=$(BENCH_2_0)/$${view}_$$run.log; \
+	        $(call check_simulate,$(BENCH_2_0)/$$view.f,diveq_tb) +test=$$run \
+	            +cases=$(BENCH_2_0_CASES) +period_ns=$(BENCH_2_0_PERIOD) > $$log 2>&1; \
+	        if { $(call bench_passed,$$log,BENCH); } > /dev/null && grep -qx 'CHECK PASS fifo' $$log \
+	            && ! grep -q '^CHECK \(FAIL\|ERROR\)' $$log; then \
+	            passed=$$((passed + 1)); echo "$$run on $$view passed"; \
+	        else \
+	            failed=$$((failed + 1)); echo "$$run on $$view FAILED"; \
+	            grep -m 3 '^ERROR\|^CHECK ERROR\|^CHECK FAIL' $$log; tail -3 $$log; \
+	        fi; \
+	    done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
