@@ -139,6 +139,9 @@ FLAT_TOP_NETLIST   ?= $(CHECK_TOP_VIEWS)/layout.v
 FLAT_SLICE_SPEF    ?= $(CHECK_SLICE_VIEWS)/estimated.spef
 FLAT_TOP_SPEF      ?= $(CHECK_TOP_VIEWS)/estimated.spef
 
+# Constraints of the top by mode, FLAT_SDC_STEM_func.sdc and _shift.sdc
+FLAT_SDC_STEM ?= constraints/diveq_top
+
 # The sign-off command's extraction names its files by the kit's corner.
 FLAT_CORNER_NAME_slow = slow_1p08V_125C
 FLAT_CORNER_NAME_fast = fast_1p32V_m40C
@@ -156,12 +159,12 @@ FLAT_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 FLAT_INPUTS = $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) \
               $(foreach corner,$(FLAT_CORNERS),$(FLAT_LIBS_$(corner)) \
                   $(subst CORNER,$(FLAT_CORNER_NAME_$(corner)),$(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF))) \
-              $(foreach mode,$(FLAT_MODES),constraints/diveq_top_$(mode).sdc)
+              $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_STEM)_$(mode).sdc)
 
 # $(call flat_session,MODE,CORNER) times one mode at one corner and shows
 # the summary, or the end of the log if the session broke off.
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_SLICES='$(FLAT_SLICES)' \
-               FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_SDC=constraints/diveq_top_$(1).sdc \
+               FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_SDC=$(FLAT_SDC_STEM)_$(1).sdc \
                FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
                FLAT_SLICE_SPEF=$(subst CORNER,$(FLAT_CORNER_NAME_$(2)),$(FLAT_SLICE_SPEF)) \
                FLAT_TOP_SPEF=$(subst CORNER,$(FLAT_CORNER_NAME_$(2)),$(FLAT_TOP_SPEF)) \
