@@ -968,3 +968,151 @@ The following were not run for release 1.4.
   and neither sign-off target runs it.
 * A ``CTRL`` write at the evaluation where the order of a lockout or
   preferred-branch change and a start is free (Interface, section 5).
+
+13. Release 2.0
+===============
+
+Release 2.0 is verified by a bench and a reference model of its own,
+``release_2_0/tb`` and ``release_2_0/model``, which started as those of
+release 1.4 and follow section 12 of the specification. They were written
+from the specification by an engineer who did not write the 2.0 RTL, and
+the checks below read only the signals that the specification names in
+section 12.7. The vector files are in ``tests/cases_2_0``, written by the
+2.0 generator at a core period of 6,666 ps. Every run takes
+``+period_ns=6.666``, which ``make bench-2_0`` passes and the sign-off
+takes from the design's clock.
+
+13.1 Runs of release 1.4
+------------------------
+
+Every run of release 1.4 runs on release 2.0, with the same seeds and
+stimulus. The ring frames stand on the ring edges of a 6.666 ns core clock,
+so stamps and expected values move with the period, and the changes that
+section 12 of the specification makes are listed in the following table.
+
+============== ================================================================
+Run            Change
+============== ================================================================
+deskew         The largest delay is 509 in place of 254, and ``DESKEW0``
+               written with 0x01FF reads 509.
+snapshots      The shortest epoch is 10 symbols (``EPOCH`` 5 reads 10). The
+               arms fall seven symbols into an epoch, one after the update
+               round J + 6, and a tap result stands through two epochs of 64.
+core_reset     The lone branches take 556 samples, past the 512 words of
+               their FIFOs.
+deskew_change  A forced crossfade ends at the 67th symbol of its stream.
+limits         The switch is expected at symbol 3,803 in place of 3,802.
+revert         The last fade of carrier 0 lasts 1,200 symbols in a stream of
+               1,800, so that the standby, which trains one more symbol on
+               faded decisions, converges again under it.
+switch_counts  A swap counts at the evaluation after symbol n + 64. The reads
+               after a swap wait 383 cycles for values 2 us old. Each raced
+               ``CLEAR`` waits ahead of its ``FORCE`` for the round that gives
+               its offset, so the run takes 284,433 cycles. A swap before the
+               fifth core edge after word 3 must read 0, at the fifth 0 or 1,
+               and later 1, and each carrier is raced at the fifth and the
+               sixth edge.
+ident          ``ID`` reads 0xD200.
+============== ================================================================
+
+A ``STATUS`` bit that changed in the last four evaluations is left
+uncompared, where release 1.4 left three, since the rule n + 3 adds one.
+
+13.2 New runs and views
+-----------------------
+
+The run ``deskew_deep`` (seed 117) is new. Branch 1 is held back by 285
+samples (5.7 us) and branch 3 by 509, against 0 on their partners, and each
+deep branch arrives as early as the delay and the skew allow together. Both
+standby delays then move by one sample and back six times, with the changes
+placed at every cycle of a symbol, and each stream shifts the two branches
+of a carrier by 0 to 2 cycles, so the deep branch's writes meet the reads of
+its oldest words at every cycle of a symbol. No overrun may be flagged.
+
+The padded view builds a copy of the RTL with ``DECISION_PAD`` = 6 in the
+top and ``LOOP_LATENCY`` = 13 in the slice, so that the decision loop runs at
+its limit, and runs ``workload`` and ``snapshots`` on it against the
+unpadded vector files (Specification, section 12.4).
+
+13.3 FIFO read rules
+--------------------
+
+The constraints time the read of each deskew FIFO over two cycles. That
+exception holds only under the rules of section 12.2 of the specification,
+which the following checks assert in every run.
+
+* ``fifo_check`` is bound to the model of the 512x32 macro. It fails on a
+  port B read in the cycle after a read, and on a port A write of an
+  address that port B read at either of the two edges before. It reads the
+  macro's own pins, so it runs on the RTL and on the netlists.
+* The read register check (``rtl_checks``, RTL only) requires
+  ``read_load`` of every ``top_fifo_read`` to equal its ``read_enable`` two
+  cycles earlier, so the read register loads on the second edge after each
+  read and on no other.
+
+13.4 Other assertions
+---------------------
+
+``rtl_checks`` also holds the following, in every run on the RTL.
+
+* Evaluation timing (G-1): at each ``arrive`` of carrier c, for symbol m
+  counted from core reset, at least m - 2 evaluations were registered before
+  the edge at which the combiner sampled the state, so symbol m - 3 has been
+  evaluated.
+* Sign queue (G-2): in every slice, ``sign_count`` is not 0 in a cycle with
+  ``sign_pop``.
+* Bank SRAMs (G-2): in every slice, no SRAM has ``sram_read`` and
+  ``sram_write`` in the same cycle.
+
+Each check prints ``CHECK PASS`` with its kind at the end of a run, and
+``make bench-2_0`` fails a run that lacks any kind or prints an error. Each
+check was seen to fail on bad input in a scratch bench: two reads in
+consecutive cycles and a write to the address just read, a ``read_load``
+one cycle early, an ``arrive`` for symbol 3 with no evaluation, a pop from
+an empty queue, and a read and a write of ``u_bank1_a`` in one cycle. The
+evaluation check also failed on the RTL with ``APPLY_SYMBOLS`` set to 2,
+and the race rule of ``switch_counts`` failed with the evaluation edge of
+an earlier draft of the specification (13).
+
+13.5 Where each run stands
+--------------------------
+
+The sign-off's bench takes the twelve runs of release 1.4's list
+(``workload``, ``core_reset``, ``ring_reset``, ``snapshots``,
+``force_reset``, ``limits``, ``slip``, ``deskew_change``, ``switch_counts``,
+``revert``, ``lockout``, ``ident``), and its extra bench ``qam``,
+``deskew``, ``ring_hold``, ``dead_branch`` and ``deskew_deep`` for coverage
+and mutants. The checks of sections 13.3 and 13.4 are not in the
+sign-off's bench. Where each part runs is listed in the following table.
+
+================================== =================================================
+Where                              Runs and checks
+================================== =================================================
+``make bench-2_0``                 all 17 runs on the RTL and the padded workload and
+                                   snapshots, with every check of sections 13.3 and
+                                   13.4
+``make bench-2_0-netlists``        the five extra runs on the synthesized and the
+                                   final netlists of both levels, with the FIFO check
+``make cases-2_0-check``           the vector files written again and compared with
+                                   ``tests/cases_2_0``
+sign-off of both 2.0 levels        the twelve runs on the RTL and on the synthesized
+                                   and final netlists, mutants and coverage with the
+                                   extra bench
+CI                                 lock, design, bench, mutants and coverage of both
+                                   2.0 levels
+================================== =================================================
+
+13.6 Not run or not exact
+-------------------------
+
+* The model flags an overrun at a fill of 512 by its own count, where the
+  specification and the RTL flag at 511 counted in the top's cycle, which
+  the model cannot place exactly. Every run stays either within the delay
+  and skew bound or far past the FIFO, so no run tells the two apart.
+* Three timing figures of the bench were measured on release 1.x at 7.5 ns
+  and not measured again: the race window of a snapshot tap request (2.5
+  cycles), the offset of the clear race and the offsets of the test-mode
+  reset pulses.
+* No two-MAC build, since release 2.0 has three MACs only.
+* The mutant survivors of the first 2.0 sign-off runs are listed in the run
+  record of the first full pass; none has a new test yet.
