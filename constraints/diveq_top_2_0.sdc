@@ -141,7 +141,7 @@ set_input_delay {*}$core_reference -min 0.0        $test_controls
 # This holds only because port B never reads in two cycles running and the
 # read register loads on the second edge after the read edge and on no
 # other. The bench asserts both rules on every FIFO in every run
-# (Verification Plan, FIFO read rules of release 2.0). Hold stays at the
+# (Verification Plan, section 13.3). Hold stays at the
 # launch edge.
 set fifo_read_clocks    [get_pins {u_fifo*.u_macro/B_CLK}]
 set fifo_read_registers [get_cells {g_fifo*.u_read.later*}]

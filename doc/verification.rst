@@ -1071,8 +1071,8 @@ consecutive cycles and a write to the address just read, a ``read_load``
 one cycle early, an ``arrive`` for symbol 3 with no evaluation, a pop from
 an empty queue, and a read and a write of ``u_bank1_a`` in one cycle. The
 evaluation check also failed on the RTL with ``APPLY_SYMBOLS`` set to 2,
-and the race rule of ``switch_counts`` failed with the evaluation edge of
-an earlier draft of the specification (13).
+and the race rule of ``switch_counts`` failed with the evaluation at edge
+13, where an earlier draft of the specification put it.
 
 13.5 Where each run stands
 --------------------------
