@@ -34,11 +34,19 @@ PIN_GROUPS = [
 # Readers
 # ----------------------------------------------------------------------------
 
-def read_config(path):
-    """Variables of a make include, with $(NAME) references resolved."""
+def read_config(path, values=None):
+    """Variables of a make include and the files that it includes, later
+    settings over earlier ones, with $(NAME) references resolved."""
     text = open(path).read().replace("\\\n", " ")
-    values = {}
+    values = {} if values is None else values
+    folder = os.path.dirname(os.path.abspath(path))
     for line in text.splitlines():
+        included = re.match(r"^\s*include\s+\$\(PROJECT_ROOT\)/flow/eq_slice/(\S+)\s*$", line)
+        if included:
+            read_config(os.path.join(folder, included.group(1)), values)
+            continue
+        if re.match(r"^\s*-?include\b", line):
+            raise SystemExit(f"{path}: cannot follow '{line.strip()}'")
         match = re.match(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             values[match.group(1)] = " ".join(match.group(2).split())

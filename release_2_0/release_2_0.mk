@@ -43,7 +43,10 @@ SLICE_2_0 = $(MAKE) --no-print-directory SLICE_BUILD=$(SLICE_2_0_BUILD) SLICE_RT
             SLICE_SDC=constraints/eq_slice_2_0.sdc SLICE_VIEW_SDC=constraints/eq_slice_2_0_views.sdc \
             SLICE_CONFIG=flow/eq_slice/config_2_0.mk CTS_HOOK=$(CTS_HOOK_1_2) SYNTH_EFFORT=high \
             SLICE_SPARE_SCRIPTS='$(SPARE_SCRIPTS) flow/eq_slice/spares_2_0.json' SLICE_THREADS=6 \
-            SLICE_GRT_SCRIPTS='$$(SLICE_STAGE_SCRIPTS) flow/eq_slice/global_route.tcl flow/eq_slice/global_route_2_0.tcl'
+            SLICE_GRT_SCRIPTS='$$(SLICE_STAGE_SCRIPTS) flow/eq_slice/global_route.tcl flow/eq_slice/global_route_2_0.tcl' \
+            SLICE_FLOORPLAN_SCRIPTS='$$(SLICE_CONFIG) $$(addprefix flow/eq_slice/,outline.py macros.tcl macros_2_0.tcl pdn.tcl pins.tcl) \
+                $$(addprefix flow/common/,make_tracks.tcl scan_swap.tcl tapcell.tcl write_def.tcl) flow/eq_slice/config_1_3.mk \
+                flow/eq_slice/config_1_2.mk flow/eq_slice/config.mk'
 
 .PHONY: synth-slice-2_0 place-slice-2_0 grt-slice-2_0 slice-2_0 signoff-files-slice-2_0
 
@@ -155,3 +158,58 @@ route-top-2_0: floorplan-top-2_0
 
 top-2_0: slice-2_0 floorplan-top-2_0
 	$(TOP_2_0_LATER) gds-diveq_top
+
+# ----------------------------------------------------------------------------
+# Sign-off and own checks
+# ----------------------------------------------------------------------------
+
+SLICE_2_0_SIGNOFF = eq_slice_2_0
+TOP_2_0_SIGNOFF   = diveq_top_2_0
+SLICE_2_0_FINAL   = $(SIGNOFF_OUT)/$(SLICE_2_0_SIGNOFF)/layout/final.v
+TOP_2_0_FINAL     = $(SIGNOFF_OUT)/$(TOP_2_0_SIGNOFF)/layout/final.v
+SIGNOFF_2_0_ARGS  = $(SIGNOFF_ARGS)
+
+.PHONY: signoff-2_0 signoff-slice-2_0 signoff-top-2_0 checks-2_0 spare-report-2_0
+
+# Both levels of release 2.0, the slice first since the top's levels check
+# reads its report, then the own checks. make -k goes on past a failing
+# level, so every result is seen.
+signoff-2_0: signoff-slice-2_0 signoff-top-2_0 checks-2_0 bench-2_0 bench-2_0-netlists spare-report-2_0
+
+signoff-slice-2_0: signoff-files-slice-2_0
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(SLICE_2_0_SIGNOFF).toml $(SIGNOFF_2_0_ARGS) --out $(SIGNOFF_OUT)/$(SLICE_2_0_SIGNOFF) \
+	    > $(SIGNOFF_OUT)/$(SLICE_2_0_SIGNOFF).log 2>&1 || { tail -30 $(SIGNOFF_OUT)/$(SLICE_2_0_SIGNOFF).log; false; }
+	tail -1 $(SIGNOFF_OUT)/$(SLICE_2_0_SIGNOFF).log
+
+signoff-top-2_0: signoff-slice-2_0 top-2_0
+	signoff run signoff/$(TOP_2_0_SIGNOFF).toml $(SIGNOFF_2_0_ARGS) --out $(SIGNOFF_OUT)/$(TOP_2_0_SIGNOFF) \
+	    > $(SIGNOFF_OUT)/$(TOP_2_0_SIGNOFF).log 2>&1 || { tail -30 $(SIGNOFF_OUT)/$(TOP_2_0_SIGNOFF).log; false; }
+	tail -1 $(SIGNOFF_OUT)/$(TOP_2_0_SIGNOFF).log
+
+# The own checks on the routed levels of 2.0: four-state on the RTL and the
+# final netlists, loop bound and branch latencies, utilization at the start,
+# flat timing on the sign-off's parasitics, and scan shift through every
+# chain, the spare flip-flops' included.
+checks-2_0:
+	$(MAKE) --no-print-directory check-xstate check-latency check-utilization check-flat-timing check-scan-shift \
+	    CHECK_BUILD=build/checks_2_0 CHECK_DESIGN=designs/$(TOP_2_0_SIGNOFF).json TOP_FIFO=$(TOP_2_0_FIFO) \
+	    SLICE_BUILD=$(SLICE_2_0_BUILD) TOP_BUILD=$(TOP_2_0_BUILD) SLICE_ABSTRACT=$(TOP_2_0_VIEWS) \
+	    XSTATE_SLICE_NETLIST=$(SLICE_2_0_FINAL) XSTATE_TOP_NETLIST=$(TOP_2_0_FINAL) \
+	    LATENCY_SLICE_NETLIST=$(SLICE_2_0_FINAL) LATENCY_TOP_NETLIST=$(TOP_2_0_FINAL) \
+	    FLAT_SLICE_NETLIST=$(SLICE_2_0_FINAL) FLAT_TOP_NETLIST=$(TOP_2_0_FINAL) \
+	    FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/$(SLICE_2_0_SIGNOFF)/parasitics/CORNER.spef \
+	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/$(TOP_2_0_SIGNOFF)/parasitics/CORNER.spef \
+	    FLAT_SDC_STEM=constraints/diveq_top_2_0 \
+	    SCAN_SLICE_NETLIST=$(SLICE_2_0_FINAL) SCAN_TOP_NETLIST=$(TOP_2_0_FINAL)
+
+# Spares of both routed levels against their plans
+SPARE_2_0_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_VIEWS)/lef/$(SLICE_SRAM).lef \
+                 $(TOP_SRAM_DIR)/lef/$(TOP_2_0_FIFO).lef $(TOP_2_0_VIEWS)/eq_slice.lef
+
+spare-report-2_0:
+	@mkdir -p $(RELEASE_2_0_BUILD)/spares
+	python3 checks/spare_report.py --def $(SLICE_2_0_BUILD)/final.def --plan flow/eq_slice/spares_2_0.json \
+	    $(addprefix --lef ,$(SPARE_2_0_LEFS)) --out $(RELEASE_2_0_BUILD)/spares/eq_slice.txt
+	python3 checks/spare_report.py --def $(TOP_2_0_BUILD)/routed.def --plan $(TOP_2_0_SPARES) \
+	    $(addprefix --lef ,$(SPARE_2_0_LEFS)) --out $(RELEASE_2_0_BUILD)/spares/diveq_top.txt

@@ -20,6 +20,29 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/eq_slice_2_0.sdc
 export DIE_AREA  = $(wordlist 1,4,$(SLICE_OUTLINE_BOXES))
 export CORE_AREA = $(wordlist 5,8,$(SLICE_OUTLINE_BOXES))
 
+# The read multiplexers of the A banks join channels 110 um apart, and every
+# net between the two runs down the column's east edge. At 42% their region
+# was 18 um wide and its wires crowded the gcells beside the strap at
+# x = 812.2 um. At 21% it is 36 um wide, and the wires spread over twice the
+# gcell columns.
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/eq_slice/macros_2_0.tcl
+export JOINED_REGION_FILL  = 21
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The open area is placed at about 85%. The placer's own routing estimate
+# left its top 1% of gcells at 1.12 of capacity, over the tap crossbar
+# between u_taps, u_lms and the filter lanes, and global routing overflowed
+# there. The placer swells cells against 90% of capacity instead.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+
+# Ceiling of the open area from the routed run of this outline, which
+# placed it at 85.2% with no global-route overflow and a clean route. The
+# channel regions, at 20.8%, keep the ceiling of release 1.x.
+export DENSITY_CEILING_OPEN = 86
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
