@@ -69,11 +69,11 @@ signoff-files-slice-2_0: slice-2_0
 # Top
 # ----------------------------------------------------------------------------
 
-# The top runs the generic top targets in a folder of its own, with the
-# constraints, settings and FIFO of release 2.0 and the views and stream of
-# the 2.0 slice. Its outline is new, so its pins are placed by interface.
-# The floorplan, with a feeder between the FIFOs of each carrier, its pins
-# and the global route of the placed top have scripts of 2.0.
+# The top is synthesized by the generic target in a folder of its own, with
+# the constraints, settings and FIFO of release 2.0 and the views and stream
+# of the 2.0 slice. Its layout stages run the scripts of 2.0, which differ
+# from the shared ones in the outline, the pins, the parasitics, the repair
+# and the routing.
 TOP_2_0_BUILD    = build/diveq_top_2_0
 TOP_2_0_RTL      = $(RELEASE_2_0_RTL)/diveq_top.sv $(sort $(wildcard $(RELEASE_2_0_RTL)/top_*.sv)) \
                    $(addprefix $(RELEASE_2_0_RTL)/,sram_2p_512x32.sv sync_cell.sv clock_gate.sv)
@@ -85,34 +85,45 @@ TOP_2_0_SPARES   = flow/diveq_top/spares.json
 TOP_2_0_NETLIST  = $(TOP_2_0_BUILD)/synth/diveq_top.v
 
 # Thread count pinned for a repeatable layout
-TOP_2_0_THREADS = 4
+TOP_2_0_THREADS = 8
 
-# TOP_2_0_VIEWS may name the views of an earlier slice, for a floorplan and
-# placement made before the 2.0 slice is routed.
-TOP_2_0_VIEWS ?= $(SLICE_2_0_BUILD)/abstract
+# TOP_2_0_VIEWS and TOP_2_0_SLICE_GDS may name the views and stream of an
+# earlier slice, for a layout made before the 2.0 slice is routed.
+TOP_2_0_VIEWS     ?= $(SLICE_2_0_BUILD)/abstract
+TOP_2_0_SLICE_GDS ?= $(SLICE_2_0_BUILD)/eq_slice.gds
 
 TOP_2_0 = $(MAKE) --no-print-directory TOP_BUILD=$(TOP_2_0_BUILD) TOP_RTL='$(TOP_2_0_RTL)' \
           TOP_FIFO=$(TOP_2_0_FIFO) TOP_SDC=$(TOP_2_0_SDC) TOP_HOLD_SDC=$(TOP_2_0_HOLD_SDC) \
-          SLICE_ABSTRACT=$(TOP_2_0_VIEWS) TOP_SLICE_GDS=$(SLICE_2_0_BUILD)/eq_slice.gds \
+          SLICE_ABSTRACT=$(TOP_2_0_VIEWS) TOP_SLICE_GDS=$(TOP_2_0_SLICE_GDS) \
           TOP_SETTINGS=$(TOP_2_0_SETTINGS) TOP_SPARE_PLAN=$(TOP_2_0_SPARES) \
           TOP_SPARE_SCRIPTS='$(SPARE_SCRIPTS) $(TOP_2_0_SPARES)' LAYOUT_THREADS=$(TOP_2_0_THREADS)
 
-# The stages after the floorplan take the floorplan of 2.0 as it stands.
-TOP_2_0_LATER = $(TOP_2_0) -o $(TOP_2_0_BUILD)/floorplan.odb
+# The generic checks take the placement of 2.0 as it stands.
+TOP_2_0_LATER = $(TOP_2_0) -o $(TOP_2_0_BUILD)/floorplan.odb -o $(TOP_2_0_BUILD)/placed.odb
 
-TOP_2_0_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF=$(TOP_2_0_VIEWS)/eq_slice.lef \
-                 SLICE_SLOW_LIB=$(TOP_2_0_VIEWS)/eq_slice_slow.lib SLICE_FAST_LIB=$(TOP_2_0_VIEWS)/eq_slice_fast.lib \
-                 NETLIST=$(TOP_2_0_NETLIST) SDC_FILE=$(TOP_2_0_SDC) HOLD_SDC_FILE=$(TOP_2_0_HOLD_SDC) \
-                 RESULTS_DIR=$(TOP_2_0_BUILD) TOP_SETTINGS=$(TOP_2_0_SETTINGS) SPARE_PLAN=$(TOP_2_0_SPARES) $(layout)
-TOP_2_0_LEFS   = $(CELL_LEF) $(TOP_SRAM_DIR)/lef/$(TOP_2_0_FIFO).lef $(TOP_2_0_VIEWS)/eq_slice.lef
+TOP_2_0_LAYOUT  = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF=$(TOP_2_0_VIEWS)/eq_slice.lef \
+                  SLICE_SLOW_LIB=$(TOP_2_0_VIEWS)/eq_slice_slow.lib SLICE_FAST_LIB=$(TOP_2_0_VIEWS)/eq_slice_fast.lib \
+                  NETLIST=$(TOP_2_0_NETLIST) SDC_FILE=$(TOP_2_0_SDC) HOLD_SDC_FILE=$(TOP_2_0_HOLD_SDC) \
+                  RESULTS_DIR=$(TOP_2_0_BUILD) TOP_SETTINGS=$(TOP_2_0_SETTINGS) SPARE_PLAN=$(TOP_2_0_SPARES) $(layout)
+TOP_2_0_LEFS    = $(CELL_LEF) $(TOP_SRAM_DIR)/lef/$(TOP_2_0_FIFO).lef $(TOP_2_0_VIEWS)/eq_slice.lef
+TOP_2_0_COMMON  = $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl lookup.tcl parasitics_2_0.tcl) $(TOP_2_0_SETTINGS)
 TOP_2_0_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl lookup.tcl floorplan_2_0.tcl pins_2_0.tcl \
                             ties.tcl pdn.tcl blockages.tcl) $(TOP_2_0_SETTINGS) \
                             $(addprefix flow/common/,make_tracks.tcl scan_swap.tcl)
 
-.PHONY: synth-top-2_0 floorplan-top-2_0 place-top-2_0 grt-top-2_0 ci-top-2_0 clock-top-2_0 route-top-2_0 top-2_0
+.PHONY: synth-top-2_0 floorplan-top-2_0 place-top-2_0 grt-top-2_0 ci-top-2_0 clock-top-2_0 route-top-2_0 top-2_0 \
+        picture-top-2_0 spare-report-top-2_0
 
 synth-top-2_0:
 	$(TOP_2_0) synth-diveq_top
+
+# Floorplan rules and the starting utilization of the placed top
+ci-top-2_0: place-top-2_0
+	$(TOP_2_0_LATER) ci-diveq_top
+
+# The generic stage rules name the same files in the sub-make that
+# synthesizes the top, so these rules stand only outside it.
+ifneq ($(TOP_BUILD),$(TOP_2_0_BUILD))
 
 floorplan-top-2_0: $(TOP_2_0_BUILD)/floorplan.def
 
@@ -126,16 +137,26 @@ $(TOP_2_0_BUILD)/floorplan.def: $(TOP_2_0_BUILD)/floorplan_2_0.stamp
 	    || { tail -40 $(TOP_2_0_BUILD)/floorplan.log; false; }
 	cat $(TOP_2_0_BUILD)/floorplan.txt
 
-place-top-2_0: floorplan-top-2_0
-	$(TOP_2_0_LATER) place-diveq_top
+# Placement, scan chains and repair
+place-top-2_0: $(TOP_2_0_BUILD)/placed.def
+
+$(TOP_2_0_BUILD)/place_2_0.stamp: $(TOP_2_0_BUILD)/floorplan.def FORCE
+	$(call write_stamp,$(TOP_2_0_BUILD)/floorplan.odb $(TOP_2_0_SDC) $(TOP_2_0_COMMON) \
+	    $(addprefix $(TOP_FLOW)/,place_2_0.tcl scan_stitch.tcl) $(SPARE_SCRIPTS) $(TOP_2_0_SPARES),$(TOP_2_0_LAYOUT))
+
+$(TOP_2_0_BUILD)/placed.def: LAYOUT_THREADS = $(TOP_2_0_THREADS)
+$(TOP_2_0_BUILD)/placed.def: $(TOP_2_0_BUILD)/place_2_0.stamp
+	$(TOP_2_0_LAYOUT) $(TOP_FLOW)/place_2_0.tcl > $(TOP_2_0_BUILD)/place.log 2>&1 \
+	    || { tail -40 $(TOP_2_0_BUILD)/place.log; false; }
+	head -3 $(TOP_2_0_BUILD)/place_timing.txt
 
 # Global route of the placed top, with a map of the gcell edges over
 # capacity, on which the strip and its straps are judged
 grt-top-2_0: $(TOP_2_0_BUILD)/place_congestion.png
 
-$(TOP_2_0_BUILD)/place_congestion.stamp: place-top-2_0 FORCE
-	$(call write_stamp,$(TOP_2_0_BUILD)/placed.odb $(TOP_2_0_SDC) $(addprefix $(TOP_FLOW)/,config.tcl libraries.tcl \
-	    congestion_2_0.tcl) $(TOP_2_0_SETTINGS),$(TOP_2_0_LAYOUT))
+$(TOP_2_0_BUILD)/place_congestion.stamp: $(TOP_2_0_BUILD)/placed.def FORCE
+	$(call write_stamp,$(TOP_2_0_BUILD)/placed.odb $(TOP_2_0_SDC) $(TOP_2_0_COMMON) \
+	    $(TOP_FLOW)/congestion_2_0.tcl,$(TOP_2_0_LAYOUT))
 
 $(TOP_2_0_BUILD)/place_congestion.png: LAYOUT_THREADS = $(TOP_2_0_THREADS)
 $(TOP_2_0_BUILD)/place_congestion.png: $(TOP_2_0_BUILD)/place_congestion.stamp flow/common/congestion_map.py
@@ -146,18 +167,69 @@ $(TOP_2_0_BUILD)/place_congestion.png: $(TOP_2_0_BUILD)/place_congestion.stamp f
 	    --report $(TOP_2_0_BUILD)/place_congestion.rpt --scale 0.25 --out $@
 	head -2 $(TOP_2_0_BUILD)/place_endpoints.txt
 
-# Floorplan rules and the starting utilization of the placed top
-ci-top-2_0: floorplan-top-2_0
-	$(TOP_2_0_LATER) ci-diveq_top
+# Clock trunk and trees, setup and hold repair
+clock-top-2_0: $(TOP_2_0_BUILD)/clocked.def
 
-clock-top-2_0: floorplan-top-2_0
-	$(TOP_2_0_LATER) clock-diveq_top
+$(TOP_2_0_BUILD)/clock_2_0.stamp: $(TOP_2_0_BUILD)/placed.def FORCE
+	$(call write_stamp,$(TOP_2_0_BUILD)/placed.odb $(TOP_2_0_SDC) $(TOP_2_0_HOLD_SDC) $(TOP_2_0_COMMON) \
+	    $(addprefix $(TOP_FLOW)/,clock_2_0.tcl clock_report.tcl hold.tcl),$(TOP_2_0_LAYOUT))
 
-route-top-2_0: floorplan-top-2_0
-	$(TOP_2_0_LATER) route-diveq_top
+$(TOP_2_0_BUILD)/clocked.def: LAYOUT_THREADS = $(TOP_2_0_THREADS)
+$(TOP_2_0_BUILD)/clocked.def: $(TOP_2_0_BUILD)/clock_2_0.stamp
+	$(TOP_2_0_LAYOUT) $(TOP_FLOW)/clock_2_0.tcl > $(TOP_2_0_BUILD)/clock.log 2>&1 \
+	    || { tail -40 $(TOP_2_0_BUILD)/clock.log; false; }
+	head -4 $(TOP_2_0_BUILD)/clock_timing.txt
+	grep flat $(TOP_2_0_BUILD)/clock_arrivals.txt
 
-top-2_0: slice-2_0 floorplan-top-2_0
-	$(TOP_2_0_LATER) gds-diveq_top
+# Antenna diodes, global and detailed routing, fill, with a map of the
+# gcell edges over capacity after the last global route
+route-top-2_0: $(TOP_2_0_BUILD)/routed.def
+
+$(TOP_2_0_BUILD)/route_2_0.stamp: $(TOP_2_0_BUILD)/clocked.def FORCE
+	$(call write_stamp,$(TOP_2_0_BUILD)/clocked.odb $(TOP_2_0_SDC) $(TOP_2_0_HOLD_SDC) $(TOP_2_0_COMMON) \
+	    $(addprefix $(TOP_FLOW)/,route_2_0.tcl clock_report.tcl hold.tcl),$(TOP_2_0_LAYOUT))
+
+$(TOP_2_0_BUILD)/routed.def: LAYOUT_THREADS = $(TOP_2_0_THREADS)
+$(TOP_2_0_BUILD)/routed.def: $(TOP_2_0_BUILD)/route_2_0.stamp flow/common/congestion_map.py
+	$(TOP_2_0_LAYOUT) $(TOP_FLOW)/route_2_0.tcl > $(TOP_2_0_BUILD)/route.log 2>&1 \
+	    || { tail -40 $(TOP_2_0_BUILD)/route.log; false; }
+	python3 flow/common/congestion_map.py --def $@ \
+	    --lef $(TOP_SRAM_DIR)/lef/$(TOP_2_0_FIFO).lef --lef $(TOP_2_0_VIEWS)/eq_slice.lef \
+	    --report $(TOP_2_0_BUILD)/congestion.rpt --scale 0.25 --out $(TOP_2_0_BUILD)/route_congestion.png
+	sed -n '/^==/,/^tns min/p' $(TOP_2_0_BUILD)/route_timing.txt
+	cat $(TOP_2_0_BUILD)/route_corners.txt
+
+# Layout stream, merged with the cells, the FIFOs and the slice
+TOP_2_0_STREAM = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_SRAM_DIR)/gds/$(TOP_2_0_FIFO).gds $(TOP_2_0_SLICE_GDS)
+
+top-2_0: slice-2_0 $(TOP_2_0_BUILD)/diveq_top.gds
+
+$(TOP_2_0_BUILD)/diveq_top.gds: $(TOP_2_0_BUILD)/routed.def $(TOP_2_0_STREAM) $(TOP_FLOW)/gds.py
+	klayout -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd def_file=$(TOP_2_0_BUILD)/routed.def \
+	    -rd lefs='$(TECH_LEF) $(TOP_2_0_LEFS)' -rd gds='$(TOP_2_0_STREAM)' -rd out=$@ \
+	    -r $(TOP_FLOW)/gds.py > $(TOP_2_0_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_2_0_BUILD)/gds.log; false; }
+	tail -2 $(TOP_2_0_BUILD)/gds.log
+
+# Pictures of the placed and routed top and of its clock trees
+TOP_2_0_PICTURE = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) \
+                  SLICE_LEF=$(TOP_2_0_VIEWS)/eq_slice.lef SLICE_SLOW_LIB= SLICE_FAST_LIB= TOP_SETTINGS=$(TOP_2_0_SETTINGS) \
+                  openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_2_0_BUILD)/picture.log 2>&1 \
+                  || { tail -20 $(TOP_2_0_BUILD)/picture.log; false; }
+
+picture-top-2_0: $(addprefix $(TOP_2_0_BUILD)/,placed.png routed.png clock_tree.png)
+
+$(TOP_2_0_BUILD)/placed.png $(TOP_2_0_BUILD)/routed.png: $(TOP_2_0_BUILD)/%.png: $(TOP_2_0_BUILD)/%.def $(TOP_FLOW)/picture.tcl
+	LAYOUT_DEF=$< PICTURE=$@ PICTURE_NETS=all $(TOP_2_0_PICTURE)
+
+$(TOP_2_0_BUILD)/clock_tree.png: $(TOP_2_0_BUILD)/routed.def $(TOP_FLOW)/picture.tcl
+	LAYOUT_DEF=$< PICTURE=$@ PICTURE_NETS=clock $(TOP_2_0_PICTURE)
+
+# Spare report of the routed top against the plan of release 1.3
+spare-report-top-2_0: $(TOP_2_0_BUILD)/routed.def
+	python3 checks/spare_report.py --def $< --plan $(TOP_2_0_SPARES) \
+	    $(addprefix --lef ,$(TECH_LEF) $(TOP_2_0_LEFS)) --out $(TOP_2_0_BUILD)/spare_report.txt
+
+endif
 
 # ----------------------------------------------------------------------------
 # Sign-off and own checks

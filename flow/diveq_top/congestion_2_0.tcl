@@ -9,7 +9,7 @@ set_thread_count $threads
 source $flow_dir/libraries.tcl
 read_db $::env(RESULTS_DIR)/placed.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+source $flow_dir/parasitics_2_0.tcl
 
 # Worst endpoints on placement parasitics
 estimate_parasitics -placement

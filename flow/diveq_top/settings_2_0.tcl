@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The layout is repeatable only at a fixed thread count.
-set threads 4
+set threads 8
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -44,15 +44,52 @@ set fifo_pair_gap_min 40.0
 # overflowed at its east edge.
 set port_region_width 120.0
 
+# Rows kept free of cells under the south slices' pin fields
+set pin_field_rows 6
+
+# Region of each sample station, centred on the clock trunk
+set station_region_width  60.0
+set station_region_height 80.0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Setup margin of the repairs. On the routed layout the flow's extraction
+# read at most 0.052 ns more slack than the sign-off's parasitics at any
+# endpoint, and at most 0.020 ns within 1 ns of failing, so the margin of
+# the earlier releases covers it.
+set setup_margin 0.05
+
+# Percent of each slew and load limit kept in hand by the repair behind the
+# clock tree. The repair on global routes keeps none, so that only nets that
+# grew by more than this get buffers there.
+set repair_slew_margin 30
+set repair_cap_margin  30
+
+# Hold slack kept in hand behind the clock tree, above the margins of the
+# route stage, so that the repair on global routes adds few buffers
+set clock_hold_extra 0.05
+
+# Moves of the setup repair on global routes. Cell moves there pushed cells
+# into the carriers' stretches after the first global route.
+set route_setup_moves {unbuffer sizeup swap buffer}
+
+# Slew limit of the repairs, far under the cells' own 2.5 ns. A weak gate on
+# a long net sits where a few femtofarads move its delay by tenths of a
+# nanosecond, and such a net read 0.43 ns worse extracted than estimated.
+set repair_max_slew 0.8
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 
 # Every third TopMetal1 pair, as in release 1.3. The via stacks of a strap
-# close Metal3 and Metal5 tracks in every row of the strip, and with the
-# slice of release 2.0 the pairs at x = 1,223.52 and 2,130.72 um stand in
-# the busiest stretch of each carrier. Without them the first global route
-# of the same placement fell from 71 edges over capacity to 9. The rails
-# there are fed 453.6 um apart.
+# close Metal3 and Metal5 tracks in every row of the strip. With the slice of
+# release 2.0 the pairs at x = 1,146.96, 2,054.16 and 2,280.96 um stand in
+# the busiest stretch of each carrier, and every edge over capacity of the
+# first layout lay in the first two of these columns (11 of 11). The rails
+# of carrier 1's stretch are then fed 680.4 um apart, which release 1.3
+# derived as about 1.1 mV of drop.
 set strap_pitch 226.8
-set strap_gaps  {1200 1260 2110 2170}
+set strap_gaps  {1120 1180 2030 2090 2260 2320}
