@@ -187,6 +187,7 @@ module eq_slice #(
     slice_crossing u_crossing (
         .clk          (core_clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .ring_busy    (ring_busy),
         .ring_config  (ring_config),
         .snap_toggle  (snap_toggle),

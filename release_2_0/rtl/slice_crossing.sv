@@ -7,6 +7,7 @@ module slice_crossing
 (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         ring_busy,
     input  ring_config_t ring_config,
@@ -25,10 +26,12 @@ module slice_crossing
     localparam int RELEASE_CYCLES = 4;
 
     // The ring may still take a copy up to three ring cycles after the busy
-    // flag rises, so the held values change 25 core cycles (187 ns) after it.
+    // flag rises, so the held values change 25 core cycles (167 ns at
+    // 6.666 ns) after it.
     localparam logic [5:0] HELD_LOAD = 6'd24;
     localparam logic [5:0] HELD_DROP = 6'd26;
 
+    logic       held_clk;
     logic       busy_synced;
     logic       snap_synced;
     logic       tap_synced;
@@ -128,7 +131,6 @@ module slice_crossing
         if (!rst_n) begin
             refresh_count <= '0;
             core_busy     <= 1'b1;
-            core_held     <= '0;
         end else begin
             refresh_count <= refresh_count + 6'd1;
             if (refresh_count == 6'd63) begin
@@ -136,9 +138,23 @@ module slice_crossing
             end else if (refresh_count == HELD_DROP) begin
                 core_busy <= 1'b0;
             end
-            if (refresh_count == HELD_LOAD) begin
-                core_held <= core_values;
-            end
+        end
+    end
+
+    // The held word loads once in 64 cycles, so its clock is gated to that
+    // cycle.
+    clock_gate u_held_gate (
+        .clk       (clk),
+        .enable    ((refresh_count == HELD_LOAD) || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            core_held <= '0;
+        end else begin
+            core_held <= core_values;
         end
     end
 
