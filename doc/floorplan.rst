@@ -721,3 +721,87 @@ section 11.3, since no island was emptied. A second change of the same
 size within the change reach would find every gate kind but the
 ``ring_clk`` flip-flops, of which two of six are left (spare report of the
 1.4 top).
+
+12. Release 2.0
+===============
+
+Release 2.0 keeps the structure of sections 1 to 11: four instances of one
+slice in a 2 x 2 block over the top's strip, the SRAM column at the outer
+end of each slice, the FIFOs in a row under their branches' columns, pins by
+interface, and the spare plan of release 1.3. The outlines follow from the
+2.0 netlists at 52%, and both levels are held to the rule of no
+global-route overflow from the first placement.
+
+12.1 Slice
+----------
+
+The slice outline is derived by ``flow/eq_slice/outline.py`` from the
+synthesized area of the 2.0 slice (290,295 um2 of cells) at 52%, with the
+SRAM column, its 43 um channels and the 529.20 um core height of release
+1.x. The outlines are listed in the following table.
+
+================ ====================== ================ ============
+Utilization      Die (um)               Die area (um2)   Core (um)
+================ ====================== ================ ============
+52%, as built    1,571.52 x 544.32      855,410          1,561.92 x 529.20
+51%              1,592.16 x 544.32      866,645          1,582.56 x 529.20
+================ ====================== ================ ============
+
+The 45 update registers of the LMS, new in release 2.0, drive the write
+gates of both banks. Taken into the read multiplexer regions by the joining
+rule, their nets crowded the column's east edge beside a TopMetal1 strap,
+and the open area at about 85% overflowed over the tap crossbar. In
+release 2.0 flip-flops are not joined, the A-bank multiplexer region is
+twice as wide (36.5 um) and the placer spreads cells against 90% of the
+routing capacity (run g03). The routed run of this outline placed the
+channel regions at up to 20.8% and the open area at 85.2%, with no
+global-route overflow, so its ceilings are given in the following table.
+
+=================================== ===========
+Region                              Ceiling
+=================================== ===========
+channel and multiplexer regions     45%
+open area east of the column        86%
+=================================== ===========
+
+The slice takes the spare plan of release 1.3 unchanged, with 14 spare
+``core_clk`` flip-flops in the seven islands that the ungated clock tree
+reaches. The count follows the netlist: one form of the 2.0 RTL brought
+the tree within reach of the eighth island, and the plan's check stopped
+placement on 16 flip-flops, so a later change of the slice may do the
+same.
+
+12.2 Top
+--------
+
+The FIFO row holds four RM_IHPSG13_2P_512x32_c2_bm_bist macros, 685.49 x
+219.77 um, mirrored so that their pins face north, with FIFO b under the
+column of branch b. The two FIFOs of a carrier stand 75 um apart, and each
+feeder's port B address and enable registers are held in that gap, under
+the pins that they drive. The rest of each feeder, the combiners, slicers,
+monitors and the switch controller stand in the strip between the FIFO
+pairs, under the vertical channel. The top's figures are listed in the
+following table.
+
+============================ ======================================
+Figure                       Value
+============================ ======================================
+die                          3,208.32 x 1,568.70 um, ratio 2.045
+die area                     5,032,892 um2
+strip                        396.90 um (105 rows), 52.4%
+FIFO x                       29.76, 794.40, 1,728.48 and 2,492.64 um
+feeder gaps                  75.15 and 74.67 um
+gap between the FIFO pairs   244.59 um
+whole core                   42.0%
+============================ ======================================
+
+The strip is higher than in release 1.x by the 83 um that the taller
+FIFOs take. The west port registers fill a region 120 um wide, and the
+sample stations are held halfway between it and their FIFO's write port,
+which also keeps the spare islands of the west strip clear. Six rows under
+the south slices' pin fields are kept free of cells, since the hot spots of
+global routing stood over the decision, ring and feedthrough pins there.
+Every third TopMetal1 strap pair is kept, as in release 1.3, with gaps at
+the pairs over the carriers' bus crossings. The final global route of the
+first full pass ends with 3 gcell edges over capacity, all with free tracks,
+and detailed routing is clean (run g05).

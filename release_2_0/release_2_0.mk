@@ -42,7 +42,7 @@ SLICE_2_0_RTL   = $(RELEASE_2_0_RTL)/slice_pkg.sv $(RELEASE_2_0_RTL)/eq_slice.sv
 SLICE_2_0 = $(MAKE) --no-print-directory SLICE_BUILD=$(SLICE_2_0_BUILD) SLICE_RTL='$(SLICE_2_0_RTL)' \
             SLICE_SDC=constraints/eq_slice_2_0.sdc SLICE_VIEW_SDC=constraints/eq_slice_2_0_views.sdc \
             SLICE_CONFIG=flow/eq_slice/config_2_0.mk CTS_HOOK=$(CTS_HOOK_1_2) SYNTH_EFFORT=high \
-            SLICE_SPARE_SCRIPTS='$(SPARE_SCRIPTS) flow/eq_slice/spares_2_0.json' SLICE_THREADS=6 \
+            SLICE_SPARE_SCRIPTS='$(SPARE_SCRIPTS) flow/eq_slice/spares.json' SLICE_THREADS=6 \
             SLICE_GRT_SCRIPTS='$$(SLICE_STAGE_SCRIPTS) flow/eq_slice/global_route.tcl flow/eq_slice/global_route_2_0.tcl' \
             SLICE_FLOORPLAN_SCRIPTS='$$(SLICE_CONFIG) $$(addprefix flow/eq_slice/,outline.py macros.tcl macros_2_0.tcl pdn.tcl pins.tcl) \
                 $$(addprefix flow/common/,make_tracks.tcl scan_swap.tcl tapcell.tcl write_def.tcl) flow/eq_slice/config_1_3.mk \
@@ -281,7 +281,7 @@ SPARE_2_0_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_VIEWS)/lef/$(SLICE_SRAM).lef \
 
 spare-report-2_0:
 	@mkdir -p $(RELEASE_2_0_BUILD)/spares
-	python3 checks/spare_report.py --def $(SLICE_2_0_BUILD)/final.def --plan flow/eq_slice/spares_2_0.json \
+	python3 checks/spare_report.py --def $(SLICE_2_0_BUILD)/final.def --plan flow/eq_slice/spares.json \
 	    $(addprefix --lef ,$(SPARE_2_0_LEFS)) --out $(RELEASE_2_0_BUILD)/spares/eq_slice.txt
 	python3 checks/spare_report.py --def $(TOP_2_0_BUILD)/routed.def --plan $(TOP_2_0_SPARES) \
 	    $(addprefix --lef ,$(SPARE_2_0_LEFS)) --out $(RELEASE_2_0_BUILD)/spares/diveq_top.txt

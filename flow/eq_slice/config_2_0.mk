@@ -44,15 +44,6 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export DENSITY_CEILING_OPEN = 86
 
 # ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-
-# The mix and rules of release 1.3. The ungated clock tree of the 2.0 slice
-# reaches all eight flip-flop islands, where that of 1.3 reached seven, so
-# the plan counts 16 core_clk spare flip-flops.
-export SPARE_PLAN = $(FLOW_SCRIPTS)/eq_slice/spares_2_0.json
-
-# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
