@@ -59,3 +59,35 @@ set south [concat scan_en test_mode [port_names scan_in*] [port_names scan_out*]
 set_io_pin_constraint -pin_names $south -region bottom:[microns $gap_west]-[microns $gap_east]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 0
+
+# West pins spread
+# The placer packs each sample bus two Metal3 tracks apart, which puts about
+# 8.6 pin wires into a gcell row whose Metal3 keeps 8 tracks for the router,
+# and those rows overflowed in the west port region. The west pins are set
+# again in the placer's order, evenly over their whole range on whole tracks.
+set pin_layer  [[ord::get_db_tech] findLayer $pin_layer_horizontal]
+set pin_tracks [lsort -integer [[[ord::get_db_block] findTrackGrid $pin_layer] getGridY]]
+set pins {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set box [$bterm getBBox]
+    if {[$box xMin] == [[[ord::get_db_block] getDieArea] xMin] && [$bterm getName] in $west} {
+        lappend pins [list [expr {([$box yMin] + [$box yMax]) / 2}] [$bterm getName] [$box dx] [$box dy]]
+    }
+}
+set pins [lsort -integer -index 0 $pins]
+set free {}
+foreach y $pin_tracks {
+    if {$y >= $fifo_top && $y <= $strip_top} {
+        lappend free $y
+    }
+}
+set step [expr {([llength $free] - 1) / ([llength $pins] - 1)}]
+set first [expr {([llength $free] - 1 - $step * ([llength $pins] - 1)) / 2}]
+set index $first
+foreach pin $pins {
+    lassign $pin y name width height
+    place_pin -pin_name $name -layer $pin_layer_horizontal -pin_size [list [microns $width] [microns $height]] \
+        -location [list [microns [expr {$width / 2}]] [microns [lindex $free $index]]]
+    incr index $step
+}
+puts "West pins: [llength $pins] pins [microns [expr {[lindex $free $step] - [lindex $free 0]}]] um apart"

@@ -98,6 +98,26 @@ foreach branch {0 2} {
     puts "Pin field of u_slice$branch: x [ord::dbu_to_microns $x1] to [ord::dbu_to_microns $x2] um kept free"
 }
 
+# Pair gap corners
+# The spare island of the gap between the FIFO pairs stands at its centre,
+# at half the strip's height, so the gap's two bottom corners lie about 20 um
+# beyond the plan's reach. They are kept free of cells.
+set gap_west [expr {[[fifo_box 1] xMax] + [ord::microns_to_dbu $fifo_halo_side]}]
+set gap_east [expr {[[fifo_box 2] xMin] - [ord::microns_to_dbu $fifo_halo_side]}]
+set corner   [ord::microns_to_dbu $gap_corner_keepout]
+odb::dbBlockage_create $block $gap_west [$core yMin] [expr {$gap_west + $corner}] [expr {[$core yMin] + $corner}]
+odb::dbBlockage_create $block [expr {$gap_east - $corner}] [$core yMin] $gap_east [expr {[$core yMin] + $corner}]
+
+# Pin corners at the gap
+# FIFO 1's east edge lies 3.9 um into a gcell column, which keeps 7 vertical
+# tracks beside it, and the tie cells of its last pins stood on the halo's
+# edge under the pin corner and ran up that column. The side of each FIFO at
+# the gap is kept free one gcell wide, down to the pin halo's depth.
+set side  [ord::microns_to_dbu $gap_side_keepout]
+set depth [ord::microns_to_dbu $fifo_halo_pins]
+odb::dbBlockage_create $block $gap_west [expr {[[fifo_box 1] yMax] - $depth}] [expr {$gap_west + $side}] [[fifo_box 1] yMax]
+odb::dbBlockage_create $block [expr {$gap_east - $side}] [expr {[[fifo_box 2] yMax] - $depth}] $gap_east [[fifo_box 2] yMax]
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 

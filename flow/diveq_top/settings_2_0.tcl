@@ -47,6 +47,11 @@ set port_region_width 120.0
 # Rows kept free of cells under the south slices' pin fields
 set pin_field_rows 6
 
+# Keep-outs in the gap between the FIFO pairs: at its two bottom corners
+# and beside each FIFO's pin corner
+set gap_corner_keepout 30.0
+set gap_side_keepout   7.2
+
 # Region of each sample station, centred on the clock trunk
 set station_region_width  60.0
 set station_region_height 80.0
