@@ -120,8 +120,19 @@ set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay  {*}$core_reference -max $core_half $core_scan_in
 set_input_delay  {*}$core_reference -min 0.0        $core_scan_in
-set_output_delay {*}$core_reference -max $core_half $core_scan_out
 set_output_delay {*}$core_reference -min 0.0        $core_scan_out
+
+# In the functional mode the top times its scan outputs against half the
+# period from its own registers, through this slice's scan_out, a south
+# slice's feedthrough and the strip. A chain can end 770 um from its pin,
+# and that wire took 2.1 ns before the top missed by 0.59 ns, so the flow's
+# constraints leave the slice 2.3 ns from the mean clock arrival to these
+# pins. The modes of the sign-off keep half the period.
+if {$::sdc_mode eq "flow"} {
+    set_output_delay {*}$core_reference -max [expr {$core_period - 2.3}] $core_scan_out
+} else {
+    set_output_delay {*}$core_reference -max $core_half $core_scan_out
+}
 
 set_input_delay  {*}$ring_reference -max $ring_half [get_ports {scan_in[4]}]
 set_input_delay  {*}$ring_reference -min 0.0        [get_ports {scan_in[4]}]
