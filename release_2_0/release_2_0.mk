@@ -285,3 +285,11 @@ spare-report-2_0:
 	    $(addprefix --lef ,$(SPARE_2_0_LEFS)) --out $(RELEASE_2_0_BUILD)/spares/eq_slice.txt
 	python3 checks/spare_report.py --def $(TOP_2_0_BUILD)/routed.def --plan $(TOP_2_0_SPARES) \
 	    $(addprefix --lef ,$(SPARE_2_0_LEFS)) --out $(RELEASE_2_0_BUILD)/spares/diveq_top.txt
+
+# The README's picture of the routed 2.0 top, committed with this rule as
+# its generator
+doc/layout_2_0.png: $(TOP_2_0_BUILD)/routed.def $(TOP_FLOW)/picture.tcl
+	LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_NETS=all PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF=$(TOP_2_0_VIEWS)/eq_slice.lef \
+	    SLICE_SLOW_LIB= SLICE_FAST_LIB= TOP_SETTINGS=$(TOP_2_0_SETTINGS) openroad -no_splash -exit $(TOP_FLOW)/picture.tcl \
+	    > $(TOP_2_0_BUILD)/picture_doc.log 2>&1 || { tail -20 $(TOP_2_0_BUILD)/picture_doc.log; false; }
