@@ -228,3 +228,34 @@ of 1.92 um, with ``core_clk`` nearest the south-east corner. Each bus bit
 has its feedthrough partner beside it on the south edge, and the far end of
 that feedthrough on the north edge straight above it. The pins take 607 um
 of the south edge (x = 877.92 to 1,484.64 um) and 588 um of the north edge.
+
+5. Release 2.0
+==============
+
+Release 2.0 keeps the slice's port budgets in nanoseconds, so that the
+top's bus plan holds at the shorter period and the slice keeps the rest.
+At 6.666 ns the slice keeps the shares of the following table, less the
+setup uncertainty of 0.25 ns.
+
+===================================== ========== ========== ===========================
+Ports                                 Clock      func (ns)  Inside the slice (ns)
+===================================== ========== ========== ===========================
+``smp_*``, ``dec_*``, ``core_rst_n``  core_clk   3.5 in     2.916 to the register
+``eq_valid``, ``eq_data``             core_clk   3.5 out    2.916 from the clock
+``scan_in[3:0]``, ``scan_out[3:0]``,  core_clk   3.333      3.083
+``scan_en``, ``test_mode``
+ring and ``scan_*[4]`` ports          ring_clk   20         19.75
+``ft_*_in`` to ``ft_*_out``           none       2.0 bound  all of the bound
+===================================== ========== ========== ===========================
+
+The top times its own scan outputs against half the period through a
+slice's ``scan_out``, a south slice's feedthrough and the strip, so the
+slice's flow constraints, not its sign-off modes, leave only 2.3 ns from
+the mean clock arrival to the ``core_clk`` scan outputs (run g05). The
+crossing bound between the clocks is the functional period, 6.666 ns, in
+every mode.
+
+The workload power goals are 42.3 mW for the slice and 194.4 mW for the
+top, the goals of release 1.2 at the same energy per symbol. The static
+drop shares stay 2.0% in a slice and 1.0% in the top. The sizes of the 2.0
+outlines are in the Top-Level Floorplan, section 12.

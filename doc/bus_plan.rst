@@ -407,3 +407,40 @@ The layout compares with the plan as follows.
    to 1.0 mm for FIFO 2. ``u_station3`` is placed near FIFO 3 (mean
    x = 2,329 um), so branch 3 crosses the strip between ``u_west3`` and the
    station, and its write register stands next to the FIFO.
+
+9. Release 2.0
+==============
+
+Release 2.0 keeps the buses of sections 1 to 7, their widths, endpoints,
+layers and feedthroughs. Its deskew FIFOs are 512x32 macros with 9-bit
+addresses, read over two cycles, and its combiner has a round and saturate
+stage, so two buses change and one is new. They are listed in the
+following table.
+
+=============== ===== =========================== =========================== ====================== ======
+Bus             Bits  From                        To                          Stations               Cycles
+=============== ===== =========================== =========================== ====================== ======
+FIFO read port  10    feeder's port B address and FIFO b port B               none                   2
+                      enable registers, in the
+                      gap beside FIFO 2c
+sample          41    FIFO b read register,       ``u_slice<b>`` ``smp_*``    none                   1
+                      feeder ``smp_valid``
+``sym<c>``      33    combiner round and          east pins                   ``u_east<c>``          1
+                      saturate register
+=============== ===== =========================== =========================== ====================== ======
+
+Each feeder's port B address and enable registers are held in the 75 um
+gap between its carrier's FIFOs, under the pins that they drive. The read
+data reach the read register ``g_fifo[b].u_read.later`` two edges after the
+read, which is the one multicycle exception of the constraints
+(Verification Plan, section 13.3). The west buses keep their three cycles
+to the FIFO write, the result and decision buses one cycle each, and the
+decision bus now starts at the slicer's decision register at edge 5 of the
+loop (Specification, section 12.3).
+
+The stages of the later sample of a symbol from the west port to the slice
+are those of section 3.1 with two more for the read: the two reads of a
+symbol are two edges apart, and each read takes two edges to the read
+register. The slice sees ``smp_valid`` 9 cycles after ``u_west<b>`` takes
+the sample, where release 1.4 took 7. The counts of every slice measured by
+the latency check on the netlists of the first full pass are in run g06.
