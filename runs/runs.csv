@@ -56,3 +56,14 @@ e03-A2,2d2fdd4,diveq_top,metal-only route,-0.362,-3.888,0.090,,0,,,"new function
 e03-A3,2d2fdd4,diveq_top,metal-only route,0.283,0.000,0.090,,0,,,"budget from the routed top's arrival times, spares chosen by slack: timing met, equivalence fails on 39 registers (a select net matched by signature only; spare outputs not named)"
 e03-A4,2d2fdd4,diveq_top,metal-only signoff,0.083,0.000,0.069,,0,,,"every match proved, spare outputs named: sign-off passes all but the nets_rerouted goal (110 against 102, now 110); 44 spares, 0 cells added, removed, moved or resized, 110 nets rerouted, no other net moved; figures recorded; power 161.09 mW"
 m08,f25398b,all,make signoff-all,0.083,0.000,0.069,116,0,,,"closing run of release 1.4: clean make -k signoff-all; SIGNOFF PASS for eq_slice (30), diveq_top 1.0 (31), ECO top (32), eq_slice_1_2 (31), diveq_top_1_2 (32), eq_slice_1_3 (31), diveq_top_1_3 (32) and diveq_top_1_4 (32), every record compared; DEFs equal to m07 and, for 1.4, to the development run of e03; own checks, spare reports, mask list, held wires, each with its fault, eco-bench, bench-1_2, bench-1_4 and both lockstep checks pass; power 35.42 and 161.09 mW; 112 minutes"
+g01,3181dc6,both,synth,,,,,,,"first synthesis of release 2.0 at 6.666 ns: slice 17,462 cells (1267760) then 16,631 (3181dc6), top 19,539; 1.4 RTL 16,379 and 14,539"
+g02-slice-i0,1267760,eq_slice,place,0.524,0.000,,,,275435,16379,"1.4 slice RTL at 6.666 ns, outline 1,517 um"
+g02-slice-i1,1267760,eq_slice,place,0.593,0.000,,,,310424,17462,"first 2.0 slice, eight partial products; routed +0.378"
+g02-slice-i2,3181dc6,eq_slice,place,0.446,0.000,,,,290215,16631,"products then complex sum, early pick removed"
+g02-top-i0,6192243,diveq_top,place,0.321,0.000,,15,,,14539,"1.4 top RTL with the 512x32 FIFOs, 1.3 slice views"
+g02-top-i1,6192243,diveq_top,place,0.306,0.000,,1,,,19517,"2.0 top RTL, 1,644 um slice"
+g03-base,3181dc6,eq_slice,final,0.237,0.000,0.094,2,0,388229,22028,"2 edges over Metal2 at the column end"
+g03-e6,3181dc6,eq_slice,final,0.271,0.000,0.086,0,0,388487,21737,"flip-flops not joined, A-bank multiplexer region twice as wide, routability target 0.9"
+g05-c17,2906577,diveq_top,final,0.236,0.000,0.094,3,0,,,"six rows free under the south slices' pin fields; spare reach fails at 312 um"
+g05-d-F,2906577,diveq_top,final,0.226,0.000,0.069,9,0,,,"west pins spread, FIFO side keep-outs, corner squares; spare reach passes"
+g05-final,2c76893,diveq_top,final,0.250,0.000,0.091,13,0,,19549,"first full pass layout on the final slice; 4 edges short of tracks at the slices' clock trim nets"
