@@ -66,4 +66,4 @@ g03-base,3181dc6,eq_slice,final,0.237,0.000,0.094,2,0,388229,22028,"2 edges over
 g03-e6,3181dc6,eq_slice,final,0.271,0.000,0.086,0,0,388487,21737,"flip-flops not joined, A-bank multiplexer region twice as wide, routability target 0.9"
 g05-c17,2906577,diveq_top,final,0.236,0.000,0.094,3,0,,,"six rows free under the south slices' pin fields; spare reach fails at 312 um"
 g05-d-F,2906577,diveq_top,final,0.226,0.000,0.069,9,0,,,"west pins spread, FIFO side keep-outs, corner squares; spare reach passes"
-g05-final,2c76893,diveq_top,final,0.250,0.000,0.091,13,0,,19549,"first full pass layout on the final slice; 4 edges short of tracks at the slices' clock trim nets"
+g05-final,6b3413c,diveq_top,final,0.250,0.000,0.091,13,0,,19549,"first full pass layout on the final slice; 4 edges short of tracks at the slices' clock trim nets"
