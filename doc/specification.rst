@@ -1113,3 +1113,26 @@ limit.
 The workload power goals of release 2.0 are those of release 1.2 scaled to
 150 MHz at the same energy per symbol: at most 42.3 mW for the slice and
 194.4 mW for the top.
+
+12.9 Sizes and RTL freeze
+-------------------------
+
+The RTL of release 2.0 is frozen at commit 2c76893, after the first full
+pass of both levels (run g06). A later change to it needs a reason from a
+report, a review or a failing test. The frozen sizes are listed in the
+following table. The die at 51% is the slice's outline at 51% and, for the
+top, the top built round slices of that size by the same floorplan rules,
+with the strip at 51% to the nearest row. These are the die-area goals of
+release 2.0.
+
+======== ============ ============ ============================= =============================
+Level    Synthesized  Cell area    Outline at 52%                Die at 51%
+         cells        (um2)        (um, um2)                     (um, um2)
+======== ============ ============ ============================= =============================
+slice    16,549       289,578      1,568.64 x 544.32, 853,842    1,589.28 x 544.32, 865,077
+top      19,549       324,200      3,202.56 x 1,572.48,          3,243.84 x 1,568.70,
+                                   5,035,962                     5,088,612
+======== ============ ============ ============================= =============================
+
+The whole design holds 85,745 synthesized cells (four slices and the top)
+and 20 SRAMs. The top's strip starts at 51.6% and the whole core at 41.5%.
