@@ -67,3 +67,4 @@ g03-e6,3181dc6,eq_slice,final,0.271,0.000,0.086,0,0,388487,21737,"flip-flops not
 g05-c17,2906577,diveq_top,final,0.236,0.000,0.094,3,0,,,"six rows free under the south slices' pin fields; spare reach fails at 312 um"
 g05-d-F,2906577,diveq_top,final,0.226,0.000,0.069,9,0,,,"west pins spread, FIFO side keep-outs, corner squares; spare reach passes"
 g05-final,6b3413c,diveq_top,final,0.250,0.000,0.091,13,0,,19549,"first full pass layout on the final slice; 4 edges short of tracks at the slices' clock trim nets"
+g06,6b3413c,both,make -k signoff-2_0,0.251,0.000,0.080,13,0,,,"first full pass of release 2.0: eq_slice_2_0 SIGNOFF PASS (29), diveq_top_2_0 SIGNOFF FAIL on the power goal only (195.48 mW against 194.4; 29 passed); slice 41.24 mW; top setup +0.449 hold +0.091; flat +0.251/+0.080, insertion 3.322-3.687 ns, skew 0.366 ns; every own check passes; figures recorded"
