@@ -87,6 +87,11 @@ every release with every own check; release 1.4 was closed by one clean
 
 ## What is closed and what is open
 
+Release 2.0, the 25 Mbaud speed grade, has had its first full pass and
+its RTL freeze and is not released; what it has closed and what is open
+are in the section on release 2.0 below. The rest of this section is about
+releases 1.0 to 1.4.
+
 Release 1.4 is signed off. One clean `make -k signoff-all` of commit
 f25398b (run m08) gave `SIGNOFF PASS` for all eight configurations: the
 slice and top of release 1.0, the ECO top of release 1.1, the slices and
@@ -171,6 +176,90 @@ read in flight was lost, bench run `snapshots`). Releases 1.1 and 1.2
 change the RTL only through their patches, release 1.3 not at all, and
 release 1.4 through its patch on the 1.2 sources.
 
+## Release 2.0, in progress
+
+Release 2.0 is the 25 Mbaud speed grade: the function of release 1.4 with
+the core clock at 150 MHz (6.666 ns), a 512-word deskew FIFO read over two
+cycles, `D` from 0 to 509, and the pipeline of section 12 of the
+specification (loop of 7 cycles, switch evaluation at edge 16 of 18,
+decisions applied from symbol n + 3, `GRAD_DELAY` 5, `SWAP_SYMBOLS` 10).
+Its sources are a tree of their own (`release_2_0/`, started by
+`release_2_0/start_tree.sh` from the 1.4 sources; `make release-2_0-diff`
+shows the difference), and it builds and signs off with `make -k
+signoff-2_0`. It has had its first full pass and its RTL is frozen; it is
+not released, and the releases table above stays as it is until it is.
+
+![Routed top level of release 2.0, first full pass](doc/layout_2_0.png)
+
+The RTL of release 2.0 is frozen at commit 2c76893. Later changes to it
+need a reason from a report, a review or a failing test. The frozen sizes
+are listed in the following table; the die at 51% is the slice's outline
+script at 51% and, for the top, the same floorplan rules round slices of
+that size with the strip at 51% (the nearest row).
+
+| Level | Synthesized cells | Cell area | Outline at 52% | Die at 51% |
+|---|---|---|---|---|
+| slice | 16,549 | 289,578 um2 | 1,568.64 x 544.32 um (853,842 um2) | 1,589.28 x 544.32 um (865,077 um2) |
+| top | 19,549 | 324,200 um2 | 3,202.56 x 1,572.48 um (5,035,962 um2), strip 51.6% | 3,243.84 x 1,568.70 um (5,088,612 um2) |
+
+The figures of the first full pass are listed in the following table, each
+with the run that measured it (records in `runs/`) and the commit it was
+made from.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded | g06, 6b3413c | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the power goal only; 29 checks pass, figures recorded | g06, 6b3413c | open |
+| Core clock setup, slow | 6.666 ns, 0.25 ns uncertainty, 5% OCV | slice +0.251 ns, top +0.449 ns; flat +0.251 ns | g06, 6b3413c | met |
+| Core clock hold | 50 ps uncertainty | slice +0.080 ns, top +0.091 ns; flat +0.080 ns (fast) | g06, 6b3413c | met |
+| Placed timing, slow | worst slack no worse than -0.33 ns | slice +0.467 ns, top +0.544 ns | g02, g05, 6b3413c | met |
+| Workload power | slice at most 42.3 mW, top at most 194.4 mW | slice 41.24 mW; top 195.48 mW | g06, 6b3413c | slice met, top open |
+| Sustained rate | at least 25,000 kbaud | 25,003 kbaud | g06, 6b3413c | met |
+| Switch time | at most 50,000 cycles | at most 5,662 cycles in the workload | g06, 6b3413c | met |
+| Decision loop and branch latencies | at most 13 cycles, equal for all four slices | loop 7 cycles, west to slice 9, slice to combiner 1, all four slices, final netlists | g06, 6b3413c | met |
+| Insertion delay and skew, flat | at most 5.1 ns and 0.8 ns | 3.322 to 3.687 ns; 0.366 ns (slow), 0.218 ns (fast) | g06, 6b3413c | met |
+| Global-route overflow | none at either level | slice 0 edges; top 13 edges (4 short of tracks), best 1 edge | g03, g05 | slice met, top open |
+| Starting utilization | 52%, within one point | slice 52.0%, top strip 51.6% | g05, 6b3413c | met |
+| Spare reach | every register within 300 um of an island | slice passes; top 286.1 um at most | g06, 6b3413c | met |
+| Flow against sign-off timing (F9) | gap measured and margin set | 1.4 top: 0.236 ns, all parasitics; 2.0 top: flow now pessimistic, at most 0.020 ns optimistic near failing; slice 0.08 to 0.10 ns optimistic | g04 | measured, margin 0.05 ns |
+| Bench of release 2.0 | every 1.4 run and the new runs and assertions | 19 of 19 on the RTL (17 runs and the padded view); five extra runs on both netlists 10 of 10; sign-off bench 12 runs on RTL and netlists | g06, 6b3413c | met |
+| Coverage and mutants | sign-off bars | slice lines 99.4%, branches 98.6%, mutants 96.7% and 90.0%; top lines 99.6%, branches 98.6%, mutants 90.0% and 85.0% | g06, 6b3413c | met |
+
+Open in release 2.0:
+
+* The top misses its workload power goal: 195.48 mW against 194.4 mW
+  (run g06). Its own logic takes 30.5 mW where release 1.2's took 21.9 mW
+  at the same energy per symbol; most of the difference is the MSE
+  monitor's carry-save stages and split adds, which placement shows to be
+  more than timing needs. Trimming them is the next RTL change, under the
+  freeze's rule, with run g06 as its reason.
+* The top's global route ends with 13 edges over capacity, 4 of them short
+  of tracks beside the slices' clock pins, and detailed routing is clean.
+  Three rounds of attempts (run g05) fixed every local cause; what remains
+  is the horizontal demand of the carriers' buses through their stretches
+  against the Metal3 and Metal5 capacity that the strap plan leaves. The
+  best layout had 1 edge. The slice has none (run g03).
+* The spare plan's flip-flop count follows the netlist: placement stopped
+  on it once at each level during this pass (slice 16 against 14, top
+  islands without flip-flops), and a later change may stop it again.
+* The model flags an overrun at a fill of 512 by its own count, where the
+  specification and the RTL flag at 511 counted in the top's cycle; no run
+  tells them apart (Verification Plan, section 13.6).
+* The mutant survivors of run g06 (four in the slice, six in the top) have
+  no new tests yet.
+* The slice's flow reads 0.08 to 0.10 ns more setup slack than the
+  sign-off (run g04); no margin was adopted, since a margin of 0.1 ns
+  brought back global-route overflow.
+* The die is 5.04 mm2 where the plan estimated about 4.71 mm2: the 2.0
+  slice is 1,568.64 um wide (1,497.12 um in 1.x) for its pipeline
+  registers.
+* Not run: the layouts of releases 1.0 to 1.4 were not built again (no
+  script that they run changed, and CI's lock, design and placement checks
+  of 1.x pass); the hand-off and the release sign-off of 2.0.
+* CI: 18 steps in 16.4 minutes in a clean clone of 19e9c11 with an empty
+  HOME, beside a sign-off run; the later commits change documents and run
+  records only.
+
 ## Tests
 
 The self-checking testbench (`tb/diveq_tb.sv`) runs twelve cases from
@@ -209,11 +298,12 @@ skew.
 | `eco/metal/` | release 1.4: the metal-only change of the routed 1.3 top (RTL, bench and probe patches, the named points of the change, the scripts that find, prove, budget, map, wire and route it), and the trial change of run f03 |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the generator of the bench vectors |
-| `tests/cases/`, `tests/cases_1_4/` | generated bench vectors, one folder per run, of releases 1.0 to 1.3 and of release 1.4 |
+| `tests/cases/`, `tests/cases_1_4/`, `tests/cases_2_0/` | generated bench vectors, one folder per run, of releases 1.0 to 1.3, of release 1.4 and of release 2.0 |
+| `release_2_0/` | release 2.0: its own RTL, bench and model tree (started from the 1.4 sources by `start_tree.sh`), the make include of its levels and sign-off, and the make include of its bench |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock tree and routing scripts of both levels, sign-off, CI, hand-off, power breakdown and estimate |
 | `checks/` | the project's own checks (scan shift, four-state simulation, latency, utilization, flat timing, lockstep of 1.2 against 1.1 and of 1.4 against 1.3, spare report, held wires, mask list) |
-| `signoff/` | sign-off configurations of both levels of 1.0, 1.2 and 1.3, of the ECO top of 1.1 and of the 1.4 top, and the locked limits (no item is pending) |
+| `signoff/` | sign-off configurations of both levels of 1.0, 1.2, 1.3 and 2.0, of the ECO top of 1.1 and of the 1.4 top, and the locked limits (no item is pending) |
 | `runs/` | table of layout runs and the records of the runs that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -227,7 +317,11 @@ counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of the current release (the 1.4 top and the 1.3 slice), lock and design of every other configuration, the slice through placement with its checks, equivalence of the placed netlist, early sign-off of both levels; its summary says what it leaves to the sign-off targets |
+| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of the released 1.4 top and 1.3 slice and of both 2.0 levels, side by side, lock and design of every other configuration, the 1.0 and 2.0 slices through placement with their checks, equivalence of each placed slice, early sign-off of both levels of 1.0 and 2.0; its summary says what it leaves to the sign-off targets |
+| `make slice-2_0`, `make top-2_0` | a level of release 2.0 to GDS (`place-slice-2_0`, `grt-top-2_0` and the other stage targets stop earlier) |
+| `make -k signoff-2_0` | both 2.0 levels to GDS, the sign-off command on each, and their own checks, the bench on the RTL and netlists and the spare report; `SIGNOFF_ARGS=--record` records the figures |
+| `make bench-2_0`, `make bench-2_0-netlists`, `make cases-2_0-check` | the 17 runs of release 2.0 and its padded view on the RTL with every assertion, the extra runs on the 2.0 netlists with the FIFO check, and the 2.0 vectors written again and compared |
+| `make release-2_0-diff` | the difference of the 2.0 sources from those of release 1.4, for review |
 | `make place-eq_slice`, `make place-diveq_top` | a level of release 1.0 through placement |
 | `make slice-1_2`, `make top-1_2` | a level of release 1.2 to GDS |
 | `make slice-1_3`, `make top-1_3` | a level of release 1.3, with its spare cells, to GDS |
