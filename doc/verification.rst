@@ -1114,5 +1114,13 @@ CI                                 lock, design, bench, mutants and coverage of 
   cycles), the offset of the clear race and the offsets of the test-mode
   reset pulses.
 * No two-MAC build, since release 2.0 has three MACs only.
-* The mutant survivors of the first 2.0 sign-off runs are listed in the run
-  record of the first full pass; none has a new test yet.
+* The mutant survivors of the first full pass (run g06: four of the slice,
+  six of the top) are listed in its record; none has a new test yet. The
+  slice's new survivor 26, the gated held word without a reset, is not
+  seen at any port, since the ring reads 0 while the core is in reset.
+
+In the first full pass (run g06) ``make bench-2_0`` passed 19 of 19 and
+``make bench-2_0-netlists`` 10 of 10, and the sign-off's bench passed its
+twelve runs on the RTL and on the synthesized and final netlists of both
+levels, with lines 99.4% and 99.6% and branches 98.6% at the slice and the
+top by the design's own bench.
