@@ -100,3 +100,11 @@ min    = 25000
 [[goal]]
 figure = "bench_switch_cycles_max"
 max    = 50000
+
+# Outline around slices at their die-area goal, with the strip at 51%, the
+# channels, FIFO row, band and margins: 52% less one utilization point at
+# both levels, from the frozen 2.0 netlists (5,088,612 um2), rounded up to
+# the thousand
+[[goal]]
+figure = "die_area_um2"
+max    = 5089000

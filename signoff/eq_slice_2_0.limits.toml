@@ -38,3 +38,13 @@ name           = ["ring_clk"]
 modes          = ["func", "shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+# Outline at 51% starting utilization, 52% less one utilization point, from
+# the frozen 2.0 netlist (865,077 um2), rounded up to the thousand
+[[goal]]
+figure = "die_area_um2"
+max    = 866000
