@@ -348,6 +348,8 @@ def main():
     parser.add_argument("--slice-mw", type=float, help="power of one hardened slice, added at the top")
     parser.add_argument("--expect-mw", type=float, help="total that the table must give, within 0.1%%")
     parser.add_argument("--title", default="", help="run named in the tables")
+    parser.add_argument("--core-period-ns", type=float, default=CORE_PERIOD_NS,
+                        help="core clock period, for the rates in the tables (release 2.0: 6.666)")
     arguments = parser.parse_args()
 
     try:
@@ -389,7 +391,7 @@ def main():
         add(unit_groups, units.get(name, "other"), internal, switching, leakage, power)
 
     # Registers by name
-    core_rate = 2.0 / (CORE_PERIOD_NS * 1e-9)
+    core_rate = 2.0 / (arguments.core_period_ns * 1e-9)
     registers = {}
     for name, cell, internal, switching, leakage, power in instances:
         if not is_register(cell):
@@ -405,7 +407,7 @@ def main():
     register_rows = []
     for group, (count, power, clock, output) in sorted(registers.items(), key=lambda item: -item[1][1])[:25]:
         register_rows.append([group, count, milliwatts(power), f"{clock / count / core_rate:.3f}",
-                              f"{output / count * CORE_PERIOD_NS * 1e-9:.3f}"])
+                              f"{output / count * arguments.core_period_ns * 1e-9:.3f}"])
 
     # Busiest nets, by the pin that drives them
     clock_instances = {name for name, cell, *_ in instances
@@ -418,7 +420,7 @@ def main():
     net_rows = []
     for rate, instance, pin, duty in drivers[:20]:
         where = f"{instance}/{pin}"
-        net_rows.append([where, cells.get(instance, "?"), f"{rate * CORE_PERIOD_NS * 1e-9:.3f}", f"{duty:.3f}"])
+        net_rows.append([where, cells.get(instance, "?"), f"{rate * arguments.core_period_ns * 1e-9:.3f}", f"{duty:.3f}"])
 
     # Output
     os.makedirs(arguments.out, exist_ok=True)
