@@ -145,6 +145,17 @@ foreach clock {core_clk ring_clk} {
 }
 set_dont_touch [get_cells -quiet clock_trim_*]
 
+# The trim nets take the tree's double-spaced rule from the net they split.
+# Beside the slices' clock pins they run in the strip's top gcell row, which
+# has three horizontal tracks, and there they were the only edges short of
+# tracks (run g05). They are a few tens of microns long and take the default
+# rule, as the leaf nets do.
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match clock_trim_* [$net getName]]} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # Spare flip-flops stay free until the trees have taken them, and then are
 # held, so that repair gives them no other drive.
 if {[info exists ::env(SPARE_PLAN)]} {

@@ -223,7 +223,7 @@ made from.
 | Spare reach | every register within 300 um of an island | slice passes; top 286.1 um at most | g06, 6b3413c | met |
 | Flow against sign-off timing (F9) | gap measured and margin set | 1.4 top: 0.236 ns, all parasitics; 2.0 top: flow now pessimistic, at most 0.020 ns optimistic near failing; slice 0.08 to 0.10 ns optimistic | g04 | measured, margin 0.05 ns |
 | Bench of release 2.0 | every 1.4 run and the new runs and assertions | 19 of 19 on the RTL (17 runs and the padded view); five extra runs on both netlists 10 of 10; sign-off bench 12 runs on RTL and netlists | g06, 6b3413c | met |
-| Coverage and mutants | sign-off bars | slice lines 99.4%, branches 98.6%, mutants 96.7% and 90.0%; top lines 99.6%, branches 98.6%, mutants 90.0% and 85.0% | g06, 6b3413c | met |
+| Coverage and mutants | sign-off bars | slice lines 99.4%, branches 98.6%, mutants 93.3% and 90.0%; top lines 99.6%, branches 98.6%, mutants 90.0% and 85.0% | g06, 6b3413c | met |
 
 Open in release 2.0:
 
