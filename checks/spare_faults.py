@@ -9,7 +9,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spare_report import CLOCK_GATE, CLOCK_STAGE, Level, RunError, find_spares, read_def, read_lef, read_plan
+from spare_report import (CLOCK_GATE, CLOCK_STAGE, Level, RunError, find_spares, read_def, read_lef, read_plan,
+                          walk_chains)
 
 GATE_ORDER = ("inv", "buf", "nand2", "nor2", "aoi21", "oai21", "mux2", "xor2", "xnor2")
 
@@ -179,11 +180,79 @@ def missing_spare(layout, level, spares, plan):
     return edit, note
 
 
+# Grid islands lose their core flip-flops, all but the first few, until
+# fewer than the plan's floor remain. Each stretch of a scan chain that
+# they leave is bridged from the net into its first flip-flop to the loads
+# of its last, so that the count is the only fault.
+def below_floor(layout, level, spares, plan):
+    per_island = plan["flop"][1]
+    holders = sorted({spare["island"] for spare in spares.values()
+                      if spare["kind"] == "ff" and spare["island"] < plan["islands"]})
+    keep = holders[:(plan["floor"] - 1) // per_island]
+    doomed = {name for name, spare in spares.items()
+              if spare["kind"] == "ff" and spare["island"] in holders and spare["island"] not in keep}
+    if not doomed:
+        raise RunError("no core flip-flop to delete")
+
+    # Stretches of doomed flip-flops that follow each other on direct nets
+    stretches = []
+    found = set()
+    for record in walk_chains(level):
+        if record["fault"]:
+            raise RunError(f"chain {record['chain']}: {record['fault']}")
+        previous = None
+        for flop in record["flops"]:
+            if flop not in doomed:
+                previous = None
+                continue
+            found.add(flop)
+            if previous and level.net_of.get((previous, "Q")) == level.net_of.get((flop, "SCD")):
+                stretches[-1].append(flop)
+            else:
+                stretches.append([flop])
+            previous = flop
+    if found != doomed:
+        raise RunError(f"{len(doomed - found)} core flip-flops in no chain")
+
+    edit = Edit(layout, level)
+    dropped = set()
+    done = set()
+    for stretch in stretches:
+        first_net = level.net_of.get((stretch[0], "SCD"))
+        last_net = level.net_of.get((stretch[-1], "Q"))
+        if first_net is None or last_net is None:
+            raise RunError(f"{stretch[0]} or {stretch[-1]} is off its chain")
+        edit.disconnect(stretch[0], "SCD")
+        done.add((stretch[0], "SCD"))
+        for flop in stretch[:-1]:
+            net = level.net_of[(flop, "Q")]
+            edit.drop_net(net)
+            dropped.add(net)
+        for instance, pin in level.nets[last_net]:
+            if (instance, pin) != (stretch[-1], "Q"):
+                edit.connect(first_net, instance, pin)
+        edit.drop_net(last_net)
+        dropped.add(last_net)
+    for name in sorted(doomed):
+        for pin in level.pins(name):
+            net = level.net_of.get((name, pin))
+            if net is not None and net not in dropped and (name, pin) not in done:
+                edit.disconnect(name, pin)
+        edit.remove_component(name)
+    left = sum(1 for spare in spares.values() if spare["kind"] == "ff" and spare["island"] in keep)
+    islands = " ".join(f"{island:02d}" for island in holders if island not in keep)
+    return edit, (f"core flip-flops of islands {islands} deleted ({len(doomed)}), {left} left against the "
+                  f"floor of {plan['floor']}, chains bridged in {len(stretches)} places")
+
+
 FAULTS = [
     ("floating_input", floating_input),
     ("driven_output", driven_output),
     ("clock_off_tree", clock_off_tree),
     ("missing_spare", missing_spare),
+]
+FLOOR_FAULTS = [
+    ("below_floor", below_floor),
 ]
 
 
@@ -205,7 +274,7 @@ def main():
             raise RunError(f"{arguments.def_file}: no spare found")
         os.makedirs(arguments.out_dir, exist_ok=True)
         stem = os.path.splitext(os.path.basename(arguments.def_file))[0]
-        for fault, make in FAULTS:
+        for fault, make in FAULTS + (FLOOR_FAULTS if plan["floor"] is not None else []):
             edit, note = make(layout, level, spares, plan)
             path = os.path.join(arguments.out_dir, f"{stem}_{fault}.def")
             edit.write(path, note)

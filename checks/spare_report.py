@@ -413,7 +413,12 @@ def read_plan(path):
         raise RunError(f"plan {path} is not JSON: {error}")
     try:
         mix = [(str(kind), str(master), int(count)) for kind, master, count in plan["mix"]]
-        flop = (str(plan["flop"]["master"]), int(plan["flop"]["per_island"]), int(plan["flop"]["core"]))
+        if ("core" in plan["flop"]) == ("floor" in plan["flop"]):
+            raise RunError(f"plan {path} must give either flop core or flop floor")
+        core = int(plan["flop"]["core"]) if "core" in plan["flop"] else None
+        floor = int(plan["flop"]["floor"]) if "floor" in plan["flop"] else None
+        sinks = (float(plan["flop"]["sinks_um"]), int(plan["flop"]["sinks_min"])) if floor is not None else None
+        flop = (str(plan["flop"]["master"]), int(plan["flop"]["per_island"]), core)
         tie = (str(plan["tie"]["low"]), str(plan["tie"]["high"]), int(plan["tie"]["max_loads"]))
         clocks = (str(plan["clocks"]["core"]), str(plan["clocks"]["ring"]), int(plan["clocks"]["ring_flops"]))
         islands = int(plan["islands"])
@@ -421,8 +426,8 @@ def read_plan(path):
         change_reach = float(plan.get("change_reach_um", reach))
     except (KeyError, TypeError, ValueError) as error:
         raise RunError(f"plan {path} lacks or garbles an entry: {error}")
-    return {"level": plan.get("level", "?"), "mix": mix, "flop": flop, "tie": tie,
-            "clocks": clocks, "islands": islands, "reach": reach, "change_reach": change_reach}
+    return {"level": plan.get("level", "?"), "mix": mix, "flop": flop, "floor": floor, "sinks": sinks,
+            "tie": tie, "clocks": clocks, "islands": islands, "reach": reach, "change_reach": change_reach}
 
 
 # ----------------------------------------------------------------------------
@@ -788,19 +793,70 @@ def count_kinds(spares, plan, masters, islands, rules):
     if len(islands) < total + 1:
         rules["counts"].append(f"{len(islands)} islands, {total + 1} planned")
     wanted = [(kind, master, count, total * count) for kind, master, count in plan["mix"]]
-    wanted.append((f"ff {core}", flop_master, per_island, core_flops))
+    floor = plan["floor"]
+    if floor is None:
+        wanted.append((f"ff {core}", flop_master, per_island, core_flops))
+    else:
+        wanted.append((f"ff {core}", flop_master, per_island, per_island * len(core_holders(spares, plan, rules))))
     wanted.append((f"ff {ring}", flop_master, "-", ring_flops))
     for kind, master, count, required in wanted:
         have = found.get(kind, 0)
         note = "" if have == required else ("short" if have < required else "more than planned")
         rows.append([kind, master, str(count), str(required), str(have), note])
-        if have < required:
+        if floor is not None and kind == f"ff {core}":
+            rows[-1][3] += f", floor {floor}"
+            if have < floor:
+                rows[-1][5] = f"below the floor of {floor}"
+                rules["counts"].append(f"{kind}: {have}, fewer than the plan's floor of {floor}")
+        elif have < required:
             rules["counts"].append(f"{kind}: {have} of {required}")
     for kind in ("ff untraced", "tielo", "tiehi"):
         if kind in found:
             master = flop_master if kind.startswith("ff") else masters[kind]
             rows.append([kind, master, "-", "-", str(found[kind]), ""])
     return rows
+
+
+# With a floor in the plan, a grid island holds either no core flip-flop or
+# the plan's number, and the islands that hold them set the count. The ring
+# island holds none.
+def core_holders(spares, plan, rules):
+    core = plan["clocks"][0]
+    per_island = plan["flop"][1]
+    held = {}
+    for spare in spares.values():
+        if spare["kind"] == "ff" and spare["domain"] == core:
+            held[spare["island"]] = held.get(spare["island"], 0) + 1
+    for island, count in sorted(held.items()):
+        if island >= plan["islands"]:
+            rules["counts"].append(f"ring island {island:02d} holds {count} {core} flip-flops")
+        elif count != per_island:
+            rules["counts"].append(f"island {island:02d} holds {count} {core} flip-flops, "
+                                   f"the plan gives {per_island} or none")
+    return sorted(island for island in held if island < plan["islands"])
+
+
+# Registers and clock gates whose clock climbs to the core port through
+# buffers and inverters alone, counted within the plan's sink distance of
+# each grid island, as placement counts them. Cells move after placement,
+# so the count here may differ from the one that placed the flip-flops.
+def ungated_sinks(level, spares, islands, plan):
+    core = plan["clocks"][0]
+    reach = plan["sinks"][0]
+    sinks = []
+    for name, (master, place, _, _) in level.components.items():
+        if name in spares or place is None or "CLK" not in level.masters[master]["pins"]:
+            continue
+        if not (REGISTER.fullmatch(master) or CLOCK_GATE.fullmatch(master)):
+            continue
+        port, _, _, fault = level.climb(name, "CLK", CLOCK_STAGE, gates=True)
+        if fault is None and port == core:
+            sinks.append(place)
+    counts = {}
+    for index, island in islands.items():
+        if index < plan["islands"]:
+            counts[index] = sum(1 for place in sinks if distance(place, island["centre"]) <= reach)
+    return counts
 
 
 # ----------------------------------------------------------------------------
@@ -1079,7 +1135,7 @@ def table(header, rows):
 
 
 def write_report(arguments, plan, spares, islands, chains, count_rows, region_rows, tiles,
-                 distances, registers, rules, rule_list, kinds, change, tables):
+                 distances, registers, rules, rule_list, kinds, change, tables, sinks=None):
     lines = [f"Spare cells of {plan['level']}", f"  DEF   {arguments.def_file}", f"  plan  {arguments.plan}"]
     if change:
         lines += [f"  change {path} ({role}, {count} cells)" for role, path, count in change["files"]]
@@ -1105,6 +1161,24 @@ def write_report(arguments, plan, spares, islands, chains, count_rows, region_ro
         rows.append([f"{index:02d}", f"{island['centre'][0]:.1f}", f"{island['centre'][1]:.1f}"]
                     + [str(island["kinds"].get(kind, 0)) for kind in columns] + [" ".join(domains) or "-"])
     lines += table(["island", "x", "y"] + columns + ["clock"], rows)
+
+    if sinks is not None:
+        core = plan["clocks"][0]
+        reach, needed = plan["sinks"]
+        lines.append("")
+        lines.append(f"Ungated {core} sinks within {reach:.0f} um of each grid island in this layout. "
+                     f"Placement gives flip-flops at {needed} or more.")
+        rows = []
+        for index, count in sorted(sinks.items()):
+            held = sum(1 for spare in spares.values()
+                       if spare["island"] == index and spare["kind"] == "ff" and spare["domain"] == core)
+            note = ""
+            if held and count < needed:
+                note = f"under {needed} now"
+            elif not held and count >= needed:
+                note = f"{needed} or more now"
+            rows.append([f"{index:02d}", str(count), str(held), note])
+        lines += table(["island", "ungated sinks", "flip-flops", ""], rows)
 
     lines += ruled(f"3. Regions ({TILE:.0f} um tiles, {tiles[0]} by {tiles[1]}, nearest island and distance in um)")
     lines += table(["tile", "x", "y", "registers"] + kinds, region_rows)
@@ -1215,9 +1289,11 @@ def main():
         region_rows, columns, rows = regions(level, islands, registers, kinds)
         distances = check_reach(islands, registers, plan, rules)
         count_rows = count_kinds(spares, plan, kind_masters, islands, rules)
+        sinks = ungated_sinks(level, spares, islands, plan) if plan["floor"] is not None else None
         tables = change_tables(spares, change, plan, kinds) if change else None
         summary = write_report(arguments, plan, spares, islands, chains, count_rows, region_rows,
-                               (columns, rows), distances, registers, rules, rule_list, kinds, change, tables)
+                               (columns, rows), distances, registers, rules, rule_list, kinds, change, tables,
+                               sinks)
     except RunError as error:
         print(f"spare report: {error}", file=sys.stderr)
         return 2
@@ -1230,6 +1306,13 @@ def main():
               f"{record['fault'] or 'complete'}")
     if distances:
         print(f"  largest register distance {distances[0][0]:.1f} um ({clean(distances[0][1])})")
+    if sinks is not None:
+        core = plan["clocks"][0]
+        held = sorted({spare["island"] for spare in spares.values()
+                       if spare["kind"] == "ff" and spare["domain"] == core and spare["island"] < plan["islands"]})
+        flops = sum(1 for spare in spares.values() if spare["kind"] == "ff" and spare["domain"] == core)
+        print(f"  {core} flip-flops: {flops} in {len(held)} of {len(sinks)} grid islands "
+              f"({' '.join(f'{island:02d}' for island in held) or 'none'}), floor {plan['floor']}")
     if change:
         print(f"  change: {tables['used_total']} spares taken, {tables['left_total']} left, "
               f"{len(change['freed'])} gates freed")

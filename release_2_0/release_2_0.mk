@@ -31,18 +31,24 @@ release-2_0-diff: metal-source
 # ----------------------------------------------------------------------------
 
 # The slice runs the generic slice targets in a folder of its own, with the
-# settings and spare plan of release 1.3 and the constraints of 2.0. The
-# package comes first, ahead of the modules that import it.
+# settings of release 1.3, the constraints of 2.0 and a spare plan of its
+# own. The package comes first, ahead of the modules that import it.
 SLICE_2_0_BUILD = build/eq_slice_2_0
 SLICE_2_0_RTL   = $(RELEASE_2_0_RTL)/slice_pkg.sv $(RELEASE_2_0_RTL)/eq_slice.sv \
                   $(filter-out $(RELEASE_2_0_RTL)/slice_pkg.sv,$(sort $(wildcard $(RELEASE_2_0_RTL)/slice_*.sv))) \
                   $(addprefix $(RELEASE_2_0_RTL)/,sram_1p_64x64.sv clock_gate.sv sync_cell.sv)
 
+# The settings of release 1.3 name the 1.3 spare plan, so the 2.0 plan is
+# also given on the command line, which the layout flow's make takes over
+# them.
+SLICE_2_0_SPARES = flow/eq_slice/spares_2_0.json
+
 # Thread count pinned for a repeatable layout
 SLICE_2_0 = $(MAKE) --no-print-directory SLICE_BUILD=$(SLICE_2_0_BUILD) SLICE_RTL='$(SLICE_2_0_RTL)' \
             SLICE_SDC=constraints/eq_slice_2_0.sdc SLICE_VIEW_SDC=constraints/eq_slice_2_0_views.sdc \
             SLICE_CONFIG=flow/eq_slice/config_2_0.mk CTS_HOOK=$(CTS_HOOK_1_2) SYNTH_EFFORT=high \
-            SLICE_SPARE_SCRIPTS='$(SPARE_SCRIPTS) flow/eq_slice/spares.json' SLICE_THREADS=6 \
+            SLICE_SPARE_SCRIPTS='$(SPARE_SCRIPTS) $(SLICE_2_0_SPARES)' SPARE_PLAN=$(PROJECT_ROOT)/$(SLICE_2_0_SPARES) \
+            SLICE_THREADS=6 \
             SLICE_GRT_SCRIPTS='$$(SLICE_STAGE_SCRIPTS) flow/eq_slice/global_route.tcl flow/eq_slice/global_route_2_0.tcl' \
             SLICE_FLOORPLAN_SCRIPTS='$$(SLICE_CONFIG) $$(addprefix flow/eq_slice/,outline.py macros.tcl macros_2_0.tcl pdn.tcl pins.tcl) \
                 $$(addprefix flow/common/,make_tracks.tcl scan_swap.tcl tapcell.tcl write_def.tcl) flow/eq_slice/config_1_3.mk \
@@ -81,7 +87,7 @@ TOP_2_0_FIFO     = RM_IHPSG13_2P_512x32_c2_bm_bist
 TOP_2_0_SDC      = constraints/diveq_top_2_0_func.sdc
 TOP_2_0_HOLD_SDC = constraints/diveq_top_2_0.sdc
 TOP_2_0_SETTINGS = flow/diveq_top/settings_2_0.tcl
-TOP_2_0_SPARES   = flow/diveq_top/spares.json
+TOP_2_0_SPARES   = flow/diveq_top/spares_2_0.json
 TOP_2_0_NETLIST  = $(TOP_2_0_BUILD)/synth/diveq_top.v
 
 # Thread count pinned for a repeatable layout
@@ -224,7 +230,7 @@ $(TOP_2_0_BUILD)/placed.png $(TOP_2_0_BUILD)/routed.png: $(TOP_2_0_BUILD)/%.png:
 $(TOP_2_0_BUILD)/clock_tree.png: $(TOP_2_0_BUILD)/routed.def $(TOP_FLOW)/picture.tcl
 	LAYOUT_DEF=$< PICTURE=$@ PICTURE_NETS=clock $(TOP_2_0_PICTURE)
 
-# Spare report of the routed top against the plan of release 1.3
+# Spare report of the routed top against its plan
 spare-report-top-2_0: $(TOP_2_0_BUILD)/routed.def
 	python3 checks/spare_report.py --def $< --plan $(TOP_2_0_SPARES) \
 	    $(addprefix --lef ,$(TECH_LEF) $(TOP_2_0_LEFS)) --out $(TOP_2_0_BUILD)/spare_report.txt
@@ -281,7 +287,7 @@ SPARE_2_0_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_VIEWS)/lef/$(SLICE_SRAM).lef \
 
 spare-report-2_0:
 	@mkdir -p $(RELEASE_2_0_BUILD)/spares
-	python3 checks/spare_report.py --def $(SLICE_2_0_BUILD)/final.def --plan flow/eq_slice/spares.json \
+	python3 checks/spare_report.py --def $(SLICE_2_0_BUILD)/final.def --plan $(SLICE_2_0_SPARES) \
 	    $(addprefix --lef ,$(SPARE_2_0_LEFS)) --out $(RELEASE_2_0_BUILD)/spares/eq_slice.txt
 	python3 checks/spare_report.py --def $(TOP_2_0_BUILD)/routed.def --plan $(TOP_2_0_SPARES) \
 	    $(addprefix --lef ,$(SPARE_2_0_LEFS)) --out $(RELEASE_2_0_BUILD)/spares/diveq_top.txt

@@ -306,11 +306,14 @@ proc spare_tie {island kind pin} {
 # SRAM-side registers are all behind clock gates, and spare flip-flops there
 # drew the whole tree 0.5 ns later to balance a trunk to the column's west
 # end (run f02).
-proc ungated_sinks {cx cy reach net} {
+proc ungated_sinks {cx cy reach net {skip ""}} {
     set count 0
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] ne "CLK" || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        if {$skip ne "" && [string match $skip [$inst getName]]} {
             continue
         }
         set box [$inst getBBox]
@@ -330,7 +333,7 @@ proc spare_flop {island k domain} {
     lappend ::spare_island_cells $flop
 }
 
-proc spare_close_island {island cx cy label} {
+proc spare_close_island {island cx cy label {note ""}} {
     foreach inst $::spare_island_cells {
         spare_place $inst $cx $cy
     }
@@ -340,14 +343,32 @@ proc spare_close_island {island cx cy label} {
         }
     }
     global_connect
-    puts [format "Spare island %02d at (%.2f, %.2f) um, %s, %d cells" $island \
-              [expr {$cx / double($::dbu)}] [expr {$cy / double($::dbu)}] $label [llength $::spare_island_cells]]
+    puts [format "Spare island %02d at (%.2f, %.2f) um, %s, %d cells%s" $island \
+              [expr {$cx / double($::dbu)}] [expr {$cy / double($::dbu)}] $label [llength $::spare_island_cells] $note]
     return [llength $::spare_island_cells]
 }
+
+# Core flip-flop rule
+# A plan gives either the exact total of core_clk flip-flops (release 1.x)
+# or a floor under the total that the reach gives (release 2.0). A plan
+# with a floor counts only the netlist's sinks, since the spare flip-flops
+# of earlier islands would otherwise lift the count of later ones. The 1.x
+# plans keep counting them, so that their layouts come out as built.
+if {[dict exists $spare_plan flop core] == [dict exists $spare_plan flop floor]} {
+    error "spares: the plan must give either flop core or flop floor"
+}
+set flop_floor ""
+set sink_skip  ""
+if {[dict exists $spare_plan flop floor]} {
+    set flop_floor [dict get $spare_plan flop floor]
+    set sink_skip  spare_*
+}
+set sinks_min [dict get $spare_plan flop sinks_min]
 
 set spare_ties {}
 set spare_total 0
 set core_flops 0
+set island_sinks {}
 set sink_reach [expr {round([dict get $spare_plan flop sinks_um] * $dbu)}]
 set index 0
 foreach centre $centres {
@@ -371,13 +392,16 @@ foreach centre $centres {
     # Flip-flops stay free of do-not-touch, which would stop the tree
     # builder. The scan stitcher takes them into a chain of their clock.
     set label "gates only"
-    if {[ungated_sinks $cx $cy $sink_reach [dict get $clock_nets core]] >= [dict get $spare_plan flop sinks_min]} {
+    set sinks [ungated_sinks $cx $cy $sink_reach [dict get $clock_nets core] $sink_skip]
+    if {$sinks >= $sinks_min} {
         for {set k 0} {$k < [dict get $spare_plan flop per_island]} {incr k} {
             spare_flop $index $k core
             incr core_flops
         }
         set label "core_clk flip-flops"
     }
+    dict set island_sinks $index $sinks
+    set note [expr {$flop_floor eq "" ? "" : ", $sinks ungated sinks ($sinks_min needed)"}]
 
     # A tie-high stays in every island for an input that must be 1.
     if {![dict exists $spare_ties $index/hi]} {
@@ -386,11 +410,34 @@ foreach centre $centres {
         lappend spare_island_cells $tie
     }
 
-    incr spare_total [spare_close_island $index $cx $cy $label]
+    incr spare_total [spare_close_island $index $cx $cy $label $note]
     incr index
 }
-if {$core_flops != [dict get $spare_plan flop core]} {
-    error "spares: $core_flops core_clk flip-flops placed, the plan has [dict get $spare_plan flop core]"
+
+# Total against the plan
+if {$flop_floor eq ""} {
+    if {$core_flops != [dict get $spare_plan flop core]} {
+        error "spares: $core_flops core_clk flip-flops placed, the plan has [dict get $spare_plan flop core]"
+    }
+} else {
+    set holders {}
+    set others  {}
+    dict for {island sinks} $island_sinks {
+        set entry [format "%02d (%d)" $island $sinks]
+        if {$sinks >= $sinks_min} {
+            lappend holders $entry
+        } else {
+            lappend others $entry
+        }
+    }
+    puts "Core flip-flops: $core_flops in [llength $holders] of [dict size $island_sinks] islands, floor $flop_floor"
+    if {$core_flops < $flop_floor} {
+        error [join [list \
+            "spares: $core_flops core_clk flip-flops placed, fewer than the plan's floor of $flop_floor" \
+            "  islands by ungated sinks within [dict get $spare_plan flop sinks_um] um, $sinks_min needed" \
+            "  with flip-flops:    [expr {[llength $holders] ? [join $holders] : "none"}]" \
+            "  without flip-flops: [expr {[llength $others] ? [join $others] : "none"}]"] \n]
+    }
 }
 
 set spare_island_cells {}
