@@ -43,16 +43,28 @@ SLICE_2_0_RTL   = $(RELEASE_2_0_RTL)/slice_pkg.sv $(RELEASE_2_0_RTL)/eq_slice.sv
 # them.
 SLICE_2_0_SPARES = flow/eq_slice/spares_2_0.json
 
+# The stage reports of 2.0 read the parasitics of 2.0, so the slice's
+# report rule names their script in place of the shared one. The layout
+# flow's make passes its command line on through a shell, which breaks on
+# the redirection, so the command line names this variable and not its text.
+SLICE_2_0_REPORT = $(SLICE_FLOW) run RUN_SCRIPT=flow/eq_slice/report_stage_2_0.tcl RUN_LOG_NAME_STEM=$(1)_report \
+                   STAGE=$(1) STAGE_SDC=$(2) STAGE_REPORT=$(PROJECT_ROOT)/$(SLICE_BUILD)/$(3).txt > /dev/null
+
 # Thread count pinned for a repeatable layout
 SLICE_2_0 = $(MAKE) --no-print-directory SLICE_BUILD=$(SLICE_2_0_BUILD) SLICE_RTL='$(SLICE_2_0_RTL)' \
             SLICE_SDC=constraints/eq_slice_2_0.sdc SLICE_VIEW_SDC=constraints/eq_slice_2_0_views.sdc \
             SLICE_CONFIG=flow/eq_slice/config_2_0.mk CTS_HOOK=$(CTS_HOOK_1_2) SYNTH_EFFORT=high \
             SLICE_SPARE_SCRIPTS='$(SPARE_SCRIPTS) $(SLICE_2_0_SPARES)' SPARE_PLAN=$(PROJECT_ROOT)/$(SLICE_2_0_SPARES) \
-            SLICE_THREADS=6 \
-            SLICE_GRT_SCRIPTS='$$(SLICE_STAGE_SCRIPTS) flow/eq_slice/global_route.tcl flow/eq_slice/global_route_2_0.tcl' \
+            SLICE_THREADS=6 slice_report='$$(SLICE_2_0_REPORT)' \
+            SLICE_STAGE_SCRIPTS='$$(SLICE_CONFIG) flow/common/write_def.tcl flow/eq_slice/report_stage_2_0.tcl \
+                flow/eq_slice/parasitics_2_0.tcl' \
+            SLICE_PLACE_SCRIPTS='$$(SLICE_STAGE_SCRIPTS) flow/eq_slice/pre_resize.tcl $$(SLICE_SPARE_SCRIPTS) \
+                $$(addprefix flow/common/,scan_stitch.tcl place_repair.tcl) flow/eq_slice/place_repair_2_0.tcl' \
+            SLICE_GRT_SCRIPTS='$$(SLICE_STAGE_SCRIPTS) $$(addprefix flow/eq_slice/,global_route.tcl global_route_2_0.tcl \
+                global_route_margin_2_0.tcl)' \
             SLICE_FLOORPLAN_SCRIPTS='$$(SLICE_CONFIG) $$(addprefix flow/eq_slice/,outline.py macros.tcl macros_2_0.tcl pdn.tcl pins.tcl) \
                 $$(addprefix flow/common/,make_tracks.tcl scan_swap.tcl tapcell.tcl write_def.tcl) flow/eq_slice/config_1_3.mk \
-                flow/eq_slice/config_1_2.mk flow/eq_slice/config.mk'
+                flow/eq_slice/config_1_2.mk flow/eq_slice/config.mk flow/eq_slice/parasitics_2_0.tcl'
 
 .PHONY: synth-slice-2_0 place-slice-2_0 grt-slice-2_0 slice-2_0 signoff-files-slice-2_0
 

@@ -11,6 +11,15 @@ include $(PROJECT_ROOT)/flow/eq_slice/config_1_3.mk
 export SDC_FILE = $(PROJECT_ROOT)/constraints/eq_slice_2_0.sdc
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Every stage takes the via resistances of the technology and the sign-off's
+# capacitance factor of each corner in place of the platform's RC file. The
+# stage reports of 2.0 extract the routed slice as the sign-off does.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/eq_slice/parasitics_2_0.tcl
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
@@ -43,8 +52,24 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 # channel regions, at 20.8%, keep the ceiling of release 1.x.
 export DENSITY_CEILING_OPEN = 86
 
+# Detailed placement reads the platform's RC file after the design's, so its
+# setup repair sets the parasitics of 2.0 again first.
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/eq_slice/place_repair_2_0.tcl
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Setup margin of the repair on global routes, the last one before the
+# routed slice is extracted. With the parasitics of 2.0 the extraction read
+# at most 0.018 ns more setup slack than the sign-off's at any endpoint
+# within 1 ns of failing, so the margin covers that and no more. Hold keeps
+# the 0.1 ns of release 1.x, since the flow read at most 0.015 ns more hold
+# slack than the sign-off.
+export GLOBAL_ROUTE_SETUP_MARGIN = 0.02
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/eq_slice/global_route_2_0.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/eq_slice/global_route_margin_2_0.tcl
