@@ -25,13 +25,21 @@ if {$::sdc_mode eq "shift"} {
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
-set_clock_uncertainty -setup 0.25 [all_clocks]
-set_clock_uncertainty -hold  0.05 [all_clocks]
+# The timing views of the top leave uncertainty, derates, drivers and loads
+# to the chip, as those of the slice do.
+if {![info exists ::sdc_views]} {
+    set ::sdc_views 0
+}
 
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late  -cell_delay 1.05
-set_timing_derate -early -net_delay  0.95
-set_timing_derate -late  -net_delay  1.05
+if {!$::sdc_views} {
+    set_clock_uncertainty -setup 0.25 [all_clocks]
+    set_clock_uncertainty -hold  0.05 [all_clocks]
+
+    set_timing_derate -early -cell_delay 0.95
+    set_timing_derate -late  -cell_delay 1.05
+    set_timing_derate -early -net_delay  0.95
+    set_timing_derate -late  -net_delay  1.05
+}
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -61,9 +69,11 @@ if {$::sdc_mode eq "func"} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk ring_clk}]
-set_load 0.010 [all_outputs]
+if {!$::sdc_views} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk ring_clk}]
+    set_load 0.010 [all_outputs]
+}
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl

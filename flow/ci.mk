@@ -27,8 +27,9 @@ CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-s
 # ----------------------------------------------------------------------------
 
 # Written into the summary ahead of the counts
-CI_LEFT_OUT = Left to make signoff, signoff-2_0 and signoff-all: layouts after placement, whole sign-off and own \
-              checks (30 to 120 minutes), and bench, mutants and coverage of the frozen earlier configurations
+CI_LEFT_OUT = Left to make signoff (release 2.0, about 40 minutes) and make signoff-all (all ten configurations, \
+              about 150 minutes): layouts after placement, the whole sign-off and the own checks, and bench, \
+              mutants and coverage of the six frozen configurations of releases 1.0 to 1.3
 
 # Each step logs to its own file. The steps after a failure are skipped.
 ci:

@@ -12,15 +12,40 @@ HANDOFF_WORK = build/handoff_work
 # ----------------------------------------------------------------------------
 
 # Netlists, DEF and parasitics are those that the sign-off command exported
-# and extracted. The GDS are the ones that it judged. Release 1.4 hands off
-# the top of its metal-only change with the slice of release 1.3, and adds
-# the change list and the list of masks that change. Releases 1.3 and 1.2
-# hand off their own slice and top. HANDOFF_RELEASE=1.1 hands off the top
-# after the ECO of 1.1, and 1.0 the top as released before it; both take the
-# slice of 1.0.
-HANDOFF_RELEASE ?= 1.4
+# and extracted. The GDS are the ones that it judged. Release 2.0 hands off
+# its own slice and top, with timing views of the top as well, and only from
+# a clean commit. Release 1.4 hands off the top of its metal-only change with
+# the slice of release 1.3, and adds the change list and the list of masks
+# that change. Releases 1.3 and 1.2 hand off their own slice and top.
+# HANDOFF_RELEASE=1.1 hands off the top after the ECO of 1.1, and 1.0 the top
+# as released before it; both take the slice of 1.0.
+HANDOFF_RELEASE ?= 2.0
 
-ifeq ($(HANDOFF_RELEASE),1.4)
+# Constraints, FIFO and levels with timing views of releases 1.0 to 1.4
+HANDOFF_SLICE_SDC = constraints/eq_slice
+HANDOFF_TOP_SDC   = constraints/diveq_top
+HANDOFF_FIFO      = $(TOP_FIFO)
+HANDOFF_LIBERTY   = eq_slice
+HANDOFF_CLEAN     =
+HANDOFF_MOVED     =
+
+ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SLICE_2_0_SIGNOFF)
+HANDOFF_SLICE_BUILD   = $(SLICE_2_0_BUILD)
+HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(TOP_2_0_SIGNOFF)
+HANDOFF_TOP_GDS       = $(TOP_2_0_BUILD)/diveq_top.gds
+HANDOFF_SLICE_SDC     = constraints/eq_slice_2_0
+HANDOFF_TOP_SDC       = constraints/diveq_top_2_0
+HANDOFF_FIFO          = $(TOP_2_0_FIFO)
+HANDOFF_LIBERTY       = eq_slice diveq_top
+HANDOFF_CLEAN         = --clean
+
+# The sign-off records and the slice's view stamp name the folders of the
+# sign-off configurations. Each is looked up where its variable puts it now,
+# so that a copy of a run can be handed off.
+HANDOFF_MOVED = build/eq_slice_2_0=$(SLICE_2_0_BUILD) build/diveq_top_2_0=$(TOP_2_0_BUILD) \
+                build/signoff=$(SIGNOFF_OUT)
+else ifeq ($(HANDOFF_RELEASE),1.4)
 HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SPARE_SLICE_SIGNOFF)
 HANDOFF_SLICE_BUILD   = $(SPARE_SLICE_BUILD)
 HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/diveq_top_1_4
@@ -67,12 +92,14 @@ handoff_cells = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(HANDOFF_KIT_$(1)).lib
 handoff_sram  = $(SRAM_VIEWS)/lib/$(1)_$(HANDOFF_SRAM_$(2)).lib
 handoff_spef  = $(1)/parasitics/$(HANDOFF_KIT_$(2)).spef
 
-# The top's sessions read the slice views that its sign-off read.
+# The top's sessions read the slice views that its sign-off read, but for
+# its timing views, which read those of the hand-off.
 HANDOFF_SLICE_LEFS = $(TECH_LEF) $(SLICE_LEFS)
-HANDOFF_TOP_LEFS   = $(TECH_LEF) $(CELL_LEF) $(TOP_SRAM_DIR)/lef/$(TOP_FIFO).lef $(HANDOFF_SLICE_VIEWS)/eq_slice.lef
+HANDOFF_TOP_LEFS   = $(TECH_LEF) $(CELL_LEF) $(TOP_SRAM_DIR)/lef/$(HANDOFF_FIFO).lef $(HANDOFF_SLICE_VIEWS)/eq_slice.lef
 handoff_slice_libs = $(call handoff_cells,$(1)) $(call handoff_sram,$(SLICE_SRAM),$(1))
-handoff_top_libs   = $(call handoff_cells,$(1)) $(call handoff_sram,$(TOP_FIFO),$(1)) $(HANDOFF_SLICE_VIEWS)/eq_slice_$(1).lib
-handoff_flat_libs  = $(call handoff_slice_libs,$(1)) $(call handoff_sram,$(TOP_FIFO),$(1))
+handoff_top_libs   = $(call handoff_cells,$(1)) $(call handoff_sram,$(HANDOFF_FIFO),$(1)) $(HANDOFF_SLICE_VIEWS)/eq_slice_$(1).lib
+handoff_view_libs  = $(call handoff_cells,$(1)) $(call handoff_sram,$(HANDOFF_FIFO),$(1)) $(HANDOFF)/eq_slice_$(1).lib
+handoff_flat_libs  = $(call handoff_slice_libs,$(1)) $(call handoff_sram,$(HANDOFF_FIFO),$(1))
 
 # Sources of the files that are handed off as they are
 HANDOFF_SOURCE_eq_slice.gds  = $(HANDOFF_SLICE_BUILD)/signoff/eq_slice.gds
@@ -96,8 +123,8 @@ HANDOFF_INPUTS = $(HANDOFF_REPORTS) \
 
 HANDOFF_COPIES = eq_slice.gds eq_slice.v diveq_top.gds diveq_top.v $(HANDOFF_CHANGE)
 HANDOFF_FILES  = $(HANDOFF_COPIES) eq_slice.lef diveq_top.lef diveq_top_flat.v \
-                 $(foreach corner,$(HANDOFF_CORNERS),eq_slice_$(corner).lib eq_slice_$(corner).spef \
-                     diveq_top_$(corner).spef) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(HANDOFF_LIBERTY),$(level)_$(corner).lib) \
+                     eq_slice_$(corner).spef diveq_top_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),eq_slice_$(mode).sdc diveq_top_$(mode).sdc)
 
 HANDOFF_STAMP = $(HANDOFF_WORK)/signoff.stamp
@@ -113,8 +140,8 @@ $(HANDOFF_STAMP): FORCE
 	@for file in $(HANDOFF_INPUTS); do \
 	    test -f $$file || { echo "handoff: $$file is missing; make signoff writes it"; exit 1; }; \
 	done
-	@python3 flow/handoff/signed_off.py $(addprefix --report ,$(HANDOFF_REPORTS)) \
-	    --same $(HANDOFF_SOURCE_eq_slice.gds) $(HANDOFF_SLICE_BUILD)/eq_slice.gds \
+	@python3 flow/handoff/signed_off.py $(HANDOFF_CLEAN) $(addprefix --moved ,$(HANDOFF_MOVED)) \
+	    $(addprefix --report ,$(HANDOFF_REPORTS)) --same $(HANDOFF_SOURCE_eq_slice.gds) $(HANDOFF_SLICE_BUILD)/eq_slice.gds \
 	    --stamp $(HANDOFF_SLICE_VIEWS)/routed.stamp $(HANDOFF_SLICE_BUILD)/final.def $(HANDOFF_SLICE_BUILD)/signoff/final.def
 	$(call write_stamp,$(HANDOFF_INPUTS),$(HANDOFF_RELEASE) $(HANDOFF_CORNERS) $(HANDOFF_MODES))
 	@mkdir -p $(HANDOFF)
@@ -146,14 +173,28 @@ $(HANDOFF)/diveq_top.lef: $(HANDOFF_STAMP) flow/handoff/abstract.tcl
 	HANDOFF_LEFS='$(HANDOFF_TOP_LEFS)' HANDOFF_DEF=$(HANDOFF_TOP_SIGNOFF)/layout/final.def HANDOFF_OUT=$@ \
 	    $(call handoff_session,flow/handoff/abstract.tcl,diveq_top_abstract)
 
-# Slice timing views, one session a corner, from the constraints of the views
-$(HANDOFF)/eq_slice_%.lib: $(HANDOFF_STAMP) flow/handoff/timing_model.tcl constraints/eq_slice_views.sdc \
-                           constraints/eq_slice.sdc
-	HANDOFF_CORNER=$* HANDOFF_LIBRARY=eq_slice_$* HANDOFF_LEFS='$(HANDOFF_SLICE_LEFS)' \
+# Timing views, one session a corner, from the constraints of the views
+$(HANDOFF)/eq_slice_%.lib: $(HANDOFF_STAMP) flow/handoff/timing_model.tcl $(HANDOFF_SLICE_SDC)_views.sdc \
+                           $(HANDOFF_SLICE_SDC).sdc
+	HANDOFF_LIBRARY=eq_slice_$* HANDOFF_LEFS='$(HANDOFF_SLICE_LEFS)' \
 	    HANDOFF_LIBS='$(call handoff_slice_libs,$*)' HANDOFF_DEF=$(HANDOFF_SLICE_SIGNOFF)/layout/final.def \
-	    HANDOFF_SPEF=$(call handoff_spef,$(HANDOFF_SLICE_SIGNOFF),$*) HANDOFF_SDC=constraints/eq_slice_views.sdc \
+	    HANDOFF_SPEF=$(call handoff_spef,$(HANDOFF_SLICE_SIGNOFF),$*) HANDOFF_SDC=$(HANDOFF_SLICE_SDC)_views.sdc \
 	    HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUT=$@ \
 	    $(call handoff_session,flow/handoff/timing_model.tcl,eq_slice_$*)
+
+$(HANDOFF)/diveq_top_%.lib: $(HANDOFF_STAMP) $(HANDOFF)/eq_slice_%.lib flow/handoff/timing_model.tcl \
+                            $(HANDOFF_TOP_SDC)_views.sdc $(HANDOFF_TOP_SDC).sdc
+	HANDOFF_LIBRARY=diveq_top_$* HANDOFF_LEFS='$(HANDOFF_TOP_LEFS)' \
+	    HANDOFF_LIBS='$(call handoff_view_libs,$*)' HANDOFF_DEF=$(HANDOFF_TOP_SIGNOFF)/layout/final.def \
+	    HANDOFF_SPEF=$(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),$*) HANDOFF_SDC=$(HANDOFF_TOP_SDC)_views.sdc \
+	    HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUT=$@ \
+	    $(call handoff_session,flow/handoff/timing_model.tcl,diveq_top_$*)
+
+# Each level's views against each other, since a session that loads more
+# than one corner writes the fast view with slow delays
+$(HANDOFF_WORK)/corners_%.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/%_$(corner).lib) flow/handoff/corners.py
+	python3 flow/handoff/corners.py --level $* $(foreach corner,$(HANDOFF_CORNERS),--view $(corner) $(HANDOFF)/$*_$(corner).lib) \
+	    --out $@
 
 # Constraints of each mode, with every corner loaded
 handoff_corners = HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
@@ -161,17 +202,21 @@ handoff_corners = HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
                       HANDOFF_LIBS_$(corner)='$(call handoff_$(1)_libs,$(corner))' \
                       HANDOFF_SPEF_$(corner)=$(call handoff_spef,$(2),$(corner)))
 
-$(HANDOFF)/eq_slice_%.sdc: $(HANDOFF_STAMP) flow/handoff/constraints.tcl constraints/eq_slice_%.sdc \
-                           constraints/eq_slice.sdc
+# The writer drops comments, so the reason of each multicycle path is taken
+# over from the project's constraints.
+$(HANDOFF)/eq_slice_%.sdc: $(HANDOFF_STAMP) flow/handoff/constraints.tcl flow/handoff/exception_reasons.py \
+                           $(HANDOFF_SLICE_SDC)_%.sdc $(HANDOFF_SLICE_SDC).sdc
 	$(call handoff_corners,slice,$(HANDOFF_SLICE_SIGNOFF)) HANDOFF_LEFS='$(HANDOFF_SLICE_LEFS)' \
-	    HANDOFF_DEF=$(HANDOFF_SLICE_SIGNOFF)/layout/final.def HANDOFF_SDC=constraints/eq_slice_$*.sdc HANDOFF_OUT=$@ \
+	    HANDOFF_DEF=$(HANDOFF_SLICE_SIGNOFF)/layout/final.def HANDOFF_SDC=$(HANDOFF_SLICE_SDC)_$*.sdc HANDOFF_OUT=$@ \
 	    $(call handoff_session,flow/handoff/constraints.tcl,eq_slice_$*)
+	python3 flow/handoff/exception_reasons.py --source $(HANDOFF_SLICE_SDC)_$*.sdc --sdc $@ || { rm -f $@; false; }
 
-$(HANDOFF)/diveq_top_%.sdc: $(HANDOFF_STAMP) flow/handoff/constraints.tcl constraints/diveq_top_%.sdc \
-                            constraints/diveq_top.sdc
+$(HANDOFF)/diveq_top_%.sdc: $(HANDOFF_STAMP) flow/handoff/constraints.tcl flow/handoff/exception_reasons.py \
+                            $(HANDOFF_TOP_SDC)_%.sdc $(HANDOFF_TOP_SDC).sdc
 	$(call handoff_corners,top,$(HANDOFF_TOP_SIGNOFF)) HANDOFF_LEFS='$(HANDOFF_TOP_LEFS)' \
-	    HANDOFF_DEF=$(HANDOFF_TOP_SIGNOFF)/layout/final.def HANDOFF_SDC=constraints/diveq_top_$*.sdc HANDOFF_OUT=$@ \
+	    HANDOFF_DEF=$(HANDOFF_TOP_SIGNOFF)/layout/final.def HANDOFF_SDC=$(HANDOFF_TOP_SDC)_$*.sdc HANDOFF_OUT=$@ \
 	    $(call handoff_session,flow/handoff/constraints.tcl,diveq_top_$*)
+	python3 flow/handoff/exception_reasons.py --source $(HANDOFF_TOP_SDC)_$*.sdc --sdc $@ || { rm -f $@; false; }
 
 # ----------------------------------------------------------------------------
 # Flat netlist
@@ -202,7 +247,8 @@ $(HANDOFF_WORK)/flat_%.txt: $(HANDOFF)/diveq_top_flat.v $(HANDOFF)/diveq_top_%.s
 # Rewritten on every call, since the commit and the work tree can change
 # while the files stay.
 $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) \
-                         $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/flat_$(mode).txt) FORCE
-	python3 flow/handoff/manifest.py --folder $(HANDOFF) --out $@ --release $(HANDOFF_RELEASE) \
+                         $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/flat_$(mode).txt) \
+                         $(foreach level,$(HANDOFF_LIBERTY),$(HANDOFF_WORK)/corners_$(level).txt) FORCE
+	python3 flow/handoff/manifest.py --folder $(HANDOFF) --out $@ --release $(HANDOFF_RELEASE) $(HANDOFF_CLEAN) \
 	    $(addprefix --report ,$(HANDOFF_REPORTS)) \
 	    $(HANDOFF_FILES)

@@ -7,30 +7,42 @@ SIGNOFF_OUT = build/signoff
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS =
 
-.PHONY: signoff signoff-all signoff-eq_slice signoff-diveq_top signoff-eco checks-eco \
+.PHONY: signoff signoff-1_4 signoff-all signoff-eq_slice signoff-diveq_top signoff-eco checks-eco \
         signoff-slice-1_2 signoff-top-1_2 checks-1_2 signoff-top-1_4 checks-1_4 bench-1_4
 
 # ----------------------------------------------------------------------------
 # Current release and every release
 # ----------------------------------------------------------------------------
 
-# Release 1.4 takes the slice of release 1.3 unchanged. The slice runs whole
-# first, since the top's levels check reads its report, and the 1.3 top is
-# built as the start of the change but not signed off again. make -k goes on
-# past a failing level, so every result is seen.
-signoff: signoff-slice-1_3 signoff-top-1_4 \
-         checks-1_4 bench-1_4 spare-report spare-report-1_4 spare-report-faults mask-list mask-list-fault \
-         check-held-wires check-held-wires-fault check-lockstep-1_4 check-lockstep-1_4-mutant \
-         metal-change-list
+# The targets of this section run one job at a time and take no -j. Their
+# own checks, benches and reports, and the top layouts that read slice
+# views, follow the sign-offs and slices by their place in the lists rather
+# than by a prerequisite. make -k goes on past a failing level, so every
+# result is seen.
+
+# The current release is 2.0: both of its levels, the slice first since the
+# top's levels check reads its report, then its own checks, benches and
+# spare report.
+signoff: signoff-2_0
+
+# Release 1.4 alone, as make signoff ran it while 1.4 was current: the 1.3
+# slice whole, the top of the change (the 1.3 top is built as its start but
+# not signed off again), and the checks and reports of the change.
+signoff-1_4: signoff-slice-1_3 signoff-top-1_4 \
+             checks-1_4 bench-1_4 spare-report spare-report-1_4 spare-report-faults mask-list mask-list-fault \
+             check-held-wires check-held-wires-fault check-lockstep-1_4 check-lockstep-1_4-mutant \
+             metal-change-list
 
 # Every configuration of every release, one run at a time and each slice
-# ahead of its top, then the own checks of every release.
+# ahead of its top: the eight configurations of releases 1.0 to 1.4 with
+# their own checks, then the two of release 2.0 with theirs.
 signoff-all: signoff-eq_slice signoff-diveq_top signoff-eco signoff-slice-1_2 signoff-top-1_2 \
              signoff-slice-1_3 signoff-top-1_3 signoff-top-1_4 \
              checks checks-eco checks-1_2 checks-1_3 checks-1_4 \
              spare-report spare-report-1_4 spare-report-faults mask-list mask-list-fault \
              check-held-wires check-held-wires-fault eco-bench bench-1_2 bench-1_4 check-lockstep check-lockstep-1_4 check-lockstep-1_4-mutant \
-             metal-change-list
+             metal-change-list \
+             signoff-2_0
 
 signoff-eq_slice: signoff-files-eq_slice views-eq_slice
 	@mkdir -p $(SIGNOFF_OUT)
@@ -44,7 +56,10 @@ signoff-diveq_top: signoff-eq_slice gds-diveq_top
 	tail -1 $(SIGNOFF_OUT)/diveq_top.log
 
 # Flat timing of release 1.0 after sign-off reads each level's final netlist
-# and the parasitics that the sign-off command extracted from it.
+# and the parasitics that the sign-off command extracted from it. These
+# variables reach every prerequisite of signoff-all, those of release 2.0
+# too. The checks of the later releases run in a make of their own that
+# gets all of them on its command line, where they take precedence.
 signoff-all: FLAT_SLICE_NETLIST = $(SIGNOFF_OUT)/eq_slice_full/layout/final.v
 signoff-all: FLAT_TOP_NETLIST   = $(SIGNOFF_OUT)/diveq_top/layout/final.v
 signoff-all: FLAT_SLICE_SPEF    = $(SIGNOFF_OUT)/eq_slice_full/parasitics/CORNER.spef

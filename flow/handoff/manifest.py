@@ -29,8 +29,14 @@ def main():
     parser.add_argument("--out", required=True, help="manifest, inside the folder")
     parser.add_argument("--release", required=True, help="release that the views belong to")
     parser.add_argument("--report", action="append", default=[], help="record of a sign-off run")
+    parser.add_argument("--clean", action="store_true", help="refuse a work tree that is not clean")
     parser.add_argument("files", nargs="+", help="names of the hand-off files")
     arguments = parser.parse_args()
+
+    # A manifest of an earlier call must not stand beside files that this
+    # call refuses.
+    if os.path.exists(arguments.out):
+        os.remove(arguments.out)
 
     # Every file in the folder must be one that the hand-off wrote.
     manifest = os.path.basename(arguments.out)
@@ -46,6 +52,11 @@ def main():
 
     commit = git("rev-parse", "HEAD").strip()
     changes = [line[3:] for line in git("status", "--porcelain").splitlines()]
+    if changes and arguments.clean:
+        for path in changes:
+            print(f"manifest: {path} is changed or untracked")
+        print(f"manifest: release {arguments.release} is handed off from a clean commit only")
+        return 1
 
     lines = [f"release    {arguments.release}", f"commit     {commit}"]
     if changes:

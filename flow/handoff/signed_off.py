@@ -6,6 +6,7 @@
 import argparse
 import hashlib
 import json
+import subprocess
 import sys
 
 
@@ -17,19 +18,42 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check_report(path):
+def relocate(path, moved):
+    """PATH as it stands now, for a folder that MOVED maps to another place."""
+    for recorded, actual in moved:
+        if path == recorded or path.startswith(recorded + "/"):
+            return actual + path[len(recorded):]
+    return path
+
+
+def failures(report):
+    """The checks of a record that failed, each with its failed items."""
+    found = []
+    for name, check in (report.get("checks") or {}).items():
+        if not isinstance(check, dict) or check.get("status") not in ("fail", "error"):
+            continue
+        items = [f"{item.get('name')}: {item.get('text')}" for item in check.get("items") or []
+                 if item.get("status") in ("fail", "error")]
+        found.append(f"{name} ({'; '.join(items)})" if items else name)
+    return found
+
+
+def check_report(path, moved):
     """Faults of one sign-off record: its verdict and the inputs it judged."""
     report = json.load(open(path))
     name = report.get("name", path)
     faults = []
     if report.get("verdict") != "PASS":
-        faults.append(f"the sign-off of {name} ended {report.get('verdict')}, not PASS")
+        failed = failures(report)
+        faults.append(f"the sign-off of {name} ended {report.get('verdict')}, not PASS"
+                      + (f": failed {', '.join(failed)}" if failed else ""))
     if report.get("not_run"):
         faults.append(f"the sign-off of {name} left out {', '.join(report['not_run'])}")
     inputs = report.get("inputs") or {}
     if not inputs:
         faults.append(f"{path} lists no inputs")
-    for input_path, judged in sorted(inputs.items()):
+    for recorded, judged in sorted(inputs.items()):
+        input_path = relocate(recorded, moved)
         try:
             found = sha256(input_path)
         except OSError:
@@ -40,18 +64,28 @@ def check_report(path):
     return faults
 
 
-def check_stamp(stamp, recorded, actual):
+def check_stamp(stamp, recorded, actual, moved):
     """A fault if the stamp's hash of RECORDED is not the hash of ACTUAL."""
     hashes = {}
     for line in open(stamp):
         words = line.split()
         if len(words) == 2:
-            hashes[words[1]] = words[0]
+            hashes[relocate(words[1], moved)] = words[0]
     if recorded not in hashes:
         return [f"{stamp} records no hash of {recorded}"]
     if hashes[recorded] != sha256(actual):
         return [f"{stamp} was written from another {recorded} than {actual}"]
     return []
+
+
+def check_clean():
+    """A fault if the work tree has changed or untracked paths."""
+    status = subprocess.run(["git", "status", "--porcelain"], check=True, capture_output=True, text=True).stdout
+    changes = [line[3:] for line in status.splitlines()]
+    if not changes:
+        return []
+    return [f"the work tree has changed or untracked paths, first {changes[0]} of {len(changes)}; "
+            "the manifest must name a clean commit"]
 
 
 def main():
@@ -61,21 +95,36 @@ def main():
                         help="two files that must be equal")
     parser.add_argument("--stamp", nargs=3, action="append", default=[], metavar=("STAMP", "RECORDED", "FILE"),
                         help="a stamp whose hash of RECORDED must be that of FILE")
+    parser.add_argument("--moved", action="append", default=[], metavar="RECORDED=ACTUAL",
+                        help="a folder that the records name, and where it stands now")
+    parser.add_argument("--clean", action="store_true", help="require a clean work tree")
     arguments = parser.parse_args()
+
+    moved = []
+    for pair in arguments.moved:
+        recorded, _, actual = pair.partition("=")
+        if not recorded or not actual:
+            parser.error(f"--moved {pair} is not RECORDED=ACTUAL")
+        moved.append((recorded.rstrip("/"), actual.rstrip("/")))
 
     faults = []
     for report in arguments.report:
-        faults += check_report(report)
+        faults += check_report(report, moved)
     for first, second in arguments.same:
         if sha256(first) != sha256(second):
             faults.append(f"{second} differs from {first}")
     for stamp, recorded, actual in arguments.stamp:
-        faults += check_stamp(stamp, recorded, actual)
+        faults += check_stamp(stamp, recorded, actual, moved)
 
     for fault in faults:
         print(f"handoff: {fault}")
     if faults:
-        print("handoff: the hand-off needs a passing sign-off of the files as they stand; run make signoff")
+        print("handoff: the hand-off needs a passing sign-off of the files as they stand; run make signoff,\n"
+              "handoff: or make signoff-all for a release before 2.0")
+    unclean = check_clean() if arguments.clean else []
+    for fault in unclean:
+        print(f"handoff: {fault}")
+    if faults or unclean:
         return 1
     print(f"handoff: {len(arguments.report)} sign-off records passed, and their inputs are unchanged")
     return 0

@@ -1,11 +1,9 @@
 # ============================================================================
-# timing_model.tcl : slice timing view at one corner
+# timing_model.tcl : timing view of a level at one corner
 # ============================================================================
 
 # One corner is loaded per session. With several loaded, the fast view takes
 # the slow corner's clock-to-output and hides hold misses at the top.
-set corner $::env(HANDOFF_CORNER)
-
 foreach lef $::env(HANDOFF_LEFS) {
     read_lef $lef
 }
@@ -20,23 +18,19 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Clock drivers
+# Drivers
 # ----------------------------------------------------------------------------
 
-# A timing model can count a clock port's driving cell into every arc, so
-# the constraints that it is written from must set none.
-set written $::env(HANDOFF_WORK)/timing_model_$corner.sdc
+# A timing model counts a port's driving cell into its arcs, that of a clock
+# port into every arc, and a driver read in one corner's session names that
+# corner's library. The constraints that it is written from must set none.
+set written $::env(HANDOFF_WORK)/$::env(HANDOFF_LIBRARY).sdc
 write_sdc $written
 set channel [open $written]
 set text [read $channel]
 close $channel
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        set port [get_full_name $source]
-        if {[regexp -line "^set_driving_cell .*\\\{$port\\\}\\\]\$" $text line]} {
-            error "handoff: the view constraints drive the clock port $port: $line"
-        }
-    }
+if {[regexp -line {^set_driving_cell .*$} $text line]} {
+    error "handoff: the view constraints set a driving cell: $line"
 }
 
 # ----------------------------------------------------------------------------
