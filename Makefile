@@ -40,6 +40,7 @@ include spares/spares.mk
 include eco/metal/metal.mk
 include checks/lockstep.mk
 include checks/lockstep_1_4.mk
+include checks/lockstep_2_0.mk
 include checks/masks.mk
 include flow/power.mk
 include release_2_0/release_2_0.mk

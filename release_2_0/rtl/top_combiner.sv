@@ -41,6 +41,8 @@ module top_combiner (
     logic [3:0][45:0]      reduce_last;
 
     logic                  product_clk;
+    logic                  total_clk;
+    logic                  sum_clk;
     logic                  product_valid;
     logic [3:0][22:0]      product_sum;
     logic [3:0][22:0]      product_carry;
@@ -108,8 +110,8 @@ module top_combiner (
         end
     end
 
-    // Symbol state for the slicer and the monitors
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Symbol state for the slicer and the monitors, on the product gate
+    always_ff @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_active <= 1'b0;
             symbol_fade   <= 1'b0;
@@ -185,20 +187,31 @@ module top_combiner (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            total_valid      <= 1'b0;
+            total_valid <= 1'b0;
+        end else begin
+            total_valid <= product_valid;
+        end
+    end
+
+    clock_gate u_total_gate (
+        .clk       (clk),
+        .enable    (product_valid || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (total_clk)
+    );
+
+    always_ff @(posedge total_clk or negedge rst_n) begin
+        if (!rst_n) begin
             total_low        <= '0;
             total_low_carry  <= '0;
             total_high_sum   <= '0;
             total_high_carry <= '0;
-        end else begin
-            total_valid <= product_valid;
-            if (product_valid) begin
-                for (int c = 0; c < 2; c++) begin
-                    total_low[c]        <= total_low_next[c][11:0];
-                    total_low_carry[c]  <= total_low_next[c][12];
-                    total_high_sum[c]   <= total_rows[c][22:12];
-                    total_high_carry[c] <= total_rows[c][45:35];
-                end
+        end else if (product_valid) begin
+            for (int c = 0; c < 2; c++) begin
+                total_low[c]        <= total_low_next[c][11:0];
+                total_low_carry[c]  <= total_low_next[c][12];
+                total_high_sum[c]   <= total_rows[c][22:12];
+                total_high_carry[c] <= total_rows[c][45:35];
             end
         end
     end
@@ -212,12 +225,23 @@ module top_combiner (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_valid <= 1'b0;
-            sum_data  <= '0;
         end else begin
             sum_valid <= total_valid;
-            if (total_valid) begin
-                sum_data <= {sat16(blend[0]), sat16(blend[1])};
-            end
+        end
+    end
+
+    clock_gate u_sum_gate (
+        .clk       (clk),
+        .enable    (total_valid || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_data <= '0;
+        end else if (total_valid) begin
+            sum_data <= {sat16(blend[0]), sat16(blend[1])};
         end
     end
 

@@ -40,8 +40,12 @@ module top_core_bridge #(
     localparam logic [5:0] BUSY_FALL  = 6'd26;
 
     logic                   config_busy_sync;
+    logic                   config_pending;
+    logic                   config_load;
+    logic                   config_clk;
     logic                   config_valid;
     logic [AGE_BITS-1:0]    age;
+    logic                   count_clk;
     logic                   armed;
     logic                   ring_running_sync;
     logic [COMMANDS-1:0]    toggle_sync;
@@ -50,8 +54,17 @@ module top_core_bridge #(
     logic [5:0]             phase;
     logic                   snapshot_clk;
 
+    // Gate of the age, toggles and commands
+    clock_gate u_count_gate (
+        .clk       (core_clk),
+        .enable    ((age != AGE_BITS'(FEED_START)) || (toggle_sync != toggle_late) ||
+                    (toggle_late != toggle_seen) || (command != '0) || !core_rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+    );
+
     // Time since release
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    always_ff @(posedge count_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             age <= '0;
         end else begin
@@ -64,7 +77,7 @@ module top_core_bridge #(
     assign armed       = (age >= AGE_BITS'(4));
     assign feed_enable = (age == AGE_BITS'(FEED_START)) && config_valid;
 
-    // Configuration, taken whenever the ring side is not busy
+    // Configuration flags
     sync_cell #(
         .RESET_VALUE (1'b1)
     ) u_config_busy_sync (
@@ -76,15 +89,39 @@ module top_core_bridge #(
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            config_core  <= '0;
-            config_valid <= 1'b0;
-            config_init  <= 1'b0;
+            config_pending <= 1'b1;
+            config_valid   <= 1'b0;
+            config_init    <= 1'b0;
         end else begin
-            config_init <= !config_busy_sync && !config_valid;
+            config_pending <= config_busy_sync;
+            config_init    <= !config_busy_sync && !config_valid;
             if (!config_busy_sync) begin
-                config_core  <= config_ring;
                 config_valid <= 1'b1;
             end
+        end
+    end
+
+    // Configuration copy
+    // The ring changes config_ring only while its busy flag is up, a ring
+    // cycle or more after the flag rises, and the synchronized flag follows
+    // within three core cycles. The copy can therefore change only in the
+    // first cycle after the flag falls, and is clocked only then. This needs
+    // core_clk running during ring writes, with three core periods shorter
+    // than one ring period.
+    assign config_load = !config_busy_sync && config_pending;
+
+    clock_gate u_config_gate (
+        .clk       (core_clk),
+        .enable    (config_load || !core_rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            config_core <= '0;
+        end else if (!config_busy_sync) begin
+            config_core <= config_ring;
         end
     end
 
@@ -112,7 +149,7 @@ module top_core_bridge #(
         .data_out (ring_running_sync)
     );
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    always_ff @(posedge count_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             toggle_late <= '0;
             toggle_seen <= '0;

@@ -28,6 +28,8 @@ module top_feeder #(
     localparam int GAP_BITS = $clog2(STEPS + 1);
 
     logic                pointer_clk;
+    logic                target_clk;
+    logic                read_clk;
     logic                started;
     logic [1:0][11:0]    pointer;
     logic [1:0][8:0]     delay_applied;
@@ -35,6 +37,7 @@ module top_feeder #(
     logic [1:0]          delay_differs;
     logic [1:0][11:0]    target;
     logic                pointer_moved;
+    logic                pointer_loaded;
     logic                slip_pending;
     logic [GAP_BITS-1:0] gap;
     logic [3:0]          pair_phase;
@@ -56,24 +59,45 @@ module top_feeder #(
     // Pointer conditions
     assign common = (delay[0] > delay[1]) ? delay[0] : delay[1];
 
-    // A new delay and the pointer it gives are registered first, which
-    // keeps the comparison and the sums off the pointer's own path. The
-    // pointer taken for the sum may be a cycle old, so a delay is applied
-    // only when the pointer stood still in the cycle before. A delay that
-    // is applied clears its own request in that cycle.
+    // A new delay and the pointer it gives are registered first, in the
+    // taken delay and the target below, which keeps the comparison and the
+    // sums off the pointer's own path. The pointer taken for the sum may be
+    // a cycle old, so a delay is applied only when the pointer stood still
+    // in the cycle before. A delay that is applied clears its own request
+    // in that cycle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            delay_taken   <= '0;
-            delay_differs <= '0;
-            target        <= '0;
-            pointer_moved <= 1'b0;
+            delay_differs  <= '0;
+            pointer_moved  <= 1'b0;
+            pointer_loaded <= 1'b1;
         end else begin
             for (int b = 0; b < 2; b++) begin
-                delay_taken[b]   <= delay[b];
                 delay_differs[b] <= started && (delay[b] != delay_applied[b]) && !(change[b] && apply_delay);
-                target[b]        <= pointer[b] + 12'(delay_applied[b]) - 12'(delay[b]);
             end
-            pointer_moved <= adjust || issue;
+            pointer_moved  <= adjust || issue;
+            pointer_loaded <= !started || adjust || issue;
+        end
+    end
+
+    // The taken delay and the target follow their inputs one edge later.
+    // Those move only with a new delay or where the pointer gate was open in
+    // the cycle before, which pointer_loaded marks.
+    clock_gate u_target_gate (
+        .clk       (clk),
+        .enable    (pointer_loaded || (delay != delay_taken) || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (target_clk)
+    );
+
+    always_ff @(posedge target_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delay_taken <= '0;
+            target      <= '0;
+        end else begin
+            for (int b = 0; b < 2; b++) begin
+                delay_taken[b] <= delay[b];
+                target[b]      <= pointer[b] + 12'(delay_applied[b]) - 12'(delay[b]);
+            end
         end
     end
 
@@ -189,7 +213,6 @@ module top_feeder #(
         if (!rst_n) begin
             pair_phase  <= '0;
             read_enable <= 1'b0;
-            read_addr   <= '0;
             shift       <= 1'b0;
             smp_valid   <= 1'b0;
         end else begin
@@ -197,6 +220,21 @@ module top_feeder #(
             read_enable <= issue || pair_phase[1];
             shift       <= pair_phase[3];
             smp_valid   <= shift;
+        end
+    end
+
+    // Read addresses
+    clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (issue || pair_phase[1] || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_addr <= '0;
+        end else begin
             for (int b = 0; b < 2; b++) begin
                 if (issue) begin
                     read_addr[b] <= pointer[b][8:0];

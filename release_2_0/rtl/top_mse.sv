@@ -44,9 +44,6 @@ module top_mse (
     logic [1:0][16:0] to_decision;
 
     logic             difference_valid;
-    logic [1:0]       use_own;
-    logic [1:0][16:0] difference_own;
-    logic [1:0][16:0] difference_decision;
     logic [1:0][16:0] difference;
     logic [2:0]       scale;
     logic [1:0][20:0] scaled;
@@ -182,8 +179,8 @@ module top_mse (
         end
     end
 
-    // Differences to the decision and to the own nearest point. Both are
-    // registered and the reference is chosen in the next stage.
+    // Difference to the decision or to the own nearest point, chosen before
+    // its register
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             second <= 1'b0;
@@ -218,24 +215,15 @@ module top_mse (
 
     always_ff @(posedge difference_clk or negedge rst_n) begin
         if (!rst_n) begin
-            use_own             <= '0;
-            difference_own      <= '0;
-            difference_decision <= '0;
-            scale               <= '0;
+            difference <= '0;
+            scale      <= '0;
         end else begin
-            use_own             <= {2{own_point[second]}};
-            difference_own      <= to_own;
-            difference_decision <= to_decision;
-            scale               <= qam - 3'd1;
+            difference <= own_point[second] ? to_own : to_decision;
+            scale      <= qam - 3'd1;
         end
     end
 
     // Error scaled to the point spacing
-    // The select is kept once for I and once for Q to halve its load
-    for (genvar p = 0; p < 2; p++) begin : g_select
-        assign difference[p] = use_own[p] ? difference_own[p] : difference_decision[p];
-    end
-
     for (genvar p = 0; p < 2; p++) begin : g_scaled
         assign scaled[p] = {{4{difference[p][16]}}, difference[p]} << scale;
     end

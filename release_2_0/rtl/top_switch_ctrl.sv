@@ -72,6 +72,7 @@ module top_switch_ctrl #(
         logic        dropped;
         logic [11:0] holdoff_count;
         logic [15:0] force_timer;
+        logic        state_clk;
         logic        timer_clk;
 
         logic [11:0] holdoff_next;
@@ -126,8 +127,16 @@ module top_switch_ctrl #(
 
         // Roles, k and fade state, applied APPLY_SYMBOLS symbols later.
         // running is k[0] != 0, kept in a register of its own because the
-        // feeders and the force logic take it.
-        always_ff @(posedge clk or negedge rst_n) begin
+        // feeders and the force logic take it. The swap count shares the
+        // gate.
+        clock_gate u_state_gate (
+            .clk       (clk),
+            .enable    (init || decide || clear_counts || !rst_n),
+            .scan_en   (scan_en),
+            .gated_clk (state_clk)
+        );
+
+        always_ff @(posedge state_clk or negedge rst_n) begin
             if (!rst_n) begin
                 role          <= '0;
                 k             <= '0;
@@ -167,7 +176,7 @@ module top_switch_ctrl #(
         // leaves that swap counted.
         assign counted = !init && decide && swap;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge state_clk or negedge rst_n) begin
             if (!rst_n) begin
                 swaps <= '0;
             end else if (clear_counts) begin
