@@ -128,11 +128,15 @@ export LOCKSTEP_2_0_SCAN_DRIVER
 
 # $(call lockstep_2_0_sources,FOLDER,RTL FOLDER) writes the renamed frozen
 # RTL and the file list of a bench simulation of the RTL in RTL FOLDER with
-# the frozen shadow bound into it. The bench's own checks stay out, since the
-# FIFO check binds to the macro, which the shadow shares.
+# the frozen shadow bound into it, and the comparison of the changed
+# registers beside it. The bench's own checks stay out, since the FIFO check
+# binds to the macro, which the shadow shares.
+LOCKSTEP_2_0_INTERNAL = checks/lockstep_2_0_internal.sv
+
 define lockstep_2_0_sources
 	@mkdir -p $(1)
-	@$(call require,$(BENCH_2_0_MODELS) $(BENCH_2_0_TB) checks/lockstep.sv checks/prefix_modules.py)
+	@$(call require,$(BENCH_2_0_MODELS) $(BENCH_2_0_TB) checks/lockstep.sv checks/prefix_modules.py \
+	    $(LOCKSTEP_2_0_INTERNAL))
 	@$(call lockstep_2_0_frozen,$(1)/frozen)
 	@$(call lockstep_2_0_order,$(1)/frozen) > $(1)/frozen.f
 	@python3 checks/prefix_modules.py --prefix $(LOCKSTEP_2_0_PREFIX) --out $(1)/r20 --list $(1)/r20.f \
@@ -143,7 +147,8 @@ define lockstep_2_0_sources
 	@printf '%s\n' $(patsubst $(LOCKSTEP_2_0_RTL)/%,$(2)/%,$(BENCH_2_0_RTL)) > $(1)/new_design.f
 	@$(call require,$$(cat $(1)/new_design.f))
 	@{ printf '%s\n' $(BENCH_2_0_MODELS); cat $(1)/new_design.f $(1)/r20.f; \
-	    printf '%s\n' $(BENCH_2_0_TB) $(1)/lockstep.sv $(1)/scan_pulses.sv; } > $(1)/lockstep.f
+	    printf '%s\n' $(BENCH_2_0_TB) $(1)/lockstep.sv $(1)/scan_pulses.sv $(LOCKSTEP_2_0_INTERNAL); } \
+	    > $(1)/lockstep.f
 	@printf '%s\n' $(or $(LOCKSTEP_2_0_RUNS),$(BENCH_2_0_RUNS)) > $(1)/runs.txt
 	@printf '%s\n' $(LOCKSTEP_2_0_SCAN_RUNS) > $(1)/scan_runs.txt
 endef
@@ -152,7 +157,9 @@ endef
 # passes only on the bench's closing PASS line, LOCKSTEP PASS and compared
 # edges at both clocks, and each run of FOLDER/scan_runs.txt with scan_en
 # pulses, which passes on the end of its pulses, LOCKSTEP PASS, compared
-# edges at both clocks and compared core_clk edges in scan mode.
+# edges at both clocks and compared core_clk edges in scan mode. Every run
+# also needs INTERNAL PASS and compared edges from the register comparison,
+# in scan mode too for a scan run.
 lockstep_2_0_runs = passed=0; failed=0; \
     for kind in functional scan; do \
         list=$(1)/runs.txt; scan=; \
@@ -169,20 +176,29 @@ lockstep_2_0_runs = passed=0; failed=0; \
             clocks=$$(grep -Ec '^LOCKSTEP .* [1-9][0-9]* edges compared' $$log); \
             scanned=$$(sed -n 's/^LOCKSTEP .* core_clk: [0-9]* edges compared, \([0-9]*\) outside functional mode$$/\1/p' $$log); \
             mismatches=$$(sed -n 's/^LOCKSTEP [0-9]* checkers, \([0-9]*\) mismatches$$/\1/p' $$log); \
+            internal=$$(sed -n 's/^INTERNAL core_clk: \([0-9]*\) edges compared, [0-9]* outside functional mode$$/\1/p' $$log); \
+            internal_scanned=$$(sed -n 's/^INTERNAL core_clk: [0-9]* edges compared, \([0-9]*\) outside functional mode$$/\1/p' $$log); \
+            internal_mismatches=$$(sed -n 's/^INTERNAL [0-9]* registers, \([0-9]*\) mismatches$$/\1/p' $$log); \
             if [ $$kind = scan ]; then \
-                bench=no; grep -q '^LOCKSTEP SCAN END' $$log && [ $${scanned:-0} -gt 0 ] && bench=yes; \
+                bench=no; grep -q '^LOCKSTEP SCAN END' $$log && [ $${scanned:-0} -gt 0 ] && \
+                    [ $${internal_scanned:-0} -gt 0 ] && bench=yes; \
             elif grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then bench=yes; else bench=no; fi; \
             if [ $$bench = yes ] && grep -qx 'LOCKSTEP PASS' $$log && ! grep -q 'LOCKSTEP FAIL' $$log && \
-               [ $$clocks -eq 2 ]; then \
+               [ $$clocks -eq 2 ] && grep -qx 'INTERNAL PASS' $$log && ! grep -q 'INTERNAL FAIL' $$log && \
+               [ $${internal:-0} -gt 0 ]; then \
                 passed=$$((passed + 1)); \
                 echo "$$run ($$kind) passed in $$seconds s: $$(grep -m1 '^FIGURE cycles\|^LOCKSTEP SCAN END' $$log)"; \
-                grep -E '^LOCKSTEP .* edges compared' $$log | sed 's/^/    /'; \
+                grep -E '^LOCKSTEP .* edges compared|^INTERNAL core_clk' $$log | sed 's/^/    /'; \
             else \
                 failed=$$((failed + 1)); \
-                echo "$$run ($$kind) FAILED in $$seconds s: $${mismatches:-unknown} mismatches"; \
+                echo "$$run ($$kind) FAILED in $$seconds s: $${mismatches:-unknown} port and" \
+                    "$${internal_mismatches:-unknown} register mismatches"; \
                 grep -E '^(LOCKSTEP|BENCH)' $$log | head -40 | sed 's/^/    /'; \
-                grep -iE 'error|fatal' $$log | head -10 | sed 's/^/    /'; \
-                grep -qE '^LOCKSTEP (PASS|FAIL)$$' $$log || tail -5 $$log | sed 's/^/    /'; \
+                { grep -m10 '^INTERNAL MISMATCH' $$log; grep '^INTERNAL' $$log | grep -v '^INTERNAL MISMATCH'; } \
+                    | sed 's/^/    /'; \
+                grep -iE 'error|fatal' $$log | grep -vE '^(LOCKSTEP|INTERNAL) ' | head -10 | sed 's/^/    /'; \
+                grep -qE '^LOCKSTEP (PASS|FAIL)$$' $$log && grep -qE '^INTERNAL (PASS|FAIL)$$' $$log \
+                    || tail -5 $$log | sed 's/^/    /'; \
             fi; \
         done; \
     done; \
@@ -201,12 +217,15 @@ check-lockstep-2_0:
 # Broken copies of the current RTL must fail
 # ----------------------------------------------------------------------------
 
-# Two mutants, each in a copy of its own. The first keeps the ring node's
+# Three mutants, each in a copy of its own. The first keeps the ring node's
 # output register loading words that it does not accept, as in
 # check-lockstep-mutant, which only ring_out_data shows while ring_out_valid
 # is low. The second drops the feeder's load condition on the read address,
 # which its clock gate already holds outside scan mode, so that only scan
-# runs show it. The bench passes both.
+# runs show it. The third drops pointer_loaded from the feeder's target gate,
+# so the target is loaded only on a delay change and misses the pointer's
+# moves. On the workload run only the register comparison sees it, and the
+# outputs stay equal. The bench passes all three.
 LOCKSTEP_2_0_MUTANT = $(LOCKSTEP_2_0_BUILD)/mutant
 
 LOCKSTEP_2_0_MUTANT_RING_FILE = top_ring_node.sv
@@ -217,9 +236,14 @@ LOCKSTEP_2_0_MUTANT_GATE_FILE = top_feeder.sv
 LOCKSTEP_2_0_MUTANT_GATE_FROM = end else if (pair_phase[1]) begin
 LOCKSTEP_2_0_MUTANT_GATE_TO   = end else begin
 
-# $(call lockstep_2_0_mutant,NAME,FILE,OLD,NEW,RUNS,SCAN RUNS) runs the
-# lockstep check on a copy of the RTL with one edit, and passes only if a
-# lockstep mismatch fails it.
+LOCKSTEP_2_0_MUTANT_TARGET_FILE = top_feeder.sv
+LOCKSTEP_2_0_MUTANT_TARGET_FROM = .enable    (pointer_loaded || (delay != delay_taken) || !rst_n),
+LOCKSTEP_2_0_MUTANT_TARGET_TO   = .enable    ((delay != delay_taken) || !rst_n),
+
+# $(call lockstep_2_0_mutant,NAME,FILE,OLD,NEW,RUNS,SCAN RUNS,WORD) runs
+# the lockstep check on a copy of the RTL with one edit, and passes only if
+# it fails with WORD FAIL and a WORD MISMATCH line, LOCKSTEP for the ports
+# and INTERNAL for the registers.
 define lockstep_2_0_mutant
 	@rm -rf $(LOCKSTEP_2_0_MUTANT)/$(1) && mkdir -p $(LOCKSTEP_2_0_MUTANT)/$(1) && \
 	    cp -r $(LOCKSTEP_2_0_RTL) $(LOCKSTEP_2_0_MUTANT)/$(1)/rtl
@@ -231,13 +255,14 @@ define lockstep_2_0_mutant
 	@if ( $(call lockstep_2_0_runs,$(LOCKSTEP_2_0_MUTANT)/$(1)) ); then \
 	    echo "the $(1) mutant passed the lockstep check"; false; \
 	else \
-	    grep -qx 'LOCKSTEP FAIL' $(LOCKSTEP_2_0_MUTANT)/$(1)/*.log && \
-	        grep -q '^LOCKSTEP MISMATCH' $(LOCKSTEP_2_0_MUTANT)/$(1)/*.log \
-	        || { echo "the $(1) mutant failed without a lockstep mismatch"; exit 1; }; \
-	    echo "the $(1) mutant was caught"; \
+	    grep -qx '$(7) FAIL' $(LOCKSTEP_2_0_MUTANT)/$(1)/*.log && \
+	        grep -q '^$(7) MISMATCH' $(LOCKSTEP_2_0_MUTANT)/$(1)/*.log \
+	        || { echo "the $(1) mutant failed without a $(7) mismatch"; exit 1; }; \
+	    echo "the $(1) mutant was caught ($(7) MISMATCH)"; \
 	fi
 endef
 
 check-lockstep-2_0-mutant:
-	$(call lockstep_2_0_mutant,ring,$(LOCKSTEP_2_0_MUTANT_RING_FILE),$(LOCKSTEP_2_0_MUTANT_RING_FROM),$(LOCKSTEP_2_0_MUTANT_RING_TO),workload,)
-	$(call lockstep_2_0_mutant,gate,$(LOCKSTEP_2_0_MUTANT_GATE_FILE),$(LOCKSTEP_2_0_MUTANT_GATE_FROM),$(LOCKSTEP_2_0_MUTANT_GATE_TO),,workload)
+	$(call lockstep_2_0_mutant,ring,$(LOCKSTEP_2_0_MUTANT_RING_FILE),$(LOCKSTEP_2_0_MUTANT_RING_FROM),$(LOCKSTEP_2_0_MUTANT_RING_TO),workload,,LOCKSTEP)
+	$(call lockstep_2_0_mutant,gate,$(LOCKSTEP_2_0_MUTANT_GATE_FILE),$(LOCKSTEP_2_0_MUTANT_GATE_FROM),$(LOCKSTEP_2_0_MUTANT_GATE_TO),,workload,LOCKSTEP)
+	$(call lockstep_2_0_mutant,target,$(LOCKSTEP_2_0_MUTANT_TARGET_FILE),$(LOCKSTEP_2_0_MUTANT_TARGET_FROM),$(LOCKSTEP_2_0_MUTANT_TARGET_TO),workload,,INTERNAL)
