@@ -18,10 +18,12 @@ BENCH_2_0_MODELS = $(filter-out %/$(TOP_FIFO).v,$(CHECK_MODELS)) \
                    $(CHECK_KIT)/sg13g2_sram/verilog/$(BENCH_2_0_FIFO).v
 
 BENCH_2_0_TB     = release_2_0/tb/diveq_tb.sv
-BENCH_2_0_CHECKS = release_2_0/tb/fifo_check.sv release_2_0/tb/rtl_checks.sv
+BENCH_2_0_CHECKS = release_2_0/tb/fifo_check.sv release_2_0/tb/rtl_checks.sv \
+                   release_2_0/tb/overrun_check.sv release_2_0/tb/access_check.sv
 
 BENCH_2_0_RUNS = workload core_reset ring_reset snapshots force_reset limits slip deskew_change \
-                 switch_counts revert lockout ident qam deskew ring_hold dead_branch deskew_deep
+                 switch_counts revert lockout ident qam deskew ring_hold dead_branch deskew_deep \
+                 overrun qam_fade mse_restart
 
 # The decision bus padded to the loop limit must give the unpadded outputs.
 # The slices take no parameter from the top, so the padded view also builds
@@ -30,7 +32,7 @@ BENCH_2_0_PAD        = 6
 BENCH_2_0_PAD_LOOP   = $(shell echo $$((7 + $(BENCH_2_0_PAD))))
 BENCH_2_0_PADDED     = workload snapshots
 BENCH_2_0_PERIOD     = 6.666
-BENCH_2_0_CHECK_KINDS = fifo read_load apply sign bank
+BENCH_2_0_CHECK_KINDS = fifo read_load apply sign bank overrun access
 
 .PHONY: cases-2_0-check bench-2_0
 
@@ -100,10 +102,10 @@ bench-2_0:
 # ----------------------------------------------------------------------------
 
 # The sign-off runs the twelve runs of its bench on the synthesized and final
-# netlists. The five extra runs run here on both, with the FIFO check, which
-# is bound to the macro's model and so stands in a netlist too. The other
+# netlists. The extra runs run here on both, with the FIFO check, which is
+# bound to the macro's model and so stands in a netlist too. The other
 # checks watch RTL signals only.
-BENCH_2_0_NETLIST_RUNS  = qam deskew ring_hold dead_branch deskew_deep
+BENCH_2_0_NETLIST_RUNS  = qam deskew ring_hold dead_branch deskew_deep overrun qam_fade mse_restart
 BENCH_2_0_SYNTH         = build/diveq_top_2_0/synth/diveq_top.v build/eq_slice_2_0/synth/eq_slice.v
 BENCH_2_0_FINAL         = $(SIGNOFF_OUT)/diveq_top_2_0/layout/final.v $(SIGNOFF_OUT)/eq_slice_2_0/layout/final.v
 

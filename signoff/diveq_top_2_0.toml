@@ -37,8 +37,9 @@ sdc  = ["constraints/diveq_top_2_0_shift.sdc"]
 # the new deep deskew run count here for coverage and mutants.
 [[extra_bench]]
 top       = "diveq_tb"
-files     = ["release_2_0/tb/diveq_tb.sv"]
-plusargs  = ["+test=qam", "+test=deskew", "+test=ring_hold", "+test=dead_branch", "+test=deskew_deep"]
+files     = ["release_2_0/tb/diveq_tb.sv", "release_2_0/tb/access_check.sv"]
+plusargs  = ["+test=qam", "+test=deskew", "+test=ring_hold", "+test=dead_branch", "+test=deskew_deep",
+             "+test=overrun", "+test=qam_fade", "+test=mse_restart"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

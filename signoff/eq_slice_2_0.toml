@@ -39,8 +39,9 @@ files     = ["release_2_0/rtl/diveq_top.sv", "release_2_0/rtl/top_combiner.sv",
              "release_2_0/rtl/top_reset_sync.sv", "release_2_0/rtl/top_ring_node.sv",
              "release_2_0/rtl/top_slicer.sv", "release_2_0/rtl/top_station.sv",
              "release_2_0/rtl/top_switch_ctrl.sv", "release_2_0/rtl/sram_2p_512x32.sv",
-             "release_2_0/tb/diveq_tb.sv"]
-plusargs  = ["+test=qam", "+test=deskew", "+test=ring_hold", "+test=dead_branch"]
+             "release_2_0/tb/diveq_tb.sv", "release_2_0/tb/access_check.sv"]
+plusargs  = ["+test=qam", "+test=deskew", "+test=ring_hold", "+test=dead_branch", "+test=overrun",
+             "+test=qam_fade", "+test=mse_restart"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

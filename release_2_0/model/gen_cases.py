@@ -16,7 +16,8 @@ from diveq.core import EVALUATION_LATENCY
 from diveq.counts import CLEAR_EDGES, COUNT_MAX, SWAP_EARLY, SWAP_LATE
 from diveq.design import (BUSY_FALL_WORDS, CORE_PERIOD_PS, OP_RACE, OP_READ, OP_READ_EITHER,
                           OP_WRITE, READ_AGE_PS, RELEASE_EDGES, RING_PERIOD_PS, RING_PHASE_PS,
-                          Control, Design, core_edge_after, frame_start_edge, ring_edge_ps)
+                          Control, Design, core_edge_after, frame_start_edge, ring_edge_after,
+                          ring_edge_ps)
 from diveq.feeder import FIFO_DEPTH, MAX_DELAY, OVERRUN_FILL, WRITE_LATENCY
 from diveq.params import CROSSFADE_STEPS, Parameters
 from scenario import DRAIN_GAP, FRAME_GAP, RESUME_GAP, RING_SETTLE, Profile, Scenario
@@ -431,6 +432,112 @@ def check_deskew_deep(result):
 
 
 # ============================================================================
+# overrun
+# ============================================================================
+
+# A short stream first gives every FIFO reads. After a core reset branch 2
+# fills its FIFO to 510 words and branch 0 to 510 and then 511, with the
+# partners silent, so that no feeder starts and R stays at C - D. After the
+# next core reset branch 1 is held back by OVERRUN_DELAY, which starts R_0
+# there.
+OVERRUN_DELAY = 40
+OVERRUN_STREAM = 200
+
+
+def build_overrun(scenario):
+    configure(scenario, 0x33)
+    scenario.carrier(0, profile(3, MODERATE, 0.3))
+    scenario.carrier(1, profile(3, MODERATE, 0.3, sample_phases=(2, 1)))
+    scenario.stream(OVERRUN_STREAM)
+    scenario.read(0, ring.STATUS)
+
+    scenario.core_reset()
+    scenario.lone_samples((0, 2), OVERRUN_FILL)
+    scenario.read(0, ring.STATUS)
+    scenario.lone_samples((0,), 1)
+    scenario.read(0, ring.STATUS)
+
+    scenario.set_delay(1, OVERRUN_DELAY, applies=False)
+    scenario.core_reset()
+    scenario.lone_samples((0,), OVERRUN_FILL + OVERRUN_DELAY)
+    scenario.read(0, ring.STATUS)
+    scenario.lone_samples((0,), 1)
+    scenario.read(0, ring.STATUS)
+    scenario.write(0, ring.CLEAR, 1)
+    scenario.read(0, ring.STATUS)
+
+
+def check_overrun(result):
+    flags = [line.data >> 10 & 0xF for line in result.reads(0, ring.STATUS)]
+    masks = [line.mask >> 10 & 0xF for line in result.reads(0, ring.STATUS)]
+    require(masks == [0xF] * 6, "overrun flags are not compared in every read")
+    require(flags == [0b0000, 0b0000, 0b0001, 0b0000, 0b0001, 0b0000],
+            f"overrun flags read {[f'{flag:04b}' for flag in flags]}")
+    for segment in (1, 2):
+        feeder = result.cores[segment].carriers[0].feeder
+        require(not feeder.started and feeder.peak_occupancy[0] == OVERRUN_FILL + 1,
+                f"branch 0 of segment {segment} does not stop at a fill of {OVERRUN_FILL}")
+
+
+# ============================================================================
+# mse_restart
+# ============================================================================
+
+# The standby delay of carrier 1 moves by one sample and back while the
+# streams run, so the monitor of branch 3 restarts at full scale with
+# updates of earlier symbols on their way. The path stays where it is, since
+# no compare reads the standby but for bit 15 of its figure. The core
+# applies a delay at a cycle that the ring edges set against its step
+# counter, which starts at the core reset release, so each change follows a
+# release one cycle later against the ring edges than the one before. The
+# stream goes on for RESTART_TAIL symbols after the write, and the figure
+# read in the pause must show bit 15 of a restarted average. With CONV_THR
+# at 0 no switch starts.
+RESTART_PHASES = 6
+RESTART_LEAD = 240
+RESTART_TAIL = 12
+RESTART_DELAYS = (1, 2)
+RESTART_HOLD = 300
+
+
+def ring_aligned(cycle, offset):
+    """First cycle at or after the given one that lies offset cycles after the
+    first core edge following a ring edge."""
+    edge = ring_edge_after(cycle * CORE_PERIOD_PS)
+    return core_edge_after(ring_edge_ps(edge)) + offset
+
+
+def build_mse_restart(scenario):
+    configure(scenario, 0x33)
+    scenario.write(0, ring.CONV_THR, 0)
+    scenario.set_delay(3, RESTART_DELAYS[1], applies=False)
+    scenario.carrier(0, profile(3, MODERATE, 0.3))
+    scenario.carrier(1, profile(3, MODERATE, 0.3, sample_phases=(2, 1)))
+    for n in range(RESTART_PHASES):
+        assert_cycle = max([scenario.cursor, scenario.resume]
+                           + [c + 100 for c in scenario.last_command.values()])
+        release = ring_aligned(assert_cycle + RESTART_HOLD, n)
+        scenario.core_reset(hold=release - assert_cycle)
+        scenario.stream(RESTART_LEAD)
+        scenario.traffic_delay(3, RESTART_DELAYS[n % 2])
+        scenario.stream(RESTART_TAIL)
+        scenario.read(0, ring.MSE0 + 3)
+    scenario.status_reads()
+
+
+def check_mse_restart(result):
+    for segment in range(1, RESTART_PHASES + 1):
+        require(not result.starts(segment, 0) and not result.starts(segment, 1), "a switch started")
+        log = [event for event in result.cores[segment].carriers[1].delay_log
+               if event[0] == "applied"]
+        require(len(log) == 1, f"carrier 1 applied {len(log)} delay changes in segment {segment}")
+    reads = result.reads(0, ring.MSE0 + 3)
+    restarted = [line for line in reads if line.mask == 0x8000]
+    require(len(restarted) > RESTART_PHASES and all(line.data == 0x8000 for line in restarted),
+            "the figure of branch 3 is not read as restarted after each change")
+
+
+# ============================================================================
 # snapshots
 # ============================================================================
 
@@ -832,6 +939,47 @@ def check_qam(result):
     require(result.reads(0, ring.QAM)[0].data == 0x0051, "QAM does not clamp")
     for c in (0, 1):
         require(max(result.figures(0, c)) < CONVERGED, f"carrier {c} did not converge")
+
+
+# ============================================================================
+# qam_fade
+# ============================================================================
+
+# Carrier 0 at 4-QAM fades on its main branch under lockout, so the standby
+# is measured against its own nearest points. Its noise is low, so that its
+# soft symbols lie on the levels of those points. Slice 2 reads back a snapshot
+# from its idle bank, one tap from each SRAM.
+QAM_FADE = 700
+
+
+def build_qam_fade(scenario):
+    configure(scenario, 0x31)
+    scenario.write(0, ring.CTRL, 0x0010, pause=True)
+    scenario.carrier(0, profile(1, FAINT, 0.02))
+    scenario.carrier(1, profile(3, MODERATE, 0.3, sample_phases=(2, 1)))
+    scenario.stream(600)
+    scenario.write(3, ring.SNAP, 1)
+    scenario.stream(64)
+    scenario.status_reads()
+    scenario.tap_reads([(2, 1, 7), (2, 1, 8)])
+    fade(scenario, 0, 0, 20, mark=False)
+    scenario.stream(QAM_FADE)
+    scenario.status_reads()
+
+
+def check_qam_fade(result):
+    require(not result.starts(0, 0), "carrier 0 switched under lockout")
+    status = result.reads(0, ring.STATUS)[-1]
+    require(status.mask & status.data & 0x0010, "carrier 0 is not in the fade state")
+    require(result.cores[0].carriers[0].controller.held == 1,
+            "the standby of carrier 0 is not held")
+    ready = result.reads(3, ring.TAP_STATUS)
+    require(ready and ready[-1].data == 0x8001 and ready[-1].mask == 0xFFFF,
+            "the snapshot read of slice 2 is not ready")
+    parts = [line for line in result.expected.reads if line.hop == 3
+             and line.address in (ring.TAP_I, ring.TAP_Q)]
+    require(len(parts) == 4 and all(line.mask == 0xFFFF for line in parts),
+            "the snapshot taps of slice 2 are not compared")
 
 
 # ============================================================================
@@ -1693,6 +1841,9 @@ RUNS = {
     "lockout": 115,
     "ident": 116,
     "deskew_deep": 117,
+    "overrun": 118,
+    "qam_fade": 119,
+    "mse_restart": 120,
 }
 
 

@@ -223,6 +223,17 @@ class Scenario:
             self.last_command[hop] = stamp
         return stamp
 
+    def traffic_delay(self, branch, value):
+        """DESKEW of a standby stamped after the last sample so far, so that the
+        next stream runs on through it."""
+        stamp = max(self.cursor, self.last_frame + FRAME_GAP)
+        self.controls.append(Control(stamp, OP_WRITE, 0, ring.DESKEW0 + branch, value,
+                                     in_traffic=True))
+        self.last_frame = stamp
+        self.last_command[0] = stamp
+        self.delays[branch] = ring.top_write_value(ring.DESKEW0 + branch, value)
+        return stamp
+
     def timed_write(self, hop, address, data):
         """STEP or EPOCH written in a pause, with the next stream placed so that its
         first symbol reaches the slice just after the register has changed."""

@@ -35,12 +35,28 @@ class MseMonitor:
     def __init__(self):
         self.average = FULL_SCALE
 
+        # Updates since a restart whose symbol the model places only roughly,
+        # or None
+        self.rough_updates = None
+        self.rough = False
+        self.rough_leak = None
+
     @property
     def figure(self):
         return self.average >> 11
 
     def restart(self):
         self.average = FULL_SCALE
+        if self.rough:
+            self.rough_updates = 0
+
+    def lowest_average(self, leak, extra):
+        """Lowest average that the updates since the restart, and extra more,
+        can leave, each with a power of 0."""
+        average = FULL_SCALE
+        for _ in range(self.rough_updates + extra):
+            average -= -(-average >> leak)
+        return average
 
     def update(self, output, reference, q, leak):
         error_i = saturate((reference[0] - output[0]) << (q - 1), 14)
@@ -53,5 +69,7 @@ class MseMonitor:
             elif readings.POWER_OVERFLOW == "wrap":
                 power &= FULL_SCALE
         self.average += (power - self.average) >> leak
+        if self.rough_updates is not None:
+            self.rough_updates += 1
         if self.average > FULL_SCALE:
             raise AmbiguityError("the average leaves its 27 bits")

@@ -40,6 +40,11 @@ RESET_EDGE = 3
 IN_FLIGHT_MAX = 12
 CORE_READ_TIME = 100
 
+# A standby delay written in traffic restarts the branch's average when the
+# core applies it, up to about 110 ns after word 3, and updates of symbols
+# sent shortly before the write may still follow the restart.
+ROUGH_EXTRA_UPDATES = 8
+
 # The bench fires a reset pulse a few symbols after its stamp, so the model
 # places the release this much later and keeps samples clear of it.
 PULSE_LATE = 60
@@ -122,6 +127,7 @@ class Control:
     data: int = 0
     mask: int = 0
     timed: bool = False
+    in_traffic: bool = False
 
 
 @dataclass
@@ -297,6 +303,13 @@ class Design:
             return
 
         if hop == 0:
+            if line.in_traffic:
+                self.traffic_delay(line, value)
+                return
+            if self.rough_branches() and (address == reg.LEAK
+                                          or (address == reg.CONV_THR and value != 0)):
+                raise StimulusError(f"write of {address:#x} at cycle {cycle} while a standby "
+                                    "figure is rough")
             if address in reg.TOP_DATA_PATH or (address == reg.CTRL
                                                 and self.switching_change(before, value)):
                 self.require_pause(cycle, "data-path write")
@@ -330,6 +343,37 @@ class Design:
             if slot == 0 and equalizer.swap_pending():
                 raise AmbiguityError("working-set read while a bank swap is due")
         self.state_change[hop] = cycle
+
+    def rough_branches(self):
+        if self.core is None:
+            return []
+        return [b for b in range(4) if self.core.monitor(b).rough]
+
+    def traffic_delay(self, line, value):
+        """DESKEW of a standby branch written while its carrier runs. The core
+        applies it some symbols after the model does, so the branch's samples,
+        taps and average are known only roughly until the next core reset. With
+        CONV_THR at 0 no start reads its figure, and a read of its figure
+        compares only bit 15, which a restart sets."""
+        address, cycle = line.address, line.cycle
+        if not reg.DESKEW0 <= address < reg.DESKEW0 + 4 or self.core is None:
+            raise StimulusError(f"write at cycle {cycle} in traffic is not a delay of a "
+                                "running core")
+        if self.registers.converged_threshold != 0:
+            raise StimulusError(f"delay written at cycle {cycle} in traffic with CONV_THR above 0")
+        branch = address - reg.DESKEW0
+        carrier = self.core.carriers[branch >> 1]
+        controller = carrier.controller
+        if ((branch & 1) == controller.next_active or controller.running
+                or controller.request is not None or not carrier.feeder.started):
+            raise StimulusError(f"delay written at cycle {cycle} in traffic is not for a "
+                                "quiet standby")
+        monitor = carrier.monitors[branch & 1]
+        monitor.rough = True
+        monitor.rough_leak = self.registers.leak
+        carrier.slices[branch & 1].rough = True
+        carrier.set_delay(branch & 1, value)
+        self.state_change[0] = cycle
 
     @staticmethod
     def switching_change(before, after):
@@ -424,10 +468,15 @@ class Design:
 
         if hop == 0:
             if reg.MSE0 <= address < reg.MSE0 + 4:
-                return self.core.monitor(address - reg.MSE0).figure, 0xFFFF
+                monitor = self.core.monitor(address - reg.MSE0)
+                if monitor.rough:
+                    return self.rough_figure(monitor, cycle)
+                return monitor.figure, 0xFFFF
             return self.status()
 
         equalizer = self.core.slices[hop - 1]
+        if equalizer.rough and address in (reg.TAP_I, reg.TAP_Q):
+            raise StimulusError(f"tap read at cycle {cycle} of a slice whose samples are rough")
         if address == reg.SNAP:
             return equalizer.armed_slot, 0xFFFF
         if address == reg.SNAP_INFO:
@@ -443,6 +492,14 @@ class Design:
             return 0, 0
         part = 0 if address == reg.TAP_I else 1
         return equalizer.tap_value[part] & 0xFFFF, equalizer.tap_mask(part)
+
+    def rough_figure(self, monitor, cycle):
+        if monitor.rough_updates is None or monitor.rough_leak != self.registers.leak:
+            raise StimulusError(f"MSE read at cycle {cycle} of a rough figure before its restart")
+        if monitor.lowest_average(monitor.rough_leak, ROUGH_EXTRA_UPDATES) < 1 << 26:
+            raise StimulusError(f"MSE read at cycle {cycle}: too many updates since the restart "
+                                "to fix bit 15 of the figure")
+        return 0x8000, 0x8000
 
     # ------------------------------------------------------------------------
     # Switch counts

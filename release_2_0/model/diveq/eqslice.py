@@ -22,6 +22,9 @@ class EqualizerSlice:
         self.active_bank = 0
         self.armed_slot = 0
 
+        # samples known only roughly, after a delay written in traffic
+        self.rough = False
+
         self.history_i = []
         self.history_q = []
         self.symbol = 0

@@ -2,20 +2,25 @@
 # feeder.py : deskew FIFOs and the feeder of one carrier
 # ============================================================================
 
+from .decision import StimulusError
+
 FIFO_DEPTH = 512
 WRITE_LATENCY = 4
 
 # A port B read takes two edges, and the first read of a symbol comes two
 # edges after the write that completes it, so a word may be written again
 # only from the fifth edge after that write. At three cycles a sample this
-# holds for delays up to 509. The top flags an overrun when W - R, counted
-# with the sample in the cycle in which the top counts it, reaches 511. The
-# model counts a sample at its stamp against the pointers of the symbols
-# sent so far, whose cycles are estimates, so it cannot place that boundary.
-# Within the delay and skew bound neither count flags, and the runs that
-# overrun go far past it, so the model flags at the fill of the whole FIFO.
+# holds for delays up to 509. A sample sets the overrun flag when W - R,
+# counted with the sample in the cycle in which the top counts it, is 511
+# or more.
 MAX_DELAY = FIFO_DEPTH - 3
-OVERRUN_FILL = FIFO_DEPTH
+OVERRUN_FILL = FIFO_DEPTH - 1
+
+# The model counts a sample at its stamp against the pointers of the symbols
+# sent so far. The top counts it two cycles later, so a sample stamped up to
+# this many cycles before a send may already meet the advanced pointer there,
+# two words lower. Such a sample must not decide the flag.
+POINTER_LEAD = 3
 
 
 class Feeder:
@@ -34,6 +39,7 @@ class Feeder:
         self.last_send = None
         self.overrun = [False, False]
         self.peak_occupancy = [0, 0]
+        self.recent_writes = ([], [])
         self.pending_delays = [None, None]
 
     def _load_pointers(self):
@@ -49,6 +55,8 @@ class Feeder:
         if occupancy >= OVERRUN_FILL:
             self.overrun[antenna] = True
         self.peak_occupancy[antenna] = max(self.peak_occupancy[antenna], occupancy + 1)
+        self.recent_writes[antenna].append((cycle, occupancy))
+        del self.recent_writes[antenna][:-POINTER_LEAD - 1]
         self.samples[antenna].append(sample)
         self.write_cycles[antenna].append(cycle + WRITE_LATENCY)
 
@@ -67,7 +75,7 @@ class Feeder:
 
     def change_delay(self, antenna, delay):
         pointer = self.pointers[antenna] + self.delays[antenna] - delay
-        if pointer < 0 or len(self.samples[antenna]) - pointer > OVERRUN_FILL:
+        if pointer < 0 or len(self.samples[antenna]) - pointer > FIFO_DEPTH:
             raise ValueError("new delay points outside the samples held in the FIFO")
         self.pointers[antenna] = pointer
         self.delays[antenna] = delay
@@ -88,6 +96,11 @@ class Feeder:
         return latest
 
     def take(self, cycle):
+        for antenna in (0, 1):
+            for written, occupancy in self.recent_writes[antenna]:
+                if cycle - written <= POINTER_LEAD and occupancy - 2 < OVERRUN_FILL <= occupancy:
+                    raise StimulusError(f"sample of cycle {written} at a fill of {occupancy} words "
+                                        f"next to the symbol sent at cycle {cycle}")
         pairs = []
         for antenna in (0, 1):
             pointer = self.pointers[antenna]
