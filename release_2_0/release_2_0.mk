@@ -207,8 +207,8 @@ $(TOP_2_0_BUILD)/route_2_0.stamp: $(TOP_2_0_BUILD)/clocked.def FORCE
 	$(call write_stamp,$(TOP_2_0_BUILD)/clocked.odb $(TOP_2_0_SDC) $(TOP_2_0_HOLD_SDC) $(TOP_2_0_COMMON) \
 	    $(addprefix $(TOP_FLOW)/,route_2_0.tcl clock_report.tcl hold.tcl),$(TOP_2_0_LAYOUT))
 
-$(TOP_2_0_BUILD)/routed.def: LAYOUT_THREADS = $(TOP_2_0_THREADS)
-$(TOP_2_0_BUILD)/routed.def: $(TOP_2_0_BUILD)/route_2_0.stamp flow/common/congestion_map.py
+$(TOP_2_0_BUILD)/detailed.def: LAYOUT_THREADS = $(TOP_2_0_THREADS)
+$(TOP_2_0_BUILD)/detailed.def: $(TOP_2_0_BUILD)/route_2_0.stamp flow/common/congestion_map.py
 	$(TOP_2_0_LAYOUT) $(TOP_FLOW)/route_2_0.tcl > $(TOP_2_0_BUILD)/route.log 2>&1 \
 	    || { tail -40 $(TOP_2_0_BUILD)/route.log; false; }
 	python3 flow/common/congestion_map.py --def $@ \
@@ -216,6 +216,19 @@ $(TOP_2_0_BUILD)/routed.def: $(TOP_2_0_BUILD)/route_2_0.stamp flow/common/conges
 	    --report $(TOP_2_0_BUILD)/congestion.rpt --scale 0.25 --out $(TOP_2_0_BUILD)/route_congestion.png
 	sed -n '/^==/,/^tns min/p' $(TOP_2_0_BUILD)/route_timing.txt
 	cat $(TOP_2_0_BUILD)/route_corners.txt
+
+# Hold buffers on the routed top, for the endpoints that the route left
+# under the ECO margin, with only their nets routed again
+$(TOP_2_0_BUILD)/eco_2_0.stamp: $(TOP_2_0_BUILD)/detailed.def FORCE
+	$(call write_stamp,$(TOP_2_0_BUILD)/detailed.odb $(TOP_2_0_SDC) $(TOP_2_0_HOLD_SDC) $(TOP_2_0_COMMON) \
+	    $(addprefix $(TOP_FLOW)/,eco_2_0.tcl clock_report.tcl),$(TOP_2_0_LAYOUT))
+
+$(TOP_2_0_BUILD)/routed.def: LAYOUT_THREADS = $(TOP_2_0_THREADS)
+$(TOP_2_0_BUILD)/routed.def: $(TOP_2_0_BUILD)/eco_2_0.stamp
+	$(TOP_2_0_LAYOUT) $(TOP_FLOW)/eco_2_0.tcl > $(TOP_2_0_BUILD)/eco.log 2>&1 \
+	    || { tail -40 $(TOP_2_0_BUILD)/eco.log; false; }
+	grep '^ECO hold buffers' $(TOP_2_0_BUILD)/eco.log
+	cat $(TOP_2_0_BUILD)/eco_corners.txt
 
 # Layout stream, merged with the cells, the FIFOs and the slice
 TOP_2_0_STREAM = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_SRAM_DIR)/gds/$(TOP_2_0_FIFO).gds $(TOP_2_0_SLICE_GDS)
@@ -311,3 +324,10 @@ doc/layout_2_0.png: $(TOP_2_0_BUILD)/routed.def $(TOP_FLOW)/picture.tcl
 	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF=$(TOP_2_0_VIEWS)/eq_slice.lef \
 	    SLICE_SLOW_LIB= SLICE_FAST_LIB= TOP_SETTINGS=$(TOP_2_0_SETTINGS) openroad -no_splash -exit $(TOP_FLOW)/picture.tcl \
 	    > $(TOP_2_0_BUILD)/picture_doc.log 2>&1 || { tail -20 $(TOP_2_0_BUILD)/picture_doc.log; false; }
+
+# The README's picture of the routed 2.0 slice, committed with this rule as
+# its generator
+doc/layout_slice_2_0.png: $(SLICE_2_0_BUILD)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS='$(TECH_LEF) $(SLICE_LEFS)' LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_WIDTH=1000 \
+	    openroad -no_splash -exit flow/common/picture.tcl > $(SLICE_2_0_BUILD)/picture_doc.log 2>&1 \
+	    || { tail -20 $(SLICE_2_0_BUILD)/picture_doc.log; false; }

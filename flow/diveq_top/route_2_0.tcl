@@ -126,15 +126,15 @@ global_connect
 detailed_route -output_drc $::env(RESULTS_DIR)/route_drc.rpt -verbose 1
 check_antennas -report_file $::env(RESULTS_DIR)/antenna.rpt
 
-write_db      $::env(RESULTS_DIR)/routed.odb
-write_def     $::env(RESULTS_DIR)/routed.def
-write_verilog $::env(RESULTS_DIR)/routed.v
+write_db      $::env(RESULTS_DIR)/detailed.odb
+write_def     $::env(RESULTS_DIR)/detailed.def
+write_verilog $::env(RESULTS_DIR)/detailed.v
 
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-extract_corners $::env(RESULTS_DIR)/routed.spef
+extract_corners $::env(RESULTS_DIR)/detailed.spef
 report_stage "detailed route, extracted" $report
 
 # Worst slack by corner

@@ -85,6 +85,13 @@ set route_setup_moves {unbuffer sizeup swap buffer}
 # nanosecond, and such a net read 0.43 ns worse extracted than estimated.
 set repair_max_slew 0.8
 
+# Hold slack that the ECO on the routed top restores on the flow's
+# extraction. The route leaves a few scan paths between registers that the
+# power change put side by side under the +0.091 ns of the first pass, and
+# the extraction reads hold within 0.003 ns of the sign-off (run g04).
+set eco_hold_margin 0.10
+set eco_hold_cell   sg13g2_dlygate4sd1_1
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
