@@ -32,7 +32,7 @@ BENCH_2_0_PAD        = 6
 BENCH_2_0_PAD_LOOP   = $(shell echo $$((7 + $(BENCH_2_0_PAD))))
 BENCH_2_0_PADDED     = workload snapshots
 BENCH_2_0_PERIOD     = 6.666
-BENCH_2_0_CHECK_KINDS = fifo read_load apply sign bank overrun access
+BENCH_2_0_CHECK_KINDS = fifo read_load apply config sign bank overrun access
 
 .PHONY: cases-2_0-check bench-2_0
 

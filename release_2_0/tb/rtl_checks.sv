@@ -111,6 +111,60 @@ module apply_check #(
 endmodule
 
 // ============================================================================
+// Configuration copy
+// ============================================================================
+
+// The core clocks its copy only in the first cycle after the synchronized
+// busy flag falls. In every later cycle with the flag still low, the copy
+// must hold the ring's registers. A core clock that stops during a ring
+// write, or three core periods longer than one ring period, can break this.
+module config_check #(
+    parameter int BITS = 100
+) (
+    input logic            clk,
+    input logic            rst_n,
+    input logic            busy_sync,
+    input logic            pending,
+    input logic [BITS-1:0] config_core,
+    input logic [BITS-1:0] config_ring
+);
+
+    int checked;
+    int errors;
+
+    always @(posedge clk) begin
+        if (rst_n === 1'b1) begin
+            if ($isunknown({busy_sync, pending})) begin
+                errors++;
+                if (errors <= 3) begin
+                    $display("CHECK ERROR config %m at %0.3f ns: busy flag %b, pending %b",
+                             $realtime / 1ns, busy_sync, pending);
+                end
+            end else if (!busy_sync && !pending) begin
+                if (config_core !== config_ring) begin
+                    errors++;
+                    if (errors <= 3) begin
+                        $display("CHECK ERROR config %m at %0.3f ns: copy %h, ring %h",
+                                 $realtime / 1ns, config_core, config_ring);
+                    end
+                end
+                checked++;
+            end
+        end
+    end
+
+    final begin
+        $display("CHECK config %m: %0d cycles checked, %0d errors", checked, errors);
+        if (errors != 0) begin
+            $display("CHECK FAIL config");
+        end else if (checked != 0) begin
+            $display("CHECK PASS config");
+        end
+    end
+
+endmodule
+
+// ============================================================================
 // Sign queue of the LMS
 // ============================================================================
 
@@ -207,6 +261,15 @@ bind top_switch_ctrl apply_check u_apply_check (
     .rst_n    (rst_n),
     .evaluate (evaluate),
     .arrive   (arrive)
+);
+
+bind top_core_bridge config_check #(.BITS(CONFIG_BITS)) u_config_check (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .busy_sync   (config_busy_sync),
+    .pending     (config_pending),
+    .config_core (config_core),
+    .config_ring (config_ring)
 );
 
 bind slice_lms sign_check #(.BITS($bits(sign_count))) u_sign_check (
