@@ -728,7 +728,7 @@ size within the change reach would find every gate kind but the
 Release 2.0 keeps the structure of sections 1 to 11: four instances of one
 slice in a 2 x 2 block over the top's strip, the SRAM column at the outer
 end of each slice, the FIFOs in a row under their branches' columns, pins by
-interface, and the spare plan of release 1.3. The outlines follow from the
+interface, and the spare islands of release 1.3. The outlines follow from the
 2.0 netlists at 52%, and both levels are held to the rule of no
 global-route overflow from the first placement.
 
@@ -736,15 +736,15 @@ global-route overflow from the first placement.
 ----------
 
 The slice outline is derived by ``flow/eq_slice/outline.py`` from the
-synthesized area of the 2.0 slice (290,295 um2 of cells) at 52%, with the
+synthesized area of the 2.0 slice (289,578 um2 of cells) at 52%, with the
 SRAM column, its 43 um channels and the 529.20 um core height of release
 1.x. The outlines are listed in the following table.
 
 ================ ====================== ================ ============
 Utilization      Die (um)               Die area (um2)   Core (um)
 ================ ====================== ================ ============
-52%, as built    1,571.52 x 544.32      855,410          1,561.92 x 529.20
-51%              1,592.16 x 544.32      866,645          1,582.56 x 529.20
+52%, as built    1,568.64 x 544.32      853,842          1,559.04 x 529.20
+51%              1,589.28 x 544.32      865,077          1,579.68 x 529.20
 ================ ====================== ================ ============
 
 The 45 update registers of the LMS, new in release 2.0, drive the write
@@ -764,12 +764,9 @@ channel and multiplexer regions     45%
 open area east of the column        86%
 =================================== ===========
 
-The slice takes the spare plan of release 1.3 unchanged, with 14 spare
-``core_clk`` flip-flops in the seven islands that the ungated clock tree
-reaches. The count follows the netlist: one form of the 2.0 RTL brought
-the tree within reach of the eighth island, and the plan's check stopped
-placement on 16 flip-flops, so a later change of the slice may do the
-same.
+The slice's spare islands, mix and reach are those of release 1.3, and
+its spare flip-flops follow the rule of section 12.3. The routed slice
+holds 14 ``core_clk`` spare flip-flops in seven islands.
 
 12.2 Top
 --------
@@ -786,13 +783,13 @@ following table.
 ============================ ======================================
 Figure                       Value
 ============================ ======================================
-die                          3,208.32 x 1,568.70 um, ratio 2.045
-die area                     5,032,892 um2
-strip                        396.90 um (105 rows), 52.4%
-FIFO x                       29.76, 794.40, 1,728.48 and 2,492.64 um
+die                          3,202.56 x 1,568.70 um, ratio 2.042
+die area                     5,023,856 um2
+strip                        396.90 um (105 rows), 51.6%
+FIFO x                       29.76, 794.40, 1,722.72 and 2,486.88 um
 feeder gaps                  75.15 and 74.67 um
-gap between the FIFO pairs   244.59 um
-whole core                   42.0%
+gap between the FIFO pairs   238.83 um
+whole core                   41.4%
 ============================ ======================================
 
 The strip is higher than in release 1.x by the 83 um that the taller
@@ -802,6 +799,44 @@ which also keeps the spare islands of the west strip clear. Six rows under
 the south slices' pin fields are kept free of cells, since the hot spots of
 global routing stood over the decision, ring and feedthrough pins there.
 Every third TopMetal1 strap pair is kept, as in release 1.3, with gaps at
-the pairs over the carriers' bus crossings. The final global route of the
-first full pass ends with 3 gcell edges over capacity, all with free tracks,
-and detailed routing is clean (run g05).
+the pairs over the carriers' bus crossings. The clock trim nets in front of
+the slices' clock pins take the default routing rule, since the tree's
+double-spaced rule left them short of tracks in the strip's top gcell row.
+The final global route ends with 6 gcell edges over capacity, each one
+track over, four of them at FIFO 2's west corner, where the logic of the
+gap between the FIFO pairs turns east over the FIFO's pin edge, and
+detailed routing is clean (run g09). The rule of no overflow is open.
+
+12.3 Spare flip-flops
+---------------------
+
+Release 2.0 takes a spare plan of its own at each level, with the islands,
+mix and reach of section 11. The number of ``core_clk`` spare flip-flops
+follows the netlist being placed. Each grid island gets two where at least
+eight registers or clock gates on the ungated tree stand within 150 um of
+its centre, and the spare flip-flops of other islands are not counted.
+Placement stops only when fewer than the plan's floor of six are placed,
+and its log lists every island with its count of ungated sinks and whether
+it holds flip-flops, so a netlist change shows as a difference between two
+logs.
+
+The floor is the flip-flop need of the two changes that size the plan in
+section 11.1. The change of release 1.1 and the trial change of run f03
+each take six flip-flops. All six are counted as ``core_clk``, because a
+register behind a clock gate also takes a ``core_clk`` spare with a hold
+multiplexer, and they fill three islands at two each. The spare report
+requires two flip-flops or none in every grid island, all on the ungated
+tree, and at least the floor in total. The routed levels hold 14 in seven
+slice islands and 30 in all fifteen top islands.
+
+12.4 ECO stage of the top
+-------------------------
+
+The top's route stage writes the routed database as ``detailed``. An ECO
+stage then reads it with the flow's extraction, locks every cell, and gives
+each endpoint under 0.10 ns of hold at the fast corner one delay cell
+(``sg13g2_dlygate4sd1_1``) at its pin, up to three rounds. Only the new
+cells are placed, in the room of the fill cells, and only their nets are
+routed again. The stage writes the database that the sign-off judges. On
+the final layout it placed eight cells, on the scan paths round the new
+``config_pending`` register and the MSE's shift stage (run g10).

@@ -536,8 +536,9 @@ of release 1.3, so no mask of the slices changes.
 12.4 Hand-off
 -------------
 
-``make handoff`` writes release 1.4 by default. It takes the views of the
-1.3 slice and of the 1.4 top from a ``make signoff`` run, and adds two
+``make handoff HANDOFF_RELEASE=1.4`` writes release 1.4 (the default is
+release 2.0, section 13). It takes the views of the 1.3 slice and of the 1.4
+top from a ``make signoff-1_4`` or ``make signoff-all`` run, and adds two
 files to those of section 2.1, which are listed in the following table.
 
 =========================== ===== ================================================
@@ -591,7 +592,280 @@ whose pins changed and the 8 that the change removed; the goal is now the
 change's own count of 110, which m08 met. Flat timing of the 1.4 top with
 the 1.3 slice comes from ``make checks-1_4``, which m08 ran.
 
-13. Open items
+13. Release 2.0
+===============
+
+13.1 Design
+-----------
+
+Release 2.0 is the 25 Mbaud speed grade of the block. ``core_clk`` runs at
+6.666 ns in the functional mode, and ``ring_clk`` stays at 40 ns. The ports,
+the modes and the ring registers are those of release 1.4, except that
+``DESKEW<b>`` is 9 bits wide, ``ID`` reads 0xD200 and the shortest
+``EPOCH`` that the ring accepts is 10 symbols (Specification, sections 12.1
+and 12.4). Both levels are built from the sources of release 2.0, so every
+view is new.
+
+Release 2.0 is not signed off yet. The figures of this section are those of
+the first full pass, run g06, in which the slice passed its sign-off and
+the top failed only its power goal, or of the hand-off's views written from
+its outputs. They are marked with the run and will be replaced by those of
+the closing run. What differs for the integrator is listed in the following
+table.
+
+=============================== ==========================================================
+Item                            Release 2.0 against release 1.4
+=============================== ==========================================================
+``core_clk``, functional        6.666 ns (7.5 ns)
+ports, pin edges and layers     unchanged, 184 signal pins
+top outline                     3,202.56 x 1,572.48 um (3,059.52 x 1,455.30 um), since
+                                the 512x32 FIFOs are taller (run g06)
+port budgets                    unchanged in nanoseconds, except the ``core_clk`` scan
+                                ports, which keep half the period (section 13.3)
+crossings                       bounded by 6.666 ns (section 13.4)
+FIFO read                       two cycles, with one multicycle exception (section 13.7)
+scan chains                     longer, 3,994 to 4,000 and 880 shift cycles (section
+                                13.5)
+timing views                    Liberty views of the top as well (section 13.8)
+=============================== ==========================================================
+
+13.2 Pins
+---------
+
+The pins keep the plan of section 1 by interface, edge and layer, on the
+larger die. Their ranges in the LEF abstract of run g06 are listed in the
+following table, as the centres of the pin shapes.
+
+=============== ================================= ===========================================
+Edge            Range                             Ports
+=============== ================================= ===========================================
+west            y = 28.14 um                      ``core_clk``
+west            y = 263.76 to 404.88 um           ``core_rst_n``, ``smp0_data`` to
+                                                  ``smp3_data``, ``smp0_valid`` to
+                                                  ``smp3_valid``
+east            y = 272.58 to 344.82 um           ``sym0_data``, ``sym1_data``,
+                                                  ``sym0_valid``, ``sym1_valid``
+north           x = 1,588.32 to 1,615.20 um       ``ring_clk``, ``ring_rst_n``,
+                                                  ``ring_in_*``, ``ring_out_*``
+south           x = 1,547.04 to 1,613.28 um       ``scan_en``, ``test_mode``, ``scan_in``,
+                                                  ``scan_out``
+=============== ================================= ===========================================
+
+The supplies keep the scheme of section 3 with 25 TopMetal2 straps a rail,
+6.0 um wide at a pitch of 63.11 um, ``VDD`` centred from 27.75 to
+1,542.39 um and ``VSS`` from 36.75 to 1,551.39 um. Each pin shape covers its
+strap over the whole die width.
+
+13.3 Port timing
+----------------
+
+The data buses keep their budgets of release 1.x in nanoseconds, so the
+chip's side of each bus keeps its time and the block takes the shorter
+period (Budgets, section 5). The budgets of the locked limits are listed in
+the following table, with the conventions of section 5.
+
+==================================== ========== ======== ============= ==============
+Ports                                Clock      Mode     Input (ns)    Output (ns)
+==================================== ========== ======== ============= ==============
+``smp<b>_data``, ``smp<b>_valid``    core_clk   func     3.0
+``sym<c>_data``, ``sym<c>_valid``    core_clk   func                   3.4
+``ring_in_*``, ``ring_out_*``        ring_clk   func     20.0          20.0
+``scan_in[3:0]``, ``scan_out[3:0]``, core_clk   func     3.333         3.333
+``scan_en``, ``test_mode``
+``scan_in[4]``, ``scan_out[4]``      ring_clk   func     20.0          20.0
+every port                           own clock  shift    20.0          20.0
+==================================== ========== ======== ============= ==============
+
+The drivers and the load are those of section 5. The mean clock arrivals
+of the top's sign-off in run g06 are listed in the following table.
+
+========== ============= ============= =============
+Clock      Slow (ns)     Typ (ns)      Fast (ns)
+========== ============= ============= =============
+core_clk   3.254         2.026         1.341
+ring_clk   1.051         0.659         0.443
+========== ============= ============= =============
+
+The registers that face the ports lie within 0.083 ns of the mean for
+``core_clk`` and within 0.020 ns for ``ring_clk`` (port skew at the slow
+corner). At the slow corner, for example, a sample must be at the west
+pins within 6.25 ns of the ``core_clk`` edge at the clock pin and must hold
+until 3.25 ns after it. A soft symbol is at the east pins within 6.52 ns of
+the edge that launched it and holds until 3.25 ns after the next edge.
+
+13.4 Clocks and crossings
+-------------------------
+
+The clock figures of run g06 are listed in the following table. The flat
+figures come from the own flat timing check on the sign-off's parasitics,
+the skews of each level alone from its sign-off, and the insertion delays
+of the views from the timing models of section 13.8 at zero input slew.
+
+========================================= ================= =================
+Figure (run g06)                          Slow (ns)         Fast (ns)
+========================================= ================= =================
+``core_clk`` insertion, flat              3.322 to 3.687
+``core_clk`` skew, flat                   0.366             0.218
+``core_clk`` skew, top's own registers    0.176
+``core_clk`` skew, slice alone            0.183
+``core_clk`` insertion in the top's view  3.459             1.485
+``core_clk`` insertion in the slice view  1.891             0.831
+========================================= ================= =================
+
+The two clocks remain asynchronous. Every path between them is bounded by
+the functional ``core_clk`` period, 6.666 ns, with the clock latencies left
+out, in both modes, and has no hold check. The constraints of the hand-off
+carry these bounds, and chip-level timing of the block's inside must keep
+them. A value written over the ring reaches the core's copy 93.3 to
+106.7 ns after the ring edge that takes word 3 (Specification, section
+12.6). The sign-off's crossing check passed on 221 crossings in the top and
+107 in the slice (run g06).
+
+13.5 Scan
+---------
+
+The five chains keep their ports, clocks and order through the slices
+(section 7). Each chain holds spare flip-flops of both levels, which hold 0
+after the first clock edge in functional mode and shift as any other
+flip-flop. The chains of run g06 are listed in the following table. The
+shift length is the top's share and four times the slice's.
+
+===== ========== ====================== ====================== =============
+Chain Clock      Top flip-flops         Slice flip-flops       Shift cycles
+                 (spares)               (spares)
+===== ========== ====================== ====================== =============
+0     core_clk   822 (8)                793 (4)                3,994
+1     core_clk   824 (6)                793 (4)                3,996
+2     core_clk   828 (8)                793 (4)                4,000
+3     core_clk   822 (8)                793 (2)                3,994
+4     ring_clk   264 (6)                154 (6)                880
+===== ========== ====================== ====================== =============
+
+In release 1.4 the chains took 3,399, 3,403, 3,406, 3,400 and 872 shift
+cycles. In run g06 the scan shift simulation shifted all five chains
+through from end to end on the final netlists. In the shift mode
+``core_clk`` runs at 40 ns, as before.
+
+13.6 Power and static drop
+--------------------------
+
+The workload power and the static drop of each level in run g06 are listed
+in the following table. The top's figure counts each slice with the
+41.24 mW of its own run.
+
+================== =============== ========== =============================== ========
+Level              Power (mW)      Goal (mW)  Static drop                     Share
+================== =============== ========== =============================== ========
+slice              41.24           42.3       0.11% (1.30 mV on ``VDD``)      2.0%
+top, four slices   195.48          194.4      0.55% (6.56 mV on ``VDD``)      1.0%
+================== =============== ========== =============================== ========
+
+The top misses its goal by 1.08 mW. Its own logic and FIFOs take 30.5 mW,
+where those of release 1.2 took 21.9 mW scaled to 150 MHz. Run g06 puts the
+difference on the top's new registers, most of them the MSE monitors'
+carry-save stages and split adds. The sign-off holds every pin shape at the
+supply, and each shape covers its whole strap, so these figures leave out
+the drop along the straps. The chip must feed every strap at both ends, as
+section 3 requires.
+
+13.7 Two-cycle FIFO read
+------------------------
+
+Each deskew FIFO is a RM_IHPSG13_2P_512x32_c2_bm_bist, whose read data
+come 6.56 ns after ``B_CLK`` at the slow corner, or 6.89 ns with the late
+derate, more than one period. The read is therefore a two-cycle path. Port
+B never reads in two cycles running, and the read register loads the data
+at the second edge after the read and at no other (Specification, section
+12.2). The bench asserts both rules on every FIFO in every run
+(Verification Plan, section 13.3). The constraints time the read paths over
+two cycles for setup, with hold at the launch edge. This is the block's only
+multicycle exception, and the constraints of the hand-off keep it with its
+reason (section 13.8).
+
+A user of the block must keep the following:
+
+1. The exception, in any timing of the block's inside, flat or with the
+   netlists and SDF. In flat timing at the slow corner on the hand-off
+   files of run g06, the 80 read register inputs pass by 4.469 ns with the
+   exception and miss by 2.197 ns without it. The Liberty views hold no
+   internal path and need nothing for it.
+2. The deskew range. The delay set in ``DESKEW<b>`` and the arrival skew
+   between the two branches of a carrier must together stay at or below
+   509 samples, one less than 512 words allow, since a word must not be
+   written while its read is in flight. A value above 509 written to
+   ``DESKEW<b>`` is written as 509.
+
+13.8 Hand-off
+-------------
+
+``make handoff`` writes release 2.0 by default, from a ``make signoff`` run,
+into the files of section 2.1 and the Liberty views of the top, which are
+listed in the following table. Release 2.0 has no change list and no mask
+list.
+
+=========================== ===== =============================== =============== =========== ==========================================
+File                        Level View                            Corner          Mode        Written by
+=========================== ===== =============================== =============== =========== ==========================================
+``diveq_top_<corner>.lib``  top   Liberty timing model            slow, typ, fast all         the router, one session a corner
+=========================== ===== =============================== =============== =========== ==========================================
+
+The top's models are written from its views' constraints
+(``constraints/diveq_top_2_0_views.sdc``), which read the top's
+constraints with the functional clocks, leave ``scan_en`` and
+``test_mode`` free and set no uncertainty, derate, driving cell or load,
+as the slice's do. Each session loads one corner, with the slice's model of
+the hand-off at that corner, and stops if its constraints hold a driving
+cell. The three models of each level are then compared, and the target
+stops unless every clock-to-output arc and insertion delay falls from the
+slow to the typical to the fast corner. A model written with several
+corners loaded fails there, since its fast arcs take slow delays. On the
+files of run g06 the comparison gave the following figures.
+
+====== ================ ==================================== ==========================
+Level  Entries          Example (slow, typ, fast)            Largest fast/slow ratio
+====== ================ ==================================== ==========================
+slice  188 arcs,        ``eq_valid`` from ``core_clk``,      0.43
+       8 insertions     2.337, 1.460 and 0.973 ns
+top    320 arcs,        ``sym0_valid`` from ``core_clk``,    0.42
+       8 insertions     4.270, 2.649 and 1.761 ns
+====== ================ ==================================== ==========================
+
+The constraints of each mode are written as in section 2.3. The writer
+drops comments, so the reason of the FIFO's multicycle exception is taken
+over from the project's constraints, and the target stops if a mode sets a
+multicycle path that the written file lost or that has no reason above it.
+
+The target hands off release 2.0 only from a clean commit. It stops before
+its first session, and again before the manifest, if the work tree holds
+a changed or untracked file, so the manifest names a commit that holds
+every source of the views.
+
+``make handoff`` refused a copy of the outputs of run g06 with the
+following line, since the top had failed its power goal.
+
+.. code-block:: text
+
+    handoff: the sign-off of diveq_top_2_0 ended FAIL, not PASS: failed goals (power_mw: 195.48 (at most 194.4))
+
+With the top's record left out for a test, the target wrote the 23 files
+of the set from the same outputs, and a manifest that names the slice's
+record only. The flat netlist, read as in section 2.4 with
+the RM_IHPSG13_2P_512x32_c2_bm_bist views, gave the worst slacks of the
+following table at the slow corner.
+
+====== ================ ===============
+Mode   Setup slack (ns) Hold slack (ns)
+====== ================ ===============
+func   +0.162           +0.184
+shift  +4.439           +0.184
+====== ================ ===============
+
+The functional setup figure is the path from the last flip-flop of chain 1
+in ``u_slice3`` through the feedthrough of ``u_slice2`` to ``scan_out[1]``. The top's
+sign-off, which reads the slice through its flow's views, gave that output
++0.449 ns.
+
+14. Open items
 ==============
 
 This section is kept to the current release, 1.4. The results of earlier
@@ -635,7 +909,7 @@ The following items are known and stay open in release 1.4.
 8. Runs t04 and t05 record that the top's DRC deck did not check metal
    density, and no later run record states that it does.
 9. The hand-off holds a LEF abstract of the top but no Liberty view of the
-   top (section 2.1).
+   top (section 2.1). Release 2.0 adds them (section 13.8).
 10. The parasitics of each level are one extraction with the kit's rule
     file, whose slow and fast copies scale the capacitance (section 2.2).
     The slice views that the top's layout reads were extracted by the

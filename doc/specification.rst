@@ -922,7 +922,7 @@ Register                                             Edge
 ==================================================== ============
 slicer decision register                             5
 MSE sample and own nearest point, branch 0 and 1     5 and 6
-MSE differences to the decision and the own point    6 and 7
+MSE difference to the decision or the own point     6 and 7
 MSE error                                            7 and 8
 MSE partial products of the square                   8 and 9
 MSE power, in carry-save form                        9 and 10
@@ -1076,6 +1076,15 @@ release, when the flag falls as after a write. The ring words and frame
 counters clear at once. Releases 1.0 to 1.4 behave in the same way, which
 sections 4.2 and 8.2 leave unstated.
 
+Since the power change of run g08, the core clocks its copy only in the
+first cycle after the synchronized flag falls, because the ring changes the
+configuration only while the flag is up. The copy equals that of a core
+that copies in every cycle with the flag low as long as ``core_clk`` runs
+during ring writes and three core periods are shorter than one ring period
+(20 ns against 40 ns). A ``core_clk`` that stops during a ring write, or a
+core period above 13.3 ns, can leave the copy at its value from before the
+write, so the integration notes give this as a requirement on the clocks.
+
 12.7 Verification hooks
 -----------------------
 
@@ -1136,3 +1145,23 @@ top      19,549       324,200      3,202.56 x 1,572.48,          3,243.84 x 1,56
 
 The whole design holds 85,745 synthesized cells (four slices and the top)
 and 20 SRAMs. The top's strip starts at 51.6% and the whole core at 41.5%.
+
+The top's RTL changed once after the freeze, for power, with run g06 as the
+reason (run g08, Design Review, section 10). The slice's RTL did not
+change. The sizes after that change are listed in the following table. The
+die-area goals stay those of the frozen RTL.
+
+======== ============ ============ ============================= =============================
+Level    Synthesized  Cell area    Outline at 52%                Die at 51%
+         cells        (um2)        (um, um2)                     (um, um2)
+======== ============ ============ ============================= =============================
+slice    16,549       289,578      1,568.64 x 544.32, 853,842    1,589.28 x 544.32, 865,077
+top      19,226       318,527      3,202.56 x 1,568.70,          3,243.84 x 1,564.92,
+                                   5,023,856                     5,076,310
+======== ============ ============ ============================= =============================
+
+The whole design then holds 85,422 synthesized cells. The top's strip is
+one row lower than before and starts at 51.6%, the whole core at 41.4%. The
+top's die at 51% is the frozen one less the row that the smaller netlist
+takes off the strip, by the strip rule of the floorplan (Floorplan,
+section 12.2).

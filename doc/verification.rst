@@ -1063,6 +1063,14 @@ which the following checks assert in every run.
   ``sign_pop``.
 * Bank SRAMs (G-2): in every slice, no SRAM has ``sram_read`` and
   ``sram_write`` in the same cycle.
+* Configuration copy (P-1): in every core cycle with ``config_busy_sync``
+  and ``config_pending`` low, ``config_core`` equals ``config_ring``. It
+  failed on a copy of the RTL that loads the copy one core cycle late, in
+  ``workload`` and ``ring_reset``, which the bench passes otherwise, and on
+  a core clock paused across a ring write.
+* Tap SRAM access (F14, ``access_check``): with three MACs, every fetch,
+  update and copy takes both SRAMs of a bank at the same word in the same
+  cycle, and a snapshot readback reads one SRAM alone.
 
 Each check prints ``CHECK PASS`` with its kind at the end of a run, and
 ``make bench-2_0`` fails a run that lacks any kind or prints an error. Each
@@ -1105,22 +1113,102 @@ CI                                 lock, design, bench, mutants and coverage of 
 13.6 Not run or not exact
 -------------------------
 
-* The model flags an overrun at a fill of 512 by its own count, where the
-  specification and the RTL flag at 511 counted in the top's cycle, which
-  the model cannot place exactly. Every run stays either within the delay
-  and skew bound or far past the FIFO, so no run tells the two apart.
 * Three timing figures of the bench were measured on release 1.x at 7.5 ns
   and not measured again: the race window of a snapshot tap request (2.5
   cycles), the offset of the clear race and the offsets of the test-mode
   reset pulses.
 * No two-MAC build, since release 2.0 has three MACs only.
-* The mutant survivors of the first full pass (run g06: four of the slice,
-  six of the top) are listed in its record; none has a new test yet. The
-  slice's new survivor 26, the gated held word without a reset, is not
-  seen at any port, since the ring reads 0 while the core is in reset.
+* The overrun check refers to the FIFO instances of the top, so it runs on
+  the RTL only and is not in the sign-off's files. After a delay change or
+  a slip it skips the samples whose pointer it cannot place (two each in
+  ``ring_reset``, ``slip`` and ``deskew_deep``).
+* The model's window of three cycles round a send comes from the runs
+  below, not from the specification.
+* The three new runs count for the sign-off's coverage and mutants, not for
+  its bench or gate-level checks, whose twelve runs are those of release
+  1.4. ``make bench-2_0-netlists`` runs them on both netlists.
 
-In the first full pass (run g06) ``make bench-2_0`` passed 19 of 19 and
-``make bench-2_0-netlists`` 10 of 10, and the sign-off's bench passed its
-twelve runs on the RTL and on the synthesized and final netlists of both
-levels, with lines 99.4% and 99.6% and branches 98.6% at the slice and the
-top by the design's own bench.
+13.7 Overrun boundary
+---------------------
+
+The model counts a sample at its stamp against the pointers of the symbols
+it has sent so far, and the top counts it two cycles later. Compared sample
+by sample in ``deskew``, ``slip`` and ``deskew_deep``, the two counts agree,
+or the model's is two words higher for a sample stamped up to three cycles
+before the model sends a symbol, since the top has then already advanced
+its pointer. The model therefore used to flag an overrun at the fill of the
+whole FIFO, 512. It now flags at 511, as the specification and the RTL do,
+and refuses a sample whose fill is 511 or 512 in that window, so its flag is
+exact wherever it gives one. In ``deskew_deep`` the top's highest fill is
+509 and the model's 510.
+
+The run ``overrun`` fills branches 0 and 2 to 510 words with their partners
+silent, so that no feeder starts, and then branch 0 alone to 511, once with
+all delays at 0 and once with R of branch 0 starting at 40. The overrun
+check of ``make bench-2_0`` judges the flags without the model. It counts W
+at each FIFO's write port and R from the first read of each pair, decodes
+the ring at the top's ports, and requires each overrun bit of a STATUS read
+to be set where a sample at a fill of 511 or more set it more than 2 us
+before, and clear where none can have. It passes every run. On a copy of the
+RTL with the threshold at 512, and with the model's compare of those bits
+taken out of the vectors, it failed at both reads after the 511th word, and
+a threshold of 510 failed it the other way.
+
+13.8 Survivors of the first full pass
+-------------------------------------
+
+The survivors of the sign-off's mutant check in run g06 are listed in the
+following table with the test that now kills them or the reason that none
+does. Each kill was shown on a mutated copy of the RTL, which fails the new
+test and passes without it, and again by the sign-off's mutant check.
+
+===== ==== ============================================ ============== ======================================
+Level No.  Mutant                                       Verdict        Test or reason
+===== ==== ============================================ ============== ======================================
+slice 7    ``A_MEN`` of ``u_bank0_a`` stuck at 1        caught         tap access check, every run
+slice 26   ``core_held`` never reset                    not caught     differs only when a reset is asserted
+                                                                       less than a core period before a ring
+                                                                       edge; no latency of "reads 0 in
+                                                                       reset" is specified
+slice 103  ``stream_valid`` stuck at 1                  not caught     no request can be pending by edge 10
+                                                                       at the specification's clocks
+slice 109  ``y_count != 0`` stuck at 1 in error_take    not caught     every decision comes 7 cycles after
+                                                                       this slice's output; proof undecided
+top   5    ``!full_scale[branch_p]`` stuck at 1         caught         ``mse_restart``
+top   18   4-QAM level of the own nearest point, Q of   caught         ``qam_fade``
+           branch 1 of carrier 0
+top   24   ``signs_agree`` of ``u_slice2`` never reset  not caught     reloaded at the edge where
+                                                                       ``round_active`` rises; proof
+                                                                       undecided
+top   95   ``tap_command`` of ``u_slice1`` never reset  not caught     a reset that spans a clock edge
+                                                                       clears it; a shorter pulse gives the
+                                                                       reset values
+top   101  ``readback_lane`` of ``u_slice2`` loaded in  not caught     differs only while ``TAP_STATUS``
+           every cycle                                                 ready is 0, where the data are
+                                                                       undefined
+top   104  ``req_part == p`` stuck at 1 in the enables  caught         ``qam_fade`` with the tap access check
+===== ==== ============================================ ============== ======================================
+
+The equivalence checker was run on mutants 24 and 109 on four units, from
+the whole slice down to the LMS with the filter's round control and the
+top's decision chain, and ended undecided each time (exit 2 after 444 to
+653 s; its bounded search found no difference for 109). No proof was tried
+for 103 and 95, which rest on the ratio of the clocks and on the SRAM
+contents. The six stay open as listed. Mutant 5 is killed in one of six
+reset phases of ``mse_restart`` only, so a change that moves the MSE's
+power stage would need more phases.
+
+13.9 Lockstep with the frozen RTL
+---------------------------------
+
+The power change of run g08 came after the freeze at 2c76893. ``make
+check-lockstep-2_0`` runs the RTL with the frozen RTL, taken from the
+repository by ``git show``, bound beside it under a prefix, over every 2.0
+bench run and four runs with scan pulses. It compares every output of the
+top on every edge of both clocks and the 61 changed registers at every core
+edge, in every mode. It fails on a missing commit, on a run that compared no
+edge and on any difference. ``make check-lockstep-2_0-mutant`` shows it
+failing on three mutants: a ring output register that loads words it does
+not accept, a read address gate without its load condition, seen only in
+scan mode, and a target gate without ``pointer_loaded``, which the bench and
+the port comparison pass and only the register comparison sees.

@@ -13,10 +13,11 @@ CI_FROZEN_CHECKS  = lock,design
 CI_STEP_SECONDS = 1800
 
 CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
-           ci-signoff-top-1_3 ci-signoff-current \
+           ci-signoff-top-1_3 ci-signoff-current ci-bench-2_0 \
            ci-eq_slice ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top ci-diveq_top \
            ci-slice-2_0 ci-equivalence-slice-2_0 ci-early-slice-2_0 ci-early-top-2_0 ci-top-2_0
 
+.PHONY: ci-bench-2_0
 .PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
         ci-signoff-slice-1_3 ci-signoff-top-1_3 ci-signoff-top-1_4 ci-signoff-current \
         ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top \
@@ -147,6 +148,18 @@ ci-signoff-current: recovery-source metal-source
 	        || { echo "CI: the sign-off of $$name did not pass"; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Bench and lockstep of release 2.0
+# ----------------------------------------------------------------------------
+
+# The 2.0 vectors as committed, every 2.0 run on the RTL with the bench's own
+# checks (the overrun and tap access checks among them), and the power
+# change in lockstep with the frozen RTL, with its mutants
+ci-bench-2_0:
+	$(MAKE) --no-print-directory cases-2_0-check
+	$(MAKE) --no-print-directory bench-2_0
+	$(MAKE) --no-print-directory check-lockstep-2_0 check-lockstep-2_0-mutant
 
 # ----------------------------------------------------------------------------
 # Placed slice against the RTL

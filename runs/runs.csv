@@ -68,3 +68,7 @@ g05-c17,2906577,diveq_top,final,0.236,0.000,0.094,3,0,,,"six rows free under the
 g05-d-F,2906577,diveq_top,final,0.226,0.000,0.069,9,0,,,"west pins spread, FIFO side keep-outs, corner squares; spare reach passes"
 g05-final,6b3413c,diveq_top,final,0.250,0.000,0.091,13,0,,19549,"first full pass layout on the final slice; 4 edges short of tracks at the slices' clock trim nets"
 g06,6b3413c,both,make -k signoff-2_0,0.251,0.000,0.080,13,0,,,"first full pass of release 2.0: eq_slice_2_0 SIGNOFF PASS (29), diveq_top_2_0 SIGNOFF FAIL on the power goal only (195.48 mW against 194.4; 29 passed); slice 41.24 mW; top setup +0.449 hold +0.091; flat +0.251/+0.080, insertion 3.322-3.687 ns, skew 0.366 ns; every own check passes; figures recorded"
+g07,50661e4,eq_slice,final,0.279,0.000,0.092,0,0,,16549,"slice flow with the sign-off's parasitics (F12): flow at most 0.018 ns optimistic near failing, setup margin 0.02 ns on the repair on global routes; 41.645 mW"
+g08,8b8eb42,diveq_top,final,0.439,0.000,0.086,6,0,,19226,"top power change after freeze (F10): clock gates on held registers, MSE difference chosen before its register; 192.87 mW (own logic 26.29, g06 30.50); levels and record failed for want of a slice report and new figures"
+g09,74c75eb,diveq_top,global route,0.185,0.000,0.088,6,0,,19226,"overflow attempts (F11): trim nets on the default rule (13 -> 2 on the g06 netlist), strap pairs at 690 and 917 um, Metal5 over the FIFOs and a 51% strip tried and not taken; 6 edges at the final layout, open"
+g10,74c75eb,both,make -k signoff-2_0,0.279,0.000,0.092,6,0,,,"development run of release 2.0 with --record: eq_slice_2_0 SIGNOFF PASS (29), diveq_top_2_0 SIGNOFF PASS (30); slice 41.645 mW, top 192.88 mW; top setup +0.439 hold +0.101 after the ECO stage (8 cells); flat +0.177/+0.100, insertion 3.157-3.613 ns, skew 0.456 ns; every own check passes; 31 min"

@@ -80,20 +80,20 @@ diveq_top_2_0,bench_switch_cycles_carrier0_forced,1308
 diveq_top_2_0,bench_switch_cycles_carrier1_fade,2515
 diveq_top_2_0,bench_switch_cycles_carrier1_forced,1071
 diveq_top_2_0,bench_switch_cycles_max,2515
-diveq_top_2_0,cell_area_um2,464327
-diveq_top_2_0,core_area_um2,4.86039e+06
-diveq_top_2_0,die_area_um2,5.03596e+06
-diveq_top_2_0,excepted_endpoints,8148
+diveq_top_2_0,cell_area_um2,458938
+diveq_top_2_0,core_area_um2,4.84842e+06
+diveq_top_2_0,die_area_um2,5.02386e+06
+diveq_top_2_0,excepted_endpoints,8034
 diveq_top_2_0,exceptions,15
-diveq_top_2_0,hold_slack_ns,0.090535
+diveq_top_2_0,hold_slack_ns,0.101477
 diveq_top_2_0,max_delays_ns,46.666
 diveq_top_2_0,multicycles,3
 diveq_top_2_0,period_ns,6.666
-diveq_top_2_0,power_mw,195.479
-diveq_top_2_0,setup_slack_ns,0.449297
-diveq_top_2_0,synth_cells,19549
-diveq_top_2_0,timed_endpoints,22048
-diveq_top_2_0,wire_length_um,1.5429e+06
+diveq_top_2_0,power_mw,192.875
+diveq_top_2_0,setup_slack_ns,0.438649
+diveq_top_2_0,synth_cells,19226
+diveq_top_2_0,timed_endpoints,21654
+diveq_top_2_0,wire_length_um,1.50916e+06
 diveq_top_switch_counts,bench_cycles,56989
 diveq_top_switch_counts,bench_kbaud_min,22222
 diveq_top_switch_counts,bench_switch_cycles_carrier0_forced,1300
@@ -173,16 +173,16 @@ eq_slice_2_0,bench_switch_cycles_carrier0_forced,1308
 eq_slice_2_0,bench_switch_cycles_carrier1_fade,2515
 eq_slice_2_0,bench_switch_cycles_carrier1_forced,1071
 eq_slice_2_0,bench_switch_cycles_max,2515
-eq_slice_2_0,cell_area_um2,381949
+eq_slice_2_0,cell_area_um2,386291
 eq_slice_2_0,core_area_um2,825044
 eq_slice_2_0,die_area_um2,853842
 eq_slice_2_0,excepted_endpoints,988
 eq_slice_2_0,exceptions,8
-eq_slice_2_0,hold_slack_ns,0.079597
+eq_slice_2_0,hold_slack_ns,0.091523
 eq_slice_2_0,max_delays_ns,8.666
 eq_slice_2_0,period_ns,6.666
-eq_slice_2_0,power_mw,41.2443
-eq_slice_2_0,setup_slack_ns,0.251196
+eq_slice_2_0,power_mw,41.6453
+eq_slice_2_0,setup_slack_ns,0.279408
 eq_slice_2_0,synth_cells,16549
 eq_slice_2_0,timed_endpoints,20570
-eq_slice_2_0,wire_length_um,1.13536e+06
+eq_slice_2_0,wire_length_um,1.16951e+06
