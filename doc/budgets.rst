@@ -256,6 +256,8 @@ crossing bound between the clocks is the functional period, 6.666 ns, in
 every mode.
 
 The workload power goals are 42.3 mW for the slice and 194.4 mW for the
-top, the goals of release 1.2 at the same energy per symbol. The static
-drop shares stay 2.0% in a slice and 1.0% in the top. The sizes of the 2.0
+top, the goals of release 1.2 at the same energy per symbol. The slice
+takes 41.65 mW and the top 192.88 mW (run g10), after the power change of
+run g08. The static drop shares stay 2.0% in a slice and 1.0% in the top,
+of which the slice uses 0.13% and the top 0.51%. The sizes of the 2.0
 outlines are in the Top-Level Floorplan, section 12.

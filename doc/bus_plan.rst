@@ -443,4 +443,7 @@ are those of section 3.1 with two more for the read: the two reads of a
 symbol are two edges apart, and each read takes two edges to the read
 register. The slice sees ``smp_valid`` 9 cycles after ``u_west<b>`` takes
 the sample, where release 1.4 took 7. The counts of every slice measured by
-the latency check on the netlists of the first full pass are in run g06.
+the latency check on the final netlists are 9 cycles from ``u_west<b>`` to
+``smp_valid``, 1 from ``eq_valid`` to the combiner and a loop of 7, equal
+for all four slices (development run g10, compared by the closing run
+m09).

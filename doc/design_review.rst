@@ -454,7 +454,7 @@ V2-5  Counts of section 7.6 and of the interface's      medium   Restated for re
 V2-6  The pipeline terms of FORCE_TIMEOUT and of the    low      Both are derived from the latency table           Specification, sections 12.5; model
       switch time were not derived from the tables,              (FORCE_TIMEOUT 49,614); the fade bound counts the parameters
       and the fade bound left out the deskew delay               deskew delay (26,733 cycles at most)
-V2-7  A ring reset could change the held              medium   No change to the RTL: since release 1.0 the        Specification, section 12.6; run
+V2-7  A ring reset could change the held                medium   No change to the RTL: since release 1.0 the       Specification, section 12.6; run
       configuration while the core still copies it               configuration clears at the second ring edge      ring_reset
                                                                  after the reset, after the busy flag rose. The
                                                                  specification now says so

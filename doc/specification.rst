@@ -922,7 +922,7 @@ Register                                             Edge
 ==================================================== ============
 slicer decision register                             5
 MSE sample and own nearest point, branch 0 and 1     5 and 6
-MSE difference to the decision or the own point     6 and 7
+MSE difference to the decision or the own point      6 and 7
 MSE error                                            7 and 8
 MSE partial products of the square                   8 and 9
 MSE power, in carry-save form                        9 and 10
@@ -1091,23 +1091,23 @@ write, so the integration notes give this as a requirement on the clocks.
 The bench's assertions observe the following signals of the RTL. Each is an
 ordinary signal of the design and carries no logic of its own.
 
-=============================================== ====================================================
-Signal                                          Meaning
-=============================================== ====================================================
-``sram_2p_512x32`` ports ``read_enable``,       port B and port A requests of each deskew FIFO
+================================================== ====================================================
+Signal                                             Meaning
+================================================== ====================================================
+``sram_2p_512x32`` ports ``read_enable``,          port B and port A requests of each deskew FIFO
 ``read_addr``, ``write_enable``, ``write_addr``
-``top_fifo_read.read_load``                     high in the cycles whose closing edge loads the
-                                                read register
-``u_switch_ctrl.evaluate[c]``                   the closing edge registers carrier c's evaluation
-                                                of its next symbol in the state register
-``u_switch_ctrl.arrive[c]``                     high in the cycle after the edge at which the
-                                                combiner samples carrier c's state for its next
-                                                symbol
-``u_lms.sign_pop``, ``u_lms.sign_count``        a sign is taken, and the entries of the sign queue
-``u_taps.sram_read[m]``, ``u_taps.sram_write[m]`` read and write requests of bank SRAM m (0
-                                                ``u_bank0_a``, 1 ``u_bank0_b``, 2 ``u_bank1_a``, 3
-                                                ``u_bank1_b``)
-=============================================== ====================================================
+``top_fifo_read.read_load``                        high in the cycles whose closing edge loads the
+                                                   read register
+``u_switch_ctrl.evaluate[c]``                      the closing edge registers carrier c's evaluation
+                                                   of its next symbol in the state register
+``u_switch_ctrl.arrive[c]``                        high in the cycle after the edge at which the
+                                                   combiner samples carrier c's state for its next
+                                                   symbol
+``u_lms.sign_pop``, ``u_lms.sign_count``           a sign is taken, and the entries of the sign queue
+``u_taps.sram_read[m]``, ``u_taps.sram_write[m]``  read and write requests of bank SRAM m (0
+                                                   ``u_bank0_a``, 1 ``u_bank0_b``, 2 ``u_bank1_a``, 3
+                                                   ``u_bank1_b``)
+================================================== ====================================================
 
 The top's parameter DECISION_PAD (default 0) adds register stages on the
 decision bus between the slicer and the slices. At 0 it adds no cell. A

@@ -2,9 +2,9 @@
 .. g09_top_overflow_2_0.rst : global-route overflow of the 2.0 top (F11)
 .. ==========================================================================
 
-=====================================================
+=========================================================
 g09: Global-Route Overflow of the Release 2.0 Top (F11)
-=====================================================
+=========================================================
 
 1. Finding
 ==========
