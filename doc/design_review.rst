@@ -470,69 +470,71 @@ The first full pass of release 2.0 (run g06) was reviewed against its
 targets, and its findings are F10 to F16. The power change that F10 led to
 was then reviewed by a reader who had not written it, against the
 specification and the frozen RTL, with a directed bench that ran both RTL
-versions side by side, and its findings are P-1 to P-11. The following
-table keeps both sets.
+versions side by side. Its findings are W2-1 to W2-11, under a prefix of
+their own, since P-1 and the following name findings of section 3. The
+following table keeps both sets.
 
-========== ================================================= ======== ================================================= ==========================================
-ID         Failing case                                      Severity Fix                                               Covered by
-========== ================================================= ======== ================================================= ==========================================
-F10        The top reads 195.48 mW against 194.4 mW (run     high     Breakdown by unit and class first; clock gates on Runs g08 and g10 (192.9 mW); lockstep
-           g06); its own logic takes 30.5 mW, mostly                  the held registers of the bridge, combiner,       check against 2c76893 with the changed
-           registers clocked in every cycle that hold                 switch controller and feeder, and the MSE         registers compared, three mutants;
-                                                                      difference chosen before its register, every      bench-2_0, bench-2_0-netlists, sign-off
-                                                                      output equal on every edge; the MSE carry-save    equiv, mutants and coverage
-                                                                      pairs kept, since completed sums missed timing
-                                                                      before repair; reviewed (P-1 to P-11); freeze
-                                                                      table updated
-F11        The top's global route ends with edges over       medium   Clock trim nets on the default rule (the four     Run g09; README open items
-           capacity, four of them short of tracks (run g06)           short edges); strap pairs left out at x = 690 and
-                                                                      917 um, Metal5 opened over the FIFOs and a strip
-                                                                      at 51% tried and not taken; open with its best
-                                                                      figure (2 edges) and cause (FIFO 2's west corner)
-F12        The slice's flow reads 0.08 to 0.14 ns more setup medium   The 2.0 slice flow takes the technology's via     Run g07; sign-off of run g10
-           slack than the sign-off, so its repair can stop            resistances, the sign-off's capacitance factors
-           short                                                      by corner and extraction with coupling; the gap
-                                                                      measured again (at most 0.018 ns optimistic) sets
-                                                                      a setup margin of 0.02 ns on the repair on global
-                                                                      routes
-F13        The model flags an overrun at a fill of 512, the  medium   Run overrun takes one branch to 510 and then 511  bench-2_0 (overrun check on every run);
-           RTL and the specification at 511, and no run               with the partners silent, twice; an overrun check fails on an RTL threshold of 512;
-           tells them apart                                           judges each STATUS read by the specification's    Verification Plan, section 13.7
-                                                                      rule without the model; the model now flags at
-                                                                      511 and refuses samples at 511 or 512 in its
-                                                                      estimate window
-F14        Ten mutant survivors of run g06 have no test      medium   Tap SRAM access check and runs qam_fade and       Sign-off mutant checks of run g10;
-                                                                      mse_restart kill slice 7 and top 5, 18 and 104;   Verification Plan, section 13.8
-                                                                      slice 26, 103, 109 and top 24, 95, 101 change no
-                                                                      port in any run of the specification's clocks,
-                                                                      and the proofs ended undecided, so they stay
-                                                                      listed with their arguments
-F15        The spare plan's flip-flop count follows the      medium   The 2.0 plans give a floor of 6 under the count   spare-report-2_0 on the routed levels;
-           netlist and stopped placement once at each level           that the ungated tree's reach gives; placement    below-floor fault; the stop shown on a
-                                                                      stops only below it, naming every island with its floor of 16
-                                                                      sink count; the spare report judges the floor;
-                                                                      1.x plans keep their totals
-F16        The README gave the slice's mutant score as       low      Corrected; every 2.0 figure of the README and the Closing run m09
-           96.7%, where run g06 reads 93.3%                           specification read against its run before the
-                                                                      release
-P-1        The configuration copy is clocked only after the  low      The design is kept; the clock requirement is      Bench assertion config (copy equals ring
-           busy flag falls; with core_clk stopped during a            stated in section 12.6 of the specification and   configuration with both flags low), seen
-           ring write, or slower than 20 ns, it keeps the             in the integration notes                          failing on a copy loaded a cycle late and
-           old value, where the frozen RTL recovers                                                                     on a paused core clock
-P-2 to P-7 Bridge counters, combiner state, totals and sum,  none     None; each enable is the union of its registers'  Lockstep check with the register
-           switch state, feeder target and read address, MSE          load conditions or is proved by induction         comparison
-           difference: no failing case found
-P-8        Specification 8.2 and two RTL comments still      low      Section 12.6 and the comments corrected           Review of the text
-           describe the copy in every cycle, and the comment
-           gave two core cycles for the flag where 12.6
-           gives three
-P-9        Port comparison alone is weak for these           medium   The lockstep check compares the 61 changed        check-lockstep-2_0 and its target mutant
-           registers: a copy a cycle late changed ports in 1          registers with the frozen ones at every core edge
-           of 24 runs
-P-10       Style: a long line, a label above the wrong       low      Corrected before the change landed                Review of the text
-           block, stale comments in the feeder and the
-           bridge
-P-11       Timing of the new gate enables, the crossing of   low      Run on the layout                                 Sign-off of runs g08 and g10; own checks
-           config_pending, chain lengths, spare reach and                                                               of run g10
-           power not yet run on the new netlist
-========== ================================================= ======== ================================================= ==========================================
+============ ================================================= ======== ================================================= ==========================================
+ID           Failing case                                      Severity Fix                                               Covered by
+============ ================================================= ======== ================================================= ==========================================
+F10          The top reads 195.48 mW against 194.4 mW (run     high     Breakdown by unit and class first; clock gates on Runs g08 and g10 (192.9 mW); lockstep
+             g06); its own logic takes 30.5 mW, mostly                  the held registers of the bridge, combiner,       check against 2c76893 with the changed
+             registers clocked in every cycle that hold                 switch controller and feeder, and the MSE         registers compared, three mutants;
+                                                                        difference chosen before its register, every      bench-2_0, bench-2_0-netlists, sign-off
+                                                                        output equal on every edge; the MSE carry-save    equiv, mutants and coverage
+                                                                        pairs kept, since completed sums missed timing
+                                                                        before repair; reviewed (W2-1 to W2-11); freeze
+                                                                        table updated
+F11          The top's global route ends with edges over       medium   Clock trim nets on the default rule (the four     Run g09; README open items
+             capacity, four of them short of tracks (run g06)           short edges); strap pairs left out at x = 690 and
+                                                                        917 um, Metal5 opened over the FIFOs and a strip
+                                                                        at 51% tried and not taken; open with its best
+                                                                        figure (2 edges) and cause (FIFO 2's west corner)
+F12          The slice's flow reads 0.08 to 0.14 ns more setup medium   The 2.0 slice flow takes the technology's via     Run g07; sign-off of run g10
+             slack than the sign-off, so its repair can stop            resistances, the sign-off's capacitance factors
+             short                                                      by corner and extraction with coupling; the gap
+                                                                        measured again (at most 0.018 ns optimistic) sets
+                                                                        a setup margin of 0.02 ns on the repair on global
+                                                                        routes
+F13          The model flags an overrun at a fill of 512, the  medium   Run overrun takes one branch to 510 and then 511  bench-2_0 (overrun check on every run);
+             RTL and the specification at 511, and no run               with the partners silent, twice; an overrun check fails on an RTL threshold of 512;
+             tells them apart                                           judges each STATUS read by the specification's    Verification Plan, section 13.7
+                                                                        rule without the model; the model now flags at
+                                                                        511 and refuses samples at 511 or 512 in its
+                                                                        estimate window
+F14          Ten mutant survivors of run g06 have no test      medium   Tap SRAM access check and runs qam_fade and       Sign-off mutant checks of run g10;
+                                                                        mse_restart kill slice 7 and top 5, 18 and 104;   Verification Plan, section 13.8
+                                                                        slice 26, 103, 109 and top 24, 95, 101 change no
+                                                                        port in any run of the specification's clocks,
+                                                                        and the proofs ended undecided, so they stay
+                                                                        listed with their arguments
+F15          The spare plan's flip-flop count follows the      medium   The 2.0 plans give a floor of 6 under the count   spare-report-2_0 on the routed levels;
+             netlist and stopped placement once at each level           that the ungated tree's reach gives; placement    below-floor fault; the stop shown on a
+                                                                        stops only below it, naming every island with its floor of 16
+                                                                        sink count; the spare report judges the floor;
+                                                                        1.x plans keep their totals
+F16          The README gave the slice's mutant score as       low      Corrected; every 2.0 figure of the README and the Closing run m09
+             96.7%, where run g06 reads 93.3%                           specification read against its run before the
+                                                                        release
+W2-1         The configuration copy is clocked only after the  low      The design is kept; the clock requirement is      Bench assertion config (copy equals ring
+             busy flag falls; with core_clk stopped during a            stated in section 12.6 of the specification and   configuration with both flags low), seen
+             ring write, or with a core period above 13.3 ns            in the integration notes. In shift mode scan_en   failing on a copy loaded a cycle late and
+             (seen at 20.5 ns), it keeps the old value, where           holds the gate open, so the copy loads as before  on a paused core clock
+             the frozen RTL recovers
+W2-2 to W2-7 Bridge counters, combiner state, totals and sum,  none     None; each enable is the union of its registers'  Lockstep check with the register
+             switch state, feeder target and read address, MSE          load conditions or is proved by induction         comparison
+             difference: no failing case found
+W2-8         Specification 8.2 and two RTL comments still      low      Section 12.6 and the comments corrected           Review of the text
+             describe the copy in every cycle, and the comment
+             gave two core cycles for the flag where 12.6
+             gives three
+W2-9         Port comparison alone is weak for these           medium   The lockstep check compares the 61 changed        check-lockstep-2_0 and its target mutant
+             registers: a copy a cycle late changed ports in 1          registers with the frozen ones at every core edge
+             of 24 runs
+W2-10        Style: a long line, a label above the wrong       low      Corrected before the change landed                Review of the text
+             block, stale comments in the feeder and the
+             bridge
+W2-11        Timing of the new gate enables, the crossing of   low      Run on the layout                                 Sign-off of runs g08 and g10; own checks
+             config_pending, chain lengths, spare reach and                                                               of run g10
+             power not yet run on the new netlist
+============ ================================================= ======== ================================================= ==========================================

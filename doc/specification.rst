@@ -1084,6 +1084,8 @@ during ring writes and three core periods are shorter than one ring period
 (20 ns against 40 ns). A ``core_clk`` that stops during a ring write, or a
 core period above 13.3 ns, can leave the copy at its value from before the
 write, so the integration notes give this as a requirement on the clocks.
+In the shift mode ``scan_en`` holds the copy's clock gate open, so the copy
+loads in every cycle with the flag low, as before.
 
 12.7 Verification hooks
 -----------------------

@@ -1063,7 +1063,7 @@ which the following checks assert in every run.
   ``sign_pop``.
 * Bank SRAMs (G-2): in every slice, no SRAM has ``sram_read`` and
   ``sram_write`` in the same cycle.
-* Configuration copy (P-1): in every core cycle with ``config_busy_sync``
+* Configuration copy (W2-1): in every core cycle with ``config_busy_sync``
   and ``config_pending`` low, ``config_core`` equals ``config_ring``. It
   failed on a copy of the RTL that loads the copy one core cycle late, in
   ``workload`` and ``ring_reset``, which the bench passes otherwise, and on

@@ -78,9 +78,9 @@ The synthesized top has 19,226 cells and 318,527 um2 (frozen: 19,549 and
 * A reader who had not written the change reviewed it against the
   specification, with a directed bench that ran both RTL versions through
   back-to-back writes, resets inside writes and ring resets at 13 ring
-  phases. Its findings are P-1 to P-11 in section 10 of the design review.
-  P-1 is the clock requirement above, now in the specification and the
-  integration notes; P-9 led to the register comparison of the lockstep
+  phases. Its findings are W2-1 to W2-11 in section 10 of the design review.
+  W2-1 is the clock requirement above, now in the specification and the
+  integration notes; W2-9 led to the register comparison of the lockstep
   check.
 
 5. Result

@@ -78,7 +78,7 @@ loop bound and branch latencies    west to ``smp_valid`` 9, ``eq_valid`` to comb
 utilization at the start           slice 52.0%, top strip 51.6% (whole core 41.4%)
 flat timing on the sign-off's      func slow: setup +0.177, hold +0.200 ns; func fast: hold
 parasitics                         +0.100 ns; insertion 3.157 to 3.613 ns, skew 0.456 ns
-                                   (slow), ring_clk 1.328 to 1.479 ns; shift passes
+                                   (slow), 1.328 to 1.479 ns (fast); shift passes
 scan shift through every chain     chains of 3,977, 3,979, 3,983, 3,974 and 880 flip-flops
 bench-2_0 (RTL)                    22 of 22 with every assertion, 25,003 kbaud
 bench-2_0-netlists                 16 of 16 on the synthesized and final netlists
