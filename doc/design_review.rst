@@ -504,10 +504,12 @@ F13          The model flags an overrun at a fill of 512, the  medium   Run over
                                                                         estimate window
 F14          Ten mutant survivors of run g06 have no test      medium   Tap SRAM access check and runs qam_fade and       Sign-off mutant checks of run g10;
                                                                         mse_restart kill slice 7 and top 5, 18 and 104;   Verification Plan, section 13.8
-                                                                        slice 26, 103, 109 and top 24, 95, 101 change no
-                                                                        port in any run of the specification's clocks,
-                                                                        and the proofs ended undecided, so they stay
-                                                                        listed with their arguments
+                                                                        top 24 proved equivalent on slice_lms under the
+                                                                        step bound by open tools after the equivalence
+                                                                        checker ended undecided; slice 26, 103, 109 and
+                                                                        top 95, 101 change no port in any run at the
+                                                                        specification's clocks and stay listed with their
+                                                                        arguments (109 with a proved lemma)
 F15          The spare plan's flip-flop count follows the      medium   The 2.0 plans give a floor of 6 under the count   spare-report-2_0 on the routed levels;
              netlist and stopped placement once at each level           that the ungated tree's reach gives; placement    below-floor fault; the stop shown on a
                                                                         stops only below it, naming every island with its floor of 16

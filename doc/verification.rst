@@ -1173,13 +1173,13 @@ slice 26   ``core_held`` never reset                    not caught     differs o
 slice 103  ``stream_valid`` stuck at 1                  not caught     no request can be pending by edge 10
                                                                        at the specification's clocks
 slice 109  ``y_count != 0`` stuck at 1 in error_take    not caught     every decision comes 7 cycles after
-                                                                       this slice's output; proof undecided
+                                                                       this slice's output; the lemma is
+                                                                       proved, the miter undecided
 top   5    ``!full_scale[branch_p]`` stuck at 1         caught         ``mse_restart``
 top   18   4-QAM level of the own nearest point, Q of   caught         ``qam_fade``
            branch 1 of carrier 0
-top   24   ``signs_agree`` of ``u_slice2`` never reset  not caught     reloaded at the edge where
-                                                                       ``round_active`` rises; proof
-                                                                       undecided
+top   24   ``signs_agree`` of ``u_slice2`` never reset  equivalent     proved on ``slice_lms`` under the
+                                                                       step bound (see below)
 top   95   ``tap_command`` of ``u_slice1`` never reset  not caught     a reset that spans a clock edge
                                                                        clears it; a shorter pulse gives the
                                                                        reset values
@@ -1192,9 +1192,31 @@ top   104  ``req_part == p`` stuck at 1 in the enables  caught         ``qam_fad
 The equivalence checker was run on mutants 24 and 109 on four units, from
 the whole slice down to the LMS with the filter's round control and the
 top's decision chain, and ended undecided each time (exit 2 after 444 to
-653 s; its bounded search found no difference for 109). No proof was tried
-for 103 and 95, which rest on the ratio of the clocks and on the SRAM
-contents. The six stay open as listed. Mutant 5 is killed in one of six
+653 s; its bounded search found no difference for 109). Open tools then
+stood in for it, in a scratch folder whose scripts are not committed. A
+miter of ``slice_lms`` and its mutant, with the release parameters,
+``scan_en`` at 0, the clock gates modelled as the kit's latch and moved onto
+the clock as enables, and a generator that bounds the inputs by the
+specification (sections 5.1 and 12.3), compared ``update_start``,
+``swap_request``, ``update_taps`` and ``epochs`` in every cycle after one
+reset:
+
+* Mutant 24, with the step counter running 0 to 5 and ``round_active``
+  loading only at the edge that closes step 5: ABC's ``dprove`` on the
+  miter's AIGER found the networks equivalent in 137 s, after SymbiYosys's
+  ``pdr`` had not decided. A later reset is not covered.
+* Mutant 109, with ``output_load`` at least 6 cycles apart and
+  ``dec_valid`` only 6 cycles after one: the miter stayed undecided at
+  900 s in ``pdr`` and ``dprove``. The lemma that ``y_count`` is not 0
+  whenever ``dec_valid_q`` is high was proved on the original (``pdr``,
+  1 s), so the mutated term is 1 in every reachable state; the step from
+  the lemma to equivalence is an argument, not a tool's result.
+
+The same miters found a difference for ``signs_agree`` stuck at 1 (step 20
+to 22) and for both mutants without their bounds, so they are seen to
+catch one. No proof was tried for 103 and 95, which rest on the ratio of
+the clocks and on the SRAM contents. Five survivors stay open as listed,
+and 24 is equivalent under its bound. Mutant 5 is killed in one of six
 reset phases of ``mse_restart`` only, so a change that moves the MSE's
 power stage would need more phases.
 
