@@ -606,25 +606,26 @@ the modes and the ring registers are those of release 1.4, except that
 and 12.4). Both levels are built from the sources of release 2.0, so every
 view is new.
 
-Release 2.0 is not signed off yet. The figures of this section are those of
-the first full pass, run g06, in which the slice passed its sign-off and
-the top failed only its power goal, or of the hand-off's views written from
-its outputs. They are marked with the run and will be replaced by those of
-the closing run. What differs for the integrator is listed in the following
-table.
+Release 2.0 is signed off. Its closing run, m09, signs off commit 2fbdccc
+in a clean clone and compares the figures of both 2.0 levels with those of
+the development run g10 within the record's tolerance. The figures of this
+section are those of run g10, or of the hand-off written from its outputs,
+and each table names its run. What differs for the integrator is listed in
+the following table.
 
 =============================== ==========================================================
 Item                            Release 2.0 against release 1.4
 =============================== ==========================================================
 ``core_clk``, functional        6.666 ns (7.5 ns)
 ports, pin edges and layers     unchanged, 184 signal pins
-top outline                     3,202.56 x 1,572.48 um (3,059.52 x 1,455.30 um), since
-                                the 512x32 FIFOs are taller (run g06)
+top outline                     3,202.56 x 1,568.70 um (3,059.52 x 1,455.30 um), since
+                                the 512x32 FIFOs are taller (run g10)
 port budgets                    unchanged in nanoseconds, except the ``core_clk`` scan
                                 ports, which keep half the period (section 13.3)
 crossings                       bounded by 6.666 ns (section 13.4)
+ring writes                     ``core_clk`` must keep running (section 13.7)
 FIFO read                       two cycles, with one multicycle exception (section 13.7)
-scan chains                     longer, 3,994 to 4,000 and 880 shift cycles (section
+scan chains                     longer, 3,974 to 3,983 and 880 shift cycles (section
                                 13.5)
 timing views                    Liberty views of the top as well (section 13.8)
 =============================== ==========================================================
@@ -633,27 +634,28 @@ timing views                    Liberty views of the top as well (section 13.8)
 ---------
 
 The pins keep the plan of section 1 by interface, edge and layer, on the
-larger die. Their ranges in the LEF abstract of run g06 are listed in the
-following table, as the centres of the pin shapes.
+larger die. Their ranges in the top's LEF abstract, as the hand-off wrote
+it from the outputs of run g10, are listed in the following table, as the
+centres of the pin shapes.
 
 =============== ================================= ===========================================
-Edge            Range                             Ports
+Edge            Range (run g10)                   Ports
 =============== ================================= ===========================================
 west            y = 28.14 um                      ``core_clk``
-west            y = 263.76 to 404.88 um           ``core_rst_n``, ``smp0_data`` to
+west            y = 261.66 to 402.78 um           ``core_rst_n``, ``smp0_data`` to
                                                   ``smp3_data``, ``smp0_valid`` to
                                                   ``smp3_valid``
-east            y = 272.58 to 344.82 um           ``sym0_data``, ``sym1_data``,
+east            y = 256.62 to 350.70 um           ``sym0_data``, ``sym1_data``,
                                                   ``sym0_valid``, ``sym1_valid``
 north           x = 1,588.32 to 1,615.20 um       ``ring_clk``, ``ring_rst_n``,
                                                   ``ring_in_*``, ``ring_out_*``
-south           x = 1,547.04 to 1,613.28 um       ``scan_en``, ``test_mode``, ``scan_in``,
+south           x = 1,552.80 to 1,606.56 um       ``scan_en``, ``test_mode``, ``scan_in``,
                                                   ``scan_out``
 =============== ================================= ===========================================
 
 The supplies keep the scheme of section 3 with 25 TopMetal2 straps a rail,
-6.0 um wide at a pitch of 63.11 um, ``VDD`` centred from 27.75 to
-1,542.39 um and ``VSS`` from 36.75 to 1,551.39 um. Each pin shape covers its
+6.0 um wide at a pitch of 63.11 um, ``VDD`` centred from 23.97 to
+1,538.61 um and ``VSS`` from 32.97 to 1,547.61 um. Each pin shape covers its
 strap over the whole die width.
 
 13.3 Port timing
@@ -677,17 +679,17 @@ every port                           own clock  shift    20.0          20.0
 ==================================== ========== ======== ============= ==============
 
 The drivers and the load are those of section 5. The mean clock arrivals
-of the top's sign-off in run g06 are listed in the following table.
+of the top's sign-off in run g10 are listed in the following table.
 
 ========== ============= ============= =============
 Clock      Slow (ns)     Typ (ns)      Fast (ns)
 ========== ============= ============= =============
-core_clk   3.254         2.026         1.341
-ring_clk   1.051         0.659         0.443
+core_clk   3.253         2.027         1.343
+ring_clk   1.089         0.679         0.452
 ========== ============= ============= =============
 
-The registers that face the ports lie within 0.083 ns of the mean for
-``core_clk`` and within 0.020 ns for ``ring_clk`` (port skew at the slow
+The registers that face the ports lie within 0.089 ns of the mean for
+``core_clk`` and within 0.028 ns for ``ring_clk`` (port skew at the slow
 corner). At the slow corner, for example, a sample must be at the west
 pins within 6.25 ns of the ``core_clk`` edge at the clock pin and must hold
 until 3.25 ns after it. A soft symbol is at the east pins within 6.52 ns of
@@ -696,20 +698,21 @@ the edge that launched it and holds until 3.25 ns after the next edge.
 13.4 Clocks and crossings
 -------------------------
 
-The clock figures of run g06 are listed in the following table. The flat
+The clock figures of run g10 are listed in the following table. The flat
 figures come from the own flat timing check on the sign-off's parasitics,
 the skews of each level alone from its sign-off, and the insertion delays
-of the views from the timing models of section 13.8 at zero input slew.
+of the views from the timing models of section 13.8 at zero input slew,
+taking the later of the two edges.
 
 ========================================= ================= =================
-Figure (run g06)                          Slow (ns)         Fast (ns)
+Figure (run g10)                          Slow (ns)         Fast (ns)
 ========================================= ================= =================
-``core_clk`` insertion, flat              3.322 to 3.687
-``core_clk`` skew, flat                   0.366             0.218
+``core_clk`` insertion, flat              3.157 to 3.613    1.328 to 1.479
+``core_clk`` skew, flat                   0.456             0.151
 ``core_clk`` skew, top's own registers    0.176
-``core_clk`` skew, slice alone            0.183
-``core_clk`` insertion in the top's view  3.459             1.485
-``core_clk`` insertion in the slice view  1.891             0.831
+``core_clk`` skew, slice alone            0.233
+``core_clk`` insertion in the top's view  3.388             1.404
+``core_clk`` insertion in the slice view  1.967             0.798
 ========================================= ================= =================
 
 The two clocks remain asynchronous. Every path between them is bounded by
@@ -718,8 +721,9 @@ out, in both modes, and has no hold check. The constraints of the hand-off
 carry these bounds, and chip-level timing of the block's inside must keep
 them. A value written over the ring reaches the core's copy 93.3 to
 106.7 ns after the ring edge that takes word 3 (Specification, section
-12.6). The sign-off's crossing check passed on 221 crossings in the top and
-107 in the slice (run g06).
+12.6), provided the clocks meet item 3 of section 13.7. The sign-off's
+crossing check passed on 221 crossings in the top and 107 in the slice (run
+g10).
 
 13.5 Scan
 ---------
@@ -727,43 +731,43 @@ them. A value written over the ring reaches the core's copy 93.3 to
 The five chains keep their ports, clocks and order through the slices
 (section 7). Each chain holds spare flip-flops of both levels, which hold 0
 after the first clock edge in functional mode and shift as any other
-flip-flop. The chains of run g06 are listed in the following table. The
+flip-flop. The chains of run g10 are listed in the following table. The
 shift length is the top's share and four times the slice's.
 
 ===== ========== ====================== ====================== =============
 Chain Clock      Top flip-flops         Slice flip-flops       Shift cycles
                  (spares)               (spares)
 ===== ========== ====================== ====================== =============
-0     core_clk   822 (8)                793 (4)                3,994
-1     core_clk   824 (6)                793 (4)                3,996
-2     core_clk   828 (8)                793 (4)                4,000
-3     core_clk   822 (8)                793 (2)                3,994
+0     core_clk   805 (8)                793 (4)                3,977
+1     core_clk   807 (6)                793 (4)                3,979
+2     core_clk   811 (8)                793 (4)                3,983
+3     core_clk   802 (6)                793 (2)                3,974
 4     ring_clk   264 (6)                154 (6)                880
 ===== ========== ====================== ====================== =============
 
 In release 1.4 the chains took 3,399, 3,403, 3,406, 3,400 and 872 shift
-cycles. In run g06 the scan shift simulation shifted all five chains
+cycles. In run g10 the scan shift simulation shifted all five chains
 through from end to end on the final netlists. In the shift mode
 ``core_clk`` runs at 40 ns, as before.
 
 13.6 Power and static drop
 --------------------------
 
-The workload power and the static drop of each level in run g06 are listed
+The workload power and the static drop of each level in run g10 are listed
 in the following table. The top's figure counts each slice with the
-41.24 mW of its own run.
+41.65 mW of its own run.
 
 ================== =============== ========== =============================== ========
 Level              Power (mW)      Goal (mW)  Static drop                     Share
 ================== =============== ========== =============================== ========
-slice              41.24           42.3       0.11% (1.30 mV on ``VDD``)      2.0%
-top, four slices   195.48          194.4      0.55% (6.56 mV on ``VDD``)      1.0%
+slice              41.65           42.3       0.13% (1.60 mV on ``VDD``)      2.0%
+top, four slices   192.88          194.4      0.51% (6.16 mV on ``VSS``)      1.0%
 ================== =============== ========== =============================== ========
 
-The top misses its goal by 1.08 mW. Its own logic and FIFOs take 30.5 mW,
-where those of release 1.2 took 21.9 mW scaled to 150 MHz. Run g06 puts the
-difference on the top's new registers, most of them the MSE monitors'
-carry-save stages and split adds. The sign-off holds every pin shape at the
+Both levels meet their goals, the top by 1.52 mW. The top's own logic and
+FIFOs take 26.3 mW, 4.2 mW less than in the first full pass (run g06),
+because the power change of run g08 gates the clocks of the top's
+registers that hold their value. The sign-off holds every pin shape at the
 supply, and each shape covers its whole strap, so these figures leave out
 the drop along the straps. The chip must feed every strap at both ends, as
 section 3 requires.
@@ -786,14 +790,22 @@ A user of the block must keep the following:
 
 1. The exception, in any timing of the block's inside, flat or with the
    netlists and SDF. In flat timing at the slow corner on the hand-off
-   files of run g06, the 80 read register inputs pass by 4.469 ns with the
-   exception and miss by 2.197 ns without it. The Liberty views hold no
-   internal path and need nothing for it.
+   files written from the outputs of run g10, the 80 read register inputs
+   pass by 5.028 ns with the exception and miss by 1.638 ns without it.
+   The Liberty views hold no internal path and need nothing for it.
 2. The deskew range. The delay set in ``DESKEW<b>`` and the arrival skew
    between the two branches of a carrier must together stay at or below
    509 samples, one less than 512 words allow, since a word must not be
    written while its read is in flight. A value above 509 written to
    ``DESKEW<b>`` is written as 509.
+3. The clocks during ring writes. ``core_clk`` must run while the ring
+   writes the configuration, and three ``core_clk`` periods must be
+   shorter than one ``ring_clk`` period (20 ns against 40 ns at the
+   functional clocks). The core loads its copy of the configuration only
+   in the first core cycle after the synchronized busy flag falls, so a
+   ``core_clk`` that stops during a ring write, or a core period above
+   13.3 ns, can leave the copy at its value from before the write
+   (Specification, section 12.6).
 
 13.8 Hand-off
 -------------
@@ -819,15 +831,16 @@ cell. The three models of each level are then compared, and the target
 stops unless every clock-to-output arc and insertion delay falls from the
 slow to the typical to the fast corner. A model written with several
 corners loaded fails there, since its fast arcs take slow delays. On the
-files of run g06 the comparison gave the following figures.
+files written from the outputs of run g10 the comparison gave the following
+figures.
 
 ====== ================ ==================================== ==========================
-Level  Entries          Example (slow, typ, fast)            Largest fast/slow ratio
+Level  Entries          Example (slow, typ, fast), run g10   Largest fast/slow ratio
 ====== ================ ==================================== ==========================
-slice  188 arcs,        ``eq_valid`` from ``core_clk``,      0.43
-       8 insertions     2.337, 1.460 and 0.973 ns
-top    320 arcs,        ``sym0_valid`` from ``core_clk``,    0.42
-       8 insertions     4.270, 2.649 and 1.761 ns
+slice  188 arcs,        ``eq_valid`` from ``core_clk``,      0.43 for an arc,
+       8 insertions     2.412, 1.497 and 0.994 ns            0.51 for an insertion
+top    320 arcs,        ``sym0_valid`` from ``core_clk``,    0.41 for an arc,
+       8 insertions     4.314, 2.666 and 1.760 ns            0.43 for an insertion
 ====== ================ ==================================== ==========================
 
 The constraints of each mode are written as in section 2.3. The writer
@@ -840,38 +853,35 @@ its first session, and again before the manifest, if the work tree holds
 a changed or untracked file, so the manifest names a commit that holds
 every source of the views.
 
-``make handoff`` refused a copy of the outputs of run g06 with the
-following line, since the top had failed its power goal.
+The outputs of run g10 were handed off from a clean clone of commit
+2fbdccc. ``make handoff`` found both sign-off records passed with their
+inputs unchanged, and wrote the 23 files of the set and a manifest that
+names both records and the clean commit. The flat netlist, read as in
+section 2.4 with the RM_IHPSG13_2P_512x32_c2_bm_bist views, gave the worst
+slacks of the following table at the slow corner.
 
-.. code-block:: text
+============ ================ ===============
+Mode, g10    Setup slack (ns) Hold slack (ns)
+============ ================ ===============
+func         +0.141           +0.200
+shift        +3.141           +0.200
+============ ================ ===============
 
-    handoff: the sign-off of diveq_top_2_0 ended FAIL, not PASS: failed goals (power_mw: 195.48 (at most 194.4))
-
-With the top's record left out for a test, the target wrote the 23 files
-of the set from the same outputs, and a manifest that names the slice's
-record only. The flat netlist, read as in section 2.4 with
-the RM_IHPSG13_2P_512x32_c2_bm_bist views, gave the worst slacks of the
-following table at the slow corner.
-
-====== ================ ===============
-Mode   Setup slack (ns) Hold slack (ns)
-====== ================ ===============
-func   +0.162           +0.184
-shift  +4.439           +0.184
-====== ================ ===============
-
-The functional setup figure is the path from the last flip-flop of chain 1
-in ``u_slice3`` through the feedthrough of ``u_slice2`` to ``scan_out[1]``. The top's
-sign-off, which reads the slice through its flow's views, gave that output
-+0.449 ns.
+The functional setup figure is the path from the last flip-flop of chain 3
+in ``u_slice3`` (``u_lms.acc_select[2]``) through the feedthrough of
+``u_slice2`` to ``scan_out[3]``. The top's sign-off, which reads the slice
+through its flow's views, gave that output +0.439 ns. The shift figure is
+the crossing from the ring's reset synchronizer into the core bridge,
+timed against its bound of 6.666 ns.
 
 14. Open items
 ==============
 
-This section is kept to the current release, 1.4. The results of earlier
-releases are given in their own release notes (Release 1.0 to Release 1.3,
-section 2 of each). The closing run of release 1.4 is run m08 (Release 1.4,
-section 2).
+This section is kept to release 1.4. The open items of release 2.0, the
+current release, are in its release note (Release 2.0, section 4), and the
+results of earlier releases in their own release notes (Release 1.0 to
+Release 1.3, section 2 of each). The closing run of release 1.4 is run m08
+(Release 1.4, section 2).
 
 The following items are known and stay open in release 1.4.
 

@@ -72,3 +72,4 @@ g07,50661e4,eq_slice,final,0.279,0.000,0.092,0,0,,16549,"slice flow with the sig
 g08,8b8eb42,diveq_top,final,0.439,0.000,0.086,6,0,,19226,"top power change after freeze (F10): clock gates on held registers, MSE difference chosen before its register; 192.87 mW (own logic 26.29, g06 30.50); levels and record failed for want of a slice report and new figures"
 g09,74c75eb,diveq_top,global route,0.185,0.000,0.088,6,0,,19226,"overflow attempts (F11): trim nets on the default rule (13 -> 2 on the g06 netlist), strap pairs at 690 and 917 um, Metal5 over the FIFOs and a 51% strip tried and not taken; 6 edges at the final layout, open"
 g10,74c75eb,both,make -k signoff-2_0,0.279,0.000,0.092,6,0,,,"development run of release 2.0 with --record: eq_slice_2_0 SIGNOFF PASS (29), diveq_top_2_0 SIGNOFF PASS (30); slice 41.645 mW, top 192.88 mW; top setup +0.439 hold +0.101 after the ECO stage (8 cells); flat +0.177/+0.100, insertion 3.157-3.613 ns, skew 0.456 ns; every own check passes; 31 min"
+m09,2fbdccc,all,make -k signoff-all,0.279,0.000,0.092,6,0,,,"closing run of release 2.0 in a fresh clone with an empty HOME: SIGNOFF PASS for all ten configurations, records compared; 1.x DEFs equal to m08, 2.0 DEFs equal to g10; every own check passes; 160 min; hand-off of 2.0 from the clean commit"

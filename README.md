@@ -12,59 +12,62 @@ ring. From release 1.3 on, both levels hold spare cells in their base
 layers, so that a late change can be made in metal only. Release 1.4 is
 such a change of the top: revertive switching and a lockout of automatic
 switching for each carrier, and `ID` 0xD1E1, wired onto 44 spare cells of
-the routed 1.3 top with its base layers and the 1.3 slice unchanged.
 
-![Routed top level of release 1.4](doc/layout_1_4.png)
+Release 2.0 is the 25 Mbaud speed grade: the function of release 1.4 with
+the core clock at 150 MHz (6.666 ns), 512-word deskew FIFOs read over two
+cycles and a deeper pipeline, built anew at both levels from the sources in
+`release_2_0/`. It is the current release (`doc/release_2.0.rst`).
+
+![Routed top level of release 2.0](doc/layout_2_0.png)
+
+![Routed slice of release 2.0](doc/layout_slice_2_0.png)
 
 ## Targets and results
 
 The table gives every target of the requirements and of the jobs of
-releases 1.3 and 1.4 against the figure measured last, with the run that
-measured it and the commit the run was made from. Run records are in
-`runs/`; the sign-off command's own figures are in `runs/signoff.csv`. Run
-m08 is the closing run of release 1.4: a clean `make -k signoff-all` of
-commit f25398b (the sources of ff87bc8; the later commits change documents
-only), which rebuilt every level of releases 1.0 to 1.3, patched
-the routed top with the ECO of release 1.1 and with the metal-only change
-of release 1.4, and signed off all eight configurations, each comparing its
-figures with those recorded before (the 1.4 top's in the development run of
-run e03). The figures are those of release 1.4, the slice being that of
-release 1.3, which is what `make handoff` hands off.
+release 2.0 against the figure measured last, with the run that measured
+it and the commit the run was made from, beside the figure of release 1.4.
+Run records are in `runs/`; the sign-off command's own figures are in
+`runs/signoff.csv`. Run m09 is the closing run of release 2.0: a clean
+`make -k signoff-all` of commit 2fbdccc in a fresh clone with an empty
+HOME, which rebuilt every level of releases 1.0 to 2.0 and signed off all
+ten configurations, each comparing its figures with those recorded before
+(the 2.0 levels' in the development run g10). The 1.4 figures are those of
+run m08 (commit f25398b).
 
-| Target | Limit | Measured | Run, commit | State |
-|---|---|---|---|---|
-| Metal-only change of 1.4 | base layers and clock tree kept; TopVia2 and TopMetal2 kept; 0 cells added, removed, moved, resized | `frozen` passes with ports, pins, pin order, outline, base layers, placement, clock tree and both layers kept; 0, 0, 0, 0 | m08, f25398b | met |
-| Nets rerouted | the change's own count, no other net | 110 (58 rewired, 44 new, 8 spare outputs renamed), goal 110; no net with unchanged pins and no clock net moved (`check-held-wires`) | m08, f25398b | met |
-| Masks of the change | list the masks that change; none outside metal and via | 11: Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1; TopVia2, TopMetal2 and every base layer unchanged (`mask-list`, which fails on an Activ or GatPoly shape) | m08, f25398b | met |
-| Spares of the change | within the plan | 44 of the top's 578 (42 mapped, 2 buffers), 0 gates freed; a second change of this size within reach would be short of `ring_clk` flip-flops (2 of 6 left) | m08, f25398b | met |
-| Global routing of the change | the change's own routes add no overflow | the incremental global route of the changed nets ended without overflow and wrote no congestion report; the base layers' figures stay those of 1.3 (slice 1 edge, top 116 edges) | e03, ff87bc8 | met for the change; 1.3's open |
-| Workload power, slice | at most 37.6 mW | 35.42 mW (release 1.3 slice) | m08, f25398b | met |
-| Workload power, top | at most 172.8 mW | 161.09 mW (1.3: 161.09 mW) | m08, f25398b | met |
-| Core clock setup, slow corner | 7.5 ns, 0.25 ns uncertainty, 5% OCV | slice +0.322 ns, top +0.083 ns (1.3: +0.401 ns); flat across both levels +0.083 ns, on a start path of carrier 1 that the change lengthened | m08, f25398b | met |
-| Core clock hold, slow and fast | 50 ps uncertainty | slice +0.082 ns, top +0.069 ns; flat +0.069 ns (fast) | m08, f25398b | met |
-| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | m08, f25398b | met |
-| West input, east output, ring ports | 3.0 ns, 3.4 ns, 20 ns | sign-off port budgets pass; port skew slice 0.108 ns, top 0.080 ns | m08, f25398b | met |
-| Core clock insertion delay, flat | at most 5.1 ns | 3.223 to 3.715 ns (slow), extracted | m08, f25398b | met |
-| Core clock skew, flat | at most 0.8 ns | 0.492 ns (slow), 0.210 ns (fast) | m08, f25398b | met |
-| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.12%, top 0.46% | m08, f25398b | met |
-| Decision loop | at most 13 cycles, all four slices | 6 cycles on every instance, routed netlists | m08, f25398b | met |
-| Equal branch latencies | equal for all four slices | west port to slice 7 cycles, slice to combiner 1 cycle, all four, routed netlists | m08, f25398b | met |
-| Sustained rate, slower carrier | at least 22.2 Mbaud (14.8 with two MACs) | 22,222 kbaud on RTL and every netlist | m08, f25398b | met |
-| Forced switch | within 50,000 cycles, no lost, repeated or wrong symbol | 1,300 cycles (workload) on RTL and the routed netlists; at most 1,300 over all runs | m08, f25398b | met |
-| Fade-triggered switch | within 50,000 cycles, no lost, repeated or wrong symbol | 2,459 cycles (workload); at most 6,617 over all runs; revertive switches in `revert` match every symbol | m08, f25398b | met |
-| Full scan and clock gating | every flip-flop in a chain, the used spare flip-flops included | chains of 3,399, 3,403, 3,406, 3,400 and 872 shift through, the eight spare flip-flops that the change took included | m08, f25398b | met |
-| Bench of release 1.4 | new runs revert, lockout, ident; every earlier run passes | 12 sign-off runs and 4 extra runs pass on RTL, synthesized and routed netlists; lockstep against 1.3 with bits 2 to 5 at 0: 13 runs, 0 differences | m08, f25398b | met |
-| Coverage and mutants, top 1.4 | sign-off bars | lines 99.7%, branches 98.6% (by the own bench alone 99.6% and 98.4%); mutants 93.3% all, 85.0% control | m08, f25398b | met |
-| Slice sign-off, release 1.3 | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared | m08, f25398b | met |
-| Top sign-off, release 1.4 | SIGNOFF PASS | SIGNOFF PASS, record compared | m08, f25398b | met |
-| Levels of 1.0 to 1.3 | SIGNOFF PASS, figures reproduced | SIGNOFF PASS for all seven, each record compared | m08, f25398b | met |
-| CI | under 25 minutes with the 1.4 configuration | 14 steps in 11.7 minutes (703 s) in a clean clone with an empty HOME, beside the closing run; bench, mutants and coverage of the 1.4 top (416 s) and the 1.3 slice (212 s), lock and design of the other six configurations | CI of f25398b | met |
-| Spare cells, amount | about 2 to 3% of each level's placed cells | slice 598 (3.0% of 20,103), top 578 (2.8% of 20,305) | m07, dddb5ec | met |
-| Spare cells, reach | every register within a stated reach | nearest island at most 248 um (slice) and 223 um (top), limit 300 um | f02, 40c4d78 | met |
-| Starting utilization | 52%, within one point | slice 52.7%, top 52.2% of the strip (placement of 1.3, kept) | m07, dddb5ec | met |
-| Die area | slice at most 827,000 um2, top at most 4,540,000 um2 | 814,912 and 4,452,519 um2 | m08, f25398b | met |
-| Outline, channels | about 2:1, at most 2.25; channels at most 30 um | 2.10; 29.76 and 30.00 um | m07, dddb5ec | met |
-| Size | about 85,000 standard cells and 20 SRAMs, as placed | synthesized: slice 16,183, top 14,385 (1.4), whole 79,117; placed: slice 20,967, top 20,798, whole 104,666 with 2,970 spare cells; 20 SRAMs | m08, f25398b | 23% above, not padded or cut |
+| Target | Limit (2.0) | Release 2.0 | Run, commit | Release 1.4 (m08) | State (2.0) |
+|---|---|---|---|---|---|
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record compared; `--release` runs after m09 | m09, 2fbdccc | SIGNOFF PASS (1.3 slice) | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared; `--release` runs after m09 | m09, 2fbdccc | SIGNOFF PASS | met |
+| Earlier configurations | SIGNOFF PASS, routed DEFs of 1.0 to 1.4 unchanged | SIGNOFF PASS for all eight, DEF hashes equal to m08's | m09, 2fbdccc | SIGNOFF PASS for all eight | met |
+| Core clock | 6.666 ns (7.5 ns in 1.x) | 6.666 ns | m09, 2fbdccc | 7.5 ns | met |
+| Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.279 ns, top +0.439 ns (first pass +0.251, +0.449); flat across both levels +0.177 ns | m09, 2fbdccc | slice +0.322, top +0.083, flat +0.083 ns | met |
+| Core clock hold | 50 ps uncertainty | slice +0.092 ns, top +0.101 ns; flat +0.100 ns (fast) | m09, 2fbdccc | +0.082, +0.069, flat +0.069 ns | met |
+| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | m09, 2fbdccc | same | met |
+| Port budgets | west 3.0 ns, east 3.4 ns, ring 20 ns, core scan half the period | sign-off port budgets pass | m09, 2fbdccc | pass | met |
+| Core clock insertion delay, flat | at most 5.1 ns | 3.157 to 3.613 ns (slow) | m09, 2fbdccc | 3.223 to 3.715 ns | met |
+| Core clock skew, flat | at most 0.8 ns | 0.456 ns (slow) | m09, 2fbdccc | 0.492 ns | met |
+| Workload power, slice | at most 42.3 mW (1.x 37.6) | 41.65 mW | m09, 2fbdccc | 35.42 mW | met |
+| Workload power, top | at most 194.4 mW (1.x 172.8) | 192.88 mW (first pass 195.48) | m09, 2fbdccc | 161.09 mW | met |
+| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.13%, top 0.51% | m09, 2fbdccc | 0.12%, 0.46% | met |
+| Die area | slice at most 866,000 um2, top at most 5,089,000 um2 | 853,842 and 5,023,856 um2 | m09, 2fbdccc | 814,912 and 4,452,519 um2 (1.x goals) | met |
+| Sustained rate | at least 25,000 kbaud | 25,003 kbaud on RTL and every netlist | m09, 2fbdccc | 22,222 kbaud (1.x goal 22,222) | met |
+| Switch time | at most 50,000 cycles, no lost, repeated or wrong symbol | at most 6,571 cycles over all runs; 2,515 in the workload | m09, 2fbdccc | at most 6,617 | met |
+| Decision loop and branch latencies | at most 13 cycles, equal for all four slices | loop 7, west to slice 9, slice to combiner 1, all four, final netlists | m09, 2fbdccc | 6, 7, 1 | met |
+| Full scan | every flip-flop in a chain | chains of 3,977, 3,979, 3,983, 3,974 and 880 shift through | m09, 2fbdccc | 3,399 to 3,406 and 872 | met |
+| Global-route overflow | none at either level | slice 0; top 6 edges, each one track over, detailed routing clean; best 2 (g09) | g09, g10 | slice 1, top 116 | slice met, top open |
+| Starting utilization | 52%, within one point | slice 52.0%, top strip 51.6% | m09, 2fbdccc | 52.7%, 52.2% | met |
+| Spare cells | reach within 300 um; flip-flops by the stated rule | both levels pass; top 283.5 um at most; 14 and 30 `core_clk` spare flip-flops, floor 6 | m09, 2fbdccc | 248 and 223 um | met |
+| Flow against sign-off timing | gap measured, margin set at both levels | slice at most 0.018 ns optimistic near failing, margin 0.02 ns; top at most 0.020 ns, margin 0.05 ns | g07, g04 | measured on the 1.4 top | met |
+| Bench of release 2.0 | every 1.4 run and the new runs and assertions | 22 of 22 on the RTL with every assertion; 16 of 16 on both netlists; sign-off bench 12 runs on RTL and netlists; lockstep against the frozen RTL 24 runs, 0 differences | m09, 2fbdccc | 12 + 4 runs, lockstep 13 runs | met |
+| Coverage and mutants | sign-off bars | slice lines 99.4%, branches 98.6%; top 99.7%, 97.9%; mutants by the own bench 93.3% and 90.0% (slice), 90.0% and 85.0% (top); with the extra runs 96.7% and 90.0% at both | m09, 2fbdccc | top 99.7%, 98.6%, 93.3% and 85.0% | met; five survivors argued, one proved |
+| CI | under 25 minutes, with the new runs of 2.0 | 19 steps in 19.9 minutes (1,196 s) in a clean clone with an empty HOME, beside the closing run: bench, mutants and coverage of both 2.0 levels and the 1.4 configurations, the 2.0 vectors, bench (overrun, access and configuration checks) and lockstep, lock and design of the other configurations, placement, equivalence and early sign-off of both 1.0 and 2.0 levels | CI of 2fbdccc | 14 steps, 11.7 minutes | met |
+| Size | about 85,000 standard cells and 20 SRAMs | synthesized: slice 16,549, top 19,226, whole 85,422; placed: slice 21,912, top 27,591, whole 115,239; 20 SRAMs | m09, 2fbdccc | synthesized 79,117, placed 104,666 | placed 36% above, not padded or cut |
+
+The rows of the metal-only change of release 1.4 stay as run m08 measured
+them: base layers, clock tree, TopVia2 and TopMetal2 kept, 0 cells added,
+removed, moved or resized, 110 nets rerouted and no other, 11 masks, 44 of
+the top's 578 spares (`doc/release_1.4.rst`).
 
 ## Releases
 
@@ -77,20 +80,68 @@ Releases are named by commit.
 | 1.2 | 2630747 | m06, a clean `make -k signoff` of 821c23c (RTL of 8a2c636 with the patches of 1.1 and 1.2) | `doc/release_1.2.rst` |
 | 1.3 | c0ef144 | m07, a clean `make -k signoff` of dddb5ec (RTL of 1.2, spare cells in both levels) | `doc/release_1.3.rst` |
 | 1.4 | 07ea357 | m08, a clean `make -k signoff-all` of f25398b (RTL of 1.2 with the patch of 1.4; metal-only change of the 1.3 top) | `doc/release_1.4.rst` |
+| 2.0 | 2fbdccc | m09, a clean `make -k signoff-all` of 2fbdccc in a fresh clone with an empty HOME (sources of `release_2_0/`, RTL frozen at 2c76893 with the power change of run g08); later commits change documents and run records only | `doc/release_2.0.rst` |
 
 Releases 1.0 to 1.3 were closed by `make -k signoff`, which then signed
 off every configuration. From release 1.4 on, `make -k signoff` signs off
 the current release only (the 1.3 slice and the 1.4 top, with their own
 checks), and `make -k signoff-all` signs off all eight configurations of
 every release with every own check; release 1.4 was closed by one clean
-`make -k signoff-all` (run m08, 112 minutes).
+`make -k signoff-all` (run m08, 112 minutes). From release 2.0 on, `make
+-k signoff` signs off both 2.0 levels with their own checks, and `make -k
+signoff-all` all ten configurations; release 2.0 was closed by one clean
+`make -k signoff-all` (run m09).
 
 ## What is closed and what is open
 
-Release 2.0, the 25 Mbaud speed grade, has had its first full pass and
-its RTL freeze and is not released; what it has closed and what is open
-are in the section on release 2.0 below. The rest of this section is about
-releases 1.0 to 1.4.
+Release 2.0 is signed off. One clean `make -k signoff-all` of commit
+2fbdccc in a fresh clone with an empty HOME (run m09) gave `SIGNOFF PASS`
+for all ten configurations, each comparing its figures with those recorded
+before, with the routed DEFs of releases 1.0 to 1.4 equal byte for byte to
+those of run m08. Every own check of every release passed: for 2.0 the
+four-state simulation, the loop and branch latencies on the final
+netlists, utilization at the start, flat timing with insertion delay and
+skew, scan shift through every chain, the spare report, the bench on the
+RTL and both netlists and the lockstep check against the frozen RTL.
+`signoff run --release` of both 2.0 levels runs on m09's databases, and
+`make handoff` wrote the views of release 2.0 with a manifest that names a clean commit.
+CI passed in a clean clone of 2fbdccc with an empty HOME, 19 steps in
+19.9 minutes beside the closing run; its summary names what it leaves to
+`make signoff` and `make signoff-all`. The findings of the first full pass (F10 to F16) and of the
+review of the power change (W2-1 to W2-11) each have a fix and a cover in
+`doc/design_review.rst`, section 10. No item is pending, and no locked
+limit was found to misstate the requirements.
+
+Open in release 2.0 (details in `doc/release_2.0.rst` and the records):
+
+* The top's global route ends with 6 gcell edges over capacity, each one
+  track over, four of them at FIFO 2's west corner, where the logic of the
+  gap between the FIFO pairs turns east over the FIFO's pin edge; detailed
+  routing is clean. No overflow is a target of 2.0. The attempts of run
+  g09 (trim nets on the default rule, strap pairs left out, Metal5 opened
+  over the FIFOs, a 51% strip) reached 2 edges at best, so the item stays
+  open. The slice has none.
+* Five mutant survivors of the first full pass have no killing test and
+  no proof (slice 26, 103 and 109, top 95 and 101). Each changes no port in
+  any run at the specification's clocks, by the arguments of the
+  verification plan, section 13.8. Top 24 was proved equivalent on the LMS
+  unit under the specification's step bound by open tools, after the
+  equivalence checker ended undecided; for 109 a lemma is proved and the
+  rest is argued.
+* The top's setup slack is +0.439 ns, 0.010 ns below the first pass, on
+  `scan_out[3]` through the slice of run g07 (run g10).
+* The power change clocks the configuration copy only after the busy flag
+  falls, so `core_clk` must run during ring writes with three of its
+  periods shorter than one ring period (Specification, section 12.6).
+* The overrun check runs on the RTL only, and the model's window round a
+  send comes from measurement (Verification Plan, section 13.6).
+* The slice's timing views for the top are written with the platform's RC
+  file; the sign-off's flat check and the hand-off's views use the
+  sign-off's parasitics.
+* The top's DRC and LVS treat the slices and SRAMs as black boxes; the die
+  is 5.02 mm2 where the plan estimated about 4.71 mm2.
+
+### Releases 1.0 to 1.4
 
 Release 1.4 is signed off. One clean `make -k signoff-all` of commit
 f25398b (run m08) gave `SIGNOFF PASS` for all eight configurations: the
@@ -174,93 +225,22 @@ reset, bench run `ring_hold`), e69097a (clock gates open during reset, top
 gate-level simulation), and 8a2c636 (a tap request that met a snapshot
 read in flight was lost, bench run `snapshots`). Releases 1.1 and 1.2
 change the RTL only through their patches, release 1.3 not at all, and
-release 1.4 through its patch on the 1.2 sources.
-
-## Release 2.0, in progress
-
-Release 2.0 is the 25 Mbaud speed grade: the function of release 1.4 with
-the core clock at 150 MHz (6.666 ns), a 512-word deskew FIFO read over two
-cycles, `D` from 0 to 509, and the pipeline of section 12 of the
-specification (loop of 7 cycles, switch evaluation at edge 16 of 18,
-decisions applied from symbol n + 3, `GRAD_DELAY` 5, `SWAP_SYMBOLS` 10).
-Its sources are a tree of their own (`release_2_0/`, started by
-`release_2_0/start_tree.sh` from the 1.4 sources; `make release-2_0-diff`
-shows the difference), and it builds and signs off with `make -k
-signoff-2_0`. It has had its first full pass and its RTL is frozen; it is
-not released, and the releases table above stays as it is until it is.
-
-![Routed top level of release 2.0, first full pass](doc/layout_2_0.png)
-
-The RTL of release 2.0 is frozen at commit 2c76893. Later changes to it
-need a reason from a report, a review or a failing test. The frozen sizes
-are listed in the following table; the die at 51% is the slice's outline
-script at 51% and, for the top, the same floorplan rules round slices of
-that size with the strip at 51% (the nearest row).
-
-| Level | Synthesized cells | Cell area | Outline at 52% | Die at 51% |
-|---|---|---|---|---|
-| slice | 16,549 | 289,578 um2 | 1,568.64 x 544.32 um (853,842 um2) | 1,589.28 x 544.32 um (865,077 um2) |
-| top | 19,549 | 324,200 um2 | 3,202.56 x 1,572.48 um (5,035,962 um2), strip 51.6% | 3,243.84 x 1,568.70 um (5,088,612 um2) |
-
-The figures of the first full pass are listed in the following table, each
-with the run that measured it (records in `runs/`) and the commit it was
-made from.
-
-| Target | Limit | Measured | Run, commit | State |
-|---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded | g06, 6b3413c | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the power goal only; 29 checks pass, figures recorded | g06, 6b3413c | open |
-| Core clock setup, slow | 6.666 ns, 0.25 ns uncertainty, 5% OCV | slice +0.251 ns, top +0.449 ns; flat +0.251 ns | g06, 6b3413c | met |
-| Core clock hold | 50 ps uncertainty | slice +0.080 ns, top +0.091 ns; flat +0.080 ns (fast) | g06, 6b3413c | met |
-| Placed timing, slow | worst slack no worse than -0.33 ns | slice +0.467 ns, top +0.544 ns | g02, g05, 6b3413c | met |
-| Workload power | slice at most 42.3 mW, top at most 194.4 mW | slice 41.24 mW; top 195.48 mW | g06, 6b3413c | slice met, top open |
-| Sustained rate | at least 25,000 kbaud | 25,003 kbaud | g06, 6b3413c | met |
-| Switch time | at most 50,000 cycles | at most 5,662 cycles in the workload | g06, 6b3413c | met |
-| Decision loop and branch latencies | at most 13 cycles, equal for all four slices | loop 7 cycles, west to slice 9, slice to combiner 1, all four slices, final netlists | g06, 6b3413c | met |
-| Insertion delay and skew, flat | at most 5.1 ns and 0.8 ns | 3.322 to 3.687 ns; 0.366 ns (slow), 0.218 ns (fast) | g06, 6b3413c | met |
-| Global-route overflow | none at either level | slice 0 edges; top 13 edges (4 short of tracks), best 1 edge | g03, g05 | slice met, top open |
-| Starting utilization | 52%, within one point | slice 52.0%, top strip 51.6% | g05, 6b3413c | met |
-| Spare reach | every register within 300 um of an island | slice passes; top 286.1 um at most | g06, 6b3413c | met |
-| Flow against sign-off timing (F9) | gap measured and margin set | 1.4 top: 0.236 ns, all parasitics; 2.0 top: flow now pessimistic, at most 0.020 ns optimistic near failing; slice 0.08 to 0.10 ns optimistic | g04 | measured, margin 0.05 ns |
-| Bench of release 2.0 | every 1.4 run and the new runs and assertions | 19 of 19 on the RTL (17 runs and the padded view); five extra runs on both netlists 10 of 10; sign-off bench 12 runs on RTL and netlists | g06, 6b3413c | met |
-| Coverage and mutants | sign-off bars | slice lines 99.4%, branches 98.6%, mutants 93.3% and 90.0%; top lines 99.6%, branches 98.6%, mutants 90.0% and 85.0% | g06, 6b3413c | met |
-
-Open in release 2.0:
-
-* The top misses its workload power goal: 195.48 mW against 194.4 mW
-  (run g06). Its own logic takes 30.5 mW where release 1.2's took 21.9 mW
-  at the same energy per symbol; most of the difference is the MSE
-  monitor's carry-save stages and split adds, which placement shows to be
-  more than timing needs. Trimming them is the next RTL change, under the
-  freeze's rule, with run g06 as its reason.
-* The top's global route ends with 13 edges over capacity, 4 of them short
-  of tracks beside the slices' clock pins, and detailed routing is clean.
-  Three rounds of attempts (run g05) fixed every local cause; what remains
-  is the horizontal demand of the carriers' buses through their stretches
-  against the Metal3 and Metal5 capacity that the strap plan leaves. The
-  best layout had 1 edge. The slice has none (run g03).
-* The spare plan's flip-flop count follows the netlist: placement stopped
-  on it once at each level during this pass (slice 16 against 14, top
-  islands without flip-flops), and a later change may stop it again.
-* The model flags an overrun at a fill of 512 by its own count, where the
-  specification and the RTL flag at 511 counted in the top's cycle; no run
-  tells them apart (Verification Plan, section 13.6).
-* The mutant survivors of run g06 (four in the slice, six in the top) have
-  no new tests yet.
-* The slice's flow reads 0.08 to 0.10 ns more setup slack than the
-  sign-off (run g04); no margin was adopted, since a margin of 0.1 ns
-  brought back global-route overflow.
-* The die is 5.04 mm2 where the plan estimated about 4.71 mm2: the 2.0
-  slice is 1,568.64 um wide (1,497.12 um in 1.x) for its pipeline
-  registers.
-* Not run: the layouts of releases 1.0 to 1.4 were not built again (no
-  script that they run changed, and CI's lock, design and placement checks
-  of 1.x pass); the hand-off and the release sign-off of 2.0.
-* CI: 18 steps in 16.4 minutes in a clean clone of 19e9c11 with an empty
-  HOME, beside a sign-off run; the later commits change documents and run
-  records only.
+release 1.4 through its patch on the 1.2 sources. Release 2.0 froze its own
+RTL at 2c76893 after its first full pass (run g06); the top changed once
+after that, for power, with run g06 as the reason (run g08), and the slice
+not at all.
 
 ## Tests
+
+Release 2.0 has its own bench and model in `release_2_0/tb/` and
+`release_2_0/model/`, with the vectors of its 20 runs in `tests/cases_2_0/`.
+`make bench-2_0` runs them on the RTL with the assertions on the FIFO
+rules, the read register, the evaluation timing, the sign queue, the bank
+SRAMs, the tap SRAM accesses, the overrun boundary and the configuration
+copy, each seen failing on a bad input (Verification Plan, section 13);
+`make bench-2_0-netlists` runs the extra runs on both netlists, and `make
+check-lockstep-2_0` the RTL against the frozen RTL. The earlier releases'
+benches are described below.
 
 The self-checking testbench (`tb/diveq_tb.sv`) runs twelve cases from
 `tests/cases/`, which the reference model writes
@@ -317,16 +297,17 @@ counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of the released 1.4 top and 1.3 slice and of both 2.0 levels, side by side, lock and design of every other configuration, the 1.0 and 2.0 slices through placement with their checks, equivalence of each placed slice, early sign-off of both levels of 1.0 and 2.0; its summary says what it leaves to the sign-off targets |
+| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of both 2.0 levels and of the 1.4 top and 1.3 slice, side by side, lock and design of every other configuration, the 2.0 vectors, bench and lockstep, the 1.0 and 2.0 slices through placement with their checks, equivalence of each placed slice, early sign-off of both levels of 1.0 and 2.0; its summary says what it leaves to the sign-off targets |
 | `make slice-2_0`, `make top-2_0` | a level of release 2.0 to GDS (`place-slice-2_0`, `grt-top-2_0` and the other stage targets stop earlier) |
-| `make -k signoff-2_0` | both 2.0 levels to GDS, the sign-off command on each, and their own checks, the bench on the RTL and netlists and the spare report; `SIGNOFF_ARGS=--record` records the figures |
-| `make bench-2_0`, `make bench-2_0-netlists`, `make cases-2_0-check` | the 17 runs of release 2.0 and its padded view on the RTL with every assertion, the extra runs on the 2.0 netlists with the FIFO check, and the 2.0 vectors written again and compared |
+| `make -k signoff` (or `signoff-2_0`) | the current release, 2.0, from a clean checkout: both levels to GDS (the top through its ECO stage), the sign-off command on each, and their own checks, the bench on the RTL and netlists and the spare report; `SIGNOFF_ARGS=--record` records the figures |
+| `make -k signoff-all` | every release from a clean checkout: all levels to GDS (1.0, the ECO of 1.1, 1.2, 1.3, 1.4, 2.0), the sign-off command on each of the ten configurations, and every own check of every release |
+| `make bench-2_0`, `make bench-2_0-netlists`, `make cases-2_0-check` | the 20 runs of release 2.0 and its padded view on the RTL with every assertion (the overrun, tap access and configuration checks among them), the extra runs on the 2.0 netlists with the FIFO check, and the 2.0 vectors written again and compared |
+| `make check-lockstep-2_0` | the 2.0 RTL in lockstep with the frozen RTL of 2c76893 over every run, outputs and changed registers compared; `check-lockstep-2_0-mutant` shows it failing |
 | `make release-2_0-diff` | the difference of the 2.0 sources from those of release 1.4, for review |
 | `make place-eq_slice`, `make place-diveq_top` | a level of release 1.0 through placement |
 | `make slice-1_2`, `make top-1_2` | a level of release 1.2 to GDS |
 | `make slice-1_3`, `make top-1_3` | a level of release 1.3, with its spare cells, to GDS |
-| `make -k signoff` | the current release from a clean checkout: the 1.3 slice and top to GDS, the change of 1.4, the sign-off command on the 1.3 slice and the 1.4 top, and the own checks and reports of release 1.4; `METAL_SIGNOFF_ARGS=--record` records the figures of the 1.4 top |
-| `make -k signoff-all` | every release from a clean checkout: all levels to GDS (1.0, the ECO of 1.1, 1.2, 1.3, 1.4), the sign-off command on each of the eight configurations, and every own check of every release |
+| `make -k signoff-1_4` | release 1.4 alone: the 1.3 slice and top to GDS, the change of 1.4, the sign-off command on the 1.3 slice and the 1.4 top, and the own checks and reports of release 1.4; `METAL_SIGNOFF_ARGS=--record` records the figures of the 1.4 top |
 | `make spare-report`, `make spare-report-faults`, `make spare-pictures` | the spare report of both 1.3 levels, the report on four faulty copies, and pictures of the islands |
 | `make eco-1_4`, `make metal-plan` | the metal-only change of release 1.4 on the routed 1.3 top, after checking that top's DEF checksum, and the synthesized 1.4 top for the proof; the timing plan of the change on its spares before any route |
 | `make check-held-wires`, `make mask-list`, `make spare-report-1_4` | the nets that the change must keep, the masks that it changes, and its spares (used, freed, left, and what a second change would find); `check-held-wires-fault` and `mask-list-fault` show the first two failing |
@@ -334,6 +315,6 @@ counts as signed off.
 | `make check-lockstep` | the 13 bench runs on the 1.2 RTL in lockstep with the 1.1 RTL; `check-lockstep-mutant` shows it failing on a changed copy |
 | `make power-estimate LEVEL=eq_slice STAGE_DEF=...` | the workload power of a placed, clocked or routed layout, for judging changes before sign-off |
 | `make eco-bench`, `make bench-1_2` | `switch_counts` and `qam` on the 1.1 RTL and netlists; `qam` on the 1.2 RTL and netlists, and `core_reset` on the 1.2 RTL with the reset probe (`bench-1_2-probe-mutant` shows the probe failing) |
-| `make handoff` | the hand-off views of release 1.4 from a passing sign-off (GDS, LEF, Liberty, netlists, SPEF, SDC, flat netlist, change list, mask list, manifest); `HANDOFF_RELEASE=1.3`, `1.2`, `1.1` or `1.0` for the earlier releases |
+| `make handoff` | the hand-off views of release 2.0 from a passing sign-off and a clean commit (GDS, LEF and Liberty of both levels, netlists, flat netlist, SPEF, SDC by mode, manifest); `HANDOFF_RELEASE=1.4` (with the change list and mask list), `1.3`, `1.2`, `1.1` or `1.0` for the earlier releases |
 | `make bench-macs2`, `make bench-macs2-1_2` | the bench at MACS = 2 on the RTL of release 1.0 or 1.2, outside CI |
 | `python3 model/gen_cases.py` | regenerates the bench vectors |
