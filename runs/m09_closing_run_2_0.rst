@@ -142,5 +142,11 @@ both levels' views and the multicycle reasons. Its flat netlist gave setup
     sign-off   eq_slice_2_0 PASS
     sign-off   diveq_top_2_0 PASS
 
-The release sign-off of both 2.0 levels (``signoff run --release``) runs on
-the run's databases after it; its result follows here when it ends.
+After the hand-off, on the run's databases and each with its own output
+folder, ``signoff run --release`` gave ``SIGNOFF PASS`` for both 2.0
+levels, one after the other, with their records compared.
+
+.. code-block:: text
+
+    SIGNOFF PASS eq_slice_2_0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS diveq_top_2_0: 30 passed; not applicable: lock, frozen, rebuilt, faults

@@ -37,8 +37,8 @@ run m08 (commit f25398b).
 
 | Target | Limit (2.0) | Release 2.0 | Run, commit | Release 1.4 (m08) | State (2.0) |
 |---|---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record compared; `--release` runs after m09 | m09, 2fbdccc | SIGNOFF PASS (1.3 slice) | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared; `--release` runs after m09 | m09, 2fbdccc | SIGNOFF PASS | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record compared; `--release` passes | m09, 2fbdccc | SIGNOFF PASS (1.3 slice) | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared; `--release` passes | m09, 2fbdccc | SIGNOFF PASS | met |
 | Earlier configurations | SIGNOFF PASS, routed DEFs of 1.0 to 1.4 unchanged | SIGNOFF PASS for all eight, DEF hashes equal to m08's | m09, 2fbdccc | SIGNOFF PASS for all eight | met |
 | Core clock | 6.666 ns (7.5 ns in 1.x) | 6.666 ns | m09, 2fbdccc | 7.5 ns | met |
 | Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.279 ns, top +0.439 ns (first pass +0.251, +0.449); flat across both levels +0.177 ns | m09, 2fbdccc | slice +0.322, top +0.083, flat +0.083 ns | met |
@@ -103,8 +103,8 @@ four-state simulation, the loop and branch latencies on the final
 netlists, utilization at the start, flat timing with insertion delay and
 skew, scan shift through every chain, the spare report, the bench on the
 RTL and both netlists and the lockstep check against the frozen RTL.
-`signoff run --release` of both 2.0 levels runs on m09's databases, and
-`make handoff` wrote the views of release 2.0 with a manifest that names a clean commit.
+`signoff run --release` passed on both 2.0 levels, and `make handoff`
+wrote the views of release 2.0 with a manifest that names a clean commit.
 CI passed in a clean clone of 2fbdccc with an empty HOME, 19 steps in
 19.9 minutes beside the closing run; its summary names what it leaves to
 `make signoff` and `make signoff-all`. The findings of the first full pass (F10 to F16) and of the
