@@ -539,3 +539,60 @@ ring reset with reads in flight           The reads complete and the feeder keep
                                           the cycle of a starting evaluation is taken by that
                                           crossfade, as in section 5.
 ========================================= ===================================================
+
+7. Release 2.1
+==============
+
+Release 2.1 keeps every port, feedthrough and register of release 2.0 and
+its timing at the ports. The host may program the block over the ring while
+``core_clk`` is stopped and then start the core clock (Specification,
+section 13).
+
+7.1 Registers
+-------------
+
+The register that changes is listed in the following table. All others are
+as in sections 4 and 6.2.
+
+====== ============ ==== =========== ===========================================================
+Addr   Name         Type Reset       Fields
+====== ============ ==== =========== ===========================================================
+0x00   ID (top)     R    0xD201      design identifier of release 2.1; a part that reads
+                                     0xD201 takes configuration written with ``core_clk``
+                                     stopped
+====== ============ ==== =========== ===========================================================
+
+7.2 Requests on one resource
+----------------------------
+
+The following table adds the cases where a ring write meets a stopped or
+starting ``core_clk``. Edges are the rising edges of ``core_clk`` counted
+from the first after it starts. The cases of sections 5 and 6.3 hold as
+before.
+
+========================================= ===================================================
+Requests                                  Outcome
+========================================= ===================================================
+configuration written with ``core_clk``   The core's copy takes it by edge 64, and by edge 3
+stopped, then the clock started           if the clock stopped within a write. Until then the
+                                          core runs on the copy from before the stop.
+configuration and then a command written  The copy is taken at edge 3 and the command acts
+with ``core_clk`` stopped                 from edge 5, so the command sees the new
+                                          configuration. ``CONV_THR`` and then ``FORCE``
+                                          evaluate the forced request against the new
+                                          threshold.
+one command written once with             The command acts once, from edge 5.
+``core_clk`` stopped
+one command bit written twice with        The two toggles cancel and no request is made.
+``core_clk`` stopped                      This holds for ``FORCE``, ``SLIP``, ``CLEAR`` and
+                                          the slices' ``SNAP`` and ``TAP_SEL``, so commands
+                                          must be written with ``core_clk`` running.
+``core_clk`` started during a ring write  The copy can hold a partly written value from one
+or a ring reset                           of the first three edges until the flag falls. The
+                                          written value is in the copy at the third or fourth
+                                          edge after the ring edge at which the flag falls.
+ring write with ``core_clk`` running at a Not supported, in the top and in the slices. A
+period above 13.3 ns                      copy can take a half-written register, such as
+                                          ``DESKEW2`` from 255 to 256 taken as 511 or a
+                                          slice's ``EPOCH`` from 256 to 255 taken as 0.
+========================================= ===================================================

@@ -1167,3 +1167,141 @@ one row lower than before and starts at 51.6%, the whole core at 41.4%. The
 top's die at 51% is the frozen one less the row that the smaller netlist
 takes off the strip, by the strip rule of the floorplan (Floorplan,
 section 12.2).
+
+13. Release 2.1
+===============
+
+Release 2.1 is a metal-only change of the routed 2.0 top on its spare
+cells. It lets the host program the block over the ring while ``core_clk``
+is stopped and start the core clock afterwards, which release 2.0 does not
+allow (section 12.6). The slice is that of release 2.0, unchanged. Sections
+1 to 12 hold for release 2.1 except where this section says otherwise.
+
+13.1 Changes
+------------
+
+The items that change are listed in the following table.
+
+============================================ ================================ ======================================
+Item                                         Release 2.0                      Release 2.1
+============================================ ================================ ======================================
+top's configuration copy clocked             first core cycle after the       as in 2.0, and also at phase 24 of the
+                                             synchronized flag falls          bridge's 6-bit phase count and in a
+                                                                              cycle in which a command toggle
+                                                                              arrives, both with the synchronized
+                                                                              flag low
+configuration written with ``core_clk``      lost until the next write        in the copy within 64 core edges
+stopped                                                                       after the clock starts (section 13.3)
+commands written with ``core_clk`` stopped   not stated                       not supported (section 13.4)
+core period while the ring writes            at most 13.3 ns (top)            at most 13.3 ns, top and slices
+                                                                              (section 13.6)
+``ID`` of the top                            0xD200                           0xD201
+scan patterns of the top                     release 2.0's                    generated again (section 13.7)
+============================================ ================================ ======================================
+
+13.2 Copy rule
+--------------
+
+The core bridge keeps its configuration copy behind a clock gate. The
+gate opens in a cycle in which the synchronized busy flag is low and one of
+the following holds:
+
+* the flag was high in the cycle before (the load of release 2.0);
+* the bridge's free-running phase count reads 24, the phase that already
+  opens the snapshot gate, which comes once in every 64 core cycles;
+* one of the six command toggles differs between its synchronizer's output
+  and the stage after it, which is the cycle in which a toggle arrives.
+
+With ``core_clk`` running at its period from a reset, the ring changes the
+configuration only while the flag is up, and the load at the flag's fall
+takes the final value. A refresh then loads the value that the copy already
+holds. A command write raises the flag one ring cycle before its toggle
+changes, so its toggle arrives while the synchronized flag is high and the
+third term never opens the gate. A ring reset clears the toggles as it
+raises the flag, so a toggle can arrive one edge before the flag shows, but
+the configuration changes only two ring edges later (section 12.6), and that
+copy too loads the held value. In the functional mode from a reset, with
+``core_clk`` running and the period rule of section 13.6 kept, every output
+and every register therefore equals release 2.0's on every edge, reads of
+``ID`` aside. In the shift mode ``scan_en`` holds the gate open as before.
+
+13.3 Configuration written with the clock stopped
+-------------------------------------------------
+
+While ``core_clk`` is stopped the ring writes its registers as usual, and
+the synchronizer keeps the flag that it showed when the clock stopped. The
+edges below are counted from the first rising edge after the clock starts,
+with p the phase count held while it was stopped.
+
+* If the synchronizer showed the flag low, the refresh takes the copy at
+  edge ((24 - p) mod 64) + 1, which lies between 1 and 64.
+* If it showed the flag high, because the clock stopped within a write, the
+  flag's fall is seen at edge 2 and the load takes the copy at edge 3.
+* A command toggle written while the clock was stopped arrives at edge 2,
+  and the copy is taken at edge 3.
+
+Configuration written while the clock was stopped is therefore in the copy
+by edge 64 after the clock starts, provided no ring write is in progress
+then. At 6.666 ns that is 426.6 ns. A command acts from edge 5 (section
+13.4), so the copy always holds the configuration written ahead of it.
+
+13.4 Commands written with the clock stopped
+--------------------------------------------
+
+Commands cross as toggles (section 8.2). A command written once while
+``core_clk`` is stopped acts once after the clock starts: its toggle
+arrives at edge 2, the copy is taken at edge 3, and the command register
+is set at edge 4, so the command's first effect is registered at edge 5
+against the configuration written before it. For example, ``CONV_THR``
+written from 0x0080 to 0x0040 and then ``FORCE`` bit 0 evaluate the forced
+request against 0x0040.
+
+A command bit written twice while the clock is stopped toggles back to its
+old value, so the core sees no change and makes no request. The same holds
+for ``SLIP``, ``CLEAR`` and the slices' ``SNAP`` and ``TAP_SEL``. Commands
+must therefore be written with ``core_clk`` running.
+
+13.5 A clock that starts during a write
+---------------------------------------
+
+If ``core_clk`` starts while a ring write or a ring reset is in progress,
+the synchronizer still shows the flag low for the first two or three edges,
+and a refresh or a toggle at those edges can take a value that the ring is
+changing. The copy keeps that value until the flag falls, and the written
+value is in the copy at the third or fourth core edge after the ring edge at
+which the flag falls (section 12.6), at most 80 ns plus four core periods
+after the ring edge that takes word 3. Release 1.4 and the slices, which
+copy in every cycle with the flag low, behave in the same way.
+
+13.6 Core period during ring writes
+-----------------------------------
+
+The flag rises at the ring edge that takes word 2, one ring period before
+the edge that writes the register. The synchronizer shows it by the third
+core edge after it rises. A copy clocked with the flag low can therefore
+never take a register within 6.666 ns after the ring edge that changes it,
+the bound that the constraints put on every path between the clocks, as
+long as three core periods are shorter than one ring period. That is
+13.3 ns at most while the ring writes with ``core_clk`` running, for the
+top and for the slices alike.
+
+Above that period a copy can take a half-written register. With a core
+period of 25 ns, a write of ``DESKEW2`` from 255 to 256 taken while bit 8
+has changed and bits 7 to 0 have not gives 511, above the limit of 509, and
+the top keeps it until the flag falls. A slice that takes ``EPOCH`` from 256
+to 255 in the same way reads 0. The rule does not apply while the clock is
+stopped, since no edge can then take a value.
+
+13.7 Identifier and scan
+------------------------
+
+``ID`` of the top reads 0xD201, made in metal from a spare, so that
+software can tell a part that allows the stopped clock from one of release
+2.0. The slice's ``ID`` stays 0xE200.
+
+The equality of section 13.2 does not hold in scan capture. A pattern that
+shifts in phase 24 with both synchronizer stages and the pending flag at 0
+opens the copy's gate at the capture pulse in release 2.1, where release 2.0
+keeps it closed, and the 108 copy flip-flops capture the configuration
+words. The scan patterns of the top are therefore generated again for
+release 2.1.
