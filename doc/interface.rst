@@ -528,7 +528,7 @@ ring reset with reads in flight           The reads complete and the feeder keep
                                           ``DESKEW`` returns to 0 in the ring, and the core
                                           applies the new delay to the standby branch as any
                                           other change.
-``EPOCH`` of 10 with ``SNAP`` armed        Each epoch's update and copy end before the swap,
+``EPOCH`` of 10 with ``SNAP`` armed       Each epoch's update and copy end before the swap,
                                           10 symbols after the epoch's last symbol, so every
                                           epoch swaps the banks and takes a snapshot while
                                           armed. No bank SRAM takes a read and a write in one
@@ -565,34 +565,63 @@ Addr   Name         Type Reset       Fields
 7.2 Requests on one resource
 ----------------------------
 
-The following table adds the cases where a ring write meets a stopped or
-starting ``core_clk``. Edges are the rising edges of ``core_clk`` counted
-from the first after it starts. The cases of sections 5 and 6.3 hold as
-before.
+The following table adds the cases where a ring write or reset meets a
+stopped or starting ``core_clk``. Edges are the rising edges of
+``core_clk``, edge 1 being the first after it starts. Each row holds with
+the core out of reset and no ring write in progress when the clock starts,
+unless the row says otherwise (Specification, section 13). The cases of
+sections 5 and 6.3 hold as before.
 
 ========================================= ===================================================
 Requests                                  Outcome
 ========================================= ===================================================
-configuration written with ``core_clk``   The core's copy takes it by edge 64, and by edge 3
-stopped, then the clock started           if the clock stopped within a write. Until then the
-                                          core runs on the copy from before the stop.
+configuration written with ``core_clk``   The core's copy takes it by edge 64, and at edge 2
+stopped, then the clock started           or 3 if the clock stopped within a write. Until
+                                          then the core runs on the copy from before the
+                                          stop.
 configuration and then a command written  The copy is taken at edge 3 and the command acts
 with ``core_clk`` stopped                 from edge 5, so the command sees the new
                                           configuration. ``CONV_THR`` and then ``FORCE``
                                           evaluate the forced request against the new
                                           threshold.
-one command written once with             The command acts once, from edge 5.
-``core_clk`` stopped
-one command bit written twice with        The two toggles cancel and no request is made.
-``core_clk`` stopped                      This holds for ``FORCE``, ``SLIP``, ``CLEAR`` and
-                                          the slices' ``SNAP`` and ``TAP_SEL``, so commands
-                                          must be written with ``core_clk`` running.
-``core_clk`` started during a ring write  The copy can hold a partly written value from one
-or a ring reset                           of the first three edges until the flag falls. The
-                                          written value is in the copy at the third or fourth
-                                          edge after the ring edge at which the flag falls.
-ring write with ``core_clk`` running at a Not supported, in the top and in the slices. A
-period above 13.3 ns                      copy can take a half-written register, such as
+one command written once with             The command acts once, from edge 5. Commands are
+``core_clk`` stopped                      written with ``core_clk`` running; this outcome is
+                                          stated for checking.
+commands of different bits written with   All act in the same cycle, from edge 5, whatever
+``core_clk`` stopped                      their order, and the rows of section 5 for
+                                          requests in one cycle apply.
+one command bit written twice with        The two toggles cancel and no request is made, for
+``core_clk`` stopped                      ``FORCE``, ``SLIP``, ``CLEAR`` and the slices'
+                                          ``SNAP`` and ``TAP_SEL``. ``SNAP`` reads its slot
+                                          with no copy armed, and ``TAP_SEL`` reads the
+                                          second request while ``TAP_STATUS`` and the tap
+                                          result keep those of the request before.
+ring reset with ``core_clk`` running      No command is taken, as in every release.
+ring reset with ``core_clk`` stopped      Each command bit written an odd number of times
+                                          since the ring reset before acts once, from edge
+                                          5, and the reset values reach the copy by edge
+                                          64. A ring reset is therefore applied with
+                                          ``core_clk`` running.
+core reset asserted with ``core_clk``     The copy is taken at the seventh edge counted from
+stopped                                   the later of the release and the clock's start.
+                                          Commands written while the core is in reset are
+                                          discarded.
+``core_clk`` started during a ring write  Not supported. The copy can take a register with
+or a ring reset                           some bits new and some old from one of the first
+                                          three edges and keep it until the flag falls, such
+                                          as ``DESKEW2`` from 255 to 256 taken as 511, which
+                                          sets the branch's overrun flag. The written value
+                                          is in the copy at the third or fourth edge after
+                                          the ring edge at which the flag falls. A command
+                                          that meets such a write acts on the copy from
+                                          before the stop until then.
+reads of core values with ``core_clk``    ``MSE``, ``STATUS`` with its bit 15, ``SWITCHES``,
+stopped                                   ``SNAP_INFO``, ``EPOCHS`` and the tap results
+                                          keep their last refresh. After a ring reset they
+                                          read 0 until the first refresh after the clock
+                                          starts, within 64 core cycles.
+ring write or reset with ``core_clk``     Not supported, in the top and in the slices. A
+running at a period above 13.3 ns         copy can take a half-written register, such as
                                           ``DESKEW2`` from 255 to 256 taken as 511 or a
                                           slice's ``EPOCH`` from 256 to 255 taken as 0.
 ========================================= ===================================================

@@ -1190,14 +1190,21 @@ top's configuration copy clocked             first core cycle after the       as
                                                                               cycle in which a command toggle
                                                                               arrives, both with the synchronized
                                                                               flag low
-configuration written with ``core_clk``      lost until the next write        in the copy within 64 core edges
-stopped                                                                       after the clock starts (section 13.3)
-commands written with ``core_clk`` stopped   not stated                       not supported (section 13.4)
-core period while the ring writes            at most 13.3 ns (top)            at most 13.3 ns, top and slices
-                                                                              (section 13.6)
+configuration written with ``core_clk``      lost until the next write        in the copy by edge 64 after the
+stopped                                                                       clock starts (section 13.3)
+commands written with ``core_clk`` stopped   not stated                       outcome stated, not to be used
+                                                                              (section 13.4)
+``core_clk`` started during a ring write     not stated                       not supported (section 13.5)
+core period while the ring writes or resets  at most 13.3 ns (slices); the    at most 13.3 ns, top and slices
+                                             top needs the clock running      (section 13.6)
 ``ID`` of the top                            0xD200                           0xD201
 scan patterns of the top                     release 2.0's                    generated again (section 13.7)
 ============================================ ================================ ======================================
+
+In release 2.0 the top's copy loads only at the flag's fall, which takes
+the final value at any period that sees the flag. Section 12.6 gives the
+13.3 ns bound for the top, but only the slices, which copy in every cycle
+with the flag low, need it there.
 
 13.2 Copy rule
 --------------
@@ -1218,60 +1225,105 @@ takes the final value. A refresh then loads the value that the copy already
 holds. A command write raises the flag one ring cycle before its toggle
 changes, so its toggle arrives while the synchronized flag is high and the
 third term never opens the gate. A ring reset clears the toggles as it
-raises the flag, so a toggle can arrive one edge before the flag shows, but
-the configuration changes only two ring edges later (section 12.6), and that
-copy too loads the held value. In the functional mode from a reset, with
-``core_clk`` running and the period rule of section 13.6 kept, every output
-and every register therefore equals release 2.0's on every edge, reads of
-``ID`` aside. In the shift mode ``scan_en`` holds the gate open as before.
+raises the flag, so a toggle can arrive one or two edges before the flag
+shows, but the configuration changes only two ring edges later (section
+12.6), and that copy too loads the held value. In the functional mode from a
+reset, with ``core_clk`` running and the period rule of section 13.6 kept,
+every output and every register therefore equals release 2.0's on every
+edge, reads of ``ID`` aside. In the shift mode ``scan_en`` holds the gate
+open as before.
 
 13.3 Configuration written with the clock stopped
 -------------------------------------------------
 
 While ``core_clk`` is stopped the ring writes its registers as usual, and
 the synchronizer keeps the flag that it showed when the clock stopped. The
-edges below are counted from the first rising edge after the clock starts,
-with p the phase count held while it was stopped.
+edges below are rising edges of ``core_clk``, edge 1 being the first after
+the clock starts, with p the phase count held while it was stopped. The
+core is out of reset throughout, and no ring write is in progress when the
+clock starts (section 13.5).
 
-* If the synchronizer showed the flag low, the refresh takes the copy at
-  edge ((24 - p) mod 64) + 1, which lies between 1 and 64.
-* If it showed the flag high, because the clock stopped within a write, the
-  flag's fall is seen at edge 2 and the load takes the copy at edge 3.
+* If the synchronizer showed the flag low in both stages and the fall had
+  been loaded, the refresh takes the copy at edge ((24 - p) mod 64) + 1,
+  which lies between 1 and 64.
+* If the clock stopped after the first core edge that followed the flag's
+  rise and before the second core edge that followed its fall, a stage
+  still holds the flag high. The fall is seen at edge 1 or 2 and the load
+  takes the copy at edge 2 or 3.
+* If it stopped one edge later, with the fall seen but not yet loaded, the
+  load takes the copy at edge 1.
 * A command toggle written while the clock was stopped arrives at edge 2,
   and the copy is taken at edge 3.
 
 Configuration written while the clock was stopped is therefore in the copy
-by edge 64 after the clock starts, provided no ring write is in progress
-then. At 6.666 ns that is 426.6 ns. A command acts from edge 5 (section
-13.4), so the copy always holds the configuration written ahead of it.
+by edge 64, which comes 63 core periods (420.0 ns at 6.666 ns) after edge 1.
+A command acts from edge 5 (section 13.4), so it acts on the configuration
+written ahead of it.
+
+A core reset asserted while the clock is stopped resets the synchronizer to
+show the flag high, as any core reset does. Counted from the later of the
+reset's release and the clock's start, the core leaves reset at the fourth
+edge and the load at the flag's fall takes the copy at the seventh, as
+after any core reset (section 4.2). Commands written while the core is in
+reset are discarded (section 8.2), since the toggles that arrive after the
+release come before the command logic is armed.
 
 13.4 Commands written with the clock stopped
 --------------------------------------------
 
-Commands cross as toggles (section 8.2). A command written once while
-``core_clk`` is stopped acts once after the clock starts: its toggle
-arrives at edge 2, the copy is taken at edge 3, and the command register
-is set at edge 4, so the command's first effect is registered at edge 5
-against the configuration written before it. For example, ``CONV_THR``
-written from 0x0080 to 0x0040 and then ``FORCE`` bit 0 evaluate the forced
-request against 0x0040.
+Commands cross as toggles (section 8.2) and are written with ``core_clk``
+running. The outcome of a command written while the clock is stopped is
+stated here so that a host that does it can be checked, with the core out
+of reset and no ring write in progress when the clock starts.
 
-A command bit written twice while the clock is stopped toggles back to its
-old value, so the core sees no change and makes no request. The same holds
-for ``SLIP``, ``CLEAR`` and the slices' ``SNAP`` and ``TAP_SEL``. Commands
-must therefore be written with ``core_clk`` running.
+* A command bit written once acts once after the clock starts. Its toggle
+  arrives at edge 2, the copy is taken at edge 3, and the command register
+  is set at edge 4, so the command's first effect is registered at edge 5
+  against the configuration written before it. For example, ``CONV_THR``
+  written from 0x0080 to 0x0040 and then ``FORCE`` bit 0 evaluate the
+  forced request against 0x0040.
+* Commands of different bits written while the clock is stopped all act in
+  the same cycle, from edge 5, whatever their order, and the rules of
+  section 5 for requests in one cycle apply.
+* A command bit written twice toggles back to its old value, so the core
+  sees no change and makes no request. The same holds for ``SLIP``,
+  ``CLEAR`` and the slices' ``SNAP`` and ``TAP_SEL``. The ring registers
+  that such a write also sets read the written value: ``SNAP`` then reads
+  its slot with no copy armed, and ``TAP_SEL`` reads the second request
+  while ``TAP_STATUS`` and the tap result keep those of the request before.
+
+A ring reset clears every toggle. With ``core_clk`` running, the change
+arrives while the core's synchronized copy of the ring's running state is
+low, and no command is taken (section 8.2). With ``core_clk`` stopped
+across the whole reset, that copy still shows the ring running when the
+clock starts, so each command whose toggle was 1, which is each command bit
+written an odd number of times since the last ring reset, acts once from
+edge 5. A ring reset is therefore applied with ``core_clk`` running.
 
 13.5 A clock that starts during a write
 ---------------------------------------
 
-If ``core_clk`` starts while a ring write or a ring reset is in progress,
-the synchronizer still shows the flag low for the first two or three edges,
-and a refresh or a toggle at those edges can take a value that the ring is
-changing. The copy keeps that value until the flag falls, and the written
-value is in the copy at the third or fourth core edge after the ring edge at
+``core_clk`` must not start while a ring write or a ring reset is in
+progress, from the ring edge that takes word 2 to the second ring edge
+after the flag falls. A clock that stops within that span for longer than
+the 13.3 ns of section 13.6 counts as a long core period.
+
+If it does start then, the synchronizer can still show the flag low for the
+first two or three edges, and a refresh or a toggle at those edges can take
+a register that the ring is changing, with some bits new and some old.
+Release 2.0 never takes such a value, since its copy waits for a pending
+flag. The copy keeps the value until the flag falls, and the written value
+is in the copy at the third or fourth core edge after the ring edge at
 which the flag falls (section 12.6), at most 80 ns plus four core periods
-after the ring edge that takes word 3. Release 1.4 and the slices, which
-copy in every cycle with the flag low, behave in the same way.
+after the ring edge that takes word 3. While it stands the core acts on it.
+A ``DESKEW`` value above 509 moves the branch's read pointer so that the
+sticky overrun flag is set and the standby's samples are wrong until the
+final value is applied, and a ``CTRL`` value that neither the old nor the
+new write holds can start a revertive crossfade that runs to its end.
+
+Several writes while the clock is stopped end in the final values, and a
+command that meets a write in progress at the clock's start acts on the
+copy from before the stop until that write's flag falls.
 
 13.6 Core period during ring writes
 -----------------------------------
@@ -1282,8 +1334,10 @@ core edge after it rises. A copy clocked with the flag low can therefore
 never take a register within 6.666 ns after the ring edge that changes it,
 the bound that the constraints put on every path between the clocks, as
 long as three core periods are shorter than one ring period. That is
-13.3 ns at most while the ring writes with ``core_clk`` running, for the
-top and for the slices alike.
+13.3 ns at most while the ring writes or resets with ``core_clk`` running,
+for the top and for the slices alike. A ring reset sets the flag at once and
+changes the configuration from the second ring edge after it, so the same
+bound holds for it.
 
 Above that period a copy can take a half-written register. With a core
 period of 25 ns, a write of ``DESKEW2`` from 255 to 256 taken while bit 8
@@ -1292,16 +1346,36 @@ the top keeps it until the flag falls. A slice that takes ``EPOCH`` from 256
 to 255 in the same way reads 0. The rule does not apply while the clock is
 stopped, since no edge can then take a value.
 
-13.7 Identifier and scan
-------------------------
+13.7 Identifier, scan and hooks
+-------------------------------
 
-``ID`` of the top reads 0xD201, made in metal from a spare, so that
+``ID`` of the top reads 0xD201, made in metal from spare gates, so that
 software can tell a part that allows the stopped clock from one of release
 2.0. The slice's ``ID`` stays 0xE200.
 
 The equality of section 13.2 does not hold in scan capture. A pattern that
-shifts in phase 24 with both synchronizer stages and the pending flag at 0
-opens the copy's gate at the capture pulse in release 2.1, where release 2.0
-keeps it closed, and the 108 copy flip-flops capture the configuration
-words. The scan patterns of the top are therefore generated again for
-release 2.1.
+leaves the synchronizer's output and the pending flag at 0 with the phase
+count at 24, or with a toggle that differs from the stage after it, opens
+the copy's gate at the capture pulse in release 2.1, where release 2.0 keeps
+it closed, and the 108 copy flip-flops capture the configuration words. The
+scan patterns of the top are therefore generated again for release 2.1.
+
+The bench observes the following signals of the core bridge in addition to
+those of section 12.7. Each is an ordinary signal of the design.
+
+============================================= ====================================================
+Signal                                        Meaning
+============================================= ====================================================
+``u_core_bridge.config_busy_sync``            synchronized busy flag
+``u_core_bridge.config_pending``              the flag in the cycle before
+``u_core_bridge.phase``                       phase count, 0 to 63
+``u_core_bridge.toggle_sync``,                command toggles at the synchronizer's output and
+``u_core_bridge.toggle_late``                 one stage later
+``u_core_bridge.config_core``                 the configuration copy
+============================================= ====================================================
+
+While ``core_clk`` is stopped the core-domain values that the ring reads
+(``MSE``, ``STATUS`` with its bit 15, ``SWITCHES``, ``SNAP_INFO``,
+``EPOCHS`` and the tap results) keep their last refresh, so they can be
+older than the 2 us of section 4.2. After a ring reset they read 0 until the
+first refresh after the clock starts, at most 64 core cycles later.
