@@ -1230,8 +1230,10 @@ shows, but the configuration changes only two ring edges later (section
 12.6), and that copy too loads the held value. In the functional mode from a
 reset, with ``core_clk`` running and the period rule of section 13.6 kept,
 every output and every register therefore equals release 2.0's on every
-edge, reads of ``ID`` aside. In the shift mode ``scan_en`` holds the gate
-open as before.
+edge, except for the top's ``ID``. Its reads differ in bit 0, and so does
+the top node's read register, which takes the low byte of address 0x00 in
+every frame to that address, a slice's too, and keeps it until the next
+frame. In the shift mode ``scan_en`` holds the gate open as before.
 
 13.3 Configuration written with the clock stopped
 -------------------------------------------------

@@ -12,14 +12,16 @@ HANDOFF_WORK = build/handoff_work
 # ----------------------------------------------------------------------------
 
 # Netlists, DEF and parasitics are those that the sign-off command exported
-# and extracted. The GDS are the ones that it judged. Release 2.0 hands off
+# and extracted. The GDS are the ones that it judged. Release 2.1 hands off
+# the top of its metal-only change with the slice of release 2.0, the
+# change list and the list of masks that change. Release 2.0 hands off
 # its own slice and top, with timing views of the top as well, and only from
 # a clean commit. Release 1.4 hands off the top of its metal-only change with
 # the slice of release 1.3, and adds the change list and the list of masks
 # that change. Releases 1.3 and 1.2 hand off their own slice and top.
 # HANDOFF_RELEASE=1.1 hands off the top after the ECO of 1.1, and 1.0 the top
 # as released before it; both take the slice of 1.0.
-HANDOFF_RELEASE ?= 2.0
+HANDOFF_RELEASE ?= 2.1
 
 # Constraints, FIFO and levels with timing views of releases 1.0 to 1.4
 HANDOFF_SLICE_SDC = constraints/eq_slice
@@ -29,7 +31,25 @@ HANDOFF_LIBERTY   = eq_slice
 HANDOFF_CLEAN     =
 HANDOFF_MOVED     =
 
-ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF_SOURCE_CHANGE = $(METAL_CHANGE_LIST)
+HANDOFF_SOURCE_MASKS  = $(MASK_BUILD)/masks.txt
+
+ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SLICE_2_0_SIGNOFF)
+HANDOFF_SLICE_BUILD   = $(SLICE_2_0_BUILD)
+HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(TOP_2_1_SIGNOFF)
+HANDOFF_TOP_GDS       = $(M21_GDS)
+HANDOFF_SLICE_SDC     = constraints/eq_slice_2_0
+HANDOFF_TOP_SDC       = constraints/diveq_top_2_0
+HANDOFF_FIFO          = $(TOP_2_0_FIFO)
+HANDOFF_LIBERTY       = eq_slice diveq_top
+HANDOFF_CLEAN         = --clean
+HANDOFF_CHANGE        = diveq_top_change.txt diveq_top_masks.txt
+HANDOFF_SOURCE_CHANGE = $(M21_CHANGE_LIST)
+HANDOFF_SOURCE_MASKS  = $(M21_MASKS)/masks.txt
+HANDOFF_MOVED = build/eq_slice_2_0=$(SLICE_2_0_BUILD) build/diveq_top_2_0=$(TOP_2_0_BUILD) \
+                build/diveq_top_2_1=$(TOP_2_1_BUILD) build/eco/metal_refresh=$(M21_BUILD) build/signoff=$(SIGNOFF_OUT)
+else ifeq ($(HANDOFF_RELEASE),2.0)
 HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SLICE_2_0_SIGNOFF)
 HANDOFF_SLICE_BUILD   = $(SLICE_2_0_BUILD)
 HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(TOP_2_0_SIGNOFF)
@@ -106,8 +126,8 @@ HANDOFF_SOURCE_eq_slice.gds  = $(HANDOFF_SLICE_BUILD)/signoff/eq_slice.gds
 HANDOFF_SOURCE_eq_slice.v    = $(HANDOFF_SLICE_SIGNOFF)/layout/final.v
 HANDOFF_SOURCE_diveq_top.gds = $(HANDOFF_TOP_GDS)
 HANDOFF_SOURCE_diveq_top.v   = $(HANDOFF_TOP_SIGNOFF)/layout/final.v
-HANDOFF_SOURCE_diveq_top_change.txt = $(METAL_CHANGE_LIST)
-HANDOFF_SOURCE_diveq_top_masks.txt  = $(MASK_BUILD)/masks.txt
+HANDOFF_SOURCE_diveq_top_change.txt = $(HANDOFF_SOURCE_CHANGE)
+HANDOFF_SOURCE_diveq_top_masks.txt  = $(HANDOFF_SOURCE_MASKS)
 
 HANDOFF_INPUTS = $(HANDOFF_REPORTS) \
                  $(foreach name,$(HANDOFF_COPIES),$(HANDOFF_SOURCE_$(name))) \

@@ -46,7 +46,11 @@ def main():
     def reference(net):
         if net in inputs:
             kind, name = rectify["ports"][net]
-            return {"db": name} if kind == "db" else {"new": name}
+            if kind != "db":
+                return {"new": name}
+            if net in rectify.get("alternatives", {}):
+                return {"db": name, "alternatives": rectify["alternatives"][net]}
+            return {"db": name}
         if net in outputs:
             return {"new": f"{arguments.prefix}_{net}"}
         if net in ("1'b0", "1'b1"):

@@ -16,6 +16,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
+# A later release may set the sign-off's parasitics in place of the
+# platform's, with a procedure that extracts each corner as the sign-off does.
+if {[info exists ::env(PARASITICS_SCRIPT)]} {
+    source $::env(PARASITICS_SCRIPT)
+}
+
 set block   [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set summary $results/eco_summary.txt
@@ -64,8 +70,12 @@ set start_lengths [wire_lengths]
 
 # Worst slack on extracted wires, with the functional constraints
 proc slack_figures {stage} {
-    global platform_dir
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    global platform_dir results
+    if {[llength [info procs extract_corners]]} {
+        extract_corners $results/eco_[string map {" " _ , ""} [string tolower $stage]].spef
+    } else {
+        extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    }
     with_output_to_variable setup { report_worst_slack -max -digits 3 }
     with_output_to_variable hold { report_worst_slack -min -digits 3 }
     with_output_to_variable total { report_tns -max -digits 3 }

@@ -122,8 +122,12 @@ def check_plan(layout, plan):
     if len(counts) != plan["islands"] + 1:
         faults.append(f"{len(counts)} islands in the layout, {plan['islands']} of the grid and the ring island in the plan")
     flops = sum(found.get(flop, 0) for island, found in counts.items() if island < plan["islands"])
-    if flops != plan["flop"]["core"]:
+    # A plan gives the exact count of core flip-flops, or from release 2.0 on
+    # the floor that placement keeps under the ungated tree.
+    if "core" in plan["flop"] and flops != plan["flop"]["core"]:
         faults.append(f"{flops} core flip-flops in the grid islands, {plan['flop']['core']} in the plan")
+    if "core" not in plan["flop"] and flops < plan["flop"]["floor"]:
+        faults.append(f"{flops} core flip-flops in the grid islands, below the plan's floor of {plan['flop']['floor']}")
     for island, found in sorted(counts.items()):
         # The grid islands hold the mix, with flip-flops where the ungated
         # tree reaches, and the last island the ring flip-flops alone.

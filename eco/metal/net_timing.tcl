@@ -14,7 +14,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# A later release may set the sign-off's parasitics in place of the
+# platform's, with a procedure that extracts each corner as the sign-off does.
+if {[info exists ::env(PARASITICS_SCRIPT)]} {
+    source $::env(PARASITICS_SCRIPT)
+}
+if {[llength [info procs extract_corners]]} {
+    extract_corners [file rootname $::env(NET_TIMING)].spef
+} else {
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -17,6 +17,27 @@ proc touch {net} {
     }
 }
 
+# Pins of a net before the patch joins a pin to it for a while
+set start_pins [dict create]
+
+proc pin_names {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend names [$bterm getName]
+    }
+    return [lsort $names]
+}
+
+proc remember_pins {net} {
+    global start_pins
+    if {![dict exists $start_pins [$net getName]]} {
+        dict set start_pins [$net getName] [pin_names $net]
+    }
+}
+
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -92,6 +113,7 @@ proc resolve {iterm reference} {
             }
             if {[llength $names] > 1} {
                 lappend chosen_pins [list $iterm $names]
+                remember_pins $net
             }
         }
         q {
@@ -210,10 +232,18 @@ foreach entry $chosen_pins {
     if {$best eq "NULL"} {
         incr crowded
     } elseif {$best ne [$iterm getNet]} {
-        touch [$iterm getNet]
+        set first [$iterm getNet]
+        touch $first
         $iterm disconnect
         $iterm connect $best
         touch $best
+
+        # A net that the pin joined and left again has the pins it started
+        # with, and keeps its wires.
+        set name [$first getName]
+        if {[dict exists $start_pins $name] && [pin_names $first] eq [dict get $start_pins $name]} {
+            dict unset touched $name
+        }
     }
 }
 note "Spares used: [llength $used_spares]"

@@ -16,6 +16,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
+# A later release may set the sign-off's parasitics in place of the
+# platform's, with a procedure that extracts each corner as the sign-off does.
+if {[info exists ::env(PARASITICS_SCRIPT)]} {
+    source $::env(PARASITICS_SCRIPT)
+}
+
 set block   [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set summary $results/plan_summary.txt

@@ -170,6 +170,8 @@ def main():
     parser.add_argument("--shared-blocks", type=int, default=16)
     parser.add_argument("--bus-blocks", type=int, default=256)
     parser.add_argument("--prefix", required=True)
+    parser.add_argument("--alternatives", action="store_true",
+                        help="list the other nets of each port's function, for a choice by fanout")
     parser.add_argument("--out", required=True, help="rewired nets, module ports and new registers (JSON)")
     parser.add_argument("--verilog", required=True, help="new functions as a module to synthesize")
     parser.add_argument("--proofs", required=True, help="folder for the proofs of matched nets")
@@ -429,6 +431,18 @@ def main():
                                 [f"    output logic out_{index}" for index in range(len(rewired))]) + "\n);\n\n")
         output.write("\n".join(lines) + "\n\nendmodule\n")
 
+    # Every other net proved to carry a port's function, in the port's
+    # polarity, so that a pin can move to one with room for another load
+    alternatives = {}
+    if arguments.alternatives:
+        for name, source in sources.items():
+            if "new" in source:
+                continue
+            nets = source["true"] or source["complement"]
+            reference = ("db", nets[0])
+            if reference in ports and len(nets) > 1:
+                alternatives[ports[reference]] = nets[1:]
+
     result = {
         "changed_pins": changed_initial,
         "rewired": rewired,
@@ -436,6 +450,8 @@ def main():
         "registers": registers,
         "cells": copier.new_cells,
     }
+    if arguments.alternatives:
+        result["alternatives"] = alternatives
     json.dump(result, open(arguments.out, "w"), indent=1)
     print(f"Nets rewired: {len(rewired)}, new registers: {len(registers)}, "
           f"cells copied for their inputs: {len(copier.new_cells)}, nets proved equal to their match: {prover.proofs}")
