@@ -68,7 +68,8 @@ M21_CHECK = python3 eco/metal/rectify.py --liberty $(M21_STDCELL) \
 M21_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF=$(M21_SLICE_LEF) \
               SLICE_SLOW_LIB=$(TOP_2_1_VIEWS)/eq_slice_slow.lib SLICE_FAST_LIB=$(TOP_2_1_VIEWS)/eq_slice_fast.lib \
               TOP_FLOW_DIR=$(TOP_FLOW) SDC_FILE=$(TOP_2_0_SDC) SPARE_PLAN=$(M21_PLAN) \
-              TOP_SETTINGS=$(TOP_2_0_SETTINGS) PARASITICS_SCRIPT=$(TOP_FLOW)/parasitics_2_0.tcl
+              TOP_SETTINGS=$(TOP_2_0_SETTINGS) PARASITICS_SCRIPT=$(TOP_FLOW)/parasitics_2_0.tcl \
+              KEEP_REJOINED_WIRES=1
 M21_SESSION_INPUTS = $(M21_PLAN) $(PLATFORM_DIR)/setRC.tcl $(TOP_2_0_COMMON) $(TOP_2_0_SDC) \
                      $(TOP_2_1_VIEWS)/eq_slice_fast.lib $(M21_LIBS) $(M21_LEFS)
 

@@ -239,9 +239,11 @@ foreach entry $chosen_pins {
         touch $best
 
         # A net that the pin joined and left again has the pins it started
-        # with, and keeps its wires.
+        # with, and keeps its wires. Release 1.4 routed such nets again, and
+        # keeps its layout.
         set name [$first getName]
-        if {[dict exists $start_pins $name] && [pin_names $first] eq [dict get $start_pins $name]} {
+        if {[info exists ::env(KEEP_REJOINED_WIRES)] && [dict exists $start_pins $name]
+                && [pin_names $first] eq [dict get $start_pins $name]} {
             dict unset touched $name
         }
     }
