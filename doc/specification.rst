@@ -1307,8 +1307,9 @@ edge 5. A ring reset is therefore applied with ``core_clk`` running.
 
 ``core_clk`` must not start while a ring write or a ring reset is in
 progress, from the ring edge that takes word 2 to the second ring edge
-after the flag falls. A clock that stops within that span for longer than
-the 13.3 ns of section 13.6 counts as a long core period.
+after the flag falls. A clock that stops within that span and starts again
+before it ends counts as a long core period (section 13.6). A clock that
+stops within it and starts after it is the case of section 13.3.
 
 If it does start then, the synchronizer can still show the flag low for the
 first two or three edges, and a refresh or a toggle at those edges can take
@@ -1371,6 +1372,7 @@ Signal                                        Meaning
 ``u_core_bridge.config_busy_sync``            synchronized busy flag
 ``u_core_bridge.config_pending``              the flag in the cycle before
 ``u_core_bridge.phase``                       phase count, 0 to 63
+``u_core_bridge.command_toggle``              command toggles from the ring node
 ``u_core_bridge.toggle_sync``,                command toggles at the synchronizer's output and
 ``u_core_bridge.toggle_late``                 one stage later
 ``u_core_bridge.config_core``                 the configuration copy
