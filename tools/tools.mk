@@ -119,5 +119,9 @@ CHECK_THREADS = 4
 check_simulate = poppy sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) \
                  --build-threads $(CHECK_THREADS) --seed 1 $(addprefix -f ,$(1)) --top $(2)
 
+# $(call timed_simulate,FILE LIST,TOP) runs a netlist bench with the cells'
+# timing paths kept, for delays annotated from SDF.
+timed_simulate = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 -f $(1) --top $(2)
+
 # $(check_layout) SCRIPT runs a layout or timing script of a check.
 check_layout = $(LAYOUT_EXE) -threads $(CHECK_THREADS) -no_splash -exit
