@@ -47,6 +47,7 @@ include release_2_0/release_2_0.mk
 include release_2_0/bench.mk
 include release_2_1/bench.mk
 include release_2_1/release_2_1.mk
+include release_2_1/period.mk
 include eco/metal/metal_2_1.mk
 include checks/flat_2_1.mk
 include checks/lockstep_2_1.mk

@@ -11,7 +11,7 @@
 RELEASE_2_1_BUILD   = build/release_2_1
 RELEASE_2_1_SOURCE  = $(RELEASE_2_1_BUILD)/source
 RELEASE_2_1_DIR     = eco/metal/refresh
-RELEASE_2_1_PATCHES = $(RELEASE_2_1_DIR)/rtl.patch $(RELEASE_2_1_BENCH_PATCHES)
+RELEASE_2_1_PATCHES = $(RELEASE_2_1_DIR)/rtl.patch $(RELEASE_2_1_BENCH_PATCHES) $(RELEASE_2_1_DIR)/period.patch
 
 # The copy does not exist yet when make reads this, so its files are named
 # after those of release 2.0.
@@ -47,7 +47,8 @@ TOP_2_1_FINAL   = $(SIGNOFF_OUT)/$(TOP_2_1_SIGNOFF)/layout/final.v
 
 # Release 2.1: the slice of release 2.0 and the changed top, then the own
 # checks, benches and reports. make -k goes on past a failing level.
-signoff-2_1: signoff-slice-2_0 signoff-top-2_1 checks-2_1 checks-change-2_1 bench-2_1 bench-2_1-netlists
+signoff-2_1: signoff-slice-2_0 signoff-top-2_1 checks-2_1 checks-change-2_1 bench-2_1 bench-2_1-netlists \
+             bench-2_1-period bench-2_1-torn bench-2_1-capture
 
 # The changed top reads the slice's views written from the slice's sign-off,
 # so the slice is signed off first.
