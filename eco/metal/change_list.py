@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--freed", required=True, help="gates freed and tied again (TSV)")
     parser.add_argument("--held", required=True, help="report of the held-wire check (JSON)")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--title", default="Change of the top, release 1.4, on the routed top of release 1.3")
     arguments = parser.parse_args()
 
     try:
@@ -38,7 +39,7 @@ def main():
     if unmapped:
         raise SystemExit(f"change_list: cells without a spare, such as {unmapped[0]}")
 
-    lines = ["Change of the top, release 1.4, on the routed top of release 1.3", ""]
+    lines = [arguments.title, ""]
     lines.append(f"Nets rewired to a new function: {len(rectify['rewired'])}")
     lines.append(f"  {'net':28s} {'loads':>5s}  function of")
     for item in rectify["rewired"]:

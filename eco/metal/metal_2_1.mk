@@ -370,7 +370,8 @@ metal-change-list-2_1: $(M21_CHANGE_LIST)
 
 $(M21_CHANGE_LIST): check-held-wires-2_1
 	python3 eco/metal/change_list.py --rectify $(M21_RECTIFY) --mapping $(M21_MAPPING) \
-	    --buffers $(M21_BUILD)/buffers.tsv --freed $(M21_BUILD)/freed.tsv --held $(M21_HELD)/held_wires.json --out $@
+	    --buffers $(M21_BUILD)/buffers.tsv --freed $(M21_BUILD)/freed.tsv --held $(M21_HELD)/held_wires.json --out $@ \
+	    --title 'Change of the top, release 2.1, on the routed top of release 2.0'
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -388,6 +389,9 @@ doc/layout_2_1.png: $(M21_DEF) $(TOP_FLOW)/picture.tcl
 	    SLICE_SLOW_LIB= SLICE_FAST_LIB= TOP_SETTINGS=$(TOP_2_0_SETTINGS) openroad -no_splash -exit $(TOP_FLOW)/picture.tcl \
 	    > $(M21_BUILD)/picture.log 2>&1 || { tail -20 $(M21_BUILD)/picture.log; false; }
 
+# The change's part of the top, with its spares in red and the wires of
+# every net that differs from the routed 2.0 top in magenta
 doc/eco_2_1.png: $(M21_DEF) flow/common/spare_map.py
 	python3 flow/common/spare_map.py --def $(M21_DEF) --lef $(TOP_SRAM_DIR)/lef/$(TOP_2_0_FIFO).lef \
-	    --lef $(M21_SLICE_LEF) --ring 15 --scale 0.25 --used $(M21_MAPPING) --used $(M21_BUILD)/buffers.tsv --out $@
+	    --lef $(M21_SLICE_LEF) --ring 15 --scale 2 --used $(M21_MAPPING) --used $(M21_BUILD)/buffers.tsv \
+	    --changed $(M21_START)/routed.def --fit 40 --out $@

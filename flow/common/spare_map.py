@@ -23,6 +23,9 @@ def main():
     parser.add_argument("--scale", type=float, default=0.5, help="pixels per micron")
     parser.add_argument("--used", action="append", default=[],
                         help="a change's mapping or buffer table (TSV), whose spares are painted red")
+    parser.add_argument("--changed", help="DEF of the start, against which the changed nets' wires are drawn")
+    parser.add_argument("--fit", type=float, metavar="MARGIN",
+                        help="draw only the changed wires' and used spares' box, with this margin in microns")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -43,12 +46,30 @@ def main():
     if not spares:
         sys.exit(f"spare_map: no spare cell in {args.def_path}")
 
-    width = int((die[2] - die[0]) * args.scale) + 1
-    height = int((die[3] - die[1]) * args.scale) + 1
+    used = set()
+    for path in args.used:
+        for row in csv.DictReader(open(path), delimiter="\t"):
+            name = row.get("spare") or row.get("buffer")
+            if name is None:
+                sys.exit(f"spare_map: {path} has no spare or buffer column")
+            if name != "-":
+                used.add(name)
+    changed = changed_wires(args.changed, text, units) if args.changed else {}
+
+    view = die
+    if args.fit is not None:
+        points = [point for pieces in changed.values() for piece in pieces for point in piece]
+        points += [point for _, point, name in spares if name in used]
+        if not points:
+            sys.exit("spare_map: nothing changed to fit the picture to")
+        view = (max(die[0], min(x for x, _ in points) - args.fit), max(die[1], min(y for _, y in points) - args.fit),
+                min(die[2], max(x for x, _ in points) + args.fit), min(die[3], max(y for _, y in points) + args.fit))
+    width = int((view[2] - view[0]) * args.scale) + 1
+    height = int((view[3] - view[1]) * args.scale) + 1
     pixels = bytearray([255] * width * height * 3)
 
     def fill(box, colour):
-        x0, y0, x1, y1 = (int(v * args.scale) for v in box)
+        x0, y0, x1, y1 = (int((v - view[i % 2]) * args.scale) for i, v in enumerate(box))
         for y in range(max(0, y0), min(height, y1 + 1)):
             row = height - 1 - y
             for x in range(max(0, x0), min(width, x1 + 1)):
@@ -61,14 +82,6 @@ def main():
     dot = 1.0 / args.scale
     for x, y in registers:
         fill((x, y, x + dot, y + dot), (150, 190, 230))
-    used = set()
-    for path in args.used:
-        for row in csv.DictReader(open(path), delimiter="\t"):
-            name = row.get("spare") or row.get("buffer")
-            if name is None:
-                sys.exit(f"spare_map: {path} has no spare or buffer column")
-            if name != "-":
-                used.add(name)
     if used:
         missing = sorted(used - {name for _, _, name in spares})
         if missing:
@@ -77,6 +90,12 @@ def main():
         colour = (230, 120, 0) if island in args.ring else (0, 40, 160)
         fill((x - dot, y - dot, x + 2 * dot, y + 2 * dot), colour)
 
+    # Wires of the nets that differ from the start, magenta
+    for segments in changed.values():
+        for (x0, y0), (x1, y1) in segments:
+            fill((min(x0, x1) - dot / 2, min(y0, y1) - dot / 2, max(x0, x1) + dot / 2, max(y0, y1) + dot / 2),
+                 (200, 0, 200))
+
     # Spares that a change took, larger, on top
     for island, (x, y), name in spares:
         if name in used:
@@ -84,7 +103,35 @@ def main():
 
     write_png(args.out, pixels, width, height)
     print(f"{args.out}: {len(spares)} spare cells ({len(used)} used by the change), {len(registers)} registers, "
-          f"{len(macros)} macros")
+          f"{len(macros)} macros" + (f", wires of {len(changed)} changed nets" if args.changed else ""))
+
+
+def net_texts(text):
+    """Each signal net's text in the NETS section of a DEF, by name."""
+    section = text[text.index("\nNETS "):text.index("END NETS")]
+    return {match.group(1): match.group(0) for match in re.finditer(r"^\s*- (\S+) .*?;\s*$", section, re.M | re.S)}
+
+
+def changed_wires(start_path, text, units):
+    """Wire segments, in microns, of every net that is new or whose text
+    differs from the start DEF."""
+    start = net_texts(open(start_path).read())
+    segments = {}
+    for name, body in net_texts(text).items():
+        if start.get(name) == body:
+            continue
+        pieces = []
+        for route in re.split(r"\+ ROUTED|\bNEW\b", body)[1:]:
+            if "RECT" in route:
+                continue
+            last = None
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+-?\d+)?\s*\)", route):
+                point = (last[0] if x == "*" else float(x) / units, last[1] if y == "*" else float(y) / units)
+                if last is not None:
+                    pieces.append((last, point))
+                last = point
+        segments[name] = pieces
+    return segments
 
 
 if __name__ == "__main__":
