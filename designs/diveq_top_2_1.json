@@ -59,6 +59,7 @@
   ],
   "inc": [],
   "data": [
+   "tests/cases_2_1",
    "tests/cases_2_0"
   ],
   "seconds": 40,

@@ -540,3 +540,81 @@ W2-11        Timing of the new gate enables, the crossing of   low      Run on t
              config_pending, chain lengths, spare reach and                                                               of run g10
              power not yet run on the new netlist
 ============ ================================================= ======== ================================================= ==========================================
+
+11. Review of release 2.1
+=========================
+
+The plan of release 2.1 was reviewed by one reader against the
+requirements, the plan, the 2.0 RTL of the core bridge, ring node and top,
+the specification's crossings, the spare plan and the change of release
+1.4, and its findings are H-1 to H-5. The change as written into the
+specification (section 13) and the interface (section 7) was then reviewed
+by a fresh reader, who had only the requirements, the specification and the
+interface and worked the stopped and starting clock through them edge by
+edge. Its findings are C-1 to C-12. The findings F17 to F19 come from the
+review of release 2.0 and were acted on in this release. The following
+table keeps all three sets.
+
+===== ================================================= ======== ================================================= ==========================================
+ID    Failing case                                      Severity Fix                                               Covered by
+===== ================================================= ======== ================================================= ==========================================
+H-1   At a core period of 25 ns a copy clocked with     high     The period rule (three core periods within one    bench-2_1-period: the copy timing check
+      the flag low takes ``DESKEW2`` 255 to 256 as 511,          ring period, 13.3 ns) stays for ring writes with  holds at 6.666 and 13.3 ns and fires at
+      and a slice takes ``EPOCH`` 256 to 255 as 0                ``core_clk`` running and is stated for the slices 17 and 25 ns; bench-2_1-torn shows the
+                                                                 too (Specification, section 13.6)                 torn values on the netlists with delays
+H-2   Commands written with ``core_clk`` stopped act    medium   The copy's gate also opens when a toggle arrives  Runs stop_force (64 phases) and
+      before the configuration written ahead of them             with the flag low; commands are written with      stop_twice
+      (A), and a command written twice cancels (B)               ``core_clk`` running, and the interface states
+                                                                 both outcomes (section 7.2)
+H-3   Releases 2.0 and 2.1 read the same ``ID`` but     medium   ``ID`` reads 0xD201, made in metal; the           Run ident on the patched RTL and the
+      need different clock rules                                 integration notes tie the rule to it              netlists
+H-4   No 2.0 run stops the clock, so the new terms'     medium   A bench patch gives the copy assertion the 2.1    Runs clock_stop, stop_force, stop_twice;
+      mutants survive and the locked copy assertion              rule with exact edges; runs stop the clock        bench-2_1-on-2_0 fails all of them on the
+      fails on a paused clock                                    before a write, within each word, after it and    2.0 RTL; hand mutants of the new terms
+                                                                 across writes, at every phase                     (Verification Plan, section 14.4)
+H-5   A pattern that shifts in phase 24 with the flag   low      The equality claim is limited to the functional   bench-2_1-capture on the RTL and both
+      and pending at 0 opens the copy's gate at                  mode from a reset; scan patterns generated again  netlists; scan shift of the 2.1 top
+      capture in 2.1 only                                                                                          (checks-2_1)
+C-1   A ring reset with ``core_clk`` stopped changes    high     Stated: each command bit written an odd number    Run stop_ring_reset, with the clock
+      every toggle at 1, which arrives as a command              of times acts once from edge 5; a ring reset is   running and stopped
+      after the clock starts                                     applied with ``core_clk`` running; with it
+                                                                 running, the ring's running state holds the
+                                                                 command off (Specification, section 13.4)
+C-2   A core reset asserted with the clock stopped      medium   Stated: the copy is taken at the seventh edge     Run stop_core_reset
+      falls outside the edge counts of section 13.3              from the later of the release and the start, and
+                                                                 commands written in reset are discarded
+C-3   A write in progress at the clock's start keeps    medium   Every row of the interface holds with no write in Specification, section 13.5 (not
+      the flag up, so a command acts on the copy from            progress at the start; the case is stated         supported); no run
+      before the stop
+C-4   A clock that starts during a write can take a     medium   Not supported: the clock must not start from the  Specification, section 13.5; no run
+      half-written register, which release 2.0 never             ring edge of word 2 to the second ring edge after (the case is outside the specification)
+      did, with an overrun flag or a revertive start             the flag falls; the consequences are stated
+C-5   Commands written with the clock stopped are both  medium   Outcomes stated for checking: once, several bits  Runs stop_force, stop_twice,
+      unsupported and given outcomes; several bits and           in one cycle, a bit twice with the readback of    stop_commands
+      a bit twice leave readback undefined                       ``SNAP`` and ``TAP_SEL``; commands are written
+                                                                 with the clock running
+C-6   "Within a write" differs from the synchronizer's  low      The cases are stated by the core edges after the  Run clock_stop (stops before, within
+      state for a stop in the first core cycles after            flag's rise and fall                              each word and after a write)
+      word 2
+C-7   Readback of core values with the clock stopped    medium   Stated: values keep their last refresh, and read  Run stop_commands
+      is unspecified                                             0 after a ring reset until the first refresh
+                                                                 after the start
+C-8   The outcomes are given at the core's copy, which  medium   The copy, its flags, the phase and the toggles    Specification, section 13.7; the copy
+      no port shows, and no hook is named                        are named as hooks                                assertion reads them
+C-9   The time of edge 64 has no reference              low      63 periods (420.0 ns) after edge 1                Specification, section 13.3
+C-10  The period rule names ring writes, not ring       low      The rule covers ring resets                       Specification, section 13.6
+      resets, where a refresh can also mix values
+C-11  Table 13.1 gave the 13.3 ns rule of release 2.0   low      The rule is the slices'; the 2.0 top needs the    Specification, section 13.1
+      to the top, which loads only at the flag's fall            clock running
+C-12  Section 13.7 names only phase-24 patterns         low      Patterns with a toggle differing from its next    Specification, section 13.7;
+                                                                 stage are named too                               bench-2_1-capture
+F17   The top's sign-off reads the slice through views  medium   The 2.1 configuration reads views written one     Development run h02: ``scan_out[3]`` in
+      written with the platform's parasitics:                    corner a session from the slice's signed-off      the top's analysis and in the flat one
+      ``scan_out[3]`` +0.439 ns against +0.141 ns flat           layout and parasitics, as the hand-off writes     (Release 2.1, section 3)
+                                                                 them; the 2.0 configurations stay as released
+F18   The flat check gives +0.177 ns, the hand-off's    medium   The only input that differs is the port delays'   check-flat-timing-2_1 on the hand-off's
+      flat netlist +0.141 ns for one layout                      reference register, which the constraints choose  files, seen failing on the project's
+                                                                 on the design they are read on; the 2.1 flat      constraints and on four more faults
+                                                                 check reads the hand-off's written constraints
+F19   Five mutant survivors have no test or proof       medium   The approach that proved top 24 tried on each     Verification Plan, section 14.6
+===== ================================================= ======== ================================================= ==========================================

@@ -594,13 +594,15 @@ one command bit written twice with        The two toggles cancel and no request 
 ``core_clk`` stopped                      ``FORCE``, ``SLIP``, ``CLEAR`` and the slices'
                                           ``SNAP`` and ``TAP_SEL``. ``SNAP`` reads its slot
                                           with no copy armed, and ``TAP_SEL`` reads the
-                                          second request while ``TAP_STATUS`` and the tap
-                                          result keep those of the request before.
+                                          second request while the tap result keeps that
+                                          of the request before. ``TAP_STATUS`` reads ready
+                                          0 until a later request is served.
 ring reset with ``core_clk`` running      No command is taken, as in every release.
 ring reset with ``core_clk`` stopped      Each command bit written an odd number of times
-                                          since the ring reset before acts once, from edge
-                                          5, and the reset values reach the copy by edge
-                                          64. A ring reset is therefore applied with
+                                          between the ring reset before and the stop acts
+                                          once, from edge 5, and the reset values reach the
+                                          copy by edge 64. Commands written within the stop
+                                          are cleared by the reset and never act. A ring reset is therefore applied with
                                           ``core_clk`` running.
 core reset asserted with ``core_clk``     The copy is taken at the seventh edge counted from
 stopped                                   the later of the release and the clock's start.

@@ -1292,15 +1292,18 @@ of reset and no ring write in progress when the clock starts.
   ``CLEAR`` and the slices' ``SNAP`` and ``TAP_SEL``. The ring registers
   that such a write also sets read the written value: ``SNAP`` then reads
   its slot with no copy armed, and ``TAP_SEL`` reads the second request
-  while ``TAP_STATUS`` and the tap result keep those of the request before.
+  while the tap result keeps that of the request before. ``TAP_STATUS``
+  reads ready 0, as after any ``TAP_SEL`` write, until a later request is
+  served.
 
 A ring reset clears every toggle. With ``core_clk`` running, the change
 arrives while the core's synchronized copy of the ring's running state is
 low, and no command is taken (section 8.2). With ``core_clk`` stopped
 across the whole reset, that copy still shows the ring running when the
-clock starts, so each command whose toggle was 1, which is each command bit
-written an odd number of times since the last ring reset, acts once from
-edge 5. A ring reset is therefore applied with ``core_clk`` running.
+clock starts, so each command whose toggle the core last saw at 1, which is
+each command bit written an odd number of times between the ring reset
+before and the stop, acts once from edge 5. Commands written within the
+stop ahead of the ring reset are cleared with it and never seen. A ring reset is therefore applied with ``core_clk`` running.
 
 13.5 A clock that starts during a write
 ---------------------------------------

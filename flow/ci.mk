@@ -13,11 +13,11 @@ CI_FROZEN_CHECKS  = lock,design
 CI_STEP_SECONDS = 1800
 
 CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
-           ci-signoff-top-1_3 ci-signoff-current ci-bench-2_0 \
+           ci-signoff-top-1_3 ci-signoff-top-2_0 ci-signoff-current ci-bench-2_1 \
            ci-eq_slice ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top ci-diveq_top \
            ci-slice-2_0 ci-equivalence-slice-2_0 ci-early-slice-2_0 ci-early-top-2_0 ci-top-2_0
 
-.PHONY: ci-bench-2_0
+.PHONY: ci-bench-2_1 ci-signoff-top-2_0
 .PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
         ci-signoff-slice-1_3 ci-signoff-top-1_3 ci-signoff-top-1_4 ci-signoff-current \
         ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top \
@@ -28,9 +28,10 @@ CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-s
 # ----------------------------------------------------------------------------
 
 # Written into the summary ahead of the counts
-CI_LEFT_OUT = Left to make signoff (release 2.0, about 40 minutes) and make signoff-all (all ten configurations, \
-              about 150 minutes): layouts after placement, the whole sign-off and the own checks, and bench, \
-              mutants and coverage of the six frozen configurations of releases 1.0 to 1.3
+CI_LEFT_OUT = Left to make signoff (release 2.1, about 45 minutes) and make signoff-all (all eleven configurations, \
+              about 180 minutes): layouts after placement, the metal-only change of release 2.1 and its checks, \
+              the whole sign-off and the own checks, the netlist, period, torn-copy and capture benches of 2.1, \
+              and bench, mutants and coverage of the seven frozen configurations of releases 1.0 to 1.3 and 2.0
 
 # Each step logs to its own file. The steps after a failure are skipped.
 ci:
@@ -126,13 +127,19 @@ ci-signoff-top-1_4: metal-source
 	@mkdir -p $(CI_BUILD)
 	@$(call ci_signoff,signoff/$(METAL_TOP_SIGNOFF).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff_top_1_4,$(CI_BUILD)/signoff_top_1_4.log)
 
+# The top of release 2.0 is frozen since release 2.1, which keeps its RTL,
+# bench and model as locked sources.
+ci-signoff-top-2_0:
+	@mkdir -p $(CI_BUILD)
+	@$(call ci_signoff,signoff/diveq_top_2_0.toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_top_2_0,$(CI_BUILD)/signoff_top_2_0.log)
+
 # The configurations that run every check, the released slice and top of
-# release 1.4 and both levels of release 2.0, run side by side, each on
-# three cores. A run that leaves no status fails.
-CI_CURRENT       = $(SPARE_SLICE_SIGNOFF) $(METAL_TOP_SIGNOFF) eq_slice_2_0 diveq_top_2_0
+# release 1.4, the slice of release 2.0 and the top of release 2.1, run side
+# by side, each on three cores. A run that leaves no status fails.
+CI_CURRENT       = $(SPARE_SLICE_SIGNOFF) $(METAL_TOP_SIGNOFF) eq_slice_2_0 diveq_top_2_1
 CI_CURRENT_CORES = 3
 
-ci-signoff-current: recovery-source metal-source
+ci-signoff-current: recovery-source metal-source source-2_1
 	@mkdir -p $(CI_BUILD)
 	@for name in $(CI_CURRENT); do \
 	    rm -f $(CI_BUILD)/signoff_$$name.status; \
@@ -150,16 +157,16 @@ ci-signoff-current: recovery-source metal-source
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Bench and lockstep of release 2.0
+# Bench and lockstep of release 2.1
 # ----------------------------------------------------------------------------
 
-# The 2.0 vectors as committed, every 2.0 run on the RTL with the bench's own
-# checks (the overrun and tap access checks among them), and the power
-# change in lockstep with the frozen RTL, with its mutants
-ci-bench-2_0:
-	$(MAKE) --no-print-directory cases-2_0-check
-	$(MAKE) --no-print-directory bench-2_0
-	$(MAKE) --no-print-directory check-lockstep-2_0 check-lockstep-2_0-mutant
+# The 2.1 vectors as committed, every run on the patched RTL with the bench's
+# own checks, the core period sweep, and the patched RTL in lockstep with
+# release 2.0 over every 2.0 run, with its mutants
+ci-bench-2_1:
+	$(MAKE) --no-print-directory cases-2_1-check
+	$(MAKE) --no-print-directory bench-2_1 bench-2_1-period
+	$(MAKE) --no-print-directory check-lockstep-2_1 check-lockstep-2_1-mutant
 
 # ----------------------------------------------------------------------------
 # Placed slice against the RTL

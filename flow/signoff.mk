@@ -20,10 +20,11 @@ SIGNOFF_ARGS =
 # than by a prerequisite. make -k goes on past a failing level, so every
 # result is seen.
 
-# The current release is 2.0: both of its levels, the slice first since the
-# top's levels check reads its report, then its own checks, benches and
-# spare report.
-signoff: signoff-2_0
+# The current release is 2.1: the slice of release 2.0 and the changed top,
+# the slice first since the top's levels check reads its report and its
+# views come from the slice's sign-off, then the own checks, benches and the
+# checks of the change.
+signoff: signoff-2_1
 
 # Release 1.4 alone, as make signoff ran it while 1.4 was current: the 1.3
 # slice whole, the top of the change (the 1.3 top is built as its start but
@@ -35,14 +36,16 @@ signoff-1_4: signoff-slice-1_3 signoff-top-1_4 \
 
 # Every configuration of every release, one run at a time and each slice
 # ahead of its top: the eight configurations of releases 1.0 to 1.4 with
-# their own checks, then the two of release 2.0 with theirs.
+# their own checks, the two of release 2.0 with theirs, then the top of
+# release 2.1 with its own, on the slice that release 2.0 signed off in the
+# same run.
 signoff-all: signoff-eq_slice signoff-diveq_top signoff-eco signoff-slice-1_2 signoff-top-1_2 \
              signoff-slice-1_3 signoff-top-1_3 signoff-top-1_4 \
              checks checks-eco checks-1_2 checks-1_3 checks-1_4 \
              spare-report spare-report-1_4 spare-report-faults mask-list mask-list-fault \
              check-held-wires check-held-wires-fault eco-bench bench-1_2 bench-1_4 check-lockstep check-lockstep-1_4 check-lockstep-1_4-mutant \
              metal-change-list \
-             signoff-2_0
+             signoff-2_0 signoff-2_1
 
 signoff-eq_slice: signoff-files-eq_slice views-eq_slice
 	@mkdir -p $(SIGNOFF_OUT)

@@ -35,13 +35,16 @@ sdc  = ["constraints/diveq_top_2_0_shift.sdc"]
 # Bench
 # ----------------------------------------------------------------------------
 
-# The design takes the twelve runs of release 2.0 from the patched bench.
-# The other runs of 2.0 count here for coverage and mutants.
+# The design takes the twelve runs of release 2.0 from the patched bench,
+# each from the vectors of 2.1 where it has them and of 2.0 otherwise. The
+# other runs of 2.0 and the six runs with core_clk stopped count here for
+# coverage and mutants, the latter for the mutants of the new enable terms.
 [[extra_bench]]
 top       = "diveq_tb"
 files     = ["build/release_2_1/source/tb/diveq_tb.sv", "build/release_2_1/source/tb/access_check.sv"]
 plusargs  = ["+test=qam", "+test=deskew", "+test=ring_hold", "+test=dead_branch", "+test=deskew_deep",
-             "+test=overrun", "+test=qam_fade", "+test=mse_restart"]
+             "+test=overrun", "+test=qam_fade", "+test=mse_restart", "+test=clock_stop", "+test=stop_force",
+             "+test=stop_twice", "+test=stop_ring_reset", "+test=stop_core_reset", "+test=stop_commands"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------
