@@ -51,6 +51,7 @@ include release_2_1/period.mk
 include eco/metal/metal_2_1.mk
 include checks/flat_2_1.mk
 include checks/lockstep_2_1.mk
+include checks/survivors.mk
 
 # ============================================================================
 # Equalizer slice

@@ -48,7 +48,7 @@ TOP_2_1_FINAL   = $(SIGNOFF_OUT)/$(TOP_2_1_SIGNOFF)/layout/final.v
 # Release 2.1: the slice of release 2.0 and the changed top, then the own
 # checks, benches and reports. make -k goes on past a failing level.
 signoff-2_1: signoff-slice-2_0 signoff-top-2_1 checks-2_1 checks-change-2_1 bench-2_1 bench-2_1-netlists \
-             bench-2_1-period bench-2_1-torn bench-2_1-capture
+             bench-2_1-period bench-2_1-torn bench-2_1-capture check-survivors check-survivors-fault
 
 # The changed top reads the slice's views written from the slice's sign-off,
 # so the slice is signed off first.

@@ -94,6 +94,27 @@ diveq_top_2_0,setup_slack_ns,0.438649
 diveq_top_2_0,synth_cells,19226
 diveq_top_2_0,timed_endpoints,21654
 diveq_top_2_0,wire_length_um,1.50916e+06
+diveq_top_2_1,bench_cycles,56993
+diveq_top_2_1,bench_kbaud_min,25003
+diveq_top_2_1,bench_switch_cycles_carrier0_fade,5662
+diveq_top_2_1,bench_switch_cycles_carrier0_forced,1308
+diveq_top_2_1,bench_switch_cycles_carrier1_fade,2515
+diveq_top_2_1,bench_switch_cycles_carrier1_forced,1071
+diveq_top_2_1,bench_switch_cycles_max,2515
+diveq_top_2_1,cell_area_um2,458938
+diveq_top_2_1,core_area_um2,4.84842e+06
+diveq_top_2_1,die_area_um2,5.02386e+06
+diveq_top_2_1,excepted_endpoints,8034
+diveq_top_2_1,exceptions,15
+diveq_top_2_1,hold_slack_ns,0.10112
+diveq_top_2_1,max_delays_ns,46.666
+diveq_top_2_1,multicycles,3
+diveq_top_2_1,period_ns,6.666
+diveq_top_2_1,power_mw,192.904
+diveq_top_2_1,setup_slack_ns,0.355594
+diveq_top_2_1,synth_cells,19248
+diveq_top_2_1,timed_endpoints,21654
+diveq_top_2_1,wire_length_um,1.51114e+06
 diveq_top_switch_counts,bench_cycles,56989
 diveq_top_switch_counts,bench_kbaud_min,22222
 diveq_top_switch_counts,bench_switch_cycles_carrier0_forced,1300
