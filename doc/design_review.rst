@@ -551,9 +551,11 @@ the specification's crossings, the spare plan and the change of release
 specification (section 13) and the interface (section 7) was then reviewed
 by a fresh reader, who had only the requirements, the specification and the
 interface and worked the stopped and starting clock through them edge by
-edge. Its findings are C-1 to C-12. The findings F17 to F19 come from the
-review of release 2.0 and were acted on in this release. The following
-table keeps all three sets.
+edge. Its findings are E-1 to E-12, under a prefix of their own, since C-1
+and the following name findings of earlier sections. The findings F17 to
+F19 come from the review of release 2.0 and were acted on in this release,
+and the proofs of F19 found Q-1 and Q-2 in the slice of release 2.0. The
+following table keeps every set.
 
 ===== ================================================= ======== ================================================= ==========================================
 ID    Failing case                                      Severity Fix                                               Covered by
@@ -575,38 +577,38 @@ H-4   No 2.0 run stops the clock, so the new terms'     medium   A bench patch g
 H-5   A pattern that shifts in phase 24 with the flag   low      The equality claim is limited to the functional   bench-2_1-capture on the RTL and both
       and pending at 0 opens the copy's gate at                  mode from a reset; scan patterns generated again  netlists; scan shift of the 2.1 top
       capture in 2.1 only                                                                                          (checks-2_1)
-C-1   A ring reset with ``core_clk`` stopped changes    high     Stated: each command bit written an odd number    Run stop_ring_reset, with the clock
+E-1   A ring reset with ``core_clk`` stopped changes    high     Stated: each command bit written an odd number    Run stop_ring_reset, with the clock
       every toggle at 1, which arrives as a command              of times acts once from edge 5; a ring reset is   running and stopped
       after the clock starts                                     applied with ``core_clk`` running; with it
                                                                  running, the ring's running state holds the
                                                                  command off (Specification, section 13.4)
-C-2   A core reset asserted with the clock stopped      medium   Stated: the copy is taken at the seventh edge     Run stop_core_reset
+E-2   A core reset asserted with the clock stopped      medium   Stated: the copy is taken at the seventh edge     Run stop_core_reset
       falls outside the edge counts of section 13.3              from the later of the release and the start, and
                                                                  commands written in reset are discarded
-C-3   A write in progress at the clock's start keeps    medium   Every row of the interface holds with no write in Specification, section 13.5 (not
+E-3   A write in progress at the clock's start keeps    medium   Every row of the interface holds with no write in Specification, section 13.5 (not
       the flag up, so a command acts on the copy from            progress at the start; the case is stated         supported); no run
       before the stop
-C-4   A clock that starts during a write can take a     medium   Not supported: the clock must not start from the  Specification, section 13.5; no run
+E-4   A clock that starts during a write can take a     medium   Not supported: the clock must not start from the  Specification, section 13.5; no run
       half-written register, which release 2.0 never             ring edge of word 2 to the second ring edge after (the case is outside the specification)
       did, with an overrun flag or a revertive start             the flag falls; the consequences are stated
-C-5   Commands written with the clock stopped are both  medium   Outcomes stated for checking: once, several bits  Runs stop_force, stop_twice,
+E-5   Commands written with the clock stopped are both  medium   Outcomes stated for checking: once, several bits  Runs stop_force, stop_twice,
       unsupported and given outcomes; several bits and           in one cycle, a bit twice with the readback of    stop_commands
       a bit twice leave readback undefined                       ``SNAP`` and ``TAP_SEL``; commands are written
                                                                  with the clock running
-C-6   "Within a write" differs from the synchronizer's  low      The cases are stated by the core edges after the  Run clock_stop (stops before, within
+E-6   "Within a write" differs from the synchronizer's  low      The cases are stated by the core edges after the  Run clock_stop (stops before, within
       state for a stop in the first core cycles after            flag's rise and fall                              each word and after a write)
       word 2
-C-7   Readback of core values with the clock stopped    medium   Stated: values keep their last refresh, and read  Run stop_commands
+E-7   Readback of core values with the clock stopped    medium   Stated: values keep their last refresh, and read  Run stop_commands
       is unspecified                                             0 after a ring reset until the first refresh
                                                                  after the start
-C-8   The outcomes are given at the core's copy, which  medium   The copy, its flags, the phase and the toggles    Specification, section 13.7; the copy
+E-8   The outcomes are given at the core's copy, which  medium   The copy, its flags, the phase and the toggles    Specification, section 13.7; the copy
       no port shows, and no hook is named                        are named as hooks                                assertion reads them
-C-9   The time of edge 64 has no reference              low      63 periods (420.0 ns) after edge 1                Specification, section 13.3
-C-10  The period rule names ring writes, not ring       low      The rule covers ring resets                       Specification, section 13.6
+E-9   The time of edge 64 has no reference              low      63 periods (420.0 ns) after edge 1                Specification, section 13.3
+E-10  The period rule names ring writes, not ring       low      The rule covers ring resets                       Specification, section 13.6
       resets, where a refresh can also mix values
-C-11  Table 13.1 gave the 13.3 ns rule of release 2.0   low      The rule is the slices'; the 2.0 top needs the    Specification, section 13.1
+E-11  Table 13.1 gave the 13.3 ns rule of release 2.0   low      The rule is the slices'; the 2.0 top needs the    Specification, section 13.1
       to the top, which loads only at the flag's fall            clock running
-C-12  Section 13.7 names only phase-24 patterns         low      Patterns with a toggle differing from its next    Specification, section 13.7;
+E-12  Section 13.7 names only phase-24 patterns         low      Patterns with a toggle differing from its next    Specification, section 13.7;
                                                                  stage are named too                               bench-2_1-capture
 F17   The top's sign-off reads the slice through views  medium   The 2.1 configuration reads views written one     Development run h02: ``scan_out[3]`` in
       written with the platform's parasitics:                    corner a session from the slice's signed-off      the top's analysis and in the flat one
@@ -616,5 +618,17 @@ F18   The flat check gives +0.177 ns, the hand-off's    medium   The only input 
       flat netlist +0.141 ns for one layout                      reference register, which the constraints choose  files, seen failing on the project's
                                                                  on the design they are read on; the 2.1 flat      constraints and on four more faults
                                                                  check reads the hand-off's written constraints
-F19   Five mutant survivors have no test or proof       medium   The approach that proved top 24 tried on each     Verification Plan, section 14.6
+F19   Five mutant survivors have no test or proof       medium   Each unit proved equal to its mutant under the    make check-survivors and
+                                                                 specification's bounds by open tools after the    check-survivors-fault (Verification
+                                                                 equivalence checker found differences outside     Plan, section 14.5); slice 26 open
+                                                                 them: slice 103 and 109, top 95 and 101, and top
+                                                                 24 again as drawn; slice 26 has a real difference
+                                                                 that no run can show without failing release 2.0
+                                                                 itself (Q-1)
+Q-1   A ``SNAP`` written after a ring reset reads 0     medium   Open: the slice is that of release 2.0 and keeps  Directed runs outside the repository
+      at once when the core's last copy carried the              its layout; stated in the integration notes, and  (Verification Plan, section 14.5); no
+      same sequence number, before its copy is done              a slice change is needed to mend it               committed run
+Q-2   A core reset pulse that falls between two ring    medium   Open, as Q-1; shown for a test-mode pulse, not    As Q-1
+      edges leaves ``SNAP`` armed with no copy made              run for a functional reset shorter than a ring
+      (40 us later in the run)                                   period
 ===== ================================================= ======== ================================================= ==========================================

@@ -1234,3 +1234,230 @@ failing on three mutants: a ring output register that loads words it does
 not accept, a read address gate without its load condition, seen only in
 scan mode, and a target gate without ``pointer_loaded``, which the bench and
 the port comparison pass and only the register comparison sees.
+
+14. Release 2.1
+===============
+
+Release 2.1 is verified by the bench and model of release 2.0 with patches
+of their own (``eco/metal/refresh/model.patch`` and ``bench.patch``) and a
+patch that adds the period and capture benches (``period.patch``), applied
+by make to a copy of the locked sources after the RTL patch. They follow
+section 13 of the specification and section 7 of the interface, and were
+written by engineers who did not write the RTL patch. The vector files of
+the runs that read ``ID`` and of the new runs are in ``tests/cases_2_1``,
+and the bench takes every other run from ``tests/cases_2_0``. ``make
+cases-2_1-check`` writes every run again with the 2.1 model and compares it
+with the folder that the bench reads it from.
+
+14.1 Copy assertion
+-------------------
+
+The ``config`` check of ``rtl_checks`` takes the rule of section 13.3 with
+exact edges. Outside a stop, the copy must equal the ring's configuration
+from the first load or refresh with the synchronized flag low. After a
+restart it must take the configuration at the edge that the rule gives:
+the refresh at ((24 - p) mod 64) + 1, edge 3 after an arriving toggle, or
+edge 1, 2 or 3 for a stop within a write. It also fails when the copy
+changes at an edge whose cycle shows the flag high, when a toggle that
+changed across a stop does not arrive at edge 2, and when after a core
+reset the flag is not shown at edges 5 and 6 or the copy does not load at
+edge 7. It reads the signals of section 13.7 of the specification.
+
+14.2 New runs
+-------------
+
+The runs that stop ``core_clk`` are listed in the following table. A stop
+is a control line of the vector file. The bench stops the clock there and
+starts it again three ring edges after the ring is idle, with the phase of
+the two clocks unchanged, so that the timing of the vectors holds.
+
+=============== ======================================================================
+Run             Stimulus and check
+=============== ======================================================================
+clock_stop      766 stops: before a write, within each of its four words, after the
+                flag's fall and across several writes, restarted at all 64 phases;
+                574 copies at the refresh, 128 at edge 3, 36 at edge 2 and 28 at
+                edge 1. Delays written back just before and just after a refresh
+                show at the ports which edge took the copy.
+stop_force      ``CONV_THR`` 0x0080 to 0x0040 and then ``FORCE`` bit 0 in a stop, at
+                each of the 64 phases, with symbols flowing: the request waits for
+                the new threshold and no crossfade starts (H-2, case A).
+stop_twice      ``FORCE`` bit 0 and ``CLEAR`` written twice in a stop: no request.
+stop_ring_reset Commands written an odd number of times, then a ring reset with the
+                clock running (no command) and with it stopped (each acts once, the
+                reset values in the copy at edge 3, or at the refresh with no toggle).
+stop_core_reset A core reset asserted in a stop, ``CTRL``, ``HOLDOFF`` and ``FORCE``
+                written, released within the stop and 20 cycles after the start: the
+                copy loads at edge 7 and the ``FORCE`` is discarded.
+stop_commands   ``FORCE`` and ``CLEAR`` in both orders, ``FORCE`` 0x3 with ``SLIP``,
+                ``SNAP`` and ``TAP_SEL`` twice, and reads in a stop, against the rows
+                of interface section 7.2.
+ident           ``ID`` reads 0xD201 (``limits`` also reads it).
+=============== ======================================================================
+
+``make bench-2_1`` runs the 20 runs of release 2.0 and the six new runs on
+the patched RTL, with every check, and the padded workload and snapshots.
+``make bench-2_1-on-2_0`` runs the new runs on the 2.0 RTL: ``clock_stop``,
+``stop_force``, ``stop_twice``, ``stop_ring_reset`` and ``ident`` must fail
+there, and ``stop_core_reset`` and ``stop_commands``, where release 2.0
+acts in the same way, must pass. ``make bench-2_1-netlists`` runs the new
+runs and the extra runs of 2.0 on the synthesized and final netlists.
+
+14.3 Core period, torn copy and capture
+---------------------------------------
+
+``copy_timing_check`` is bound to the top's core bridge and to each slice's
+crossing. It fails when an edge clocks a copy with the synchronized flag
+low within 6.666 ns after a ring edge that changed the configuration.
+``make bench-2_1-period`` writes ``DESKEW2`` 255 and 256 and each slice's
+``EPOCH`` 256 and 255 by turns, 256 writes with the core clock's phase
+swept across each, at the core periods of the following table. A late
+synchronizer, forced in the bench, shows the flag at the third core edge
+after it rises, the latest that the specification allows.
+
+========= ============= ========= ==================================================
+Period    Synchronizer  Expected  Latest copy with the flag low, from the change
+========= ============= ========= ==================================================
+6.666 ns  late          holds     -20.1 ns
+13.3 ns   late          holds     -0.308 ns
+13.3 ns   prompt        holds     -13.6 ns
+17 ns     late          fires     +10.7 ns (13 of 32 offsets in each checker)
+25 ns     late          fires     +34.6 ns (9 of 32 offsets)
+25 ns     prompt        fires     +9.6 ns
+========= ============= ========= ==================================================
+
+Each run passes only with the expected outcome in all five checkers, so
+the runs at 17 and 25 ns check that the stated rule is needed.
+
+``make bench-2_1-torn`` runs the same writes on the final netlists of the
+2.1 top and the 2.0 slice with the delays of their sign-off parasitics at
+the slow corner, written as SDF without timing checks. At 25 ns a copy must
+take a torn value in the top and in every slice, and at 13.3 ns none may.
+On the 2.0 netlists at 25 ns every slice read ``EPOCH`` 256 to 255 as 0
+and 255 to 256 as 511, and the 2.0 top never tore. On the routed 2.1 top,
+read with its flow's parasitics before sign-off, ``DESKEW2`` 255 to 256
+read 511 and 256 to 255 read 0.
+
+``make bench-2_1-capture`` forces the scan-loaded state of review H-5
+(phase 24, both synchronizer stages and ``config_pending`` at 0) onto the
+cells and gives one capture pulse. The 108 copy flip-flops keep their state
+on the 2.0 RTL and netlist and take the ring's configuration on the 2.1 RTL
+and netlist. With the copy's gate forced open on 2.0 or closed on 2.1 the
+expectation fails, as it must.
+
+14.4 Lockstep with release 2.0 and mutants of the change
+--------------------------------------------------------
+
+``make check-lockstep-2_1`` runs the patched RTL beside the locked 2.0 RTL,
+renamed under a prefix, over every 2.0 bench run on the 2.0 bench. It
+compares the 7 outputs, 1,329 registers (16,703 bits, the slices' among
+them) and the latched enables of 137 clock gates at every edge of both
+clocks. The 2.0 copy is given ``ID`` 0xD201, and the 2.0 vectors' three
+reads of it expect that value, so that only the ``ID`` is set aside: the
+top node's read register holds the low byte of address 0x00 after every
+frame to that address, a slice's too. Only the copy's gate may open more
+often, and only with the flag low; a run must see at least one such
+refresh. All 20 runs passed, with 1,044,825 core and 174,127 ring edges
+compared. ``make check-lockstep-2_1-mutant`` shows the check failing on the
+refresh and the toggle term without the flag's qualifier, seen by the gate
+comparison alone, and on a read register change seen by the register
+comparison alone. No run stops the clock or shifts scan here, since the
+claim holds only in the functional mode with the clock running.
+
+Mutants of the new terms, each in a hand copy of the patched RTL, were run
+on the bench. The refresh at a wrong phase (25, 26, 28, 56, 16 and 8), the
+phase term missing, inverted or always on, and the toggle term inverted
+are killed at the ports by ``clock_stop``, and the toggle term missing by
+``stop_force``. The flag's qualifier removed from the gate's enable alone
+cannot be killed, since the copy loads only under the same qualifier. It
+changes no register and no output, and the lockstep check's gate
+comparison sees it.
+
+14.5 Survivors of release 2.0
+-----------------------------
+
+The sign-off's mutant draw on the 2.1 top is that of the 2.0 top, and its
+survivors are 24, 95 and 101 (run h02). ``make check-survivors`` proves
+each survivor of release 2.0 but one equivalent to its unit under the
+specification's bounds. The equivalence checker, given each unit and its
+mutant without bounds, found them not equivalent in 0 to 3 s on
+differences that the bounds exclude, and it takes no bounds, so open tools
+stand in. Each proof is a miter of the unit and its mutant in which every
+clock gate becomes an enable on one step clock, both clocks and the resets
+are inputs under the stated bounds, and one ABC engine runs under a time
+limit. A difference, a time-out or an undecided result fails. ``make
+check-survivors-fault`` runs each proof with its bound removed, or with a
+stronger mutant, and must find a difference in each. The results are listed
+in the following table.
+
+===== ==== ======================================== ========================================= ==================
+Level No.  Mutant                                   Unit and bounds                           Result
+===== ==== ======================================== ========================================= ==================
+top   24   ``signs_agree[1]`` of ``u_slice2`` never slice_lms with the filter's step counter  equivalent, dprove
+           reset                                    (section 5.1), resets at any cycle        41 s
+slice 109  ``y_count != 0`` stuck at 1 in           slice_lms with outputs at least 6 cycles  equivalent, pdr
+           error_take                               apart and each decision 6 cycles after    31 s, the lemma
+                                                    one or never (5.1, 5.3, 12.3)             and 94 register
+                                                                                              pairs asserted
+slice 103  ``stream_valid`` stuck at 1              (a) ring node and crossing with at least  (a) pdr 0.2 s,
+                                                    5 core edges a ring period: no tap        (b) dprove 3 s
+                                                    command in the 9 core cycles after a
+                                                    core reset; (b) slice_taps under (a)
+top   95   ``tap_command`` of ``u_slice1`` never    (a) slice_lms: no update or swap for 24   (a) pdr 0.8 s,
+           reset                                    cycles after a reset; (b) crossing and    (b) dprove 336 s
+                                                    slice_taps with free core edges, test
+                                                    pulses included
+top   101  ``readback_lane`` of ``u_slice2`` loaded slice_taps, the tap value compared only   equivalent, dprove
+           in every cycle                           while it stands (section 5.5)             1 s
+slice 26   ``core_held`` sequence never reset       ring node and crossing, two clocks        difference at
+                                                                                              frame 85; open
+===== ==== ======================================== ========================================= ==================
+
+The whole check took 437 s and its faults 86 s, on one thread a proof. The
+proof of 24 is of the mutant as drawn, where section 13.8 proved a stronger
+one, and covers later resets. The lemmas of 103 and 95 are proved
+separately and feed each other's bounds. Values that the RTL leaves
+undefined in unreachable branches are taken as 0 in both designs. The
+proofs do not cover the padded loop, the netlists or a synchronizer's
+metastability, and the lemma of 103 needs four core edges a ring period,
+which the 13.3 ns period of section 13.6 does not give.
+
+The counterexample of 26 is a test-mode core reset pulse between two ring
+edges: the mutant keeps its old sequence number, the ring copies it, and
+after a ring reset a ``SNAP`` with the same number reads 0 before its copy
+is done. Directed runs in a scratch folder, not committed, showed that
+release 2.0 itself fails that case without any pulse (design review Q-1),
+and keeps ``SNAP`` armed with no copy made after a test-mode pulse between
+ring edges (Q-2). Both contradict the interface's rules for ``SNAP``. The
+slice is that of release 2.0 and keeps its layout, so both stay open, and
+no run can kill 26 while they stand.
+
+14.6 Not run or not exact
+-------------------------
+
+* The copy timing check measures its window from the ring edge at the
+  clock ports. On the netlists with delays a copy tears when its core edge
+  comes 1.1 to 1.6 ns before the ring edge at the ports, since the core
+  clock reaches the copy later than the ring data. With the late
+  synchronizer at 13.3 ns the last copy with the flag low comes 0.1 to
+  0.3 ns before the change at the ports. That it cannot tear there is an
+  argument: a synchronizer captures late only when the flag reaches it
+  near a core edge, and a tear would then need a flag path 13.4 ns longer
+  than the data path, where both are bounded by 6.666 ns. No run shows it.
+* The torn run reads SDF without timing checks, and four entries of the
+  top's SDF were not applied.
+* The capture run forces the scan-loaded state onto the cells; no pattern
+  is shifted in. The scan shift simulation of the 2.1 top runs in the own
+  checks.
+* Edge 5 of a command is not observed; the bench sees the toggle's arrival
+  at edge 2 and the outcome at the ports. The model refuses, rather than
+  guesses, a slice command written once with the clock stopped, core reads
+  during a stopped core reset and reads with the clock stopped while
+  symbols flow.
+* The FIFO and overrun checks count time in nanoseconds, so across a stop
+  they cannot see a rule broken, though they cannot fail falsely.
+* The lockstep check with release 2.0 keeps the clock running and leaves
+  out scan, the SRAM contents and the netlists.
+* No mutant of the sign-off's draw falls on the new enable terms; the hand
+  mutants of section 14.4 cover them.
+* A clock that starts during a ring write is not supported and not run.
