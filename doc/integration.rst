@@ -949,3 +949,114 @@ The following items are known and stay open in release 1.4.
     release 1.0 (run m03). The tops of releases 1.2 and 1.3 were placed
     again from their sources, and the top of release 1.4 keeps the
     placement of 1.3.
+
+15. Release 2.1
+===============
+
+15.1 Design
+-----------
+
+Release 2.1 is a metal-only change of the routed 2.0 top on its spare
+cells. It lets the chip program the block over the ring while ``core_clk``
+is stopped and start the core clock afterwards (Specification, section 13).
+The slice is that of release 2.0, with its views unchanged. The figures of
+this section are those of the development run h02, from commit 444e13b.
+What differs for the integrator is listed in the following table.
+
+=============================== ==========================================================
+Item                            Release 2.1 against release 2.0
+=============================== ==========================================================
+``ID`` (top)                    0xD201 (0xD200); a part that reads 0xD201 takes
+                                configuration written with ``core_clk`` stopped
+``core_clk`` during ring writes may be stopped; the rule of section 13.7, item 3, is
+                                dropped for a part that reads 0xD201
+core period during ring writes  at most 13.3 ns while ``core_clk`` runs, for the top and
+                                the slices (kept)
+commands and ring resets        written and applied with ``core_clk`` running
+starting ``core_clk``           not during a ring write or ring reset
+ports, pins, outline, grid      unchanged
+placement and clock tree        unchanged; 8 spare gates wired, 22 nets routed
+masks                           9 made again: Metal1 to Metal5 and Via1 to Via4
+scan patterns                   generated again; the chains are unchanged
+=============================== ==========================================================
+
+15.2 Clocks during ring writes
+------------------------------
+
+For a part that reads 0xD201, the rules on the clocks during ring writes
+are the following.
+
+1. ``core_clk`` may be stopped while the ring writes the configuration.
+   What was written is in the core's copy by the 64th ``core_clk`` edge
+   after the clock starts, 420 ns after the first at 6.666 ns, and before
+   any command written after it acts (Specification, section 13.3).
+2. ``core_clk`` must not start while a ring write or a ring reset is in
+   progress, from the ring edge that takes word 2 of a write to the second
+   ring edge after its busy flag falls.
+3. While ``core_clk`` runs during ring writes or resets, three core periods
+   must be shorter than one ring period, 13.3 ns at most, in the top and in
+   the slices.
+4. Commands (``FORCE``, ``SLIP``, ``CLEAR``, ``SNAP``, ``TAP_SEL``) are
+   written, and ring resets applied, with ``core_clk`` running. Interface,
+   section 7.2, gives the outcomes with it stopped.
+
+A part that reads 0xD200 keeps the rule of section 13.7, item 3.
+
+15.3 Timing
+-----------
+
+The top's sign-off reads the slice through views written one corner a
+session from the slice's signed-off layout and parasitics, which equal the
+slice's Liberty views of the 2.0 hand-off byte for byte. The views of the
+2.0 configuration came from the router's RC file and read the slice's
+outputs early. The worst setup path of both analyses is ``scan_out[3]``,
+from the last flip-flop of chain 3 in ``u_slice3`` through the feedthrough
+of ``u_slice2``, and the figures of run h02 are listed in the following
+table.
+
+======================================= ========== ========== ================
+Analysis (run h02)                      Setup (ns) Hold (ns)  Release 2.0
+======================================= ========== ========== ================
+top's sign-off, slice views of 2.1      +0.356     +0.101     +0.439, +0.101
+flat, hand-off files, slow              +0.141     +0.200     +0.141, +0.200
+flat, hand-off files, fast              +1.951     +0.100     +1.951, +0.100
+======================================= ========== ========== ================
+
+The remaining difference between the top's analysis and the flat one is
+the register that each port delay counts from: the top's sign-off chooses
+it on the top with slice models, the flat analysis reads the hand-off's
+constraints, which name the top's own register. The flat check of release
+2.1 reads the hand-off's written constraints, netlist and parasitics, so
+its figure is the integrator's. The project's constraints, read on the flat
+design, gave +0.177 ns for release 2.0, because they pick a slice register
+there. Insertion delay is 3.157 to 3.613 ns and skew 0.456 ns at the slow
+corner, as in release 2.0. The change's own paths are not near the worst:
+the copy's gate enable has 1.840 ns of setup slack on placement wires (run
+h01).
+
+15.4 Change and masks
+---------------------
+
+The change wires 8 spare gates, 7 of island 07 and 1 of island 08, as the
+new enable of the configuration copy's clock gate and bit 0 of the ``ID``
+read. 14 nets change their pins and 8 are new, and every other net keeps
+its wires, clock nets included (``make check-held-wires-2_1``). No cell is
+added, removed, moved or resized. The masks that change, from a layer by
+layer comparison of the 2.0 and 2.1 top streams (``make mask-list-2_1``),
+are Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopVia2,
+TopMetal2 and every base layer are kept. The spare report
+(``make spare-report-2_1``) leaves 431 spares, and a second change of this
+size finds every gate kind in reach.
+
+15.5 Hand-off
+-------------
+
+``make handoff`` writes release 2.1 by default, from a ``make signoff``
+run and a clean commit: the files of section 13.8 with the top of the
+change, the slice's views of release 2.0 unchanged, the change list
+(nets rewired, spares used and freed) and the mask list. The scan patterns
+of release 2.0 must not be used on a 2.1 part, since a capture from a
+pattern with the copy's gate opened by phase 24 or by a toggle differs
+(Specification, section 13.7). ``HANDOFF_RELEASE=2.0`` and the earlier
+releases write their own.
+
