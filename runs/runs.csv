@@ -73,3 +73,8 @@ g08,8b8eb42,diveq_top,final,0.439,0.000,0.086,6,0,,19226,"top power change after
 g09,74c75eb,diveq_top,global route,0.185,0.000,0.088,6,0,,19226,"overflow attempts (F11): trim nets on the default rule (13 -> 2 on the g06 netlist), strap pairs at 690 and 917 um, Metal5 over the FIFOs and a 51% strip tried and not taken; 6 edges at the final layout, open"
 g10,74c75eb,both,make -k signoff-2_0,0.279,0.000,0.092,6,0,,,"development run of release 2.0 with --record: eq_slice_2_0 SIGNOFF PASS (29), diveq_top_2_0 SIGNOFF PASS (30); slice 41.645 mW, top 192.88 mW; top setup +0.439 hold +0.101 after the ECO stage (8 cells); flat +0.177/+0.100, insertion 3.157-3.613 ns, skew 0.456 ns; every own check passes; 31 min"
 m09,2fbdccc,all,make -k signoff-all,0.279,0.000,0.092,6,0,,,"closing run of release 2.0 in a fresh clone with an empty HOME: SIGNOFF PASS for all ten configurations, records compared; 1.x DEFs equal to m08, 2.0 DEFs equal to g10; every own check passes; 160 min; hand-off of 2.0 from the clean commit"
+h01-a1,c0de11b,diveq_top,metal plan,0.149,0.000,,,,,,"2.1 change, phase term from the snapshot enable: copy gate 0.244 ns planned through the core reset tree; not routed (uncommitted)"
+h01-a2,c0de11b,diveq_top,metal route,0.191,0.000,0.101,,,,,"phase halves, multiplexer as buffer on the new enable: five held nets moved, a clock net among them (uncommitted)"
+h01-a3,c0de11b,diveq_top,metal route,0.191,0.000,0.101,,,,,"buffer kinds buf and buf8 only: held wires pass; sign-off fanout 9 on the busy flag (uncommitted)"
+h01-a4,5b995b2,diveq_top,metal route,0.191,0.000,0.101,6,0,,,"other nets of equal function offered by fanout: 8 spares, 22 nets routed, held wires pass"
+h02,444e13b,diveq_top,signoff,0.356,0.000,0.101,6,0,5023856,19248,"development run of release 2.1 with --record: eq_slice_2_0 SIGNOFF PASS (30), diveq_top_2_1 SIGNOFF PASS (31); 192.90 mW; flat +0.141/+0.100; every own check of 2.1 passed"
