@@ -16,55 +16,62 @@ switching for each carrier, and `ID` 0xD1E1, wired onto 44 spare cells of
 Release 2.0 is the 25 Mbaud speed grade: the function of release 1.4 with
 the core clock at 150 MHz (6.666 ns), 512-word deskew FIFOs read over two
 cycles and a deeper pipeline, built anew at both levels from the sources in
-`release_2_0/`. It is the current release (`doc/release_2.0.rst`).
+`release_2_0/`. Release 2.1 is a metal-only change of the routed 2.0 top on
+8 of its spare cells, so that configuration written over the ring while
+the core clock is stopped reaches the core, with `ID` 0xD201; the slice is
+that of 2.0. Release 2.1 is the current release (`doc/release_2.1.rst`).
 
-![Routed top level of release 2.0](doc/layout_2_0.png)
+![Routed top level of release 2.1](doc/layout_2_1.png)
 
 ![Routed slice of release 2.0](doc/layout_slice_2_0.png)
 
 ## Targets and results
 
 The table gives every target of the requirements and of the jobs of
-release 2.0 against the figure measured last, with the run that measured
-it and the commit the run was made from, beside the figure of release 1.4.
-Run records are in `runs/`; the sign-off command's own figures are in
-`runs/signoff.csv`. Run m09 is the closing run of release 2.0: a clean
-`make -k signoff-all` of commit 2fbdccc in a fresh clone with an empty
-HOME, which rebuilt every level of releases 1.0 to 2.0 and signed off all
-ten configurations, each comparing its figures with those recorded before
-(the 2.0 levels' in the development run g10). The 1.4 figures are those of
-run m08 (commit f25398b).
+releases 2.0 and 2.1 against the figure measured last, with the run that
+measured it and the commit the run was made from, beside the figure of
+release 2.0. Run records are in `runs/`; the sign-off command's own figures
+are in `runs/signoff.csv`. Run h02 is the development run of release 2.1,
+which recorded the figures of the 2.1 top; the closing run of release 2.1,
+a clean `make -k signoff-all` in a fresh clone with an empty HOME, is run
+m10. The 2.0 figures are those of run m09, the closing run of release 2.0
+(commit 2fbdccc).
 
-| Target | Limit (2.0) | Release 2.0 | Run, commit | Release 1.4 (m08) | State (2.0) |
+| Target | Limit | Release 2.1 | Run, commit | Release 2.0 (m09) | State (2.1) |
 |---|---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record compared; `--release` passes | m09, 2fbdccc | SIGNOFF PASS (1.3 slice) | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared; `--release` passes | m09, 2fbdccc | SIGNOFF PASS | met |
-| Earlier configurations | SIGNOFF PASS, routed DEFs of 1.0 to 1.4 unchanged | SIGNOFF PASS for all eight, DEF hashes equal to m08's | m09, 2fbdccc | SIGNOFF PASS for all eight | met |
-| Core clock | 6.666 ns (7.5 ns in 1.x) | 6.666 ns | m09, 2fbdccc | 7.5 ns | met |
-| Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.279 ns, top +0.439 ns (first pass +0.251, +0.449); flat across both levels +0.177 ns | m09, 2fbdccc | slice +0.322, top +0.083, flat +0.083 ns | met |
-| Core clock hold | 50 ps uncertainty | slice +0.092 ns, top +0.101 ns; flat +0.100 ns (fast) | m09, 2fbdccc | +0.082, +0.069, flat +0.069 ns | met |
-| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | m09, 2fbdccc | same | met |
-| Port budgets | west 3.0 ns, east 3.4 ns, ring 20 ns, core scan half the period | sign-off port budgets pass | m09, 2fbdccc | pass | met |
-| Core clock insertion delay, flat | at most 5.1 ns | 3.157 to 3.613 ns (slow) | m09, 2fbdccc | 3.223 to 3.715 ns | met |
-| Core clock skew, flat | at most 0.8 ns | 0.456 ns (slow) | m09, 2fbdccc | 0.492 ns | met |
-| Workload power, slice | at most 42.3 mW (1.x 37.6) | 41.65 mW | m09, 2fbdccc | 35.42 mW | met |
-| Workload power, top | at most 194.4 mW (1.x 172.8) | 192.88 mW (first pass 195.48) | m09, 2fbdccc | 161.09 mW | met |
-| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.13%, top 0.51% | m09, 2fbdccc | 0.12%, 0.46% | met |
-| Die area | slice at most 866,000 um2, top at most 5,089,000 um2 | 853,842 and 5,023,856 um2 | m09, 2fbdccc | 814,912 and 4,452,519 um2 (1.x goals) | met |
-| Sustained rate | at least 25,000 kbaud | 25,003 kbaud on RTL and every netlist | m09, 2fbdccc | 22,222 kbaud (1.x goal 22,222) | met |
-| Switch time | at most 50,000 cycles, no lost, repeated or wrong symbol | at most 6,571 cycles over all runs; 2,515 in the workload | m09, 2fbdccc | at most 6,617 | met |
-| Decision loop and branch latencies | at most 13 cycles, equal for all four slices | loop 7, west to slice 9, slice to combiner 1, all four, final netlists | m09, 2fbdccc | 6, 7, 1 | met |
-| Full scan | every flip-flop in a chain | chains of 3,977, 3,979, 3,983, 3,974 and 880 shift through | m09, 2fbdccc | 3,399 to 3,406 and 872 | met |
-| Global-route overflow | none at either level | slice 0; top 6 edges, each one track over, detailed routing clean; best 2 (g09) | g09, g10 | slice 1, top 116 | slice met, top open |
-| Starting utilization | 52%, within one point | slice 52.0%, top strip 51.6% | m09, 2fbdccc | 52.7%, 52.2% | met |
-| Spare cells | reach within 300 um; flip-flops by the stated rule | both levels pass; top 283.5 um at most; 14 and 30 `core_clk` spare flip-flops, floor 6 | m09, 2fbdccc | 248 and 223 um | met |
-| Flow against sign-off timing | gap measured, margin set at both levels | slice at most 0.018 ns optimistic near failing, margin 0.02 ns; top at most 0.020 ns, margin 0.05 ns | g07, g04 | measured on the 1.4 top | met |
-| Bench of release 2.0 | every 1.4 run and the new runs and assertions | 22 of 22 on the RTL with every assertion; 16 of 16 on both netlists; sign-off bench 12 runs on RTL and netlists; lockstep against the frozen RTL 24 runs, 0 differences | m09, 2fbdccc | 12 + 4 runs, lockstep 13 runs | met |
-| Coverage and mutants | sign-off bars | slice lines 99.4%, branches 98.6%; top 99.7%, 97.9%; mutants by the own bench 93.3% and 90.0% (slice), 90.0% and 85.0% (top); with the extra runs 96.7% and 90.0% at both | m09, 2fbdccc | top 99.7%, 98.6%, 93.3% and 85.0% | met; five survivors argued, one proved |
-| CI | under 25 minutes, with the new runs of 2.0 | 19 steps in 19.9 minutes (1,196 s) in a clean clone with an empty HOME, beside the closing run: bench, mutants and coverage of both 2.0 levels and the 1.4 configurations, the 2.0 vectors, bench (overrun, access and configuration checks) and lockstep, lock and design of the other configurations, placement, equivalence and early sign-off of both 1.0 and 2.0 levels | CI of 2fbdccc | 14 steps, 11.7 minutes | met |
-| Size | about 85,000 standard cells and 20 SRAMs | synthesized: slice 16,549, top 19,226, whole 85,422; placed: slice 21,912, top 27,591, whole 115,239; 20 SRAMs | m09, 2fbdccc | synthesized 79,117, placed 104,666 | placed 36% above, not padded or cut |
+| Slice sign-off | SIGNOFF PASS | the 2.0 slice, SIGNOFF PASS, 30 checks, record compared | h02, 444e13b | SIGNOFF PASS, 29 checks | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | h02, 444e13b | SIGNOFF PASS, 30 checks | met |
+| Earlier configurations | SIGNOFF PASS, routed DEFs of 1.0 to 2.0 unchanged | see run m10 | m10 | SIGNOFF PASS for all nine earlier | see m10 |
+| Metal-only change | base layers, clock tree, TopVia2, TopMetal2 kept; no cell added, removed, moved or resized; only changed nets routed | frozen check passes; 0, 0, 0, 0 cells; 22 nets rerouted (goal 22: 14 with changed pins, 8 new), no held net moved; 9 masks (Metal1 to Metal5, Via1 to Via4) | h02, 444e13b | - | met |
+| Core clock | 6.666 ns | 6.666 ns | h02, 444e13b | 6.666 ns | met |
+| Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.279 ns, top +0.356 ns; flat on the hand-off's files +0.141 ns | h02, 444e13b | slice +0.279, top +0.439; flat check +0.177, hand-off +0.141 ns | met; top margin given up to the slice views of F17 |
+| Core clock hold | 50 ps uncertainty | slice +0.092 ns, top +0.101 ns; flat +0.100 ns (fast) | h02, 444e13b | +0.092, +0.101, flat +0.100 ns | met |
+| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | h02, 444e13b | same | met |
+| Port budgets | west 3.0 ns, east 3.4 ns, ring 20 ns, core scan half the period | sign-off port budgets pass | h02, 444e13b | pass | met |
+| Core clock insertion delay, flat | at most 5.1 ns | 3.157 to 3.613 ns (slow) | h02, 444e13b | 3.157 to 3.613 ns | met |
+| Core clock skew, flat | at most 0.8 ns | 0.456 ns (slow) | h02, 444e13b | 0.456 ns | met |
+| Workload power, slice | at most 42.3 mW | 41.65 mW | h02, 444e13b | 41.65 mW | met |
+| Workload power, top | at most 194.4 mW | 192.90 mW | h02, 444e13b | 192.88 mW | met |
+| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.13%, top 0.51% | h02, 444e13b | 0.13%, 0.51% | met |
+| Die area | slice at most 866,000 um2, top at most 5,089,000 um2 | 853,842 and 5,023,856 um2 | h02, 444e13b | same | met |
+| Sustained rate | at least 25,000 kbaud | 25,003 kbaud on RTL and both netlists | h02, 444e13b | 25,003 kbaud | met |
+| Switch time | at most 50,000 cycles, no lost, repeated or wrong symbol | 2,515 cycles at most in the workload; every 2.0 run and the six new runs pass | h02, 444e13b | at most 6,571 over all runs | met |
+| Configuration written with `core_clk` stopped | in the copy by edge 64 after the start, before any later command acts | 766 stops at every phase and position, the forced request against the new threshold at all 64 phases, commands twice, ring and core resets in a stop: pass on the RTL and both netlists; all fail on the 2.0 RTL where 2.0 differs | h02, 444e13b | lost until the next write | met |
+| Core period during ring writes | at most 13.3 ns, top and slices | copy timing check holds at 6.666 and 13.3 ns, fires at 17 and 25 ns; torn values on the netlists with delays at 25 ns, none at 13.3 ns | h02, 444e13b | rule stated for the top | met |
+| `ID` | 0xD201, made in metal | 0xD201 on the RTL and both netlists | h02, 444e13b | 0xD200 | met |
+| Equality with release 2.0 | every output and register, functional mode, `ID` aside | lockstep over all 20 runs of 2.0, 0 differences, 1,044,825 core edges; three mutants caught | h02, 444e13b | - | met |
+| Decision loop and branch latencies | at most 13 cycles, equal for all four slices | loop 7, west to slice 9, slice to combiner 1, all four, final netlists | h02, 444e13b | same | met |
+| Full scan | every flip-flop in a chain | chains of 3,977, 3,979, 3,983, 3,974 and 880 shift through on the 2.1 netlist; no spare flip-flop used; patterns to be generated again | h02, 444e13b | same chains | met |
+| Global-route overflow | none at either level | slice 0; top 6 edges of the 2.0 route, which the change keeps | m09 | slice 0, top 6 (best 2, g09) | slice met, top open |
+| Starting utilization | 52%, within one point | slice 52.0%, top strip 51.6% | h02, 444e13b | same | met |
+| Spare cells | a second change of this size in reach | 8 taken, 431 left, every kind in reach; report passes | h02, 444e13b | 439 free | met |
+| Coverage and mutants | sign-off bars | top lines 99.7%, branches 97.9%; mutants 96.7% and 90.0%; own bench alone 90.0% and 85.0%; survivors 24, 95, 101 proved equivalent under the specification's bounds, as are slice 103 and 109; slice 26 open | h02, 444e13b | same figures; one survivor proved | met; one survivor open |
+| CI | under 25 minutes, with the 2.1 bench, lockstep and configuration | see the CI of the closing commit | m10 | 19 steps in 19.9 minutes | see m10 |
+| Size | about 85,000 standard cells and 20 SRAMs | layout of the 2.0 top unchanged (27,591 placed); patched RTL synthesizes to 19,248 cells | h02, 444e13b | synthesized 85,422, placed 115,239 | placed 36% above, not padded or cut |
 
-The rows of the metal-only change of release 1.4 stay as run m08 measured
+The rows of release 2.0 alone (the flow against the sign-off, the spare
+floor, the first pass) stay in `doc/release_2.0.rst`. The rows of the
+metal-only change of release 1.4 stay as run m08 measured
 them: base layers, clock tree, TopVia2 and TopMetal2 kept, 0 cells added,
 removed, moved or resized, 110 nets rerouted and no other, 11 masks, 44 of
 the top's 578 spares (`doc/release_1.4.rst`).
@@ -90,9 +97,50 @@ every release with every own check; release 1.4 was closed by one clean
 `make -k signoff-all` (run m08, 112 minutes). From release 2.0 on, `make
 -k signoff` signs off both 2.0 levels with their own checks, and `make -k
 signoff-all` all ten configurations; release 2.0 was closed by one clean
-`make -k signoff-all` (run m09).
+`make -k signoff-all` (run m09). From release 2.1 on, `make -k signoff`
+signs off the 2.0 slice and the 2.1 top with the own checks of 2.1, and
+`make -k signoff-all` all eleven configurations.
 
 ## What is closed and what is open
+
+Release 2.1: the development run h02 gave `SIGNOFF PASS` for the 2.0 slice
+(30 checks) and the 2.1 top (31 checks, every goal of the change), and
+every own check of 2.1 passed: flat timing on the hand-off's files, the
+four-state simulation, loop and branch latencies, utilization, scan shift
+through every chain, the held wires, the mask list and the spare report
+with their faults, the lockstep with release 2.0 and its mutants, the
+bench of 2.1 on the RTL and both netlists, the core period sweep, the torn
+copy with SDF delays, the capture pulse and the survivor proofs. The
+written change was reviewed by a fresh reader before any layout; the
+findings H-1 to H-5, E-1 to E-12 and F17 to F19 each have a fix and a cover
+in `doc/design_review.rst`, section 11. The closing run is m10.
+
+Open in release 2.1:
+
+* Slice survivor 26 has a real difference under the specification's
+  clocks, and the proof found two faults of the 2.0 slice behind it (Q-1,
+  Q-2): a `SNAP` written after a ring reset can read 0 before its copy,
+  and a core reset pulse between two ring edges can leave `SNAP` armed with
+  no copy made. The slice keeps its layout in 2.1, so both stay open and
+  no run can kill 26 while they stand (Verification Plan, section 14.5).
+* The top's own setup analysis gives +0.356 ns, 0.083 ns below release
+  2.0's, on the untouched path `scan_out[3]`, since it now reads the slice
+  through views written from the slice's sign-off (F17); the flat figure on
+  the hand-off's files, +0.141 ns, is the one that counts and is
+  unchanged.
+* The top keeps the 6 global-route overflow edges of release 2.0.
+* Commands must be written, ring resets applied, with `core_clk` running,
+  and `core_clk` must not start during a ring write; the interface states
+  the outcomes otherwise. The period rule (13.3 ns) stays for ring writes
+  with the clock running.
+* The copy timing check measures from the clock ports; that no tear comes
+  at 13.3 ns on the netlists rests on an argument about the synchronizer,
+  not on a run (Verification Plan, section 14.6).
+* The scan patterns must be generated again for the 2.1 top; the capture
+  difference is shown on forced states, not shifted patterns.
+* The top's DRC and LVS treat the slices and SRAMs as black boxes.
+
+### Release 2.0
 
 Release 2.0 is signed off. One clean `make -k signoff-all` of commit
 2fbdccc in a fresh clone with an empty HOME (run m09) gave `SIGNOFF PASS`
@@ -112,7 +160,8 @@ review of the power change (W2-1 to W2-11) each have a fix and a cover in
 `doc/design_review.rst`, section 10. No item is pending, and no locked
 limit was found to misstate the requirements.
 
-Open in release 2.0 (details in `doc/release_2.0.rst` and the records):
+Open in release 2.0 (details in `doc/release_2.0.rst` and the records;
+release 2.1 acts on the survivors, the slice views and the clock rule):
 
 * The top's global route ends with 6 gcell edges over capacity, each one
   track over, four of them at FIFO 2's west corner, where the logic of the
@@ -232,6 +281,17 @@ not at all.
 
 ## Tests
 
+Release 2.1 patches the locked bench and model of 2.0 (`eco/metal/refresh/`)
+and adds six runs that stop `core_clk` (vectors in `tests/cases_2_1/`, the
+other runs from `tests/cases_2_0/`), a copy assertion on the 2.1 rule, a
+copy timing check across core periods, a torn-copy run on the netlists
+with SDF delays and a capture run from a scan-loaded state. `make
+bench-2_1` runs every run on the patched RTL and `make bench-2_1-on-2_0`
+shows the new runs failing on the 2.0 RTL; `make check-lockstep-2_1` runs
+the patched RTL beside the 2.0 RTL with every register and clock gate
+compared, and `make check-survivors` proves five survivors of 2.0
+(Verification Plan, section 14).
+
 Release 2.0 has its own bench and model in `release_2_0/tb/` and
 `release_2_0/model/`, with the vectors of its 20 runs in `tests/cases_2_0/`.
 `make bench-2_0` runs them on the RTL with the assertions on the FIFO
@@ -278,12 +338,14 @@ skew.
 | `eco/metal/` | release 1.4: the metal-only change of the routed 1.3 top (RTL, bench and probe patches, the named points of the change, the scripts that find, prove, budget, map, wire and route it), and the trial change of run f03 |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the generator of the bench vectors |
-| `tests/cases/`, `tests/cases_1_4/`, `tests/cases_2_0/` | generated bench vectors, one folder per run, of releases 1.0 to 1.3, of release 1.4 and of release 2.0 |
-| `release_2_0/` | release 2.0: its own RTL, bench and model tree (started from the 1.4 sources by `start_tree.sh`), the make include of its levels and sign-off, and the make include of its bench |
+| `tests/cases/`, `tests/cases_1_4/`, `tests/cases_2_0/`, `tests/cases_2_1/` | generated bench vectors, one folder per run, of releases 1.0 to 1.3, of release 1.4, of release 2.0 and of the runs that release 2.1 adds or changes |
+| `release_2_0/` | release 2.0: its own RTL, bench and model tree (started from the 1.4 sources by `start_tree.sh`, locked since release 2.1), the make include of its levels and sign-off, and the make include of its bench |
+| `release_2_1/` | release 2.1: the patched copy of the 2.0 sources, its sign-off and own checks, its bench and its period, torn-copy and capture benches |
+| `eco/metal/refresh/` | release 2.1: RTL, model, bench and probe patches and the named points of the change; `eco/metal/metal_2_1.mk` runs the change on the routed 2.0 top |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock tree and routing scripts of both levels, sign-off, CI, hand-off, power breakdown and estimate |
-| `checks/` | the project's own checks (scan shift, four-state simulation, latency, utilization, flat timing, lockstep of 1.2 against 1.1 and of 1.4 against 1.3, spare report, held wires, mask list) |
-| `signoff/` | sign-off configurations of both levels of 1.0, 1.2, 1.3 and 2.0, of the ECO top of 1.1 and of the 1.4 top, and the locked limits (no item is pending) |
+| `checks/` | the project's own checks (scan shift, four-state simulation, latency, utilization, flat timing and its 2.1 form on the hand-off's files, lockstep of 1.2 against 1.1, of 1.4 against 1.3, of 2.0 against its freeze and of 2.1 against 2.0, spare report, held wires, mask list, survivor proofs) |
+| `signoff/` | sign-off configurations of both levels of 1.0, 1.2, 1.3 and 2.0, of the ECO top of 1.1 and of the 1.4 and 2.1 tops, and the locked limits (no item is pending) |
 | `runs/` | table of layout runs and the records of the runs that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -297,10 +359,15 @@ counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of both 2.0 levels and of the 1.4 top and 1.3 slice, side by side, lock and design of every other configuration, the 2.0 vectors, bench and lockstep, the 1.0 and 2.0 slices through placement with their checks, equivalence of each placed slice, early sign-off of both levels of 1.0 and 2.0; its summary says what it leaves to the sign-off targets |
+| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of the 2.0 slice, the 2.1 top and the 1.4 top and 1.3 slice, side by side, lock and design of every other configuration, the 2.1 vectors, bench, period sweep and lockstep, the 1.0 and 2.0 slices through placement with their checks, equivalence of each placed slice, early sign-off of both levels of 1.0 and 2.0; its summary says what it leaves to the sign-off targets |
 | `make slice-2_0`, `make top-2_0` | a level of release 2.0 to GDS (`place-slice-2_0`, `grt-top-2_0` and the other stage targets stop earlier) |
-| `make -k signoff` (or `signoff-2_0`) | the current release, 2.0, from a clean checkout: both levels to GDS (the top through its ECO stage), the sign-off command on each, and their own checks, the bench on the RTL and netlists and the spare report; `SIGNOFF_ARGS=--record` records the figures |
-| `make -k signoff-all` | every release from a clean checkout: all levels to GDS (1.0, the ECO of 1.1, 1.2, 1.3, 1.4, 2.0), the sign-off command on each of the ten configurations, and every own check of every release |
+| `make -k signoff` (or `signoff-2_1`) | the current release, 2.1, from a clean checkout: the 2.0 slice and top to GDS, the sign-off command on the slice, the change of 2.1 on the routed 2.0 top, the sign-off command on the 2.1 top, and the own checks of 2.1 (flat timing on the hand-off's files, held wires, masks, spares, lockstep, benches, survivor proofs); `SIGNOFF_ARGS=--record` records the figures |
+| `make -k signoff-2_0` | release 2.0 alone, as it was signed off |
+| `make -k signoff-all` | every release from a clean checkout: all levels to GDS (1.0, the ECO of 1.1, 1.2, 1.3, 1.4, 2.0, 2.1), the sign-off command on each of the eleven configurations, and every own check of every release |
+| `make eco-2_1`, `make metal-plan-2_1` | the metal-only change of release 2.1 on the routed 2.0 top, after checking that top's DEF checksum, and the synthesized 2.1 top for the proof; the timing plan of the change on its spares before any route |
+| `make checks-change-2_1`, `make checks-2_1` | the spare report, held wires, mask list and lockstep of the change, with their faults; the own checks on the 2.1 top |
+| `make bench-2_1`, `make bench-2_1-on-2_0`, `make cases-2_1-check`, `make bench-2_1-netlists`, `make bench-2_1-period`, `make bench-2_1-torn`, `make bench-2_1-capture` | the 2.1 bench on the patched RTL, the new runs on the 2.0 RTL, the vectors written again, the netlist runs, the core period sweep, the torn copy with SDF delays and the capture pulse |
+| `make check-lockstep-2_1`, `make check-survivors` | the 2.1 RTL in lockstep with 2.0 (`-mutant` shows it failing); the survivor proofs (`check-survivors-fault` shows each finding a difference) |
 | `make bench-2_0`, `make bench-2_0-netlists`, `make cases-2_0-check` | the 20 runs of release 2.0 and its padded view on the RTL with every assertion (the overrun, tap access and configuration checks among them), the extra runs on the 2.0 netlists with the FIFO check, and the 2.0 vectors written again and compared |
 | `make check-lockstep-2_0` | the 2.0 RTL in lockstep with the frozen RTL of 2c76893 over every run, outputs and changed registers compared; `check-lockstep-2_0-mutant` shows it failing |
 | `make release-2_0-diff` | the difference of the 2.0 sources from those of release 1.4, for review |
@@ -315,6 +382,6 @@ counts as signed off.
 | `make check-lockstep` | the 13 bench runs on the 1.2 RTL in lockstep with the 1.1 RTL; `check-lockstep-mutant` shows it failing on a changed copy |
 | `make power-estimate LEVEL=eq_slice STAGE_DEF=...` | the workload power of a placed, clocked or routed layout, for judging changes before sign-off |
 | `make eco-bench`, `make bench-1_2` | `switch_counts` and `qam` on the 1.1 RTL and netlists; `qam` on the 1.2 RTL and netlists, and `core_reset` on the 1.2 RTL with the reset probe (`bench-1_2-probe-mutant` shows the probe failing) |
-| `make handoff` | the hand-off views of release 2.0 from a passing sign-off and a clean commit (GDS, LEF and Liberty of both levels, netlists, flat netlist, SPEF, SDC by mode, manifest); `HANDOFF_RELEASE=1.4` (with the change list and mask list), `1.3`, `1.2`, `1.1` or `1.0` for the earlier releases |
+| `make handoff` | the hand-off views of release 2.1 from a passing sign-off and a clean commit (GDS, LEF and Liberty of both levels, netlists, flat netlist, SPEF, SDC by mode, the change list, the mask list, manifest); `HANDOFF_RELEASE=2.0`, `1.4` (with the change list and mask list), `1.3`, `1.2`, `1.1` or `1.0` for the earlier releases |
 | `make bench-macs2`, `make bench-macs2-1_2` | the bench at MACS = 2 on the RTL of release 1.0 or 1.2, outside CI |
 | `python3 model/gen_cases.py` | regenerates the bench vectors |
