@@ -612,7 +612,7 @@ E-12  Section 13.7 names only phase-24 patterns         low      Patterns with a
                                                                  stage are named too                               bench-2_1-capture
 F17   The top's sign-off reads the slice through views  medium   The 2.1 configuration reads views written one     Development run h02: ``scan_out[3]`` in
       written with the platform's parasitics:                    corner a session from the slice's signed-off      the top's analysis and in the flat one
-      ``scan_out[3]`` +0.439 ns against +0.141 ns flat           layout and parasitics, as the hand-off writes     (Release 2.1, section 3)
+      ``scan_out[3]`` +0.439 ns against +0.141 ns flat           layout and parasitics, as the hand-off writes     (Release 2.1, section 2)
                                                                  them; the 2.0 configurations stay as released
 F18   The flat check gives +0.177 ns, the hand-off's    medium   The only input that differs is the port delays'   check-flat-timing-2_1 on the hand-off's
       flat netlist +0.141 ns for one layout                      reference register, which the constraints choose  files, seen failing on the project's
