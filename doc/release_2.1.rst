@@ -48,3 +48,88 @@ The changes from release 2.0, each with its reason:
   with delays, one capture pulse from a scan-loaded state, a lockstep check
   against release 2.0, and proofs of five mutant survivors of release 2.0
   (Verification Plan, section 14).
+
+2. Closing run
+==============
+
+The closing run is m10: one clean ``make -k signoff-all`` of commit
+991db19 in a fresh clone with an empty build folder and an empty HOME, in
+177 minutes. It signs off the eleven configurations of releases 1.0 to 2.1,
+each comparing its figures with those recorded before (the 2.1 top's in the
+development run h02), with the routed DEFs of releases 1.0 to 2.0 equal
+byte for byte to those of run m09, and runs every own check. ``signoff run
+--release`` passes on the 2.1 top on the run's databases, and ``make
+handoff`` wrote release 2.1 from the clean commit. CI of the commit passed
+in 19.3 minutes. Its record is ``runs/m10_closing_run_2_1.rst``.
+
+The main figures of release 2.1 are listed in the following table beside
+those of release 2.0 (run m09).
+
+===================================== ================= =================
+Figure                                Release 2.0 (m09) Release 2.1 (m10)
+===================================== ================= =================
+``ID`` of the top                     0xD200            0xD201
+setup slack, slice / top (ns)         +0.279 / +0.439   +0.279 / +0.356
+hold slack, slice / top (ns)          +0.092 / +0.101   +0.092 / +0.101
+flat setup / hold (ns)                +0.177 / +0.100   +0.141 / +0.100
+flat insertion (ns)                   3.157 to 3.613    3.157 to 3.613
+flat skew, slow (ns)                  0.456             0.456
+power, slice / top (mW)               41.65 / 192.88    41.65 / 192.90
+static drop, slice / top (%)          0.13 / 0.51       0.13 / 0.51
+cells added, removed, moved, resized  -                 0, 0, 0, 0
+nets rerouted                         -                 22
+spares used / left (top)              - / 439           8 / 431
+masks made again                      -                 9
+rate (kbaud)                          25,003            25,003
+===================================== ================= =================
+
+The top's setup slack reads 0.083 ns less on the same path, which the
+change does not touch, because the 2.1 configuration reads the slice
+through views written from its signed-off layout and parasitics (finding
+F17). The flat figure of release 2.0 is that of the project's constraints
+read on the flat design; the flat check of 2.1 reads the hand-off's
+constraints, and the hand-off gave +0.141 ns for release 2.0 too (finding
+F18).
+
+3. What changed for the integrator
+==================================
+
+A part that reads ``ID`` 0xD201 takes configuration written over the ring
+while ``core_clk`` is stopped, so the chip may program the block and then
+start the core clock. ``core_clk`` must not start during a ring write,
+commands are written and ring resets applied with it running, and while it
+runs during ring writes three of its periods must be shorter than one ring
+period. The ports, pins, outline, grid, placement, clock tree and scan
+chains are those of release 2.0; 9 masks are made again (Metal1 to Metal5,
+Via1 to Via4), and the scan patterns are generated again. ``make handoff``
+writes release 2.1 by default, from a clean commit, with the slice's views
+of release 2.0 unchanged, the change list and the mask list;
+``HANDOFF_RELEASE=2.0`` and the earlier releases write their own
+(Integration Notes, section 15).
+
+4. Open items
+=============
+
+No item is pending, and no locked limit was found to misstate the
+requirements. The items below are known and stay open.
+
+* Slice survivor 26 of the 2.0 mutant draw differs from the slice under the
+  specification's clocks, through two faults of the 2.0 slice that its
+  proof found (design review Q-1 and Q-2): a ``SNAP`` written after a ring
+  reset can read 0 before its copy, and a core reset pulse between two ring
+  edges can leave ``SNAP`` armed with no copy made. The slice keeps its
+  layout, so both stay open. The five other survivors are proved
+  equivalent under the specification's bounds.
+* The top's own setup margin is +0.356 ns, given up from +0.439 ns to the
+  exact slice views of F17; the flat +0.141 ns is unchanged.
+* The top keeps the 6 global-route overflow edges of release 2.0, each one
+  track over, with detailed routing clean.
+* The copy timing check measures from the clock ports, and that no copy
+  tears at 13.3 ns on the netlists rests on an argument about the
+  synchronizer (Verification Plan, section 14.6).
+* The capture difference is shown on forced states; the 2.1 patterns are
+  for the chip's test flow to generate.
+* No mutant of the sign-off's draw falls on the new terms, which hand
+  mutants cover; the qualifier-only mutant is equivalent at the ports and
+  only the lockstep check's gate comparison sees it.
+* The top's DRC and LVS treat the slices and SRAMs as black boxes.

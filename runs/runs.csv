@@ -78,3 +78,4 @@ h01-a2,c0de11b,diveq_top,metal route,0.191,0.000,0.101,,,,,"phase halves, multip
 h01-a3,c0de11b,diveq_top,metal route,0.191,0.000,0.101,,,,,"buffer kinds buf and buf8 only: held wires pass; sign-off fanout 9 on the busy flag (uncommitted)"
 h01-a4,5b995b2,diveq_top,metal route,0.191,0.000,0.101,6,0,,,"other nets of equal function offered by fanout: 8 spares, 22 nets routed, held wires pass"
 h02,444e13b,diveq_top,signoff,0.356,0.000,0.101,6,0,5023856,19248,"development run of release 2.1 with --record: eq_slice_2_0 SIGNOFF PASS (30), diveq_top_2_1 SIGNOFF PASS (31); 192.90 mW; flat +0.141/+0.100; every own check of 2.1 passed"
+m10,991db19,all,make -k signoff-all,0.356,0.000,0.101,6,0,,,"closing run of release 2.1 in a fresh clone with an empty HOME, 177 min: SIGNOFF PASS for all eleven configurations, records compared; DEFs of 1.0 to 2.0 equal to m09, 2.1 top 973e9c20 as h02; every own check passed; --release PASS on the 2.1 top; hand-off of 2.1 from the clean commit"

@@ -32,42 +32,43 @@ releases 2.0 and 2.1 against the figure measured last, with the run that
 measured it and the commit the run was made from, beside the figure of
 release 2.0. Run records are in `runs/`; the sign-off command's own figures
 are in `runs/signoff.csv`. Run h02 is the development run of release 2.1,
-which recorded the figures of the 2.1 top; the closing run of release 2.1,
-a clean `make -k signoff-all` in a fresh clone with an empty HOME, is run
-m10. The 2.0 figures are those of run m09, the closing run of release 2.0
-(commit 2fbdccc).
+which recorded the figures of the 2.1 top; run m10, the closing run of
+release 2.1, is a clean `make -k signoff-all` of commit 991db19 in a fresh
+clone with an empty HOME, which signed off all eleven configurations and
+gave the same figures. The 2.1 figures are those of run m10; the 2.0 figures are those of run m09, the closing
+run of release 2.0 (commit 2fbdccc).
 
 | Target | Limit | Release 2.1 | Run, commit | Release 2.0 (m09) | State (2.1) |
 |---|---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | the 2.0 slice, SIGNOFF PASS, 30 checks, record compared | h02, 444e13b | SIGNOFF PASS, 29 checks | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | h02, 444e13b | SIGNOFF PASS, 30 checks | met |
-| Earlier configurations | SIGNOFF PASS, routed DEFs of 1.0 to 2.0 unchanged | see run m10 | m10 | SIGNOFF PASS for all nine earlier | see m10 |
-| Metal-only change | base layers, clock tree, TopVia2, TopMetal2 kept; no cell added, removed, moved or resized; only changed nets routed | frozen check passes; 0, 0, 0, 0 cells; 22 nets rerouted (goal 22: 14 with changed pins, 8 new), no held net moved; 9 masks (Metal1 to Metal5, Via1 to Via4) | h02, 444e13b | - | met |
-| Core clock | 6.666 ns | 6.666 ns | h02, 444e13b | 6.666 ns | met |
-| Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.279 ns, top +0.356 ns; flat on the hand-off's files +0.141 ns | h02, 444e13b | slice +0.279, top +0.439; flat check +0.177, hand-off +0.141 ns | met; top margin given up to the slice views of F17 |
-| Core clock hold | 50 ps uncertainty | slice +0.092 ns, top +0.101 ns; flat +0.100 ns (fast) | h02, 444e13b | +0.092, +0.101, flat +0.100 ns | met |
-| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | h02, 444e13b | same | met |
-| Port budgets | west 3.0 ns, east 3.4 ns, ring 20 ns, core scan half the period | sign-off port budgets pass | h02, 444e13b | pass | met |
-| Core clock insertion delay, flat | at most 5.1 ns | 3.157 to 3.613 ns (slow) | h02, 444e13b | 3.157 to 3.613 ns | met |
-| Core clock skew, flat | at most 0.8 ns | 0.456 ns (slow) | h02, 444e13b | 0.456 ns | met |
-| Workload power, slice | at most 42.3 mW | 41.65 mW | h02, 444e13b | 41.65 mW | met |
-| Workload power, top | at most 194.4 mW | 192.90 mW | h02, 444e13b | 192.88 mW | met |
-| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.13%, top 0.51% | h02, 444e13b | 0.13%, 0.51% | met |
-| Die area | slice at most 866,000 um2, top at most 5,089,000 um2 | 853,842 and 5,023,856 um2 | h02, 444e13b | same | met |
-| Sustained rate | at least 25,000 kbaud | 25,003 kbaud on RTL and both netlists | h02, 444e13b | 25,003 kbaud | met |
-| Switch time | at most 50,000 cycles, no lost, repeated or wrong symbol | 2,515 cycles at most in the workload; every 2.0 run and the six new runs pass | h02, 444e13b | at most 6,571 over all runs | met |
-| Configuration written with `core_clk` stopped | in the copy by edge 64 after the start, before any later command acts | 766 stops at every phase and position, the forced request against the new threshold at all 64 phases, commands twice, ring and core resets in a stop: pass on the RTL and both netlists; all fail on the 2.0 RTL where 2.0 differs | h02, 444e13b | lost until the next write | met |
-| Core period during ring writes | at most 13.3 ns, top and slices | copy timing check holds at 6.666 and 13.3 ns, fires at 17 and 25 ns; torn values on the netlists with delays at 25 ns, none at 13.3 ns | h02, 444e13b | rule stated for the top | met |
-| `ID` | 0xD201, made in metal | 0xD201 on the RTL and both netlists | h02, 444e13b | 0xD200 | met |
-| Equality with release 2.0 | every output and register, functional mode, `ID` aside | lockstep over all 20 runs of 2.0, 0 differences, 1,044,825 core edges; three mutants caught | h02, 444e13b | - | met |
-| Decision loop and branch latencies | at most 13 cycles, equal for all four slices | loop 7, west to slice 9, slice to combiner 1, all four, final netlists | h02, 444e13b | same | met |
-| Full scan | every flip-flop in a chain | chains of 3,977, 3,979, 3,983, 3,974 and 880 shift through on the 2.1 netlist; no spare flip-flop used; patterns to be generated again | h02, 444e13b | same chains | met |
+| Slice sign-off | SIGNOFF PASS | the 2.0 slice, SIGNOFF PASS, record compared | m10, 991db19 | SIGNOFF PASS, 29 checks | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record compared; `--release` passes | m10, 991db19 | SIGNOFF PASS, 30 checks | met |
+| Earlier configurations | SIGNOFF PASS, routed DEFs of 1.0 to 2.0 unchanged | SIGNOFF PASS for all ten, DEF hashes equal to m09's | m10, 991db19 | SIGNOFF PASS for all nine earlier | met |
+| Metal-only change | base layers, clock tree, TopVia2, TopMetal2 kept; no cell added, removed, moved or resized; only changed nets routed | frozen check passes; 0, 0, 0, 0 cells; 22 nets rerouted (goal 22: 14 with changed pins, 8 new), no held net moved; 9 masks (Metal1 to Metal5, Via1 to Via4) | m10, 991db19 | - | met |
+| Core clock | 6.666 ns | 6.666 ns | m10, 991db19 | 6.666 ns | met |
+| Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.279 ns, top +0.356 ns; flat on the hand-off's files +0.141 ns | m10, 991db19 | slice +0.279, top +0.439; flat check +0.177, hand-off +0.141 ns | met; top margin given up to the slice views of F17 |
+| Core clock hold | 50 ps uncertainty | slice +0.092 ns, top +0.101 ns; flat +0.100 ns (fast) | m10, 991db19 | +0.092, +0.101, flat +0.100 ns | met |
+| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | m10, 991db19 | same | met |
+| Port budgets | west 3.0 ns, east 3.4 ns, ring 20 ns, core scan half the period | sign-off port budgets pass | m10, 991db19 | pass | met |
+| Core clock insertion delay, flat | at most 5.1 ns | 3.157 to 3.613 ns (slow) | m10, 991db19 | 3.157 to 3.613 ns | met |
+| Core clock skew, flat | at most 0.8 ns | 0.456 ns (slow) | m10, 991db19 | 0.456 ns | met |
+| Workload power, slice | at most 42.3 mW | 41.65 mW | m10, 991db19 | 41.65 mW | met |
+| Workload power, top | at most 194.4 mW | 192.90 mW | m10, 991db19 | 192.88 mW | met |
+| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.13%, top 0.51% | m10, 991db19 | 0.13%, 0.51% | met |
+| Die area | slice at most 866,000 um2, top at most 5,089,000 um2 | 853,842 and 5,023,856 um2 | m10, 991db19 | same | met |
+| Sustained rate | at least 25,000 kbaud | 25,003 kbaud on RTL and both netlists | m10, 991db19 | 25,003 kbaud | met |
+| Switch time | at most 50,000 cycles, no lost, repeated or wrong symbol | 2,515 cycles at most in the workload; every 2.0 run and the six new runs pass | m10, 991db19 | at most 6,571 over all runs | met |
+| Configuration written with `core_clk` stopped | in the copy by edge 64 after the start, before any later command acts | 766 stops at every phase and position, the forced request against the new threshold at all 64 phases, commands twice, ring and core resets in a stop: pass on the RTL and both netlists; all fail on the 2.0 RTL where 2.0 differs | m10, 991db19 | lost until the next write | met |
+| Core period during ring writes | at most 13.3 ns, top and slices | copy timing check holds at 6.666 and 13.3 ns, fires at 17 and 25 ns; torn values on the netlists with delays at 25 ns, none at 13.3 ns | m10, 991db19 | rule stated for the top | met |
+| `ID` | 0xD201, made in metal | 0xD201 on the RTL and both netlists | m10, 991db19 | 0xD200 | met |
+| Equality with release 2.0 | every output and register, functional mode, `ID` aside | lockstep over all 20 runs of 2.0, 0 differences, 1,044,825 core edges; three mutants caught | m10, 991db19 | - | met |
+| Decision loop and branch latencies | at most 13 cycles, equal for all four slices | loop 7, west to slice 9, slice to combiner 1, all four, final netlists | m10, 991db19 | same | met |
+| Full scan | every flip-flop in a chain | chains of 3,977, 3,979, 3,983, 3,974 and 880 shift through on the 2.1 netlist; no spare flip-flop used; patterns to be generated again | m10, 991db19 | same chains | met |
 | Global-route overflow | none at either level | slice 0; top 6 edges of the 2.0 route, which the change keeps | m09 | slice 0, top 6 (best 2, g09) | slice met, top open |
-| Starting utilization | 52%, within one point | slice 52.0%, top strip 51.6% | h02, 444e13b | same | met |
-| Spare cells | a second change of this size in reach | 8 taken, 431 left, every kind in reach; report passes | h02, 444e13b | 439 free | met |
-| Coverage and mutants | sign-off bars | top lines 99.7%, branches 97.9%; mutants 96.7% and 90.0%; own bench alone 90.0% and 85.0%; survivors 24, 95, 101 proved equivalent under the specification's bounds, as are slice 103 and 109; slice 26 open | h02, 444e13b | same figures; one survivor proved | met; one survivor open |
-| CI | under 25 minutes, with the 2.1 bench, lockstep and configuration | see the CI of the closing commit | m10 | 19 steps in 19.9 minutes | see m10 |
-| Size | about 85,000 standard cells and 20 SRAMs | layout of the 2.0 top unchanged (27,591 placed); patched RTL synthesizes to 19,248 cells | h02, 444e13b | synthesized 85,422, placed 115,239 | placed 36% above, not padded or cut |
+| Starting utilization | 52%, within one point | slice 52.0%, top strip 51.6% | m10, 991db19 | same | met |
+| Spare cells | a second change of this size in reach | 8 taken, 431 left, every kind in reach; report passes | m10, 991db19 | 439 free | met |
+| Coverage and mutants | sign-off bars | top lines 99.7%, branches 97.9%; mutants 96.7% and 90.0%; own bench alone 90.0% and 85.0%; survivors 24, 95, 101 proved equivalent under the specification's bounds, as are slice 103 and 109; slice 26 open | m10, 991db19 | same figures; one survivor proved | met; one survivor open |
+| CI | under 25 minutes, with the 2.1 bench, lockstep and configuration | 20 steps in 19.3 minutes (1,159 s) in a clean clone with an empty HOME, beside the closing run | CI of 991db19 | 19 steps in 19.9 minutes | met |
+| Size | about 85,000 standard cells and 20 SRAMs | layout of the 2.0 top unchanged (27,591 placed); patched RTL synthesizes to 19,248 cells | m10, 991db19 | synthesized 85,422, placed 115,239 | placed 36% above, not padded or cut |
 
 The rows of release 2.0 alone (the flow against the sign-off, the spare
 floor, the first pass) stay in `doc/release_2.0.rst`. The rows of the
@@ -87,6 +88,7 @@ Releases are named by commit.
 | 1.2 | 2630747 | m06, a clean `make -k signoff` of 821c23c (RTL of 8a2c636 with the patches of 1.1 and 1.2) | `doc/release_1.2.rst` |
 | 1.3 | c0ef144 | m07, a clean `make -k signoff` of dddb5ec (RTL of 1.2, spare cells in both levels) | `doc/release_1.3.rst` |
 | 1.4 | 07ea357 | m08, a clean `make -k signoff-all` of f25398b (RTL of 1.2 with the patch of 1.4; metal-only change of the 1.3 top) | `doc/release_1.4.rst` |
+| 2.1 | 991db19 | m10, a clean `make -k signoff-all` of 991db19 in a fresh clone with an empty HOME (metal-only change of the routed 2.0 top, RTL and bench as patches on the locked 2.0 sources); later commits change documents and run records only | `doc/release_2.1.rst` |
 | 2.0 | 2fbdccc | m09, a clean `make -k signoff-all` of 2fbdccc in a fresh clone with an empty HOME (sources of `release_2_0/`, RTL frozen at 2c76893 with the power change of run g08); later commits change documents and run records only | `doc/release_2.0.rst` |
 
 Releases 1.0 to 1.3 were closed by `make -k signoff`, which then signed
@@ -103,9 +105,14 @@ signs off the 2.0 slice and the 2.1 top with the own checks of 2.1, and
 
 ## What is closed and what is open
 
-Release 2.1: the development run h02 gave `SIGNOFF PASS` for the 2.0 slice
-(30 checks) and the 2.1 top (31 checks, every goal of the change), and
-every own check of 2.1 passed: flat timing on the hand-off's files, the
+Release 2.1 is signed off. One clean `make -k signoff-all` of commit
+991db19 in a fresh clone with an empty HOME (run m10, 177 minutes) gave
+`SIGNOFF PASS` for all eleven configurations, each comparing its figures
+with those recorded before, with the routed DEFs of releases 1.0 to 2.0
+equal byte for byte to those of run m09. `signoff run --release` passed on
+the 2.1 top, `make handoff` wrote release 2.1 with a manifest that names
+the clean commit, and CI passed in 19.3 minutes. Every own check of 2.1
+passed: flat timing on the hand-off's files, the
 four-state simulation, loop and branch latencies, utilization, scan shift
 through every chain, the held wires, the mask list and the spare report
 with their faults, the lockstep with release 2.0 and its mutants, the
@@ -113,7 +120,8 @@ bench of 2.1 on the RTL and both netlists, the core period sweep, the torn
 copy with SDF delays, the capture pulse and the survivor proofs. The
 written change was reviewed by a fresh reader before any layout; the
 findings H-1 to H-5, E-1 to E-12 and F17 to F19 each have a fix and a cover
-in `doc/design_review.rst`, section 11. The closing run is m10.
+in `doc/design_review.rst`, section 11. No item is pending, and no locked
+limit was found to misstate the requirements.
 
 Open in release 2.1:
 
