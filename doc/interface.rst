@@ -627,3 +627,82 @@ running at a period above 13.3 ns         copy can take a half-written register,
                                           ``DESKEW2`` from 255 to 256 taken as 511 or a
                                           slice's ``EPOCH`` from 256 to 255 taken as 0.
 ========================================= ===================================================
+
+8. Release 2.2
+==============
+
+Release 2.2 keeps every port, feedthrough and register of release 2.1 and
+its timing at the ports. It changes the feeder's start, the training of a
+converged standby and the handling of a reset of one clock domain
+(Specification, section 14).
+
+8.1 Registers
+-------------
+
+The registers whose reset value or reading changes are listed in the
+following table. All others are as in sections 4, 6.2 and 7.1.
+
+====== ============== ==== =========== =========================================================
+Addr   Name           Type Reset       Fields
+====== ============== ==== =========== =========================================================
+0x00   ID (top)       R    0xD202      design identifier of release 2.2
+0x00   ID (slice)     R    0xE202      slice identifier of release 2.2
+0x03   SNAP (slice)   RW   0x0000      reads the slot written until its copy is done; reads 0
+                                       while ``TAP_STATUS`` bit 15 is 0 and after a ring reset
+0x07   TAP_STATUS     R    0x0000      [15] core running, from the reset synchronizer of
+       (slice)                         Specification section 14.4; [0] ready, 0 while bit 15
+                                       is 0 and after a ring reset until a request written
+                                       after it is served
+====== ============== ==== =========== =========================================================
+
+A write to ``SNAP`` or ``TAP_SEL`` while ``TAP_STATUS`` bit 15 reads 0
+stores the slot and tap fields, which read back as written, but makes no
+request. Reads of ``MSE``, ``STATUS``, ``SWITCHES`` at the top and of the
+slices' core values return 0 while the node's core-running flag is low,
+from the second or third ring edge after the core reset is asserted to the
+fourth or fifth after its release.
+
+8.2 Requests on one resource
+----------------------------
+
+The following table gives the outcomes that change in release 2.2. The
+cases of sections 5, 6.3 and 7.2 hold where no row below replaces them.
+
+========================================= ===================================================
+Requests                                  Outcome
+========================================= ===================================================
+TAP_SEL request and a ring reset          ``TAP_STATUS.ready`` reads 0 after the reset until
+                                          a request written after it is served. A request
+                                          written before the reset may still be served by
+                                          the core; its result is never shown as ready.
+SNAP armed and a ring reset               The reset disarms it once the core takes the reset
+                                          configuration, and ``SNAP`` reads 0. A ``SNAP``
+                                          written after the reset reads its slot until its
+                                          copy is done, as any other.
+SNAP armed and a core reset of any width  ``SNAP`` reads 0 from the third ring edge after
+                                          the reset is asserted at the latest, and no copy
+                                          is made.
+SNAP or TAP_SEL written while the core is The fields are stored and no request is made;
+in reset or while ``TAP_STATUS`` bit 15   ``SNAP`` reads 0 and ``TAP_STATUS.ready`` 0. The
+reads 0                                   request is written again once bit 15 reads 1.
+ring reset and the slices' commands       No command reaches a slice core, whether the
+                                          toggles were set or not.
+ring reset with ``core_clk`` stopped      As in section 7.2 for the top's commands. The
+                                          slices' ``SNAP`` and ``TAP_SEL`` written within the
+                                          stop are not cleared by the reset: each acts once
+                                          the clock starts, on the reset configuration (slot
+                                          0, tap 0), and its result reads neither as a
+                                          waiting ``SNAP`` nor as ready.
+read of a core value and a core reset     A read whose word 2 is taken before the node's
+                                          flag falls returns the value from before the
+                                          reset, and a later one returns 0. Every value read
+                                          is one that the core held or 0, never a mix.
+samples and the feeder's start            Complete pairs older than the newest pair at the
+                                          start are skipped (Specification, section 14.2),
+                                          after power-up and after a core reset in
+                                          mid-traffic. ``D`` up to 509 with the branches
+                                          aligned sets no overrun flag.
+decision and standby's own point differ   The standby is held for that symbol while it is
+                                          converged, and its monitor measures it against its
+                                          own point (Specification, section 14.3).
+========================================= ===================================================

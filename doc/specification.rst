@@ -1386,3 +1386,173 @@ While ``core_clk`` is stopped the core-domain values that the ring reads
 ``EPOCHS`` and the tap results) keep their last refresh, so they can be
 older than the 2 us of section 4.2. After a ring reset they read 0 until the
 first refresh after the clock starts, at most 64 core cycles later.
+
+14. Release 2.2
+===============
+
+Release 2.2 mends three faults of release 2.1, in the top and in the slice,
+and is a new layout of both levels with the floorplan, ports, pins,
+constraints and scripts of release 2.0. Its sources are a tree of their own
+(``release_2_2/``), started from the sources of release 2.1. Sections 1 to
+13 hold for release 2.2 except where this section says otherwise. The copy
+rule of section 13.2 and the clock rules of sections 13.3 to 13.6 are kept.
+
+14.1 Changes
+------------
+
+The items that change are listed in the following table.
+
+=========================================== ============================== ======================================
+Item                                        Release 2.1                    Release 2.2
+=========================================== ============================== ======================================
+feeder pointers before the start            ``R_b = C - D_b``              newest pair complete on both
+                                                                           branches (section 14.2)
+complete pairs older than the first symbol  read, and kept queued          skipped
+standby of a converged carrier              trains on every decision       trains only on a decision equal to
+                                                                           its own nearest point (section 14.3)
+monitor reference of a converged standby    the decision                   its own nearest point
+SNAP and TAP_SEL numbers and toggles        cleared by the ring reset      cleared by the core reset
+                                                                           (section 14.4)
+ring's view of a core reset                 level through a two-stage      reset synchronizer, then a two-stage
+                                            synchronizer                   synchronizer; any pulse is seen
+core values held for the ring               cleared with the core reset    kept through it, loaded only after
+                                                                           busy has risen
+top's ``core_busy`` in reset                0                              1
+``ID`` of the top                           0xD201                         0xD202
+``ID`` of the slice                         0xE200                         0xE202
+=========================================== ============================== ======================================
+
+14.2 Feeder start
+-----------------
+
+Until it starts, the feeder loads its pointers in every cycle from the
+delays and from the samples counted on both branches. With ``N_b`` the
+number of samples of branch b counted up to and including the edge::
+
+    B_b = C - D_b
+    m   = min(N_0 - B_0, N_1 - B_1)
+    R_b = B_b + 2 floor((m - 2) / 2)      for m >= 2
+    R_b = B_b                             otherwise
+
+The first symbol's pair is therefore the newest pair that is complete on
+both branches at the start, and sample ``B_b`` keeps its place as the
+first sample of a pair, as in section 6.2. Older complete pairs are skipped
+and never read. The start condition, and every rule of sections 6.2 and
+12.2 after the start, are unchanged.
+
+In release 2.1 the pointers did not move before the start, so the pairs
+completed while the feeder waited for FEED_START, about 20 samples at full
+rate, stayed queued for as long as the traffic ran at full rate, since the
+feeder reads one pair in six cycles, the arrival rate. A later delay change
+of the standby added its delay to that queue, and ``W_s - R_s`` reached 511
+near ``D`` = 490. With the newest pair taken at the start, the first read
+of every symbol comes at the second edge after the write that completes its
+pair, or later only by the symbol spacing, from the first symbol on. This
+is the assumption of the bound in section 12.2, which therefore holds at
+every start: at power-up, after a core reset in mid-traffic and after a
+start that waited for the configuration. ``D`` up to 509 with the branches
+aligned sets no overrun flag.
+
+The other changes of a pointer keep this property. A slip skips a sample. A
+delay change of the standby moves ``R_s`` by ``D_old - D_new``, so its
+samples wait exactly the new delay. Traffic slower than full rate, or a
+pause on both branches, lets the feeder catch up. A gap on one branch only
+adds its length to the arrival skew, which section 12.2 counts.
+
+14.3 Standby training while converged
+-------------------------------------
+
+The converged condition of section 7.2 (``Ms < CONV_THR``) found by the
+evaluation after symbol n is carried to the symbols as the fade state is
+(section 12.5): it applies to the branch that is the standby at symbol
+``n + 3``. While it holds, the top compares, for every symbol, the
+carrier's decision with the nearest point of the standby's own filter
+output, found by the slicer's rule of section 6.3 at the carrier's ``QAM``.
+Where they differ in I or Q, the standby gets ``dec_hold = 1`` for that
+symbol, so its slice adds no gradient for it, and its monitor measures it
+against its own nearest point. Where they agree, the standby trains on the
+decision, and its monitor's reference is the same point either way. In the
+fade state the standby is held on every symbol, as before. The active
+branch is never held.
+
+The monitor of a converged standby therefore always measures it against its
+own nearest point, and its training takes only the decisions that its own
+slicer would make.
+
+After a sudden loss of the active branch the decisions follow the dead
+output. A converged standby disagrees with nearly all of them and is held on
+those symbols, and on the few where it agrees it trains on its own decision,
+which keeps a converged equalizer converged. Its figure stays at its
+converged value, so ``Ms < CONV_THR`` holds at every evaluation from the
+first faded symbol to the start of the crossfade, whatever ``LEAK``,
+``HOLDOFF``, ``STEP`` and ``EPOCH`` are. In release 2.1 the standby trained
+on the dead decisions until the active average crossed ``FADE_THR``, which
+takes hundreds of symbols at ``LEAK`` 9 to 11 (design review R2-1), and
+the fade state then froze taps that had left convergence.
+
+The bound of section 12.5 (26,733 cycles) assumes a standby that stays
+converged, and in release 2.2 this holds for every ``LEAK`` up to 11 and
+``HOLDOFF`` up to 254, under the conditions on the thresholds listed in the
+following table.
+
+=============================== ==================================================================
+Condition                       Reason
+=============================== ==================================================================
+``FADE_THR`` below half way     the active average crosses it within one half-life
+between the converged and the   (section 7.5)
+faded active average
+``FADE_THR >= Ms + HYST``       the margin condition holds once the fade condition does
+``CONV_THR`` below 1365         a standby without signal, measured against its own nearest
+                                point, reads about 1365, since its error is spread evenly over
+                                the decision cell; it must not count as converged
+=============================== ==================================================================
+
+14.4 Resets of one domain
+-------------------------
+
+Each slice's ring node sees a core reset through a reset synchronizer on
+``ring_clk``, which the slice's ``core_rst_n`` clears at once, followed by
+a two-stage synchronizer. The resulting core-running flag, read as
+``TAP_STATUS`` bit 15, falls at the second or third ring edge after the
+core reset is asserted, for every pulse that resets the core, and rises at
+the fourth or fifth ring edge after the release. The top's ring node has
+the same flag, taken from the ``core_rst_n`` port. While the flag is low:
+
+* the ring's copies of core values read 0 (``MSE``, ``STATUS``,
+  ``SWITCHES``, ``TAP_I``, ``TAP_Q``, ``SNAP_INFO``, ``EPOCHS``);
+* ``SNAP`` reads 0 and ``TAP_STATUS`` reads 0;
+* a write to ``SNAP`` or ``TAP_SEL`` stores its fields but issues no
+  command. It must be written again after the flag rises.
+
+The sequence numbers and command toggles of ``SNAP`` and ``TAP_SEL`` form
+the slice's request channel, which the core reset clears at both ends and
+the ring reset leaves as it is: the toggles at once through the reset
+synchronizer, the sequence numbers while the flag is low. A ring reset
+therefore issues no command to the slice core, and the first request after
+it gets a sequence number that the core has not reported. A ring reset
+clears the ring's own record of waiting requests, so ``SNAP`` reads 0 and
+``TAP_STATUS.ready`` reads 0 after it until a request written after the
+reset is done. It returns the slot of ``SNAP`` to 0, and the core makes an
+armed copy only while the armed slot equals the slot in its copy of the
+configuration, so the reset disarms it once the core takes the reset
+configuration (section 12.6).
+
+The core values held for the ring keep their value through a core reset at
+both levels. The core reset sets ``core_busy`` at once, and the held word
+loads only 25 core cycles after the release in the slice and 25 in the top
+(phase 24 of the count that the release clears), which is more than the
+three ring cycles that the ring needs to see the flag (167 ns against
+120 ns). No ring edge can therefore copy a held word that is changing, and
+the ring clears its copies synchronously while the core-running flag is low.
+A read whose word 2 is taken before the flag falls returns values from
+before the reset, each a value that the core held.
+
+The commands of the top's node (``FORCE``, ``SLIP``, ``CLEAR``) keep the
+scheme of sections 8.2 and 12.6: a ring reset clears their toggles, and the
+core discards a change that arrives with its ring-running stage low or in
+the first four cycles after its own reset.
+
+14.5 Identifiers
+----------------
+
+``ID`` reads 0xD202 at the top and 0xE202 at every slice.
