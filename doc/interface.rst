@@ -632,8 +632,8 @@ running at a period above 13.3 ns         copy can take a half-written register,
 ==============
 
 Release 2.2 keeps every port, feedthrough and register of release 2.1 and
-its timing at the ports. It changes the feeder's start, the training of a
-converged standby and the handling of a reset of one clock domain
+its timing at the ports. It changes the feeder's start, the hold of the
+standby on a fast fade and the handling of a reset of one clock domain
 (Specification, section 14).
 
 8.1 Registers
@@ -647,12 +647,12 @@ Addr   Name           Type Reset       Fields
 ====== ============== ==== =========== =========================================================
 0x00   ID (top)       R    0xD202      design identifier of release 2.2
 0x00   ID (slice)     R    0xE202      slice identifier of release 2.2
-0x03   SNAP (slice)   RW   0x0000      reads the slot written until its copy is done; reads 0
-                                       while ``TAP_STATUS`` bit 15 is 0 and after a ring reset
+0x03   SNAP (slice)   RW   0x0000      reads the slot of a waiting request and 0 otherwise
+                                       (Specification, section 14.4)
 0x07   TAP_STATUS     R    0x0000      [15] core running, from the reset synchronizer of
-       (slice)                         Specification section 14.4; [0] ready, 0 while bit 15
-                                       is 0 and after a ring reset until a request written
-                                       after it is served
+       (slice)                         Specification section 14.4; [0] ready, 1 once a request
+                                       written since the last reset of either domain has been
+                                       served
 ====== ============== ==== =========== =========================================================
 
 A write to ``SNAP`` or ``TAP_SEL`` while ``TAP_STATUS`` bit 15 reads 0
@@ -660,7 +660,8 @@ stores the slot and tap fields, which read back as written, but makes no
 request. Reads of ``MSE``, ``STATUS``, ``SWITCHES`` at the top and of the
 slices' core values return 0 while the node's core-running flag is low,
 from the second or third ring edge after the core reset is asserted to the
-fourth or fifth after its release.
+fourth or fifth after its release, and then until the ring's first copy of
+the core's new values, about the eighth ring edge after the release.
 
 8.2 Requests on one resource
 ----------------------------
@@ -702,7 +703,12 @@ samples and the feeder's start            Complete pairs older than the newest p
                                           after power-up and after a core reset in
                                           mid-traffic. ``D`` up to 509 with the branches
                                           aligned sets no overrun flag.
-decision and standby's own point differ   The standby is held for that symbol while it is
-                                          converged, and its monitor measures it against its
-                                          own point (Specification, section 14.3).
+sudden loss of the active branch          The standby is held, and measured against its own
+                                          point, from at most 20 symbols after the active's
+                                          first faded sample pair, while the active's fast
+                                          or slow average exceeds ``FADE_THR``
+                                          (Specification, section 14.3).
+SLIP before the feeder's start            Applied after the first symbol, as in release 2.1.
+DESKEW reaching the core in the cycle of  The start waits a cycle and the value is an
+the feeder's start                        initial delay.
 ========================================= ===================================================

@@ -1407,10 +1407,13 @@ Item                                        Release 2.1                    Relea
 =========================================== ============================== ======================================
 feeder pointers before the start            ``R_b = C - D_b``              newest pair complete on both
                                                                            branches (section 14.2)
+feeder start                                first edge with the            an edge at which a pair becomes
+                                            conditions of section 6.2      complete on the later branch
 complete pairs older than the first symbol  read, and kept queued          skipped
-standby of a converged carrier              trains on every decision       trains only on a decision equal to
-                                                                           its own nearest point (section 14.3)
-monitor reference of a converged standby    the decision                   its own nearest point
+MSE monitor                                 one average, ``LEAK``          and a fast average, leak 3
+                                                                           (section 14.3)
+standby held and measured against its own   while the active average       also while the active's fast
+point                                       exceeds ``FADE_THR``           average exceeds ``FADE_THR``
 SNAP and TAP_SEL numbers and toggles        cleared by the ring reset      cleared by the core reset
                                                                            (section 14.4)
 ring's view of a core reset                 level through a two-stage      reset synchronizer, then a two-stage
@@ -1434,78 +1437,101 @@ number of samples of branch b counted up to and including the edge::
     R_b = B_b + 2 floor((m - 2) / 2)      for m >= 2
     R_b = B_b                             otherwise
 
-The first symbol's pair is therefore the newest pair that is complete on
-both branches at the start, and sample ``B_b`` keeps its place as the
-first sample of a pair, as in section 6.2. Older complete pairs are skipped
-and never read. The start condition, and every rule of sections 6.2 and
-12.2 after the start, are unchanged.
+Sample ``B_b`` keeps its place as the first sample of a pair, as in section
+6.2. The feeder starts at the first edge at which the conditions of section
+6.2 hold and at which ``m`` becomes even, that is, at which the sample
+counted completes a new pair on the later branch of the carrier. The first
+symbol's pair is therefore the pair just completed, and older complete
+pairs are skipped and never read. The start waits at most one pair, six
+cycles at full rate. A delay that reaches the core's copy before the start
+is an initial delay, as in section 6.2, and a delay that reaches it in the
+cycle of the start holds the start back by that cycle. A ``SLIP`` that
+reaches the core before the start is applied after the first symbol, as in
+release 2.1.
 
-In release 2.1 the pointers did not move before the start, so the pairs
-completed while the feeder waited for FEED_START, about 20 samples at full
-rate, stayed queued for as long as the traffic ran at full rate, since the
-feeder reads one pair in six cycles, the arrival rate. A later delay change
-of the standby added its delay to that queue, and ``W_s - R_s`` reached 511
-near ``D`` = 490. With the newest pair taken at the start, the first read
-of every symbol comes at the second edge after the write that completes its
-pair, or later only by the symbol spacing, from the first symbol on. This
-is the assumption of the bound in section 12.2, which therefore holds at
-every start: at power-up, after a core reset in mid-traffic and after a
-start that waited for the configuration. ``D`` up to 509 with the branches
-aligned sets no overrun flag.
+The first read of every symbol thus comes at the second edge after the
+write that completes its pair, or later only by the symbol spacing, from
+the first symbol on. This is the assumption of the bound in section 12.2,
+which therefore holds at every start: at power-up, after a core reset in
+mid-traffic and after a start that waited for the configuration. ``D`` up to
+509 with the branches aligned sets no overrun flag. In release 2.1 the
+pointers did not move before the start, so the pairs completed while the
+feeder waited for FEED_START, about 20 samples at full rate, stayed queued
+for as long as the traffic ran at full rate, since the feeder reads one pair
+in six cycles, the arrival rate. A later delay change of the standby added
+its delay to that queue, and ``W_s - R_s`` reached 511 near ``D`` = 490.
 
 The other changes of a pointer keep this property. A slip skips a sample. A
 delay change of the standby moves ``R_s`` by ``D_old - D_new``, so its
 samples wait exactly the new delay. Traffic slower than full rate, or a
 pause on both branches, lets the feeder catch up. A gap on one branch only
-adds its length to the arrival skew, which section 12.2 counts.
+adds its length to the arrival skew. The arrival skew of section 12.2 is
+counted in whole samples, rounded up: a delayed branch whose samples arrive
+one or two cycles ahead of the other branch's counts one sample of skew,
+since its words wait that much longer before they are read.
 
-14.3 Standby training while converged
--------------------------------------
+14.3 Standby hold on a fast fade
+--------------------------------
 
-The converged condition of section 7.2 (``Ms < CONV_THR``) found by the
-evaluation after symbol n is carried to the symbols as the fade state is
-(section 12.5): it applies to the branch that is the standby at symbol
-``n + 3``. While it holds, the top compares, for every symbol, the
-carrier's decision with the nearest point of the standby's own filter
-output, found by the slicer's rule of section 6.3 at the carrier's ``QAM``.
-Where they differ in I or Q, the standby gets ``dec_hold = 1`` for that
-symbol, so its slice adds no gradient for it, and its monitor measures it
-against its own nearest point. Where they agree, the standby trains on the
-decision, and its monitor's reference is the same point either way. In the
-fade state the standby is held on every symbol, as before. The active
-branch is never held.
+Each MSE monitor keeps, beside the average of section 6.4, a fast average of
+the same power ``p`` with a fixed leak of 3::
 
-The monitor of a converged standby therefore always measures it against its
-own nearest point, and its training takes only the decisions that its own
-slicer would make.
+    f = f + ((p - f) >>> 3)
 
-After a sudden loss of the active branch the decisions follow the dead
-output. A converged standby disagrees with nearly all of them and is held on
-those symbols, and on the few where it agrees it trains on its own decision,
-which keeps a converged equalizer converged. Its figure stays at its
-converged value, so ``Ms < CONV_THR`` holds at every evaluation from the
-first faded symbol to the start of the crossfade, whatever ``LEAK``,
-``HOLDOFF``, ``STEP`` and ``EPOCH`` are. In release 2.1 the standby trained
-on the dead decisions until the active average crossed ``FADE_THR``, which
-takes hundreds of symbols at ``LEAK`` 9 to 11 (design review R2-1), and
-the fade state then froze taps that had left convergence.
+``f`` is 27 bits, resets to full scale and is set to full scale with ``m``
+when a new delay is applied to its branch. Its figure is ``F = f[26:11]``.
+The evaluation after symbol n finds the hold condition ``Ma > FADE_THR`` or
+``Fa > FADE_THR`` for the active branch, and it applies to the branch that
+is the standby at symbol ``n + 3``, as the fade state does (section 12.5).
+While it holds, the standby gets ``dec_hold = 1`` and its monitor measures
+it against its own nearest point, as section 7.2 gives for the fade state.
+``STATUS`` bit 4 + c, the fade condition of a fade-triggered start and every
+other use of the fade state keep the slow average alone. The fast figure
+is not read over the ring.
 
-The bound of section 12.5 (26,733 cycles) assumes a standby that stays
-converged, and in release 2.2 this holds for every ``LEAK`` up to 11 and
-``HOLDOFF`` up to 254, under the conditions on the thresholds listed in the
-following table.
+A sudden loss of the active branch reaches the standby's training only for
+the symbols before the hold applies. The active's filter output decays to
+the dead value within nine symbols of its first faded sample pair, the fast
+average crosses ``FADE_THR`` within one of its half-lives (0.693 x 8, under
+6 symbols) once the output is dead, under the first condition of the table
+below, and the hold applies three symbols after the evaluation. The standby
+therefore trains on at most 20 wrong decisions. Their gradient moves each
+tap by at most ``20 x 1024 / 2^STEP``, 5 LSB at the reset ``STEP`` of 12,
+and raises the standby's average by at most ``20 x 2^16 / 2^L`` in ``M``,
+640 at ``LEAK`` 11. From then on the standby is measured against its own
+nearest point, on which a converged standby reads its converged figure or
+less, and the excess decays with the average's time constant ``2^L``
+symbols. With a margin ``CONV_THR - Ms`` of at least 32 before the loss, the
+standby is converged again within ``2^L ln(640 / 32)`` symbols, 36,812
+cycles at ``LEAK`` 11. In release 2.1 the standby trained on the dead
+decisions until the slow active average crossed ``FADE_THR``, which takes
+hundreds of symbols at ``LEAK`` 9 to 11 (design review R2-1), and the fade
+state then froze taps that had left convergence.
+
+The bound of section 12.5 gains this term, which runs side by side with the
+hold-off and the settling of the active average::
+
+    max(396 + 24,384, 8,517, 36,812) + 1,568 + 385 = 38,765 cycles
+
+for every ``LEAK`` up to 11 and ``HOLDOFF`` up to 254, within the
+specification's 50,000 cycles, under the conditions on the thresholds that
+the following table lists.
 
 =============================== ==================================================================
 Condition                       Reason
 =============================== ==================================================================
-``FADE_THR`` below half way     the active average crosses it within one half-life
+``FADE_THR`` below half way     both active averages cross it within one of their half-lives
 between the converged and the   (section 7.5)
-faded active average
-``FADE_THR >= Ms + HYST``       the margin condition holds once the fade condition does
-``CONV_THR`` below 1365         a standby without signal, measured against its own nearest
-                                point, reads about 1365, since its error is spread evenly over
-                                the decision cell; it must not count as converged
+faded active figure
+``FADE_THR >= CONV_THR + HYST`` the margin condition holds once the fade and converged
+                                conditions do
+``CONV_THR`` at least 32 above  the standby is converged again within the time of the table
+the standby's converged figure  above
 =============================== ==================================================================
+
+A symbol error of the active branch raises its fast figure by up to about
+2,048 for a few symbols, which can hold the standby for those symbols. This
+only pauses the standby's training on a decision that is likely wrong.
 
 14.4 Resets of one domain
 -------------------------
@@ -1516,36 +1542,43 @@ a two-stage synchronizer. The resulting core-running flag, read as
 ``TAP_STATUS`` bit 15, falls at the second or third ring edge after the
 core reset is asserted, for every pulse that resets the core, and rises at
 the fourth or fifth ring edge after the release. The top's ring node has
-the same flag, taken from the ``core_rst_n`` port. While the flag is low:
-
-* the ring's copies of core values read 0 (``MSE``, ``STATUS``,
-  ``SWITCHES``, ``TAP_I``, ``TAP_Q``, ``SNAP_INFO``, ``EPOCHS``);
-* ``SNAP`` reads 0 and ``TAP_STATUS`` reads 0;
-* a write to ``SNAP`` or ``TAP_SEL`` stores its fields but issues no
-  command. It must be written again after the flag rises.
+the same flag, taken from the ``core_rst_n`` port. The reset synchronizer
+is cleared only by the core reset. The two-stage synchronizer is also
+cleared by the ring reset, so the flag reads 0 until the second ring edge
+after the ring logic leaves reset, before the first word of a frame can be
+taken. While the flag is low the ring's copies of core values are cleared,
+no request can be made and no request waits.
 
 The sequence numbers and command toggles of ``SNAP`` and ``TAP_SEL`` form
-the slice's request channel, which the core reset clears at both ends and
-the ring reset leaves as it is: the toggles at once through the reset
-synchronizer, the sequence numbers while the flag is low. A ring reset
-therefore issues no command to the slice core, and the first request after
-it gets a sequence number that the core has not reported. A ring reset
-clears the ring's own record of waiting requests, so ``SNAP`` reads 0 and
-``TAP_STATUS.ready`` reads 0 after it until a request written after the
-reset is done. It returns the slot of ``SNAP`` to 0, and the core makes an
-armed copy only while the armed slot equals the slot in its copy of the
+the slice's request channel. A sequence number is 4 bits and runs from 1 to
+15 and then 1 again, so it never equals the 0 that a cleared copy of core
+values holds. The core reset clears the channel at both ends, the toggles
+at once through the reset synchronizer and the sequence numbers while the
+flag is low. The ring reset leaves the channel as it is, so it issues no
+command to the slice core, and the first request after it gets a sequence
+number that the core has not reported. A write to ``SNAP`` or ``TAP_SEL``
+makes a request only while the flag is high. Its slot and tap fields are
+stored in every case.
+
+A request waits from its write until the core reports its sequence number
+done, or until a reset of either domain. ``SNAP`` reads the slot of a
+waiting request and 0 otherwise. ``TAP_STATUS.ready`` reads 1 only once a
+request written since the last reset of either domain has been served.
+A ring reset returns the slot of ``SNAP`` to 0, and the core makes an armed
+copy only while the armed slot equals the slot in its copy of the
 configuration, so the reset disarms it once the core takes the reset
-configuration (section 12.6).
+configuration (section 12.6), without a command.
 
 The core values held for the ring keep their value through a core reset at
 both levels. The core reset sets ``core_busy`` at once, and the held word
-loads only 25 core cycles after the release in the slice and 25 in the top
-(phase 24 of the count that the release clears), which is more than the
-three ring cycles that the ring needs to see the flag (167 ns against
-120 ns). No ring edge can therefore copy a held word that is changing, and
-the ring clears its copies synchronously while the core-running flag is low.
-A read whose word 2 is taken before the flag falls returns values from
-before the reset, each a value that the core held.
+loads 25 core cycles after the release, in the slice and in the top, which
+is more than the three ring cycles that the ring needs to see the flag
+(167 ns against 120 ns). No ring edge can therefore copy a held word that
+is changing, and the ring clears its copies synchronously while the
+core-running flag is low. A read whose word 2 is taken before the flag falls
+returns values from before the reset, each a value that the core held.
+After the flag rises, core values read 0 until the ring's first copy of the
+new held word, about the eighth ring edge after the release.
 
 The commands of the top's node (``FORCE``, ``SLIP``, ``CLEAR``) keep the
 scheme of sections 8.2 and 12.6: a ring reset clears their toggles, and the
