@@ -1440,7 +1440,15 @@ number of samples of branch b counted up to and including the edge::
 Sample ``B_b`` keeps its place as the first sample of a pair, as in section
 6.2. The feeder starts at the first edge at which the conditions of section
 6.2 hold and at which ``m`` becomes even, that is, at which the sample
-counted completes a new pair on the later branch of the carrier. The first
+counted completes a new pair on the later branch of the carrier. Edges are
+counted here from edge 1, the first at which the core logic is out of reset
+(the fifth after the port's release, section 4.2). A sample taken at the
+west port at edge s is counted at edge ``s + 2``. The conditions of section
+6.2 hold first at edge ``FEED_START + 1`` = 65 when the configuration was
+copied at edge 3 (no ring write or ring reset in progress at the release)
+and no delay reached the copy in the three edges before. A copy at edge v
+moves this edge to ``v + 1`` at the earliest, and a delay that reaches the
+copy at edge x to ``x + 3``. The first
 symbol's pair is therefore the pair just completed, and older complete
 pairs are skipped and never read. The start waits at most one pair, six
 cycles at full rate. A delay that reaches the core's copy before the start
@@ -1552,9 +1560,9 @@ no request can be made and no request waits.
 The sequence numbers and command toggles of ``SNAP`` and ``TAP_SEL`` form
 the slice's request channel. A sequence number is 4 bits and runs from 1 to
 15 and then 1 again, so it never equals the 0 that a cleared copy of core
-values holds. The core reset clears the channel at both ends, the toggles
-at once through the reset synchronizer and the sequence numbers while the
-flag is low. The ring reset leaves the channel as it is, so it issues no
+values holds. The core reset clears the channel at both ends at once: in
+the ring node the toggles and sequence numbers take the reset
+synchronizer's output as their asynchronous clear. The ring reset leaves the channel as it is, so it issues no
 command to the slice core, and the first request after it gets a sequence
 number that the core has not reported. A write to ``SNAP`` or ``TAP_SEL``
 makes a request only while the flag is high. Its slot and tap fields are
