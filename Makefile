@@ -45,6 +45,7 @@ include checks/masks.mk
 include flow/power.mk
 include release_2_0/release_2_0.mk
 include release_2_0/bench.mk
+include release_2_2/release_2_2.mk
 include release_2_1/bench.mk
 include release_2_1/release_2_1.mk
 include release_2_1/period.mk

@@ -12,16 +12,18 @@ HANDOFF_WORK = build/handoff_work
 # ----------------------------------------------------------------------------
 
 # Netlists, DEF and parasitics are those that the sign-off command exported
-# and extracted. The GDS are the ones that it judged. Release 2.1 hands off
-# the top of its metal-only change with the slice of release 2.0, the
-# change list and the list of masks that change. Release 2.0 hands off
-# its own slice and top, with timing views of the top as well, and only from
-# a clean commit. Release 1.4 hands off the top of its metal-only change with
-# the slice of release 1.3, and adds the change list and the list of masks
-# that change. Releases 1.3 and 1.2 hand off their own slice and top.
+# and extracted. The GDS are the ones that it judged. Release 2.2 hands off
+# its own slice and top, laid out anew on the floorplan of release 2.0, with
+# timing views of the top as well, and only from a clean commit. Release 2.1
+# hands off the top of its metal-only change with the slice of release 2.0,
+# the change list and the list of masks that change. Release 2.0 hands off
+# its own slice and top as release 2.2 does. Release 1.4 hands off the top
+# of its metal-only change with the slice of release 1.3, and adds the
+# change list and the list of masks that change. Releases 1.3 and 1.2 hand
+# off their own slice and top.
 # HANDOFF_RELEASE=1.1 hands off the top after the ECO of 1.1, and 1.0 the top
 # as released before it; both take the slice of 1.0.
-HANDOFF_RELEASE ?= 2.1
+HANDOFF_RELEASE ?= 2.2
 
 # Constraints, FIFO and levels with timing views of releases 1.0 to 1.4
 HANDOFF_SLICE_SDC = constraints/eq_slice
@@ -34,7 +36,22 @@ HANDOFF_MOVED     =
 HANDOFF_SOURCE_CHANGE = $(METAL_CHANGE_LIST)
 HANDOFF_SOURCE_MASKS  = $(MASK_BUILD)/masks.txt
 
-ifeq ($(HANDOFF_RELEASE),2.1)
+ifeq ($(HANDOFF_RELEASE),2.2)
+HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SLICE_2_2_SIGNOFF)
+HANDOFF_SLICE_BUILD   = $(SLICE_2_2_BUILD)
+HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(TOP_2_2_SIGNOFF)
+HANDOFF_TOP_GDS       = $(TOP_2_2_BUILD)/diveq_top.gds
+HANDOFF_SLICE_SDC     = constraints/eq_slice_2_0
+HANDOFF_TOP_SDC       = constraints/diveq_top_2_2
+HANDOFF_FIFO          = $(TOP_2_0_FIFO)
+HANDOFF_LIBERTY       = eq_slice diveq_top
+HANDOFF_CLEAN         = --clean
+
+# The records of 2.2 also name the routed 2.0 levels, the start of each
+# level's frozen check.
+HANDOFF_MOVED = build/eq_slice_2_2=$(SLICE_2_2_BUILD) build/diveq_top_2_2=$(TOP_2_2_BUILD) \
+                build/eq_slice_2_0=$(SLICE_2_0_BUILD) build/diveq_top_2_0=$(TOP_2_0_BUILD) build/signoff=$(SIGNOFF_OUT)
+else ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SLICE_2_0_SIGNOFF)
 HANDOFF_SLICE_BUILD   = $(SLICE_2_0_BUILD)
 HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(TOP_2_1_SIGNOFF)
