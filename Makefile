@@ -33,26 +33,15 @@ include flow/ci.mk
 include checks/checks.mk
 include flow/signoff.mk
 include flow/handoff.mk
-include flow/bench_macs2.mk
-include eco/eco.mk
-include recovery/recovery.mk
-include spares/spares.mk
-include eco/metal/metal.mk
-include checks/lockstep.mk
-include checks/lockstep_1_4.mk
 include checks/lockstep_2_0.mk
-include checks/masks.mk
 include flow/power.mk
 include release_2_0/release_2_0.mk
 include release_2_0/bench.mk
 include release_2_2/release_2_2.mk
-include release_2_1/bench.mk
-include release_2_1/release_2_1.mk
-include release_2_1/period.mk
-include eco/metal/metal_2_1.mk
-include checks/flat_2_1.mk
-include checks/lockstep_2_1.mk
-include checks/survivors.mk
+
+# Spare cell islands set after global placement, each level with a plan of
+# its own
+SPARE_SCRIPTS = flow/common/spares.tcl flow/common/place_spares.tcl
 
 # ============================================================================
 # Equalizer slice

@@ -28,7 +28,7 @@ LOCKSTEP_2_0_SCAN_LENGTH = 12000
 # Common steps
 # ----------------------------------------------------------------------------
 
-# lockstep_quote comes from lockstep.mk.
+# lockstep_quote comes from checks.mk.
 
 # $(call lockstep_2_0_edit,FILE,OLD,NEW) replaces the text OLD, which must
 # appear exactly once, in FILE.

@@ -12,26 +12,23 @@ CI_FROZEN_CHECKS  = lock,design
 # A step that runs longer than this fails.
 CI_STEP_SECONDS = 1800
 
-CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
-           ci-signoff-top-1_3 ci-signoff-top-2_0 ci-signoff-current ci-bench-2_1 \
-           ci-eq_slice ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top ci-diveq_top \
-           ci-slice-2_0 ci-equivalence-slice-2_0 ci-early-slice-2_0 ci-early-top-2_0 ci-top-2_0
+CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-slice-2_0 ci-signoff-top-2_0 \
+           ci-signoff-current ci-bench-2_2 \
+           ci-slice-2_2 ci-equivalence-slice-2_2 ci-early-slice-2_2 ci-early-top-2_2 ci-top-2_2
 
-.PHONY: ci-bench-2_1 ci-signoff-top-2_0
-.PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-eco ci-signoff-slice-1_2 ci-signoff-top-1_2 \
-        ci-signoff-slice-1_3 ci-signoff-top-1_3 ci-signoff-top-1_4 ci-signoff-current \
-        ci-equivalence-eq_slice ci-early-eq_slice ci-early-diveq_top \
-        ci-slice-2_0 ci-equivalence-slice-2_0 ci-early-slice-2_0 ci-early-top-2_0
+.PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-slice-2_0 ci-signoff-top-2_0 \
+        ci-signoff-current ci-bench-2_2 ci-equivalence-eq_slice \
+        ci-slice-2_2 ci-equivalence-slice-2_2 ci-early-slice-2_2 ci-early-top-2_2
 
 # ----------------------------------------------------------------------------
 # Steps in order
 # ----------------------------------------------------------------------------
 
 # Written into the summary ahead of the counts
-CI_LEFT_OUT = Left to make signoff (release 2.1, about 45 minutes) and make signoff-all (all eleven configurations, \
-              about 180 minutes): layouts after placement, the metal-only change of release 2.1 and its checks, \
-              the whole sign-off and the own checks, the netlist, period, torn-copy and capture benches of 2.1, \
-              and bench, mutants and coverage of the seven frozen configurations of releases 1.0 to 1.3 and 2.0
+CI_LEFT_OUT = Left to make signoff (release 2.2, about 45 minutes) and make signoff-all (the six configurations \
+              of releases 1.0, 2.0 and 2.2, about 110 minutes): layouts after placement, the whole sign-off and \
+              the own checks, the netlist benches of 2.2, and bench, mutants and coverage of the four frozen \
+              configurations of releases 1.0 and 2.0. Releases 1.1 to 1.4 and 2.1 run at commit 9ec6afd
 
 # Each step logs to its own file. The steps after a failure are skipped.
 ci:
@@ -66,7 +63,7 @@ ci:
 # Commands and kits
 # ----------------------------------------------------------------------------
 
-CI_COMMANDS = $(TOOL_COMMANDS) signoff openroad yosys verilator python3 timeout realpath sha256sum cmp patch
+CI_COMMANDS = $(TOOL_COMMANDS) signoff openroad yosys verilator python3 timeout realpath sha256sum cmp
 CI_FOLDERS  = $(FLOW_HOME) $(PLATFORM_DIR) $(SRAM_VIEWS)
 
 ci-tools:
@@ -100,46 +97,22 @@ ci-signoff-diveq_top:
 	@mkdir -p $(CI_BUILD)
 	@$(call ci_signoff,signoff/diveq_top.toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_diveq_top,$(CI_BUILD)/signoff_diveq_top.log)
 
-# Releases 1.1 to 1.3 run on their patched copies of the sources.
-ci-signoff-eco: eco-source
+# Release 2.0 is frozen since release 2.1, which kept its RTL, bench and
+# model as locked sources.
+ci-signoff-slice-2_0:
 	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/$(ECO_SIGNOFF).toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_eco,$(CI_BUILD)/signoff_eco.log)
+	@$(call ci_signoff,signoff/$(SLICE_2_0_SIGNOFF).toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_slice_2_0,$(CI_BUILD)/signoff_slice_2_0.log)
 
-ci-signoff-slice-1_2: recovery-source
-	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/$(REC_SLICE_SIGNOFF).toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_slice_1_2,$(CI_BUILD)/signoff_slice_1_2.log)
-
-ci-signoff-top-1_2: recovery-source
-	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/$(REC_TOP_SIGNOFF).toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_top_1_2,$(CI_BUILD)/signoff_top_1_2.log)
-
-# The slice of release 1.4 is that of release 1.3, whose RTL, bench and
-# model are those of release 1.2, so it runs every check once here.
-ci-signoff-slice-1_3: recovery-source
-	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/$(SPARE_SLICE_SIGNOFF).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff_slice_1_3,$(CI_BUILD)/signoff_slice_1_3.log)
-
-ci-signoff-top-1_3: recovery-source
-	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/$(SPARE_TOP_SIGNOFF).toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_top_1_3,$(CI_BUILD)/signoff_top_1_3.log)
-
-ci-signoff-top-1_4: metal-source
-	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/$(METAL_TOP_SIGNOFF).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/signoff_top_1_4,$(CI_BUILD)/signoff_top_1_4.log)
-
-# The top of release 2.0 is frozen since release 2.1, which keeps its RTL,
-# bench and model as locked sources.
 ci-signoff-top-2_0:
 	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/diveq_top_2_0.toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_top_2_0,$(CI_BUILD)/signoff_top_2_0.log)
+	@$(call ci_signoff,signoff/$(TOP_2_0_SIGNOFF).toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_top_2_0,$(CI_BUILD)/signoff_top_2_0.log)
 
-# The configurations that run every check, the released slice and top of
-# release 1.4, the slice of release 2.0 and the top of release 2.1, run side
-# by side, each on three cores. A run that leaves no status fails.
-CI_CURRENT       = $(SPARE_SLICE_SIGNOFF) $(METAL_TOP_SIGNOFF) eq_slice_2_0 diveq_top_2_1
-CI_CURRENT_CORES = 3
+# Both levels of release 2.2 run every check side by side, each on six
+# cores. A run that leaves no status fails.
+CI_CURRENT       = $(SLICE_2_2_SIGNOFF) $(TOP_2_2_SIGNOFF)
+CI_CURRENT_CORES = 6
 
-ci-signoff-current: recovery-source metal-source source-2_1
+ci-signoff-current:
 	@mkdir -p $(CI_BUILD)
 	@for name in $(CI_CURRENT); do \
 	    rm -f $(CI_BUILD)/signoff_$$name.status; \
@@ -157,16 +130,14 @@ ci-signoff-current: recovery-source metal-source source-2_1
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Bench and lockstep of release 2.1
+# Bench of release 2.2
 # ----------------------------------------------------------------------------
 
-# The 2.1 vectors as committed, every run on the patched RTL with the bench's
-# own checks, the core period sweep, and the patched RTL in lockstep with
-# release 2.0 over every 2.0 run, with its mutants
-ci-bench-2_1:
-	$(MAKE) --no-print-directory cases-2_1-check
-	$(MAKE) --no-print-directory bench-2_1 bench-2_1-period
-	$(MAKE) --no-print-directory check-lockstep-2_1 check-lockstep-2_1-mutant
+# The 2.2 vectors as committed, then every run on the 2.2 RTL with the
+# bench's own checks
+ci-bench-2_2:
+	$(MAKE) --no-print-directory cases-2_2-check
+	$(MAKE) --no-print-directory bench-2_2
 
 # ----------------------------------------------------------------------------
 # Placed slice against the RTL
@@ -198,38 +169,28 @@ ci-equivalence-eq_slice: place-eq_slice
 	cd "$$(realpath $(CI_PROOF))" && { $(call prove,job.yaml) > prove.out 2>&1; status=$$?; tail -n 2 prove.out; exit $$status; }
 
 # ----------------------------------------------------------------------------
-# Early sign-off of both levels
+# Release 2.2 through placement
 # ----------------------------------------------------------------------------
 
-ci-early-eq_slice: place-eq_slice
-	@$(call ci_signoff,signoff/eq_slice.toml --early $(SLICE_BUILD)/place.def --out $(CI_BUILD)/early_eq_slice,$(CI_BUILD)/early_eq_slice.log)
+# The slice of release 2.2 keeps the constraints of release 2.0.
+SLICE_2_2_MODE_SDCS = $(addprefix constraints/,eq_slice_2_0.sdc eq_slice_2_0_func.sdc eq_slice_2_0_shift.sdc)
 
-# The top reads the slice through the views of the placed slice.
-ci-early-diveq_top: place-eq_slice
-	$(MAKE) --no-print-directory placed-views-eq_slice
-	$(MAKE) --no-print-directory place-diveq_top
-	@$(call ci_signoff,signoff/diveq_top.toml --early $(TOP_BUILD)/placed.def --out $(CI_BUILD)/early_diveq_top,$(CI_BUILD)/early_diveq_top.log)
-
-# ----------------------------------------------------------------------------
-# Release 2.0 through placement
-# ----------------------------------------------------------------------------
-
-# The placed 2.0 slice against the floorplan, scan and mode rules, and
+# The placed 2.2 slice against the floorplan, scan and mode rules, and
 # against its RTL
-SLICE_2_0_MODE_SDCS = $(addprefix constraints/,eq_slice_2_0.sdc eq_slice_2_0_func.sdc eq_slice_2_0_shift.sdc)
+ci-slice-2_2: place-slice-2_2
+	$(SLICE_2_2) ci-eq_slice SLICE_MODE_SDCS='$(SLICE_2_2_MODE_SDCS)'
 
-ci-slice-2_0: place-slice-2_0
-	$(SLICE_2_0) ci-eq_slice SLICE_MODE_SDCS='$(SLICE_2_0_MODE_SDCS)'
+ci-equivalence-slice-2_2: place-slice-2_2
+	$(SLICE_2_2) ci-equivalence-eq_slice CI_PROOF=$(CI_BUILD)/equivalence_slice_2_2
 
-ci-equivalence-slice-2_0: place-slice-2_0
-	$(SLICE_2_0) ci-equivalence-eq_slice CI_PROOF=$(CI_BUILD)/equivalence_slice_2_0
-
-ci-early-slice-2_0: place-slice-2_0
+# Early sign-off of both placed levels. The top reads the slice through the
+# views of the placed 2.2 slice, since the slice has no sign-off yet.
+ci-early-slice-2_2: place-slice-2_2
 	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/eq_slice_2_0.toml --early $(SLICE_2_0_BUILD)/place.def --out $(CI_BUILD)/early_slice_2_0,$(CI_BUILD)/early_slice_2_0.log)
+	@$(call ci_signoff,signoff/$(SLICE_2_2_SIGNOFF).toml --early $(SLICE_2_2_BUILD)/place.def --out $(CI_BUILD)/early_slice_2_2,$(CI_BUILD)/early_slice_2_2.log)
 
-# The 2.0 top reads the slice through the views of the placed 2.0 slice.
-ci-early-top-2_0: place-slice-2_0
-	$(SLICE_2_0) placed-views-eq_slice
-	$(MAKE) --no-print-directory place-top-2_0
-	@$(call ci_signoff,signoff/diveq_top_2_0.toml --early $(TOP_2_0_BUILD)/placed.def --out $(CI_BUILD)/early_top_2_0,$(CI_BUILD)/early_top_2_0.log)
+ci-early-top-2_2: place-slice-2_2
+	$(SLICE_2_2) placed-views-eq_slice
+	$(MAKE) --no-print-directory place-top-2_2
+	@$(call ci_signoff,signoff/$(TOP_2_2_SIGNOFF).toml --early $(TOP_2_2_BUILD)/placed.def -D slice_views=$(TOP_2_2_VIEWS) \
+	    --out $(CI_BUILD)/early_top_2_2,$(CI_BUILD)/early_top_2_2.log)

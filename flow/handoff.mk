@@ -14,27 +14,20 @@ HANDOFF_WORK = build/handoff_work
 # Netlists, DEF and parasitics are those that the sign-off command exported
 # and extracted. The GDS are the ones that it judged. Release 2.2 hands off
 # its own slice and top, laid out anew on the floorplan of release 2.0, with
-# timing views of the top as well, and only from a clean commit. Release 2.1
-# hands off the top of its metal-only change with the slice of release 2.0,
-# the change list and the list of masks that change. Release 2.0 hands off
-# its own slice and top as release 2.2 does. Release 1.4 hands off the top
-# of its metal-only change with the slice of release 1.3, and adds the
-# change list and the list of masks that change. Releases 1.3 and 1.2 hand
-# off their own slice and top.
-# HANDOFF_RELEASE=1.1 hands off the top after the ECO of 1.1, and 1.0 the top
-# as released before it; both take the slice of 1.0.
+# timing views of the top as well, and only from a clean commit. Release 2.0
+# hands off its own slice and top in the same way. HANDOFF_RELEASE=1.0 hands
+# off both levels as released, with timing views of the slice alone. The
+# releases of the ECO and the metal-only changes (1.1 to 1.4 and 2.1) are
+# handed off at commit 9ec6afd.
 HANDOFF_RELEASE ?= 2.2
 
-# Constraints, FIFO and levels with timing views of releases 1.0 to 1.4
+# Constraints, FIFO and levels with timing views of release 1.0
 HANDOFF_SLICE_SDC = constraints/eq_slice
 HANDOFF_TOP_SDC   = constraints/diveq_top
 HANDOFF_FIFO      = $(TOP_FIFO)
 HANDOFF_LIBERTY   = eq_slice
 HANDOFF_CLEAN     =
 HANDOFF_MOVED     =
-
-HANDOFF_SOURCE_CHANGE = $(METAL_CHANGE_LIST)
-HANDOFF_SOURCE_MASKS  = $(MASK_BUILD)/masks.txt
 
 ifeq ($(HANDOFF_RELEASE),2.2)
 HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SLICE_2_2_SIGNOFF)
@@ -47,25 +40,12 @@ HANDOFF_FIFO          = $(TOP_2_0_FIFO)
 HANDOFF_LIBERTY       = eq_slice diveq_top
 HANDOFF_CLEAN         = --clean
 
-# The records of 2.2 also name the routed 2.0 levels, the start of each
-# level's frozen check.
+# The sign-off records and the slice's view stamp name the folders of the
+# sign-off configurations. Each is looked up where its variable puts it now,
+# so that a copy of a run can be handed off. The records of 2.2 also name
+# the routed 2.0 levels, the start of each level's frozen check.
 HANDOFF_MOVED = build/eq_slice_2_2=$(SLICE_2_2_BUILD) build/diveq_top_2_2=$(TOP_2_2_BUILD) \
                 build/eq_slice_2_0=$(SLICE_2_0_BUILD) build/diveq_top_2_0=$(TOP_2_0_BUILD) build/signoff=$(SIGNOFF_OUT)
-else ifeq ($(HANDOFF_RELEASE),2.1)
-HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SLICE_2_0_SIGNOFF)
-HANDOFF_SLICE_BUILD   = $(SLICE_2_0_BUILD)
-HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(TOP_2_1_SIGNOFF)
-HANDOFF_TOP_GDS       = $(M21_GDS)
-HANDOFF_SLICE_SDC     = constraints/eq_slice_2_0
-HANDOFF_TOP_SDC       = constraints/diveq_top_2_0
-HANDOFF_FIFO          = $(TOP_2_0_FIFO)
-HANDOFF_LIBERTY       = eq_slice diveq_top
-HANDOFF_CLEAN         = --clean
-HANDOFF_CHANGE        = diveq_top_change.txt diveq_top_masks.txt
-HANDOFF_SOURCE_CHANGE = $(M21_CHANGE_LIST)
-HANDOFF_SOURCE_MASKS  = $(M21_MASKS)/masks.txt
-HANDOFF_MOVED = build/eq_slice_2_0=$(SLICE_2_0_BUILD) build/diveq_top_2_0=$(TOP_2_0_BUILD) \
-                build/diveq_top_2_1=$(TOP_2_1_BUILD) build/eco/metal_refresh=$(M21_BUILD) build/signoff=$(SIGNOFF_OUT)
 else ifeq ($(HANDOFF_RELEASE),2.0)
 HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SLICE_2_0_SIGNOFF)
 HANDOFF_SLICE_BUILD   = $(SLICE_2_0_BUILD)
@@ -76,38 +56,13 @@ HANDOFF_TOP_SDC       = constraints/diveq_top_2_0
 HANDOFF_FIFO          = $(TOP_2_0_FIFO)
 HANDOFF_LIBERTY       = eq_slice diveq_top
 HANDOFF_CLEAN         = --clean
-
-# The sign-off records and the slice's view stamp name the folders of the
-# sign-off configurations. Each is looked up where its variable puts it now,
-# so that a copy of a run can be handed off.
-HANDOFF_MOVED = build/eq_slice_2_0=$(SLICE_2_0_BUILD) build/diveq_top_2_0=$(TOP_2_0_BUILD) \
-                build/signoff=$(SIGNOFF_OUT)
-else ifeq ($(HANDOFF_RELEASE),1.4)
-HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SPARE_SLICE_SIGNOFF)
-HANDOFF_SLICE_BUILD   = $(SPARE_SLICE_BUILD)
-HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/diveq_top_1_4
-HANDOFF_TOP_GDS       = $(METAL_GDS)
-HANDOFF_CHANGE        = diveq_top_change.txt diveq_top_masks.txt
-else ifeq ($(HANDOFF_RELEASE),1.3)
-HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SPARE_SLICE_SIGNOFF)
-HANDOFF_SLICE_BUILD   = $(SPARE_SLICE_BUILD)
-HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(SPARE_TOP_SIGNOFF)
-HANDOFF_TOP_GDS       = $(SPARE_TOP_BUILD)/diveq_top.gds
-else ifeq ($(HANDOFF_RELEASE),1.2)
-HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(REC_SLICE_SIGNOFF)
-HANDOFF_SLICE_BUILD   = $(REC_SLICE_BUILD)
-HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(REC_TOP_SIGNOFF)
-HANDOFF_TOP_GDS       = $(REC_TOP_BUILD)/diveq_top.gds
-else
+HANDOFF_MOVED         = build/eq_slice_2_0=$(SLICE_2_0_BUILD) build/diveq_top_2_0=$(TOP_2_0_BUILD) \
+                        build/signoff=$(SIGNOFF_OUT)
+else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/eq_slice_full
 HANDOFF_SLICE_BUILD   = $(SLICE_BUILD)
-ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/diveq_top
 HANDOFF_TOP_GDS       = $(TOP_GDS)
-else
-HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/diveq_top_$(ECO_NAME)
-HANDOFF_TOP_GDS       = $(ECO_GDS)
-endif
 endif
 HANDOFF_SLICE_VIEWS   = $(HANDOFF_SLICE_BUILD)/abstract
 HANDOFF_REPORTS       = $(HANDOFF_SLICE_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
@@ -143,8 +98,6 @@ HANDOFF_SOURCE_eq_slice.gds  = $(HANDOFF_SLICE_BUILD)/signoff/eq_slice.gds
 HANDOFF_SOURCE_eq_slice.v    = $(HANDOFF_SLICE_SIGNOFF)/layout/final.v
 HANDOFF_SOURCE_diveq_top.gds = $(HANDOFF_TOP_GDS)
 HANDOFF_SOURCE_diveq_top.v   = $(HANDOFF_TOP_SIGNOFF)/layout/final.v
-HANDOFF_SOURCE_diveq_top_change.txt = $(HANDOFF_SOURCE_CHANGE)
-HANDOFF_SOURCE_diveq_top_masks.txt  = $(HANDOFF_SOURCE_MASKS)
 
 HANDOFF_INPUTS = $(HANDOFF_REPORTS) \
                  $(foreach name,$(HANDOFF_COPIES),$(HANDOFF_SOURCE_$(name))) \
@@ -158,7 +111,7 @@ HANDOFF_INPUTS = $(HANDOFF_REPORTS) \
 # Hand-off files
 # ----------------------------------------------------------------------------
 
-HANDOFF_COPIES = eq_slice.gds eq_slice.v diveq_top.gds diveq_top.v $(HANDOFF_CHANGE)
+HANDOFF_COPIES = eq_slice.gds eq_slice.v diveq_top.gds diveq_top.v
 HANDOFF_FILES  = $(HANDOFF_COPIES) eq_slice.lef diveq_top.lef diveq_top_flat.v \
                  $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(HANDOFF_LIBERTY),$(level)_$(corner).lib) \
                      eq_slice_$(corner).spef diveq_top_$(corner).spef) \
@@ -174,6 +127,7 @@ handoff: $(HANDOFF)/manifest.txt
 # prerequisite here, so a missing one stops the hand-off and never starts a
 # layout rule.
 $(HANDOFF_STAMP): FORCE
+	@$(if $(HANDOFF_SLICE_SIGNOFF),,echo "handoff: HANDOFF_RELEASE is 2.2, 2.0 or 1.0, not $(HANDOFF_RELEASE)"; exit 1)
 	@for file in $(HANDOFF_INPUTS); do \
 	    test -f $$file || { echo "handoff: $$file is missing; make signoff writes it"; exit 1; }; \
 	done

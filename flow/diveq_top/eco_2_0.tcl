@@ -74,6 +74,13 @@ for {set round 0} {$round < 3} {incr round} {
             puts "ECO: [get_full_name $pin] is a port or macro pin, left to the route's repair"
             continue
         }
+
+        # A spare flip-flop is held do-not-touch, and the buffer insert stops on
+        # it, so its scan input keeps the hold slack that the route left.
+        if {[[sta::sta_to_db_inst [get_property $pin instance]] isDoNotTouch]} {
+            puts "ECO: [get_full_name $pin] is on a do-not-touch cell, left as routed"
+            continue
+        }
         lappend pins $pin
     }
     if {![llength $pins]} {
