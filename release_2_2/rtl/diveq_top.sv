@@ -113,6 +113,7 @@ module diveq_top #(
     logic [1:0][31:0]       slice_dec_data;
 
     logic [3:0][15:0]       mse_figure;
+    logic [3:0][15:0]       fast_figure;
     logic [1:0]             evaluate;
     logic [1:0]             next_active;
     logic [1:0][6:0]        next_k;
@@ -452,19 +453,20 @@ module diveq_top #(
 
     for (genvar c = 0; c < 2; c++) begin : g_mse
         top_mse u_mse (
-            .clk        (core_clk),
-            .rst_n      (core_reset_n),
-            .scan_en    (scan_en),
-            .prepare    (sum_valid[c]),
-            .start      (dec_valid[c]),
-            .filter_out (filter_out[2*c+1:2*c]),
-            .decision   (dec_data[c]),
-            .own_point  (dec_hold[2*c+1:2*c]),
-            .qam        (symbol_qam[c]),
-            .leak       (cfg_leak),
-            .full_scale (mse_reset[2*c+1:2*c]),
-            .updated    (evaluate[c]),
-            .figure     (mse_figure[2*c+1:2*c])
+            .clk         (core_clk),
+            .rst_n       (core_reset_n),
+            .scan_en     (scan_en),
+            .prepare     (sum_valid[c]),
+            .start       (dec_valid[c]),
+            .filter_out  (filter_out[2*c+1:2*c]),
+            .decision    (dec_data[c]),
+            .own_point   (dec_hold[2*c+1:2*c]),
+            .qam         (symbol_qam[c]),
+            .leak        (cfg_leak),
+            .full_scale  (mse_reset[2*c+1:2*c]),
+            .updated     (evaluate[c]),
+            .figure      (mse_figure[2*c+1:2*c]),
+            .fast_figure (fast_figure[2*c+1:2*c])
         );
     end
 
@@ -485,6 +487,7 @@ module diveq_top #(
         .holdoff       (cfg_holdoff),
         .evaluate      (evaluate),
         .figure        (mse_figure),
+        .fast_figure   (fast_figure),
         .force_request (force_command),
         .clear_flags   (clear_command),
         .clear_counts  (count_clear_command),
@@ -508,6 +511,7 @@ module diveq_top #(
         .ring_clk      (ring_clk),
         .ring_rst_n    (ring_reset_n),
         .early_rst_n   (ring_early_n),
+        .core_rst_n    (core_rst_n),
         .in_valid      (ring_in_valid),
         .in_data       (ring_in_data),
         .out_valid     (ring_node_valid),

@@ -93,7 +93,6 @@ module eq_slice #(
     logic                 snap_toggle;
     logic                 tap_toggle;
     logic                 core_busy;
-    logic                 core_running;
     core_values_t         core_values;
     core_values_t         core_held;
 
@@ -197,8 +196,7 @@ module eq_slice #(
         .tap_command  (tap_command),
         .core_values  (core_values),
         .core_busy    (core_busy),
-        .core_held    (core_held),
-        .core_running (core_running)
+        .core_held    (core_held)
     );
 
     // Ring node
@@ -207,6 +205,8 @@ module eq_slice #(
     ) u_ring_node (
         .clk          (ring_clk),
         .rst_n        (ring_rst_n),
+        .core_rst_n   (core_rst_n),
+        .test_mode    (test_mode),
         .in_valid     (ring_in_valid),
         .in_data      (ring_in_data),
         .out_valid    (ring_out_valid),
@@ -216,7 +216,6 @@ module eq_slice #(
         .snap_toggle  (snap_toggle),
         .tap_toggle   (tap_toggle),
         .core_busy    (core_busy),
-        .core_running (core_running),
         .core_held    (core_held)
     );
 
@@ -234,6 +233,6 @@ module eq_slice #(
     assign scan_out = '0;
 
     logic unused_test;
-    assign unused_test = ^{test_mode, scan_in};
+    assign unused_test = ^scan_in;
 
 endmodule

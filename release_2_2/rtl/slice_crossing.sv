@@ -19,8 +19,7 @@ module slice_crossing
 
     input  core_values_t core_values,
     output logic         core_busy,
-    output core_values_t core_held,
-    output logic         core_running
+    output core_values_t core_held
 );
 
     localparam int RELEASE_CYCLES = 4;
@@ -82,12 +81,8 @@ module slice_crossing
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             release_count <= '0;
-            core_running  <= 1'b0;
-        end else begin
-            core_running <= 1'b1;
-            if (!commands_open) begin
-                release_count <= release_count + 3'd1;
-            end
+        end else if (!commands_open) begin
+            release_count <= release_count + 3'd1;
         end
     end
 
@@ -126,7 +121,10 @@ module slice_crossing
         end
     end
 
-    // Held values for the ring
+    // Held values for the ring. The core reset sets the busy flag at once,
+    // and the held word keeps its value through the reset, so a ring copy
+    // that the reset meets takes a whole word. The first load after a
+    // release comes while the flag is still up.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             refresh_count <= '0;
@@ -145,17 +143,13 @@ module slice_crossing
     // cycle.
     clock_gate u_held_gate (
         .clk       (clk),
-        .enable    ((refresh_count == HELD_LOAD) || !rst_n),
+        .enable    (refresh_count == HELD_LOAD),
         .scan_en   (scan_en),
         .gated_clk (held_clk)
     );
 
-    always_ff @(posedge held_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            core_held <= '0;
-        end else begin
-            core_held <= core_values;
-        end
+    always_ff @(posedge held_clk) begin
+        core_held <= core_values;
     end
 
 endmodule

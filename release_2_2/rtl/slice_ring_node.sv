@@ -9,6 +9,8 @@ module slice_ring_node
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         core_rst_n,
+    input  logic         test_mode,
 
     input  logic         in_valid,
     input  logic [7:0]   in_data,
@@ -21,7 +23,6 @@ module slice_ring_node
     output logic         tap_toggle,
 
     input  logic         core_busy,
-    input  logic         core_running,
     input  core_values_t core_held
 );
 
@@ -36,11 +37,13 @@ module slice_ring_node
     localparam logic [7:0] ADDR_SNAP_INFO  = 8'h08;
     localparam logic [7:0] ADDR_EPOCHS     = 8'h09;
 
-    localparam logic [15:0] SLICE_ID    = 16'hE200;
+    localparam logic [15:0] SLICE_ID    = 16'hE202;
     localparam logic [11:0] EPOCH_FLOOR = 12'(MIN_EPOCH);
 
     logic         core_busy_synced;
-    logic         running_synced;
+    logic         core_alive;
+    logic         core_up;
+    logic         request_rst_n;
     core_values_t core_copy;
 
     logic [1:0]   word_index;
@@ -56,6 +59,15 @@ module slice_ring_node
     logic         write_strobe;
     logic [1:0]   busy_hold;
     logic         config_clear;
+    logic [4:0]   step_size;
+    logic [11:0]  epoch_length;
+    logic [3:0]   snap_slot;
+    logic [3:0]   tap_slot;
+    logic [4:0]   tap_index;
+    logic [3:0]   snap_seq;
+    logic [3:0]   tap_seq;
+    logic         snap_write;
+    logic         tap_write;
     logic         tap_requested;
     logic         snap_waiting;
     logic         tap_ready;
@@ -71,17 +83,28 @@ module slice_ring_node
         .data_out (core_busy_synced)
     );
 
-    sync_cell u_running_sync (
+    // Core reset seen from the ring. core_alive falls with the core reset,
+    // however short, and rises two ring edges after its release. core_up
+    // follows it through a synchronizer of the ring's own, so that it also
+    // starts low after a ring reset.
+    sync_cell u_alive_sync (
+        .clk      (clk),
+        .rst_n    (core_rst_n),
+        .data_in  (1'b1),
+        .data_out (core_alive)
+    );
+
+    sync_cell u_up_sync (
         .clk      (clk),
         .rst_n    (rst_n),
-        .data_in  (core_running),
-        .data_out (running_synced)
+        .data_in  (core_alive),
+        .data_out (core_up)
     );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             core_copy <= '0;
-        end else if (!running_synced) begin
+        end else if (!core_up) begin
             core_copy <= '0;
         end else if (!core_busy_synced) begin
             core_copy <= core_held;
@@ -173,23 +196,25 @@ module slice_ring_node
     // Ring registers
     always_ff @(posedge clk) begin
         if (config_clear) begin
-            ring_config <= '{step_size: 5'd12, epoch_length: 12'd256, default: '0};
+            step_size    <= 5'd12;
+            epoch_length <= 12'd256;
+            snap_slot    <= '0;
+            tap_slot     <= '0;
+            tap_index    <= '0;
         end else if (write_strobe) begin
             case (address)
                 ADDR_STEP: begin
-                    ring_config.step_size <= (write_value[4:0] > 5'd23) ? 5'd23 : write_value[4:0];
+                    step_size <= (write_value[4:0] > 5'd23) ? 5'd23 : write_value[4:0];
                 end
                 ADDR_EPOCH: begin
-                    ring_config.epoch_length <= (write_value[11:0] < EPOCH_FLOOR) ? EPOCH_FLOOR : write_value[11:0];
+                    epoch_length <= (write_value[11:0] < EPOCH_FLOOR) ? EPOCH_FLOOR : write_value[11:0];
                 end
                 ADDR_SNAP: begin
-                    ring_config.snap_slot <= (write_value[3:0] > 4'd8) ? 4'd0 : write_value[3:0];
-                    ring_config.snap_seq  <= next_seq(ring_config.snap_seq);
+                    snap_slot <= (write_value[3:0] > 4'd8) ? 4'd0 : write_value[3:0];
                 end
                 ADDR_TAP_SEL: begin
-                    ring_config.tap_slot  <= write_value[3:0];
-                    ring_config.tap_index <= write_value[12:8];
-                    ring_config.tap_seq   <= next_seq(ring_config.tap_seq);
+                    tap_slot  <= write_value[3:0];
+                    tap_index <= write_value[12:8];
                 end
                 default: begin
                 end
@@ -197,20 +222,52 @@ module slice_ring_node
         end
     end
 
-    // Command toggles
+    // Requests to the core. The toggles and sequence numbers belong to the
+    // core's side of the channel: a ring reset leaves them, so the core sees
+    // no command and its reported numbers still match, and a core reset
+    // clears them with the core's own. A write while the core is down only
+    // sets its fields. In test_mode the core reset port clears them directly,
+    // as it does the core.
+    assign request_rst_n = core_alive || (test_mode && core_rst_n);
+    assign snap_write    = write_strobe && (address == ADDR_SNAP) && core_up;
+    assign tap_write     = write_strobe && (address == ADDR_TAP_SEL) && core_up;
+
+    always_ff @(posedge clk or negedge request_rst_n) begin
+        if (!request_rst_n) begin
+            snap_toggle <= 1'b0;
+            tap_toggle  <= 1'b0;
+            snap_seq    <= '0;
+            tap_seq     <= '0;
+        end else begin
+            if (snap_write) begin
+                snap_toggle <= !snap_toggle;
+                snap_seq    <= next_seq(snap_seq);
+            end
+            if (tap_write) begin
+                tap_toggle <= !tap_toggle;
+                tap_seq    <= next_seq(tap_seq);
+            end
+        end
+    end
+
+    assign ring_config = '{
+        step_size:    step_size,
+        epoch_length: epoch_length,
+        snap_slot:    snap_slot,
+        snap_seq:     snap_seq,
+        tap_slot:     tap_slot,
+        tap_index:    tap_index,
+        tap_seq:      tap_seq
+    };
+
+    // Request state of the ring
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            snap_toggle   <= 1'b0;
-            tap_toggle    <= 1'b0;
             tap_requested <= 1'b0;
-        end else if (write_strobe) begin
-            if (address == ADDR_SNAP) begin
-                snap_toggle <= !snap_toggle;
-            end
-            if (address == ADDR_TAP_SEL) begin
-                tap_toggle    <= !tap_toggle;
-                tap_requested <= 1'b1;
-            end
+        end else if (!core_up) begin
+            tap_requested <= 1'b0;
+        end else if (tap_write) begin
+            tap_requested <= 1'b1;
         end
     end
 
@@ -218,27 +275,29 @@ module slice_ring_node
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             snap_waiting <= 1'b0;
-        end else if (write_strobe && (address == ADDR_SNAP)) begin
+        end else if (!core_up) begin
+            snap_waiting <= 1'b0;
+        end else if (snap_write) begin
             snap_waiting <= 1'b1;
-        end else if (!running_synced || (core_copy.snap_done_seq == ring_config.snap_seq)) begin
+        end else if (core_copy.snap_done_seq == snap_seq) begin
             snap_waiting <= 1'b0;
         end
     end
 
     // Read values
-    assign tap_ready = running_synced && tap_requested && (core_copy.tap_seq == ring_config.tap_seq);
-    assign snap_read = snap_waiting ? ring_config.snap_slot : 4'd0;
+    assign tap_ready = core_up && tap_requested && (core_copy.tap_seq == tap_seq);
+    assign snap_read = snap_waiting ? snap_slot : 4'd0;
 
     always_comb begin
         case (address)
             ADDR_ID:         read_value = SLICE_ID;
-            ADDR_STEP:       read_value = {11'd0, ring_config.step_size};
-            ADDR_EPOCH:      read_value = {4'd0, ring_config.epoch_length};
+            ADDR_STEP:       read_value = {11'd0, step_size};
+            ADDR_EPOCH:      read_value = {4'd0, epoch_length};
             ADDR_SNAP:       read_value = {12'd0, snap_read};
-            ADDR_TAP_SEL:    read_value = {3'd0, ring_config.tap_index, 4'd0, ring_config.tap_slot};
+            ADDR_TAP_SEL:    read_value = {3'd0, tap_index, 4'd0, tap_slot};
             ADDR_TAP_I:      read_value = 16'($signed(core_copy.tap_value[23:12]));
             ADDR_TAP_Q:      read_value = 16'($signed(core_copy.tap_value[11:0]));
-            ADDR_TAP_STATUS: read_value = {running_synced, 14'd0, tap_ready};
+            ADDR_TAP_STATUS: read_value = {core_up, 14'd0, tap_ready};
             ADDR_SNAP_INFO:  read_value = {core_copy.snap_valid, core_copy.snap_bank};
             ADDR_EPOCHS:     read_value = core_copy.epochs;
             default:         read_value = 16'd0;

@@ -169,9 +169,9 @@ module slice_taps #(
         end
     end
 
-    // A ring reset leaves another sequence number in the copy of SNAP, which
-    // disarms the core without a command.
-    assign copy_armed = (armed_slot != 4'd0) && (armed_seq == snap_seq);
+    // A ring reset returns the copy of SNAP to slot 0 and keeps its sequence
+    // number, which disarms the core without a command.
+    assign copy_armed = (armed_slot != 4'd0) && (armed_seq == snap_seq) && (armed_slot == snap_slot);
 
     // Writer sequence
     assign copy_start = (writer_state == WRITER_UPDATE) && (writer_count == 4'(STEPS - 1));

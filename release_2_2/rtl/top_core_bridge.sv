@@ -169,11 +169,14 @@ module top_core_bridge #(
         end
     end
 
-    // Core values snapshot
+    // Core values snapshot. The core reset sets the busy flag at once and
+    // leaves the snapshot as it stands, so a ring copy that the reset meets
+    // takes a whole word. The first load after a release comes while the
+    // flag is still up.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             phase     <= '0;
-            core_busy <= 1'b0;
+            core_busy <= 1'b1;
         end else begin
             phase <= phase + 6'd1;
             if (phase == BUSY_RISE) begin
@@ -187,21 +190,15 @@ module top_core_bridge #(
 
     clock_gate u_snapshot_gate (
         .clk       (core_clk),
-        .enable    ((phase == SNAPSHOT) || !core_rst_n),
+        .enable    (phase == SNAPSHOT),
         .scan_en   (scan_en),
         .gated_clk (snapshot_clk)
     );
 
-    always_ff @(posedge snapshot_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            snapshot_mse      <= '0;
-            snapshot_status   <= '0;
-            snapshot_switches <= '0;
-        end else begin
-            snapshot_mse      <= mse;
-            snapshot_status   <= {(age != '0), status};
-            snapshot_switches <= switches;
-        end
+    always_ff @(posedge snapshot_clk) begin
+        snapshot_mse      <= mse;
+        snapshot_status   <= {(age != '0), status};
+        snapshot_switches <= switches;
     end
 
 endmodule

@@ -43,13 +43,22 @@ module top_feeder #(
     logic [3:0]          pair_phase;
 
     logic [8:0]          common;
+    logic [1:0][11:0]    base;
+    logic [1:0][11:0]    avail;
+    logic [1:0]          pair_counted;
+    logic                start_ready;
+    logic                lower;
+    logic                equal;
+    logic [1:0]          pair_done;
+    logic                start_pair;
+    logic [9:0]          least;
+    logic [11:0]         skip;
     logic [1:0][11:0]    fill;
     logic [1:0][11:0]    fill_target;
     logic [1:0]          ready_same;
     logic [1:0]          ready_slip;
     logic [1:0]          ready_target;
     logic [1:0]          ready;
-    logic                settled;
     logic [1:0]          change;
     logic                apply_delay;
     logic                adjust;
@@ -101,10 +110,37 @@ module top_feeder #(
         end
     end
 
+    // Start pointers. Until the start, both pointers stand on the newest
+    // pair that both branches have counted, in the pair parity of C - D,
+    // and older pairs are skipped. A count below C - D (bit 11 set) counts
+    // as none.
+    for (genvar b = 0; b < 2; b++) begin : g_start
+        assign base[b]         = {3'd0, common - delay[b]};
+        assign avail[b]        = write_count[b] + 12'(write_valid[b]) - base[b];
+        assign pair_counted[b] = !avail[b][11] && (avail[b][10:0] >= 11'd2);
+    end
+
+    assign start_ready = (pair_counted == 2'b11);
+    assign lower       = (avail[0][10:1] < avail[1][10:1]);
+    assign equal       = (avail[0][10:1] == avail[1][10:1]);
+    assign least       = lower ? avail[0][10:1] : avail[1][10:1];
+    assign skip        = start_ready ? {1'b0, least - 10'd1, 1'b0} : 12'd0;
+
+    // The start waits for an edge at which the later branch counts the
+    // second sample of a pair. Its first read then follows the write of the
+    // pair as closely as every later read does, and the symbols keep that
+    // distance, since they come at the arrival rate.
+    assign pair_done[0] = write_valid[0] && !avail[0][0] && (lower || equal);
+    assign pair_done[1] = write_valid[1] && !avail[1][0] && !lower;
+    assign start_pair   = start_ready && (pair_done != 2'b00);
+
     // Ready registers. A branch is ready when samples R and R + 1 are
     // counted. The register looks one cycle ahead, with the sample counted
     // at this edge and with the pointer that this edge leaves: as it
-    // stands, after a slip, or at its target. After a symbol the gap keeps
+    // stands, after a slip, at its target, or at the start pointer. The
+    // start pointer moves with the counts, so its pair is judged by
+    // start_ready, which holds exactly when both branches have counted it,
+    // and not by the pointer of the cycle before. After a symbol the gap keeps
     // the feeder idle until the register has caught up. A counted word
     // reaches the macro one cycle later, and the read address register adds
     // a cycle, so a read never meets the write of its word.
@@ -126,8 +162,9 @@ module top_feeder #(
     assign apply_delay = started && !issue && !slip_pending && !pointer_moved;
     assign adjust      = started && !issue && (slip_pending || ((change != 2'b00) && !pointer_moved));
 
-    // Pointers follow the delays until the first symbol, so delays written
-    // after reset but before traffic are taken as the initial ones.
+    // Pointers follow the delays and the counts until the first symbol, so
+    // delays written after reset but before traffic are taken as the initial
+    // ones, and samples queued before the start are not left in the FIFO.
     clock_gate u_pointer_gate (
         .clk       (clk),
         .enable    (!started || adjust || issue || !rst_n),
@@ -141,9 +178,9 @@ module top_feeder #(
             pointer       <= '0;
             delay_applied <= '0;
         end else if (!started) begin
-            started <= feed_enable && (ready == 2'b11) && settled && (delay == delay_applied);
+            started <= feed_enable && start_pair && (delay == delay_applied);
             for (int b = 0; b < 2; b++) begin
-                pointer[b]       <= {3'd0, common - delay[b]};
+                pointer[b]       <= base[b] + skip;
                 delay_applied[b] <= delay[b];
             end
         end else if (issue) begin
@@ -176,11 +213,12 @@ module top_feeder #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ready   <= '0;
-            settled <= 1'b0;
+            ready <= '0;
         end else begin
             for (int b = 0; b < 2; b++) begin
-                if (!started || issue) begin
+                if (!started) begin
+                    ready[b] <= start_ready;
+                end else if (issue) begin
                     ready[b] <= ready_same[b];
                 end else if (slip_pending) begin
                     ready[b] <= ready_slip[b];
@@ -190,7 +228,6 @@ module top_feeder #(
                     ready[b] <= ready_same[b];
                 end
             end
-            settled <= (delay == delay_applied);
         end
     end
 

@@ -17,7 +17,8 @@ module top_mse (
     input  logic [1:0]       full_scale,
 
     output logic             updated,
-    output logic [1:0][15:0] figure
+    output logic [1:0][15:0] figure,
+    output logic [1:0][15:0] fast_figure
 );
 
     localparam logic [26:0] FULL_SCALE = {27{1'b1}};
@@ -100,6 +101,17 @@ module top_mse (
     logic [1:0][26:0] average;
     logic [26:0]      average_next;
     logic             measured;
+
+    logic [26:0]      fast_base;
+    // Bit 0 of the carry row takes the +1 of the subtraction, and the three
+    // low bits of the difference only carry into the step
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [55:0]      fast_rows;
+    logic [27:0]      fast_difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [24:0]      fast_step;
+    logic [26:0]      fast_next;
+    logic [1:0][26:0] fast;
 
     // Carry-save adder: {carry, sum} of three rows
     function automatic logic [55:0] carry_save(input logic [27:0] a, input logic [27:0] b,
@@ -375,12 +387,14 @@ module top_mse (
             delta_high_sum   <= '0;
             delta_high_carry <= '0;
             delta_base       <= '0;
+            fast_step        <= '0;
         end else begin
             delta_low        <= delta_low_next[15:0];
             delta_low_carry  <= delta_low_next[16];
             delta_high_sum   <= delta_rows[27:16];
             delta_high_carry <= delta_rows[55:44];
             delta_base       <= base;
+            fast_step        <= fast_difference[27:3];
         end
     end
 
@@ -453,6 +467,40 @@ module top_mse (
         end
 
         assign figure[b] = average[b][26:11];
+    end
+
+    // Fast averages, leak 3. The whole difference p - f is formed beside the
+    // low half of p - m, and the step is added at the next edge, two edges
+    // before the average loads. Both stages read the fast average itself,
+    // which only a full-scale set can change in between, and that drops the
+    // update. A set at the two edges after it overwrites the update, so the
+    // fast average restarts with the slow one.
+    assign fast_base       = fast[branch_p];
+    assign fast_rows       = carry_save(power_sum, power_carry, ~{1'b0, fast_base});
+    assign fast_difference = fast_rows[27:0] + {fast_rows[55:29], 1'b1};
+    assign fast_next       = fast[branch_t] + {{2{fast_step[24]}}, fast_step};
+
+    for (genvar b = 0; b < 2; b++) begin : g_fast
+        logic fast_clk;
+
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (full_scale[b] || (delta_fresh && (branch_t == 1'(b))) || !rst_n),
+            .scan_en   (scan_en),
+            .gated_clk (fast_clk)
+        );
+
+        always_ff @(posedge fast_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                fast[b] <= FULL_SCALE;
+            end else if (full_scale[b]) begin
+                fast[b] <= FULL_SCALE;
+            end else if (delta_fresh && (branch_t == 1'(b))) begin
+                fast[b] <= fast_next;
+            end
+        end
+
+        assign fast_figure[b] = fast[b][26:11];
     end
 
     // Update pulse. It comes a cycle after both averages have loaded,

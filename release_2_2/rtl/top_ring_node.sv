@@ -6,6 +6,7 @@ module top_ring_node (
     input  logic              ring_clk,
     input  logic              ring_rst_n,
     input  logic              early_rst_n,
+    input  logic              core_rst_n,
 
     input  logic              in_valid,
     input  logic [7:0]        in_data,
@@ -34,7 +35,7 @@ module top_ring_node (
     input  logic              core_busy
 );
 
-    localparam logic [15:0] DESIGN_ID = 16'hd201;
+    localparam logic [15:0] DESIGN_ID = 16'hd202;
 
     logic              wait_idle;
     logic              accept;
@@ -52,6 +53,8 @@ module top_ring_node (
     logic [7:0]        header_out;
 
     logic              core_busy_sync;
+    logic              core_alive;
+    logic              core_up;
     logic [3:0][15:0]  mse_copy;
     logic [15:0]       status_copy;
     logic [15:0]       switches_copy;
@@ -248,8 +251,30 @@ module top_ring_node (
         .data_out (core_busy_sync)
     );
 
+    // Core reset seen from the ring, taken from the port so that a reset of
+    // any length shows. core_alive falls with the core reset and rises two
+    // ring edges after its release, and core_up follows it through a
+    // synchronizer of the ring's own. The copies read 0 while it is low.
+    sync_cell u_alive_sync (
+        .clk      (ring_clk),
+        .rst_n    (core_rst_n),
+        .data_in  (1'b1),
+        .data_out (core_alive)
+    );
+
+    sync_cell u_up_sync (
+        .clk      (ring_clk),
+        .rst_n    (ring_rst_n),
+        .data_in  (core_alive),
+        .data_out (core_up)
+    );
+
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
+            mse_copy      <= '0;
+            status_copy   <= '0;
+            switches_copy <= '0;
+        end else if (!core_up) begin
             mse_copy      <= '0;
             status_copy   <= '0;
             switches_copy <= '0;

@@ -21,6 +21,7 @@ module top_switch_ctrl #(
 
     input  logic [1:0]       evaluate,
     input  logic [3:0][15:0] figure,
+    input  logic [3:0][15:0] fast_figure,
     input  logic [1:0]       force_request,
     input  logic             clear_flags,
     input  logic             clear_counts,
@@ -52,10 +53,12 @@ module top_switch_ctrl #(
 
         logic [15:0] figure_active;
         logic [15:0] figure_standby;
+        logic [15:0] fast_active;
         logic [16:0] standby_margin;
 
         logic        decide;
         logic        cond_fade;
+        logic        cond_fast;
         logic        cond_conv;
         logic        cond_margin;
         logic        cond_holdoff;
@@ -64,7 +67,8 @@ module top_switch_ctrl #(
 
         logic [APPLY_SYMBOLS-1:0]      role;
         logic [APPLY_SYMBOLS-1:0][6:0] k;
-        logic [APPLY_SYMBOLS-1:0]      faded;
+        logic [APPLY_SYMBOLS-1:0]      held;
+        logic                          faded;
         logic [LAG_BITS-1:0]           lag;
         logic                          running;
         logic [7:0]  swaps;
@@ -86,12 +90,13 @@ module top_switch_ctrl #(
         logic        drop_timeout;
         logic        counted;
 
-        // Entry 0 of role, k and faded holds the latest evaluation and entry
-        // j the one j evaluations before. Entry MEASURED is the state of the
+        // In role, k and held, entry 0 is the latest evaluation and entry j
+        // the one j evaluations before. Entry MEASURED is the state of the
         // symbol under evaluation, whose roles the conditions take. Those
         // differ from the latest roles on the last symbols of a crossfade.
         assign figure_active  = role[MEASURED] ? figure[2*c+1] : figure[2*c];
         assign figure_standby = role[MEASURED] ? figure[2*c]   : figure[2*c+1];
+        assign fast_active    = role[MEASURED] ? fast_figure[2*c+1] : fast_figure[2*c];
         assign standby_margin = {1'b0, figure_standby} + {1'b0, hyst};
         assign holdoff_next   = (holdoff_count == HOLDOFF_MAX) ? HOLDOFF_MAX : holdoff_count + 12'd1;
 
@@ -102,6 +107,7 @@ module top_switch_ctrl #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 cond_fade    <= 1'b0;
+                cond_fast    <= 1'b0;
                 cond_conv    <= 1'b0;
                 cond_margin  <= 1'b0;
                 cond_holdoff <= 1'b0;
@@ -109,6 +115,7 @@ module top_switch_ctrl #(
                 cond_lockout <= 1'b0;
             end else begin
                 cond_fade    <= figure_active > fade_thr;
+                cond_fast    <= fast_active > fade_thr;
                 cond_conv    <= figure_standby < conv_thr;
                 cond_margin  <= standby_margin < {1'b0, figure_active};
                 cond_holdoff <= holdoff_next >= holdoff_symbols;
@@ -125,10 +132,11 @@ module top_switch_ctrl #(
         assign start_revert = cond_revert && !busy && cond_conv && cond_holdoff;
         assign start        = (start_auto && (pending || !cond_lockout)) || start_revert;
 
-        // Roles, k and fade state, applied APPLY_SYMBOLS symbols later.
-        // running is k[0] != 0, kept in a register of its own because the
-        // feeders and the force logic take it. The swap count shares the
-        // gate.
+        // Roles, k and the standby's hold, applied APPLY_SYMBOLS symbols
+        // later. The hold also takes the fast average, so the fade state
+        // that STATUS shows has a register of its own. running is k[0] != 0,
+        // kept in a register of its own because the feeders and the force
+        // logic take it. The swap count shares the gate.
         clock_gate u_state_gate (
             .clk       (clk),
             .enable    (init || decide || clear_counts || !rst_n),
@@ -140,7 +148,8 @@ module top_switch_ctrl #(
             if (!rst_n) begin
                 role          <= '0;
                 k             <= '0;
-                faded         <= '0;
+                held          <= '0;
+                faded         <= 1'b0;
                 running       <= 1'b0;
                 holdoff_count <= '0;
             end else if (init) begin
@@ -150,9 +159,10 @@ module top_switch_ctrl #(
                 for (int j = 1; j < APPLY_SYMBOLS; j++) begin
                     role[j]  <= role[j-1];
                     k[j]     <= k[j-1];
-                    faded[j] <= faded[j-1];
+                    held[j]  <= held[j-1];
                 end
-                faded[0]      <= cond_fade;
+                held[0]       <= cond_fade || cond_fast;
+                faded         <= cond_fade;
                 holdoff_count <= holdoff_next;
 
                 // The hold-off counts from the first symbol with the new
@@ -202,12 +212,12 @@ module top_switch_ctrl #(
         always_comb begin
             next_active[c] = role[0];
             next_k[c]      = k[0];
-            next_fade[c]   = faded[0];
+            next_fade[c]   = held[0];
             for (int j = 1; j < APPLY_SYMBOLS; j++) begin
                 if (lag == LAG_BITS'(j)) begin
                     next_active[c] = role[j];
                     next_k[c]      = k[j];
-                    next_fade[c]   = faded[j];
+                    next_fade[c]   = held[j];
                 end
             end
         end
@@ -261,7 +271,7 @@ module top_switch_ctrl #(
 
         // Status
         assign active[c]        = role[0];
-        assign fade[c]          = faded[0];
+        assign fade[c]          = faded;
         assign crossfade[c]     = running;
         assign force_pending[c] = pending;
         assign force_dropped[c] = dropped;
