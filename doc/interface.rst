@@ -709,6 +709,8 @@ sudden loss of the active branch          The standby is held, and measured agai
                                           or slow average exceeds ``FADE_THR``
                                           (Specification, section 14.3).
 SLIP before the feeder's start            Applied after the first symbol, as in release 2.1.
-DESKEW reaching the core in the cycle of  The start waits a cycle and the value is an
-the feeder's start                        initial delay.
+DESKEW reaching the core in the cycle     The start moves to the next edge that completes a
+before the feeder's start                 pair, and the value is an initial delay. A value
+                                          that reaches the core at the start edge is a
+                                          change after the start.
 ========================================= ===================================================

@@ -1439,21 +1439,28 @@ number of samples of branch b counted up to and including the edge::
 
 Sample ``B_b`` keeps its place as the first sample of a pair, as in section
 6.2. The feeder starts at the first edge at which the conditions of section
-6.2 hold and at which ``m`` becomes even, that is, at which the sample
-counted completes a new pair on the later branch of the carrier. Edges are
+6.2 hold and at which a sample counted on the branch that sets ``m``
+makes ``m`` even, that is, completes a new pair on the later branch of the
+carrier. Edges are
 counted here from edge 1, the first at which the core logic is out of reset
 (the fifth after the port's release, section 4.2). A sample taken at the
 west port at edge s is counted at edge ``s + 2``. The conditions of section
 6.2 hold first at edge ``FEED_START + 1`` = 65 when the configuration was
-copied at edge 3 (no ring write or ring reset in progress at the release)
-and no delay reached the copy in the three edges before. A copy at edge v
-moves this edge to ``v + 1`` at the earliest, and a delay that reaches the
-copy at edge x to ``x + 3``. The first
+copied at edge 3 (no ring write or ring reset in progress at the release).
+With samples taken at the west port from edge 5 every third cycle on both
+branches, pairs complete at edges ``10 + 6i`` and the feeder starts at edge
+70. A copy of the configuration at edge v allows the start from edge
+``v + 1``, and a delay that reaches the copy at edge x from edge ``x + 2``,
+each at the next edge that completes a pair. The first
 symbol's pair is therefore the pair just completed, and older complete
 pairs are skipped and never read. The start waits at most one pair, six
-cycles at full rate. A delay that reaches the core's copy before the start
-is an initial delay, as in section 6.2, and a delay that reaches it in the
-cycle of the start holds the start back by that cycle. A ``SLIP`` that
+cycles at full rate, once the other conditions hold. The pointers and the
+counts are 12 bits wide, so a wait of more than 2,047 samples before the
+start can hold it off until the count wraps, as in release 2.1. A delay that reaches the core's copy before the start
+is an initial delay, as in section 6.2, and one that reaches it in the
+cycle before a start moves the start to the next edge that completes a
+pair. A delay that reaches the copy at the edge of the start is a change
+after the start. A ``SLIP`` that
 reaches the core before the start is applied after the first symbol, as in
 release 2.1.
 
@@ -1488,6 +1495,9 @@ the same power ``p`` with a fixed leak of 3::
 
 ``f`` is 27 bits, resets to full scale and is set to full scale with ``m``
 when a new delay is applied to its branch. Its figure is ``F = f[26:11]``.
+The difference ``p - f`` is registered at edges 10 and 11 (branch 0 and 1
+of the table of section 12.3) and ``f`` at edges 11 and 12, so the
+controller's condition register takes both figures at edge 15.
 The evaluation after symbol n finds the hold condition ``Ma > FADE_THR`` or
 ``Fa > FADE_THR`` for the active branch, and it applies to the branch that
 is the standby at symbol ``n + 3``, as the fade state does (section 12.5).
