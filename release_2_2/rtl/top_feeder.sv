@@ -32,6 +32,7 @@ module top_feeder #(
     logic                read_clk;
     logic                started;
     logic [1:0][11:0]    pointer;
+    logic [1:0][11:0]    base_taken;
     logic [1:0][8:0]     delay_applied;
     logic [1:0][8:0]     delay_taken;
     logic [1:0]          delay_differs;
@@ -113,10 +114,13 @@ module top_feeder #(
     // Start pointers. Until the start, both pointers stand on the newest
     // pair that both branches have counted, in the pair parity of C - D,
     // and older pairs are skipped. A count below C - D (bit 11 set) counts
-    // as none.
+    // as none. C - D is taken from its register, a cycle old, which keeps
+    // the compare and subtract of the delays off the pointer's path. A
+    // start needs the delays unchanged for two edges, so the register then
+    // holds the delays that the start applies.
     for (genvar b = 0; b < 2; b++) begin : g_start
         assign base[b]         = {3'd0, common - delay[b]};
-        assign avail[b]        = write_count[b] + 12'(write_valid[b]) - base[b];
+        assign avail[b]        = write_count[b] + 12'(write_valid[b]) - base_taken[b];
         assign pair_counted[b] = !avail[b][11] && (avail[b][10:0] >= 11'd2);
     end
 
@@ -176,11 +180,13 @@ module top_feeder #(
         if (!rst_n) begin
             started       <= 1'b0;
             pointer       <= '0;
+            base_taken    <= '0;
             delay_applied <= '0;
         end else if (!started) begin
             started <= feed_enable && start_pair && (delay == delay_applied);
             for (int b = 0; b < 2; b++) begin
-                pointer[b]       <= base[b] + skip;
+                pointer[b]       <= base_taken[b] + skip;
+                base_taken[b]    <= base[b];
                 delay_applied[b] <= delay[b];
             end
         end else if (issue) begin
