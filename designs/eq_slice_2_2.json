@@ -59,9 +59,7 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases_2_2",
-   "tests/cases_2_1",
-   "tests/cases_2_0"
+   "tests/cases_2_2"
   ],
   "seconds": 40,
   "timescale": "1ns/1ps",

@@ -1443,7 +1443,8 @@ Sample ``B_b`` keeps its place as the first sample of a pair, as in section
 makes ``m`` even, that is, completes a new pair on the later branch of the
 carrier. Edges are
 counted here from edge 1, the first at which the core logic is out of reset
-(the fifth after the port's release, section 4.2). A sample taken at the
+(the fifth after the port's release, section 4.2, or the first after it
+in ``test_mode``, where the synchronizers are bypassed). A sample taken at the
 west port at edge s is counted at edge ``s + 2``. The conditions of section
 6.2 hold first at edge ``FEED_START + 1`` = 65 when the configuration was
 copied at edge 3 (no ring write or ring reset in progress at the release).
@@ -1456,17 +1457,19 @@ symbol's pair is therefore the pair just completed, and older complete
 pairs are skipped and never read. The start waits at most one pair, six
 cycles at full rate, once the other conditions hold. The pointers and the
 counts are 12 bits wide, so a wait of more than 2,047 samples before the
-start can hold it off until the count wraps, as in release 2.1. A delay that reaches the core's copy before the start
-is an initial delay, as in section 6.2, and one that reaches it in the
+start can hold it off until the count wraps, as in release 2.1. A delay
+that reaches the core's copy before the start is an initial delay, as in section 6.2, and one that reaches it in the
 cycle before a start moves the start to the next edge that completes a
 pair. A delay that reaches the copy at the edge of the start is a change
-after the start. A ``SLIP`` that
-reaches the core before the start is applied after the first symbol, as in
-release 2.1.
+after the start. A ``SLIP`` that reaches the core before the start is
+applied after the first symbol.
 
 The first read of every symbol thus comes at the second edge after the
 write that completes its pair, or later only by the symbol spacing, from
-the first symbol on. This is the assumption of the bound in section 12.2,
+the first symbol on. With the branches aligned at full rate, a soft symbol
+leaves the east port at most 30 cycles after the west port takes the
+sample that completes its pair: 8 cycles to the slice, 17 from the slice's
+sample input to its filter output and 5 to the east port (section 12.5). This is the assumption of the bound in section 12.2,
 which therefore holds at every start: at power-up, after a core reset in
 mid-traffic and after a start that waited for the configuration. ``D`` up to
 509 with the branches aligned sets no overrun flag. In release 2.1 the
@@ -1596,14 +1599,32 @@ is changing, and the ring clears its copies synchronously while the
 core-running flag is low. A read whose word 2 is taken before the flag falls
 returns values from before the reset, each a value that the core held.
 After the flag rises, core values read 0 until the ring's first copy of the
-new held word, about the eighth ring edge after the release.
+new held word, within 400 ns of the release: the held word loads 167 ns
+after the core logic leaves reset, ``core_busy`` falls two core cycles
+later, and the ring's synchronizer shows it within three ring cycles.
 
 The commands of the top's node (``FORCE``, ``SLIP``, ``CLEAR``) keep the
 scheme of sections 8.2 and 12.6: a ring reset clears their toggles, and the
 core discards a change that arrives with its ring-running stage low or in
 the first four cycles after its own reset.
 
-14.5 Identifiers
-----------------
+14.5 Identifiers and hooks
+--------------------------
 
 ``ID`` reads 0xD202 at the top and 0xE202 at every slice.
+
+The bench observes the following signals in addition to those of sections
+12.7 and 13.7. Each is an ordinary signal of the design.
+
+=============================================== ==================================================
+Signal                                          Meaning
+=============================================== ==================================================
+``u_ring_node.core_busy_sync``                  top node's synchronized ``core_busy``
+``u_ring_node.core_up``                         top node's core-running flag
+``u_core_bridge.snapshot_mse``, ``_status``,    core values held for the top node
+``_switches``
+``u_slice<b>.u_ring_node.core_busy_synced``     slice node's synchronized ``core_busy``
+``u_slice<b>.u_ring_node.core_up``              slice node's core-running flag
+``u_slice<b>.u_crossing.core_held``             core values held for the slice node
+``g_mse[c].u_mse.fast_figure``                  fast figure ``F`` of both branches of carrier c
+=============================================== ==================================================

@@ -27,8 +27,11 @@ sdc  = ["constraints/eq_slice_2_0_shift.sdc"]
 # Bench
 # ----------------------------------------------------------------------------
 
-# The runs of the 2.1 sign-off until the 2.2 bench names its own. Every run
-# takes the core period of 6.666 ns from the first clock of the design.
+# The design takes the twelve runs of release 2.0 from the 2.2 vectors. The
+# other earlier runs, the six runs of 2.1 and the five runs of the 2.2 mends
+# count here for coverage and mutants. The bench runs the slice where it
+# stands, inside the top. Every run takes the core period of 6.666 ns from
+# the first clock of the design.
 [[extra_bench]]
 top       = "diveq_tb"
 files     = ["release_2_2/rtl/diveq_top.sv", "release_2_2/rtl/top_combiner.sv",
@@ -41,7 +44,9 @@ files     = ["release_2_2/rtl/diveq_top.sv", "release_2_2/rtl/top_combiner.sv",
              "release_2_2/tb/diveq_tb.sv", "release_2_2/tb/access_check.sv"]
 plusargs  = ["+test=qam", "+test=deskew", "+test=ring_hold", "+test=dead_branch", "+test=deskew_deep",
              "+test=overrun", "+test=qam_fade", "+test=mse_restart", "+test=clock_stop", "+test=stop_force",
-             "+test=stop_twice", "+test=stop_ring_reset", "+test=stop_core_reset", "+test=stop_commands"]
+             "+test=stop_twice", "+test=stop_ring_reset", "+test=stop_core_reset", "+test=stop_commands",
+             "+test=feed_start", "+test=sudden_loss", "+test=snap_ring_reset", "+test=tap_ring_reset",
+             "+test=short_core_reset"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

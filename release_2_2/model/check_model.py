@@ -12,7 +12,7 @@ from diveq.controller import SwitchController
 from diveq.counts import CLEAR, SWAP, CountClear, counts_at, read_outcomes
 from diveq.decision import FULL_SCALE, MseMonitor, combine, nearest_level
 from diveq.eqslice import EqualizerSlice, default_set
-from diveq.feeder import Feeder
+from diveq.feeder import START_LATENCY, Feeder
 from diveq.params import Parameters
 
 results = []
@@ -198,6 +198,23 @@ def check_monitor():
     check("average starts at full scale", monitor.average == FULL_SCALE)
     monitor.update((0, 0), (0, 0), 3, 1)
     check("leak halves the distance", monitor.average == FULL_SCALE - (FULL_SCALE + 1) // 2)
+    check("fast average takes an eighth", monitor.fast == FULL_SCALE - (FULL_SCALE + 7) // 8)
+    monitor.restart()
+    check("restart sets both averages to full scale",
+          monitor.average == FULL_SCALE and monitor.fast == FULL_SCALE)
+
+    # The hold found after symbol n applies to the standby of symbol n + 3,
+    # on the fast figure alone, and leaves the fade bit to the slow one.
+    registers = reg.RingRegisters()
+    controller = SwitchController(0, Parameters())
+    held = []
+    for t in range(12):
+        _, _, hold = controller.begin(t)
+        held.append(controller.held if hold else None)
+        controller.evaluate(t, 0x0100, 0x0010, registers, 100 * t, 0x0300 if t == 4 else 0x0010)
+        if t == 4:
+            check("fast fade leaves the fade bit clear", not controller.status_bits()[2])
+    check("fast fade holds the standby three symbols on", held == [None] * 7 + [1] + [None] * 4)
 
 
 # ============================================================================
@@ -209,8 +226,25 @@ def check_update_and_feeder():
     check("rounding shift at mu 0", round_shift(-7, 0) == -7)
     feeder = Feeder([509, 0], Parameters(), 0)
     check("pointers from D", feeder.pointers == [0, 509])
+
+    # Pairs completed before the start are skipped, and the newest comes first.
+    feeder = Feeder([0, 0], Parameters(), 0)
+    for n, cycle in enumerate(range(4, 200, 3)):
+        for antenna in (0, 1):
+            feeder.write(antenna, (n, antenna), cycle)
+    start = feeder.ready_cycle()
+    check("feeder starts as a pair completes", start == Parameters().feed_start + START_LATENCY + 1)
+    check("newest complete pair first", feeder.take(start) == [((20, 0), (21, 0)), ((20, 1), (21, 1))])
     feeder.slip()
-    check("SLIP moves both pointers", feeder.pointers == [1, 510])
+    check("SLIP moves both pointers", feeder.pointers == [23, 23])
+    early = Feeder([0, 0], Parameters(), 0)
+    early.slip()
+    for n, cycle in enumerate(range(4, 120, 3)):
+        for antenna in (0, 1):
+            early.write(antenna, (n, antenna), cycle)
+    check("SLIP before the start acts after the first symbol",
+          early.take(early.ready_cycle()) == [((20, 0), (21, 0)), ((20, 1), (21, 1))]
+          and early.pointers == [23, 23])
     check("FORCE_TIMEOUT", Parameters().force_timeout == 49_614)
     check("GRAD_DELAY, history and loop", (Parameters().grad_delay, Parameters().history,
                                            Parameters().loop_latency) == (5, 28, 7))
@@ -235,8 +269,8 @@ def check_registers():
     check("CLEAR takes bits 1 and 0", reg.top_write_value(reg.CLEAR, 0xFFFF) == 0x0003)
     registers = reg.RingRegisters()
     registers.write(0, reg.ID, 0)
-    check("ID is read-only", registers.config_read(0, reg.ID) == 0xD201)
-    check("slice ID", registers.config_read(1, reg.SLICE_ID) == 0xE200)
+    check("ID is read-only", registers.config_read(0, reg.ID) == 0xD202)
+    check("slice ID", registers.config_read(1, reg.SLICE_ID) == 0xE202)
 
     # The core keeps its copy of the top through a stopped clock.
     registers = reg.RingRegisters()

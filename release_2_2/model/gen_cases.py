@@ -14,16 +14,18 @@ from diveq import registers as ring
 from diveq.arith import to_signed
 from diveq.core import EVALUATION_LATENCY
 from diveq.counts import CLEAR_EDGES, COUNT_MAX, SWAP_EARLY, SWAP_LATE
+from diveq.decision import StimulusError
 from diveq.design import (BUSY_FALL_WORDS, COMMAND_EDGE, CORE_PERIOD_PS, OP_CLOCK_STOP, OP_RACE,
                           OP_READ, OP_READ_EITHER, OP_WRITE, PHASES, READ_AGE_PS, REFRESH_PHASE,
                           RELEASE_EDGES, RING_PERIOD_PS, RING_PHASE_PS, Control, Design,
-                          core_edge_after, frame_start_edge, ring_edge_after, ring_edge_ps)
-from diveq.feeder import FIFO_DEPTH, MAX_DELAY, OVERRUN_FILL, WRITE_LATENCY
-from diveq.params import CROSSFADE_STEPS, Parameters
+                          core_edge_after, frame_start_edge, ring_edge_after, ring_edge_ps,
+                          short_release)
+from diveq.feeder import FIFO_DEPTH, MARGIN_EDGES, MAX_DELAY, OVERRUN_FILL, WRITE_LATENCY
+from diveq.params import CROSSFADE_STEPS, SWITCH_LIMIT, Parameters
 from scenario import DRAIN_GAP, FRAME_GAP, RESUME_GAP, RING_SETTLE, Profile, Scenario
 from stimulus import polar
 
-CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tests", "cases_2_0")
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tests", "cases_2_2")
 CONVERGED = 128
 
 # cycles from the last frame to a ring reset placed in a pause
@@ -207,8 +209,11 @@ def build_core_reset(scenario):
     scenario.status_reads()
 
     # In test mode the reset port reaches the flip-flops directly, so a pulse
-    # shorter than a cycle resets the core without a clock edge.
+    # shorter than a cycle resets the core without a clock edge. Test mode is
+    # set once the core has left reset, since it bypasses the synchronizer
+    # that times the release, and with it the feeder's start.
     scenario.core_reset()
+    scenario.wait(2 * RELEASE_EDGES)
     scenario.test_mode(True)
     for offset in PULSE_OFFSETS:
         # The feeder catches up in a gap, so the pulse follows the last symbol.
@@ -819,7 +824,7 @@ LIMITS_FADE = 2000
 # the centre on tap 9, 8 or 7 (lanes 0, 2, 1), an angle of 180 degrees on its
 # I part and 90 degrees on its Q part. Then the step sizes of slice 0 while
 # the centre walks down and once it has settled.
-NEGATIVE_CENTRES = ((2, 180, 0.28), (3, 90, 0.28), (1, 180, 0.285),
+NEGATIVE_CENTRES = ((2, 180, 0.28), (3, 90, 0.285), (1, 180, 0.285),
                     (2, 90, 0.28), (3, 180, 0.28), (1, 90, 0.28))
 NEGATIVE_STEPS = (4, 9)
 NEGATIVE_SYMBOLS = (2400, 1500)
@@ -1618,7 +1623,7 @@ def check_switch_counts(result):
 # may return to its preferred branch once that has converged again.
 FADE_GAIN = 0.05
 FADE_NOISE = 40.0
-REVERT_HOLDOFF = 0x08
+REVERT_HOLDOFF = 0x1A
 REVERT_FADE = 400
 
 
@@ -2391,6 +2396,318 @@ def check_stop_commands(result):
             "TAP_I does not keep the result of the request before")
 
 
+# ============================================================================
+# Release 2.2
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# feed_start
+# ----------------------------------------------------------------------------
+
+# Each part starts from a core reset with samples going on through it, and
+# delays the standby of both carriers by a long delay while the samples run
+# on. The symbols of both carriers are aligned on their branches, so every
+# symbol's latency from the west port is checked.
+FEED_DELAYS = (509, 495)
+FEED_HOLD = 300
+FEED_WRITE_AFTER = 2400
+FEED_READ_AFTER = 3000
+
+
+def build_feed_start(scenario):
+    scenario.latency = True
+    steps = scenario.params.steps
+    configure(scenario, 0x44)
+    scenario.write(0, ring.CONV_THR, 0x0000)
+    scenario.carrier(0, profile(4, MODERATE, 0.3, sample_phases=(0, 0)))
+    scenario.carrier(1, profile(4, MILD, 0.3, sample_phases=(0, 0)))
+    scenario.stream(200)
+
+    for delay in FEED_DELAYS:
+        # The delays return to 0 while the core is in reset.
+        scenario.delays = [0, 0, 0, 0]
+        assert_cycle, _ = scenario.core_reset(hold=FEED_HOLD, dropped_samples=True)
+        for n, branch in enumerate((1, 3)):
+            scenario.frame_at(assert_cycle + (n + 1) * FRAME_GAP, OP_WRITE, 0, ring.DESKEW0 + branch,
+                              0, mask=0)
+        scenario.stream(FEED_WRITE_AFTER // steps)
+        for branch in (1, 3):
+            scenario.traffic_delay(branch, delay)
+        scenario.stream(FEED_READ_AFTER // steps)
+        for address in (ring.STATUS, ring.MSE0, ring.MSE0 + 2, ring.SWITCHES):
+            scenario.read(0, address)
+
+
+def check_feed_start(result):
+    for segment in (1, 2):
+        for c in (0, 1):
+            feeder = result.cores[segment].carriers[c].feeder
+            require(feeder.skipped >= 10, f"carrier {c} skips too few words at the start of "
+                    f"segment {segment}")
+            require(feeder.delays[1] == FEED_DELAYS[segment - 1],
+                    f"carrier {c} standby delay not applied in segment {segment}")
+    # At 509 the flags of the delayed branches are left to the overrun check,
+    # since the model places the pointers of a delay written in traffic only
+    # roughly against the samples.
+    status = result.reads(0, ring.STATUS)
+    require([line.data >> 10 & 0xF for line in status] == [0, 0]
+            and [line.mask >> 10 & 0xF for line in status] == [0b0101, 0b1111],
+            "the overrun flags must read 0, and those of 509 be left open")
+
+
+# ----------------------------------------------------------------------------
+# sudden_loss
+# ----------------------------------------------------------------------------
+
+# Both branches of a carrier carry the same 1024-QAM points with noise of one
+# LSB at most. After the equalizers have converged the active branch of
+# carrier 0 loses its signal, and every sample of it is 0. In the second part
+# a forced switch comes first, and the new active branch dies a few symbols
+# after the swap, so that the fade switch back waits for the whole hold-off.
+LOSS_CONVERGE = 40_000
+LOSS_SYMBOLS = 1200
+LOSS_AFTER_SWAP = 8
+LOSS_HOLDOFF = 254
+LOSS_TAIL = 1000
+
+
+def points(noise=1):
+    return Profile(5, (), noise, sample_phases=(0, 0), points=True)
+
+
+def active_reads(scenario):
+    for address in (ring.MSE0, ring.MSE0 + 2, ring.STATUS, ring.SWITCHES):
+        scenario.read(0, address)
+
+
+def build_sudden_loss(scenario):
+    steps = scenario.params.steps
+    for address, data in ((ring.CONV_THR, 0x0300), (ring.FADE_THR, 0x0700), (ring.HOLDOFF, 0),
+                          (ring.LEAK, 10)):
+        scenario.write(0, address, data)
+    scenario.carrier(0, points())
+    scenario.carrier(1, points())
+    # Only the figures of the active branches are read before the loss, since
+    # the standby's training differs from release 2.1 before it.
+    scenario.stream(LOSS_CONVERGE // steps)
+    active_reads(scenario)
+    scenario.impair(0, 0, 0, gain=0.0, noise=0, mark=True)
+    scenario.stream(LOSS_SYMBOLS)
+    scenario.status_reads()
+
+    scenario.core_reset()
+    scenario.stream(LOSS_CONVERGE // steps)
+    active_reads(scenario)
+    scenario.write(0, ring.LEAK, 11)
+    scenario.write(0, ring.HOLDOFF, LOSS_HOLDOFF)
+    scenario.force(0b01, mark=False)
+    scenario.impair(0, 1, SWAP_AFTER_FORCE + LOSS_AFTER_SWAP, gain=0.0, noise=0, mark=True)
+    scenario.stream(SWAP_AFTER_FORCE + LOSS_AFTER_SWAP + 16 * LOSS_HOLDOFF + LOSS_TAIL)
+    scenario.status_reads()
+
+
+def check_sudden_loss(result):
+    marks = [cycle for cycle, _ in result.expected.marks]
+    for segment, kinds in ((0, ["fade"]), (1, ["forced", "fade"])):
+        require(result.kinds(segment, 0) == kinds, f"carrier 0 needs the starts {kinds} in "
+                f"segment {segment}")
+        require(not result.starts(segment, 1), f"carrier 1 switched in segment {segment}")
+        active = [line.data for line in result.reads(0, ring.MSE0) if line.cycle < marks[segment]]
+        symbols = [s for s in result.expected.symbols[0] if s[0] == segment and s[3] < marks[segment]]
+        standby = result.cores[segment].carriers[0].trace[len(symbols) - 1][0][1]
+        require(active[-1] < 0x0300 and standby < 0x0300, "the branches of carrier 0 did not converge")
+        ends = [s[3] for s in result.expected.symbols[0]
+                if s[0] == segment and s[1] & 1 and s[3] > marks[segment]]
+        require(ends and ends[-1] - marks[segment] < SWITCH_LIMIT,
+                f"the switch of segment {segment} ends late")
+    hold = 16 * LOSS_HOLDOFF * result.scenario.params.steps
+    ends = [s[3] for s in result.expected.symbols[0] if s[0] == 1 and s[1] & 1]
+    require(ends[-1] - marks[1] > hold, "the switch back did not wait for the hold-off")
+    switches = [line.data for line in result.reads(0, ring.SWITCHES)]
+    require(switches[1] == 1 and switches[3] == 2, "SWITCHES does not count the switches")
+
+
+# ----------------------------------------------------------------------------
+# snap_ring_reset
+# ----------------------------------------------------------------------------
+
+# SNAP armed and copied, then a ring reset of a few ring cycles with the core
+# running, which returns EPOCH to 256. A SNAP written after it reads its slot
+# until the copy at the end of the long epoch.
+SNAP_EPOCH = 12
+SNAP_FIRST = 7
+SNAP_SECOND = 6
+SHORT_RING_RESET = 24
+SNAP_READS = 6
+SNAP_READ_SPACING = 300
+
+
+def short_ring_reset(scenario):
+    cycle = max(scenario.cursor, scenario.last_frame) + RING_RESET_GAP
+    _, release = scenario.ring_reset(cycle, hold=SHORT_RING_RESET, pause=True)
+    scenario.wait_until(release)
+
+
+def build_snap_ring_reset(scenario):
+    scenario.write_slices(ring.EPOCH, SNAP_EPOCH)
+    scenario.carrier(0, profile(5, FAINT, 0.15))
+    scenario.carrier(1, profile(5, FAINT, 0.15, sample_phases=(1, 2)))
+    scenario.stream(600)
+    scenario.write(1, ring.SNAP, SNAP_FIRST)
+    scenario.stream(4 * SNAP_EPOCH)
+    scenario.read(1, ring.SNAP)
+    scenario.read(1, ring.SNAP_INFO)
+
+    short_ring_reset(scenario)
+    scenario.read(1, ring.EPOCH)
+    scenario.read(1, ring.SNAP)
+    scenario.write(1, ring.SNAP, SNAP_SECOND)
+    for _ in range(SNAP_READS):
+        scenario.read(1, ring.SNAP)
+        scenario.wait(SNAP_READ_SPACING)
+    scenario.stream(300)
+    scenario.read(1, ring.SNAP)
+    scenario.read(1, ring.SNAP_INFO)
+
+
+def check_snap_ring_reset(result):
+    snap = [line.data for line in result.reads(1, ring.SNAP)]
+    require(snap == [0, 0] + [SNAP_SECOND] * SNAP_READS + [0],
+            "SNAP does not read its slot until the copy after the ring reset")
+    info = [line.data for line in result.reads(1, ring.SNAP_INFO)]
+    require(info[0] >> 8 == 1 << (SNAP_FIRST - 1), f"SNAP_INFO reads {info[0]:04x} after slot "
+            f"{SNAP_FIRST}")
+    require(info[1] >> 8 == info[0] >> 8 | 1 << (SNAP_SECOND - 1), "slot 6 was not copied")
+    require(result.reads(1, ring.EPOCH)[0].data == 0x0100, "EPOCH did not return to 256")
+
+
+# ----------------------------------------------------------------------------
+# tap_ring_reset
+# ----------------------------------------------------------------------------
+
+# Slot 1 of slice 0 holds a snapshot in the bank that is active when the
+# traffic stops, so a read of it waits for the next swap. After two
+# working-set reads and a ring reset, TAP_SEL for slot 1 written twice reads
+# ready 0 until the traffic resumes.
+TAP_EPOCH = 40
+TAP_STEP = 4
+TAP_REQUEST = 1 | 8 << 8
+TAP_WAIT = 600
+
+
+def build_tap_ring_reset(scenario):
+    scenario.write_slices(ring.EPOCH, TAP_EPOCH)
+    scenario.write_slices(ring.STEP, TAP_STEP)
+    scenario.carrier(0, profile(5, FAINT, 0.15))
+    scenario.carrier(1, profile(5, FAINT, 0.15, sample_phases=(1, 2)))
+    scenario.stream(400)
+    scenario.write(1, ring.SNAP, 1)
+    scenario.stream(TAP_EPOCH + scenario.params.swap_symbols)
+    for _ in range(TAP_EPOCH):
+        design = Design(scenario.params)
+        design.replay(scenario.samples, [copy.copy(line) for line in scenario.controls])
+        unit = design.core.slices[0]
+        if unit.slot_valid[1] and unit.slot_bank[1] == unit.active_bank and not unit.swap_pending():
+            break
+        scenario.stream(1)
+    scenario.read(1, ring.SNAP)
+    scenario.read(1, ring.SNAP_INFO)
+    scenario.tap_reads([(0, 0, 0)])
+    scenario.tap_reads([(0, 0, 3)])
+
+    short_ring_reset(scenario)
+    scenario.write(1, ring.TAP_SEL, TAP_REQUEST)
+    scenario.write(1, ring.TAP_SEL, TAP_REQUEST)
+    scenario.read(1, ring.TAP_STATUS)
+    scenario.read(1, ring.TAP_SEL)
+    scenario.wait(TAP_WAIT)
+    scenario.read(1, ring.TAP_STATUS)
+    scenario.stream(300)
+    for address in (ring.TAP_STATUS, ring.TAP_I, ring.TAP_Q, ring.SNAP_INFO):
+        scenario.read(1, address)
+
+
+def check_tap_ring_reset(result):
+    status = [line.data for line in result.reads(1, ring.TAP_STATUS)]
+    require(status == [0x8001, 0x8001, 0x8000, 0x8000, 0x8001],
+            "TAP_STATUS does not wait for the swap after the ring reset")
+    require(all(line.mask == 0xFFFF for line in result.reads(1, ring.TAP_STATUS)),
+            "TAP_STATUS is not compared whole")
+    unit = result.cores[0].slices[0]
+    value = [part & 0xFFFF for part in unit.snapshots[unit.slot_bank[1]][1][8]]
+    require([line.data for line in result.reads(1, ring.TAP_I)][-1:] == value[:1]
+            and [line.data for line in result.reads(1, ring.TAP_Q)][-1:] == value[1:],
+            "TAP_I and TAP_Q do not read tap 8 of slot 1")
+
+
+# ----------------------------------------------------------------------------
+# short_core_reset
+# ----------------------------------------------------------------------------
+
+# SNAP armed on slices 0 to 2, then a core reset pulse of 5 to 9 ns with both
+# clocks running, at several phases against ring_clk. SNAP reads 0 after it
+# and no copy is made. Pulses are given as (width, phase of their start
+# after a ring edge), in ps.
+SHORT_SNAPS = (3, 8, 4)
+SHORT_PULSES = ((5700, 2000), (5700, 8500), (5700, 15000), (5700, 21500), (5700, 28000),
+                (5700, 34500), (5000, 5000), (5000, 25000), (7000, 12000), (7000, 32000),
+                (9000, 1000), (9000, 18000))
+SHORT_STREAM = 100
+SHORT_GAP = 200
+SHORT_READ_AFTER = 600
+SHORT_OFFSETS = range(0, 2001, 250)
+SHORT_PHASE_TOLERANCE = 1000
+
+
+def short_stamp(earliest, width, phase):
+    """First stamp and offset from earliest on whose pulse starts near the phase
+    and ends clear of a core edge."""
+    stamp = earliest
+    while True:
+        for offset in SHORT_OFFSETS:
+            start = stamp * CORE_PERIOD_PS - CORE_PERIOD_PS // 2 + offset
+            distance = (start - RING_PHASE_PS - phase) % RING_PERIOD_PS
+            if min(distance, RING_PERIOD_PS - distance) > SHORT_PHASE_TOLERANCE:
+                continue
+            try:
+                short_release(stamp, width, offset)
+            except StimulusError:
+                continue
+            return stamp, offset
+        stamp += 1
+
+
+def build_short_core_reset(scenario):
+    scenario.carrier(0, profile(5, FAINT, 0.15))
+    scenario.carrier(1, profile(5, FAINT, 0.15, sample_phases=(1, 2)))
+    scenario.wait_until(scenario.params.feed_start + SHORT_GAP)
+    scenario.stream(SHORT_STREAM)
+    for width, phase in SHORT_PULSES:
+        for branch, slot in enumerate(SHORT_SNAPS):
+            scenario.write(branch + 1, ring.SNAP, slot)
+        scenario.stream(SHORT_STREAM)
+        earliest = max(scenario.cursor, scenario.last_sample + SHORT_GAP,
+                       scenario.last_frame + FRAME_GAP)
+        stamp, offset = short_stamp(earliest, width, phase)
+        release = scenario.short_reset(stamp, width, offset)
+        scenario.wait_until(release + SHORT_READ_AFTER)
+        for branch in range(len(SHORT_SNAPS)):
+            scenario.read(branch + 1, ring.SNAP)
+    scenario.stream(300)
+    for branch in range(len(SHORT_SNAPS)):
+        scenario.read(branch + 1, ring.SNAP)
+        scenario.read(branch + 1, ring.SNAP_INFO)
+
+
+def check_short_core_reset(result):
+    require(len(result.cores) == len(SHORT_PULSES) + 1, "a pulse did not reset the core")
+    for hop in range(1, len(SHORT_SNAPS) + 1):
+        snap = [line.data for line in result.reads(hop, ring.SNAP)]
+        require(snap == [0] * (len(SHORT_PULSES) + 1), f"SNAP of hop {hop} does not read 0")
+        require(result.reads(hop, ring.SNAP_INFO)[0].data == 0, f"hop {hop} made a copy")
+    require(len(result.cores[-1].carriers[0].outputs) > 256, "the last segment has no epoch end")
+
+
 RUNS = {
     "workload": 101,
     "core_reset": 102,
@@ -2418,6 +2735,11 @@ RUNS = {
     "stop_ring_reset": 124,
     "stop_core_reset": 125,
     "stop_commands": 126,
+    "feed_start": 127,
+    "sudden_loss": 128,
+    "snap_ring_reset": 129,
+    "tap_ring_reset": 130,
+    "short_core_reset": 131,
 }
 
 
@@ -2504,6 +2826,9 @@ def write_files(folder, scenario, expected):
         "sym0.hex": [f"{s[0]:x}{s[1]:x}{s[2]:08x}" for s in expected.symbols[0]],
         "sym1.hex": [f"{s[0]:x}{s[1]:x}{s[2]:08x}" for s in expected.symbols[1]],
     }
+    if getattr(scenario, "latency", False):
+        for c in (0, 1):
+            lines[f"ready{c}.hex"] = [f"{s[4]:08x}" for s in expected.symbols[c]]
     counts = [len(lines[name]) for name in ("samples.hex", "control.hex", "sym0.hex", "sym1.hex")]
     lines["count.hex"] = [f"{n:08x}" for n in counts]
     for name, content in lines.items():
@@ -2524,6 +2849,11 @@ def summary(name, result):
                              for event in result.starts(segment, c)) or "no switch"
             if ends:
                 text += ", k=64 at " + ", ".join(ends)
+            feeder = core.carriers[c].feeder
+            if feeder.skipped or (feeder.start_margin is not None
+                                  and feeder.start_margin < MARGIN_EDGES):
+                text += (f", start skips {feeder.skipped} words with a margin of "
+                         f"{feeder.start_margin} edges")
             figures = result.figures(segment, c)
             mse = f"MSE {figures[0]}/{figures[1]}" if figures else "no MSE"
             print(f"  segment {segment} carrier {c}: {len(symbols)} symbols, {text}, "

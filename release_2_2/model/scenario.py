@@ -10,11 +10,12 @@ from diveq import registers as ring
 from diveq.design import (CORE_PERIOD_PS, OP_CLOCK_STOP, OP_CORE_ASSERT, OP_CORE_PULSE,
                           OP_CORE_RELEASE, OP_END, OP_MARK, OP_READ, OP_RING_ASSERT,
                           OP_RING_RELEASE, OP_TEST_MODE, OP_WINDOW_END, OP_WINDOW_START,
-                          OP_WRITE, PHASES, PULSE_CLEAR, PULSE_LATE, RELEASE_EDGES,
-                          RING_PERIOD_PS, RING_PHASE_PS, Control, frame_start_edge,
-                          release_edge)
+                          OP_SHORT_RESET, OP_WRITE, PHASES, PULSE_CLEAR, PULSE_LATE,
+                          RELEASE_EDGES, RING_PERIOD_PS, RING_PHASE_PS, Control,
+                          frame_start_edge, release_edge, short_release)
+from diveq.feeder import COUNT_LATENCY, MARGIN_EDGES, START_GUARD, Feeder
 from diveq.params import Parameters
-from stimulus import Branch, Impairment, SymbolSource
+from stimulus import Branch, Impairment, PointBranch, SymbolSource
 
 # cycle gaps kept by the stimulus
 FRAME_GAP = 36
@@ -52,15 +53,20 @@ class Profile:
     phase: int = 0
     sample_phases: tuple = (0, 1)
     leads: tuple = (0, 0)
+    points: bool = False
 
 
 class CarrierStream:
     def __init__(self, profile, delays, rng):
         self.profile = profile
         self.source = SymbolSource(profile.q, random.Random(rng.getrandbits(32)))
-        self.branches = [
-            Branch(self.source, profile.paths[a], profile.noise, random.Random(rng.getrandbits(32)))
-            for a in (0, 1)]
+        if profile.points:
+            self.branches = [PointBranch(self.source, profile.noise,
+                                         random.Random(rng.getrandbits(32))) for a in (0, 1)]
+        else:
+            self.branches = [
+                Branch(self.source, profile.paths[a], profile.noise,
+                       random.Random(rng.getrandbits(32))) for a in (0, 1)]
         common = max(delays)
         self.pointers = [common - delay for delay in delays]
         for a in (0, 1):
@@ -68,6 +74,7 @@ class CarrierStream:
         self.next_index = [0, 0]
         self.last_cycle = [-1000, -1000]
         self.marks = {}
+        self.pending_start = True
 
 
 class Scenario:
@@ -163,39 +170,122 @@ class Scenario:
             origin = max(origin, earliest - math.floor(spacing * slot)
                          - stream.profile.sample_phases[a])
 
+        # A feeder that starts in this stream must find the same pair within
+        # START_GUARD edges of its start, so the samples after the first of each
+        # branch may come a few cycles later.
+        gap = 0
+        if not irregular:
+            gap = self.start_gap(plans, origin, spacing)
+
         latest = self.cursor
         for c, a, first, stop in plans:
-            stream = self.streams[c]
-            branch = 2 * c + a
-            previous = stream.last_cycle[a]
-            for index in range(first, stop):
-                slot = index - stream.pointers[a] - stream.profile.leads[a]
-                nominal = origin + math.floor(spacing * slot) + stream.profile.sample_phases[a]
-                if irregular:
-                    # random gap held near nominal
-                    gap = self.rng.choice((3, 4, 5))
-                    cycle = previous + gap
-                    if cycle - nominal > 4:
-                        cycle = previous + 3
-                    elif cycle - nominal < -4:
-                        cycle = previous + 5
-                    cycle = max(cycle, nominal - 4, previous + 3)
-                else:
-                    cycle = max(nominal, previous + 3)
-                self.samples.append((cycle, branch, stream.branches[a].sample(index)))
-                if (a, index) in stream.marks:
-                    self.controls.append(Control(cycle, OP_MARK, data=c))
-                previous = cycle
-            stream.last_cycle[a] = previous
-            stream.next_index[a] = stop
-            latest = max(latest, previous)
+            latest = max(latest, self.branch_samples(c, a, first, stop, origin, spacing, irregular,
+                                                     gap))
 
+        # The pairs completed before a feeder's start are skipped, so the
+        # stream runs on for as many more samples.
         for c in carriers:
             stream = self.streams[c]
-            stream.pointers = [pointer + 2 * symbols for pointer in stream.pointers]
+            skip = self.settle_start(c)
+            for a in (0, 1):
+                if skip:
+                    first = stream.next_index[a]
+                    latest = max(latest, self.branch_samples(c, a, first, first + skip, origin,
+                                                             spacing, irregular))
+            stream.pointers = [pointer + 2 * symbols + skip for pointer in stream.pointers]
         self.last_sample = max(self.last_sample, latest)
         self.cursor = latest + 1
         return start, latest
+
+    def sample_cycles(self, c, a, first, stop, origin, spacing, gap, previous):
+        """Stamps of a regular stream, the samples after the branch's first one
+        delayed by the gap."""
+        stream = self.streams[c]
+        cycles = []
+        for index in range(first, stop):
+            slot = index - stream.pointers[a] - stream.profile.leads[a]
+            nominal = origin + math.floor(spacing * slot) + stream.profile.sample_phases[a]
+            if cycles:
+                nominal += gap
+            previous = max(nominal, previous + 3)
+            cycles.append(previous)
+        return cycles
+
+    def branch_samples(self, c, a, first, stop, origin, spacing, irregular, gap=0):
+        stream = self.streams[c]
+        branch = 2 * c + a
+        previous = stream.last_cycle[a]
+        cycles = self.sample_cycles(c, a, first, stop, origin, spacing, gap, previous)
+        for index, planned in zip(range(first, stop), cycles):
+            cycle = planned
+            if irregular:
+                # random gap held near nominal
+                slot = index - stream.pointers[a] - stream.profile.leads[a]
+                nominal = origin + math.floor(spacing * slot) + stream.profile.sample_phases[a]
+                cycle = previous + self.rng.choice((3, 4, 5))
+                if cycle - nominal > 4:
+                    cycle = previous + 3
+                elif cycle - nominal < -4:
+                    cycle = previous + 5
+                cycle = max(cycle, nominal - 4, previous + 3)
+            self.samples.append((cycle, branch, stream.branches[a].sample(index)))
+            if (a, index) in stream.marks:
+                self.controls.append(Control(cycle, OP_MARK, data=c))
+            previous = cycle
+        stream.last_cycle[a] = previous
+        stream.next_index[a] = max(stream.next_index[a], stop)
+        return previous
+
+    def start_feeder(self, c, extra=()):
+        """The model's feeder of a carrier with its samples since the release, and
+        more stamps (branch, cycle) planned."""
+        feeder = Feeder(self.delays[2 * c:2 * c + 2], self.params, self.release)
+        taken = self.release + RELEASE_EDGES
+        planned = [(cycle, branch) for cycle, branch, _ in self.samples
+                   if branch >> 1 == c and cycle >= taken]
+        planned += [(cycle, branch) for branch, cycle in extra]
+        for cycle, branch in sorted(planned):
+            feeder.write(branch & 1, (0, 0), cycle)
+        return feeder
+
+    def start_gap(self, plans, origin, spacing):
+        pending = {c for c, _, _, _ in plans if self.streams[c].pending_start}
+        if not pending:
+            return 0
+        best, chosen = -1, 0
+        for gap in range(2 * self.params.steps):
+            worst = MARGIN_EDGES
+            for c in pending:
+                extra = []
+                for plan_c, a, first, stop in plans:
+                    if plan_c == c:
+                        previous = self.streams[c].last_cycle[a]
+                        cycles = self.sample_cycles(c, a, first, stop, origin, spacing, gap,
+                                                    previous)
+                        extra += [(2 * c + a, cycle) for cycle in cycles]
+                feeder = self.start_feeder(c, extra)
+                ready = feeder.ready_cycle()
+                if ready is not None:
+                    worst = min(worst, feeder.margin(ready))
+            if worst > best:
+                best, chosen = worst, gap
+            if best >= START_GUARD:
+                break
+        return chosen
+
+    def settle_start(self, c):
+        """Words that the carrier's feeder skips at its start, found by the
+        model's feeder from the samples so far, once they fix the start."""
+        stream = self.streams[c]
+        if not stream.pending_start:
+            return 0
+        feeder = self.start_feeder(c)
+        ready = feeder.ready_cycle()
+        last = [stream.last_cycle[a] for a in (0, 1)]
+        if ready is None or any(cycle + COUNT_LATENCY <= ready for cycle in last):
+            return 0
+        stream.pending_start = False
+        return feeder.skip(ready)
 
     # ------------------------------------------------------------------------
     # Ring frames
@@ -384,6 +474,17 @@ class Scenario:
         self.cursor = stamp + 1
         self.restart_carriers(stamp + PULSE_CLEAR)
         return stamp
+
+    def short_reset(self, stamp, width_ps, offset_ps):
+        """Core reset pulse of the given width in the functional mode, starting the
+        given time after the reset lines change for the stamped cycle. The core
+        leaves reset as after a release stamped with the first edge after the
+        pulse."""
+        self.controls.append(Control(stamp, OP_SHORT_RESET, data=width_ps, mask=offset_ps))
+        self.release = short_release(stamp, width_ps, offset_ps)
+        self.cursor = max(self.cursor, self.release + 1)
+        self.restart_carriers(self.release + RELEASE_EDGES)
+        return self.release
 
     def core_reset(self, hold=300, dropped_samples=False, read_during=None):
         """With dropped_samples, samples also come during the reset and at the first

@@ -93,6 +93,30 @@ class Branch:
         return pack_sample(value)
 
 
+class PointBranch(Branch):
+    """Samples that carry the symbol's point in both halves of the symbol, with
+    independent uniform noise of whole LSBs. An impairment scales the sample
+    and its noise, and replaces the noise by its own."""
+
+    def __init__(self, source, noise, rng):
+        super().__init__(source, ((0, 1.0),), noise, rng)
+
+    def content(self, n):
+        return self.source[n // 2]
+
+    def sample(self, index):
+        base = [offset for start, offset in self.bases if start <= index][-1]
+        value = self.content(index - base)
+        noise = self.noise
+        for impairment in self.impairments:
+            if index >= impairment.start and (impairment.end is None or index < impairment.end):
+                value *= impairment.gain
+                noise = impairment.noise
+        limit = int(noise)
+        value += complex(self.rng.randint(-limit, limit), self.rng.randint(-limit, limit))
+        return pack_sample(value)
+
+
 def pack_sample(value):
     real = max(-512, min(511, math.floor(value.real + 0.5)))
     imag = max(-512, min(511, math.floor(value.imag + 0.5)))

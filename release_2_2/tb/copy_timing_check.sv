@@ -1,15 +1,16 @@
 // ============================================================================
-// copy_timing_check.sv : configuration copies against ring changes
+// copy_timing_check.sv : crossing copies against changes of their source
 // ============================================================================
 
 // A copy clocked with the synchronized busy flag low must come at least one
-// functional core period (6.666 ns) after the ring edge that last changed the
-// configuration, the bound that the constraints put on every path between the
-// clocks. The ring registers change only at ring edges, so the time of a
-// change of the ring's word is taken as that of its ring edge.
+// functional core period (6.666 ns) after the edge that last changed the word
+// it copies, the bound that the constraints put on every path between the
+// clocks. The ring's configuration and the core's held values change only at
+// edges of their own clock, so the time of a change is that of its edge.
 module copy_timing_check #(
-    parameter int  BITS      = 108,
-    parameter real WINDOW_NS = 6.666
+    parameter int    BITS      = 108,
+    parameter real   WINDOW_NS = 6.666,
+    parameter string KIND      = "copy_timing"
 ) (
     input logic            copy_clk,
     input logic            rst_n,
@@ -33,8 +34,8 @@ module copy_timing_check #(
     task automatic report(real distance_ns);
         errors++;
         if (errors <= 3) begin
-            $display("CHECK ERROR copy_timing %s at %0.3f ns: copy with the flag low %0.3f ns after a ring change",
-                     path, $realtime / 1ns, distance_ns);
+            $display("CHECK ERROR %s %s at %0.3f ns: copy with the flag low %0.3f ns after a change",
+                     KIND, path, $realtime / 1ns, distance_ns);
         end
     endtask
 
@@ -77,13 +78,13 @@ module copy_timing_check #(
     endfunction
 
     final begin
-        $display("CHECK copy_timing %m: %0d copies with the flag low, %0d changes, %0d errors, nearest copy %s before and %s after a change",
-                 copies, changes, errors, distance(before_ns), distance(after_ns));
+        $display("CHECK %s %m: %0d copies with the flag low, %0d changes, %0d errors, nearest copy %s before and %s after a change",
+                 KIND, copies, changes, errors, distance(before_ns), distance(after_ns));
         if (errors != 0) begin
-            $display("CHECK FAIL copy_timing %m: %0d copies within %0.3f ns after a ring change", errors,
+            $display("CHECK FAIL %s %m: %0d copies within %0.3f ns after a change", KIND, errors,
                      WINDOW_NS);
         end else if (copies != 0 && changes != 0) begin
-            $display("CHECK PASS copy_timing");
+            $display("CHECK PASS %s", KIND);
         end
     end
 
@@ -105,4 +106,20 @@ bind slice_crossing copy_timing_check #(.BITS($bits(ring_config))) u_copy_timing
     .rst_n       (rst_n),
     .busy_sync   (busy_synced),
     .config_ring (ring_config)
+);
+
+// The ring nodes copy the core's held values at ring edges with their
+// synchronized copy of core_busy low.
+bind top_ring_node copy_timing_check #(.BITS(6 * 16), .KIND("held_copy")) u_held_copy_check (
+    .copy_clk    (ring_clk),
+    .rst_n       (ring_rst_n),
+    .busy_sync   (core_busy_sync),
+    .config_ring ({core_mse, core_status, core_switches})
+);
+
+bind slice_ring_node copy_timing_check #(.BITS($bits(core_held)), .KIND("held_copy")) u_held_copy_check (
+    .copy_clk    (clk),
+    .rst_n       (rst_n),
+    .busy_sync   (core_busy_synced),
+    .config_ring (core_held)
 );

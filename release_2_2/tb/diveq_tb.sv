@@ -42,6 +42,18 @@ module diveq_tb;
   localparam int CLEAR_FIRST     = 5;
   localparam int CLEAR_LAST      = 6;
 
+  // A switch ends within 50,000 cycles of its trigger (Specification,
+  // section 7.5).
+  localparam int SWITCH_LIMIT    = 50_000;
+
+  // Latency from the west port stamp of the sample that completes a symbol's
+  // pair to its soft symbol: 8 cycles to the slice, at most 17 to the filter
+  // output and 5 to the east port (Specification, section 12.5). The feeder
+  // starts as a pair completes, so at full rate no read waits longer.
+  localparam int WEST_TO_SLICE   = 8;
+  localparam int SLICE_TO_OUTPUT = 17;
+  localparam int LATENCY_LIMIT   = WEST_TO_SLICE + SLICE_TO_OUTPUT + EAST_EDGE;
+
   // Words that enter within four ring edges of a release still meet the
   // synchronizer and the two reset register stages, so they may be dropped.
   localparam int RING_RELEASE    = 4;
@@ -77,6 +89,7 @@ module diveq_tb;
   localparam logic [3:0] OP_READ_EITHER  = 4'd12;
   localparam logic [3:0] OP_RACE         = 4'd13;
   localparam logic [3:0] OP_CLOCK_STOP   = 4'd14;
+  localparam logic [3:0] OP_SHORT_RESET  = 4'd15;
 
   localparam logic [7:0] FORCE_ADDRESS    = 8'h0D;
   localparam logic [7:0] CLEAR_ADDRESS    = 8'h0F;
@@ -174,12 +187,19 @@ module diveq_tb;
   logic [79:0] control_lines [CONTROL_LINES];
   logic [39:0] symbol0_lines [SYMBOL_LINES];
   logic [39:0] symbol1_lines [SYMBOL_LINES];
+  logic [31:0] ready0_lines [SYMBOL_LINES];
+  logic [31:0] ready1_lines [SYMBOL_LINES];
+  bit          latency_checked = 1'b0;
   int          sample_count;
   int          control_count;
   int          symbol_count [2];
 
   function automatic logic [39:0] expected_symbol(int carrier, int index);
     return (carrier == 0) ? symbol0_lines[index] : symbol1_lines[index];
+  endfunction
+
+  function automatic int ready_stamp(int carrier, int index);
+    return int'((carrier == 0) ? ready0_lines[index] : ready1_lines[index]);
   endfunction
 
   function automatic logic [3:0] symbol_segment(int carrier, int index);
@@ -285,11 +305,19 @@ module diveq_tb;
   int window_end     = 0;
   int window_symbols [2];
 
+  int         short_width_ps  = 0;
+  int         short_offset_ps = 0;
+  int         short_resets    = 0;
+  event       short_reset_due;
+
   bit         pulse_armed   = 1'b0;
   bit         pulse_waiting = 1'b0;
   int         pulse_carrier = 0;
   int         pulse_offset  = 0;
   int         pulse_cycle   = 0;
+
+  int latency_max       = 0;
+  int latency_symbols   = 0;
 
   int mark_count        = 0;
   int mark_carrier [MARK_LINES];
@@ -380,17 +408,17 @@ module diveq_tb;
     end
   endtask
 
-  // The runs that release 2.1 changes or adds stand in their own folder, and
-  // every other run reads that of release 2.0.
-  function automatic string find_cases();
+  // Every run of release 2.2 stands in one folder. A run that checks the
+  // latency of its symbols has a file of ready stamps for each carrier.
+  function automatic bit case_file(string name);
     int handle;
 
-    handle = $fopen({"tests/cases_2_1/", test_name, "/count.hex"}, "r");
+    handle = $fopen({case_path, name}, "r");
     if (handle == 0) begin
-      return "tests/cases_2_0";
+      return 1'b0;
     end
     $fclose(handle);
-    return "tests/cases_2_1";
+    return 1'b1;
   endfunction
 
   task automatic load_vectors();
@@ -402,7 +430,7 @@ module diveq_tb;
     end
     void'($value$plusargs("steps=%d", steps));
     if (!$value$plusargs("cases=%s", case_root)) begin
-      case_root = find_cases();
+      case_root = "tests/cases_2_2";
     end
     case_path = {case_root, "/", test_name, "/"};
 
@@ -432,6 +460,13 @@ module diveq_tb;
     end
     if (symbol_count[1] > 0) begin
       $readmemh({case_path, "sym1.hex"}, symbol1_lines, 0, symbol_count[1] - 1);
+    end
+    latency_checked = case_file("ready0.hex") && case_file("ready1.hex");
+    if (latency_checked && symbol_count[0] > 0) begin
+      $readmemh({case_path, "ready0.hex"}, ready0_lines, 0, symbol_count[0] - 1);
+    end
+    if (latency_checked && symbol_count[1] > 0) begin
+      $readmemh({case_path, "ready1.hex"}, ready1_lines, 0, symbol_count[1] - 1);
     end
 
     find_races();
@@ -543,6 +578,14 @@ module diveq_tb;
         pulse_offset  = int'(line[31:24]);
       end
 
+      OP_SHORT_RESET: begin
+        short_width_ps  = int'(line[31:16]);
+        short_offset_ps = int'(line[15:0]);
+        segment         = segment + 4'd1;
+        short_resets++;
+        -> short_reset_due;
+      end
+
       default: begin
         fail($sformatf("control.hex line %0d has unknown operation %0d", index, line[47:44]));
       end
@@ -620,6 +663,11 @@ module diveq_tb;
     for (int m = 0; m < mark_count; m++) begin
       if (!mark_closed[m] && mark_carrier[m] == carrier) begin
         mark_closed[m] = 1'b1;
+        if (cycle - mark_cycle[m] > SWITCH_LIMIT) begin
+          fail($sformatf("the switch marked at cycle %0d on carrier %0d ends %0d cycles later",
+                         mark_cycle[m], carrier, cycle - mark_cycle[m]));
+          return;
+        end
         if (cycle - mark_cycle[m] > switch_cycles_max) begin
           switch_cycles_max = cycle - mark_cycle[m];
         end
@@ -635,6 +683,7 @@ module diveq_tb;
     logic [39:0] line;
     string       place;
     int          lost;
+    int          latency;
 
     if ($isunknown(valid)) begin
       fail($sformatf("sym%0d_valid is unknown", carrier));
@@ -684,6 +733,19 @@ module diveq_tb;
       fail($sformatf("carrier %0d symbol %0d (segment %0d%s): got %h, expected %h", carrier,
                      symbol_index[carrier], segment, place, data, line[31:0]));
       return;
+    end
+    // latency from the west port
+    if (latency_checked) begin
+      latency = cycle - ready_stamp(carrier, symbol_index[carrier]);
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("carrier %0d symbol %0d leaves %0d cycles after the west port stamp %0d %s %0d",
+                       carrier, symbol_index[carrier], latency,
+                       ready_stamp(carrier, symbol_index[carrier]), "of its pair, more than",
+                       LATENCY_LIMIT));
+        return;
+      end
+      latency_max = (latency > latency_max) ? latency : latency_max;
+      latency_symbols++;
     end
     symbol_index[carrier]++;
     for (int i = APPLY_SYMBOLS - 1; i > 0; i--) begin
@@ -876,6 +938,14 @@ module diveq_tb;
     if (mark_count > 0) begin
       $display("FIGURE switch_cycles_max %0d", switch_cycles_max);
     end
+    if (latency_checked) begin
+      $display("latency of %0d symbols from the west port checked against %0d cycles",
+               latency_symbols, LATENCY_LIMIT);
+      $display("FIGURE latency_max %0d", latency_max);
+    end
+    if (short_resets > 0) begin
+      $display("%0d short core resets", short_resets);
+    end
     if (stop_count > 0) begin
       $display("core_clk stopped %0d times, for at most %0d ring cycles", stop_count,
                stop_ring_max);
@@ -944,6 +1014,12 @@ module diveq_tb;
       if (cycle >= watchdog_cycle) begin
         watchdog();
       end
+      for (int m = 0; m < mark_count; m++) begin
+        if (!mark_closed[m] && cycle - mark_cycle[m] > SWITCH_LIMIT) begin
+          fail($sformatf("no switch within %0d cycles of the trigger at cycle %0d on carrier %0d",
+                         SWITCH_LIMIT, mark_cycle[m], mark_carrier[m]));
+        end
+      end
 
       // A pulse shorter than the low phase reaches the flip-flops in test mode
       // without a clock edge while it lasts.
@@ -955,6 +1031,22 @@ module diveq_tb;
         core_rst_n = 1'b1;
       end
       present_cycle(cycle + 1);
+    end
+  end
+
+  // ==========================================================================
+  // Short core resets
+  // ==========================================================================
+
+  // A pulse of a few nanoseconds in the functional mode, from its offset
+  // after the reset lines change for its stamped cycle
+  initial begin
+    forever begin
+      @(short_reset_due);
+      #(real'(short_offset_ps) * 1ps);
+      core_rst_n = 1'b0;
+      #(real'(short_width_ps) * 1ps);
+      core_rst_n = 1'b1;
     end
   end
 

@@ -32,9 +32,17 @@ module overrun_check (
     // pointer.
     localparam int NEAR_READ = 3;
 
+    // The first pair after a start is the newest one complete on both
+    // branches, so at most three words of the branch that completed it last
+    // stand unread, and one more may have been written by the first read.
+    localparam int NEWEST_FILL = 4;
+
     // A delay written on the ring reaches the core's copy within about
-    // 110 ns. A clear acts at the fifth or sixth core edge after word 3.
+    // 110 ns. A clear acts at the fifth or sixth core edge after word 3. A
+    // pointer moved by a write, a slip or a ring reset has moved by
+    // SETTLE_EDGES core edges after it, also when the clock stopped between.
     localparam real SETTLE_NS = 500.0;
+    localparam int  SETTLE_EDGES = 80;
     localparam real CLEAR_NS  = 100.0;
     localparam real AGE_NS    = 2000.0;
 
@@ -61,6 +69,7 @@ module overrun_check (
         real time_ns;
         bit  start_known;
         int  start;
+        bit  moved;
     } sample_t;
 
     typedef struct {
@@ -101,6 +110,8 @@ module overrun_check (
     clear_t   clears [$];
     bit       started [2];
     bit       moved [2];
+    int       move_edge [2];
+    int       shift [4];
     int       last_read [2];
     bit       last_first [2];
     real      reset_ns = -1.0e9;
@@ -128,7 +139,8 @@ module overrun_check (
             lowest_set[b]    = -1;
         end
         for (int c = 0; c < 2; c++) begin
-            delay_ns[c] = -1.0e9;
+            delay_ns[c]  = -1.0e9;
+            move_edge[c] = -1000;
         end
     end
 
@@ -173,6 +185,9 @@ module overrun_check (
             flags[b].delete();
         end
         clears.delete();
+        for (int b = 0; b < 4; b++) begin
+            shift[b] = 0;
+        end
         for (int c = 0; c < 2; c++) begin
             started[c]    = 1'b0;
             moved[c]      = 1'b0;
@@ -220,7 +235,7 @@ module overrun_check (
                 low  = (issue.new_pointer < low) ? issue.new_pointer : low;
                 high = (issue.new_pointer > high) ? issue.new_pointer : high;
             end else begin
-                if (moved[c]) begin
+                if (sample.moved) begin
                     low  = (issue.old_pointer < low) ? issue.old_pointer : low;
                     high = (issue.old_pointer > high) ? issue.old_pointer : high;
                 end
@@ -230,18 +245,18 @@ module overrun_check (
         end
 
         if (!closing) begin
-            if (moved[c] && !next_seen) begin
+            if (sample.moved && !next_seen) begin
                 return 1'b0;
             end
             if (edge_count <= sample.count_edge + NEAR_READ) begin
                 return 1'b0;
             end
         end
-        if (moved[c]) begin
+        if (sample.moved) begin
             low--;
             high++;
         end
-        if (!known || (moved[c] && !next_seen)) begin
+        if (!known || (sample.moved && !next_seen)) begin
             unjudged++;
             flags[b].push_back('{sample.time_ns, 1'b0});
             return 1'b1;
@@ -284,6 +299,9 @@ module overrun_check (
         bit     first;
         issue_t issue;
         issue_t last;
+        int     skip [2];
+        int     fill [2];
+        int     complete;
 
         now        = $realtime / 1ns;
         edge_count = edge_count + 1;
@@ -295,28 +313,54 @@ module overrun_check (
                     first = !(last_first[c] && last_read[c] == edge_count - 2);
                     if (first) begin
                         if (!started[c] && now - delay_ns[c] < SETTLE_NS) begin
-                            moved[c] = 1'b1;
+                            moved[c]     = 1'b1;
+                            move_edge[c] = edge_count;
+                        end
+                        complete = writes[2 * c] - start_pointer(2 * c);
+                        if (writes[2 * c + 1] - start_pointer(2 * c + 1) < complete) begin
+                            complete = writes[2 * c + 1] - start_pointer(2 * c + 1);
                         end
                         for (int b = 2 * c; b <= 2 * c + 1; b++) begin
                             issue.first = edge_count;
                             if (issues[b].size() != 0) begin
                                 last              = issues[b][$];
                                 issue.old_pointer = unwrap(int'(read_addr[b]), last.new_pointer);
+
+                                // A move by a written delay or a slip is taken
+                                // whole, since the address alone cannot tell a
+                                // move of -509 from one of +3.
+                                if (moved[c] && shift[b] != 0 && ((int'(read_addr[b]) - last.new_pointer - shift[b]) % DEPTH) == 0) begin
+                                    issue.old_pointer = last.new_pointer + shift[b];
+                                    shift[b]          = 0;
+                                end
                                 if (!moved[c] && issue.old_pointer != last.new_pointer) begin
                                     report($sformatf("branch %0d read from %0d after its pair at %0d",
                                                      b, issue.old_pointer, last.old_pointer));
                                 end
                             end else begin
-                                issue.old_pointer = unwrap(int'(read_addr[b]), start_pointer(b));
-                                if (!moved[c] && issue.old_pointer != start_pointer(b)) begin
-                                    report($sformatf("branch %0d starts at %0d, C - D is %0d", b,
-                                                     issue.old_pointer, start_pointer(b)));
-                                end
+                                issue.old_pointer = unwrap(int'(read_addr[b]), start_pointer(b) + complete - 2);
+                                skip[b & 1] = issue.old_pointer - start_pointer(b);
+                                fill[b & 1] = writes[b] - issue.old_pointer;
                             end
                             issue.new_pointer = issue.old_pointer + 2;
                             issues[b].push_back(issue);
                         end
+                        // pairs completed before the start are skipped
+                        if (!started[c] && !moved[c] && (skip[0] != skip[1] || skip[0] < 0 || skip[0] % 2 != 0)) begin
+                            report($sformatf("carrier %0d starts %0d and %0d words past C - D", c,
+                                             skip[0], skip[1]));
+                        end else if (!started[c] && !moved[c] && (fill[0] < fill[1] ? fill[0] : fill[1]) > NEWEST_FILL) begin
+                            report($sformatf("carrier %0d starts with %0d and %0d words unread, not at its newest pair",
+                                             c, fill[0], fill[1]));
+                        end
                         started[c] = 1'b1;
+
+                        // A pointer moves only at reads once the last move has
+                        // settled, so later samples need no later read.
+                        if (moved[c] && edge_count - move_edge[c] > SETTLE_EDGES && shift[2 * c] == 0 &&
+                            shift[2 * c + 1] == 0) begin
+                            moved[c] = 1'b0;
+                        end
                     end
                     last_read[c]  = edge_count;
                     last_first[c] = first;
@@ -331,7 +375,8 @@ module overrun_check (
                                          write_addr[b], writes[b]));
                     end
                     pending[b].push_back('{writes[b], edge_count - 1, now - period_ns,
-                                           now - delay_ns[b >> 1] >= SETTLE_NS, start_pointer(b)});
+                                           now - delay_ns[b >> 1] >= SETTLE_NS, start_pointer(b),
+                                           moved[b >> 1]});
                     writes[b]++;
                 end
                 judge_pending(b, 1'b0);
@@ -358,14 +403,26 @@ module overrun_check (
         if (address >= ADDR_DESKEW0 && address < ADDR_DESKEW0 + 4) begin
             b     = int'(address - ADDR_DESKEW0);
             value = int'(data[8:0]);
-            delay[b] = (value > MAX_DELAY) ? MAX_DELAY : value;
+            value = (value > MAX_DELAY) ? MAX_DELAY : value;
+            if (started[b >> 1]) begin
+                shift[b] += delay[b] - value;
+            end
+            delay[b] = value;
             delay_ns[b >> 1] = now;
             if (started[b >> 1]) begin
-                moved[b >> 1] = 1'b1;
+                moved[b >> 1]     = 1'b1;
+                move_edge[b >> 1] = edge_count;
             end
         end else if (address == ADDR_SLIP) begin
             for (int c = 0; c < 2; c++) begin
-                moved[c] |= data[c];
+                if (data[c]) begin
+                    moved[c]     = 1'b1;
+                    move_edge[c] = edge_count;
+                    if (started[c]) begin
+                        shift[2 * c]++;
+                        shift[2 * c + 1]++;
+                    end
+                end
             end
         end else if (address == ADDR_CLEAR && data[0]) begin
             clears.push_back('{now, now + CLEAR_NS});
@@ -377,16 +434,18 @@ module overrun_check (
 
         now       = $realtime / 1ns;
         ring_edge = ring_edge + 1;
-        // The core takes the reset delays after the release.
+        // The core takes the reset delays after the release. A ring reset
+        // with core_clk stopped can also issue a slip.
         for (int c = 0; c < 2; c++) begin
             if (ring_rst_n !== 1'b1 && (delay[2 * c] != 0 || delay[2 * c + 1] != 0)) begin
                 reset_moves[c] = 1'b1;
             end
             if (reset_moves[c]) begin
                 delay_ns[c] = now;
-                if (started[c]) begin
-                    moved[c] = 1'b1;
-                end
+            end
+            if ((reset_moves[c] || ring_rst_n !== 1'b1) && started[c]) begin
+                moved[c]     = 1'b1;
+                move_edge[c] = edge_count;
             end
             if (ring_rst_n === 1'b1) begin
                 reset_moves[c] = 1'b0;
@@ -396,6 +455,9 @@ module overrun_check (
         // Words of a frame cut by the reset are dropped up to an idle cycle.
         if (ring_rst_n !== 1'b1) begin
             for (int b = 0; b < 4; b++) begin
+                if (started[b >> 1]) begin
+                    shift[b] += delay[b];
+                end
                 delay[b] = 0;
             end
             ring_release_edge = ring_edge;

@@ -17,8 +17,11 @@ class SwitchController:
         self.active = active
         self.k = 0
         self.start_symbol = None
-        self.fade_by_symbol = {}
-        self.fade = False
+        # The standby is held, and measured against its own nearest point,
+        # while either average of the active exceeds FADE_THR. The fade state
+        # itself follows the slow average alone.
+        self.hold_by_symbol = {}
+        self.hold = False
         self.held = None
         self.last_swap = 0
         self.request = None
@@ -57,22 +60,23 @@ class SwitchController:
         elif self.start_symbol == t:
             self.k = 1
             self.start_symbol = None
-        self.fade, evaluated_standby = self.fade_by_symbol.pop(t, (False, None))
+        self.hold, evaluated_standby = self.hold_by_symbol.pop(t, (False, None))
         self.held = None
-        if self.fade:
+        if self.hold:
             self.held = self.active ^ 1
             if readings.FADE_HOLD == "evaluation":
                 self.held = evaluated_standby
-        return self.active, self.k, self.fade
+        return self.active, self.k, self.hold
 
     # ------------------------------------------------------------------------
     # Evaluation after symbol t
     # ------------------------------------------------------------------------
 
-    def evaluate(self, t, figure_active, figure_standby, config, cycle):
+    def evaluate(self, t, figure_active, figure_standby, config, cycle, fast_active=0):
         if self.window is not None:
-            self.check_window(t, figure_active, figure_standby, cycle)
+            self.check_window(t, figure_active, figure_standby, cycle, fast_active)
         fade = figure_active > config.fade_threshold
+        hold = fade or fast_active > config.fade_threshold
         converged = figure_standby < config.converged_threshold
         margin = figure_standby + config.hysteresis < figure_active
         holdoff = t - self.last_swap + 1 >= 16 * config.holdoff
@@ -105,7 +109,7 @@ class SwitchController:
         if self.k == CROSSFADE_END - (self.params.apply_symbols - 1):
             self.swap_cycles.append(cycle)
 
-        self.fade_by_symbol[t + self.params.apply_symbols] = (fade, self.active ^ 1)
+        self.hold_by_symbol[t + self.params.apply_symbols] = (hold, self.active ^ 1)
         self.decided_fade = fade
         self.states.append(self.status_bits())
 
@@ -119,8 +123,9 @@ class SwitchController:
         the new copy with it, so these must decide alike."""
         self.window = (first, last, old, new, self.request is not None, forced)
 
-    def decision(self, t, figure_active, figure_standby, config, pending):
+    def decision(self, t, figure_active, figure_standby, config, pending, fast_active):
         fade = figure_active > config.fade_threshold
+        hold = fade or fast_active > config.fade_threshold
         converged = figure_standby < config.converged_threshold
         margin = figure_standby + config.hysteresis < figure_active
         holdoff = t - self.last_swap + 1 >= 16 * config.holdoff
@@ -131,19 +136,21 @@ class SwitchController:
             or (fade and converged and margin and holdoff and not lockout)
             or (config.revertive(self.carrier) and not lockout and holdoff and converged
                 and self.active != config.preferred(self.carrier)))
-        return fade, starts
+        return fade, hold, starts
 
-    def check_window(self, t, figure_active, figure_standby, cycle):
+    def check_window(self, t, figure_active, figure_standby, cycle, fast_active):
         first, last, old, new, pending, forced = self.window
         if cycle > last:
             self.window = None
             return
         if cycle < first:
             return
-        decisions = {self.decision(t, figure_active, figure_standby, old, pending),
-                     self.decision(t, figure_active, figure_standby, new, pending or forced)}
+        decisions = {self.decision(t, figure_active, figure_standby, old, pending, fast_active),
+                     self.decision(t, figure_active, figure_standby, new, pending or forced,
+                                   fast_active)}
         if forced:
-            decisions.add(self.decision(t, figure_active, figure_standby, new, pending))
+            decisions.add(self.decision(t, figure_active, figure_standby, new, pending,
+                                        fast_active))
         if len(decisions) > 1:
             raise AmbiguityError(f"evaluation after symbol {t} near cycle {cycle} depends on "
                                  "the copy taken after a stopped clock")

@@ -36,9 +36,9 @@ class Carrier:
     # Delay changes
     # ------------------------------------------------------------------------
 
-    def set_delay(self, antenna, delay):
+    def set_delay(self, antenna, delay, settle=None):
         if not self.feeder.started:
-            self.feeder.load_delay(antenna, delay)
+            self.feeder.load_delay(antenna, delay, settle)
             self.delay_log.append(("loaded", antenna, delay, self.symbol))
             return
         self.feeder.pending_delays[antenna] = delay
@@ -102,10 +102,10 @@ class Carrier:
 
         figures = (self.monitors[0].figure, self.monitors[1].figure)
         self.controller.evaluate(t, figures[active], figures[standby], self.registers,
-                                 cycle + EVALUATION_LATENCY)
+                                 cycle + EVALUATION_LATENCY, self.monitors[active].fast_figure)
 
         flags = 1 if k == CROSSFADE_END else 0
-        self.outputs.append((flags, pack_complex(combined, 16), cycle))
+        self.outputs.append((flags, pack_complex(combined, 16), cycle, self.feeder.completed))
         self.trace.append((figures, active, k, fade))
         self.symbol += 1
 
@@ -130,6 +130,13 @@ class Core:
         bits = 0
         for branch in range(4):
             if self.carriers[branch >> 1].feeder.overrun[branch & 1]:
+                bits |= 1 << branch
+        return bits
+
+    def open_overrun_bits(self):
+        bits = 0
+        for branch in range(4):
+            if self.carriers[branch >> 1].feeder.overrun_open[branch & 1]:
                 bits |= 1 << branch
         return bits
 

@@ -7,6 +7,9 @@ from .arith import clamp, saturate
 
 FULL_SCALE = (1 << 27) - 1
 
+# leak of the fast average, fixed
+FAST_LEAK = 3
+
 
 class AmbiguityError(Exception):
     """Raised where the documents leave the expected value open."""
@@ -34,6 +37,7 @@ def nearest_point(value, q):
 class MseMonitor:
     def __init__(self):
         self.average = FULL_SCALE
+        self.fast = FULL_SCALE
 
         # Updates since a restart whose symbol the model places only roughly,
         # or None
@@ -45,8 +49,13 @@ class MseMonitor:
     def figure(self):
         return self.average >> 11
 
+    @property
+    def fast_figure(self):
+        return self.fast >> 11
+
     def restart(self):
         self.average = FULL_SCALE
+        self.fast = FULL_SCALE
         if self.rough:
             self.rough_updates = 0
 
@@ -69,6 +78,7 @@ class MseMonitor:
             elif readings.POWER_OVERFLOW == "wrap":
                 power &= FULL_SCALE
         self.average += (power - self.average) >> leak
+        self.fast += (power - self.fast) >> FAST_LEAK
         if self.rough_updates is not None:
             self.rough_updates += 1
         if self.average > FULL_SCALE:

@@ -27,6 +27,7 @@ OP_CORE_PULSE = 11
 OP_READ_EITHER = 12
 OP_RACE = 13
 OP_CLOCK_STOP = 14
+OP_SHORT_RESET = 15
 
 # Cycle margins of the stimulus rules. The RTL's own latencies are not
 # modelled, so every stamp that matters keeps these distances.
@@ -47,14 +48,24 @@ CORE_READ_TIME = 100
 ROUGH_EXTRA_UPDATES = 8
 
 # The bench fires a reset pulse a few symbols after its stamp, so the model
-# places the release this much later and keeps samples clear of it.
+# places the release this much later and keeps samples clear of it. The core
+# leaves reset at the end of the pulse, ahead of the release placed here, so
+# the samples also wait for the feeder's earliest start after it.
 PULSE_LATE = 60
-PULSE_CLEAR = 100
+PULSE_CLEAR = 140
 PULSE_AFTER_SEND = 16
+
+# A delay that reaches the core's copy moves the feeder's earliest start to
+# this many edges after the copy.
+DELAY_START = 2
 
 # Transfers sampled at the first four rising edges after a reset release are
 # dropped, so the first one taken is sampled at the fifth.
 RELEASE_EDGES = 4
+
+# A slice node's core-running flag rises by the fifth ring edge after a core
+# reset release, with one edge to spare here.
+SLICE_FLAG_EDGES = 6
 
 # A node takes word 3 of its frame three ring edges after word 0 and drops
 # the busy flag two edges later. A symbol sent this many cycles before that
@@ -113,6 +124,26 @@ REFRESH_AFTER_STOP = PHASES + 100
 # edge within six core cycles may keep the clear from acting.
 RESET_GUARD_PS = 1000
 RESET_RACE_CYCLES = 6
+
+
+# A short core reset pulse may end no nearer than this to a core edge, nor
+# start within it after the edge of its stamp.
+PULSE_EDGE_GUARD_PS = 1000
+
+
+def short_release(stamp, width_ps, offset_ps):
+    """Release stamp equivalent to a pulse that starts offset_ps after the reset
+    lines change for the stamped cycle, half a period before its edge: the
+    first core edge after the pulse."""
+    start = stamp * CORE_PERIOD_PS - CORE_PERIOD_PS // 2 + offset_ps
+    end = start + width_ps
+    if offset_ps < 0 or start > stamp * CORE_PERIOD_PS - PULSE_EDGE_GUARD_PS:
+        raise StimulusError(f"reset pulse at cycle {stamp} starts near or after its edge")
+    release = -(-end // CORE_PERIOD_PS)
+    if min(end - (release - 1) * CORE_PERIOD_PS, release * CORE_PERIOD_PS - end) \
+            < PULSE_EDGE_GUARD_PS:
+        raise StimulusError(f"reset pulse at cycle {stamp} ends near a core edge")
+    return release
 
 
 def ring_edge_after(time_ps):
@@ -206,6 +237,7 @@ class Design:
         self.copy_cycle = None
         self.top_frames = []
         self.clear_toggles()
+        self.clear_slice_toggles()
         self.expected = Expected()
 
     # ------------------------------------------------------------------------
@@ -250,8 +282,9 @@ class Design:
                 carrier.step(ready)
                 for unit in carrier.slices:
                     unit.round_sent(ready)
-                flags, value, _ = carrier.outputs[-1]
-                self.expected.symbols[carrier.index].append((self.segment, flags, value, ready))
+                flags, value, _, completed = carrier.outputs[-1]
+                self.expected.symbols[carrier.index].append((self.segment, flags, value, ready,
+                                                             completed))
 
     def last_send(self):
         sends = [c.feeder.last_send for c in self.core.carriers if c.feeder.last_send is not None]
@@ -294,6 +327,7 @@ class Design:
             OP_RING_RELEASE: self.ring_reset_release,
             OP_TEST_MODE: self.set_test_mode,
             OP_CORE_PULSE: self.core_reset_pulse,
+            OP_SHORT_RESET: self.short_core_reset,
         }.get(line.op)
         if line.op in (OP_WRITE, OP_READ):
             stopped = self.stop is not None and line.cycle == self.stop.cycle
@@ -335,6 +369,16 @@ class Design:
             raise StimulusError(
                 f"{what} at cycle {cycle} with the symbol of cycle {last} in flight")
         self.hold_until = max(self.hold_until, cycle + PAUSE_AFTER_WRITE)
+
+    def slice_flag_risen(self, line):
+        """A slice node's core-running flag rises at the fourth or fifth ring edge
+        after a core reset release, and a SNAP or TAP_SEL whose word 3 comes
+        before it makes no request, so one near it is refused."""
+        word3 = frame_start_edge(line.cycle) + line.hop + 3
+        release = release_edge(self.core.release_cycle)
+        if word3 <= release + SLICE_FLAG_EDGES:
+            raise StimulusError(f"slice command at cycle {line.cycle} meets the rise of the "
+                                "core-running flag")
 
     def command_taken(self, cycle):
         """Whether a command stamped at cycle reaches a running core."""
@@ -383,15 +427,20 @@ class Design:
                     self.top_command(address, value, cycle)
             elif reg.DESKEW0 <= address < reg.DESKEW0 + 4 and self.core is not None:
                 branch = address - reg.DESKEW0
-                self.core.carriers[branch >> 1].set_delay(branch & 1, value)
+                self.core.carriers[branch >> 1].set_delay(branch & 1, value,
+                                                          cycle + CROSSING_LATE + DELAY_START)
                 self.state_change[0] = cycle
             return
 
         branch = hop - 1
         if address in reg.SLICE_DATA_PATH:
             self.require_pause(cycle, "data-path write")
-        if self.core is None or address not in (reg.SNAP, reg.TAP_SEL):
+        if address not in (reg.SNAP, reg.TAP_SEL):
             return
+        if self.core is None:
+            # stored with no request while the slice's core-running flag is low
+            return
+        self.slice_flag_risen(line)
         if not self.command_taken(cycle):
             return
         equalizer = self.core.slices[branch]
@@ -436,6 +485,7 @@ class Design:
         monitor.rough = True
         monitor.rough_leak = self.registers.leak
         carrier.slices[branch & 1].rough = True
+        carrier.feeder.rough[branch & 1] = True
         carrier.set_delay(branch & 1, value)
         self.state_change[0] = cycle
 
@@ -549,8 +599,11 @@ class Design:
     # ------------------------------------------------------------------------
 
     def clear_toggles(self):
-        """A ring reset clears every toggle."""
+        """A ring reset clears the toggles of the top's commands."""
         self.toggles = dict.fromkeys(reg.TOP_COMMANDS, 0)
+
+    def clear_slice_toggles(self):
+        """The slices' request channels are cleared by the core reset alone."""
         self.slice_toggles = [dict.fromkeys((reg.SNAP, reg.TAP_SEL), 0) for _ in range(4)]
 
     def flip_toggles(self, hop, address, value):
@@ -616,16 +669,12 @@ class Design:
         if any(unit.armed_slot for unit in self.core.slices) or self.registers.deferred:
             raise StimulusError(f"ring reset at cycle {cycle} with core_clk stopped and a "
                                 "snapshot armed or a timed write pending")
-        if any(bit for toggles in self.slice_toggles for bit in toggles.values()):
-            raise StimulusError(f"ring reset at cycle {cycle} with core_clk stopped after an odd "
-                                "number of slice commands")
         self.require_pause(cycle, "ring reset with core_clk stopped")
         self.ring_assert = cycle
         self.registers.reset()
         self.clear_toggles()
         for unit in self.core.slices:
-            unit.tap_known = False
-            unit.snap_shown = None
+            unit.ring_reset()
 
     def stopped_ring_release(self, line):
         if self.ring_assert is None:
@@ -722,7 +771,8 @@ class Design:
         for address in changed:
             if reg.DESKEW0 <= address < reg.DESKEW0 + 4:
                 branch = address - reg.DESKEW0
-                self.core.carriers[branch >> 1].set_delay(branch & 1, after[address])
+                self.core.carriers[branch >> 1].set_delay(branch & 1, after[address],
+                                                          cycle + DELAY_START)
         if changed:
             self.state_change[0] = max(self.state_change.get(0, -1000), cycle)
 
@@ -873,7 +923,7 @@ class Design:
 
     def status(self):
         value = 0x8000 | self.core.overrun_bits() << 10
-        mask = 0xFFFF
+        mask = 0xFFFF & ~(self.core.open_overrun_bits() << 10)
         for c, carrier in enumerate(self.core.carriers):
             controller = carrier.controller
             states = controller.states[-(self.params.apply_symbols + 1):]
@@ -912,6 +962,7 @@ class Design:
         self.core_assert = cycle
         self.segment += 1
         self.hold_until = 0
+        self.clear_slice_toggles()
 
         # The core that leaves reset copies the whole configuration.
         self.registers.take_copy()
@@ -961,11 +1012,9 @@ class Design:
         if self.registers.deferred:
             raise StimulusError("ring reset with a timed write pending")
 
-        # The result of the last request is not defined after a ring reset.
         if self.core is not None:
             for unit in self.core.slices:
-                unit.tap_known = False
-                unit.snap_shown = None
+                unit.ring_reset()
 
     def ring_reset_release(self, line):
         if self.stopped(line.cycle):
@@ -998,6 +1047,16 @@ class Design:
         if self.core is None or self.ring_assert is not None:
             raise StimulusError("test mode changed during a reset")
         self.test_mode = bool(line.data & 1)
+
+    def short_core_reset(self, line):
+        """Core reset pulse shorter than a few cycles in the functional mode. The
+        port asserts the reset at once and the synchronizer releases it from the
+        first edge after the pulse."""
+        if self.test_mode:
+            raise StimulusError("short core reset in test mode")
+        self.core_reset_assert(Control(line.cycle, OP_CORE_ASSERT))
+        release = short_release(line.cycle, line.data, line.mask)
+        self.core_reset_release(Control(release, OP_CORE_RELEASE))
 
     def core_reset_pulse(self, line):
         """Core reset shorter than a cycle, which only test mode passes to the

@@ -49,7 +49,7 @@ class EqualizerSlice:
         self.tap_value = (0, 0)
         self.tap_ready = False
         self.tap_known = False
-        self.tap_ready_cleared = False
+        self.tap_ready_cleared = True
         self.tap_choices = []
         self.tap_open = None
         self.swap_rounds = []
@@ -159,6 +159,14 @@ class EqualizerSlice:
 
     def arm(self, slot):
         self.armed_slot = slot
+
+    def ring_reset(self):
+        """The ring forgets its waiting requests: SNAP reads 0 and TAP_STATUS.ready
+        0 until a later request. A waiting tap request may still be served, but
+        no result is known."""
+        self.snap_shown = 0
+        self.tap_known = False
+        self.tap_ready_cleared = True
 
     def request_tap(self, slot, tap, served_by=None):
         """A request replaces any earlier one, served or still waiting. A working-set

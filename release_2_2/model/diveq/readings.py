@@ -6,8 +6,8 @@
 # keeps 2^27 - 1; the alternatives are "wrap" (carry dropped) and "exact".
 POWER_OVERFLOW = "saturate"
 
-# The fade state decided after symbol n holds the branch that is standby at
-# symbol n + 3 ("symbol"). The alternative, "evaluation", holds the branch
-# that was standby when the fade was evaluated; the two differ only in the
-# three symbols after a role swap.
+# The hold decided after symbol n (fade state or fast fade) holds the branch
+# that is standby at symbol n + 3 ("symbol"). The alternative, "evaluation",
+# holds the branch that was standby when the hold was evaluated; the two
+# differ only in the three symbols after a role swap.
 FADE_HOLD = "symbol"
