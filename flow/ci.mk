@@ -173,7 +173,7 @@ ci-equivalence-eq_slice: place-eq_slice
 # ----------------------------------------------------------------------------
 
 # The slice of release 2.2 keeps the constraints of release 2.0.
-SLICE_2_2_MODE_SDCS = $(addprefix constraints/,eq_slice_2_0.sdc eq_slice_2_0_func.sdc eq_slice_2_0_shift.sdc)
+SLICE_2_2_MODE_SDCS = $(addprefix constraints/,eq_slice_2_2.sdc eq_slice_2_2_func.sdc eq_slice_2_2_shift.sdc)
 
 # The placed 2.2 slice against the floorplan, scan and mode rules, and
 # against its RTL

@@ -28,7 +28,11 @@ SLICE_2_2_RTL   = $(RELEASE_2_2_RTL)/slice_pkg.sv $(RELEASE_2_2_RTL)/eq_slice.sv
 # The settings of 2.0 derive the outline from the synthesized cell area,
 # which moves with every change of the RTL. The outline of the 2.0 slice is
 # given on the command line instead, so that the pins, which are placed
-# from the outline, stay those of release 2.0.
+# from the outline, stay those of release 2.0. The layout keeps the 2.0
+# constraints: the 2.2 file adds only the test_mode cases and the core
+# reset's bound in the sign-off's modes, which the flow's mode does not
+# take, and the sign-off, the timing views for the top and the hand-off
+# read it.
 SLICE_2_2_DIE_AREA  = 0 0 1568.64 544.32
 SLICE_2_2_CORE_AREA = 4.80 7.56 1563.84 536.76
 
@@ -247,12 +251,12 @@ slice-views-2_2: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_2_2_SIGNED_VIEWS)/eq_
 $(TOP_2_2_SIGNED_VIEWS)/eq_slice_%.stamp: FORCE
 	$(call write_stamp,$(SLICE_2_2_SIGNED)/layout/final.def $(call handoff_spef,$(SLICE_2_2_SIGNED),$*) \
 	    $(call handoff_slice_libs,$*) $(HANDOFF_SLICE_LEFS) flow/handoff/timing_model.tcl \
-	    constraints/eq_slice_2_0_views.sdc constraints/eq_slice_2_0.sdc,$*)
+	    constraints/eq_slice_2_2_views.sdc constraints/eq_slice_2_2.sdc constraints/eq_slice_2_0.sdc,$*)
 
 $(TOP_2_2_SIGNED_VIEWS)/eq_slice_%.lib: $(TOP_2_2_SIGNED_VIEWS)/eq_slice_%.stamp
 	HANDOFF_LIBRARY=eq_slice_$* HANDOFF_LEFS='$(HANDOFF_SLICE_LEFS)' HANDOFF_LIBS='$(call handoff_slice_libs,$*)' \
 	    HANDOFF_DEF=$(SLICE_2_2_SIGNED)/layout/final.def HANDOFF_SPEF=$(call handoff_spef,$(SLICE_2_2_SIGNED),$*) \
-	    HANDOFF_SDC=constraints/eq_slice_2_0_views.sdc HANDOFF_WORK=$(@D) HANDOFF_OUT=$@ \
+	    HANDOFF_SDC=constraints/eq_slice_2_2_views.sdc HANDOFF_WORK=$(@D) HANDOFF_OUT=$@ \
 	    $(handoff_layout) flow/handoff/timing_model.tcl > $(@D)/eq_slice_$*.log 2>&1 \
 	    || { rm -f $@; tail -20 $(@D)/eq_slice_$*.log; false; }
 

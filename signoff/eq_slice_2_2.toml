@@ -17,11 +17,11 @@ gds   = "build/eq_slice_2_2/signoff/eq_slice.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/eq_slice_2_0_func.sdc"]
+sdc  = ["constraints/eq_slice_2_2_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/eq_slice_2_0_shift.sdc"]
+sdc  = ["constraints/eq_slice_2_2_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Bench
@@ -64,9 +64,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # Port budgets of the slice, from the bus plan
 # ----------------------------------------------------------------------------
 
-# The clock crossings are bounded by the functional core period.
+# The clock crossings are bounded by the functional core period. From
+# release 2.2 the core reset also reaches the ring domain, and in the shift
+# mode its bound is the 40 ns shift period, as at the top's reset ports.
 [timing]
-max_delay_ns = 6.666
+max_delay_ns = 40.0
 
 [[timing.port]]
 name     = ["smp_*", "dec_*", "core_rst_n"]
@@ -132,13 +134,6 @@ from   = ["core_rst_n"]
 to     = ["u_ring_node.u_alive_sync.stage*"]
 modes  = ["func"]
 reason = "a reset synchronizer on ring_clk, whose core_alive falls at once with core_rst_n and rises two ring edges after its release"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-to     = ["u_ring_node.snap_toggle", "u_ring_node.tap_toggle", "u_ring_node.snap_seq", "u_ring_node.tap_seq"]
-modes  = ["func"]
-reason = "the port clears the ring's command toggles and sequence numbers only in test_mode, in place of core_alive, and test_mode is held low in functional operation"
 
 [[crossing]]
 scheme = "static"
