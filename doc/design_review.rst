@@ -632,3 +632,74 @@ Q-2   A core reset pulse that falls between two ring    medium   Open, as Q-1; s
       edges leaves ``SNAP`` armed with no copy made              run for a functional reset shorter than a ring
       (40 us later in the run)                                   period
 ===== ================================================= ======== ================================================= ==========================================
+
+12. Review of release 2.2
+=========================
+
+Release 2.2 answers faults of release 2.1 that were found at the ports
+against the specification, the interface and the requirements. They are
+F20 to F26, each with a run that fails on the 2.1 RTL and passes on 2.2,
+and they close Q-1 and Q-2 of section 11. The plan of the mends, as written
+into the specification (section 14) and the interface (section 8), was then
+reviewed by a fresh reader who had only the requirements, the specification
+and the interface and worked the feeder's start, the standby's hold and the
+resets of one domain through them. Its findings are K-1 to K-10. The first
+plan held the standby on each decision that differed from its own nearest
+point; K-2 showed that a slipped or rotated standby would then look
+converged for ever, and the plan was changed to the fast average of
+section 14.3 before any layout. The following table keeps every set.
+
+===== ================================================= ======== ================================================= ==========================================
+ID    Failing case                                      Severity Fix                                               Covered by
+===== ================================================= ======== ================================================= ==========================================
+F20   A feeder that starts after FEED_START with about  high     Until the start the pointers follow the newest    Run feed_start (509 and 495, each after
+      20 samples queued keeps them queued at full                pair counted on both branches, and the feeder     a core reset in traffic): no overrun,
+      rate; a standby delay of 490 or more then                  starts at an edge that completes a pair           latency at most 30 cycles, start rule
+      overruns (``STATUS`` 0xa830 at 509 and 495)                (Specification, section 14.2)                     of the overrun check; fails on 2.1
+F21   A sudden loss of the active branch at ``LEAK`` 9  high     A fast average (leak 3) of each monitor holds the Run sudden_loss (LEAK 10 with HOLDOFF 0,
+      to 11 lets the standby train on dead decisions             standby and measures it against its own point     LEAK 11 with HOLDOFF 254) and the
+      until the slow average fades, and its taps                 within 20 symbols; bound 38,765 cycles under the  switch-time limit of every run; fails
+      never converge again: no fade switch                       threshold conditions of section 14.3              on 2.1
+F22   After a ring reset a ``SNAP`` whose sequence      high     The request channel (numbers and toggles) is      Run snap_ring_reset; fails on 2.1
+      number equals the core's kept one reads 0                  cleared by the core reset only, and the first
+      before its copy (Q-1)                                      request after a ring reset gets a new number
+F23   After a ring reset ``TAP_STATUS`` reads ready at  high     As F22; ready needs a request written since the   Run tap_ring_reset; fails on 2.1
+      once with the result of the request before it              last reset of either domain
+F24   A core reset shorter than a ring period can pass  high     The ring sees the core reset through a reset      Run short_core_reset (12 pulses of 5 to
+      the ring's synchronizer unseen, so ``SNAP`` stays          synchronizer on ``ring_clk`` that the reset       9 ns at spread ring phases); fails on
+      armed and no copy comes (Q-2)                              clears at once (Specification, section 14.4)      2.1
+F25   The core reset clears the held core values while  medium   The held values keep their value through the      The crossing entries of both sign-off
+      the ring may copy them, which can tear a read for          reset and load only after busy has risen; the top configurations state the scheme; the
+      one ring cycle (``MSE`` 0x0123 read as 0x0103)             sets ``core_busy`` in reset; the ring clears its  bench's held-copy check (fires on 2.1,
+                                                                 copy synchronously                                nearest copy 93 ns from a change on 2.2)
+F26   A ring reset that clears a command toggle hands   medium   As F22: the ring reset leaves the toggles         Runs snap_ring_reset and
+      the slice core a command from the reset                                                                      tap_ring_reset
+      configuration
+K-1   A start set by FEED_START at any phase to the     high     The start waits for an edge that completes a      Run feed_start; a sweep of 924 starts
+      pair writes leaves every later symbol up to five           pair, so the first read follows the write as      at every phase, skew and delay outside
+      edges late, and ``D`` = 509 then fails                     closely as every later one; skew counts in whole  the repository; overrun check
+                                                                 samples, rounded up
+K-2   A converged standby held on every disagreeing     high     The per-symbol hold was dropped for the fast      Run sudden_loss; the standby's monitor
+      decision and measured against its own point                average of section 14.3, which holds the standby  keeps the decision as its reference
+      looks converged for ever when it slips a symbol            only while the active branch's fast or slow       outside the hold, as in every run
+      or rotates, and a switch to it loses symbols               figure exceeds ``FADE_THR``
+K-3   After a cold start with the preferred branch      medium   None in 2.2: the fade state from a core reset is  No run; stated in the integration notes
+      dead, the fade state holds the unconverged                 that of every release since 1.0, and the change   as an open item
+      standby for good and no switch can start                   asked for adds no feature
+K-4   The per-symbol hold has no place in the latency   medium   Moot with K-2: the hold is the fade state's, with The latency tables of section 12.3 and
+      tables                                                     the fast average's register edges given in 14.3   the bench's loop checks
+K-5   A sequence number that wraps to 0 would match a   high     Numbers run 1 to 15 and never 0 (section 14.4)    Run tap_ring_reset; number wrap over 17
+      cleared copy after a ring reset                                                                              requests outside the repository
+K-6   Ready and ``SNAP`` after a reset were defined     medium   One rule in section 14.4 and interface 8.1: a     Runs snap_ring_reset, tap_ring_reset,
+      three ways                                                 request waits from its write to its report or a   short_core_reset
+                                                                 reset of either domain
+K-7   A ``SLIP`` or a delay at the start cycle had no   low      Stated in section 14.2 and interface 8.2          Run feed_start; the 924-start sweep
+      stated outcome
+K-8   The threshold conditions named a live figure and  low      Conditions restated on thresholds alone, with the Run sudden_loss
+      a bound that fails at ``LEAK`` 0                           recovery margin of 32
+K-9   The reset values of the crossing stages after a   low      Stated in section 14.4: the reset synchronizer is Run snap_ring_reset (write in the first
+      ring reset were not given                                  cleared by the core reset only, the second stage  frame after the reset)
+                                                                 also by the ring reset
+K-10  The zero window of core values after a core reset low      Stated in section 14.4 (within 400 ns of the      Run short_core_reset and the model's
+      and the top's flag were unclear                            release)                                          reads
+===== ================================================= ======== ================================================= ==========================================

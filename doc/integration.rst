@@ -877,10 +877,10 @@ timed against its bound of 6.666 ns.
 14. Open items
 ==============
 
-This section is kept to release 1.4. The open items of release 2.0, the
-current release, are in its release note (Release 2.0, section 4), and the
-results of earlier releases in their own release notes (Release 1.0 to
-Release 1.3, section 2 of each). The closing run of release 1.4 is run m08
+This section is kept to release 1.4. The open items of release 2.0 are in
+its release note (Release 2.0, section 4), and the results of earlier
+releases in their own release notes (Release 1.0 to Release 1.3, section 2
+of each). The closing run of release 1.4 is run m08
 (Release 1.4, section 2).
 
 The following items are known and stay open in release 1.4.
@@ -1060,3 +1060,183 @@ pattern with the copy's gate opened by phase 24 or by a toggle differs
 (Specification, section 13.7). ``HANDOFF_RELEASE=2.0`` and the earlier
 releases write their own.
 
+16. Release 2.2
+===============
+
+16.1 Design
+-----------
+
+Release 2.2 mends three faults of release 2.1 in the top and in the slice:
+the feeder's start, the standby's training after a sudden loss of the
+active branch, and the handling of a reset of one clock domain
+(Specification, section 14). Both levels are laid out anew from the sources
+of release 2.2, with the floorplan scripts, settings and spare plans of
+release 2.0, so every view is new. The ports, modes, clocks and port
+budgets are those of release 2.0 (sections 13.1 and 13.3). What differs for
+the integrator is listed in the following table.
+
+=============================== ==========================================================
+Item                            Release 2.2 against release 2.1
+=============================== ==========================================================
+``ID``                          0xD202 at the top (0xD201) and 0xE202 at every slice
+                                (0xE200)
+slice layout                    new, with the outline, pins and pin order of release 2.0
+top layout                      new, with a taller strip, so the outline and the pin
+                                positions follow the new netlist (section 16.2)
+ports, pin edges and layers     unchanged
+feeder start                    on the newest complete pair, with a latency bound
+                                (section 16.3)
+switch time                     at most 38,765 cycles under three conditions on the
+                                thresholds (section 16.4)
+resets of one domain            a core reset of any width is seen, with rules for
+                                requests and reads (section 16.5)
+clocks during ring writes       the rules of section 15.2 (section 16.6)
+scan chains                     stitched anew, so the patterns of release 2.1 do not
+                                apply
+hand-off                        release 2.2 by default (section 16.8)
+=============================== ==========================================================
+
+16.2 Outline and pins
+---------------------
+
+The slice keeps the outline, pins and pin order of the routed 2.0 slice,
+and its sign-off checks them against that layout. The top is laid out by
+the floorplan scripts of release 2.0, which derive the strip from the cell
+area at the starting utilization and place the pins by interface on the
+edges and layers of section 13.2, in ranges set by the strip, the FIFOs and
+the channel. The strip of the 2.2 top is taller, so its outline and its pin
+positions follow the new netlist. Its sign-off checks only that the ports
+equal those of release 2.0. The pin shapes and the supply straps are those
+of the top's LEF abstract in the hand-off. The straps keep the scheme of
+section 3, and the chip must feed each at both ends.
+
+The 2.2 slice reads ``test_mode`` in its ring node, where in test mode the
+reset port clears the request channel of section 16.5. The north slices
+take ``test_mode`` through the feedthroughs of the slice below, and the
+top's constraints hold those pins at the mode's value. The written
+constraints of the hand-off carry this.
+
+16.3 Feeder start and latency
+-----------------------------
+
+Each feeder starts on the newest pair complete on both branches of its
+carrier, at power-up, after a core reset in traffic and after a start that
+waited for the configuration. Older complete pairs are skipped and never
+read (Specification, section 14.2). With the branches aligned at full rate,
+a soft symbol leaves the east port at most 30 cycles after the west port
+takes the sample that completes its pair. A delay of up to 509 with the
+branches aligned sets no overrun flag, where in release 2.1 a delay change
+of the standby could set one near 490.
+
+Item 2 of section 13.7 still holds, with the arrival skew counted in whole
+samples, rounded up. The feeder's pointers and counts are 12 bits wide, so
+more than 2,047 samples on a branch before the start can hold the start off
+until the count wraps, as in release 2.1. The sequence of section 6.1,
+which writes the configuration before the core reset is released, keeps the
+wait far below that.
+
+16.4 Switch time and thresholds
+-------------------------------
+
+Each MSE monitor keeps a fast average beside its own, and the standby is
+held while either average of the active branch exceeds ``FADE_THR``. After
+a sudden loss of the active branch the standby trains on at most 20 wrong
+decisions (Specification, section 14.3). A switch then ends within 38,765
+cycles for every ``LEAK`` up to 11 and ``HOLDOFF`` up to 254, within the
+requirement of 50,000 cycles, provided that the thresholds meet the
+conditions listed in the following table.
+
+=============================================== ==========================================
+Condition                                       Reason
+=============================================== ==========================================
+``FADE_THR`` below half way between the         both averages of the active branch cross
+converged and the faded figure of the active    it within one of their half-lives
+branch
+``FADE_THR`` at least ``CONV_THR`` + ``HYST``   the margin condition holds once the fade
+                                                and converged conditions do
+``CONV_THR`` at least 32 above the standby's    the standby converges again within the
+converged figure                                bound
+=============================================== ==========================================
+
+The fast figure is not read over the ring. ``STATUS`` bit 4 + c and the
+fade condition of a fade-triggered start use the slow average alone, as in
+release 2.1.
+
+16.5 Resets of one domain
+-------------------------
+
+Each slice's ring node sees a core reset through a reset synchronizer on
+``ring_clk``, and the top's node takes it from the ``core_rst_n`` port.
+``TAP_STATUS`` bit 15 of each slice reads the resulting core-running flag.
+For a part that reads 0xD202 the following rules apply (Specification,
+section 14.4, and Interface, section 8).
+
+1. A core reset of any width is seen by the ring. The flag falls at the
+   second or third ``ring_clk`` edge after the reset is asserted and rises
+   at the fourth or fifth after its release.
+2. A ``SNAP`` or ``TAP_SEL`` written while the flag reads 0 stores its
+   fields but makes no request. It must be written again once bit 15 reads
+   1.
+3. A ring reset disarms a waiting ``SNAP``, and ``TAP_STATUS.ready`` reads
+   0 until a request written after the reset is served. ``SNAP`` and
+   ``TAP_SEL`` requests must therefore be written again after a ring
+   reset.
+4. Core values (``MSE``, ``STATUS`` and ``SWITCHES`` at the top, and the
+   slices' core values) read 0 from the flag's fall until the ring's first
+   copy after the release, at most 400 ns after the core reset's release.
+   A read whose word 2 is taken before the flag falls returns the values
+   from before the reset. No read returns a mix of the two.
+5. The top's commands (``FORCE``, ``SLIP``, ``CLEAR``) keep the rules of
+   section 6.2. A command written in a core reset, or in the first four
+   core cycles after it, is discarded.
+
+16.6 Clocks during ring writes
+------------------------------
+
+Release 2.2 keeps the copy rule and the clock rules of release 2.1
+(Specification, sections 13.2 to 13.6). The four rules of section 15.2
+therefore hold for a part that reads 0xD202 as for one that reads 0xD201,
+and so do items 1 and 2 of section 13.7. Commands are written, and ring
+resets applied, with ``core_clk`` running. After a ring reset with
+``core_clk`` stopped, a slice's ``SNAP`` or ``TAP_SEL`` written within the
+stop acts once the clock starts, on the reset configuration, and its result
+reads neither as a waiting ``SNAP`` nor as ready (Interface, section 8.2).
+
+16.7 Figures
+------------
+
+The figures of release 2.2 come from its sign-off. They are listed in the
+following table beside those of release 2.0, on whose floorplan both
+levels are laid out.
+
+=============================================== ================== ================================
+Figure                                          Release 2.2        Release 2.0 (run g10)
+=============================================== ================== ================================
+top outline                                     (run j02)          3,202.56 x 1,568.70 um
+``core_clk`` setup, flat on the hand-off, slow  (run j02)          +0.141 ns
+``core_clk`` hold, flat on the hand-off, slow   (run j02)          +0.200 ns
+``core_clk`` setup, top's sign-off, slow        (run j02)          +0.439 ns
+``core_clk`` insertion delay, flat, slow        (run j02)          3.157 to 3.613 ns
+``core_clk`` skew, flat, slow                   (run j02)          0.456 ns
+workload power, slice (goal 42.3 mW)            (run j02)          41.65 mW
+workload power, top (goal 194.4 mW)             (run j02)          192.88 mW
+static drop, slice (share 2.0%)                 (run j02)          0.13%
+static drop, top (share 1.0%)                   (run j02)          0.51%
+=============================================== ================== ================================
+
+16.8 Hand-off and build
+-----------------------
+
+``make handoff`` writes release 2.2 by default, from a ``make signoff`` run
+and a clean commit. The files are those of section 2.1 with the Liberty
+views of the top (section 13.8), and both levels are those of release 2.2.
+Both layouts are new, so there is no change list and no mask list. Flat
+timing of the 2.2 levels reads the hand-off's written netlist, parasitics
+and constraints, as in release 2.1 (section 15.3). ``HANDOFF_RELEASE=2.0``
+or ``1.0`` writes those releases.
+
+``make signoff`` signs off release 2.2, and ``make signoff-all`` releases
+1.0, 2.0 and 2.2. The ECO of release 1.1 and the metal-only changes of
+releases 1.4 and 2.1 are outside the build, and so are the layouts of
+releases 1.2 and 1.3, whose top keeps the pins of the 1.1 ECO. They are
+built, signed off and handed off at commit 9ec6afd.

@@ -1461,3 +1461,296 @@ no run can kill 26 while they stand.
 * No mutant of the sign-off's draw falls on the new enable terms; the hand
   mutants of section 14.4 cover them.
 * A clock that starts during a ring write is not supported and not run.
+
+15. Release 2.2
+===============
+
+Release 2.2 is verified by a bench and a reference model of its own,
+``release_2_2/tb`` and ``release_2_2/model``. They started as those of
+release 2.1, the locked 2.0 sources with the model, bench and period
+patches of section 14 applied, and were changed from section 14 of the
+specification and section 8 of the interface. The bench reads all runs
+from ``tests/cases_2_2``, which the 2.2 generator writes at a core period
+of 6,666 ps, and each run takes ``+period_ns=6.666``. ``make
+cases-2_2-check`` writes all 31 runs again with the 2.2 model and compares
+them with that folder.
+
+15.1 Model and vector files
+---------------------------
+
+The model follows the feeder's start of section 14.2 of the specification,
+the fast average and the standby hold of section 14.3, and the request
+channel and core-running flag of section 14.4. Five points that the model
+needed were settled in the specification before the vectors were written:
+
+* the edges of the start in test mode, where the synchronizers are
+  bypassed (section 14.2),
+* the latency bound of 30 cycles from the west port to the east port
+  (section 14.2),
+* the hold found after a swap, which applies to the branch that is the
+  standby at symbol n + 3 (section 14.3),
+* the window after a core reset's release in which core values read 0,
+  at most 400 ns (section 14.4),
+* the signals that the bench observes (section 14.5).
+
+The model refuses a start whose first pair would change if the earliest
+start moved by one edge either way. The stimulus builder therefore delays
+the samples of a stream that meets a start by up to 11 cycles after the
+first sample of each branch, so that the start keeps its first pair.
+
+The vector files gain the two items listed in the following table.
+
+=================== ============================================================
+Item                Content
+=================== ============================================================
+``ready0.hex``,     one line a symbol, in the order of ``sym0.hex`` and
+``ready1.hex``      ``sym1.hex``, holding the cycle stamp of the west port
+                    sample that completed the symbol's pair on both branches
+                    (``feed_start`` only)
+operation 15        core reset pulse in the functional mode, with its width in
+                    the data field and its start after the reset lines change
+                    for the stamped cycle in the mask field, both in ps. The
+                    core leaves reset as after a release stamped with the first
+                    core edge after the pulse, and the pulse keeps 1 ns from
+                    every core edge.
+=================== ============================================================
+
+15.2 Earlier runs
+-----------------
+
+The 26 runs of releases 2.0 and 2.1 keep their seeds and their purpose.
+Ten of them are those of release 2.1 byte for byte: ``clock_stop``,
+``deskew``, ``deskew_change``, ``deskew_deep``, ``overrun``, ``qam``,
+``qam_fade``, ``stop_commands``, ``stop_core_reset`` and ``stop_twice``.
+The others change for the reasons listed in the following table.
+
+=============================================== ================================================
+Reason                                          Runs
+=============================================== ================================================
+Pairs completed before a start are skipped.     ``core_reset``, ``dead_branch``,
+The start guard of section 15.1 delays the      ``force_reset``, ``limits``, ``mse_restart``,
+samples after a reset by up to 11 cycles.       ``snapshots``, ``switch_counts``
+The standby is held while the active's fast     ``lockout``, ``revert``, ``ring_reset``,
+average exceeds ``FADE_THR``, which changes its ``stop_force``, ``stop_ring_reset``,
+training and its figure.                        ``workload``, and the figures read in most runs
+                                                with switches
+``TAP_STATUS`` reads ready 0 after a reset of   every run that reads ``TAP_STATUS`` after a
+either domain until a request written after it  reset with no later request
+is served, and is compared in all 16 bits.
+``ID`` reads 0xD202 at the top and 0xE202 at    ``ident``, ``limits``, ``ring_reset``
+every slice.
+=============================================== ================================================
+
+Two runs also change their stimulus. In ``limits`` the returning main path
+of the second segment has a gain of 0.285 in place of 0.28, so that the
+centre tap of slice 0 still settles just inside -2048 after the new start.
+In ``revert`` ``HOLDOFF`` is 0x1A in place of 0x08. With the standby held
+on the fast average, the switch away from the fading branch comes earlier
+and leaves that branch as the standby while it is still faded. With a
+hold-off of 0x08 its return then waited for its convergence rather than for
+the hold-off, which the run is meant to show.
+
+15.3 New runs
+-------------
+
+The new runs are listed in the following table. Each fails on release 2.1
+(section 15.5).
+
+================ ==== ===============================================================
+Run              Seed Stimulus and check
+================ ==== ===============================================================
+feed_start       127  All four branches at full rate, aligned within each carrier,
+                      ``CONV_THR`` 0 and all delays 0, running on through a core
+                      reset and its release. ``DESKEW1`` and ``DESKEW3`` are then
+                      written to 509 in traffic, and ``STATUS`` is read 3,000
+                      cycles later. The same follows a second core reset, with the
+                      delays back at 0 and written to 495. The first symbol after
+                      each reset must come from the newest pair, and the latency
+                      of each symbol is checked.
+sudden_loss      128  1024-QAM points on both branches of carrier 0 with at most
+                      one LSB of noise, ``CONV_THR`` 0x0300 and ``FADE_THR``
+                      0x0700. With ``LEAK`` 10 and ``HOLDOFF`` 0 all samples of
+                      branch 0 become 0 after 40,000 cycles. After a core reset,
+                      with ``LEAK`` 11 and ``HOLDOFF`` 254, a forced switch moves
+                      the carrier to branch 1, whose samples become 0 from the
+                      eighth symbol after the swap, so that the fade switch back
+                      waits for the whole hold-off. Each fade switch must end
+                      within 50,000 cycles of the first faded sample.
+snap_ring_reset  129  ``EPOCH`` 12 on all slices and ``SNAP`` 7 on slice 0,
+                      copied, then a ring reset of 24 core cycles with the core
+                      running, which returns ``EPOCH`` to 256. ``SNAP`` 6 written
+                      after it must read 6 at six reads 2 us apart and 0 once its
+                      copy is done.
+tap_ring_reset   130  ``EPOCH`` 40 and ``STEP`` 4, then ``SNAP`` 1 on slice 0,
+                      copied, the streams stopped while the bank of slot 1 is
+                      active, and two working-set reads. After a ring reset,
+                      ``TAP_SEL`` 0x0801 written twice must read ``TAP_STATUS``
+                      0x8000 until the streams resume and a swap serves it.
+short_core_reset 131  ``SNAP`` 3, 8 and 4 on slices 0 to 2 before each of 12 core
+                      reset pulses of 5 to 9 ns in the functional mode, at phases
+                      spread over the ``ring_clk`` period. ``SNAP`` must read 0 on
+                      each slice 600 cycles after each pulse, and no copy may be
+                      made at the next epoch end.
+ident                 ``ID`` reads 0xD202 at the top and 0xE202 at every slice.
+================ ==== ===============================================================
+
+The figures of the new runs on the 2.2 RTL are listed in the following
+table.
+
+================ ====================================================== =================================
+Run              Figure                                                 Source
+================ ====================================================== =================================
+feed_start       latency at most 29 cycles against the limit of 30, no  development bench runs of commit
+                 overrun bit set                                        c71b3ba
+sudden_loss      switches end 3,322 cycles (``LEAK`` 10, ``HOLDOFF``    development bench runs of commit
+                 0) and 24,755 cycles (``LEAK`` 11, ``HOLDOFF`` 254)    c71b3ba
+                 after the first faded sample
+short_core_reset 12 pulses of 5 to 9 ns at spread ``ring_clk`` phases,  development bench runs of commit
+                 ``SNAP`` read 0 on all three slices after each         c71b3ba
+================ ====================================================== =================================
+
+Both switches of ``sudden_loss`` lie within the bound of 38,765 cycles of
+section 14.3 of the specification. Findings Q-1 and Q-2 of the design
+review, which section 14.5 left open, are closed in release 2.2.
+``snap_ring_reset`` covers Q-1, and ``short_core_reset`` covers Q-2 with
+pulses in the functional mode. Survivor 26 of section 14.5 kept the held
+sequence number through a core reset. The 2.2 slice keeps all its held
+values through a core reset by design (Specification, section 14.4), and
+the survivors of its own mutant draw come from its sign-off (run j02).
+
+15.4 New checks
+---------------
+
+The bench of release 2.2 adds the following checks.
+
+* Latency. In a run with ``ready<c>.hex``, a soft symbol must leave the
+  east port within 30 cycles of the stamp of the sample that completed
+  its pair (8 cycles to the slice, 17 to the filter output and 5 to the east
+  port). The run prints ``FIGURE latency_max``.
+* Switch limit. A marked switch must end within 50,000 cycles of its
+  trigger, and the bench fails the run as soon as one is later.
+* Start rule of the overrun check. At each carrier's first read after a
+  start, both branches must start the same even number of words past
+  C - D, and the branch that completed the pair last may hold at most four
+  words unread (three, and one written by the first read).
+* Held copy. The torn copy of section 14.4 of the specification, a ring
+  edge that copies a held core word while it changes, cannot be shown in a
+  zero-delay simulation. The copy timing check of section 14.3 is
+  therefore also bound to the top's ring node and to each slice's, with the
+  held core values as its source and the node's synchronized ``core_busy``
+  as its flag. It fails on a ring edge that copies with the flag low within
+  6.666 ns after a held word changed.
+
+``make bench-2_2`` requires the check kinds of sections 13.3 and 13.4, the
+copy timing check of section 14.3 and the held copy check in each run.
+Each new check was seen to fail on bad input, as the following table
+lists.
+
+============================ ============================================ =====================================
+Check                        Bad input                                    Outcome
+============================ ============================================ =====================================
+latency                      ready stamps 10 cycles early                 fails
+switch limit                 limit set to 20,000 cycles                   fails
+``cases-2_2-check``          one line of a vector file altered            fails on the difference
+start rule                   the 2.1 RTL in ``feed_start``                21 words unread at each carrier's
+                                                                          start
+held copy                    the 2.1 RTL with the 2.0 vectors of          fires at all five nodes, a ring copy
+                             ``snapshots``                                3.55 ns after a core reset cleared
+                                                                          the held values
+============================ ============================================ =====================================
+
+On the 2.2 RTL the nearest copy after a change of a held word came 93.3 ns
+later, at the top and at each slice, in ``limits`` (development bench
+runs of commit c71b3ba).
+
+15.5 Runs on release 2.1
+------------------------
+
+``make bench-2_2-on-2_1`` applies the RTL patch of release 2.1 to a copy
+of the locked 2.0 RTL in the build and runs ``ident``, the five new runs
+and three runs whose vectors release 2.2 leaves as they were. A new run
+that passes there fails the target, and so does an unchanged run that
+fails. The outcomes are listed in the following table (development bench
+runs of commit c71b3ba).
+
+================ ======== ==================================================================
+Run              Expected Outcome on the 2.1 RTL
+================ ======== ==================================================================
+ident            fails    ``ID`` reads 0xD201, expected 0xD202
+feed_start       fails    the first symbols after the reset come from an older pair, and
+                          the start rule reports 21 words unread at each carrier's start
+sudden_loss      fails    no crossfade
+snap_ring_reset  fails    ``SNAP`` reads 0x0000, expected 0x0006
+tap_ring_reset   fails    ``TAP_STATUS`` reads 0x8001, expected 0x8000
+short_core_reset fails    ``SNAP`` reads 0x0003, expected 0x0000
+qam              passes   passes with all checks
+deskew_deep      passes   passes with all checks
+clock_stop       passes   passes with all checks
+================ ======== ==================================================================
+
+15.6 Where each run stands
+--------------------------
+
+The sign-off's bench of both 2.2 levels takes the twelve runs of release
+2.0 from the 2.2 vectors. Its extra bench, for coverage and mutants, takes
+the other eight runs of release 2.0, the six runs of release 2.1 that stop
+the clock and the five new runs. Where each part runs is listed in the
+following table.
+
+================================== =================================================
+Where                              Runs and checks
+================================== =================================================
+``make bench-2_2``                 all 31 runs on the RTL and the padded
+                                   ``workload`` and ``snapshots`` (``DECISION_PAD``
+                                   6), with the checks of sections 13.3, 13.4,
+                                   14.1, 14.3 and 15.4
+``make bench-2_2-on-2_1``          the runs of section 15.5 on the 2.1 RTL
+``make cases-2_2-check``           the vector files written again and compared with
+                                   ``tests/cases_2_2``
+``make bench-2_2-netlists``        the eight extra runs of release 2.0, ``ident``,
+                                   the six runs that stop the clock and the five
+                                   new runs on the synthesized and final netlists
+                                   of both levels, with the FIFO check
+sign-off of both 2.2 levels        the twelve runs on the RTL and on the synthesized
+                                   and final netlists, mutants and coverage with the
+                                   extra bench
+CI                                 ``cases-2_2-check`` and ``bench-2_2``, and the
+                                   lock, design, bench, mutants and coverage of
+                                   both 2.2 levels
+================================== =================================================
+
+In the development bench runs of commit c71b3ba, the 31 runs on the RTL and
+the 2 on the padded view passed in 101 s, and ``cases-2_2-check`` wrote all
+31 runs identically. The netlist runs need the sign-off's final netlists
+and come with it (run j02).
+
+The targets of sections 6 and 9 to 12, and those of section 14
+(``bench-2_1`` and its period, torn-copy and capture forms,
+``check-lockstep-2_1`` and ``check-survivors``), are outside the build from
+release 2.2 on and run at commit 9ec6afd. The targets of section 13 remain.
+
+15.7 Not run or not exact
+-------------------------
+
+* The model cannot decide the overrun flag of a branch whose delay was
+  written in traffic near the limit. In ``feed_start`` the flags of the
+  branches written to 509 are therefore masked, and the overrun check
+  judges them against the FIFO pointers (the fill reached 510 with no
+  flag). At 495 they are compared exactly.
+* The 12-bit wait limit of section 14.2 of the specification (more than
+  2,047 samples before the start) is not modelled, and no run comes near
+  it.
+* The period, torn-copy and capture benches of section 14.3 were not
+  carried to release 2.2 and were not run on it. The 2.2 bridge keeps the
+  copy rule of section 13.2 of the specification, and the copy timing
+  check runs at 6.666 ns only.
+* The lockstep check and the survivor proofs of sections 14.4 and 14.5
+  were not run on release 2.2.
+* The held copy check measures the distance of a copy from a change in a
+  simulation without delays. No run shows the torn copy itself on a
+  netlist.
+* No run places a pair's completion within one edge of the earliest start,
+  since the model refuses such a start.
+* The sign-off's Verilator runs of the five new runs were reconstructed by
+  hand, not run through the sign-off. The sign-off of release 2.2 runs
+  them (run j02).
