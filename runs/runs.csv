@@ -79,3 +79,6 @@ h01-a3,c0de11b,diveq_top,metal route,0.191,0.000,0.101,,,,,"buffer kinds buf and
 h01-a4,5b995b2,diveq_top,metal route,0.191,0.000,0.101,6,0,,,"other nets of equal function offered by fanout: 8 spares, 22 nets routed, held wires pass"
 h02,444e13b,diveq_top,signoff,0.356,0.000,0.101,6,0,5023856,19248,"development run of release 2.1 with --record: eq_slice_2_0 SIGNOFF PASS (30), diveq_top_2_1 SIGNOFF PASS (31); 192.90 mW; flat +0.141/+0.100; every own check of 2.1 passed"
 m10,991db19,all,make -k signoff-all,0.356,0.000,0.101,6,0,,,"closing run of release 2.1 in a fresh clone with an empty HOME, 177 min: SIGNOFF PASS for all eleven configurations, records compared; DEFs of 1.0 to 2.0 equal to m09, 2.1 top 973e9c20 as h02; every own check passed; --release PASS on the 2.1 top; hand-off of 2.1 from the clean commit"
+j01-a,77f5896,diveq_top,route,-0.097,-0.190,0.074,13,0,,21717,"first 2.2 top: feeder start pointer path from the delays' copy through about 40 gates; hold ECO stopped on a do-not-touch spare flip-flop"
+j01-b,a7df599,diveq_top,eco,0.067,0.000,0.105,2,0,5084224,21717,"C - D registered in the feeder; hold ECO leaves do-not-touch pins as routed; worst path scan_out[2]"
+j01-c,a7df599,eq_slice,final,0.155,0.000,0.175,0,0,853842,16493,"2.2 slice on the 2.0 outline; a sign-off check run failed shift-mode recovery of the request channel by 16.321 ns under the 6.666 ns crossing bound, then passed at +0.285/+0.087 with the 2.2 constraints"
