@@ -9,11 +9,14 @@ source constraints/eq_slice_2_0.sdc
 # ----------------------------------------------------------------------------
 
 # The slice of release 2.2 reads test_mode, which selects the reset of the
-# ring side's request channel. It takes the top's value in each mode.
-if {$::sdc_mode eq "func"} {
-    set_case_analysis 0 [get_ports test_mode]
-} elseif {$::sdc_mode eq "shift"} {
+# ring side's request channel. It takes the top's value in each mode, and
+# is held low in the layout's mode and the timing views as in the
+# functional mode: its one path, the core reset's bypass into the ring
+# domain, is timed in the shift mode, where the shift period bounds it.
+if {$::sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------------

@@ -28,16 +28,20 @@ SLICE_2_2_RTL   = $(RELEASE_2_2_RTL)/slice_pkg.sv $(RELEASE_2_2_RTL)/eq_slice.sv
 # The settings of 2.0 derive the outline from the synthesized cell area,
 # which moves with every change of the RTL. The outline of the 2.0 slice is
 # given on the command line instead, so that the pins, which are placed
-# from the outline, stay those of release 2.0. The layout keeps the 2.0
-# constraints: the 2.2 file adds only the test_mode cases and the core
-# reset's bound in the sign-off's modes, which the flow's mode does not
-# take, and the sign-off, the timing views for the top and the hand-off
-# read it.
+# from the outline, stay those of release 2.0. The layout, the views, the
+# sign-off and the hand-off read the 2.2 constraints, which source those of
+# 2.0 (config_2_2.mk).
 SLICE_2_2_DIE_AREA  = 0 0 1568.64 544.32
 SLICE_2_2_CORE_AREA = 4.80 7.56 1563.84 536.76
 
 SLICE_2_2 = $(SLICE_2_0) SLICE_BUILD=$(SLICE_2_2_BUILD) SLICE_RTL='$(SLICE_2_2_RTL)' \
-            DIE_AREA='$(SLICE_2_2_DIE_AREA)' CORE_AREA='$(SLICE_2_2_CORE_AREA)'
+            DIE_AREA='$(SLICE_2_2_DIE_AREA)' CORE_AREA='$(SLICE_2_2_CORE_AREA)' \
+            SLICE_CONFIG=flow/eq_slice/config_2_2.mk SLICE_SDC=constraints/eq_slice_2_2.sdc \
+            SLICE_VIEW_SDC=constraints/eq_slice_2_2_views.sdc \
+            SLICE_FLOORPLAN_SCRIPTS='$$(SLICE_CONFIG) $$(addprefix flow/eq_slice/,outline.py macros.tcl macros_2_0.tcl pdn.tcl pins.tcl) \
+                $$(addprefix flow/common/,make_tracks.tcl scan_swap.tcl tapcell.tcl write_def.tcl) flow/eq_slice/config_2_0.mk \
+                flow/eq_slice/config_1_3.mk flow/eq_slice/config_1_2.mk flow/eq_slice/config.mk flow/eq_slice/parasitics_2_0.tcl \
+                constraints/eq_slice_2_0.sdc'
 
 .PHONY: synth-slice-2_2 place-slice-2_2 grt-slice-2_2 slice-2_2 signoff-files-slice-2_2
 
