@@ -27,6 +27,7 @@ module top_feeder #(
 
     localparam int GAP_BITS = $clog2(STEPS + 1);
 
+    logic                base_clk;
     logic                pointer_clk;
     logic                target_clk;
     logic                read_clk;
@@ -45,6 +46,8 @@ module top_feeder #(
 
     logic [8:0]          common;
     logic [1:0][11:0]    base;
+    logic [1:0][11:0]    start_count;
+    logic [1:0]          start_valid;
     logic [1:0][11:0]    avail;
     logic [1:0]          pair_counted;
     logic                start_ready;
@@ -117,10 +120,14 @@ module top_feeder #(
     // as none. C - D is taken from its register, a cycle old, which keeps
     // the compare and subtract of the delays off the pointer's path. A
     // start needs the delays unchanged for two edges, so the register then
-    // holds the delays that the start applies.
+    // holds the delays that the start applies. The counts reach these sums
+    // only until the start, after which nothing reads them, so that they
+    // stand still while the traffic runs.
     for (genvar b = 0; b < 2; b++) begin : g_start
+        assign start_count[b]  = started ? 12'd0 : write_count[b];
+        assign start_valid[b]  = write_valid[b] && !started;
         assign base[b]         = {3'd0, common - delay[b]};
-        assign avail[b]        = write_count[b] + 12'(write_valid[b]) - base_taken[b];
+        assign avail[b]        = start_count[b] + 12'(start_valid[b]) - base_taken[b];
         assign pair_counted[b] = !avail[b][11] && (avail[b][10:0] >= 11'd2);
     end
 
@@ -134,8 +141,8 @@ module top_feeder #(
     // second sample of a pair. Its first read then follows the write of the
     // pair as closely as every later read does, and the symbols keep that
     // distance, since they come at the arrival rate.
-    assign pair_done[0] = write_valid[0] && !avail[0][0] && (lower || equal);
-    assign pair_done[1] = write_valid[1] && !avail[1][0] && !lower;
+    assign pair_done[0] = start_valid[0] && !avail[0][0] && (lower || equal);
+    assign pair_done[1] = start_valid[1] && !avail[1][0] && !lower;
     assign start_pair   = start_ready && (pair_done != 2'b00);
 
     // Ready registers. A branch is ready when samples R and R + 1 are
@@ -166,6 +173,22 @@ module top_feeder #(
     assign apply_delay = started && !issue && !slip_pending && !pointer_moved;
     assign adjust      = started && !issue && (slip_pending || ((change != 2'b00) && !pointer_moved));
 
+    // C - D is taken until the start only.
+    clock_gate u_base_gate (
+        .clk       (clk),
+        .enable    (!started || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (base_clk)
+    );
+
+    always_ff @(posedge base_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            base_taken <= '0;
+        end else begin
+            base_taken <= base;
+        end
+    end
+
     // Pointers follow the delays and the counts until the first symbol, so
     // delays written after reset but before traffic are taken as the initial
     // ones, and samples queued before the start are not left in the FIFO.
@@ -180,13 +203,11 @@ module top_feeder #(
         if (!rst_n) begin
             started       <= 1'b0;
             pointer       <= '0;
-            base_taken    <= '0;
             delay_applied <= '0;
         end else if (!started) begin
             started <= feed_enable && start_pair && (delay == delay_applied);
             for (int b = 0; b < 2; b++) begin
                 pointer[b]       <= base_taken[b] + skip;
-                base_taken[b]    <= base[b];
                 delay_applied[b] <= delay[b];
             end
         end else if (issue) begin
