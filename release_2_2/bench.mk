@@ -22,7 +22,7 @@ BENCH_2_2_CHECKS = release_2_2/tb/fifo_check.sv release_2_2/tb/rtl_checks.sv \
 # Every run of releases 2.0 and 2.1 and the new runs, all from one folder
 BENCH_2_2_STOP_RUNS   = clock_stop stop_force stop_twice stop_ring_reset stop_core_reset stop_commands
 BENCH_2_2_NEW_RUNS    = feed_start sudden_loss snap_ring_reset tap_ring_reset short_core_reset
-BENCH_2_2_RUNS        = $(BENCH_2_0_RUNS) $(BENCH_2_2_STOP_RUNS) $(BENCH_2_2_NEW_RUNS)
+BENCH_2_2_RUNS        = $(BENCH_2_0_RUNS) $(BENCH_2_2_STOP_RUNS) $(BENCH_2_2_NEW_RUNS) snap_wrap
 BENCH_2_2_CHECK_KINDS = $(BENCH_2_0_CHECK_KINDS) copy_timing held_copy
 
 # The model writes the runs in four processes, which take the runs in turn.
@@ -108,9 +108,10 @@ bench-2_2:
 # The 2.2 bench on the 2.1 RTL must fail ident and every new run. A run that
 # stops before its vectors are read counts as a fault of the target, not as
 # a failure. Runs whose vectors release 2.2 leaves as they were must pass
-# there with every check.
+# there with every check, and so must snap_wrap, because release 2.1
+# numbers the requests of SNAP and TAP_SEL from 1 to 15 as well.
 BENCH_2_2_ON_2_1_RUNS = ident $(BENCH_2_2_NEW_RUNS)
-BENCH_2_2_ON_2_1_SAME = qam deskew_deep clock_stop
+BENCH_2_2_ON_2_1_SAME = qam deskew_deep clock_stop snap_wrap
 # The RTL of release 2.1 is that of release 2.0 with its RTL patch, copied
 # here for the bench.
 BENCH_2_2_OLD         = $(BENCH_2_2)/release_2_1

@@ -28,7 +28,7 @@ sdc  = ["constraints/eq_slice_2_2_shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # The design takes the twelve runs of release 2.0 from the 2.2 vectors. The
-# other earlier runs, the six runs of 2.1 and the five runs of the 2.2 mends
+# other earlier runs, the six runs of 2.1 and the six runs of the 2.2 mends
 # count here for coverage and mutants. The bench runs the slice where it
 # stands, inside the top. Every run takes the core period of 6.666 ns from
 # the first clock of the design.
@@ -46,7 +46,7 @@ plusargs  = ["+test=qam", "+test=deskew", "+test=ring_hold", "+test=dead_branch"
              "+test=overrun", "+test=qam_fade", "+test=mse_restart", "+test=clock_stop", "+test=stop_force",
              "+test=stop_twice", "+test=stop_ring_reset", "+test=stop_core_reset", "+test=stop_commands",
              "+test=feed_start", "+test=sudden_loss", "+test=snap_ring_reset", "+test=tap_ring_reset",
-             "+test=short_core_reset"]
+             "+test=short_core_reset", "+test=snap_wrap"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

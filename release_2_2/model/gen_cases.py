@@ -2708,6 +2708,123 @@ def check_short_core_reset(result):
     require(len(result.cores[-1].carriers[0].outputs) > 256, "the last segment has no epoch end")
 
 
+
+# ----------------------------------------------------------------------------
+# snap_wrap
+# ----------------------------------------------------------------------------
+
+# Slot 5 of slice 0 is copied, then SNAP 0 is written six times and slot 2
+# armed, seven requests after the one that the core reported done. A
+# sequence number that came round every seven requests would match it, so
+# SNAP would read 0 at once. The copy to slot 3 comes first, so that the
+# request of slot 5 is not the first after the reset.
+# TAP_SEL follows the same way: two working-set reads are served, then six
+# reads of slot 2 wait in its active bank with the streams stopped, and a
+# seventh must still read ready 0.
+# Slice 1 then copies slot 7 and takes SNAP 0 once before slot 4 is armed,
+# two requests after the reported one, which a number that came round every
+# two requests would match.
+WRAP_EPOCH = 12
+WRAP_EARLY = 3
+WRAP_DONE = 5
+WRAP_NEXT = 2
+WRAP_BETWEEN = 6
+WRAP_READS = 2
+WRAP_TAP = 8
+WRAP_SPACING = 300
+WRAP_SLICE1_DONE = 7
+WRAP_SLICE1_NEXT = 4
+
+
+def copied_snapshot(scenario, slot, hop=1):
+    scenario.write(hop, ring.SNAP, slot)
+    for _ in range(WRAP_READS):
+        scenario.read(hop, ring.SNAP)
+        scenario.wait(WRAP_SPACING)
+    scenario.stream(4 * WRAP_EPOCH)
+    scenario.read(hop, ring.SNAP)
+    scenario.read(hop, ring.SNAP_INFO)
+
+
+def build_snap_wrap(scenario):
+    scenario.write(1, ring.EPOCH, WRAP_EPOCH)
+    scenario.write(2, ring.EPOCH, WRAP_EPOCH)
+    scenario.carrier(0, profile(5, FAINT, 0.15))
+    scenario.carrier(1, profile(5, FAINT, 0.15, sample_phases=(1, 2)))
+    scenario.stream(300)
+
+    # SNAP
+    copied_snapshot(scenario, WRAP_EARLY)
+    copied_snapshot(scenario, WRAP_DONE)
+    for _ in range(WRAP_BETWEEN):
+        scenario.write(1, ring.SNAP, 0)
+    scenario.read(1, ring.SNAP)
+    copied_snapshot(scenario, WRAP_NEXT)
+
+    # TAP_SEL, stopped while the bank of the new slot is active
+    for _ in range(2 * WRAP_EPOCH):
+        design = Design(scenario.params)
+        design.replay(scenario.samples, [copy.copy(line) for line in scenario.controls])
+        unit = design.core.slices[0]
+        if unit.slot_bank[WRAP_NEXT] == unit.active_bank and not unit.swap_pending():
+            break
+        scenario.stream(1)
+    scenario.read(1, ring.TAP_STATUS)
+    scenario.tap_reads([(0, 0, WRAP_TAP)])
+    scenario.tap_reads([(0, 0, WRAP_TAP + 1)])
+    for _ in range(WRAP_BETWEEN):
+        scenario.write(1, ring.TAP_SEL, WRAP_NEXT | (WRAP_TAP + 1) << 8)
+    scenario.read(1, ring.TAP_STATUS)
+    scenario.write(1, ring.TAP_SEL, WRAP_NEXT | WRAP_TAP << 8)
+    for _ in range(WRAP_READS):
+        scenario.read(1, ring.TAP_STATUS)
+        scenario.wait(WRAP_SPACING)
+    scenario.stream(2 * WRAP_EPOCH)
+    for address in (ring.TAP_STATUS, ring.TAP_I, ring.TAP_Q, ring.SNAP_INFO):
+        scenario.read(1, address)
+
+    # SNAP on slice 1
+    copied_snapshot(scenario, WRAP_SLICE1_DONE, hop=2)
+    scenario.write(2, ring.SNAP, 0)
+    scenario.read(2, ring.SNAP)
+    copied_snapshot(scenario, WRAP_SLICE1_NEXT, hop=2)
+
+
+def check_snap_wrap(result):
+    snap = [line.data for line in result.reads(1, ring.SNAP)]
+    expected = []
+    for slot in (WRAP_EARLY, WRAP_DONE, 0, WRAP_NEXT):
+        expected += ([slot] * WRAP_READS + [0]) if slot else [0]
+    require(snap == expected, f"SNAP reads {snap}, not each slot until its copy")
+    info = [line.data >> 8 for line in result.reads(1, ring.SNAP_INFO)]
+    early, done, next_slot = (1 << (slot - 1) for slot in (WRAP_EARLY, WRAP_DONE, WRAP_NEXT))
+    require(info[:3] == [early, early | done, early | done | next_slot],
+            f"SNAP_INFO valid bits read {info}")
+    require(all(line.mask == 0xFFFF for line in result.reads(1, ring.SNAP)),
+            "SNAP is not compared whole")
+    status = [line.data for line in result.reads(1, ring.TAP_STATUS)]
+    require(status == [0x8000, 0x8001, 0x8001] + [0x8000] * (1 + WRAP_READS) + [0x8001],
+            f"TAP_STATUS reads {[hex(value) for value in status]}, not waiting for slot "
+            f"{WRAP_NEXT}")
+    require(all(line.mask == 0xFFFF for line in result.reads(1, ring.TAP_STATUS)),
+            "TAP_STATUS is not compared whole")
+    unit = result.cores[0].slices[0]
+    value = [part & 0xFFFF
+             for part in unit.snapshots[unit.slot_bank[WRAP_NEXT]][WRAP_NEXT][WRAP_TAP]]
+    require([result.reads(1, ring.TAP_I)[-1].data, result.reads(1, ring.TAP_Q)[-1].data] == value,
+            f"TAP_I and TAP_Q do not read tap {WRAP_TAP} of slot {WRAP_NEXT}")
+    require(result.reads(1, ring.TAP_I)[-1].mask == 0xFFFF, "the slot read is not compared whole")
+
+    snap = [line.data for line in result.reads(2, ring.SNAP)]
+    expected = [WRAP_SLICE1_DONE] * WRAP_READS + [0, 0] + [WRAP_SLICE1_NEXT] * WRAP_READS + [0]
+    require(snap == expected, f"SNAP of slice 1 reads {snap}, not each slot until its copy")
+    require(all(line.mask == 0xFFFF for line in result.reads(2, ring.SNAP)),
+            "SNAP of slice 1 is not compared whole")
+    info = [line.data >> 8 for line in result.reads(2, ring.SNAP_INFO)]
+    done, next_slot = (1 << (slot - 1) for slot in (WRAP_SLICE1_DONE, WRAP_SLICE1_NEXT))
+    require(info == [done, done | next_slot], f"SNAP_INFO valid bits of slice 1 read {info}")
+
+
 RUNS = {
     "workload": 101,
     "core_reset": 102,
@@ -2740,6 +2857,7 @@ RUNS = {
     "snap_ring_reset": 129,
     "tap_ring_reset": 130,
     "short_core_reset": 131,
+    "snap_wrap": 132,
 }
 
 
