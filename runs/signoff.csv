@@ -115,6 +115,27 @@ diveq_top_2_1,setup_slack_ns,0.355594
 diveq_top_2_1,synth_cells,19248
 diveq_top_2_1,timed_endpoints,21654
 diveq_top_2_1,wire_length_um,1.51114e+06
+diveq_top_2_2,bench_cycles,56993
+diveq_top_2_2,bench_kbaud_min,25003
+diveq_top_2_2,bench_switch_cycles_carrier0_fade,2164
+diveq_top_2_2,bench_switch_cycles_carrier0_forced,1308
+diveq_top_2_2,bench_switch_cycles_carrier1_fade,1783
+diveq_top_2_2,bench_switch_cycles_carrier1_forced,1071
+diveq_top_2_2,bench_switch_cycles_max,1783
+diveq_top_2_2,cell_area_um2,499383
+diveq_top_2_2,core_area_um2,4.90828e+06
+diveq_top_2_2,die_area_um2,5.08438e+06
+diveq_top_2_2,excepted_endpoints,8304
+diveq_top_2_2,exceptions,17
+diveq_top_2_2,hold_slack_ns,0.097287
+diveq_top_2_2,max_delays_ns,46.666
+diveq_top_2_2,multicycles,3
+diveq_top_2_2,period_ns,6.666
+diveq_top_2_2,power_mw,195.282
+diveq_top_2_2,setup_slack_ns,0.284166
+diveq_top_2_2,synth_cells,21717
+diveq_top_2_2,timed_endpoints,22712
+diveq_top_2_2,wire_length_um,1.59671e+06
 diveq_top_switch_counts,bench_cycles,56989
 diveq_top_switch_counts,bench_kbaud_min,22222
 diveq_top_switch_counts,bench_switch_cycles_carrier0_forced,1300
@@ -207,3 +228,23 @@ eq_slice_2_0,setup_slack_ns,0.279408
 eq_slice_2_0,synth_cells,16549
 eq_slice_2_0,timed_endpoints,20570
 eq_slice_2_0,wire_length_um,1.16951e+06
+eq_slice_2_2,bench_cycles,56993
+eq_slice_2_2,bench_kbaud_min,25003
+eq_slice_2_2,bench_switch_cycles_carrier0_fade,2164
+eq_slice_2_2,bench_switch_cycles_carrier0_forced,1308
+eq_slice_2_2,bench_switch_cycles_carrier1_fade,1783
+eq_slice_2_2,bench_switch_cycles_carrier1_forced,1071
+eq_slice_2_2,bench_switch_cycles_max,1783
+eq_slice_2_2,cell_area_um2,388955
+eq_slice_2_2,core_area_um2,825044
+eq_slice_2_2,die_area_um2,853842
+eq_slice_2_2,excepted_endpoints,1026
+eq_slice_2_2,exceptions,11
+eq_slice_2_2,hold_slack_ns,0.092721
+eq_slice_2_2,max_delays_ns,48.666
+eq_slice_2_2,period_ns,6.666
+eq_slice_2_2,power_mw,41.9176
+eq_slice_2_2,setup_slack_ns,0.237536
+eq_slice_2_2,synth_cells,16489
+eq_slice_2_2,timed_endpoints,20464
+eq_slice_2_2,wire_length_um,1.18385e+06

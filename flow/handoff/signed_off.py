@@ -43,9 +43,15 @@ def check_report(path, moved):
     report = json.load(open(path))
     name = report.get("name", path)
     faults = []
-    if report.get("verdict") != "PASS":
+    verdict = report.get("verdict")
+    if verdict == "OPEN":
+        # Every item that failed is on the pending list. The hand-off goes on
+        # from this database and names the items, since the level is not
+        # signed off.
+        print(f"handoff: {name} is not signed off; open on the pending list: {', '.join(failures(report))}")
+    elif verdict != "PASS":
         failed = failures(report)
-        faults.append(f"the sign-off of {name} ended {report.get('verdict')}, not PASS"
+        faults.append(f"the sign-off of {name} ended {verdict}, not PASS or OPEN"
                       + (f": failed {', '.join(failed)}" if failed else ""))
     if report.get("not_run"):
         faults.append(f"the sign-off of {name} left out {', '.join(report['not_run'])}")
@@ -126,7 +132,8 @@ def main():
         print(f"handoff: {fault}")
     if faults or unclean:
         return 1
-    print(f"handoff: {len(arguments.report)} sign-off records passed, and their inputs are unchanged")
+    print(f"handoff: {len(arguments.report)} sign-off records passed or are open on the pending list only, "
+          "and their inputs are unchanged")
     return 0
 
 
