@@ -688,8 +688,8 @@ K-3   After a cold start with the preferred branch      medium   None in 2.2: th
       standby for good and no switch can start                   asked for adds no feature
 K-4   The per-symbol hold has no place in the latency   medium   Moot with K-2: the hold is the fade state's, with The latency tables of section 12.3 and
       tables                                                     the fast average's register edges given in 14.3   the bench's loop checks
-K-5   A sequence number that wraps to 0 would match a   high     Numbers run 1 to 15 and never 0 (section 14.4)    Run tap_ring_reset; number wrap over 17
-      cleared copy after a ring reset                                                                              requests outside the repository
+K-5   A sequence number that wraps to 0 would match a   high     Numbers run 1 to 15 and never 0 (section 14.4)    Runs tap_ring_reset and snap_wrap
+      cleared copy after a ring reset
 K-6   Ready and ``SNAP`` after a reset were defined     medium   One rule in section 14.4 and interface 8.1: a     Runs snap_ring_reset, tap_ring_reset,
       three ways                                                 request waits from its write to its report or a   short_core_reset
                                                                  reset of either domain

@@ -1472,7 +1472,7 @@ patches of section 14 applied, and were changed from section 14 of the
 specification and section 8 of the interface. The bench reads all runs
 from ``tests/cases_2_2``, which the 2.2 generator writes at a core period
 of 6,666 ps, and each run takes ``+period_ns=6.666``. ``make
-cases-2_2-check`` writes all 31 runs again with the 2.2 model and compares
+cases-2_2-check`` writes all 32 runs again with the 2.2 model and compares
 them with that folder.
 
 15.1 Model and vector files
@@ -1591,6 +1591,14 @@ short_core_reset 131  ``SNAP`` 3, 8 and 4 on slices 0 to 2 before each of 12 cor
                       spread over the ``ring_clk`` period. ``SNAP`` must read 0 on
                       each slice 600 cycles after each pulse, and no copy may be
                       made at the next epoch end.
+snap_wrap        132  On slice 0, ``SNAP`` 3 and 5 copied, six ``SNAP`` 0 that report
+                      nothing, then ``SNAP`` 2, which must read 2 until its copy; the
+                      same count of ``TAP_SEL`` requests for a slot that waits. On
+                      slice 1, ``SNAP`` 7 copied, one ``SNAP`` 0, then ``SNAP`` 4.
+                      Added after run j03 against the mutant survivors 101 of both
+                      levels, whose sequence numbers repeat after 7 and after 2
+                      requests; each, applied by hand to a copy of the RTL, fails it.
+                      It passes on release 2.1, whose numbering is the same.
 ident                 ``ID`` reads 0xD202 at the top and 0xE202 at every slice.
 ================ ==== ===============================================================
 
@@ -1616,7 +1624,16 @@ review, which section 14.5 left open, are closed in release 2.2.
 pulses in the functional mode. Survivor 26 of section 14.5 kept the held
 sequence number through a core reset. The 2.2 slice keeps all its held
 values through a core reset by design (Specification, section 14.4), and
-the survivors of its own mutant draw come from its sign-off (run j02).
+the survivors of its own mutant draw come from its sign-off (run j03):
+slice 90, 101, 104 and 110, top 24, 94, 100 and 101. The run ``snap_wrap``
+kills both 101s. Slice 104 and 110 and top 24 are the mutants 103, 109 and
+24 of release 2.0 on code that 2.2 keeps, proved equivalent under the
+specification's bounds at commit 9ec6afd (section 14.5) and not proved
+again on 2.2. Slice 90 and top 94 leave a register without its reset that
+is loaded in every cycle, or whose first value the core's discard window
+after a reset absorbs, and top 100 loads a lane register in every cycle
+that is read only after an issue. They are argued equivalent at the ports,
+not proved.
 
 15.4 New checks
 ---------------
@@ -1700,7 +1717,7 @@ following table.
 ================================== =================================================
 Where                              Runs and checks
 ================================== =================================================
-``make bench-2_2``                 all 31 runs on the RTL and the padded
+``make bench-2_2``                 all 32 runs on the RTL and the padded
                                    ``workload`` and ``snapshots`` (``DECISION_PAD``
                                    6), with the checks of sections 13.3, 13.4,
                                    14.1, 14.3 and 15.4
@@ -1721,8 +1738,8 @@ CI                                 ``cases-2_2-check`` and ``bench-2_2``, and th
 
 In the development bench runs of commit c71b3ba, the 31 runs on the RTL and
 the 2 on the padded view passed in 101 s, and ``cases-2_2-check`` wrote all
-31 runs identically. The netlist runs need the sign-off's final netlists
-and come with it (run j02).
+31 runs identically. In the development run j03 the extra runs passed on
+the synthesized and final netlists of both levels, 40 of 40.
 
 The targets of sections 6 and 9 to 12, and those of section 14
 (``bench-2_1`` and its period, torn-copy and capture forms,
@@ -1751,6 +1768,10 @@ release 2.2 on and run at commit 9ec6afd. The targets of section 13 remain.
   netlist.
 * No run places a pair's completion within one edge of the earliest start,
   since the model refuses such a start.
-* The sign-off's Verilator runs of the five new runs were reconstructed by
-  hand, not run through the sign-off. The sign-off of release 2.2 runs
-  them (run j02).
+* The sign-off of run j03 ran the five new runs in its bench, coverage and
+  mutant checks, and they passed; ``snap_wrap`` came after it and runs in
+  the closing run.
+* The sequence numbers of ``SNAP`` and ``TAP_SEL`` repeat after 15
+  requests, so fifteen requests in a row that report nothing (such as
+  ``SNAP`` 0) can make the next read as done at once. No run makes more
+  than seven in a row.

@@ -234,6 +234,19 @@ $(TOP_2_2_BUILD)/clock_tree.png: $(TOP_2_2_BUILD)/routed.def $(TOP_FLOW)/picture
 
 endif
 
+# The README's pictures of the routed 2.2 top and slice, committed with
+# these rules as their generator
+doc/layout_2_2.png: $(TOP_2_2_BUILD)/routed.def $(TOP_FLOW)/picture.tcl
+	LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_NETS=all PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF=$(TOP_2_2_VIEWS)/eq_slice.lef \
+	    SLICE_SLOW_LIB= SLICE_FAST_LIB= TOP_SETTINGS=$(TOP_2_0_SETTINGS) openroad -no_splash -exit $(TOP_FLOW)/picture.tcl \
+	    > $(TOP_2_2_BUILD)/picture_doc.log 2>&1 || { tail -20 $(TOP_2_2_BUILD)/picture_doc.log; false; }
+
+doc/layout_slice_2_2.png: $(SLICE_2_2_BUILD)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS='$(TECH_LEF) $(SLICE_LEFS)' LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_WIDTH=1000 \
+	    openroad -no_splash -exit flow/common/picture.tcl > $(SLICE_2_2_BUILD)/picture_doc.log 2>&1 \
+	    || { tail -20 $(SLICE_2_2_BUILD)/picture_doc.log; false; }
+
 # ----------------------------------------------------------------------------
 # Slice views for the top's sign-off
 # ----------------------------------------------------------------------------
