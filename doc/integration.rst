@@ -1205,23 +1205,26 @@ reads neither as a waiting ``SNAP`` nor as ready (Interface, section 8.2).
 16.7 Figures
 ------------
 
-The figures of release 2.2 come from its sign-off. They are listed in the
-following table beside those of release 2.0, on whose floorplan both
+The figures of release 2.2 come from its development run j03 and, for the
+flat analysis, from its closing run m11. They are listed in the following
+table beside those of release 2.0, on whose floorplan both
 levels are laid out.
 
 =============================================== ================== ================================
 Figure                                          Release 2.2        Release 2.0 (run g10)
 =============================================== ================== ================================
-top outline                                     (run j02)          3,202.56 x 1,568.70 um
+top outline                                     3,202.56 x 1,587.6 3,202.56 x 1,568.70 um
+                                                um (j03)
 ``core_clk`` setup, flat on the hand-off, slow  (run j02)          +0.141 ns
 ``core_clk`` hold, flat on the hand-off, slow   (run j02)          +0.200 ns
-``core_clk`` setup, top's sign-off, slow        (run j02)          +0.439 ns
+``core_clk`` setup, top's sign-off, slow        +0.284 ns (j03)    +0.439 ns
 ``core_clk`` insertion delay, flat, slow        (run j02)          3.157 to 3.613 ns
 ``core_clk`` skew, flat, slow                   (run j02)          0.456 ns
-workload power, slice (goal 42.3 mW)            (run j02)          41.65 mW
-workload power, top (goal 194.4 mW)             (run j02)          192.88 mW
-static drop, slice (share 2.0%)                 (run j02)          0.13%
-static drop, top (share 1.0%)                   (run j02)          0.51%
+workload power, slice (goal 42.3 mW)            41.92 mW (j03)     41.65 mW
+workload power, top (goal 194.4 mW)             195.28 mW (j03,    192.88 mW
+                                                open)
+static drop, slice (share 2.0%)                 0.14% (j03)        0.13%
+static drop, top (share 1.0%)                   0.46% (j03)        0.51%
 =============================================== ================== ================================
 
 16.8 Hand-off and build

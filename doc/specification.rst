@@ -1608,7 +1608,15 @@ scheme of sections 8.2 and 12.6: a ring reset clears their toggles, and the
 core discards a change that arrives with its ring-running stage low or in
 the first four cycles after its own reset.
 
-14.5 Identifiers and hooks
+14.5 Power
+----------
+
+The fast averages and the feeder's start logic add about 0.8 mW to the
+top's own logic with their share of the clock tree. On the workload the
+top reads 195.28 mW and the slice 41.92 mW (run j03), against the goals of
+194.4 mW and 42.3 mW of section 12.8. The top's goal stays open.
+
+14.6 Identifiers and hooks
 --------------------------
 
 ``ID`` reads 0xD202 at the top and 0xE202 at every slice.

@@ -1491,7 +1491,7 @@ needed were settled in the specification before the vectors were written:
   standby at symbol n + 3 (section 14.3),
 * the window after a core reset's release in which core values read 0,
   at most 400 ns (section 14.4),
-* the signals that the bench observes (section 14.5).
+* the signals that the bench observes (section 14.6).
 
 The model refuses a start whose first pair would change if the earliest
 start moved by one edge either way. The stimulus builder therefore delays
