@@ -447,3 +447,17 @@ the latency check on the final netlists are 9 cycles from ``u_west<b>`` to
 ``smp_valid``, 1 from ``eq_valid`` to the combiner and a loop of 7, equal
 for all four slices (development run g10, compared by the closing run
 m09).
+
+10. Release 2.2
+===============
+
+Release 2.2 keeps every bus, station and feedthrough of release 2.0. Its
+feeder starts at an edge that completes a pair and then reads each pair at
+the second edge after the write that completes it (Specification, section
+14.2), where the feeder of releases 2.0 and 2.1 stayed one edge later for
+as long as the traffic ran at full rate. The slice therefore sees
+``smp_valid`` 8 cycles after ``u_west<b>`` takes the later sample of a
+symbol. The counts measured by the latency check on the final netlists of
+the development run j03 are 8 cycles from ``u_west<b>`` to ``smp_valid``,
+1 from ``eq_valid`` to the combiner and a loop of 7, equal for all four
+slices.

@@ -840,3 +840,19 @@ cells are placed, in the room of the fill cells, and only their nets are
 routed again. The stage writes the database that the sign-off judges. On
 the final layout it placed eight cells, on the scan paths round the new
 ``config_pending`` register and the MSE's shift stage (run g10).
+
+13. Release 2.2
+===============
+
+Release 2.2 lays out both levels anew with the floorplan scripts of
+release 2.0. The slice takes the 2.0 outline, 1,568.64 x 544.32 um, given
+to the flow in place of the one that the settings would derive from the
+cell area, so that its pins, which are placed from the outline, stay those
+of release 2.0. Its starting utilization is 51.9%. The top's scripts
+derive its strip from the synthesized cell area at the starting
+utilization. The top synthesizes to 21,717 cells against 19,226 in release
+2.0, so the strip takes 109 rows against 105, the die is 3,202.56 x
+1,587.6 um (5,084,400 um2, within the limit of 5,089,000 um2), the strip's
+utilization is 51.7%, and the pins, placed by their connections, move with
+the outline (development run j03). The top's global route ends with no edge
+over capacity.
