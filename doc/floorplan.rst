@@ -852,7 +852,7 @@ of release 2.0. Its starting utilization is 51.9%. The top's scripts
 derive its strip from the synthesized cell area at the starting
 utilization. The top synthesizes to 21,717 cells against 19,226 in release
 2.0, so the strip takes 109 rows against 105, the die is 3,202.56 x
-1,587.6 um (5,084,400 um2, within the limit of 5,089,000 um2), the strip's
+1,587.6 um (5,084,384 um2, within the limit of 5,089,000 um2), the strip's
 utilization is 51.7%, and the pins, placed by their connections, move with
 the outline (development run j03). The top's global route ends with no edge
 over capacity.

@@ -68,7 +68,7 @@ The 2.0 floorplan script derives the top's strip from the cell area at the
 starting utilization and places the pins by their connections. The top
 synthesizes to 21,717 cells against 19,226 in release 2.0, mostly the four
 fast averages and the feeders, so the strip grows to 109 rows and the die to
-3,202.56 x 1,587.6 um (5,084,224 um2 against the limit of 5,089,000 um2).
+3,202.56 x 1,587.6 um (5,084,384 um2 against the limit of 5,089,000 um2).
 Holding the 2.0 outline would put the strip at 56% against the 51 to 53% of
 the floorplan check. The frozen table of the top therefore keeps the ports
 alone, and the slice keeps ports, pins, pin order and outline.

@@ -47,7 +47,7 @@ top power (mW)                     192.88; 2.1       195.28 (goal 194.4)
                                    192.90
 static drop, slice / top (%)       0.13 / 0.51       0.14 / 0.46
 synthesized cells, slice / top     16,549 / 19,226   16,489 / 21,717
-die, top (um2)                     5,023,856         5,084,400
+die, top (um2)                     5,023,856         5,084,384
 global-route overflow, top (edges) 6                 0
 lines / branches, slice (%)        -                 99.4 / 98.6
 lines / branches, top (%)          99.7 / 97.9       99.7 / 97.6

@@ -80,8 +80,8 @@ h01-a4,5b995b2,diveq_top,metal route,0.191,0.000,0.101,6,0,,,"other nets of equa
 h02,444e13b,diveq_top,signoff,0.356,0.000,0.101,6,0,5023856,19248,"development run of release 2.1 with --record: eq_slice_2_0 SIGNOFF PASS (30), diveq_top_2_1 SIGNOFF PASS (31); 192.90 mW; flat +0.141/+0.100; every own check of 2.1 passed"
 m10,991db19,all,make -k signoff-all,0.356,0.000,0.101,6,0,,,"closing run of release 2.1 in a fresh clone with an empty HOME, 177 min: SIGNOFF PASS for all eleven configurations, records compared; DEFs of 1.0 to 2.0 equal to m09, 2.1 top 973e9c20 as h02; every own check passed; --release PASS on the 2.1 top; hand-off of 2.1 from the clean commit"
 j01-a,77f5896,diveq_top,route,-0.097,-0.190,0.074,13,0,,21717,"first 2.2 top: feeder start pointer path from the delays' copy through about 40 gates; hold ECO stopped on a do-not-touch spare flip-flop"
-j01-b,a7df599,diveq_top,eco,0.067,0.000,0.105,2,0,5084224,21717,"C - D registered in the feeder; hold ECO leaves do-not-touch pins as routed; worst path scan_out[2]"
+j01-b,a7df599,diveq_top,eco,0.067,0.000,0.105,2,0,5084384,21717,"C - D registered in the feeder; hold ECO leaves do-not-touch pins as routed; worst path scan_out[2]"
 j01-c,a7df599,eq_slice,final,0.155,0.000,0.175,0,0,853842,16493,"2.2 slice on the 2.0 outline; a sign-off check run failed shift-mode recovery of the request channel by 16.321 ns under the 6.666 ns crossing bound, then passed at +0.285/+0.087 with the 2.2 constraints"
 j02-a,1bac609,eq_slice,signoff,0.285,0.000,0.087,0,0,853842,16489,"first 2.2 sign-off: slice 42.332 mW against 42.3; the layout's repair on global routes chased core_rst_n through the test_mode bypass at the 6.666 ns crossing bound (376 cones rebuilt, 4,427 cells resized)"
 j02-b,7ed7c25,eq_slice,power,0.238,0.000,0.093,0,0,853842,16489,"slice layout on the 2.2 constraints (test_mode held low in the layout's mode): 41.918 mW; top about 195.1 mW with it"
-j03,c2c4a77,eq_slice+diveq_top,signoff,0.284,0.000,0.097,0,0,5084400,21717,"development run of release 2.2 with --record: eq_slice_2_2 SIGNOFF PASS (30); diveq_top_2_2 30 checks pass, power goal 195.28 mW against 194.4 (pending); slice +0.238/+0.093; top global-route overflow 0"
+j03,c2c4a77,eq_slice+diveq_top,signoff,0.284,0.000,0.097,0,0,5084384,21717,"development run of release 2.2 with --record: eq_slice_2_2 SIGNOFF PASS (30); diveq_top_2_2 30 checks pass, power goal 195.28 mW against 194.4 (pending); slice +0.238/+0.093; top global-route overflow 0"
