@@ -1215,11 +1215,12 @@ Figure                                          Release 2.2        Release 2.0 (
 =============================================== ================== ================================
 top outline                                     3,202.56 x 1,587.6 3,202.56 x 1,568.70 um
                                                 um (j03)
-``core_clk`` setup, flat on the hand-off, slow  (run j02)          +0.141 ns
-``core_clk`` hold, flat on the hand-off, slow   (run j02)          +0.200 ns
+``core_clk`` setup, flat on the hand-off, slow  +0.084 ns (m11)    +0.141 ns
+``core_clk`` hold, flat on the hand-off, slow   +0.267 ns (m11)    +0.200 ns
 ``core_clk`` setup, top's sign-off, slow        +0.284 ns (j03)    +0.439 ns
-``core_clk`` insertion delay, flat, slow        (run j02)          3.157 to 3.613 ns
-``core_clk`` skew, flat, slow                   (run j02)          0.456 ns
+``core_clk`` insertion delay, flat, slow        3.185 to 3.544 ns  3.157 to 3.613 ns
+                                                (m11)
+``core_clk`` skew, flat, slow                   0.359 ns (m11)     0.456 ns
 workload power, slice (goal 42.3 mW)            41.92 mW (j03)     41.65 mW
 workload power, top (goal 194.4 mW)             195.28 mW (j03,    192.88 mW
                                                 open)

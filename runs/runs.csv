@@ -85,3 +85,4 @@ j01-c,a7df599,eq_slice,final,0.155,0.000,0.175,0,0,853842,16493,"2.2 slice on th
 j02-a,1bac609,eq_slice,signoff,0.285,0.000,0.087,0,0,853842,16489,"first 2.2 sign-off: slice 42.332 mW against 42.3; the layout's repair on global routes chased core_rst_n through the test_mode bypass at the 6.666 ns crossing bound (376 cones rebuilt, 4,427 cells resized)"
 j02-b,7ed7c25,eq_slice,power,0.238,0.000,0.093,0,0,853842,16489,"slice layout on the 2.2 constraints (test_mode held low in the layout's mode): 41.918 mW; top about 195.1 mW with it"
 j03,c2c4a77,eq_slice+diveq_top,signoff,0.284,0.000,0.097,0,0,5084384,21717,"development run of release 2.2 with --record: eq_slice_2_2 SIGNOFF PASS (30); diveq_top_2_2 30 checks pass, power goal 195.28 mW against 194.4 (pending); slice +0.238/+0.093; top global-route overflow 0"
+m11,d791c9d,eq_slice+diveq_top,make -k signoff,0.284,0.000,0.097,0,0,5084384,21717,"closing run of release 2.2 in a fresh clone with an empty HOME: eq_slice_2_2 SIGNOFF PASS (30), diveq_top_2_2 SIGNOFF OPEN (power goal pending), records compared, DEFs equal to j03; flat +0.084/+0.093, insertion 3.185-3.544, skew 0.359; every own check passed; --release PASS on the slice; hand-off of 2.2 from the clean commit"

@@ -26,11 +26,11 @@ def relocate(path, moved):
     return path
 
 
-def failures(report):
-    """The checks of a record that failed, each with its failed items."""
+def failures(report, statuses=("fail", "error")):
+    """The checks of a record with one of STATUSES, each with its failed items."""
     found = []
     for name, check in (report.get("checks") or {}).items():
-        if not isinstance(check, dict) or check.get("status") not in ("fail", "error"):
+        if not isinstance(check, dict) or check.get("status") not in statuses:
             continue
         items = [f"{item.get('name')}: {item.get('text')}" for item in check.get("items") or []
                  if item.get("status") in ("fail", "error")]
@@ -48,7 +48,7 @@ def check_report(path, moved):
         # Every item that failed is on the pending list. The hand-off goes on
         # from this database and names the items, since the level is not
         # signed off.
-        print(f"handoff: {name} is not signed off; open on the pending list: {', '.join(failures(report))}")
+        print(f"handoff: {name} is not signed off; open on the pending list: {', '.join(failures(report, ('open',)))}")
     elif verdict != "PASS":
         failed = failures(report)
         faults.append(f"the sign-off of {name} ended {verdict}, not PASS or OPEN"
