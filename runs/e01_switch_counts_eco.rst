@@ -76,7 +76,7 @@ leaf with room, and stitched the flip-flops into chains 1, 2 and 4. The
 sign-off's figures against the goals are listed in the following table.
 
 ================= ======= =====
-Figure            Measured Goal
+Figure            Found   Goal
 ================= ======= =====
 cells_added       77      100
 cells_removed     30      40

@@ -2,9 +2,9 @@
 .. g01_first_synthesis_2_0.rst : first synthesis of both 2.0 levels
 .. ==========================================================================
 
-==============================================
+===============================================
 g01: First Synthesis of Both Release 2.0 Levels
-==============================================
+===============================================
 
 1. Runs
 =======

@@ -44,7 +44,8 @@ Run   Change                                     Full route Repaired    Setup   
                                                  (edges)    (edges)     (ns)     (ns)     joined / open
 ===== ========================================== ========== =========== ======== ======== ===================
 base  as built                                   2          1           +0.237   +0.094   42.0 / 85.2
-e1    joining depth 1                            stopped: a spare island lost its flip-flops
+e1    joining depth 1; stopped, since a spare    -          -           -        -        -
+      island lost its flip-flops
 e2    flip-flops not joined                      2          1           +0.364   +0.097   41.4 / 84.6
 e3    e2 and one site of padding on a22oi and    3          1           +0.477   +0.071   41.7 / 84.5
       a221oi

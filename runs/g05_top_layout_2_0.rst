@@ -24,10 +24,10 @@ Three engineers' rounds of attempts are listed in the following table,
 each as edges over capacity at placement, at the first route and after the
 repair on global routes.
 
-===== ================================================ ============ ================ =============
+===== ================================================ ============ =============== ==============
 Run   Change                                           Edges        Routed setup /   Spare reach
                                                                     hold (ns)
-===== ================================================ ============ ================ =============
+===== ================================================ ============ =============== ==============
 i0    1.4 RTL, 1.3 slice views, first floorplan        15 / 70 / 48 +0.309 / +0.081 not checked
 i1    2.0 RTL, 1,644 um slice, strap gaps where the    1 / 9 / 51   +0.147 / +0.067 not checked
       sample buses cross
@@ -43,7 +43,7 @@ d-F   west pins spread, one gcell free beside the      0 / 11 / 9   +0.226 / +0.
       FIFO sides at the pair gap, corner squares free
 final d-F on the final slice (chain ends within the    2 / 13 / 13  +0.250 / +0.091 passes, 286 um
       slice's scan budget)
-===== ================================================ ============ ================ =============
+===== ================================================ ============ =============== ==============
 
 Also tried and dropped: the strip at 51% (13 and 9 edges), a taller station
 region (21), placement without timing drive (26), more router iterations

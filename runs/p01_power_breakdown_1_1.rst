@@ -2,9 +2,9 @@
 .. p01_power_breakdown_1_1.rst : workload power of release 1.1 by class and unit
 .. ==========================================================================
 
-=================================================
+==================================================
 p01: Workload Power of Release 1.1, Class and Unit
-=================================================
+==================================================
 
 1. Run
 ======

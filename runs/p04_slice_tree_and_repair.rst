@@ -2,9 +2,9 @@
 .. p04_slice_tree_and_repair.rst : clock slew aim, repair margin and downsizing
 .. ==========================================================================
 
-======================================================
+=======================================================
 p04: Slice Clock Slew Aim, Repair Margin and Downsizing
-======================================================
+=======================================================
 
 1. Cause
 ========
