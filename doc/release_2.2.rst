@@ -114,10 +114,12 @@ are known and stay open.
   logic add about 0.8 mW with their clock tree, and the four slices read
   0.27 mW each above the 2.0 slice's layout. Two attempts are recorded; no
   third was made in this release.
-* Mutant survivors slice 90, 104, 110 and top 24, 94, 100 are argued
-  equivalent at the ports; the proofs of 104, 110 and 24 ran on release 2.0
-  at commit 9ec6afd, not on 2.2. Both survivors 101 are killed by the run
-  ``snap_wrap``.
+* Mutant survivors of run m11: slice 90, 104 and 110, top 0, 4, 24, 94
+  and 100. The proofs of slice 104 and 110 and top 24 ran on release 2.0
+  at commit 9ec6afd, not on 2.2; slice 90 and top 0, 94 and 100 are argued
+  equivalent at the ports; top 4, the fast average's update kept at a
+  full-scale set of the average, has no killing test and no proof. Both
+  survivors 101 of run j03 are killed by the run ``snap_wrap``.
 * The sequence numbers of ``SNAP`` and ``TAP_SEL`` repeat after 15
   requests that report nothing.
 * After a cold start with the preferred branch dead, the fade state holds

@@ -1634,6 +1634,15 @@ is loaded in every cycle, or whose first value the core's discard window
 after a reset absorbs, and top 100 loads a lane register in every cycle
 that is read only after an issue. They are argued equivalent at the ports,
 not proved.
+In the closing run m11, with ``snap_wrap`` in the bench, the survivors are
+slice 90, 104 and 110 and top 0, 4, 24, 94 and 100. Top 0 leaves the tap
+request's slot register without its reset; it is loaded with every request
+before it is read, and is argued equivalent as 90 and 94 are. Top 4 keeps
+the fast average's update in a cycle in which a full-scale set of the
+average should drop it; the fast figure is not read over the ring and acts
+only through the hold condition, and no run sets a delay in the three
+symbols round an evaluation at which the fast figure crosses ``FADE_THR``.
+It has no killing test and no proof.
 
 15.4 New checks
 ---------------

@@ -61,6 +61,10 @@ reference on the flat design (finding F18), here
 ``g_mse[0].u_mse.fast_step[16]``, and the top's own analysis gives +0.284
 ns.
 
+The mutant checks left slice 90, 104 and 110 and top 0, 4, 24, 94 and
+100 (Verification Plan, section 15.3); ``snap_wrap`` killed both 101s of
+run j03. The bars hold: slice 96.7% and 80.0%, top 86.7% and 80.0%.
+
 3. Release steps
 ================
 

@@ -132,10 +132,12 @@ Open in release 2.2:
   are recorded (run j02): the slice's layout no longer chases a path that
   no mode times (196.8 to 195.3 mW), and the feeder's start logic stands
   still after the start (within the layout's spread).
-* Mutant survivors: slice 90, 104, 110 and top 24, 94, 100 are argued
-  equivalent at the ports (104, 110 and 24 are mutants of release 2.0 on
-  unchanged code whose proofs ran at commit 9ec6afd, not on 2.2); the two
-  survivors 101 are killed by the run `snap_wrap`, added after run j03.
+* Mutant survivors of the closing run: slice 90, 104 and 110, top 0, 4,
+  24, 94 and 100. Slice 104, 110 and top 24 are mutants of release 2.0 on
+  unchanged code whose proofs ran at commit 9ec6afd, not on 2.2; slice 90
+  and top 0, 94 and 100 are argued equivalent at the ports; top 4 (the
+  fast average's update kept at a full-scale set) has no test and no
+  proof. The survivors 101 of run j03 are killed by the run `snap_wrap`.
 * The sequence numbers of `SNAP` and `TAP_SEL` repeat after 15 requests, so
   fifteen requests in a row with no report (such as `SNAP` 0) can make the
   next read as done at once; the specification states the width.
