@@ -145,6 +145,8 @@ Open in release 2.2:
   the unconverged standby, as in every release (design review K-3).
 * The period, torn-copy and capture benches of release 2.1 were not carried
   to 2.2, which keeps the copy rule of specification 13.2.
+* `make release-2_0-diff` needs the 1.4 sources of a stage that left the
+  build, so it runs only at commit 9ec6afd.
 * The top's DRC and LVS treat the slices and SRAMs as black boxes.
 
 ### Release 2.1
