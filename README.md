@@ -61,7 +61,7 @@ d791c9d in a fresh clone with an empty HOME.
 | Starting utilization | 52%, within one point | slice 51.9%, top strip 51.7% | j03, c2c4a77 | 52.0%, 51.6% | met |
 | Spare cells | every kind as planned, every register within reach | both reports pass | j03, c2c4a77 | pass | met |
 | Coverage and mutants | sign-off bars | slice lines 99.4%, branches 98.6%, mutants 96.7% and 80.0%; top 99.7%, 97.6%, 86.7% and 80.0%; two survivors killed by a later run, the others argued (Verification Plan, section 15) | j03, c2c4a77 | 99.7%, 97.9%, 96.7%, 90.0% | met; survivors argued |
-| CI | under 20 minutes | 12 steps in 13.6 minutes (814 s) in a clean clone with an empty HOME, beside the closing run | CI of d791c9d | 19.3 minutes | met |
+| CI | under 20 minutes | 12 steps in 13.6 minutes (814 s) in a clean clone with an empty HOME, beside the closing run; 11.0 minutes (662 s) for 57fbcc6, whose later commits change documents only | CI of d791c9d, 57fbcc6 | 19.3 minutes | met |
 | Size | about 85,000 standard cells and 20 SRAMs | synthesized 4 x 16,489 + 21,717 = 87,673 cells, 20 SRAMs | j03, c2c4a77 | 85,444 | about the plan, not padded or cut |
 
 ## Releases
