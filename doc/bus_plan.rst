@@ -442,7 +442,9 @@ The stages of the later sample of a symbol from the west port to the slice
 are those of section 3.1 with two more for the read: the two reads of a
 symbol are two edges apart, and each read takes two edges to the read
 register. The slice sees ``smp_valid`` 9 cycles after ``u_west<b>`` takes
-the sample, where release 1.4 took 7. The counts of every slice measured by
+the sample, where release 1.4 took 7, when the traffic starts after the
+feeder may start. Samples that arrive before the start stay queued and keep
+the reads further behind (Specification, section 12.2). The counts of every slice measured by
 the latency check on the final netlists are 9 cycles from ``u_west<b>`` to
 ``smp_valid``, 1 from ``eq_valid`` to the combiner and a loop of 7, equal
 for all four slices (development run g10, compared by the closing run
@@ -454,10 +456,9 @@ m09).
 Release 2.2 keeps every bus, station and feedthrough of release 2.0. Its
 feeder starts at an edge that completes a pair and then reads each pair at
 the second edge after the write that completes it (Specification, section
-14.2), where the feeder of releases 2.0 and 2.1 stayed one edge later for
-as long as the traffic ran at full rate. The slice therefore sees
-``smp_valid`` 8 cycles after ``u_west<b>`` takes the later sample of a
-symbol. The counts measured by the latency check on the final netlists of
+14.2). The slice therefore sees ``smp_valid`` 8 cycles after ``u_west<b>``
+takes the later sample of a symbol, and its input register takes it at the
+next edge. The counts measured by the latency check on the final netlists of
 the development run j03 are 8 cycles from ``u_west<b>`` to ``smp_valid``,
 1 from ``eq_valid`` to the combiner and a loop of 7, equal for all four
 slices.

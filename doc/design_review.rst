@@ -453,7 +453,7 @@ V2-5  Counts of section 7.6 and of the interface's      medium   Restated for re
                                                                  fade state
 V2-6  The pipeline terms of FORCE_TIMEOUT and of the    low      Both are derived from the latency table           Specification, sections 12.5; model
       switch time were not derived from the tables,              (FORCE_TIMEOUT 49,614); the fade bound counts the parameters
-      and the fade bound left out the deskew delay               deskew delay (26,733 cycles at most)
+      and the fade bound left out the deskew delay               deskew delay (25,165 cycles at most)
 V2-7  A ring reset could change the held                medium   No change to the RTL: since release 1.0 the       Specification, section 12.6; run
       configuration while the core still copies it               configuration clears at the second ring edge      ring_reset
                                                                  after the reset, after the busy flag rose. The
@@ -658,7 +658,7 @@ F20   A feeder that starts after FEED_START with about  high     Until the start
       overruns (``STATUS`` 0xa830 at 509 and 495)                (Specification, section 14.2)                     of the overrun check; fails on 2.1
 F21   A sudden loss of the active branch at ``LEAK`` 9  high     A fast average (leak 3) of each monitor holds the Run sudden_loss (LEAK 10 with HOLDOFF 0,
       to 11 lets the standby train on dead decisions             standby and measures it against its own point     LEAK 11 with HOLDOFF 254) and the
-      until the slow average fades, and its taps                 within 20 symbols; bound 38,765 cycles under the  switch-time limit of every run; fails
+      until the slow average fades, and its taps                 within 20 symbols; bound 38,889 cycles under the  switch-time limit of every run; fails
       never converge again: no fade switch                       threshold conditions of section 14.3              on 2.1
 F22   After a ring reset a ``SNAP`` whose sequence      high     The request channel (numbers and toggles) is      Run snap_ring_reset; fails on 2.1
       number equals the core's kept one reads 0                  cleared by the core reset only, and the first
@@ -702,4 +702,72 @@ K-9   The reset values of the crossing stages after a   low      Stated in secti
                                                                  also by the ring reset
 K-10  The zero window of core values after a core reset low      Stated in section 14.4 (within 400 ns of the      Run short_core_reset and the model's
       and the top's flag were unclear                            release)                                          reads
+===== ================================================= ======== ================================================= ==========================================
+
+13. Review of the documents of release 2.2
+==========================================
+
+A reading of the specification, the interface and the integration notes
+against the design of release 2.2 found statements that were false and
+outcomes that a user would have to guess. L-1 to L-11 are those items. Each
+outcome was measured by simulation of the RTL of releases 2.2 and 2.0
+before the text was written (run n02), and the measurement, not the first
+wording, decided the text. The same runs found T-1 to T-6. Only the
+documents change, except for T-2, which is open in release 2.2. The
+following table keeps every item.
+
+===== ================================================= ======== ================================================= ==========================================
+ID    Failing case                                      Severity Fix                                               Covered by
+===== ================================================= ======== ================================================= ==========================================
+L-1   The first symbol after a start was said to read   medium   Section 12.2 gives the start of releases 2.0 and  Run n02 (C1), on 2.0 and 2.2
+      at the second edge after its write; in releases            2.1: queued pairs read 52 to 57 edges late at
+      2.0 and 2.1 it reads one edge later, or a queued           full rate, or one edge late when the traffic
+      pair far later                                             starts after the start conditions; 2.2 keeps the
+                                                                 rule from its first symbol (section 14.2)
+L-2   The switch bound counted 8 cycles from the west   medium   9 cycles for 2.0 and 2.1, and the path restated   Run n02 (D1); bench runs deskew_deep,
+      port register to the slice                                 with T-1: 1,573 cycles, bound 25,165 (section     workload, feed_start with probes
+                                                                 12.5)
+L-3   No cycle was given for an epoch start             low      The first edge of the round of its first symbol,  Run n02 (A1), 90 writes at every offset
+                                                                 from the copy before that edge (section 5.4)
+L-4   Working-set readback at a swap was "the set of    low      Served 2 to 7 cycles after the core takes it, by  Run n02 (A3), 426 requests
+      the round served" and "either set" in two                  tap; either set only for a request taken in the
+      documents                                                  last round before the swap (interface section 5)
+L-5   No cut was given between a ``SNAP`` and the       low      Copy taken at most six edges after the first edge Run n02 (A2), 84 writes at every ring
+      update it arms                                             of the round of J + 6 goes with that update, from phase
+                                                                 word 3 more than nine core periods before
+                                                                 (section 5.5)
+L-6   "Two ring cycles after the release" read two      low      The busy flag falls at the sixth ring edge after  Run n02 (B1), 15 releases, at edges and
+      ways                                                       the rise (seventh within the synchronizer's       in test_mode
+                                                                 window), the copy 3 to 4 core edges later
+                                                                 (section 12.6)
+L-7   ``QAM`` and ``LEAK`` with symbols in flight had   low      ``QAM`` as the copy holds it before edge 1,       Run n02 (C3), 12 runs with 0 mismatches
+      no stated edge                                             ``LEAK`` before the leak step (interface 4.2)
+L-8   Updates in flight at an MSE restart had no        low      Dropped or applied after the restart (section     Run n02 (C4), 72 runs, every pipeline
+      stated outcome                                             6.2)                                              position
+L-9   Leaving the shift mode was not described          low      Both resets asserted, then released with clocks   Run n02 (B2), both orders, random start
+                                                                 running and ``scan_en``, ``test_mode`` at 0       state, whole state compared
+                                                                 (integration notes section 7)
+L-10  The first read after a delay change before the    low      Fifth edge in 2.0 and 2.1 (section 12.2); 4 to 9  Run n02 (C2)
+      start was not given                                        edges at full rate, and no start without samples,
+                                                                 in 2.2 (section 14.2)
+L-11  A delay longer than the samples since core reset  low      Undefined words read until the pointer reaches    Run n02 (C5), D of 300 and 509
+      had no stated outcome                                      the first sample, no overrun flag, the average
+                                                                 settles after it (section 6.2)
+T-1   The switch bound took ``3 x 509`` cycles for the  medium   ``3 x 510``, the slice's input register edge      Run n02 (D1, D2)
+      FIFO, left out the slice's input register, and             added; hold-off and settling counted from their
+      counted the standby's recovery from the hold               own instants; 2.2 bound 38,889 (section 14.3)
+T-2   A loss of the branch that a running crossfade     high     Open in release 2.2 (section 14.3)                Reasoning on the terms of run n02
+      makes active lets the active train on blended
+      decisions for up to 64 symbols; at ``LEAK`` 11
+      the switch back can exceed 50,000 cycles
+T-3   The latency bound of section 14.2 said 30         low      31 cycles, with the slice's input register; the   Run n02 (D1): 31 on deskew_deep
+      cycles                                                     2.2 bench's check of 30 binds more tightly
+T-4   A ``SNAP`` that replaces an armed one exactly     low      Stated (interface section 5); the slice is        Run n02 (A2, 8 of 8)
+      seven edges into the update's round leaves that            unchanged
+      update without a copy
+T-5   The recovery margin counted from the standby's    low      The margin counts from the figure against its     Reasoning; runs sudden_loss
+      converged figure, although the taps that the               own point once held (section 14.3)
+      wrong decisions moved stay frozen
+T-6   The 2.0 bench's overrun check cannot follow a     low      The 2.2 check follows it; the 2.0 bench is kept   Run n02 (C5) on 2.0
+      pointer move of more than 256 words                        as released
 ===== ================================================= ======== ================================================= ==========================================

@@ -305,7 +305,10 @@ shift  1           1             40 ns      40 ns      ``constraints/diveq_top_s
 ====== =========== ============= ========== ========== ===================================
 
 Both reset ports must be held high while the chains shift, because in
-``test_mode`` they clear the flip-flops directly. Only these two modes are
+``test_mode`` they clear the flip-flops directly. To return to the
+functional mode, both resets are asserted and then released with both
+clocks running and ``scan_en`` and ``test_mode`` at 0. The resets may be
+asserted before or after ``test_mode`` falls. Only these two modes are
 constrained, so a capture cycle at the functional clock is not timed.
 
 Each chain leaves the block from the end of chain i of ``u_slice3``. Every
@@ -1086,8 +1089,9 @@ top layout                      new, with a taller strip, so the outline and the
 ports, pin edges and layers     unchanged
 feeder start                    on the newest complete pair, with a latency bound
                                 (section 16.3)
-switch time                     at most 38,765 cycles under three conditions on the
-                                thresholds (section 16.4)
+switch time                     at most 38,889 cycles under three conditions on the
+                                thresholds (section 16.4), except a loss of the
+                                crossfade's target
 resets of one domain            a core reset of any width is seen, with rules for
                                 requests and reads (section 16.5)
 clocks during ring writes       the rules of section 15.2 (section 16.6)
@@ -1141,10 +1145,14 @@ wait far below that.
 Each MSE monitor keeps a fast average beside its own, and the standby is
 held while either average of the active branch exceeds ``FADE_THR``. After
 a sudden loss of the active branch the standby trains on at most 20 wrong
-decisions (Specification, section 14.3). A switch then ends within 38,765
+decisions (Specification, section 14.3). A switch then ends within 38,889
 cycles for every ``LEAK`` up to 11 and ``HOLDOFF`` up to 254, within the
 requirement of 50,000 cycles, provided that the thresholds meet the
-conditions listed in the following table.
+conditions listed in the following table. The one exception is a loss of
+the branch that a running crossfade makes active: the active is not held
+and trains on the blended decisions until the swap, and at ``LEAK`` 11 the
+switch back can take more than 50,000 cycles (Specification, section
+14.3).
 
 =============================================== ==========================================
 Condition                                       Reason
@@ -1155,7 +1163,7 @@ branch
 ``FADE_THR`` at least ``CONV_THR`` + ``HYST``   the margin condition holds once the fade
                                                 and converged conditions do
 ``CONV_THR`` at least 32 above the standby's    the standby converges again within the
-converged figure                                bound
+figure against its own point once held          bound
 =============================================== ==========================================
 
 The fast figure is not read over the ring. ``STATUS`` bit 4 + c and the

@@ -191,8 +191,15 @@ Configuration values (``CTRL``, ``QAM``, ``DESKEW``, thresholds,
 their values through a core reset and return to their reset values on a ring
 reset. A written value reaches the core's copy within the window that the
 Specification gives in section 8.2. ``STEP`` and ``EPOCH`` take effect at
-the next epoch start after the core takes the value, and ``QAM`` and
-``LEAK`` as soon as it takes it. Thresholds, ``HOLDOFF`` and ``CTRL`` bits 2
+the next epoch start after the core takes the value: an epoch takes them at
+the first edge of the round of its first symbol, from the copy as it stands
+before that edge (Specification, section 5.4). ``QAM`` and ``LEAK`` act as
+soon as the core takes them. From release 2.0 on, a symbol is decided, and
+its errors are scaled in both monitors, with the ``QAM`` that the core's
+copy holds before the edge at which the combiner's input register takes the
+symbol (edge 1 in Specification, section 12.3), and each monitor's average
+takes ``LEAK`` as the copy holds it before its leak step (edges 11 and 12
+for branches 0 and 1). Thresholds, ``HOLDOFF`` and ``CTRL`` bits 2
 to 5 act from the first evaluation after the core takes the value
 (Specification, section 7.1). ``CTRL`` bits 0 and 1 set the active branches
 at the next core reset, and from release 1.4 they name the preferred
@@ -296,7 +303,11 @@ filter read and update write on one SRAM  Cannot meet: the filter reads only the
 update or copy and snapshot readback      The update and the copy go first; the readback
                                           waits until the bank is idle and not written.
 bank swap and working-set readback        The value is the set in use in the round in
-                                          which the request is served.
+                                          which the request is served, 2 to 7 cycles after
+                                          the core takes it, by its tap. A request that the
+                                          core takes in the last round before the first
+                                          round filtered with a new set may return either
+                                          set.
 bank swap and snapshot readback           A snapshot read waits while its bank is active.
 two TAP_SEL writes before a result        The later request replaces the earlier one.
 TAP_SEL request and a ring reset          The result is undefined after the reset; a
@@ -306,6 +317,13 @@ STEP or EPOCH write and an epoch start    An epoch that starts while the core's 
                                           value.
 SNAP write while a copy runs              The running copy finishes to its slot; the new
                                           slot is armed for the next update.
+SNAP write that replaces an armed one     The update copies the new slot when the write
+near an update                            meets the cut of Specification, section 5.5, and
+                                          the armed slot otherwise, the new slot then
+                                          following with the next update. A write that
+                                          the core's copy takes exactly seven edges after
+                                          the first edge of the update's round leaves that
+                                          update without a copy.
 SNAP armed and a core or ring reset       The reset disarms it; SNAP reads 0 and no copy is
                                           made at the next update.
 FORCE during a crossfade                  The request is dropped and force_dropped is set.

@@ -30,7 +30,7 @@ The changes from release 2.1, each with its reason:
   While the active branch's fast or slow figure exceeds ``FADE_THR`` the
   standby is held and measured against its own nearest point, so a sudden
   loss reaches its training for at most 20 symbols; the switch bound is
-  38,765 cycles for every ``LEAK`` and ``HOLDOFF`` under the threshold
+  38,889 cycles for every ``LEAK`` and ``HOLDOFF`` under the threshold
   conditions of section 14.3 (F21). A first plan that held the standby on
   each decision that differed from its own point was dropped before any
   layout, since a slipped or rotated standby would then look converged
@@ -97,7 +97,7 @@ pins follow it. ``ID`` reads 0xD202 at the top and 0xE202 at each slice.
 The feeder now starts on the newest pair, so the first soft symbols after a
 reset come from later samples than in release 2.1. ``FADE_THR``,
 ``CONV_THR`` and ``HYST`` must meet the conditions of specification section
-14.3 for the switch bound of 38,765 cycles. A core reset of any width is
+14.3 for the switch bound of 38,889 cycles. A core reset of any width is
 seen by the ring, and requests written while ``TAP_STATUS`` bit 15 reads 0
 or before a ring reset must be written again. ``make handoff`` writes
 release 2.2 by default, from a clean commit, and its manifest names the
@@ -127,3 +127,7 @@ are known and stay open.
 * The period, torn-copy and capture benches of release 2.1 were not
   carried to 2.2.
 * The top's DRC and LVS treat the slices and SRAMs as black boxes.
+* A loss of the branch that a running crossfade makes active is not
+  covered by the hold: the active trains on the blended decisions until the
+  swap, and at ``LEAK`` 11 the switch back can take more than 50,000 cycles
+  (specification section 14.3, design review T-2).

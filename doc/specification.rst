@@ -268,7 +268,10 @@ sample history therefore holds 18 + 2 x GRAD_DELAY = 26 samples.
 An epoch is E symbols, with E and the step size ``mu`` taken from ``EPOCH``
 and ``STEP`` at the start of each epoch; values of E below SWAP_SYMBOLS count
 as SWAP_SYMBOLS. Epoch 0 starts at the slice's first symbol after core
-reset. With J the last symbol of an epoch::
+reset. An epoch starts at the first edge of the round of its first symbol
+and takes E and ``mu`` from the core's copy as it stands before that edge,
+so a value that the copy takes at that edge acts from the next epoch. With
+J the last symbol of an epoch::
 
     delta_i = (a_i + 2^(mu - 1)) >>> mu     for mu >= 1 (a_i for mu = 0)
     h_new_i = sat_12(h_old_i + delta_i)      (I and Q)
@@ -304,6 +307,18 @@ A write to ``SNAP`` with slot k (1 to 8) arms one snapshot. The next update
 is also copied to slot k, and the slice records the bank that holds it and
 marks the slot valid. A write of 0 disarms. A later snapshot to the same slot
 replaces the earlier one.
+
+From release 2.0 on, the update of an epoch whose last symbol is J is formed
+in the round of J + 6 (section 12.4). A ``SNAP`` whose write the slice's
+copy of the configuration takes at most six edges after the first edge of
+that round is copied with that update, and one taken seven or more edges
+after it with the next. Counted from the ring edge at which the slice's node
+takes word 3, the copy goes with update J when that edge comes more than
+nine core periods before the round, and with the next update when it comes
+less than eight periods before. In between, either can happen. A ``SNAP``
+that replaces an armed one and reaches the copy exactly seven edges after
+the first edge of the round leaves update J without a copy, and its own
+slot is copied with the next update.
 
 A write to ``TAP_SEL`` requests one tap. Slot 0 is the working set in use: it
 is taken from the active bank's read register as the filter streams the
@@ -354,8 +369,16 @@ After the start, a delay written for the standby branch is applied between
 two symbols when no crossfade is running (section 7.3):
 ``R_s = R_s + D_old - D_new``. In
 the same cycle the branch's MSE average is set to full scale, so no switch
-starts before it has converged again. A delay written for the active branch
-waits until that branch is the standby, or until the next core reset.
+starts before it has converged again. An update of a symbol that is still in
+the monitor's pipeline in that cycle is dropped or applied after the
+restart. A delay written for the active branch waits until that branch is
+the standby, or until the next core reset.
+
+Where the new ``R_s`` lies before the branch's first sample since core reset,
+the branch reads words not written since that reset (undefined after
+power-up) until ``R_s`` reaches that sample, and no overrun is flagged. Its
+average, set to full scale at the change, takes the errors of those words
+and settles only after ``R_s`` has reached the first sample.
 
 A write that would overwrite a word not yet read (``W_b - R_b`` reaching
 256) sets the branch's overrun flag. The delay and the arrival skew between
@@ -859,6 +882,22 @@ when the symbol spacing of section 6.2 holds it back. A delay change or a
 slip never delays a symbol's reads: it is applied in a cycle in which no
 read is issued, and a symbol that is due in the same cycle goes first.
 
+The start follows other rules. Until it, the pointers stay at ``C - D``, so
+pairs completed before the start stay queued. With samples at full rate from
+the release, the first symbol reads samples 0 and 1, 52 to 57 edges after
+the write of sample 1, and every later symbol stays as far behind for as
+long as the rate holds. The queue adds about 20 samples to the arrival skew
+of the bound below, so a delay near 490 sets the overrun flag. When the
+first samples arrive after the other conditions of the start hold, the
+first symbol after the start reads one edge later than the rule, since the
+start takes an edge of its own, and at full rate the symbol spacing keeps
+every later symbol on that phase. A pause on both branches, or a lower
+rate, lets the feeder catch up. When a delay change before the start makes
+both pairs available, the first read comes at the fifth edge after the
+core's copy takes the delay. Release 2.2 starts at an edge that completes a
+pair, skips the pairs queued before it, and keeps the rule from its first
+symbol on (section 14.2).
+
 The third rule bounds the delay. Take one branch at ``D`` and the other at
 0, with samples arriving together every three cycles. Symbol k reads
 samples ``2k`` and ``2k + 1`` of the delayed branch once sample ``2k + D +
@@ -1033,24 +1072,34 @@ Every rule of section 7 that counts from an evaluation moves by one symbol:
 
 The switch time of section 7.5 is derived again at six cycles per symbol,
 since release 2.0 has three MACs only. A fade is counted from the first
-faded sample at the west port, which reaches the evaluation after at most
-``3 x 509`` cycles in the deskew FIFO, 8 cycles from the west port register
-to the slice, 17 from the slice's sample input to its filter output and 16
-to the evaluation. The terms are listed in the following table.
+faded sample at the west port. That sample can be the first of its
+symbol's pair on the branch that is held back, and the symbol is then read
+once the sample that completes the pair on the other branch is written, at
+most ``3 x 510`` cycles later at full rate while the delay, the arrival skew
+and any queue left at the start stay within the 509 samples that set no
+overrun flag. The feeder's sample valid follows 9 cycles after the west
+port register takes the completing sample (Bus Plan, section 9), the
+slice's input register takes it at the next edge, the filter output comes
+at most 17 cycles after that, and the evaluation 16 cycles after the output
+(section 12.3). The hold-off counts from the swap of a crossfade that runs
+when the fade begins and does not wait for the faded samples, while the
+settling counts from the first evaluation that takes one. A crossfade that
+starts toward the faded branch after the fade began is itself the trigger
+(section 7.5). The terms are listed in the following table.
 
-================================================ ============
-Term                                             Cycles
-================================================ ============
-rest of a running crossfade, 66 symbols x 6      396
-hold-off, 4,064 symbols x 6                      24,384
-settling, 0.693 (ln 2) x 2048 x 6                8,517
-west port to the evaluation, 1,527 + 8 + 17 + 16 1,568
-evaluation to the east port with k = 64          385
-================================================ ============
+========================================================= ============
+Term                                                      Cycles
+========================================================= ============
+rest of a running crossfade, 66 symbols x 6               396
+hold-off, 4,064 symbols x 6                               24,384
+west port to the evaluation, 1,530 + 9 + 1 + 17 + 16      1,573
+settling, 0.693 (ln 2) x 2048 x 6                         8,517
+evaluation to the east port with k = 64                   385
+========================================================= ============
 
 The worst case is::
 
-    max(396 + 24,384, 8,517) + 1,568 + 385 = 26,733 cycles
+    max(396 + 24,384, 1,573 + 8,517) + 385 = 25,165 cycles
 
 which is within the specification's 50,000 cycles. The ring's limits on
 ``HOLDOFF`` (254) and ``LEAK`` (11) are kept.
@@ -1070,9 +1119,15 @@ configuration registers take their reset values only at the second ring
 edge after the reset is asserted, through a register that samples the
 reset, and at every ring edge after that while it stays asserted. The core
 therefore stops copying before any configuration bit changes, since its
-synchronizer shows the flag within three core cycles, keeps its copy
-through the reset, and takes the reset values two ring cycles after the
-release, when the flag falls as after a write. The ring words and frame
+synchronizer shows the flag within three core cycles, and keeps its copy
+through the reset. The ring logic leaves reset at the fourth ring edge
+after ``ring_rst_n`` rises (section 4.2), counting the first edge after the
+rise as edge 1, and the busy flag of every node falls two ring cycles
+later, at the sixth edge, or at the seventh where the rise falls within the
+first synchronizer stage's setup and hold window. The core then takes the
+reset values at the third or fourth core edge after that ring edge, as
+after a write. In ``test_mode``, where the synchronizers are bypassed, the
+flag falls at the second ring edge after the rise. The ring words and frame
 counters clear at once. Releases 1.0 to 1.4 behave in the same way, which
 sections 4.2 and 8.2 leave unstated.
 
@@ -1452,7 +1507,11 @@ With samples taken at the west port from edge 5 every third cycle on both
 branches, pairs complete at edges ``10 + 6i`` and the feeder starts at edge
 70. A copy of the configuration at edge v allows the start from edge
 ``v + 1``, and a delay that reaches the copy at edge x from edge ``x + 2``,
-each at the next edge that completes a pair. The first
+each at the next edge that completes a pair. The read enable register
+follows one edge after the start and the FIFO takes the read at the next
+edge, so at full rate the first read comes 4 to 9 edges after a delay
+reaches the copy. With no sample arriving the feeder does not start, however
+many pairs are queued. The first
 symbol's pair is therefore the pair just completed, and older complete
 pairs are skipped and never read. The start waits at most one pair, six
 cycles at full rate, once the other conditions hold. The pointers and the
@@ -1466,18 +1525,14 @@ applied after the first symbol.
 
 The first read of every symbol thus comes at the second edge after the
 write that completes its pair, or later only by the symbol spacing, from
-the first symbol on. With the branches aligned at full rate, a soft symbol
-leaves the east port at most 30 cycles after the west port takes the
-sample that completes its pair: 8 cycles to the slice, 17 from the slice's
-sample input to its filter output and 5 to the east port (section 12.5). This is the assumption of the bound in section 12.2,
+the first symbol on. This is the assumption of the bound in section 12.2,
 which therefore holds at every start: at power-up, after a core reset in
 mid-traffic and after a start that waited for the configuration. ``D`` up to
-509 with the branches aligned sets no overrun flag. In release 2.1 the
-pointers did not move before the start, so the pairs completed while the
-feeder waited for FEED_START, about 20 samples at full rate, stayed queued
-for as long as the traffic ran at full rate, since the feeder reads one pair
-in six cycles, the arrival rate. A later delay change of the standby added
-its delay to that queue, and ``W_s - R_s`` reached 511 near ``D`` = 490.
+509 with the branches aligned sets no overrun flag. With the branches
+aligned at full rate, a soft symbol leaves the east port at most 31 cycles
+after the west port register takes the sample that completes its pair: 8
+cycles to the feeder's sample valid, 1 to the slice's input register, at
+most 17 to the filter output and 5 to the east port (section 12.3).
 
 The other changes of a pointer keep this property. A slip skips a sample. A
 delay change of the standby moves ``R_s`` by ``D_old - D_new``, so its
@@ -1520,23 +1575,24 @@ therefore trains on at most 20 wrong decisions. Their gradient moves each
 tap by at most ``20 x 1024 / 2^STEP``, 5 LSB at the reset ``STEP`` of 12,
 and raises the standby's average by at most ``20 x 2^16 / 2^L`` in ``M``,
 640 at ``LEAK`` 11. From then on the standby is measured against its own
-nearest point, on which a converged standby reads its converged figure or
-less, and the excess decays with the average's time constant ``2^L``
-symbols. With a margin ``CONV_THR - Ms`` of at least 32 before the loss, the
-standby is converged again within ``2^L ln(640 / 32)`` symbols, 36,812
-cycles at ``LEAK`` 11. In release 2.1 the standby trained on the dead
-decisions until the slow active average crossed ``FADE_THR``, which takes
-hundreds of symbols at ``LEAK`` 9 to 11 (design review R2-1), and the fade
-state then froze taps that had left convergence.
+nearest point, and the excess decays with the average's time constant
+``2^L`` symbols. The taps that those decisions moved stay frozen while the
+hold lasts, so the margin below counts from the figure that the standby
+reads against its own point with them. With that margin at 32 or more, the
+standby is converged again within ``2^L ln(640 / 32)`` symbols of the hold,
+36,812 cycles at ``LEAK`` 11, and so within ``120 + 36,812 = 36,932``
+cycles of the first evaluation that takes a faded sample.
 
-The bound of section 12.5 gains this term, which runs side by side with the
-hold-off and the settling of the active average::
+The bound of section 12.5 gains this term, which counts from that
+evaluation as the settling does::
 
-    max(396 + 24,384, 8,517, 36,812) + 1,568 + 385 = 38,765 cycles
+    max(396 + 24,384, 1,572 + 8,517, 1,572 + 36,932) + 385 = 38,889 cycles
 
-for every ``LEAK`` up to 11 and ``HOLDOFF`` up to 254, within the
-specification's 50,000 cycles, under the conditions on the thresholds that
-the following table lists.
+where ``1,572 = 1,530 + 8 + 1 + 17 + 16`` is the path of section 12.5 with
+the feeder of section 14.2, whose sample valid follows 8 cycles after the
+west port register. The bound holds for every ``LEAK`` up to 11 and
+``HOLDOFF`` up to 254, within the specification's 50,000 cycles, under the
+conditions on the thresholds that the following table lists.
 
 =============================== ==================================================================
 Condition                       Reason
@@ -1547,12 +1603,21 @@ faded active figure
 ``FADE_THR >= CONV_THR + HYST`` the margin condition holds once the fade and converged
                                 conditions do
 ``CONV_THR`` at least 32 above  the standby is converged again within the time of the table
-the standby's converged figure  above
+the standby's figure against    above
+its own point once held
 =============================== ==================================================================
 
 A symbol error of the active branch raises its fast figure by up to about
 2,048 for a few symbols, which can hold the standby for those symbols. This
 only pauses the standby's training on a decision that is likely wrong.
+
+The hold covers the standby only. When the branch that a running crossfade
+makes active is lost, the active trains on the blended decisions until the
+swap, up to 64 symbols, and its average can rise by up to ``64 x 32 =
+2,048`` in ``M`` at ``LEAK`` 11. It then needs up to ``2^11 ln(2,048 /
+32)`` symbols, 51,104 cycles, to converge again, so at ``LEAK`` 11 the
+switch back can take longer than the specification's 50,000 cycles
+(design review T-2).
 
 14.4 Resets of one domain
 -------------------------

@@ -39,8 +39,9 @@ that ring cycle's stamps. With three MACs, simulation of 28 consecutive
 stamps at six phases of one swap met the read from 1.7 cycles before that
 estimate to 2.3 cycles after it, and missed it at 2.7 before and 2.6 after.
 The generator refuses a swap with no ring edge within 2.5 cycles. A
-working-set request at a swap can be served from either set, so only the
-bits of ``TAP_I`` and ``TAP_Q`` that both sets share are compared, and
+working-set request that the core takes in the last round before a swap
+can be served from either set, by its tap (Interface, section 5), so only
+the bits of ``TAP_I`` and ``TAP_Q`` that both sets share are compared, and
 ``TAP_STATUS`` in full.
 
 2. Cycle convention
@@ -1617,7 +1618,7 @@ short_core_reset 12 pulses of 5 to 9 ns at spread ``ring_clk`` phases,  developm
                  ``SNAP`` read 0 on all three slices after each         c71b3ba
 ================ ====================================================== =================================
 
-Both switches of ``sudden_loss`` lie within the bound of 38,765 cycles of
+Both switches of ``sudden_loss`` lie within the bound of 38,889 cycles of
 section 14.3 of the specification. Findings Q-1 and Q-2 of the design
 review, which section 14.5 left open, are closed in release 2.2.
 ``snap_ring_reset`` covers Q-1, and ``short_core_reset`` covers Q-2 with
@@ -1651,8 +1652,12 @@ The bench of release 2.2 adds the following checks.
 
 * Latency. In a run with ``ready<c>.hex``, a soft symbol must leave the
   east port within 30 cycles of the stamp of the sample that completed
-  its pair (8 cycles to the slice, 17 to the filter output and 5 to the east
-  port). The run prints ``FIGURE latency_max``.
+  its pair. The run prints ``FIGURE latency_max``. The limit takes 8
+  cycles to the slice, 17 to the filter output and 5 to the east port, and
+  leaves out the edge of the slice's input register, which takes the
+  feeder's sample valid one edge after the feeder: the bound of
+  Specification, section 14.2, is 31 cycles. The check therefore binds
+  more tightly than the bound, and ``feed_start`` meets it at 29.
 * Switch limit. A marked switch must end within 50,000 cycles of its
   trigger, and the bench fails the run as soon as one is later.
 * Start rule of the overrun check. At each carrier's first read after a

@@ -51,7 +51,7 @@ d791c9d in a fresh clone with an empty HOME.
 | Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.14%, top 0.46% | j03, c2c4a77 | 0.13%, 0.51% | met |
 | Die area | slice at most 866,000 um2, top at most 5,089,000 um2 | 853,842 and 5,084,384 um2 | j03, c2c4a77 | 853,842 and 5,023,856 um2 | met |
 | Sustained rate | at least 25,000 kbaud | 25,003 kbaud on RTL and both netlists | j03, c2c4a77 | 25,003 kbaud | met |
-| Switch time | at most 50,000 cycles, no lost, repeated or wrong symbol | 24,755 cycles at most (sudden loss at `LEAK` 11, `HOLDOFF` 254), 3,322 at `LEAK` 10; bound 38,765 cycles under the threshold conditions of specification 14.3 | j03, c2c4a77 | no switch after a sudden loss at `LEAK` 9 to 11 | met |
+| Switch time | at most 50,000 cycles, no lost, repeated or wrong symbol | 24,755 cycles at most (sudden loss at `LEAK` 11, `HOLDOFF` 254), 3,322 at `LEAK` 10; bound 38,889 cycles under the threshold conditions of specification 14.3, except a loss of the crossfade's target (design review T-2) | j03, c2c4a77 | no switch after a sudden loss at `LEAK` 9 to 11 | met |
 | Deskew delay | 0 to 509 with no overrun | no overrun at 509 and 495 after a core reset in traffic; latency at most 29 cycles against 30 | j03, c2c4a77 | overrun near 490 | met |
 | Ring readback after a reset of one domain | as the interface states | SNAP and TAP_STATUS after a ring reset, a core reset of 5 to 9 ns at 12 phases, sequence numbers in wrap: pass; every new run but `snap_wrap` fails on 2.1 | j03, c2c4a77 | wrong | met |
 | `ID` | 0xD202 top, 0xE202 slice | read on the RTL and both netlists | j03, c2c4a77 | 0xD201, 0xE200 | met |
@@ -121,7 +121,11 @@ Closed in release 2.2: the three faults of 2.1 (design review F20 to F26),
 each with a run that fails on the 2.1 RTL and passes on 2.2; the faults Q-1
 and Q-2 of the 2.0 slice; the findings K-1 to K-10 of a fresh reader of the
 2.2 plan, one of which (K-2) changed the plan before any layout; the top's
-global-route overflow (0 edges, from 6).
+global-route overflow (0 edges, from 6). Since the release, the
+specification, the interface and the integration notes were read against
+the design and set right where they were false or silent, with every
+outcome measured on the RTL (design review section 13, run n02); the
+sources and layouts of 2.2 are unchanged.
 
 Open in release 2.2:
 
@@ -148,6 +152,9 @@ Open in release 2.2:
 * `make release-2_0-diff` needs the 1.4 sources of a stage that left the
   build, so it runs only at commit 9ec6afd.
 * The top's DRC and LVS treat the slices and SRAMs as black boxes.
+* A loss of the branch that a running crossfade makes active is not held
+  off the active's training: at `LEAK` 11 the switch back can exceed 50,000
+  cycles (specification 14.3, design review T-2).
 
 ### Release 2.1
 
