@@ -713,8 +713,9 @@ outcomes that a user would have to guess. L-1 to L-11 are those items. Each
 outcome was measured by simulation of the RTL of releases 2.2 and 2.0
 before the text was written (run n02), and the measurement, not the first
 wording, decided the text. The same runs found T-1 to T-6. Only the
-documents change, except for T-2, which is open in release 2.2. The
-following table keeps every item.
+documents change, except for T-2, which is open in release 2.2 and
+which release 2.3 mends (section 14). The following table keeps every
+item.
 
 ===== ================================================= ======== ================================================= ==========================================
 ID    Failing case                                      Severity Fix                                               Covered by
@@ -770,4 +771,45 @@ T-5   The recovery margin counted from the standby's    low      The margin coun
       wrong decisions moved stay frozen
 T-6   The 2.0 bench's overrun check cannot follow a     low      The 2.2 check follows it; the 2.0 bench is kept   Run n02 (C5) on 2.0
       pointer move of more than 256 words                        as released
+===== ================================================= ======== ================================================= ==========================================
+
+14. Review of release 2.3
+=========================
+
+Release 2.3 answers T-2 of section 13 in the top. The plan, as written
+into the specification (section 15), was then read by a fresh reader who
+had the requirements, the specification and the interface, worked the
+hold through every case of a switch, and only then read the changed RTL.
+Its findings are U-1 to U-10. U-1 and U-2 changed the release before any
+layout was signed off. The following table keeps every item.
+
+===== ================================================= ======== ================================================= ==========================================
+ID    Failing case                                      Severity Fix                                               Covered by
+===== ================================================= ======== ================================================= ==========================================
+T-2   A loss of the branch that a running crossfade     high     A branch is held while the other branch has       Run target_fade (forced and revertive,
+      makes active lets the active train on blended              weight in the blend and its slow or fast figure   target lost from k = 1 at LEAK 11); the
+      decisions; at ``LEAK`` 11 the switch back can              exceeds ``FADE_THR`` (specification section       hold check; fails on 2.2
+      exceed 50,000 cycles                                       15.2)
+U-1   A standby lost while its slow average still reads medium   Every start also needs the standby's fast figure  Run dead_standby; fails on 2.2
+      converged (up to about 125 symbols at ``LEAK``             not above ``FADE_THR`` (section 15.3)
+      11) can be the target of a start
+U-2   A standby delay applied at either edge of a       medium   The feeder waits out both edges of an evaluation  Run delay_at_start and the bench's
+      starting evaluation moves the target's samples             of its carrier (section 15.3)                     restart check; fails on 2.2
+      under the crossfade (since release 2.0)
+U-3   The active's hold on a symbol error of the        low      Stated in section 15.2                            Hold check in every run
+      target, and its own-point figure while held,
+      were not stated
+U-4   A late loss of the target, whose hold applies     low      Stated in section 15.2: the lost branch is then   Run target_fade covers the early loss
+      after the swap, was covered by no statement                active and holds the new standby as after a       only; a late loss rests on the argument
+                                                                 sudden loss                                       and on run sudden_loss
+U-5   A cold start with the preferred branch dead       medium   None in 2.3 (as K-3)                              No run; open
+      holds the unconverged standby for good
+U-6   The flags' reset value was not given              low      Both 0 after core reset (section 15.2)            Hold check from the first symbol
+U-7   "Its flag", the bit order of the hook and "no     low      Reworded (sections 15.2 and 15.5)                 None needed
+      update" were ambiguous
+U-8   Section numbering and the interface's 2.3         low      Interface section 9 added                         None needed
+      outcomes were missing
+U-9   After a loss of the target, the carrier stays on  low      None: within the requirement; a crossfade that    No run; open
+      the lost branch until the switch back                      counts back would shorten it
+U-10  A comment named the old hold register             low      Renamed                                           None needed
 ===== ================================================= ======== ================================================= ==========================================

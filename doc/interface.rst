@@ -732,3 +732,31 @@ before the feeder's start                 pair, and the value is an initial dela
                                           that reaches the core at the start edge is a
                                           change after the start.
 ========================================= ===================================================
+
+9. Release 2.3
+==============
+
+Release 2.3 keeps every port, feedthrough and register of release 2.2 and
+its timing at the ports. It changes which branch is held off its training,
+the converged condition of a start and the cycles in which a standby delay
+is applied (Specification, section 15). ``ID`` reads 0xD203 at the top and
+0xE202 at every slice.
+
+The following table gives the outcomes that change in release 2.3. The
+cases of sections 5, 6.3, 7.2 and 8.2 hold where no row below replaces
+them.
+
+========================================= ===================================================
+Requests                                  Outcome
+========================================= ===================================================
+FORCE while the standby's fast figure is  The request waits, as for an unconverged standby,
+above ``FADE_THR``                        and ends with ``force_dropped`` at FORCE_TIMEOUT if
+                                          the figure stays above (Specification, section
+                                          15.3).
+DESKEW write for the standby and an       The change waits for the cycle after the
+evaluation                                evaluation's state register edge, so a start and a
+                                          restart never meet (Specification, section 15.3).
+loss of the crossfade's target            The active is held within 20 symbols and stays
+                                          held after the swap while the lost branch's figures
+                                          exceed ``FADE_THR`` (Specification, section 15.2).
+========================================= ===================================================

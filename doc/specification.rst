@@ -1617,7 +1617,8 @@ swap, up to 64 symbols, and its average can rise by up to ``64 x 32 =
 2,048`` in ``M`` at ``LEAK`` 11. It then needs up to ``2^11 ln(2,048 /
 32)`` symbols, 51,104 cycles, to converge again, so at ``LEAK`` 11 the
 switch back can take longer than the specification's 50,000 cycles
-(design review T-2).
+(design review T-2). Release 2.3 holds the active in this case (section
+15.2).
 
 14.4 Resets of one domain
 -------------------------
@@ -1701,3 +1702,127 @@ Signal                                          Meaning
 ``u_slice<b>.u_crossing.core_held``             core values held for the slice node
 ``g_mse[c].u_mse.fast_figure``                  fast figure ``F`` of both branches of carrier c
 =============================================== ==================================================
+
+15. Release 2.3
+===============
+
+Release 2.3 mends three faults of the switch in the top, and lays the top
+out anew with clock tree cells of its own. The hold of section 14.3 left
+the active branch training on the blended decisions when the crossfade's
+target was lost (design review T-2). A crossfade could start into a
+standby that had just been lost, while its slow average still read
+converged (U-1). A standby delay applied at either edge of a starting
+evaluation moved the target's samples under a running crossfade (U-2). The
+slice is that of release 2.2, with its layout, sign-off and views. The
+top's sources are a tree of their own (``release_2_3/``), started from the
+sources of release 2.2. Sections 1 to 14 hold for release 2.3 except where
+this section says otherwise.
+
+15.1 Changes
+------------
+
+The items that change are listed in the following table.
+
+=========================================== ============================== ======================================
+Item                                        Release 2.2                    Release 2.3
+=========================================== ============================== ======================================
+branch held (``dec_hold``, own point)       the standby, while the         either branch, while the other branch
+                                            active's slow or fast figure   has weight in the blend and its slow
+                                            exceeds ``FADE_THR``           or fast figure exceeds ``FADE_THR``
+                                                                           (section 15.2)
+the three symbols after a swap              the new standby held by the    the new standby held by the new
+                                            old active's figures           active's figures
+the symbol with k = 64                      the standby held by the        nothing held by the old active, which
+                                            old active's figures           has no weight
+converged condition of every start          ``Ms < CONV_THR``              ``Ms < CONV_THR`` and ``Fs`` not above
+                                                                           ``FADE_THR`` (section 15.3)
+standby delay at the edges of an evaluation applied, even at a start       waits for the next cycle (section
+                                                                           15.3)
+top's clock tree cells                      largest buffer of the library  none larger than ``sg13g2_buf_4``
+                                            at most leaves                 below the placed trunk (section 15.4)
+``ID`` of the top                           0xD202                         0xD203
+=========================================== ============================== ======================================
+
+15.2 Hold of either branch
+--------------------------
+
+The evaluation after symbol n registers a flag for each branch b of the
+carrier, set when the slow figure ``M_b`` or the fast figure ``F_b``
+exceeds ``FADE_THR``, from the figures that the evaluation takes (section
+12.5). The condition register takes the four comparisons at edge 15 of
+the table of section 12.3, and the state register keeps both flags with
+the roles and k. Both flags are 0 after core reset. Symbol ``n + 3`` takes
+the flags as it takes the roles and k. It holds branch b when the other
+branch of the carrier has a weight other than 0 in that symbol's blend and
+the other branch's flag is set. The active's weight is ``64 - k`` and the
+standby's is k. A held branch gets ``dec_hold = 1`` for that symbol: its
+slice adds no gradient for the symbol (the epoch's update still applies
+the gradients that it has summed), and its monitor measures it against
+its own nearest point (section 6.4). Both branches can be held in one
+symbol. This rule replaces the fade state's hold of sections 6.4, 7.2 and
+14.3. ``STATUS`` bit 4 + c and the fade condition of a fade-triggered
+start keep the slow average of the active alone.
+
+Outside a crossfade, k is 0 and only the standby can be held, by the
+active's flag, as in release 2.2. During a crossfade the active is also
+held by the standby's flag. A symbol error of the crossfade's target can
+therefore hold the active for a few symbols, and while it is held the
+active's own ``MSE`` figure is measured against its own point.
+
+When the branch that a running crossfade makes active is lost, the hold
+reaches the active within 20 symbols of the first faded sample pair, by
+the argument of section 14.3: the target's figure against the blended
+decisions is at least its figure against its own point, so its fast
+average crosses ``FADE_THR`` as a lost active's does. Where the loss comes
+so late that the hold would apply after the swap, the lost branch is then
+active, and its flag holds the new standby as after a sudden loss of the
+active. In either case the old active trains on at most 20 wrong
+decisions, its average rises by at most 640 in ``M`` at ``LEAK`` 11, and
+it stays held while the lost branch's flag stays set. Its recovery is
+bounded as a standby's after a sudden loss of the active, so the bound of
+section 14.3 holds for this case too::
+
+    max(396 + 24,384, 1,572 + 8,517, 1,572 + 36,932) + 385 = 38,889 cycles
+
+for every ``LEAK`` up to 11 and ``HOLDOFF`` up to 254, while lockout is
+clear (section 7.5), under the conditions on the thresholds of section
+14.3, where the held branch is the old active.
+
+15.3 Start conditions
+---------------------
+
+Every start, fade-triggered, revertive or forced, needs the standby
+converged, which release 2.3 takes as ``Ms < CONV_THR`` with the standby's
+fast figure ``Fs`` not above ``FADE_THR``. A standby that is lost while
+its slow average still reads converged, up to about 125 symbols at
+``LEAK`` 11, is then refused within a few symbols, once its fast average
+crosses ``FADE_THR``. A forced request waits for the condition as before,
+or ends with ``force_dropped`` at FORCE_TIMEOUT.
+
+The feeder applies a standby delay only between two symbols, with no
+crossfade running (section 6.2), and from release 2.3 not at either edge
+of an evaluation of its carrier (the condition register edge and the state
+register edge). A delay change that would fall at one of them waits for
+the next free cycle. A restart of the standby's averages therefore comes
+at or before edge 14 of an evaluation, whose conditions then see full
+scale and start nothing, or after its state register edge, when a start
+already sets the crossfade running and the change waits for its end. The
+rule of section 12.5 for a delay at either edge of a starting evaluation
+no longer arises.
+
+15.4 Layout and power
+---------------------
+
+The top keeps the floorplan, pins, constraints, scripts and spare plan of
+release 2.2. Its clock trees are built without ``sg13g2_buf_16`` and
+``sg13g2_buf_8``, which the tree builder otherwise chose for most sink
+clusters and the roots of the gated trees. The placed trunk and root keep
+their cells.
+
+15.5 Identifiers and hooks
+--------------------------
+
+``ID`` reads 0xD203 at the top and 0xE202 at every slice. The bench
+observes ``g_carrier[c].u_combiner.symbol_hold``, in which bit b is the
+hold of branch ``2c + b`` for the symbol in the combiner, in addition to
+the signals of sections 12.7, 13.7 and 14.6.
