@@ -39,6 +39,8 @@ include release_2_0/release_2_0.mk
 include release_2_0/bench.mk
 include release_2_2/release_2_2.mk
 include release_2_2/bench.mk
+include release_2_3/release_2_3.mk
+include release_2_3/bench.mk
 
 # Spare cell islands set after global placement, each level with a plan of
 # its own

@@ -856,3 +856,18 @@ utilization. The top synthesizes to 21,717 cells against 19,226 in release
 utilization is 51.7%, and the pins, placed by their connections, move with
 the outline (development run j03). The top's global route ends with no edge
 over capacity.
+
+14. Release 2.3
+===============
+
+Release 2.3 lays out the top anew on the slice of release 2.2, with the
+floorplan scripts, settings and spare plan of the 2.2 top. The settings of
+release 2.3 keep ``sg13g2_buf_16`` and ``sg13g2_buf_8`` out of the clock
+trees. The tree builder otherwise picks the largest buffer that it may use
+for the cells that drive the sink clusters and for the roots of the gated
+trees, and the 2.2 top held 566 ``sg13g2_buf_16`` in its trees, 2.6 mW of
+its 7.2 mW of clock buffers. On the 2.2 netlist the same floorplan and
+placement with the smaller cells read 192.52 mW of workload power against
+195.28 mW, with the setup slack after the ECO at +0.255 ns against +0.216
+ns (run n01). The placed trunk and root keep ``sg13g2_buf_8`` and
+``sg13g2_buf_16``.

@@ -1823,6 +1823,8 @@ their cells.
 --------------------------
 
 ``ID`` reads 0xD203 at the top and 0xE202 at every slice. The bench
-observes ``g_carrier[c].u_combiner.symbol_hold``, in which bit b is the
-hold of branch ``2c + b`` for the symbol in the combiner, in addition to
-the signals of sections 12.7, 13.7 and 14.6.
+compares ``dec_hold`` on each carrier's decision bus, in which bit b is
+the hold of branch ``2c + b`` for the decision that ``dec_valid`` marks,
+with the model's hold of that symbol, and it observes each feeder's MSE
+restart (``mse_reset``) against the evaluation and crossfade of its
+carrier, in addition to the signals of sections 12.7, 13.7 and 14.6.

@@ -84,13 +84,28 @@ foreach inst [$block getInsts] {
         lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
+# Left to itself, the tree builder drives the sink clusters and the roots
+# of the gated trees with the library's largest buffer. Settings that name
+# clock_tree_dont_use keep those cells out of the trees, whose roots then
+# take clock_tree_root_cell.
+set gated_options {}
+set main_root     $clock_root_cell
+if {[info exists clock_tree_dont_use]} {
+    set_dont_use $clock_tree_dont_use
+    set gated_options [list -root_buf $clock_tree_root_cell]
+    set main_root     $clock_tree_root_cell
+}
 if {[llength $gated_nets] > 0} {
-    clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_tree_cells -sink_clustering_size $clock_cluster
+    clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_tree_cells -sink_clustering_size $clock_cluster \
+        {*}$gated_options
 }
 
 # The slices' clock pins are balanced by the insertion delay of their timing views.
 clock_tree_synthesis -clk_nets [list clock_root [[[$block findBTerm ring_clk] getNet] getName]] \
-    -root_buf $clock_root_cell -buf_list $clock_tree_cells -sink_clustering_size $clock_cluster
+    -root_buf $main_root -buf_list $clock_tree_cells -sink_clustering_size $clock_cluster
+if {[info exists clock_tree_dont_use]} {
+    unset_dont_use $clock_tree_dont_use
+}
 set_dont_touch [get_cells {clock_trunk_buffer_* clock_root_buffer}]
 detailed_placement
 
