@@ -1252,3 +1252,76 @@ or ``1.0`` writes those releases.
 releases 1.4 and 2.1 are outside the build, and so are the layouts of
 releases 1.2 and 1.3, whose top keeps the pins of the 1.1 ECO. They are
 built, signed off and handed off at commit 9ec6afd.
+
+17. Release 2.3
+===============
+
+17.1 Design
+-----------
+
+Release 2.3 changes the top only. A branch is now held off its training
+while the other branch of its carrier has weight in the blend and its slow
+or fast figure exceeds ``FADE_THR``, so the loss of a crossfade's target no
+longer reaches the active's taps. Every start needs the standby's fast
+figure not above ``FADE_THR`` as well, and a standby delay waits out the edges
+of an evaluation (Specification, section 15). The slice is the slice of
+release 2.2, with its layout, views and sign-off. The top is laid out anew
+with the floorplan, pins, constraints and spare plan of the 2.2 top and
+smaller clock tree cells. What differs for the integrator is listed in the
+following table.
+
+=============================== ==========================================================
+Item                            Release 2.3 against release 2.2
+=============================== ==========================================================
+``ID``                          0xD203 at the top (0xD202); 0xE202 at every slice, as
+                                before
+slice                           unchanged: the 2.2 GDS, LEF, Liberty views and netlist
+top layout                      new, with the 2.2 outline, pins and pin order
+ports, pin edges and layers     unchanged
+switch time                     at most 38,889 cycles under the three conditions of
+                                section 16.4, now for a loss of the crossfade's
+                                target too
+``FORCE``                       waits while the standby's fast figure exceeds
+                                ``FADE_THR`` (Interface, section 9)
+``DESKEW`` of the standby       waits out the two edges of an evaluation
+workload power, top             192.39 mW against the goal of 194.4 mW, signed off
+scan chains                     stitched anew, so the patterns of release 2.2 do not
+                                apply to the top
+hand-off                        release 2.3 by default (section 17.3)
+=============================== ==========================================================
+
+17.2 Figures
+------------
+
+The figures of release 2.3 come from its development run n03. They are
+listed in the following table beside those of release 2.2.
+
+=============================================== ================== ================================
+Figure                                          Release 2.3 (n03)  Release 2.2 (j03, m11)
+=============================================== ================== ================================
+top outline                                     3,202.56 x 1,587.6 3,202.56 x 1,587.6 um
+                                                um
+``core_clk`` setup, flat on the hand-off, slow  +0.180 ns          +0.084 ns
+``core_clk`` hold, flat on the hand-off, fast   +0.093 ns          +0.093 ns
+``core_clk`` setup, top's sign-off, slow        +0.465 ns          +0.284 ns
+``core_clk`` insertion delay, flat, slow        3.869 to 4.278 ns  3.185 to 3.544 ns
+``core_clk`` skew, flat, slow                   0.409 ns           0.359 ns
+workload power, slice (goal 42.3 mW)            41.92 mW           41.92 mW
+workload power, top (goal 194.4 mW)             192.39 mW          195.28 mW (open)
+static drop, top (share 1.0%)                   0.55%              0.46%
+global route of the top, edges over capacity    2                  0
+=============================================== ================== ================================
+
+The insertion delay at the top's clock pin grows by about 0.7 ns with the
+smaller tree cells. A design that balances its own clock against the
+block's pin takes the new figure from the hand-off's Liberty views.
+
+17.3 Hand-off and build
+-----------------------
+
+``make handoff`` writes release 2.3 by default, from a ``make signoff`` run
+and a clean commit: the top of release 2.3 with the slice files of release
+2.2, whose sign-off ``make signoff`` runs again first. ``HANDOFF_RELEASE=2.2``
+or ``2.0`` writes those releases. ``make signoff`` signs off the 2.2 slice
+and the 2.3 top with the own checks of 2.3, and ``make signoff-all``
+releases 1.0, 2.0, 2.2 and 2.3.

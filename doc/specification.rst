@@ -1817,7 +1817,8 @@ The top keeps the floorplan, pins, constraints, scripts and spare plan of
 release 2.2. Its clock trees are built without ``sg13g2_buf_16`` and
 ``sg13g2_buf_8``, which the tree builder otherwise chose for most sink
 clusters and the roots of the gated trees. The placed trunk and root keep
-their cells.
+their cells. On the workload the top reads 192.39 mW against the goal of
+194.4 mW, and the slice 41.92 mW (run n03).
 
 15.5 Identifiers and hooks
 --------------------------

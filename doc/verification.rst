@@ -1789,3 +1789,133 @@ release 2.2 on and run at commit 9ec6afd. The targets of section 13 remain.
   requests, so fifteen requests in a row that report nothing (such as
   ``SNAP`` 0) can make the next read as done at once. No run makes more
   than seven in a row.
+
+16. Release 2.3
+===============
+
+Release 2.3 is verified by a bench and a reference model of its own,
+``release_2_3/tb`` and ``release_2_3/model``, started as copies of those of
+release 2.2 and changed from section 15 of the specification by engineers
+who had not written the RTL. The bench reads all runs from
+``tests/cases_2_3``, and ``make cases-2_3-check`` writes all 35 runs again
+with the 2.3 model and compares them with that folder. The slice is that
+of release 2.2, so its sign-off, benches and mutants are those of section
+15.
+
+16.1 Model
+----------
+
+The model holds a branch by the other branch's flag and weight (section
+15.2 of the specification), refuses a start whose standby has its fast
+figure above ``FADE_THR`` and makes a standby delay wait out the edges of
+an evaluation (section 15.3). It writes the hold of every symbol and branch
+as ``hold0.hex`` and ``hold1.hex``. To aim a delay at a starting
+evaluation to the cycle, it takes two timings measured in simulation
+rather than given by the specification: the state register edge of an
+evaluation falls 37 to 42 cycles after the sample that completes the
+symbol's pair, and a delay reaches the feeder no earlier than two cycles
+after the third core edge that follows the ring edge at which the busy
+flag falls. A write that these do not place on one side of an evaluation
+is refused. Of the 2.2 runs, only ``ident``, ``limits``, ``lockout``,
+``revert``, ``sudden_loss``, ``stop_ring_reset`` and ``workload`` have new
+vectors, by the identifier and by the holds around swaps and at k = 64.
+
+16.2 New runs and checks
+------------------------
+
+The new runs are listed in the following table. Each fails on the 2.2 RTL.
+
+================ ===============================================================
+Run              Content
+================ ===============================================================
+target_fade      A forced crossfade on carrier 0 and a revertive one on carrier
+                 1, 1024-QAM, ``LEAK`` 11, ``CONV_THR`` 32 above the standby's
+                 figure, ``HOLDOFF`` 1. Each target dies from the symbol with
+                 k = 1. The old active is held 7 symbols after the target's
+                 first faded pair and stays held until the switch back.
+dead_standby     Both standbys die at ``LEAK`` 11, and a ``FORCE`` reaches the
+                 core 20 symbols later, while the slow figures still read
+                 converged. Carrier 0's request is dropped at FORCE_TIMEOUT;
+                 carrier 1's branch recovers and its crossfade starts after it.
+delay_at_start   24 ``DESKEW`` writes for the standby aimed at forced starts and
+                 12 at evaluations that start nothing, each trial after a core
+                 reset, with ``CONV_THR`` at 0.
+================ ===============================================================
+
+The bench adds two checks and corrects one.
+
+* Hold. ``hold_check.sv`` compares ``dec_hold`` of every decision of both
+  carriers with the model's hold. It fails on the 2.2 RTL in
+  ``dead_branch``, on one flipped hold bit in a copy of ``qam``, and as
+  ``CHECK FAIL hold`` when the hold files are missing.
+* Restart. ``restart_check.sv`` fails a run when a feeder's MSE restart of
+  a branch comes at either edge of an evaluation of its carrier or while
+  its crossfade runs, and when no evaluation is seen. On the 2.2 RTL it
+  fails ``mse_restart`` (2 of 6 restarts at an edge) and ``delay_at_start``
+  (15 of the 24 aimed writes and 4 of the 12 idle ones). The crossfade
+  clause was seen failing only on a copy with its crossfade input inverted,
+  since no RTL restarts inside a crossfade.
+* Latency. The limit is 31 cycles, 8 from the west port register to the
+  feeder's sample valid, 1 to the slice's input register, 17 to the filter
+  output and 5 to the east port (section 14.2 of the specification). It
+  was seen failing on ready stamps moved by three cycles.
+
+A switch mark can now pass over crossfade ends, so that the switch time of
+``target_fade`` runs to the switch back and not to the forced crossfade's
+own end.
+
+16.3 Where each run stands
+--------------------------
+
+Where each part runs is listed in the following table.
+
+================================== =================================================
+Where                              Runs and checks
+================================== =================================================
+``make bench-2_3``                 all 35 runs on the RTL and the padded
+                                   ``workload`` and ``snapshots``, with the checks
+                                   of sections 13.3, 13.4, 14.1, 14.3, 15.4 and 16.2
+``make bench-2_3-on-2_2``          ``ident``, the three new runs, ``dead_branch``
+                                   and ``mse_restart`` must fail on the 2.2 RTL,
+                                   and ``qam``, ``deskew_deep``, ``clock_stop`` and
+                                   ``snap_wrap`` must pass there
+``make cases-2_3-check``           the vector files written again and compared with
+                                   ``tests/cases_2_3``
+``make bench-2_3-netlists``        the extra runs of 2.0, ``ident`` and the runs of
+                                   releases 2.1 to 2.3 on the synthesized and final
+                                   netlists of the 2.3 top with the 2.2 slice
+sign-off of the 2.3 top            the twelve runs of release 2.0 on the RTL and the
+                                   netlists; mutants and coverage with the extra
+                                   bench, which adds the three new runs
+CI                                 ``cases-2_3-check`` and ``bench-2_3``, and the
+                                   lock, design, bench, mutants and coverage of the
+                                   2.2 slice and the 2.3 top
+================================== =================================================
+
+In the development bench runs of commit 1426309, ``cases-2_3-check`` wrote
+all 35 runs identically, ``bench-2_3`` passed 37 of 37 and
+``bench-2_3-on-2_2`` ended 10 of 10 runs as they must. Off the repository,
+``target_fade``'s 2.2 vectors with a longer tail made the 2.2 RTL miss the
+50,000 cycles (no switch back within 50,000 cycles of the trigger at cycle
+50,771), while the 2.3 RTL switched back after 2,911 cycles. Of 20 settle
+lengths tried there, only that one made 2.2 miss; the other 19 switched
+back within 25,000 to 44,000 cycles.
+
+In the development run n03 the top's sign-off passed mutants at 90.0%
+(all) and 80.0% (control) and coverage at 99.6% of lines and 97.6% of
+branches by the design's own bench. Its three survivors, 24, 94 and 100,
+lie in the slice's code, which release 2.3 does not change, and keep what
+section 15.3 gives for them: 24 proved equivalent on release 2.0 at commit
+9ec6afd, 94 and 100 argued equivalent at the ports. No survivor lies in
+the top's own code, where the draw of release 2.2 left 0 and 4.
+
+16.4 Not run or not exact
+-------------------------
+
+The 12-cycle margin that the model keeps after a swap for a delay that
+waited for it is chosen, not measured. The fast-figure refusal of section
+15.3 is run for forced starts only; fade-triggered and revertive starts
+share its code in the model. A late loss of a crossfade's target, whose
+hold applies after the swap, has no run of its own (design review U-4).
+The committed ``target_fade`` fails on 2.2 at its first wrong soft symbol,
+so the miss of 50,000 cycles is shown only off the repository.

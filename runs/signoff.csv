@@ -136,6 +136,27 @@ diveq_top_2_2,setup_slack_ns,0.284166
 diveq_top_2_2,synth_cells,21717
 diveq_top_2_2,timed_endpoints,22712
 diveq_top_2_2,wire_length_um,1.59671e+06
+diveq_top_2_3,bench_cycles,56993
+diveq_top_2_3,bench_kbaud_min,25003
+diveq_top_2_3,bench_switch_cycles_carrier0_fade,2182
+diveq_top_2_3,bench_switch_cycles_carrier0_forced,1308
+diveq_top_2_3,bench_switch_cycles_carrier1_fade,1783
+diveq_top_2_3,bench_switch_cycles_carrier1_forced,1071
+diveq_top_2_3,bench_switch_cycles_max,1783
+diveq_top_2_3,cell_area_um2,487899
+diveq_top_2_3,core_area_um2,4.90828e+06
+diveq_top_2_3,die_area_um2,5.08438e+06
+diveq_top_2_3,excepted_endpoints,8320
+diveq_top_2_3,exceptions,17
+diveq_top_2_3,hold_slack_ns,0.093785
+diveq_top_2_3,max_delays_ns,46.666
+diveq_top_2_3,multicycles,3
+diveq_top_2_3,period_ns,6.666
+diveq_top_2_3,power_mw,192.386
+diveq_top_2_3,setup_slack_ns,0.464702
+diveq_top_2_3,synth_cells,21767
+diveq_top_2_3,timed_endpoints,22768
+diveq_top_2_3,wire_length_um,1.5925e+06
 diveq_top_switch_counts,bench_cycles,56989
 diveq_top_switch_counts,bench_kbaud_min,22222
 diveq_top_switch_counts,bench_switch_cycles_carrier0_forced,1300
