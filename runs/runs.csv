@@ -89,3 +89,4 @@ m11,d791c9d,eq_slice+diveq_top,make -k signoff,0.284,0.000,0.097,0,0,5084384,217
 n02,e797e1a,eq_slice+diveq_top,probes,,,,,,,,"outcomes of release 2.2 and 2.0 measured by simulation for the documents: first symbol, delay change before the start, epoch start, SNAP cut, readback at a swap, ring reset release, shift mode exit, QAM/LEAK in flight, MSE restart, long delay; switch bounds 25,165 (2.0/2.1) and 38,889 (2.2); latency bound 31"
 n01,e797e1a,diveq_top,clock+route+eco,0.255,0.000,0.101,,,,,"clock tree cells on the placed 2.2 top: without sg13g2_buf_16 193.83 mW (setup +0.214), without sg13g2_buf_16 and sg13g2_buf_8 192.52 mW (setup +0.255) against 195.28 mW; taken for release 2.3"
 n03,c712b88,eq_slice+diveq_top,signoff,0.465,0.000,0.094,2,0,5084384,21767,"development run of release 2.3 with --record: eq_slice_2_2 SIGNOFF PASS (30), diveq_top_2_3 SIGNOFF PASS (31), 192.39 mW; flat +0.180/+0.093, insertion 3.869-4.278, skew 0.409; top global route 2 edges one track over, detailed route clean"
+m12,0c296a5,eq_slice+diveq_top,make -k signoff,0.465,0.000,0.094,2,0,5084384,21767,"closing run of release 2.3 in a fresh clone with an empty HOME: eq_slice_2_2 SIGNOFF PASS (30), diveq_top_2_3 SIGNOFF PASS (31), records compared, DEFs equal to n03; flat +0.180/+0.093, insertion 3.869-4.278, skew 0.409; every own check passed; hand-off of 2.3 from the clean commit; CI 11.8 min"

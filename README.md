@@ -12,57 +12,59 @@ slicers, MSE monitors, the switch controller and the register ring.
 Release 2.0 is the 25 Mbaud speed grade (core clock 150 MHz, 6.666 ns),
 built anew from `release_2_0/`. Release 2.1 was a metal-only change of the
 routed 2.0 top for configuration written with the core clock stopped.
-Release 2.2, the current release (`doc/release_2.2.rst`), mends three
-faults of 2.1 (a deskew overrun after a feeder start with samples queued,
-no fade switch after a sudden loss at large `LEAK`, and wrong ring readback
-after a reset of the other clock domain) and is a new layout of both levels
-from `release_2_2/`, with `ID` 0xD202 at the top and 0xE202 at each slice.
-Its slice is signed off; its top passes every check but its power goal,
-which stays open (see below).
+Release 2.2 mended three faults of 2.1 and laid out both levels anew from
+`release_2_2/`; its top missed its power goal. Release 2.3, the current
+release (`doc/release_2.3.rst`), changes the top only: a branch is held off
+its training while the other branch has weight in the blend and has faded,
+so a loss of the crossfade's target no longer delays the switch back
+beyond the limit, a start needs the standby's fast figure not above the fade
+threshold, and a standby delay never meets a start. Its top is laid out
+anew from `release_2_3/` with smaller clock tree cells, with `ID` 0xD203,
+on the 2.2 slice (0xE202). Both levels are signed off.
 
-![Routed top level of release 2.2](doc/layout_2_2.png)
+![Routed top level of release 2.3](doc/layout_2_3.png)
 
 ![Routed slice of release 2.2](doc/layout_slice_2_2.png)
 
 ## Targets and results
 
 The table gives every target of the requirements and of the jobs of
-releases 2.0 to 2.2 against the figure measured last, with the run that
+releases 2.0 to 2.3 against the figure measured last, with the run that
 measured it and the commit the run was made from, beside the figure of
-release 2.1 (run m10, commit 991db19). Run records are in `runs/`; the
-sign-off command's own figures are in `runs/signoff.csv`. Run j03 is the
-development run of release 2.2, which recorded the figures of both 2.2
-levels; run m11, the closing run, is a clean `make -k signoff` of commit
-d791c9d in a fresh clone with an empty HOME.
+release 2.2 (runs j03 and m11). Run records are in `runs/`; the sign-off
+command's own figures are in `runs/signoff.csv`. Run n03 is the
+development run of release 2.3, which recorded the figures of the 2.2
+slice and the 2.3 top; run m12, the closing run, is a clean `make -k
+signoff` of commit 0c296a5 in a fresh clone with an empty HOME.
 
-| Target | Limit | Release 2.2 | Run, commit | Release 2.1 (m10) | State (2.2) |
+| Target | Limit | Release 2.3 | Run, commit | Release 2.2 (j03, m11) | State (2.3) |
 |---|---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared; `--release` passes | m11, d791c9d | the 2.0 slice, SIGNOFF PASS | met |
-| Top sign-off | SIGNOFF PASS | 30 checks pass, record compared; the power goal is pending, so SIGNOFF OPEN | m11, d791c9d | SIGNOFF PASS, 31 checks | open |
-| Core clock | 6.666 ns | 6.666 ns | j03, c2c4a77 | 6.666 ns | met |
-| Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.238 ns, top +0.284 ns; flat on the hand-off's files +0.084 ns | j03; flat m11, d791c9d | slice +0.279, top +0.356, flat +0.141 ns | met |
-| Core clock hold | 50 ps uncertainty | slice +0.093 ns, top +0.097 ns; flat +0.093 ns (fast) | j03; flat m11, d791c9d | +0.092, +0.101, flat +0.100 ns | met |
-| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | j03, c2c4a77 | same | met |
-| Port budgets | west 3.0 ns, east 3.4 ns, ring 20 ns, core scan half the period | sign-off port budgets pass | j03, c2c4a77 | pass | met |
-| Core clock insertion delay, flat | at most 5.1 ns | 3.185 to 3.544 ns (slow) | m11, d791c9d | 3.157 to 3.613 ns | met |
-| Core clock skew, flat | at most 0.8 ns | 0.359 ns (slow) | m11, d791c9d | 0.456 ns | met |
-| Workload power, slice | at most 42.3 mW | 41.92 mW | j03, c2c4a77 | 41.65 mW | met |
-| Workload power, top | at most 194.4 mW | 195.28 mW | j03, c2c4a77 | 192.90 mW | open (pending) |
-| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.14%, top 0.46% | j03, c2c4a77 | 0.13%, 0.51% | met |
-| Die area | slice at most 866,000 um2, top at most 5,089,000 um2 | 853,842 and 5,084,384 um2 | j03, c2c4a77 | 853,842 and 5,023,856 um2 | met |
-| Sustained rate | at least 25,000 kbaud | 25,003 kbaud on RTL and both netlists | j03, c2c4a77 | 25,003 kbaud | met |
-| Switch time | at most 50,000 cycles, no lost, repeated or wrong symbol | 24,755 cycles at most (sudden loss at `LEAK` 11, `HOLDOFF` 254), 3,322 at `LEAK` 10; bound 38,889 cycles under the threshold conditions of specification 14.3, except a loss of the crossfade's target (design review T-2) | j03, c2c4a77 | no switch after a sudden loss at `LEAK` 9 to 11 | met |
-| Deskew delay | 0 to 509 with no overrun | no overrun at 509 and 495 after a core reset in traffic; latency at most 29 cycles against 30 | j03, c2c4a77 | overrun near 490 | met |
-| Ring readback after a reset of one domain | as the interface states | SNAP and TAP_STATUS after a ring reset, a core reset of 5 to 9 ns at 12 phases, sequence numbers in wrap: pass; every new run but `snap_wrap` fails on 2.1 | j03, c2c4a77 | wrong | met |
-| `ID` | 0xD202 top, 0xE202 slice | read on the RTL and both netlists | j03, c2c4a77 | 0xD201, 0xE200 | met |
-| Decision loop and branch latencies | at most 13 cycles, equal for all four slices | loop 7, west to slice 8 (9 in 2.1, whose feeder ran one edge late), slice to combiner 1, all four, final netlists | j03, c2c4a77 | loop 7, west to slice 9 | met |
-| Full scan | every flip-flop in a chain | chains of 4,028, 4,027, 4,036, 4,022 and 892 shift through | j03, c2c4a77 | 3,977 to 3,983 and 880 | met |
-| Global-route overflow | none at either level | slice 0, top 0 | j03, c2c4a77 | slice 0, top 6 | met |
-| Starting utilization | 52%, within one point | slice 51.9%, top strip 51.7% | j03, c2c4a77 | 52.0%, 51.6% | met |
-| Spare cells | every kind as planned, every register within reach | both reports pass | j03, c2c4a77 | pass | met |
-| Coverage and mutants | sign-off bars | slice lines 99.4%, branches 98.6%, mutants 96.7% and 80.0%; top 99.7%, 97.6%, 86.7% and 80.0%; two survivors killed by a later run, the others argued (Verification Plan, section 15) | j03, c2c4a77 | 99.7%, 97.9%, 96.7%, 90.0% | met; survivors argued |
-| CI | under 20 minutes | 12 steps in 13.6 minutes (814 s) in a clean clone with an empty HOME, beside the closing run; 11.0 minutes (662 s) for 57fbcc6, whose later commits change documents only | CI of d791c9d, 57fbcc6 | 19.3 minutes | met |
-| Size | about 85,000 standard cells and 20 SRAMs | synthesized 4 x 16,489 + 21,717 = 87,673 cells, 20 SRAMs | j03, c2c4a77 | 85,444 | about the plan, not padded or cut |
+| Slice sign-off | SIGNOFF PASS | the 2.2 slice: SIGNOFF PASS, 30 checks, record compared | m12, 0c296a5 | SIGNOFF PASS, `--release` passes | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record compared | m12, 0c296a5 | SIGNOFF OPEN on its power goal | met |
+| Core clock | 6.666 ns | 6.666 ns | n03, c712b88 | 6.666 ns | met |
+| Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.238 ns, top +0.465 ns; flat on the hand-off's files +0.180 ns | n03, c712b88 | slice +0.238, top +0.284, flat +0.084 ns | met |
+| Core clock hold | 50 ps uncertainty | slice +0.093 ns, top +0.094 ns; flat +0.093 ns (fast) | n03, c712b88 | +0.093, +0.097, flat +0.093 ns | met |
+| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | n03, c712b88 | same | met |
+| Port budgets | west 3.0 ns, east 3.4 ns, ring 20 ns, core scan half the period | sign-off port budgets pass | n03, c712b88 | pass | met |
+| Core clock insertion delay, flat | at most 5.1 ns | 3.869 to 4.278 ns (slow) | n03, c712b88 | 3.185 to 3.544 ns | met |
+| Core clock skew, flat | at most 0.8 ns | 0.409 ns (slow) | n03, c712b88 | 0.359 ns | met |
+| Workload power, slice | at most 42.3 mW | 41.92 mW | n03, c712b88 | 41.92 mW | met |
+| Workload power, top | at most 194.4 mW | 192.39 mW | n03, c712b88 | 195.28 mW | met |
+| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.14%, top 0.55% | n03, c712b88 | 0.14%, 0.46% | met |
+| Die area | slice at most 866,000 um2, top at most 5,089,000 um2 | 853,842 and 5,084,384 um2 | n03, c712b88 | same | met |
+| Sustained rate | at least 25,000 kbaud | 25,003 kbaud on RTL and both netlists | n03, c712b88 | 25,003 kbaud | met |
+| Switch time | at most 50,000 cycles, no lost, repeated or wrong symbol | loss of the crossfade's target at `LEAK` 11: switches back after 2,155 and 2,911 cycles; bound 38,889 cycles for every case under the threshold conditions of specification 14.3 and 15.2 | n03, c712b88 | no bound for a loss of the crossfade's target (design review T-2) | met |
+| Deskew delay | 0 to 509 with no overrun | no overrun at 509 and 495 after a core reset in traffic; latency at most 29 cycles against the bound of 31 | n03, c712b88 | same | met |
+| Ring readback after a reset of one domain | as the interface states | every run of 2.2 passes | n03, c712b88 | pass | met |
+| `ID` | 0xD203 top, 0xE202 slice | read on the RTL and both netlists | n03, c712b88 | 0xD202, 0xE202 | met |
+| Decision loop and branch latencies | at most 13 cycles, equal for all four slices | loop 7, west to slice 8, slice to combiner 1, all four, final netlists | n03, c712b88 | same | met |
+| Full scan | every flip-flop in a chain | chains of 4,031, 4,034, 4,036, 4,024 and 892 shift through | n03, c712b88 | 4,028 to 4,036 and 892 | met |
+| Global-route overflow | none at either level | slice 0, top 2 edges one track over; detailed route clean | n03, c712b88 | slice 0, top 0 | open (top) |
+| Starting utilization | 52%, within one point | slice 51.9%, top strip 51.9% | n03, c712b88 | 51.9%, 51.7% | met |
+| Spare cells | every kind as planned, every register within reach | both reports pass | n03, c712b88 | pass | met |
+| Coverage and mutants | sign-off bars | top lines 99.6%, branches 97.6%, mutants 90.0% and 80.0%, survivors 24, 94 and 100 in the slice's code (Verification Plan, sections 15 and 16); slice as in 2.2 | n03, c712b88 | top 99.7%, 97.6%, 86.7%, 80.0% | met; survivors argued |
+| CI | under 20 minutes | 12 steps in 11.8 minutes in a clean clone with an empty HOME, beside the closing run | CI of 0c296a5 | 13.6 minutes | met |
+| Size | about 85,000 standard cells and 20 SRAMs | synthesized 4 x 16,489 + 21,767 = 87,723 cells, 20 SRAMs | n03, c712b88 | 87,673 | about the plan, not padded or cut |
 
 ## Releases
 
@@ -78,6 +80,7 @@ Releases are named by commit.
 | 2.0 | 2fbdccc | m09, a clean `make -k signoff-all` of 2fbdccc in a fresh clone with an empty HOME (sources of `release_2_0/`, RTL frozen at 2c76893 with the power change of run g08); later commits change documents and run records only | `doc/release_2.0.rst` |
 | 2.1 | 991db19 | m10, a clean `make -k signoff-all` of 991db19 in a fresh clone with an empty HOME (metal-only change of the routed 2.0 top, RTL and bench as patches on the locked 2.0 sources); later commits change documents and run records only | `doc/release_2.1.rst` |
 | 2.2 | d791c9d | m11, a clean `make -k signoff` of d791c9d in a fresh clone with an empty HOME (sources of `release_2_2/`, both levels laid out anew); the top is not signed off on its power goal, which stays pending | `doc/release_2.2.rst` |
+| 2.3 | 0c296a5 | m12, a clean `make -k signoff` of 0c296a5 in a fresh clone with an empty HOME (sources of `release_2_3/`, the top laid out anew on the 2.2 slice); later commits change documents and run records only | `doc/release_2.3.rst` |
 
 Releases 1.0 to 1.3 were closed by `make -k signoff`, which then signed
 off every configuration. From release 1.4 on, `make -k signoff` signs off
@@ -98,90 +101,97 @@ from), and `make -k signoff-all` the configurations of the build: releases
 releases 1.4 and 2.1, and the layouts of releases 1.2 and 1.3, whose top
 keeps the pins of the 1.1 ECO, are outside the build and CI; their files
 stay in the tree, and they rebuild and sign off at commit 9ec6afd with `make
--k signoff-all` there.
+-k signoff-all` there. From release 2.3 on, `make -k signoff` signs off
+the 2.2 slice and the 2.3 top with the own checks of 2.3, and `make -k
+signoff-all` adds release 2.3 to those.
 
 ## What is closed and what is open
 
-Release 2.2 is not signed off: the slice gives `SIGNOFF PASS`, and the top
-passes every check but its power goal, which stands in `signoff/pending`,
-so its verdict is `SIGNOFF OPEN`. One clean `make -k signoff` of commit
-d791c9d in a fresh clone with an empty HOME (run m11) gave `SIGNOFF PASS`
-for the slice and `SIGNOFF OPEN` for the top, each comparing its figures
-with those of the development run j03, with routed DEFs equal to j03's and
-the routed 2.0 levels equal to those of run m09; make ended with status 0
-and every own check passed: flat timing on the hand-off's files, the
-four-state simulation, loop and branch latencies, utilization, scan shift
-through every chain, the bench on the RTL (34 runs) and on both netlists
-(40), and both spare reports. `signoff run --release` passed on the slice,
-and `make handoff` wrote release 2.2 from the clean commit with a manifest
-that names the top's sign-off as open. CI passed in 13.6 minutes. No locked limit
-was found to misstate the requirements.
+Release 2.3 is signed off: the 2.2 slice and the 2.3 top give `SIGNOFF
+PASS`. One clean `make -k signoff` of commit 0c296a5 in a fresh clone with
+an empty HOME (run m12) signed off both, each comparing its figures with
+those of the development run n03, and ran every own check of release 2.3:
+flat timing on the hand-off's files, the four-state simulation, loop and
+branch latencies, utilization, scan shift through every chain, the bench
+on the RTL (35 runs and 2 padded) and on both netlists (46), both spare
+reports and the check that the slice sources equal those of 2.2. CI of the
+commit passed in 11.8 minutes. No locked limit was found to misstate the
+requirements.
 
-Closed in release 2.2: the three faults of 2.1 (design review F20 to F26),
-each with a run that fails on the 2.1 RTL and passes on 2.2; the faults Q-1
-and Q-2 of the 2.0 slice; the findings K-1 to K-10 of a fresh reader of the
-2.2 plan, one of which (K-2) changed the plan before any layout; the top's
-global-route overflow (0 edges, from 6). Since the release, the
-specification, the interface and the integration notes were read against
-the design and set right where they were false or silent, with every
-outcome measured on the RTL (design review section 13, run n02); the
-sources and layouts of 2.2 are unchanged.
+Closed in release 2.3: the top's power goal (192.39 mW against 194.4 mW,
+open in 2.2); a loss of the branch that a running crossfade makes active,
+which at `LEAK` 11 could delay the switch back beyond 50,000 cycles
+(design review T-2, run `target_fade`, which fails on 2.2); a start into a
+standby lost while its slow average still read converged (U-1, run
+`dead_standby`); a standby delay applied at the edges of a starting
+evaluation, open since release 2.0 (U-2, run `delay_at_start` and the
+bench's restart check). The specification, the interface and the
+integration notes were read against the design and set right where they
+were false or silent, with every outcome measured on the RTL (design
+review section 13, run n02); the switch bounds are now 25,165 cycles for
+releases 2.0 and 2.1 and 38,889 for 2.2 and 2.3.
 
-Open in release 2.2:
+Open in release 2.3:
 
-* The top's workload power is 195.28 mW against the goal of 194.4 mW (run
-  j03). The fast averages and the feeder's start logic of the mends add
-  about 0.8 mW to the top's own logic with their clock tree, and the four
-  slices read 0.27 mW each above the layout of the 2.0 slice. Two attempts
-  are recorded (run j02): the slice's layout no longer chases a path that
-  no mode times (196.8 to 195.3 mW), and the feeder's start logic stands
-  still after the start (within the layout's spread).
-* Mutant survivors of the closing run: slice 90, 104 and 110, top 0, 4,
-  24, 94 and 100. Slice 104, 110 and top 24 are mutants of release 2.0 on
-  unchanged code whose proofs ran at commit 9ec6afd, not on 2.2; slice 90
-  and top 0, 94 and 100 are argued equivalent at the ports; top 4 (the
-  fast average's update kept at a full-scale set) has no test and no
-  proof. The survivors 101 of run j03 are killed by the run `snap_wrap`.
-* The sequence numbers of `SNAP` and `TAP_SEL` repeat after 15 requests, so
-  fifteen requests in a row with no report (such as `SNAP` 0) can make the
-  next read as done at once; the specification states the width.
+* The top's global route ends with 2 edges one track over capacity (2.2:
+  0), which the smaller clock cells brought; the detailed route is clean
+  and the sign-off's routing check passes (run n03). It was not worked on.
+* Mutant survivors of the top, 24, 94 and 100, lie in the slice's code,
+  which 2.3 keeps: 24 is proved equivalent on release 2.0 at commit
+  9ec6afd, 94 and 100 are argued equivalent at the ports. The slice's own
+  survivors are those of release 2.2 (90, 104 and 110).
+* A late loss of the crossfade's target, whose hold applies after the swap,
+  has no run of its own (design review U-4); after a loss of the target
+  the carrier stays on the lost branch until the switch back (U-9).
 * After a cold start with the preferred branch dead, the fade state holds
-  the unconverged standby, as in every release (design review K-3).
+  the unconverged standby, as in every release (design review K-3, U-5).
+* The sequence numbers of `SNAP` and `TAP_SEL` repeat after 15 unreported
+  requests; a `SNAP` that replaces an armed one exactly seven edges into
+  the update's round leaves that update without a copy (T-4).
 * The period, torn-copy and capture benches of release 2.1 were not carried
-  to 2.2, which keeps the copy rule of specification 13.2.
+  to 2.2 and 2.3, which keep the copy rule of specification 13.2.
 * `make release-2_0-diff` needs the 1.4 sources of a stage that left the
   build, so it runs only at commit 9ec6afd.
-* The top's DRC and LVS treat the slices and SRAMs as black boxes.
-* A loss of the branch that a running crossfade makes active is not held
-  off the active's training: at `LEAK` 11 the switch back can exceed 50,000
-  cycles (specification 14.3, design review T-2).
+* The top's DRC and LVS treat the slices and SRAMs as black boxes, and the
+  DRC does not check metal density.
+
+### Release 2.2
+
+Release 2.2 was closed by run m11 (a clean `make -k signoff` of d791c9d):
+the slice gave `SIGNOFF PASS` and the top `SIGNOFF OPEN` on its power
+goal, which stays in `signoff/pending` for the 2.2 configuration. Its open
+items are listed in `doc/release_2.2.rst`; those that 2.3 closes are named
+above.
 
 ### Release 2.1
 
 Release 2.1 was signed off by run m10 (a clean `make -k signoff-all` of
 991db19, SIGNOFF PASS for all eleven configurations), with the open items
-listed in `doc/release_2.1.rst`; those that 2.2 closes are named above.
+listed in `doc/release_2.1.rst`; release 2.2 closed them but the top's
+global-route overflow, which its layout brought to 0.
 
 ## Tests
 
-Release 2.2 has its own bench and model in `release_2_2/tb/` and
-`release_2_2/model/`, written from the specification by engineers who did
-not write the RTL, with the vectors of all 32 runs in `tests/cases_2_2/`.
-`make bench-2_2` runs them on the RTL and the padded view with every
-assertion (FIFO rules, overrun with the start rule of specification 14.2,
-tap access, configuration copy, the latency bound, the switch-time limit
-and the held-copy check of the reset scheme), `make bench-2_2-on-2_1`
-shows the new runs failing on the 2.1 RTL, `make cases-2_2-check` writes
-every run again and compares, and `make bench-2_2-netlists` runs the extra
-runs on both netlists (Verification Plan, section 15). The benches of
-earlier releases are described in the verification plan and run at the
-commits of their releases.
+Release 2.3 has its own bench and model in `release_2_3/tb/` and
+`release_2_3/model/`, started from those of 2.2 and changed from the
+specification by engineers who did not write the RTL, with the vectors of
+all 35 runs in `tests/cases_2_3/`. `make bench-2_3` runs them on the RTL
+and the padded view with every assertion (FIFO rules, overrun, tap access,
+configuration copy, the latency bound of 31 cycles, the switch-time limit,
+the held-copy check, the hold of every symbol and branch, and the restart
+check), `make bench-2_3-on-2_2` shows the new runs and the hold and restart
+checks failing on the 2.2 RTL, `make cases-2_3-check` writes every run
+again and compares, and `make bench-2_3-netlists` runs the extra runs on
+both netlists (Verification Plan, section 16). The benches of earlier
+releases are described in the verification plan; those of 2.0 and 2.2 stay
+in the build.
 
 ## Repository
 
 | Folder | Content |
 |---|---|
 | `doc/` | specification, interface, floorplan, budgets, bus plan, verification plan, design review, integration notes, release notes |
+| `release_2_3/` | release 2.3: its own RTL, bench and model tree (started from the 2.2 sources by `start_tree.sh`; the slice files stay those of 2.2), the make include of its top, sign-off and own checks, and of its bench |
 | `release_2_2/` | release 2.2: its own RTL, bench and model tree (started from the 2.1 sources by `start_tree.sh`), the make include of its levels, sign-off and own checks, and the make include of its bench |
 | `release_2_0/` | release 2.0: its RTL, bench and model tree (locked), the make include of its levels and sign-off, and of its bench |
 | `rtl/`, `tb/`, `model/` | RTL, bench and model of release 1.0 (locked) |
@@ -204,14 +214,15 @@ counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of both 2.2 levels side by side, lock and design of the 1.0 and 2.0 configurations, the 2.2 vectors and bench, the 2.2 slice through placement with its checks and equivalence, early sign-off of both 2.2 levels and the placed top's floorplan checks; its summary says what it leaves to the sign-off targets |
-| `make slice-2_2`, `make top-2_2` | a level of release 2.2 to GDS (`place-slice-2_2`, `grt-top-2_2` and the other stage targets stop earlier) |
-| `make -k signoff` (or `signoff-2_2`) | the current release from a clean checkout: the 2.0 and 2.2 levels to GDS, the sign-off command on the 2.2 slice and top, and the own checks of 2.2 (flat timing on the hand-off's files, four-state, latency, utilization, scan shift, benches, spare reports); `SIGNOFF_ARGS=--record` records the figures |
-| `make -k signoff-all` | releases 1.0, 2.0 and 2.2 with every own check |
+| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of the 2.2 slice and the 2.3 top side by side, lock and design of the 1.0 and 2.0 configurations, the 2.3 vectors and bench, the 2.2 slice through placement with its checks and equivalence, early sign-off of the 2.2 slice and the 2.3 top and the placed top's floorplan checks; its summary says what it leaves to the sign-off targets |
+| `make slice-2_2`, `make top-2_3` | the slice of releases 2.2 and 2.3 and the top of 2.3 to GDS (`place-slice-2_2`, `place-top-2_3` and the other stage targets stop earlier); `make top-2_2` the 2.2 top |
+| `make -k signoff` (or `signoff-2_3`) | the current release from a clean checkout: the 2.0 levels, the 2.2 slice and the 2.3 top to GDS, the sign-off command on the 2.2 slice and the 2.3 top, and the own checks of 2.3 (flat timing on the hand-off's files, four-state, latency, utilization, scan shift, benches, spare reports, slice sources); `SIGNOFF_ARGS=--record` records the figures |
+| `make -k signoff-2_2` | release 2.2 as it was closed |
+| `make -k signoff-all` | releases 1.0, 2.0, 2.2 and 2.3 with every own check |
 | `make -k signoff-2_0` | release 2.0 alone, as it was signed off |
-| `make bench-2_2`, `make bench-2_2-on-2_1`, `make cases-2_2-check`, `make bench-2_2-netlists` | the 2.2 bench on the RTL, the new runs on the 2.1 RTL, the vectors written again, the runs on both netlists |
-| `make flat-timing-2_2`, `make checks-2_2` | flat timing of 2.2 on the hand-off's files; the own checks on the 2.2 levels |
+| `make bench-2_3`, `make bench-2_3-on-2_2`, `make cases-2_3-check`, `make bench-2_3-netlists` | the 2.3 bench on the RTL, the new runs on the 2.2 RTL, the vectors written again, the runs on both netlists; the same targets of 2.2 for its own bench |
+| `make flat-timing-2_3`, `make checks-2_3` | flat timing of 2.3 on the hand-off's files; the own checks on the 2.3 levels (the `_2_2` targets for 2.2) |
 | `make bench-2_0`, `make check-lockstep-2_0` | the 2.0 bench, and its RTL in lockstep with its freeze |
 | `make power-estimate LEVEL=eq_slice STAGE_DEF=...` | the workload power of a placed, clocked or routed layout, for judging changes before sign-off |
-| `make handoff` | the hand-off views of release 2.2 from a sign-off that passes or is open on the pending list only, and a clean commit (GDS, LEF and Liberty of both levels, netlists, flat netlist, SPEF, SDC by mode, manifest naming any open item); `HANDOFF_RELEASE=2.0` or `1.0` for those releases |
-| `python3 release_2_2/model/gen_cases.py` | regenerates the 2.2 bench vectors |
+| `make handoff` | the hand-off views of release 2.3 (the 2.2 slice and the 2.3 top) from a sign-off that passes or is open on the pending list only, and a clean commit (GDS, LEF and Liberty of both levels, netlists, flat netlist, SPEF, SDC by mode, manifest naming any open item); `HANDOFF_RELEASE=2.2`, `2.0` or `1.0` for those releases |
+| `python3 release_2_3/model/gen_cases.py` | regenerates the 2.3 bench vectors (`release_2_2/model` those of 2.2) |
