@@ -52,8 +52,10 @@ a fresh clone with an empty build folder and an empty HOME, in 48 minutes.
 The 2.2 slice gives ``SIGNOFF PASS`` with 30 checks and the 2.3 top with
 31. Both compare their figures with the development run n03, and the
 routed DEFs equal n03's. Every own check passed, flat timing on the
-hand-off's files among them. CI of the commit passed in 11.8 minutes. Its
-record is ``runs/m12_closing_run_2_3.rst``.
+hand-off's files among them. ``signoff run --release`` passes on the top,
+as it did on the same slice in run m11. ``make handoff`` wrote release 2.3
+from the clean commit. CI of the commit passed in 11.8 minutes. Its record
+is ``runs/m12_closing_run_2_3.rst``.
 
 The main figures of release 2.3 are listed in the following table beside
 those of release 2.2. The sign-off figures are those of the development

@@ -50,7 +50,12 @@ bench on both netlists             46 of 46
 spare reports                      both pass
 ================================== =================================
 
-CI of 0c296a5 passed its 12 steps in 11.8 minutes.
+CI of 0c296a5 passed its 12 steps in 11.8 minutes. On the clone's
+databases, ``signoff run --release`` of the top gave ``SIGNOFF PASS`` (31
+checks), and ``make handoff`` wrote release 2.3 from the clean commit: 24
+files and a manifest that names commit 0c296a5, a clean work tree and both
+sign-offs as passed. The slice's ``--release`` run passed in run m11 on the
+same layout.
 
 3. Not run
 ==========

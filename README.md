@@ -40,7 +40,7 @@ signoff` of commit 0c296a5 in a fresh clone with an empty HOME.
 | Target | Limit | Release 2.3 | Run, commit | Release 2.2 (j03, m11) | State (2.3) |
 |---|---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | the 2.2 slice: SIGNOFF PASS, 30 checks, record compared | m12, 0c296a5 | SIGNOFF PASS, `--release` passes | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record compared | m12, 0c296a5 | SIGNOFF OPEN on its power goal | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record compared; `--release` passes | m12, 0c296a5 | SIGNOFF OPEN on its power goal | met |
 | Core clock | 6.666 ns | 6.666 ns | n03, c712b88 | 6.666 ns | met |
 | Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.238 ns, top +0.465 ns; flat on the hand-off's files +0.180 ns | n03, c712b88 | slice +0.238, top +0.284, flat +0.084 ns | met |
 | Core clock hold | 50 ps uncertainty | slice +0.093 ns, top +0.094 ns; flat +0.093 ns (fast) | n03, c712b88 | +0.093, +0.097, flat +0.093 ns | met |
@@ -114,8 +114,10 @@ those of the development run n03, and ran every own check of release 2.3:
 flat timing on the hand-off's files, the four-state simulation, loop and
 branch latencies, utilization, scan shift through every chain, the bench
 on the RTL (35 runs and 2 padded) and on both netlists (46), both spare
-reports and the check that the slice sources equal those of 2.2. CI of the
-commit passed in 11.8 minutes. No locked limit was found to misstate the
+reports and the check that the slice sources equal those of 2.2. `signoff
+run --release` passed on the top (and on the same slice in run m11), and
+`make handoff` wrote release 2.3 from the clean commit. CI of the commit
+passed in 11.8 minutes. No locked limit was found to misstate the
 requirements.
 
 Closed in release 2.3: the top's power goal (192.39 mW against 194.4 mW,
