@@ -1127,7 +1127,7 @@ Each feeder starts on the newest pair complete on both branches of its
 carrier, at power-up, after a core reset in traffic and after a start that
 waited for the configuration. Older complete pairs are skipped and never
 read (Specification, section 14.2). With the branches aligned at full rate,
-a soft symbol leaves the east port at most 30 cycles after the west port
+a soft symbol leaves the east port at most 31 cycles after the west port
 takes the sample that completes its pair. A delay of up to 509 with the
 branches aligned sets no overrun flag, where in release 2.1 a delay change
 of the standby could set one near 490.

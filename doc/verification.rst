@@ -1486,7 +1486,7 @@ needed were settled in the specification before the vectors were written:
 
 * the edges of the start in test mode, where the synchronizers are
   bypassed (section 14.2),
-* the latency bound of 30 cycles from the west port to the east port
+* the latency bound of 31 cycles from the west port to the east port
   (section 14.2),
 * the hold found after a swap, which applies to the branch that is the
   standby at symbol n + 3 (section 14.3),
