@@ -1,0 +1,6 @@
+# ============================================================================
+# __init__.py : bit-exact model of the diversity equalizer
+# ============================================================================
+
+from .design import Design
+from .params import Parameters
