@@ -41,6 +41,8 @@ include release_2_2/release_2_2.mk
 include release_2_2/bench.mk
 include release_2_3/release_2_3.mk
 include release_2_3/bench.mk
+include release_2_4/release_2_4.mk
+include release_2_4/bench.mk
 
 # Spare cell islands set after global placement, each level with a plan of
 # its own

@@ -13,21 +13,21 @@ CI_FROZEN_CHECKS  = lock,design
 CI_STEP_SECONDS = 1800
 
 CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-slice-2_0 ci-signoff-top-2_0 \
-           ci-signoff-current ci-bench-2_3 \
-           ci-slice-2_2 ci-equivalence-slice-2_2 ci-early-slice-2_2 ci-early-top-2_3 ci-top-2_3
+           ci-signoff-current ci-bench-2_4 \
+           ci-slice-2_4 ci-equivalence-slice-2_4 ci-early-slice-2_4 ci-early-top-2_4 ci-top-2_4
 
 .PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-slice-2_0 ci-signoff-top-2_0 \
-        ci-signoff-current ci-bench-2_3 ci-equivalence-eq_slice \
-        ci-slice-2_2 ci-equivalence-slice-2_2 ci-early-slice-2_2 ci-early-top-2_3
+        ci-signoff-current ci-bench-2_4 ci-equivalence-eq_slice \
+        ci-slice-2_4 ci-equivalence-slice-2_4 ci-early-slice-2_4 ci-early-top-2_4
 
 # ----------------------------------------------------------------------------
 # Steps in order
 # ----------------------------------------------------------------------------
 
 # Written into the summary ahead of the counts
-CI_LEFT_OUT = Left to make signoff (the 2.2 slice and the 2.3 top) and make signoff-all (the seven configurations \
-              of releases 1.0, 2.0, 2.2 and 2.3): layouts after placement, the whole sign-off and the own checks, \
-              the netlist benches of 2.2 and 2.3, and bench, mutants and coverage of the four frozen \
+CI_LEFT_OUT = Left to make signoff (both levels of 2.4) and make signoff-all (the nine configurations \
+              of releases 1.0, 2.0, 2.2, 2.3 and 2.4): layouts after placement, the whole sign-off and the own checks, \
+              the netlist benches of 2.2 to 2.4, and bench, mutants and coverage of the four frozen \
               configurations of releases 1.0 and 2.0. Releases 1.1 to 1.4 and 2.1 run at commit 9ec6afd
 
 # Each step logs to its own file. The steps after a failure are skipped.
@@ -107,9 +107,9 @@ ci-signoff-top-2_0:
 	@mkdir -p $(CI_BUILD)
 	@$(call ci_signoff,signoff/$(TOP_2_0_SIGNOFF).toml --only $(CI_FROZEN_CHECKS) --out $(CI_BUILD)/signoff_top_2_0,$(CI_BUILD)/signoff_top_2_0.log)
 
-# The 2.2 slice and the 2.3 top run every check side by side, each on six
+# Both levels of release 2.4 run every check side by side, each on six
 # cores. A run that leaves no status fails.
-CI_CURRENT       = $(SLICE_2_2_SIGNOFF) $(TOP_2_3_SIGNOFF)
+CI_CURRENT       = $(SLICE_2_4_SIGNOFF) $(TOP_2_4_SIGNOFF)
 CI_CURRENT_CORES = 6
 
 ci-signoff-current:
@@ -130,14 +130,14 @@ ci-signoff-current:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Bench of release 2.3
+# Bench of release 2.4
 # ----------------------------------------------------------------------------
 
-# The 2.3 vectors as committed, then every run on the 2.3 RTL with the
+# The 2.4 vectors as committed, then every run on the 2.4 RTL with the
 # bench's own checks
-ci-bench-2_3:
-	$(MAKE) --no-print-directory cases-2_3-check
-	$(MAKE) --no-print-directory bench-2_3
+ci-bench-2_4:
+	$(MAKE) --no-print-directory cases-2_4-check
+	$(MAKE) --no-print-directory bench-2_4
 
 # ----------------------------------------------------------------------------
 # Placed slice against the RTL
@@ -169,28 +169,29 @@ ci-equivalence-eq_slice: place-eq_slice
 	cd "$$(realpath $(CI_PROOF))" && { $(call prove,job.yaml) > prove.out 2>&1; status=$$?; tail -n 2 prove.out; exit $$status; }
 
 # ----------------------------------------------------------------------------
-# Slice of release 2.2 and top of release 2.3 through placement
+# Both levels of release 2.4 through placement
 # ----------------------------------------------------------------------------
 
-# The slice of release 2.2 is checked on its own constraints of both modes.
-SLICE_2_2_MODE_SDCS = $(addprefix constraints/,eq_slice_2_2.sdc eq_slice_2_2_func.sdc eq_slice_2_2_shift.sdc)
+# The slice of release 2.4 is checked on the constraints of both modes of
+# the 2.2 slice, which it keeps.
+SLICE_2_4_MODE_SDCS = $(addprefix constraints/,eq_slice_2_2.sdc eq_slice_2_2_func.sdc eq_slice_2_2_shift.sdc)
 
-# The placed 2.2 slice against the floorplan, scan and mode rules, and
+# The placed 2.4 slice against the floorplan, scan and mode rules, and
 # against its RTL
-ci-slice-2_2: place-slice-2_2
-	$(SLICE_2_2) ci-eq_slice SLICE_MODE_SDCS='$(SLICE_2_2_MODE_SDCS)'
+ci-slice-2_4: place-slice-2_4
+	$(SLICE_2_4) ci-eq_slice SLICE_MODE_SDCS='$(SLICE_2_4_MODE_SDCS)'
 
-ci-equivalence-slice-2_2: place-slice-2_2
-	$(SLICE_2_2) ci-equivalence-eq_slice CI_PROOF=$(CI_BUILD)/equivalence_slice_2_2
+ci-equivalence-slice-2_4: place-slice-2_4
+	$(SLICE_2_4) ci-equivalence-eq_slice CI_PROOF=$(CI_BUILD)/equivalence_slice_2_4
 
-# Early sign-off of both placed levels. The 2.3 top reads the slice through
-# the views of the placed 2.2 slice, since the slice has no sign-off yet.
-ci-early-slice-2_2: place-slice-2_2
+# Early sign-off of both placed levels. The 2.4 top reads the slice through
+# the views of the placed 2.4 slice, since the slice has no sign-off yet.
+ci-early-slice-2_4: place-slice-2_4
 	@mkdir -p $(CI_BUILD)
-	@$(call ci_signoff,signoff/$(SLICE_2_2_SIGNOFF).toml --early $(SLICE_2_2_BUILD)/place.def --out $(CI_BUILD)/early_slice_2_2,$(CI_BUILD)/early_slice_2_2.log)
+	@$(call ci_signoff,signoff/$(SLICE_2_4_SIGNOFF).toml --early $(SLICE_2_4_BUILD)/place.def --out $(CI_BUILD)/early_slice_2_4,$(CI_BUILD)/early_slice_2_4.log)
 
-ci-early-top-2_3: place-slice-2_2
-	$(SLICE_2_2) placed-views-eq_slice
-	$(MAKE) --no-print-directory place-top-2_3
-	@$(call ci_signoff,signoff/$(TOP_2_3_SIGNOFF).toml --early $(TOP_2_3_BUILD)/placed.def -D slice_views=$(TOP_2_3_VIEWS) \
-	    --out $(CI_BUILD)/early_top_2_3,$(CI_BUILD)/early_top_2_3.log)
+ci-early-top-2_4: place-slice-2_4
+	$(SLICE_2_4) placed-views-eq_slice
+	$(MAKE) --no-print-directory place-top-2_4
+	@$(call ci_signoff,signoff/$(TOP_2_4_SIGNOFF).toml --early $(TOP_2_4_BUILD)/placed.def -D slice_views=$(TOP_2_4_VIEWS) \
+	    --out $(CI_BUILD)/early_top_2_4,$(CI_BUILD)/early_top_2_4.log)

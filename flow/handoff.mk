@@ -12,14 +12,15 @@ HANDOFF_WORK = build/handoff_work
 # ----------------------------------------------------------------------------
 
 # Netlists, DEF and parasitics are those that the sign-off command exported
-# and extracted. The GDS are the ones that it judged. Release 2.3 hands off
-# the slice of release 2.2 with its own top, laid out anew on the 2.2
-# constraints, with timing views of the top as well, and only from a clean
-# commit. Releases 2.2 and 2.0 hand off their own slice and top in the same
-# way. HANDOFF_RELEASE=1.0 hands off both levels as released, with timing
-# views of the slice alone. The releases of the ECO and the metal-only
-# changes (1.1 to 1.4 and 2.1) are handed off at commit 9ec6afd.
-HANDOFF_RELEASE ?= 2.3
+# and extracted. The GDS are the ones that it judged. Release 2.4 hands off
+# its own slice and top, laid out anew on the 2.2 constraints, with timing
+# views of the top as well, and only from a clean commit. Release 2.3 hands
+# off the slice of release 2.2 with its own top, and releases 2.2 and 2.0
+# their own slice and top, in the same way. HANDOFF_RELEASE=1.0 hands off
+# both levels as released, with timing views of the slice alone. The
+# releases of the ECO and the metal-only changes (1.1 to 1.4 and 2.1) are
+# handed off at commit 9ec6afd.
+HANDOFF_RELEASE ?= 2.4
 
 # Constraints, FIFO and levels with timing views of release 1.0
 HANDOFF_SLICE_SDC = constraints/eq_slice
@@ -29,7 +30,20 @@ HANDOFF_LIBERTY   = eq_slice
 HANDOFF_CLEAN     =
 HANDOFF_MOVED     =
 
-ifeq ($(HANDOFF_RELEASE),2.3)
+ifeq ($(HANDOFF_RELEASE),2.4)
+HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SLICE_2_4_SIGNOFF)
+HANDOFF_SLICE_BUILD   = $(SLICE_2_4_BUILD)
+HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(TOP_2_4_SIGNOFF)
+HANDOFF_TOP_GDS       = $(TOP_2_4_BUILD)/diveq_top.gds
+HANDOFF_SLICE_SDC     = constraints/eq_slice_2_2
+HANDOFF_TOP_SDC       = constraints/diveq_top_2_2
+HANDOFF_FIFO          = $(TOP_2_0_FIFO)
+HANDOFF_LIBERTY       = eq_slice diveq_top
+HANDOFF_CLEAN         = --clean
+HANDOFF_MOVED         = build/eq_slice_2_4=$(SLICE_2_4_BUILD) build/diveq_top_2_4=$(TOP_2_4_BUILD) \
+                        build/eq_slice_2_0=$(SLICE_2_0_BUILD) build/diveq_top_2_0=$(TOP_2_0_BUILD) \
+                        build/signoff=$(SIGNOFF_OUT)
+else ifeq ($(HANDOFF_RELEASE),2.3)
 HANDOFF_SLICE_SIGNOFF = $(SIGNOFF_OUT)/$(SLICE_2_2_SIGNOFF)
 HANDOFF_SLICE_BUILD   = $(SLICE_2_2_BUILD)
 HANDOFF_TOP_SIGNOFF   = $(SIGNOFF_OUT)/$(TOP_2_3_SIGNOFF)
@@ -142,7 +156,7 @@ handoff: $(HANDOFF)/manifest.txt
 # prerequisite here, so a missing one stops the hand-off and never starts a
 # layout rule.
 $(HANDOFF_STAMP): FORCE
-	@$(if $(HANDOFF_SLICE_SIGNOFF),,echo "handoff: HANDOFF_RELEASE is 2.3, 2.2, 2.0 or 1.0, not $(HANDOFF_RELEASE)"; exit 1)
+	@$(if $(HANDOFF_SLICE_SIGNOFF),,echo "handoff: HANDOFF_RELEASE is 2.4, 2.3, 2.2, 2.0 or 1.0, not $(HANDOFF_RELEASE)"; exit 1)
 	@for file in $(HANDOFF_INPUTS); do \
 	    test -f $$file || { echo "handoff: $$file is missing; make signoff writes it"; exit 1; }; \
 	done
