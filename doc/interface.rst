@@ -760,3 +760,27 @@ loss of the crossfade's target            The active is held within 20 symbols a
                                           held after the swap while the lost branch's figures
                                           exceed ``FADE_THR`` (Specification, section 15.2).
 ========================================= ===================================================
+
+10. Release 2.4
+===============
+
+Release 2.4 keeps every port, feedthrough and register of release 2.3 and
+its timing at the ports. It changes the numbers that each slice's ring
+node gives to ``SNAP`` and ``TAP_SEL`` requests (Specification, section
+16.2), so that the readback rules of sections 4.2, 5 and 8.1 hold for any
+number of requests. ``ID`` reads 0xD204 at the top and 0xE203 at every
+slice.
+
+The following table gives the outcomes that change in release 2.4. The
+cases of sections 5, 6.3, 7.2, 8.2 and 9 hold where no row below replaces
+them.
+
+========================================= ===================================================
+Requests                                  Outcome
+========================================= ===================================================
+``SNAP`` or ``TAP_SEL`` after 14 or more  ``SNAP`` reads the slot of the waiting request and
+requests in a row that the core does not  ``TAP_STATUS.ready`` reads 0, as after any write,
+report (``SNAP`` 0, a ``SNAP`` replaced   until the core reports the new request (its copy
+before its update, a ``TAP_SEL``          is made, or its value stands in ``TAP_I`` and
+replaced before it is served)             ``TAP_Q``).
+========================================= ===================================================

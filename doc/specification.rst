@@ -1829,3 +1829,100 @@ the hold of branch ``2c + b`` for the decision that ``dec_valid`` marks,
 with the model's hold of that symbol, and it observes each feeder's MSE
 restart (``mse_reset``) against the evaluation and crossfade of its
 carrier, in addition to the signals of sections 12.7, 13.7 and 14.6.
+
+16. Release 2.4
+===============
+
+Release 2.4 mends the numbers that each slice's ring node gives to
+``SNAP`` and ``TAP_SEL`` requests, so that a request never reads as done
+before the core has reported it, whatever number of requests the core
+leaves unreported. The top's logic is that of release 2.3 with a new
+``ID``. Both levels are laid out anew from a source tree of their own
+(``release_2_4/``), started from the sources of release 2.3. Sections 1 to
+15 hold for release 2.4 except where this section says otherwise.
+
+16.1 Changes
+------------
+
+The items that change are listed in the following table.
+
+=========================================== ============================== ======================================
+Item                                        Release 2.3                    Release 2.4
+=========================================== ============================== ======================================
+number of a new ``SNAP`` or ``TAP_SEL``     the number after the last one  the number after the last one, or the
+request                                                                    one after that where the first equals
+                                                                           the number that the core last reported
+                                                                           (section 16.2)
+``SNAP`` and ``TAP_STATUS`` after 15 or     the last request reads done    the last request waits until the core
+more requests in a row that the core does   at once when its number        reports it
+not report                                  equals the last reported one
+``ID`` of the top and of every slice        0xD203, 0xE202                 0xD204, 0xE203
+layout of the slice                         that of release 2.2            anew, with the floorplan, pins,
+                                                                           constraints and settings of release
+                                                                           2.2 (section 16.3)
+=========================================== ============================== ======================================
+
+16.2 Request numbers
+--------------------
+
+The core reports a number only when it finishes the copy of a ``SNAP``
+request or serves a ``TAP_SEL`` request. A request that it never reports
+(``SNAP`` 0, a ``SNAP`` replaced before its update, a ``TAP_SEL`` replaced
+before it is served) leaves the reported number where it was. Each slice's
+ring node therefore keeps, for each kind of request, the number that the
+core last reported as the ring last copied it from the core's held word.
+A new request takes the number after the last one issued, in the order 1
+to 15 and then 1 again, unless that number equals the kept one, in which
+case it takes the number after that. The kept numbers belong to the
+request channel of section 14.4: the core reset clears them with the
+channel, and a ring reset leaves them, so that a request made before the
+ring's first copy after the reset still skips the core's number.
+
+A new number therefore never equals the kept one, and a number comes
+round only after thirteen or more further requests. A request that a
+later one replaces in the core is reported, if at all, within
+``COPY_CYCLES`` (12) core cycles of the replacement, by a copy or a
+readback that had started, and the report reaches the kept number within
+64 core cycles and three ring cycles more. With ``core_clk`` running at a
+period of at most 13.3 ns during ring writes (section 13.6), the core
+takes every request within the ring frame that follows its write (section
+12.6), so the report of a replaced request reaches the kept number within
+1.6 us of the write that replaced it. Twelve more requests take at least
+1.92 us at four ring cycles each, so by the time a number comes round the
+kept number holds every report of the earlier request with that number,
+or a later report. A request that is not replaced is reported only when
+the core serves it, and with its own number. No report can therefore carry
+the new number before the core has served the new request. ``SNAP`` reads
+the slot until the core reports the new request, and ``TAP_STATUS.ready``
+reads 0 until the value of the new request stands in ``TAP_I`` and
+``TAP_Q``, for any number of requests.
+
+With ``core_clk`` stopped the core takes no request and reports none, and
+the held word and the kept numbers stand still. The numbers then come
+round every 14 requests, or every 15 while the core has reported none of
+that kind since its reset. A request that the core took before the stop,
+waiting or under way, keeps its number. Where the count of writes during
+the stop is a multiple of that period, the last request written carries
+the same number, and the report of the earlier request after the clock
+starts makes it read as done. An even count leaves the toggle as the core
+last saw it, so no command replaces the earlier request: ``TAP_STATUS``
+then reads ready with the earlier request's value, and ``SNAP`` reads 0
+once the earlier arming copies its slot, which it does only where that
+slot is the one written last. An odd count is taken as one command and
+replaces a waiting request, while a copy or readback already under way
+still ends and reports. Section 13.4 gives the other outcomes of commands
+written with the clock stopped, which a host must not use.
+
+16.3 Layout and power
+---------------------
+
+The slice keeps the floorplan, outline, pins, constraints, settings and
+spare plan of release 2.2, and the top those of release 2.3, including
+its clock tree cells. The ring node adds two 4-bit registers and a flag
+to each slice.
+
+16.4 Identifiers and hooks
+--------------------------
+
+``ID`` reads 0xD204 at the top and 0xE203 at every slice. The bench
+observes the signals of sections 12.7, 13.7, 14.6 and 15.5.
