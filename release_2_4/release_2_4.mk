@@ -19,8 +19,9 @@ RELEASE_2_4_BUILD = build/release_2_4
 # ----------------------------------------------------------------------------
 
 # The slice runs the sub-make of the 2.0 slice in a folder of its own, with
-# the outline, configuration and constraints of the 2.2 slice. The package
-# comes first, ahead of the modules that import it.
+# the outline and constraints of the 2.2 slice and its configuration, to
+# which config_2_4.mk adds the scan order of the reset synchronizer. The
+# package comes first, ahead of the modules that import it.
 SLICE_2_4_BUILD = build/eq_slice_2_4
 SLICE_2_4_RTL   = $(RELEASE_2_4_RTL)/slice_pkg.sv $(RELEASE_2_4_RTL)/eq_slice.sv \
                   $(filter-out $(RELEASE_2_4_RTL)/slice_pkg.sv,$(sort $(wildcard $(RELEASE_2_4_RTL)/slice_*.sv))) \
@@ -28,10 +29,10 @@ SLICE_2_4_RTL   = $(RELEASE_2_4_RTL)/slice_pkg.sv $(RELEASE_2_4_RTL)/eq_slice.sv
 
 SLICE_2_4 = $(SLICE_2_0) SLICE_BUILD=$(SLICE_2_4_BUILD) SLICE_RTL='$(SLICE_2_4_RTL)' \
             DIE_AREA='$(SLICE_2_2_DIE_AREA)' CORE_AREA='$(SLICE_2_2_CORE_AREA)' \
-            SLICE_CONFIG=flow/eq_slice/config_2_2.mk SLICE_SDC=constraints/eq_slice_2_2.sdc \
+            SLICE_CONFIG=flow/eq_slice/config_2_4.mk SLICE_SDC=constraints/eq_slice_2_2.sdc \
             SLICE_VIEW_SDC=constraints/eq_slice_2_2_views.sdc \
             SLICE_FLOORPLAN_SCRIPTS='$$(SLICE_CONFIG) $$(addprefix flow/eq_slice/,outline.py macros.tcl macros_2_0.tcl pdn.tcl pins.tcl) \
-                $$(addprefix flow/common/,make_tracks.tcl scan_swap.tcl tapcell.tcl write_def.tcl) flow/eq_slice/config_2_0.mk \
+                $$(addprefix flow/common/,make_tracks.tcl scan_swap.tcl tapcell.tcl write_def.tcl) flow/eq_slice/config_2_2.mk flow/eq_slice/config_2_0.mk \
                 flow/eq_slice/config_1_3.mk flow/eq_slice/config_1_2.mk flow/eq_slice/config.mk flow/eq_slice/parasitics_2_0.tcl \
                 constraints/eq_slice_2_0.sdc'
 
@@ -321,9 +322,10 @@ signoff-top-2_4: signoff-slice-2_4 top-2_4 top-2_0 slice-views-2_4
 	    > $(SIGNOFF_OUT)/$(TOP_2_4_SIGNOFF).log 2>&1 || { tail -30 $(SIGNOFF_OUT)/$(TOP_2_4_SIGNOFF).log; false; }
 	tail -1 $(SIGNOFF_OUT)/$(TOP_2_4_SIGNOFF).log
 
-# The own checks of release 2.2 on both 2.4 levels, and the check of the
-# sources against those of 2.3
-checks-2_4: check-sources-2_4 checks-levels-2_4 flat-timing-2_4
+# The own checks of release 2.2 on both 2.4 levels, the check of the
+# sources against those of 2.3, and the random request check on the 2.4
+# and 2.3 slices
+checks-2_4: check-sources-2_4 checks-levels-2_4 flat-timing-2_4 check-requests-2_4 check-requests-2_4-on-2_3
 
 # Release 2.4 changes two files of the 2.3 tree: the slice's ring node, and
 # the top's ring node in its ID alone. SOURCES_2_3 may name another tree to

@@ -72,6 +72,40 @@ dict for {name clock} $domain {
     puts "Synchronizer: $name then $follower"
 }
 
+# A reset synchronizer's first stage registers a tie cell's constant and is
+# cleared by a reset of the other clock, so the rule above does not find it.
+# With SCAN_RESET_SYNCHRONIZERS set, every flip-flop that registers a
+# constant and feeds one flip-flop of its own clock keeps that one right
+# after it in the chain, since a chain could otherwise end on a first stage
+# and drive scan_out from a node that can go metastable.
+if {[info exists ::env(SCAN_RESET_SYNCHRONIZERS)] && $::env(SCAN_RESET_SYNCHRONIZERS)} {
+    dict for {name clock} $domain {
+        set inst [$block findInst $name]
+        set data [[$inst findITerm D] getNet]
+        set q [$inst findITerm Q]
+        if {$data eq "NULL" || $q eq "NULL" || [$q getNet] eq "NULL" || [dict exists $second_stage $name]} {
+            continue
+        }
+        set output [$q getNet]
+        set source [net_driver $data]
+        if {$source eq "" || ![string match *tie* [[$source getMaster] getName]]} {
+            continue
+        }
+        set followers {}
+        foreach iterm [$output getITerms] {
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D" && [dict exists $domain [$load getName]] &&
+                [dict get $domain [$load getName]] eq $clock} {
+                lappend followers [$load getName]
+            }
+        }
+        if {[llength $followers] == 1 && [lindex $followers 0] ni [dict values $second_stage]} {
+            dict set second_stage $name [lindex $followers 0]
+            puts "Constant stage: $name then [lindex $followers 0]"
+        }
+    }
+}
+
 # The spare flip-flops of one island follow each other as well, so that a
 # metal change can make a synchronizer of two of them.
 set spare_groups {}
