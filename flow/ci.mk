@@ -134,10 +134,11 @@ ci-signoff-current:
 # ----------------------------------------------------------------------------
 
 # The 2.4 vectors as committed, then every run on the 2.4 RTL with the
-# bench's own checks
+# bench's own checks, and the random request check of the 2.4 slice
 ci-bench-2_4:
 	$(MAKE) --no-print-directory cases-2_4-check
 	$(MAKE) --no-print-directory bench-2_4
+	$(MAKE) --no-print-directory check-requests-2_4
 
 # ----------------------------------------------------------------------------
 # Placed slice against the RTL

@@ -187,3 +187,109 @@ bench-2_4-netlists:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Random requests on one slice
+# ----------------------------------------------------------------------------
+
+# Each seed makes random SNAP and TAP_SEL requests, reads and resets on one
+# slice, and judges every readback against what the core served. Twelve
+# seeds of 5000 operations take about a minute in four lanes.
+REQUESTS_2_4       = build/release_2_4/requests
+REQUESTS_2_4_TB    = release_2_4/tb/request_check_tb.sv
+REQUESTS_2_4_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+REQUESTS_2_4_OPS   = 5000
+REQUESTS_2_4_LANES = 4
+
+# The slice's files of a release, from its bench list
+requests_2_4_slice = $(filter-out $(1)/diveq_top.sv $(1)/top_%.sv $(1)/sram_2p_512x32.sv,$(2))
+REQUESTS_2_4_RTL   = $(call requests_2_4_slice,release_2_4/rtl,$(BENCH_2_4_RTL))
+REQUESTS_2_3_RTL   = $(call requests_2_4_slice,release_2_3/rtl,$(BENCH_2_3_RTL))
+
+.PHONY: check-requests-2_4 check-requests-2_4-on-2_3
+
+# Lanes run at once, so each simulation takes one thread.
+check-requests-2_4 check-requests-2_4-on-2_3: CHECK_THREADS = 1
+
+# $(call requests_2_4_runs,FILE LIST,NAME) runs every seed, the lanes taking
+# the seeds in turn, and closes each log with the simulator's exit status.
+requests_2_4_runs = \
+	rm -f $(REQUESTS_2_4)/$(2)_*.log; \
+	pids=""; \
+	for lane in $$(seq 1 $(REQUESTS_2_4_LANES)); do \
+	    seeds=$$(printf '%s\n' $(REQUESTS_2_4_SEEDS) | \
+	        awk -v lane=$$lane 'NR % $(REQUESTS_2_4_LANES) == lane % $(REQUESTS_2_4_LANES)'); \
+	    for seed in $$seeds; do \
+	        $(call check_simulate,$(1),request_check_tb) +seed=$$seed +ops=$(REQUESTS_2_4_OPS) \
+	            > $(REQUESTS_2_4)/$(2)_$$seed.log 2>&1; \
+	        echo "exit status $$?" >> $(REQUESTS_2_4)/$(2)_$$seed.log; \
+	    done & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done
+
+# $(call requests_2_4_figures,NAME) adds up the figures of every seed.
+requests_2_4_figures = \
+	cat $(REQUESTS_2_4)/$(1)_*.log | awk '/^FIGURE requests seed/ { \
+	    seeds++; operations += $$5; checks += $$7; snap += $$10; snap_served += $$12; snap_skips += $$14; \
+	    tap += $$17; tap_served += $$19; tap_skips += $$21; ring += $$23; core += $$26 } \
+	    END { printf "%d seeds, %d operations, %d checks, SNAP %d requests %d served %d skips, TAP %d requests %d served %d skips, %d ring resets, %d core resets\n", \
+	          seeds, operations, checks, snap, snap_served, snap_skips, tap, tap_served, tap_skips, ring, core }'
+
+# Only the 2.4 ring node holds the reported numbers. A one-line source file
+# ahead of the slice defines REPORTED_NUMBERS for the 2.4 runs, whose logs
+# must then carry the COVER line.
+check-requests-2_4:
+	@mkdir -p $(REQUESTS_2_4)
+	@$(call require,$(BENCH_2_0_MODELS) $(REQUESTS_2_4_RTL) $(REQUESTS_2_4_TB))
+	@printf '%s\n' '`define REPORTED_NUMBERS' > $(REQUESTS_2_4)/reported.sv
+	@printf '%s\n' $(BENCH_2_0_MODELS) $(REQUESTS_2_4)/reported.sv $(REQUESTS_2_4_RTL) $(REQUESTS_2_4_TB) \
+	    > $(REQUESTS_2_4)/rtl_2_4.f
+	@start=$$(date +%s); \
+	$(call requests_2_4_runs,$(REQUESTS_2_4)/rtl_2_4.f,rtl_2_4); \
+	passed=0; failed=0; \
+	for seed in $(REQUESTS_2_4_SEEDS); do \
+	    log=$(REQUESTS_2_4)/rtl_2_4_$$seed.log; \
+	    if grep -qx 'CHECK PASS requests' $$log && ! grep -q '^CHECK \(FAIL\|ERROR\)' $$log && \
+	        grep -qx 'exit status 0' $$log && grep -q '^COVER requests:' $$log; then \
+	        passed=$$((passed + 1)); \
+	        echo "seed $$seed passed: $$(sed -n 's/^FIGURE requests seed [0-9]*: //p' $$log)"; \
+	        sed -n 's/^COVER requests: /    /p' $$log; \
+	    else \
+	        failed=$$((failed + 1)); echo "seed $$seed FAILED"; \
+	        grep -q '^COVER requests:' $$log || echo "no COVER line, so REPORTED_NUMBERS was not defined"; \
+	        grep -m 2 '^CHECK ERROR' $$log | cut -c 1-150; grep '^CHECK FAIL' $$log || tail -3 $$log; \
+	    fi; \
+	done; \
+	$(call requests_2_4_figures,rtl_2_4); \
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
+
+# On the 2.3 RTL every seed must finish and fail, with a SNAP that reads done
+# or a TAP_STATUS that reads ready before the core served the request. A run
+# that ends early, or fails only for a stuck readback or an empty run, is a
+# fault of the target.
+check-requests-2_4-on-2_3:
+	@mkdir -p $(REQUESTS_2_4)
+	@$(call require,$(BENCH_2_0_MODELS) $(REQUESTS_2_3_RTL) $(REQUESTS_2_4_TB))
+	@printf '%s\n' $(BENCH_2_0_MODELS) $(REQUESTS_2_3_RTL) $(REQUESTS_2_4_TB) > $(REQUESTS_2_4)/rtl_2_3.f
+	@start=$$(date +%s); \
+	$(call requests_2_4_runs,$(REQUESTS_2_4)/rtl_2_3.f,on_2_3); \
+	passed=0; failed=0; \
+	for seed in $(REQUESTS_2_4_SEEDS); do \
+	    log=$(REQUESTS_2_4)/on_2_3_$$seed.log; \
+	    set -- $$(sed -n 's/^RESULT requests: false_done \([0-9]*\) false_ready \([0-9]*\) .*/\1 \2/p' $$log); \
+	    done_count=$${1:-0}; ready_count=$${2:-0}; \
+	    if grep -qx 'CHECK PASS requests' $$log; then \
+	        failed=$$((failed + 1)); echo "seed $$seed passed on the 2.3 RTL and so does not see the change"; \
+	    elif grep -q '^CHECK FAIL requests: false_done' $$log && ! grep -qx 'exit status 0' $$log && \
+	        [ $$((done_count + ready_count)) -gt 0 ]; then \
+	        passed=$$((passed + 1)); \
+	        echo "seed $$seed fails on the 2.3 RTL as it must: false_done $$done_count, false_ready $$ready_count"; \
+	    else \
+	        failed=$$((failed + 1)); echo "seed $$seed did not run to a false readback on the 2.3 RTL"; \
+	        grep -m 2 '^CHECK ERROR' $$log | cut -c 1-150; grep '^CHECK FAIL' $$log || tail -3 $$log; \
+	    fi; \
+	done; \
+	$(call requests_2_4_figures,on_2_3); \
+	echo "$$passed of $(words $(REQUESTS_2_4_SEEDS)) seeds fail on the 2.3 RTL as they must, in $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
