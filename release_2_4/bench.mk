@@ -189,7 +189,7 @@ bench-2_4-netlists:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
-# Random requests on one slice
+# Requests on one slice
 # ----------------------------------------------------------------------------
 
 # Each seed makes random SNAP and TAP_SEL requests, reads and resets on one
@@ -200,6 +200,13 @@ REQUESTS_2_4_TB    = release_2_4/tb/request_check_tb.sv
 REQUESTS_2_4_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
 REQUESTS_2_4_OPS   = 5000
 REQUESTS_2_4_LANES = 4
+
+# The burst run writes SNAP back to back across 128 copy starts, at every
+# frame phase and every even phase of the held word's load, with the core
+# at its longest period during ring writes (Specification, section 13.6).
+# There a copied request's number reaches the ring latest, about 1.2 us
+# after the write that replaced it. It takes a few seconds.
+REQUESTS_2_4_BURST = +mode=burst +period_ns=13.3
 
 # The slice's files of a release, from its bench list
 requests_2_4_slice = $(filter-out $(1)/diveq_top.sv $(1)/top_%.sv $(1)/sram_2p_512x32.sv,$(2))
@@ -226,6 +233,12 @@ requests_2_4_runs = \
 	    done & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid; done
+
+# $(call requests_2_4_burst,FILE LIST,LOG) runs the burst and closes its log
+# with the simulator's exit status.
+requests_2_4_burst = \
+	$(call check_simulate,$(1),request_check_tb) $(REQUESTS_2_4_BURST) > $(2) 2>&1; \
+	echo "exit status $$?" >> $(2)
 
 # $(call requests_2_4_figures,NAME) adds up the figures of every seed.
 requests_2_4_figures = \
@@ -261,13 +274,24 @@ check-requests-2_4:
 	    fi; \
 	done; \
 	$(call requests_2_4_figures,rtl_2_4); \
+	log=$(REQUESTS_2_4)/burst_rtl_2_4.log; \
+	$(call requests_2_4_burst,$(REQUESTS_2_4)/rtl_2_4.f,$$log); \
+	if grep -qx 'CHECK PASS requests' $$log && ! grep -q '^CHECK \(FAIL\|ERROR\)' $$log && \
+	    grep -qx 'exit status 0' $$log; then \
+	    passed=$$((passed + 1)); echo "burst passed:"; \
+	    sed -n 's/^FIGURE requests burst: /    /p' $$log; \
+	else \
+	    failed=$$((failed + 1)); echo "burst FAILED"; \
+	    grep -m 2 '^CHECK ERROR' $$log | cut -c 1-150; grep '^CHECK FAIL' $$log || tail -3 $$log; \
+	fi; \
 	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 # On the 2.3 RTL every seed must finish and fail, with a SNAP that reads done
 # or a TAP_STATUS that reads ready before the core served the request. A run
 # that ends early, or fails only for a stuck readback or an empty run, is a
-# fault of the target.
+# fault of the target. The burst run must fail there as well, since the
+# fifteenth write after a copy takes the number that the copy reported.
 check-requests-2_4-on-2_3:
 	@mkdir -p $(REQUESTS_2_4)
 	@$(call require,$(BENCH_2_0_MODELS) $(REQUESTS_2_3_RTL) $(REQUESTS_2_4_TB))
@@ -291,5 +315,17 @@ check-requests-2_4-on-2_3:
 	    fi; \
 	done; \
 	$(call requests_2_4_figures,on_2_3); \
-	echo "$$passed of $(words $(REQUESTS_2_4_SEEDS)) seeds fail on the 2.3 RTL as they must, in $$(( $$(date +%s) - start )) s"; \
+	log=$(REQUESTS_2_4)/burst_on_2_3.log; \
+	$(call requests_2_4_burst,$(REQUESTS_2_4)/rtl_2_3.f,$$log); \
+	set -- $$(sed -n 's/^RESULT requests: false_done \([0-9]*\) .*/\1/p' $$log); done_count=$${1:-0}; \
+	if grep -qx 'CHECK PASS requests' $$log; then \
+	    failed=$$((failed + 1)); echo "burst passed on the 2.3 RTL and so does not see the change"; \
+	elif grep -q '^CHECK FAIL requests: false_done' $$log && ! grep -qx 'exit status 0' $$log && \
+	    [ $$done_count -gt 0 ]; then \
+	    passed=$$((passed + 1)); echo "burst fails on the 2.3 RTL as it must: false_done $$done_count"; \
+	else \
+	    failed=$$((failed + 1)); echo "burst did not run to a false SNAP readback on the 2.3 RTL"; \
+	    grep -m 2 '^CHECK ERROR' $$log | cut -c 1-150; grep '^CHECK FAIL' $$log || tail -3 $$log; \
+	fi; \
+	echo "$$passed of $(words $(REQUESTS_2_4_SEEDS) burst) runs fail on the 2.3 RTL as they must, in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0

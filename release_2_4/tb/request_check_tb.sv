@@ -1,5 +1,5 @@
 // ============================================================================
-// request_check_tb.sv : random SNAP and TAP_SEL requests on one slice
+// request_check_tb.sv : SNAP and TAP_SEL requests on one slice
 // ============================================================================
 
 module request_check_tb;
@@ -15,24 +15,39 @@ module request_check_tb;
   localparam logic [7:0] SNAP    = 8'h03;
   localparam logic [7:0] TAP_SEL = 8'h04;
 
-  localparam real CORE_HALF_NS   = 3.333;
   localparam real RING_HALF_NS   = 20.0;
+  localparam real PERIOD_MAX_NS  = 13.3;
   localparam int  SAMPLE_SPACING = 6;
   localparam real STUCK_NS       = 3000.0;
   localparam int  CORE_UP_CYCLES = 2000;
   localparam int  REPORTED_LINES = 10;
 
+  // Bursts
+  localparam int  FRAME_CYCLES   = 4;
+  localparam int  LEAD_FRAMES    = 3;
+  localparam int  WRITES_AFTER   = 16;
+  localparam int  WRITES_MAX     = 32;
+  localparam int  LOAD_PHASES    = 32;
+  localparam real EPOCH_MIN_NS   = 4800.0;
+  localparam int  HELD_CYCLES    = 64;
+  localparam int  DEFAULT_EPOCH  = 256;
+
   // ==========================================================================
   // Clocks, resets and slice
   // ==========================================================================
 
+  real  period_ns  = 6.666;
   logic core_clk   = 1'b0;
   logic ring_clk   = 1'b0;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
   bit   core_run   = 1'b1;
 
-  always #(CORE_HALF_NS) if (core_run || core_clk) core_clk = !core_clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) if (core_run || core_clk) core_clk = !core_clk;
+  end
+
   always #(RING_HALF_NS) ring_clk = !ring_clk;
 
   logic        smp_valid    = 1'b0;
@@ -130,6 +145,21 @@ module request_check_tb;
   int tap_stale_base  = 0;
   int before_copy     = 0;
 
+  // The copy that an update started last, the write of the first request
+  // that the core took after it, and the ring edge at which the ring's copy
+  // of the held word first showed its number
+  longint     core_cycle    = 0;
+  longint     copy_cycle    = -1;
+  longint     copy_period   = 0;
+  realtime    copy_begin    = -1;
+  bit         copy_kept     = 1'b0;
+  logic [3:0] kept_seq      = '0;
+  realtime    replaced_time = -1;
+  realtime    taken_time    = -1;
+  realtime    kept_end_time = -1;
+  realtime    arrival_time  = -1;
+  int         load_wait     = -1;
+
   always @(negedge ring_rst_n) begin
     snap_active = 1'b0;
     tap_active  = 1'b0;
@@ -198,7 +228,36 @@ module request_check_tb;
       else if (dut.u_taps.invalid_serve || dut.u_taps.stream_serve) note_tap_serve(request_time);
       if (dut.u_taps.readback_issue) readback_time = request_time;
       if (dut.u_taps.tap_command) request_time = $realtime;
+
+      // Copies and the requests that replace them
+      core_cycle++;
+      if (dut.u_taps.snap_command && copy_kept && replaced_time < 0) begin
+        replaced_time = snap_write_time;
+        taken_time    = $realtime;
+      end
+      if (dut.u_taps.copy_end && copy_kept && kept_end_time < 0) begin
+        kept_end_time = $realtime;
+        load_wait     = (int'(dut.u_crossing.HELD_LOAD) - int'(dut.u_crossing.refresh_count)
+                         + HELD_CYCLES - 1) % HELD_CYCLES + 1;
+      end
+      if (dut.u_taps.copy_start) begin
+        if (copy_cycle >= 0) copy_period = core_cycle - copy_cycle;
+        copy_cycle    = core_cycle;
+        copy_begin    = $realtime;
+        copy_kept     = dut.u_taps.copy_armed;
+        kept_seq      = dut.u_taps.armed_seq;
+        replaced_time = -1;
+        taken_time    = -1;
+        kept_end_time = -1;
+        arrival_time  = -1;
+        load_wait     = -1;
+      end
     end
+  end
+
+  always @(negedge ring_clk) begin
+    if (kept_end_time >= 0 && arrival_time < 0 && dut.u_ring_node.core_copy.snap_done_seq == kept_seq)
+      arrival_time = $realtime;
   end
 
   function automatic void note_tap_serve(realtime command_time);
@@ -410,18 +469,126 @@ module request_check_tb;
   endtask
 
   // ==========================================================================
+  // Bursts against a copy
+  // ==========================================================================
+
+  int      trials        = 0;
+  int      kept_trials   = 0;
+  int      came_round    = 0;
+  int      lost_reports  = 0;
+  int      load_wait_max = 0;
+  int      load_wait_min = 0;
+  realtime report_min    = -1;
+  realtime report_max    = -1;
+  realtime taken_min     = -1;
+  realtime taken_max     = -1;
+
+  // Figures of the copy that the last burst met
+  function automatic void note_trial();
+    realtime report;
+    if (!copy_kept || replaced_time < 0) return;
+    if (arrival_time < 0) begin
+      lost_reports++;
+      $display("CHECK ERROR requests at %0.3f ns: number %0d copied at %0.3f ns never reached the ring",
+               $realtime, kept_seq, kept_end_time);
+      return;
+    end
+    kept_trials++;
+    report = arrival_time - replaced_time;
+    if (report_min < 0 || report < report_min) report_min = report;
+    if (report > report_max) report_max = report;
+    if (taken_min < 0 || taken_time - copy_begin < taken_min) taken_min = taken_time - copy_begin;
+    if (taken_time - copy_begin > taken_max) taken_max = taken_time - copy_begin;
+    if (load_wait_min == 0 || load_wait < load_wait_min) load_wait_min = load_wait;
+    if (load_wait > load_wait_max) load_wait_max = load_wait;
+  endfunction
+
+  // Each trial writes SNAP back to back from LEAD_FRAMES frames ahead of a
+  // copy start until the sixteenth write after it, or until a write takes
+  // the number of the request that the copy kept. The frame phase against
+  // the copy start moves by one ring cycle every LOAD_PHASES trials. An epoch
+  // of an odd number of symbols moves the copy start against the held word's
+  // load by twice an odd number of cycles, so LOAD_PHASES trials in a row
+  // meet every even load phase.
+  task automatic burst_trials(input int count, input int epoch_symbols);
+    logic [15:0] value;
+    longint      target;
+    longint      first_cycle;
+    longint      give_up;
+    int          slot = 0;
+    int          lead = int'($ceil(LEAD_FRAMES * FRAME_CYCLES * 2 * RING_HALF_NS / period_ns));
+
+    // Copy period
+    frame(1'b1, EPOCH, 16'(epoch_symbols), value);
+    idle(1);
+    give_up = core_cycle + 4 * (DEFAULT_EPOCH + epoch_symbols) * SAMPLE_SPACING;
+    while (copy_period != longint'(epoch_symbols * SAMPLE_SPACING)) begin
+      if (core_cycle > give_up) begin
+        $display("CHECK FAIL requests: copies do not start once an epoch of %0d symbols, last period %0d cycles",
+                 epoch_symbols, copy_period);
+        $fatal(1);
+      end
+      @(negedge ring_clk);
+    end
+
+    for (int trial = 0; trial < count; trial++) begin
+      int writes = 0;
+      int after  = 0;
+
+      // Start ahead of the next copy
+      target = copy_cycle + copy_period;
+      while (target - lead <= core_cycle) target += copy_period;
+      while (core_cycle < target - lead) @(negedge ring_clk);
+      note_trial();
+      idle(trial / LOAD_PHASES % FRAME_CYCLES);
+      first_cycle = core_cycle;
+      trials++;
+
+      while (writes < WRITES_MAX && after < WRITES_AFTER) begin
+        slot = slot % 8 + 1;
+        frame(1'b1, SNAP, 16'(slot), value);
+        writes++;
+        if (copy_cycle < first_cycle) continue;
+        if ($realtime - RING_HALF_NS > copy_begin) after++;
+        if (copy_kept && dut.u_ring_node.snap_seq == kept_seq) begin
+          if (arrival_time < 0) came_round++;
+          break;
+        end
+      end
+      idle(1);
+    end
+
+    // The next copy serves the last request.
+    target = copy_cycle + copy_period;
+    while (core_cycle < target - lead) @(negedge ring_clk);
+    note_trial();
+    idle(200);
+  endtask
+
+  // ==========================================================================
   // Run and verdict
   // ==========================================================================
 
   initial begin
     int    seed;
     int    count;
+    int    epoch_symbols;
+    string mode;
     string fault;
 
+    if (!$value$plusargs("mode=%s", mode)) mode = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("ops=%d", count)) count = 0;
     process::self().srandom(seed);
     sample_seed = seed;
+
+    if (mode != "random" && mode != "burst") begin
+      $display("CHECK FAIL requests: unknown mode %s (+mode=random or burst)", mode);
+      $fatal(1);
+    end
+    if (period_ns <= 0 || period_ns > PERIOD_MAX_NS) begin
+      $display("CHECK FAIL requests: core period %0.3f ns outside 0 to %0.1f ns (+period_ns)", period_ns, PERIOD_MAX_NS);
+      $fatal(1);
+    end
 
     #100 core_rst_n = 1'b1;
     #37  ring_rst_n = 1'b1;
@@ -429,12 +596,31 @@ module request_check_tb;
     wait_core_up();
     idle(20);
 
-    random_operations(count);
+    // Random operations
+    if (mode == "random") begin
+      if (!$value$plusargs("ops=%d", count)) count = 0;
+      random_operations(count);
+      $display("FIGURE requests seed %0d: %0d operations, %0d checks, SNAP %0d requests %0d served %0d skips, TAP %0d requests %0d served %0d skips, %0d ring resets, %0d core resets",
+               seed, operations, checks, snap_requests, snap_serves, snap_skips,
+               tap_requests, tap_serves, tap_skips, ring_resets, core_resets);
+    end
 
-    // Figures
-    $display("FIGURE requests seed %0d: %0d operations, %0d checks, SNAP %0d requests %0d served %0d skips, TAP %0d requests %0d served %0d skips, %0d ring resets, %0d core resets",
-             seed, operations, checks, snap_requests, snap_serves, snap_skips,
-             tap_requests, tap_serves, tap_skips, ring_resets, core_resets);
+    // Bursts against a copy. The epoch is an odd number of symbols and at
+    // least EPOCH_MIN_NS long, which leaves room for a burst and the report
+    // that follows it.
+    if (mode == "burst") begin
+      if (!$value$plusargs("trials=%d", count)) count = LOAD_PHASES * FRAME_CYCLES;
+      epoch_symbols = int'($ceil(EPOCH_MIN_NS / (SAMPLE_SPACING * period_ns))) | 1;
+      samples_on    = 1'b1;
+      burst_trials(count, epoch_symbols);
+      $display("FIGURE requests burst: %0d trials at %0.3f ns, epoch %0d symbols, %0d checks, SNAP %0d requests %0d served, %0d copies of a replaced request",
+               trials, period_ns, epoch_symbols, checks, snap_requests, snap_serves, kept_trials);
+      $display("FIGURE requests burst: replacing request taken %0.1f to %0.1f ns after the copy start, held word loaded %0d to %0d cycles after the copy",
+               taken_min, taken_max, load_wait_min, load_wait_max);
+      $display("FIGURE requests burst: number in the ring's copy %0.1f to %0.1f ns after the replacing write, %0d numbers round before it",
+               report_min, report_max, came_round);
+    end
+
 `ifdef REPORTED_NUMBERS
     $display("COVER requests: writes with the skip base a cycle behind the copy SNAP %0d TAP %0d, writes before the first copy %0d",
              snap_stale_base, tap_stale_base, before_copy);
@@ -446,16 +632,12 @@ module request_check_tb;
     if (false_done + false_ready + stuck_snap + stuck_tap != 0)
       fault = $sformatf("false_done %0d false_ready %0d stuck_snap %0d stuck_tap %0d",
                         false_done, false_ready, stuck_snap, stuck_tap);
-    else if (operations == 0)
-      fault = "no operations ran (+ops)";
     else if (checks == 0)
       fault = "no readback was judged";
-    else if (snap_requests == 0 || tap_requests == 0)
-      fault = "no SNAP or no TAP_SEL request was made";
-    else if (snap_serves == 0 || tap_serves == 0)
-      fault = "no SNAP or no TAP_SEL request was served";
-    else if (snap_skips == 0 || tap_skips == 0)
-      fault = "no SNAP or no TAP_SEL request met the core's number";
+    else if (mode == "random")
+      fault = random_fault();
+    else
+      fault = burst_fault();
 
     if (fault == "") begin
       $display("CHECK PASS requests");
@@ -464,5 +646,36 @@ module request_check_tb;
     $display("CHECK FAIL requests: %s", fault);
     $fatal(1);
   end
+
+  function automatic string random_fault();
+    if (operations == 0)
+      return "no operations ran (+ops)";
+    if (snap_requests == 0 || tap_requests == 0)
+      return "no SNAP or no TAP_SEL request was made";
+    if (snap_serves == 0 || tap_serves == 0)
+      return "no SNAP or no TAP_SEL request was served";
+    if (snap_skips == 0 || tap_skips == 0)
+      return "no SNAP or no TAP_SEL request met the core's number";
+    return "";
+  endfunction
+
+  // The worst phase takes the replacing request within a ring cycle of the
+  // copy start and loads the held word a whole period after the copy ends.
+  // Epochs of an even number of cycles come within one cycle of that load.
+  function automatic string burst_fault();
+    if (trials == 0)
+      return "no trial ran (+trials)";
+    if (lost_reports != 0)
+      return $sformatf("%0d copied numbers never reached the ring", lost_reports);
+    if (kept_trials == 0)
+      return "no copy was replaced after its start";
+    if (snap_serves == 0)
+      return "no SNAP request was served";
+    if (taken_min > 2 * RING_HALF_NS)
+      return $sformatf("the first replacing request came %0.1f ns or more after a copy start, short of the worst phase", taken_min);
+    if (load_wait_max < HELD_CYCLES - 1)
+      return $sformatf("the latest held-word load came %0d cycles after a copy, short of the worst phase", load_wait_max);
+    return "";
+  endfunction
 
 endmodule
