@@ -72,13 +72,14 @@ doc/layout_slice_2_4.png: $(SLICE_2_4_BUILD)/final.def flow/common/picture.tcl
 # ----------------------------------------------------------------------------
 
 # The top is synthesized by the generic target and laid out by the stage
-# scripts of 2.0, as the 2.2 and 2.3 tops are, on the 2.2 constraints and
-# the settings of 2.3, with the views and stream of the 2.4 slice.
+# scripts of 2.0, as the 2.2 and 2.3 tops are, on the 2.2 constraints, with
+# the views and stream of the 2.4 slice. The settings of 2.4 source those of
+# 2.3 and set the placer's routability target.
 TOP_2_4_BUILD     = build/diveq_top_2_4
 TOP_2_4_RTL       = $(RELEASE_2_4_RTL)/diveq_top.sv $(sort $(wildcard $(RELEASE_2_4_RTL)/top_*.sv)) \
                     $(addprefix $(RELEASE_2_4_RTL)/,sram_2p_512x32.sv sync_cell.sv clock_gate.sv)
 TOP_2_4_NETLIST   = $(TOP_2_4_BUILD)/synth/diveq_top.v
-TOP_2_4_SETTINGS  = flow/diveq_top/settings_2_3.tcl
+TOP_2_4_SETTINGS  = flow/diveq_top/settings_2_4.tcl
 TOP_2_4_VIEWS     ?= $(SLICE_2_4_BUILD)/abstract
 TOP_2_4_SLICE_GDS ?= $(SLICE_2_4_BUILD)/eq_slice.gds
 
@@ -98,9 +99,9 @@ TOP_2_4_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(TOP_SRAM_DIR) SLICE_LEF
                  RESULTS_DIR=$(TOP_2_4_BUILD) TOP_SETTINGS=$(TOP_2_4_SETTINGS) SPARE_PLAN=$(TOP_2_0_SPARES) $(layout)
 TOP_2_4_LEFS   = $(CELL_LEF) $(TOP_SRAM_DIR)/lef/$(TOP_2_0_FIFO).lef $(TOP_2_4_VIEWS)/eq_slice.lef
 
-# Every stage reads both settings files.
-TOP_2_4_COMMON            = $(TOP_2_0_COMMON) $(TOP_2_4_SETTINGS)
-TOP_2_4_FLOORPLAN_SCRIPTS = $(TOP_2_0_FLOORPLAN_SCRIPTS) $(TOP_2_4_SETTINGS)
+# Every stage reads the settings files of 2.0, 2.3 and 2.4.
+TOP_2_4_COMMON            = $(TOP_2_0_COMMON) $(TOP_2_3_SETTINGS) $(TOP_2_4_SETTINGS)
+TOP_2_4_FLOORPLAN_SCRIPTS = $(TOP_2_0_FLOORPLAN_SCRIPTS) $(TOP_2_3_SETTINGS) $(TOP_2_4_SETTINGS)
 
 .PHONY: synth-top-2_4 floorplan-top-2_4 place-top-2_4 grt-top-2_4 ci-top-2_4 clock-top-2_4 route-top-2_4 top-2_4 \
         picture-top-2_4

@@ -20,6 +20,13 @@ if {[info exists ::env(SPARE_PLAN)]} {
 }
 
 repair_timing_helper
+
+# Power recovery, where the settings ask for it: cells off the critical
+# paths are sized down while every path keeps the given setup slack.
+if {[info exists ::env(RECOVER_POWER_PERCENT)]} {
+    repair_timing -recover_power $::env(RECOVER_POWER_PERCENT) -setup_margin $::env(RECOVER_POWER_MARGIN)
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

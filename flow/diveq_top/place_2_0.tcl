@@ -118,8 +118,14 @@ set depth [ord::microns_to_dbu $fifo_halo_pins]
 odb::dbBlockage_create $block $gap_west [expr {[[fifo_box 1] yMax] - $depth}] [expr {$gap_west + $side}] [[fifo_box 1] yMax]
 odb::dbBlockage_create $block [expr {$gap_east - $side}] [expr {[[fifo_box 2] yMax] - $depth}] $gap_east [[fifo_box 2] yMax]
 
-# Global placement
-global_placement -timing_driven -routability_driven -density $place_density
+# Global placement. The placer swells cells until the global route's
+# demand meets this share of capacity; settings that set
+# place_route_target aim below the default of 1.0.
+set place_routability {}
+if {[info exists place_route_target]} {
+    set place_routability [list -routability_target_rc_metric $place_route_target]
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_routability
 
 # Spare islands, from release 1.3 on, ahead of the chains that take their
 # flip-flops
@@ -129,7 +135,7 @@ if {[info exists ::env(SPARE_PLAN)]} {
 
 # Scan chains by location, then placement again for the new nets
 source $flow_dir/scan_stitch.tcl
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density {*}$place_routability
 
 # Port buffers and electrical repair
 estimate_parasitics -placement
