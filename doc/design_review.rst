@@ -813,3 +813,53 @@ U-9   After a loss of the target, the carrier stays on  low      None: within th
       the lost branch until the switch back                      counts back would shorten it
 U-10  A comment named the old hold register             low      Renamed                                           None needed
 ===== ================================================= ======== ================================================= ==========================================
+
+15. Review of release 2.4
+=========================
+
+Release 2.4 answers a fault report against release 2.3: fifteen ``SNAP``
+or ``TAP_SEL`` requests in a row that the core does not report make the
+fifteenth read as done at once. The mend, as written into the
+specification (section 16.2), was read against the changed ring node and
+the core's request, copy and readback logic by a fresh reader who had not
+written it, and probed by a random simulation of the slice off the
+repository, which judged every ``SNAP`` and ``TAP_STATUS`` reading against
+the requests that the core had served rather than against the numbers. Its
+findings are Y-1 and Y-2, and the probe is now the bench's random request
+check (verification plan, section 17). Y-3 came from the first sign-off of
+the new slice. The following table keeps every item.
+
+===== ================================================= ======== ================================================= ==========================================
+ID    Failing case                                      Severity Fix                                               Covered by
+===== ================================================= ======== ================================================= ==========================================
+F27   Fifteen requests in a row that the core does not  medium   A new request skips the number that the core      Runs snap_unreported and
+      report (``SNAP`` 0, a ``SNAP`` replaced before             last reported, as the ring last copied it, kept   tap_unreported; each fails on 2.3 at
+      its update, a ``TAP_SEL`` replaced while it                through a ring reset (specification section       the fifteenth write of every slice
+      waits) make the fifteenth read as done at once:            16.2)
+      ``SNAP`` reads 0 with no copy, ``TAP_STATUS``
+      reads ready with the value of an earlier request
+Y-1   With ``core_clk`` stopped, a number of writes     low      None: commands must not be written with the       Shown by the probe on 2.4 (14 and 28
+      that is a multiple of 14 (15 before any report)            clock stopped; the outcome is stated in section   writes) and on 2.3; no bench run
+      gives the last request the number of one that              16.2 and replaces that of section 13.4 for this
+      the core took before the stop, which then reads            count
+      as done when the core serves the earlier one
+Y-2   The first text of section 16.2 gave every report  low      Reworded: the bound applies to a request that a   None needed
+      a bound of 1.6 us from its write, which a                  later one replaced
+      request waiting for its update does not meet
+Y-3   The first 2.4 slice ended its ring clock chain    medium   The stitch keeps the second stage after a         The sign-off's crossing check, which
+      on the first stage of the core reset's                     flip-flop that registers a constant, in the 2.4   failed in run q01 and passes since
+      synchronizer, which then drove ``scan_out[4]``             slice's settings (floorplan section 15)
+      (sign-off crossing check, run q01)
+===== ================================================= ======== ================================================= ==========================================
+
+The probe's random runs with ``core_clk`` running, 24 seeds of 5,000
+operations with ring resets of 1 to 300 cycles and core resets of 0.1 ns
+to 3 us, gave no wrong reading on 2.4, where 2.3 gave 18 to 29 wrong
+``SNAP`` readings and 4 to 13 wrong ready readings on each of 8 seeds.
+The reader also found sound, by argument and in those runs, a report that
+reaches the ring in the same cycle as a write, a request made before the
+ring's first copy after a ring reset, a skip onto a number still in
+flight in the core, and the core reset. No other logic of the slice or the
+top takes a request as done by a number. The top's commands are toggles,
+and the core's ``copy_armed``, which compares the armed number with the
+newest one, can match an older arming only in the case of Y-1.

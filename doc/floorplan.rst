@@ -871,3 +871,20 @@ placement with the smaller cells read 192.52 mW of workload power against
 195.28 mW, with the setup slack after the ECO at +0.255 ns against +0.216
 ns (run n01). The placed trunk and root keep ``sg13g2_buf_8`` and
 ``sg13g2_buf_16``.
+
+15. Release 2.4
+===============
+
+Release 2.4 lays out both levels anew. The slice keeps the outline, pins,
+floorplan scripts, settings and spare plan of the 2.2 slice, and the top
+those of the 2.3 top, with the same clock tree cells. The slice's settings
+(``config_2_4.mk``) add one rule to the scan stitch. A flip-flop that
+registers a tie cell's constant and feeds one flip-flop of its own clock
+keeps that flip-flop right after it in the chain, as the first stage of a
+synchronizer does. The first stage of the core reset's synchronizer in the
+ring node takes a constant and is cleared by the core reset, so the
+stitch's rule for synchronizers, which looks for data from the other clock,
+did not find it. In the first layout of the 2.4 slice the ring clock's
+chain ended on that stage, which then drove ``scan_out[4]``, and the
+sign-off's crossing check failed (run q01). The rule is gated by its
+setting, so the layouts of releases 2.0 to 2.3 are unchanged.

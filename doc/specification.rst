@@ -1919,7 +1919,10 @@ written with the clock stopped, which a host must not use.
 The slice keeps the floorplan, outline, pins, constraints, settings and
 spare plan of release 2.2, and the top those of release 2.3, including
 its clock tree cells. The ring node adds two 4-bit registers and a flag
-to each slice.
+to each slice. In the slice's scan chains the second stage of the core
+reset's synchronizer in the ring node follows its first stage, as the
+second stage of every other synchronizer does, so that no chain ends on a
+first stage.
 
 16.4 Identifiers and hooks
 --------------------------

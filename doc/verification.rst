@@ -1919,3 +1919,122 @@ share its code in the model. A late loss of a crossfade's target, whose
 hold applies after the swap, has no run of its own (design review U-4).
 The committed ``target_fade`` fails on 2.2 at its first wrong soft symbol,
 so the miss of 50,000 cycles is shown only off the repository.
+
+17. Release 2.4
+===============
+
+Release 2.4 is verified by a bench and a reference model of its own,
+``release_2_4/tb`` and ``release_2_4/model``, started as copies of those of
+release 2.3 and changed from section 16 of the specification by engineers
+who had not written the RTL. The bench reads all runs from
+``tests/cases_2_4``, and ``make cases-2_4-check`` writes all 37 runs again
+with the 2.4 model and compares them with that folder. The model keeps no
+sequence numbers. Its rule, that ``SNAP`` reads the armed slot until the
+copy and ``TAP_STATUS.ready`` reads 0 until the request is served, already
+states the mended behaviour. Of the 35 runs of release 2.3, only
+``ident``, ``limits`` and ``ring_reset`` have new vectors, by the
+identifiers.
+
+17.1 New runs and checks
+------------------------
+
+The new runs are listed in the following table. Each fails on the 2.3 RTL
+at the fifteenth write of every slice, and on no other read.
+
+================ ===============================================================
+Run              Content
+================ ===============================================================
+snap_unreported  Every slice copies slot 1, the streams stop, and each slice in
+                 turn takes ``SNAP`` 2 fifteen times, each write followed by a
+                 read that must give 2. Slot 2 is copied once the streams
+                 resume.
+tap_unreported   ``STEP`` 4, slot 1 copied and in the active bank of every
+                 slice when the streams stop. A working-set read is served,
+                 then each slice takes ``TAP_SEL`` 0x0801 fifteen times, each
+                 followed by a read of ``TAP_STATUS`` that must give 0x8000.
+                 A swap serves the last request once the streams resume.
+================ ===============================================================
+
+The random request check, ``release_2_4/tb/request_check_tb.sv``, drives
+one slice alone with random ``SNAP`` and ``TAP_SEL`` writes and reads,
+stops of the samples, ring resets of 1 to 300 cycles and core resets, and
+judges every reading against the requests that the core has taken and
+served, seen on its internal signals, and not against the numbers. A
+``SNAP`` that reads 0 or a ``TAP_STATUS`` that reads ready before the
+request is served fails the run, and so does a request still waiting 3 us
+after it was served, or a run that judged nothing. Its burst case runs the
+core at 13.3 ns, the longest period allowed during ring writes, and writes
+``SNAP`` back to back from just before each of 128 copy starts, across
+every frame phase and every even phase of the held word's load, until the
+write that takes the copied request's number. ``make check-requests-2_4``
+runs 12 fixed seeds of 5,000 operations and the burst on the 2.4 RTL, and
+``make check-requests-2_4-on-2_3`` runs them on the 2.3 RTL, where every
+seed and the burst must fail with a reading of done before the serve.
+
+In the development runs of commit 82fbfae the seeds made 1,880,944 checks
+over 46,359 ``SNAP`` and 46,455 ``TAP_SEL`` requests, with 1,208 and 106
+skips of the reported number, 1,815 ring resets and 1,219 core resets, and
+passed. On the 2.3 RTL every seed failed (12 to 31 early ``SNAP``
+readings and 4 to 16 early ready readings a seed), and the burst read done
+128 times. The check was also seen failing on a ring node that compares
+against the next number (stuck readings on every seed) and on empty runs.
+
+17.2 Where each run stands
+--------------------------
+
+Where each part runs is listed in the following table.
+
+================================== =================================================
+Where                              Runs and checks
+================================== =================================================
+``make bench-2_4``                 all 37 runs on the RTL, and ``workload``,
+                                   ``snapshots`` and the two new runs on the padded
+                                   view, with the checks of section 16.2
+``make bench-2_4-on-2_3``          ``ident``, ``ring_reset`` and the two new runs
+                                   must fail on the 2.3 RTL, and ``qam``,
+                                   ``snapshots``, ``tap_ring_reset`` and
+                                   ``snap_wrap`` must pass there
+``make cases-2_4-check``           the vector files written again and compared with
+                                   ``tests/cases_2_4``
+``make bench-2_4-netlists``        the netlist runs of release 2.3 and the two new
+                                   runs on the synthesized and final netlists of
+                                   both 2.4 levels
+``make check-requests-2_4``,       the random request check and its burst on the
+``check-requests-2_4-on-2_3``      2.4 and 2.3 slices, in the own checks of 2.4
+sign-off of both 2.4 levels        the twelve runs of release 2.0 on the RTL and the
+                                   netlists; mutants and coverage with the extra
+                                   bench, which adds the runs of 2.1 to 2.4
+CI                                 ``cases-2_4-check``, ``bench-2_4`` and
+                                   ``check-requests-2_4``, and the lock, design,
+                                   bench, mutants and coverage of both 2.4 levels
+================================== =================================================
+
+17.3 Mutants
+------------
+
+The slice's sign-off draws its mutants anew for the changed source. Its
+control survivors are 90, 103 and 110, the survivors of release 2.2 under
+new numbers, and 107, bit 3 of the increment in ``next_seq`` stuck at 1
+for ``snap_seq``, which makes the ``SNAP`` numbers come round after six or
+seven requests. The skip of the reported number hides that from every run
+of the bench, which writes requests no faster than the core reports them.
+The burst case of the request check kills it at a core period of 13.3 ns:
+on a copy of the ring node with the mutant, 61 of 119 trials issued the
+copied request's number before its report reached the ring, and ``SNAP``
+read done 67 times. At 6.666 ns the report lands within 700 ns, before the
+number comes round, and the mutant survives the burst too. The sign-off
+runs the design's own bench alone, so it still lists 107.
+
+17.4 Not run or not exact
+-------------------------
+
+Each ``TAP_STATUS`` read of ``tap_unreported`` falls about 420 cycles after
+its write, the gap at which the model takes a core value as settled, and
+not 100. ``TAP_I`` is not read while a request waits, since the model
+gives it no value there. The samples of all four branches are aligned, so
+every slice holds slot 1 in its active bank when the streams stop, and no
+run has a slice whose slot is in the idle bank. The request check reads
+the slice's internal signals and runs on the RTL only, and its limit of 3
+us for a stuck reading is chosen, not derived. The outcome with
+``core_clk`` stopped (design review Y-1) was shown only by a simulation
+off the repository; no run of the bench stops the clock across 14 writes.
