@@ -1325,3 +1325,69 @@ and a clean commit: the top of release 2.3 with the slice files of release
 or ``2.0`` writes those releases. ``make signoff`` signs off the 2.2 slice
 and the 2.3 top with the own checks of 2.3, and ``make signoff-all``
 releases 1.0, 2.0, 2.2 and 2.3.
+
+18. Release 2.4
+===============
+
+18.1 Design
+-----------
+
+Release 2.4 changes the numbers that each slice's ring node gives to
+``SNAP`` and ``TAP_SEL`` requests, so that a request never reads as done
+before the core reports it, whatever number of requests the core leaves
+unreported (Specification, section 16). Software that polls ``SNAP`` or
+``TAP_STATUS`` needs no change. Both levels are laid out anew: the slice
+with the floorplan, outline, pins, constraints and settings of the 2.2
+slice, and the top with those of the 2.3 top. What differs for the
+integrator is listed in the following table.
+
+=============================== ==========================================================
+Item                            Release 2.4 against release 2.3
+=============================== ==========================================================
+``ID``                          0xD204 at the top (0xD203), 0xE203 at every slice
+                                (0xE202)
+``SNAP``, ``TAP_STATUS``        wait for the core's report after any number of
+                                unreported requests (Interface, section 10)
+slice                           new layout, netlist, GDS, LEF and Liberty views, with the
+                                2.2 outline, pins and pin order
+top layout                      new, with the 2.3 outline; the pins are placed again by
+                                connectivity, on the same edges and layers
+ports                           unchanged
+scan chains                     stitched anew in both levels, so the patterns of release
+                                2.3 do not apply
+hand-off                        release 2.4 by default (section 18.3)
+=============================== ==========================================================
+
+18.2 Figures
+------------
+
+The figures of release 2.4 come from its development run q04. They are
+listed in the following table beside those of release 2.3.
+
+=============================================== ================== ================================
+Figure                                          Release 2.4 (q04)  Release 2.3 (n03, m12)
+=============================================== ================== ================================
+top outline                                     3,202.56 x 1,587.6 3,202.56 x 1,587.6 um
+                                                um
+``core_clk`` setup, flat on the hand-off, slow  +0.386 ns          +0.180 ns
+``core_clk`` hold, flat on the hand-off, fast   +0.091 ns          +0.093 ns
+``core_clk`` setup, top's sign-off, slow        +0.446 ns          +0.465 ns
+``core_clk`` insertion delay, flat, slow        3.591 to 4.071 ns  3.869 to 4.278 ns
+``core_clk`` skew, flat, slow                   0.480 ns           0.409 ns
+workload power, slice (goal 42.3 mW)            42.00 mW           41.92 mW
+workload power, top (goal 194.4 mW)             193.08 mW          192.39 mW
+static drop, top (share 1.0%)                   0.50%              0.55%
+global route of the top, edges over capacity    0                  2
+=============================================== ================== ================================
+
+A design that balances its own clock against the block's pin takes the
+new insertion delay from the hand-off's Liberty views.
+
+18.3 Hand-off and build
+-----------------------
+
+``make handoff`` writes release 2.4 by default, from a ``make signoff`` run
+and a clean commit: both levels of release 2.4. ``HANDOFF_RELEASE=2.3``,
+``2.2`` or ``2.0`` writes those releases. ``make signoff`` signs off both
+2.4 levels with the own checks of 2.4, and ``make signoff-all`` releases
+1.0, 2.0, 2.2, 2.3 and 2.4.

@@ -1922,7 +1922,11 @@ its clock tree cells. The ring node adds two 4-bit registers and a flag
 to each slice. In the slice's scan chains the second stage of the core
 reset's synchronizer in the ring node follows its first stage, as the
 second stage of every other synchronizer does, so that no chain ends on a
-first stage.
+first stage. Behind the slice's clock tree, cells off the critical paths
+are sized down while every path keeps 0.1 ns of setup slack, and the top's
+placer aims the global route's demand at 0.9 of capacity. On the workload
+the slice reads 42.00 mW and the top 193.08 mW, against the goals of 42.3
+mW and 194.4 mW (run q04).
 
 16.4 Identifiers and hooks
 --------------------------

@@ -1971,7 +1971,7 @@ runs 12 fixed seeds of 5,000 operations and the burst on the 2.4 RTL, and
 ``make check-requests-2_4-on-2_3`` runs them on the 2.3 RTL, where every
 seed and the burst must fail with a reading of done before the serve.
 
-In the development runs of commit 82fbfae the seeds made 1,880,944 checks
+In the development run q04 the seeds made 1,880,944 checks
 over 46,359 ``SNAP`` and 46,455 ``TAP_SEL`` requests, with 1,208 and 106
 skips of the reported number, 1,815 ring resets and 1,219 core resets, and
 passed. On the 2.3 RTL every seed failed (12 to 31 early ``SNAP``
@@ -2008,6 +2008,10 @@ CI                                 ``cases-2_4-check``, ``bench-2_4`` and
                                    ``check-requests-2_4``, and the lock, design,
                                    bench, mutants and coverage of both 2.4 levels
 ================================== =================================================
+
+At commit 4464b7c ``cases-2_4-check`` wrote all 37 runs identically and
+``bench-2_4-on-2_3`` ended 8 of 8 runs as they must. In run q04
+``bench-2_4`` passed 41 of 41 and ``bench-2_4-netlists`` 50 of 50.
 
 17.3 Mutants
 ------------

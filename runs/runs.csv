@@ -90,3 +90,7 @@ n02,e797e1a,eq_slice+diveq_top,probes,,,,,,,,"outcomes of release 2.2 and 2.0 me
 n01,e797e1a,diveq_top,clock+route+eco,0.255,0.000,0.101,,,,,"clock tree cells on the placed 2.2 top: without sg13g2_buf_16 193.83 mW (setup +0.214), without sg13g2_buf_16 and sg13g2_buf_8 192.52 mW (setup +0.255) against 195.28 mW; taken for release 2.3"
 n03,c712b88,eq_slice+diveq_top,signoff,0.465,0.000,0.094,2,0,5084384,21767,"development run of release 2.3 with --record: eq_slice_2_2 SIGNOFF PASS (30), diveq_top_2_3 SIGNOFF PASS (31), 192.39 mW; flat +0.180/+0.093, insertion 3.869-4.278, skew 0.409; top global route 2 edges one track over, detailed route clean"
 m12,0c296a5,eq_slice+diveq_top,make -k signoff,0.465,0.000,0.094,2,0,5084384,21767,"closing run of release 2.3 in a fresh clone with an empty HOME: eq_slice_2_2 SIGNOFF PASS (30), diveq_top_2_3 SIGNOFF PASS (31), records compared, DEFs equal to n03; flat +0.180/+0.093, insertion 3.869-4.278, skew 0.409; every own check passed; hand-off of 2.3 from the clean commit; CI 11.8 min"
+q01,fd9a309,eq_slice+diveq_top,layout+signoff,0.236,0.000,0.096,0,,,16627,"first layout of both 2.4 levels (top +0.374/+0.102, overflow 0); the slice's sign-off failed its crossing check: the ring clock's chain ended on the first stage of the core reset's synchronizer, which drove scan_out[4]; stopped before any record"
+q02,7247527,diveq_top,place+clock+route+eco,0.357,0.000,0.100,0,0,5084384,21758,"global-route overflow of the 2.4 top: baseline 6 edges, density 0.55 8, full router rounds 6, Metal3 40% held back 1, placer routability target 0.9 2 and 0.8 4; 0.9 taken (as the slice since 2.0), 0 edges on the final slice"
+q03,7247527,eq_slice,cts+grt+route,0.301,0.000,0.091,0,0,853842,16623,"slice power 42.367 mW against 42.3: rerun with a no-op recovery 42.034, power recovery 50%/0.1 ns (707 cells down) 42.000 mW taken, wider leaf clusters more buffers and wire; most of the gain is the layout's spread"
+q04,08aebe2,eq_slice+diveq_top,signoff,0.446,0.000,0.090,0,0,5084384,21758,"development run of release 2.4 with --record: eq_slice_2_4 SIGNOFF PASS (30) 42.00 mW, diveq_top_2_4 SIGNOFF PASS (31) 193.08 mW; flat +0.386/+0.091, insertion 3.591-4.071, skew 0.480; global route 0 at both levels; every own check passed"

@@ -157,6 +157,27 @@ diveq_top_2_3,setup_slack_ns,0.464702
 diveq_top_2_3,synth_cells,21767
 diveq_top_2_3,timed_endpoints,22768
 diveq_top_2_3,wire_length_um,1.5925e+06
+diveq_top_2_4,bench_cycles,56993
+diveq_top_2_4,bench_kbaud_min,25003
+diveq_top_2_4,bench_switch_cycles_carrier0_fade,2182
+diveq_top_2_4,bench_switch_cycles_carrier0_forced,1308
+diveq_top_2_4,bench_switch_cycles_carrier1_fade,1783
+diveq_top_2_4,bench_switch_cycles_carrier1_forced,1071
+diveq_top_2_4,bench_switch_cycles_max,1783
+diveq_top_2_4,cell_area_um2,488166
+diveq_top_2_4,core_area_um2,4.90828e+06
+diveq_top_2_4,die_area_um2,5.08438e+06
+diveq_top_2_4,excepted_endpoints,8320
+diveq_top_2_4,exceptions,17
+diveq_top_2_4,hold_slack_ns,0.090244
+diveq_top_2_4,max_delays_ns,46.666
+diveq_top_2_4,multicycles,3
+diveq_top_2_4,period_ns,6.666
+diveq_top_2_4,power_mw,193.084
+diveq_top_2_4,setup_slack_ns,0.445616
+diveq_top_2_4,synth_cells,21758
+diveq_top_2_4,timed_endpoints,22772
+diveq_top_2_4,wire_length_um,1.57037e+06
 diveq_top_switch_counts,bench_cycles,56989
 diveq_top_switch_counts,bench_kbaud_min,22222
 diveq_top_switch_counts,bench_switch_cycles_carrier0_forced,1300
@@ -269,3 +290,23 @@ eq_slice_2_2,setup_slack_ns,0.237536
 eq_slice_2_2,synth_cells,16489
 eq_slice_2_2,timed_endpoints,20464
 eq_slice_2_2,wire_length_um,1.18385e+06
+eq_slice_2_4,bench_cycles,56993
+eq_slice_2_4,bench_kbaud_min,25003
+eq_slice_2_4,bench_switch_cycles_carrier0_fade,2182
+eq_slice_2_4,bench_switch_cycles_carrier0_forced,1308
+eq_slice_2_4,bench_switch_cycles_carrier1_fade,1783
+eq_slice_2_4,bench_switch_cycles_carrier1_forced,1071
+eq_slice_2_4,bench_switch_cycles_max,1783
+eq_slice_2_4,cell_area_um2,386514
+eq_slice_2_4,core_area_um2,825044
+eq_slice_2_4,die_area_um2,853842
+eq_slice_2_4,excepted_endpoints,1050
+eq_slice_2_4,exceptions,11
+eq_slice_2_4,hold_slack_ns,0.090624
+eq_slice_2_4,max_delays_ns,48.666
+eq_slice_2_4,period_ns,6.666
+eq_slice_2_4,power_mw,41.9999
+eq_slice_2_4,setup_slack_ns,0.300522
+eq_slice_2_4,synth_cells,16623
+eq_slice_2_4,timed_endpoints,20518
+eq_slice_2_4,wire_length_um,1.18677e+06

@@ -13,58 +13,58 @@ Release 2.0 is the 25 Mbaud speed grade (core clock 150 MHz, 6.666 ns),
 built anew from `release_2_0/`. Release 2.1 was a metal-only change of the
 routed 2.0 top for configuration written with the core clock stopped.
 Release 2.2 mended three faults of 2.1 and laid out both levels anew from
-`release_2_2/`; its top missed its power goal. Release 2.3, the current
-release (`doc/release_2.3.rst`), changes the top only: a branch is held off
-its training while the other branch has weight in the blend and has faded,
-so a loss of the crossfade's target no longer delays the switch back
-beyond the limit, a start needs the standby's fast figure not above the fade
-threshold, and a standby delay never meets a start. Its top is laid out
-anew from `release_2_3/` with smaller clock tree cells, with `ID` 0xD203,
-on the 2.2 slice (0xE202). Both levels are signed off.
+`release_2_2/`. Release 2.3 mended three faults of the switch in the top and
+met the top's power goal with smaller clock tree cells. Release 2.4, the
+current release (`doc/release_2.4.rst`), mends the readback of `SNAP` and
+`TAP_STATUS`: a new request never takes the number that the slice's core
+last reported, so it reads as done only once the core has reported it,
+however many requests the core leaves unreported. Both levels are laid out
+anew from `release_2_4/`, with `ID` 0xD204 at the top and 0xE203 at every
+slice. Both levels are signed off.
 
-![Routed top level of release 2.3](doc/layout_2_3.png)
+![Routed top level of release 2.4](doc/layout_2_4.png)
 
-![Routed slice of release 2.2](doc/layout_slice_2_2.png)
+![Routed slice of release 2.4](doc/layout_slice_2_4.png)
 
 ## Targets and results
 
 The table gives every target of the requirements and of the jobs of
-releases 2.0 to 2.3 against the figure measured last, with the run that
+releases 2.0 to 2.4 against the figure measured last, with the run that
 measured it and the commit the run was made from, beside the figure of
-release 2.2 (runs j03 and m11). Run records are in `runs/`; the sign-off
-command's own figures are in `runs/signoff.csv`. Run n03 is the
-development run of release 2.3, which recorded the figures of the 2.2
-slice and the 2.3 top; run m12, the closing run, is a clean `make -k
-signoff` of commit 0c296a5 in a fresh clone with an empty HOME.
+release 2.3 (runs n03 and m12). Run records are in `runs/`; the sign-off
+command's own figures are in `runs/signoff.csv`. Run q04 is the
+development run of release 2.4, which recorded the figures of both its
+levels; the closing run, a clean `make -k signoff` in a fresh clone with
+an empty HOME, is made from the commit that follows it.
 
-| Target | Limit | Release 2.3 | Run, commit | Release 2.2 (j03, m11) | State (2.3) |
+| Target | Limit | Release 2.4 | Run, commit | Release 2.3 (n03, m12) | State (2.4) |
 |---|---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | the 2.2 slice: SIGNOFF PASS, 30 checks, record compared | m12, 0c296a5 | SIGNOFF PASS, `--release` passes | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record compared; `--release` passes | m12, 0c296a5 | SIGNOFF OPEN on its power goal | met |
-| Core clock | 6.666 ns | 6.666 ns | n03, c712b88 | 6.666 ns | met |
-| Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.238 ns, top +0.465 ns; flat on the hand-off's files +0.180 ns | n03, c712b88 | slice +0.238, top +0.284, flat +0.084 ns | met |
-| Core clock hold | 50 ps uncertainty | slice +0.093 ns, top +0.094 ns; flat +0.093 ns (fast) | n03, c712b88 | +0.093, +0.097, flat +0.093 ns | met |
-| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | n03, c712b88 | same | met |
-| Port budgets | west 3.0 ns, east 3.4 ns, ring 20 ns, core scan half the period | sign-off port budgets pass | n03, c712b88 | pass | met |
-| Core clock insertion delay, flat | at most 5.1 ns | 3.869 to 4.278 ns (slow) | n03, c712b88 | 3.185 to 3.544 ns | met |
-| Core clock skew, flat | at most 0.8 ns | 0.409 ns (slow) | n03, c712b88 | 0.359 ns | met |
-| Workload power, slice | at most 42.3 mW | 41.92 mW | n03, c712b88 | 41.92 mW | met |
-| Workload power, top | at most 194.4 mW | 192.39 mW | n03, c712b88 | 195.28 mW | met |
-| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.14%, top 0.55% | n03, c712b88 | 0.14%, 0.46% | met |
-| Die area | slice at most 866,000 um2, top at most 5,089,000 um2 | 853,842 and 5,084,384 um2 | n03, c712b88 | same | met |
-| Sustained rate | at least 25,000 kbaud | 25,003 kbaud on RTL and both netlists | n03, c712b88 | 25,003 kbaud | met |
-| Switch time | at most 50,000 cycles, no lost, repeated or wrong symbol | loss of the crossfade's target at `LEAK` 11: switches back after 2,155 and 2,911 cycles; bound 38,889 cycles for every case under the threshold conditions of specification 14.3 and 15.2 | n03, c712b88 | no bound for a loss of the crossfade's target (design review T-2) | met |
-| Deskew delay | 0 to 509 with no overrun | no overrun at 509 and 495 after a core reset in traffic; latency at most 29 cycles against the bound of 31 | n03, c712b88 | same | met |
-| Ring readback after a reset of one domain | as the interface states | every run of 2.2 passes | n03, c712b88 | pass | met |
-| `ID` | 0xD203 top, 0xE202 slice | read on the RTL and both netlists | n03, c712b88 | 0xD202, 0xE202 | met |
-| Decision loop and branch latencies | at most 13 cycles, equal for all four slices | loop 7, west to slice 8, slice to combiner 1, all four, final netlists | n03, c712b88 | same | met |
-| Full scan | every flip-flop in a chain | chains of 4,031, 4,034, 4,036, 4,024 and 892 shift through | n03, c712b88 | 4,028 to 4,036 and 892 | met |
-| Global-route overflow | none at either level | slice 0, top 2 edges one track over; detailed route clean | n03, c712b88 | slice 0, top 0 | open (top) |
-| Starting utilization | 52%, within one point | slice 51.9%, top strip 51.9% | n03, c712b88 | 51.9%, 51.7% | met |
-| Spare cells | every kind as planned, every register within reach | both reports pass | n03, c712b88 | pass | met |
-| Coverage and mutants | sign-off bars | top lines 99.6%, branches 97.6%, mutants 90.0% and 80.0%, survivors 24, 94 and 100 in the slice's code (Verification Plan, sections 15 and 16); slice as in 2.2 | n03, c712b88 | top 99.7%, 97.6%, 86.7%, 80.0% | met; survivors argued |
-| CI | under 20 minutes | 12 steps in 11.8 minutes in a clean clone with an empty HOME, beside the closing run | CI of 0c296a5 | 13.6 minutes | met |
-| Size | about 85,000 standard cells and 20 SRAMs | synthesized 4 x 16,489 + 21,767 = 87,723 cells, 20 SRAMs | n03, c712b88 | 87,673 | about the plan, not padded or cut |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded | q04, 08aebe2 | the 2.2 slice: SIGNOFF PASS | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, figures recorded | q04, 08aebe2 | SIGNOFF PASS | met |
+| Core clock | 6.666 ns | 6.666 ns | q04, 08aebe2 | 6.666 ns | met |
+| Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.301 ns, top +0.446 ns; flat on the hand-off's files +0.386 ns | q04, 08aebe2 | slice +0.238, top +0.465, flat +0.180 ns | met |
+| Core clock hold | 50 ps uncertainty | slice +0.091 ns, top +0.090 ns; flat +0.091 ns (fast) | q04, 08aebe2 | +0.093, +0.094, flat +0.093 ns | met |
+| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | q04, 08aebe2 | same | met |
+| Port budgets | west 3.0 ns, east 3.4 ns, ring 20 ns, core scan half the period | sign-off port budgets pass | q04, 08aebe2 | pass | met |
+| Core clock insertion delay, flat | at most 5.1 ns | 3.591 to 4.071 ns (slow) | q04, 08aebe2 | 3.869 to 4.278 ns | met |
+| Core clock skew, flat | at most 0.8 ns | 0.480 ns (slow) | q04, 08aebe2 | 0.409 ns | met |
+| Workload power, slice | at most 42.3 mW | 42.00 mW | q04, 08aebe2 | 41.92 mW | met, with a margin of the size of the layout's spread (run q03) |
+| Workload power, top | at most 194.4 mW | 193.08 mW | q04, 08aebe2 | 192.39 mW | met |
+| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.13%, top 0.50% | q04, 08aebe2 | 0.14%, 0.55% | met |
+| Die area | slice at most 866,000 um2, top at most 5,089,000 um2 | 853,842 and 5,084,384 um2 | q04, 08aebe2 | same | met |
+| Sustained rate | at least 25,000 kbaud | 25,003 kbaud on RTL and both netlists | q04, 08aebe2 | 25,003 kbaud | met |
+| Switch time | at most 50,000 cycles, no lost, repeated or wrong symbol | bound 38,889 cycles under the threshold conditions of specification 14.3 and 15.2; every run within the limit | q04, 08aebe2 | same | met |
+| Deskew delay | 0 to 509 with no overrun | no overrun at 509 and 495 after a core reset in traffic; latency at most 29 cycles against the bound of 31 | q04, 08aebe2 | same | met |
+| Ring readback | as the interface states | `SNAP` and `TAP_STATUS` wait for the core's report after any number of unreported requests with `core_clk` running (runs `snap_unreported`, `tap_unreported`, the request check); with the clock stopped a multiple of 14 writes can still read as done (Y-1) | q04, 08aebe2 | the fifteenth unreported request read as done | met with `core_clk` running |
+| `ID` | 0xD204 top, 0xE203 slice | read on the RTL and both netlists | q04, 08aebe2 | 0xD203, 0xE202 | met |
+| Decision loop and branch latencies | at most 13 cycles, equal for all four slices | loop 7, west to slice 8, slice to combiner 1, all four, final netlists | q04, 08aebe2 | same | met |
+| Full scan | every flip-flop in a chain | chains of 4,031, 4,030, 4,040, 4,026 and 928 shift through | q04, 08aebe2 | 4,024 to 4,036 and 892 | met |
+| Global-route overflow | none at either level | slice 0, top 0 | q04, 08aebe2 | slice 0, top 2 | met |
+| Starting utilization | 52%, within one point | slice 52.1%, top strip 51.9% | q04, 08aebe2 | 51.9%, 51.9% | met |
+| Spare cells | every kind as planned, every register within reach | both reports pass | q04, 08aebe2 | pass | met |
+| Coverage and mutants | sign-off bars | slice lines 99.5%, branches 98.3%, mutants 96.7% and 80.0%; top 99.7%, 97.5%, 90.0%, 80.0%; survivors in the slice's code: 90, 103, 107, 110 (slice) and 24, 94, 100 (top); 107 is killed by the request check's burst at 13.3 ns (Verification Plan, section 17.3) | q04, 08aebe2 | top 99.6%, 97.6%, 90.0%, 80.0% | met; survivors argued or killed off the sign-off |
+| CI | under 20 minutes | not yet run on the 2.4 sources | -- | 11.8 minutes | open until the CI of the release commit |
+| Size | about 85,000 standard cells and 20 SRAMs | synthesized 4 x 16,623 + 21,758 = 88,250 cells, 20 SRAMs | q04, 08aebe2 | 87,723 | about the plan, not padded or cut |
 
 ## Releases
 
@@ -103,59 +103,67 @@ keeps the pins of the 1.1 ECO, are outside the build and CI; their files
 stay in the tree, and they rebuild and sign off at commit 9ec6afd with `make
 -k signoff-all` there. From release 2.3 on, `make -k signoff` signs off
 the 2.2 slice and the 2.3 top with the own checks of 2.3, and `make -k
-signoff-all` adds release 2.3 to those.
+signoff-all` adds release 2.3 to those. From release 2.4 on, `make -k
+signoff` signs off both 2.4 levels with the own checks of 2.4, and `make -k
+signoff-all` adds release 2.4.
 
 ## What is closed and what is open
 
-Release 2.3 is signed off: the 2.2 slice and the 2.3 top give `SIGNOFF
-PASS`. One clean `make -k signoff` of commit 0c296a5 in a fresh clone with
-an empty HOME (run m12) signed off both, each comparing its figures with
-those of the development run n03, and ran every own check of release 2.3:
-flat timing on the hand-off's files, the four-state simulation, loop and
-branch latencies, utilization, scan shift through every chain, the bench
-on the RTL (35 runs and 2 padded) and on both netlists (46), both spare
-reports and the check that the slice sources equal those of 2.2. `signoff
-run --release` passed on the top (and on the same slice in run m11), and
-`make handoff` wrote release 2.3 from the clean commit. CI of the commit
-passed in 11.8 minutes. No locked limit was found to misstate the
-requirements.
+Both levels of release 2.4 give `SIGNOFF PASS` in the development run q04
+(`make -k signoff-2_4 SIGNOFF_ARGS=--record` of commit 08aebe2), which also
+ran every own check of release 2.4: flat timing on the hand-off's files,
+the four-state simulation, loop and branch latencies, utilization, scan
+shift through every chain, the bench on the RTL (37 runs and 4 padded) and
+on both netlists (50), the request check, both spare reports and the
+check of the sources against 2.3. The release's closing run, its `signoff
+run --release`, hand-off and CI follow this commit. No locked limit was
+found to misstate the requirements.
 
-Closed in release 2.3: the top's power goal (192.39 mW against 194.4 mW,
-open in 2.2); a loss of the branch that a running crossfade makes active,
-which at `LEAK` 11 could delay the switch back beyond 50,000 cycles
-(design review T-2, run `target_fade`, which fails on 2.2); a start into a
-standby lost while its slow average still read converged (U-1, run
-`dead_standby`); a standby delay applied at the edges of a starting
-evaluation, open since release 2.0 (U-2, run `delay_at_start` and the
-bench's restart check). The specification, the interface and the
-integration notes were read against the design and set right where they
-were false or silent, with every outcome measured on the RTL (design
-review section 13, run n02); the switch bounds are now 25,165 cycles for
-releases 2.0 and 2.1 and 38,889 for 2.2 and 2.3.
+Closed in release 2.4: `SNAP` and `TAP_STATUS` read as done at once after
+fifteen requests in a row that the core does not report, open since
+release 2.2 (design review F27); a new request now skips the number that
+the core last reported (Specification, section 16.2), and runs
+`snap_unreported` and `tap_unreported`, which fail on 2.3, and the request
+check, which judges every readback against what the core served, pass.
+The top's global route ends with no edge over capacity (2.3: 2), with the
+placer aiming at 0.9 of routing capacity (run q02).
 
-Open in release 2.3:
+Open in release 2.4:
 
-* The top's global route ends with 2 edges one track over capacity (2.2:
-  0), which the smaller clock cells brought; the detailed route is clean
-  and the sign-off's routing check passes (run n03). It was not worked on.
-* Mutant survivors of the top, 24, 94 and 100, lie in the slice's code,
-  which 2.3 keeps: 24 is proved equivalent on release 2.0 at commit
-  9ec6afd, 94 and 100 are argued equivalent at the ports. The slice's own
-  survivors are those of release 2.2 (90, 104 and 110).
+* With `core_clk` stopped, which the specification forbids for commands, a
+  number of `SNAP` or `TAP_SEL` writes that is a multiple of 14 (15 before
+  any report) can still read as done on the report of a request taken
+  before the stop (design review Y-1). It is stated in specification 16.2
+  and shown only by a simulation off the repository.
+* The slice meets its power goal by 0.3 mW (42.00 mW), which is of the
+  size of the spread between layouts of the same netlist; the first 2.4
+  slice read 42.37 mW (run q03).
+* The slice's sign-off lists survivor 107 (`SNAP` numbers that come round
+  after six or seven requests), which the request check's burst kills at a
+  core period of 13.3 ns but not at 6.666 ns, besides 90, 103 and 110 as in
+  release 2.2. The top's survivors 24, 94 and 100 lie in the slice's code:
+  24 is proved equivalent on release 2.0 at commit 9ec6afd, 94 and 100 are
+  argued equivalent at the ports.
+* A `SNAP` that replaces an armed one exactly seven edges into the
+  update's round leaves that update without a copy (T-4).
 * A late loss of the crossfade's target, whose hold applies after the swap,
   has no run of its own (design review U-4); after a loss of the target
   the carrier stays on the lost branch until the switch back (U-9).
 * After a cold start with the preferred branch dead, the fade state holds
   the unconverged standby, as in every release (design review K-3, U-5).
-* The sequence numbers of `SNAP` and `TAP_SEL` repeat after 15 unreported
-  requests; a `SNAP` that replaces an armed one exactly seven edges into
-  the update's round leaves that update without a copy (T-4).
 * The period, torn-copy and capture benches of release 2.1 were not carried
-  to 2.2 and 2.3, which keep the copy rule of specification 13.2.
+  to 2.2 to 2.4, which keep the copy rule of specification 13.2.
 * `make release-2_0-diff` needs the 1.4 sources of a stage that left the
   build, so it runs only at commit 9ec6afd.
 * The top's DRC and LVS treat the slices and SRAMs as black boxes, and the
   DRC does not check metal density.
+
+### Release 2.3
+
+Release 2.3 was signed off by run m12 (a clean `make -k signoff` of
+0c296a5): the 2.2 slice and the 2.3 top gave `SIGNOFF PASS`. Its open
+items are listed in `doc/release_2.3.rst`; those that 2.4 closes are named
+above.
 
 ### Release 2.2
 
@@ -174,25 +182,29 @@ global-route overflow, which its layout brought to 0.
 
 ## Tests
 
-Release 2.3 has its own bench and model in `release_2_3/tb/` and
-`release_2_3/model/`, started from those of 2.2 and changed from the
+Release 2.4 has its own bench and model in `release_2_4/tb/` and
+`release_2_4/model/`, started from those of 2.3 and changed from the
 specification by engineers who did not write the RTL, with the vectors of
-all 35 runs in `tests/cases_2_3/`. `make bench-2_3` runs them on the RTL
+all 37 runs in `tests/cases_2_4/`. `make bench-2_4` runs them on the RTL
 and the padded view with every assertion (FIFO rules, overrun, tap access,
 configuration copy, the latency bound of 31 cycles, the switch-time limit,
 the held-copy check, the hold of every symbol and branch, and the restart
-check), `make bench-2_3-on-2_2` shows the new runs and the hold and restart
-checks failing on the 2.2 RTL, `make cases-2_3-check` writes every run
-again and compares, and `make bench-2_3-netlists` runs the extra runs on
-both netlists (Verification Plan, section 16). The benches of earlier
-releases are described in the verification plan; those of 2.0 and 2.2 stay
-in the build.
+check), `make bench-2_4-on-2_3` shows the new runs `snap_unreported` and
+`tap_unreported` failing on the 2.3 RTL, `make cases-2_4-check` writes
+every run again and compares, and `make bench-2_4-netlists` runs the extra
+runs on both netlists. `make check-requests-2_4` drives one slice with
+random requests, reads and resets and a burst of back-to-back `SNAP`
+writes, and judges every readback against what the core served; `make
+check-requests-2_4-on-2_3` must fail on the 2.3 slice (Verification Plan,
+section 17). The benches of earlier releases are described in the
+verification plan; those of 2.0, 2.2 and 2.3 stay in the build.
 
 ## Repository
 
 | Folder | Content |
 |---|---|
 | `doc/` | specification, interface, floorplan, budgets, bus plan, verification plan, design review, integration notes, release notes |
+| `release_2_4/` | release 2.4: its own RTL, bench and model tree (started from the 2.3 sources by `start_tree.sh`), the make include of both its levels, sign-off and own checks, and of its bench and request check |
 | `release_2_3/` | release 2.3: its own RTL, bench and model tree (started from the 2.2 sources by `start_tree.sh`; the slice files stay those of 2.2), the make include of its top, sign-off and own checks, and of its bench |
 | `release_2_2/` | release 2.2: its own RTL, bench and model tree (started from the 2.1 sources by `start_tree.sh`), the make include of its levels, sign-off and own checks, and the make include of its bench |
 | `release_2_0/` | release 2.0: its RTL, bench and model tree (locked), the make include of its levels and sign-off, and of its bench |
@@ -216,15 +228,16 @@ counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of the 2.2 slice and the 2.3 top side by side, lock and design of the 1.0 and 2.0 configurations, the 2.3 vectors and bench, the 2.2 slice through placement with its checks and equivalence, early sign-off of the 2.2 slice and the 2.3 top and the placed top's floorplan checks; its summary says what it leaves to the sign-off targets |
-| `make slice-2_2`, `make top-2_3` | the slice of releases 2.2 and 2.3 and the top of 2.3 to GDS (`place-slice-2_2`, `place-top-2_3` and the other stage targets stop earlier); `make top-2_2` the 2.2 top |
-| `make -k signoff` (or `signoff-2_3`) | the current release from a clean checkout: the 2.0 levels, the 2.2 slice and the 2.3 top to GDS, the sign-off command on the 2.2 slice and the 2.3 top, and the own checks of 2.3 (flat timing on the hand-off's files, four-state, latency, utilization, scan shift, benches, spare reports, slice sources); `SIGNOFF_ARGS=--record` records the figures |
-| `make -k signoff-2_2` | release 2.2 as it was closed |
-| `make -k signoff-all` | releases 1.0, 2.0, 2.2 and 2.3 with every own check |
+| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of both 2.4 levels side by side, lock and design of the 1.0 and 2.0 configurations, the 2.4 vectors, bench and request check, the 2.4 slice through placement with its checks and equivalence, early sign-off of both 2.4 levels and the placed top's floorplan checks; its summary says what it leaves to the sign-off targets |
+| `make slice-2_4`, `make top-2_4` | both levels of release 2.4 to GDS (`place-slice-2_4`, `place-top-2_4` and the other stage targets stop earlier); `make slice-2_2`, `make top-2_3` and `make top-2_2` the levels of earlier releases |
+| `make -k signoff` (or `signoff-2_4`) | the current release from a clean checkout: the 2.0 levels and both 2.4 levels to GDS, the sign-off command on both 2.4 levels, and the own checks of 2.4 (flat timing on the hand-off's files, four-state, latency, utilization, scan shift, benches, request check, spare reports, sources against 2.3); `SIGNOFF_ARGS=--record` records the figures |
+| `make -k signoff-2_3`, `make -k signoff-2_2` | releases 2.3 and 2.2 as they were closed |
+| `make -k signoff-all` | releases 1.0, 2.0, 2.2, 2.3 and 2.4 with every own check |
 | `make -k signoff-2_0` | release 2.0 alone, as it was signed off |
-| `make bench-2_3`, `make bench-2_3-on-2_2`, `make cases-2_3-check`, `make bench-2_3-netlists` | the 2.3 bench on the RTL, the new runs on the 2.2 RTL, the vectors written again, the runs on both netlists; the same targets of 2.2 for its own bench |
-| `make flat-timing-2_3`, `make checks-2_3` | flat timing of 2.3 on the hand-off's files; the own checks on the 2.3 levels (the `_2_2` targets for 2.2) |
+| `make bench-2_4`, `make bench-2_4-on-2_3`, `make cases-2_4-check`, `make bench-2_4-netlists` | the 2.4 bench on the RTL, the new runs on the 2.3 RTL, the vectors written again, the runs on both netlists; the same targets of 2.3 and 2.2 for their own benches |
+| `make check-requests-2_4`, `make check-requests-2_4-on-2_3` | the request check on the 2.4 slice, and on the 2.3 slice where it must fail |
+| `make flat-timing-2_4`, `make checks-2_4` | flat timing of 2.4 on the hand-off's files; the own checks on the 2.4 levels (the `_2_3` and `_2_2` targets for those releases) |
 | `make bench-2_0`, `make check-lockstep-2_0` | the 2.0 bench, and its RTL in lockstep with its freeze |
 | `make power-estimate LEVEL=eq_slice STAGE_DEF=...` | the workload power of a placed, clocked or routed layout, for judging changes before sign-off |
-| `make handoff` | the hand-off views of release 2.3 (the 2.2 slice and the 2.3 top) from a sign-off that passes or is open on the pending list only, and a clean commit (GDS, LEF and Liberty of both levels, netlists, flat netlist, SPEF, SDC by mode, manifest naming any open item); `HANDOFF_RELEASE=2.2`, `2.0` or `1.0` for those releases |
-| `python3 release_2_3/model/gen_cases.py` | regenerates the 2.3 bench vectors (`release_2_2/model` those of 2.2) |
+| `make handoff` | the hand-off views of release 2.4 from a sign-off that passes or is open on the pending list only, and a clean commit (GDS, LEF and Liberty of both levels, netlists, flat netlist, SPEF, SDC by mode, manifest naming any open item); `HANDOFF_RELEASE=2.3`, `2.2`, `2.0` or `1.0` for those releases |
+| `python3 release_2_4/model/gen_cases.py` | regenerates the 2.4 bench vectors (`release_2_3/model` and `release_2_2/model` those of 2.3 and 2.2) |
