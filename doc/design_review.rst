@@ -833,10 +833,10 @@ the new slice. The following table keeps every item.
 ID    Failing case                                      Severity Fix                                               Covered by
 ===== ================================================= ======== ================================================= ==========================================
 F27   Fifteen requests in a row that the core does not  medium   A new request skips the number that the core      Runs snap_unreported and
-      report (``SNAP`` 0, a ``SNAP`` replaced before             last reported, as the ring last copied it, kept   tap_unreported; each fails on 2.3 at
-      its update, a ``TAP_SEL`` replaced while it                through a ring reset (specification section       the fifteenth write of every slice
-      waits) make the fifteenth read as done at once:            16.2)
-      ``SNAP`` reads 0 with no copy, ``TAP_STATUS``
+      report (``SNAP`` 0, a ``SNAP`` replaced before             last reported, as the ring last copied it, kept   tap_unreported, each failing on 2.3 at
+      its update, a ``TAP_SEL`` replaced while it                through a ring reset (specification section       the fifteenth write of every slice, and
+      waits) make the fifteenth read as done at once:            16.2)                                             the request check (verification plan
+      ``SNAP`` reads 0 with no copy, ``TAP_STATUS``                                                                section 17)
       reads ready with the value of an earlier request
 Y-1   With ``core_clk`` stopped, a number of writes     low      None: commands must not be written with the       Shown by the probe on 2.4 (14 and 28
       that is a multiple of 14 (15 before any report)            clock stopped; the outcome is stated in section   writes) and on 2.3; no bench run

@@ -94,3 +94,4 @@ q01,fd9a309,eq_slice+diveq_top,layout+signoff,0.236,0.000,0.096,0,,,16627,"first
 q02,7247527,diveq_top,place+clock+route+eco,0.357,0.000,0.100,0,0,5084384,21758,"global-route overflow of the 2.4 top: baseline 6 edges, density 0.55 8, full router rounds 6, Metal3 40% held back 1, placer routability target 0.9 2 and 0.8 4; 0.9 taken (as the slice since 2.0), 0 edges on the final slice"
 q03,7247527,eq_slice,cts+grt+route,0.301,0.000,0.091,0,0,853842,16623,"slice power 42.367 mW against 42.3: rerun with a no-op recovery 42.034, power recovery 50%/0.1 ns (707 cells down) 42.000 mW taken, wider leaf clusters more buffers and wire; most of the gain is the layout's spread"
 q04,08aebe2,eq_slice+diveq_top,signoff,0.446,0.000,0.090,0,0,5084384,21758,"development run of release 2.4 with --record: eq_slice_2_4 SIGNOFF PASS (30) 42.00 mW, diveq_top_2_4 SIGNOFF PASS (31) 193.08 mW; flat +0.386/+0.091, insertion 3.591-4.071, skew 0.480; global route 0 at both levels; every own check passed"
+m13,735b4ff,eq_slice+diveq_top,make -k signoff,0.446,0.000,0.090,0,0,5084384,21758,"closing run of release 2.4 in a fresh clone with an empty HOME: eq_slice_2_4 SIGNOFF PASS (30), diveq_top_2_4 SIGNOFF PASS (31), records compared, DEFs equal to q04; flat +0.386/+0.091, insertion 3.591-4.071, skew 0.480; every own check passed; --release PASS on both levels; hand-off of 2.4 from the clean commit; CI 14.2 min"

@@ -1,0 +1,114 @@
+.. ==========================================================================
+.. release_2.4.rst : release note of version 2.4
+.. ==========================================================================
+
+===================================
+Diversity Equalizer: Release 2.4
+===================================
+
+1. Release
+==========
+
+Release 2.4 mends the readback of ``SNAP`` and ``TAP_STATUS``. Each
+slice's ring node numbered every ``SNAP`` and ``TAP_SEL`` request from 1
+to 15 and then 1 again, and took a request as done when the number that
+the core last reported equaled it. After fourteen requests in a row that
+the core does not report, the fifteenth got the reported number and read
+as done at once. A new request now skips the number that the core last
+reported, so it reads as done only once the core has reported it, for any
+number of requests. Both levels are laid out anew from the sources in
+``release_2_4/``. The specification's section 16 and the interface's
+section 10 give the release's function, and section 18 of the integration
+notes what changes for the integrator.
+
+The changes from release 2.3, each with its reason:
+
+- A new ``SNAP`` or ``TAP_SEL`` request takes the number after the last
+  one, or the one after that where the first equals the number that the
+  core last reported, as the ring last copied it (Specification, section
+  16.2; design review F27). Runs ``snap_unreported`` and
+  ``tap_unreported`` fail on release 2.3 and pass on 2.4, and the random
+  request check judges every readback against what the core served.
+- ``ID`` reads 0xD204 at the top and 0xE203 at every slice.
+- The slice's scan chains keep the second stage of the core reset's
+  synchronizer right after its first, which the first 2.4 layout had left
+  at a chain's end (floorplan section 15; Y-3).
+- Power recovery behind the slice's clock tree, and a routability target
+  of 0.9 for the top's placer, bring the slice under its power goal and
+  the top's global route to no edge over capacity (runs q02, q03).
+
+2. Closing run
+==============
+
+The closing run is m13: one clean ``make -k signoff`` of commit 735b4ff in
+a fresh clone with an empty build folder and an empty HOME, in 50 minutes.
+Both levels give ``SIGNOFF PASS``, the slice with 30 checks and the top
+with 31, and both compare their figures with the development run q04. The
+routed DEFs equal q04's. Every own check passed, flat timing on the
+hand-off's files and the request check among them. ``signoff run
+--release`` passes on both levels, and ``make handoff`` wrote release 2.4
+from the clean commit. CI of the commit passed in 14.2 minutes beside the
+closing run. Its record is ``runs/m13_closing_run_2_4.rst``.
+
+The main figures of release 2.4 are listed in the following table beside
+those of release 2.3. The sign-off figures are those of the development
+run q04, which recorded them, and the closing run compared its own with
+them.
+
+===================================== ================= =================
+Figure                                Release 2.3       Release 2.4
+===================================== ================= =================
+``ID`` of the top / slice             0xD203 / 0xE202   0xD204 / 0xE203
+setup slack, slice / top (ns)         +0.238 / +0.465   +0.301 / +0.446
+hold slack, slice / top (ns)          +0.093 / +0.094   +0.091 / +0.090
+flat setup / hold (ns)                +0.180 / +0.093   +0.386 / +0.091
+flat insertion, slow (ns)             3.869 to 4.278    3.591 to 4.071
+flat skew, slow (ns)                  0.409             0.480
+power, slice / top (mW)               41.92 / 192.39    42.00 / 193.08
+static drop, slice / top (%)          0.14 / 0.55       0.13 / 0.50
+synthesized cells, slice / top        16,489 / 21,767   16,623 / 21,758
+top die (um2)                         5,084,384         5,084,384
+top global-route overflow (edges)     2                 0
+slice / top sign-off                  PASS / PASS       PASS / PASS
+===================================== ================= =================
+
+3. What changed for the integrator
+==================================
+
+The ports and their timing are those of release 2.3, and so are the
+outlines of both levels and the slice's pins. The top's pins are placed
+again by connectivity, on the same edges and layers. ``ID`` reads 0xD204
+at the top and 0xE203 at every slice. ``SNAP`` and ``TAP_STATUS`` wait for
+the core's report after any number of unreported requests. Both levels'
+scan chains are stitched anew, so their patterns must be generated again.
+``make handoff`` writes release 2.4 by default, from a clean commit
+(Integration Notes, section 18).
+
+4. Open items
+=============
+
+No locked limit was found to misstate the requirements. The items below
+are known and stay open.
+
+* With ``core_clk`` stopped, which the specification forbids for commands,
+  a number of ``SNAP`` or ``TAP_SEL`` writes that is a multiple of 14 (15
+  before any report) can still read as done on the report of a request
+  taken before the stop (Specification, section 16.2; design review Y-1).
+  No bench run stops the clock across that many writes.
+* The sign-off's mutation run lists survivor 107 of the slice, which the
+  burst case of the request check kills at a core period of 13.3 ns but
+  not at 6.666 ns, and 90, 103 and 110 as in release 2.2. The top's
+  survivors 24, 94 and 100 lie in the slice's code, as in release 2.3.
+* The slice's power margin of 0.3 mW is of the size of the spread between
+  layouts of the same netlist (run q03).
+* A ``SNAP`` that replaces an armed one exactly seven edges into the
+  update's round leaves that update without a copy (T-4).
+* A late loss of the crossfade's target has no run of its own (design
+  review U-4), and after a loss of the target the carrier stays on the
+  lost branch until the switch back (U-9).
+* After a cold start with the preferred branch dead, the fade state holds
+  the unconverged standby, as in every release (K-3, U-5).
+* The period, torn-copy and capture benches of release 2.1 were not
+  carried to 2.2 to 2.4.
+* The top's DRC and LVS treat the slices and SRAMs as black boxes, and the
+  DRC does not check metal density.

@@ -1,0 +1,82 @@
+.. ==========================================================================
+.. m13_closing_run_2_4.rst : closing run of release 2.4
+.. ==========================================================================
+
+=====================================
+m13: Closing Run of Release 2.4
+=====================================
+
+1. Run
+======
+
+Commit 735b4ff was cloned afresh into an empty folder and built with one
+``make -k signoff`` under an empty HOME, in 50 minutes. The run built the
+routed 2.0 slice and top (the starts of the frozen checks) and both 2.4
+levels, signed off both 2.4 levels without ``--record``, so that each
+compared its figures with those of the development run q04, and ran every
+own check of release 2.4. make ended with status 0 and left the work tree
+clean. CI of the same commit ran beside it in another clean clone with an
+empty HOME.
+
+2. Results
+==========
+
+.. code-block:: text
+
+   SIGNOFF PASS eq_slice_2_4: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS diveq_top_2_4: 31 passed; not applicable: lock, rebuilt, faults
+   PASS  record       22 of 22 items passed (slice), 23 of 23 (top)
+
+The lock check has nothing to compare in a clone outside the project's
+folder; ``signoff lock`` passes in the project. The routed DEFs equal those
+of the development build: 2.4 slice be9dba1c, 2.4 top 19adfc0c, 2.0 slice
+9c7cc59a and 2.0 top 9fc312c3.
+
+The own checks are listed in the following table.
+
+================================== =================================
+Own check                          Result
+================================== =================================
+sources against 2.3                equal but for the slice's ring node
+                                   and the top's ID
+four-state, slice and top          pass
+loop and branch latencies          loop 7, west to slice 8, all four
+utilization at the start           slice 52.1%, top strip 51.9%
+scan shift                         every chain of both levels
+flat timing on the hand-off        setup +0.386 ns, hold +0.091 ns,
+                                   insertion 3.591 to 4.071 ns, skew
+                                   0.480 ns
+request check, 2.4 slice           12 seeds and the burst pass
+request check, 2.3 slice           13 of 13 fail as they must
+bench on the RTL and padded view   41 of 41
+bench on both netlists             50 of 50
+spare reports                      both pass
+================================== =================================
+
+``signoff run --release`` on the databases of the closing run passed on
+both levels (records 22 of 22 and 23 of 23), each with its own output
+folder. Under the release bars the slice's mutation run lists survivor 8
+of the whole set, an SRAM enable stuck at 1, which the design's own bench
+leaves alive and the extra bench kills, and its bars pass. ``make
+handoff`` in the same clone wrote release 2.4 from the clean commit: 24
+files and the manifest, which names commit 735b4ff, a clean work tree and
+both sign-offs as PASS.
+
+3. CI
+=====
+
+CI of commit 735b4ff in a clean clone with an empty HOME passed 12 steps in
+14.2 minutes, beside the closing run:
+
+.. code-block:: text
+
+   ci-signoff-current         passed     457 s
+   ci-bench-2_4               passed     262 s
+   ci-early-top-2_4           passed      45 s
+   12 passed, 0 failed, 0 skipped
+
+4. Not checked
+==============
+
+The top's DRC treats the slices and the FIFO SRAMs as black boxes and does
+not check metal density.
