@@ -55,9 +55,13 @@ spare reports                      both pass
 
 ``signoff run --release`` on the databases of the closing run passed on
 both levels (records 22 of 22 and 23 of 23), each with its own output
-folder. Under the release bars the slice's mutation run lists survivor 8
-of the whole set, an SRAM enable stuck at 1, which the design's own bench
-leaves alive and the extra bench kills, and its bars pass. ``make
+folder. Under the release bars the mutation runs count the design's own
+bench alone, the twelve runs of release 2.0, and list the mutants that
+only the extra bench kills: in the slice 8 (an SRAM enable stuck at 1)
+beside 90, 103, 107 and 110, and in the top 5 and 20 (the MSE monitor's
+full-scale term and one level of the nearest point) and 24 in the whole
+set, and 94, 100, 103 and 105 (a bit of the ``SNAP`` number's increment)
+in the control set. Both bars pass. ``make
 handoff`` in the same clone wrote release 2.4 from the clean commit: 24
 files and the manifest, which names commit 735b4ff, a clean work tree and
 both sign-offs as PASS.
