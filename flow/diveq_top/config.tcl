@@ -118,6 +118,12 @@ set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1
 set strap_pitch 75.6
 set strap_gaps  {}
 
+# Distance between the VDD and VSS straps of a TopMetal2 pair. The 6.0 um
+# straps are wider than 5.0 um and run the whole die, so the kit's
+# recommended rule TM2.bR asks 5.0 um beside them; the 3.0 um kept here for
+# the layouts of releases 1.0 to 2.3 is below it.
+set tm2_pair_spacing 3.0
+
 # ----------------------------------------------------------------------------
 # Settings of a later release
 # ----------------------------------------------------------------------------

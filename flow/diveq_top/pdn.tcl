@@ -23,9 +23,10 @@ set tm1_spacing 5.0
 set tm1_pitch   $strap_pitch
 set tm1_offset  [format %.2f [expr {fmod($channel_x - ($tm1_width + $tm1_spacing) / 2, $tm1_pitch)}]]
 
-# TopMetal2 pairs are centred on the horizontal channel and on the band, at the pitch nearest 60 um.
+# TopMetal2 pairs are centred on the horizontal channel and on the band, at the pitch nearest 60 um,
+# with the straps of a pair tm2_pair_spacing apart.
 set tm2_width   6.0
-set tm2_spacing 3.0
+set tm2_spacing $tm2_pair_spacing
 set tm2_steps   [expr {max(1, round(($band_y - $channel_y) / 60.0))}]
 set tm2_pitch   [format %.2f [expr {($band_y - $channel_y) / $tm2_steps}]]
 set tm2_offset  [format %.2f [expr {fmod($channel_y - ($tm2_width + $tm2_spacing) / 2, $tm2_pitch)}]]
