@@ -301,7 +301,7 @@ TOP_2_4_FINAL    = $(SIGNOFF_OUT)/$(TOP_2_4_SIGNOFF)/layout/final.v
 SIGNOFF_2_4_ARGS = $(SIGNOFF_ARGS)
 
 .PHONY: signoff-2_4 signoff-slice-2_4 signoff-top-2_4 checks-2_4 check-sources-2_4 checks-levels-2_4 \
-        flat-views-2_4 flat-timing-2_4 spare-report-2_4
+        flat-views-2_4 flat-timing-2_4 spare-report-2_4 check-topmetal2-2_4 check-topmetal2-cases
 
 # Both levels of release 2.4, then the own checks, benches and reports. The
 # slice comes first, since the top's levels check reads its report and the
@@ -324,9 +324,10 @@ signoff-top-2_4: signoff-slice-2_4 top-2_4 top-2_0 slice-views-2_4
 	tail -1 $(SIGNOFF_OUT)/$(TOP_2_4_SIGNOFF).log
 
 # The own checks of release 2.2 on both 2.4 levels, the check of the
-# sources against those of 2.3, and the random request check on the 2.4
-# and 2.3 slices
-checks-2_4: check-sources-2_4 checks-levels-2_4 flat-timing-2_4 check-requests-2_4 check-requests-2_4-on-2_3
+# sources against those of 2.3, the random request check on the 2.4 and 2.3
+# slices, and the kit's rule TM2.bR on the top's stream
+checks-2_4: check-sources-2_4 checks-levels-2_4 flat-timing-2_4 check-requests-2_4 check-requests-2_4-on-2_3 \
+            check-topmetal2-cases check-topmetal2-2_4
 
 # Release 2.4 changes two files of the 2.3 tree: the slice's ring node, and
 # the top's ring node in its ID alone. SOURCES_2_3 may name another tree to
@@ -355,6 +356,20 @@ checks-levels-2_4:
 	    XSTATE_SLICE_NETLIST=$(SLICE_2_4_FINAL) XSTATE_TOP_NETLIST=$(TOP_2_4_FINAL) \
 	    LATENCY_SLICE_NETLIST=$(SLICE_2_4_FINAL) LATENCY_TOP_NETLIST=$(TOP_2_4_FINAL) \
 	    SCAN_SLICE_NETLIST=$(SLICE_2_4_FINAL) SCAN_TOP_NETLIST=$(TOP_2_4_FINAL)
+
+# The kit's recommended rule TM2.bR (space beside a TopMetal2 line wider
+# than 5.0 um) on the stream of the 2.4 top, which holds the slices'
+# streams, since the sign-off's rule check does not report it. The check
+# first meets its cases on both sides of each bound of the rule.
+# TOPMETAL2_2_4_GDS may name another stream to see the check fail.
+TOPMETAL2_2_4_GDS ?= $(TOP_2_4_BUILD)/diveq_top.gds
+
+check-topmetal2-cases:
+	python3 checks/topmetal2_cases.py --out build/checks/topmetal2_cases
+
+check-topmetal2-2_4:
+	python3 checks/topmetal2_rules.py --gds $(TOPMETAL2_2_4_GDS) --topcell diveq_top \
+	    --report build/checks_2_4/topmetal2.txt
 
 # Flat timing of 2.2 on the files that the 2.4 hand-off writes from the
 # signed-off levels, without its demand for a clean commit
