@@ -13,11 +13,11 @@ CI_FROZEN_CHECKS  = lock,design
 CI_STEP_SECONDS = 1800
 
 CI_STEPS = ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-slice-2_0 ci-signoff-top-2_0 \
-           ci-signoff-current ci-bench-2_4 \
+           ci-signoff-current ci-bench-2_4 ci-topmetal2-cases \
            ci-slice-2_4 ci-equivalence-slice-2_4 ci-early-slice-2_4 ci-early-top-2_4 ci-top-2_4
 
 .PHONY: ci ci-tools ci-signoff-eq_slice ci-signoff-diveq_top ci-signoff-slice-2_0 ci-signoff-top-2_0 \
-        ci-signoff-current ci-bench-2_4 ci-equivalence-eq_slice \
+        ci-signoff-current ci-bench-2_4 ci-topmetal2-cases ci-equivalence-eq_slice \
         ci-slice-2_4 ci-equivalence-slice-2_4 ci-early-slice-2_4 ci-early-top-2_4
 
 # ----------------------------------------------------------------------------
@@ -139,6 +139,11 @@ ci-bench-2_4:
 	$(MAKE) --no-print-directory cases-2_4-check
 	$(MAKE) --no-print-directory bench-2_4
 	$(MAKE) --no-print-directory check-requests-2_4
+
+# The check of the kit's rule TM2.bR on its cases; the routed top's stream
+# that it judges in the own checks of 2.4 is not made here.
+ci-topmetal2-cases:
+	$(MAKE) --no-print-directory check-topmetal2-cases
 
 # ----------------------------------------------------------------------------
 # Placed slice against the RTL
