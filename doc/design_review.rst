@@ -850,6 +850,12 @@ Y-3   The first 2.4 slice ended its ring clock chain    medium   The stitch keep
       on the first stage of the core reset's                     flip-flop that registers a constant, in the 2.4   failed in run q01 and passes since
       synchronizer, which then drove ``scan_out[4]``             slice's settings (floorplan section 15)
       (sign-off crossing check, run q01)
+F28   The 6.0 um ``VDD`` and ``VSS`` straps of every    medium   The straps of a pair stand 5.0 um apart in the    The own check of TM2.bR
+      TopMetal2 pair of the top stood 3.0 um apart               2.4 top (floorplan section 15); the tops of 1.0   (verification plan section 17.1): 25
+      over the whole die width, which breaks the                 to 2.3 keep 3.0 um                                markers on the 2.0 top and on the 2.4
+      kit's recommended rule TM2.bR (5.0 um beside a                                                               top of 849ab15, none on the 2.4 top
+      line wider than 5.0 um over more than 50 um);                                                                (runs r01, r02)
+      the sign-off's rule check does not report it
 ===== ================================================= ======== ================================================= ==========================================
 
 The probe's random runs with ``core_clk`` running, 24 seeds of 5,000
@@ -863,3 +869,10 @@ flight in the core, and the core reset. No other logic of the slice or the
 top takes a request as done by a number. The top's commands are toggles,
 and the core's ``copy_armed``, which compares the armed number with the
 newest one, can match an older arming only in the case of Y-1.
+
+F28 came from a rule check of the 2.4 top's stream outside the sign-off,
+after the release. The kit's rule deck, run here with its TopMetal2 table
+and the recommended rules on, gives no marker of TM2.bR on the same
+stream, since it measures TopMetal2 against the wide part of the same
+layer as two layers, where the shapes overlap (run r01); the project's
+own check measures the rule directly.

@@ -888,3 +888,18 @@ did not find it. In the first layout of the 2.4 slice the ring clock's
 chain ended on that stage, which then drove ``scan_out[4]``, and the
 sign-off's crossing check failed (run q01). The rule is gated by its
 setting, so the layouts of releases 2.0 to 2.3 are unchanged.
+
+The top's power grid keeps the layers, widths and pitches of section 7.1,
+with one change: the ``VDD`` and ``VSS`` straps of each TopMetal2 pair
+stand 5.0 um apart in place of 3.0 um (setting ``tm2_pair_spacing`` in
+the 2.4 settings of the top). The kit's recommended rule TM2.bR asks for
+5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of
+more than 50 um, and the 6.0 um straps run the whole die width. Each pair
+stays centred on the horizontal channel and on the band, so ``VDD`` is
+centred from y = 41.87 to 1,556.51 um and ``VSS`` 11 um above it, 25
+straps a rail at a pitch of 63.11 um. The straps keep their width and
+number, so each rail keeps its resistance. The own check of TM2.bR
+(Verification Plan, section 17) finds no marker on the 2.4 top. The tops
+of releases 1.0 to 2.3 keep the 3.0 um space, which breaks TM2.bR once in
+every pair: 25 markers on the 2.0 top (run r01); the 1.x, 2.1, 2.2 and
+2.3 tops were not measured.

@@ -1352,32 +1352,45 @@ slice                           new layout, netlist, GDS, LEF and Liberty views,
                                 2.2 outline, pins and pin order
 top layout                      new, with the 2.3 outline; the pins are placed again by
                                 connectivity, on the same edges and layers
+supply straps                   ``VSS`` 11 um above ``VDD`` in every TopMetal2 pair (9 um),
+                                so both rails' pin shapes move; width, pitch and count
+                                unchanged
 ports                           unchanged
 scan chains                     stitched anew in both levels, so the patterns of release
                                 2.3 do not apply
 hand-off                        release 2.4 by default (section 18.3)
 =============================== ==========================================================
 
+The supplies keep the scheme of section 3 with 25 TopMetal2 straps a rail,
+6.0 um wide at a pitch of 63.11 um, ``VDD`` centred from y = 41.87 to
+1,556.51 um and ``VSS`` from 52.87 to 1,567.51 um. Each pin shape covers
+its strap over the whole die width. The straps of a pair stand 5.0 um
+apart, the space that the kit's recommended rule TM2.bR asks beside a
+TopMetal2 line wider than 5.0 um (Floorplan, section 15); the tops of
+releases 1.0 to 2.3 keep 3.0 um and break that rule once in every pair.
+
 18.2 Figures
 ------------
 
-The figures of release 2.4 come from its development run q04. They are
-listed in the following table beside those of release 2.3.
+The figures of release 2.4 come from its development run r02, made on the
+top with TopMetal2 pairs 5.0 um apart. They are listed in the following
+table beside those of release 2.3.
 
 =============================================== ================== ================================
-Figure                                          Release 2.4 (q04)  Release 2.3 (n03, m12)
+Figure                                          Release 2.4 (r02)  Release 2.3 (n03, m12)
 =============================================== ================== ================================
 top outline                                     3,202.56 x 1,587.6 3,202.56 x 1,587.6 um
                                                 um
 ``core_clk`` setup, flat on the hand-off, slow  +0.386 ns          +0.180 ns
 ``core_clk`` hold, flat on the hand-off, fast   +0.091 ns          +0.093 ns
-``core_clk`` setup, top's sign-off, slow        +0.446 ns          +0.465 ns
-``core_clk`` insertion delay, flat, slow        3.591 to 4.071 ns  3.869 to 4.278 ns
-``core_clk`` skew, flat, slow                   0.480 ns           0.409 ns
+``core_clk`` setup, top's sign-off, slow        +0.501 ns          +0.465 ns
+``core_clk`` insertion delay, flat, slow        3.595 to 4.094 ns  3.869 to 4.278 ns
+``core_clk`` skew, flat, slow                   0.499 ns           0.409 ns
 workload power, slice (goal 42.3 mW)            42.00 mW           41.92 mW
-workload power, top (goal 194.4 mW)             193.08 mW          192.39 mW
-static drop, top (share 1.0%)                   0.50%              0.55%
+workload power, top (goal 194.4 mW)             193.07 mW          192.39 mW
+static drop, top (share 1.0%)                   0.43%              0.55%
 global route of the top, edges over capacity    0                  2
+TM2.bR markers on the top                       0                  not measured
 =============================================== ================== ================================
 
 A design that balances its own clock against the block's pin takes the
@@ -1391,3 +1404,8 @@ and a clean commit: both levels of release 2.4. ``HANDOFF_RELEASE=2.3``,
 ``2.2`` or ``2.0`` writes those releases. ``make signoff`` signs off both
 2.4 levels with the own checks of 2.4, and ``make signoff-all`` releases
 1.0, 2.0, 2.2, 2.3 and 2.4.
+
+A hand-off of release 2.4 written before closing run m14, such as that of
+commit 735b4ff, holds the top with TopMetal2 pairs 3.0 um apart, which
+breaks rule TM2.bR; the hand-off of the commit that m14 closed replaces
+it. The slice's layout is the same in both.

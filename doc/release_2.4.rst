@@ -36,6 +36,12 @@ The changes from release 2.3, each with its reason:
 - Power recovery behind the slice's clock tree, and a routability target
   of 0.9 for the top's placer, bring the slice under its power goal and
   the top's global route to no edge over capacity (runs q02, q03).
+- The ``VDD`` and ``VSS`` straps of each TopMetal2 pair of the top stand
+  5.0 um apart in place of 3.0 um, as the kit's recommended rule TM2.bR
+  asks beside a line wider than 5.0 um over more than 50 um (floorplan
+  section 15; design review F28). The sign-off's rule check does not
+  report that rule, so an own check measures it on the top's stream: 0
+  markers (run r02), against 25 on the top of commit 849ab15 (run r01).
 
 2. Closing run
 ==============
@@ -59,16 +65,17 @@ them.
 Figure                                Release 2.3       Release 2.4
 ===================================== ================= =================
 ``ID`` of the top / slice             0xD203 / 0xE202   0xD204 / 0xE203
-setup slack, slice / top (ns)         +0.238 / +0.465   +0.301 / +0.446
-hold slack, slice / top (ns)          +0.093 / +0.094   +0.091 / +0.090
+setup slack, slice / top (ns)         +0.238 / +0.465   +0.301 / +0.501
+hold slack, slice / top (ns)          +0.093 / +0.094   +0.091 / +0.097
 flat setup / hold (ns)                +0.180 / +0.093   +0.386 / +0.091
-flat insertion, slow (ns)             3.869 to 4.278    3.591 to 4.071
-flat skew, slow (ns)                  0.409             0.480
-power, slice / top (mW)               41.92 / 192.39    42.00 / 193.08
-static drop, slice / top (%)          0.14 / 0.55       0.13 / 0.50
+flat insertion, slow (ns)             3.869 to 4.278    3.595 to 4.094
+flat skew, slow (ns)                  0.409             0.499
+power, slice / top (mW)               41.92 / 192.39    42.00 / 193.07
+static drop, slice / top (%)          0.14 / 0.55       0.13 / 0.43
 synthesized cells, slice / top        16,489 / 21,767   16,623 / 21,758
 top die (um2)                         5,084,384         5,084,384
 top global-route overflow (edges)     2                 0
+TM2.bR markers on the top             not measured      0
 slice / top sign-off                  PASS / PASS       PASS / PASS
 ===================================== ================= =================
 
@@ -77,7 +84,11 @@ slice / top sign-off                  PASS / PASS       PASS / PASS
 
 The ports and their timing are those of release 2.3, and so are the
 outlines of both levels and the slice's pins. The top's pins are placed
-again by connectivity, on the same edges and layers. ``ID`` reads 0xD204
+again by connectivity, on the same edges and layers. In each TopMetal2
+pair of the top, ``VSS`` lies 11 um above ``VDD`` (9 um in 2.3), so both
+rails' pin shapes move (Integration Notes, section 18.1). A hand-off of
+2.4 written before the closing run of the new top, such as that of commit
+735b4ff, holds the top with straps 3.0 um apart and is replaced. ``ID`` reads 0xD204
 at the top and 0xE203 at every slice. ``SNAP`` and ``TAP_STATUS`` wait for
 the core's report after any number of unreported requests. Both levels'
 scan chains are stitched anew, so their patterns must be generated again.
@@ -89,6 +100,13 @@ scan chains are stitched anew, so their patterns must be generated again.
 
 No locked limit was found to misstate the requirements. The items below
 are known and stay open.
+
+* The tops of the releases before 2.4 keep their TopMetal2 pairs 3.0 um
+  apart and break rule TM2.bR once in every pair:
+  ``diveq_top_2_0:drc:rule/TM2.bR``, 25 markers (run r01); the tops of 1.0
+  to 1.4 and 2.1 to 2.3 were not measured.
+* The top's mutation run lists survivor 1 (``u_slice2.u_taps.req_slot`` is
+  never reset, in the slice's code) with no proof or argument.
 
 * With ``core_clk`` stopped, which the specification forbids for commands,
   a number of ``SNAP`` or ``TAP_SEL`` writes that is a multiple of 14 (15

@@ -1979,6 +1979,23 @@ readings and 4 to 16 early ready readings a seed), and the burst read done
 128 times. The check was also seen failing on a ring node that compares
 against the next number (stuck readings on every seed) and on empty runs.
 
+The layout check ``checks/topmetal2_rules.py`` measures the kit's
+recommended rule TM2.bR on the top's stream, which holds the slices'
+streams: beside a TopMetal2 line wider than 5.0 um, over a parallel run of
+more than 50 um, the space must be 5.0 um. The sign-off's rule check does
+not report this rule, and the kit's own rule deck gave no marker for it on
+a top with straps 3.0 um apart (run r01), so the check measures the rule
+with the layout library's region operations, with the values and layer
+numbers read from the kit's rule deck files. It fails on any marker, and
+on a missing kit file, rule value, layout, top cell or TopMetal2 layer.
+``make check-topmetal2-cases`` first runs it on seven streams of two
+lines, which put the width, the space and the run of the rule each on
+both sides of its bound, and stops where a verdict differs; it was seen
+stopping on a copy of the check without its test of the wide part and on
+one with the run's bound lowered. On the top of release 2.0 the check
+finds 25 markers, one between the straps of every TopMetal2 pair, and on
+the 2.4 top none (runs r01 and r02).
+
 17.2 Where each run stands
 --------------------------
 
@@ -2001,6 +2018,8 @@ Where                              Runs and checks
                                    both 2.4 levels
 ``make check-requests-2_4``,       the random request check and its burst on the
 ``check-requests-2_4-on-2_3``      2.4 and 2.3 slices, in the own checks of 2.4
+``make check-topmetal2-cases``,    the rule TM2.bR on its seven cases and on the
+``check-topmetal2-2_4``            2.4 top's stream, in the own checks of 2.4
 sign-off of both 2.4 levels        the twelve runs of release 2.0 on the RTL and the
                                    netlists; mutants and coverage with the extra
                                    bench, which adds the runs of 2.1 to 2.4

@@ -164,20 +164,20 @@ diveq_top_2_4,bench_switch_cycles_carrier0_forced,1308
 diveq_top_2_4,bench_switch_cycles_carrier1_fade,1783
 diveq_top_2_4,bench_switch_cycles_carrier1_forced,1071
 diveq_top_2_4,bench_switch_cycles_max,1783
-diveq_top_2_4,cell_area_um2,488166
+diveq_top_2_4,cell_area_um2,488124
 diveq_top_2_4,core_area_um2,4.90828e+06
 diveq_top_2_4,die_area_um2,5.08438e+06
 diveq_top_2_4,excepted_endpoints,8320
 diveq_top_2_4,exceptions,17
-diveq_top_2_4,hold_slack_ns,0.090244
+diveq_top_2_4,hold_slack_ns,0.097279
 diveq_top_2_4,max_delays_ns,46.666
 diveq_top_2_4,multicycles,3
 diveq_top_2_4,period_ns,6.666
-diveq_top_2_4,power_mw,193.084
-diveq_top_2_4,setup_slack_ns,0.445616
+diveq_top_2_4,power_mw,193.068
+diveq_top_2_4,setup_slack_ns,0.501368
 diveq_top_2_4,synth_cells,21758
 diveq_top_2_4,timed_endpoints,22772
-diveq_top_2_4,wire_length_um,1.57037e+06
+diveq_top_2_4,wire_length_um,1.57202e+06
 diveq_top_switch_counts,bench_cycles,56989
 diveq_top_switch_counts,bench_kbaud_min,22222
 diveq_top_switch_counts,bench_switch_cycles_carrier0_forced,1300

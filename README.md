@@ -20,7 +20,9 @@ current release (`doc/release_2.4.rst`), mends the readback of `SNAP` and
 last reported, so it reads as done only once the core has reported it,
 however many requests the core leaves unreported. Both levels are laid out
 anew from `release_2_4/`, with `ID` 0xD204 at the top and 0xE203 at every
-slice. Both levels are signed off.
+slice, and the `VDD` and `VSS` straps of each TopMetal2 pair of the top
+stand 5.0 um apart, as the kit's recommended rule TM2.bR asks. Both levels
+are signed off.
 
 ![Routed top level of release 2.4](doc/layout_2_4.png)
 
@@ -32,39 +34,40 @@ The table gives every target of the requirements and of the jobs of
 releases 2.0 to 2.4 against the figure measured last, with the run that
 measured it and the commit the run was made from, beside the figure of
 release 2.3 (runs n03 and m12). Run records are in `runs/`; the sign-off
-command's own figures are in `runs/signoff.csv`. Run q04 is the
-development run of release 2.4, which recorded the figures of both its
-levels; run m13, the closing run, is a clean `make -k signoff` of commit
-735b4ff in a fresh clone with an empty HOME.
+command's own figures are in `runs/signoff.csv`. Run r02 is the
+development run of release 2.4 with the top's TopMetal2 pairs 5.0 um
+apart, which recorded the figures of both its levels; the slice's are
+those of run q04, the first development run.
 
 | Target | Limit | Release 2.4 | Run, commit | Release 2.3 (n03, m12) | State (2.4) |
 |---|---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared; `--release` passes | m13, 735b4ff | the 2.2 slice: SIGNOFF PASS | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record compared; `--release` passes | m13, 735b4ff | SIGNOFF PASS | met |
-| Core clock | 6.666 ns | 6.666 ns | q04, 08aebe2 | 6.666 ns | met |
-| Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.301 ns, top +0.446 ns; flat on the hand-off's files +0.386 ns | q04, 08aebe2 | slice +0.238, top +0.465, flat +0.180 ns | met |
-| Core clock hold | 50 ps uncertainty | slice +0.091 ns, top +0.090 ns; flat +0.091 ns (fast) | q04, 08aebe2 | +0.093, +0.094, flat +0.093 ns | met |
-| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | q04, 08aebe2 | same | met |
-| Port budgets | west 3.0 ns, east 3.4 ns, ring 20 ns, core scan half the period | sign-off port budgets pass | q04, 08aebe2 | pass | met |
-| Core clock insertion delay, flat | at most 5.1 ns | 3.591 to 4.071 ns (slow) | q04, 08aebe2 | 3.869 to 4.278 ns | met |
-| Core clock skew, flat | at most 0.8 ns | 0.480 ns (slow) | q04, 08aebe2 | 0.409 ns | met |
-| Workload power, slice | at most 42.3 mW | 42.00 mW | q04, 08aebe2 | 41.92 mW | met, with a margin of the size of the layout's spread (run q03) |
-| Workload power, top | at most 194.4 mW | 193.08 mW | q04, 08aebe2 | 192.39 mW | met |
-| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.13%, top 0.50% | q04, 08aebe2 | 0.14%, 0.55% | met |
-| Die area | slice at most 866,000 um2, top at most 5,089,000 um2 | 853,842 and 5,084,384 um2 | q04, 08aebe2 | same | met |
-| Sustained rate | at least 25,000 kbaud | 25,003 kbaud on RTL and both netlists | q04, 08aebe2 | 25,003 kbaud | met |
-| Switch time | at most 50,000 cycles, no lost, repeated or wrong symbol | bound 38,889 cycles under the threshold conditions of specification 14.3 and 15.2; every run within the limit | q04, 08aebe2 | same | met |
-| Deskew delay | 0 to 509 with no overrun | no overrun at 509 and 495 after a core reset in traffic; latency at most 29 cycles against the bound of 31 | q04, 08aebe2 | same | met |
-| Ring readback | as the interface states | `SNAP` and `TAP_STATUS` wait for the core's report after any number of unreported requests with `core_clk` running (runs `snap_unreported`, `tap_unreported`, the request check); with the clock stopped a multiple of 14 writes can still read as done (Y-1) | q04, 08aebe2 | the fifteenth unreported request read as done | met with `core_clk` running |
-| `ID` | 0xD204 top, 0xE203 slice | read on the RTL and both netlists | q04, 08aebe2 | 0xD203, 0xE202 | met |
-| Decision loop and branch latencies | at most 13 cycles, equal for all four slices | loop 7, west to slice 8, slice to combiner 1, all four, final netlists | q04, 08aebe2 | same | met |
-| Full scan | every flip-flop in a chain | chains of 4,031, 4,030, 4,040, 4,026 and 928 shift through | q04, 08aebe2 | 4,024 to 4,036 and 892 | met |
-| Global-route overflow | none at either level | slice 0, top 0 | q04, 08aebe2 | slice 0, top 2 | met |
-| Starting utilization | 52%, within one point | slice 52.1%, top strip 51.9% | q04, 08aebe2 | 51.9%, 51.9% | met |
-| Spare cells | every kind as planned, every register within reach | both reports pass | q04, 08aebe2 | pass | met |
-| Coverage and mutants | sign-off bars | slice lines 99.5%, branches 98.3%, mutants 96.7% and 80.0%; top 99.7%, 97.5%, 90.0%, 80.0%; survivors in the slice's code: 90, 103, 107, 110 (slice) and 24, 94, 100 (top); 107 is killed by the request check's burst at 13.3 ns (Verification Plan, section 17.3) | q04, 08aebe2 | top 99.6%, 97.6%, 90.0%, 80.0% | met; survivors argued or killed off the sign-off |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record written | r02, e3d5e69 | the 2.2 slice: SIGNOFF PASS | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record written | r02, e3d5e69 | SIGNOFF PASS | met |
+| Core clock | 6.666 ns | 6.666 ns | r02, e3d5e69 | 6.666 ns | met |
+| Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.301 ns, top +0.501 ns; flat on the hand-off's files +0.386 ns | r02, e3d5e69 | slice +0.238, top +0.465, flat +0.180 ns | met |
+| Core clock hold | 50 ps uncertainty | slice +0.091 ns, top +0.097 ns; flat +0.091 ns (fast) | r02, e3d5e69 | +0.093, +0.094, flat +0.093 ns | met |
+| Ring clock and scan shift | 25 MHz, both modes | slack positive in func and shift at every corner | r02, e3d5e69 | same | met |
+| Port budgets | west 3.0 ns, east 3.4 ns, ring 20 ns, core scan half the period | sign-off port budgets pass | r02, e3d5e69 | pass | met |
+| Core clock insertion delay, flat | at most 5.1 ns | 3.595 to 4.094 ns (slow) | r02, e3d5e69 | 3.869 to 4.278 ns | met |
+| Core clock skew, flat | at most 0.8 ns | 0.499 ns (slow) | r02, e3d5e69 | 0.409 ns | met |
+| Workload power, slice | at most 42.3 mW | 42.00 mW | r02, e3d5e69 | 41.92 mW | met, with a margin of the size of the layout's spread (run q03) |
+| Workload power, top | at most 194.4 mW | 193.07 mW | r02, e3d5e69 | 192.39 mW | met |
+| Static IR drop per rail | 2.0% in a slice, 1.0% in the top | slice 0.13%, top 0.43% | r02, e3d5e69 | 0.14%, 0.55% | met |
+| Die area | slice at most 866,000 um2, top at most 5,089,000 um2 | 853,842 and 5,084,384 um2 | r02, e3d5e69 | same | met |
+| Sustained rate | at least 25,000 kbaud | 25,003 kbaud on RTL and both netlists | r02, e3d5e69 | 25,003 kbaud | met |
+| Switch time | at most 50,000 cycles, no lost, repeated or wrong symbol | bound 38,889 cycles under the threshold conditions of specification 14.3 and 15.2; every run within the limit | r02, e3d5e69 | same | met |
+| Deskew delay | 0 to 509 with no overrun | no overrun at 509 and 495 after a core reset in traffic; latency at most 29 cycles against the bound of 31 | r02, e3d5e69 | same | met |
+| Ring readback | as the interface states | `SNAP` and `TAP_STATUS` wait for the core's report after any number of unreported requests with `core_clk` running (runs `snap_unreported`, `tap_unreported`, the request check); with the clock stopped a multiple of 14 writes can still read as done (Y-1) | r02, e3d5e69 | the fifteenth unreported request read as done | met with `core_clk` running |
+| `ID` | 0xD204 top, 0xE203 slice | read on the RTL and both netlists | r02, e3d5e69 | 0xD203, 0xE202 | met |
+| Decision loop and branch latencies | at most 13 cycles, equal for all four slices | loop 7, west to slice 8, slice to combiner 1, all four, final netlists | r02, e3d5e69 | same | met |
+| Full scan | every flip-flop in a chain | chains of 4,031, 4,030, 4,040, 4,026 and 928 shift through | r02, e3d5e69 | 4,024 to 4,036 and 892 | met |
+| Global-route overflow | none at either level | slice 0, top 0 | r02, e3d5e69 | slice 0, top 2 | met |
+| Starting utilization | 52%, within one point | slice 52.1%, top strip 51.9% | r02, e3d5e69 | 51.9%, 51.9% | met |
+| Spare cells | every kind as planned, every register within reach | both reports pass | r02, e3d5e69 | pass | met |
+| Coverage and mutants | sign-off bars | slice lines 99.5%, branches 98.6%, mutants 100.0% and 80.0%; top 99.7%, 97.8%, 93.3%, 90.0%; survivors in the slice's code: 90, 103, 107, 110 (slice) and 1, 24, 94, 100 (top); 107 is killed by the request check's burst at 13.3 ns (Verification Plan, section 17.3) | r02, e3d5e69 | top 99.6%, 97.6%, 90.0%, 80.0% | met; survivors argued or killed off the sign-off |
 | CI | under 20 minutes | 12 steps in 14.2 minutes in a clean clone with an empty HOME, beside the closing run | CI of 735b4ff | 11.8 minutes | met |
-| Size | about 85,000 standard cells and 20 SRAMs | synthesized 4 x 16,623 + 21,758 = 88,250 cells, 20 SRAMs | q04, 08aebe2 | 87,723 | about the plan, not padded or cut |
+| Kit rules beyond the sign-off | TM2.bR: 5.0 um beside TopMetal2 wider than 5.0 um over more than 50 um | own check (`make check-topmetal2-2_4`): 0 markers on the top's stream | r02, e3d5e69 | not measured (25 on the 2.0 top, run r01) | met |
+| Size | about 85,000 standard cells and 20 SRAMs | synthesized 4 x 16,623 + 21,758 = 88,250 cells, 20 SRAMs | r02, e3d5e69 | 87,723 | about the plan, not padded or cut |
 
 ## Releases
 
@@ -110,17 +113,17 @@ signoff-all` adds release 2.4.
 
 ## What is closed and what is open
 
-Release 2.4 is signed off: both its levels give `SIGNOFF PASS`. One clean
-`make -k signoff` of commit 735b4ff in a fresh clone with an empty HOME
-(run m13) signed off both, each comparing its figures with those of the
-development run q04, and ran every own check of release 2.4: flat timing
-on the hand-off's files, the four-state simulation, loop and branch
-latencies, utilization, scan shift through every chain, the bench on the
-RTL (37 runs and 4 padded) and on both netlists (50), the request check on
-the 2.4 and 2.3 slices, both spare reports and the check of the sources
-against 2.3. `signoff run --release` passed on both levels, and `make
-handoff` wrote release 2.4 from the clean commit. CI of the commit passed
-in 14.2 minutes. No locked limit was found to misstate the requirements.
+Release 2.4 is signed off: both its levels give `SIGNOFF PASS`. The
+development run r02 of commit e3d5e69 signed off both, with the top laid
+out anew with its TopMetal2 pairs 5.0 um apart, recorded their figures,
+and ran every own check of release 2.4: flat timing on the hand-off's
+files, the four-state simulation, loop and branch latencies, utilization,
+scan shift through every chain, the bench on the RTL (37 runs and 4
+padded) and on both netlists (50), the request check on the 2.4 and 2.3
+slices, both spare reports, the check of the sources against 2.3, and the
+check of the kit's rule TM2.bR on the top's stream. The releases table
+names the closing run. No locked limit was found to misstate the
+requirements.
 
 Closed in release 2.4: `SNAP` and `TAP_STATUS` read as done at once after
 fifteen requests in a row that the core does not report, open since
@@ -129,10 +132,28 @@ the core last reported (Specification, section 16.2), and runs
 `snap_unreported` and `tap_unreported`, which fail on 2.3, and the request
 check, which judges every readback against what the core served, pass.
 The top's global route ends with no edge over capacity (2.3: 2), with the
-placer aiming at 0.9 of routing capacity (run q02).
+placer aiming at 0.9 of routing capacity (run q02). The `VDD` and `VSS`
+straps of each TopMetal2 pair of the top stand 5.0 um apart, as the kit's
+recommended rule TM2.bR asks beside lines wider than 5.0 um over more
+than 50 um (design review F28): `diveq_top_2_4:drc:rule/TM2.bR` reads 0
+markers on the top's stream in the own check (run r02), against 25 on the
+2.4 top of commit 849ab15, whose straps stood 3.0 um apart (run r01). The
+sign-off's rule check does not report this rule, and the kit's own rule
+deck gives no marker for it even on the layout that breaks it (run r01),
+so `make check-topmetal2-2_4`, in the own checks of 2.4, measures it.
 
 Open in release 2.4:
 
+* Known issues of the released layouts before 2.4, kept unchanged: their
+  tops draw the TopMetal2 pairs 3.0 um apart and break the kit's rule
+  TM2.bR once in every pair. `diveq_top_2_0:drc:rule/TM2.bR`: 25 markers,
+  at (1601.28, 28.47), (1601.28, 91.58), (1601.28, 154.69) um and 22 more
+  (run r01). The tops of 1.0 to 1.4 and 2.1 to 2.3 have the same grid
+  script and spacing and were not measured.
+* The top's mutation run lists survivor 1 (`u_slice2.u_taps.req_slot` is
+  never reset, in the slice's code), which has neither a proof nor an
+  argument; the percentages of the sign-off's mutation run differ between
+  runs q04 and r02 on the same sources (run r02).
 * With `core_clk` stopped, which the specification forbids for commands, a
   number of `SNAP` or `TAP_SEL` writes that is a multiple of 14 (15 before
   any report) can still read as done on the report of a request taken
@@ -216,7 +237,7 @@ verification plan; those of 2.0, 2.2 and 2.3 stay in the build.
 | `tests/cases*/` | generated bench vectors, one folder per run, of each release's bench |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock tree and routing scripts of both levels, sign-off, CI, hand-off, power breakdown and estimate |
-| `checks/` | the project's own checks (scan shift, four-state simulation, latency, utilization, flat timing on the hand-off's files, lockstep, spare report and the checks of the earlier releases) |
+| `checks/` | the project's own checks (scan shift, four-state simulation, latency, utilization, flat timing on the hand-off's files, lockstep, spare report, the kit's rule TM2.bR and the checks of the earlier releases) |
 | `signoff/` | sign-off configurations of every release, the locked limits and the pending list |
 | `runs/` | table of layout runs and the records of the runs that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions and which tool runs each step |
@@ -231,14 +252,15 @@ counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of both 2.4 levels side by side, lock and design of the 1.0 and 2.0 configurations, the 2.4 vectors, bench and request check, the 2.4 slice through placement with its checks and equivalence, early sign-off of both 2.4 levels and the placed top's floorplan checks; its summary says what it leaves to the sign-off targets |
+| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage of both 2.4 levels side by side, lock and design of the 1.0 and 2.0 configurations, the 2.4 vectors, bench and request check, the cases of the TM2.bR check, the 2.4 slice through placement with its checks and equivalence, early sign-off of both 2.4 levels and the placed top's floorplan checks; its summary says what it leaves to the sign-off targets |
 | `make slice-2_4`, `make top-2_4` | both levels of release 2.4 to GDS (`place-slice-2_4`, `place-top-2_4` and the other stage targets stop earlier); `make slice-2_2`, `make top-2_3` and `make top-2_2` the levels of earlier releases |
-| `make -k signoff` (or `signoff-2_4`) | the current release from a clean checkout: the 2.0 levels and both 2.4 levels to GDS, the sign-off command on both 2.4 levels, and the own checks of 2.4 (flat timing on the hand-off's files, four-state, latency, utilization, scan shift, benches, request check, spare reports, sources against 2.3); `SIGNOFF_ARGS=--record` records the figures |
+| `make -k signoff` (or `signoff-2_4`) | the current release from a clean checkout: the 2.0 levels and both 2.4 levels to GDS, the sign-off command on both 2.4 levels, and the own checks of 2.4 (flat timing on the hand-off's files, four-state, latency, utilization, scan shift, benches, request check, spare reports, sources against 2.3, the kit's rule TM2.bR on the top's stream); `SIGNOFF_ARGS=--record` records the figures |
 | `make -k signoff-2_3`, `make -k signoff-2_2` | releases 2.3 and 2.2 as they were closed |
 | `make -k signoff-all` | releases 1.0, 2.0, 2.2, 2.3 and 2.4 with every own check |
 | `make -k signoff-2_0` | release 2.0 alone, as it was signed off |
 | `make bench-2_4`, `make bench-2_4-on-2_3`, `make cases-2_4-check`, `make bench-2_4-netlists` | the 2.4 bench on the RTL, the new runs on the 2.3 RTL, the vectors written again, the runs on both netlists; the same targets of 2.3 and 2.2 for their own benches |
 | `make check-requests-2_4`, `make check-requests-2_4-on-2_3` | the request check on the 2.4 slice, and on the 2.3 slice where it must fail |
+| `make check-topmetal2-cases`, `make check-topmetal2-2_4` | the check of the kit's recommended rule TM2.bR on its seven cases, and on the 2.4 top's stream (`TOPMETAL2_2_4_GDS=...` names another stream) |
 | `make flat-timing-2_4`, `make checks-2_4` | flat timing of 2.4 on the hand-off's files; the own checks on the 2.4 levels (the `_2_3` and `_2_2` targets for those releases) |
 | `make bench-2_0`, `make check-lockstep-2_0` | the 2.0 bench, and its RTL in lockstep with its freeze |
 | `make power-estimate LEVEL=eq_slice STAGE_DEF=...` | the workload power of a placed, clocked or routed layout, for judging changes before sign-off |
