@@ -46,19 +46,19 @@ The changes from release 2.3, each with its reason:
 2. Closing run
 ==============
 
-The closing run is m13: one clean ``make -k signoff`` of commit 735b4ff in
-a fresh clone with an empty build folder and an empty HOME, in 50 minutes.
+The closing run is m14: one clean ``make -k signoff`` of commit 8cfff02 in
+a fresh clone with an empty build folder and an empty HOME, in 53 minutes.
 Both levels give ``SIGNOFF PASS``, the slice with 30 checks and the top
-with 31, and both compare their figures with the development run q04. The
-routed DEFs equal q04's. Every own check passed, flat timing on the
-hand-off's files and the request check among them. ``signoff run
---release`` passes on both levels, and ``make handoff`` wrote release 2.4
-from the clean commit. CI of the commit passed in 14.2 minutes beside the
-closing run. Its record is ``runs/m13_closing_run_2_4.rst``.
+with 31, and both compare their figures with the development run r02.
+The routed DEFs equal r02's. Every own check passed, flat timing on the
+hand-off's files, the request check and the check of rule TM2.bR among
+them. ``signoff run --release`` passes on both levels, and ``make
+handoff`` wrote release 2.4 from the clean commit. CI of the commit passed
+in 15.6 minutes. Its record is ``runs/m14_closing_run_2_4.rst``.
 
 The main figures of release 2.4 are listed in the following table beside
 those of release 2.3. The sign-off figures are those of the development
-run q04, which recorded them, and the closing run compared its own with
+run r02, which recorded them, and the closing run compared its own with
 them.
 
 ===================================== ================= =================

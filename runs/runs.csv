@@ -97,3 +97,4 @@ q04,08aebe2,eq_slice+diveq_top,signoff,0.446,0.000,0.090,0,0,5084384,21758,"deve
 m13,735b4ff,eq_slice+diveq_top,make -k signoff,0.446,0.000,0.090,0,0,5084384,21758,"closing run of release 2.4 in a fresh clone with an empty HOME: eq_slice_2_4 SIGNOFF PASS (30), diveq_top_2_4 SIGNOFF PASS (31), records compared, DEFs equal to q04; flat +0.386/+0.091, insertion 3.591-4.071, skew 0.480; every own check passed; --release PASS on both levels; hand-off of 2.4 from the clean commit; CI 14.2 min"
 r01,aeb096f,diveq_top,layout+rule check,0.423,0.000,0.101,0,0,5084384,21758,"TopMetal2 pairs of the top 3.0 um apart break the kit's recommended rule TM2.bR: own check 25 markers on the 2.4 top of 849ab15 (DEF 19adfc0c rebuilt) and on the 2.0 top, the kit's deck 0 (it separates the layer from its own opening); pairs 5.0 um apart in the 2.4 settings: 0 markers, placement unchanged, global route 0, ECO +0.423/+0.101"
 r02,e3d5e69,eq_slice+diveq_top,signoff,0.501,0.000,0.097,0,0,5084384,21758,"development run of release 2.4 with the new top grid, --record: eq_slice_2_4 SIGNOFF PASS (30) as q04, diveq_top_2_4 SIGNOFF PASS (31) 193.07 mW, IR 0.43%; flat +0.386/+0.091, insertion 3.595-4.094, skew 0.499; TM2.bR 0 markers; every own check passed"
+m14,8cfff02,eq_slice+diveq_top,make -k signoff,0.501,0.000,0.097,0,0,5084384,21758,"closing run of release 2.4 with the top's TopMetal2 pairs 5.0 um apart, in a fresh clone with an empty HOME: eq_slice_2_4 SIGNOFF PASS (30), diveq_top_2_4 SIGNOFF PASS (31), records compared, DEFs equal to r02; flat +0.386/+0.091, insertion 3.595-4.094, skew 0.499; TM2.bR 0 markers (and on the hand-off's stream); every own check passed; --release PASS on both levels; hand-off of 2.4 from the clean commit; CI 15.6 min"

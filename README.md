@@ -37,12 +37,14 @@ release 2.3 (runs n03 and m12). Run records are in `runs/`; the sign-off
 command's own figures are in `runs/signoff.csv`. Run r02 is the
 development run of release 2.4 with the top's TopMetal2 pairs 5.0 um
 apart, which recorded the figures of both its levels; the slice's are
-those of run q04, the first development run.
+those of run q04, the first development run. Run m14, the closing run, is
+a clean `make -k signoff` of commit 8cfff02 in a fresh clone with an empty
+HOME.
 
 | Target | Limit | Release 2.4 | Run, commit | Release 2.3 (n03, m12) | State (2.4) |
 |---|---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record written | r02, e3d5e69 | the 2.2 slice: SIGNOFF PASS | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record written | r02, e3d5e69 | SIGNOFF PASS | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared; `--release` passes | m14, 8cfff02 | the 2.2 slice: SIGNOFF PASS | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record compared; `--release` passes | m14, 8cfff02 | SIGNOFF PASS | met |
 | Core clock | 6.666 ns | 6.666 ns | r02, e3d5e69 | 6.666 ns | met |
 | Core clock setup, slow corner | 0.25 ns uncertainty, 5% OCV | slice +0.301 ns, top +0.501 ns; flat on the hand-off's files +0.386 ns | r02, e3d5e69 | slice +0.238, top +0.465, flat +0.180 ns | met |
 | Core clock hold | 50 ps uncertainty | slice +0.091 ns, top +0.097 ns; flat +0.091 ns (fast) | r02, e3d5e69 | +0.093, +0.094, flat +0.093 ns | met |
@@ -65,7 +67,7 @@ those of run q04, the first development run.
 | Starting utilization | 52%, within one point | slice 52.1%, top strip 51.9% | r02, e3d5e69 | 51.9%, 51.9% | met |
 | Spare cells | every kind as planned, every register within reach | both reports pass | r02, e3d5e69 | pass | met |
 | Coverage and mutants | sign-off bars | slice lines 99.5%, branches 98.6%, mutants 100.0% and 80.0%; top 99.7%, 97.8%, 93.3%, 90.0%; survivors in the slice's code: 90, 103, 107, 110 (slice) and 1, 24, 94, 100 (top); 107 is killed by the request check's burst at 13.3 ns (Verification Plan, section 17.3) | r02, e3d5e69 | top 99.6%, 97.6%, 90.0%, 80.0% | met; survivors argued or killed off the sign-off |
-| CI | under 20 minutes | 12 steps in 14.2 minutes in a clean clone with an empty HOME, beside the closing run | CI of 735b4ff | 11.8 minutes | met |
+| CI | under 20 minutes | 13 steps in 15.6 minutes in a clean clone with an empty HOME, beside the closing run's second half | CI of 8cfff02 | 11.8 minutes | met |
 | Kit rules beyond the sign-off | TM2.bR: 5.0 um beside TopMetal2 wider than 5.0 um over more than 50 um | own check (`make check-topmetal2-2_4`): 0 markers on the top's stream | r02, e3d5e69 | not measured (25 on the 2.0 top, run r01) | met |
 | Size | about 85,000 standard cells and 20 SRAMs | synthesized 4 x 16,623 + 21,758 = 88,250 cells, 20 SRAMs | r02, e3d5e69 | 87,723 | about the plan, not padded or cut |
 
@@ -84,7 +86,7 @@ Releases are named by commit.
 | 2.1 | 991db19 | m10, a clean `make -k signoff-all` of 991db19 in a fresh clone with an empty HOME (metal-only change of the routed 2.0 top, RTL and bench as patches on the locked 2.0 sources); later commits change documents and run records only | `doc/release_2.1.rst` |
 | 2.2 | d791c9d | m11, a clean `make -k signoff` of d791c9d in a fresh clone with an empty HOME (sources of `release_2_2/`, both levels laid out anew); the top is not signed off on its power goal, which stays pending | `doc/release_2.2.rst` |
 | 2.3 | 0c296a5 | m12, a clean `make -k signoff` of 0c296a5 in a fresh clone with an empty HOME (sources of `release_2_3/`, the top laid out anew on the 2.2 slice); later commits change documents and run records only | `doc/release_2.3.rst` |
-| 2.4 | 735b4ff | m13, a clean `make -k signoff` of 735b4ff in a fresh clone with an empty HOME (sources of `release_2_4/`, both levels laid out anew); later commits change documents and run records only | `doc/release_2.4.rst` |
+| 2.4 | 8cfff02 | m14, a clean `make -k signoff` of 8cfff02 in a fresh clone with an empty HOME (sources of `release_2_4/`, both levels laid out anew, the top's TopMetal2 pairs 5.0 um apart); later commits change documents and run records only. It replaces the 2.4 of commit 735b4ff (closing run m13), whose top breaks rule TM2.bR; the slice is the same | `doc/release_2.4.rst` |
 
 Releases 1.0 to 1.3 were closed by `make -k signoff`, which then signed
 off every configuration. From release 1.4 on, `make -k signoff` signs off
@@ -113,17 +115,19 @@ signoff-all` adds release 2.4.
 
 ## What is closed and what is open
 
-Release 2.4 is signed off: both its levels give `SIGNOFF PASS`. The
-development run r02 of commit e3d5e69 signed off both, with the top laid
-out anew with its TopMetal2 pairs 5.0 um apart, recorded their figures,
-and ran every own check of release 2.4: flat timing on the hand-off's
-files, the four-state simulation, loop and branch latencies, utilization,
-scan shift through every chain, the bench on the RTL (37 runs and 4
-padded) and on both netlists (50), the request check on the 2.4 and 2.3
-slices, both spare reports, the check of the sources against 2.3, and the
-check of the kit's rule TM2.bR on the top's stream. The releases table
-names the closing run. No locked limit was found to misstate the
-requirements.
+Release 2.4 is signed off: both its levels give `SIGNOFF PASS`. One clean
+`make -k signoff` of commit 8cfff02 in a fresh clone with an empty HOME
+(run m14) signed off both, with the top's TopMetal2 pairs 5.0 um apart,
+each comparing its figures with those of the development run r02, and ran
+every own check of release 2.4: flat timing on the hand-off's files, the
+four-state simulation, loop and branch latencies, utilization, scan shift
+through every chain, the bench on the RTL (37 runs and 4 padded) and on
+both netlists (50), the request check on the 2.4 and 2.3 slices, both
+spare reports, the check of the sources against 2.3, and the check of the
+kit's rule TM2.bR on the top's stream. `signoff run --release` passed on
+both levels, and `make handoff` wrote release 2.4 from the clean commit.
+CI of the commit passed in 15.6 minutes. No locked limit was found to
+misstate the requirements.
 
 Closed in release 2.4: `SNAP` and `TAP_STATUS` read as done at once after
 fifteen requests in a row that the core does not report, open since
