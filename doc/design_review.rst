@@ -870,9 +870,9 @@ top takes a request as done by a number. The top's commands are toggles,
 and the core's ``copy_armed``, which compares the armed number with the
 newest one, can match an older arming only in the case of Y-1.
 
-F28 came from a rule check of the 2.4 top's stream outside the sign-off,
-after the release. The kit's rule deck, run here with its TopMetal2 table
-and the recommended rules on, gives no marker of TM2.bR on the same
-stream, since it measures TopMetal2 against the wide part of the same
-layer as two layers, where the shapes overlap (run r01); the project's
-own check measures the rule directly.
+Neither the sign-off's rule check nor the kit's rule deck reports F28.
+The deck, run here with its TopMetal2 table and the recommended rules on,
+gives no marker of TM2.bR on a stream that breaks it 25 times, since it
+measures TopMetal2 against the wide part of the same layer as two layers,
+where the shapes overlap (run r01); the project's own check measures the
+rule directly.
